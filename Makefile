@@ -9,10 +9,10 @@ LPF    := constraints/diabase_fdx.lpf
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
+.PHONY: test timing-check lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
 
 # CI SET
-test: lint model-test pins unit tb synth pack mutation
+test: lint model-test pins timing-check unit tb synth pack mutation
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps -f rtl/files.f sim/ecp5/*.v --top-module diabase_fdx_top
@@ -23,6 +23,9 @@ model-test:
 pins:
 	$(PYTHON) tools/check_pins.py --lpf $(LPF) --top rtl/top/diabase_fdx_top.sv
 	$(PYTHON) -m pytest -q tests/pins
+
+timing-check:
+	$(PYTHON) -m pytest -q tests/timing
 
 unit:
 	tb/unit/fft/run.sh

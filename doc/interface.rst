@@ -12,6 +12,20 @@ two requests can meet on one address or resource.
 Links
 -----
 
+The board must keep the skew between the latest lanes of any two ports below
+233 ns (140 bits, 5.8 sample periods). The aligner starts its symbol counter
+on the first ports to come up, and a port that comes up later joins at n = 0
+only if its start word is at its bridge head with the fill of 8 words behind
+it. The release comes 580 or 600 ns (29 or 30 ``clk_core``) after the phasing
+port's start word reaches its bridge, and the eighth word of a joining symbol
+with start index j arrives 280 - 6.67 ((j + 7) mod 10) ns after its start
+word. A port lagging by d therefore joins if d <= W - 280 + 6.67 (((j + 7)
+mod 10) - j0) ns, where W is the release wait and j0 the start index of the
+phasing symbol. The worst pair (j0 = 8, j = 4) gives 253 ns, and one
+``clk_core`` of crossing quantization leaves 233 ns. Any port may come up
+first, so the limit applies to every pair. Up to 380 ns a port joins within
+five symbols, and beyond that it joins only after every port has dropped.
+
 The input lanes follow the specification's sections Input lanes, Lane frame
 and Training symbols. The output lanes follow Output lanes, and the abort
 mark is described under link_tx. A receiver of the output lanes sees:
@@ -33,8 +47,9 @@ Host protocol
 -------------
 
 The host talks IPv4 and UDP to the device's address and UDP port
-(top-level parameters ``HOST_IP``, default 192.168.1.50, and ``HOST_PORT``,
-default 4660). The device answers ARP requests for its address and sends
+(top-level parameters ``IP_ADDRESS``, default 192.168.1.50, and ``UDP_PORT``,
+default 4660). The device's MAC address is the parameter ``MAC_ADDRESS``
+(default 02:00:00:00:fd:01). The device answers ARP requests for its address and sends
 every response to the address and port the request came from. It does not
 fragment and ignores fragments, ICMP and every other frame. All fields are
 big-endian.
@@ -47,7 +62,7 @@ Bytes     Field         Content
 0 to 3    session       chosen at random by the host program at its start
 4 to 5    sequence      0 for the first request of a session, then + 1
 6         opcode        1 = READ, 2 = WRITE
-7         count         words, 1 to 256 for READ, 1 for WRITE
+7         count         words for READ, 1 to 255, and 0 for 256; 1 for WRITE
 8 to 11   address       byte address, a multiple of 4
 12 to 15  data          WRITE only
 ========  ============  ===================================================
@@ -115,7 +130,8 @@ Address      Name               Access  Domain  Reset       Fields
                                                             [4] core in reset, [5] tx in reset,
                                                             [6] sdram in reset, [15:8] clock losses
 0x008        SOFT_RESET         W       eth     0           [0] rx, [1] core, [2] tx, [3] eth,
-                                                            [4] sdram, a 1 resets that domain for 1 us
+                                                            [4] sdram, [5] eth receive side, a 1
+                                                            resets that domain for 1 us
 0x100        LINK_STATUS        R       rx      0           [11:0] lane locked (lane 4p + l),
                                                             [14:12] port up, [18:16] bridge overflow,
                                                             sticky
@@ -135,31 +151,41 @@ Address      Name               Access  Domain  Reset       Fields
 0x214        CORE_STATUS        R       core    0           [2:0] port running, [5:3] bridge error,
                                                             sticky, [31:16] symbol count
 0x218        CORE_CLEAR         W       core    0           [0] clear sticky bits
-0x300        TX_STATUS          R       tx      0           [2:0] FIFO overflow, [5:3] queue overflow,
+0x300        TX_STATUS          R       tx      0x200       [2:0] FIFO overflow, [5:3] queue overflow,
                                                             [8:6] release late, all sticky, [9] own
                                                             cadence running
 0x304        FRAME_ABORTS       R       tx      0           [7:0] port A, [15:8] B, [23:16] C
 0x308        FRAME_RESYNCS      R       tx      0           [7:0] port A, [15:8] B, [23:16] C
 0x30C        TX_CLEAR           W       tx      0           [0] clear counters and sticky bits
 0x400        ETH_STATUS         R       eth     0           [0] PHY link up, [1] session open
-0x404        ETH_DROPPED        R       eth     0           [15:0] frames dropped
+0x404        ETH_DROPPED        R       eth     0           [15:0] frames dropped, cleared by an eth
+                                                            reset
 0x500        TRACE_CTRL         W       core    0           [0] arm, [1] trigger, [2] stop
 0x504        TRACE_TRIG_EN      RW      core    0x03        [0] trig_in, [1] host trigger, [2] swap,
                                                             [3] idle or aborted frame, [4] port stop,
                                                             [5] run start
 0x508        TRACE_TAP          RW      core    0           [1:0] port, [4] sample tap, [5] tone tap
-0x50C        TRACE_POST         RW      core    1,927       [11:0] symbols after the trigger
+0x50C        TRACE_POST         RW      core    1,927       [11:0] symbols after the trigger, at most
+                                                            TRACE_RECORDS - 1
 0x510        TRACE_STATUS       R       core    0           [1:0] 0 idle, 1 armed, 2 after trigger,
-                                                            3 stopped, [2] stopped by a core reset
+                                                            3 stopped, [2] stopped by a core reset,
+                                                            [3] stopped by an SDRAM reset, [4]
+                                                            stopped by a write FIFO overflow
 0x514        TRACE_TRIG_RECORD  R       core    0           [11:0] record of the trigger symbol
 0x518        TRACE_TRIG_SYMBOL  R       core    0           [15:0] its symbol count
-0x51C        TRACE_VALID        R       core    0           [11:0] valid records
+0x51C        TRACE_VALID        R       core    0           [11:0] valid records, [27:16] last record
+                                                            written
 0x0010_0000  coefficients       R       core    none        see below, 256 KB
 0x1000_0000  trace buffer       R       sdram   none        see below, 32 MB
 ===========  =================  ======  ======  ==========  ==========================================
 
 TRAIN_LEN takes the value of the top-level parameter ``TRAIN_LEN_RESET`` at
-reset. The swap register behind COEF_STATUS [17:16] and [15:0], and HOLD,
+reset. TRACE_POST resets to (TRACE_RECORDS - 1) / 2, which is 1,927 for the
+full buffer. TX_STATUS [9] is set at reset because every port sends on its
+own cadence until the first release. The trace status, trigger and valid
+registers keep their values through a core reset. TRACE_TAP and the taps are
+latched when a capture is armed, TRACE_TRIG_EN is read while it runs and
+TRACE_POST at the trigger. The swap register behind COEF_STATUS [17:16] and [15:0], and HOLD,
 reset only at power-on. A write to SOFT_RESET [3] takes effect after its
 response has been sent.
 
@@ -188,10 +214,11 @@ Trace readout
 -------------
 
 The buffer is read at ``0x1000_0000 + 8,704 r + 4 w`` for record r (0 to
-3,854) and word w (0 to 2,175), in the record format of the specification's
-trace section. The record of the trigger symbol is TRACE_TRIG_RECORD, and the
-TRACE_VALID records before and including the last one written are valid,
-counting backwards around the buffer. Reads are served only while
+TRACE_RECORDS - 1) and word w (0 to 2,175), in the record format of the
+specification's trace section. The record of the trigger symbol is
+TRACE_TRIG_RECORD, and the TRACE_VALID [11:0] records before and including
+the last one written (TRACE_VALID [27:16]) are valid, counting backwards
+around the buffer. Reads are served only while
 TRACE_STATUS is idle or stopped. A whole buffer takes 32,768 READs of 256
 words.
 
@@ -219,11 +246,22 @@ training run ends, shadow not EMPTY          the run waits with the correlators 
 core reset, READY set                        the set is discarded unless its swap request was
                                              taken, in which case it is swapped whole
 host write, target domain in reset           IN_RESET, no effect
+host write, target domain enters reset       IN_RESET, the write may have been applied (HOLD
+while the access waits                       survives a core reset), so the host reads back
 host access in the first clock after a       served normally, because the bus sees the domain out of
 reset ends                                   reset from its first clock after deassertion
 trace readout, capture armed                 BUSY, the capture is not disturbed
 TRACE_CTRL arm during a readout              the capture starts and later reads answer BUSY
 trace trigger, capture not armed             ignored
+trace trigger before the first record        ignored, except a host trigger, which applies to
+                                             the first record
+TRACE_CTRL arm while armed                   ignored
+TRACE_TAP written while armed                the capture keeps the taps latched at its arm
+LINK_CLEAR or TX_CLEAR and a counter event   the event is lost, a sticky flag set on that
+on the same clock                            clock stays set
+request while another one is executed        dropped and counted in ETH_DROPPED, the host
+or answered                                  resends it after its time-out
+ARP request while a request runs             answered
 SOFT_RESET eth                               the response is sent, then the store and session clear,
                                              and the next request with a nonzero sequence number is
                                              answered STALE
@@ -231,3 +269,16 @@ two host programs at once                    not supported, each one's requests 
                                              the other opens its session
 status counter read, counter update          the value sampled at the access, order free
 ===========================================  ===========================================================
+
+Status pins
+-----------
+
+=========  ===================================================
+Pin        High when
+=========  ===================================================
+status[0]  the input clock is up and rx and core run
+status[1]  all three ports run
+status[2]  a coefficient set is valid
+status[3]  a trace capture is armed or after its trigger
+trig_out   the trace trigger symbol is being recorded
+=========  ===================================================

@@ -42,13 +42,14 @@ link_tx        1      core, rx,    output FIFOs, release queues, framers,
                       tx           encoders, serializers
 supervisor     1      ref          clock loss, PLL lock, gearing
                                    synchronization, domain resets
-eth_host       1      eth          RGMII MAC, ARP, UDP, request engine,
-                                   register bus
+eth_host       1      eth, eth_rx  RGMII MAC, MDIO, ARP, UDP, request engine,
+                                   eth registers, bus masters
+host_regs      1      eth, rx,     register bus targets and crossings, every
+                      core, tx,    register outside eth, soft reset pulses
+                      ref
 trace          1      core, sdram  taps, trigger, write FIFOs, SDR SDRAM
-                                   controller, readout
+                      eth          controller, readout
 =============  =====  ===========  ===============================================
-
-Status: ``eth_host`` and ``trace`` are specified here but not built yet.
 
 The subsystem units are written so that the same source goes to silicon.
 Memories sit behind ``mem_*`` wrappers and clock gates are ``clock_gate``
@@ -426,6 +427,12 @@ sample n = 1,150 of the next symbol, whose step pushes the last bin out of
 the SDF. The dropped symbol's 1,024 bin slots stay empty, so the following
 symbols keep their latency. Without this every later frame would carry the
 symbol before its own, 46.08 us late.
+
+A stop that falls exactly on a symbol's end, where the last character of the
+symbol also closes a lane frame, turns the last sample into the stop word.
+``fft_rx`` then sees the symbol one sample short and drops it on the restart,
+so that symbol is lost although its last frame was good. The later symbols
+keep their latency.
 
 ``canceller`` (per port), ``tone_buffer`` (per port), ``correlator`` (per
 port), ``denoiser`` (one for all ports) and ``coef_ctrl`` (one for all ports) are
@@ -885,29 +892,66 @@ rd_data                    out  1 + OUT_REG clocks after rd_en
 eth_host
 ~~~~~~~~
 
-``eth_host`` is the only path for the host. It holds an RGMII MAC at
-1 Gb/s with the transmit clock from PLL_ETH (a 90 degree copy for TXC) and
-the receive clock from the PHY, an ARP responder, an IPv4 and UDP layer
-without fragmentation, the request engine and the register bus master. The
-MAC address, IPv4 address and UDP port are top-level parameters. Frames
-with a bad FCS, another destination or another UDP port are dropped.
+``eth_host`` is the only path for the host. It contains the RGMII MAC
+(``eth_mac``), the PHY management (``mdio_master``), the frame parser
+(``eth_host_rx``), the request engine with the eth registers and both bus
+masters (``eth_request``), the response builder (``eth_host_tx``) and the
+replay store, a 512 x 32 ``mem_dp``. The MAC address, IPv4 address and UDP
+port are top-level parameters.
 
-The request engine takes one request at a time, executes it on the register
-bus and answers it. It keeps the session identifier, the sequence number and
-the whole response of the last request it executed. The host model (Murphi)
-checks the following rules:
+The MAC receives on ``eth_rxc`` through IDDRX1F cells (rising edge: low
+nibble and RX_DV, falling edge: high nibble and RX_DV xor RX_ER), strips the
+preamble and SFD and removes the FCS with a five-byte delay line. Bytes cross
+into ``clk_eth`` through a 16-entry LUT-RAM ``async_fifo``. The last byte of
+a frame carries ``rx_good``, which is clear for a bad FCS, an RX_ER, a byte
+lost to a full FIFO or a frame shorter than 64 bytes. The transmit side adds
+preamble, SFD, padding to 60 bytes and the FCS and keeps a gap of 12 bytes.
+It leaves through ODDRX1F cells on ``clk_eth``, and ``eth_txc`` is an ODDRX1F
+on the 90 degree copy. A source that misses a byte inside a frame ends it
+with TX_ER.
+
+The parser takes every byte and gives its verdict two clocks after the last
+one. It accepts:
+
+- an ARP request for the unit's IPv4 address, sent to its MAC address or to
+  broadcast,
+- an IPv4 packet to the unit's MAC and IPv4 address, without options
+  (header length 5), not fragmented (MF clear, offset 0), with a correct
+  header checksum, protocol UDP and the unit's UDP port, whose UDP length
+  fits the IPv4 payload and whose payload holds a whole request.
+
+The UDP checksum is not checked and payload bytes after 16 are ignored.
+Every other frame that ends is dropped and counted in ETH_DROPPED (16 bits,
+saturating, cleared by an eth reset), and so is a request that arrives while
+another one is executed or answered, or an ARP request while an ARP reply is
+pending. The engine is busy from taking a request until the MAC has taken the
+last byte of its response. ARP replies have their own slot, so ARP is
+answered while a request runs.
+
+Responses go to the MAC, IPv4 address and UDP port that the request came
+from, with identification 0, DF set, TTL 64 and UDP checksum 0. The builder
+reads the replay store two clocks ahead, so the MAC gets a byte every clock.
+
+The request engine takes one request at a time, executes it and answers it.
+It keeps the session identifier, the sequence number and the whole response
+of the last request it executed. The host model (Murphi) checks the following
+rules:
 
 - A request of the open session whose sequence number equals the stored one
-     is answered with the stored response and not executed again.
+  is answered with the stored response and not executed again.
 - A request of the open session with the next sequence number, or a request
-     of another session with sequence number 0, is executed. The second case
-     opens that session.
+  of another session with sequence number 0, is executed. The second case
+  opens that session.
 - Any other request is answered with status STALE and not executed.
 - A response echoes the session and sequence number. The host accepts it only
-     if both match its open request.
+  if both match its open request.
 - An error status completes a request. It is stored and replayed like any
-     other, and the host retries the access under the next sequence number.
+  other, and the host retries the access under the next sequence number.
 - Reads have no side effects, so executing a read again is harmless.
+
+A replay goes to the sender of the duplicate, with the stored bytes. The
+session opens when execution starts, so the first request of a session that
+reads ETH_STATUS sees bit 1 set.
 
 A host program picks a new random 32-bit session identifier at every start.
 Without it, a second program that numbers from 0 gets the first program's
@@ -915,34 +959,96 @@ stored response to sequence number 0, and its write is skipped without an
 error. The rules hold if a packet is delivered or lost within fewer
 sequence numbers than the 16-bit field wraps (32,768), and if a new program
 sends its first request after the last request of the previous one has left
-the network. Program starts take milliseconds and a packet lives
-microseconds on a direct link or one switch. One host program works at a
-time. A reset of the eth domain clears the store, so the next request is
-answered STALE unless it has sequence number 0, and the host then opens a
-new session. If that request was a retried write, the host cannot tell
-whether the write was applied, and it must read the register back.
+the network. A late duplicate of an old program's sequence number 0 is
+executed again, which is why the second condition is needed. Program starts
+take milliseconds and a packet lives microseconds on a direct link or one
+switch. One host program works at a time. A reset of the eth domain clears
+the store, so the next request is answered STALE unless it has sequence
+number 0, and the host then opens a new session. If that request was a
+retried write, the host cannot tell whether the write was applied, and it
+must read the register back.
 
-The register bus carries one access at a time from ``clk_eth`` to the
-target domain through a request and acknowledge handshake with two-flop
-synchronizers. The address and data are held stable from request to
-acknowledge. An access to a domain in reset is acknowledged at once by the
-bus with status IN_RESET and has no effect.
+The engine serves ID, STATUS, SOFT_RESET, ETH_STATUS and ETH_DROPPED itself
+and reads the trace buffer through the readout port of ``trace``. Every other
+address goes to ``host_regs`` over the register bus. A trace read is checked
+in this order: a first word beyond the buffer or a WRITE is BAD_ADDRESS,
+a capture armed is BUSY, the sdram domain in reset is IN_RESET, and a read
+running past the end of the buffer is BAD_ADDRESS with nothing read. If the
+sdram domain enters reset during a transfer, the request drops and the
+answer is IN_RESET with no data.
+
+A SOFT_RESET write raises the requested bits of ``soft_reset_req`` for 16
+``clk_eth``. Bit 3 (eth) is raised only after the MAC has taken the last byte
+of the write's response, and the engine then drops requests until the reset
+arrives, or for at most 4,096 clocks.
+
+``mdio_master`` holds ``eth_rst_n`` low for PHY_RESET_CYCLES after the eth
+reset, waits PHY_WAKE_CYCLES, writes register 4 = 0x0001 (no 10 or 100 Mb/s
+advertised), register 9 = 0x0200 (1000BASE-T full duplex) and register 0 =
+0x1340 (auto-negotiation enabled and restarted), and then reads register 1
+every MDIO_POLL_CYCLES. Bit 2 of that register is ETH_STATUS [0]. MDC is
+``clk_eth`` divided by 50.
 
 =================================  ===  ===========================================
-Port (planned)                     Dir  Meaning
+Port                               Dir  Meaning
 =================================  ===  ===========================================
 clk_eth, clk_eth90                 in   125 MHz from PLL_ETH and its 90 degree copy
-rst_eth_n                          in   eth domain reset
+rst_eth_n, rst_eth_rx_n            in   eth domain reset, eth receive side reset
 eth_rxc, eth_rx_ctl, eth_rxd[3:0]  in   RGMII receive
 eth_txc, eth_tx_ctl, eth_txd[3:0]  out  RGMII transmit
-eth_mdc, eth_mdio                  out  management, PHY set to 1000BASE-T
+eth_mdc, eth_mdio, eth_rst_n       out  management and PHY reset
 bus_req, bus_write                 out  register access, held until bus_ack
 bus_addr[31:0], bus_wdata[31:0]    out  address and write data, held with bus_req
-bus_ack                            in   access done
-bus_status[1:0]                    in   OK, IN_RESET or BAD_ADDRESS
+bus_ack                            in   one clock, access done
+bus_status[1:0]                    in   0 OK, 1 IN_RESET, 2 BAD_ADDRESS
 bus_rdata[31:0]                    in   read data with bus_ack
-soft_reset[4:0]                    out  reset requests: rx, core, tx, eth, sdram
+rd_req, rd_addr[22:0]              out  trace readout request and word address
+rd_count[8:0]                      out  words, 1 to 256, held with rd_req
+rd_ack                             in   request taken, in clk_eth
+rd_valid, rd_data[31:0], rd_pop    in   head of the readout FIFO
+trace_busy, sdram_in_reset         in   levels in clk_eth
+eth_status[15:0]                   in   STATUS register value in clk_eth
+soft_reset_req[5:0]                out  rx, core, tx, eth, sdram, eth receive side
 =================================  ===  ===========================================
+
+host_regs
+~~~~~~~~~
+
+``host_regs`` decodes the register bus in ``clk_eth`` and owns every register
+outside the eth domain. Addresses 0x100 to 0x1FF go to rx, 0x200 to 0x2FF,
+0x500 to 0x5FF and the coefficient range to core, and 0x300 to 0x3FF to tx.
+An address outside the map, an unused address inside a range, a write to a
+read-only register and a coefficient address with p = 3 or q = 3 are
+BAD_ADDRESS, decided in ``clk_eth`` before the domain is looked at. A domain
+in reset answers IN_RESET. Both answers come 4 clocks after ``bus_req``.
+
+Each of rx, core and tx has a target (``bus_target``) behind a four-phase
+request and acknowledge with two flops each way. Address and write data are
+stable one ``clk_eth`` before the request and are held until the
+acknowledge. The target's request synchronizer resets to 1, so a request
+that was standing when the domain left reset is never taken, and the bus
+keeps the request low for 8 ``clk_eth`` after every access. Read data is held
+by the target from one of its clocks before the acknowledge until the next
+access. The acknowledge of a write follows its strobe.
+
+Every domain reset reaches ``clk_eth`` through a two-stage reset synchronizer
+and two flops, so the bus sees a domain out of reset 4 ``clk_eth`` edges after
+its reset ends, never before the domain's own flops. If the domain enters
+reset while an access waits, the access ends with IN_RESET. A write cut off
+in this way may already have been applied.
+
+The core target drives the ``fdx_core`` register strobes and the coefficient
+read, which waits for the free RAM slot of its tone (about 28 ``clk_eth`` for
+each word on the bus), and passes 0x500 to 0x51C to ``trace``. TX_CLEAR
+holds a clear level for 24 ``clk_tx``, which reaches the flags of
+``link_tx`` in ``clk_core`` and ``clk_rx`` through two flops, and the write
+is answered after that. LINK_CLEAR and TX_CLEAR lose a counter event that
+falls in their own clock; a sticky flag set in that clock stays set.
+
+``host_regs`` also contains the STATUS word for the eth domain, in which the
+clock-loss count crosses from ``ref_clk`` in Gray code, and
+``soft_reset_ctrl``, which turns each synchronized ``soft_reset_req`` bit into
+a ``soft_reset`` pulse of 25 ``ref_clk`` (1 us).
 
 trace
 ~~~~~
@@ -964,66 +1070,119 @@ a 32-bit word with I in [31:16] and Q in [15:0] (Y is rounded to 16 bits by
 (33,554,432 bytes) holds 3,855 records. The samples of symbol s are written
 while s arrives and its tones when they leave the canceller, into the same
 record. A symbol in which the tapped port was not running is still written,
-with zero samples, so record positions stay in step with the symbol count.
+with zero samples and zero tones, so record positions stay in step with the
+symbol count. The canceller sends no tones for such a symbol, so the zero
+tones are timed by the bin stream.
 
-Capture is armed by a host write. It then writes every symbol, and the
-trigger symbol is the symbol in which a selected trigger event occurs:
+A host write of TRACE_CTRL arms the capture when it is idle or stopped. The
+arm clears the flags and the trigger and valid registers and latches the
+port and taps. The first record is record 0, taken by the first symbol that
+starts after the arm once the SDRAM is initialized. The unit then writes
+every symbol, and the trigger symbol is the symbol whose samples are being
+written when an enabled trigger event is seen:
 
 - ``trig_in`` rising edge, through a two-flop synchronizer,
-- a host write to TRACE_CTRL,
-- a coefficient swap,
-- an idle or aborted frame on the tapped port,
-- a port that stops running,
-- the start of a training run.
+- a host write to TRACE_CTRL [1],
+- a coefficient swap (any change of the set version, COEF_CLEAR included),
+- an idle or aborted frame on the tapped port (a nonzero reason in the
+  canceller's header, which reaches the unit two symbols after its own
+  symbol),
+- a port that stops running, or the whole stream stopping,
+- the start of a training run (the run state entering RUN).
 
-After the trigger symbol the unit writes TRACE_POST more symbols (0 to
-3,854) and stops. The records before it are the pre-trigger depth, up to
-3,854 - TRACE_POST, fewer if the buffer had not filled since arming.
-TRACE_STATUS gives the record index and symbol count of the trigger symbol
-and the number of valid records. ``trig_out`` is high during the trigger
-symbol. A core reset stops a capture and flags it.
+Events before the first record are ignored, except a host trigger, which
+applies to the first record. After the trigger symbol the unit writes
+TRACE_POST more symbols (0 to RECORDS - 1, read at the trigger) and stops.
+The records before it are the pre-trigger depth, up to RECORDS - 1 -
+TRACE_POST, fewer if the buffer had not filled since arming. ``trig_out`` is
+high from the trigger until the trigger record's samples are written. A host
+stop (TRACE_CTRL [2]) ends the capture after the current record. The status
+turns to stopped only after the last record's sample and tone words are all in
+the write FIFOs, 16 clocks have passed and both FIFOs are seen empty, so a
+readout never meets a write of the capture.
 
-Write rate: 8,704 bytes in 46.08 us is 188.9 MB/s. The SDRAM controller
-runs on ``clk_sdram`` with these part figures, assumed for a generic
-256 Mbit x32 SDR SDRAM (4 banks, 4,096 rows of 512 columns) at 100 MHz:
+A core reset stops a capture and sets TRACE_STATUS [2], and an SDRAM reset or
+a write FIFO that is not ready sets [3]. A word that meets a full FIFO, or a
+stream that restarts before a cut symbol has been padded, stops the capture
+with [4]. The status, trigger and valid registers reset only at power-on
+(``por_n``) and are loaded from pulses of the core domain, the same exception
+as ``swap_request``. TRACE_TRIG_EN, TRACE_TAP and TRACE_POST take their reset
+values at a core reset.
+
+When every port stops at once, a cut sample block is padded with zeros and,
+128 clocks later, every record whose tones were still owed gets 1,024 zero
+tones, oldest first, because ``fft_rx`` drops those symbols.
+
+Each stream fills its own 512 x 36 ``async_fifo`` into ``clk_sdram``. An
+entry is either a record header ([35:34] = 01, record index in [11:0]) or a
+data word ([35:34] = 00). A header is followed by exactly 1,152 or 1,024 data
+words. The word address (byte address / 4) of sample n of record r is
+2,176 r + n and of tone k 2,176 r + 1,152 + k.
+
+``sdram_ctrl`` maps the word address to bank [22:21], row [20:9] and column
+[8:0] of a generic 256 Mbit x32 SDR SDRAM (4 banks, 4,096 rows of 512
+columns) at 100 MHz, with these part figures:
 
 =====================================  =======  ======
 Figure (assumed)                       Value    Clocks
 =====================================  =======  ======
 CAS latency                            2        2
 tRCD, tRP                              20 ns    2
+tRAS                                   42 ns    5
 tWR                                    2 clk    2
 tRFC                                   70 ns    7
 refresh interval, 4,096 rows in 64 ms  15.6 us  1,562
 =====================================  =======  ======
 
-Each stream fills its own 512 x 36 write FIFO, and the controller writes a
-stream in bursts of 128 words that stop at a row end. A burst costs 128
-clocks of data plus about 8 (ACTIVE, tRCD, tWR, PRECHARGE, tRP), so 94% of
-the clocks carry data. Refresh takes 7 + 2 clocks in every 1,562 (0.6%). The
-efficiency is about 93%, 374 MB/s of the 400 MB/s peak, against the 70%
-(280 MB/s) that the requirements assume and the 188.9 MB/s needed. While
-one burst and one refresh run, the other stream waits at most 1.45 us and
-gathers under 40 words, far below its FIFO depth.
+The mode register sets burst length 1, and the controller issues a WRITE or
+READ every clock, so a burst can stop on any clock without a BURST TERMINATE.
+A stream may start a burst once its FIFO holds the whole run to the next
+boundary, the smallest of 128 words, the words to the row end and the words
+left in the record, or once its level has stayed unchanged and nonzero for
+250 clocks, which flushes the tail of a capture. A header ends a burst and
+starts a new record. Refresh comes first, then the fuller write stream, and a
+readout burst runs only while neither stream is ready and stops as soon as
+one is. No burst starts once 1,418 clocks have passed since the last refresh,
+and a running burst is cut at 1,550, so refreshes fall 1,418 to 1,562 clocks
+apart.
+
+A 128-word burst costs ACTIVE, one idle clock, 128 WRITEs, tWR and
+PRECHARGE with tRP, 133 clocks in all, and refresh takes 7 clocks in about
+1,500. The efficiency is about 95 %, 380 MB/s of the 400 MB/s peak, against
+the 70 % (280 MB/s) that the requirements assume and the 188.9 MB/s needed
+(8,704 bytes in 46.08 us). While one burst and one refresh run, the other
+stream waits at most 1.5 us and gathers about 40 words. The unit testbench
+measured write FIFO high-water marks of 129 and 161 of 512 words at the full
+rate, because a stream waits for a whole run before it starts.
 
 Readout is by host reads of the buffer address range while the capture is
-stopped. Reads while armed are answered BUSY, so readout never takes write
-bandwidth from a capture. The readout crosses from ``clk_sdram`` to
-``clk_eth`` through a 512 x 36 asynchronous FIFO.
+stopped or idle. Reads while armed are answered BUSY, so readout never takes
+write bandwidth from a capture. The request crosses from ``clk_eth`` with a
+four-phase handshake, and the words come back through a 512 x 32
+``async_fifo`` into ``clk_eth``.
 
 =======================  ===  =====  ===============================================
-Port (planned)           Dir  Clk    Meaning
+Port                     Dir  Clk    Meaning
 =======================  ===  =====  ===============================================
 sample_phase             in   core   see Core stream conventions
-smp_* (tapped port)      in   core   aligner output
-bin_* (tapped port)      in   core   fft_rx output
-tx_* (tapped port)       in   core   canceller output
-trigger_events[4:0]      in   core   swap, idle frame, port stop, run start, trig_in
-trig_out                 out  core   high in the trigger symbol
-reg_*                    in   core   TRACE_* registers
+smp_* (all ports)        in   core   aligner output
+bin_* (all ports)        in   core   fft_rx output, 18-bit Y(k) and its tag
+tx_* (all ports)         in   core   canceller output and header
+status_set_version       in   core   swap trigger
+status_train_state       in   core   run-start trigger
+trig_in                  in   pin    trigger input, synchronized inside
+trig_out                 out  core   high from the trigger until its record's
+                                     samples are written
+reg_we, reg_addr[2:0]    in   core   TRACE_* register write strobe and word index
+reg_wdata[31:0]          in   core   write data
+reg_rdata[31:0]          out  core   read data of reg_addr, combinational
+armed                    out  core   TRACE_STATUS armed or after trigger
 sdram_*                  out  sdram  SDRAM pins, see Top-level ports
-rd_req, rd_addr[24:0]    in   eth    readout request, word address
-rd_valid, rd_data[31:0]  out  eth    readout data
+rd_req, rd_addr[22:0]    in   eth    readout request and word address
+rd_count[8:0]            in   eth    words, 1 to 256
+rd_ack                   out  eth    request taken
+rd_valid, rd_data[31:0]  out  eth    head of the readout FIFO
+rd_pop                   in   eth    take the head
 =======================  ===  =====  ===============================================
 
 Interface timing
@@ -1076,44 +1235,62 @@ margin                                             717
 SDRAM
 ~~~~~
 
-The controller runs at 100 MHz. ``sdram_clk`` leaves through an ODDRX1F from
-``clk_sdram``, so commands and write data, registered in the I/O cells on
-the same clock, leave with it. Read data is captured on the 180 degree copy of
-``clk_sdram`` (PLL_TX CLKOS2).
-The part is a generic 256 Mbit x32 SDR SDRAM at CAS latency 2 (a).
+The controller runs at 100 MHz on ``clk_sdram``. Commands, address, DQM and
+write data are registered in ODDRX1F cells on ``clk_sdram``, and
+``sdram_clk`` leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the SDRAM
+clock is inverted and its rising edge falls in the middle of each command.
+Read data is captured in IDDRX1F cells on the rising edge of ``clk_sdram``,
+and the data bus is released through BB pads whose enable comes from one
+fabric flop. The part is a generic 256 Mbit x32 SDR SDRAM at CAS latency 2
+(a).
 
 =================================================  =========
 Write and command path                             ns
 =================================================  =========
-clock period                                       10.0
+half period to the SDRAM clock edge                5.0
 output skew against sdram_clk at the pins (a)      -1.0
-board skew, +-0.5 ns (a)                           -1.0
-SDRAM input setup and hold, 1.5 + 0.8 (a)          -2.3
-margin                                             5.7
+board skew (a)                                     -0.5
+SDRAM input setup (a)                              -1.5
+setup margin                                       2.0
+hold: half period, skew and board as above         3.5
+SDRAM input hold (a)                               -0.8
+hold margin                                        2.7
 =================================================  =========
 
-Read data is timed from a ``clk_sdram`` edge inside the device:
+Read data is timed from the ``clk_sdram`` edge that launches READ:
 
 =================================================  =========
 Read path                                          ns
 =================================================  =========
-sdram_clk at the SDRAM, 1.0 out and 0.7 board (a)  1.7
-data valid, access time 6.0 at CL = 2 (a)          7.7
-data at the capture flop, 0.7 board, 1.0 in (a)    9.4
-data held, 3.0 after the next SDRAM edge (a)       16.4
-capture edge, clk_sdram at 180 degrees             15.0
+sdram_clk at the SDRAM, 5.0, 1.0 out, 0.7 board    6.7
+(a)
+data valid, one period and access time 6.0 at      22.7
+CL = 2 (a)
+data at the IDDRX1F, 0.7 board, 1.0 in (a)         24.4
+data held, 3.0 after the next SDRAM edge (a)       31.4
+capture edge, rising edge of clk_sdram             30.0
 setup margin, 1.0 setup (a)                        4.6
 hold margin, 0.5 hold (a)                          0.9
 =================================================  =========
 
+A capture on the falling edge at 25.0 ns would leave -0.4 ns of setup, so the
+rising edge is used (``sdram_ctrl`` parameter CAPTURE_FALLING = 0). The read
+takes 6 clocks from the READ command register to the fabric. The enable of
+the data bus reaches the pads 2.3 ns after its clock edge in the routed
+design of the unit, which is not critical because every turnaround has at
+least 3 idle clocks.
+
 RGMII
 ~~~~~
 
-RGMII is 125 MHz DDR, a unit interval of 4 ns. ``eth_txc`` comes from
-PLL_ETH's 90 degree output (2 ns), so the transmit data, registered on
-``clk_eth``, is centred on the clock at the PHY without a delay in the PHY.
-The PHY is strapped for its internal receive delay (a), so ``eth_rxc`` arrives
-centred on the receive data and the MAC samples both edges directly.
+RGMII is 125 MHz DDR, a unit interval of 4 ns. The transmit data and
+control leave ODDRX1F cells on ``clk_eth``, and ``eth_txc`` leaves an ODDRX1F
+(D0 = 1, D1 = 0) on PLL_ETH's 90 degree output (2 ns), so the data is centred
+on the clock at the PHY without a delay in the PHY. The PHY is strapped for
+its internal receive delay (a), so ``eth_rxc`` arrives centred on the receive
+data and IDDRX1F cells on ``eth_rxc`` sample both edges directly. The skew
+between ``eth_rxc`` at the cells and the data pins is the clock's own
+insertion delay from its PCLK pin, taken from the routed design.
 
 =================================================  =========
 Item                                               ns
@@ -1145,11 +1322,13 @@ clk_ref        local oscillator on LRC_GPLL0T_IN           25        supervisor
 eclk_tx        PLL_TX CLKOP from clk_ref, ECLKSYNCB in     300       output gearing (ODDRX2F)
                bank 3
 clk_tx         CLKDIVF /2 of eclk_tx                       150       link_tx framers and encoders
-clk_sdram      PLL_TX CLKOS, phase-shifted copy for        100       SDRAM controller, trace FIFOs
-               capture                                               read side
-clk_eth        PLL_ETH from clk_ref, 90 degree copy for    125       MAC transmit, request engine,
-               TXC                                                   register bus master
-clk_eth_rx     PHY RXC on a bank 1 PCLK pin                125       MAC receive
+clk_sdram      PLL_TX CLKOS                                100       SDRAM controller, trace FIFOs
+                                                                     read side, read capture
+clk_eth        PLL_ETH CLKOP from clk_ref                  125       MAC transmit, request engine,
+                                                                     register bus, readout FIFO read
+                                                                     side
+clk_eth90      PLL_ETH CLKOS, 90 degrees                   125       eth_txc only
+eth_rxc        PHY RXC on a bank 1 PCLK pin                125       MAC receive
 =============  ==========================================  ========  ===================================
 
 ``clk_rx`` and ``clk_core`` share a source but not a phase, which changes at
@@ -1163,31 +1342,51 @@ Every crossing, with its synchronizer and the bound on its routed delay:
 =====================  ===================================  ==============================  ==========================
 From, to               Signals                              Synchronizer                    Bound
 =====================  ===================================  ==============================  ==========================
-rx, core               bridge entries (3)                   async FIFO, Gray pointers,      pointer skew < 6.7 ns
+rx, core               bridge entries (3)                   async FIFO, Gray pointers,      6.67 ns each way
                                                             two flops                       (one clk_rx)
-core, tx               output words (3)                     async FIFO, Gray pointers,      pointer skew < 6.7 ns
+core, tx               output words (3)                     async FIFO, Gray pointers,      6.67 ns each way
                                                             two flops                       (one clk_tx)
-rx, tx                 release level and mark_pos (3)       level held 8 clk_rx, two flops  mark_pos stable 53 ns
-                                                                                            before the level
-rx, ref                rx toggle                            two flops                       none needed
-PLLs, ref              core and tx lock                     two flops                       none needed
-ref, rx/core/tx        rx_run, core_run, tx_run             reset_sync, three flops         recovery and removal
-                                                                                            checked in each domain
-ref, tx                input_up                             two flops                       none needed
-eth, core/rx/tx/sdram  register bus                         request and acknowledge,        data stable 2 cycles
-                                                            two flops each way              before the request
-core, sdram            trace streams (2)                    async FIFO, Gray pointers       pointer skew < 10 ns
-sdram, eth             trace readout                        async FIFO, Gray pointers       pointer skew < 8 ns
-eth_rx, eth            received frames                      async FIFO, Gray pointers       pointer skew < 8 ns
-eth, ref               soft reset requests                  two flops, held 8 clk_eth       none needed
-pin, ref               trig_in                              two flops                       none needed
+rx, tx                 release level and mark_pos (3)       level held 8 clk_rx, two flops  synchronizer (mark_pos
+                                                                                            stable 53 ns earlier)
+rx, ref                rx toggle                            two flops                       synchronizer
+PLLs, ref              core and tx lock                     two flops                       synchronizer
+ref, rx/core/tx        rx_run, core_run, tx_run             reset_sync, three flops         synchronizer (recovery
+                                                                                            and removal checked in
+                                                                                            each domain)
+ref, tx                input_up                             two flops                       synchronizer
+eth, core/rx/tx/sdram  register bus                         request and acknowledge,        8 ns each way (data
+                                                            two flops each way              stable 2 cycles before
+                                                                                            the request)
+core, sdram            trace streams (2)                    async FIFO, Gray pointers       10 ns each way
+sdram, eth             trace readout                        async FIFO, Gray pointers       8 ns each way
+eth_rx, eth            received frames                      async FIFO, Gray pointers       8 ns each way
+eth, ref               soft reset requests                  two flops, held 16 clk_eth      synchronizer
+ref, eth               STATUS levels, clock-loss count      two flops, count held with a    synchronizer
+                                                            toggle
+ref, eth/eth_rx/sdram  board and soft resets                reset_sync, three flops         synchronizer
+PLLs, eth/sdram        eth and tx lock into their resets    reset_sync, three flops         synchronizer
+core/rx/tx/sdram, eth  domain in reset, trace armed         two flops                       synchronizer
+core, ref              status LED levels                    two flops                       synchronizer
+ref, pin               edge clock stop of ECLKSYNCB         gearing sequence, one step a    40 ns (one clk_ref)
+                                                            clk_ref
+pin, core              trig_in                              two flops                       synchronizer
+pin, eth_rx            RGMII receive                        IDDRX1F in the I/O cell         3 ns (RGMII budget)
+pin, sdram             SDRAM read data                      IDDRX1F in the I/O cell         3 ns (SDRAM budget)
 =====================  ===================================  ==============================  ==========================
 
 A multi-bit status (counters, version) crosses only inside a register bus
-access, which samples it in its own domain before the acknowledge. The
-routed worst path of every clock pair is taken from the place-and-route
-report and checked against one period of its destination clock by
-``tools/timing_summary.py``, which fails the run on a longer one.
+access, which samples it in its own domain before the acknowledge.
+
+The Bound column is read by ``tools/timing_summary.py``. A bound is a delay
+in ns or ``synchronizer``, which stands for one period of the destination
+clock. ``each way`` applies the bound to the reverse pair as well, for the
+pointer or acknowledge that returns. A note in parentheses may follow.
+Domains name their clocks as clk_<domain>, except ref (``ref_clk``) and
+eth_rx (``eth_rxc``). ``pin`` and ``PLLs`` stand for ends without a clock.
+nextpnr reports one worst path for each pair of clocks, so the path is held
+to the tightest bound of every row that covers the pair. The run fails on a
+longer path, on a routed pair that no row covers, and on a row that cannot
+be read.
 
 Resets
 ------
@@ -1217,15 +1416,25 @@ tx       PLL_TX lock, soft_reset[2]            framers and encoders restart, the
                                                fill, the output FIFOs empty and the first
                                                release after the reset sends a RESYNC frame
 eth      board reset, PLL_ETH lock,            MAC and request engine restart, the replay
-         soft_reset[3]                         store and the open session are cleared
-sdram    PLL_TX lock, soft_reset[4]            a capture stops, the SDRAM is initialized
-                                               again, buffer contents are lost
+         soft_reset[3]                         store and the open session are cleared,
+                                               ETH_DROPPED clears, the PHY is reset and
+                                               set up again, a frame in flight is lost
+eth_rx   board reset, soft_reset[3],           the MAC receive side restarts, a frame in
+         soft_reset[5]                         flight reaches the engine marked bad and is
+                                               dropped and counted, the host retries it
+sdram    board reset, PLL_TX lock,             a capture stops with TRACE_STATUS [3], the
+         soft_reset[4]                         SDRAM is initialized again, buffer contents
+                                               are lost, a readout in flight answers
+                                               IN_RESET
 ref      board reset                           everything, as at power-on
 =======  ====================================  ==============================================
 
 The swap register (bank select, version, valid) and HOLD reset only at
 power-on (``por_n``), and the coefficient RAMs keep their contents through
-every reset.
+every reset. The trace status, trigger and valid registers also reset only at
+power-on, so a capture stopped by a core reset can still be read out. The
+register targets of rx, core and tx reset with their domain, and the bus
+answers IN_RESET for a domain in reset (see host_regs).
 
 Clock loss and lane loss
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1237,6 +1446,12 @@ When the clock returns, the supervisor waits for lock, runs the gearing
 synchronization and releases rx and core. Each port joins at its own first
 aligned symbol start, the cancellers use the kept coefficients at once, and
 no reconfiguration is needed. A dead lane keeps only its own port out.
+
+The host keeps working through a clock loss, because ``clk_eth`` comes from
+the local oscillator. Accesses to rx and core answer IN_RESET while those
+domains are held, STATUS shows the loss and counts it, a capture stops with
+TRACE_STATUS [2], and the coefficients and their readback are unchanged when
+the clock returns.
 
 A lane that loses alignment stops its port's stream until it realigns and a
 symbol starts. That port sends NO_INPUT idle frames, the other ports flag
@@ -1255,7 +1470,8 @@ WINDOW_LEN     128     fixed, read only
 =============  ======  =========================================
 
 The top-level parameter ``TRAIN_LEN_RESET`` sets the reset value of TRAIN_LEN
-(default 16) so that short testbench runs can use M = 4.
+(default 16) so that short testbench runs can use M = 4. The host can write
+TRAIN_LEN at any time, and a run takes the value in force when it starts.
 
 HOLD keeps its value through a core reset (see Handover). The full register
 map, with addresses and access, is in the interface specification.
@@ -1321,10 +1537,27 @@ generated at test time from committed seeds and parameters in
 Test hooks
 ----------
 
-The top level carries ``soft_reset[3:0]`` (bit 0 rx, 1 core, 2 tx, 3 eth),
-the per-domain reset requests of the register bus. Until the host unit is
-built they are held at zero, and the testbench forces them to reset one
-domain alone.
+The top level carries ``soft_reset[5:0]`` (bit 0 rx, 1 core, 2 tx, 3 eth,
+4 sdram, 5 eth receive side), the reset pulses of ``soft_reset_ctrl``. The
+host sets them through SOFT_RESET, and the lane-only scenarios of the
+testbench force them to reset one domain alone without host traffic.
+
+The top-level parameters below shorten the waits of the shell for
+simulation. Their defaults are the values for the board.
+
+==================  ==========  ==========================================
+Parameter           Default     Meaning
+==================  ==========  ==========================================
+TRAIN_LEN_RESET     16          reset value of TRAIN_LEN
+TRACE_RECORDS       3,855       records in the trace buffer
+PHY_RESET_CYCLES    1,250,000   eth_rst_n low, clk_eth (10 ms)
+PHY_WAKE_CYCLES     625,000     wait before the first MDIO frame (5 ms)
+MDIO_POLL_CYCLES    125,000     PHY status poll interval (1 ms)
+SDRAM_INIT_CYCLES   20,000      SDRAM power-up wait, clk_sdram (200 us)
+MAC_ADDRESS         02:00:00:00:fd:01
+IP_ADDRESS          192.168.1.50
+UDP_PORT            4660
+==================  ==========  ==========================================
 
 Model API
 ---------
@@ -1375,3 +1608,13 @@ handle:
   clock-to-output left too little of the 150 MHz period.
 - The tone buffer, correlator and canceller take ``sample_phase`` at their
   boundary but are paced by their input strobes, so they keep no copy of it.
+- The SDRAM read data is captured on the rising edge of ``clk_sdram`` in the
+  I/O cells, and ``sdram_clk`` is inverted, instead of a capture on a
+  180 degree PLL output. A capture at 180 degrees leaves -0.4 ns of setup
+  with the assumed part figures, and one clock keeps the capture path inside
+  the timing analysis of ``clk_sdram``.
+- SOFT_RESET has a sixth bit for the eth receive side, so that every reset
+  domain can be reset alone, and its requests are held 16 ``clk_eth`` instead
+  of 8, because 8 cycles (64 ns) are less than two ``ref_clk`` periods.
+- A record of a symbol in which the tapped port did not run gets zero tones
+  as well as zero samples, so that the buffer stays one record a symbol.

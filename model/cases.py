@@ -4,7 +4,7 @@ from pathlib import Path
 import numpy as np
 import yaml
 
-from model import channel, lanes
+from model import channel, host_data, lanes
 from model.fixed import PREFIX, SYMBOL
 from model.subsystem import Subsystem
 
@@ -22,6 +22,8 @@ def load(name):
     config.setdefault("ports_down", [])
     config.setdefault("events", [])
     config.setdefault("clocks", {})
+    config.setdefault("train_len_writes", [])
+    config.setdefault("held", [])
     config["name"] = name
     return config
 
@@ -29,11 +31,22 @@ def load(name):
 def training_schedule(config, count):
     schedule = [(0, 0)] * count
     for block in config["training"]:
+        length = block.get("train_len", config["train_len"])
         for offset in range(block["count"]):
             s = block["first"] + offset
             if s < count:
-                schedule[s] = (1, offset % config["train_len"])
+                schedule[s] = (1, offset % length)
     return schedule
+
+
+def train_len_per_symbol(config, count):
+    """TRAIN_LEN in force at each symbol. A host write listed from symbol s on
+    takes effect for a run that opens at s or later."""
+    lens = [config["train_len"]] * count
+    for write in sorted(config["train_len_writes"], key=lambda item: item["symbol"]):
+        for s in range(write["symbol"], count):
+            lens[s] = write["value"]
+    return lens
 
 
 def running_masks(config, count):
@@ -119,8 +132,9 @@ def write_case(config, out):
     board = [(0, 0)] + schedule + [(0, 0)]
     stream = channel.make_stream(config["seed"], config["channel_set"], board)
 
-    model = Subsystem(config["train_len"])
-    result = model.run(schedule, stream["y"][1:sent + 1], stream["tones"][1:sent + 1], running)
+    model = Subsystem(train_len_per_symbol(config, sent))
+    held = {item["version"]: item["until_symbol"] for item in config["held"]}
+    result = model.run(schedule, stream["y"][1:sent + 1], stream["tones"][1:sent + 1], running, held)
 
     words = lane_streams(config, stream, sent)
     codes = encode_lanes(config, words, schedule)
@@ -148,6 +162,12 @@ def write_case(config, out):
             text.write(f"{entry['version']} {entry['first']} {entry['last']} "
                        f"{entry['earliest']} {entry['latest']}\n")
 
+    if "host" in config:
+        host_data.write_coefficients(out / "coefficients.txt", result["sets"])
+        ports = config["host"].get("trace_ports", [0, 1, 2])
+        host_data.write_trace(out / "trace.txt", result, stream["y"][1:sent + 1][:count],
+                              stream["tones"][1:sent + 1][:count], running, ports, Subsystem.candidates)
+
     clocks = config["clocks"]
     lines = [
         ("name", config["name"]),
@@ -165,6 +185,10 @@ def write_case(config, out):
         ("tx_ppm", clocks.get("tx_ppm", 0)),
         ("drift_ppm_per_ms", clocks.get("drift_ppm_per_ms", 0)),
     ]
+    for write in config["train_len_writes"]:
+        lines.append(("train_len_write", f"{write['symbol']} {write['value']}"))
+    for item in config["held"]:
+        lines.append(("held", f"{item['version']} {item['until_symbol']}"))
     for down in config["ports_down"]:
         lines.append(("port_down", f"{down['port']} {down['first']} {down['last']}"))
     for event in config["events"]:

@@ -41,12 +41,23 @@ def all_running(mask):
     return mask == 0b111
 
 
+def train_lens(train_len, count):
+    """TRAIN_LEN per symbol from one value or a list with one value a symbol."""
+    lens = [train_len] * count if isinstance(train_len, int) else list(train_len)
+    if len(lens) < count or any(value not in (4, 8, 16) for value in lens):
+        raise ValueError("TRAIN_LEN must be 4, 8 or 16 for every symbol")
+    return lens
+
+
 def run_training(schedule, running, train_len):
     """The training state machine of the coefficient controller at symbol level.
 
     schedule holds (train, m) per symbol and running the port-running mask per
-    symbol. Returns the completed runs as (first_symbol, last_symbol) and the
-    discarded runs as (first_symbol, symbol_that_broke_it)."""
+    symbol. train_len is M, or a list of the TRAIN_LEN value at each symbol, of
+    which a run keeps the one at its opening symbol. Returns the completed runs
+    as (first_symbol, last_symbol) and the discarded runs as (first_symbol,
+    symbol_that_broke_it)."""
+    lens = train_lens(train_len, len(schedule))
     runs, discarded = [], []
     state = "free"
     first = expected = None
@@ -55,7 +66,7 @@ def run_training(schedule, running, train_len):
     for s, ((train, m), mask) in enumerate(zip(schedule, running)):
         if state == "run":
             if train and m == expected and all_running(mask):
-                if m == train_len - 1:
+                if m == lens[first] - 1:
                     if runs and s + 1 < runs[-1][1] + LATEST_USE:
                         raise ScheduleError(f"run ending at symbol {s} may find the previous set "
                                             "not yet swapped, so the denoiser start has no single time")
@@ -91,13 +102,14 @@ class Subsystem:
     set handover and subtractors."""
 
     def __init__(self, train_len=16):
-        if train_len not in (4, 8, 16):
+        if isinstance(train_len, int) and train_len not in (4, 8, 16):
             raise ValueError("TRAIN_LEN must be 4, 8 or 16")
         self.train_len = train_len
 
-    def run(self, schedule, y, tones, running):
+    def run(self, schedule, y, tones, running, held=None):
         """schedule: (train, m) per symbol; y: complex 16-bit samples (symbols, 3, 1152);
-        tones: X (symbols, 2, 3, 1024); running: port mask per symbol.
+        tones: X (symbols, 2, 3, 1024); running: port mask per symbol; held maps a
+        set version to the last symbol that HOLD may keep it from the subtractor.
 
         Returns bins, sets (with coefficients and use window) and the outputs
         per symbol: outputs[s][p] maps a set version to (zi, zq), and the key 0
@@ -107,9 +119,11 @@ class Subsystem:
         y_im = np.imag(y).astype(np.int64)
         bins = fixed.fft_rx(y_re[..., PREFIX:], y_im[..., PREFIX:])
 
-        runs, discarded = run_training(schedule, running, self.train_len)
+        lens = train_lens(self.train_len, count)
+        runs, discarded = run_training(schedule, running, lens)
         sets = []
         for first, last in runs:
+            train_len = lens[first]
             acc_re = np.zeros((3, 3, POINTS), dtype=np.int64)
             acc_im = np.zeros((3, 3, POINTS), dtype=np.int64)
             for s in range(first, last + 1):
@@ -117,11 +131,13 @@ class Subsystem:
                 for p in range(3):
                     acc_re[p], acc_im[p] = fixed.correlate(
                         (bins[0][s, p], bins[1][s, p]),
-                        (tones[s, 0, 0], tones[s, 1, 0]), m, self.train_len,
+                        (tones[s, 0, 0], tones[s, 1, 0]), m, train_len,
                         (acc_re[p], acc_im[p]))
             coef = fixed.denoise((acc_re.reshape(9, POINTS), acc_im.reshape(9, POINTS)))
             earliest, latest = set_window(last)
-            sets.append({"version": len(sets) + 1, "first": first, "last": last,
+            # A held set swaps at the first gap after HOLD clears.
+            latest = max(latest, (held or {}).get(len(sets) + 1, -1) + 2)
+            sets.append({"version": len(sets) + 1, "first": first, "last": last, "train_len": train_len,
                          "earliest": earliest, "latest": latest,
                          "acc": (acc_re, acc_im),
                          "coef": (coef[0].reshape(3, 3, POINTS), coef[1].reshape(3, 3, POINTS))})

@@ -21,6 +21,27 @@ rtl/core/denoiser.sv
 rtl/core/canceller.sv
 rtl/core/coef_ctrl.sv
 rtl/core/fdx_core.sv
+rtl/eth/eth_crc32.sv
+rtl/eth/eth_mac_rx.sv
+rtl/eth/eth_mac_tx.sv
+rtl/eth/eth_mac_core.sv
+rtl/eth/eth_mac.sv
+rtl/eth/mdio_master.sv
+rtl/eth/eth_host_rx.sv
+rtl/eth/eth_host_tx.sv
+rtl/eth/eth_request.sv
+rtl/eth/eth_host.sv
+rtl/host/bus_target.sv
+rtl/host/regs_rx.sv
+rtl/host/regs_core.sv
+rtl/host/regs_tx.sv
+rtl/host/soft_reset_ctrl.sv
+rtl/host/status_sync.sv
+rtl/host/host_regs.sv
+rtl/trace/sdram_io.sv
+rtl/trace/sdram_ctrl.sv
+rtl/trace/trace_capture.sv
+rtl/trace/trace.sv
 rtl/top/gearing_sync.sv
 rtl/top/supervisor.sv
 rtl/top/diabase_fdx_top.sv

@@ -52,7 +52,14 @@ module fdx_core #(
   output logic [15:0]         status_set_version,
   output logic [4:0]          status_train_len,
   output logic                status_hold,
-  output logic                status_denoiser_busy
+  output logic                status_denoiser_busy,
+
+  // receive bins for the trace taps
+  output logic [2:0]          fft_out_valid,
+  output logic [2:0][9:0]     fft_out_k,
+  output logic [2:0][17:0]    fft_out_i,
+  output logic [2:0][17:0]    fft_out_q,
+  output logic [2:0][15:0]    fft_out_tag
 );
 
   // RECEIVE FFTS
@@ -81,6 +88,12 @@ module fdx_core #(
       .out_tag      (fft_tag[p])
     );
   end
+
+  assign fft_out_valid = fft_valid;
+  assign fft_out_k     = fft_k;
+  assign fft_out_i     = fft_i;
+  assign fft_out_q     = fft_q;
+  assign fft_out_tag   = fft_tag;
 
   // TONE BUFFERS
   // The three FFTs run in step, so port A's bin stream addresses all three

@@ -165,8 +165,7 @@ package link_code_pkg;
 
   // DECODER LOOKUP
   // Returns {valid, value}, and for the 3b/4b part {valid, alternate 7, value}.
-  // The alternate 7 is legal after only six of the 5b/6b codes, which the
-  // caller checks.
+  // Which of the two 7 codes a 5b/6b code allows is left to the caller.
   function automatic logic [5:0] decode6(input logic [5:0] code);
     for (int x = 0; x < 32; x++) begin
       if (code == six_neg(5'(x)) || code == six_pos(5'(x)))

@@ -14,7 +14,8 @@ module link_rx
   output logic [3:0]  lane_locked,
   output logic        port_up,
   output logic        frame_error,       // pulse
-  output logic        overflow,          // sticky until reset
+  output logic        overflow,          // sticky until reset or cleared
+  input  logic        overflow_clear,    // LINK_CLEAR pulse
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -288,6 +289,8 @@ module link_rx
       frame_error  <= |lane_error;
       if (bridge_write && bridge_full_seen)
         overflow <= 1'b1;
+      else if (overflow_clear)
+        overflow <= 1'b0;
 
       case (state)
         IDLE: begin

@@ -141,6 +141,8 @@ module link_rx_lane
   logic        look_comma;
   logic        look_k28;
   logic        look_alt_neg;      // 0111, the alternate 7 at negative disparity
+  logic        look_primary_neg;  // 1110, the primary 7 at negative disparity
+  logic        look_primary_pos;  // 0001, the primary 7 at positive disparity
   disp_class_t look_class6;
   disp_class_t look_class4;
   logic [4:0]  look_age;
@@ -159,15 +161,17 @@ module link_rx_lane
   end
 
   always_ff @(posedge clk) begin
-    look_six     <= DECODE6_TABLE[char_code[9:4]*6 +: 6];
-    look_four    <= DECODE4_TABLE[char_code[3:0]*5 +: 5];
-    look_comma   <= (char_code == K28_5_NEG) || (char_code == K28_5_POS);
-    look_k28     <= (char_code[9:4] == 6'b001111) || (char_code[9:4] == 6'b110000);
-    look_alt_neg <= char_code[3:0] == 4'b0111;
-    look_class6  <= CLASS6_TABLE[char_code[9:4]*3 +: 3];
-    look_class4  <= CLASS4_TABLE[char_code[3:0]*3 +: 3];
-    look_age     <= char_age + 5'd1;
-    look_pos     <= char_pos;
+    look_six         <= DECODE6_TABLE[char_code[9:4]*6 +: 6];
+    look_four        <= DECODE4_TABLE[char_code[3:0]*5 +: 5];
+    look_comma       <= (char_code == K28_5_NEG) || (char_code == K28_5_POS);
+    look_k28         <= (char_code[9:4] == 6'b001111) || (char_code[9:4] == 6'b110000);
+    look_alt_neg     <= char_code[3:0] == 4'b0111;
+    look_primary_neg <= char_code[3:0] == 4'b1110;
+    look_primary_pos <= char_code[3:0] == 4'b0001;
+    look_class6      <= CLASS6_TABLE[char_code[9:4]*3 +: 3];
+    look_class4      <= CLASS4_TABLE[char_code[3:0]*3 +: 3];
+    look_age         <= char_age + 5'd1;
+    look_pos         <= char_pos;
   end
 
   logic [7:0]  table_byte;
@@ -177,19 +181,25 @@ module link_rx_lane
   disp_class_t table_class4;
   logic [4:0]  table_age;
   logic [1:0]  table_pos;
+  logic        alternate_neg;     // x takes the alternate 7 at negative disparity
+  logic        alternate_pos;     // x takes the alternate 7 at positive disparity
   logic        alternate_ok;
+  logic        primary_ok;
 
-  // the alternate 7 is legal after only six of the 5b/6b codes
-  assign alternate_ok = look_alt_neg ?
-                          (look_six[4:0] == 5'd17 || look_six[4:0] == 5'd18 || look_six[4:0] == 5'd20) :
-                          (look_six[4:0] == 5'd11 || look_six[4:0] == 5'd13 || look_six[4:0] == 5'd14);
+  // The alternate 7 is legal after only six of the 5b/6b codes, and after those
+  // six it replaces the primary 7 at one disparity, where the primary 7 would
+  // make a run of five.
+  assign alternate_neg = look_six[4:0] == 5'd17 || look_six[4:0] == 5'd18 || look_six[4:0] == 5'd20;
+  assign alternate_pos = look_six[4:0] == 5'd11 || look_six[4:0] == 5'd13 || look_six[4:0] == 5'd14;
+  assign alternate_ok  = look_alt_neg ? alternate_neg : alternate_pos;
+  assign primary_ok    = !(look_primary_neg && alternate_neg) && !(look_primary_pos && alternate_pos);
 
   always_ff @(posedge clk) begin
     table_byte       <= {look_four[2:0], look_six[4:0]};
     table_comma      <= look_comma;
     table_code_error <= !look_comma &&
                         (look_k28 || !look_six[5] || !look_four[4] ||
-                         (look_four[3] && !alternate_ok));
+                         (look_four[3] && !alternate_ok) || !primary_ok);
     table_class6     <= look_class6;
     table_class4     <= look_class4;
     table_age        <= look_age + 5'd1;

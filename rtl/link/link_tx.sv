@@ -13,12 +13,14 @@ module link_tx #(
   input  logic        tx_hdr_valid [3],
   input  logic [47:0] tx_hdr       [3],
   output logic [2:0]  fifo_overflow,      // sticky, clk_core
+  input  logic        fifo_overflow_clear,
 
   input  logic        clk_rx,
   input  logic        rst_queue_n,        // release queues, power-on and input clock loss only
   input  logic        mark         [3],
   input  logic [1:0]  mark_pos     [3],
   output logic [2:0]  queue_overflow,     // sticky, clk_rx
+  input  logic        queue_overflow_clear,
 
   input  logic        clk_tx,
   input  logic        rst_tx_n,
@@ -27,7 +29,9 @@ module link_tx #(
   output logic [3:0]  tx_clk_bits,
   output logic [2:0]  frame_abort,        // pulses, clk_tx
   output logic [2:0]  frame_resync,
-  output logic [2:0]  release_late        // sticky, clk_tx
+  output logic [2:0]  release_late,       // sticky, clk_tx
+  input  logic        release_late_clear,
+  output logic [2:0]  own_cadence         // clk_tx, a port sends idle frames on its own cadence
 );
 
   // The output clock is high in bits 0 and 2 of every group, so each of its
@@ -56,6 +60,7 @@ module link_tx #(
       .mark          (mark[p]),
       .mark_pos      (mark_pos[p]),
       .queue_overflow(queue_overflow[p]),
+      .queue_overflow_clear,
       .clk_tx        (clk_tx),
       .rst_tx_n      (rst_tx_n),
       .release_tx    (release_tx),
@@ -74,6 +79,7 @@ module link_tx #(
       .tx_hdr_valid (tx_hdr_valid[p]),
       .tx_hdr       (tx_hdr[p]),
       .fifo_overflow(fifo_overflow[p]),
+      .fifo_overflow_clear,
       .clk_tx       (clk_tx),
       .rst_tx_n     (rst_tx_n),
       .phase        (phase),
@@ -85,7 +91,9 @@ module link_tx #(
       .lane_q_bits  (tx_bits[2 * p + 1]),
       .frame_abort  (frame_abort[p]),
       .frame_resync (frame_resync[p]),
-      .release_late (release_late[p])
+      .release_late (release_late[p]),
+      .release_late_clear,
+      .own_cadence  (own_cadence[p])
     );
   end
 

@@ -15,6 +15,7 @@ module link_tx_port
   input  logic        tx_hdr_valid,
   input  logic [47:0] tx_hdr,
   output logic        fifo_overflow,       // sticky, clk_core
+  input  logic        fifo_overflow_clear,
 
   input  logic        clk_tx,
   input  logic        rst_tx_n,
@@ -27,7 +28,9 @@ module link_tx_port
   output logic [3:0]  lane_q_bits,
   output logic        frame_abort,         // pulse at the end of an aborted frame
   output logic        frame_resync,        // pulse at a RESYNC frame
-  output logic        release_late         // sticky, a release waited for a frame
+  output logic        release_late,        // sticky, a release waited for a frame
+  input  logic        release_late_clear,
+  output logic        own_cadence          // idle frames on the own cadence
 );
 
   localparam logic [3:0] REASON_NONE     = 4'd0;
@@ -171,6 +174,8 @@ module link_tx_port
       fifo_overflow <= 1'b0;
     else if ((tx_valid && buffer_full && buffer_ready) || (tx_hdr_valid && hdr_full && hdr_ready_core))
       fifo_overflow <= 1'b1;
+    else if (fifo_overflow_clear)
+      fifo_overflow <= 1'b0;
   end
 
   // HEAD REGISTERS
@@ -235,6 +240,8 @@ module link_tx_port
       own_mode <= !marks_active || !input_up;
     end
   end
+
+  assign own_cadence = own_mode;
 
   // SLOT TIMING
   // Characters go out in slots at phases 0 and 2, which are at least two
@@ -519,6 +526,8 @@ module link_tx_port
         pending <= 1'b1;
       if ((pending || release_tx) && busy)
         release_late <= 1'b1;
+      else if (release_late_clear)
+        release_late <= 1'b0;
 
       if (discard && drop_check)
         discard <= discard_more;

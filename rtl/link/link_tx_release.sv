@@ -9,6 +9,7 @@ module link_tx_release #(
   input  logic       mark,
   input  logic [1:0] mark_pos,
   output logic       queue_overflow,     // sticky, clk_rx
+  input  logic       queue_overflow_clear,
 
   input  logic       clk_tx,
   input  logic       rst_tx_n,
@@ -64,6 +65,9 @@ module link_tx_release #(
       active_rx      <= 1'b0;
       queue_overflow <= 1'b0;
     end else begin
+      if (queue_overflow_clear)
+        queue_overflow <= 1'b0;
+
       // release level, high for STRETCH clocks
       if (stretch_count != 3'd0)
         stretch_count <= stretch_count - 3'd1;

@@ -1,6 +1,14 @@
 // Top level of the canceller prototype: I/O cells, clocks, resets, links and the subsystem.
 module diabase_fdx_top #(
-  parameter int TRAIN_LEN_RESET = 16
+  parameter int          TRAIN_LEN_RESET   = 16,
+  parameter int          TRACE_RECORDS     = 3855,
+  parameter int          PHY_RESET_CYCLES  = 1_250_000,   // 10 ms
+  parameter int          PHY_WAKE_CYCLES   = 625_000,     // 5 ms
+  parameter int          MDIO_POLL_CYCLES  = 125_000,     // 1 ms
+  parameter int          SDRAM_INIT_CYCLES = 20_000,      // 200 us
+  parameter logic [47:0] MAC_ADDRESS       = 48'h02_00_00_00_fd_01,
+  parameter logic [31:0] IP_ADDRESS        = 32'hc0_a8_01_32,
+  parameter logic [15:0] UDP_PORT          = 16'd4660
 ) (
   // INPUT LINK
   input  logic        rx_clk,
@@ -35,27 +43,20 @@ module diabase_fdx_top #(
   output logic [3:0]  eth_txd,
   input  logic        eth_rxc,
   input  logic        eth_rx_ctl,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]  eth_rxd,        // read by the MAC once it lands
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]  eth_rxd,
   output logic        eth_mdc,
   inout  wire         eth_mdio,
   output logic        eth_rst_n
 );
 
-  // Register-bus reset requests (rx, core, tx, eth); held at zero until the
-  // host unit drives them, and forced by the testbench.
-  logic [3:0] soft_reset;
-  assign soft_reset = 4'b0000;
+  // Domain reset requests of the host: rx, core, tx, eth, sdram, eth receive side
+  logic [5:0] soft_reset;
 
   // CLOCKS
   // Unused PLL and delay outputs are left open on purpose.
   /* verilator lint_off PINCONNECTEMPTY */
   logic eclk_rx, clk_rx, clk_core, core_pll_lock;
   logic eclk_tx_pll, eclk_tx, clk_tx, clk_sdram, tx_pll_lock;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic clk_sdram_capture;   // read clock of the SDRAM controller, not built yet
-  /* verilator lint_on UNUSEDSIGNAL */
   logic clk_eth, clk_eth_txc, eth_pll_lock;
   logic rx_eclk_stop, rx_div_reset, tx_eclk_stop, tx_div_reset;
 
@@ -92,12 +93,12 @@ module diabase_fdx_top #(
     .CLKI_DIV(1), .CLKFB_DIV(12), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(8), .CLKOS2_FPHASE(0)
+    .CLKOS2_ENABLE("DISABLED")
   ) u_pll_tx (
     .CLKI(ref_clk), .CLKFB(eclk_tx_pll), .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(eclk_tx_pll), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_capture), .CLKOS3(),
+    .CLKOP(eclk_tx_pll), .CLKOS(clk_sdram), .CLKOS2(), .CLKOS3(),
     .LOCK(tx_pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -133,9 +134,7 @@ module diabase_fdx_top #(
   logic ref_rst_n, rx_run, core_run, tx_run, input_up;
   /* verilator lint_on SYNCASYNCNET */
   logic rst_rx_n, rst_queue_n, rst_core_n, por_core_n, rst_tx_n;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic rst_eth_n;           // reset of the MAC, not built yet
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic rst_eth_n, rst_eth_rx_n, rst_sdram_n;
   logic rx_toggle;
   logic [7:0] relock_count;
 
@@ -157,6 +156,10 @@ module diabase_fdx_top #(
   reset_sync u_por_reset  (.clk(clk_core), .rst_in_n(ref_rst_n),                 .rst_out_n(por_core_n));
   reset_sync u_tx_reset   (.clk(clk_tx),   .rst_in_n(tx_run   & ~soft_reset[2]), .rst_out_n(rst_tx_n));
   reset_sync u_eth_reset  (.clk(clk_eth),  .rst_in_n(eth_pll_lock & ref_rst_n & ~soft_reset[3]), .rst_out_n(rst_eth_n));
+  reset_sync u_eth_rx_reset (.clk(eth_rxc), .rst_in_n(ref_rst_n & ~soft_reset[3] & ~soft_reset[5]),
+                             .rst_out_n(rst_eth_rx_n));
+  reset_sync u_sdram_reset (.clk(clk_sdram), .rst_in_n(tx_pll_lock & ref_rst_n & ~soft_reset[4]),
+                            .rst_out_n(rst_sdram_n));
 
   // The toggle runs free of the rx domain reset so that the supervisor sees
   // the forwarded clock before it releases anything.
@@ -217,6 +220,8 @@ module diabase_fdx_top #(
   logic [3:0]  br_m [3];
   logic [15:0] br_y_i [3], br_y_q [3], br_x_i [3], br_x_q [3];
   logic [9:0]  br_level [3];
+  logic        overflow_clear, queue_overflow_clear, fifo_overflow_clear, release_late_clear;
+  logic [2:0]  own_cadence;
 
   for (genvar port = 0; port < 3; port++) begin : g_link_rx
     link_rx #(.PORT(2'(port))) u_link_rx (
@@ -229,7 +234,8 @@ module diabase_fdx_top #(
       .br_pop(br_pop[port]), .br_valid(br_valid[port]), .br_start(br_start[port]),
       .br_stop(br_stop[port]), .br_train(br_train[port]), .br_m(br_m[port]),
       .br_y_i(br_y_i[port]), .br_y_q(br_y_q[port]), .br_x_i(br_x_i[port]), .br_x_q(br_x_q[port]),
-      .br_level(br_level[port])
+      .br_level(br_level[port]),
+      .overflow_clear
     );
   end
 
@@ -281,7 +287,15 @@ module diabase_fdx_top #(
   logic [15:0]      status_set_version;
   logic [4:0]       status_train_len;
   logic [35:0]      host_rd_data;
-  logic             host_rd_ack;
+  logic             host_rd_ack, host_rd_en, host_rd_bank;
+  logic [1:0]       host_rd_port, host_rd_resp;
+  logic [9:0]       host_rd_addr;
+  logic             reg_train_len_we, reg_hold_we, reg_hold, reg_coef_clear;
+  logic [4:0]       reg_train_len;
+  logic [2:0]       fft_out_valid;
+  logic [2:0][9:0]  fft_out_k;
+  logic [2:0][17:0] fft_out_i, fft_out_q;
+  logic [2:0][15:0] fft_out_tag;
 
   for (genvar port = 0; port < 3; port++) begin : g_core_in
     assign core_y_i[port] = smp_y_i[port];
@@ -295,12 +309,12 @@ module diabase_fdx_top #(
     .smp_valid, .smp_index, .smp_symbol, .smp_train, .smp_m, .smp_port_valid,
     .smp_y_i(core_y_i), .smp_y_q(core_y_q), .smp_x_i(core_x_i), .smp_x_q(core_x_q),
     .tx_valid, .tx_first, .tx_symbol, .tx_z_i, .tx_z_q, .tx_hdr_valid, .tx_hdr,
-    .host_rd_en(1'b0), .host_rd_port(2'd0), .host_rd_resp(2'd0), .host_rd_bank(1'b0),
-    .host_rd_addr(10'd0), .host_rd_data, .host_rd_ack,
-    .reg_train_len_we(1'b0), .reg_train_len(5'd0), .reg_hold_we(1'b0), .reg_hold(1'b0),
-    .reg_coef_clear(1'b0),
+    .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank,
+    .host_rd_addr, .host_rd_data, .host_rd_ack,
+    .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
     .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
-    .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy
+    .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
+    .fft_out_valid, .fft_out_k, .fft_out_i, .fft_out_q, .fft_out_tag
   );
 
   // LINK TRANSMIT
@@ -332,108 +346,99 @@ module diabase_fdx_top #(
     .clk_rx, .rst_queue_n, .mark, .mark_pos, .queue_overflow,
     .clk_tx, .rst_tx_n, .input_up(input_up_tx),
     .tx_bits(tx_bits[0:5]), .tx_clk_bits(tx_bits[6]),
-    .frame_abort, .frame_resync, .release_late
+    .frame_abort, .frame_resync, .release_late,
+    .fifo_overflow_clear, .queue_overflow_clear, .release_late_clear, .own_cadence
   );
 
-  // STATUS
+  // TRACE
+  logic        trace_reg_we, trace_armed;
+  logic [2:0]  trace_reg_addr;
+  logic [31:0] trace_reg_wdata, trace_reg_rdata;
+  logic        trace_rd_req, trace_rd_ack, trace_rd_valid, trace_rd_pop;
+  logic [22:0] trace_rd_addr;
+  logic [8:0]  trace_rd_count;
+  logic [31:0] trace_rd_data;
+
+  trace #(.RECORDS(TRACE_RECORDS), .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)) u_trace (
+    .clk_core, .rst_core_n, .por_core_n, .sample_phase,
+    .smp_valid, .smp_index, .smp_symbol, .smp_port_valid,
+    .smp_y_i(core_y_i), .smp_y_q(core_y_q), .smp_x_i(core_x_i), .smp_x_q(core_x_q),
+    .bin_valid(fft_out_valid), .bin_k(fft_out_k), .bin_i(fft_out_i), .bin_q(fft_out_q), .bin_tag(fft_out_tag),
+    .tx_valid, .tx_first, .tx_symbol, .tx_z_i, .tx_z_q, .tx_hdr_valid, .tx_hdr,
+    .status_set_version, .status_train_state,
+    .trig_in, .trig_out,
+    .reg_we(trace_reg_we), .reg_addr(trace_reg_addr), .reg_wdata(trace_reg_wdata), .reg_rdata(trace_reg_rdata),
+    .armed(trace_armed),
+    .clk_sdram, .rst_sdram_n,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .clk_eth, .rst_eth_n,
+    .rd_req(trace_rd_req), .rd_addr(trace_rd_addr), .rd_count(trace_rd_count),
+    .rd_ack(trace_rd_ack), .rd_valid(trace_rd_valid), .rd_data(trace_rd_data), .rd_pop(trace_rd_pop)
+  );
+
+  // REGISTER TARGETS
+  logic        bus_req, bus_write, bus_ack;
+  logic [31:0] bus_addr, bus_wdata, bus_rdata;
+  logic [1:0]  bus_status;
+  logic [15:0] eth_status;
+  logic        sdram_in_reset, trace_busy;
+  logic [5:0]  soft_reset_req;
+
+  host_regs u_host_regs (
+    .clk_eth, .rst_eth_n,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata,
+    .eth_status, .sdram_in_reset, .trace_busy,
+    .ref_clk, .ref_rst_n, .input_up, .core_pll_lock, .tx_pll_lock, .relock_count,
+    .soft_reset_req, .soft_reset,
+    .rst_sdram_n,
+    .clk_rx, .rst_rx_n,
+    .lane_locked, .port_up, .rx_frame_error, .bridge_overflow,
+    .overflow_clear, .queue_overflow_clear,
+    .clk_core, .rst_core_n,
+    .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
+    .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank, .host_rd_addr, .host_rd_data, .host_rd_ack,
+    .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
+    .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
+    .smp_port_valid, .bridge_error, .smp_symbol,
+    .trace_reg_we, .trace_reg_addr, .trace_reg_wdata, .trace_reg_rdata, .trace_armed,
+    .fifo_overflow_clear,
+    .clk_tx, .rst_tx_n,
+    .fifo_overflow, .queue_overflow, .release_late, .frame_abort, .frame_resync, .own_cadence,
+    .release_late_clear
+  );
+
+  // ETHERNET HOST
+  eth_host #(
+    .MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT),
+    .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .PHY_WAKE_CYCLES(PHY_WAKE_CYCLES),
+    .MDIO_POLL_CYCLES(MDIO_POLL_CYCLES), .RECORDS(TRACE_RECORDS)
+  ) u_eth_host (
+    .clk_eth, .clk_eth90(clk_eth_txc), .rst_eth_n,
+    .eth_rxc, .rst_eth_rx_n, .eth_rx_ctl, .eth_rxd,
+    .eth_txc, .eth_tx_ctl, .eth_txd,
+    .eth_mdc, .eth_mdio, .eth_rst_n,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata,
+    .rd_req(trace_rd_req), .rd_addr(trace_rd_addr), .rd_count(trace_rd_count),
+    .rd_ack(trace_rd_ack), .rd_valid(trace_rd_valid), .rd_data(trace_rd_data), .rd_pop(trace_rd_pop),
+    .trace_busy, .sdram_in_reset,
+    .eth_status, .soft_reset_req
+  );
+
+  // STATUS LEDS
   logic [2:0] ports_running;
-  logic       trig_sync, eth_rx_seen;
+  logic       armed_ref;
   logic [3:0] status_ref;
 
   sync_bits #(.WIDTH(5)) u_status_sync (
     .clk(ref_clk), .rst_n(ref_rst_n),
-    .d({smp_port_valid, status_coef_valid, trig_in}),
-    .q({ports_running, status_ref[2], trig_sync})
+    .d({smp_port_valid, status_coef_valid, trace_armed}),
+    .q({ports_running, status_ref[2], armed_ref})
   );
 
-  // RGMII receive activity, stretched for the LED until the MAC lands
-  logic        rst_eth_rx_n, eth_rx_toggle;
-  logic        eth_rx_toggle_ref, eth_rx_toggle_last;
-  logic [21:0] eth_rx_stretch;
-
-  reset_sync u_eth_rx_reset (.clk(eth_rxc), .rst_in_n(ref_rst_n), .rst_out_n(rst_eth_rx_n));
-
-  always_ff @(posedge eth_rxc or negedge rst_eth_rx_n) begin
-    if (!rst_eth_rx_n)
-      eth_rx_toggle <= 1'b0;
-    else if (eth_rx_ctl)
-      eth_rx_toggle <= ~eth_rx_toggle;
-  end
-
-  sync_bits u_eth_rx_sync (.clk(ref_clk), .rst_n(ref_rst_n), .d(eth_rx_toggle), .q(eth_rx_toggle_ref));
-
-  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
-    if (!ref_rst_n) begin
-      eth_rx_toggle_last <= 1'b0;
-      eth_rx_stretch     <= '0;
-    end else begin
-      eth_rx_toggle_last <= eth_rx_toggle_ref;
-      if (eth_rx_toggle_ref != eth_rx_toggle_last)
-        eth_rx_stretch <= '1;
-      else if (eth_rx_stretch != '0)
-        eth_rx_stretch <= eth_rx_stretch - 1'b1;
-    end
-  end
-
-  assign eth_rx_seen   = eth_rx_stretch != '0;
   assign status_ref[0] = input_up;
   assign status_ref[1] = &ports_running;
-  assign status_ref[3] = eth_rx_seen;
-  assign status       = status_ref;
-  assign trig_out     = trig_sync;
-
-  // REGISTER BUS STATUS
-  // Status and error flags are read by the host unit's register bus, which is
-  // not built yet, so they end here for now.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [112:0] host_status;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign host_status = {
-    relock_count, status_train_state, status_shadow_state, status_active_bank,
-    status_hold, status_denoiser_busy, status_set_version, status_train_len,
-    host_rd_data, host_rd_ack, fifo_overflow, queue_overflow, frame_abort,
-    frame_resync, release_late, bridge_error,
-    lane_locked[0], lane_locked[1], lane_locked[2],
-    port_up[0], port_up[1], port_up[2],
-    rx_frame_error[0], rx_frame_error[1], rx_frame_error[2],
-    bridge_overflow[0], bridge_overflow[1], bridge_overflow[2]
-  };
-
-  // SDRAM, HELD IDLE
-  // Command inhibit with the clock stopped and the data bus released.
-  ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b0), .SCLK(clk_sdram), .RST(1'b0), .Q(sdram_clk));
-
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] sdram_dq_in;   // read by the trace unit once it lands
-  /* verilator lint_on UNUSEDSIGNAL */
-  // The bus is released through bidirectional pads. A plain 'z assignment
-  // reaches the netlist as an undriven output, so the pads are instantiated.
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_sdram_dq
-    BB u_dq (.I(1'b0), .T(1'b1), .O(sdram_dq_in[bit_index]), .B(sdram_dq[bit_index]));
-  end
-
-  // RGMII, HELD IDLE
-  // The PHY is held in reset and the MAC sends nothing.
-  ODDRX1F u_eth_txc (.D0(1'b0), .D1(1'b0), .SCLK(clk_eth_txc), .RST(1'b0), .Q(eth_txc));
-
-  assign eth_tx_ctl = 1'b0;
-  assign eth_txd    = '0;
-  assign eth_mdc    = 1'b0;
-  assign eth_rst_n  = 1'b0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic eth_mdio_in;          // read by the MAC once it lands
-  /* verilator lint_on UNUSEDSIGNAL */
-  BB u_mdio (.I(1'b0), .T(1'b1), .O(eth_mdio_in), .B(eth_mdio));
+  assign status_ref[3] = armed_ref;
+  assign status        = status_ref;
 
 endmodule

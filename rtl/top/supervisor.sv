@@ -92,8 +92,7 @@ module supervisor #(
           if (!core_lock) begin
             state <= WAIT;
           end else if (settle_count == SETTLE_CYCLES[$bits(settle_count)-1:0]) begin
-            state        <= RUN;
-            relock_count <= relock_count + 1'b1;
+            state <= RUN;
           end
         end
         RUN: begin
@@ -104,6 +103,8 @@ module supervisor #(
             lock_count <= '0;
             rx_run     <= 1'b0;
             core_run   <= 1'b0;
+            if (relock_count != '1)
+              relock_count <= relock_count + 1'b1;
           end
         end
         default: state <= WAIT;

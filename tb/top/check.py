@@ -382,7 +382,7 @@ def check(case_dir, run_dir, config, flags_required=False):
                 problems.append(f"source valid {fields['source']:03b} not {mask:03b}")
             if not fields["coef_valid"]:
                 problems.append("coef valid clear")
-            if fields["hold"]:
+            if fields["hold"] and not windows.covers(when - LATENCY_LIMIT, when, "hold"):
                 problems.append("hold set")
             if train is not None and fields["train"] != train:
                 problems.append(f"training {fields['train']} not {train}")

@@ -12,8 +12,8 @@ SIM_TIMEOUT=${SIM_TIMEOUT:-5400}
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
 
-CI_SCENARIOS="smoke start_word8 resets clockloss portdown skew ppm"
-LONG_SCENARIOS="full swapreset"
+CI_SCENARIOS="smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets"
+LONG_SCENARIOS="full swapreset host_train_len host_trace_long"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 
 # BUILD
@@ -35,7 +35,9 @@ build() {
         done < "$FILES"
         sources+=("$ROOT"/sim/ecp5/*.v)
     fi
-    sources=("$TB/tb_code_pkg.sv" "${sources[@]}" "$TB/tb_lane_monitor.sv" "$TB/tb_top.sv")
+    sources=("$TB/tb_code_pkg.sv" "${sources[@]}" "$ROOT/tb/models/sdram_model.sv"
+             "$ROOT/tb/models/mdio_phy_model.sv" "$ROOT/tb/models/rgmii_host_model.sv"
+             "$TB/tb_lane_monitor.sv" "$TB/tb_top.sv")
 
     if [ -x "$dir/Vtb_top" ] && [ -z "$(find "${sources[@]}" "$FILES" -newer "$dir/Vtb_top" 2>/dev/null)" ]; then
         echo "$dir/Vtb_top"
@@ -91,8 +93,15 @@ simulate() {
     fi
     local checks=()
     [ "$dut" = rtl ] && checks=(--flags)
+    local host=0
+    [ -f "$run_dir/host.txt" ] && host=1
+    # Host-requested resets and HOLD open their lane windows at the logged times.
+    [ $host = 1 ] && python3 "$TB/check_host.py" windows --run "$run_dir" --config "$run_dir/config.json"
     python3 "$TB/check.py" --case "$case_dir" --run "$run_dir" --config "$run_dir/config.json" "${checks[@]}"
     local verdict=$?
+    if [ $host = 1 ]; then
+        python3 "$TB/check_host.py" check --case "$case_dir" --run "$run_dir" || verdict=1
+    fi
     [ $status -ne 0 ] && return 1
     return $verdict
 }
@@ -151,6 +160,7 @@ selftest() {
         "$TB/tb_code_pkg.sv" "$TB/tb_code_table.sv" > "$dir/build.log" 2>&1 &&
         "$dir/Vtb_code_table" > "$dir/table.txt" &&
         python3 "$TB/code_check.py" "$dir/table.txt" || failed=1
+    python3 "$TB/check_host.py" selftest || failed=1
 
     make_case smoke || return 1
     local binary

@@ -5,6 +5,8 @@ from pathlib import Path
 
 import yaml
 
+import host_script
+
 ROOT = Path(__file__).resolve().parents[2]
 US = 1_000_000
 BIT_PS = 1e6 / 600
@@ -23,6 +25,14 @@ CASES = {
     "clockloss": "tb_clockloss",
     "portdown": "tb_portdown",
     "swapreset": "tb_swapreset",
+    "stopboundary": "tb_stopboundary",
+    "skewlimit": "tb_skewlimit",
+    "host_regs": "host_regs",
+    "host_coef": "host_coef",
+    "host_trace": "host_trace",
+    "host_resets": "host_resets",
+    "host_train_len": "host_train_len",
+    "host_trace_long": "host_trace_long",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.
@@ -32,8 +42,11 @@ RECOVERY = {
     "tx": (2, {"abort", "idle", "missing", "line_errors"}),
     "clock_stop": (3, {"abort", "idle", "missing", "count_change", "late_swap"}),
     "lane_dead": (3, {"abort", "idle", "missing", "count_change", "late_swap"}),
+    "eth": (0, set()),
+    "sdram": (0, set()),
+    "eth_rx": (0, set()),
 }
-DOMAINS = {"rx": 0, "core": 1, "tx": 2, "eth": 3}
+DOMAINS = {"rx": 0, "core": 1, "tx": 2, "eth": 3, "sdram": 4, "eth_rx": 5}
 
 
 def load_yaml(case):
@@ -162,6 +175,14 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
              "min_data_frames": int(bench.get("min_data_frames", 1))}
     with open(run_dir / "config.json", "w") as out:
         json.dump(check, out, indent=1)
+    host = config.get("host")
+    if host:
+        script = host_script.build(host, int(config.get("seed", 1)), symbol_end, int(config["train_len"]))
+        (run_dir / "host.txt").write_text(script.text())
+        with open(run_dir / "host_expect.json", "w") as out:
+            json.dump({"expect": script.expect, "checks": script.checks, "windows": script.windows}, out)
+        plusargs.append(f"+host={run_dir / 'host.txt'}")
+        plusargs.append(f"+host_timeout_us={host.get('timeout_us', 150)}")
     with open(run_dir / "plusargs.txt", "w") as out:
         out.write("\n".join(plusargs) + "\n")
     return config

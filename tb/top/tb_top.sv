@@ -3,6 +3,11 @@
 
 module tb_top;
   parameter int TRAIN_LEN = 16;
+  parameter int TRACE_RECORDS = 40;
+  parameter int PHY_RESET_CYCLES = 1_250;         // 10 us of clk_eth
+  parameter int PHY_WAKE_CYCLES = 1_250;          // 10 us
+  parameter int MDIO_POLL_CYCLES = 2_500;         // 20 us
+  parameter int SDRAM_INIT_CYCLES = 10_200;       // 102 us of clk_sdram
 
   localparam real BIT_PS = 1.0e6 / 600.0;        // input and output lanes, 600 Mb/s
   localparam real REF_PERIOD_PS = 40000.0;
@@ -17,7 +22,7 @@ module tb_top;
   wire  [5:0]  tx_lane;
   logic        ref_clk = 0;
   logic        rst_n = 0;
-  logic        trig_in = 0;
+  wire         trig_in;
   wire         trig_out;
   wire  [3:0]  status;
   wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
@@ -27,17 +32,40 @@ module tb_top;
   wire  [31:0] sdram_dq;
   wire         eth_txc, eth_tx_ctl;
   wire  [3:0]  eth_txd;
-  logic        eth_rxc = 0;
-  logic        eth_rx_ctl = 0;
-  logic [3:0]  eth_rxd = '0;
+  wire         eth_rxc, eth_rx_ctl;
+  wire  [3:0]  eth_rxd;
   wire         eth_mdc, eth_mdio, eth_rst_n;
 
-  diabase_fdx_top #(.TRAIN_LEN_RESET(TRAIN_LEN)) dut (
+  pullup (eth_mdio);
+
+  diabase_fdx_top #(
+    .TRAIN_LEN_RESET(TRAIN_LEN), .TRACE_RECORDS(TRACE_RECORDS),
+    .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .PHY_WAKE_CYCLES(PHY_WAKE_CYCLES),
+    .MDIO_POLL_CYCLES(MDIO_POLL_CYCLES), .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)
+  ) dut (
     .rx_clk, .rx_lane, .tx_clk, .tx_lane, .ref_clk, .rst_n, .trig_in, .trig_out, .status,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
     .eth_txc, .eth_tx_ctl, .eth_txd, .eth_rxc, .eth_rx_ctl, .eth_rxd,
     .eth_mdc, .eth_mdio, .eth_rst_n
+  );
+
+  // BOARD MODELS
+  // The read data of the SDRAM comes back 3.4 ns later than at the part's pins: clock
+  // out 1.0 and board 0.7, data board 0.7 and input 1.0, as in the SDRAM read budget.
+  sdram_model #(.BOARD_NS(3.4)) sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  // The PHY wakes in half the time that the design waits, and links 10 us after the
+  // auto-negotiation restart, so the shortened waits still exercise the order.
+  mdio_phy_model #(.PHY_ADDRESS(0), .LINK_US(10.0), .WAKE_US(PHY_WAKE_CYCLES * 0.004)) phy (
+    .mdc(eth_mdc), .mdio(eth_mdio), .rst_n(eth_rst_n)
+  );
+
+  rgmii_host_model #(.PERIOD_PS(ETH_PERIOD_PS)) host (
+    .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd, .trig(trig_in)
   );
 
   // OUTPUT MONITORS
@@ -46,7 +74,8 @@ module tb_top;
   end
 
   // SETTINGS
-  string case_dir, out_dir, events_path;
+  string case_dir, out_dir, events_path, host_script;
+  int  host_log = 0;
   real rx_ppm = 0.0, rx_drift_ppm = 0.0, rx_drift_us = 1000.0, rx_ramp_ppm_ms = 0.0;
   real ref_ppm = 0.0, ref_drift_ppm = 0.0, ref_drift_us = 1000.0, ref_ramp_ppm_ms = 0.0;
   real start_ps = 200000.0;
@@ -85,6 +114,36 @@ module tb_top;
     read_lane_settings();
     log_file = $fopen({out_dir, "/input.txt"}, "w");
     if (log_file == 0) $fatal(1, "cannot write to %s", out_dir);
+
+    // host side
+    host.ppm = real_arg("eth_ppm", 0.0);
+    host.timeout_us = real_arg("host_timeout_us", 200.0);
+    sdram.postpone = int'(real_arg("sdram_postpone", 8.0));
+    if ($value$plusargs("host=%s", host_script)) begin
+      host_log = $fopen({out_dir, "/host.log"}, "w");
+      if (host_log == 0) $fatal(1, "cannot write %s/host.log", out_dir);
+      host.log_file = host_log;
+      phy.log_file = host_log;
+      sdram.log_file = host_log;
+    end
+  end
+
+  initial begin
+    #4;
+    if (host_script.len() > 0) host.run_script(host_script);
+  end
+
+  // The design's flops start with random values here, where the device's global set
+  // and reset would clear them, so the models look at the pins only from the first
+  // release of the board reset on.
+  initial begin
+    sdram.enabled = 0;
+    phy.enabled = 0;
+    host.enabled = 0;
+    @(posedge rst_n);
+    sdram.enabled = 1;
+    phy.enabled = 1;
+    host.enabled = 1;
   end
 
   // OSCILLATORS
@@ -231,12 +290,6 @@ module tb_top;
     end
   end
 
-  // PHY RECEIVE CLOCK
-  initial forever begin
-    #(longint'(ETH_PERIOD_PS / 2.0));
-    eth_rxc = !eth_rxc;
-  end
-
   // STATUS PINS
   always @(status) if (log_file != 0) $fwrite(log_file, "status %0d %b\n", $time, status);
 
@@ -263,8 +316,22 @@ module tb_top;
   bit finished = 0;
 
   task automatic finish_run(string why);
+    int model_errors;
     if (finished) return;
     finished = 1;
+
+    // board models
+    if (host_script.len() > 0 && !host.script_done)
+      host.fail($sformatf("host script stopped at line %0d by the end of the run", host.script_line));
+    sdram.report();
+    phy.report();
+    host.report();
+    model_errors = sdram.errors + phy.errors + host.errors;
+    $display("MODELS sdram %0d mdio %0d host %0d", sdram.errors, phy.errors, host.errors);
+    if (model_errors != 0) $display("MODEL ERRORS %0d, the board models saw protocol or timing violations", model_errors);
+    $fwrite(log_file, "models %0d %0d %0d %0d\n", $time, sdram.errors, phy.errors, host.errors);
+    if (host_log != 0) $fclose(host_log);
+
     $fwrite(log_file, "input_bits %0d %0d\n", input_bits_checked, input_bits_wrong);
     $fwrite(log_file, "end %0d %s\n", $time, why);
     for (int s = 0; s < symbol_end.size(); s++)

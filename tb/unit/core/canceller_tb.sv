@@ -217,6 +217,38 @@ module canceller_tb;
     return v > 32767 ? 32767 : (v < -32768 ? -32768 : v);
   endfunction
 
+  // OUTPUT CLIPS
+  // The rounded sum is rebuilt from the last pipeline stage, and a clipped tone
+  // must leave at the limit one clock later.
+  int clips_high = 0, clips_low = 0;
+
+  for (genvar p = 0; p < 3; p++) begin : g_clips
+    int due_i = 0, due_q = 0;
+
+    function automatic int rounded_side(logic signed [39:0] total);
+      longint rounded;
+      rounded = (longint'(total) + 32768) >>> 16;
+      return rounded > 32767 ? 32767 : (rounded < -32768 ? -32768 : 0);
+    endfunction
+
+    always @(posedge clk) begin
+      if (due_i != 0 && int'(signed'(tx_z_i[p])) != due_i ||
+          due_q != 0 && int'(signed'(tx_z_q[p])) != due_q) begin
+        if (errors < 10) $display("port %0d: clipped tone %0d %0d, want %0d %0d", p,
+                                  signed'(tx_z_i[p]), signed'(tx_z_q[p]), due_i, due_q);
+        errors++;
+      end
+      due_i = 0;
+      due_q = 0;
+      if (rst_n && g_dut[p].dut.ctl[8].valid) begin
+        due_i = rounded_side(g_dut[p].dut.total_i8);
+        due_q = rounded_side(g_dut[p].dut.total_q8);
+        clips_high += int'(due_i > 0) + int'(due_q > 0);
+        clips_low += int'(due_i < 0) + int'(due_q < 0);
+      end
+    end
+  end
+
   // HOST READBACK
   // Reads every word of both banks on all ports while the bins run.
   int host_reads = 0;
@@ -288,8 +320,12 @@ module canceller_tb;
       end
       expected_tones += tones_seen[p];
     end
-    $display("canceller_tb: %0d tones and %0d host reads checked, %0d errors",
-             expected_tones, host_reads, errors);
+    if (clips_high == 0 || clips_low == 0) begin
+      $display("tones clipped %0d times high and %0d low, both are needed", clips_high, clips_low);
+      errors++;
+    end
+    $display("canceller_tb: %0d tones and %0d host reads checked, %0d clipped high, %0d low, %0d errors",
+             expected_tones, host_reads, clips_high, clips_low, errors);
     if (errors != 0) $fatal(1, "canceller_tb FAILED");
     $display("canceller_tb PASSED");
     $finish;

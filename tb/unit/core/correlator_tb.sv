@@ -115,6 +115,49 @@ module correlator_tb;
     end
   endtask
 
+  // ACCUMULATOR CLIPS
+  // The sum is rebuilt from the pipeline, and a clipped half must reach the RAM
+  // word at the limit one clock later.
+  int clips_high = 0, clips_low = 0;
+  logic [35:0] clip_word [3] = '{default: '0};
+  logic [35:0] clip_mask [3] = '{default: '0};
+
+  function automatic int unsigned half_sum(logic signed [23:0] t, logic negate, logic first,
+                                           logic signed [17:0] previous, output logic [17:0] limit);
+    longint sum;
+    sum = (negate ? -longint'(t) : longint'(t)) + (first ? 0 : longint'(previous));
+    limit = sum > 131071 ? 18'h1ffff : 18'h20000;
+    return sum > 131071 ? 1 : (sum < -131072 ? 2 : 0);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int q = 0; q < 3; q++) begin
+      if ((dut.new_word[q] & clip_mask[q]) != clip_word[q]) begin
+        if (errors < 10) $display("accumulator %0d: clipped word %h, want %h under %h", q,
+                                  dut.new_word[q], clip_word[q], clip_mask[q]);
+        errors++;
+      end
+      clip_word[q] = '0;
+      clip_mask[q] = '0;
+      if (rst_n && dut.valid[4]) begin
+        int unsigned side;
+        logic [17:0] limit;
+        side = half_sum(dut.t_i4, dut.negative[q], dut.ctl[4].first, dut.acc_word[q][35:18], limit);
+        if (side != 0) begin
+          clip_word[q][35:18] = limit;
+          clip_mask[q][35:18] = '1;
+          if (side == 1) clips_high++; else clips_low++;
+        end
+        side = half_sum(dut.t_q4, dut.negative[q], dut.ctl[4].first, dut.acc_word[q][17:0], limit);
+        if (side != 0) begin
+          clip_word[q][17:0] = limit;
+          clip_mask[q][17:0] = '1;
+          if (side == 1) clips_high++; else clips_low++;
+        end
+      end
+    end
+  end
+
   initial begin
     bit break_first;
     int gap, runs;
@@ -144,7 +187,13 @@ module correlator_tb;
       errors++;
     end
 
-    $display("correlator_tb: %0d symbols, %0d accumulated, %0d errors", symbols, runs, errors);
+    if (clips_high == 0 || clips_low == 0) begin
+      $display("accumulators clipped %0d times high and %0d low, both are needed", clips_high, clips_low);
+      errors++;
+    end
+
+    $display("correlator_tb: %0d symbols, %0d accumulated, %0d clipped high, %0d low, %0d errors",
+             symbols, runs, clips_high, clips_low, errors);
     if (errors != 0) $fatal(1, "correlator_tb FAILED");
     $display("correlator_tb PASSED");
     $finish;

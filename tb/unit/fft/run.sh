@@ -25,6 +25,7 @@ verilator --lint-only -Wall -Irtl/common $rtl rtl/fft/fft_rx.sv --top-module fft
 python3 tb/unit/fft/make_vectors.py --unit sdf --out $out/sdf --seed $seed || fail "sdf vectors"
 python3 tb/unit/fft/make_vectors.py --unit rx --out $out/rx --seed $seed || fail "rx vectors"
 python3 tb/unit/fft/make_vectors.py --unit sdf --out $out/sdf_wrong --seed $seed --corrupt || fail "altered vectors"
+python3 tb/unit/fft/saturation.py write --out $out/sat --seed $seed || fail "clipping vectors"
 
 # The same testbenches also run on the project model's own vectors.
 model_seeds=${MODEL_SEEDS:-"1 2"}
@@ -96,6 +97,20 @@ for model_seed in $model_seeds; do
   run model_sdf_lag_$model_seed $out/obj_sdf_lag/tb +vectors=$model/sdf +en_mode=1
   run model_rx_$model_seed $out/obj_rx/tb +vectors=$model/rx +strobe_phase=$((model_seed % 2))
 done
+
+# Every clipping step of both signs, counted against the model. The check must
+# reject a wrong count.
+run sat_step $out/obj_sdf_step/tb +vectors=$out/sat +en_mode=2
+run sat_lag $out/obj_sdf_lag/tb +vectors=$out/sat +en_mode=1
+for name in sat_step sat_lag; do
+  python3 tb/unit/fft/saturation.py check --out $out/sat --log $out/run_$name.log || fail "clipping counts of $name"
+done
+sed '0,/^SAT \(.*\): \([0-9]*\)$/s//SAT \1: 1\2/' $out/run_sat_step.log > $out/run_sat_wrong.log
+if python3 tb/unit/fft/saturation.py check --out $out/sat --log $out/run_sat_wrong.log > $out/check_sat_wrong.log; then
+  fail "clipping check accepted a wrong count"
+else
+  echo "clipping check rejects a wrong count: $(grep -m1 'RTL' $out/check_sat_wrong.log)"
+fi
 
 for name in iv_sdf iv_rx; do
   wait ${icarus[$name]}

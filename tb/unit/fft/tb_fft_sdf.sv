@@ -153,6 +153,86 @@ module tb_fft_sdf;
     end
   end
 
+`ifdef VERILATOR
+  // CLIPPING STEPS
+  // Every clip is counted per component, for saturation.py to compare with the
+  // model, and its output must sit at the limit. Icarus runs this testbench for
+  // the four-state check and leaves the count out.
+  localparam int HIGH = 131071;
+  localparam int LOW  = -131072;
+
+  int clips [string];
+
+  function automatic int folded(logic signed [19:0] value, logic scale);
+    return scale ? int'(value) >>> 1 : int'(value);
+  endfunction
+
+  function automatic void clip(string key, int value, int result);
+    if (value >= LOW && value <= HIGH)
+      return;
+    clips[{key, value > HIGH ? " +" : " -"}]++;
+    if (result != (value > HIGH ? HIGH : LOW)) begin
+      errors++;
+      if (errors <= 10) $display("%s: %0d gave %0d at cycle %0d", key, value, result, cycle);
+    end
+  endfunction
+
+  function automatic void negation(string key, int result);
+    clips[key]++;
+    if (result != HIGH) begin
+      errors++;
+      if (errors <= 10) $display("%s: -(%0d) gave %0d at cycle %0d", key, LOW, result, cycle);
+    end
+  endfunction
+
+  for (genvar s = 1; s <= 10; s++) begin : g_stage_clips
+    always @(posedge clk) begin
+      string mode;
+      mode = dut.g_stage[s].scale ? "scaled" : "unscaled";
+      if (rst_n && dut.g_stage[s].step && dut.g_stage[s].pair_half) begin
+        clip($sformatf("stage %0d sum %s", s, mode),
+             folded(dut.g_stage[s].sum_re, dut.g_stage[s].scale), int'(dut.g_stage[s].result_re));
+        clip($sformatf("stage %0d sum %s", s, mode),
+             folded(dut.g_stage[s].sum_im, dut.g_stage[s].scale), int'(dut.g_stage[s].result_im));
+        clip($sformatf("stage %0d difference %s", s, mode),
+             folded(dut.g_stage[s].diff_re, dut.g_stage[s].scale), int'(dut.g_stage[s].store_re));
+        clip($sformatf("stage %0d difference %s", s, mode),
+             folded(dut.g_stage[s].diff_im, dut.g_stage[s].scale), int'(dut.g_stage[s].store_im));
+      end
+      if (rst_n && dut.g_stage[s].step && !dut.g_stage[s].pair_half && dut.g_stage[s].rotate
+          && int'(dut.g_stage[s].y_re) == LOW)
+        negation($sformatf("rotate stage %0d", s), int'(dut.g_stage[s].result_im));
+    end
+  end
+
+  // Registered steps are checked one clock later.
+  for (genvar i = 0; i < 4; i++) begin : g_twiddle_clips
+    int due_re = 0, due_im = 0;
+
+    always @(posedge clk) begin
+      if (due_re != 0) clip($sformatf("twiddle %0d", i + 1), due_re, int'(dut.g_twiddle[i].result_re));
+      if (due_im != 0) clip($sformatf("twiddle %0d", i + 1), due_im, int'(dut.g_twiddle[i].result_im));
+      due_re = 0;
+      due_im = 0;
+      if (rst_n && dut.g_twiddle[i].result_step) begin
+        due_re = int'(dut.g_twiddle[i].rounded_re);
+        due_im = int'(dut.g_twiddle[i].rounded_im);
+      end
+    end
+  end
+
+  bit conjugate_in = 0, conjugate_out = 0;
+
+  always @(posedge clk) begin
+    if (conjugate_in) negation("conjugate input", int'(dut.in_im));
+    if (conjugate_out) negation("conjugate output", int'(dut.out_q));
+    conjugate_in = rst_n && dut.en && (dut.in_first ? dut.in_inverse : dut.in_mode[10])
+                   && int'(dut.in_q) == LOW;
+    conjugate_out = rst_n && dut.out_step && dut.valid_now && dut.inverse_now
+                    && int'(dut.stage_im[10]) == LOW;
+  end
+`endif
+
   initial begin
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
@@ -162,6 +242,10 @@ module tb_fft_sdf;
       errors++;
       $display("%0d output points, want %0d", seen, points);
     end
+`ifdef VERILATOR
+    foreach (clips[key])
+      $display("SAT %s: %0d", key, clips[key]);
+`endif
     if (errors != 0)
       $fatal(1, "FAIL fft_sdf CLOCK_PIPE=%0d EN_MODE=%0d: %0d mismatches", CLOCK_PIPE, en_mode, errors);
     $display("PASS fft_sdf CLOCK_PIPE=%0d EN_MODE=%0d: %0d frames, %0d points, latency %0d steps + %0d clocks",

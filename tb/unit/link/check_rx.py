@@ -11,12 +11,14 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--error", action="store_true", help="stimulus had the lane error")
     parser.add_argument("--error-all", action="store_true", help="every port had the lane error")
+    parser.add_argument("--primary-seven", action="store_true", help="the lane error was a primary 7")
     parser.add_argument("--reset", action="store_true", help="one domain was reset in symbol 3")
     parser.add_argument("--mark-delay", type=int, default=MARK_DELAY)
     parser.add_argument("--expect-fail", action="store_true",
                         help="the run must report an error (negative test)")
     args = parser.parse_args()
     run = pathlib.Path(args.dir)
+    args.error |= args.primary_seven
 
     problems = []
     log = (run / "sim.log").read_text().split("\n") if (run / "sim.log").exists() else []

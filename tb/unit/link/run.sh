@@ -54,6 +54,7 @@ run_rx rx_word0       2 0 ""
 run_rx rx_word8_seed3 3 8 ""
 run_rx rx_word0_seed4 4 0 --error
 run_rx rx_all_down    5 8 --error-all
+run_rx rx_primary7    2 0 --primary-seven
 # rx reset alone and core reset alone, in symbol 3
 run_rx rx_reset_rx    6 8 "" rx "" +rx_reset_at=24000
 run_rx rx_reset_core  7 0 "" rx "" +core_reset_at=24000

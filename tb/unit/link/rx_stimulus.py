@@ -26,7 +26,17 @@ def symbol_flags(symbol):
     return int(low % 3 != 2), low ^ 5
 
 
-def lane_codes(port, lane, frames, origin):
+def primary_seven(encoder):
+    """D.17.7 at negative or D.11.7 at positive disparity, sent with the primary 7
+    in place of the alternate one. Both 3b/4b codes carry the same disparity."""
+    value = 0xF1 if encoder.rd < 0 else 0xEB
+    code = encoder.char(value)
+    alternate, primary = (0b0111, 0b1110) if value == 0xF1 else (0b1000, 0b0001)
+    assert code & 0xF == alternate
+    return (code & ~0xF) | primary
+
+
+def lane_codes(port, lane, frames, origin, planted=()):
     encoder = lanes.Encoder()
     flags = {s: symbol_flags(s) for s in range(-2, frames // 100 + 4)}
     codes = []
@@ -36,7 +46,11 @@ def lane_codes(port, lane, frames, origin):
         words = [sample_words(port, first + j, origin)[lane] for j in range(lanes.FRAME_WORDS)]
         words = [w - 0x10000 if w & 0x8000 else w for w in words]
         items = lanes.input_frame(port, lane, start, train, m, frame & 7, words)
-        codes += encoder.chars(items)
+        for value, control in items:
+            if len(codes) in planted:
+                codes.append(primary_seven(encoder))
+            else:
+                codes.append(encoder.char(value, control))
     return codes
 
 
@@ -54,6 +68,8 @@ def main():
     parser.add_argument("--skew-bits", type=int, default=60, help="spread of lane delays, bits")
     parser.add_argument("--error", action="store_true", help="corrupt port 1, lane 2 in symbol 2")
     parser.add_argument("--error-all", action="store_true", help="corrupt lane 2 of every port")
+    parser.add_argument("--primary-seven", action="store_true",
+                        help="as --error, with D.x.P7 where D.x.A7 is required instead of a bad code")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -72,15 +88,17 @@ def main():
 
     streams = []
     error_cycles = []
+    # two bad frames in a row in symbol 2, so the lane hunts again
+    frame = (origin + 2 * SYMBOL + 300) // lanes.FRAME_WORDS
+    hits = (frame * 24 + 9, frame * 24 + 24 + 13)
     for port in range(3):
         for lane in range(4):
-            codes = lane_codes(port, lane, frames, origin)
-            if lane == 2 and ((args.error and port == 1) or args.error_all):
-                # two bad frames in a row in symbol 2, so the lane hunts again
-                sample = origin + 2 * SYMBOL + 300
-                frame = sample // lanes.FRAME_WORDS
-                for hit in (frame * 24 + 9, frame * 24 + 24 + 13):
-                    codes[hit] = 0x00F      # 000000 1111, no such code
+            bad = lane == 2 and (((args.error or args.primary_seven) and port == 1) or args.error_all)
+            codes = lane_codes(port, lane, frames, origin, hits if bad and args.primary_seven else ())
+            if bad:
+                for hit in hits:
+                    if not args.primary_seven:
+                        codes[hit] = 0x00F      # 000000 1111, no such code
                     error_cycles.append((hit * 10 + delays[port][lane]) // 4)
             bits = [rng.randrange(2) for _ in range(delays[port][lane])]
             for code in codes:

@@ -1,0 +1,79 @@
+// RGMII MAC at 1 Gb/s: I/O cells, receive framing in eth_rxc, receive FIFO and transmit framing in clk_eth.
+module eth_mac (
+  input  logic       clk_eth,
+  input  logic       clk_eth90,
+  input  logic       rst_eth_n,
+  input  logic       eth_rxc,
+  input  logic       rst_eth_rx_n,
+  input  logic       eth_rx_ctl,
+  input  logic [3:0] eth_rxd,
+  output logic       eth_txc,
+  output logic       eth_tx_ctl,
+  output logic [3:0] eth_txd,
+
+  output logic       rx_valid,
+  output logic [7:0] rx_data,
+  output logic       rx_last,
+  output logic       rx_good,
+
+  input  logic       tx_valid,
+  input  logic [7:0] tx_data,
+  input  logic       tx_last,
+  output logic       tx_ready,
+  output logic       tx_busy
+);
+
+  // RECEIVE I/O CELLS
+  // The PHY adds the receive clock delay, so both edges of eth_rxc sample
+  // the data directly. The rising edge carries the low nibble and RX_DV,
+  // the falling edge the high nibble and RX_DV xor RX_ER.
+  logic [3:0] rxd_rise;
+  logic [3:0] rxd_fall;
+  logic       ctl_rise;
+  logic       ctl_fall;
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F u_iddr (.D(eth_rxd[i]), .SCLK(eth_rxc), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  end
+
+  IDDRX1F u_rx_ctl_iddr (.D(eth_rx_ctl), .SCLK(eth_rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+
+  // MAC LOGIC
+  logic [7:0] out_byte;
+  logic       out_en;
+  logic       out_er;
+
+  eth_mac_core u_core (
+    .clk_eth     (clk_eth),
+    .rst_eth_n   (rst_eth_n),
+    .eth_rxc     (eth_rxc),
+    .rst_eth_rx_n(rst_eth_rx_n),
+    .rxd_rise    (rxd_rise),
+    .rxd_fall    (rxd_fall),
+    .ctl_rise    (ctl_rise),
+    .ctl_fall    (ctl_fall),
+    .rx_valid    (rx_valid),
+    .rx_data     (rx_data),
+    .rx_last     (rx_last),
+    .rx_good     (rx_good),
+    .tx_valid    (tx_valid),
+    .tx_data     (tx_data),
+    .tx_last     (tx_last),
+    .tx_ready    (tx_ready),
+    .tx_busy     (tx_busy),
+    .out_byte    (out_byte),
+    .out_en      (out_en),
+    .out_er      (out_er)
+  );
+
+  // TRANSMIT I/O CELLS
+  // eth_txc comes from the 90 degree clock, so it is centred on the data at
+  // the PHY without a delay in the PHY.
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ODDRX1F u_oddr (.D0(out_byte[i]), .D1(out_byte[i+4]), .SCLK(clk_eth), .RST(1'b0), .Q(eth_txd[i]));
+  end
+
+  ODDRX1F u_tx_ctl_oddr (.D0(out_en), .D1(out_en ^ out_er), .SCLK(clk_eth), .RST(1'b0), .Q(eth_tx_ctl));
+  ODDRX1F u_txc_oddr (.D0(1'b1), .D1(1'b0), .SCLK(clk_eth90), .RST(1'b0), .Q(eth_txc));
+
+endmodule

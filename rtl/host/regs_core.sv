@@ -1,0 +1,159 @@
+// Core-domain registers: training and hold controls, coefficient status and readback, trace register port.
+module regs_core (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  // bus crossing
+  input  logic        req,
+  output logic        ack,
+  input  logic        write,
+  input  logic        coef_sel,          // address 0x0010_0000 and up
+  input  logic        trace_sel,         // address 0x500 to 0x51C
+  input  logic [17:2] addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+
+  // fdx_core
+  output logic        reg_train_len_we,
+  output logic [4:0]  reg_train_len,
+  output logic        reg_hold_we,
+  output logic        reg_hold,
+  output logic        reg_coef_clear,
+  output logic        host_rd_en,
+  output logic [1:0]  host_rd_port,
+  output logic [1:0]  host_rd_resp,
+  output logic        host_rd_bank,
+  output logic [9:0]  host_rd_addr,
+  input  logic [35:0] host_rd_data,
+  input  logic        host_rd_ack,
+  input  logic [2:0]  status_train_state,
+  input  logic [1:0]  status_shadow_state,
+  input  logic        status_active_bank,
+  input  logic        status_coef_valid,
+  input  logic [15:0] status_set_version,
+  input  logic [4:0]  status_train_len,
+  input  logic        status_hold,
+  input  logic        status_denoiser_busy,
+
+  // port aligner
+  input  logic [2:0]  smp_port_valid,
+  input  logic [2:0]  bridge_error,      // pulses
+  input  logic [15:0] smp_symbol,
+
+  // trace
+  output logic        trace_reg_we,
+  output logic [2:0]  trace_reg_addr,
+  output logic [31:0] trace_reg_wdata,
+  input  logic [31:0] trace_reg_rdata
+);
+
+  localparam logic [2:0] TRAIN_LEN   = 3'd0;
+  localparam logic [2:0] HOLD        = 3'd1;
+  localparam logic [2:0] WINDOW_LEN  = 3'd2;
+  localparam logic [2:0] COEF_STATUS = 3'd3;
+  localparam logic [2:0] COEF_CLEAR  = 3'd4;
+  localparam logic [2:0] CORE_STATUS = 3'd5;
+  localparam logic [2:0] CORE_CLEAR  = 3'd6;
+  localparam logic [2:0] TRACE_CTRL  = 3'd0;
+
+  logic        access, active, done;
+  logic [31:0] result;
+  logic [2:0]  index;
+  logic        reg_write, core_clear;
+
+  bus_target u_target (
+    .clk(clk_core), .rst_n(rst_core_n), .req, .ack, .access, .active,
+    .done, .result, .rdata
+  );
+
+  assign index      = addr[4:2];
+  assign reg_write  = access && write && !coef_sel && !trace_sel;
+  assign core_clear = reg_write && index == CORE_CLEAR && wdata[0];
+
+  // The address and data stay on the crossing until the acknowledge, which
+  // is at least two clocks after the strobe, so the trace unit takes them
+  // from there.
+  assign trace_reg_addr  = index;
+  assign trace_reg_wdata = wdata;
+
+  // WRITE STROBES
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reg_train_len_we <= 1'b0;
+      reg_train_len    <= '0;
+      reg_hold_we      <= 1'b0;
+      reg_hold         <= 1'b0;
+      reg_coef_clear   <= 1'b0;
+      trace_reg_we     <= 1'b0;
+    end else begin
+      reg_train_len_we <= reg_write && index == TRAIN_LEN;
+      reg_hold_we      <= reg_write && index == HOLD;
+      reg_coef_clear   <= reg_write && index == COEF_CLEAR && wdata[0];
+      trace_reg_we     <= access && write && trace_sel;
+      if (reg_write) begin
+        reg_train_len <= wdata[4:0];
+        reg_hold      <= wdata[0];
+      end
+    end
+  end
+
+  // COEFFICIENT READ
+  // A read waits for the free RAM slot of its canceller, up to one tone.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      host_rd_en   <= 1'b0;
+      host_rd_port <= '0;
+      host_rd_resp <= '0;
+      host_rd_bank <= 1'b0;
+      host_rd_addr <= '0;
+    end else begin
+      host_rd_en <= access && coef_sel && !write;
+      if (access) begin
+        host_rd_port <= addr[17:16];
+        host_rd_resp <= addr[15:14];
+        host_rd_bank <= addr[13];
+        host_rd_addr <= addr[12:3];
+      end
+    end
+  end
+
+  assign done = !(coef_sel && !write) || (active && host_rd_ack && !access);
+
+  // BRIDGE ERRORS
+  logic [2:0] bridge_sticky;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      bridge_sticky <= '0;
+    else
+      bridge_sticky <= (core_clear ? 3'd0 : bridge_sticky) | bridge_error;
+  end
+
+  // READ
+  logic [17:0] coef_part;
+
+  assign coef_part = addr[2] ? host_rd_data[17:0] : host_rd_data[35:18];
+
+  always_comb begin
+    result = '0;
+    if (write) begin
+      result = '0;
+    end else if (coef_sel) begin
+      result = {{14{coef_part[17]}}, coef_part};
+    end else if (trace_sel) begin
+      result = index == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
+    end else begin
+      case (index)
+        TRAIN_LEN:   result = {27'd0, status_train_len};
+        HOLD:        result = {31'd0, status_hold};
+        WINDOW_LEN:  result = 32'd128;
+        COEF_STATUS: result = {7'd0, status_denoiser_busy, status_train_state, status_hold,
+                               status_shadow_state, status_active_bank, status_coef_valid,
+                               status_set_version};
+        CORE_STATUS: result = {smp_symbol, 10'd0, bridge_sticky, smp_port_valid};
+        default:     result = '0;
+      endcase
+    end
+  end
+
+endmodule

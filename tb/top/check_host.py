@@ -1,0 +1,756 @@
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from model import host_data                              # noqa: E402
+from host_script import (RECORD_WORDS, SAMPLE_WORDS, STATUS_CODES, TRACE_BASE,   # noqa: E402
+                         READ, WRITE)
+from scenario import RECOVERY                            # noqa: E402
+
+US = 1_000_000
+SYMBOL_PS = 46_080_000
+STATUS_NAMES = {code: name for name, code in STATUS_CODES.items()}
+OP_NAMES = {"read": READ, "write": WRITE}
+WRITE_RATE = 8704 / 46.08e-6 / 1e6          # MB/s of one capture
+FIFO_DEPTH = 512
+PHY_SETUP = [(4, 0x0001), (9, 0x0200), (0, 0x1340)]
+
+
+class Report:
+    def __init__(self):
+        self.failures = defaultdict(list)
+        self.notes = []
+
+    def fail(self, kind, text):
+        self.failures[kind].append(text)
+
+    def note(self, text):
+        self.notes.append(text)
+
+    def count(self):
+        return sum(len(items) for items in self.failures.values())
+
+    def show(self, limit=6):
+        for text in self.notes:
+            print(f"  {text}")
+        for kind, items in sorted(self.failures.items()):
+            print(f"  FAIL {kind}: {len(items)}")
+            for text in items[:limit]:
+                print(f"       {text}")
+
+
+class LogError(Exception):
+    pass
+
+
+# LOG
+
+def number(text, base=10):
+    text = text.strip().rstrip(",")
+    if text.lower().startswith("0x"):
+        return int(text, 16)
+    if base == 16 or re.search("[a-fA-F]", text):
+        return int(text, 16)
+    return int(text, base)
+
+
+def optional(text):
+    try:
+        return number(text, 16)
+    except ValueError:
+        return None
+
+
+def code(text, names):
+    lowered = text.lower()
+    for name, value in names.items():
+        if lowered == name.lower():
+            return value
+    return number(text)
+
+
+def parse_log(path):
+    """host.log into lists of events. Raises LogError on a line it cannot read."""
+    log = defaultdict(list)
+    for line_number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        try:
+            at = int(fields[1])
+            if kind == "req":
+                entry = {"ps": at, "session": number(fields[2], 16), "seq": fields[3],
+                         "op": code(fields[4], OP_NAMES), "count": number(fields[5]),
+                         "address": number(fields[6], 16), "data": optional(fields[7]),
+                         "label": fields[8] if len(fields) > 8 else None}
+            elif kind == "rsp":
+                words_text = fields[8:]
+                count = number(fields[7])
+                if len(words_text) not in (count, count + 1):
+                    count = int(fields[7], 16)
+                if len(words_text) not in (count, count + 1):
+                    raise ValueError(f"{count} words announced, {len(words_text)} fields follow")
+                entry = {"ps": at, "session": number(fields[2], 16), "seq": fields[3],
+                         "op": code(fields[4], OP_NAMES), "status": code(fields[5], STATUS_CODES),
+                         "address": number(fields[6], 16),
+                         "words": [int(word, 16) for word in words_text[:count]],
+                         "label": words_text[count] if len(words_text) > count else None}
+            elif kind in ("timeout", "arp", "mark"):
+                entry = {"ps": at, "text": " ".join(fields[2:]),
+                         "label": fields[2] if len(fields) > 2 else None}
+            elif kind == "mdio" and fields[2] in ("write", "read"):
+                entry = {"ps": at, "op": fields[2], "phy": number(fields[3]), "reg": number(fields[4]),
+                         "value": number(fields[5], 16)}
+            elif kind == "first":
+                entry = {"ps": at, "domain": fields[2], "op": fields[3], "address": number(fields[4], 16),
+                         "status": code(fields[5], STATUS_CODES)}
+            elif kind == "fifo":
+                entry = {"ps": at, "name": fields[2], "high": number(fields[3]), "depth": number(fields[4])}
+            else:
+                entry = {"ps": at, "text": " ".join(fields[2:])}
+        except (IndexError, ValueError) as problem:
+            raise LogError(f"line {line_number}: {line.strip()!r} ({problem})")
+        log[kind].append(entry)
+    return log
+
+
+def seq_matches(text, value):
+    try:
+        return int(text) == value or int(text, 16) == value
+    except ValueError:
+        return False
+
+
+def same_seq(a, b):
+    try:
+        return int(a, 0) == int(b, 0)
+    except ValueError:
+        return a.lower() == b.lower()
+
+
+# RUN DATA
+
+def symbol_times(run_dir):
+    times = {}
+    path = Path(run_dir) / "input.txt"
+    if path.exists():
+        for line in open(path):
+            fields = line.split()
+            if fields and fields[0] == "symbol" and len(fields) > 3:
+                times[int(fields[1])] = int(fields[2])
+    return times
+
+
+def symbol_at(times, ps):
+    """The symbol arriving at the input pins at a time."""
+    for s in sorted(times):
+        if times[s] > ps:
+            return s
+    return max(times) + 1 if times else None
+
+
+def lane_frames(run_dir, times):
+    """(end time, symbol, port, count, version, data) of every logged frame that
+    maps to one input symbol."""
+    frames = []
+    ends = sorted(times.items())
+    for lane in range(6):
+        path = Path(run_dir) / f"lane{lane}.txt"
+        if not path.exists():
+            continue
+        for line in open(path):
+            fields = line.split()
+            if not fields or fields[0] != "F" or len(fields) < 6:
+                continue
+            end = int(fields[2])
+            header = bytes.fromhex(fields[5])
+            if len(header) < 8:
+                continue
+            idle = (header[0] >> 4) & 1
+            symbols = [s for s, t in ends if end - 100 * US <= t <= end - 55 * US]
+            if len(symbols) != 1:
+                continue
+            frames.append({"end": end, "s": symbols[0], "port": lane // 2, "count": header[1] << 8 | header[2],
+                           "version": header[3] << 8 | header[4], "data": not idle and fields[3] == "good"})
+    return frames
+
+
+class CountMap:
+    """Symbol count of the core against the case symbol, from the output frames."""
+
+    def __init__(self, frames):
+        self.points = sorted((f["end"], (f["count"] - f["s"]) % 65536) for f in frames)
+
+    def symbol(self, count, near_ps):
+        if not self.points:
+            return count
+        end, offset = min(self.points, key=lambda point: abs(point[0] - near_ps - 90 * US))
+        return (count - offset) % 65536
+
+
+# CHECKS
+
+class Checker:
+    def __init__(self, case_dir, run_dir, report):
+        self.case_dir = Path(case_dir)
+        self.run_dir = Path(run_dir)
+        self.report = report
+        with open(self.run_dir / "host_expect.json") as source:
+            self.plan = json.load(source)
+        self.expect = self.plan["expect"]
+        config = self.run_dir / "config.json"
+        self.config = json.load(open(config)) if config.exists() else {}
+        self.log = None
+        self.answers = {}
+        self.times = symbol_times(self.run_dir)
+        self.frames = lane_frames(self.run_dir, self.times)
+        self.counts = CountMap(self.frames)
+        self._coefficients = None
+        self._trace = None
+        self.stats = {"requests": 0, "checked_words": 0, "coef_words": 0, "trace_words": 0,
+                      "trace_unchecked": 0}
+
+    @property
+    def coefficients(self):
+        if self._coefficients is None:
+            path = self.case_dir / "coefficients.txt"
+            if not path.exists():
+                self.report.fail("case", f"missing {path}")
+                self._coefficients = {}
+            else:
+                self._coefficients = host_data.read_coefficients(path)
+        return self._coefficients
+
+    @property
+    def trace(self):
+        if self._trace is None:
+            path = self.case_dir / "trace.txt"
+            if not path.exists():
+                self.report.fail("case", f"missing {path}")
+                self._trace = {}
+            else:
+                self._trace = host_data.read_trace(path)
+        return self._trace
+
+    # log
+    def load(self):
+        path = self.run_dir / "host.log"
+        if not path.exists():
+            self.report.fail("log", f"no host.log in {self.run_dir}")
+            return False
+        try:
+            self.log = parse_log(path)
+        except LogError as problem:
+            self.report.fail("log", f"host.log cannot be read: {problem}")
+            return False
+        if not self.log.get("req"):
+            self.report.fail("log", "host.log holds no request")
+            return False
+        return True
+
+    def answer(self, label):
+        if label in self.answers:
+            return self.answers[label]
+        want = self.expect[label]
+        requests = [r for r in self.log["req"] if r["label"] == label]
+        responses = [r for r in self.log["rsp"] if r["label"] == label]
+        result = None
+        if requests:
+            request = requests[0]
+            if want.get("poll"):
+                sent = {(r["session"], r["seq"]) for r in requests}
+                matching = [r for r in responses if (r["session"], r["seq"]) in sent][-1:]
+            else:
+                matching = [r for r in responses
+                            if r["session"] == request["session"] and same_seq(r["seq"], request["seq"])]
+            if matching:
+                result = dict(matching[0])
+                result["request"] = request
+                result["requests"] = requests
+                result["extra"] = matching[1:]
+        self.answers[label] = result
+        return result
+
+    def words(self, label):
+        answer = self.answer(label)
+        return answer["words"] if answer else None
+
+    def word0(self, label):
+        words = self.words(label)
+        return words[0] if words else None
+
+    def at(self, label, kind="rsp"):
+        answer = self.answer(label)
+        if answer is None:
+            requests = [r for r in self.log["req"] if r["label"] == label]
+            return requests[0]["ps"] if requests else None
+        return answer["ps"] if kind == "rsp" else answer["request"]["ps"]
+
+    # per request
+    def check_requests(self):
+        timeouts = defaultdict(int)
+        for entry in self.log["timeout"]:
+            timeouts[entry["label"]] += 1
+        for label in timeouts:
+            if label not in self.expect:
+                self.report.fail("timeout", f"time-out of {label}, which the script never sent")
+
+        for label, want in self.expect.items():
+            self.stats["requests"] += 1
+            allowed = want.get("timeouts", 0)
+            if timeouts[label] > allowed:
+                self.report.fail("timeout", f"{label}: {timeouts[label]} time-outs, {allowed} allowed")
+            if want.get("need_timeout") and timeouts[label] == 0:
+                self.report.fail("timeout", f"{label}: the lost or corrupted frame was answered")
+            requests = [r for r in self.log["req"] if r["label"] == label]
+            if not requests:
+                self.report.fail("missing", f"{label}: never sent")
+                continue
+            request = requests[0]
+            if want.get("raw"):
+                if request["session"] != want["session"] or not seq_matches(request["seq"], want["seq"]):
+                    self.report.fail("request", f"{label}: sent as session {request['session']:08x} "
+                                                f"sequence {request['seq']}")
+            elif want.get("session") is not None and request["session"] != want["session"]:
+                self.report.fail("request", f"{label}: sent in session {request['session']:08x}, "
+                                            f"script opened {want['session']:08x}")
+            answer = self.answer(label)
+            if answer is None:
+                self.report.fail("missing", f"{label}: no response with its session and sequence number")
+                continue
+            self.check_answer(label, want, answer)
+
+    def check_answer(self, label, want, answer):
+        status = STATUS_NAMES.get(answer["status"], str(answer["status"]))
+        if status not in want["status"]:
+            self.report.fail("status", f"{label}: {status}, expected {'/'.join(want['status'])}")
+            return
+        if answer["op"] != want["op"] or answer["address"] != want["address"]:
+            self.report.fail("echo", f"{label}: response op {answer['op']} address {answer['address']:#x} "
+                                     f"for op {want['op']} address {want['address']:#x}")
+        words = answer["words"]
+        expected_count = want["count"] if status == "OK" and want["op"] == READ else 0
+        if len(words) != expected_count:
+            self.report.fail("length", f"{label}: {len(words)} words, expected {expected_count}")
+            return
+        for extra in answer["extra"]:
+            if extra["status"] != answer["status"] or extra["words"] != words:
+                self.report.fail("replay", f"{label}: a second response differs from the first")
+        if status != "OK" or want["op"] != READ:
+            return
+        self.stats["checked_words"] += len(words)
+        if "words" in want:
+            for index, (got, expected) in enumerate(zip(words, want["words"])):
+                if expected is not None and got != expected & 0xFFFFFFFF:
+                    self.report.fail("value", f"{label}: word {index} is {got:#010x}, expected {expected:#010x}")
+        if "value" in want:
+            mask, value = want["value"]
+            if words[0] & mask != value & mask:
+                self.report.fail("value", f"{label}: {words[0]:#010x} & {mask:#010x} is not {value & mask:#010x}")
+        for mask in want.get("nonzero", []):
+            if not words[0] & mask:
+                self.report.fail("value", f"{label}: {words[0]:#010x} has no bit set under {mask:#010x}")
+        if "delta" in want:
+            other, add, mask = want["delta"]
+            base = self.word0(other)
+            if base is None or words[0] & mask != (base + add) & mask:
+                self.report.fail("value", f"{label}: {words[0]:#x}, expected {other} + {add}")
+        if "same" in want:
+            other, mask = want["same"]
+            base = self.word0(other)
+            if base is None or words[0] & mask != base & mask:
+                self.report.fail("value", f"{label}: {words[0]:#x} changed from {other} under mask {mask:#x}")
+        if want.get("symbol_count") and self.times:
+            count = words[0] >> 16
+            s = self.counts.symbol(count, answer["ps"])
+            now = symbol_at(self.times, answer["ps"])
+            if not now - 3 <= s <= now + 1:
+                self.report.fail("value", f"{label}: symbol count {count} is symbol {s}, the pins are at {now}")
+
+    # block checks
+    def check_blocks(self):
+        for entry in self.plan["checks"]:
+            method = getattr(self, "check_" + entry["type"], None)
+            if method is None:
+                self.report.fail("plan", f"unknown check {entry['type']}")
+                continue
+            method(entry)
+
+    def check_arp(self, entry):
+        replies = [a for a in self.log["arp"] if re.sub("[^0-9a-f]", "", a["text"].lower()).startswith(entry["mac"])]
+        if not replies:
+            self.report.fail("arp", f"no ARP reply with MAC {entry['mac']}")
+
+    def check_replay(self, entry):
+        replay, stored = self.answer(entry["label"]), self.answer(entry["stored"])
+        if replay and stored and (replay["status"], replay["op"], replay["address"], replay["words"]) != \
+                (stored["status"], stored["op"], stored["address"], stored["words"]):
+            self.report.fail("replay", f"{entry['label']} is not the stored response of {entry['stored']}")
+
+    def check_coef_set(self, entry):
+        before = self.word0(entry["before"])
+        if before is None:
+            self.report.fail("coef", f"{entry['before']}: no COEF_STATUS")
+            return
+        version = before & 0xFFFF
+        if version != entry["version"]:
+            self.report.fail("coef", f"{entry['before']}: version {version}, the model has set {entry['version']} "
+                                     "in use by then")
+        if not before >> 16 & 1:
+            self.report.fail("coef", f"{entry['before']}: no valid set")
+            return
+        after = self.word0(entry["after"]) if entry["after"] else None
+        if entry["mode"] == "check" and after is not None and after & 0xFFFF != version:
+            self.report.fail("coef", f"{entry['after']}: version changed to {after & 0xFFFF} during the read")
+        if entry["mode"] == "across_swap" and (after is None or after & 0xFFFF != version + 1):
+            self.report.fail("coef", f"{entry['after']}: the read did not meet the swap to set {version + 1}")
+        reference = self.coefficients.get((version, entry["p"], entry["q"]))
+        if reference is None:
+            self.report.fail("coef", f"the model has no set {version} for port {entry['p']} source {entry['q']}")
+            return
+        wrong = 0
+        first_wrong = None
+        for label in entry["reads"]:
+            words = self.words(label)
+            if words is None:
+                continue
+            p, q, bank, first = self.expect[label]["coef"]
+            if bank != before >> 17 & 1:
+                self.report.fail("coef", f"{label}: bank {bank} read, COEF_STATUS shows bank {before >> 17 & 1}")
+                return
+            got = np.array(words, dtype=np.int64)
+            want = reference[first:first + len(words)]
+            bad = np.flatnonzero(got != want)
+            self.stats["coef_words"] += len(words)
+            if len(bad):
+                wrong += len(bad)
+                if first_wrong is None:
+                    index = int(bad[0])
+                    tone, part = divmod(first + index, 2)
+                    first_wrong = (f"{label}: tone {tone} {'IQ'[part]} is {int(got[index]):#010x}, "
+                                   f"model {int(want[index]):#010x}")
+        if wrong:
+            self.report.fail("coef", f"port {entry['p']} source {entry['q']} set {version}: {wrong} words differ, "
+                                     f"first {first_wrong}")
+
+    def check_swap_after(self, entry):
+        release, swapped = self.at(entry["release"]), self.at(entry["swapped"])
+        if release is None or swapped is None:
+            return
+        if (swapped - release) / US > entry["limit_us"]:
+            self.report.fail("hold", f"swap seen {(swapped - release) / US:.1f} us after HOLD cleared")
+
+    def check_soft_reset(self, entry):
+        pass
+
+    def check_first_clock(self, entry):
+        for domain in entry["domains"]:
+            seen = [f for f in self.log["first"] if f["domain"] == domain]
+            if not seen:
+                self.report.fail("first_clock", f"no register access logged in the first clock after a {domain} reset")
+            for item in seen:
+                if item["status"] != STATUS_CODES["OK"]:
+                    self.report.fail("first_clock", f"{domain}: access in the first clock after the reset "
+                                                    f"answered {STATUS_NAMES.get(item['status'])}")
+
+    def check_rates(self, entry):
+        stats = sdram_statistics(self.log["sdram"])
+        needed = ("written", "first_write", "last_write")
+        if any(key not in stats for key in needed):
+            self.report.fail("rates", "SDRAM statistics (written, first_write, last_write) not in host.log")
+        else:
+            span = (stats["last_write"] - stats["first_write"]) * 1e-12
+            rate = stats["written"] * 4 / span / 1e6 if span > 0 else 0.0
+            self.report.note(f"SDRAM writes {stats['written']} words in {span * 1e6:.1f} us, "
+                             f"{rate:.1f} MB/s against {WRITE_RATE:.1f} MB/s")
+            if abs(rate - WRITE_RATE) > 0.02 * WRITE_RATE:
+                self.report.fail("rates", f"write rate {rate:.1f} MB/s, capture rate {WRITE_RATE:.1f} MB/s")
+            if stats.get("refreshes", 1) == 0:
+                self.report.fail("rates", "no refresh during the capture")
+        fifos = self.log.get("fifo", [])
+        if len({f["name"] for f in fifos}) < 2:
+            self.report.fail("rates", "high-water marks of the two write FIFOs not in host.log")
+        for item in fifos:
+            self.report.note(f"write FIFO {item['name']}: high water {item['high']} of {item['depth']}")
+            if item["high"] >= item["depth"] or item["depth"] != FIFO_DEPTH:
+                self.report.fail("rates", f"write FIFO {item['name']} reached {item['high']} of {item['depth']}")
+        reads = [self.answer(label) for label in entry.get("readout", []) if label in self.expect]
+        reads = [r for r in reads if r and r["words"]]
+        if len(reads) >= 2:
+            first = reads[0]["request"]["ps"]
+            last = reads[-1]["ps"]
+            total = sum(len(r["words"]) for r in reads) * 4
+            self.report.note(f"host readout {total} bytes in {(last - first) / US:.1f} us, "
+                             f"{total / ((last - first) * 1e-12) / 1e6:.2f} MB/s")
+
+    def check_capture(self, entry):
+        registers = {name: self.word0(label) for name, label in entry["registers"].items()}
+        if any(value is None for value in registers.values()):
+            self.report.fail("capture", "trace status registers not read")
+            return
+        status = registers["TRACE_STATUS"]
+        record, count, valid = (registers["TRACE_TRIG_RECORD"], registers["TRACE_TRIG_SYMBOL"],
+                                registers["TRACE_VALID"])
+        records, post = entry["records"], entry["post"]
+        if valid >> 12 or record >> 12 or count >> 16:
+            self.report.fail("capture", f"unused bits set: TRIG_RECORD {record:#x}, TRIG_SYMBOL {count:#x}, "
+                                        f"VALID {valid:#x}")
+            valid &= 0xFFF
+            record &= 0xFFF
+            count &= 0xFFFF
+        wanted = {None: 3, "core": 3 | 4, "sdram": 3 | 8}[entry.get("stopped_by")]
+        if status != wanted:
+            self.report.fail("capture", f"TRACE_STATUS {status:#x}, expected {wanted:#x}")
+        if not 0 <= record < records or not 0 < valid <= records:
+            self.report.fail("capture", f"trigger record {record} or valid count {valid} outside {records} records")
+            return
+        arm = self.at(entry["arm"])
+        event = self.at(entry["event"], "req") if entry.get("event") else None
+        trigger_s = self.counts.symbol(count, event or arm)
+        self.check_trigger_symbol(entry, trigger_s, arm, event)
+        if entry.get("stopped_by") is None:
+            pre = valid - 1 - post
+            if pre < 0:
+                self.report.fail("capture", f"{valid} valid records with {post} after the trigger")
+                return
+            arm_s = symbol_at(self.times, arm) if self.times and arm else None
+            if arm_s is not None:
+                expected_pre = min(max(trigger_s - arm_s, 0), records - 1 - post)
+                if abs(pre - expected_pre) > 1:
+                    self.report.fail("capture", f"{pre} records before the trigger, about {expected_pre} expected")
+        else:
+            pre = valid - 1
+        self.check_records(entry, record, trigger_s, pre, post if entry.get("stopped_by") is None else valid)
+
+    def check_trigger_symbol(self, entry, trigger_s, arm, event):
+        kind = entry["trigger"]
+        span = None
+        if kind in ("trig_in", "host") and event is not None and self.times:
+            s = symbol_at(self.times, event)
+            span = (s - 1, s + 1)
+        elif kind == "run_start" and entry.get("trigger_symbol") is not None:
+            s = entry["trigger_symbol"]
+            span = (s, s + 3)
+        elif kind == "swap":
+            first_use = {}
+            for frame in sorted(self.frames, key=lambda f: f["s"]):
+                if frame["data"]:
+                    first_use.setdefault(frame["version"], frame["s"])
+            after_arm = [s for v, s in first_use.items() if arm is None or self.times.get(s, 0) > arm - 100 * US]
+            if after_arm:
+                s = min(after_arm)
+                span = (s - 1, s + 3)
+        elif entry.get("trigger_symbol") is not None:
+            s = entry["trigger_symbol"]
+            span = (s - 1, s + 3)
+        if span and not span[0] <= trigger_s <= span[1]:
+            self.report.fail("capture", f"{kind} trigger at symbol {trigger_s}, expected {span[0]} to {span[1]}")
+
+    def check_records(self, entry, trigger_record, trigger_s, pre, post):
+        records = entry["records"]
+        tap = entry["tap"]
+        port, sample_tap, tone_tap = tap & 3, tap >> 4 & 1, tap >> 5 & 1
+        windows = [(w["start"], w["end"]) for w in self.config.get("windows", []) if w.get("missing")]
+        by_record = defaultdict(dict)
+        for label in entry["reads"]:
+            words = self.words(label)
+            if words is None:
+                continue
+            first = self.expect[label]["trace"]
+            for index, word in enumerate(words):
+                address = first + index
+                by_record[address // RECORD_WORDS][address % RECORD_WORDS] = word
+        compared = 0
+        for r, words in sorted(by_record.items()):
+            offset = (r - trigger_record) % records
+            if offset > post:
+                offset -= records
+            if offset < -pre:
+                self.stats["trace_unchecked"] += len(words)
+                continue
+            s = trigger_s + offset
+            # Samples of s are written while s arrives and its tones up to 92 us after it.
+            end = self.times.get(s, 0)
+            spans = {"sample": (self.times.get(s - 1, end - SYMBOL_PS), end), "tone": (end, end + 92 * US)}
+            hit = {part: any(w[0] <= stop and w[1] >= start for w in windows)
+                   for part, (start, stop) in spans.items()}
+            if hit["sample"]:
+                words = {w: v for w, v in words.items() if w >= SAMPLE_WORDS}
+            if hit["tone"]:
+                words = {w: v for w, v in words.items() if w < SAMPLE_WORDS}
+            skipped = len(by_record[r]) - len(words)
+            self.stats["trace_unchecked"] += skipped
+            if not words:
+                continue
+            samples = self.trace.get((s, port, "sample", sample_tap, 0))
+            if samples is None:
+                self.stats["trace_unchecked"] += len(words)
+                continue
+            positions = np.array(sorted(words))
+            got = np.array([words[w] for w in positions], dtype=np.int64)
+            sample_part = positions < SAMPLE_WORDS
+            bad = np.flatnonzero(got[sample_part] != samples[positions[sample_part]])
+            mismatches = [(int(positions[sample_part][i]), int(got[sample_part][i])) for i in bad]
+            tone_positions = positions[~sample_part] - SAMPLE_WORDS
+            tone_got = got[~sample_part]
+            if len(tone_positions):
+                candidates = [key for key in self.trace if key[:4] == (s, port, "tone", tone_tap)]
+                if not candidates:
+                    self.stats["trace_unchecked"] += len(tone_positions)
+                else:
+                    best = None
+                    for key in candidates:
+                        wrong = np.flatnonzero(tone_got != self.trace[key][tone_positions])
+                        if best is None or len(wrong) < len(best[1]):
+                            best = (key, wrong)
+                    mismatches += [(int(tone_positions[i]) + SAMPLE_WORDS, int(tone_got[i])) for i in best[1]]
+            compared += len(words)
+            self.stats["trace_words"] += len(words)
+            if mismatches:
+                word, value = mismatches[0]
+                self.report.fail("trace", f"record {r} (symbol {s}, port {port}): {len(mismatches)} words differ, "
+                                          f"first word {word} is {value:#010x}")
+        if entry["reads"] and compared == 0:
+            self.report.fail("trace", f"{entry['trigger']} capture: none of the records read was valid")
+
+    def check_log_lines(self):
+        for entry in self.log["error"]:
+            self.report.fail("error", f"{entry['ps'] / US:.3f} us: {entry['text']}")
+        for kind in ("sdram", "mdio"):
+            for entry in self.log[kind]:
+                text = entry.get("text", "")
+                counted = re.search(r"\berrors (\d+)", text)
+                if "ERROR" in text.split() or (counted and int(counted.group(1))):
+                    self.report.fail(kind, f"{entry['ps'] / US:.3f} us: {text}")
+        writes = [(m["reg"], m["value"]) for m in self.log["mdio"] if m.get("op") == "write"]
+        if not writes:
+            self.report.fail("mdio", "no MDIO write logged")
+        else:
+            position = 0
+            for item in writes:
+                if position < len(PHY_SETUP) and item == PHY_SETUP[position]:
+                    position += 1
+            if position < len(PHY_SETUP):
+                self.report.fail("mdio", f"PHY set-up writes {PHY_SETUP} not seen in order, got {writes[:6]}")
+
+    def run(self):
+        if not self.load():
+            return self.stats
+        self.check_requests()
+        self.check_blocks()
+        self.check_log_lines()
+        return self.stats
+
+
+def sdram_statistics(lines):
+    stats = {}
+    for entry in lines:
+        tokens = entry["text"].replace("=", " ").replace(",", " ").split()
+        for key, value in zip(tokens, tokens[1:]):
+            try:
+                stats[key] = int(float(value))
+            except ValueError:
+                continue
+    return stats
+
+
+# LANE WINDOWS
+# Resets and HOLD that the host script requests happen when the device takes
+# the write, so their windows are placed from the log.
+
+def host_windows(run_dir, config):
+    run_dir = Path(run_dir)
+    with open(run_dir / "host_expect.json") as source:
+        plan = json.load(source)
+    try:
+        log = parse_log(run_dir / "host.log")
+    except (OSError, LogError):
+        return config
+    times = {}
+    for kind in ("req", "rsp"):
+        for entry in log[kind]:
+            times.setdefault((kind, entry["label"]), entry["ps"])
+    added = []
+    for item in plan["windows"]:
+        start = times.get(("req", item["start_label"]))
+        stop_label = item.get("stop_label") or item["start_label"]
+        stop = times.get(("rsp", stop_label), times.get(("req", stop_label)))
+        if start is None:
+            continue
+        if stop is None:
+            stop = start + 50 * US
+        if item["kind"] == "hold":
+            window = {"kind": "host_hold", "start": start, "end": stop + 3 * SYMBOL_PS, "hold": True}
+        elif item["kind"] in RECOVERY:
+            symbols, flags = RECOVERY[item["kind"]]
+            window = {"kind": f"host_{item['kind']}", "start": start, "end": stop + 2 * US + symbols * SYMBOL_PS}
+            window.update({flag: True for flag in flags})
+        else:
+            continue
+        added.append(window)
+    config.setdefault("windows", [])
+    config["windows"] = [w for w in config["windows"] if not w["kind"].startswith("host_")] + added
+    return config
+
+
+# MAIN
+
+def check(case_dir, run_dir):
+    report = Report()
+    checker = Checker(case_dir, run_dir, report)
+    stats = checker.run()
+    return report, stats
+
+
+def print_result(name, report, stats):
+    report.show()
+    verdict = "PASS" if report.count() == 0 else "FAIL"
+    print(f"{name} host: requests {stats['requests']}, words checked {stats['checked_words']}, "
+          f"coefficient words {stats['coef_words']}, trace words {stats['trace_words']} "
+          f"({stats['trace_unchecked']} unchecked): {verdict}")
+    return verdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check host.log of a top-level run against the model")
+    sub = parser.add_subparsers(dest="command", required=True)
+    run = sub.add_parser("check")
+    run.add_argument("--case", required=True, type=Path)
+    run.add_argument("--run", required=True, type=Path)
+    windows = sub.add_parser("windows")
+    windows.add_argument("--run", required=True, type=Path)
+    windows.add_argument("--config", required=True, type=Path)
+    sub.add_parser("selftest")
+    args = parser.parse_args()
+
+    if args.command == "windows":
+        with open(args.config) as source:
+            config = json.load(source)
+        config = host_windows(args.run, config)
+        with open(args.config, "w") as out:
+            json.dump(config, out, indent=1)
+        return
+    if args.command == "selftest":
+        import host_selftest
+        sys.exit(host_selftest.main())
+
+    report, stats = check(args.case, args.run)
+    verdict = print_result(args.run.name, report, stats)
+    with open(args.run / "host_summary.json", "w") as out:
+        json.dump({"verdict": verdict, "stats": stats, "notes": report.notes,
+                   "failures": {k: v for k, v in report.failures.items()}}, out, indent=1)
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()

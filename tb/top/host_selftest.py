@@ -1,0 +1,206 @@
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import check_host
+from host_script import RECORD_WORDS, SAMPLE_WORDS, STATUS_CODES, READ
+
+ROOT = Path(__file__).resolve().parents[2]
+OUT = ROOT / "build" / "tbtop" / "host_selftest"
+SCENARIOS = ("host_regs", "host_coef", "host_trace")
+US = 1_000_000
+
+
+# SYNTHETIC DEVICE
+# Answers every request of a plan the way the model says it must, so that the
+# clean log passes and each doctored copy must fail.
+
+class Device:
+    def __init__(self, case_dir, plan):
+        self.plan = plan
+        self.coefficients = check_host.host_data.read_coefficients(case_dir / "coefficients.txt")
+        trace = case_dir / "trace.txt"
+        self.trace = check_host.host_data.read_trace(trace) if trace.stat().st_size else {}
+        self.values = {}
+        self.coef_version = {}
+        self.capture = {}
+        self.copies = {}
+        for entry in plan["checks"]:
+            if entry["type"] == "coef_set":
+                for label in entry["reads"]:
+                    self.coef_version[label] = entry["version"]
+                if entry["mode"] == "check":
+                    self.copies[entry["after"]] = entry["before"]
+            if entry["type"] == "capture":
+                self.plan_capture(entry)
+
+    def plan_capture(self, entry):
+        records = sorted({self.plan["expect"][label]["trace"] // RECORD_WORDS for label in entry["reads"]})
+        post = entry["post"]
+        last = max(records) if records else post
+        if entry.get("stopped_by") is None:
+            trigger_record = max(last - post, 0)
+            valid = trigger_record + 1 + post
+        else:
+            trigger_record = last
+            valid = last + 1
+        trigger_s = entry.get("trigger_symbol") or trigger_record + 5
+        status = {None: 3, "core": 7, "sdram": 11}[entry.get("stopped_by")]
+        registers = entry["registers"]
+        self.values[registers["TRACE_STATUS"]] = status
+        self.values[registers["TRACE_TRIG_RECORD"]] = trigger_record
+        self.values[registers["TRACE_TRIG_SYMBOL"]] = trigger_s
+        self.values[registers["TRACE_VALID"]] = valid
+        port, sample_tap, tone_tap = entry["tap"] & 3, entry["tap"] >> 4 & 1, entry["tap"] >> 5 & 1
+        for label in entry["reads"]:
+            self.capture[label] = (trigger_record, trigger_s, port, sample_tap, tone_tap)
+
+    def trace_words(self, label, first, count):
+        trigger_record, trigger_s, port, sample_tap, tone_tap = self.capture[label]
+        words = []
+        for address in range(first, first + count):
+            record, word = divmod(address, RECORD_WORDS)
+            s = trigger_s + record - trigger_record
+            if word < SAMPLE_WORDS:
+                source = self.trace.get((s, port, "sample", sample_tap, 0))
+                words.append(int(source[word]) if source is not None else 0)
+            else:
+                keys = sorted(k for k in self.trace if k[:4] == (s, port, "tone", tone_tap))
+                words.append(int(self.trace[keys[0]][word - SAMPLE_WORDS]) if keys else 0)
+        return words
+
+    def answer(self, label, want):
+        status = want["status"][0]
+        if status != "OK" or want["op"] != READ:
+            return status, []
+        count = want["count"]
+        if label in self.copies:
+            return status, [self.values[self.copies[label]]]
+        if label in self.values:
+            return status, [self.values[label]] + [0] * (count - 1)
+        if "coef" in want:
+            p, q, bank, first = want["coef"]
+            version = self.coef_version[label]
+            return status, [int(w) for w in self.coefficients[(version, p, q)][first:first + count]]
+        if "trace" in want and label in self.capture:
+            return status, self.trace_words(label, want["trace"], count)
+        words = [0] * count
+        if "words" in want:
+            words = [(w or 0) & 0xFFFFFFFF for w in want["words"]] + [0] * (count - len(want["words"]))
+        if "value" in want:
+            mask, value = want["value"]
+            words[0] = value & mask
+        if "delta" in want:
+            other, add, mask = want["delta"]
+            words[0] = (self.values[other] + add) & mask
+        if "same" in want:
+            words[0] = self.values[want["same"][0]]
+        for mask in want.get("nonzero", []):
+            words[0] |= mask & -mask
+        return status, words
+
+    def log(self):
+        lines = ["arp 1000 02:00:00:00:fd:01"]
+        lines += [f"mdio {2000 + i} write 0 {reg} {value:04x}" for i, (reg, value) in
+                  enumerate(check_host.PHY_SETUP)]
+        at = 10 * US
+        sequence = {}
+        for label, want in self.plan["expect"].items():
+            session = want["session"]
+            seq = want["seq"] if want.get("raw") else sequence.get(session, 0)
+            sequence[session] = seq + 1
+            data = 0
+            lines.append(f"req {at} {session:08x} {seq} {want['op']} {want['count']} {want['address']:08x} "
+                         f"{data:08x} {label}")
+            if want.get("need_timeout"):
+                lines.append(f"timeout {at + 30 * US} {label}")
+                at += 30 * US
+            status, words = self.answer(label, want)
+            if words:
+                self.values[label] = words[0]
+            at += 2 * US
+            lines.append(f"rsp {at} {session:08x} {seq} {want['op']} {STATUS_CODES[status]} "
+                         f"{want['address']:08x} {len(words)} " + " ".join(f"{w:08x}" for w in words) +
+                         f" {label}")
+            at += 1 * US
+        lines.append(f"mdio {at} link up")
+        lines.append(f"sdram {at} errors 0 written 100 read 0 refreshes 3")
+        lines.append(f"sdram {at} first_write 0 last_write {at} mean 1.0 MB/s peak 4 words in the 1 us window at 2 us")
+        return "\n".join(lines) + "\n"
+
+
+# DOCTORED LOGS
+
+def doctor(text, fault):
+    lines = text.splitlines()
+    if fault == "garbage":
+        lines.insert(5, "rsp 12x ff")
+    elif fault == "error":
+        lines.append("error 5000000 UDP checksum wrong")
+    elif fault == "timeout":
+        first = next(line for line in lines if line.startswith("req ") and " STATUS." in line)
+        lines.append(f"timeout 6000000 {first.split()[-1]}")
+    elif fault == "missing":
+        index = max(i for i, line in enumerate(lines) if line.startswith("rsp "))
+        del lines[index]
+    elif fault in ("coef", "trace"):
+        tag = "coef_" if fault == "coef" else "record"
+        index = next(i for i, line in enumerate(lines)
+                     if line.startswith("rsp ") and line.split()[-1].startswith(tag) and int(line.split()[7]) > 8)
+        fields = lines[index].split()
+        fields[12] = f"{int(fields[12], 16) ^ 0x10:08x}"
+        lines[index] = " ".join(fields)
+    elif fault == "status":
+        index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and "ID." in line)
+        fields = lines[index].split()
+        fields[5] = "1"
+        fields[7] = "0"
+        lines[index] = " ".join(fields[:8] + fields[-1:])
+    return "\n".join(lines) + "\n"
+
+
+FAULTS = {"host_regs": ["garbage", "error", "timeout", "missing", "coef", "status", "absent"],
+          "host_coef": ["coef"],
+          "host_trace": ["trace"]}
+
+
+def main():
+    failed = 0
+    for name in SCENARIOS:
+        case_dir = OUT / "cases" / name
+        run_dir = OUT / "runs" / name
+        if not (case_dir / "case.txt").exists():
+            subprocess.run([sys.executable, "-m", "model.cases", "--case", name, "--out", str(case_dir)],
+                           cwd=ROOT, check=True)
+        shutil.rmtree(run_dir, ignore_errors=True)
+        subprocess.run([sys.executable, str(Path(__file__).parent / "scenario.py"), "prepare", name,
+                        "--case-dir", str(case_dir), "--run-dir", str(run_dir)], check=True)
+        plan = json.load(open(run_dir / "host_expect.json"))
+        clean = Device(case_dir, plan).log()
+
+        (run_dir / "host.log").write_text(clean)
+        report, stats = check_host.check(case_dir, run_dir)
+        verdict = check_host.print_result(f"{name} clean", report, stats)
+        if verdict != "PASS":
+            print(f"ERROR: the clean synthetic log of {name} failed")
+            failed += 1
+
+        for fault in FAULTS[name]:
+            if fault == "absent":
+                (run_dir / "host.log").unlink()
+            else:
+                (run_dir / "host.log").write_text(doctor(clean, fault))
+            report, stats = check_host.check(case_dir, run_dir)
+            if report.count() == 0:
+                print(f"ERROR: {name}: the planted fault {fault} passed the host checker")
+                failed += 1
+            else:
+                print(f"{name}: fault {fault} caught ({', '.join(sorted(report.failures))})")
+    print(f"=== host checker selftest: {'PASS' if failed == 0 else 'FAIL'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

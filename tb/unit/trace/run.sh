@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+export PYTHONPATH=$PWD
+out=build/trace/sim
+mkdir -p $out
+
+rtl="rtl/common/mem_dp_2clk.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv
+     rtl/trace/trace_capture.sv rtl/trace/trace.sv"
+standin=tb/unit/trace/sdram_ctrl_standin.sv
+failed=0
+
+# LINT
+verilator --lint-only -Wall --timing rtl/common/sync_bits.sv rtl/trace/trace_capture.sv --top-module trace_capture
+verilator --lint-only -Wall --timing tb/unit/trace/lint.vlt $rtl $standin --top-module trace
+
+# ROUNDING TABLES
+python3 tb/unit/trace/round_table.py --out $out/round.hex
+python3 tb/unit/trace/round_table.py --out $out/floor.hex --floor
+
+# BUILD
+verilator --binary --timing -j 0 -Wno-fatal --top-module trace_tb -o trace_tb --Mdir $out/obj \
+  $rtl $standin tb/unit/trace/trace_tb.sv > $out/build.log 2>&1 || { cat $out/build.log; exit 1; }
+
+# RUN
+# The testbench passes only when it prints PASSED and exits cleanly. Each
+# planted fault below must make it fail.
+run() {
+  local log=$1 table=$2; shift 2
+  timeout 600 $out/obj/trace_tb +round=$table "$@" > $log 2>&1 && grep -q "trace_tb PASSED" $log
+}
+
+if run $out/trace.log $out/round.hex; then
+  echo "trace_tb passed"
+else
+  echo "FAIL trace_tb (log $out/trace.log)"; grep -m 20 -E "ERROR|FAIL|fatal" $out/trace.log || tail -20 $out/trace.log
+  failed=1
+fi
+
+plants="sample tap_x port_down bin tone record enable idle_trigger post drained stream_restart core_reset
+        sdram_reset overflow"
+for plant in $plants; do
+  if run $out/plant_$plant.log $out/round.hex +plant=$plant; then
+    echo "FAIL planted fault $plant went unnoticed"; failed=1
+  else
+    echo "planted $plant: $(grep -m 1 -E "ERROR|fatal|FAILED" $out/plant_$plant.log | sed 's/^[^:]*: //' | cut -c1-110)"
+  fi
+done
+if run $out/plant_round.log $out/floor.hex; then
+  echo "FAIL truncating table went unnoticed"; failed=1
+else
+  echo "planted round: $(grep -m 1 -E "ERROR|fatal|FAILED" $out/plant_round.log | sed 's/^[^:]*: //' | cut -c1-110)"
+fi
+
+if [ $failed -ne 0 ]; then
+  echo "trace unit tests FAILED"
+  exit 1
+fi
+echo "trace unit tests PASSED"

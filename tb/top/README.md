@@ -73,10 +73,54 @@ All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wa
 | ppm | `tb_ppm` | +100 and -100 ppm with drift, three resets | R7 | CI | 24 s | pass |
 | full | `full` | M = 16, unbroken training, two sets, 72 symbols | R2, R9 | long | 44 s | pass |
 | swapreset | `tb_swapreset` | core reset at 19 offsets around the swap of set 1, eight runs at a time | R4 | long | 96 s | pass |
+| host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset | S4, S5 | CI | 24 s | fail |
+| host_coef | `host_coef` | readback of all nine responses, 100 us clock stop with host reads and a capture running | R5 | CI | 34 s | fail |
+| host_trace | `host_trace` | five small captures, every tap and trigger except port stop, records compared | | CI | 37 s | fail |
+| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads | R3 | CI | 37 s | fail |
+| host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD through a core reset | R9, S6 | long | | not run |
+| host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | | not run |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
 Measured spreads per output lane: smoke 17.0 ns, resets 14.0 ns, clockloss 15.1 ns, skew 16.4 ns, ppm 11.8 ns, full 18.5 ns. In `skew` the ports leave up to 94 ns apart, because each port follows its own input skew, so the spread is checked per lane.
+
+## Host tests
+
+A scenario whose case has a `host` section also drives the Ethernet port. `scenario.py` expands the steps of that section (`host_script.py`) into `host.txt` for the RGMII host model and into `host_expect.json`, which holds for every request label the status, the words or masked value, and the model data it must match. The host model writes `host.log`, and `check_host.py` compares it with the expectations after `check.py` has checked the lanes. Each request carries a unique label, so a response is matched by label, session and sequence number.
+
+The case writer adds two files for host cases:
+
+| File | Line |
+|---|---|
+| `coefficients.txt` | `v p q` and the 2,048 readback words of set v, port p, source q (I, Q per tone, 18-bit sign-extended) |
+| `trace.txt` | `s p stream tap v` and the record words of symbol s, port p, for `sample` or `tone`, tap 0 or 1, and set version v (tone tap 0 only) |
+
+Version 0 of tone tap 0 is the canceller output while no set is valid, which subtracts nothing. A port that is not running gives zero sample words and no tone words. Set v is expected in bank v mod 2, because the bank select is 0 at power-on and every swap toggles it.
+
+The checker fails the run on:
+
+- a missing or unreadable `host.log`, a request never sent, or no response with the request's session and sequence number,
+- a wrong status, echo, word count or value, a time-out beyond what the step allows, any `error` line, an `ERROR` or nonzero error count from the SDRAM or MDIO model,
+- a coefficient word that differs from the model's set of the version in COEF_STATUS, or a version change between the two COEF_STATUS reads around a bank read,
+- a trace record word that differs from the model, for every record that TRACE_TRIG_RECORD, TRACE_TRIG_SYMBOL and TRACE_VALID make valid, with the symbol found through the symbol counts of the output frames,
+- TRACE_STATUS, the pre-trigger depth or the trigger symbol outside what the arm time and the trigger event allow,
+- the PHY set-up writes (registers 4, 9 and 0) missing from the MDIO log,
+- in `host_trace_long`, a write rate more than 2% away from 188.9 MB/s, no refresh, or a write FIFO high-water mark at its depth of 512.
+
+Resets and HOLD writes that the host requests open their lane windows at the logged request time (`check_host.py windows`, run before `check.py`). A window for HOLD lets frames carry the hold bit. Records of symbols inside a reset or clock-stop window are not compared and are counted as unchecked.
+
+Records are read from index 0 on, on the assumption that a capture writes its first record there after arming. The trace records of a run depend on the testbench's `TRACE_RECORDS` of 40.
+
+The host self test (`check_host.py selftest`, part of `run.sh selftest`) answers the plans of `host_regs`, `host_coef` and `host_trace` with a synthetic device built from the model, requires the checker to pass that log, and requires it to fail on each doctored copy: an unreadable line, an `error` line, an unexpected time-out, a missing response, a flipped coefficient word, a flipped trace word, a wrong status and a missing `host.log`.
+
+The testbench must provide these hooks, which the host scenarios rely on:
+
+| Hook | Use |
+|---|---|
+| `soft` events 4 and 5 force `soft_reset[4]` (sdram) and `soft_reset[5]` (eth receive side) | 20 us sdram reset with an IN_RESET trace read in `host_resets` |
+| `first <ps> <domain> <op> <addr> <status>` in `host.log` for a register access that the target domain takes in its first clock after its reset ends | first-clock accesses of rx, core, tx and sdram |
+| `fifo <ps> <name> <high_water> <depth>` in `host.log` for the sample and tone write FIFOs at the end of the run | FIFO check of `host_trace_long` |
+| `TRACE_RECORDS = 40` in the testbench build | record indices of every capture |
 
 ## Running
 
@@ -109,7 +153,11 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` when a source is newer than
 
 ## Known gaps
 
-- An access in the first cycle after a reset ends is only covered for the lanes, which run through every reset. Register accesses need the host unit and an RGMII model, which do not exist yet.
+- An access in the first cycle after a reset ends needs a testbench hook that places a register access there. The host checker requires its `first` lines and fails without them.
+- The Murphi case of an old response still in flight when a new host program starts (NO_SESSION without QUIET_RESTART) is not run, because the host script cannot delay a response. The device side, a new session at sequence number 0 executed and not replayed, is in `host_regs`.
+- A READ with count 0 is not sent, because the interface does not say whether the count byte 0 stands for 256 words.
+- COEF_CLEAR is read but never written, because the NO_COEF frames that follow would fail the lane checks.
+- `trig_out` is not observed.
 - The checker does not read the version or coefficients-valid bit of idle frames, because the specification leaves them open for frames that the transmitter makes on its own cadence. That coefficients survive a clock loss is checked on the first data frames after the return.
 - The clock is lost at one phase of the frame in `clockloss` and at one more in `skew`. The first valid frame's latency is checked each time.
 - The board reset `rst_n` is only applied at the start, because it clears the set version.
