@@ -201,8 +201,9 @@ address of port p, source q, bank b and tone k is
    \mathtt{0x0010\_0000} + 2^{16} p + 2^{14} q + 2^{13} b + 8 k + 4 \, \mathrm{part}
 
 with p and q from 0 to 2. Addresses with p = 3 or q = 3 answer BAD_ADDRESS.
-The reads take the free slot of RAM port A, one a tone, so a 256-word READ
-takes about 10 us while the subtractor runs.
+The reads take the free slot of RAM port A, one a tone, and every word
+crosses the register bus on its own, so a 256-word READ takes about 81 us
+(host_coef scenario of the top-level testbench).
 
 To read one whole set, the host reads COEF_STATUS, reads the bank given by
 [17] and reads COEF_STATUS again. The set is whole if [15:0] did not change.
@@ -249,7 +250,9 @@ host write, target domain in reset           IN_RESET, no effect
 host write, target domain enters reset       IN_RESET, the write may have been applied (HOLD
 while the access waits                       survives a core reset), so the host reads back
 host access in the first clock after a       served normally, because the bus sees the domain out of
-reset ends                                   reset from its first clock after deassertion
+reset ends                                   reset only after its flops run (4 clk_eth edges after
+                                             the release), and an access decided before that answers
+                                             IN_RESET
 trace readout, capture armed                 BUSY, the capture is not disturbed
 TRACE_CTRL arm during a readout              the capture starts and later reads answer BUSY
 trace trigger, capture not armed             ignored

@@ -1280,6 +1280,18 @@ the data bus reaches the pads 2.3 ns after its clock edge in the routed
 design of the unit, which is not critical because every turnaround has at
 least 3 idle clocks.
 
+The I/O cells leave configuration holding zeros, which the part would take
+as LOAD MODE. The controller therefore holds ``sdram_clk`` low (D1 = 0)
+while ``rst_sdram_n`` is asserted and for three clocks after its release, so
+the first edge at the part carries INHIBIT or NOP, and the power-up wait of
+SDRAM_INIT_CYCLES counts from that edge. A reset of the sdram domain stops
+the clock after the command in flight. The part then sees no edge until the
+reset ends, after which the controller runs the whole power-up sequence
+again. A bank that a cut burst left open stays open through the reset and
+the wait, longer than the part's tRAS maximum, and no refresh is given in
+that time. This breaks the part's timing and is tolerated only because the
+buffer contents are given up at such a reset.
+
 RGMII
 ~~~~~
 

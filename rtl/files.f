@@ -5,6 +5,7 @@ rtl/common/clock_gate.sv
 rtl/common/sync_bits.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
+rtl/common/fifo_head_stage.sv
 rtl/link/link_code_pkg.sv
 rtl/link/link_rx_lane.sv
 rtl/link/link_rx.sv

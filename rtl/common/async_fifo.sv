@@ -57,11 +57,12 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction, so the decode is a shallow tree and not a
+  // chain through every bit, which was the longest path of the clk_rx bridges.
   function automatic logic [ADDR_W:0] from_gray(input logic [ADDR_W:0] code);
     logic [ADDR_W:0] value;
-    value[ADDR_W] = code[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--)
-      value[i] = value[i+1] ^ code[i];
+    for (int i = 0; i <= ADDR_W; i++)
+      value[i] = ^(code >> i);
     return value;
   endfunction
 

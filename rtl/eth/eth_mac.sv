@@ -68,12 +68,19 @@ module eth_mac (
 
   // TRANSMIT I/O CELLS
   // eth_txc comes from the 90 degree clock, so it is centred on the data at
-  // the PHY without a delay in the PHY.
+  // the PHY without a delay in the PHY. The data and TX_CTL cells are held
+  // in reset with the eth domain, so the pins stay low until the MAC has
+  // left reset rather than showing the byte registered before it.
+  logic tx_cell_reset;
+
+  assign tx_cell_reset = !rst_eth_n;
+
   for (genvar i = 0; i < 4; i++) begin : g_txd
-    ODDRX1F u_oddr (.D0(out_byte[i]), .D1(out_byte[i+4]), .SCLK(clk_eth), .RST(1'b0), .Q(eth_txd[i]));
+    ODDRX1F u_oddr (.D0(out_byte[i]), .D1(out_byte[i+4]), .SCLK(clk_eth), .RST(tx_cell_reset), .Q(eth_txd[i]));
   end
 
-  ODDRX1F u_tx_ctl_oddr (.D0(out_en), .D1(out_en ^ out_er), .SCLK(clk_eth), .RST(1'b0), .Q(eth_tx_ctl));
+  ODDRX1F u_tx_ctl_oddr (.D0(out_en), .D1(out_en ^ out_er), .SCLK(clk_eth), .RST(tx_cell_reset),
+                         .Q(eth_tx_ctl));
   ODDRX1F u_txc_oddr (.D0(1'b1), .D1(1'b0), .SCLK(clk_eth90), .RST(1'b0), .Q(eth_txc));
 
 endmodule

@@ -257,6 +257,87 @@ module host_regs #(
     end
   end
 
+`ifdef FLAG_WATCH
+  // ACCESS WATCH
+  // Every decided access is logged with the clk_eth cycles since the bus saw
+  // its domain leave reset (0 is the first clock the bus sees it up). An
+  // access decided while its domain was up, with the domain up until the
+  // answer, must never end IN_RESET. The watch_* signals carry the same
+  // record for the testbench, which writes the first-clock lines of host.log.
+  localparam int WATCH_MAX = 1023;
+
+  int         up_cycles [3];
+  logic [2:0] up_last;
+  int         decided_cycles;
+  logic       decided_up, stayed_up;
+
+  // read by the testbench through the hierarchy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        watch_valid;
+  logic [1:0]  watch_domain;       // 0 rx, 1 core, 2 tx
+  logic        watch_write;
+  logic [31:0] watch_addr;
+  logic [1:0]  watch_status;
+  int          watch_cycles;       // -1 if the domain was in reset at the decision
+  logic        watch_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  initial begin
+    up_last     = '0;
+    watch_valid = 1'b0;
+    for (int d = 0; d < 3; d++)
+      up_cycles[d] = WATCH_MAX;
+  end
+
+  function automatic string domain_name(logic [1:0] domain);
+    case (domain)
+      2'd0:    return "rx";
+      2'd1:    return "core";
+      default: return "tx";
+    endcase
+  endfunction
+
+  // The counts are updated in place so that a decision in this clock sees
+  // the count of this clock.
+  /* verilator lint_off BLKSEQ */
+  always @(posedge clk_eth) begin
+    watch_valid <= 1'b0;
+
+    for (int d = 0; d < 3; d++) begin
+      if (domain_up[d] && !up_last[d])
+        up_cycles[d] = 0;
+      else if (domain_up[d] && up_cycles[d] < WATCH_MAX)
+        up_cycles[d] = up_cycles[d] + 1;
+      up_last[d] = domain_up[d];
+    end
+
+    if (rst_eth_n && state == DECIDE && !access_bad) begin
+      decided_up     = domain_up[access_target];
+      decided_cycles = decided_up ? up_cycles[access_target] : -1;
+      stayed_up      = decided_up;
+    end else if (rst_eth_n && state == WAIT && !domain_up[access_target]) begin
+      stayed_up = 1'b0;
+    end
+
+    if (rst_eth_n && bus_ack && bus_status != BAD_ADDRESS) begin
+      watch_valid  <= 1'b1;
+      watch_domain <= access_target;
+      watch_write  <= access_write;
+      watch_addr   <= access_addr;
+      watch_status <= bus_status;
+      watch_cycles <= decided_cycles;
+      watch_first  <= decided_cycles == 0;
+      $display("bus_watch %0t %s %s %08h %s %0d", $time, domain_name(access_target),
+               access_write ? "write" : "read", access_addr, bus_status == OK ? "OK" : "IN_RESET",
+               decided_cycles);
+      if (decided_up && stayed_up && bus_status == IN_RESET)
+        $error("host_regs: %s access to %08h decided %0d clk_eth after the domain left reset ended IN_RESET",
+               domain_name(access_target), access_addr, decided_cycles);
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+`endif
+
   // TARGETS
   regs_rx u_rx (
     .clk_rx, .rst_rx_n,

@@ -119,15 +119,25 @@ module regs_core (
 
   assign done = !(coef_sel && !write) || (active && host_rd_ack && !access);
 
-  // BRIDGE ERRORS
+  // BRIDGE ERRORS AND RUNNING PORTS
+  // A running port takes a sample every second clock, so smp_port_valid is
+  // high in every other clock only. It is held for one more clock to read
+  // as a level.
   logic [2:0] bridge_sticky;
+  logic [2:0] port_valid_last;
+  logic [2:0] port_running;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      bridge_sticky <= '0;
-    else
-      bridge_sticky <= (core_clear ? 3'd0 : bridge_sticky) | bridge_error;
+    if (!rst_core_n) begin
+      bridge_sticky   <= '0;
+      port_valid_last <= '0;
+    end else begin
+      bridge_sticky   <= (core_clear ? 3'd0 : bridge_sticky) | bridge_error;
+      port_valid_last <= smp_port_valid;
+    end
   end
+
+  assign port_running = smp_port_valid | port_valid_last;
 
   // READ
   logic [17:0] coef_part;
@@ -150,7 +160,7 @@ module regs_core (
         COEF_STATUS: result = {7'd0, status_denoiser_busy, status_train_state, status_hold,
                                status_shadow_state, status_active_bank, status_coef_valid,
                                status_set_version};
-        CORE_STATUS: result = {smp_symbol, 10'd0, bridge_sticky, smp_port_valid};
+        CORE_STATUS: result = {smp_symbol, 10'd0, bridge_sticky, port_running};
         default:     result = '0;
       endcase
     end

@@ -134,7 +134,7 @@ module diabase_fdx_top #(
   logic ref_rst_n, rx_run, core_run, tx_run, input_up;
   /* verilator lint_on SYNCASYNCNET */
   logic rst_rx_n, rst_queue_n, rst_core_n, por_core_n, rst_tx_n;
-  logic rst_eth_n, rst_eth_rx_n, rst_sdram_n;
+  logic rst_eth_n, rst_eth_rx_n, rst_sdram_n, por_sdram_n;
   logic rx_toggle;
   logic [7:0] relock_count;
 
@@ -160,6 +160,7 @@ module diabase_fdx_top #(
                              .rst_out_n(rst_eth_rx_n));
   reset_sync u_sdram_reset (.clk(clk_sdram), .rst_in_n(tx_pll_lock & ref_rst_n & ~soft_reset[4]),
                             .rst_out_n(rst_sdram_n));
+  reset_sync u_sdram_por  (.clk(clk_sdram), .rst_in_n(tx_pll_lock & ref_rst_n), .rst_out_n(por_sdram_n));
 
   // The toggle runs free of the rx domain reset so that the supervisor sees
   // the forwarded clock before it releases anything.
@@ -369,7 +370,7 @@ module diabase_fdx_top #(
     .trig_in, .trig_out,
     .reg_we(trace_reg_we), .reg_addr(trace_reg_addr), .reg_wdata(trace_reg_wdata), .reg_rdata(trace_reg_rdata),
     .armed(trace_armed),
-    .clk_sdram, .rst_sdram_n,
+    .clk_sdram, .rst_sdram_n, .por_sdram_n,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
     .clk_eth, .rst_eth_n,
@@ -426,13 +427,25 @@ module diabase_fdx_top #(
   );
 
   // STATUS LEDS
-  logic [2:0] ports_running;
+  // A running port takes a sample every second clock, so its valid bit is
+  // held over two clocks and registered before it crosses.
+  logic [2:0] ports_running, port_valid_last, ports_running_core;
   logic       armed_ref;
   logic [3:0] status_ref;
 
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_valid_last    <= '0;
+      ports_running_core <= '0;
+    end else begin
+      port_valid_last    <= smp_port_valid;
+      ports_running_core <= smp_port_valid | port_valid_last;
+    end
+  end
+
   sync_bits #(.WIDTH(5)) u_status_sync (
     .clk(ref_clk), .rst_n(ref_rst_n),
-    .d({smp_port_valid, status_coef_valid, trace_armed}),
+    .d({ports_running_core, status_coef_valid, trace_armed}),
     .q({ports_running, status_ref[2], armed_ref})
   );
 

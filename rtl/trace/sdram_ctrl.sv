@@ -7,6 +7,7 @@ module sdram_ctrl #(
 ) (
   input  logic             clk_sdram,
   input  logic             rst_sdram_n,
+  input  logic             por_sdram_n,    // board reset and PLL_TX lock only
   input  logic [1:0]       wr_valid,       // FWFT heads, 0 sample, 1 tone
   // Header bits [33:12] carry nothing.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -40,10 +41,12 @@ module sdram_ctrl #(
 );
 
   // PART TIMING, CLOCKS
-  localparam int TRCD = 2;
-  localparam int TRP  = 2;
+  // tRCD, tRP and tRFC take one clock over their 20, 20 and 70 ns, so that an
+  // oscillator on the fast side of its tolerance still meets them.
+  localparam int TRCD = 3;
+  localparam int TRP  = 3;
   localparam int TWR  = 2;
-  localparam int TRFC = 7;
+  localparam int TRFC = 8;
   localparam int TRAS = 5;
   localparam int TMRD = 2;
 
@@ -199,6 +202,32 @@ module sdram_ctrl #(
     end
   end
 
+  // CLOCK ENABLE
+  // The I/O cells come out of configuration at zero, which the part would
+  // take as LOAD MODE. sdram_clk is held low through a reset of this domain
+  // and for three clocks after it, so its first edge meets INHIBIT or NOP.
+  // The power-up wait counts from the first clock.
+  logic [2:0] clock_delay;
+  logic       powered_up;                   // the part has had its power-up wait
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n)
+      clock_delay <= '0;
+    else
+      clock_delay <= {clock_delay[1:0], 1'b1};
+  end
+
+  // A reset of this domain alone keeps the part powered, so the new
+  // initialization skips the power-up wait. A bank left open by a cut burst
+  // is then closed within microseconds, well inside tRAS and the refresh
+  // interval.
+  always_ff @(posedge clk_sdram or negedge por_sdram_n) begin
+    if (!por_sdram_n)
+      powered_up <= 1'b0;
+    else if (init_done)
+      powered_up <= 1'b1;
+  end
+
   // REFRESH TIMER
   logic [REFRESH_W-1:0] refresh_count;
   logic                 refresh_due;
@@ -298,8 +327,9 @@ module sdram_ctrl #(
       case (state)
         // POWER-UP SEQUENCE
         INIT_WAIT: begin
-          init_count <= init_count - 1'b1;
-          if (init_count == '0) begin
+          if (clock_delay[2])
+            init_count <= init_count - 1'b1;
+          if (init_count == '0 || (powered_up && clock_delay[2])) begin
             command <= PRECHARGE;
             a[10]   <= 1'b1;
             timer   <= 4'(TRP - 1);
@@ -440,6 +470,7 @@ module sdram_ctrl #(
   sdram_io u_io (
     .clk_sdram  (clk_sdram),
     .rst_sdram_n(rst_sdram_n),
+    .clock_on   (clock_delay[2]),
     .cke        (1'b1),
     .command    (command),
     .ba         (ba),

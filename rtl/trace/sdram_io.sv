@@ -3,6 +3,7 @@ module sdram_io (
   input  logic        clk_sdram,
   input  logic        rst_sdram_n,
 
+  input  logic        clock_on,         // sdram_clk runs while high
   input  logic        cke,
   input  logic [3:0]  command,          // {cs_n, ras_n, cas_n, we_n}
   input  logic [1:0]  ba,
@@ -28,8 +29,9 @@ module sdram_io (
   // CLOCK
   // The clock leaves inverted, so the SDRAM samples each command in the
   // middle of its clock period at the pins. In phase, the command and the
-  // clock would switch together and leave no hold time.
-  ODDRX1F u_clk (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+  // clock would switch together and leave no hold time. With clock_on low
+  // the pin stays low and the part sees no edge.
+  ODDRX1F u_clk (.SCLK(clk_sdram), .RST(1'b0), .D0(1'b0), .D1(clock_on), .Q(sdram_clk));
 
   // COMMAND AND ADDRESS
   logic [22:0] control;

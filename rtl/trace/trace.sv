@@ -50,6 +50,7 @@ module trace #(
   // SDRAM
   input  logic               clk_sdram,
   input  logic               rst_sdram_n,
+  input  logic               por_sdram_n,
   output logic               sdram_clk,
   output logic               sdram_cke,
   output logic               sdram_cs_n,
@@ -122,6 +123,11 @@ module trace #(
   );
 
   // WRITE FIFOS
+  // A register stage follows each FIFO head, so the controller's decisions
+  // start from flops and not from the block RAM's output.
+  logic [1:0]       fifo_valid, fifo_pop;
+  logic [1:0][35:0] fifo_data;
+  logic [1:0][9:0]  fifo_level;
   logic [1:0]       head_valid, head_pop;
   logic [1:0][35:0] head_data;
   logic [1:0][9:0]  head_level;
@@ -137,13 +143,26 @@ module trace #(
       .wr_ready (wr_ready[s]),
       .rd_clk   (clk_sdram),
       .rd_rst_n (rst_sdram_n),
-      .rd_pop   (head_pop[s]),
-      .rd_valid (head_valid[s]),
-      .rd_data  (head_data[s]),
-      .rd_level (head_level[s]),
+      .rd_pop   (fifo_pop[s]),
+      .rd_valid (fifo_valid[s]),
+      .rd_data  (fifo_data[s]),
+      .rd_level (fifo_level[s]),
       .rd_ready ()            // the controller sees a reset through its own rst_sdram_n
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    fifo_head_stage #(.WIDTH(36), .LEVEL_W(10)) u_head (
+      .clk       (clk_sdram),
+      .rst_n     (rst_sdram_n),
+      .src_valid (fifo_valid[s]),
+      .src_data  (fifo_data[s]),
+      .src_level (fifo_level[s]),
+      .src_pop   (fifo_pop[s]),
+      .valid     (head_valid[s]),
+      .data      (head_data[s]),
+      .level     (head_level[s]),
+      .pop       (head_pop[s])
+    );
   end
 
   // Both heads empty, for the end of a capture. The capture side waits long
@@ -152,13 +171,14 @@ module trace #(
     if (!rst_sdram_n)
       drained <= 1'b0;
     else
-      drained <= !head_valid[0] && !head_valid[1];
+      drained <= !fifo_valid[0] && !fifo_valid[1] && !head_valid[0] && !head_valid[1];
   end
 
   // SDRAM CONTROLLER
   sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) u_sdram (
     .clk_sdram   (clk_sdram),
     .rst_sdram_n (rst_sdram_n),
+    .por_sdram_n (por_sdram_n),
     .wr_valid    (head_valid),
     .wr_data     (head_data),
     .wr_pop      (head_pop),

@@ -14,22 +14,23 @@ module ODDRX1F #(
 );
 
     // D0 is driven while SCLK is high and D1 while it is low, both taken at the SCLK rising
-    // edge. D1 is held until the falling edge so that Q never switches onto a changing value.
-    reg rise_value;
+    // edge. Q comes from one register loaded on both edges, so that it never shows the old
+    // value of the other half for zero time, which a part clocked on the opposite edge
+    // would sample.
     reg fall_next;
-    reg fall_value;
+    reg out;
 
-    always @(posedge SCLK or posedge RST)
-        if (RST) {rise_value, fall_next} <= 2'b00;
-        else     {rise_value, fall_next} <= {D0, D1};
+    always @(posedge SCLK or negedge SCLK or posedge RST)
+        if (RST)
+            {out, fall_next} <= 2'b00;
+        else if (SCLK)
+            {out, fall_next} <= {D0, D1};
+        else
+            out <= fall_next;
 
-    always @(negedge SCLK or posedge RST)
-        if (RST) fall_value <= 1'b0;
-        else     fall_value <= fall_next;
+    initial {out, fall_next} = 2'b00;
 
-    initial {rise_value, fall_next, fall_value} = 3'b000;
-
-    assign Q = SCLK ? rise_value : fall_value;
+    assign Q = out;
 
     wire unused_gsr = (GSR == "ENABLED");
 

@@ -502,12 +502,12 @@ class Checker:
         record, count, valid = (registers["TRACE_TRIG_RECORD"], registers["TRACE_TRIG_SYMBOL"],
                                 registers["TRACE_VALID"])
         records, post = entry["records"], entry["post"]
-        if valid >> 12 or record >> 12 or count >> 16:
+        if valid & 0xF000F000 or record >> 12 or count >> 16:
             self.report.fail("capture", f"unused bits set: TRIG_RECORD {record:#x}, TRIG_SYMBOL {count:#x}, "
                                         f"VALID {valid:#x}")
-            valid &= 0xFFF
-            record &= 0xFFF
-            count &= 0xFFFF
+        valid &= 0xFFF
+        record &= 0xFFF
+        count &= 0xFFFF
         wanted = {None: 3, "core": 3 | 4, "sdram": 3 | 8}[entry.get("stopped_by")]
         if status != wanted:
             self.report.fail("capture", f"TRACE_STATUS {status:#x}, expected {wanted:#x}")

@@ -338,7 +338,9 @@ def block_busy(script, params):
     script.read(TRACE_BASE + 4 * 1000, 256, "busy_block", status="BUSY")
     script.register("TRACE_STATUS", value=[0xFFFFFFFF, 1])
     script.set_register("TRACE_CTRL", 4, tag="stop")
-    script.register("TRACE_STATUS", value=[0x3, 3])
+    # A stop ends the capture after the current record, up to a symbol later.
+    script.poll(ADDRESS["TRACE_STATUS"], 0x3, 0x3, 120, tag="stopped")
+    script.new_session()
     script.read(TRACE_BASE, 256, "after_stop")
     script.set_register("TRACE_TRIG_EN", REGISTERS["TRACE_TRIG_EN"][3])
 
@@ -571,6 +573,21 @@ def block_rates(script, params):
     script.check("rates", **params)
 
 
+# Registers read in the first clock after a domain reset, none with a side effect
+FIRST_ADDRESS = {"rx": ADDRESS["LINK_STATUS"], "core": ADDRESS["WINDOW_LEN"], "tx": ADDRESS["TX_STATUS"],
+                 "sdram": TRACE_BASE}
+
+
+def block_first_access(script, params):
+    """Reads of one domain while the testbench holds its reset and lets it go in
+    the clock of one read's decision. The wait before each read grows by 11 ns,
+    so the frames arrive at every phase of the domain clock."""
+    domain = params["domain"]
+    for k in range(params["tries"]):
+        script.wait(round(1 + 0.011 * k, 3))
+        script.read(FIRST_ADDRESS[domain], 1, f"first_{domain}", status=["OK", "IN_RESET"])
+
+
 def block_first_clock(script, params):
     script.check("first_clock", domains=params["domains"])
 
@@ -583,7 +600,7 @@ BLOCKS = {
     "capture": block_capture, "capture_arm": block_capture_arm, "capture_end": block_capture_end,
     "soft_reset": block_soft_reset, "in_reset": block_in_reset,
     "reads": block_reads, "writes": block_writes, "same": block_same, "rates": block_rates,
-    "first_clock": block_first_clock,
+    "first_access": block_first_access, "first_clock": block_first_clock,
 }
 
 

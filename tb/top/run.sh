@@ -91,6 +91,13 @@ simulate() {
         echo "ERROR: the simulation wrote no coverage data"
         status=1
     fi
+    if ! grep -q '^MODELS ' "$run_dir/sim.log"; then
+        echo "ERROR: the board models gave no error count"
+        status=1
+    elif grep -q '^MODEL ERRORS' "$run_dir/sim.log"; then
+        grep -E 'SDRAM ERROR|ERROR|MODEL' "$run_dir/sim.log" | head -5
+        status=1
+    fi
     local checks=()
     [ "$dut" = rtl ] && checks=(--flags)
     local host=0

@@ -31,6 +31,7 @@ CASES = {
     "host_coef": "host_coef",
     "host_trace": "host_trace",
     "host_resets": "host_resets",
+    "host_first": "host_first",
     "host_train_len": "host_train_len",
     "host_trace_long": "host_trace_long",
 }
@@ -116,6 +117,13 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
     windows = []
     losses = []
     items = [dict(item) for item in config.get("events", []) or []]
+    # The testbench holds a reset from 2 us before the reads of a first_access step.
+    for step in (config.get("host") or {}).get("steps", []):
+        kind, params = next(iter(step.items()))
+        if kind == "first_access":
+            items.append({"kind": "first_clock", "domain": params["domain"], "symbol": params["symbol"],
+                          "after_us": params.get("after_us", 0.0) - 2.0, "length_us": params["length_us"],
+                          "tries": params["tries"]})
     for item in items:
         if item.get("symbol") == "swap":
             item["symbol"] = swap_symbol(run_dir) - 1
@@ -131,6 +139,11 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
                 at += offset_ns * 1000
             stop = at + item.get("length_ns", 1000) * 1000
             events += [(int(at), "soft", DOMAINS[domain], 1), (int(stop), "soft", DOMAINS[domain], 0)]
+            kind = domain
+        elif item["kind"] == "first_clock":
+            domain = item["domain"]
+            stop = at + item["length_us"] * US
+            events += [(int(at), "first", DOMAINS[domain], item["tries"]), (int(stop), "first_end", DOMAINS[domain], 0)]
             kind = domain
         elif item["kind"] == "clock_stop":
             stop = at + item["length_us"] * US

@@ -301,6 +301,8 @@ module tb_top;
         0: force dut.soft_reset[0] = 1'b1;
         1: force dut.soft_reset[1] = 1'b1;
         2: force dut.soft_reset[2] = 1'b1;
+        4: force dut.soft_reset[4] = 1'b1;
+        5: force dut.soft_reset[5] = 1'b1;
         default: force dut.soft_reset[3] = 1'b1;
       endcase
     end else begin
@@ -308,12 +310,16 @@ module tb_top;
         0: release dut.soft_reset[0];
         1: release dut.soft_reset[1];
         2: release dut.soft_reset[2];
+        4: release dut.soft_reset[4];
+        5: release dut.soft_reset[5];
         default: release dut.soft_reset[3];
       endcase
     end
   endtask
 
   bit finished = 0;
+  int first_tries [6] = '{default: 0};           // first-clock attempts left, by soft reset bit
+  bit first_stop [6] = '{default: 1'b0};
 
   task automatic finish_run(string why);
     int model_errors;
@@ -361,6 +367,8 @@ module tb_top;
         "soft":    apply_soft_reset(first, second);
         "rxclk":   clock_running = first[0];
         "dead":    lane_dead[first] = second[0];
+        "first":   first_tries[first] = second;
+        "first_end": first_stop[first] = 1'b1;
         "end":     begin
           finish_run("end");
           break;
@@ -462,6 +470,266 @@ module tb_top;
       wait_until(plant_us * 1.0e6);
       force dut.queue_overflow[1] = 1'b1;
     end
+  end
+`endif
+
+`ifdef FLAG_WATCH
+  // FIRST CLOCK AFTER A RESET
+  // A `first` event holds the reset of one domain while the host script reads one of its
+  // registers. Each request frame is timed from its first byte at the parser, and the
+  // reset is let go on the domain clock edge that makes the bus see the domain up in
+  // the very clock of the decision. The decision is the DECIDE state of host_regs for
+  // rx, core and tx, and TRACE_DECIDE of eth_request for sdram. A request that no
+  // domain edge can reach is left to answer IN_RESET, and the next one is tried.
+  // Latencies in clk_eth edges, measured with +first_debug (see tb/top/README.md).
+  localparam int BUS_LATENCY = 68;              // first byte at the parser to DECIDE
+  localparam int TRACE_LATENCY = 65;            // first byte at the parser to TRACE_DECIDE
+  localparam int VIEW_EDGES = 4;                // domain reset rise to the first clock seen up
+  localparam int RELEASE_EDGES = 3;             // domain clock edges from release to reset rise
+  localparam real EDGE_MARGIN_PS = 500.0;
+
+  int          first_late = 0;                  // self test, clk_eth cycles added to every aim
+  bit          first_debug = 0;
+  longint      eth_edges = 0;
+  real         eth_edge_ps = 0.0, eth_period_ps = ETH_PERIOD_PS;
+  real         domain_edge_ps [5], domain_period_ps [5];
+  longint      frame_starts = 0, frame_start_edge = 0;
+  bit          in_frame = 0;
+  real         rise_ps [5] = '{default: 0.0}, rise_counted_ps [5] = '{default: 0.0};
+  longint      rise_edge [5] = '{default: 0}, up_edge [5] = '{default: 0};
+  logic [3:0]  view_last = '0;
+  longint      bus_decide_edge = 0, trace_decide_edge = 0;
+  int          trace_up_cycles = 1023, trace_cycles = 0;
+  real         trace_decide_ps = 0.0;
+  logic [31:0] trace_address = '0;
+  longint      watch_edge = 0;                  // last access record of host_regs
+  int          watch_domain = 0, watch_cycles = 0;
+  bit          watch_first = 0, watch_write = 0;
+  logic [1:0]  watch_status = '0;
+  logic [31:0] watch_address = '0;
+
+  initial begin
+    first_late = int'(real_arg("first_late", 0.0));
+    first_debug = $test$plusargs("first_debug");
+    for (int d = 0; d < 5; d++) begin
+      domain_edge_ps[d] = 0.0;
+      domain_period_ps[d] = 0.0;
+    end
+  end
+
+  function automatic int view_index(int domain);
+    return domain == 4 ? 3 : domain;
+  endfunction
+
+  function automatic string domain_text(int domain);
+    case (domain)
+      0:       return "rx";
+      1:       return "core";
+      2:       return "tx";
+      default: return "sdram";
+    endcase
+  endfunction
+
+  function automatic real eth_edge_time(longint index);
+    return eth_edge_ps + real'(index - eth_edges) * eth_period_ps;
+  endfunction
+
+  // clk_eth edges, frame starts and decisions
+  always @(posedge dut.clk_eth) begin
+    logic [3:0] view;
+    real now;
+    now = $realtime;
+    eth_edges++;
+    if (eth_edges > 1) eth_period_ps = now - eth_edge_ps;
+    eth_edge_ps = now;
+
+    if (dut.u_eth_host.rx_valid && !in_frame) begin
+      frame_start_edge = eth_edges;
+      frame_starts++;
+    end
+    if (dut.u_eth_host.rx_valid) in_frame = !dut.u_eth_host.rx_last;
+
+    view = dut.u_host_regs.domain_up;
+    for (int d = 0; d < 5; d++) begin
+      if (d == 3) continue;
+      if (rise_ps[d] > rise_counted_ps[d] && rise_ps[d] < now) begin
+        rise_counted_ps[d] = rise_ps[d];
+        rise_edge[d] = eth_edges;
+      end
+      if (view[view_index(d)] && !view_last[view_index(d)]) up_edge[d] = eth_edges;
+    end
+    view_last = view;
+
+    if (dut.u_host_regs.state == 2'd2 && !dut.u_host_regs.access_bad) bus_decide_edge = eth_edges;
+    if (dut.u_host_regs.watch_valid) begin
+      watch_edge = eth_edges;
+      watch_domain = int'(dut.u_host_regs.watch_domain);
+      watch_cycles = dut.u_host_regs.watch_cycles;
+      watch_first = dut.u_host_regs.watch_first;
+      watch_write = dut.u_host_regs.watch_write;
+      watch_status = dut.u_host_regs.watch_status;
+      watch_address = dut.u_host_regs.watch_addr;
+    end
+
+    // same count as the access watch of host_regs, for the trace range
+    if (view[3] && up_edge[4] == eth_edges) trace_up_cycles = 0;
+    else if (view[3] && trace_up_cycles < 1023) trace_up_cycles++;
+    if (dut.u_eth_host.u_request.state == 4'd8) begin
+      trace_decide_edge = eth_edges;
+      trace_decide_ps = now;
+      trace_cycles = view[3] ? trace_up_cycles : -1;
+      trace_address = dut.u_eth_host.u_request.address;
+    end
+  end
+
+  // domain clocks and reset releases
+  always @(posedge dut.clk_rx) begin
+    if (domain_edge_ps[0] > 0.0) domain_period_ps[0] = $realtime - domain_edge_ps[0];
+    domain_edge_ps[0] = $realtime;
+  end
+  always @(posedge dut.clk_core) begin
+    if (domain_edge_ps[1] > 0.0) domain_period_ps[1] = $realtime - domain_edge_ps[1];
+    domain_edge_ps[1] = $realtime;
+  end
+  always @(posedge dut.clk_tx) begin
+    if (domain_edge_ps[2] > 0.0) domain_period_ps[2] = $realtime - domain_edge_ps[2];
+    domain_edge_ps[2] = $realtime;
+  end
+  always @(posedge dut.clk_sdram) begin
+    if (domain_edge_ps[4] > 0.0) domain_period_ps[4] = $realtime - domain_edge_ps[4];
+    domain_edge_ps[4] = $realtime;
+  end
+
+  always @(posedge dut.rst_rx_n) rise_ps[0] = $realtime;
+  always @(posedge dut.rst_core_n) rise_ps[1] = $realtime;
+  always @(posedge dut.rst_tx_n) rise_ps[2] = $realtime;
+  always @(posedge dut.rst_sdram_n) rise_ps[4] = $realtime;
+
+  // A released force takes effect only when soft_reset_ctrl next drives the net, on a
+  // ref_clk edge, so the reset is ended by forcing the bit low and released later.
+  task automatic drive_soft_reset(int domain, bit value);
+    case (domain)
+      0:       force dut.soft_reset[0] = value;
+      1:       force dut.soft_reset[1] = value;
+      2:       force dut.soft_reset[2] = value;
+      default: force dut.soft_reset[4] = value;
+    endcase
+  endtask
+
+  task automatic wait_domain_edge(int domain);
+    case (domain)
+      0:       @(posedge dut.clk_rx);
+      1:       @(posedge dut.clk_core);
+      2:       @(posedge dut.clk_tx);
+      default: @(posedge dut.clk_sdram);
+    endcase
+  endtask
+
+  // Lets the reset go on the domain edge that makes it rise inside the target clk_eth
+  // cycle, or returns 0 once no edge can.
+  task automatic aim_release(int domain, longint target_edge, output bit released);
+    real low = eth_edge_time(target_edge - 1) + EDGE_MARGIN_PS;
+    real high = eth_edge_time(target_edge) - EDGE_MARGIN_PS;
+    real rise;
+    released = 0;
+    forever begin
+      wait_domain_edge(domain);
+      rise = $realtime + RELEASE_EDGES * domain_period_ps[domain];
+      if (rise > high) return;
+      if (rise >= low) begin
+        #(longint'(domain_period_ps[domain] / 2.0));
+        drive_soft_reset(domain, 0);
+        released = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic first_clock(int domain);
+    longint starts, start_edge, target, deadline;
+    bit released, held, found, counted;
+    int cycles, tries;
+    string status;
+    real decided_ps;
+    logic [31:0] address;
+    bit write;
+
+    drive_soft_reset(domain, 1);
+    held = 1;
+    found = 0;
+    tries = 0;
+    while (!found && tries < first_tries[domain] && !first_stop[domain]) begin
+      starts = frame_starts;
+      while (frame_starts == starts && !first_stop[domain]) @(posedge dut.clk_eth);
+      if (first_stop[domain]) break;
+      start_edge = frame_start_edge;
+
+      // aim
+      if (!held) begin
+        drive_soft_reset(domain, 1);
+        held = 1;
+      end
+      target = start_edge + (domain == 4 ? TRACE_LATENCY : BUS_LATENCY) - VIEW_EDGES + first_late;
+      aim_release(domain, target, released);
+      if (released) held = 0;
+
+      // outcome, once the response header is built
+      deadline = eth_edges + 30_000;
+      do @(posedge dut.clk_eth);
+      while (dut.u_eth_host.u_request.state != 4'd11 && eth_edges < deadline);
+      counted = 0;
+      if (domain == 4 && trace_decide_edge > start_edge) begin
+        counted = 1;
+        cycles = trace_cycles;
+        decided_ps = trace_decide_ps;
+        address = trace_address;
+        write = 0;
+        status = dut.u_eth_host.u_request.status == 3'd0 ? "OK"
+               : dut.u_eth_host.u_request.status == 3'd2 ? "IN_RESET" : "OTHER";
+      end else if (domain != 4 && watch_edge > start_edge && watch_domain == domain) begin
+        counted = 1;
+        cycles = watch_cycles;
+        decided_ps = eth_edge_time(bus_decide_edge);
+        address = watch_address;
+        write = watch_write;
+        status = watch_status == 2'd0 ? "OK" : "IN_RESET";
+        if ((cycles == 0) != watch_first) status = "OTHER";
+      end
+      if (!counted) continue;
+      tries++;
+
+      if (first_debug)
+        $display("first_try %0t %s %0d released %0d cycles %0d %s start %0d decide %0d rise %0d up %0d",
+                 $time, domain_text(domain), tries, released, cycles, status,
+                 start_edge, domain == 4 ? trace_decide_edge : bus_decide_edge, rise_edge[domain],
+                 up_edge[domain]);
+      if (cycles == 0) begin
+        found = 1;
+        if (host_log != 0)
+          $fwrite(host_log, "first %0d %s %s %08h %s\n", longint'(decided_ps), domain_text(domain),
+                  write ? "write" : "read", address, status);
+      end
+    end
+
+    drive_soft_reset(domain, 0);
+    repeat (12) @(posedge ref_clk);
+    apply_soft_reset(domain, 0);
+    if (found) $display("tb_top: first clock of %s reached after %0d requests", domain_text(domain), tries);
+    else $display("tb_top: first clock of %s not reached in %0d requests", domain_text(domain), tries);
+  endtask
+
+  for (genvar d = 0; d < 5; d++) begin : first_access
+    if (d != 3) begin : domain
+      initial begin
+        wait (first_tries[d] != 0);
+        first_clock(d);
+      end
+    end
+  end
+`else
+  initial begin
+    wait (first_tries[0] + first_tries[1] + first_tries[2] + first_tries[4] != 0);
+    $display("ERROR: first-clock events need the RTL build with FLAG_WATCH");
   end
 `endif
 

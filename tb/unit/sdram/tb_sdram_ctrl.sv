@@ -41,6 +41,14 @@ module tb_sdram_ctrl #(
   end
 
   reset_sync u_sdram_reset (.clk(clk_sdram), .rst_in_n(reset_sdram_raw_n), .rst_out_n(rst_sdram_n));
+
+  // power-on reset: the first release only
+  logic power_on_n = 1'b0;
+  logic por_sdram_n;
+
+  always @(posedge reset_sdram_raw_n) power_on_n = 1'b1;
+
+  reset_sync u_sdram_por (.clk(clk_sdram), .rst_in_n(power_on_n), .rst_out_n(por_sdram_n));
   reset_sync u_core_reset  (.clk(clk_core),  .rst_in_n(reset_core_raw_n),  .rst_out_n(rst_core_n));
   reset_sync u_eth_reset   (.clk(clk_eth),   .rst_in_n(reset_eth_raw_n),   .rst_out_n(rst_eth_n));
 
@@ -77,7 +85,7 @@ module tb_sdram_ctrl #(
   wire  [31:0] part_dq;
 
   sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)) dut (
-    .clk_sdram, .rst_sdram_n, .wr_valid, .wr_data, .wr_pop, .wr_level,
+    .clk_sdram, .rst_sdram_n, .por_sdram_n, .wr_valid, .wr_data, .wr_pop, .wr_level,
     .clk_eth, .rst_eth_n, .rd_req, .rd_addr, .rd_count, .rd_ack, .rd_valid, .rd_data, .rd_pop,
     .init_done,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
@@ -96,12 +104,10 @@ module tb_sdram_ctrl #(
   wire         part_drive;
 
   assign fpga_drives = !dut.u_io.dq_release;
-  // Flops start at zero in this simulator, not at their reset values as
-  // after configuration, so the part's clock starts once the controller's
-  // reset has reached its pads.
-  logic clock_on = 1'b0;
-  initial #25000 clock_on = 1'b1;
-  assign #(CLOCK_DELAY) part_clk = sdram_clk && clock_on;
+  // The part sees the pins from time zero, while the I/O cells still hold
+  // their power-up zeros, so an early clock edge shows up as a command
+  // before the power-up wait.
+  assign #(CLOCK_DELAY) part_clk = sdram_clk;
   assign #(CLOCK_DELAY) part_cke = sdram_cke;
   assign #(CLOCK_DELAY) part_cs_n = sdram_cs_n;
   assign #(CLOCK_DELAY) part_ras_n = sdram_ras_n;
@@ -136,6 +142,20 @@ module tb_sdram_ctrl #(
     failures++;
     $display("FAIL %0t: %s", $time, text);
   endtask
+
+  // CLOCK THROUGH RESETS
+  // One edge may still follow an asynchronous reset, within half a clock.
+  // The ODDRX1F model shows its old low-phase value for zero time at each
+  // falling clock edge, so the level is checked 1 ps after the edge.
+  realtime reset_since = 0.0;
+
+  always @(negedge rst_sdram_n) reset_since = $realtime;
+
+  always @(posedge sdram_clk) begin
+    #1;
+    if (sdram_clk && !rst_sdram_n && $realtime - reset_since > 10000.0)
+      fail("sdram_clk edge while the controller is in reset");
+  end
 
   // STREAMS
   // Stimulus changes on the falling edge, clear of the FIFO's sampling edge.
@@ -348,6 +368,7 @@ module tb_sdram_ctrl #(
     disable fork;
     rd_req <= 1'b0;
     rd_pop = 1'b0;
+    #100;   // let the asynchronous reset reach the FIFO flags
     if (rd_valid) fail("rd_valid during the eth reset");
     repeat (30) @(posedge clk_eth);
     reset_eth_raw_n = 1'b1;

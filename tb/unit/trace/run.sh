@@ -6,6 +6,7 @@ out=build/trace/sim
 mkdir -p $out
 
 rtl="rtl/common/mem_dp_2clk.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv
+     rtl/common/fifo_head_stage.sv
      rtl/trace/trace_capture.sv rtl/trace/trace.sv"
 standin=tb/unit/trace/sdram_ctrl_standin.sv
 failed=0

@@ -5,6 +5,9 @@ module sdram_ctrl #(
 ) (
   input  logic              clk_sdram,
   input  logic              rst_sdram_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              por_sdram_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]        wr_valid,
   input  logic [1:0][35:0]  wr_data,
   output logic [1:0]        wr_pop,

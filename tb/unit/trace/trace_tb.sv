@@ -9,7 +9,7 @@ module trace_tb;
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0, clk_sdram = 1'b0, clk_eth = 1'b0;
-  logic rst_core_n = 1'b0, por_core_n = 1'b0, rst_sdram_n = 1'b0, rst_eth_n = 1'b0;
+  logic rst_core_n = 1'b0, por_core_n = 1'b0, rst_sdram_n = 1'b0, por_sdram_n = 1'b0, rst_eth_n = 1'b0;
 
   always #10 clk_core = !clk_core;
   initial begin
@@ -508,6 +508,7 @@ module trace_tb;
     por_core_n  = 1'b1;
     rst_core_n  = 1'b1;
     rst_sdram_n = 1'b1;
+    por_sdram_n = 1'b1;
     rst_eth_n   = 1'b1;
     repeat (5) @(posedge clk_core);
 
