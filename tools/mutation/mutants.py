@@ -34,6 +34,9 @@ TARGETS = {
     "rtl/core/tone_buffer.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/fdx_core.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/denoiser.sv": ("sv", "rtl", "bash tb/unit/denoiser/run.sh real", None),
+    "rtl/host/regs_core.sv": ("sv", "rtl", "bash tb/unit/host_regs/run.sh", None),
+    "rtl/trace/trace_capture.sv": ("sv", "rtl", "bash tb/unit/trace/run.sh", None),
+    "rtl/trace/sdram_ctrl.sv": ("sv", "rtl", "bash tb/unit/sdram/run.sh", None),
     "constraints/diabase_fdx.lpf": ("lpf", "constraints", "make pins", None),
     "Makefile": ("make", "flow", "make pack", r"^DEVICE\s*:="),
 }
