@@ -28,10 +28,7 @@ timing-check:
 	$(PYTHON) -m pytest -q tests/timing
 
 unit:
-	tb/unit/fft/run.sh
-	tb/unit/link/run.sh
-	tb/unit/core/run.sh
-	tb/unit/denoiser/run.sh
+	tb/unit/run.sh
 
 tb:
 	tb/top/run.sh all-ci

@@ -10,8 +10,8 @@ specification and from the two Murphi models. No target was eased. The last
 column names the test or run that covers the case. ``tb/top scenario X`` is
 ``tb/top/run.sh X``, a unit task is a task of that unit's testbench, and a
 Murphi variant is a flag of ``model/murphi/run.sh`` whose counterexample the
-run requires. Tests of units that are not built yet are named as planned and
-marked so.
+run requires. H1 to H10 came from working cases through the built host,
+register and trace units.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +149,10 @@ marked so.
      - serious
      - A random session identifier per program. Replay only when session and
        sequence number both match.
-     - Murphi ``host`` NO_SESSION; ``eth_host`` test ``host_restart``
-       (planned, unit not built)
+     - Murphi ``host`` NO_SESSION; ``tb/unit/eth_host`` restarted-program
+       case and ``variants.sh`` (the NO_SESSION engine fails it);
+       ``tb/top scenario host_regs`` (a second program opens a session at
+       sequence number 0)
    * - S5
      - With replay for a repeated number and execution for any other, a
        delayed copy of write n that arrives after write n + 1 is executed
@@ -158,8 +160,9 @@ marked so.
      - serious
      - Execute only the next sequence number. Anything else older answers
        STALE.
-     - Murphi ``host`` EXECUTE_ANY_NEW; ``eth_host`` test
-       ``stale_duplicate`` (planned, unit not built)
+     - Murphi ``host`` EXECUTE_ANY_NEW; ``tb/unit/eth_host`` late
+       duplicate case and ``variants.sh`` (the EXECUTE_ANY_NEW engine fails
+       it); ``tb/top scenario host_regs`` (stale duplicate answered STALE)
    * - S6
      - HOLD was a core register with reset value 0. A core reset while the
        host holds the banks clears it, and a later set swaps under the
@@ -198,7 +201,80 @@ marked so.
        symbol whose bins were held across it.
      - ``tb/unit/fft`` stop-and-restart symbols, ``tb/unit/link`` rx reset
        with queued marks (fails with the queue on the rx reset),
-       ``tb/top scenario resets`` (rx reset alone in mid-frame); a stop of
-       all lanes on a symbol boundary at the top level is not run. Planned:
-       ``tb/top scenario
-       all_lanes_lost`` (symbol count and latency of every frame)
+       ``tb/top scenario resets`` (rx reset alone in mid-frame),
+       ``tb/top scenario stopboundary`` (all twelve lanes stopped exactly at
+       two symbol ends and 0.1 us after a third)
+   * - H1
+     - SOFT_RESET requests were held 8 ``clk_eth`` (64 ns), less than two
+       ``ref_clk`` periods, so the ref-domain timer could miss one.
+     - serious
+     - Requests are held 16 ``clk_eth``.
+     - ``tb/unit/host_regs`` soft reset group (each bit alone, 25 ref_clk
+       wide); ``tb/top scenario host_resets``
+   * - H2
+     - A SOFT_RESET write of the eth bit resets the engine before its
+       response has left, so the host retries a write that was applied.
+     - moderate
+     - The eth request waits until the MAC has taken the last byte of the
+       response.
+     - ``tb/unit/eth_host`` soft reset timing; ``tb/top scenario host_regs``
+       (eth reset answered, next request STALE)
+   * - H3
+     - A standing register request from before a target reset is taken
+       again when the target leaves reset, so a write executes twice.
+     - serious
+     - The target's request synchronizer resets to 1 and the bus keeps the
+       request low 8 ``clk_eth`` after every access.
+     - ``tb/unit/host_regs`` reset during an access, access in the first
+       clock after each reset
+   * - H4
+     - A readout right after a capture stops could read a record whose last
+       words were still in the write FIFOs.
+     - moderate
+     - The status turns to stopped only after the last words are in the
+       FIFOs and both heads are seen empty, and writes come before reads.
+     - ``tb/unit/trace`` planted ``drained`` fault; ``tb/top scenario
+       host_trace``
+   * - H5
+     - A capture of the SDRAM read data at 180 degrees leaves -0.4 ns of
+       setup with the assumed part figures.
+     - serious
+     - Capture on the rising edge of ``clk_sdram`` with ``sdram_clk``
+       inverted.
+     - SDRAM budget in the specification; ``tb/unit/sdram`` and ``tb/top``
+       host scenarios with the budget's delays in the SDRAM model
+   * - H6
+     - Every flop starts at 0 after configuration, and zeros on CS, RAS, CAS
+       and WE are LOAD MODE on the first SDRAM clock.
+     - serious
+     - ``sdram_clk`` is held low until three clocks after the domain reset
+       releases.
+     - ``tb/unit/sdram`` check of clock edges in reset (fails with the clock
+       free-running)
+   * - H7
+     - tRCD, tRP and tRFC of exactly 2, 2 and 7 clocks are 5 ps short with a
+       clock 50 ppm fast.
+     - moderate
+     - One more clock each.
+     - SDRAM model timing checks in every ``tb/top`` scenario with a fast
+       local oscillator
+   * - H8
+     - A reset of the sdram domain alone waits the full power-up time with a
+       bank open, past tRAS maximum and the refresh interval.
+     - moderate
+     - A power-on flag skips the wait after a domain-only reset.
+     - ``tb/top scenario host_resets`` (sdram reset during a capture)
+   * - H9
+     - CORE_STATUS and the port LED read the aligner's valid bit, which is
+       high only every second clock, so a running port read as stopped.
+     - moderate
+     - The bit is held over two clocks before it is read or crosses.
+     - ``tb/top scenario host_regs`` CORE_STATUS reads
+   * - H10
+     - An SDRAM command pin sampled by the part on the falling edge of the
+       FPGA clock saw the previous command for zero time in simulation,
+       which hid one-clock shifts in the unit testbench.
+     - minor
+     - The ODDRX1F model drives its output from one register loaded on both
+       edges.
+     - ``tb/top scenario host_trace`` (every record word compared)

@@ -284,6 +284,8 @@ module host_regs #(
 
   initial begin
     up_last     = '0;
+    decided_up  = 1'b0;
+    stayed_up   = 1'b0;
     watch_valid = 1'b0;
     for (int d = 0; d < 3; d++)
       up_cycles[d] = WATCH_MAX;

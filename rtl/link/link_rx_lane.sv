@@ -399,7 +399,9 @@ module link_rx_lane
         good_run  <= '0;
         bad_run   <= 1'b0;
       end else if (check_valid && state != HUNT) begin
-        error     <= check_bad;
+        // one pulse a bad frame, and only once the lane is locked, so that
+        // acquisition after a reset counts no errors
+        error     <= check_end && frame_bad_now && state == LOCK;
         frame_bad <= frame_bad_now;
 
         if (check_low)

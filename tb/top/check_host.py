@@ -23,6 +23,7 @@ OP_NAMES = {"read": READ, "write": WRITE}
 WRITE_RATE = 8704 / 46.08e-6 / 1e6          # MB/s of one capture
 FIFO_DEPTH = 512
 PHY_SETUP = [(4, 0x0001), (9, 0x0200), (0, 0x1340)]
+NO_INPUT = 2
 
 
 class Report:
@@ -181,7 +182,8 @@ def lane_frames(run_dir, times):
             if len(symbols) != 1:
                 continue
             frames.append({"end": end, "s": symbols[0], "port": lane // 2, "count": header[1] << 8 | header[2],
-                           "version": header[3] << 8 | header[4], "data": not idle and fields[3] == "good"})
+                           "version": header[3] << 8 | header[4], "data": not idle and fields[3] == "good",
+                           "reason": header[0] & 15})
     return frames
 
 
@@ -189,7 +191,8 @@ class CountMap:
     """Symbol count of the core against the case symbol, from the output frames."""
 
     def __init__(self, frames):
-        self.points = sorted((f["end"], (f["count"] - f["s"]) % 65536) for f in frames)
+        # NO_INPUT frames carry the transmitter's own cadence count, not the core's.
+        self.points = sorted((f["end"], (f["count"] - f["s"]) % 65536) for f in frames if f["reason"] != NO_INPUT)
 
     def symbol(self, count, near_ps):
         if not self.points:
@@ -511,7 +514,10 @@ class Checker:
         wanted = {None: 3, "core": 3 | 4, "sdram": 3 | 8}[entry.get("stopped_by")]
         if status != wanted:
             self.report.fail("capture", f"TRACE_STATUS {status:#x}, expected {wanted:#x}")
-        if not 0 <= record < records or not 0 < valid <= records:
+        # A reset can stop a capture before its first record is whole, and
+        # TRACE_VALID then stays 0.
+        lowest = 0 if entry.get("stopped_by") else 1
+        if not 0 <= record < records or not lowest <= valid <= records:
             self.report.fail("capture", f"trigger record {record} or valid count {valid} outside {records} records")
             return
         arm = self.at(entry["arm"])
@@ -580,8 +586,10 @@ class Checker:
                 continue
             s = trigger_s + offset
             # Samples of s are written while s arrives and its tones up to 92 us after it.
+            # The samples reach the tap a few microseconds after the pins, so a reset
+            # just after the end of s can still cut its last samples.
             end = self.times.get(s, 0)
-            spans = {"sample": (self.times.get(s - 1, end - SYMBOL_PS), end), "tone": (end, end + 92 * US)}
+            spans = {"sample": (self.times.get(s - 1, end - SYMBOL_PS), end + 5 * US), "tone": (end, end + 92 * US)}
             hit = {part: any(w[0] <= stop and w[1] >= start for w in windows)
                    for part, (start, stop) in spans.items()}
             if hit["sample"]:

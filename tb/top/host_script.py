@@ -6,6 +6,7 @@ COEF_BASE = 0x0010_0000
 RECORD_WORDS = 2176
 SAMPLE_WORDS = 1152
 READ_WORDS = 256
+SYMBOL_US = 46.08
 
 STATUS_CODES = {"OK": 0, "STALE": 1, "IN_RESET": 2, "BAD_ADDRESS": 3, "BAD_REQUEST": 4, "BUSY": 5}
 READ, WRITE = 1, 2
@@ -338,8 +339,9 @@ def block_busy(script, params):
     script.read(TRACE_BASE + 4 * 1000, 256, "busy_block", status="BUSY")
     script.register("TRACE_STATUS", value=[0xFFFFFFFF, 1])
     script.set_register("TRACE_CTRL", 4, tag="stop")
-    # A stop ends the capture after the current record, up to a symbol later.
-    script.poll(ADDRESS["TRACE_STATUS"], 0x3, 0x3, 120, tag="stopped")
+    # The stop waits for the current record and its tones, which leave the
+    # canceller up to 92 us after the samples, so it can take about 140 us.
+    script.poll(ADDRESS["TRACE_STATUS"], 0x3, 0x3, 200, tag="stopped")
     script.new_session()
     script.read(TRACE_BASE, 256, "after_stop")
     script.set_register("TRACE_TRIG_EN", REGISTERS["TRACE_TRIG_EN"][3])
@@ -440,7 +442,8 @@ def block_hold_reset(script, params):
     script.window("core", core)
     script.wait(20)
     script.register("HOLD", tag="hold_after_reset", value=[0xFFFFFFFF, 1])
-    script.register("COEF_STATUS", tag="hold_version_kept", value=coef_status_value({"version": version}) )
+    mask, value = coef_status_value({"version": version})
+    script.register("COEF_STATUS", tag="hold_version_kept", value=[mask, value | 1 << 20])
     script.at_symbol(params["ready_symbol"])
     script.register("COEF_STATUS", tag="hold_ready",
                     value=[0xFE1FFFFF, 2 << 18 | 1 << 20 | (version % 2) << 17 | 1 << 16 | version])
@@ -466,6 +469,10 @@ def block_capture_arm(script, params):
     script.set_register("TRACE_POST", post)
     arm = script.set_register("TRACE_CTRL", 1, tag="arm")
     script.register("TRACE_STATUS", tag="armed", value=[0xFFFFFFFF, 1])
+    # trig_in before the first record is ignored, so the pin waits one symbol
+    # and 10 us past the arm even when the arm itself came late.
+    if trigger == "trig_in":
+        script.wait(SYMBOL_US + 10)
     if "trigger_symbol" in params:
         script.at_symbol(params["trigger_symbol"], params.get("trigger_after_us", 0.0))
     event = None

@@ -12,7 +12,7 @@ SIM_TIMEOUT=${SIM_TIMEOUT:-5400}
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
 
-CI_SCENARIOS="smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets"
+CI_SCENARIOS="smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first"
 LONG_SCENARIOS="full swapreset host_train_len host_trace_long"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 
@@ -96,6 +96,12 @@ simulate() {
         status=1
     elif grep -q '^MODEL ERRORS' "$run_dir/sim.log"; then
         grep -E 'SDRAM ERROR|ERROR|MODEL' "$run_dir/sim.log" | head -5
+        status=1
+    fi
+    # access watch of host_regs
+    if grep -q 'ended IN_RESET' "$run_dir/sim.log"; then
+        grep 'ended IN_RESET' "$run_dir/sim.log" | head -3
+        echo "ERROR: an access decided while its domain was up ended IN_RESET"
         status=1
     fi
     local checks=()
@@ -200,6 +206,24 @@ selftest() {
         failed=1
     else
         echo "forced queue overflow caught"
+    fi
+
+    # Every first-clock release one clk_eth cycle late puts each aimed read into the
+    # reset, so host_first must fail on its first-clock check.
+    make_case host_first || return 1
+    log=$OUT/runs/selftest/first_late.log
+    echo "--- rtl, first-clock releases one cycle late"
+    simulate host_first "$binary" "$OUT/cases/host_first" "$OUT/runs/selftest/first_late" "" "+first_late=1" rtl > "$log" 2>&1
+    status=$?
+    grep -vE '^- ' "$log"
+    if [ $status -eq 0 ]; then
+        echo "ERROR: the first-clock check missed the late releases"
+        failed=1
+    elif ! grep -q "FAIL first_clock" "$log"; then
+        echo "ERROR: the late releases failed the run, but not on the first-clock check"
+        failed=1
+    else
+        echo "late first-clock releases caught"
     fi
 
     local verdict=PASS

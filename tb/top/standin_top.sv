@@ -2,7 +2,13 @@
 `timescale 1ps / 1ps
 
 module diabase_fdx_top #(
-  parameter int TRAIN_LEN_RESET = 16
+  parameter int TRAIN_LEN_RESET = 16,
+  // shell parameters of the real top level, unused here
+  parameter int TRACE_RECORDS     = 3855,
+  parameter int PHY_RESET_CYCLES  = 1_250_000,
+  parameter int PHY_WAKE_CYCLES   = 625_000,
+  parameter int MDIO_POLL_CYCLES  = 125_000,
+  parameter int SDRAM_INIT_CYCLES = 20_000
 ) (
   input  logic        rx_clk,
   input  logic [11:0] rx_lane,
@@ -38,7 +44,7 @@ module diabase_fdx_top #(
   localparam int RELEASE_RX_CYCLES = 16500;      // 8,250 clk_rx
   localparam int SYMBOL_CHARS_X10 = 27648;
 
-  wire [3:0] soft_reset = 4'b0000;
+  wire [5:0] soft_reset = 6'b000000;
 
   assign trig_out = 1'b0;
   assign status = 4'b0000;

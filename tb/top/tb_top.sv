@@ -153,7 +153,7 @@ module tb_top;
   endfunction
 
   // INPUT STREAM
-  localparam int MAX_CHARS = 600000;
+  localparam int MAX_CHARS = 1_100_000;          // 397 symbols
   logic [9:0] codes [LANES * MAX_CHARS];          // character c of lane l at 12 c + l
   int unsigned lane_chars;
   int unsigned symbol_last_char [$];
@@ -317,8 +317,16 @@ module tb_top;
     end
   endtask
 
+  // WRITE FIFO HIGH WATER
+  int fifo_high [2] = '{default: 0};             // sample, tone
+`ifdef FLAG_WATCH
+  always @(posedge dut.clk_sdram)
+    for (int s = 0; s < 2; s++)
+      if (int'(dut.u_trace.head_level[s]) > fifo_high[s]) fifo_high[s] = int'(dut.u_trace.head_level[s]);
+`endif
+
   bit finished = 0;
-  int first_tries [6] = '{default: 0};           // first-clock attempts left, by soft reset bit
+  int first_tries [6] = '{default: 0};           // first-clock requests allowed, by soft reset bit
   bit first_stop [6] = '{default: 1'b0};
 
   task automatic finish_run(string why);
@@ -336,6 +344,12 @@ module tb_top;
     $display("MODELS sdram %0d mdio %0d host %0d", sdram.errors, phy.errors, host.errors);
     if (model_errors != 0) $display("MODEL ERRORS %0d, the board models saw protocol or timing violations", model_errors);
     $fwrite(log_file, "models %0d %0d %0d %0d\n", $time, sdram.errors, phy.errors, host.errors);
+`ifdef FLAG_WATCH
+    if (host_log != 0) begin
+      $fwrite(host_log, "fifo %0d sample %0d 512\n", $time, fifo_high[0]);
+      $fwrite(host_log, "fifo %0d tone %0d 512\n", $time, fifo_high[1]);
+    end
+`endif
     if (host_log != 0) $fclose(host_log);
 
     $fwrite(log_file, "input_bits %0d %0d\n", input_bits_checked, input_bits_wrong);
@@ -475,17 +489,17 @@ module tb_top;
 
 `ifdef FLAG_WATCH
   // FIRST CLOCK AFTER A RESET
-  // A `first` event holds the reset of one domain while the host script reads one of its
-  // registers. Each request frame is timed from its first byte at the parser, and the
-  // reset is let go on the domain clock edge that makes the bus see the domain up in
-  // the very clock of the decision. The decision is the DECIDE state of host_regs for
-  // rx, core and tx, and TRACE_DECIDE of eth_request for sdram. A request that no
-  // domain edge can reach is left to answer IN_RESET, and the next one is tried.
-  // Latencies in clk_eth edges, measured with +first_debug (see tb/top/README.md).
-  localparam int BUS_LATENCY = 68;              // first byte at the parser to DECIDE
-  localparam int TRACE_LATENCY = 65;            // first byte at the parser to TRACE_DECIDE
-  localparam int VIEW_EDGES = 4;                // domain reset rise to the first clock seen up
-  localparam int RELEASE_EDGES = 3;             // domain clock edges from release to reset rise
+  // A `first` event holds one domain in reset while the host reads it. Each request is
+  // timed from its first byte at the parser, and the reset ends on the domain edge that
+  // lets the bus see the domain up in the clock of the decision. A request that no
+  // domain edge can reach answers IN_RESET, and the next one is tried.
+  localparam int BUS_LATENCY = 68;              // clk_eth, first byte at the parser to DECIDE
+  localparam int TRACE_LATENCY = 65;            // clk_eth, first byte at the parser to TRACE_DECIDE
+  localparam int VIEW_EDGES = 4;                // clk_eth, domain reset rise to the first clock seen up
+  localparam int RELEASE_EDGES = 3;             // domain clock, release to domain reset rise
+
+  // The sdram and tx clocks share the oscillator of clk_eth, and some of their edges
+  // coincide with it, so an edge must lie this far inside the target cycle.
   localparam real EDGE_MARGIN_PS = 500.0;
 
   int          first_late = 0;                  // self test, clk_eth cycles added to every aim
@@ -705,9 +719,10 @@ module tb_top;
                  up_edge[domain]);
       if (cycles == 0) begin
         found = 1;
-        if (host_log != 0)
-          $fwrite(host_log, "first %0d %s %s %08h %s\n", longint'(decided_ps), domain_text(domain),
-                  write ? "write" : "read", address, status);
+        if (host_log != 0 && write)
+          $fwrite(host_log, "first %0d %s write %08h %s\n", longint'(decided_ps), domain_text(domain), address, status);
+        else if (host_log != 0)
+          $fwrite(host_log, "first %0d %s read %08h %s\n", longint'(decided_ps), domain_text(domain), address, status);
       end
     end
 

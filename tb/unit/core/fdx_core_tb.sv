@@ -36,6 +36,13 @@ module fdx_core_tb;
   logic [2:0]       status_train_state;
   logic [1:0]       status_shadow_state;
   logic             status_active_bank, status_coef_valid, status_hold, status_denoiser_busy;
+  // receive bins for the trace taps, not checked here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]       fft_out_valid;
+  logic [2:0][9:0]  fft_out_k;
+  logic [2:0][17:0] fft_out_i, fft_out_q;
+  logic [2:0][15:0] fft_out_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]      status_set_version;
   logic [4:0]       status_train_len;
 

@@ -56,11 +56,11 @@ A clock stop adds its own rules. The data frame in flight must end with the abor
 
 The RTL build also logs the error flags that the register bus will read (`bridge_overflow`, `rx_frame_error`, `bridge_error`, `fifo_overflow`, `queue_overflow`, `release_late`, `frame_resync`), sampled in their own clock once their domain has been reset and released. A flag that rises outside every event window, or outside a declared port-down span for that port, fails the run. The self test plants `queue_overflow` with `+plant_flag_us=500` and requires the failure.
 
-A run fails if the simulation crashes, times out or stops before its end event, if a lane log is missing or unclosed, if the output clock never toggles, or if fewer data frames than the case asks for were checked.
+A run fails if the simulation crashes, times out or stops before its end event, if a lane log is missing or unclosed, if the output clock never toggles, if fewer data frames than the case asks for were checked, or if the access watch of `host_regs` reports an access that was decided while its domain was up and still ended IN_RESET (`ended IN_RESET` in `sim.log`).
 
 ## Scenarios
 
-All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wall-clock for one run on the development machine, including the checker but not the Verilator build (about 30 s per training length).
+All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wall-clock for one run on the development machine, including the checker but not the Verilator build (about 30 s per training length). The host scenario times were taken while other simulations shared the machine, at 36 to 47 us of simulated time a second.
 
 | Scenario | Case | Content | Covers | Set | Time | Result |
 |---|---|---|---|---|---|---|
@@ -73,16 +73,26 @@ All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wa
 | ppm | `tb_ppm` | +100 and -100 ppm with drift, three resets | R7 | CI | 24 s | pass |
 | full | `full` | M = 16, unbroken training, two sets, 72 symbols | R2, R9 | long | 44 s | pass |
 | swapreset | `tb_swapreset` | core reset at 19 offsets around the swap of set 1, eight runs at a time | R4 | long | 96 s | pass |
-| host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset | S4, S5 | CI | 24 s | fail |
-| host_coef | `host_coef` | readback of all nine responses, 100 us clock stop with host reads and a capture running | R5 | CI | 34 s | fail |
-| host_trace | `host_trace` | five small captures, every tap and trigger except port stop, records compared | | CI | 37 s | fail |
-| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads | R3 | CI | 37 s | fail |
-| host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD through a core reset | R9, S6 | long | | not run |
-| host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | | not run |
+| host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset | S4, S5 | CI | 29 s | pass |
+| host_coef | `host_coef` | readback of all nine responses (64 words each), 100 us clock stop with host reads and a capture running | R5 | CI | 49 s | pass |
+| host_trace | `host_trace` | five small captures, every tap and trigger except port stop, records compared | | CI | 45 s | pass |
+| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads | R3 | CI | 48 s | fail (start-up `frame_error`, see Known gaps) |
+| host_first | `host_first` | rx, core, tx and sdram reset each let go in the clock of a host read's decision | R3 | CI | 40 s | pass |
+| host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD through a core reset | R9, S6 | long | 168 s | pass |
+| host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | 460 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
 Measured spreads per output lane: smoke 17.0 ns, resets 14.0 ns, clockloss 15.1 ns, skew 16.4 ns, ppm 11.8 ns, full 18.5 ns. In `skew` the ports leave up to 94 ns apart, because each port follows its own input skew, so the spread is checked per lane.
+
+`host_trace_long` writes 213 records, from the arm at symbol 6 to the 20th record after the trigger at symbol 200. It measured:
+
+| Figure | Value |
+|---|---|
+| SDRAM write rate | 187.3 MB/s (463,488 words in 9,898.5 us) |
+| write FIFO high-water mark, sample | 129 of 512 |
+| write FIFO high-water mark, tone | 149 of 512 |
+| host readout of all 40 records | 73.2 MB/s |
 
 ## Host tests
 
@@ -102,14 +112,27 @@ The checker fails the run on:
 - a missing or unreadable `host.log`, a request never sent, or no response with the request's session and sequence number,
 - a wrong status, echo, word count or value, a time-out beyond what the step allows, any `error` line, an `ERROR` or nonzero error count from the SDRAM or MDIO model,
 - a coefficient word that differs from the model's set of the version in COEF_STATUS, or a version change between the two COEF_STATUS reads around a bank read,
-- a trace record word that differs from the model, for every record that TRACE_TRIG_RECORD, TRACE_TRIG_SYMBOL and TRACE_VALID make valid, with the symbol found through the symbol counts of the output frames,
+- a trace record word that differs from the model, for every record that TRACE_TRIG_RECORD, TRACE_TRIG_SYMBOL and TRACE_VALID make valid, with the symbol found through the symbol counts of the data and NO_COEF frames (a NO_INPUT frame carries the transmitter's own cadence count),
 - TRACE_STATUS, the pre-trigger depth or the trigger symbol outside what the arm time and the trigger event allow,
 - the PHY set-up writes (registers 4, 9 and 0) missing from the MDIO log,
 - in `host_trace_long`, a write rate more than 2% away from 188.9 MB/s, no refresh, or a write FIFO high-water mark at its depth of 512.
 
-Resets and HOLD writes that the host requests open their lane windows at the logged request time (`check_host.py windows`, run before `check.py`). A window for HOLD lets frames carry the hold bit. Records of symbols inside a reset or clock-stop window are not compared and are counted as unchecked.
+Resets and HOLD writes that the host requests open their lane windows at the logged request time (`check_host.py windows`, run before `check.py`). A window for HOLD lets frames carry the hold bit. Records of symbols inside a reset or clock-stop window are not compared and are counted as unchecked. The samples of a symbol reach the trace tap a few microseconds after the pins, so a window that opens up to 5 us after the symbol's end still excludes its sample words. A capture that a reset stops before its first record is whole may show TRACE_VALID 0.
 
 Records are read from index 0 on, on the assumption that a capture writes its first record there after arming. The trace records of a run depend on the testbench's `TRACE_RECORDS` of 40.
+
+A host script is a fixed schedule. A step whose time has passed starts at once, so a late step delays every later one, and the schedules are laid out with these figures from the runs:
+
+| Action | Time |
+|---|---|
+| register read or write | 1.6 us |
+| trace READ of 256 words | 14 us |
+| coefficient READ of 256 words | 81 us |
+| capture stop after its last symbol ends at the pins | about 90 us |
+| host stop (TRACE_CTRL [2]) until TRACE_STATUS shows stopped | up to about 140 us |
+| lost request frame, until it is resent | 150 us |
+
+A capture must be armed before its trigger event by at least one symbol, because events before the first record are ignored. A host trigger written before the first record applies to that record. The script raises `trig_in` no earlier than one symbol and 10 us after the arm, whatever time the case gives. A reset that stops a capture is placed after the records that are to be compared have their tones written. The tx reset of `host_resets` falls while a symbol's tones enter the output FIFOs, because only then does the next release find a partial symbol and send RESYNC.
 
 The host self test (`check_host.py selftest`, part of `run.sh selftest`) answers the plans of `host_regs`, `host_coef` and `host_trace` with a synthetic device built from the model, requires the checker to pass that log, and requires it to fail on each doctored copy: an unreadable line, an `error` line, an unexpected time-out, a missing response, a flipped coefficient word, a flipped trace word, a wrong status and a missing `host.log`.
 
@@ -118,9 +141,41 @@ The testbench must provide these hooks, which the host scenarios rely on:
 | Hook | Use |
 |---|---|
 | `soft` events 4 and 5 force `soft_reset[4]` (sdram) and `soft_reset[5]` (eth receive side) | 20 us sdram reset with an IN_RESET trace read in `host_resets` |
-| `first <ps> <domain> <op> <addr> <status>` in `host.log` for a register access that the target domain takes in its first clock after its reset ends | first-clock accesses of rx, core, tx and sdram |
+| `first <ps> <domain> <op> <addr> <status>` in `host.log` for a register access that the target domain takes in its first clock after its reset ends | first-clock accesses of rx, core, tx and sdram in `host_first` |
 | `fifo <ps> <name> <high_water> <depth>` in `host.log` for the sample and tone write FIFOs at the end of the run | FIFO check of `host_trace_long` |
 | `TRACE_RECORDS = 40` in the testbench build | record indices of every capture |
+
+## First clock after a reset
+
+The bus sees a domain leave reset through a chain of flops in `clk_eth`, and a host request passes the RGMII receiver, the MAC, the parser and the request engine before it is decided, so a time in the host script cannot aim at one 8 ns clock. The testbench therefore aims each reset release at one request. A `first_access` step of a case makes `scenario.py` write a `first` event 2 us before the step's reads and a `first_end` event after `length_us`. From the `first` event on, the testbench forces the domain's `soft_reset` bit high. For each request frame it takes the `clk_eth` edge of the first byte at the parser (`u_eth_host.rx_valid`), adds the fixed latency to the decision, and ends the reset on the domain clock edge that makes the bus see the domain up in exactly that clock. When no domain edge falls in the right `clk_eth` cycle, the reset stays on, the read answers IN_RESET, and the next read is tried. The waits between the reads grow by 11 ns, so the frames meet every phase of the domain clock.
+
+The decision is the DECIDE state of `host_regs` for rx, core and tx, whose access watch gives the cycle count (`watch_cycles`, 0 in the first clock). For sdram it is TRACE_DECIDE of `eth_request`, and the testbench counts the `clk_eth` cycles since `sdram_in_reset` fell in the same way. An access decided in cycle 0 is written to `host.log` as a `first` line with its status. `check_host.py` fails a domain that has no such line or one whose status is not OK.
+
+The reset is ended by forcing the bit low and is released a few `ref_clk` cycles later. A released force takes effect only when `soft_reset_ctrl` next drives the net on a `ref_clk` edge, which would add up to 40 ns.
+
+The latencies were measured with `+first_debug`, which prints one `first_try` line per request:
+
+| Latency | Value |
+|---|---|
+| first byte at the parser to DECIDE of `host_regs` | 68 `clk_eth` edges |
+| first byte at the parser to TRACE_DECIDE of `eth_request` | 65 `clk_eth` edges |
+| domain reset rise to the first clock in which the bus sees the domain up | 4 `clk_eth` edges |
+| release of `soft_reset` to the domain reset rise | 3 domain clock edges |
+
+A domain edge must fall at least 0.5 ns inside the target `clk_eth` cycle, because the sdram and tx clocks come from the same oscillator as `clk_eth` and some of their edges coincide with it.
+
+Results of `host_first`:
+
+| Domain | Register | Requests | Cycle | Status |
+|---|---|---|---|---|
+| rx | LINK_STATUS | 1 | 0 | OK |
+| core | WINDOW_LEN | 8 | 0 | OK |
+| tx | TX_STATUS | 1 | 0 | OK |
+| sdram | trace buffer word 0 | 1 | 0 | OK |
+
+The seven core requests before the hit found no `clk_core` edge in the target cycle and answered IN_RESET.
+
+`run.sh selftest` runs `host_first` with `+first_late=1`, which aims every release one `clk_eth` cycle late. Every aimed read is then decided one clock before the bus sees the domain up and answers IN_RESET, and the run must fail on the first-clock check.
 
 ## Running
 
@@ -153,7 +208,7 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` when a source is newer than
 
 ## Known gaps
 
-- An access in the first cycle after a reset ends needs a testbench hook that places a register access there. The host checker requires its `first` lines and fails without them.
+- The first-clock accesses are reads of one register per domain. Writes are not aimed, and the latencies are tied to the current request engine and must be measured again when it changes.
 - The Murphi case of an old response still in flight when a new host program starts (NO_SESSION without QUIET_RESTART) is not run, because the host script cannot delay a response. The device side, a new session at sequence number 0 executed and not replayed, is in `host_regs`.
 - A READ with count 0 is not sent, because the interface does not say whether the count byte 0 stands for 256 words.
 - COEF_CLEAR is read but never written, because the NO_COEF frames that follow would fail the lane checks.
@@ -162,3 +217,4 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` when a source is newer than
 - The clock is lost at one phase of the frame in `clockloss` and at one more in `skew`. The first valid frame's latency is checked each time.
 - The board reset `rst_n` is only applied at the start, because it clears the set version.
 - The swap edge offsets in `tb_swapreset.yaml` are tied to the current pipeline timing.
+- In `host_resets`, `rx_frame_error` of port C pulses 17 times between 16.2 and 16.7 us, right after the rx domain leaves its power-on reset, once every two characters while the lanes synchronize. The specification counts bad frames, one pulse a frame, so the flag check fails the run. `link_rx_lane` raises its error on every bad character or header, in SYNC as well as in LOCK.
