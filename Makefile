@@ -83,7 +83,8 @@ ooc:
 model:
 	model/murphi/run.sh
 
-release: test tb-long coverage fourstate gate suppression seeds ooc model
+release:
+	flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -766,14 +766,15 @@ mark                out  rx    pulse, 22 clk_rx after the last bit of n = 1,151
 mark_pos[1:0]       out  rx    place of that bit in its group of four
 lane_locked[3:0]    out  rx    lane has four good frames
 port_up             out  rx    all four lanes locked and deskewed
-frame_error         out  rx    pulse per bad frame
-overflow            out  rx    bridge full, sticky until reset
+frame_error         out  rx    pulse per bad frame of a locked lane
+overflow            out  rx    bridge full, sticky until reset or LINK_CLEAR
 br_pop              in   core  take the bridge head
 br_valid            out  core  bridge head present
 br_start, br_stop   out  core  head is sample 0 of a symbol, stream broke here
 br_train, br_m      out  core  training flag and m of the head's symbol
 br_y_i/q, br_x_i/q  out  core  the four lane words of the head
 br_level            out  core  entries in the bridge as seen in clk_core
+overflow_clear      in   rx    LINK_CLEAR, clears overflow
 ==================  ===  ====  ================================================
 
 link_tx
@@ -823,6 +824,10 @@ tx_clk_bits[3:0]      out  tx    forwarded clock pattern
 frame_abort[2:0]      out  tx    pulse at the end of an aborted frame
 frame_resync[2:0]     out  tx    pulse at a RESYNC frame
 release_late[2:0]     out  tx    a release found its FIFO short, sticky
+fifo_overflow_clear   in   core  TX_CLEAR, clears fifo_overflow
+queue_overflow_clear  in   rx    TX_CLEAR, clears queue_overflow
+release_late_clear    in   tx    TX_CLEAR, clears release_late
+own_cadence[2:0]      out  tx    port sends idle frames on its own cadence
 ====================  ===  ====  ======================================
 
 supervisor
@@ -1382,6 +1387,12 @@ core, ref              status LED levels                    two flops           
 ref, pin               edge clock stop of ECLKSYNCB         gearing sequence, one step a    40 ns (one clk_ref)
                                                             clk_ref
 pin, core              trig_in                              two flops                       synchronizer
+core, pin              trig_out                             flop to pad                     20 ns (one clk_core)
+pin, eth               MDIO read data                       two flops                       synchronizer
+eth, pin               MDIO output enable                   flop to pad, MDC period 400 ns  8 ns (one clk_eth)
+sdram, pin             SDRAM data bus enable                flop to pads, three idle        10 ns (one clk_sdram)
+                                                            clocks at every turnaround
+tx, core/rx            TX_CLEAR level                       two flops, held 24 clk_tx       synchronizer
 pin, eth_rx            RGMII receive                        IDDRX1F in the I/O cell         3 ns (RGMII budget)
 pin, sdram             SDRAM read data                      IDDRX1F in the I/O cell         3 ns (SDRAM budget)
 =====================  ===================================  ==============================  ==========================
@@ -1425,8 +1436,9 @@ core     supervisor, soft_reset[1]             pipelines, correlators and denois
                                                the abort mark, NO_INPUT idle frames follow,
                                                bank select, version, valid and HOLD are kept
 tx       PLL_TX lock, soft_reset[2]            framers and encoders restart, the lanes send
-                                               fill, the output FIFOs empty and the first
-                                               release after the reset sends a RESYNC frame
+                                               fill, the output FIFOs empty, and a release
+                                               whose FIFO head is not tone 0 (a symbol cut
+                                               by the reset) sends a RESYNC frame
 eth      board reset, PLL_ETH lock,            MAC and request engine restart, the replay
          soft_reset[3]                         store and the open session are cleared,
                                                ETH_DROPPED clears, the PHY is reset and

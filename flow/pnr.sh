@@ -19,3 +19,6 @@ ecppack --compress $out/diabase_fdx-$seed.config $out/diabase_fdx-$seed.bit
 
 # CLOCKS, CROSSINGS AND HOLD
 python3 tools/timing_summary.py --report $out/report-$seed.json --log $out/nextpnr-$seed.log | tee $out/summary-$seed.txt
+
+# RESOURCES AND PLACEMENT BY UNIT
+python3 tools/floorplan.py $out/routed-$seed.json > $out/floorplan-$seed.md

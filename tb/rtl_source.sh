@@ -23,3 +23,15 @@ select_rtl_source() {
     } > "$OUT/source.txt"
     cat "$OUT/source.txt"
 }
+
+# Top-level parameters that tb_top sets, as read_slang options. The values are
+# read from tb_top.sv, so a netlist or an elaboration matches the testbench.
+tb_top_overrides() {
+    local name value options=()
+    for name in TRACE_RECORDS PHY_RESET_CYCLES PHY_WAKE_CYCLES MDIO_POLL_CYCLES SDRAM_INIT_CYCLES; do
+        value=$(sed -nE "s/^ *parameter int $name = ([0-9_]+);.*/\1/p" "$ROOT/tb/top/tb_top.sv" | tr -d _)
+        [ -n "$value" ] || fail "no value of $name in tb/top/tb_top.sv"
+        options+=("-G $name=$value")
+    done
+    echo "${options[*]}"
+}

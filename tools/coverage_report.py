@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--source-root", type=Path, default=ROOT, help="folder that holds rtl/")
     parser.add_argument("--files", type=Path, help="file list, so that files without any point are shown")
     parser.add_argument("--uncovered", action="store_true", help="print every uncovered line with its text")
+    parser.add_argument("--units", action="store_true", help="add a table per folder of rtl/")
     args = parser.parse_args()
 
     missing = [str(path) for path in args.data if not path.is_file()]
@@ -123,6 +124,19 @@ def main():
         return 1
     percent = 100.0 * hit / total
     print(f"| total | {total} | {hit} | {percent:.1f} % |")
+
+    if args.units:
+        units = {}
+        for name in names:
+            unit = "/".join(name.split("/")[:2])
+            counted, covered = units.get(unit, (0, 0))
+            units[unit] = (counted + len(lines.get(name, {})), covered + sum(lines.get(name, {}).values()))
+        print("\n| Unit | Lines | Covered | Coverage |")
+        print("|---|---:|---:|---:|")
+        for unit, (counted, covered) in units.items():
+            figure = f"{100.0 * covered / counted:.1f} %" if counted else "no lines"
+            print(f"| {unit} | {counted} | {covered} | {figure} |")
+        print(f"| total | {total} | {hit} | {percent:.1f} % |")
 
     if args.uncovered:
         for name in names:

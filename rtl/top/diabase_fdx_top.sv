@@ -338,13 +338,47 @@ module diabase_fdx_top #(
 
   sync_bits u_input_up_sync (.clk(clk_tx), .rst_n(rst_tx_n), .d(input_up), .q(input_up_tx));
 
-  link_tx u_link_tx (
+  // MARK PIPELINE
+  // The receive side sits next to the input pins and the release queues next
+  // to the output pins, so each mark crosses the device through two flops.
+  // The release delay is shortened by the same two clocks, and the frame
+  // still leaves 8,250 clk_rx after link_rx raised its mark.
+  localparam int MARK_STAGES = 2;
+
+  logic       mark_piped     [3];
+  logic [1:0] mark_pos_piped [3];
+
+  for (genvar port = 0; port < 3; port++) begin : g_mark_pipe
+    logic       mark_stage     [MARK_STAGES];
+    logic [1:0] mark_pos_stage [MARK_STAGES];
+
+    always_ff @(posedge clk_rx or negedge rst_queue_n) begin
+      if (!rst_queue_n) begin
+        for (int stage = 0; stage < MARK_STAGES; stage++) begin
+          mark_stage[stage]     <= 1'b0;
+          mark_pos_stage[stage] <= '0;
+        end
+      end else begin
+        mark_stage[0]     <= mark[port];
+        mark_pos_stage[0] <= mark_pos[port];
+        for (int stage = 1; stage < MARK_STAGES; stage++) begin
+          mark_stage[stage]     <= mark_stage[stage-1];
+          mark_pos_stage[stage] <= mark_pos_stage[stage-1];
+        end
+      end
+    end
+
+    assign mark_piped[port]     = mark_stage[MARK_STAGES-1];
+    assign mark_pos_piped[port] = mark_pos_stage[MARK_STAGES-1];
+  end
+
+  link_tx #(.RELEASE_DELAY(8250 - MARK_STAGES)) u_link_tx (
     .clk_core, .rst_core_n,
     .tx_valid(link_tx_valid), .tx_first(link_tx_first), .tx_symbol(link_tx_symbol),
     .tx_z_i(link_tx_z_i), .tx_z_q(link_tx_z_q),
     .tx_hdr_valid(link_tx_hdr_valid), .tx_hdr(link_tx_hdr),
     .fifo_overflow,
-    .clk_rx, .rst_queue_n, .mark, .mark_pos, .queue_overflow,
+    .clk_rx, .rst_queue_n, .mark(mark_piped), .mark_pos(mark_pos_piped), .queue_overflow,
     .clk_tx, .rst_tx_n, .input_up(input_up_tx),
     .tx_bits(tx_bits[0:5]), .tx_clk_bits(tx_bits[6]),
     .frame_abort, .frame_resync, .release_late,

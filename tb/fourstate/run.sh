@@ -3,7 +3,7 @@ set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/fourstate
-STOP_NS=${STOP_NS:-30000}
+STOP_NS=${STOP_NS:-40000}
 SIM_TIMEOUT=${SIM_TIMEOUT:-900}
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
@@ -33,14 +33,36 @@ python3 -m model.cases --case smoke --out "$OUT/case" > "$OUT/case.log" 2>&1 || 
 lane_chars=$(awk '$1 == "lane_chars" { print $2 }' "$OUT/case/case.txt")
 [ -n "$lane_chars" ] || fail "no lane_chars in $OUT/case/case.txt"
 
+# ARP REQUEST
+# Broadcast from the host of tb_top (02:00:00:00:00:10, 192.168.1.10) for
+# 192.168.1.50, padded to 60 bytes, with preamble, SFD and FCS.
+python3 - "$OUT/arp.hex" <<'EOF' || fail "ARP frame"
+import sys
+import zlib
+
+host_mac = bytes.fromhex("020000000010")
+frame = bytes.fromhex("ffffffffffff") + host_mac + bytes.fromhex("0806")
+frame += bytes.fromhex("0001080006040001") + host_mac + bytes([192, 168, 1, 10])
+frame += bytes(6) + bytes([192, 168, 1, 50])
+frame = frame.ljust(60, b"\0")
+frame += zlib.crc32(frame).to_bytes(4, "little")
+wire = bytes([0x55] * 7 + [0xD5]) + frame
+open(sys.argv[1], "w").write("".join(f"{byte:02x}\n" for byte in wire))
+EOF
+
 # ELABORATION
 # Icarus 13 cannot read the RTL itself (inside, array slices on ports, members
 # of unpacked struct arrays), so the synthesis front end elaborates it with the
-# hierarchy kept and writes plain Verilog.
+# hierarchy kept and writes plain Verilog. The waits of the PHY, MDIO and trace
+# units are those of tb_top, except that the SDRAM waits 10 us instead of 102
+# before its first command, so that its commands are seen inside the run.
+overrides="$(tb_top_overrides)" || exit 1
+overrides=$(echo "$overrides" | sed -E 's/SDRAM_INIT_CYCLES=[0-9]+/SDRAM_INIT_CYCLES=1000/')
+echo "fourstate: top-level parameters $overrides"
 started=$SECONDS
 rm -f "$OUT/elaborated.v" "$OUT/diabase_fdx_top.v" "$OUT/tb_fourstate.vvp"
 yosys -q -l "$OUT/elaborate.log" -p "
-    read_slang -f $FILES -v flow/cells_extra_bb.v -v $(yosys-config --datdir)/ecp5/cells_bb.v --top diabase_fdx_top --keep-hierarchy
+    read_slang -f $FILES -v flow/cells_extra_bb.v -v $(yosys-config --datdir)/ecp5/cells_bb.v --top diabase_fdx_top --keep-hierarchy $overrides
     hierarchy -top diabase_fdx_top
     bwmuxmap
     write_verilog -noattr $OUT/elaborated.v" || fail "elaboration, see $OUT/elaborate.log"
@@ -74,7 +96,7 @@ simulate() {
     local name=$1; shift
     local started=$SECONDS
     timeout "$SIM_TIMEOUT" vvp -n "$OUT/tb_fourstate.vvp" +case="$OUT/case" +lane_chars="$lane_chars" \
-        +ehxplll_lock_ns=1000 +stop_ns="$STOP_NS" "$@" > "$OUT/$name.log" 2>&1
+        +ehxplll_lock_ns=1000 +stop_ns="$STOP_NS" +arp="$OUT/arp.hex" "$@" > "$OUT/$name.log" 2>&1
     local status=$?
     grep "^tb_fourstate" "$OUT/$name.log"
     echo "fourstate: $name simulated $STOP_NS ns in $((SECONDS - started)) s, exit $status (124 is a time-out)"
@@ -87,11 +109,16 @@ case $MODE in
         echo "fourstate: PASS"
         ;;
     selftest)
-        # The planted unknown on the core run level must fail the run and be named.
+        # Each planted unknown must fail the run and be named.
         if simulate plant_x +plant=x; then
             fail "the planted unknown on core_run was not caught"
         fi
-        grep -q "dut.core_run = x" "$OUT/plant_x.log" || fail "the planted unknown was not reported by name"
-        echo "fourstate: selftest PASS (planted unknown caught)"
+        grep -q "dut.core_run = x" "$OUT/plant_x.log" || fail "the planted unknown on core_run was not reported by name"
+        if simulate plant_x_eth +plant=x_eth; then
+            fail "the planted unknown on the Ethernet request state was not caught"
+        fi
+        grep -q "dut.u_eth_host.u_request.state = x" "$OUT/plant_x_eth.log" \
+            || fail "the planted unknown on the Ethernet request state was not reported by name"
+        echo "fourstate: selftest PASS (planted unknowns on core_run and the Ethernet request state caught)"
         ;;
 esac

@@ -7,7 +7,7 @@ module tb_fourstate;
   localparam real ETH_HALF_PS = 4000.0;           // 125 MHz
   localparam int  LANES = 12;
   localparam int  MAX_CHARS = 8192;
-  localparam int  GROUPS = 6;
+  localparam int  GROUPS = 8;
 
   // PINS
   logic        rx_clk = 0;
@@ -28,8 +28,13 @@ module tb_fourstate;
   wire  [3:0]  eth_txd;
   logic        eth_rxc = 0;
   logic        eth_rx_ctl = 0;
-  logic [3:0]  eth_rxd = '0;
+  logic [3:0]  eth_rxd = 4'hd;                    // in-band status while idle
   wire         eth_mdc, eth_mdio, eth_rst_n;
+
+  // Icarus 13 does not compile the board models (automatic declarations in a
+  // fork, reference ports), so the testbench drives the PHY side itself and
+  // pulls MDIO up as the board does.
+  pullup (eth_mdio);
 
   diabase_fdx_top dut (
     .rx_clk, .rx_lane, .tx_clk, .tx_lane, .ref_clk, .rst_n, .trig_in, .trig_out, .status,
@@ -48,8 +53,9 @@ module tb_fourstate;
   integer lane_chars;
   integer stream_ns = 8000;                       // first character of lanes.hex
   integer reset_ns = 1000;
-  integer stop_ns = 30000;
+  integer stop_ns = 40000;
   integer sweep_ps = 250;
+  integer arp_ns = 24000;                         // ARP request on the RGMII receive pins
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case= directory");
@@ -58,6 +64,7 @@ module tb_fourstate;
     if ($value$plusargs("reset_ns=%d", reset_ns)) ;
     if ($value$plusargs("stop_ns=%d", stop_ns)) ;
     if ($value$plusargs("plant=%s", plant)) ;
+    if ($value$plusargs("arp_ns=%d", arp_ns)) ;
     if (lane_chars > MAX_CHARS) lane_chars = MAX_CHARS;
   end
 
@@ -110,6 +117,37 @@ module tb_fourstate;
     eth_rxc = !eth_rxc;
   end
 
+  // ARP REQUEST
+  // One frame from arp.hex, preamble to FCS, a byte a line. The data changes
+  // midway between the edges of eth_rxc, as from a PHY with its receive delay,
+  // with the low nibble at the rising edge and the high nibble at the falling.
+  logic [7:0] arp_bytes [128];
+  integer     arp_length = 0;
+  string      arp_path = "";
+
+  initial begin
+    if ($value$plusargs("arp=%s", arp_path)) begin
+      for (int i = 0; i < 128; i++) arp_bytes[i] = 8'hxx;
+      $readmemh(arp_path, arp_bytes);
+      while (arp_length < 128 && arp_bytes[arp_length] !== 8'hxx) arp_length++;
+      if (arp_length < 72) $fatal(1, "%s holds %0d bytes, not a whole frame", arp_path, arp_length);
+      #(longint'(arp_ns) * 1000);
+      @(negedge eth_rxc);
+      for (int i = 0; i < arp_length; i++) begin
+        #(longint'(ETH_HALF_PS / 2));
+        eth_rxd = arp_bytes[i][3:0];
+        eth_rx_ctl = 1'b1;
+        @(posedge eth_rxc);
+        #(longint'(ETH_HALF_PS / 2));
+        eth_rxd = arp_bytes[i][7:4];
+        @(negedge eth_rxc);
+      end
+      #(longint'(ETH_HALF_PS / 2));
+      eth_rx_ctl = 1'b0;
+      eth_rxd = 4'hd;
+    end
+  end
+
   // BOARD RESET
   // The reset is driven from unknown to low so that every asynchronous clear
   // sees an edge, as the board's power-on reset does.
@@ -128,9 +166,10 @@ module tb_fourstate;
   // A group is checked while its domain is out of reset. Group 0 holds the
   // reset outputs themselves, which must be known from the board reset on.
   wire [GROUPS-1:0] armed = {
-    dut.rst_tx_n, dut.por_core_n, dut.rst_core_n, dut.rst_rx_n, dut.ref_rst_n, reset_applied
+    dut.rst_sdram_n, dut.rst_eth_n, dut.rst_tx_n, dut.por_core_n, dut.rst_core_n, dut.rst_rx_n,
+    dut.ref_rst_n, reset_applied
   };
-  string group_name [GROUPS] = '{"board", "ref", "rx", "core", "por", "tx"};
+  string group_name [GROUPS] = '{"board", "ref", "rx", "core", "por", "tx", "eth", "sdram"};
   longint released_at [GROUPS];
   longint checks [GROUPS];
 
@@ -198,23 +237,6 @@ module tb_fourstate;
 
   // BOARD PINS
   `WATCH(1, status)
-  `WATCH(1, trig_out)
-  `WATCH(1, sdram_clk)
-  `WATCH(1, sdram_cke)
-  `WATCH(1, sdram_cs_n)
-  `WATCH(1, sdram_ras_n)
-  `WATCH(1, sdram_cas_n)
-  `WATCH(1, sdram_we_n)
-  `WATCH(1, sdram_ba)
-  `WATCH(1, sdram_a)
-  `WATCH(1, sdram_dqm)
-  `WATCH_BUS(1, sdram_dq)
-  `WATCH(1, eth_txc)
-  `WATCH(1, eth_tx_ctl)
-  `WATCH(1, eth_txd)
-  `WATCH(1, eth_mdc)
-  `WATCH_BUS(1, eth_mdio)
-  `WATCH(1, eth_rst_n)
 
   // SUPERVISOR
   `WATCH(1, dut.u_supervisor.state)
@@ -250,6 +272,10 @@ module tb_fourstate;
   `WATCH(3, dut.status_denoiser_busy)
   `WATCH(3, dut.status_train_len)
 
+  // TRACE CAPTURE
+  `WATCH(3, trig_out)
+  `WATCH(3, dut.u_trace.u_capture.state)
+
   // SWAP REGISTER
   `WATCH(4, dut.status_active_bank)
   `WATCH(4, dut.status_set_version)
@@ -277,9 +303,35 @@ module tb_fourstate;
   `WATCH(5, dut.u_link_tx.\g_port[2].u_port .idle_frame)
   `WATCH(5, dut.u_link_tx.\g_port[2].u_port .abort)
 
+  // RGMII, MDIO AND REGISTER BUS
+  `WATCH(6, eth_txc)
+  `WATCH(6, eth_tx_ctl)
+  `WATCH(6, eth_txd)
+  `WATCH(6, eth_mdc)
+  `WATCH_BUS(6, eth_mdio)
+  `WATCH(6, eth_rst_n)
+  `WATCH(6, dut.u_eth_host.u_request.state)
+  `WATCH(6, dut.u_eth_host.u_mdio.link_up)
+  `WATCH(6, dut.u_eth_host.u_mac.u_core.u_tx.state)
+  `WATCH(6, dut.u_host_regs.state)
+
+  // SDRAM
+  `WATCH(7, sdram_clk)
+  `WATCH(7, sdram_cke)
+  `WATCH(7, sdram_cs_n)
+  `WATCH(7, sdram_ras_n)
+  `WATCH(7, sdram_cas_n)
+  `WATCH(7, sdram_we_n)
+  `WATCH(7, sdram_ba)
+  `WATCH(7, sdram_a)
+  `WATCH(7, sdram_dqm)
+  `WATCH_BUS(7, sdram_dq)
+  `WATCH(7, dut.u_trace.u_sdram.state)
+
   // PLANTED FAULT
   // The self test drives the core run level unknown for 200 ns once the core
-  // domain is up, and the run must then fail.
+  // domain is up, and the run must then fail. The second plant does the same to
+  // the request state of the Ethernet host once its domain is up.
   initial begin
     #1;
     if (plant == "x") begin
@@ -289,18 +341,43 @@ module tb_fourstate;
       #200000;
       release dut.core_run;
     end
+    if (plant == "x_eth") begin
+      wait (dut.rst_eth_n === 1'b1);
+      #500000;
+      force dut.u_eth_host.u_request.state = 4'bxxxx;
+      #200000;
+      release dut.u_eth_host.u_request.state;
+    end
   end
 
   // PROGRESS
   longint port_up_at [3];
   longint smp_valid_at;
   longint tx_frame_at;
+  longint mdio_frame_at, sdram_command_at, eth_frame_at;
 
   initial begin
     for (int port = 0; port < 3; port++) port_up_at[port] = -1;
     smp_valid_at = -1;
     tx_frame_at = -1;
+    mdio_frame_at = -1;
+    sdram_command_at = -1;
+    eth_frame_at = -1;
   end
+
+  // MDIO idles high on its pull-up, so its first low is the start field of the
+  // first frame. A NOP also has CS# low, so an SDRAM command needs RAS#, CAS# or
+  // WE# low as well.
+  always @(negedge eth_mdio)
+    if (mdio_frame_at < 0 && armed[6]) mdio_frame_at = $time;
+
+  always @(posedge sdram_clk)
+    if (sdram_command_at < 0 && armed[7] && sdram_cs_n === 1'b0
+        && {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111)
+      sdram_command_at = $time;
+
+  always @(posedge eth_tx_ctl)
+    if (eth_frame_at < 0 && armed[6]) eth_frame_at = $time;
 
   always @(dut.port_up)
     for (int port = 0; port < 3; port++)
@@ -338,6 +415,10 @@ module tb_fourstate;
     $display("tb_fourstate: first sample %s, first output frame of port 0 %s",
              moment(smp_valid_at), moment(tx_frame_at));
     if (smp_valid_at < 0) failures++;
+    $display("tb_fourstate: first MDIO frame %s, first SDRAM command %s, first RGMII frame %s",
+             moment(mdio_frame_at), moment(sdram_command_at), moment(eth_frame_at));
+    if (mdio_frame_at < 0 || sdram_command_at < 0) failures++;
+    if (arp_path.len() > 0 && eth_frame_at < 0) failures++;
     if (unknowns > 0)
       $display("tb_fourstate: ERROR: %0d signals unknown after release, %0d samples",
                unknowns, unknown_samples);

@@ -26,18 +26,21 @@ fi
 source "$ROOT/tb/rtl_source.sh"
 select_rtl_source "$@"
 
-read -r case train_len _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
+read -r _ train_len _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
 [ -n "$train_len" ] || fail "no training length for $SCENARIO"
 NETLIST=$OUT/diabase_fdx_m$train_len.v
 
 # SYNTHESIS
-# flow/synth.ys is taken as it stands, with the file list and the training
-# length set at elaboration and the outputs moved to build/gate.
+# flow/synth.ys is taken as it stands, with the file list set and the outputs
+# moved to build/gate. The top-level parameters are set as tb_top sets them,
+# with the scenario's training length and the short PHY, MDIO and SDRAM waits.
 grep -q '^read_slang .*-f rtl/files.f' flow/synth.ys || fail "no read_slang -f rtl/files.f in flow/synth.ys"
 grep -q 'build/synth/' flow/synth.ys || fail "no build/synth/ outputs in flow/synth.ys"
+overrides="-G TRAIN_LEN_RESET=$train_len $(tb_top_overrides)" || exit 1
+echo "gate: top-level parameters $overrides"
 sed -e 's#build/synth/#build/gate/#g' \
     -e "/^read_slang / s#-f rtl/files.f#-f $FILES#" \
-    -e "/^read_slang / s#\$# -G TRAIN_LEN_RESET=$train_len#" flow/synth.ys > "$OUT/synth.ys"
+    -e "/^read_slang / s#\$# $overrides#" flow/synth.ys > "$OUT/synth.ys"
 echo "write_verilog -noattr $NETLIST" >> "$OUT/synth.ys"
 
 started=$SECONDS
@@ -57,17 +60,27 @@ done
 printf '`define NO_INCLUDES\n`include "%s"\n`include "%s"\n`undef NO_INCLUDES\n' \
     "$datdir/ecp5/common_sim.vh" "$datdir/ecp5/ccu2c_sim.vh" > "$OUT/yosys_cells.v"
 
-# tb_top sets TRAIN_LEN_RESET on the top level, which the netlist no longer has.
-# The bidirectional pads come out of synthesis as TRELLIS_IO cells, whose yosys
-# model Verilator cannot build as a tristate, so they go back to the BB cell
-# they were mapped from and take its model from sim/ecp5.
-python3 - "$NETLIST" "$OUT/netlist_sim.v" "$train_len" <<'EOF' || fail "netlist copy"
+# tb_top sets TRAIN_LEN_RESET and the short waits on the top level, which the
+# netlist no longer has, so the copy declares them with the values it was
+# synthesized with. The soft reset flops lose the name soft_reset in synthesis,
+# so the copy also declares an undriven soft_reset for the forces of tb_top.
+# Those forces have no effect there, and neither smoke nor its host steps use
+# them. The bidirectional pads come out of synthesis as TRELLIS_IO cells, whose
+# yosys model Verilator cannot build as a tristate, so they go back to the BB
+# cell they were mapped from and take its model from sim/ecp5.
+python3 - "$NETLIST" "$OUT/netlist_sim.v" $overrides <<'EOF' || fail "netlist copy"
 import re
 import sys
 text = open(sys.argv[1]).read()
 start = text.index("module diabase_fdx_top(")
 end = text.index(");\n", start) + 3
-text = text[:end] + f"  parameter TRAIN_LEN_RESET = {sys.argv[3]};\n" + text[end:]
+names = [option.split("=") for option in sys.argv[3:] if option != "-G"]
+declared = "".join(f"  parameter {name} = {value};\n" for name, value in names)
+declared += "  wire [5:0] soft_reset;\n"
+if re.search(r"^  wire (\[5:0\] )?soft_reset;", text[end:], re.M):
+    sys.exit("the netlist has a soft_reset of its own")
+text = text[:end] + declared + text[end:]
+print("gate: parameters declared:", " ".join(name for name, value in names))
 text, pads = re.subn(r'TRELLIS_IO #\(\s*\.DIR\("BIDIR"\)\s*\)', "BB", text)
 if "TRELLIS_IO" in text:
     sys.exit("a TRELLIS_IO cell other than a bidirectional pad is in the netlist")
@@ -76,10 +89,11 @@ open(sys.argv[2], "w").write(text)
 EOF
 
 primitives=()
-for name in BB CLKDIVF DELAYF ECLKSYNCB EHXPLLL IDDRX2F ODDRX1F ODDRX2F; do
+for name in BB CLKDIVF DELAYF ECLKSYNCB EHXPLLL IDDRX1F IDDRX2F ODDRX1F ODDRX2F; do
     primitives+=("sim/ecp5/$name.v")
 done
 models=("$OUT/yosys_cells.v" tb/gate/DP16KD.v tb/gate/MULT18X18D.v "${primitives[@]}")
+boards=(tb/models/sdram_model.sv tb/models/mdio_phy_model.sv tb/models/rgmii_host_model.sv)
 
 # Every cell of the netlist must have exactly one model.
 python3 - "$OUT/netlist_sim.v" "$datdir/ecp5/common_sim.vh" "$datdir/ecp5/ccu2c_sim.vh" \
@@ -110,7 +124,7 @@ EOF
 # The Verilator options are those of tb/top/run.sh.
 build() {
     local netlist=$1 obj=$2
-    local testbench=("$TB/tb_code_pkg.sv" "${models[@]}" "$netlist" "$TB/tb_lane_monitor.sv" "$TB/tb_top.sv")
+    local testbench=("$TB/tb_code_pkg.sv" "${models[@]}" "$netlist" "${boards[@]}" "$TB/tb_lane_monitor.sv" "$TB/tb_top.sv")
     local started=$SECONDS
     mkdir -p "$obj"
     $STAGE --stamp "$obj/stamp" --inputs "${testbench[@]}" "$datdir/ecp5/common_sim.vh" "$datdir/ecp5/ccu2c_sim.vh" \
@@ -124,12 +138,32 @@ build() {
 }
 
 # RUN
-python3 -m model.cases --case "$case" --out "$OUT/case" > "$OUT/case.log" 2>&1 || fail "model.cases, see $OUT/case.log"
+# The smoke case gets the host steps of smoke_host.yaml, so the RGMII, MDIO
+# and SDRAM pins carry traffic while the lanes are checked as in smoke.
+HOST_STEPS=tb/gate/smoke_host.yaml
+python3 tb/gate/host_case.py case --scenario "$SCENARIO" --host "$HOST_STEPS" --case-dir "$OUT/case" > "$OUT/case.log" 2>&1 \
+    || fail "smoke case with host steps, see $OUT/case.log"
+
+check_run() {
+    local run_dir=$1 failed=0
+    if ! grep -q '^MODELS ' "$run_dir/sim.log"; then
+        echo "gate: the board models gave no error count"
+        failed=1
+    elif grep -q '^MODEL ERRORS' "$run_dir/sim.log"; then
+        grep -E 'ERROR|MODEL' "$run_dir/sim.log" | head -5
+        failed=1
+    fi
+    python3 "$TB/check_host.py" windows --run "$run_dir" --config "$run_dir/config.json" || failed=1
+    python3 "$TB/check.py" --case "$OUT/case" --run "$run_dir" --config "$run_dir/config.json" || failed=1
+    python3 "$TB/check_host.py" check --case "$OUT/case" --run "$run_dir" || failed=1
+    return $failed
+}
 
 simulate() {
     local binary=$1 run_dir=$2
     rm -rf "$run_dir"
-    python3 "$TB/scenario.py" prepare "$SCENARIO" --case-dir "$OUT/case" --run-dir "$run_dir" || return 1
+    python3 tb/gate/host_case.py prepare --scenario "$SCENARIO" --host "$HOST_STEPS" \
+        --case-dir "$OUT/case" --run-dir "$run_dir" || return 1
     local plusargs
     mapfile -t plusargs < "$run_dir/plusargs.txt"
     local started=$SECONDS
@@ -137,7 +171,7 @@ simulate() {
     local status=$?
     tail -3 "$run_dir/sim.log"
     echo "gate: $SCENARIO simulated in $((SECONDS - started)) s, exit $status (124 is a time-out)"
-    python3 "$TB/check.py" --case "$OUT/case" --run "$run_dir" --config "$run_dir/config.json"
+    check_run "$run_dir"
     local verdict=$?
     [ $status -eq 0 ] && [ $verdict -eq 0 ]
 }
@@ -159,9 +193,39 @@ case $MODE in
             END { if (planted != 1) exit 1 }' "$OUT/netlist_sim.v" > "$OUT/netlist_fault.v" \
             || fail "the multiplier to plant the fault in was not found"
         build "$OUT/netlist_fault.v" "$OUT/obj_m${train_len}_fault" || fail "Verilator build of the planted netlist"
-        if simulate "$OUT/obj_m${train_len}_fault/Vtb_top" "$OUT/run/${SCENARIO}_fault"; then
-            fail "the planted multiplier fault passed the check"
+        log=$OUT/run/${SCENARIO}_fault.log
+        mkdir -p "$OUT/run"
+        simulate "$OUT/obj_m${train_len}_fault/Vtb_top" "$OUT/run/${SCENARIO}_fault" > "$log" 2>&1
+        status=$?
+        cat "$log"
+        [ $status -ne 0 ] || fail "the planted multiplier fault passed the check"
+        grep -q "FAIL tones" "$log" || fail "the planted multiplier fault failed the run, but not on the tones"
+
+        # One word of the trace readout in a copy of the clean run is flipped,
+        # which the host check alone must reject.
+        clean=$OUT/run/$SCENARIO
+        doctored=$OUT/run/${SCENARIO}_host_word
+        [ -f "$clean/host.log" ] || fail "no clean run in $clean, run tb/gate/run.sh first"
+        rm -rf "$doctored"
+        cp -r "$clean" "$doctored"
+        python3 - "$clean/host.log" "$doctored/host.log" <<'EOF' || fail "no trace response to doctor in $clean/host.log"
+import sys
+lines = open(sys.argv[1]).read().splitlines(keepends=True)
+for number, line in enumerate(lines):
+    fields = line.split()
+    if fields[:1] == ["rsp"] and fields[-1].startswith("record") and len(fields) > 10:
+        fields[9] = f"{int(fields[9], 16) ^ 1:08x}"
+        lines[number] = " ".join(fields) + "\n"
+        break
+else:
+    sys.exit("no trace response")
+open(sys.argv[2], "w").writelines(lines)
+EOF
+        if check_run "$doctored" > "$doctored/check.log" 2>&1; then
+            fail "the flipped trace word passed the check"
         fi
-        echo "gate: selftest PASS (planted multiplier fault caught)"
+        grep -q "FAIL trace" "$doctored/check.log" || fail "the flipped trace word failed the run, but not on the trace check"
+        echo "gate: flipped trace word caught"
+        echo "gate: selftest PASS (flipped trace word and planted multiplier fault caught)"
         ;;
 esac

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Every full-size run of a release, from the checkout as it stands.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/release
+mkdir -p $out
+git rev-parse --short HEAD > $out/commit.txt
+git status --porcelain > $out/status.txt
+
+# SYNTHESIS
+make synth > $out/synth.log 2>&1 || { echo "release: synthesis failed, see $out/synth.log"; exit 1; }
+
+# PLACE AND ROUTE, BESIDE THE REST
+make seeds > $out/seeds.log 2>&1 &
+seeds=$!
+
+# TWO LANES OF CHECKS
+# Each lane keeps to its own build folders, so the lanes can run side by side.
+lane() {
+  local status=0
+  for target in "$@"; do
+    local started=$SECONDS
+    if make $target > $out/$target.log 2>&1; then
+      echo "release: $target passed in $((SECONDS - started)) s"
+    else
+      echo "release: $target FAILED in $((SECONDS - started)) s, see $out/$target.log"
+      status=1
+    fi
+  done
+  return $status
+}
+
+lane test tb-long suppression model > $out/lane-a.txt 2>&1 &
+lane_a=$!
+lane coverage fourstate gate ooc > $out/lane-b.txt 2>&1 &
+lane_b=$!
+
+status=0
+wait $lane_a || status=1
+wait $lane_b || status=1
+if wait $seeds; then
+  echo "release: seeds passed" >> $out/lane-a.txt
+else
+  echo "release: seeds FAILED, see $out/seeds.log" >> $out/lane-a.txt
+  status=1
+fi
+cat $out/lane-a.txt $out/lane-b.txt
+exit $status

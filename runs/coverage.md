@@ -1,137 +1,240 @@
 # Line coverage of the RTL by the top-level testbench
 
-The release asks that the top-level testbench covers 90 % of the RTL's lines. We built `tb_top` with Verilator 5.046 and `--coverage-line`, ran every scenario of `all-ci` and `all-long` against it (27 runs, because each of the 19 swapreset offsets is a run of its own), merged the data with `verilator_coverage --write` and counted lines under `rtl/` with `tools/coverage_report.py`. Every scenario passed its checks in the coverage build. The total is 94.4 %.
+The release asks that the top-level testbench covers 90 % of the RTL's lines. We built `tb_top` with Verilator 5.046 and `--coverage-line`, ran every scenario of `all-ci` and `all-long` against it (36 runs, because each of the 19 swapreset offsets is a run of its own) and counted the lines of every file in `rtl/files.f` with `tools/coverage_report.py`. This now includes the Ethernet host, the register targets and the trace unit with its SDRAM controller. Every scenario passed its checks in the coverage build. 3,284 of 3,583 lines are covered, 91.7 %. Four of those lines are reached only through a simulation artifact that the script does not remove, so the figure that stands is 3,280 lines, 91.5 %.
 
 ```
-tb/top/coverage.sh 7d3d23b
+tb/top/coverage.sh 1fdb413
 ```
 
-The RTL measured is commit 7d3d23b, exported with `git archive` into `build/coverage/source/`. The working tree was not clean for `rtl/`, because `link_tx.sv`, `link_tx_port.sv`, `link_tx_release.sv` and `link_tx_serializer.sv` were being reworked, and that state did not build at the top level:
+The RTL measured is commit 1fdb413, exported into `build/coverage/source/1fdb413/` by `tb/rtl_source.sh`, the same selection that the gate and four-state runs use. The working tree differed from it in `rtl/top/diabase_fdx_top.sv`, which was being edited. The run took 15 min 15 s on 15 cores shared with other jobs. Of that, 853 s went on the scenarios, which run side by side, and `host_trace_long` alone took 759 s. A first run of the same commit, which also built both binaries, took 14 min 40 s and gave the same counts.
 
-```
-%Error-PINNOTFOUND: /work/main/rtl/top/diabase_fdx_top.sv:329:15: Pin not found: 'rst_rx_n'
-```
-
-Without an argument the script measures the working tree. Each binary took about 45 s to build, and the scenarios took 181 s on 15 cores once the binaries were built. The script fails when a scenario fails, when no coverage data is found and when the total falls below `THRESHOLD` (90 by default).
+The script fails when a scenario fails, when no coverage data is found, when a power-up rerun fails or disagrees with its run, and when the total falls below `THRESHOLD` (90 by default).
 
 ## How lines are counted
 
-Verilator puts line and branch points on procedural statements and on conditional operators. A point carries the source lines that it spans. The report sums each point over all instances and parameter variants, and a line is covered when every point that spans it was hit at least once. A line with a taken `if` and a never-taken implicit `else` therefore counts as uncovered. Files under `sim/` and `tb/` are left out. No line is excluded.
+Verilator puts line and branch points on procedural statements and on conditional operators, and each point carries the source lines that it spans. The report sums every point over all instances and parameter variants. A line is covered when every point that spans it was hit at least once, so a line with a taken `if` and a never-taken implicit `else` counts as uncovered. Files under `sim/` and `tb/` are left out, and no line is excluded by hand.
 
-Continuous assignments without a conditional operator get no point, so `clock_gate.sv` shows no lines. The functions of `link_code_pkg.sv` get no point either.
+Continuous assignments without a conditional operator get no point. `clock_gate.sv`, `eth_mac.sv` and `eth_host.sv` therefore show no lines, and neither do the functions of `link_code_pkg.sv`.
 
-The summary line of `verilator_coverage` (`Total coverage (1955/2205) 88.00%`) counts points, not lines, and includes the testbench and the primitive models, so it is not the release figure.
+Verilator 5.046 does not count a branch that ends in `return`. It places the branch counter after the branch's statements, so the counter is never reached. We checked this again on a small module, in which `if (s > 9) return 9;` was taken six times and counted zero. The 128 lines of this kind are listed as uncovered below, whether or not they ran.
+
+The summary line of `verilator_coverage` (`Total coverage (4561/5305) 85.00%`) counts points, not lines, and includes the testbench and the primitive models, so it is not the release figure.
+
+## Power-up counts
+
+The first run of this commit counted 3,355 lines, 93.6 %. Among them were the default arms of eight state machines, the aligner's bridge fault, receive errors in the Ethernet MAC and the bus cooldown of `host_regs`, none of which any scenario provokes. They were hit in the first clock edge of their domain. `--x-initial unique` starts every flop at a random value, and a reset synchronizer that starts at 1 lets its domain run one edge from that random state before the synchronizer is cleared. On the device the asynchronous clear holds from power-on, so these counts are not coverage.
+
+`coverage.sh` now repeats every run with the same seed and plusargs up to 1 ns before the board reset `rst_n` is released (1 us), and `tools/coverage_late.py` takes the counts of that short run off the counts of the whole run. The two runs are identical up to the cut, so the short run can never count more at an RTL point. The script fails if it does. Testbench points keep their counts, because the host model reports the requests that the short run never sent.
+
+This took 71 lines off. 42 of them were the artifacts above. The other 29 ran only at time zero for a legitimate reason: `initial` blocks (memory images, plusarg reads, parameter checks, the access watch set-up) and combinational blocks that Verilator counts only in its first evaluation, although they run all the time (the CRC step of `eth_crc32`, the bin reversal of `fft_rx`, the Gray decode of `status_sync` and the case heads of the denoiser tables). They are listed as uncovered.
+
+Clocks that start after `rst_n` is released, such as the geared receive clock and the PLL outputs, show the same effect later. In every run the watched domains (rx, queue, core and tx) have been reset and released by 16.18 us. To find what remains, we reran every run up to 17 us and compared. Besides the power-on reset branches, which run only then but are real, and one arm of the lane alignment that every run reaches at start-up, four lines were hit only in that window, all in the `full` run:
+
+- `link_rx.sv` 290 and 291, the bridge overflow flag,
+- `link_tx_release.sv` 102 and 103, the queue overflow flag.
+
+The flag watch of the testbench sees neither flag rise once its domain is up, so these lines are not covered in fact. The script cannot take them off by time, because a cut at 17 us would also drop 41 lines of power-on reset branches.
+
+| Counting | Covered | Coverage |
+|---|---:|---:|
+| previous record, 7d3d23b, 26 files | 1,558 of 1,651 | 94.4 % |
+| 1fdb413, all counts | 3,355 of 3,583 | 93.6 % |
+| 1fdb413, power-up counts taken off (`coverage.sh`) | 3,284 of 3,583 | 91.7 % |
+| 1fdb413, also without the four first-edge lines | 3,280 of 3,583 | 91.5 % |
+
+The end of the script's output:
+
+```
+36 runs, power-up counts taken off
+with the power-up counts: | total | 3583 | 3355 | 93.6 % |
+line coverage 91.7 %, threshold 90 %
+```
 
 ## Results
+
+| Unit | Folder | Lines | Covered | Coverage |
+|---|---|---:|---:|---:|
+| Memories, synchronizers and FIFOs | `rtl/common` | 94 | 89 | 94.7 % |
+| Link receive, port aligner and link transmit | `rtl/link` | 801 | 771 | 96.3 % |
+| Receive FFT | `rtl/fft` | 233 | 224 | 96.1 % |
+| Correlator, denoiser, canceller and coefficient control | `rtl/core` | 549 | 493 | 89.8 % |
+| Ethernet MAC, MDIO and host protocol | `rtl/eth` | 949 | 812 | 85.6 % |
+| Register targets | `rtl/host` | 275 | 248 | 90.2 % |
+| Trace capture and SDRAM controller | `rtl/trace` | 591 | 563 | 95.3 % |
+| Top level, gearing and supervisor | `rtl/top` | 91 | 84 | 92.3 % |
+| Total | | 3,583 | 3,284 | 91.7 % |
+
+Less the four first-edge lines, the link unit has 767 lines covered, 95.8 %. The core and Ethernet units fall below 90 % mainly through uncounted `return` branches, which are 39 of the 56 uncovered core lines and 79 of the 137 uncovered Ethernet lines.
 
 | File | Lines | Covered | Coverage |
 |---|---:|---:|---:|
 | rtl/common/mem_dp.sv | 8 | 8 | 100.0 % |
 | rtl/common/mem_dp_2clk.sv | 8 | 7 | 87.5 % |
-| rtl/common/mem_rom.sv | 4 | 4 | 100.0 % |
+| rtl/common/mem_rom.sv | 4 | 3 | 75.0 % |
 | rtl/common/clock_gate.sv | 0 | 0 | no lines |
 | rtl/common/sync_bits.sv | 8 | 8 | 100.0 % |
 | rtl/common/reset_sync.sv | 4 | 4 | 100.0 % |
-| rtl/common/async_fifo.sv | 44 | 44 | 100.0 % |
+| rtl/common/async_fifo.sv | 43 | 43 | 100.0 % |
+| rtl/common/fifo_head_stage.sv | 19 | 16 | 84.2 % |
 | rtl/link/link_code_pkg.sv | 0 | 0 | no lines |
-| rtl/link/link_rx_lane.sv | 206 | 204 | 99.0 % |
-| rtl/link/link_rx.sv | 104 | 104 | 100.0 % |
-| rtl/link/port_aligner.sv | 103 | 99 | 96.1 % |
-| rtl/link/link_tx_release.sv | 61 | 59 | 96.7 % |
-| rtl/link/link_tx_serializer.sv | 24 | 24 | 100.0 % |
-| rtl/link/link_tx_port.sv | 193 | 185 | 95.9 % |
+| rtl/link/link_rx_lane.sv | 206 | 205 | 99.5 % |
+| rtl/link/link_rx.sv | 106 | 106 | 100.0 % |
+| rtl/link/port_aligner.sv | 103 | 95 | 92.2 % |
+| rtl/link/link_tx_release.sv | 70 | 70 | 100.0 % |
+| rtl/link/link_tx_serializer.sv | 68 | 50 | 73.5 % |
+| rtl/link/link_tx_port.sv | 244 | 241 | 98.8 % |
 | rtl/link/link_tx.sv | 4 | 4 | 100.0 % |
-| rtl/fft/fft_sdf.sv | 145 | 141 | 97.2 % |
-| rtl/fft/fft_rx.sv | 88 | 88 | 100.0 % |
+| rtl/fft/fft_sdf.sv | 145 | 139 | 95.9 % |
+| rtl/fft/fft_rx.sv | 88 | 85 | 96.6 % |
 | rtl/core/tone_buffer.sv | 9 | 9 | 100.0 % |
 | rtl/core/correlator.sv | 75 | 71 | 94.7 % |
-| rtl/core/denoiser.sv | 169 | 139 | 82.2 % |
-| rtl/core/canceller.sv | 153 | 140 | 91.5 % |
-| rtl/core/coef_ctrl.sv | 105 | 87 | 82.9 % |
-| rtl/core/fdx_core.sv | 38 | 37 | 97.4 % |
+| rtl/core/denoiser.sv | 169 | 135 | 79.9 % |
+| rtl/core/canceller.sv | 153 | 149 | 97.4 % |
+| rtl/core/coef_ctrl.sv | 105 | 91 | 86.7 % |
+| rtl/core/fdx_core.sv | 38 | 38 | 100.0 % |
+| rtl/eth/eth_crc32.sv | 4 | 0 | 0.0 % |
+| rtl/eth/eth_mac_rx.sv | 58 | 44 | 75.9 % |
+| rtl/eth/eth_mac_tx.sv | 72 | 64 | 88.9 % |
+| rtl/eth/eth_mac_core.sv | 34 | 26 | 76.5 % |
+| rtl/eth/eth_mac.sv | 0 | 0 | no lines |
+| rtl/eth/mdio_master.sv | 103 | 101 | 98.1 % |
+| rtl/eth/eth_host_rx.sv | 181 | 176 | 97.2 % |
+| rtl/eth/eth_host_tx.sv | 206 | 128 | 62.1 % |
+| rtl/eth/eth_request.sv | 291 | 273 | 93.8 % |
+| rtl/eth/eth_host.sv | 0 | 0 | no lines |
+| rtl/host/bus_target.sv | 20 | 20 | 100.0 % |
+| rtl/host/regs_rx.sv | 22 | 22 | 100.0 % |
+| rtl/host/regs_core.sv | 56 | 56 | 100.0 % |
+| rtl/host/regs_tx.sv | 32 | 32 | 100.0 % |
+| rtl/host/soft_reset_ctrl.sv | 15 | 15 | 100.0 % |
+| rtl/host/status_sync.sv | 11 | 8 | 72.7 % |
+| rtl/host/host_regs.sv | 119 | 95 | 79.8 % |
+| rtl/trace/sdram_io.sv | 4 | 4 | 100.0 % |
+| rtl/trace/sdram_ctrl.sv | 184 | 182 | 98.9 % |
+| rtl/trace/trace_capture.sv | 399 | 373 | 93.5 % |
+| rtl/trace/trace.sv | 4 | 4 | 100.0 % |
 | rtl/top/gearing_sync.sv | 25 | 24 | 96.0 % |
-| rtl/top/supervisor.sv | 50 | 47 | 94.0 % |
-| rtl/top/diabase_fdx_top.sv | 23 | 21 | 91.3 % |
-| total | 1651 | 1558 | 94.4 % |
+| rtl/top/supervisor.sv | 51 | 45 | 88.2 % |
+| rtl/top/diabase_fdx_top.sv | 15 | 15 | 100.0 % |
+| total | 3583 | 3284 | 91.7 % |
 
-Most of the design is covered by any single run, as the figures per scenario show:
+The lane scenarios reach about 68 % each, because they leave the Ethernet port idle apart from the PHY set-up over MDIO. The host scenarios reach 80 to 90 % each.
 
 | Runs | Covered lines | Coverage |
 |---|---:|---:|
-| smoke | 1524 | 92.3 % |
-| start_word8 | 1529 | 92.6 % |
-| resets | 1545 | 93.6 % |
-| clockloss | 1546 | 93.6 % |
-| portdown | 1524 | 92.3 % |
-| skew | 1548 | 93.8 % |
-| ppm | 1550 | 93.9 % |
-| full | 1524 | 92.3 % |
-| swapreset, 19 runs | 1524 | 92.3 % |
-| `all-ci` scenarios | 1556 | 94.2 % |
-| `all-ci` and `all-long` | 1558 | 94.4 % |
+| smoke | 2,439 | 68.1 % |
+| start_word8 | 2,430 | 67.8 % |
+| resets | 2,451 | 68.4 % |
+| clockloss | 2,451 | 68.4 % |
+| portdown | 2,430 | 67.8 % |
+| skew | 2,455 | 68.5 % |
+| ppm | 2,447 | 68.3 % |
+| stopboundary | 2,430 | 67.8 % |
+| skewlimit | 2,439 | 68.1 % |
+| host_regs | 3,168 | 88.4 % |
+| host_coef | 3,114 | 86.9 % |
+| host_trace | 3,076 | 85.8 % |
+| host_resets | 3,207 | 89.5 % |
+| host_first | 2,886 | 80.5 % |
+| full | 2,436 | 68.0 % |
+| swapreset, 19 runs | 2,439 | 68.1 % |
+| host_train_len | 2,871 | 80.1 % |
+| host_trace_long | 3,065 | 85.5 % |
+| `all-ci` scenarios | 3,278 | 91.5 % |
+| `all-ci` and `all-long` | 3,284 | 91.7 % |
 
-The two lines that only the long set reaches are the bridge overflow flag in `link_rx.sv` (lines 289 and 290). They were reached only in the first `clk_rx` edge of the simulation, before the rx reset had taken effect, because `--x-initial unique` gives the reset synchronizer a random power-up value of 1. The flag cleared in the same time step. On the device the asynchronous clear holds from power-on, so these lines are in fact not covered, and the figure above is that much high.
+The long set adds six lines. Four are the first-edge lines of `full` above. The other two are `trace_capture.sv` 446 and 447, which limit the valid record count once a capture has written more records than the buffer holds, and only `host_trace_long` wraps the buffer.
+
+The transmitter's `fifo_overflow` (`link_tx_port.sv` 176) is now covered. It is set while the tx domain is held in reset for 20 us in `host_resets` and `host_first`, because the core side keeps writing tones, and the event windows of those resets allow it.
 
 ## What stays uncovered
 
-The 93 uncovered lines fall into five groups. No new scenario was added, because the total is above the release figure.
+The 299 uncovered lines fall into the groups below. 97 of them could be reached from the pins or the host. No scenario was added, because the total is above the release figure.
 
-| Group | Lines | Where |
+| Group | Lines | Units |
 |---|---:|---|
-| `return` inside a branch of a function | 42 | denoiser.sv 45–63, 70–78, fft_sdf.sv 58, 59, 61, correlator.sv 149–152, canceller.sv 319–322, coef_ctrl.sv 98–100 |
-| host unit not built | 17 | canceller.sv 179–185, 244, 245, fdx_core.sv 316, coef_ctrl.sv 62, 63, 71, 72, 234–236 |
-| error and overflow paths | 16 | link_tx_port.sv 98, 99, 334, 335, 370–373, link_tx_release.sv 78, 79, port_aligner.sv 119, 120, 123, 124, link_rx_lane.sv 327, 410 |
-| reachable from the pins, not exercised | 13 | coef_ctrl.sv 159, 160, 165, 166, 170–172, denoiser.sv 127, 128, supervisor.sv 92, 93, diabase_fdx_top.sv 356, 357 |
-| default arms and a tied-off enable | 5 | gearing_sync.sv 44, supervisor.sv 109, coef_ctrl.sv 185, fft_sdf.sv 348, mem_dp_2clk.sv 29 |
+| `return` in a function branch, not counted | 128 | fft 3, core 39, eth 79, host 3, trace 4 |
+| run only at time zero or during elaboration | 47 | common 1, link 19, fft 5, core 4, eth 4, host 10, trace 4 |
+| unreachable arms, fixed options and a test hook | 27 | common 4, fft 1, core 1, eth 12, host 4, trace 3, top 2 |
+| link errors not provoked | 11 | link |
+| training corner cases and COEF_CLEAR | 12 | core |
+| Ethernet MAC errors | 26 | eth |
+| host protocol and register bus errors | 26 | eth 16, host 10 |
+| trace corner cases and FIFO overflow | 17 | trace |
+| PLL lock loss during start-up | 5 | top |
+| total | 299 | |
 
-**Return in a function branch.** Verilator 5.046 places the counter of a branch after its statements, so a case arm or `if` branch that ends in `return` is never counted. We reproduced this with a small module in which `if (s > 9) return 9;` was taken six times and counted zero, and the same function written with assignments counted every arm. The table lookups of the denoiser schedule run on every set, so these lines are executed but cannot be shown. Whether the saturation branches of the correlator, the canceller and `sat18` in the FFT are ever taken is not known. The figure is a lower bound for this group.
+### Not counted by Verilator
 
-**Host unit.** The coefficient readback (`host_rd_en`), the register writes of M and hold (`reg_train_len_we`, `reg_hold_we`) and the coefficient clear (`reg_coef_clear`) are tied to zero in `diabase_fdx_top.sv` until the host unit lands. Only a register bus can reach these lines.
+These lines are executed but cannot be shown, so whether the saturation branches are ever taken is not known:
 
-**Error and overflow paths.** These are the sticky flags of the transmitter (`fifo_overflow`, `release_late`, `queue_overflow`), the RESYNC reason for a header whose data word is not at the head, the aligner's drop of a port that faults or misses the symbol start while waiting, and an isolated bad frame on a locked lane (a header CRC error at line 327, and the good frame after one bad frame at line 410). A correct design never raises the transmitter flags in these scenarios. The receive lines need a single corrupted frame on a live lane. The testbench can only hold lanes low, and the model would have to know which symbol the receiver drops.
+- saturation in `fft_sdf.sv` 58, 59, 61 (`sat18`), `correlator.sv` 149 to 152, `canceller.sv` 319 to 322 and `trace_capture.sv` 201 to 204,
+- the schedule tables of `denoiser.sv` (45 to 63, 70 to 78) and the shift table of `coef_ctrl.sv` (98 to 100), which run on every set,
+- the header byte tables of `eth_host_tx.sv` (122 to 157 for UDP, 163 to 202 for ARP), which run on every response,
+- the status map of `eth_request.sv` (327 to 329) and the domain names of the access watch in `host_regs.sv` (296 to 298).
 
-**Reachable, not exercised.**
+### Time zero and elaboration
 
-- `coef_ctrl.sv` 159 to 166 need the input to break inside the last training symbol of a run, and 170 to 172 need a run to end while the previous set still waits in the shadow bank. The case generator refuses the second kind of schedule, and the first needs the model to discard a run at that point.
-- `denoiser.sv` 127 and 128 hold a start that arrives while the engine still pushes its two zero frames after the last coefficient write of the previous set. That needs a run to end within about two frames (41 µs) of that write, which no case does.
-- `supervisor.sv` 92 and 93 need the core PLL to lose lock during the settle wait after a re-lock.
-- `diabase_fdx_top.sv` 356 and 357 count RGMII receive activity for the LED. `tb_top` never drives `eth_rx_ctl`.
+- `initial` blocks: `mem_rom.sv` 16 and `fft_sdf.sv` 324, 336 (`$readmemh`), `link_tx_port.sv` 602 (plusarg), `trace_capture.sv` 78, 79, 359, 360 (parameter checks) and `host_regs.sv` 285 to 291 (access watch).
+- `link_tx_serializer.sv` 31 to 47 and 50, the body of `build_x_table`, a constant function that sets a localparam during elaboration.
+- Combinational blocks counted only in the first evaluation: `eth_crc32.sv` 8 to 11, `fft_rx.sv` 128 to 130, `status_sync.sv` 38 to 40 and `denoiser.sv` 43, 44, 68, 69.
 
-**Default arms and a tied-off enable.** The default arms of the gearing, supervisor and training state machines cannot be reached, because their state registers are only ever loaded with listed states. The fourth twiddle quadrant in `fft_sdf.sv` is never selected, because the exponents of a 1,024-point radix-2² transform stay below 768. Every instance of `mem_dp_2clk` ties `rd_en` high, so its implicit `else` never occurs.
+### Unreachable arms, fixed options and a test hook
 
-## Working tree with the reworked transmitter
+- Default arms of state machines whose registers are only loaded with listed states: `coef_ctrl.sv` 185, `eth_host_tx.sv` 113, 114, `eth_mac_rx.sv` 117, 118, `eth_mac_tx.sv` 124, 125, `eth_request.sv` 504, 505, `mdio_master.sv` 193, 194, `sdram_ctrl.sv` 424, `trace_capture.sv` 640, `gearing_sync.sv` 44 and `supervisor.sv` 110.
+- `fifo_head_stage.sv` 55 to 57: a word taken and a word given while both entries are full. `src_pop` is low when the stage is full, so this never happens.
+- `host_regs.sv` 142, 143: an unaligned address. `eth_request` answers BAD_REQUEST before such a request reaches the bus.
+- `eth_request.sv` 499, 500: the request engine leaves RESET_HOLD by itself only if the eth soft reset it asked for never arrives.
+- `fft_sdf.sv` 348: the fourth twiddle quadrant. The exponents of a 1,024-point radix-2² transform stay below 768.
+- `mem_dp_2clk.sv` 29: every instance ties `rd_en` high. `sdram_ctrl.sv` 450: `CAPTURE_FALLING` is 0 in the top level.
+- `host_regs.sv` 320, 321: the access watch (`FLAG_WATCH`), which no run has seen fail.
 
-After `diabase_fdx_top.sv` was wired to the reworked link transmitter, we ran `tb/top/coverage.sh` without an argument on the working tree (HEAD 7d3d23b with uncommitted changes in the four `link_tx` files and `diabase_fdx_top.sv`). Every scenario passed, and the total is 94.0 %. Only the transmitter files changed:
+### Link
 
-| File | 7d3d23b | Working tree |
-|---|---:|---:|
-| rtl/link/link_tx_release.sv | 59 of 61, 96.7 % | 68 of 68, 100.0 % |
-| rtl/link/link_tx_serializer.sv | 24 of 24, 100.0 % | 50 of 68, 73.5 % |
-| rtl/link/link_tx_port.sv | 185 of 193, 95.9 % | 236 of 240, 98.3 % |
-| total | 1558 of 1651, 94.4 % | 1644 of 1749, 94.0 % |
+- `link_rx_lane.sv` 422: a good frame on a locked lane after a single bad one. The testbench can only hold lanes low, so an isolated bad frame is never sent. A case with one corrupted character on a live lane would cover it, with the model told which symbol the receiver drops.
+- `port_aligner.sv` 94, 95, 119, 120, 123, 124, 165, 167: a bridge fault, and a port that misses the symbol start while it waits to join. Both need a port whose bridge overruns or whose start word arrives just after the common counter's start, which no case produces.
+- `link_tx_port.sv` 527, 528: `release_late`. A correct design never raises it.
 
-The 18 new uncovered lines of `link_tx_serializer.sv` (31 to 47 and 50) are the body of `build_x_table`, a constant function that sets the localparam `X_TABLE`. It runs during elaboration only, so Verilator never counts it. The transmitter keeps `fifo_overflow` and `release_late` uncovered (`link_tx_port.sv` 172, 173, 520, 521). The RESYNC reason is now chosen in an `always_comb` block (`link_tx_port.sv` 471 and 472), whose lines count whenever the condition holds for a moment, whether or not a frame starts then, so line coverage no longer shows whether a RESYNC frame was sent.
+### Core
 
-The reworked release queue set `queue_overflow` once in the `full` run (`link_tx_release.sv` 98 and 99) for the same reason, in the first `clk_rx` edge before its reset asserted. The top-level testbench now logs every error flag once its domain has been reset and released, and no flag rises in a clean run.
+- `coef_ctrl.sv` 159, 160, 165, 166: the input breaks inside the last training symbol of a run. The model would have to discard a run at that point.
+- `coef_ctrl.sv` 170 to 172: a run ends while the previous set still waits in the shadow bank. The case generator refuses such schedules.
+- `denoiser.sv` 127, 128: a start that arrives within about two frames (41 us) of the previous set's last coefficient write.
+- `coef_ctrl.sv` 234 to 236: COEF_CLEAR. No scenario writes it, because the NO_COEF frames that follow would fail the lane checks. A host case that writes COEF_CLEAR with a checker window for the idle frames would cover it, and it is worth adding, because it is a register of the interface.
 
-## Checks seen to fail
+### Ethernet MAC
 
-| Input | Result |
-|---|---|
-| missing `.dat` file | `no coverage data at /tmp/none.dat`, exit 1 |
-| header line only | `no RTL line found in the coverage data`, exit 1 |
-| points of `tb/` and `sim/` only | `no RTL line found in the coverage data`, exit 1 |
-| wrong `--source-root` | `no RTL line found in the coverage data`, exit 1 |
-| truncated point line | `unreadable coverage data, /tmp/bad.dat:6: not a coverage point`, exit 1 |
-| every count set to zero | `0.0 % of the RTL lines covered, below 90 %`, exit 1 |
-| `--threshold 95` on the merged data | `94.4 % of the RTL lines covered, below 95 %`, exit 1 |
-| `COVERAGE=1 run.sh smoke` with a binary built without coverage | `the simulation wrote no coverage data`, smoke FAIL |
-| `SIM_TIMEOUT=5 tb/top/coverage.sh 7d3d23b` | every scenario FAIL, `no coverage data under .../runs/rtl`, exit 1 |
-| `THRESHOLD=95 tb/top/coverage.sh 7d3d23b` | all scenarios pass, exit 1 on the threshold |
+- `eth_mac_rx.sv` 94, 95: RX_ER inside a frame. The host model never asserts it. The eth_mac unit testbench does, and a `host_regs` step could.
+- `eth_mac_rx.sv` 92, `eth_host_rx.sv` 56, 59, 60: frames longer than 64 bytes. Every request and ARP frame of the host model is padded to the minimum. A request with extra padding would cover them.
+- `eth_mac_rx.sv` 96, 97, 111 and `eth_mac_core.sv` 107 to 112: a frame that meets the receive FIFO out of reset. This needs the eth receive reset (soft event 5) in the middle of a request frame, which `host_resets` could aim the way `host_first` aims its releases.
+- `eth_mac_rx.sv` 61, 62, 98, 99, 102, 103: receive FIFO overflow. The MAC core drains the FIFO at line rate, so it cannot fill at the top level. The eth_mac unit testbench reaches it with a faster `eth_rxc`.
+- `eth_mac_tx.sv` 78 to 83 and `eth_mac_core.sv` 143, 144: transmit underrun and its counter. The host transmitter never pauses inside a frame. The eth_mac unit testbench plants one.
+
+### Host protocol and register bus
+
+These are error statuses of the interface, reachable over the host port, and the first three should be added to the host scenarios:
+
+- `eth_request.sv` 436 to 438: BAD_ADDRESS for a trace READ that starts inside the buffer and runs past its end. A READ of 3 words from word 2,174 of record 39 in `host_trace` would cover it.
+- `eth_request.sv` 456 to 459, and 446 to 449 when the reset falls in the clock after the decision: IN_RESET for an sdram reset during a trace READ. `host_resets` starts its IN_RESET trace read after the reset. A 256-word trace read with the sdram reset falling in its middle would cover 456 to 459. The eth_host unit testbench checks a read past the end and an sdram reset during a readout.
+- `host_regs.sv` 239 to 246 and 204, 205: a domain that enters reset while an access waits for its target, which answers IN_RESET and starts the cooldown. The interface lists this case (the write may have been applied). A variant of `host_first` that aims a reset's start, not its end, at a request would cover it.
+- `eth_host_rx.sv` 220, 221: a frame whose header does not match (another IP address or UDP port, IP options, another protocol, an ARP request for another address). The host model only sends frames to the device. A `host_regs` step with such frames, which must go unanswered, would cover it.
+
+### Trace
+
+- `trace_capture.sv` 113: a TRACE_TAP write with port 3, which keeps the old port. `trace_capture.sv` 118: TRACE_POST above 39, which is clipped to the last record. Both are single register writes that `host_trace` could add.
+- `trace_capture.sv` 225 to 229: the canceller tap on a port that did not run in a captured symbol, which gets zero tones. A capture on port 1 of the `portdown` case would cover it.
+- `trace_capture.sv` 619, 620: a host stop while a capture waits for its first record.
+- `trace_capture.sv` 510, 533, 643 to 648: a write FIFO full at a record start, and the overflow abort. At full rate the FIFOs peak at 129 and 149 of 512 (`host_trace_long`), so the SDRAM side would have to be held back. The trace unit testbench plants an overflow.
+
+### Top level
+
+- `supervisor.sv` 85, 86 and 92, 93: the core PLL loses lock while the supervisor waits for the receive sync or settles after a re-lock. No case drops the lock in those two states.
+- `supervisor.sv` 106: the relock counter saturates after 255 re-locks.
 
 ## Not checked
 
-- The working-tree figure was taken on files that were still being edited. The figure must be taken again on the commit that lands them.
-- The stand-in self test is not part of the coverage set, because it does not exercise the RTL.
-- In a run on an exported commit, memory images such as `rtl/fft/fft_twiddle.hex` are read from the working tree. They were unchanged against 7d3d23b.
+- The four first-edge lines are taken off by hand. A run with a later first clock edge could show others, and only a rerun up to every domain's release finds them.
+- The line figure says nothing about the 128 uncounted `return` branches, and for the 14 combinational lines counted only in Verilator's first evaluation it shows only that they were evaluated once.
+- Memory images such as `rtl/fft/fft_twiddle.hex` are read from the working tree, not from the exported commit. They were unchanged against 1fdb413.
+- The unit testbenches are not part of this figure, although several of them reach lines listed above.
 - The coverage build was not run from a clean checkout.

@@ -71,12 +71,14 @@ All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wa
 | portdown | `tb_portdown` | port 1 down during the second run | run discard, absent source | CI | 21 s | pass |
 | skew | `tb_skew` | ports skewed by up to 49 bits, lanes by 0.3 bit, three re-locks | R8 | CI | 50 s | pass |
 | ppm | `tb_ppm` | +100 and -100 ppm with drift, three resets | R7 | CI | 24 s | pass |
+| stopboundary | `tb_stopboundary` | all twelve lanes stopped exactly at two symbol ends and 0.1 us after a third | S9 | CI | 47 s | pass |
+| skewlimit | `tb_skewlimit` | port 2 lagging by 139 bits (231.7 ns), just inside the aligner's limit | R8 | CI | 29 s | pass |
 | full | `full` | M = 16, unbroken training, two sets, 72 symbols | R2, R9 | long | 44 s | pass |
 | swapreset | `tb_swapreset` | core reset at 19 offsets around the swap of set 1, eight runs at a time | R4 | long | 96 s | pass |
 | host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset | S4, S5 | CI | 29 s | pass |
 | host_coef | `host_coef` | readback of all nine responses (64 words each), 100 us clock stop with host reads and a capture running | R5 | CI | 49 s | pass |
 | host_trace | `host_trace` | five small captures, every tap and trigger except port stop, records compared | | CI | 45 s | pass |
-| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads | R3 | CI | 48 s | fail (start-up `frame_error`, see Known gaps) |
+| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads | R3 | CI | 66 s | pass |
 | host_first | `host_first` | rx, core, tx and sdram reset each let go in the clock of a host read's decision | R3 | CI | 40 s | pass |
 | host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD through a core reset | R9, S6 | long | 168 s | pass |
 | host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | 460 s | pass |
@@ -210,11 +212,11 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` when a source is newer than
 
 - The first-clock accesses are reads of one register per domain. Writes are not aimed, and the latencies are tied to the current request engine and must be measured again when it changes.
 - The Murphi case of an old response still in flight when a new host program starts (NO_SESSION without QUIET_RESTART) is not run, because the host script cannot delay a response. The device side, a new session at sequence number 0 executed and not replayed, is in `host_regs`.
-- A READ with count 0 is not sent, because the interface does not say whether the count byte 0 stands for 256 words.
+- A 256-word READ is sent with the count byte 0, as the interface specifies; a READ of count 0 meaning something else is not tried.
 - COEF_CLEAR is read but never written, because the NO_COEF frames that follow would fail the lane checks.
 - `trig_out` is not observed.
 - The checker does not read the version or coefficients-valid bit of idle frames, because the specification leaves them open for frames that the transmitter makes on its own cadence. That coefficients survive a clock loss is checked on the first data frames after the return.
 - The clock is lost at one phase of the frame in `clockloss` and at one more in `skew`. The first valid frame's latency is checked each time.
 - The board reset `rst_n` is only applied at the start, because it clears the set version.
 - The swap edge offsets in `tb_swapreset.yaml` are tied to the current pipeline timing.
-- In `host_resets`, `rx_frame_error` of port C pulses 17 times between 16.2 and 16.7 us, right after the rx domain leaves its power-on reset, once every two characters while the lanes synchronize. The specification counts bad frames, one pulse a frame, so the flag check fails the run. `link_rx_lane` raises its error on every bad character or header, in SYNC as well as in LOCK.
+- `host_resets` found `rx_frame_error` pulsing on every bad character while a lane synchronized after reset. `link_rx_lane` now pulses once a bad frame of a locked lane, as the specification counts, and the run passes.
