@@ -91,8 +91,7 @@ PLL         Site              Input     CLKI_DIV  CLKFB_DIV  VCO        Outputs
 ==========  ================  ========  ========  =========  =========  ===========================
 PLL_CORE    X2/Y94/EHXPLL_LL  300 MHz   6         1          600 MHz    CLKOP 50 MHz (DIV 12)
 PLL_TX      X124/Y94/..._LR   25 MHz    1         12         600 MHz    CLKOP 300 MHz (DIV 2),
-                                                                        CLKOS 100 MHz (DIV 6),
-                                                                        CLKOS2 100 MHz, 180 deg
+                                                                        CLKOS 100 MHz (DIV 6)
 PLL_ETH     X125/Y4/..._UR    25 MHz    1         5          625 MHz    CLKOP 125 MHz (DIV 5),
                                                                         CLKOS 125 MHz, 90 deg
 ==========  ================  ========  ========  =========  =========  ===========================
@@ -104,8 +103,9 @@ divided by CLKI_DIV and multiplied by CLKFB_DIV and CLKOP_DIV, for example
 Timing". A zero-phase output has CPHASE = DIV - 1, and each further VCO period
 adds one to CPHASE and each eighth of a VCO period adds one to FPHASE:
 
-- ``PLL_TX`` CLKOS2 has CPHASE 8 (5 + 3 VCO periods of 1.667 ns, 5 ns or
-  180 degrees at 100 MHz). CLKOS has CPHASE 5 and CLKOP CPHASE 1.
+- ``PLL_TX`` CLKOS has CPHASE 5 and CLKOP CPHASE 1. CLKOS2 is not used,
+  because the SDRAM read data is captured on the rising edge of ``clk_sdram``
+  with an inverted ``sdram_clk`` (specification, Interface timing).
 - ``PLL_ETH`` CLKOS has CPHASE 5 and FPHASE 2 (1.25 VCO periods of 1.6 ns,
   2 ns or 90 degrees at 125 MHz). CLKOP has CPHASE 4.
 - ``PLL_CORE`` CLKOP has CPHASE 11.

@@ -232,12 +232,34 @@ selftest() {
     return $failed
 }
 
+# Scenarios run side by side, JOBS at a time, after their binaries are built
+# one by one. Each scenario's output is kept and printed in list order.
+JOBS=${JOBS:-6}
+
 run_list() {
-    local failed=0 name
+    local failed=0 name info case train_len
     RESULTS=$OUT/results_$(echo "$*" | tr " " "_").txt
     : > "$RESULTS"
     for name in "$@"; do
-        run_scenario "$name" || failed=1
+        info=$(python3 "$TB/scenario.py" info "$name") || return 1
+        read -r case train_len _ <<< "$info"
+        build "$train_len" "$DUT" > /dev/null || return 1
+    done
+
+    local pids=() names=()
+    mkdir -p "$OUT/logs"
+    for name in "$@"; do
+        run_scenario "$name" > "$OUT/logs/$name.log" 2>&1 &
+        pids+=($!)
+        names+=("$name")
+        while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+            sleep 1
+        done
+    done
+    local index
+    for index in "${!pids[@]}"; do
+        wait "${pids[$index]}" || failed=1
+        cat "$OUT/logs/${names[$index]}.log"
     done
     echo "=== summary"
     cat "$RESULTS"
