@@ -1132,12 +1132,15 @@ columns) at 100 MHz, with these part figures:
 Figure (assumed)                       Value    Clocks
 =====================================  =======  ======
 CAS latency                            2        2
-tRCD, tRP                              20 ns    2
+tRCD, tRP                              20 ns    3
 tRAS                                   42 ns    5
 tWR                                    2 clk    2
-tRFC                                   70 ns    7
+tRFC                                   70 ns    8
 refresh interval, 4,096 rows in 64 ms  15.6 us  1,562
 =====================================  =======  ======
+
+tRCD, tRP and tRFC get one clock more than 100 MHz needs, because exactly 2,
+2 and 7 clocks of an oscillator 50 ppm fast are a few picoseconds short.
 
 The mode register sets burst length 1, and the controller issues a WRITE or
 READ every clock, so a burst can stop on any clock without a BURST TERMINATE.
@@ -1151,14 +1154,16 @@ one is. No burst starts once 1,418 clocks have passed since the last refresh,
 and a running burst is cut at 1,550, so refreshes fall 1,418 to 1,562 clocks
 apart.
 
-A 128-word burst costs ACTIVE, one idle clock, 128 WRITEs, tWR and
-PRECHARGE with tRP, 133 clocks in all, and refresh takes 7 clocks in about
-1,500. The efficiency is about 95 %, 380 MB/s of the 400 MB/s peak, against
-the 70 % (280 MB/s) that the requirements assume and the 188.9 MB/s needed
-(8,704 bytes in 46.08 us). While one burst and one refresh run, the other
-stream waits at most 1.5 us and gathers about 40 words. The unit testbench
-measured write FIFO high-water marks of 129 and 161 of 512 words at the full
-rate, because a stream waits for a whole run before it starts.
+A 128-word burst costs ACTIVE, two idle clocks, 128 WRITEs, tWR and
+PRECHARGE with tRP, 136 clocks in all, and refresh takes 8 clocks in about
+1,500. The unit testbench measured an efficiency of 94.6 %, 379 MB/s of the
+400 MB/s peak, against the 70 % (280 MB/s) that the requirements assume and
+the 188.9 MB/s needed (8,704 bytes in 46.08 us). While one burst and one
+refresh run, the other stream waits at most 1.5 us and gathers about 40
+words. A stream waits for a whole run before it starts, so its FIFO holds up
+to about 160 words: the unit testbench measured high-water marks of 131 and
+162 of 512 at the full rate, and the top-level capture of 213 records 129 and
+149.
 
 Readout is by host reads of the buffer address range while the capture is
 stopped or idle. Reads while armed are answered BUSY, so readout never takes
@@ -1282,20 +1287,21 @@ A capture on the falling edge at 25.0 ns would leave -0.4 ns of setup, so the
 rising edge is used (``sdram_ctrl`` parameter CAPTURE_FALLING = 0). The read
 takes 6 clocks from the READ command register to the fabric. The enable of
 the data bus reaches the pads 2.3 ns after its clock edge in the routed
-design of the unit, which is not critical because every turnaround has at
-least 3 idle clocks.
+whole image (``runs/pnr-04-whole.md``), which is not critical because every
+turnaround has at least 3 idle clocks. The command, address and data paths
+inside the I/O cells do not appear in nextpnr's report.
 
 The I/O cells leave configuration holding zeros, which the part would take
 as LOAD MODE. The controller therefore holds ``sdram_clk`` low (D1 = 0)
 while ``rst_sdram_n`` is asserted and for three clocks after its release, so
 the first edge at the part carries INHIBIT or NOP, and the power-up wait of
 SDRAM_INIT_CYCLES counts from that edge. A reset of the sdram domain stops
-the clock after the command in flight. The part then sees no edge until the
-reset ends, after which the controller runs the whole power-up sequence
-again. A bank that a cut burst left open stays open through the reset and
-the wait, longer than the part's tRAS maximum, and no refresh is given in
-that time. This breaks the part's timing and is tolerated only because the
-buffer contents are given up at such a reset.
+the clock after the command in flight, and the part sees no edge until the
+reset ends. A flag on the power-on reset (board reset and PLL_TX lock)
+records that the part has had its power-up wait, so after a reset of the
+domain alone the controller starts again at PRECHARGE ALL. A bank that a cut
+burst left open is then closed about 1 us after it was cut, well inside tRAS
+maximum and the refresh interval.
 
 RGMII
 ~~~~~
@@ -1305,9 +1311,10 @@ control leave ODDRX1F cells on ``clk_eth``, and ``eth_txc`` leaves an ODDRX1F
 (D0 = 1, D1 = 0) on PLL_ETH's 90 degree output (2 ns), so the data is centred
 on the clock at the PHY without a delay in the PHY. The PHY is strapped for
 its internal receive delay (a), so ``eth_rxc`` arrives centred on the receive
-data and IDDRX1F cells on ``eth_rxc`` sample both edges directly. The skew
-between ``eth_rxc`` at the cells and the data pins is the clock's own
-insertion delay from its PCLK pin, taken from the routed design.
+data and IDDRX1F cells on ``eth_rxc`` sample both edges directly. The
+paths between the pins and these I/O cells do not appear in nextpnr's timing
+report, so the cell figures below stay assumptions until they are taken from
+the data sheet.
 
 =================================================  =========
 Item                                               ns

@@ -372,9 +372,12 @@ module host_regs #(
   );
 
   // TX_CLEAR IN THE OTHER CLOCKS
+  // These synchronizers carry a level and have no reset. Their flags sit in
+  // link_tx under other resets, and a domain reset routed across the device
+  // to them was the longest clk_rx path of one seed.
   assign release_late_clear = sticky_clear;
 
-  sync_bits u_clear_core (.clk(clk_core), .rst_n(rst_core_n), .d(sticky_clear), .q(fifo_overflow_clear));
-  sync_bits u_clear_rx   (.clk(clk_rx),   .rst_n(rst_rx_n),   .d(sticky_clear), .q(queue_overflow_clear));
+  sync_bits u_clear_core (.clk(clk_core), .rst_n(1'b1), .d(sticky_clear), .q(fifo_overflow_clear));
+  sync_bits u_clear_rx   (.clk(clk_rx),   .rst_n(1'b1), .d(sticky_clear), .q(queue_overflow_clear));
 
 endmodule
