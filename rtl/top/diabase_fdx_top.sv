@@ -342,7 +342,11 @@ module diabase_fdx_top #(
   // The receive side sits next to the input pins and the release queues next
   // to the output pins, so each mark crosses the device through two flops.
   // The release delay is shortened by the same two clocks, and the frame
-  // still leaves 8,250 clk_rx after link_rx raised its mark.
+  // still leaves 8,250 clk_rx after link_rx raised its mark. The flops have
+  // no reset, because a reset net to both ends of the device was itself the
+  // longest clk_rx path. clk_rx runs for microseconds before the queues leave
+  // reset at power-on and after every clock loss, so the pipeline is flushed
+  // by then, and a mark is one clock wide, so none is held.
   localparam int MARK_STAGES = 2;
 
   logic       mark_piped     [3];
@@ -352,19 +356,12 @@ module diabase_fdx_top #(
     logic       mark_stage     [MARK_STAGES];
     logic [1:0] mark_pos_stage [MARK_STAGES];
 
-    always_ff @(posedge clk_rx or negedge rst_queue_n) begin
-      if (!rst_queue_n) begin
-        for (int stage = 0; stage < MARK_STAGES; stage++) begin
-          mark_stage[stage]     <= 1'b0;
-          mark_pos_stage[stage] <= '0;
-        end
-      end else begin
-        mark_stage[0]     <= mark[port];
-        mark_pos_stage[0] <= mark_pos[port];
-        for (int stage = 1; stage < MARK_STAGES; stage++) begin
-          mark_stage[stage]     <= mark_stage[stage-1];
-          mark_pos_stage[stage] <= mark_pos_stage[stage-1];
-        end
+    always_ff @(posedge clk_rx) begin
+      mark_stage[0]     <= mark[port];
+      mark_pos_stage[0] <= mark_pos[port];
+      for (int stage = 1; stage < MARK_STAGES; stage++) begin
+        mark_stage[stage]     <= mark_stage[stage-1];
+        mark_pos_stage[stage] <= mark_pos_stage[stage-1];
       end
     end
 

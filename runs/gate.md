@@ -144,3 +144,17 @@ The top level now releases `sdram_dq` and `eth_mdio` through BB cells with their
 | `tb/gate/run.sh` | smoke PASS on the netlist, 36 data frames, 36,864 tones, 0 mismatches, latency 89.541 to 89.558 us, spread 17.0 ns; Verilator build 838 s, simulation 86 s |
 
 The self tests of both scripts were not repeated on this commit.
+
+## Whole design, release commit ca7b521
+
+Both runs now cover the Ethernet host, the register targets and the trace unit. The netlist is synthesized with the short top-level parameters that `tb_top` uses (`TRAIN_LEN_RESET=4`, `TRACE_RECORDS=40`, `PHY_RESET_CYCLES=1250`, `PHY_WAKE_CYCLES=1250`, `MDIO_POLL_CYCLES=2500`, `SDRAM_INIT_CYCLES=10200`, read from `tb_top.sv` by `tb/rtl_source.sh`), and the three board models are in the build. The smoke case gets a host script (`tb/gate/smoke_host.yaml`): ARP and a link poll, every register read at symbol 1, LINK_CLEAR, TX_CLEAR and TRACE_POST written and read back, a one-record capture on a host trigger read back from the SDRAM, and one 256-word coefficient block of set 1 between two COEF_STATUS reads. Figures from `make release` on a clean checkout of ca7b521:
+
+| Run | Result |
+|---|---|
+| netlist smoke, lanes | 120 frames, 36,864 tones, 0 mismatches, latency 89.541 to 89.558 us, spread 17.0 ns |
+| netlist smoke, host | 52 labelled requests, 561 words checked (256 coefficient and 256 trace words), 0 board model errors |
+| netlist selftest | multiplier fault: 4,313 tone mismatches; a flipped trace word in a copy of the host log: caught |
+| four-state run | PASS: every watched signal known after its domain's release (eth 1,124 ns, sdram 1,126 ns, core 7,077 ns); first SDRAM command 11.2 us, RGMII frame 24.8 us, MDIO frame 34.3 us |
+| four-state selftest | both planted unknowns caught |
+
+The netlist build took 955 s and the fault build 1,123 s on a shared machine; `make gate` took 46 minutes in all and `make fourstate` 4.4 minutes. Icarus 13 cannot compile the board models (a declaration in a fork, reference ports), so the four-state testbench drives the PHY side itself: `eth_rxc` at 125 MHz, MDIO pulled up and one ARP request frame. It has no SDRAM read data. On the netlist `trig_out` and the soft resets requested over the host are not checked.
