@@ -1,6 +1,6 @@
 # Out-of-context timing of the host, register and trace units
 
-The new units were synthesized alone and placed and routed out of context with `--placer static`, seed 1, on the targets of the issue: a third over their clocks (clk_eth and eth_rxc 167 MHz, clk_sdram 133 MHz, clk_core 67 MHz, clk_rx and clk_tx 200 MHz). nextpnr places an I/O cell only next to a pad, so `flow/ooc.sh` now reads `flow/ooc_io_cells.v`, which stands in fabric flops for ODDRX1F, IDDRX1F and BB. The flops from the pads into the fabric and back are therefore timed only in the full design.
+The new units were synthesized alone and placed and routed out of context with `--placer static`, seed 1, on targets a third over their clocks (clk_eth and eth_rxc 167 MHz, clk_sdram 133 MHz, clk_core 67 MHz, clk_rx and clk_tx 200 MHz). nextpnr places an I/O cell only next to a pad, so `flow/ooc.sh` now reads `flow/ooc_io_cells.v`, which stands in fabric flops for ODDRX1F, IDDRX1F and BB. The flops from the pads into the fabric and back are therefore timed only in the full design.
 
 ```
 UNITS="eth_host:clk_eth=167,eth_rxc=167 host_regs:clk_eth=167,clk_rx=200,clk_core=67,clk_tx=200,ref_clk=33 trace:clk_core=67,clk_sdram=133,clk_eth=167 sdram_ctrl:clk_sdram=133,clk_eth=167" flow/ooc.sh

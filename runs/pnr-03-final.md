@@ -32,4 +32,4 @@ seed 4  5.57 ns  g_link_rx[0].u_link_rx.u_bridge.u_rd_gray_sync.stage -> u_bridg
 
 The flag decodes the synchronized Gray read pointer and compares it through a carry chain in one clock. Registering the decoded pointer a clock earlier would remove most of it, at the cost of a flag one word more pessimistic. The margin is 13 to 20 %, so we left it.
 
-`runs/placement-seed1.png` is redrawn from seed 1 of this run.
+The placement picture of this run was replaced by `runs/placement-release.png` of the release run.
