@@ -185,7 +185,8 @@ full buffer. TX_STATUS [9] is set at reset because every port sends on its
 own cadence until the first release. The trace status, trigger and valid
 registers keep their values through a core reset. TRACE_TAP and the taps are
 latched when a capture is armed, TRACE_TRIG_EN is read while it runs and
-TRACE_POST at the trigger. The swap register behind COEF_STATUS [17:16] and [15:0], and HOLD,
+TRACE_POST at the trigger. A TRACE_TAP write with port 3 keeps the old port,
+and a TRACE_POST write above TRACE_RECORDS - 1 is stored as TRACE_RECORDS - 1. The swap register behind COEF_STATUS [17:16] and [15:0], and HOLD,
 reset only at power-on. A write to SOFT_RESET [3] takes effect after its
 response has been sent.
 
