@@ -1187,6 +1187,8 @@ reg_we, reg_addr[2:0]    in   core   TRACE_* register write strobe and word inde
 reg_wdata[31:0]          in   core   write data
 reg_rdata[31:0]          out  core   read data of reg_addr, combinational
 armed                    out  core   TRACE_STATUS armed or after trigger
+por_sdram_n              in   sdram  power-on reset of the domain, board and PLL_TX
+                                     lock only
 sdram_*                  out  sdram  SDRAM pins, see Top-level ports
 rd_req, rd_addr[22:0]    in   eth    readout request and word address
 rd_count[8:0]            in   eth    words, 1 to 256
@@ -1576,19 +1578,19 @@ testbench force them to reset one domain alone without host traffic.
 The top-level parameters below shorten the waits of the shell for
 simulation. Their defaults are the values for the board.
 
-==================  ==========  ==========================================
-Parameter           Default     Meaning
-==================  ==========  ==========================================
-TRAIN_LEN_RESET     16          reset value of TRAIN_LEN
-TRACE_RECORDS       3,855       records in the trace buffer
-PHY_RESET_CYCLES    1,250,000   eth_rst_n low, clk_eth (10 ms)
-PHY_WAKE_CYCLES     625,000     wait before the first MDIO frame (5 ms)
-MDIO_POLL_CYCLES    125,000     PHY status poll interval (1 ms)
-SDRAM_INIT_CYCLES   20,000      SDRAM power-up wait, clk_sdram (200 us)
-MAC_ADDRESS         02:00:00:00:fd:01
-IP_ADDRESS          192.168.1.50
-UDP_PORT            4660
-==================  ==========  ==========================================
+==================  =================  ==========================================
+Parameter           Default            Meaning
+==================  =================  ==========================================
+TRAIN_LEN_RESET     16                 reset value of TRAIN_LEN
+TRACE_RECORDS       3,855              records in the trace buffer
+PHY_RESET_CYCLES    1,250,000          eth_rst_n low, clk_eth (10 ms)
+PHY_WAKE_CYCLES     625,000            wait before the first MDIO frame (5 ms)
+MDIO_POLL_CYCLES    125,000            PHY status poll interval (1 ms)
+SDRAM_INIT_CYCLES   20,000             SDRAM power-up wait, clk_sdram (200 us)
+MAC_ADDRESS         02:00:00:00:fd:01  the device's MAC address
+IP_ADDRESS          192.168.1.50       the device's IPv4 address
+UDP_PORT            4660               UDP port of the host protocol
+==================  =================  ==========================================
 
 Model API
 ---------
