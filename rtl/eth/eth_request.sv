@@ -224,6 +224,27 @@ module eth_request #(
 
   assign is_read = (opcode == OP_READ);
 
+  // LOCAL REGISTERS
+  typedef enum logic [2:0] {
+    LOCAL_NONE, LOCAL_ID, LOCAL_STATUS, LOCAL_SOFT_RESET, LOCAL_ETH, LOCAL_DROPPED
+  } local_select_t;
+
+  logic          local_page;
+  local_select_t local_select;
+
+  assign local_page = word_address[31:11] == '0 && word_address[1:0] == 2'd0;
+
+  always_comb begin
+    case (word_address[10:2])
+      9'h000:  local_select = LOCAL_ID;
+      9'h001:  local_select = LOCAL_STATUS;
+      9'h002:  local_select = LOCAL_SOFT_RESET;
+      9'h100:  local_select = LOCAL_ETH;
+      9'h101:  local_select = LOCAL_DROPPED;
+      default: local_select = LOCAL_NONE;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_hit      <= 1'b0;
@@ -231,16 +252,16 @@ module eth_request #(
       local_value    <= '0;
       last_word      <= 1'b0;
     end else if (state == WORD) begin
-      local_hit      <= 1'b1;
-      local_writable <= 1'b0;
-      local_value    <= '0;
-      case (word_address)
-        32'h0000_0000: local_value <= ID_VALUE;
-        32'h0000_0004: local_value <= {16'd0, eth_status};
-        32'h0000_0008: local_writable <= 1'b1;
-        32'h0000_0400: local_value <= {30'd0, session_open, link_up};
-        32'h0000_0404: local_value <= {16'd0, dropped};
-        default:       local_hit <= 1'b0;
+      // The high bits are tested once and apart from the word select, so the
+      // decode stays a shallow tree.
+      local_hit      <= local_page && local_select != LOCAL_NONE;
+      local_writable <= local_page && local_select == LOCAL_SOFT_RESET;
+      case (local_select)
+        LOCAL_ID:      local_value <= ID_VALUE;
+        LOCAL_STATUS:  local_value <= {16'd0, eth_status};
+        LOCAL_ETH:     local_value <= {30'd0, session_open, link_up};
+        LOCAL_DROPPED: local_value <= {16'd0, dropped};
+        default:       local_value <= '0;
       endcase
       last_word <= (word_index + 9'd1 == words_total);
     end

@@ -226,7 +226,6 @@ module host_regs #(
           if (access_bad || !domain_up[access_target]) begin
             bus_ack    <= 1'b1;
             bus_status <= access_bad ? BAD_ADDRESS : IN_RESET;
-            bus_rdata  <= '0;
             bus_free   <= 1'b0;
             state      <= IDLE;
           end else if (target_free) begin
@@ -236,19 +235,21 @@ module host_regs #(
         end
 
         default: begin
+          // The target holds its read data from before its acknowledge, so
+          // the data is taken on every waiting clock. bus_rdata counts only
+          // with an OK acknowledge of a read.
+          bus_rdata <= target_rdata[access_target];
           if (!domain_up[access_target]) begin
             req[access_target]      <= 1'b0;
             cooldown[access_target] <= COOLDOWN_W'(COOLDOWN_CYCLES);
             bus_ack                 <= 1'b1;
             bus_status              <= IN_RESET;
-            bus_rdata               <= '0;
             bus_free                <= 1'b0;
             state                   <= IDLE;
           end else if (ack_seen[access_target]) begin
             req[access_target] <= 1'b0;
             bus_ack            <= 1'b1;
             bus_status         <= OK;
-            bus_rdata          <= access_write ? 32'd0 : target_rdata[access_target];
             bus_free           <= 1'b0;
             state              <= IDLE;
           end
