@@ -33,3 +33,21 @@ setup     0.00  9.52 Source u_sdram.state_..._TRELLIS_FF_Q.DI
 ```
 
 A two-entry register stage (`fifo_head_stage`) now sits behind each FIFO head, so the controller sees flops and the stage's level adds its own entries. The pop rate stays one word a clock, and the SDRAM unit testbench still measures 94.6 % efficiency with the one-clock margins on tRCD, tRP and tRFC. The clk_sdram margin inside `trace` is thin (1.5 %), and the full-device figure is in `runs/pnr-04-whole.md`.
+
+## Release run and the clk_eth fix
+
+The release run on ca7b521 (`runs/release-1.0.md`) found eth_host at 165.9 MHz and host_regs at 161.2 MHz on clk_eth, short of 167 MHz, after the RTL changes that followed b70fb51:
+
+- eth_host: the local register decode of `eth_request` compared the whole 32-bit word address with five constants in one case statement, six LUT levels from `word_address` to the decode flops.
+- host_regs: the read-data register took its enable from the decision of the waiting access (target selected, domain in reset, acknowledge seen), and that enable fanned out to 32 flops.
+
+The decode now tests the high address bits once and selects the word from bits [10:2], and the read data is taken on every waiting clock, because the target holds it from before its acknowledge and eth_host uses it only with an OK acknowledge of a read. Neither change moves an access by a clock, so the first-clock test keeps its calibration (`host_first` passes). Commit 5116fa9:
+
+| Unit | Clock | Before (ca7b521) | After (5116fa9) | Target |
+|---|---|---|---|---|
+| eth_host | clk_eth | 165.9 | 176.5 | 167 |
+| eth_host | eth_rxc | 208.0 | 225.4 | 167 |
+| host_regs | clk_eth | 161.2 | 212.6 | 167 |
+| host_regs | clk_rx | 240.4 | 249.3 | 200 |
+| host_regs | clk_core | 290.8 | 263.2 | 67 |
+| host_regs | clk_tx | 276.7 | 270.0 | 200 |

@@ -47,7 +47,7 @@ Every unit met its target except two on clk_eth at 167 MHz:
 | eth_host | clk_eth | 165.9 | 167 | trace readout address check in `eth_request` to its request flop, 6.03 ns |
 | host_regs | clk_eth | 161.2 | 167 | decided target through the in-reset test and the acknowledge into the read-data enable, 6.20 ns |
 
-At b70fb51 the same units reached 169.4 and 194.1 MHz (`runs/ooc-02.md`). In the full device clk_eth reaches 140.4 to 151.7 MHz against 125 MHz on all four seeds. Both are listed as open; pipelining the host_regs decision adds a clock to the register access, which the first-clock test is calibrated against. The other units: fft_rx 98.6, correlator 107.5, canceller 155.5, denoiser 87.4, coef_ctrl 198.4, port_aligner 161.2 and fdx_core 73.8 MHz on clk_core (target 67); link_rx 219.2 on clk_rx (200); link_tx 241.8 on clk_tx and 310.0 on clk_rx (200); trace 135.0 on clk_sdram (133) and 195.7 on clk_eth; sdram_ctrl 174.8 on clk_sdram and 197.2 on clk_eth.
+At b70fb51 the same units reached 169.4 and 194.1 MHz (`runs/ooc-02.md`). In the full device clk_eth reaches 140.4 to 151.7 MHz against 125 MHz on all four seeds. Commit 5116fa9 makes both decisions shallower without adding a clock, and they reach 176.5 and 212.6 MHz (`runs/ooc-02.md`). The other units: fft_rx 98.6, correlator 107.5, canceller 155.5, denoiser 87.4, coef_ctrl 198.4, port_aligner 161.2 and fdx_core 73.8 MHz on clk_core (target 67); link_rx 219.2 on clk_rx (200); link_tx 241.8 on clk_tx and 310.0 on clk_rx (200); trace 135.0 on clk_sdram (133) and 195.7 on clk_eth; sdram_ctrl 174.8 on clk_sdram and 197.2 on clk_eth.
 
 ## Simulation, coverage and models
 
