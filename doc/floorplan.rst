@@ -250,4 +250,6 @@ clk_rx is the thinnest clock. Over the four seeds of the release run it
 reached 136.8 to 167.3 MHz, and the two seeds that missed it did so on domain
 resets routed across the device to a flop far from its synchronizer (the
 TX_CLEAR synchronizer of ``host_regs`` and the mark pipeline). Both flops now
-have no reset (``runs/release-1.0.md``).
+have no reset, and on commit 5116fa9 seeds 1 to 3 reach 158.0 to 185.7 MHz
+on clk_rx and 157.6 to 177.7 MHz on clk_tx (``runs/pnr-05-fixed.md``). The
+worst path of both clocks is then the domain reset net itself.

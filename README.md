@@ -63,6 +63,7 @@ Release 1.0 is commit ca7b521. Its full-size runs were made by one `make release
 | Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write over 213 records (the first fill is outside the span); write FIFO high-water marks 129 and 149 of 512 | ca7b521 | `runs/tb-02.md` |
 | Host readout rate (stated) | 73.2 MB/s for trace records, a 256-word coefficient READ in about 81 us | ca7b521 | `runs/tb-02.md` |
 | Every clock met in the full device, hold too, on the committed seed and one of three others | seeds 1 and 2: clk_core 80.4 and 74.4, clk_rx 167.3 and 155.0, clk_tx 205.2 and 172.5, clk_eth 150.5 and 151.7, eth_rxc 220.1 and 231.6, clk_sdram 130.7 and 128.6 MHz, no hold violation; seeds 3 and 4 missed clk_rx (see known issues) | ca7b521 | `runs/release-1.0.md` |
+| Every clock met in the full device, hold too, design after the release | seeds 1, 2 and 3: clk_rx 158.0 to 185.7, clk_tx 157.6 to 177.7, clk_core 71.2 to 78.9, clk_eth 135.6 to 143.5, clk_sdram 129.1 to 139.9 MHz, no hold violation, every crossing within; seed 4 unfinished | 5116fa9 | `runs/pnr-05-fixed.md` |
 | Every clock crossing bounded in the routed delays | every routed pair of seeds 1 and 2 within its row of the specification's crossing table, tightest ref to rx 6.09 of 6.67 ns | ca7b521 | `runs/release-1.0.md` |
 | Units out of context a third faster than their clock | every unit; thinnest trace on clk_sdram (135.0 against 133 MHz, ca7b521) and eth_host on clk_eth (176.5 against 167 MHz, 5116fa9) | ca7b521, 5116fa9 | `runs/release-1.0.md`, `runs/ooc-02.md` |
 | Smoke test passes on the synthesized netlist | 36,864 tones, 0 mismatches; 126 host requests answered and checked, including 256 coefficient and 256 trace words | ca7b521 | `runs/gate.md` |
@@ -75,7 +76,8 @@ Release 1.0 is commit ca7b521. Its full-size runs were made by one `make release
 ### Open and known issues
 
 - The later exponential averaging of successive estimates in the denoiser, with per-port update counters for the host, is not built.
-- Seeds 3 and 4 of the release run missed clk_rx (136.8 and 143.8 MHz against 150) on domain resets routed across the device to flops far from their synchronizers. Those flops have no reset since commits b7d4318 and e347aa9; the four seeds of the fixed design are in `runs/pnr-05-fixed.md`. clk_rx keeps the least margin of all clocks (12 % on the committed seed).
+- Seeds 3 and 4 of the release run missed clk_rx (136.8 and 143.8 MHz against 150) on domain resets routed across the device to flops far from their synchronizers. Those flops have no reset since commits b7d4318 and e347aa9. On commit 5116fa9 seeds 1, 2 and 3 meet every clock with no hold violation and every crossing within its bound; seed 4 had not finished routing after 55 minutes and has no result (`runs/pnr-05-fixed.md`).
+- The worst clk_rx and clk_tx paths are now the domain reset nets themselves, from each reset synchronizer through a LUT to flops across the device (5 % margin on both clocks on seed 1 of 5116fa9). A reset tree with a register near each group of loads is not built.
 - In the release run eth_host and host_regs missed the out-of-context target of 167 MHz on clk_eth (165.9 and 161.2 MHz at ca7b521). Commit 5116fa9 makes the two decisions shallower without moving an access by a clock, and they reach 176.5 and 212.6 MHz (`runs/ooc-02.md`).
 - Routing the whole image takes 23 to 75 minutes a seed on this machine with nextpnr's default router, up to ten times longer than before the host and trace units, and one seed of the first whole-image run was stopped unfinished after 70 minutes (`runs/pnr-04-whole.md`). The release run took 94 minutes.
 - The LUT estimates of the requirements are exceeded by link_rx (about 7,100 logic cells for three ports against 6,000), the receive FFTs (14,000 against 12,900) and link_tx (2,800 against 1,800). The whole design uses about 47,700 logic cells and 116 block RAMs against the estimated 51,300 LUTs and 129 RAMs (`doc/floorplan.rst`). The estimates are not targets, and the design is neither padded nor cut to match them.
