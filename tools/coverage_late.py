@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from coverage_report import parse_point
+
 POINT = re.compile(r"^(C '.*') (\d+)\s*$")
 
 
@@ -21,11 +23,7 @@ def read_counts(path):
 
 
 def source_file(point):
-    for item in point[3:-1].split("\x01"):
-        key, _, value = item.partition("\x02")
-        if key == "f":
-            return value
-    return ""
+    return parse_point(point[3:-1]).get("f", "")
 
 
 def main():

@@ -24,6 +24,7 @@ fi
 
 # RTL SOURCE
 source "$ROOT/tb/rtl_source.sh"
+source "$TB/models_check.sh"
 select_rtl_source "$@"
 
 read -r _ train_len _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
@@ -146,13 +147,7 @@ python3 tb/gate/host_case.py case --scenario "$SCENARIO" --host "$HOST_STEPS" --
 
 check_run() {
     local run_dir=$1 failed=0
-    if ! grep -q '^MODELS ' "$run_dir/sim.log"; then
-        echo "gate: the board models gave no error count"
-        failed=1
-    elif grep -q '^MODEL ERRORS' "$run_dir/sim.log"; then
-        grep -E 'ERROR|MODEL' "$run_dir/sim.log" | head -5
-        failed=1
-    fi
+    check_board_models "$run_dir/sim.log" || failed=1
     python3 "$TB/check_host.py" windows --run "$run_dir" --config "$run_dir/config.json" || failed=1
     python3 "$TB/check.py" --case "$OUT/case" --run "$run_dir" --config "$run_dir/config.json" || failed=1
     python3 "$TB/check_host.py" check --case "$OUT/case" --run "$run_dir" || failed=1

@@ -11,6 +11,7 @@ FILES=${FILES:-rtl/files.f}
 SIM_TIMEOUT=${SIM_TIMEOUT:-5400}
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
+source "$TB/models_check.sh"
 
 CI_SCENARIOS="smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first"
 LONG_SCENARIOS="full swapreset host_train_len host_trace_long"
@@ -91,13 +92,7 @@ simulate() {
         echo "ERROR: the simulation wrote no coverage data"
         status=1
     fi
-    if ! grep -q '^MODELS ' "$run_dir/sim.log"; then
-        echo "ERROR: the board models gave no error count"
-        status=1
-    elif grep -q '^MODEL ERRORS' "$run_dir/sim.log"; then
-        grep -E 'SDRAM ERROR|ERROR|MODEL' "$run_dir/sim.log" | head -5
-        status=1
-    fi
+    check_board_models "$run_dir/sim.log" || status=1
     # access watch of host_regs
     if grep -q 'ended IN_RESET' "$run_dir/sim.log"; then
         grep 'ended IN_RESET' "$run_dir/sim.log" | head -3
@@ -165,6 +160,24 @@ run_scenario() {
 # SELF TEST
 # The stand-in replays the model, once clean and once per planted fault. The clean
 # run must pass and every faulty one must fail.
+# One planted fault on the RTL: the run must fail, and on the named check.
+planted_rtl_run() {
+    local name=$1 plant=$2 plusarg=$3 check=$4 what=$5 binary=$6
+    local log=$OUT/runs/selftest/$plant.log
+    echo "--- rtl, $what"
+    simulate "$name" "$binary" "$OUT/cases/$name" "$OUT/runs/selftest/$plant" "" "$plusarg" rtl > "$log" 2>&1
+    local status=$?
+    grep -vE '^- ' "$log"
+    if [ $status -eq 0 ]; then
+        echo "ERROR: the $check check missed $what"
+        return 1
+    elif ! grep -q "FAIL $check" "$log"; then
+        echo "ERROR: $what failed the run, but not on the $check check"
+        return 1
+    fi
+    echo "$what caught"
+}
+
 selftest() {
     local failed=0
     local dir=$OUT/code_table
@@ -193,38 +206,13 @@ selftest() {
     # The flag check needs the RTL. A queue overflow forced at 500 us lies outside
     # every window of smoke and must fail the run on that check.
     binary=$(build 4 rtl) || return 1
-    local log=$OUT/runs/selftest/flag.log
-    echo "--- rtl, queue overflow forced"
-    simulate smoke "$binary" "$OUT/cases/smoke" "$OUT/runs/selftest/flag" "" "+plant_flag_us=500" rtl > "$log" 2>&1
-    local status=$?
-    grep -vE '^- ' "$log"
-    if [ $status -eq 0 ]; then
-        echo "ERROR: the flag check missed the forced queue overflow"
-        failed=1
-    elif ! grep -q "FAIL flags" "$log"; then
-        echo "ERROR: the forced queue overflow failed the run, but not on the flag check"
-        failed=1
-    else
-        echo "forced queue overflow caught"
-    fi
+    planted_rtl_run smoke flag "+plant_flag_us=500" flags "the forced queue overflow" "$binary" || failed=1
 
     # Every first-clock release one clk_eth cycle late puts each aimed read into the
     # reset, so host_first must fail on its first-clock check.
     make_case host_first || return 1
-    log=$OUT/runs/selftest/first_late.log
-    echo "--- rtl, first-clock releases one cycle late"
-    simulate host_first "$binary" "$OUT/cases/host_first" "$OUT/runs/selftest/first_late" "" "+first_late=1" rtl > "$log" 2>&1
-    status=$?
-    grep -vE '^- ' "$log"
-    if [ $status -eq 0 ]; then
-        echo "ERROR: the first-clock check missed the late releases"
-        failed=1
-    elif ! grep -q "FAIL first_clock" "$log"; then
-        echo "ERROR: the late releases failed the run, but not on the first-clock check"
-        failed=1
-    else
-        echo "late first-clock releases caught"
-    fi
+    planted_rtl_run host_first first_late "+first_late=1" first_clock "the late first-clock releases" "$binary" \
+        || failed=1
 
     local verdict=PASS
     [ $failed -ne 0 ] && verdict=FAIL
