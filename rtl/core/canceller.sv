@@ -29,7 +29,9 @@ module canceller #(
   input  logic [1:0]             coef_wr_resp,
   input  logic [9:0]             coef_wr_addr,
   input  logic [35:0]            coef_wr_data,
-  input  logic                   coef_wr_bank,
+  input  logic                   coef_wr_bank,   // fixed at the denoiser start
+  input  logic [2:0]             avg_shift,      // this port's shift for the run
+  output logic                   store_busy,     // an averaged word still to be stored
 
   // host readback
   input  logic                   host_rd_en,
@@ -193,7 +195,6 @@ module canceller #(
   // COEFFICIENT WRITE
   logic        wr_en;
   logic [1:0]  wr_resp;
-  logic        wr_bank;
   logic [9:0]  wr_addr;
   logic [35:0] wr_data;
 
@@ -201,39 +202,110 @@ module canceller #(
     if (!rst_n) begin
       wr_en   <= 1'b0;
       wr_resp <= '0;
-      wr_bank <= 1'b0;
       wr_addr <= '0;
       wr_data <= '0;
     end else begin
       wr_en   <= coef_wr_en;
       wr_resp <= coef_wr_resp;
-      wr_bank <= coef_wr_bank;
       wr_addr <= coef_wr_addr;
       wr_data <= coef_wr_data;
     end
   end
 
+  // AVERAGING AND STORE
+  // Port B reads the active word of each write, the stage merges it with the
+  // new one, and port B of the shadow bank stores the result four clocks after
+  // the write left the bus register.
+  localparam int STORE = 4;
+
+  logic              store_en   [1:STORE];
+  logic [1:0]        store_resp [1:STORE];
+  logic [9:0]        store_addr [1:STORE];
+  logic [35:0]       new_word   [1:2];
+  logic [35:0]       active_word;
+  logic [35:0]       average_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= STORE; i++) begin
+        store_en[i]   <= 1'b0;
+        store_resp[i] <= '0;
+        store_addr[i] <= '0;
+      end
+    end else begin
+      store_en[1]   <= wr_en;
+      store_resp[1] <= wr_resp;
+      store_addr[1] <= wr_addr;
+      for (int i = 2; i <= STORE; i++) begin
+        store_en[i]   <= store_en[i-1];
+        store_resp[i] <= store_resp[i-1];
+        store_addr[i] <= store_addr[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_word[1] <= wr_data;
+    new_word[2] <= new_word[1];
+  end
+
+  always_comb begin
+    store_busy = wr_en;
+    for (int i = 1; i <= STORE; i++)
+      store_busy = store_busy || store_en[i];
+  end
+
   // COEFFICIENT BANKS
-  // Tones read both banks of every response, the host reads one RAM in a
-  // clock without a bin.
+  // The bank select of port B comes straight from coef_ctrl, outside the core
+  // reset. A registered copy inside it could reset ahead of the store enable
+  // and let a store in flight land in the active bank.
+  // Port A serves the tones, which read both banks of every response, and the
+  // host in a clock without a bin. Port B of the shadow bank stores, port B
+  // of the active bank is read for the average.
   logic [35:0] coef_word [2][3];
+  logic [35:0] port_b_word [2][3];
   logic [9:0]  rd_addr;
 
   assign rd_addr = bin_valid ? bin_k : host_addr;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar q = 0; q < 3; q++) begin : g_resp
-      mem_dp #(.WIDTH(36), .DEPTH(1024), .OUT_REG(1'b1)) coef (
-        .clk     (clk),
-        .wr_en   (wr_en && wr_bank == 1'(b) && wr_resp == 2'(q)),
-        .wr_addr (wr_addr),
-        .wr_data (wr_data),
-        .rd_en   (bin_valid || (host_issue && host_bank == 1'(b) && host_resp == 2'(q))),
-        .rd_addr (rd_addr),
-        .rd_data (coef_word[b][q])
-      );
+      logic       a_en, b_en, b_we;
+      logic [9:0] b_addr;
+
+      assign a_en   = bin_valid || (host_issue && host_bank == 1'(b) && host_resp == 2'(q));
+      assign b_we   = coef_wr_bank == 1'(b);
+      assign b_en   = b_we ? store_en[STORE] && store_resp[STORE] == 2'(q)
+                           : wr_en && wr_resp == 2'(q) && avg_shift != 3'd0;
+      assign b_addr = b_we ? store_addr[STORE] : wr_addr;
+
+      for (genvar part = 0; part < 2; part++) begin : g_part
+        mem_tdp #(.WIDTH(18), .DEPTH(1024), .OUT_REG(1'b1)) coef (
+          .clk     (clk),
+          .a_en    (a_en),
+          .a_we    (1'b0),
+          .a_addr  (rd_addr),
+          .a_wdata (18'd0),
+          .a_rdata (coef_word[b][q][18*part +: 18]),
+          .b_en    (b_en),
+          .b_we    (b_we),
+          .b_addr  (b_addr),
+          .b_wdata (average_word[18*part +: 18]),
+          .b_rdata (port_b_word[b][q][18*part +: 18])
+        );
+      end
     end
   end
+
+  assign active_word = port_b_word[!coef_wr_bank][store_resp[2]];
+
+  coef_average average (
+    .clk          (clk),
+    .shift        (avg_shift),
+    .active_word  (active_word),
+    .new_word     (new_word[2]),
+    .average_word (average_word)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,6 +1,7 @@
 // Training run control, shadow bank state and the coefficient swap register.
 module coef_ctrl #(
-  parameter int TRAIN_LEN_RESET = 16
+  parameter int TRAIN_LEN_RESET = 16,
+  parameter int START_HOLDOFF   = 0     // test hook, clocks between an EMPTY shadow and the start
 ) (
   input  logic        clk,
   // READY and the requests take the core reset synchronously on purpose.
@@ -26,12 +27,14 @@ module coef_ctrl #(
   output logic        denoiser_start,
   input  logic        denoiser_reads_done,
   input  logic        denoiser_set_done,
+  input  logic        coef_store_busy,   // a canceller still stores an averaged word
 
   // swap register and shadow bank
   output logic        active_bank,
   output logic [15:0] set_version,
   output logic        coef_valid,
-  output logic        coef_wr_bank,
+  output logic        coef_wr_bank,      // fixed at the denoiser start
+  output logic [2:0][2:0] port_shift,    // averaging shift of each port for the run
 
   // registers
   input  logic        reg_train_len_we,
@@ -39,8 +42,13 @@ module coef_ctrl #(
   input  logic        reg_hold_we,
   input  logic        reg_hold,
   input  logic        reg_coef_clear,
+  input  logic        reg_avg_shift_we,
+  input  logic [2:0]  reg_avg_shift,
   output logic [4:0]  train_len,
   output logic        hold,
+  output logic [2:0]  avg_shift,
+  output logic [2:0]  restart,
+  output logic [2:0][31:0] update_count,
   output logic [2:0]  train_state,
   output logic [1:0]  shadow_state
 );
@@ -56,20 +64,23 @@ module coef_ctrl #(
   localparam logic [1:0] READY   = 2'd2;
 
   // REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      train_len <= 5'(TRAIN_LEN_RESET);
-    else if (reg_train_len_we && reg_train_len inside {5'd4, 5'd8, 5'd16})
-      train_len <= reg_train_len;
-  end
-
-  // HOLD survives a core reset. Cleared there, it would let a set trained
-  // after the reset swap under a host that still holds the banks.
+  // TRAIN_LEN, HOLD and AVG_SHIFT survive a core reset. A board that trains
+  // with M = 4 must retrain after a clock loss without a host write, and a
+  // cleared HOLD would let a set trained after the reset swap under a host
+  // that still holds the banks.
   always_ff @(posedge clk or negedge por_n) begin
-    if (!por_n)
-      hold <= 1'b0;
-    else if (reg_hold_we)
-      hold <= reg_hold;
+    if (!por_n) begin
+      train_len <= 5'(TRAIN_LEN_RESET);
+      hold      <= 1'b0;
+      avg_shift <= '0;
+    end else begin
+      if (reg_train_len_we && reg_train_len inside {5'd4, 5'd8, 5'd16})
+        train_len <= reg_train_len;
+      if (reg_hold_we)
+        hold <= reg_hold;
+      if (reg_avg_shift_we)
+        avg_shift <= reg_avg_shift;
+    end
   end
 
   // SYMBOL TAG AT TONE 0
@@ -108,6 +119,29 @@ module coef_ctrl #(
   logic last_tone_seen;
 
   assign shadow_empty = !writing && !ready;
+
+  // START HOLDOFF
+  // The denoiser's length is fixed and the core clock is locked to the input,
+  // so set_done always lands at the same point of a symbol. The testbench
+  // sets START_HOLDOFF to move it into the gap, which the board never does.
+  logic holdoff_done;
+
+  if (START_HOLDOFF > 0) begin : g_holdoff
+    logic [$clog2(START_HOLDOFF + 1)-1:0] holdoff;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        holdoff <= '0;
+      else if (train_state != ENDED || !shadow_empty)
+        holdoff <= '0;
+      else if (!holdoff_done)
+        holdoff <= holdoff + 1'b1;
+    end
+
+    assign holdoff_done = holdoff == START_HOLDOFF[$clog2(START_HOLDOFF + 1)-1:0];
+  end else begin : g_no_holdoff
+    assign holdoff_done = 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,7 +203,7 @@ module coef_ctrl #(
         ENDED: begin
           if (tone_zero)
             acc_enable <= 1'b0;
-          if (shadow_empty) begin
+          if (shadow_empty && holdoff_done) begin
             denoiser_start <= 1'b1;
             train_state    <= READING;
           end
@@ -195,12 +229,29 @@ module coef_ctrl #(
   logic swap_request;
   logic clear_request;
 
+  // The denoiser's last write still has STORE clocks to go in the cancellers,
+  // so the set is whole only when it has been stored. A swap on set_done
+  // itself could flip the bank a clock before the last store.
+  logic set_done_seen;
+  logic set_stored;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      set_done_seen <= 1'b0;
+    else if (set_stored)
+      set_done_seen <= 1'b0;
+    else if (denoiser_set_done && writing)
+      set_done_seen <= 1'b1;
+  end
+
+  assign set_stored = set_done_seen && !coef_store_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       writing <= 1'b0;
     else if (denoiser_start)
       writing <= 1'b1;
-    else if (denoiser_set_done)
+    else if (set_stored)
       writing <= 1'b0;
   end
 
@@ -210,7 +261,7 @@ module coef_ctrl #(
       swap_request  <= 1'b0;
       clear_request <= 1'b0;
     end else begin
-      if (denoiser_set_done && writing)
+      if (set_stored && writing)
         ready <= 1'b1;
       else if (swap_request)
         ready <= 1'b0;
@@ -237,6 +288,93 @@ module coef_ctrl #(
     end
   end
 
-  assign coef_wr_bank = !active_bank;
+  // RESTARTS
+  // A restart means the port's next set is taken whole. The flags sit outside
+  // the core reset and sample it, so every clock of a core reset, a clock loss
+  // included, restarts all three ports. A port missing from a symbol's tag
+  // restarts at its tone 0, in symbol order with the latch.
+  logic [2:0] restart_now;
+  logic       stream_silent;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++)
+      restart_now[p] = !rst_n || clear_request || stream_silent || (tone_zero && !bin_tag[p]);
+  end
+
+  // With every port down the aligner sends no samples at all, so no tag can
+  // show a port missing. Two symbol periods without a tone 0 restart all
+  // three ports instead.
+  localparam int SILENCE_CLOCKS = 2 * 2304;
+
+  logic [12:0] silence;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      silence <= '0;
+    else if (tone_zero)
+      silence <= '0;
+    else if (silence != 13'(SILENCE_CLOCKS))
+      silence <= silence + 13'd1;
+  end
+
+  assign stream_silent = silence == 13'(SILENCE_CLOCKS);
+
+  // LATCH AT THE DENOISER START
+  // Every response of one run takes the shifts and the bank fixed here. A
+  // restart in the latch clock wins over the clear of its flag.
+  logic [2:0] restart_latched;
+
+  function automatic logic [2:0] shift_for_count(input logic [31:0] count, input logic [2:0] limit);
+    logic [2:0] merged;
+    merged = 3'd0;
+    for (int k = 1; k <= 7; k++)
+      if (count >= (32'd1 << k) - 32'd1)
+        merged = 3'(k);
+    return merged < limit ? merged : limit;
+  endfunction
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      restart         <= 3'b111;
+      restart_latched <= 3'b111;
+      coef_wr_bank    <= 1'b1;
+      for (int p = 0; p < 3; p++)
+        port_shift[p] <= '0;
+    end else begin
+      if (denoiser_start) begin
+        restart_latched <= restart;
+        coef_wr_bank    <= !active_bank;
+        for (int p = 0; p < 3; p++)
+          port_shift[p] <= restart[p] ? 3'd0 : shift_for_count(update_count[p], avg_shift);
+        restart <= restart_now;
+      end else begin
+        restart <= restart | restart_now;
+      end
+    end
+  end
+
+  // UPDATE COUNTS
+  // Counts move only with the swap register and COEF_CLEAR, so HOLD freezes
+  // them with the version through a core reset. A port restarted since the
+  // latch shows 0, although the set now swapped in is used.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      for (int p = 0; p < 3; p++)
+        update_count[p] <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        if (clear_request)
+          update_count[p] <= '0;
+        else if (swap_request) begin
+          if (restart[p])
+            update_count[p] <= '0;
+          else if (restart_latched[p])
+            update_count[p] <= 32'd1;
+          else if (update_count[p] != '1)
+            update_count[p] <= update_count[p] + 32'd1;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -212,7 +212,6 @@ module denoiser (
   // Both the accumulator word and the tap word are registered here before the
   // engine, so the paths from the correlator RAMs end at this unit's flops.
   logic [35:0] tap_rd_data;
-  logic        push_en;
   logic        push_first;
   logic [9:0]  push_scale;
   logic        push_inverse;
@@ -220,14 +219,12 @@ module denoiser (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_en      <= 1'b0;
       push_first   <= 1'b0;
       push_scale   <= '0;
       push_inverse <= 1'b0;
       push_data    <= '0;
       reads_done   <= 1'b0;
     end else begin
-      push_en      <= align_valid[1];
       push_first   <= align_first[1];
       push_scale   <= align_kind[1] == KIND_INVERSE ? 10'h3ff : 10'h000;
       push_inverse <= align_kind[1] == KIND_INVERSE;
@@ -247,10 +244,14 @@ module denoiser (
   logic signed [17:0] engine_q;
   logic               engine_inverse;
 
-  fft_sdf u_engine (
+  // The engine registers align_valid[1] itself, one copy a layer, so its
+  // layers step in the clock after, with push_first and push_data.
+  fft_sdf #(
+    .EN_AHEAD    (1'b1)
+  ) u_engine (
     .clk         (clk),
     .rst_n       (rst_n),
-    .en          (push_en),
+    .en          (align_valid[1]),
     .in_first    (push_first),
     .in_scale    (push_scale),
     .in_inverse  (push_inverse),

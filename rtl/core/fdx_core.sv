@@ -1,9 +1,10 @@
 // Canceller core: receive FFTs, tone buffers, correlators, denoiser, subtractors and their control.
 module fdx_core #(
-  parameter int TRAIN_LEN_RESET = 16
+  parameter int TRAIN_LEN_RESET = 16,
+  parameter int START_HOLDOFF   = 0
 ) (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_n,        // core reset, two synchronizer flops deep
   input  logic                por_n,
   input  logic                sample_phase,
 
@@ -43,6 +44,8 @@ module fdx_core #(
   input  logic                reg_hold_we,
   input  logic                reg_hold,
   input  logic                reg_coef_clear,
+  input  logic                reg_avg_shift_we,
+  input  logic [2:0]          reg_avg_shift,
 
   // status
   output logic [2:0]          status_train_state,
@@ -53,6 +56,9 @@ module fdx_core #(
   output logic [4:0]          status_train_len,
   output logic                status_hold,
   output logic                status_denoiser_busy,
+  output logic [2:0]          status_avg_shift,
+  output logic [2:0]          status_restart,
+  output logic [2:0][31:0]    status_update_count,
 
   // receive bins for the trace taps
   output logic [2:0]          fft_out_valid,
@@ -61,6 +67,22 @@ module fdx_core #(
   output logic [2:0][17:0]    fft_out_q,
   output logic [2:0][15:0]    fft_out_tag
 );
+
+  // RESET COPIES
+  // Each unit takes its own copy of the core reset as the third synchronizer
+  // flop, so every core flop leaves reset on one edge and no single net runs
+  // to all 3,400 of them across the multiplier rows.
+  logic [2:0] fft_rst_n, corr_rst_n, canc_rst_n;
+  logic       denoiser_rst_n, control_rst_n;
+
+  for (genvar p = 0; p < 3; p++) begin : g_reset
+    reset_copy fft_copy  (.clk(clk), .rst_in_n(rst_n), .rst_out_n(fft_rst_n[p]));
+    reset_copy corr_copy (.clk(clk), .rst_in_n(rst_n), .rst_out_n(corr_rst_n[p]));
+    reset_copy canc_copy (.clk(clk), .rst_in_n(rst_n), .rst_out_n(canc_rst_n[p]));
+  end
+
+  reset_copy denoiser_copy (.clk(clk), .rst_in_n(rst_n), .rst_out_n(denoiser_rst_n));
+  reset_copy control_copy  (.clk(clk), .rst_in_n(rst_n), .rst_out_n(control_rst_n));
 
   // RECEIVE FFTS
   logic [15:0]       smp_tag;
@@ -74,7 +96,7 @@ module fdx_core #(
   for (genvar p = 0; p < 3; p++) begin : g_fft
     fft_rx fft (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (fft_rst_n[p]),
       .sample_phase (sample_phase),
       .in_valid     (smp_valid),
       .in_index     (smp_index),
@@ -103,7 +125,7 @@ module fdx_core #(
   for (genvar q = 0; q < 3; q++) begin : g_tones
     tone_buffer tones (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (control_rst_n),
       .sample_phase (sample_phase),
       .smp_valid    (smp_valid),
       .smp_index    (smp_index),
@@ -125,8 +147,8 @@ module fdx_core #(
   logic [2:0][17:0] bin_q     [1:2];
   logic [2:0][15:0] bin_tag   [1:2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       for (int i = 1; i <= 2; i++) begin
         bin_valid[i] <= '0;
         bin_k[i]     <= '0;
@@ -156,8 +178,8 @@ module fdx_core #(
   // latch and never inside a symbol.
   logic gap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n)
       gap <= 1'b1;
     else if (fft_valid[0] && fft_k[0] == 10'd0)
       gap <= 1'b0;
@@ -173,10 +195,12 @@ module fdx_core #(
   logic        denoiser_start, denoiser_reads_done, denoiser_set_done;
   logic        active_bank, coef_valid, coef_wr_bank;
   logic [15:0] set_version;
+  logic [2:0][2:0] port_shift;
+  logic [2:0]  store_busy;
 
-  coef_ctrl #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET)) control (
+  coef_ctrl #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET), .START_HOLDOFF(START_HOLDOFF)) control (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (control_rst_n),
     .por_n               (por_n),
     .bin_valid           (fft_valid[0]),
     .bin_k               (fft_k[0]),
@@ -190,17 +214,24 @@ module fdx_core #(
     .denoiser_start      (denoiser_start),
     .denoiser_reads_done (denoiser_reads_done),
     .denoiser_set_done   (denoiser_set_done),
+    .coef_store_busy     (|store_busy),
     .active_bank         (active_bank),
     .set_version         (set_version),
     .coef_valid          (coef_valid),
     .coef_wr_bank        (coef_wr_bank),
+    .port_shift          (port_shift),
     .reg_train_len_we    (reg_train_len_we),
     .reg_train_len       (reg_train_len),
     .reg_hold_we         (reg_hold_we),
     .reg_hold            (reg_hold),
     .reg_coef_clear      (reg_coef_clear),
+    .reg_avg_shift_we    (reg_avg_shift_we),
+    .reg_avg_shift       (reg_avg_shift),
     .train_len           (status_train_len),
     .hold                (status_hold),
+    .avg_shift           (status_avg_shift),
+    .restart             (status_restart),
+    .update_count        (status_update_count),
     .train_state         (status_train_state),
     .shadow_state        (status_shadow_state)
   );
@@ -221,7 +252,7 @@ module fdx_core #(
 
   denoiser cleaner (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (denoiser_rst_n),
     .start        (denoiser_start),
     .busy         (status_denoiser_busy),
     .reads_done   (denoiser_reads_done),
@@ -245,7 +276,7 @@ module fdx_core #(
   for (genvar p = 0; p < 3; p++) begin : g_corr
     correlator corr (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (corr_rst_n[p]),
       .sample_phase (sample_phase),
       .bin_valid    (bin_valid[2][p]),
       .bin_k        (bin_k[2][p]),
@@ -265,8 +296,8 @@ module fdx_core #(
     );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       read_port[1] <= '0;
       read_port[2] <= '0;
     end else begin
@@ -290,7 +321,7 @@ module fdx_core #(
   for (genvar p = 0; p < 3; p++) begin : g_canc
     canceller #(.PORT(p)) canc (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (canc_rst_n[p]),
       .sample_phase (sample_phase),
       .bin_valid    (bin_valid[2][p]),
       .bin_k        (bin_k[2][p]),
@@ -309,6 +340,8 @@ module fdx_core #(
       .coef_wr_addr (coef_wr_addr),
       .coef_wr_data (coef_wr_data),
       .coef_wr_bank (coef_wr_bank),
+      .avg_shift    (port_shift[p]),
+      .store_busy   (store_busy[p]),
       .host_rd_en   (host_rd_en && host_rd_port == 2'(p)),
       .host_rd_resp (host_rd_resp),
       .host_rd_bank (host_rd_bank),

@@ -1,6 +1,7 @@
 // 1,024-point radix-2^2 single-path delay feedback FFT, one point per en step.
 module fft_sdf #(
-  parameter bit CLOCK_PIPE = 1'b0   // 1: layer c steps c clocks after en
+  parameter bit CLOCK_PIPE = 1'b0,  // 1: layer c steps c clocks after en
+  parameter bit EN_AHEAD   = 1'b0   // 1: en comes one clock early, each layer registers its own copy
 ) (
   input  logic               clk,
   input  logic               rst_n,        // asynchronous, active low
@@ -73,7 +74,10 @@ module fft_sdf #(
   if (CLOCK_PIPE) begin : g_lag
     logic [LAYERS-1:1] en_delay, first_delay;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Kept per instance. The three receive FFTs see the same en, and yosys
+    // would otherwise merge their chains into one set of layer enables with
+    // about a thousand loads each across all three FFTs.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         en_delay    <= '0;
         first_delay <= '0;
@@ -85,6 +89,21 @@ module fft_sdf #(
 
     assign layer_en    = {en_delay, en};
     assign layer_first = {first_delay, in_first};
+  end else if (EN_AHEAD) begin : g_copies
+    // A continuous stream enables every layer in the same clock, about 2,100
+    // flops in all. One registered copy a layer keeps each net to about a
+    // hundred loads.
+    (* keep *) logic [LAYERS-1:0] en_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        en_copy <= '0;
+      else
+        en_copy <= {LAYERS{en}};
+    end
+
+    assign layer_en    = en_copy;
+    assign layer_first = {LAYERS{in_first}};
   end else begin : g_step
     assign layer_en    = {LAYERS{en}};
     assign layer_first = {LAYERS{in_first}};
@@ -101,7 +120,7 @@ module fft_sdf #(
   assign in_position = in_first ? 10'd0 : in_count;
 
   // An early in_first restarts the frame count, so every frame in flight is dropped.
-  assign resync = en & in_first & (in_count != 10'd0);
+  assign resync = layer_en[0] & in_first & (in_count != 10'd0);
 
   logic     in_valid;
   mode_t    in_mode;
@@ -111,7 +130,7 @@ module fft_sdf #(
     if (!rst_n) begin
       in_count <= '0;
       in_valid <= 1'b0;
-    end else if (en) begin
+    end else if (layer_en[0]) begin
       in_count <= in_position + 10'd1;
       if (in_position == 10'd0)
         in_valid <= in_first;
@@ -120,7 +139,7 @@ module fft_sdf #(
 
   // Mode flops have no reset, so a constant mode from the instance folds away.
   always_ff @(posedge clk) begin
-    if (en) begin
+    if (layer_en[0]) begin
       if (in_position == 10'd0)
         in_mode <= {in_inverse, in_scale};
       in_re <= in_i;

@@ -32,6 +32,7 @@ module canceller_tb;
   logic [2:0][2:0]    tx_symbol;
   logic [2:0][15:0]   tx_z_i, tx_z_q;
   logic [2:0][47:0]   tx_hdr;
+  logic [2:0]         store_busy;
 
   for (genvar p = 0; p < 3; p++) begin : g_dut
     canceller #(.PORT(p)) dut (
@@ -39,6 +40,7 @@ module canceller_tb;
       .bin_valid, .bin_k, .bin_i, .bin_q, .bin_tag, .smp_symbol, .tone_i, .tone_q,
       .active_bank, .coef_valid, .set_version, .hold,
       .coef_wr_en, .coef_wr_resp, .coef_wr_addr, .coef_wr_data, .coef_wr_bank,
+      .avg_shift (3'd0), .store_busy (store_busy[p]),
       .host_rd_en (host_rd_en[p]), .host_rd_resp, .host_rd_bank, .host_rd_addr,
       .host_rd_data (host_rd_data[p]), .host_rd_ack (host_rd_ack[p]),
       .tx_valid (tx_valid[p]), .tx_first (tx_first[p]), .tx_symbol (tx_symbol[p]),
@@ -93,8 +95,10 @@ module canceller_tb;
   endfunction
 
   // Stimulus changes on the falling edge, clear of the design's sampling.
+  // The store bank may move only once the stores of the previous bank are
+  // done, as it does at a denoiser start.
   task automatic load_banks();
-    for (int b = 0; b < 2; b++)
+    for (int b = 0; b < 2; b++) begin
       for (int q = 0; q < 3; q++)
         for (int k = 0; k < POINTS; k++) begin
           coef_wr_en   <= 1'b1;
@@ -104,7 +108,10 @@ module canceller_tb;
           coef_wr_data <= coef_word(b, q, k);
           @(negedge clk);
         end
-    coef_wr_en <= 1'b0;
+      coef_wr_en <= 1'b0;
+      @(negedge clk);
+      while (store_busy != '0) @(negedge clk);
+    end
   endtask
 
   // EXPECTED STREAM PER PORT

@@ -14,6 +14,7 @@ DROP = (22, 2, 600)        # symbol, port, first sample index while down
 SYMBOLS = 56
 LAST_CHECKED = SYMBOLS - 2
 SWAP_WINDOW = (2, 16)      # first use of a set, in symbols after its run
+HOST_READS = 3 * 2 * len(range(0, POINTS, 97))   # ports, banks, addresses at the end of the case
 
 
 def schedule():
@@ -106,6 +107,34 @@ def expected_sets(x, y, real):
     return sets
 
 
+# Update counts and restart flags at the end of the case, from the order of
+# restarts, latches and swaps. A run is latched in the gap after its last
+# symbol and its set is swapped in just before the symbol that first uses it.
+def expected_counts(first_use, reset_symbol):
+    events = [(0.0, "restart", (0, 1, 2))]
+    version = 0
+    for first, good in RUNS:
+        if good:
+            version += 1
+            events.append((first + TRAIN_LEN - 0.5, "latch", None))
+            if version in first_use:
+                events.append((first_use[version] - 0.1, "swap", None))
+    events.append((DROP[0], "restart", (DROP[1],)))
+    if reset_symbol is not None:
+        events.append((reset_symbol + 0.6, "restart", (0, 1, 2)))
+    restart, latched, count = [True] * 3, [True] * 3, [0] * 3
+    for _, kind, ports in sorted(events, key=lambda event: event[0]):
+        if kind == "restart":
+            for p in ports:
+                restart[p] = True
+        elif kind == "latch":
+            latched, restart = restart, [False] * 3
+        else:
+            count = [0 if restart[p] else 1 if latched[p] else min(count[p] + 1, 2**32 - 1)
+                     for p in range(3)]
+    return count, restart
+
+
 def check(out, seed, real, wrong, reset_symbol):
     rows, x, _, y = make(seed, real)
     sets = expected_sets(x, y, real)
@@ -115,6 +144,8 @@ def check(out, seed, real, wrong, reset_symbol):
     tones = {}
     reads = []
     latency = None
+    status = None
+    reset_acks = None
     with open(out / "out.txt") as f:
         for line in f:
             field = line.split()
@@ -128,6 +159,11 @@ def check(out, seed, real, wrong, reset_symbol):
                 reads.append(tuple(int(v) for v in field[1:7]))
             elif field[0] == "L":
                 latency = (int(field[1]), int(field[2]))
+            elif field[0] == "C":
+                status = ([int(v) for v in field[1:4]], int(field[4]),
+                          [bool(int(field[5], 2) >> p & 1) for p in range(3)])
+            elif field[0] == "P":
+                reset_acks = int(field[1])
             elif field[0] == "E":
                 errors.append(line.strip())
 
@@ -174,7 +210,7 @@ def check(out, seed, real, wrong, reset_symbol):
                 coef = coef[p]
             z_re, z_im = fixed.cancel((y[s, p, 0], y[s, p, 1]), coef,
                                       (x[s, :, 0], x[s, :, 1]), flags)
-            if wrong and p == 0 and s == 30:
+            if wrong == "tone" and p == 0 and s == 30:
                 z_re = z_re.copy()
                 z_re[5] += 1
             got_re = np.array([t[1] for t in got])
@@ -210,10 +246,33 @@ def check(out, seed, real, wrong, reset_symbol):
     if not reads:
         errors.append("no host reads")
 
+    # With a core reset, one read in the last clock of the units' reset must
+    # go unanswered and one in the next clock must be served.
+    want_reads = HOST_READS
+    if reset_symbol is not None:
+        want_reads += 1
+        want_acks = 2 if wrong == "probe" else 1
+        if reset_acks is None:
+            errors.append("no record of the reads at the end of the core reset")
+        elif reset_acks != want_acks:
+            errors.append(f"reads at the end of the core reset: {reset_acks} acks, want {want_acks}")
+    if len(reads) != want_reads:
+        errors.append(f"{len(reads)} host reads answered, want {want_reads}")
+
+    want_count, want_restart = expected_counts(first_use, reset_symbol)
+    if wrong == "counts":
+        want_count[0] += 1
+    if status is None:
+        errors.append("no update counts in the output")
+    elif status != (want_count, 0, want_restart):
+        errors.append(f"update counts, AVG_SHIFT and restart flags {status}, "
+                      f"want {(want_count, 0, want_restart)}")
+
     frames = sum(len(v) for v in headers.values())
     print(f"core check: {frames} frames, sets first used at symbols "
           f"{[first_use.get(v) for v in range(len(sets))]}, {len(reads)} host reads, "
-          f"latency in clocks (bin to tx, last sample to last tone) {latency}")
+          f"latency in clocks (bin to tx, last sample to last tone) {latency}, "
+          f"update counts {status[0] if status else None}")
     for line in errors[:20]:
         print(line)
     if errors:
@@ -232,8 +291,8 @@ def main():
                         help="FFT and denoiser inside the core under test")
     parser.add_argument("--reset-symbol", type=int,
                         help="symbol in which the testbench reset the core")
-    parser.add_argument("--break", dest="wrong", action="store_true",
-                        help="expect one wrong tone, to show that the check can fail")
+    parser.add_argument("--break", dest="wrong", choices=["tone", "counts", "probe"],
+                        help="expect one wrong tone, count or reset ack, to show that the check can fail")
     args = parser.parse_args()
     out = Path(args.dir)
     if args.command == "write":

@@ -33,6 +33,8 @@ module fdx_core_tb;
   logic             reg_train_len_we = 1'b0;
   logic [4:0]       reg_train_len = '0;
   logic             reg_hold_we = 1'b0, reg_hold = 1'b0, reg_coef_clear = 1'b0;
+  logic             reg_avg_shift_we = 1'b0;
+  logic [2:0]       reg_avg_shift = '0;
   logic [2:0]       status_train_state;
   logic [1:0]       status_shadow_state;
   logic             status_active_bank, status_coef_valid, status_hold, status_denoiser_busy;
@@ -45,6 +47,8 @@ module fdx_core_tb;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]      status_set_version;
   logic [4:0]       status_train_len;
+  logic [2:0]       status_avg_shift, status_restart;
+  logic [2:0][31:0] status_update_count;
 
   fdx_core #(.TRAIN_LEN_RESET(4)) dut (.*);
 
@@ -151,17 +155,36 @@ module fdx_core_tb;
       $fwrite(out_file, "E host read not acknowledged\n");
   endtask
 
-  // Core reset alone in mid-symbol, asserted between clock edges, with a
-  // host read in the first clock after it ends.
+  // Core reset alone in mid-symbol, asserted between clock edges. The units
+  // leave reset one clock after rst_n rises, behind their reset copies. A
+  // read of port 0 in the clock before that must be ignored, and a read of
+  // port 1 in the first clock out of reset must be served. Each canceller
+  // answers only its own port, so the two reads cannot mask each other, and
+  // every ack in the window is counted.
   task automatic core_reset();
-    int symbol;
+    int symbol, acks;
     if (!$value$plusargs("reset_symbol=%d", symbol)) return;
     wait (smp_symbol == 16'(FIRST_COUNT + symbol) && smp_index == 11'd700);
     #3;
     rst_n = 1'b0;
     repeat (10) @(negedge clk);
     rst_n <= 1'b1;
-    host_read(1, 2, 1, 5);
+
+    host_rd_en   <= 1'b1;
+    host_rd_port <= 2'd0;
+    host_rd_resp <= 2'd1;
+    host_rd_bank <= 1'b1;
+    host_rd_addr <= 10'd9;
+    @(negedge clk);
+    acks = 0;
+    fork
+      host_read(1, 2, 1, 5);
+      repeat (24) begin
+        @(negedge clk);
+        if (host_rd_ack) acks++;
+      end
+    join
+    $fwrite(out_file, "P %0d\n", acks);
   endtask
 
   initial begin
@@ -183,6 +206,8 @@ module fdx_core_tb;
         for (int addr = 0; addr < POINTS; addr += 97)
           host_read(port, addr % 3, bank, addr);
     $fwrite(out_file, "L %0d %0d\n", latency, symbol_latency);
+    $fwrite(out_file, "C %0d %0d %0d %0d %b\n", status_update_count[0], status_update_count[1],
+            status_update_count[2], status_avg_shift, status_restart);
     $fclose(out_file);
     $display("fdx_core_tb: version %0d, bank %0d, bin to tx %0d clocks, last sample to last tone %0d clocks",
              status_set_version, status_active_bank, latency, symbol_latency);

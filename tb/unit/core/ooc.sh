@@ -6,7 +6,7 @@ out=build/core/ooc
 mkdir -p $out
 
 units=${*:-tone_buffer correlator canceller coef_ctrl}
-sources="rtl/common/mem_dp.sv rtl/core/tone_buffer.sv rtl/core/correlator.sv rtl/core/canceller.sv rtl/core/coef_ctrl.sv"
+sources="rtl/common/mem_dp.sv rtl/common/mem_tdp.sv rtl/core/tone_buffer.sv rtl/core/correlator.sv rtl/core/coef_average.sv rtl/core/canceller.sv rtl/core/coef_ctrl.sv"
 
 for unit in $units; do
   yosys -q -l $out/$unit-yosys.log -p "read_slang $sources --top $unit; synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/$unit-stat.txt stat"

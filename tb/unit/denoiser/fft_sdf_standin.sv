@@ -3,7 +3,9 @@
 `define STANDIN_EXTRA 12
 `endif
 
-module fft_sdf (
+module fft_sdf #(
+  parameter bit EN_AHEAD = 1'b0   // 1: en comes one clock early, as the real engine takes it
+) (
   input  logic clk, rst_n,
   input  logic en,
   input  logic in_first,
@@ -22,6 +24,19 @@ module fft_sdf (
   localparam int POINTS  = 1024;
   localparam int HISTORY = 4096;
   localparam int LATENCY = POINTS + `STANDIN_EXTRA;
+
+  logic step;
+
+  if (EN_AHEAD) begin : g_ahead
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        step <= 1'b0;
+      else
+        step <= en;
+    end
+  end else begin : g_now
+    assign step = en;
+  end
 
   logic [35:0] twiddle [POINTS];
   initial $readmemh("rtl/fft/fft_twiddle.hex", twiddle);
@@ -114,7 +129,7 @@ module fft_sdf (
       out_i       <= '0;
       out_q       <= '0;
       out_inverse <= 1'b0;
-    end else if (en) begin
+    end else if (step) begin
       automatic int slot = int'(pushes % HISTORY);
       automatic int point = in_first ? 0 : (position + 1) % POINTS;
       automatic bit inverse = in_first ? in_inverse : mode_inverse;
