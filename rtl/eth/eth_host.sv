@@ -57,13 +57,14 @@ module eth_host #(
   logic       tx_last;
   logic       tx_ready;
   logic       tx_busy;
+  logic       tx_underrun;
 
   eth_mac u_mac (
     .clk_eth, .clk_eth90, .rst_eth_n,
     .eth_rxc, .rst_eth_rx_n, .eth_rx_ctl, .eth_rxd,
     .eth_txc, .eth_tx_ctl, .eth_txd,
     .rx_valid, .rx_data, .rx_last, .rx_good,
-    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_busy
+    .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_busy, .tx_underrun
   );
 
   // PHY MANAGEMENT
@@ -139,7 +140,7 @@ module eth_host #(
     .req_session, .req_sequence, .req_opcode, .req_count, .req_address, .req_data,
     .arp_send, .arp_mac, .arp_ip, .arp_sent,
     .response_send, .response_mac, .response_ip, .response_port, .response_base, .response_words,
-    .response_sent, .tx_busy,
+    .response_sent, .tx_busy, .tx_underrun,
     .store_write, .store_address, .store_data,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata,
     .rd_req, .rd_addr, .rd_count, .rd_ack, .rd_valid, .rd_data, .rd_pop,

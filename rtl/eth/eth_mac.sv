@@ -20,7 +20,8 @@ module eth_mac (
   input  logic [7:0] tx_data,
   input  logic       tx_last,
   output logic       tx_ready,
-  output logic       tx_busy
+  output logic       tx_busy,
+  output logic       tx_underrun
 );
 
   // RECEIVE I/O CELLS
@@ -61,6 +62,7 @@ module eth_mac (
     .tx_last     (tx_last),
     .tx_ready    (tx_ready),
     .tx_busy     (tx_busy),
+    .tx_underrun (tx_underrun),
     .out_byte    (out_byte),
     .out_en      (out_en),
     .out_er      (out_er)

@@ -19,6 +19,7 @@ module eth_mac_core (
   input  logic       tx_last,
   output logic       tx_ready,
   output logic       tx_busy,
+  output logic       tx_underrun,     // pulse, a frame ended with TX_ER
   output logic [7:0] out_byte,
   output logic       out_en,
   output logic       out_er
@@ -118,8 +119,6 @@ module eth_mac_core (
   assign unused_level = ^fifo_level;
 
   // TRANSMIT FRAMING
-  logic underrun;
-
   eth_mac_tx u_tx (
     .clk_eth  (clk_eth),
     .rst_eth_n(rst_eth_n),
@@ -131,17 +130,7 @@ module eth_mac_core (
     .out_byte (out_byte),
     .out_en   (out_en),
     .out_er   (out_er),
-    .underrun (underrun)
+    .underrun (tx_underrun)
   );
-
-  // Frames ended by a missing byte, saturating. Read by the unit testbench.
-  logic [7:0] tx_underruns;
-
-  always_ff @(posedge clk_eth or negedge rst_eth_n) begin
-    if (!rst_eth_n)
-      tx_underruns <= '0;
-    else if (underrun && tx_underruns != 8'hFF)
-      tx_underruns <= tx_underruns + 8'd1;
-  end
 
 endmodule

@@ -33,6 +33,7 @@ module eth_request #(
   output logic [8:0]  response_words,
   input  logic        response_sent,
   input  logic        tx_busy,
+  input  logic        tx_underrun,
 
   // replay store write port
   output logic        store_write,
@@ -96,6 +97,8 @@ module eth_request #(
   state_t      state;
   logic        session_open;
   logic [15:0] dropped;
+  logic [15:0] underruns;
+  logic        counters_clear;
 
   // REQUEST COPY
   logic [31:0] session;
@@ -149,12 +152,21 @@ module eth_request #(
     end
   end
 
-  // DROPPED FRAMES
+  // DROPPED FRAMES AND TRANSMIT UNDERRUNS
+  // A clear wins over an event in the same clock, as for the other clear registers.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      dropped <= '0;
-    else if (frame_done && !take_request && !take_arp && dropped != 16'hffff)
-      dropped <= dropped + 16'd1;
+    if (!rst_n) begin
+      dropped   <= '0;
+      underruns <= '0;
+    end else if (counters_clear) begin
+      dropped   <= '0;
+      underruns <= '0;
+    end else begin
+      if (frame_done && !take_request && !take_arp && dropped != 16'hffff)
+        dropped <= dropped + 16'd1;
+      if (tx_underrun && underruns != 16'hffff)
+        underruns <= underruns + 16'd1;
+    end
   end
 
   // COMPARISONS
@@ -219,6 +231,8 @@ module eth_request #(
   logic        last_word;
   logic        local_hit;
   logic        local_writable;
+  logic        local_soft_reset;
+  logic        local_clear;
   logic [31:0] local_value;
   logic        is_read;
 
@@ -226,7 +240,8 @@ module eth_request #(
 
   // LOCAL REGISTERS
   typedef enum logic [2:0] {
-    LOCAL_NONE, LOCAL_ID, LOCAL_STATUS, LOCAL_SOFT_RESET, LOCAL_ETH, LOCAL_DROPPED
+    LOCAL_NONE, LOCAL_ID, LOCAL_STATUS, LOCAL_SOFT_RESET, LOCAL_ETH, LOCAL_DROPPED, LOCAL_UNDERRUNS,
+    LOCAL_CLEAR
   } local_select_t;
 
   logic          local_page;
@@ -241,27 +256,34 @@ module eth_request #(
       9'h002:  local_select = LOCAL_SOFT_RESET;
       9'h100:  local_select = LOCAL_ETH;
       9'h101:  local_select = LOCAL_DROPPED;
+      9'h102:  local_select = LOCAL_UNDERRUNS;
+      9'h103:  local_select = LOCAL_CLEAR;
       default: local_select = LOCAL_NONE;
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      local_hit      <= 1'b0;
-      local_writable <= 1'b0;
-      local_value    <= '0;
-      last_word      <= 1'b0;
+      local_hit        <= 1'b0;
+      local_writable   <= 1'b0;
+      local_soft_reset <= 1'b0;
+      local_clear      <= 1'b0;
+      local_value      <= '0;
+      last_word        <= 1'b0;
     end else if (state == WORD) begin
       // The high bits are tested once and apart from the word select, so the
       // decode stays a shallow tree.
-      local_hit      <= local_page && local_select != LOCAL_NONE;
-      local_writable <= local_page && local_select == LOCAL_SOFT_RESET;
+      local_hit        <= local_page && local_select != LOCAL_NONE;
+      local_writable   <= local_page && (local_select == LOCAL_SOFT_RESET || local_select == LOCAL_CLEAR);
+      local_soft_reset <= local_page && local_select == LOCAL_SOFT_RESET;
+      local_clear      <= local_page && local_select == LOCAL_CLEAR && !is_read && write_data[0];
       case (local_select)
-        LOCAL_ID:      local_value <= ID_VALUE;
-        LOCAL_STATUS:  local_value <= {16'd0, eth_status};
-        LOCAL_ETH:     local_value <= {30'd0, session_open, link_up};
-        LOCAL_DROPPED: local_value <= {16'd0, dropped};
-        default:       local_value <= '0;
+        LOCAL_ID:        local_value <= ID_VALUE;
+        LOCAL_STATUS:    local_value <= {16'd0, eth_status};
+        LOCAL_ETH:       local_value <= {30'd0, session_open, link_up};
+        LOCAL_DROPPED:   local_value <= {16'd0, dropped};
+        LOCAL_UNDERRUNS: local_value <= {16'd0, underruns};
+        default:         local_value <= '0;
       endcase
       last_word <= (word_index + 9'd1 == words_total);
     end
@@ -277,7 +299,7 @@ module eth_request #(
   always_comb begin
     soft_reset_start = 1'b0;
     soft_reset_bits  = '0;
-    if (state == DISPATCH && local_hit && local_writable && !is_read) begin
+    if (state == DISPATCH && local_soft_reset && !is_read) begin
       soft_reset_start = 1'b1;
       soft_reset_bits  = write_data[5:0] & 6'b110111;
     end else if (state == RESET_WAIT && !tx_busy) begin
@@ -303,11 +325,13 @@ module eth_request #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       eth_reset_pending <= 1'b0;
-    else if (state == DISPATCH && local_hit && local_writable && !is_read)
+    else if (state == DISPATCH && local_soft_reset && !is_read)
       eth_reset_pending <= write_data[3];
     else if (state == RESET_HOLD)
       eth_reset_pending <= 1'b0;
   end
+
+  assign counters_clear = state == DISPATCH && local_clear;
 
   // TRACE RANGE
   logic [22:0] trace_first;

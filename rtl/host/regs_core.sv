@@ -19,6 +19,8 @@ module regs_core (
   output logic        reg_hold_we,
   output logic        reg_hold,
   output logic        reg_coef_clear,
+  output logic        reg_avg_shift_we,
+  output logic [2:0]  reg_avg_shift,
   output logic        host_rd_en,
   output logic [1:0]  host_rd_port,
   output logic [1:0]  host_rd_resp,
@@ -34,6 +36,9 @@ module regs_core (
   input  logic [4:0]  status_train_len,
   input  logic        status_hold,
   input  logic        status_denoiser_busy,
+  input  logic [2:0]  status_avg_shift,
+  input  logic [2:0]  status_restart,
+  input  logic [2:0][31:0] status_update_count,
 
   // port aligner
   input  logic [2:0]  smp_port_valid,
@@ -47,18 +52,22 @@ module regs_core (
   input  logic [31:0] trace_reg_rdata
 );
 
-  localparam logic [2:0] TRAIN_LEN   = 3'd0;
-  localparam logic [2:0] HOLD        = 3'd1;
-  localparam logic [2:0] WINDOW_LEN  = 3'd2;
-  localparam logic [2:0] COEF_STATUS = 3'd3;
-  localparam logic [2:0] COEF_CLEAR  = 3'd4;
-  localparam logic [2:0] CORE_STATUS = 3'd5;
-  localparam logic [2:0] CORE_CLEAR  = 3'd6;
-  localparam logic [2:0] TRACE_CTRL  = 3'd0;
+  localparam logic [3:0] TRAIN_LEN      = 4'd0;
+  localparam logic [3:0] HOLD           = 4'd1;
+  localparam logic [3:0] WINDOW_LEN     = 4'd2;
+  localparam logic [3:0] COEF_STATUS    = 4'd3;
+  localparam logic [3:0] COEF_CLEAR     = 4'd4;
+  localparam logic [3:0] CORE_STATUS    = 4'd5;
+  localparam logic [3:0] CORE_CLEAR     = 4'd6;
+  localparam logic [3:0] AVG_SHIFT      = 4'd7;
+  localparam logic [3:0] UPDATE_COUNT_A = 4'd8;
+  localparam logic [3:0] UPDATE_COUNT_B = 4'd9;
+  localparam logic [3:0] UPDATE_COUNT_C = 4'd10;
+  localparam logic [2:0] TRACE_CTRL     = 3'd0;
 
   logic        access, active, done;
   logic [31:0] result;
-  logic [2:0]  index;
+  logic [3:0]  index;
   logic        reg_write, core_clear;
 
   bus_target u_target (
@@ -66,14 +75,14 @@ module regs_core (
     .done, .result, .rdata
   );
 
-  assign index      = addr[4:2];
+  assign index      = addr[5:2];
   assign reg_write  = access && write && !coef_sel && !trace_sel;
   assign core_clear = reg_write && index == CORE_CLEAR && wdata[0];
 
   // The address and data stay on the crossing until the acknowledge, which
   // is at least two clocks after the strobe, so the trace unit takes them
   // from there.
-  assign trace_reg_addr  = index;
+  assign trace_reg_addr  = addr[4:2];
   assign trace_reg_wdata = wdata;
 
   // WRITE STROBES
@@ -84,15 +93,19 @@ module regs_core (
       reg_hold_we      <= 1'b0;
       reg_hold         <= 1'b0;
       reg_coef_clear   <= 1'b0;
+      reg_avg_shift_we <= 1'b0;
+      reg_avg_shift    <= '0;
       trace_reg_we     <= 1'b0;
     end else begin
       reg_train_len_we <= reg_write && index == TRAIN_LEN;
       reg_hold_we      <= reg_write && index == HOLD;
       reg_coef_clear   <= reg_write && index == COEF_CLEAR && wdata[0];
+      reg_avg_shift_we <= reg_write && index == AVG_SHIFT;
       trace_reg_we     <= access && write && trace_sel;
       if (reg_write) begin
         reg_train_len <= wdata[4:0];
         reg_hold      <= wdata[0];
+        reg_avg_shift <= wdata[2:0];
       end
     end
   end
@@ -151,17 +164,21 @@ module regs_core (
     end else if (coef_sel) begin
       result = {{14{coef_part[17]}}, coef_part};
     end else if (trace_sel) begin
-      result = index == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
+      result = addr[4:2] == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
     end else begin
       case (index)
-        TRAIN_LEN:   result = {27'd0, status_train_len};
-        HOLD:        result = {31'd0, status_hold};
-        WINDOW_LEN:  result = 32'd128;
-        COEF_STATUS: result = {7'd0, status_denoiser_busy, status_train_state, status_hold,
-                               status_shadow_state, status_active_bank, status_coef_valid,
-                               status_set_version};
-        CORE_STATUS: result = {smp_symbol, 10'd0, bridge_sticky, port_running};
-        default:     result = '0;
+        TRAIN_LEN:      result = {27'd0, status_train_len};
+        HOLD:           result = {31'd0, status_hold};
+        WINDOW_LEN:     result = 32'd128;
+        COEF_STATUS:    result = {4'd0, status_restart, status_denoiser_busy, status_train_state,
+                                  status_hold, status_shadow_state, status_active_bank,
+                                  status_coef_valid, status_set_version};
+        CORE_STATUS:    result = {smp_symbol, 10'd0, bridge_sticky, port_running};
+        AVG_SHIFT:      result = {29'd0, status_avg_shift};
+        UPDATE_COUNT_A: result = status_update_count[0];
+        UPDATE_COUNT_B: result = status_update_count[1];
+        UPDATE_COUNT_C: result = status_update_count[2];
+        default:        result = '0;
       endcase
     end
   end

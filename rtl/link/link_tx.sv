@@ -39,10 +39,15 @@ module link_tx #(
   assign tx_clk_bits = 4'b0101;
 
   // CHARACTER GRID
+  // The grid and every port take their own copy of the tx reset, each one
+  // flop deep, so the grid and the serializers still leave reset together.
   logic [2:0] phase;
+  logic       grid_rst_n;
 
-  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n)
+  reset_copy u_grid_copy (.clk(clk_tx), .rst_in_n(rst_tx_n), .rst_out_n(grid_rst_n));
+
+  always_ff @(posedge clk_tx or negedge grid_rst_n) begin
+    if (!grid_rst_n)
       phase <= '0;
     else
       phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
@@ -53,16 +58,20 @@ module link_tx #(
     logic       release_tx;
     logic [1:0] release_fits;
     logic       marks_active;
+    logic       port_rst_queue_n, port_rst_tx_n;
+
+    reset_copy u_queue_copy (.clk(clk_rx), .rst_in_n(rst_queue_n), .rst_out_n(port_rst_queue_n));
+    reset_copy u_tx_copy    (.clk(clk_tx), .rst_in_n(rst_tx_n),    .rst_out_n(port_rst_tx_n));
 
     link_tx_release #(.RELEASE_DELAY(RELEASE_DELAY)) u_release (
       .clk_rx        (clk_rx),
-      .rst_queue_n   (rst_queue_n),
+      .rst_queue_n   (port_rst_queue_n),
       .mark          (mark[p]),
       .mark_pos      (mark_pos[p]),
       .queue_overflow(queue_overflow[p]),
       .queue_overflow_clear,
       .clk_tx        (clk_tx),
-      .rst_tx_n      (rst_tx_n),
+      .rst_tx_n      (port_rst_tx_n),
       .release_tx    (release_tx),
       .release_fits  (release_fits),
       .marks_active  (marks_active)
@@ -81,7 +90,7 @@ module link_tx #(
       .fifo_overflow(fifo_overflow[p]),
       .fifo_overflow_clear,
       .clk_tx       (clk_tx),
-      .rst_tx_n     (rst_tx_n),
+      .rst_tx_n     (port_rst_tx_n),
       .phase        (phase),
       .input_up     (input_up),
       .release_tx   (release_tx),

@@ -1,6 +1,7 @@
 // Top level of the canceller prototype: I/O cells, clocks, resets, links and the subsystem.
 module diabase_fdx_top #(
   parameter int          TRAIN_LEN_RESET   = 16,
+  parameter int          START_HOLDOFF     = 0,
   parameter int          TRACE_RECORDS     = 3855,
   parameter int          PHY_RESET_CYCLES  = 1_250_000,   // 10 ms
   parameter int          PHY_WAKE_CYCLES   = 625_000,     // 5 ms
@@ -133,6 +134,9 @@ module diabase_fdx_top #(
   /* verilator lint_off SYNCASYNCNET */
   logic ref_rst_n, rx_run, core_run, tx_run, input_up;
   /* verilator lint_on SYNCASYNCNET */
+  logic rx_root_n, tx_root_n, core_root_n;   // two-flop synchronizers, before the copies
+  logic rst_trace_core_n, rst_regs_core_n, rst_tx_core_n;
+
   logic rst_rx_n, rst_queue_n, rst_core_n, por_core_n, rst_tx_n;
   logic rst_eth_n, rst_eth_rx_n, rst_sdram_n, por_sdram_n;
   logic rx_toggle;
@@ -148,16 +152,29 @@ module diabase_fdx_top #(
     .relock_count
   );
 
-  reset_sync u_rx_reset   (.clk(clk_rx),   .rst_in_n(rx_run   & ~soft_reset[0]), .rst_out_n(rst_rx_n));
+  // The rx, queue and tx resets reach their loads through one reset_copy per
+  // group of loads, which is the third flop of the synchronizer. The release
+  // keeps its three clocks, and each synchronizer drives a few copies instead
+  // of hundreds of flops across the device.
+  reset_sync #(.STAGES(2)) u_rx_reset (.clk(clk_rx), .rst_in_n(rx_run & ~soft_reset[0]), .rst_out_n(rx_root_n));
   // The release queues keep their marks through an rx reset alone, so that
   // every symbol already in the core still gets its frame.
-  reset_sync u_queue_reset (.clk(clk_rx), .rst_in_n(rx_run), .rst_out_n(rst_queue_n));
-  reset_sync u_core_reset (.clk(clk_core), .rst_in_n(core_run & ~soft_reset[1]), .rst_out_n(rst_core_n));
+  reset_sync #(.STAGES(2)) u_queue_reset (.clk(clk_rx), .rst_in_n(rx_run), .rst_out_n(rst_queue_n));
+  reset_sync #(.STAGES(2)) u_core_reset (.clk(clk_core), .rst_in_n(core_run & ~soft_reset[1]), .rst_out_n(core_root_n));
   reset_sync u_por_reset  (.clk(clk_core), .rst_in_n(ref_rst_n),                 .rst_out_n(por_core_n));
-  reset_sync u_tx_reset   (.clk(clk_tx),   .rst_in_n(tx_run   & ~soft_reset[2]), .rst_out_n(rst_tx_n));
+  reset_sync #(.STAGES(2)) u_tx_reset (.clk(clk_tx), .rst_in_n(tx_run & ~soft_reset[2]), .rst_out_n(tx_root_n));
   reset_sync u_eth_reset  (.clk(clk_eth),  .rst_in_n(eth_pll_lock & ref_rst_n & ~soft_reset[3]), .rst_out_n(rst_eth_n));
   reset_sync u_eth_rx_reset (.clk(eth_rxc), .rst_in_n(ref_rst_n & ~soft_reset[3] & ~soft_reset[5]),
                              .rst_out_n(rst_eth_rx_n));
+
+  // The core reset reaches its loads in the same way. fdx_core takes the
+  // two-flop level and makes one copy a unit, and the aligner, the bridges'
+  // read sides, the trace unit, the core register target and the core side
+  // of link_tx take one copy each.
+  reset_copy u_core_copy       (.clk(clk_core), .rst_in_n(core_root_n), .rst_out_n(rst_core_n));
+  reset_copy u_trace_core_copy (.clk(clk_core), .rst_in_n(core_root_n), .rst_out_n(rst_trace_core_n));
+  reset_copy u_regs_core_copy  (.clk(clk_core), .rst_in_n(core_root_n), .rst_out_n(rst_regs_core_n));
+  reset_copy u_tx_core_copy    (.clk(clk_core), .rst_in_n(core_root_n), .rst_out_n(rst_tx_core_n));
   reset_sync u_sdram_reset (.clk(clk_sdram), .rst_in_n(tx_pll_lock & ref_rst_n & ~soft_reset[4]),
                             .rst_out_n(rst_sdram_n));
   reset_sync u_sdram_por  (.clk(clk_sdram), .rst_in_n(tx_pll_lock & ref_rst_n), .rst_out_n(por_sdram_n));
@@ -225,8 +242,12 @@ module diabase_fdx_top #(
   logic [2:0]  own_cadence;
 
   for (genvar port = 0; port < 3; port++) begin : g_link_rx
+    logic port_rst_rx_n;
+
+    reset_copy u_rx_copy (.clk(clk_rx), .rst_in_n(rx_root_n), .rst_out_n(port_rst_rx_n));
+
     link_rx #(.PORT(2'(port))) u_link_rx (
-      .clk_rx, .rst_rx_n,
+      .clk_rx, .rst_rx_n(port_rst_rx_n),
       .lane_bits(lane_bits[4*port +: 4]),
       .mark(mark[port]), .mark_pos(mark_pos[port]),
       .lane_locked(lane_locked[port]), .port_up(port_up[port]),
@@ -291,8 +312,10 @@ module diabase_fdx_top #(
   logic             host_rd_ack, host_rd_en, host_rd_bank;
   logic [1:0]       host_rd_port, host_rd_resp;
   logic [9:0]       host_rd_addr;
-  logic             reg_train_len_we, reg_hold_we, reg_hold, reg_coef_clear;
+  logic             reg_train_len_we, reg_hold_we, reg_hold, reg_coef_clear, reg_avg_shift_we;
   logic [4:0]       reg_train_len;
+  logic [2:0]       reg_avg_shift, status_avg_shift, status_restart;
+  logic [2:0][31:0] status_update_count;
   logic [2:0]       fft_out_valid;
   logic [2:0][9:0]  fft_out_k;
   logic [2:0][17:0] fft_out_i, fft_out_q;
@@ -305,16 +328,18 @@ module diabase_fdx_top #(
     assign core_x_q[port] = smp_x_q[port];
   end
 
-  fdx_core #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET)) u_core (
-    .clk(clk_core), .rst_n(rst_core_n), .por_n(por_core_n), .sample_phase,
+  fdx_core #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET), .START_HOLDOFF(START_HOLDOFF)) u_core (
+    .clk(clk_core), .rst_n(core_root_n), .por_n(por_core_n), .sample_phase,
     .smp_valid, .smp_index, .smp_symbol, .smp_train, .smp_m, .smp_port_valid,
     .smp_y_i(core_y_i), .smp_y_q(core_y_q), .smp_x_i(core_x_i), .smp_x_q(core_x_q),
     .tx_valid, .tx_first, .tx_symbol, .tx_z_i, .tx_z_q, .tx_hdr_valid, .tx_hdr,
     .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank,
     .host_rd_addr, .host_rd_data, .host_rd_ack,
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
+    .reg_avg_shift_we, .reg_avg_shift,
     .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
     .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
+    .status_avg_shift, .status_restart, .status_update_count,
     .fft_out_valid, .fft_out_k, .fft_out_i, .fft_out_q, .fft_out_tag
   );
 
@@ -335,6 +360,12 @@ module diabase_fdx_top #(
     assign link_tx_hdr_valid[port] = tx_hdr_valid[port];
     assign link_tx_hdr[port]       = tx_hdr[port];
   end
+
+  // REGISTER TARGET RESETS
+  // The rx and tx register targets and the input_up synchronizer take their
+  // own copies, which also stand for their domains in the testbench.
+  reset_copy u_rx_regs_copy (.clk(clk_rx), .rst_in_n(rx_root_n), .rst_out_n(rst_rx_n));
+  reset_copy u_tx_regs_copy (.clk(clk_tx), .rst_in_n(tx_root_n), .rst_out_n(rst_tx_n));
 
   sync_bits u_input_up_sync (.clk(clk_tx), .rst_n(rst_tx_n), .d(input_up), .q(input_up_tx));
 
@@ -370,13 +401,13 @@ module diabase_fdx_top #(
   end
 
   link_tx #(.RELEASE_DELAY(8250 - MARK_STAGES)) u_link_tx (
-    .clk_core, .rst_core_n,
+    .clk_core, .rst_core_n(rst_tx_core_n),
     .tx_valid(link_tx_valid), .tx_first(link_tx_first), .tx_symbol(link_tx_symbol),
     .tx_z_i(link_tx_z_i), .tx_z_q(link_tx_z_q),
     .tx_hdr_valid(link_tx_hdr_valid), .tx_hdr(link_tx_hdr),
     .fifo_overflow,
     .clk_rx, .rst_queue_n, .mark(mark_piped), .mark_pos(mark_pos_piped), .queue_overflow,
-    .clk_tx, .rst_tx_n, .input_up(input_up_tx),
+    .clk_tx, .rst_tx_n(tx_root_n), .input_up(input_up_tx),
     .tx_bits(tx_bits[0:5]), .tx_clk_bits(tx_bits[6]),
     .frame_abort, .frame_resync, .release_late,
     .fifo_overflow_clear, .queue_overflow_clear, .release_late_clear, .own_cadence
@@ -392,7 +423,7 @@ module diabase_fdx_top #(
   logic [31:0] trace_rd_data;
 
   trace #(.RECORDS(TRACE_RECORDS), .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)) u_trace (
-    .clk_core, .rst_core_n, .por_core_n, .sample_phase,
+    .clk_core, .rst_core_n(rst_trace_core_n), .por_core_n, .sample_phase,
     .smp_valid, .smp_index, .smp_symbol, .smp_port_valid,
     .smp_y_i(core_y_i), .smp_y_q(core_y_q), .smp_x_i(core_x_i), .smp_x_q(core_x_q),
     .bin_valid(fft_out_valid), .bin_k(fft_out_k), .bin_i(fft_out_i), .bin_q(fft_out_q), .bin_tag(fft_out_tag),
@@ -427,11 +458,13 @@ module diabase_fdx_top #(
     .clk_rx, .rst_rx_n,
     .lane_locked, .port_up, .rx_frame_error, .bridge_overflow,
     .overflow_clear, .queue_overflow_clear,
-    .clk_core, .rst_core_n,
+    .clk_core, .rst_core_n(rst_regs_core_n),
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
+    .reg_avg_shift_we, .reg_avg_shift,
     .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank, .host_rd_addr, .host_rd_data, .host_rd_ack,
     .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
     .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
+    .status_avg_shift, .status_restart, .status_update_count,
     .smp_port_valid, .bridge_error, .smp_symbol,
     .trace_reg_we, .trace_reg_addr, .trace_reg_wdata, .trace_reg_rdata, .trace_armed,
     .fifo_overflow_clear,

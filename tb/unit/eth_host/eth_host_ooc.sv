@@ -40,7 +40,7 @@ module eth_host_ooc #(
 
   logic        rx_valid, rx_last, rx_good;
   logic [7:0]  rx_data;
-  logic        tx_valid, tx_last, tx_ready, tx_busy;
+  logic        tx_valid, tx_last, tx_ready, tx_busy, tx_underrun;
   logic [7:0]  tx_data;
   logic        link_up;
   logic        frame_done, frame_arp, frame_request;
@@ -62,7 +62,7 @@ module eth_host_ooc #(
   eth_mac_core u_mac (
     .clk_eth, .rst_eth_n, .eth_rxc, .rst_eth_rx_n, .rxd_rise, .rxd_fall, .ctl_rise, .ctl_fall,
     .rx_valid, .rx_data, .rx_last, .rx_good, .tx_valid, .tx_data, .tx_last, .tx_ready, .tx_busy,
-    .out_byte, .out_en, .out_er
+    .tx_underrun, .out_byte, .out_en, .out_er
   );
 
   mdio_master u_mdio (
@@ -81,7 +81,7 @@ module eth_host_ooc #(
     .req_session, .req_sequence, .req_opcode, .req_count, .req_address, .req_data,
     .arp_send, .arp_mac, .arp_ip, .arp_sent,
     .response_send, .response_mac, .response_ip, .response_port, .response_base, .response_words,
-    .response_sent, .tx_busy, .store_write, .store_address, .store_data,
+    .response_sent, .tx_busy, .tx_underrun, .store_write, .store_address, .store_data,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_status, .bus_rdata,
     .rd_req, .rd_addr, .rd_count, .rd_ack, .rd_valid, .rd_data, .rd_pop,
     .trace_busy, .sdram_in_reset, .eth_status, .link_up, .soft_reset_req

@@ -18,7 +18,8 @@ module eth_mac (
   input  logic [7:0] tx_data,
   input  logic       tx_last,
   output logic       tx_ready,
-  output logic       tx_busy
+  output logic       tx_busy,
+  output logic       tx_underrun
 );
 
   assign eth_txc    = 1'b0;
@@ -42,10 +43,14 @@ module eth_mac (
   logic   valid_seen;
   logic   take;          // a byte is taken in this cycle
   int     underruns;
+  logic   gap_seen;
 
   assign valid_seen = tx_valid && !tb_eth_host.plant_tx_gap;
   assign take       = (state == DATA) && valid_seen;
   assign tx_busy    = (state != IDLE);
+
+  // The testbench can also report underruns of its own, without a frame.
+  assign tx_underrun = gap_seen || tb_eth_host.underrun_report;
 
   always_ff @(posedge clk_eth or negedge rst_eth_n) begin
     if (!rst_eth_n) begin
@@ -54,8 +59,10 @@ module eth_mac (
       length    <= 0;
       tx_ready  <= 1'b0;
       underruns <= 0;
+      gap_seen  <= 1'b0;
     end else begin
       tx_ready <= 1'b0;
+      gap_seen <= 1'b0;
       case (state)
         IDLE:
           if (tx_valid) begin
@@ -74,6 +81,7 @@ module eth_mac (
           if (!valid_seen) begin
             $display("ERROR [tx] %0t: tx_valid low inside a frame", $time);
             underruns <= underruns + 1;
+            gap_seen  <= 1'b1;
             state     <= GAP;
             index     <= 0;
           end else begin

@@ -31,7 +31,7 @@ fi
 # PLANTED FAULTS
 # Each plant spoils one input of one check, which must then report its kind.
 for entry in frame:frame status:response data:data replay:replay writes:writes dropped:data \
-             silence:unexpected arp:arp soft_reset:soft_reset tx:tx bus:bus trace:trace; do
+             underruns:data silence:unexpected arp:arp soft_reset:soft_reset tx:tx bus:bus trace:trace; do
   name=${entry%%:*} kind=${entry#*:}
   timeout 600 $out/obj/tb_eth_host +verilator+seed+1 +plant=$name > $out/plant_$name.log 2>&1 || true
   if grep -q "tb_eth_host: FAIL" $out/plant_$name.log && grep -q "ERROR \[$kind\]" $out/plant_$name.log; then

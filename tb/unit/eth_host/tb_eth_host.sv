@@ -68,6 +68,10 @@ module tb_eth_host;
   logic       mac_rx_good  = 1'b0;
   logic       phy_link     = 1'b1;
   logic       plant_tx_gap = 1'b0;
+  logic       underrun_report;
+  logic       underrun_hold = 1'b0;    // report an underrun in every clock
+  logic       underrun_at_clear = 1'b0;  // report one in the clock of a clear and one after it
+  logic       clear_last = 1'b0;
   logic       plant_bus_address = 1'b0;
   logic       plant_trace_pop = 1'b0;
   logic       rx_reset = 1'b0;
@@ -103,6 +107,11 @@ module tb_eth_host;
     .trace_busy, .sdram_in_reset,
     .eth_status (STATUS_VALUE), .soft_reset_req
   );
+
+  always @(posedge clk_eth) clear_last <= dut.u_request.counters_clear;
+
+  assign underrun_report = underrun_hold
+                           || (underrun_at_clear && (dut.u_request.counters_clear || clear_last));
 
   bus_standin u_bus (
     .clk (clk_eth), .rst_n (rst_tb_n),
@@ -517,6 +526,15 @@ module tb_eth_host;
   logic [15:0] sequence_number;
   options_t    o;
   words_t      words_id_status;
+  words_t      words_eth;
+
+  task automatic report_underruns(input int clocks);
+    @(posedge clk_eth);
+    underrun_hold <= 1'b1;
+    repeat (clocks) @(posedge clk_eth);
+    underrun_hold <= 1'b0;
+    @(posedge clk_eth);
+  endtask
 
   initial begin
     void'($value$plusargs("plant=%s", plant));
@@ -629,10 +647,12 @@ module tb_eth_host;
     transact(host_b, session_d, sequence_number++, WRITE, 1, 32'h404, 1, BAD_ADDRESS, none, "write ETH_DROPPED");
     transact(host_b, session_d, sequence_number++, WRITE, 1, 32'h20c, 1, BAD_ADDRESS, none, "write COEF_STATUS");
     transact(host_b, session_d, sequence_number++, READ, 4, 32'h210, 0, BAD_ADDRESS, none, "read into unused");
-    transact(host_b, session_d, sequence_number++, READ, 2, 32'h404, 0, BAD_ADDRESS, none, "read past ETH_DROPPED");
+    transact(host_b, session_d, sequence_number++, WRITE, 1, 32'h408, 1, BAD_ADDRESS, none, "write ETH_UNDERRUNS");
+    transact(host_b, session_d, sequence_number++, READ, 3, 32'h408, 0, BAD_ADDRESS, none, "read past ETH_CLEAR");
     transact(host_b, session_d, sequence_number++, READ, 1, 32'h1200_0000, 0, BAD_ADDRESS, none, "past the buffer");
     expect_writes(6, "bad addresses");
     transact(host_b, session_d, sequence_number++, READ, 1, 32'h008, 0, OK, one(32'h0), "read SOFT_RESET");
+    transact(host_b, session_d, sequence_number++, READ, 1, 32'h40c, 0, OK, one(32'h0), "read ETH_CLEAR");
     transact(host_b, session_d, sequence_number++, READ, 1, 32'h210, 0, OK, one(32'h0), "read COEF_CLEAR");
     transact(host_b, session_d, sequence_number++, READ, 3, 32'h204, 0, OK, bus_words(32'h204, 3), "three words");
 
@@ -796,6 +816,9 @@ module tb_eth_host;
           "soft_reset", "request bits of a write of 0x37");
     expect_writes(7, "soft reset");
 
+    repeat (2) report_underruns(1);
+    transact(host_b, session_d, sequence_number++, READ, 1, 32'h408, 0, OK, one(32'h2), "underruns before eth reset");
+
     eth_reset_frames = frames_sent;
     eth_reset_armed  = 1'b1;
     transact(host_b, session_d, sequence_number, WRITE, 1, 32'h008, 32'h8, OK, none, "eth soft reset");
@@ -807,7 +830,9 @@ module tb_eth_host;
     transact(host_b, session_d, sequence_number + 1, READ, 1, 32'h400, 0, STALE, none, "next after eth reset");
     check(soft_reset_pulses[3] == 1, "soft_reset", "a STALE duplicate requested the eth reset again");
     expected_dropped = 0;
-    transact(host_b, session_f, 0, READ, 2, 32'h400, 0, OK, two(32'h3, 32'h0), "new session after eth reset");
+    words_eth = two(32'h3, 32'h0);
+    words_eth.push_back(32'h0);
+    transact(host_b, session_f, 0, READ, 3, 32'h400, 0, OK, words_eth, "new session after eth reset");
 
     // An outside eth reset clears the store too. A retried write at 0 is
     // then executed again, as the documents state.
@@ -834,6 +859,33 @@ module tb_eth_host;
     repeat (10) @(posedge clk_eth);
     transact(host_b, session_g, 3, READ, 1, 32'h404, 0, OK, one(32'hffff), "ETH_DROPPED saturated");
 
+    // ETH_UNDERRUNS AND ETH_CLEAR
+    sequence_number = 4;
+    repeat (3) report_underruns(1);
+    words_eth = two(32'h3, 32'hffff);
+    words_eth.push_back(planted("underruns") ? 32'h4 : 32'h3);
+    words_eth.push_back(32'h0);
+    transact(host_b, session_g, sequence_number++, READ, 4, 32'h400, 0, OK, words_eth, "eth counters");
+    transact(host_b, session_g, sequence_number++, WRITE, 1, 32'h40c, 32'hffff_fffe, OK, none, "ETH_CLEAR of 0");
+    transact(host_b, session_g, sequence_number++, READ, 2, 32'h404, 0, OK, two(32'hffff, 32'h3), "kept by 0");
+    transact(host_b, session_g, sequence_number++, WRITE, 1, 32'h40c, 32'h1, OK, none, "ETH_CLEAR");
+    transact(host_b, session_g, sequence_number++, READ, 2, 32'h404, 0, OK, two(32'h0, 32'h0), "cleared");
+    report_underruns(65540);
+    transact(host_b, session_g, sequence_number++, READ, 1, 32'h408, 0, OK, one(32'hffff), "ETH_UNDERRUNS saturated");
+
+    // An underrun in the clock of the clear is lost, the next one counts.
+    underrun_at_clear = 1'b1;
+    transact(host_b, session_g, sequence_number++, WRITE, 1, 32'h40c, 32'h1, OK, none, "clear meets an underrun");
+    underrun_at_clear = 1'b0;
+    transact(host_b, session_g, sequence_number++, READ, 1, 32'h408, 0, OK, one(32'h1), "underrun after the clear");
+
+    // A replayed clear is not executed again.
+    transact(host_b, session_g, sequence_number, WRITE, 1, 32'h40c, 32'h1, OK, none, "clear before a replay");
+    report_underruns(2);
+    transact(host_b, session_g, sequence_number++, WRITE, 1, 32'h40c, 32'h1, OK, none, "clear replayed");
+    transact(host_b, session_g, sequence_number++, READ, 1, 32'h408, 0, OK, one(32'h2), "not cleared by the replay");
+    expect_writes(9, "eth clears");
+
     // BUS MONITOR PLANT
     if (planted("bus"))
       fork
@@ -845,7 +897,7 @@ module tb_eth_host;
           plant_bus_address <= 1'b0;
         end
       join_none
-    transact(host_b, session_g, 4, READ, 1, 32'h204, 0, OK, bus_words(32'h204, 1), "last read");
+    transact(host_b, session_g, sequence_number++, READ, 1, 32'h204, 0, OK, bus_words(32'h204, 1), "last read");
 
     // RESULT
     repeat (50) @(posedge clk_eth);

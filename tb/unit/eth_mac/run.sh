@@ -47,7 +47,7 @@ done
 # the message of the check it aims at.
 for entry in "fcs:FCS flipped: good 0" "data:rx data:" "short:rx short: good 0" "rx_er:rx RX_ER: good 0" \
              "tx_crc:tx frame 1: 64 bytes" "pad:expected 63" "gap:tx gap of 12" "underrun:ending in TX_ER" \
-             "mdio_write:MDIO writes" "poll:link_up"; do
+             "underrun_count:tx_underrun pulses" "mdio_write:MDIO writes" "poll:link_up"; do
   fault=${entry%%:*}
   message=${entry#*:}
   run "plant_$fault" +seed=1 +plant=$fault

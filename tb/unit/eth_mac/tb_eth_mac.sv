@@ -61,8 +61,20 @@ module tb_eth_mac;
   logic       tx_last = 1'b0;
   logic       tx_ready;
   logic       tx_busy;
+  logic       tx_underrun;
 
   eth_mac u_mac (.*);
+
+  // UNDERRUN PULSES
+  int underrun_pulses = 0;
+  int underrun_wide = 0;
+  logic underrun_last = 1'b0;
+
+  always @(posedge clk_eth) begin
+    if (tx_underrun && !underrun_last) underrun_pulses++;
+    if (tx_underrun && underrun_last) underrun_wide++;
+    underrun_last <= tx_underrun;
+  end
 
   logic eth_mdc;
   logic mdio_out;
@@ -668,8 +680,9 @@ module tb_eth_mac;
       repeat (4) rx_queue.push_back(direct_frame("good", 60 + $urandom_range(0, 200), 1'b1));
       wait_traffic(2000);
       checks++;
-      if (u_mac.u_core.tx_underruns != 8'd1)
-        fail($sformatf("%0d transmit underruns recorded, expected 1", u_mac.u_core.tx_underruns));
+      if (underrun_pulses != (plant == "underrun_count" ? 2 : 1) || underrun_wide != 0)
+        fail($sformatf("%0d tx_underrun pulses, %0d clocks longer than one, expected 1 pulse of one clock",
+                       underrun_pulses, underrun_wide));
 
       // RECEIVE RESET IN A FRAME
       frame = direct_frame("cut by rx reset", 400, 1'b0);

@@ -26,7 +26,7 @@ else
   echo "FAIL host_regs (log $out/run.log)"; grep -E 'ERROR|checks' $out/run.log | head -20; failed=1
 fi
 
-for group in reset readback wzero bad coef counters clear inreset first midreset view status soft; do
+for group in reset readback wzero avg bad coef counters clear inreset first midreset view status soft; do
   if timeout 600 $out/obj/tb_host_regs +break=$group > $out/break_$group.log 2>&1 \
      && grep -q '^PASSED' $out/break_$group.log; then
     echo "FAIL host_regs passed with a wrong expectation in group $group"; failed=1

@@ -41,8 +41,9 @@ module tb_host_regs;
   logic [3:0]  lane_locked [3];
   logic        port_up [3], rx_frame_error [3], bridge_overflow [3];
   logic        overflow_clear, queue_overflow_clear, fifo_overflow_clear, release_late_clear;
-  logic        reg_train_len_we, reg_hold_we, reg_hold, reg_coef_clear;
+  logic        reg_train_len_we, reg_hold_we, reg_hold, reg_coef_clear, reg_avg_shift_we;
   logic [4:0]  reg_train_len;
+  logic [2:0]  reg_avg_shift;
   logic        host_rd_en, host_rd_bank, host_rd_ack;
   logic [1:0]  host_rd_port, host_rd_resp;
   logic [9:0]  host_rd_addr;
@@ -53,6 +54,8 @@ module tb_host_regs;
   logic        status_denoiser_busy = 1'b0;
   logic [15:0] status_set_version;
   logic [4:0]  status_train_len;
+  logic [2:0]  status_avg_shift, status_restart;
+  logic [2:0][31:0] status_update_count;
   logic [2:0]  smp_port_valid = '0, bridge_error = '0;
   logic [15:0] smp_symbol = '0;
   logic        trace_reg_we;
@@ -66,20 +69,33 @@ module tb_host_regs;
   host_regs dut (.*);
 
   // COEF_CTRL
-  // The real control unit holds TRAIN_LEN, HOLD and the swap register.
+  // The real control unit holds TRAIN_LEN, HOLD, AVG_SHIFT, the swap register,
+  // the restart flags and the update counts. Without bins its counts stay at
+  // 0 and its flags at 1, so the sequence can put patterns in their place.
+  logic [2:0]       ctrl_restart;
+  logic [2:0][31:0] ctrl_update_count;
+  logic             status_pattern = 1'b0;
+  logic [2:0]       restart_pattern = '0;
+  logic [2:0][31:0] count_pattern = '0;
+
   /* verilator lint_off PINCONNECTEMPTY */
   coef_ctrl #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET)) u_coef_ctrl (
     .clk(clk_core), .rst_n(rst_core_n), .por_n(por_core_n),
     .bin_valid(1'b0), .bin_k(10'd0), .bin_tag(16'd0), .gap(1'b0),
     .acc_enable(), .acc_first(), .acc_m(), .acc_shift(), .acc_done(1'b0),
-    .denoiser_start(), .denoiser_reads_done(1'b0), .denoiser_set_done(1'b0),
+    .denoiser_start(), .denoiser_reads_done(1'b0), .denoiser_set_done(1'b0), .coef_store_busy(1'b0),
     .active_bank(status_active_bank), .set_version(status_set_version), .coef_valid(status_coef_valid),
-    .coef_wr_bank(),
+    .coef_wr_bank(), .port_shift(),
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
-    .train_len(status_train_len), .hold(status_hold), .train_state(status_train_state),
+    .reg_avg_shift_we, .reg_avg_shift,
+    .train_len(status_train_len), .hold(status_hold), .avg_shift(status_avg_shift),
+    .restart(ctrl_restart), .update_count(ctrl_update_count), .train_state(status_train_state),
     .shadow_state(status_shadow_state)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign status_restart      = status_pattern ? restart_pattern : ctrl_restart;
+  assign status_update_count = status_pattern ? count_pattern : ctrl_update_count;
 
   // CHECKS
   string break_group = "";
@@ -401,10 +417,14 @@ module tb_host_regs;
     read_ok("reset", 32'h200, 32'(TRAIN_LEN_RESET));
     read_ok("reset", 32'h204, 32'h0);
     read_ok("reset", 32'h208, 32'd128);
-    read_ok("reset", 32'h20C, 32'h0);
+    read_ok("reset", 32'h20C, 32'h0E00_0000);     // restart flags of all three ports
     read_ok("reset", 32'h210, 32'h0);
     read_ok("reset", 32'h214, 32'h0);
     read_ok("reset", 32'h218, 32'h0);
+    read_ok("reset", 32'h21C, 32'h0);
+    read_ok("reset", 32'h220, 32'h0);
+    read_ok("reset", 32'h224, 32'h0);
+    read_ok("reset", 32'h228, 32'h0);
     read_ok("reset", 32'h300, 32'h200);   // own cadence runs until marks arrive
     read_ok("reset", 32'h304, 32'h0);
     read_ok("reset", 32'h308, 32'h0);
@@ -446,7 +466,7 @@ module tb_host_regs;
     write_ok("readback", 32'h200, 32'd4);
     write_ok("readback", 32'h204, 32'h1);
     read_ok("readback", 32'h204, 32'h1);
-    read_ok("readback", 32'h20C, 32'h0010_0000);
+    read_ok("readback", 32'h20C, 32'h0E10_0000);
     write_ok("readback", 32'h504, 32'h3f);
     read_ok("readback", 32'h504, 32'h3f);
     write_ok("readback", 32'h508, 32'h31);
@@ -466,14 +486,52 @@ module tb_host_regs;
     read_ok("wzero", 32'h30C, 32'h0);
     read_ok("wzero", 32'h500, 32'h0);
 
-    // HOLD THROUGH A CORE RESET, TRAIN_LEN BACK TO ITS RESET VALUE
+    // AVERAGING REGISTERS
+    // AVG_SHIFT keeps three bits. The counts and restart flags come from
+    // patterns that differ from port to port, so that each shows at its own
+    // address and bit.
+    $display("%0t %s", $time, "averaging registers");
+    write_ok("avg", 32'h21C, 32'd5);
+    read_ok("avg", 32'h21C, 32'd5);
+    write_ok("avg", 32'h21C, 32'hffff_fffa);
+    read_ok("avg", 32'h21C, 32'd2);
+    write_ok("avg", 32'h21C, 32'd7);
+    read_ok("avg", 32'h21C, 32'd7);
+    status_pattern  = 1'b1;
+    count_pattern   = {32'h0000_0001, 32'hffff_ffff, 32'h89ab_cdef};
+    restart_pattern = 3'b001;
+    wait_eth(10);
+    read_ok("avg", 32'h220, 32'h89ab_cdef);
+    read_ok("avg", 32'h224, 32'hffff_ffff);
+    read_ok("avg", 32'h228, 32'h0000_0001);
+    read_ok("avg", 32'h20C, 32'h0210_0000);
+    restart_pattern = 3'b100;
+    wait_eth(10);
+    read_ok("avg", 32'h20C, 32'h0810_0000);
+    for (int p = 0; p < 3; p++) begin
+      expect_status("avg", 1'b1, 32'h220 + 4 * p, BAD_ADDRESS, 4);
+      read_ok("avg", 32'h220 + 4 * p, count_pattern[p]);
+    end
+    expect_status("avg", 1'b0, 32'h22C, BAD_ADDRESS, 4);
+    expect_status("avg", 1'b1, 32'h22C, BAD_ADDRESS, 4);
+    expect_status("avg", 1'b0, 32'h230, BAD_ADDRESS, 4);
+    expect_status("avg", 1'b0, 32'h2F8, BAD_ADDRESS, 4);
+    read_ok("avg", 32'h21C, 32'd7);
+    status_pattern = 1'b0;
+    wait_eth(10);
+
+    // HOLD, TRAIN_LEN AND AVG_SHIFT THROUGH A CORE RESET
+    // TRAIN_LEN is kept, since it resets at power-on only.
     $display("%0t %s", $time, "hold through");
+    write_ok("avg", 32'h21C, 32'd6);
     core_run = 1'b0;
     #1_000_000;
     core_run = 1'b1;
     while (!dut.domain_up[1]) @(negedge clk_eth);
     read_ok("readback", 32'h204, 32'h1);
-    read_ok("readback", 32'h200, 32'(TRAIN_LEN_RESET));
+    read_ok("readback", 32'h200, 32'd4);
+    read_ok("avg", 32'h21C, 32'd6);
+    read_ok("avg", 32'h20C, 32'h0E10_0000);
     write_ok("readback", 32'h204, 32'h0);
     read_ok("readback", 32'h204, 32'h0);
 
@@ -485,7 +543,7 @@ module tb_host_regs;
     foreach (bad_writes[i])
       expect_status("bad", 1'b1, bad_writes[i], BAD_ADDRESS, 4);
     expect_eq("bad", "no trace write from a bad address", 32'(trace_writes - count_before), 32'd0);
-    read_ok("bad", 32'h200, 32'(TRAIN_LEN_RESET));
+    read_ok("bad", 32'h200, 32'd4);
     read_ok("bad", 32'h204, 32'h0);
 
     // COEFFICIENT READBACK
@@ -571,7 +629,7 @@ module tb_host_regs;
     write_ok("clear", 32'h210, 32'h1);
     wait_eth(8);
     expect_eq("clear", "one COEF_CLEAR strobe", 32'(coef_clears - count_before), 32'd1);
-    read_ok("clear", 32'h20C, 32'h0);
+    read_ok("clear", 32'h20C, 32'h0E00_0000);
 
     // IN_RESET
     $display("%0t %s", $time, "in_reset");
@@ -759,9 +817,12 @@ module tb_host_regs;
     join_none
   endtask
 
+  // The eth page (0x000 to 0x008, 0x400 to 0x40C) is served by eth_request and
+  // never reaches this bus, so host_regs answers it BAD_ADDRESS.
   logic [31:0] bad_reads [] = '{
     32'h0000_0000, 32'h0000_0004, 32'h0000_0008, 32'h0000_0114, 32'h0000_0120, 32'h0000_01FC,
-    32'h0000_021C, 32'h0000_02FC, 32'h0000_0310, 32'h0000_03FC, 32'h0000_0400, 32'h0000_0404,
+    32'h0000_022C, 32'h0000_02FC, 32'h0000_0310, 32'h0000_03FC, 32'h0000_0400, 32'h0000_0404,
+    32'h0000_0408, 32'h0000_040C,
     32'h0000_0520, 32'h0000_05FC, 32'h0000_0600, 32'h0000_1100, 32'h0000_0102, 32'h0000_0201,
     32'h0003_0000, 32'h0010_0000 + (32'd3 << 16), 32'h0010_0000 + (32'd3 << 14),
     32'h0010_0000 + (32'd3 << 16) + (32'd3 << 14), 32'h000F_FFFC, 32'h0014_0000, 32'h0020_0000,

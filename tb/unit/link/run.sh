@@ -7,7 +7,7 @@ PYTHON=${PYTHON:-python3}
 mkdir -p "$OUT"
 cd "$ROOT"
 
-COMMON=("$ROOT"/rtl/common/{reset_sync,sync_bits,mem_dp,mem_dp_2clk,async_fifo}.sv "$ROOT"/rtl/link/link_code_pkg.sv)
+COMMON=("$ROOT"/rtl/common/{reset_sync,reset_copy,sync_bits,mem_dp,mem_dp_2clk,async_fifo}.sv "$ROOT"/rtl/link/link_code_pkg.sv)
 RX=("$ROOT"/rtl/link/{link_rx_lane,link_rx,port_aligner}.sv "$ROOT"/tb/unit/link/tb_link_rx.sv)
 TX=("$ROOT"/rtl/link/{link_tx_release,link_tx_serializer,link_tx_port,link_tx}.sv "$ROOT"/tb/unit/link/tb_link_tx.sv)
 SERIALIZER=("$ROOT"/rtl/link/{link_code_pkg,link_tx_serializer}.sv "$ROOT"/tb/unit/link/tb_link_tx_serializer.sv)
