@@ -24,6 +24,10 @@ def load(name):
     config.setdefault("clocks", {})
     config.setdefault("train_len_writes", [])
     config.setdefault("held", [])
+    config.setdefault("avg_shift", 0)
+    config.setdefault("avg_shift_writes", [])
+    config.setdefault("restarts", [])
+    config.setdefault("coef_clears", [])
     config["name"] = name
     return config
 
@@ -47,6 +51,16 @@ def train_len_per_symbol(config, count):
         for s in range(write["symbol"], count):
             lens[s] = write["value"]
     return lens
+
+
+def avg_shift_per_symbol(config, count):
+    """AVG_SHIFT in force after the tag of each symbol. A write listed at symbol s
+    applies to every denoiser start after that tag."""
+    shifts = [config["avg_shift"]] * count
+    for write in sorted(config["avg_shift_writes"], key=lambda item: item["symbol"]):
+        for s in range(write["symbol"], count):
+            shifts[s] = write["value"]
+    return shifts
 
 
 def running_masks(config, count):
@@ -119,6 +133,50 @@ def encode_lanes(config, words, schedule):
 
 # CASE FILES
 
+def run_case(config):
+    """Board stream and model result of a case, over the checked and tail symbols."""
+    sent = config["symbols"] + config["tail_symbols"]
+    schedule = training_schedule(config, sent)
+    running = running_masks(config, sent)
+    board = [(0, 0)] + schedule + [(0, 0)]
+    stream = channel.make_stream(config["seed"], config["channel_set"], board)
+
+    model = Subsystem(train_len_per_symbol(config, sent), avg_shift_per_symbol(config, sent))
+    held = {item["version"]: item["until_symbol"] for item in config["held"]}
+    restarts = [item["symbol"] for item in config["restarts"]]
+    clears = [item["symbol"] for item in config["coef_clears"]]
+    result = model.run(schedule, stream["y"][1:sent + 1], stream["tones"][1:sent + 1], running, held,
+                       restarts, clears)
+    return schedule, running, stream, result
+
+
+def write_expected(path, result, count):
+    with open(path, "w") as text:
+        for s in range(count):
+            for p, per_set in result["outputs"][s].items():
+                for version, value in per_set.items():
+                    if value is None:
+                        continue
+                    zi, zq = value
+                    text.write("".join(f"{s} {p} {version} {k} {a} {b}\n"
+                                       for k, (a, b) in enumerate(zip(zi.tolist(), zq.tolist()))))
+
+
+def write_counts(path, result, count):
+    """Shifts and counts after the swap of each set, then the restart flags and
+    counts during the last checked symbol, - where unknown."""
+    def field(value):
+        return "-" if value is None else str(value)
+
+    with open(path, "w") as text:
+        for entry in result["sets"]:
+            text.write(f"{entry['version']} " + " ".join(field(value) for value in entry["shifts"] + entry["counts"])
+                       + "\n")
+        state = result["states"][count - 1]
+        text.write(f"restart {count - 1} " + " ".join(field(value) for value in state["flags"] + state["counts"])
+                   + "\n")
+
+
 def write_case(config, out):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
@@ -126,15 +184,7 @@ def write_case(config, out):
     sent = count + config["tail_symbols"]
     if not 0 < config["lead_samples"] < SYMBOL:
         raise SystemExit("lead_samples must lie within one symbol")
-
-    schedule = training_schedule(config, sent)
-    running = running_masks(config, sent)
-    board = [(0, 0)] + schedule + [(0, 0)]
-    stream = channel.make_stream(config["seed"], config["channel_set"], board)
-
-    model = Subsystem(train_len_per_symbol(config, sent))
-    held = {item["version"]: item["until_symbol"] for item in config["held"]}
-    result = model.run(schedule, stream["y"][1:sent + 1], stream["tones"][1:sent + 1], running, held)
+    schedule, running, stream, result = run_case(config)
 
     words = lane_streams(config, stream, sent)
     codes = encode_lanes(config, words, schedule)
@@ -147,20 +197,14 @@ def write_case(config, out):
             train, m = schedule[s]
             text.write(f"{s} {char_of_sample(first)} {char_of_sample(first + SYMBOL - 1) + 1} {train} {m}\n")
 
-    with open(out / "expected.txt", "w") as text:
-        for s in range(count):
-            for p, per_set in result["outputs"][s].items():
-                for version, value in per_set.items():
-                    if value is None:
-                        continue
-                    zi, zq = value
-                    text.write("".join(f"{s} {p} {version} {k} {a} {b}\n"
-                                       for k, (a, b) in enumerate(zip(zi.tolist(), zq.tolist()))))
+    write_expected(out / "expected.txt", result, count)
 
     with open(out / "sets.txt", "w") as text:
         for entry in result["sets"]:
             text.write(f"{entry['version']} {entry['first']} {entry['last']} "
                        f"{entry['earliest']} {entry['latest']}\n")
+
+    write_counts(out / "counts.txt", result, count)
 
     if "host" in config:
         host_data.write_coefficients(out / "coefficients.txt", result["sets"])
@@ -189,6 +233,14 @@ def write_case(config, out):
         lines.append(("train_len_write", f"{write['symbol']} {write['value']}"))
     for item in config["held"]:
         lines.append(("held", f"{item['version']} {item['until_symbol']}"))
+    if config["avg_shift"]:
+        lines.append(("avg_shift", config["avg_shift"]))
+    for write in config["avg_shift_writes"]:
+        lines.append(("avg_shift_write", f"{write['symbol']} {write['value']}"))
+    for item in config["restarts"]:
+        lines.append(("restart", item["symbol"]))
+    for item in config["coef_clears"]:
+        lines.append(("coef_clear", item["symbol"]))
     for down in config["ports_down"]:
         lines.append(("port_down", f"{down['port']} {down['first']} {down['last']}"))
     for event in config["events"]:

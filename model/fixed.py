@@ -184,6 +184,25 @@ def cancel(Y, C, X, present):
     return sat16(rnd(acc_re, 16)), sat16(rnd(acc_im, 16))
 
 
+def average(active, new, shift):
+    """One component of W = A + rnd(N - A, s). With s = 0 the result is N and A is
+    never read, so active may be None."""
+    if not 0 <= shift <= 7:
+        raise ValueError("averaging shift must be 0 to 7")
+    new = np.asarray(new, dtype=np.int64)
+    check_width(new, 18, "new coefficient")
+    if shift == 0:
+        return new.copy()
+    active = np.asarray(active, dtype=np.int64)
+    check_width(active, 18, "active coefficient")
+
+    # N - A takes 19 bits and the rounding sum 20, so nothing here saturates.
+    result = active + rnd(new - active, shift)
+    if np.any(result < np.minimum(active, new)) or np.any(result > np.maximum(active, new)):
+        raise AssertionError("averaged coefficient outside [A, N]")
+    return result
+
+
 # TRAINING PILOT
 
 def pilot(m):

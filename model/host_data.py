@@ -2,6 +2,7 @@ import numpy as np
 
 from model import fixed
 from model.fixed import POINTS, PREFIX, SYMBOL
+from model.subsystem import find_set
 
 COEF_WORDS = 2 * POINTS                  # I and Q word per tone
 SAMPLE_WORDS = SYMBOL
@@ -57,7 +58,8 @@ def tone_words(z_re, z_im):
 # CASE FILES
 
 def write_coefficients(path, sets):
-    """One line per set, port and source: v p q and the 2,048 readback words."""
+    """One line per set, port and source: v p q and the 2,048 readback words of the
+    stored (averaged) set."""
     with open(path, "w") as text:
         for entry in sets:
             c_re, c_im = entry["coef"]
@@ -89,7 +91,7 @@ def record_lines(s, p, y, tones, bins, sets, versions, mask):
             z_re, z_im = fixed.cancel((y_re, y_im), (np.zeros((3, POINTS), np.int64),) * 2,
                                       (tones[0], tones[1]), [False] * 3)
         else:
-            c_re, c_im = sets[version - 1]["coef"]
+            c_re, c_im = find_set(sets, s, version)["coef"]
             z_re, z_im = fixed.cancel((y_re, y_im), (c_re[p], c_im[p]), (tones[0], tones[1]), present)
         lines.append((s, p, "tone", 0, version, tone_words(z_re, z_im)))
     return lines

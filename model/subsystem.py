@@ -33,6 +33,18 @@ BUSY_CERTAIN = 4
 FREE_CERTAIN = 10
 
 
+COUNT_LIMIT = (1 << 32) - 1
+
+# EVENT ORDER
+# Gap g lies between the tags of symbols g - 1 and g. Core restarts, COEF_CLEAR,
+# denoiser starts and swaps fall in gaps, a port restart at tone 0 of its symbol.
+# The model puts them on one axis, gap g at 2g and the tag of symbol s at 2s + 1.
+# Two events in the same gap have no single order. Nor have a swap in gap s and
+# the tag of s, because a swap requested in the last clock of the gap takes the
+# flags after coef_ctrl has seen that tag. A denoiser start that waits for a swap
+# comes two clocks after it, so it can follow the tag as well.
+
+
 class ScheduleError(Exception):
     pass
 
@@ -49,29 +61,118 @@ def train_lens(train_len, count):
     return lens
 
 
-def run_training(schedule, running, train_len):
-    """The training state machine of the coefficient controller at symbol level.
+def avg_shifts(avg_shift, count):
+    """AVG_SHIFT per symbol from one value or a list with one value a symbol."""
+    shifts = [avg_shift] * count if isinstance(avg_shift, int) else list(avg_shift)
+    if len(shifts) < count or any(value not in range(8) for value in shifts):
+        raise ValueError("AVG_SHIFT must be 0 to 7 for every symbol")
+    return shifts
+
+
+def port_shift(count, avg_shift):
+    """min(S, floor(log2(n + 1))), by comparing n with 2^k - 1 as the RTL does."""
+    return min(avg_shift, sum(count >= (1 << k) - 1 for k in range(1, 8)))
+
+
+# TRAINING AND HANDOVER
+
+def assign_version(record, version, held, held_versions):
+    if version in held:
+        if version in held_versions:
+            raise ScheduleError(f"HOLD names version {version}, which two sets carry")
+        held_versions.add(version)
+        # A held set swaps at the first gap after HOLD clears.
+        record["latest"] = max(record["latest"], held[version] + 2)
+    record["version"] = version
+    return version + 1
+
+
+def control(schedule, running, train_len, restarts=(), clears=(), held=None):
+    """The training state machine, shadow handover and version register of the
+    coefficient controller at symbol level.
 
     schedule holds (train, m) per symbol and running the port-running mask per
     symbol. train_len is M, or a list of the TRAIN_LEN value at each symbol, of
-    which a run keeps the one at its opening symbol. Returns the completed runs
-    as (first_symbol, last_symbol) and the discarded runs as (first_symbol,
-    symbol_that_broke_it)."""
+    which a run keeps the one at its opening symbol. restarts and clears are the
+    gaps of core restarts and COEF_CLEAR writes, held maps a set version to the
+    last symbol that HOLD may keep it from the subtractor.
+
+    Returns the completed runs as (first_symbol, last_symbol), the discarded runs
+    as (first_symbol, symbol_that_broke_it) and a record per completed run with
+    its denoiser start gaps, use window, version, the COEF_CLEAR that follows its
+    swap and whether a core restart lost it."""
     lens = train_lens(train_len, len(schedule))
-    runs, discarded = [], []
+    restarts, clears, held = set(restarts), set(clears), held or {}
+    if any(not 0 <= g < len(schedule) for g in restarts | clears):
+        raise ValueError("core restarts and COEF_CLEAR must fall between symbols of the schedule")
+    runs, discarded, records = [], [], []
+    held_versions = set()
     state = "free"
     first = expected = None
-    last_end = None
+    last = None               # record of the last completed run
+    pending = None            # its set, while the swap may still be ahead
+    version = 1
 
     for s, ((train, m), mask) in enumerate(zip(schedule, running)):
+        # GAP BEFORE SYMBOL s
+        if pending and s > pending["latest"]:
+            pending = None
+        if pending and s == pending["earliest"]:
+            version = assign_version(pending, version, held, held_versions)
+
+        if s in restarts or s in clears:
+            kind = "COEF_CLEAR" if s in clears else "core restart"
+            if last and last["latch"][0] <= s <= last["latch"][1]:
+                raise ScheduleError(f"{kind} at gap {s} may come before or after the denoiser start "
+                                    f"of the run ending at symbol {last['last']}")
+            # While HOLD keeps a set from the swap, a core restart drops it for certain.
+            dropped_under_hold = (kind == "core restart" and pending is not None
+                                  and pending["version"] in held and s <= held[pending["version"]])
+            if pending and s >= pending["earliest"] and not dropped_under_hold:
+                raise ScheduleError(f"{kind} at gap {s} falls inside the swap window of the set "
+                                    f"from the run ending at symbol {pending['last']}")
+
+        if s in clears:
+            version = 1
+            swapped = [record for record in records if not record["lost"] and record["latest"] < s]
+            if swapped and swapped[-1]["clear"] is None:
+                swapped[-1]["clear"] = s
+
+        if s in restarts:
+            if state == "run":
+                discarded.append((first, s))
+            if pending:
+                pending["lost"] = True
+                # A set dropped after its version was given hands the version on.
+                if pending["version"] is not None:
+                    version = pending["version"]
+                    held_versions.discard(version)
+                    pending["version"] = None
+                pending = None
+            # The core reset also frees the correlators.
+            state = "free"
+
+        # TAG OF SYMBOL s
+        if last and last["waits"] and last["latch"][0] <= s <= last["latch"][1] and not all_running(mask):
+            raise ScheduleError(f"port restart at symbol {s} may come before or after the denoiser "
+                                f"start of the run ending at symbol {last['last']}")
+
         if state == "run":
             if train and m == expected and all_running(mask):
                 if m == lens[first] - 1:
-                    if runs and s + 1 < runs[-1][1] + LATEST_USE:
+                    if pending and s + 1 < pending["last"] + LATEST_USE:
                         raise ScheduleError(f"run ending at symbol {s} may find the previous set "
                                             "not yet swapped, so the denoiser start has no single time")
+                    # A start that waits for the previous swap follows it.
+                    waits = bool(pending) and pending["latest"] >= s + 1
+                    latch = (s + 1, pending["latest"] if waits else s + 1)
+                    last = {"first": first, "last": s, "latch": latch, "waits": waits,
+                            "earliest": latch[0] - 1 + EARLIEST_USE,
+                            "latest": latch[1] - 1 + LATEST_USE,
+                            "version": None, "clear": None, "lost": False}
+                    records.append(last)
                     runs.append((first, s))
-                    last_end = s
+                    pending = last
                     state = "busy"
                 else:
                     expected += 1
@@ -82,47 +183,156 @@ def run_training(schedule, running, train_len):
         if not (train and m == 0 and all_running(mask)):
             continue
         if state == "busy":
-            gap = s - last_end
+            gap = s - (last["latch"][0] - 1)
             if gap <= BUSY_CERTAIN:
                 continue
-            if gap < FREE_CERTAIN:
+            if s - (last["latch"][1] - 1) < FREE_CERTAIN:
                 raise ScheduleError(f"run start at symbol {s} is {gap} symbols after the last "
                                     "run ended, so the correlators may or may not be free")
         state = "run"
         first, expected = s, 1
-    return runs, discarded
+
+    if pending and pending["version"] is None:
+        assign_version(pending, version, held, held_versions)
+    return {"runs": runs, "discarded": discarded, "records": records}
 
 
-def set_window(last_symbol):
-    return last_symbol + EARLIEST_USE, last_symbol + LATEST_USE
+def run_training(schedule, running, train_len):
+    """Completed and discarded runs of the training state machine."""
+    flow = control(schedule, running, train_len)
+    return flow["runs"], flow["discarded"]
+
+
+# RESTART FLAGS AND UPDATE COUNTS
+
+def track_counts(records, running, restarts, clears, shifts):
+    """Restart flags and update counts through the schedule in event order.
+
+    Each record gains its AVG_SHIFT, latched flags and port shifts, and the counts
+    after its swap, with None for a port whose restart may fall before or after
+    the swap. Returns the flags and counts in the middle of every symbol, None
+    where they have no single value."""
+    count = len(running)
+    events = []
+    for s, mask in enumerate(running):
+        if not all_running(mask):
+            events.append((2 * s + 1, "restart", ~mask & 0b111))
+        events.append((2 * s + 1.5, "probe", s))
+    events += [(2 * g, "restart", 0b111) for g in restarts]
+    events += [(2 * g, "clear", 0b111) for g in clears]
+    for record in records:
+        low, high = record["latch"]
+        values = {shifts[min(s, count - 1)] for s in range(low - 1, high + record["waits"])}
+        if len(values) > 1:
+            raise ScheduleError(f"AVG_SHIFT changes while the run ending at symbol {record['last']} "
+                                "waits for its denoiser start")
+        record["avg_shift"] = values.pop()
+        events.append((2 * high + (1.4 if record["waits"] else 0.75), "latch", record))
+        if not record["lost"]:
+            events.append((2 * record["latest"] + 1.25, "swap", record))
+    events.sort(key=lambda event: event[0])
+
+    unsure_flags, unsure_counts = [False] * count, [False] * count
+    for record in records:
+        for s in range(record["latch"][0], min(record["latch"][1], count)):
+            unsure_flags[s] = True
+        for s in range(record["earliest"], min(record["latest"], count)):
+            unsure_counts[s] = unsure_counts[s] or not record["lost"]
+
+    flags, counts = [1, 1, 1], [0, 0, 0]
+    since = [[], [], []]            # restart times since the last latch
+    states = [None] * count
+    for time, kind, item in events:
+        if kind in ("restart", "clear"):
+            for p in range(3):
+                if item >> p & 1:
+                    flags[p] = 1
+                    since[p].append(time)
+            if kind == "clear":
+                counts = [0, 0, 0]
+
+        elif kind == "latch":
+            if any(counts[p] is None and not flags[p] for p in range(3)):
+                raise AssertionError("unknown count reached a latch without a restart")
+            item["latched"] = tuple(flags)
+            item["shifts"] = tuple(0 if flags[p] else port_shift(counts[p], item["avg_shift"])
+                                   for p in range(3))
+            flags, since = [0, 0, 0], [[], [], []]
+
+        elif kind == "swap":
+            start = 2 * item["earliest"]
+            for p in range(3):
+                if any(t < start for t in since[p]):
+                    counts[p] = 0
+                elif since[p]:
+                    counts[p] = None
+                elif item["latched"][p]:
+                    counts[p] = 1
+                elif counts[p] is not None:
+                    counts[p] = min(counts[p] + 1, COUNT_LIMIT)
+            item["counts"] = tuple(counts)
+
+        else:
+            states[item] = {"flags": (None,) * 3 if unsure_flags[item] else tuple(flags),
+                            "counts": (None,) * 3 if unsure_counts[item] else tuple(counts)}
+    return states
+
+
+def average_set(active, new, shifts):
+    """The new responses of port p averaged into the active ones with shift s_p."""
+    re, im = np.empty_like(new[0]), np.empty_like(new[1])
+    for p in range(3):
+        if shifts[p] and active is None:
+            raise AssertionError("averaging without an active set")
+        old_re, old_im = (None, None) if active is None else (active[0][p], active[1][p])
+        re[p] = fixed.average(old_re, new[0][p], shifts[p])
+        im[p] = fixed.average(old_im, new[1][p], shifts[p])
+    return re, im
+
+
+def find_set(sets, s, version):
+    """The set that carries version at symbol s. Versions repeat after COEF_CLEAR."""
+    found = [entry for entry in sets if entry["version"] == version and entry["earliest"] <= s]
+    return found[-1]
 
 
 class Subsystem:
     """Symbol-level model of the core: receive FFTs, correlators, denoiser,
-    set handover and subtractors."""
+    averaging, set handover and subtractors."""
 
-    def __init__(self, train_len=16):
+    def __init__(self, train_len=16, avg_shift=0):
         if isinstance(train_len, int) and train_len not in (4, 8, 16):
             raise ValueError("TRAIN_LEN must be 4, 8 or 16")
+        if isinstance(avg_shift, int) and avg_shift not in range(8):
+            raise ValueError("AVG_SHIFT must be 0 to 7")
         self.train_len = train_len
+        self.avg_shift = avg_shift
 
-    def run(self, schedule, y, tones, running, held=None):
+    def run(self, schedule, y, tones, running, held=None, restarts=(), clears=()):
         """schedule: (train, m) per symbol; y: complex 16-bit samples (symbols, 3, 1152);
         tones: X (symbols, 2, 3, 1024); running: port mask per symbol; held maps a
-        set version to the last symbol that HOLD may keep it from the subtractor.
+        set version to the last symbol that HOLD may keep it from the subtractor;
+        restarts and clears are the gaps of core restarts and COEF_CLEAR writes, gap
+        g lying between the tags of symbols g - 1 and g.
 
-        Returns bins, sets (with coefficients and use window) and the outputs
-        per symbol: outputs[s][p] maps a set version to (zi, zq), and the key 0
-        stands for the NO_COEF idle frame."""
+        Returns bins, sets (with coefficients, shifts, counts and use window) and
+        the outputs per symbol: outputs[s][p] maps a set version to (zi, zq), and
+        the key 0 stands for the NO_COEF idle frame."""
         count = len(schedule)
         y_re = np.real(y).astype(np.int64)
         y_im = np.imag(y).astype(np.int64)
         bins = fixed.fft_rx(y_re[..., PREFIX:], y_im[..., PREFIX:])
 
         lens = train_lens(self.train_len, count)
-        runs, discarded = run_training(schedule, running, lens)
+        shifts = avg_shifts(self.avg_shift, count)
+        flow = control(schedule, running, lens, restarts, clears, held)
+        states = track_counts(flow["records"], running, restarts, clears, shifts)
+
         sets = []
-        for first, last in runs:
+        for record in flow["records"]:
+            if record["lost"]:
+                continue
+            first, last = record["first"], record["last"]
             train_len = lens[first]
             acc_re = np.zeros((3, 3, POINTS), dtype=np.int64)
             acc_im = np.zeros((3, 3, POINTS), dtype=np.int64)
@@ -133,14 +343,17 @@ class Subsystem:
                         (bins[0][s, p], bins[1][s, p]),
                         (tones[s, 0, 0], tones[s, 1, 0]), m, train_len,
                         (acc_re[p], acc_im[p]))
-            coef = fixed.denoise((acc_re.reshape(9, POINTS), acc_im.reshape(9, POINTS)))
-            earliest, latest = set_window(last)
-            # A held set swaps at the first gap after HOLD clears.
-            latest = max(latest, (held or {}).get(len(sets) + 1, -1) + 2)
-            sets.append({"version": len(sets) + 1, "first": first, "last": last, "train_len": train_len,
-                         "earliest": earliest, "latest": latest,
-                         "acc": (acc_re, acc_im),
-                         "coef": (coef[0].reshape(3, 3, POINTS), coef[1].reshape(3, 3, POINTS))})
+            new = fixed.denoise((acc_re.reshape(9, POINTS), acc_im.reshape(9, POINTS)))
+            new = (new[0].reshape(3, 3, POINTS), new[1].reshape(3, 3, POINTS))
+
+            # The active bank at the denoiser start holds the previous set.
+            active = sets[-1]["coef"] if sets else None
+            sets.append({"version": record["version"], "first": first, "last": last, "train_len": train_len,
+                         "earliest": record["earliest"], "latest": record["latest"], "clear": record["clear"],
+                         "acc": (acc_re, acc_im), "new": new,
+                         "avg_shift": record["avg_shift"], "latched": record["latched"],
+                         "shifts": record["shifts"], "counts": record["counts"],
+                         "coef": average_set(active, new, record["shifts"])})
 
         outputs = []
         for s in range(count):
@@ -156,22 +369,29 @@ class Subsystem:
                     if version == 0:
                         per_port[p][0] = None
                         continue
-                    coef = sets[version - 1]["coef"]
+                    coef = find_set(sets, s, version)["coef"]
                     per_port[p][version] = fixed.cancel(
                         (bins[0][s, p], bins[1][s, p]),
                         (coef[0][p], coef[1][p]),
                         (tones[s, 0], tones[s, 1]), present)
             outputs.append(per_port)
-        return {"bins": bins, "runs": runs, "discarded": discarded, "sets": sets, "outputs": outputs}
+        lost = [(record["first"], record["last"]) for record in flow["records"] if record["lost"]]
+        return {"bins": bins, "runs": flow["runs"], "discarded": flow["discarded"], "lost": lost,
+                "sets": sets, "states": states, "outputs": outputs}
 
     @staticmethod
     def candidates(s, sets):
-        """Set versions that may be active at the subtractor for symbol s."""
-        versions = []
+        """Set versions that may be active at the subtractor for symbol s, 0 for none."""
+        versions = set()
         if not sets or s <= sets[0]["latest"]:
-            versions.append(0)
+            versions.add(0)
         for index, entry in enumerate(sets):
             later = sets[index + 1] if index + 1 < len(sets) else None
-            if s >= entry["earliest"] and (later is None or s <= later["latest"]):
-                versions.append(entry["version"])
-        return versions
+            if later is not None and s > later["latest"]:
+                continue
+            clear = entry.get("clear")
+            if clear is not None and s >= clear:
+                versions.add(0)
+            elif s >= entry["earliest"]:
+                versions.add(entry["version"])
+        return sorted(versions)

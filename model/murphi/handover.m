@@ -6,15 +6,38 @@ const
   TRAIN_ANY_PORTS: false;     -- run starts and completes with a port down
   HOLD_IN_RESET: false;       -- core reset clears HOLD
   SHORT_GAP: false;           -- gap falls one clock before the tone 0 latch
+  EARLY_SET_DONE: false;      -- READY on the denoiser's set_done, stores still in flight
+  LATCH_CLEAR_WINS: false;    -- the latch clears a restart flag set in the same clock
+
+-- CONFIGURATION
+-- The host readback together with the restart and count rules is far too
+-- large for the time allowed, so the file is run twice. As given, the host
+-- reads the banks and every set is taken whole. With COUNT_RUN set, the
+-- restart flags and update counts are kept, COEF_CLEAR can come in any clock
+-- while the core runs, HOLD is written at random and nothing reads the banks.
+const
+  COUNT_RUN: false;
 
 -- SIZES
 -- Two ports with one source each are the smallest case in which a set can
 -- be split between ports. A two-symbol run lets a port drop inside a run.
+-- With three store stages the last store lands one clock after the swap that
+-- a set_done without the wait would allow, as in the averaging pipeline. The
+-- host run keeps one stage. While set_done waits for the stores, a deeper
+-- pipeline only moves READY later, and the write timing is free anyway.
+-- In the count run only port 0 drops. A drop of port 1 would act on the run
+-- in the same way, and port 1 keeps averaging while port 0 restarts.
+-- AVG_SHIFT is fixed and nonzero, so the model keeps only whether s_p is 0.
+-- Counts saturate at 2, which still separates the swap rules "1" and "n + 1".
+-- The version and valid clear of COEF_CLEAR (as in release 1.0) is left out,
+-- so the version also names the set that a word belongs to.
 const
   NPORT: 2;
   NSRC: 1;
   TRAIN_LEN: 2;
   NVERSION: 4;
+  NSTAGE: COUNT_RUN ? 3 : 1;
+  COUNT_MAX: 2;
 
 type
   port_t: 0..NPORT-1;
@@ -24,6 +47,12 @@ type
   tag_t: 0..NVERSION;          -- NVERSION marks a response being written
   count_t: 0..TRAIN_LEN-1;
   resp_t: 0..NPORT*NSRC-1;
+  stage_t: 0..NSTAGE-1;
+  update_t: 0..COUNT_MAX;
+
+  store_t: record
+    resp: resp_t;                -- undefined where no store is in flight
+  end;
 
   phase_t: enum { IDLE, GAP1, GAP2, GAP3, TONE0, TONE1, TONE2 };
   shadow_t: enum { EMPTY, WRITING, READY };
@@ -41,6 +70,10 @@ var
   sub_valid: boolean;
   symbol_down: boolean;                  -- a port was down during this symbol
 
+  -- STORE PIPELINE (async reset, in the cancellers)
+  store: array [stage_t] of store_t;
+  store_bank: bank_t;                    -- port B read bank, latched at the start
+
   -- SWAP REGISTER AND SHADOW STATE (outside the async reset)
   active: array [port_t] of bank_t;
   version: version_t;
@@ -49,12 +82,18 @@ var
   swap_request: array [port_t] of boolean;
   hold: boolean;
 
+  -- RESTART FLAGS AND UPDATE COUNTS (outside the async reset)
+  restart: array [port_t] of boolean;
+  update_count: array [port_t] of update_t;
+  latched_restart: array [port_t] of boolean;
+  merge: array [port_t] of boolean;      -- s_p > 0 for the set being built
+
   -- TRAINING RUN AND DENOISER (async reset)
   run: run_t;
   run_count: count_t;
+  set_done_seen: boolean;                -- waits for the stores to drain
   den: denoise_t;
   den_resp: resp_t;
-  den_torn: boolean;
 
   -- COEFFICIENT BANKS
   coef: array [port_t] of array [bank_t] of array [src_t] of tag_t;
@@ -84,6 +123,11 @@ var
   set_taint: boolean;
   swap_due: boolean;
   just_swapped: boolean;
+  build_version: version_t;              -- version the set being built will carry
+  chain: array [port_t] of update_t;     -- sets latched after the last restart and swapped in
+  chain_at_swap: array [port_t] of update_t;   -- chain as the last swap or COEF_CLEAR left it
+  fresh: array [port_t] of boolean;      -- no restart since this set's latch
+  latch_restart: boolean;
 
 -- FUNCTIONS
 function resp_port(r: resp_t): port_t;
@@ -101,6 +145,11 @@ begin
   return rst != RUNNING & !pending_den;
 end;
 
+function held_pipe(): boolean;
+begin
+  return rst != RUNNING & !pending_pipe;
+end;
+
 function all_up(): boolean;
 begin
   return forall p: port_t do port_up[p] endforall;
@@ -114,6 +163,26 @@ end;
 function in_gap(): boolean;
 begin
   return phase = IDLE | phase = GAP1;
+end;
+
+function store_busy(): boolean;
+begin
+  return exists i: stage_t do !isundefined(store[i].resp) endexists;
+end;
+
+function whole_active(p: port_t): boolean;
+begin
+  return valid & forall q: src_t do coef[p][active[p]][q] = version endforall;
+end;
+
+-- Port B reads the same response in the bank latched at the start, which
+-- must still hold the set that the new one replaces.
+function active_word_ok(p: port_t; q: src_t): boolean;
+begin
+  if isundefined(coef[p][store_bank][q]) then
+    return false;
+  endif;
+  return coef[p][store_bank][q] = (build_version + NVERSION - 1) % NVERSION;
 end;
 
 procedure discard_run();
@@ -132,6 +201,19 @@ begin
   endfor;
 end;
 
+-- The same holds for what was latched for a set once it is neither built,
+-- waiting nor in the store pipeline.
+procedure forget_build();
+begin
+  if shadow = EMPTY & den = DEN_IDLE & !store_busy() then
+    undefine store_bank;
+    undefine build_version;
+    undefine latched_restart;
+    undefine merge;
+    undefine fresh;
+  endif;
+end;
+
 procedure clear_pipe();
 begin
   phase := IDLE;
@@ -144,7 +226,6 @@ procedure clear_den();
 begin
   den := DEN_IDLE;
   undefine den_resp;
-  undefine den_torn;
   undefine den_taint;
 end;
 
@@ -177,9 +258,55 @@ begin
   endif;
 end;
 
+-- Counts at a swap, from the flags as they stand before the swap clock. The
+-- ghost chain grows only by a set latched after the port's last restart.
+procedure count_swap(was_restart: array [port_t] of boolean);
+begin
+  for p: port_t do
+    if was_restart[p] then
+      update_count[p] := 0;
+    elsif latched_restart[p] then
+      update_count[p] := 1;
+    elsif update_count[p] < COUNT_MAX then
+      update_count[p] := update_count[p] + 1;
+    endif;
+    if fresh[p] & chain[p] < COUNT_MAX then
+      chain[p] := chain[p] + 1;
+    endif;
+    chain_at_swap[p] := chain[p];
+  endfor;
+end;
+
+-- A restart in the latch clock counts after the latch, so it sets the flag
+-- that the latch has just cleared.
+procedure apply_restarts(restarting: array [port_t] of boolean; latched: boolean;
+                         coef_clear: boolean);
+begin
+  for p: port_t do
+    if restarting[p] then
+      if !(LATCH_CLEAR_WINS & latched) then
+        restart[p] := true;
+      endif;
+      chain[p] := 0;
+      if !isundefined(fresh[p]) then
+        fresh[p] := false;
+      endif;
+      if latched then
+        latch_restart := true;
+      endif;
+    endif;
+    if coef_clear then
+      update_count[p] := 0;
+      chain_at_swap[p] := 0;
+    endif;
+  endfor;
+end;
+
 startstate "power on"
 begin
   clear_pipe();
+  undefine store;
+  undefine store_bank;
   symbol_down := false;
   for p: port_t do
     active[p] := 0;
@@ -191,8 +318,23 @@ begin
   valid := false;
   shadow := EMPTY;
   hold := false;
+  undefine restart;
+  undefine update_count;
+  undefine latched_restart;
+  undefine merge;
+  undefine chain;
+  undefine chain_at_swap;
+  if COUNT_RUN then
+    for p: port_t do
+      restart[p] := true;
+      update_count[p] := 0;
+      chain[p] := 0;
+      chain_at_swap[p] := 0;
+    endfor;
+  endif;
   run := FREE;
   undefine run_count;
+  set_done_seen := false;
   clear_den();
   undefine coef;
   for p: port_t do for q: src_t do
@@ -215,18 +357,22 @@ begin
   undefine set_taint;
   swap_due := false;
   just_swapped := false;
+  undefine build_version;
+  undefine fresh;
+  latch_restart := false;
 end;
 
 -- CORE CLOCK EDGE
 -- One rule computes every synchronous update from the state before the edge.
--- The denoiser's progress, the arrival of a symbol after idle and the kind of
--- a starting symbol are free choices.
-ruleset advance: boolean; arrive: boolean; kind: kind_t do
+-- The denoiser's progress, the arrival of a symbol after idle, the kind of
+-- a starting symbol and a COEF_CLEAR write are free choices.
+ruleset advance: boolean; arrive: boolean; kind: kind_t; coef_clear: boolean do
 rule "clock edge"
   (kind = K_OTHER | phase = GAP3 | (SHORT_GAP & phase = GAP2))
   & (!arrive | (phase = IDLE & rst = RUNNING))
   & (!advance | den != DEN_IDLE)
   & (rst != ASSERTING | !assert_edge)
+  & (!coef_clear | (COUNT_RUN & rst = RUNNING))
 ==>
 var
   was_phase: phase_t;
@@ -238,7 +384,15 @@ var
   was_active: array [port_t] of bank_t;
   was_version: version_t;
   was_valid: boolean;
+  was_restart: array [port_t] of boolean;
+  was_count: array [port_t] of update_t;
+  was_done: boolean;
+  was_busy: boolean;
+  restarting: array [port_t] of boolean;
   swapped: boolean;
+  latched: boolean;
+  entry: store_t;
+  landing: store_t;
   p: port_t;
   q: src_t;
 begin
@@ -251,13 +405,29 @@ begin
   was_active := active;
   was_version := version;
   was_valid := valid;
+  was_restart := restart;
+  was_count := update_count;
+  was_done := set_done_seen;
+  was_busy := store_busy();
   just_swapped := false;
+  latch_restart := false;
+  latched := false;
+  undefine entry;
   if rst = ASSERTING then
     assert_edge := true;
   endif;
   if host = H_HOLD_WAIT then
     host_edge := true;
   endif;
+
+  -- restarts in this clock
+  -- The core reset restarts in every clock in which it is asserted. The tag
+  -- is taken at the end of the model's symbol, where the run rule reads it,
+  -- and only port 0 drops in the count run.
+  for r: port_t do
+    restarting[r] := COUNT_RUN
+                     & (coef_clear | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0));
+  endfor;
 
   -- swap register
   swapped := false;
@@ -278,6 +448,9 @@ begin
     just_swapped := true;
     if (host = H_DATA | host = H_CHECK) & host_swaps < NVERSION then
       host_swaps := host_swaps + 1;
+    endif;
+    if COUNT_RUN then
+      count_swap(was_restart);
     endif;
   endif;
 
@@ -327,36 +500,80 @@ begin
     symbol_down := !all_up();
   endswitch;
 
-  -- denoiser
+  -- READY once no store is in flight
+  if was_done & !was_busy then
+    shadow := READY;
+    set_done_seen := false;
+  endif;
+
+  -- denoiser start and latch
   if was_den = DEN_IDLE & was_run = DONE & was_shadow = EMPTY & !held_den() then
     den := DEN_READ;
     den_taint := run_taint;
     shadow := WRITING;
+    store_bank := was_active[0];
+    build_version := (version + 1) % NVERSION;
+    for r: port_t do
+      if COUNT_RUN then
+        merge[r] := !was_restart[r] & was_count[r] >= 1;
+        assert !merge[r] | (chain[r] >= 1 & whole_active(r))
+          "set averaged onto a restarted or broken set";
+        latched_restart[r] := was_restart[r];
+        restart[r] := false;
+        fresh[r] := true;
+      else
+        merge[r] := false;
+      endif;
+    endfor;
+    latched := true;
+
+  -- denoiser read
   elsif advance & was_den = DEN_READ then
     run := FREE;
     undefine run_count;
     undefine run_taint;
     den := DEN_WRITE;
     den_resp := 0;
-    den_torn := false;
+
+  -- denoiser writes
+  -- A response is marked as being written from its write on the bus until
+  -- its store lands.
   elsif advance & was_den = DEN_WRITE then
     p := resp_port(den_resp);
     q := den_resp % NSRC;
     assert shadow = WRITING "denoiser writes a set that is not WRITING";
-    if !den_torn then
-      coef[p][1 - active[p]][q] := NVERSION;
-      den_torn := true;
-    else
-      coef[p][1 - active[p]][q] := (version + 1) % NVERSION;
-      den_torn := false;
-      if den_resp = NPORT * NSRC - 1 then
-        shadow := READY;
-        set_taint := den_taint;
-        clear_den();
-      else
-        den_resp := den_resp + 1;
-      endif;
+    if merge[p] then
+      assert active_word_ok(p, q) "averaging read a word outside the active set";
     endif;
+    coef[p][1 - store_bank][q] := NVERSION;
+    if !held_pipe() then
+      entry.resp := den_resp;
+    endif;
+    if den_resp = NPORT * NSRC - 1 then
+      if EARLY_SET_DONE then
+        shadow := READY;
+      elsif !held_run() then
+        set_done_seen := true;
+      endif;
+      set_taint := den_taint;
+      clear_den();
+    else
+      den_resp := den_resp + 1;
+    endif;
+  endif;
+
+  -- store pipeline
+  landing := store[NSTAGE - 1];
+  for j: stage_t do
+    if j < NSTAGE - 1 then
+      store[NSTAGE - 1 - j] := store[NSTAGE - 2 - j];
+    endif;
+  endfor;
+  store[0] := entry;
+  if !isundefined(landing.resp) then
+    p := resp_port(landing.resp);
+    q := landing.resp % NSRC;
+    coef[p][1 - store_bank][q] := build_version;
   endif;
 
   -- synchronous clear
@@ -375,13 +592,20 @@ begin
     swap_due := false;
     rst := CLEARED;
   endif;
+
+  -- restart flags and counts
+  if COUNT_RUN then
+    apply_restarts(restarting, latched, coef_clear);
+  endif;
+
+  forget_build();
 end;
 endruleset;
 
 -- PORTS
 ruleset p: port_t do
 rule "port drops"
-  port_up[p]
+  port_up[p] & (p = 0 | !COUNT_RUN)
 ==>
 begin
   port_up[p] := false;
@@ -421,6 +645,7 @@ rule "reset reaches pipeline"
 ==>
 begin
   clear_pipe();
+  undefine store;
   pending_pipe := false;
   leave_assert();
 end;
@@ -432,6 +657,7 @@ begin
   run := FREE;
   undefine run_count;
   undefine run_taint;
+  set_done_seen := false;
   pending_run := false;
   leave_assert();
 end;
@@ -468,7 +694,7 @@ end;
 -- Register accesses are retried while the core is in reset, so every host
 -- rule waits for RUNNING.
 rule "host reads version"
-  rst = RUNNING & host = H_IDLE
+  !COUNT_RUN & rst = RUNNING & host = H_IDLE
 ==>
 begin
   host := H_DATA;
@@ -480,7 +706,7 @@ begin
 end;
 
 rule "host sets hold"
-  rst = RUNNING & host = H_IDLE
+  !COUNT_RUN & rst = RUNNING & host = H_IDLE
 ==>
 begin
   hold := true;
@@ -554,6 +780,14 @@ begin
   undefine host_swaps;
 end;
 
+-- HOLD IN THE COUNT RUN
+rule "host writes hold"
+  COUNT_RUN & rst = RUNNING
+==>
+begin
+  hold := !hold;
+end;
+
 -- PROPERTIES
 invariant "one bank select for every port"
   forall p: port_t do forall r: port_t do active[p] = active[r] endforall endforall;
@@ -567,17 +801,35 @@ invariant "subtractor reads one whole set through its symbol"
     coef[p][sub_bank[p]][q] = sub_version endforall endforall;
 
 invariant "subtractor bank never being written"
-  (in_symbol() & den = DEN_WRITE) ->
+  (in_symbol() & (den = DEN_WRITE | store_busy())) ->
     forall p: port_t do sub_bank[p] = active[p] endforall;
 
 invariant "no READY set from a run with a port down"
   shadow = READY -> !set_taint;
+
+invariant "update count follows the restarts"
+  COUNT_RUN -> forall p: port_t do update_count[p] = chain_at_swap[p] endforall;
 
 liveness "a swap can always follow"
   just_swapped;
 
 cover "a swap takes place" just_swapped;
 cover "a port drops during a run" run = ACCUMULATE & !all_up();
-cover "host completes a read under hold" host = H_CHECK & host_held;
-cover "swap while a host read is open" host = H_CHECK & !host_held & version != host_version;
 cover "core reset with a READY set" rst = ASSERTING & shadow = READY;
+cover "core reset with a store in flight" rst = ASSERTING & store_busy();
+
+-- Each configuration takes the covers of the other as hit.
+cover "host completes a read under hold"
+  COUNT_RUN | (host = H_CHECK & host_held);
+cover "swap while a host read is open"
+  COUNT_RUN | (host = H_CHECK & !host_held & version != host_version);
+cover "a set is averaged"
+  !COUNT_RUN | (shadow = WRITING & merge[1]);
+cover "count saturates"
+  !COUNT_RUN | update_count[0] = COUNT_MAX;
+cover "restart on the latch clock"
+  !COUNT_RUN | latch_restart;
+cover "swap after a restart since the latch"
+  !COUNT_RUN | (just_swapped & update_count[0] = 0);
+cover "core reset under HOLD with a READY set"
+  !COUNT_RUN | (rst = HELD & hold & shadow = READY);

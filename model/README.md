@@ -4,10 +4,10 @@ The model computes every unit boundary of the subsystem bit for bit, on int64 Nu
 
 | Module | Content |
 |---|---|
-| `fixed.py` | radix-2^2 FFT, `fft_rx`, correlator, denoiser, subtractor, training pilot |
+| `fixed.py` | radix-2^2 FFT, `fft_rx`, correlator, denoiser, averaging stage, subtractor, training pilot |
 | `lanes.py` | 8b/10b, CRC-8, CRC-16, input lane frames, output lane frames |
 | `channel.py` | synthetic multipath channels, board signals, floating-point reference |
-| `subsystem.py` | symbol-level subsystem with the training state machine and set handover |
+| `subsystem.py` | symbol-level subsystem with the training state machine, set handover, averaging, restart flags and update counts |
 | `cases.py` | top-level test cases from `tests/cases/NAME.yaml` |
 | `vectors.py` | unit test vectors |
 | `report.py` | suppression report |
@@ -53,6 +53,12 @@ The correlator holds its accumulators through non-training symbols (`acc_enable`
 | `lead_samples` | samples sent before symbol 0 starts, 1 to 1,151 |
 | `clocks` | `rx_ppm`, `tx_ppm`, `drift_ppm_per_ms` for the testbench |
 | `ports_down` | `{port, first, last}` symbols in which the model takes a port as lost |
+| `train_len_writes` | `{symbol, value}`, TRAIN_LEN for runs that open at that symbol or later |
+| `held` | `{version, until_symbol}`, the last symbol that HOLD may keep that set from the subtractor |
+| `avg_shift` | AVG_SHIFT from power-on, 0 to 7 (default 0) |
+| `avg_shift_writes` | `{symbol, value}`, AVG_SHIFT for every denoiser start after the tag of that symbol |
+| `restarts` | `{symbol}`, a core reset or clock loss between the tags of symbols symbol - 1 and symbol |
+| `coef_clears` | `{symbol}`, a COEF_CLEAR write between the tags of symbols symbol - 1 and symbol |
 | `events` | passed to `case.txt` as `event key=value ...` lines for the testbench |
 
 `expected.txt` holds a set v for symbol s only where v can be active. That is from its earliest use until the latest use of the next set, as written in `sets.txt`. A frame with another version, or a data frame before the earliest use of set 1, is an error. The window follows from the run timing:
@@ -60,11 +66,32 @@ The correlator holds its accumulators through non-training symbols (`acc_enable`
 - the earliest use is 8 symbols after the last training symbol e (the denoiser needs at least 18,432 clocks after the last bin at 87 µs, so e + 9 is the first possible symbol),
 - the latest use is e + 14 (87 µs and 410 µs of denoising give e + 10 with the swap at the next gap, and four symbols are left for scheduling and the swap wait).
 
-The model frees the correlators between 5.9 and 10.8 symbols after the end of e, depending on the denoiser's read order. A schedule whose next m = 0 symbol with all ports running falls at e + 5 to e + 9 has no single answer, so the case generator refuses it. The same holds for a run that ends before the previous set is surely swapped. `ports_down` must match the lane events that the testbench applies.
+The model frees the correlators between 5.9 and 10.8 symbols after the end of e, depending on the denoiser's read order. A schedule whose next m = 0 symbol with all ports running falls at e + 5 to e + 9 has no single answer, so the case generator refuses it. The same holds for a run that ends before the previous set is surely swapped. `ports_down`, `restarts` and `coef_clears` must match the lane events, resets and host writes that the testbench applies, and `case.txt` carries them as `restart`, `coef_clear`, `avg_shift` and `avg_shift_write` lines.
+
+`counts.txt` has one line per set in `sets.txt` order, then one line for the end of the checked symbols:
+
+| Line | Fields |
+|---|---|
+| set | `v s_A s_B s_C n_A n_B n_C`: version, the port shifts latched at its denoiser start, the update counts after its swap |
+| end | `restart s r_A r_B r_C n_A n_B n_C`: the restart flags and counts during the last checked symbol s, after its tag |
+
+A field is `-` where the model has no single value. `coefficients.txt` holds the stored sets, so it carries the averaged coefficients.
+
+## Averaging, counts and restarts
+
+The denoiser's new estimate N of each run is averaged into the set that is active at its denoiser start (the latch), which is always the last set swapped in, because the denoiser starts only with the shadow EMPTY. Port p's three responses use the shift s_p taken at the latch, `fixed.average` does one component and `subsystem.average_set` one set. With s_p = 0 the stored set is N itself, so every case with AVG_SHIFT 0 writes the same files as release 1.0.
+
+The model puts all events on one axis of symbol tags and the gaps between them. Core restarts, COEF_CLEAR, latches and swaps fall in gaps, and a port restart falls at the tag of a symbol in which that port did not run. The latch of a run that ends at symbol e is in the gap after e, or, when HOLD keeps the previous set, anywhere up to that set's latest swap. The swap of a set can fall in any gap of its use window.
+
+Where two events share a gap their order is unknown, and so is the order of a swap or a waiting latch in gap s and the tag of symbol s, because a swap requested in the last clock of the gap takes the flags after `coef_ctrl` has seen the tag. The case generator refuses (`ScheduleError`) a schedule in which a core restart or COEF_CLEAR may meet a latch or a swap, a port restart or an AVG_SHIFT change may meet a latch, or HOLD names a version that two sets carry. A port restart from the tag of a symbol inside a swap window (earliest to latest use) only leaves that port's count after the swap unknown, because the next set is taken whole in either order.
+
+A core restart breaks an open run, frees the correlators and loses a set that has not swapped yet. A lost set gets no version. After COEF_CLEAR the frames are NO_COEF idle until the next set swaps, and that set is version 1. Versions therefore repeat in `sets.txt` and `coefficients.txt` once a case has a COEF_CLEAR.
 
 ## Suppression report
 
-`python3 -m model.report` prints the suppression tables of `runs/suppression.md` and exits with status 1 when a port falls below 40 dB.
+`python3 -m model.report` prints the suppression tables of `runs/suppression.md` and exits with status 1 when a port falls below 40 dB after sixteen training symbols. That check holds for any AVG_SHIFT, because the first set after a restart is taken whole.
+
+The averaging tables follow. Each channel set gets 576 independent M = 16 runs, 64 on the set and 512 on another draw (set c + N for N sets), which stands for unbroken training with one update every 32 symbols. The stored sets for AVG_SHIFT 0, 2, 4 and 6 are measured on eight data symbols of the channel in use. The report prints the worst port after each of the first 32 updates, every port after update 32, the updates needed after the change until every port is back at 40 dB, and the noise reduction and time constant of each shift. The averaging runs take about four minutes of one core, and `--jobs` (default 8) spreads them over processes.
 
 ## Tests
 
