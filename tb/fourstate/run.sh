@@ -3,8 +3,13 @@ set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/fourstate
-STOP_NS=${STOP_NS:-40000}
-SIM_TIMEOUT=${SIM_TIMEOUT:-900}
+# Set 1 of the smoke case is in use from symbol 14, whose data frames end 793 us
+# after time zero here, and those of symbol 15 end at 840 us.
+STOP_NS=${STOP_NS:-845000}
+# Icarus takes about 50 minutes for the 845 us on a quiet machine and over an
+# hour beside the place-and-route runs of a release.
+SIM_TIMEOUT=${SIM_TIMEOUT:-9000}
+AVG_SHIFT=3
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
 mkdir -p "$OUT"
@@ -50,6 +55,42 @@ wire = bytes([0x55] * 7 + [0xD5]) + frame
 open(sys.argv[1], "w").write("".join(f"{byte:02x}\n" for byte in wire))
 EOF
 
+# REGISTER WRITES
+# TRAIN_LEN 4 for the M = 4 run of the smoke case, since the elaborated top
+# level keeps its TRAIN_LEN_RESET of 16, then AVG_SHIFT, both before the run
+# opens at 147 us. Each is a WRITE in one session to the device's MAC address,
+# padded and framed as the ARP request.
+python3 - "$OUT/requests.hex" "$AVG_SHIFT" <<'EOF' || fail "register write frames"
+import struct
+import sys
+import zlib
+
+
+def checksum(data):
+    if len(data) % 2:
+        data += bytes(1)
+    total = sum(struct.unpack(f"!{len(data) // 2}H", data))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+host_mac, device_mac = bytes.fromhex("020000000010"), bytes.fromhex("02000000fd01")
+host_ip, device_ip = bytes([192, 168, 1, 10]), bytes([192, 168, 1, 50])
+wire = b""
+for sequence, (address, value) in enumerate([(0x200, 4), (0x21C, int(sys.argv[2]))]):
+    payload = struct.pack("!IHBBII", 0x5EED0001, sequence, 2, 1, address, value)
+    udp = struct.pack("!HHHH", 50000, 4660, 8 + len(payload), 0) + payload
+    pseudo = host_ip + device_ip + struct.pack("!BBH", 0, 17, len(udp))
+    udp = udp[:6] + struct.pack("!H", checksum(pseudo + udp) or 0xFFFF) + udp[8:]
+    ip = struct.pack("!BBHHHBBH4s4s", 0x45, 0, 20 + len(udp), sequence, 0x4000, 64, 17, 0, host_ip, device_ip)
+    ip = ip[:10] + struct.pack("!H", checksum(ip)) + ip[12:]
+    frame = (device_mac + host_mac + bytes.fromhex("0800") + ip + udp).ljust(60, bytes(1))
+    frame += zlib.crc32(frame).to_bytes(4, "little")
+    wire += bytes([0x55] * 7 + [0xD5]) + frame
+open(sys.argv[1], "w").write("".join(f"{byte:02x}\n" for byte in wire))
+EOF
+
 # ELABORATION
 # Icarus 13 cannot read the RTL itself (inside, array slices on ports, members
 # of unpacked struct arrays), so the synthesis front end elaborates it with the
@@ -85,6 +126,22 @@ with open(sys.argv[2], "w") as out:
 print("fourstate: resets watched:", " ".join(outputs))
 EOF
 
+# Every coefficient RAM half of the cancellers is watched on its store port.
+python3 - "$OUT/diabase_fdx_top.v" "$OUT/store_watch.svh" <<'EOF' || fail "coefficient RAM list"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+paths = re.findall(r"^module \\mem_tdp\$diabase_fdx_top\.u_core\.(g_canc\[\d\]\.canc)\.(\S+) \(", text, re.M)
+if len(paths) != 36:
+    sys.exit(f"{len(paths)} coefficient RAM halves found in the cancellers, 36 expected")
+with open(sys.argv[2], "w") as out:
+    for canceller, ram in paths:
+        ram = f"dut.u_core.\\{canceller} .\\{ram} "
+        out.write(f"  `WATCH_STORE(3, {ram}.clk, {ram}.b_en, {ram}.b_we, {ram}.b_wdata)\n")
+print(f"fourstate: {len(paths)} coefficient RAM halves watched on their store port")
+EOF
+
 # COMPILE
 iverilog -g2012 -I "$OUT" -o "$OUT/tb_fourstate.vvp" -s tb_fourstate \
     tb/fourstate/tb_fourstate.sv "$OUT/diabase_fdx_top.v" sim/ecp5/*.v > "$OUT/compile.log" 2>&1 \
@@ -105,10 +162,13 @@ simulate() {
 
 case $MODE in
     run)
-        simulate run || fail "unknown values after release or no progress, see $OUT/run.log"
+        simulate run +requests="$OUT/requests.hex" +avg_shift="$AVG_SHIFT" \
+            || fail "unknown values after release, no progress or no first update, see $OUT/run.log"
         echo "fourstate: PASS"
         ;;
     selftest)
+        # The plants fall 7.6 us into the run, so the self test stops at 40 us.
+        STOP_NS=40000
         # Each planted unknown must fail the run and be named.
         if simulate plant_x +plant=x; then
             fail "the planted unknown on core_run was not caught"
@@ -119,6 +179,11 @@ case $MODE in
         fi
         grep -q "dut.u_eth_host.u_request.state = x" "$OUT/plant_x_eth.log" \
             || fail "the planted unknown on the Ethernet request state was not reported by name"
-        echo "fourstate: selftest PASS (planted unknowns on core_run and the Ethernet request state caught)"
+        if simulate plant_x_store +plant=x_store; then
+            fail "the planted unknown on a coefficient store enable was not caught"
+        fi
+        grep -q 'g_bank\[1\].g_resp\[0\].g_part\[0\].coef .b_wdata = en x' "$OUT/plant_x_store.log" \
+            || fail "the planted unknown on a coefficient store enable was not reported by name"
+        echo "fourstate: selftest PASS (planted unknowns on core_run, the Ethernet request state and a coefficient store enable caught)"
         ;;
 esac

@@ -6,7 +6,7 @@ module tb_fourstate;
   localparam real REF_HALF_PS = 20000.0;          // 25 MHz
   localparam real ETH_HALF_PS = 4000.0;           // 125 MHz
   localparam int  LANES = 12;
-  localparam int  MAX_CHARS = 8192;
+  localparam int  MAX_CHARS = 53248;
   localparam int  GROUPS = 8;
 
   // PINS
@@ -56,6 +56,7 @@ module tb_fourstate;
   integer stop_ns = 40000;
   integer sweep_ps = 250;
   integer arp_ns = 24000;                         // ARP request on the RGMII receive pins
+  integer requests_ns = 30000;                    // first register write, then one every 4 us
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case= directory");
@@ -65,11 +66,13 @@ module tb_fourstate;
     if ($value$plusargs("stop_ns=%d", stop_ns)) ;
     if ($value$plusargs("plant=%s", plant)) ;
     if ($value$plusargs("arp_ns=%d", arp_ns)) ;
+    if ($value$plusargs("requests_ns=%d", requests_ns)) ;
+    if ($value$plusargs("sweep_ps=%d", sweep_ps)) ;
     if (lane_chars > MAX_CHARS) lane_chars = MAX_CHARS;
   end
 
   // INPUT STREAM
-  // Only the first MAX_CHARS characters are read, 136 us of lanes.hex.
+  // Only the first MAX_CHARS characters are read, 888 us of lanes.hex.
   logic [9:0] codes [LANES * MAX_CHARS];
 
   initial begin
@@ -117,34 +120,62 @@ module tb_fourstate;
     eth_rxc = !eth_rxc;
   end
 
-  // ARP REQUEST
-  // One frame from arp.hex, preamble to FCS, a byte a line. The data changes
-  // midway between the edges of eth_rxc, as from a PHY with its receive delay,
-  // with the low nibble at the rising edge and the high nibble at the falling.
-  logic [7:0] arp_bytes [128];
+  // HOST FRAMES
+  // One ARP request from arp.hex, and register writes from requests.hex, 72
+  // bytes each, all preamble to FCS and a byte a line. The data changes midway
+  // between the edges of eth_rxc, as from a PHY with its receive delay, with the
+  // low nibble at the rising edge and the high nibble at the falling.
+  localparam int REQUEST_BYTES = 72;
+  localparam int REQUEST_FIRST = 128;             // requests.hex is read from here on
+
+  logic [7:0] host_bytes [1024];
   integer     arp_length = 0;
+  integer     requests = 0;
   string      arp_path = "";
+  string      requests_path = "";
+
+  task automatic send_bytes(input integer first, input integer length);
+    @(negedge eth_rxc);
+    for (int i = first; i < first + length; i++) begin
+      #(longint'(ETH_HALF_PS / 2));
+      eth_rxd = host_bytes[i][3:0];
+      eth_rx_ctl = 1'b1;
+      @(posedge eth_rxc);
+      #(longint'(ETH_HALF_PS / 2));
+      eth_rxd = host_bytes[i][7:4];
+      @(negedge eth_rxc);
+    end
+    #(longint'(ETH_HALF_PS / 2));
+    eth_rx_ctl = 1'b0;
+    eth_rxd = 4'hd;
+  endtask
 
   initial begin
+    integer length;
+    for (int i = 0; i < 1024; i++) host_bytes[i] = 8'hxx;
     if ($value$plusargs("arp=%s", arp_path)) begin
-      for (int i = 0; i < 128; i++) arp_bytes[i] = 8'hxx;
-      $readmemh(arp_path, arp_bytes);
-      while (arp_length < 128 && arp_bytes[arp_length] !== 8'hxx) arp_length++;
+      $readmemh(arp_path, host_bytes, 0, REQUEST_FIRST - 1);
+      while (arp_length < REQUEST_FIRST && host_bytes[arp_length] !== 8'hxx) arp_length++;
       if (arp_length < 72) $fatal(1, "%s holds %0d bytes, not a whole frame", arp_path, arp_length);
+    end
+    if ($value$plusargs("requests=%s", requests_path)) begin
+      $readmemh(requests_path, host_bytes, REQUEST_FIRST);
+      length = 0;
+      while (REQUEST_FIRST + length < 1024 && host_bytes[REQUEST_FIRST + length] !== 8'hxx) length++;
+      if (length == 0 || length % REQUEST_BYTES != 0)
+        $fatal(1, "%s holds %0d bytes, not whole requests", requests_path, length);
+      requests = length / REQUEST_BYTES;
+    end
+    if (arp_length > 0) begin
       #(longint'(arp_ns) * 1000);
-      @(negedge eth_rxc);
-      for (int i = 0; i < arp_length; i++) begin
-        #(longint'(ETH_HALF_PS / 2));
-        eth_rxd = arp_bytes[i][3:0];
-        eth_rx_ctl = 1'b1;
-        @(posedge eth_rxc);
-        #(longint'(ETH_HALF_PS / 2));
-        eth_rxd = arp_bytes[i][7:4];
-        @(negedge eth_rxc);
+      send_bytes(0, arp_length);
+    end
+    if (requests > 0) begin
+      if (longint'(requests_ns) * 1000 > $time) #(longint'(requests_ns) * 1000 - $time);
+      for (int k = 0; k < requests; k++) begin
+        send_bytes(REQUEST_FIRST + k * REQUEST_BYTES, REQUEST_BYTES);
+        #4000000;
       end
-      #(longint'(ETH_HALF_PS / 2));
-      eth_rx_ctl = 1'b0;
-      eth_rxd = 4'hd;
     end
   end
 
@@ -281,6 +312,37 @@ module tb_fourstate;
   `WATCH(4, dut.status_set_version)
   `WATCH(4, dut.status_coef_valid)
   `WATCH(4, dut.status_hold)
+  `WATCH(4, dut.status_avg_shift)
+  `WATCH(4, dut.status_restart)
+  `WATCH(4, dut.status_update_count)
+  `WATCH(4, dut.u_core.control.port_shift)
+  `WATCH(4, dut.u_core.control.coef_wr_bank)
+
+  // COEFFICIENT STORES
+  // Port B of every coefficient RAM half, listed by run.sh, must never store an
+  // unknown word. Its enables are sampled in the middle of the clock, ahead of
+  // the edge that writes. The data is checked only when it is stored, because
+  // the denoiser's write bus carries unknown words between its passes. With a
+  // shift of 0 the stored word is N, which must not take up the unwritten
+  // active bank of the first update.
+`define WATCH_STORE(GROUP, CLK, EN, WE, DATA) \
+  always @(negedge CLK) if (armed[GROUP]) begin \
+    int bad; \
+    checks[GROUP]++; \
+    if ((^{EN, WE}) === 1'bx || (EN && WE && ^(DATA) === 1'bx)) begin \
+      unknown_samples++; \
+      if (bad == 0) note_unknown(`"DATA`", $sformatf("en %b we %b data %b", EN, WE, DATA)); \
+      bad++; \
+    end \
+    if (EN === 1'b1 && WE === 1'b1) stores++; \
+  end
+
+  int stores = 0;
+  `include "store_watch.svh"
+
+  `WATCH(3, dut.u_core.\g_canc[0].canc .store_busy)
+  `WATCH(3, dut.u_core.\g_canc[1].canc .store_busy)
+  `WATCH(3, dut.u_core.\g_canc[2].canc .store_busy)
 
   // LINK TRANSMIT
   `WATCH(5, tx_clk)
@@ -331,7 +393,8 @@ module tb_fourstate;
   // PLANTED FAULT
   // The self test drives the core run level unknown for 200 ns once the core
   // domain is up, and the run must then fail. The second plant does the same to
-  // the request state of the Ethernet host once its domain is up.
+  // the request state of the Ethernet host once its domain is up, and the third
+  // to the store enable of one coefficient RAM.
   initial begin
     #1;
     if (plant == "x") begin
@@ -347,6 +410,13 @@ module tb_fourstate;
       force dut.u_eth_host.u_request.state = 4'bxxxx;
       #200000;
       release dut.u_eth_host.u_request.state;
+    end
+    if (plant == "x_store") begin
+      wait (dut.rst_core_n === 1'b1);
+      #500000;
+      force dut.u_core.\g_canc[0].canc .\g_bank[1].g_resp[0].b_en = 1'bx;
+      #200000;
+      release dut.u_core.\g_canc[0].canc .\g_bank[1].g_resp[0].b_en ;
     end
   end
 
@@ -389,6 +459,28 @@ module tb_fourstate;
   always @(posedge dut.u_link_tx.\g_port[0].u_port .busy)
     if (tx_frame_at < 0) tx_frame_at = $time;
 
+  // FIRST UPDATE
+  // With +avg_shift=S the writes of requests.hex must have set AVG_SHIFT to S,
+  // and set 1 must be in use early enough for its data frames to be watched.
+  integer expect_shift = -1;
+  longint swapped_at = -1;
+  longint started_at = -1;
+  logic [2:0][2:0] first_shifts;
+
+  initial if ($value$plusargs("avg_shift=%d", expect_shift)) ;
+
+  always @(posedge dut.status_coef_valid)
+    if (swapped_at < 0) swapped_at = $time;
+
+  always @(posedge dut.u_core.control.denoiser_start)
+    if (started_at < 0) started_at = $time;
+
+  initial begin
+    wait (started_at >= 0);
+    #200000;
+    first_shifts = dut.u_core.control.port_shift;
+  end
+
   // END OF RUN
   function automatic string moment(input longint at);
     if (at < 0) return "never";
@@ -419,6 +511,24 @@ module tb_fourstate;
              moment(mdio_frame_at), moment(sdram_command_at), moment(eth_frame_at));
     if (mdio_frame_at < 0 || sdram_command_at < 0) failures++;
     if (arp_path.len() > 0 && eth_frame_at < 0) failures++;
+    if (expect_shift >= 0) begin
+      $display("tb_fourstate: AVG_SHIFT %0d, TRAIN_LEN %0d, first denoiser start %s with shifts %0d %0d %0d, set %0d in use %s",
+               dut.status_avg_shift, dut.status_train_len, moment(started_at), first_shifts[0], first_shifts[1],
+               first_shifts[2], dut.status_set_version, moment(swapped_at));
+      $display("tb_fourstate: %0d coefficient words stored", stores);
+      if (stores == 0) begin
+        $display("tb_fourstate: ERROR: no coefficient word was stored");
+        failures++;
+      end
+      if (dut.status_avg_shift !== 3'(expect_shift)) begin
+        $display("tb_fourstate: ERROR: AVG_SHIFT is not the %0d written over the host", expect_shift);
+        failures++;
+      end
+      if (swapped_at < 0 || dut.status_set_version !== 16'd1 || longint'(stop_ns) * 1000 - swapped_at < 90000000) begin
+        $display("tb_fourstate: ERROR: set 1 was not in use 90 us before the end of the run");
+        failures++;
+      end
+    end
     if (unknowns > 0)
       $display("tb_fourstate: ERROR: %0d signals unknown after release, %0d samples",
                unknowns, unknown_samples);

@@ -27,8 +27,9 @@ source "$ROOT/tb/rtl_source.sh"
 source "$TB/models_check.sh"
 select_rtl_source "$@"
 
-read -r _ train_len _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
+read -r _ train_len holdoff _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
 [ -n "$train_len" ] || fail "no training length for $SCENARIO"
+[ -n "$holdoff" ] || fail "no start holdoff for $SCENARIO"
 NETLIST=$OUT/diabase_fdx_m$train_len.v
 
 # SYNTHESIS
@@ -37,7 +38,7 @@ NETLIST=$OUT/diabase_fdx_m$train_len.v
 # with the scenario's training length and the short PHY, MDIO and SDRAM waits.
 grep -q '^read_slang .*-f rtl/files.f' flow/synth.ys || fail "no read_slang -f rtl/files.f in flow/synth.ys"
 grep -q 'build/synth/' flow/synth.ys || fail "no build/synth/ outputs in flow/synth.ys"
-overrides="-G TRAIN_LEN_RESET=$train_len $(tb_top_overrides)" || exit 1
+overrides="-G TRAIN_LEN_RESET=$train_len -G START_HOLDOFF=$holdoff $(tb_top_overrides)" || exit 1
 echo "gate: top-level parameters $overrides"
 sed -e 's#build/synth/#build/gate/#g' \
     -e "/^read_slang / s#-f rtl/files.f#-f $FILES#" \
@@ -61,7 +62,7 @@ done
 printf '`define NO_INCLUDES\n`include "%s"\n`include "%s"\n`undef NO_INCLUDES\n' \
     "$datdir/ecp5/common_sim.vh" "$datdir/ecp5/ccu2c_sim.vh" > "$OUT/yosys_cells.v"
 
-# tb_top sets TRAIN_LEN_RESET and the short waits on the top level, which the
+# tb_top sets TRAIN_LEN_RESET, START_HOLDOFF and the short waits on the top level, which the
 # netlist no longer has, so the copy declares them with the values it was
 # synthesized with. The soft reset flops lose the name soft_reset in synthesis,
 # so the copy also declares an undriven soft_reset for the forces of tb_top.

@@ -202,6 +202,34 @@ module rgmii_host_model #(
     frame[udp + 7] = ~sum[7:0];
   endfunction
 
+  // Request frames with one header field spoiled, which the device must drop.
+  // The IPv4 header checksum is made again after the change, except for `checksum`.
+  function automatic bit spoil(ref logic [7:0] frame [$], input string kind);
+    logic [31:0] sum;
+    bit refresh = 1;
+    case (kind)
+      "ethertype": begin frame[12] = 8'h86; frame[13] = 8'hdd; end
+      "mac":       frame[5] ^= 8'h01;
+      "ihl":       frame[14] = 8'h46;
+      "fragment":  frame[20] |= 8'h20;
+      "protocol":  frame[23] = 8'd6;
+      "ip":        frame[33] ^= 8'h01;
+      "port":      frame[37] ^= 8'h01;
+      "checksum":  begin frame[24] ^= 8'h01; refresh = 0; end
+      "ip_length": frame[17] += 8'd40;
+      "udp_length": begin frame[39] += 8'd4; refresh = 0; end
+      default:     return 0;
+    endcase
+    if (refresh) begin
+      frame[24] = 8'h00;
+      frame[25] = 8'h00;
+      sum = fold(ones_sum(frame, 14, 20, 0));
+      frame[24] = ~sum[15:8];
+      frame[25] = ~sum[7:0];
+    end
+    return 1;
+  endfunction
+
   // TRANSMIT PATH FROM THE DEVICE
   // RGMII transmit data is centred on eth_txc, so both edges sample directly.
   logic [7:0] rx_bytes [$];
@@ -440,6 +468,26 @@ module rgmii_host_model #(
     if (!once) fail($sformatf("no response to %s after %0d attempts", label, RETRIES + 1));
   endtask
 
+  // One spoiled frame, sent once and not waited for. An ARP request for
+  // another address is the `arp` kind.
+  task automatic send_bad(string kind, string label);
+    logic [7:0] payload [$];
+    logic [7:0] frame [$];
+    if (kind == "arp") begin
+      arp_request(frame);
+      frame[41] ^= 8'h01;
+    end else begin
+      request_payload(payload, session, sequence_number, 8'd1, 8'd1, 32'h0, 32'h0, 0);
+      udp_request(frame, payload);
+      if (!spoil(frame, kind)) begin
+        fail($sformatf("host script line %0d: unknown frame fault %s", script_line, kind));
+        return;
+      end
+    end
+    log_line($sformatf("bad %0d %s %08x %0d %s", $time, kind, session, sequence_number, label));
+    transmit(frame);
+  endtask
+
   task automatic arp(string label);
     logic [7:0] frame [$];
     arp_request(frame);
@@ -533,6 +581,7 @@ module rgmii_host_model #(
                    number(words[5]), with_data ? number(words[6]) : 32'h0, with_data,
                    rest(words, with_data ? 7 : 6), 1, done);
         end
+        "bad": send_bad(words[1], rest(words, 2));
         "lose": lose_next = 1;
         "duplicate": duplicate_next = 1;
         "corrupt": corrupt_next = 1;

@@ -49,11 +49,29 @@ def load_case(case_dir):
         s, first, last, train, m = map(int, line.split())
         symbols[s] = (train, m)
 
+    settings = {}
+    ports_down = []
+    clears = []
+    for line in open(case_dir / "case.txt"):
+        key, _, value = line.strip().partition(" ")
+        if key == "port_down":
+            port, first, last = map(int, value.split())
+            ports_down.append({"port": port, "first": first, "last": last})
+        elif key == "coef_clear":
+            clears.append(int(value))
+        elif key != "event":
+            settings[key] = value
+    epochs = Epochs(clears)
+
+    # Versions start again at 1 after a COEF_CLEAR, so the checker numbers the
+    # sets of the whole case in order and maps each (symbol, version) onto that.
     sets = {}
     for line in open(case_dir / "sets.txt"):
         if line.strip():
             v, first, last, earliest, latest = map(int, line.split())
-            sets[v] = {"first": first, "last": last, "earliest": earliest, "latest": latest}
+            epochs.add_set(earliest)
+            sets[epochs.number(earliest, v)] = {"first": first, "last": last, "earliest": earliest,
+                                                "latest": latest, "version": v}
 
     table = np.loadtxt(case_dir / "expected.txt", dtype=np.int64, ndmin=2)
     expected = {}
@@ -67,18 +85,28 @@ def load_case(case_dir):
             s, p, v = (int(x) for x in block[0, :3])
             if len(block) != 1024 or not np.array_equal(block[:, 3], np.arange(1024)):
                 raise SystemExit(f"check: expected.txt block {s} {p} {v} is not 1,024 tones")
-            expected[(s, p, v)] = (block[:, 4].copy(), block[:, 5].copy())
+            expected[(s, p, epochs.number(s, v))] = (block[:, 4].copy(), block[:, 5].copy())
+    return symbols, sets, expected, settings, ports_down, epochs
 
-    settings = {}
-    ports_down = []
-    for line in open(case_dir / "case.txt"):
-        key, _, value = line.strip().partition(" ")
-        if key == "port_down":
-            port, first, last = map(int, value.split())
-            ports_down.append({"port": port, "first": first, "last": last})
-        elif key != "event":
-            settings[key] = value
-    return symbols, sets, expected, settings, ports_down
+
+class Epochs:
+    """COEF_CLEAR gaps of the case. Epoch k holds the symbols from the k-th
+    clear on, and its sets are numbered after those of the earlier epochs."""
+
+    def __init__(self, clears):
+        self.clears = sorted(clears)
+        self.sets = [0] * (len(self.clears) + 1)
+
+    def of(self, s):
+        return sum(g <= s for g in self.clears)
+
+    def add_set(self, earliest):
+        self.sets[self.of(earliest)] += 1
+
+    def number(self, s, version):
+        if version == 0:
+            return 0
+        return sum(self.sets[:self.of(s)]) + version
 
 
 def running_mask(s, ports_down):
@@ -186,7 +214,7 @@ class Windows:
 
 def check(case_dir, run_dir, config, flags_required=False):
     report = Report()
-    symbols, sets, expected, settings, ports_down = load_case(case_dir)
+    symbols, sets, expected, settings, ports_down, epochs = load_case(case_dir)
     run = load_run(run_dir, report)
     windows = Windows(config.get("windows", []))
     stats = {"frames": 0, "data": 0, "idle": 0, "abort": 0, "tones": 0, "mismatches": 0,
@@ -267,6 +295,7 @@ def check(case_dir, run_dir, config, flags_required=False):
             if lane in seen[s]:
                 report.fail("mapping", f"lane {lane} sends two data frames for symbol {s}")
                 continue
+            fields["version"] = epochs.number(s, fields["version"])
             seen[s][lane] = fields["version"]
             counts[s][lane] = fields["count"]
             entries.append(("data", frame, fields, s))
@@ -336,6 +365,8 @@ def check(case_dir, run_dir, config, flags_required=False):
         nocoef_before = 0
         offset_prev = None
         data_frames = 0
+        first_in_epoch = {}
+        last_data = None
         for kind, frame, fields, s in entries:
             when = frame["end"]
             if kind == "idle":
@@ -348,7 +379,10 @@ def check(case_dir, run_dir, config, flags_required=False):
                                               f"coef valid {fields['coef_valid']} before the first set")
                     nocoef_before += reason == 1
                     continue
-                if reason == 1:
+                # NO_COEF after a COEF_CLEAR, until the next set
+                if reason == 1 and s is not None and epochs.of(s) > epochs.of(last_data):
+                    continue
+                if reason == 1 and not windows.covers(when - LATENCY_LIMIT, when, "nocoef"):
                     report.fail("coef", f"lane {lane} NO_COEF idle frame at {when / US:.3f} us after set "
                                         f"{last_version} was in use")
                 down = any(d["port"] == p and inputs.get(d["first"] - 1, 0) <= when
@@ -363,6 +397,8 @@ def check(case_dir, run_dir, config, flags_required=False):
                 continue
 
             data_frames += 1
+            first_in_epoch.setdefault(epochs.of(s), s)
+            last_data = s
             if first_data is None:
                 first_data = s
                 if nocoef_needed and nocoef_before == 0:
@@ -426,6 +462,12 @@ def check(case_dir, run_dir, config, flags_required=False):
         for s, t in ends:
             # once a lane has sent data, or the first set is overdue, every symbol needs a frame
             if not live or (s <= sets[live[0]]["latest"] and (first_data is None or s <= first_data)):
+                continue
+            # after a COEF_CLEAR, as before the first set
+            epoch = epochs.of(s)
+            renewed = [v for v in live if epochs.of(sets[v]["earliest"]) == epoch]
+            if epoch and (not renewed or (s <= sets[renewed[0]]["latest"]
+                                          and s <= first_in_epoch.get(epoch, s))):
                 continue
             if t + LATENCY_LIMIT + 2 * US > sim_end:
                 continue

@@ -117,6 +117,11 @@ def parse_log(path):
                          "status": code(fields[5], STATUS_CODES)}
             elif kind == "fifo":
                 entry = {"ps": at, "name": fields[2], "high": number(fields[3]), "depth": number(fields[4])}
+            elif kind == "bad":
+                entry = {"ps": at, "kind": fields[2], "session": number(fields[3], 16), "seq": fields[4],
+                         "label": fields[5]}
+            elif kind == "cut":
+                entry = {"ps": at, "domain": fields[2], "op": fields[3], "address": number(fields[4], 16)}
             else:
                 entry = {"ps": at, "text": " ".join(fields[2:])}
         except (IndexError, ValueError) as problem:
@@ -220,6 +225,7 @@ class Checker:
         self.counts = CountMap(self.frames)
         self._coefficients = None
         self._trace = None
+        self._counts = None
         self.stats = {"requests": 0, "checked_words": 0, "coef_words": 0, "trace_words": 0,
                       "trace_unchecked": 0}
 
@@ -446,6 +452,77 @@ class Checker:
             self.report.fail("coef", f"port {entry['p']} source {entry['q']} set {version}: {wrong} words differ, "
                                      f"first {first_wrong}")
 
+    @property
+    def update_counts(self):
+        """Sets and last symbol of counts.txt: (shifts, counts) per set in model
+        order and (flags, counts) after the last symbol, None where unknown."""
+        if self._counts is None:
+            self._counts = {"sets": [], "final": None}
+            path = self.case_dir / "counts.txt"
+            if not path.exists():
+                self.report.fail("case", f"missing {path}")
+                return self._counts
+
+            def field(text):
+                return None if text == "-" else int(text)
+
+            for number, line in enumerate(open(path), 1):
+                fields = line.split()
+                try:
+                    if fields and fields[0] == "restart" and len(fields) == 8:
+                        self._counts["final"] = ([field(f) for f in fields[2:5]], [field(f) for f in fields[5:8]])
+                    elif len(fields) == 7:
+                        self._counts["sets"].append(([field(f) for f in fields[1:4]],
+                                                     [field(f) for f in fields[4:7]]))
+                    else:
+                        raise ValueError("wrong number of fields")
+                except ValueError as problem:
+                    self.report.fail("case", f"{path} line {number} cannot be read: {line.strip()!r} ({problem})")
+        return self._counts
+
+    def check_counts(self, entry):
+        before, after = self.word0(entry["before"]), self.word0(entry["after"])
+        counts = [self.word0(label) for label in entry["counts"]]
+        if before is None or after is None or None in counts:
+            self.report.fail("counts", f"{entry['before']}: COEF_STATUS or UPDATE_COUNT not read")
+            return
+        version = before & 0xFFFF
+        if after & 0xFFFF != version:
+            self.report.fail("counts", f"{entry['after']}: version changed from {version} to {after & 0xFFFF} "
+                                       "during the count reads")
+        if entry["version"] is not None and version != entry["version"]:
+            self.report.fail("counts", f"{entry['before']}: version {version}, the step expects {entry['version']}")
+        flags = [before >> 25 + p & 1 for p in range(3)]
+
+        if entry["final"]:
+            final = self.update_counts["final"]
+            if final is None:
+                self.report.fail("counts", "counts.txt has no line for the last symbol")
+                return
+            want_flags, want = final
+        elif entry["expect"] is not None:
+            want_flags, want = entry["restart"], entry["expect"]
+        else:
+            sets = self.update_counts["sets"]
+            index = entry["set"]
+            if index is None or not 1 <= index <= len(sets):
+                self.report.fail("counts", f"{entry['before']}: counts.txt has no set {index}")
+                return
+            want_flags, want = entry["restart"], sets[index - 1][1]
+        if entry["restart"] is not None:
+            want_flags = entry["restart"]
+        if None in want or (want_flags is not None and None in want_flags):
+            self.report.fail("counts", f"{entry['before']}: the model leaves the expected counts {want} or "
+                                       f"flags {want_flags} open, so the read cannot be checked")
+            return
+        self.stats["counts_checked"] = self.stats.get("counts_checked", 0) + 1
+        if counts != want:
+            self.report.fail("counts", f"{entry['counts'][0]}: update counts {counts}, model {want} "
+                                       f"(version {version})")
+        if want_flags is not None and flags != [int(flag) for flag in want_flags]:
+            self.report.fail("counts", f"{entry['before']}: restart flags {flags}, expected "
+                                       f"{[int(flag) for flag in want_flags]} (version {version})")
+
     def check_swap_after(self, entry):
         release, swapped = self.at(entry["release"]), self.at(entry["swapped"])
         if release is None or swapped is None:
@@ -465,6 +542,30 @@ class Checker:
                 if item["status"] != STATUS_CODES["OK"]:
                     self.report.fail("first_clock", f"{domain}: access in the first clock after the reset "
                                                     f"answered {STATUS_NAMES.get(item['status'])}")
+
+    def check_dropped(self, entry):
+        sent = {item["label"] for item in self.log["bad"] if item["session"] == entry["session"]}
+        for label in entry["labels"]:
+            if label not in sent:
+                self.report.fail("dropped", f"{label}: the spoiled frame was never sent")
+        for item in self.log["rsp"]:
+            if item["session"] == entry["session"]:
+                self.report.fail("dropped", f"a spoiled frame of session {entry['session']:08x} was answered "
+                                            f"at {item['ps'] / US:.3f} us with status {item['status']}")
+
+    def check_cut(self, entry):
+        answer = self.answer(entry["label"])
+        want = self.expect[entry["label"]]
+        if answer is None:
+            self.report.fail("cut", f"{entry['label']}: no response, so the cut cannot be placed")
+            return
+        sent = answer["requests"][-1]["ps"]
+        cuts = [c for c in self.log["cut"] if c["domain"] == entry["domain"]]
+        inside = [c for c in cuts if c["address"] == want["address"] and sent <= c["ps"] <= answer["ps"]]
+        if not inside:
+            seen = ", ".join(f"{c['address']:08x} at {c['ps'] / US:.3f} us" for c in cuts) or "none"
+            self.report.fail("cut", f"{entry['label']}: no {entry['domain']} reset asserted while it waited "
+                                    f"(cuts: {seen})")
 
     def check_rates(self, entry):
         stats = sdram_statistics(self.log["sdram"])
@@ -699,6 +800,10 @@ def host_windows(run_dir, config):
             stop = start + 50 * US
         if item["kind"] == "hold":
             window = {"kind": "host_hold", "start": start, "end": stop + 3 * SYMBOL_PS, "hold": True}
+        elif item["kind"] == "coef_clear":
+            # NO_COEF idle frames follow the clear until the next swap, which the cases never bring.
+            window = {"kind": "host_coef_clear", "start": start, "end": start + 1000 * SYMBOL_PS,
+                      "idle": True, "missing": True, "nocoef": True}
         elif item["kind"] in RECOVERY:
             symbols, flags = RECOVERY[item["kind"]]
             window = {"kind": f"host_{item['kind']}", "start": start, "end": stop + 2 * US + symbols * SYMBOL_PS}
@@ -724,7 +829,8 @@ def print_result(name, report, stats):
     report.show()
     verdict = "PASS" if report.count() == 0 else "FAIL"
     print(f"{name} host: requests {stats['requests']}, words checked {stats['checked_words']}, "
-          f"coefficient words {stats['coef_words']}, trace words {stats['trace_words']} "
+          f"coefficient words {stats['coef_words']}, count reads {stats.get('counts_checked', 0)}, "
+          f"trace words {stats['trace_words']} "
           f"({stats['trace_unchecked']} unchecked): {verdict}")
     return verdict
 

@@ -92,7 +92,9 @@ for run_dir in "${run_dirs[@]}"; do
     early=$OUT/early/$name
     mkdir -p "$early"
 
-    read -r _ train_len _ <<< "$(python3 tb/top/scenario.py info "${name%%/*}")"
+    read -r _ train_len holdoff _ <<< "$(python3 tb/top/scenario.py info "${name%%/*}")"
+    binary=$OUT/obj_rtl_m$train_len
+    [ "$holdoff" != 0 ] && binary=${binary}_h$holdoff
     release=$(awk '$2 == "rst_n" && $3 == 1 {print $1; exit}' "$run_dir/events.txt")
     [ -n "$release" ] || fail "no release of rst_n in $run_dir/events.txt"
     cut=$((release - 1000))
@@ -108,7 +110,7 @@ for run_dir in "${run_dirs[@]}"; do
         esac
         plusargs+=("$arg")
     done < "$run_dir/plusargs.txt"
-    "$OUT/obj_rtl_m$train_len/Vtb_top" "${plusargs[@]}" "+verilator+coverage+file+$early/coverage.dat" \
+    "$binary/Vtb_top" "${plusargs[@]}" "+verilator+coverage+file+$early/coverage.dat" \
         > "$early/sim.log" 2>&1 || fail "power-up run of $name, see $early/sim.log"
     python3 tools/coverage_late.py "$run_dir/coverage.dat" "$early/coverage.dat" "$early/late.dat" ||
         fail "power-up counts of $name"

@@ -27,16 +27,22 @@ REGISTERS = {
     "TRAIN_LEN":         (0x200, "RW", "core", None, 0xFFFFFFFF),
     "HOLD":              (0x204, "RW", "core", 0, 0xFFFFFFFF),
     "WINDOW_LEN":        (0x208, "R",  "core", 128, 0xFFFFFFFF),
-    "COEF_STATUS":       (0x20C, "R",  "core", 0, 0xFE000000),
+    "COEF_STATUS":       (0x20C, "R",  "core", 0, 0xF0000000),
     "COEF_CLEAR":        (0x210, "W",  "core", 0, 0xFFFFFFFF),
     "CORE_STATUS":       (0x214, "R",  "core", 0x00000007, 0x0000FFFF),
     "CORE_CLEAR":        (0x218, "W",  "core", 0, 0xFFFFFFFF),
+    "AVG_SHIFT":         (0x21C, "RW", "core", 0, 0xFFFFFFFF),
+    "UPDATE_COUNT_A":    (0x220, "R",  "core", 0, 0xFFFFFFFF),
+    "UPDATE_COUNT_B":    (0x224, "R",  "core", 0, 0xFFFFFFFF),
+    "UPDATE_COUNT_C":    (0x228, "R",  "core", 0, 0xFFFFFFFF),
     "TX_STATUS":         (0x300, "R",  "tx",   0, 0xFFFFFFFF),
     "FRAME_ABORTS":      (0x304, "R",  "tx",   0, 0xFFFFFFFF),
     "FRAME_RESYNCS":     (0x308, "R",  "tx",   0, 0xFFFFFFFF),
     "TX_CLEAR":          (0x30C, "W",  "tx",   0, 0xFFFFFFFF),
     "ETH_STATUS":        (0x400, "R",  "eth",  0x00000003, 0xFFFFFFFF),
     "ETH_DROPPED":       (0x404, "R",  "eth",  0, 0xFFFFFFFF),
+    "ETH_UNDERRUNS":     (0x408, "R",  "eth",  0, 0xFFFFFFFF),
+    "ETH_CLEAR":         (0x40C, "W",  "eth",  0, 0xFFFFFFFF),
     "TRACE_CTRL":        (0x500, "W",  "core", 0, 0xFFFFFFFF),
     "TRACE_TRIG_EN":     (0x504, "RW", "core", 0x03, 0xFFFFFFFF),
     "TRACE_TAP":         (0x508, "RW", "core", 0, 0xFFFFFFFF),
@@ -49,20 +55,21 @@ REGISTERS = {
 ADDRESS = {name: entry[0] for name, entry in REGISTERS.items()}
 
 # Addresses outside the map, one in each gap and past each region
-UNUSED = [0x00C, 0x0FC, 0x114, 0x1FC, 0x21C, 0x2FC, 0x310, 0x3FC, 0x408, 0x4FC, 0x520, 0x5FC, 0x600,
+UNUSED = [0x00C, 0x0FC, 0x114, 0x1FC, 0x22C, 0x2FC, 0x310, 0x3FC, 0x410, 0x4FC, 0x520, 0x5FC, 0x600,
           0x000F_FFFC, 0x0013_0000, 0x0010_C000, 0x0011_C000, 0x0014_0000, 0x0FFF_FFFC, 0x1200_0000,
           0xFFFF_FFFC]
 
 # Write-only registers and the value that is safe to write at any time
-CLEARS = {"LINK_CLEAR": 1, "CORE_CLEAR": 1, "TX_CLEAR": 1}
+CLEARS = {"LINK_CLEAR": 1, "CORE_CLEAR": 1, "TX_CLEAR": 1, "ETH_CLEAR": 1}
 
 # RW registers: (value written, value read back); the last pair restores the quiet value
 RW_PATTERNS = {
     "TRAIN_LEN": [(8, 8), (16, 16), (5, 16), (0xFFFFFFE8, 8)],
     "HOLD": [(1, 1), (0xFFFFFFFE, 0)],
+    "AVG_SHIFT": [(5, 5), (0xFFFFFFFA, 2)],
     "TRACE_TRIG_EN": [(0x3F, 0x3F), (0xFFFFFFC0, 0)],
-    "TRACE_TAP": [(0x32, 0x32), (0xFFFFFFCC, 0)],
-    "TRACE_POST": [(30, 30), (0xFFFFF005, 5)],
+    "TRACE_TAP": [(0x32, 0x32), (0x23, 0x22), (0xFFFFFFCC, 0)],
+    "TRACE_POST": [(30, 30), (40, 39), (0xFFF, 39), (0xFFFFF005, 5)],    # 39 is TRACE_RECORDS - 1
 }
 
 
@@ -91,6 +98,7 @@ class Script:
         self.session = None
         self.seq = 0
         self.capture = None
+        self.hold_start = None
 
     def label(self, tag):
         self.count += 1
@@ -202,6 +210,8 @@ def block_registers(script, params):
     for name, (address, access, domain, quiet, mask) in REGISTERS.items():
         if name == "TRAIN_LEN":
             quiet = params.get("train_len", script.train_len)
+        if name.startswith("UPDATE_COUNT_"):
+            quiet = params.get("counts", [0, 0, 0])["ABC".index(name[-1])]
         if name == "TRACE_POST":
             quiet = post_reset(params)
         if name == "COEF_STATUS":
@@ -224,14 +234,26 @@ def post_reset(params):
     return (params.get("trace_records", 40) - 1) // 2
 
 
+def restart_bits(flags):
+    """Restart flags of ports A, B and C as COEF_STATUS [27:25]."""
+    return sum(int(flag) << p for p, flag in enumerate(flags)) << 25
+
+
 def coef_status_value(params):
     """COEF_STATUS mask and value: version, valid and bank of the expected set,
-    HOLD clear, upper bits zero."""
+    HOLD clear, upper bits zero, and the restart flags when the step gives them."""
     version = params.get("version")
     if version is None:
-        return [0xFE100000, 0]
-    bank = version % 2
-    return [0xFE13FFFF, (bank << 17) | (int(version > 0) << 16) | version]
+        mask, value = 0xF0100000, 0
+    else:
+        bank = params.get("bank")
+        if bank is None:
+            bank = version % 2
+        mask, value = 0xF013FFFF, (bank << 17) | (int(version > 0) << 16) | version
+    if params.get("restart") is not None:
+        mask |= restart_bits([1, 1, 1])
+        value |= restart_bits(params["restart"])
+    return [mask, value]
 
 
 def block_rw(script, params):
@@ -257,12 +279,16 @@ def block_rw(script, params):
             script.write(address, 0, f"ro_{name}", status="BAD_ADDRESS")
     script.write(coef_address(0, 0, 0), 0, "ro_coef", status="BAD_ADDRESS")
     script.write(TRACE_BASE, 0, "ro_trace", status="BAD_ADDRESS")
+    buffer_end = params.get("trace_records", 40) * RECORD_WORDS
+    script.read(trace_address(buffer_end - 2), 2, "trace_last")
+    script.read(trace_address(buffer_end - 2), 3, "trace_past_end", status="BAD_ADDRESS")
     for address in UNUSED:
         script.read(address, 1, "unused", status="BAD_ADDRESS")
     script.write(UNUSED[0], 0, "unused_write", status="BAD_ADDRESS")
     script.read(ADDRESS["TRAIN_LEN"], 7, "core_block",
                 words=[script.train_len, 0, 128, None, 0, None, 0])
-    script.read(ADDRESS["TRAIN_LEN"], 8, "core_block_end", status="BAD_ADDRESS")
+    script.read(ADDRESS["AVG_SHIFT"], 4, "avg_block", words=[0] + params.get("counts", [0, 0, 0]))
+    script.read(ADDRESS["TRAIN_LEN"], 12, "core_block_end", status="BAD_ADDRESS")
     script.read(ADDRESS["LINK_STATUS"], 16, "rx_block_end", status="BAD_ADDRESS")
     script.new_session()
 
@@ -408,7 +434,7 @@ def block_coef_hold(script, params):
     p, q = params.get("port", 0), params.get("source", 0)
     start = script.set_register("HOLD", 1, tag="hold_set")
     before = script.register("COEF_STATUS", tag="hold_before",
-                             value=[0xFE13FFFF | 1 << 20, (bank << 17) | 1 << 20 | 1 << 16 | version])
+                             value=[0xF013FFFF | 1 << 20, (bank << 17) | 1 << 20 | 1 << 16 | version])
     reads = []
     for first in range(0, 2048, READ_WORDS):
         reads.append(script.read(coef_address(p, q, bank) + 4 * first, READ_WORDS, "hold_read",
@@ -430,7 +456,8 @@ def block_wait_version(script, params):
     script.poll(ADDRESS["COEF_STATUS"], 0x1FFFF, 0x10000 | version, params.get("timeout_us", 900),
                 tag=f"version_{version}")
     script.new_session()
-    script.register("COEF_STATUS", tag=f"in_use_{version}", value=coef_status_value({"version": version}))
+    script.register("COEF_STATUS", tag=f"in_use_{version}",
+                    value=coef_status_value({"version": version, "bank": params.get("bank")}))
 
 
 def block_hold_reset(script, params):
@@ -444,12 +471,16 @@ def block_hold_reset(script, params):
     script.register("HOLD", tag="hold_after_reset", value=[0xFFFFFFFF, 1])
     mask, value = coef_status_value({"version": version})
     script.register("COEF_STATUS", tag="hold_version_kept", value=[mask, value | 1 << 20])
+    for name, mask, value in params.get("after", []):
+        script.register(name, tag=f"hold_after_{name.lower()}", value=[mask, value])
+    for name, value in params.get("writes", []):
+        script.set_register(name, value, tag=f"hold_write_{name.lower()}")
     script.at_symbol(params["ready_symbol"])
     script.register("COEF_STATUS", tag="hold_ready",
-                    value=[0xFE1FFFFF, 2 << 18 | 1 << 20 | (version % 2) << 17 | 1 << 16 | version])
+                    value=[0xF01FFFFF, 2 << 18 | 1 << 20 | (version % 2) << 17 | 1 << 16 | version])
     script.at_symbol(params["ready_symbol"] + 2)
     script.register("COEF_STATUS", tag="hold_still",
-                    value=[0xFE1FFFFF, 2 << 18 | 1 << 20 | (version % 2) << 17 | 1 << 16 | version])
+                    value=[0xF01FFFFF, 2 << 18 | 1 << 20 | (version % 2) << 17 | 1 << 16 | version])
     stop = script.set_register("HOLD", 0, tag="hold_release")
     script.window("hold", start, stop)
     script.new_session()
@@ -580,6 +611,29 @@ def block_rates(script, params):
     script.check("rates", **params)
 
 
+def block_counts(script, params):
+    """UPDATE_COUNT_A to _C between two COEF_STATUS reads. The counts must be
+    those of model set `set` (the version by default), those of the last symbol
+    with `final`, or the list `counts`. The restart flags in COEF_STATUS are
+    compared with `restart`, or with the model's last symbol with `final`."""
+    before = script.register("COEF_STATUS", tag="counts_status")
+    counts = [script.register(f"UPDATE_COUNT_{port}", tag=f"count_{port}") for port in "ABC"]
+    after = script.register("COEF_STATUS", tag="counts_status")
+    script.check("counts", before=before, after=after, counts=counts, version=params.get("version"),
+                 set=params.get("set", params.get("version")), final=bool(params.get("final")),
+                 restart=params.get("restart"), expect=params.get("counts"))
+
+
+def block_hold(script, params):
+    """HOLD set or cleared on its own. Frames may carry the hold bit from the
+    set to three symbols after the clear."""
+    label = script.set_register("HOLD", int(params["value"]), tag="hold")
+    if params["value"]:
+        script.hold_start = label
+    else:
+        script.window("hold", script.hold_start, label)
+
+
 # Registers read in the first clock after a domain reset, none with a side effect
 FIRST_ADDRESS = {"rx": ADDRESS["LINK_STATUS"], "core": ADDRESS["WINDOW_LEN"], "tx": ADDRESS["TX_STATUS"],
                  "sdram": TRACE_BASE}
@@ -599,6 +653,79 @@ def block_first_clock(script, params):
     script.check("first_clock", domains=params["domains"])
 
 
+# Frames that the host model spoils, each to be dropped without an answer
+BAD_FRAMES = ["ethertype", "mac", "ihl", "fragment", "protocol", "ip", "port", "checksum", "ip_length",
+              "udp_length", "arp"]
+
+
+def block_dropped_frames(script, params):
+    """Frames with one wrong header field, sent under a session of their own at
+    sequence number 0, so that a frame the device took would be answered. Each
+    must be dropped and counted once in ETH_DROPPED."""
+    kinds = params.get("kinds", BAD_FRAMES)
+    before = script.register("ETH_DROPPED", tag="dropped_first")
+    script.new_session()
+    labels = []
+    for kind in kinds:
+        label = script.label(f"bad_{kind}")
+        script.emit(f"bad {kind} {label}")
+        script.wait(params.get("wait_us", 10))
+        labels.append(label)
+    script.check("dropped", session=script.session, labels=labels)
+    script.new_session()
+    script.register("ETH_DROPPED", tag="dropped_counted", delta=[before, len(kinds), 0xFFFFFFFF])
+
+
+def block_eth_clear(script, params):
+    """ETH_CLEAR with [0] clear keeps both counters, with [0] set it clears them."""
+    dropped = script.register("ETH_DROPPED", tag="clear_before", nonzero=[0xFFFF])
+    script.register("ETH_UNDERRUNS", tag="underruns_before", value=[0xFFFFFFFF, 0])
+    script.set_register("ETH_CLEAR", 0xFFFFFFFE, tag="clear_zero")
+    script.register("ETH_DROPPED", tag="clear_kept", same=[dropped, 0xFFFFFFFF])
+    script.register("ETH_CLEAR", tag="clear_reads_zero", value=[0xFFFFFFFF, 0])
+    script.set_register("ETH_CLEAR", 1, tag="clear_one")
+    script.read(ADDRESS["ETH_STATUS"], 4, "eth_cleared", words=[0x3, 0, 0, 0])
+
+
+# Access that each domain's reset cuts while it waits: (write, address, count, data)
+CUT_ACCESS = {
+    "rx": (False, ADDRESS["LINK_STATUS"], 1, 0),
+    "core": (False, COEF_BASE, 4, 0),
+    "tx": (True, ADDRESS["TX_CLEAR"], 1, 1),
+    "sdram": (False, TRACE_BASE, READ_WORDS, 0),
+}
+
+
+def block_cut_access(script, params):
+    """The testbench arms a cut 2 us before this step and asserts the domain's
+    reset while the first access to it waits. That access must answer IN_RESET,
+    and the domain must answer OK once the reset is over."""
+    domain = params["domain"]
+    write, address, count, data = CUT_ACCESS[domain]
+    script.wait(2)
+    if write:
+        label = script.write(address, data, f"cut_{domain}", status="IN_RESET")
+    else:
+        label = script.read(address, count, f"cut_{domain}", status="IN_RESET")
+    script.check("cut", domain=domain, label=label)
+    script.wait(params.get("hold_us", 5) + params.get("settle_us", 10))
+    if domain == "sdram":
+        script.read(TRACE_BASE, 1, "after_cut_sdram")
+    for name, mask, value in params.get("after", []):
+        script.register(name, tag=f"after_cut_{domain}", value=[mask, value])
+
+
+def block_coef_clear(script, params):
+    """COEF_CLEAR over the host sets the version to 0 and clears valid, and the
+    bank select stays. The lanes send NO_COEF idle frames from then on."""
+    version = params["version"]
+    bank = (version % 2) << 17
+    script.register("COEF_STATUS", tag="clear_coef_before", value=[0x3FFFF, bank | 1 << 16 | version])
+    label = script.set_register("COEF_CLEAR", 1)
+    script.window("coef_clear", label)
+    script.register("COEF_STATUS", tag="coef_cleared", value=[0x3FFFF, bank])
+
+
 BLOCKS = {
     "start": block_start, "registers": block_registers, "rw": block_rw, "requests": block_requests,
     "busy": block_busy, "eth_reset": block_eth_reset, "coefficients": block_coefficients,
@@ -608,6 +735,9 @@ BLOCKS = {
     "soft_reset": block_soft_reset, "in_reset": block_in_reset,
     "reads": block_reads, "writes": block_writes, "same": block_same, "rates": block_rates,
     "first_access": block_first_access, "first_clock": block_first_clock,
+    "dropped_frames": block_dropped_frames, "eth_clear": block_eth_clear, "cut_access": block_cut_access,
+    "coef_clear": block_coef_clear,
+    "counts": block_counts, "hold": block_hold,
 }
 
 

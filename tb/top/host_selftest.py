@@ -9,7 +9,7 @@ from host_script import RECORD_WORDS, SAMPLE_WORDS, STATUS_CODES, READ
 
 ROOT = Path(__file__).resolve().parents[2]
 OUT = ROOT / "build" / "tbtop" / "host_selftest"
-SCENARIOS = ("host_regs", "host_coef", "host_trace")
+SCENARIOS = ("host_regs", "host_coef", "host_trace", "host_corners", "avg_train")
 US = 1_000_000
 
 
@@ -27,7 +27,13 @@ class Device:
         self.coef_version = {}
         self.capture = {}
         self.copies = {}
+        self.cuts = {}
+        self.spoiled = []
         for entry in plan["checks"]:
+            if entry["type"] == "cut":
+                self.cuts[entry["label"]] = entry["domain"]
+            if entry["type"] == "dropped":
+                self.spoiled += [(entry["session"], label) for label in entry["labels"]]
             if entry["type"] == "coef_set":
                 for label in entry["reads"]:
                     self.coef_version[label] = entry["version"]
@@ -35,6 +41,30 @@ class Device:
                     self.copies[entry["after"]] = entry["before"]
             if entry["type"] == "capture":
                 self.plan_capture(entry)
+            if entry["type"] == "counts":
+                self.plan_counts(case_dir, entry)
+
+    def plan_counts(self, case_dir, entry):
+        sets, final = [], None
+        for line in open(case_dir / "counts.txt"):
+            fields = line.split()
+            if fields[0] == "restart":
+                final = ([int(f) for f in fields[2:5]], [int(f) for f in fields[5:8]])
+            else:
+                sets.append([int(f) for f in fields[4:7]])
+        if entry["final"]:
+            flags, counts = final
+        elif entry["expect"] is not None:
+            flags, counts = entry["restart"], entry["expect"]
+        else:
+            flags, counts = entry["restart"], sets[entry["set"] - 1]
+        flags = entry["restart"] if entry["restart"] is not None else flags or [0, 0, 0]
+        version = entry["version"] or 0
+        status = version | int(version > 0) << 16 | (version % 2) << 17
+        status |= sum(int(flag) << 25 + p for p, flag in enumerate(flags))
+        self.values[entry["before"]] = self.values[entry["after"]] = status
+        for label, count in zip(entry["counts"], counts):
+            self.values[label] = count
 
     def plan_capture(self, entry):
         records = sorted({self.plan["expect"][label]["trace"] // RECORD_WORDS for label in entry["reads"]})
@@ -117,6 +147,8 @@ class Device:
             if want.get("need_timeout"):
                 lines.append(f"timeout {at + 30 * US} {label}")
                 at += 30 * US
+            if label in self.cuts:
+                lines.append(f"cut {at + US} {self.cuts[label]} read {want['address']:08x}")
             status, words = self.answer(label, want)
             if words:
                 self.values[label] = words[0]
@@ -125,6 +157,9 @@ class Device:
                          f"{want['address']:08x} {len(words)} " + " ".join(f"{w:08x}" for w in words) +
                          f" {label}")
             at += 1 * US
+        for session, label in self.spoiled:
+            kind = label.split(".")[0][len("bad_"):]
+            lines.append(f"bad {at} {kind} {session:08x} 0 {label}")
         lines.append(f"mdio {at} link up")
         lines.append(f"sdram {at} errors 0 written 100 read 0 refreshes 3")
         lines.append(f"sdram {at} first_write 0 last_write {at} mean 1.0 MB/s peak 4 words in the 1 us window at 2 us")
@@ -152,6 +187,27 @@ def doctor(text, fault):
         fields = lines[index].split()
         fields[12] = f"{int(fields[12], 16) ^ 0x10:08x}"
         lines[index] = " ".join(fields)
+    elif fault == "answered":
+        bad = next(line for line in lines if line.startswith("bad "))
+        lines.append(f"rsp 7000000 {bad.split()[3]} 0 1 0 00000000 1 64666478 -")
+    elif fault == "uncut":
+        lines = [line for line in lines if not line.startswith("cut ")]
+    elif fault == "cut_ok":
+        index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and " cut_" in line)
+        fields = lines[index].split()
+        fields[5] = "0"
+        lines[index] = " ".join(fields[:7] + ["1", "00000000"] + fields[-1:])
+    elif fault == "dropped_count":
+        index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and "dropped_counted." in line)
+        fields = lines[index].split()
+        fields[8] = f"{int(fields[8], 16) + 1:08x}"
+        lines[index] = " ".join(fields)
+    elif fault in ("count", "restart"):
+        tag = "count_B." if fault == "count" else "counts_status."
+        index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and tag in line.split()[-1])
+        fields = lines[index].split()
+        fields[8] = f"{int(fields[8], 16) ^ (1 if fault == 'count' else 1 << 26):08x}"
+        lines[index] = " ".join(fields)
     elif fault == "status":
         index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and "ID." in line)
         fields = lines[index].split()
@@ -163,7 +219,9 @@ def doctor(text, fault):
 
 FAULTS = {"host_regs": ["garbage", "error", "timeout", "missing", "coef", "status", "absent"],
           "host_coef": ["coef"],
-          "host_trace": ["trace"]}
+          "host_trace": ["trace"],
+          "host_corners": ["answered", "uncut", "cut_ok", "dropped_count"],
+          "avg_train": ["count", "restart"]}
 
 
 def main():

@@ -13,14 +13,16 @@ export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
 source "$TB/models_check.sh"
 
-CI_SCENARIOS="smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first"
-LONG_SCENARIOS="full swapreset host_train_len host_trace_long"
+# The averaging scenarios take longest, so they start first.
+CI_SCENARIOS="avg_restarts avg_host avg_train smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
+LONG_SCENARIOS="full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 
 # BUILD
 build() {
-    local train_len=$1 dut=$2
+    local train_len=$1 dut=$2 holdoff=${3:-0}
     local dir=$OUT/obj_${dut}_m${train_len}
+    [ "$holdoff" != 0 ] && dir=${dir}_h${holdoff}
     local sources=()
     if [ "$dut" = standin ]; then
         sources=("$TB/standin_top.sv")
@@ -49,7 +51,7 @@ build() {
     local options=()
     [ "$COVERAGE" = 1 ] && options=(--coverage-line)
     [ "$dut" = rtl ] && options+=(+define+FLAG_WATCH)
-    if ! verilator --binary --timing -j 0 --top-module tb_top -GTRAIN_LEN="$train_len" \
+    if ! verilator --binary --timing -j 0 --top-module tb_top -GTRAIN_LEN="$train_len" -GSTART_HOLDOFF="$holdoff" \
             --timescale 1ps/1ps --x-assign unique --x-initial unique \
             -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD "${options[@]}" \
             -CFLAGS -O2 --Mdir "$dir" "${sources[@]}" > "$dir/build.log" 2>&1; then
@@ -57,7 +59,7 @@ build() {
         grep -E '%Error' "$dir/build.log" | head -20 >&2
         return 1
     fi
-    echo "build $dut M=$train_len took $((SECONDS - started)) s" >&2
+    echo "build $dut M=$train_len holdoff $holdoff took $((SECONDS - started)) s" >&2
     echo "$dir/Vtb_top"
 }
 
@@ -116,19 +118,26 @@ simulate() {
 
 run_scenario() {
     local name=$1
-    local info case train_len offsets
+    local info case train_len holdoff offsets
     info=$(python3 "$TB/scenario.py" info "$name") || return 1
-    read -r case train_len offsets <<< "$info"
-    make_case "$case" || return 1
+    read -r case train_len holdoff offsets <<< "$info"
+    # A scenario without a case or a binary is listed as failed too.
+    if ! make_case "$case"; then
+        echo "$name FAIL 0 (no case)" >> "$RESULTS"
+        return 1
+    fi
     local binary
-    binary=$(build "$train_len" "$DUT") || return 1
+    if ! binary=$(build "$train_len" "$DUT" "$holdoff"); then
+        echo "$name FAIL 0 (no build)" >> "$RESULTS"
+        return 1
+    fi
 
     local started=$SECONDS failed=0
-    echo "=== $name (case $case, M = $train_len, $DUT)"
+    echo "=== $name (case $case, M = $train_len, start holdoff $holdoff, $DUT)"
     if [ -z "$offsets" ]; then
         simulate "$name" "$binary" "$OUT/cases/$case" "$OUT/runs/$DUT/$name" "" "" "$DUT" || failed=1
     else
-        # offsets run side by side, eight at a time
+        # offsets run side by side, JOBS at a time
         local offset pids=() logs=()
         rm -rf "$OUT/runs/$DUT/$name"
         mkdir -p "$OUT/runs/$DUT/$name"
@@ -137,7 +146,7 @@ run_scenario() {
                 > "$OUT/runs/$DUT/$name/$offset.log" 2>&1 &
             pids+=($!)
             logs+=("$offset")
-            if [ ${#pids[@]} -ge 8 ]; then
+            if [ ${#pids[@]} -ge "$JOBS" ]; then
                 wait "${pids[0]}" || failed=1
                 pids=("${pids[@]:1}")
             fi
@@ -225,13 +234,13 @@ selftest() {
 JOBS=${JOBS:-6}
 
 run_list() {
-    local failed=0 name info case train_len
+    local failed=0 name info case train_len holdoff
     RESULTS=$OUT/results_$(echo "$*" | tr " " "_").txt
     : > "$RESULTS"
     for name in "$@"; do
         info=$(python3 "$TB/scenario.py" info "$name") || return 1
-        read -r case train_len _ <<< "$info"
-        build "$train_len" "$DUT" > /dev/null || return 1
+        read -r case train_len holdoff _ <<< "$info"
+        build "$train_len" "$DUT" "$holdoff" > /dev/null || return 1
     done
 
     local pids=() names=()

@@ -32,8 +32,15 @@ CASES = {
     "host_trace": "host_trace",
     "host_resets": "host_resets",
     "host_first": "host_first",
+    "host_corners": "host_corners",
     "host_train_len": "host_train_len",
     "host_trace_long": "host_trace_long",
+    "avg_train": "avg_train",
+    "avg_restarts": "avg_restarts",
+    "avg_host": "avg_host",
+    "avg_long": "avg_long",
+    "avg_swapreset": "avg_swapreset",
+    "avg_gap": "avg_gap",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.
@@ -117,13 +124,18 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
     windows = []
     losses = []
     items = [dict(item) for item in config.get("events", []) or []]
-    # The testbench holds a reset from 2 us before the reads of a first_access step.
+    # The testbench holds a reset from 2 us before the reads of a first_access step,
+    # and arms the cut of a cut_access step from 2 us before its access.
     for step in (config.get("host") or {}).get("steps", []):
         kind, params = next(iter(step.items()))
         if kind == "first_access":
             items.append({"kind": "first_clock", "domain": params["domain"], "symbol": params["symbol"],
                           "after_us": params.get("after_us", 0.0) - 2.0, "length_us": params["length_us"],
                           "tries": params["tries"]})
+        if kind == "cut_access":
+            items.append({"kind": "cut", "domain": params["domain"], "symbol": params["symbol"],
+                          "after_us": params.get("after_us", 0.0) - 2.0, "length_us": params.get("armed_us", 40),
+                          "hold_us": params.get("hold_us", 5)})
     for item in items:
         if item.get("symbol") == "swap":
             item["symbol"] = swap_symbol(run_dir) - 1
@@ -144,6 +156,13 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
             domain = item["domain"]
             stop = at + item["length_us"] * US
             events += [(int(at), "first", DOMAINS[domain], item["tries"]), (int(stop), "first_end", DOMAINS[domain], 0)]
+            kind = domain
+        elif item["kind"] == "cut":
+            domain = item["domain"]
+            stop = at + item["length_us"] * US
+            events += [(int(at), "cut", DOMAINS[domain], int(item["hold_us"] * 1000)),
+                       (int(stop), "cut_end", DOMAINS[domain], 0)]
+            stop += item["hold_us"] * US
             kind = domain
         elif item["kind"] == "clock_stop":
             stop = at + item["length_us"] * US
@@ -219,7 +238,10 @@ def main():
         config = load_yaml(CASES[args.name])
         bench = config.get("testbench", {}) or {}
         offsets = bench.get("core_reset_offsets_ns", [])
-        print(f"{CASES[args.name]} {config['train_len']} {' '.join(str(o) for o in offsets)}")
+        holdoff = int(bench.get("start_holdoff", 0))
+        if holdoff < 0:
+            raise SystemExit(f"start_holdoff of {args.name} must not be negative")
+        print(f"{CASES[args.name]} {config['train_len']} {holdoff} {' '.join(str(o) for o in offsets)}")
         return
     prepare(args.name, args.case_dir.resolve(), args.run_dir.resolve(), args.offset_ns)
 

@@ -4,6 +4,7 @@
 module diabase_fdx_top #(
   parameter int TRAIN_LEN_RESET = 16,
   // shell parameters of the real top level, unused here
+  parameter int START_HOLDOFF     = 0,
   parameter int TRACE_RECORDS     = 3855,
   parameter int PHY_RESET_CYCLES  = 1_250_000,
   parameter int PHY_WAKE_CYCLES   = 625_000,

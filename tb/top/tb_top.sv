@@ -4,6 +4,7 @@
 module tb_top;
   parameter int TRAIN_LEN = 16;
   parameter int TRACE_RECORDS = 40;
+  parameter int START_HOLDOFF = 0;
   parameter int PHY_RESET_CYCLES = 1_250;         // 10 us of clk_eth
   parameter int PHY_WAKE_CYCLES = 1_250;          // 10 us
   parameter int MDIO_POLL_CYCLES = 2_500;         // 20 us
@@ -39,7 +40,7 @@ module tb_top;
   pullup (eth_mdio);
 
   diabase_fdx_top #(
-    .TRAIN_LEN_RESET(TRAIN_LEN), .TRACE_RECORDS(TRACE_RECORDS),
+    .TRAIN_LEN_RESET(TRAIN_LEN), .START_HOLDOFF(START_HOLDOFF), .TRACE_RECORDS(TRACE_RECORDS),
     .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .PHY_WAKE_CYCLES(PHY_WAKE_CYCLES),
     .MDIO_POLL_CYCLES(MDIO_POLL_CYCLES), .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES)
   ) dut (
@@ -153,7 +154,7 @@ module tb_top;
   endfunction
 
   // INPUT STREAM
-  localparam int MAX_CHARS = 1_100_000;          // 397 symbols
+  localparam int MAX_CHARS = 1_800_000;          // 650 symbols
   logic [9:0] codes [LANES * MAX_CHARS];          // character c of lane l at 12 c + l
   int unsigned lane_chars;
   int unsigned symbol_last_char [$];
@@ -328,6 +329,8 @@ module tb_top;
   bit finished = 0;
   int first_tries [6] = '{default: 0};           // first-clock requests allowed, by soft reset bit
   bit first_stop [6] = '{default: 1'b0};
+  int cut_hold_ns [6] = '{default: 0};           // reset length of an armed cut, by soft reset bit
+  bit cut_stop [6] = '{default: 1'b0};
 
   task automatic finish_run(string why);
     int model_errors;
@@ -383,6 +386,8 @@ module tb_top;
         "dead":    lane_dead[first] = second[0];
         "first":   first_tries[first] = second;
         "first_end": first_stop[first] = 1'b1;
+        "cut":     cut_hold_ns[first] = second;
+        "cut_end": cut_stop[first] = 1'b1;
         "end":     begin
           finish_run("end");
           break;
@@ -741,10 +746,124 @@ module tb_top;
       end
     end
   end
+
+  // RESET OF A WAITING ACCESS
+  // A `cut` event arms one domain until its `cut_end`. The domain's reset is then
+  // asserted in the first clk_eth cycle in which a register access to it waits for
+  // its target, or for sdram once a trace readout has popped CUT_WORDS words, and
+  // is held for the event's length. A `cut` line in host.log records each one.
+  localparam int CUT_WORDS = 64;
+
+  task automatic cut_access(int domain);
+    bit waiting;
+    string operation;
+    logic [31:0] address;
+
+    waiting = 0;
+    while (!waiting && !cut_stop[domain]) begin
+      @(posedge dut.clk_eth);
+      if (domain == 4)
+        waiting = dut.u_eth_host.u_request.state == 4'd10
+                  && dut.u_eth_host.u_request.popped >= 9'(CUT_WORDS);
+      else
+        waiting = dut.u_host_regs.state == 2'd3 && dut.u_host_regs.access_target == 2'(domain);
+    end
+    if (!waiting) begin
+      $display("tb_top: no access to %s waited while the cut was armed", domain_text(domain));
+      return;
+    end
+
+    drive_soft_reset(domain, 1);
+    address = domain == 4 ? dut.u_eth_host.u_request.address : dut.u_host_regs.access_addr;
+    if (domain != 4 && dut.u_host_regs.access_write) operation = "write";
+    else operation = "read";
+    if (host_log != 0)
+      $fwrite(host_log, "cut %0d %s %s %08h\n", $time, domain_text(domain), operation, address);
+    $display("tb_top: %s reset asserted while the %s of %08h waited", domain_text(domain), operation, address);
+    #(longint'(cut_hold_ns[domain]) * 1000);
+    drive_soft_reset(domain, 0);
+    repeat (12) @(posedge ref_clk);
+    apply_soft_reset(domain, 0);
+  endtask
+
+  for (genvar d = 0; d < 5; d++) begin : cut
+    if (d != 3) begin : domain
+      initial begin
+        wait (cut_hold_ns[d] != 0);
+        cut_access(d);
+      end
+    end
+  end
 `else
   initial begin
     wait (first_tries[0] + first_tries[1] + first_tries[2] + first_tries[4] != 0);
     $display("ERROR: first-clock events need the RTL build with FLAG_WATCH");
+  end
+
+  initial begin
+    wait (cut_hold_ns[0] + cut_hold_ns[1] + cut_hold_ns[2] + cut_hold_ns[4] != 0);
+    $display("ERROR: cut events need the RTL build with FLAG_WATCH");
+  end
+`endif
+
+
+`ifdef FLAG_WATCH
+  // COEFFICIENT CONTROL PROBE
+  // coef.txt gets one line per event of coef_ctrl with the core clock count and
+  // the clocks since the subtractor gap last opened. The signals are sampled on
+  // the falling edge, so a line names the clock in which the event is asserted.
+  int          coef_file = 0;
+  longint      core_clocks = 0, gap_opened = -1;
+  logic        gap_last = 1'b0;
+  logic        core_reset_last = 1'b1;
+  bit          core_reset_seen = 0;               // flops hold power-up values until then
+  logic [2:0]  restart_last = '0;
+  logic [8:0]  shift_last = '0;
+  logic [95:0] count_last = '0;
+
+  initial begin
+    #1;
+    coef_file = $fopen({out_dir, "/coef.txt"}, "w");
+    if (coef_file == 0) $fatal(1, "cannot write %s/coef.txt", out_dir);
+  end
+
+  final if (coef_file != 0) $fclose(coef_file);
+
+  function automatic void coef_line(string text);
+    if (coef_file != 0 && !finished)
+      $fwrite(coef_file, "%0d %0d %0d %0d %s\n", $time, core_clocks, gap_opened < 0 ? -1 : core_clocks - gap_opened,
+              dut.u_core.gap, text);
+  endfunction
+
+  always @(negedge dut.clk_core) begin
+    core_clocks++;
+    if (dut.u_core.gap && !gap_last) gap_opened = core_clocks;
+    gap_last = dut.u_core.gap;
+    if (dut.rst_core_n !== core_reset_last) coef_line(dut.rst_core_n ? "reset_end" : "reset");
+    core_reset_last = dut.rst_core_n;
+    if (!core_reset_seen) begin
+      core_reset_seen = dut.rst_core_n === 1'b0;
+    end else begin
+      if (dut.u_core.control.tone_zero)
+        coef_line($sformatf("tag %0d %02x", dut.u_core.control.bin_tag[15:8], dut.u_core.control.bin_tag[7:0]));
+      if (dut.u_core.control.denoiser_start)
+        coef_line($sformatf("start avg_shift %0d", dut.u_core.control.avg_shift));
+      if (dut.u_core.control.port_shift != shift_last)
+        coef_line($sformatf("port_shift %0d %0d %0d", dut.u_core.control.port_shift[0],
+                            dut.u_core.control.port_shift[1], dut.u_core.control.port_shift[2]));
+      if (dut.u_core.control.denoiser_set_done) coef_line("set_done");
+      if (dut.u_core.control.set_stored) coef_line("set_stored");
+      if (dut.u_core.control.swap_request) coef_line($sformatf("swap %0d", dut.u_core.control.set_version));
+      if (dut.u_core.control.clear_request) coef_line("clear");
+      if (dut.u_core.control.restart != restart_last)
+        coef_line($sformatf("restart %b", dut.u_core.control.restart));
+      if (dut.u_core.control.update_count != count_last)
+        coef_line($sformatf("count %0d %0d %0d", dut.u_core.control.update_count[0],
+                            dut.u_core.control.update_count[1], dut.u_core.control.update_count[2]));
+    end
+    restart_last = dut.u_core.control.restart;
+    shift_last = dut.u_core.control.port_shift;
+    count_last = dut.u_core.control.update_count;
   end
 `endif
 

@@ -31,6 +31,7 @@ TARGETS = {
     "rtl/core/correlator.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/canceller.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/coef_ctrl.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
+    "rtl/core/coef_average.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/tone_buffer.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/fdx_core.sv": ("sv", "rtl", "bash tb/unit/core/run.sh", None),
     "rtl/core/denoiser.sv": ("sv", "rtl", "bash tb/unit/denoiser/run.sh real", None),

@@ -87,6 +87,7 @@ The host script (`+host=<path>`) is run line by line with one request outstandin
 | `lose` | the next request frame is not delivered |
 | `duplicate` | the next request frame is delivered twice |
 | `corrupt` | the next frame goes out with one FCS bit flipped |
+| `bad <kind> [label]` | one READ of ID under the current session and sequence number, with one field spoiled, sent once without waiting: `ethertype` (0x86dd), `mac` (another unicast destination), `ihl` (6), `fragment` (MF set), `protocol` (6), `ip` (another destination), `port` (4661), `checksum` (IPv4 header checksum wrong), `ip_length` (total length 40 past the frame), `udp_length` (4 past the packet), or `arp`, an ARP request for 192.168.1.51. The IPv4 header checksum is made again after the change except for `checksum` |
 | `trig <0 or 1>` | drive `trig_in` |
 | `poll <addr> <mask> <value> <timeout_us> [label]` | READ of one word, 2 us apart, until (word & mask) == value |
 | `mark <text>` | copy the text into the log |
@@ -102,6 +103,7 @@ With `+host`, the testbench writes `host.log` into the run directory (`+out=`), 
 | `req <ps> <session> <seq> <op> <count> <addr> <data> <label>` | at every transmission, resends included |
 | `rsp <ps> <session> <seq> <op> <status> <addr> <nwords> <w0> ... <label>` | for every response, with `-` when it matches no open request |
 | `timeout <ps> <label>` | a request or ARP not answered in time, or a poll that ran out |
+| `bad <ps> <kind> <session> <seq> <label>` | a spoiled frame from `bad` |
 | `arp <ps> <mac>` | an ARP reply |
 | `error <ps> <text>` | a framing, checksum, FCS or field error, or a script that did not finish |
 | `mark <ps> <text>` | `mark` commands and `end of script` |

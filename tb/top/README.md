@@ -52,6 +52,8 @@ Resets, clock stops and dead lanes open a window from the event to a recovery ti
 | clock stop | 3 symbols after the restart | as rx |
 | dead lane | 3 symbols after it returns | as rx |
 
+A COEF_CLEAR that the case lists (`coef_clears`, see below) starts a new epoch at its gap g. The versions count from 1 again, so the checker numbers the sets of the whole case in their order and maps a frame's version through the epoch of its symbol. From g on a lane may send NO_COEF idle frames until its first data frame of the new epoch, under the same rules as before the first set.
+
 A clock stop adds its own rules. The data frame in flight must end with the abort mark, only NO_INPUT idle frames may follow during the outage, and the first data frame after the return must carry the version from before the loss. A port that the case declares down must send NO_INPUT idle frames and no data frames.
 
 The RTL build also logs the error flags that the register bus will read (`bridge_overflow`, `rx_frame_error`, `bridge_error`, `fifo_overflow`, `queue_overflow`, `release_late`, `frame_resync`), sampled in their own clock once their domain has been reset and released. A flag that rises outside every event window, or outside a declared port-down span for that port, fails the run. The self test plants `queue_overflow` with `+plant_flag_us=500` and requires the failure.
@@ -60,7 +62,7 @@ A run fails if the simulation crashes, times out or stops before its end event, 
 
 ## Scenarios
 
-All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wall-clock for one run on the development machine, including the checker but not the Verilator build (about 30 s per training length). The host scenario times were taken while other simulations shared the machine, at 36 to 47 us of simulated time a second.
+All scenarios except `full`, `avg_restarts` and `avg_long` run with M = 4 (`TRAIN_LEN_RESET = 4`). Every release 1.0 scenario leaves AVG_SHIFT at 0. Times are wall-clock for one run on the development machine, including the checker but not the Verilator build (about 30 s per training length and start holdoff). The host scenario times were taken while other simulations shared the machine, at 36 to 47 us of simulated time a second.
 
 | Scenario | Case | Content | Covers | Set | Time | Result |
 |---|---|---|---|---|---|---|
@@ -75,13 +77,20 @@ All scenarios except `full` run with M = 4 (`TRAIN_LEN_RESET = 4`). Times are wa
 | skewlimit | `tb_skewlimit` | port 2 lagging by 139 bits (231.7 ns), just inside the aligner's limit | R8 | CI | 29 s | pass |
 | full | `full` | M = 16, unbroken training, two sets, 72 symbols | R2, R9 | long | 44 s | pass |
 | swapreset | `tb_swapreset` | core reset at 19 offsets around the swap of set 1, eight runs at a time | R4 | long | 96 s | pass |
-| host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset | S4, S5 | CI | 29 s | pass |
+| host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset, TRACE_TAP port 3 and TRACE_POST above the last record, a trace READ past the buffer end | S4, S5 | CI | 29 s | pass |
 | host_coef | `host_coef` | readback of all nine responses (64 words each), 100 us clock stop with host reads and a capture running | R5 | CI | 49 s | pass |
 | host_trace | `host_trace` | five small captures, every tap and trigger except port stop, records compared | | CI | 45 s | pass |
-| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads | R3 | CI | 66 s | pass |
+| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads, TRAIN_LEN kept through the core reset | R3 | CI | 66 s | pass |
 | host_first | `host_first` | rx, core, tx and sdram reset each let go in the clock of a host read's decision | R3 | CI | 40 s | pass |
-| host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD through a core reset | R9, S6 | long | 168 s | pass |
+| host_corners | `host_corners` | eleven frames with a wrong header, ETH_DROPPED and ETH_CLEAR, an sdram, tx, rx and core reset each asserted while a host access to it waits, COEF_CLEAR after set 1 | R3 | CI | 49 s | pass |
+| host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD and TRAIN_LEN through a core reset | R9, S6 | long | 168 s | pass |
 | host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | 460 s | pass |
+| avg_train | `avg_train` | AVG_SHIFT 2, six M = 4 sets 13 symbols apart, counts and flags after every swap, 64 words of each response of the averaged set 4 read back | averaging | CI | 124 s | pass |
+| avg_restarts | `avg_restarts` | M = 16 build with TRAIN_LEN 4 written once, AVG_SHIFT 3, port 1 lost between latch and swap of set 2, a core reset and a 100 us clock stop between sets, retraining with M = 4 after both | A2, A5 | CI | 130 s | pass |
+| avg_host | `avg_host` | AVG_SHIFT written during training and during a denoiser run, a core reset while HOLD keeps a READY set, COEF_CLEAR during a denoiser run, counts before and after each | A4, A6, A8 | CI | | no case (model) |
+| avg_long | `avg_long` | AVG_SHIFT 4 over 24 sets of M = 16, counts after sets 1 and 16 and at the end | averaging | long | 993 s | pass |
+| avg_swapreset | `avg_swapreset` | a set started from a held swap, COEF_CLEAR, core reset at 17 offsets through the store drain and across the swap of the averaged set 4 | A1 | long | 472 s | pass |
+| avg_gap | `avg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, set_done of set 4 in a gap so that the swap follows READY at once, COEF_CLEAR, core reset at 17 offsets through the last stores, READY, the swap request and the swap | A1 | long | 432 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
@@ -100,24 +109,28 @@ Measured spreads per output lane: smoke 17.0 ns, resets 14.0 ns, clockloss 15.1 
 
 A scenario whose case has a `host` section also drives the Ethernet port. `scenario.py` expands the steps of that section (`host_script.py`) into `host.txt` for the RGMII host model and into `host_expect.json`, which holds for every request label the status, the words or masked value, and the model data it must match. The host model writes `host.log`, and `check_host.py` compares it with the expectations after `check.py` has checked the lanes. Each request carries a unique label, so a response is matched by label, session and sequence number.
 
-The case writer adds two files for host cases:
+The case writer adds these files for host cases:
 
 | File | Line |
 |---|---|
 | `coefficients.txt` | `v p q` and the 2,048 readback words of set v, port p, source q (I, Q per tone, 18-bit sign-extended) |
 | `trace.txt` | `s p stream tap v` and the record words of symbol s, port p, for `sample` or `tone`, tap 0 or 1, and set version v (tone tap 0 only) |
+| `counts.txt` | `v s_A s_B s_C n_A n_B n_C` for every set in the case's order, with the shift each port used and its update count after the swap, then `restart s f_A f_B f_C n_A n_B n_C` with the restart flags and counts during the last checked symbol s, and `-` for a value the model leaves open |
 
-Version 0 of tone tap 0 is the canceller output while no set is valid, which subtracts nothing. A port that is not running gives zero sample words and no tone words. Set v is expected in bank v mod 2, because the bank select is 0 at power-on and every swap toggles it.
+Version 0 of tone tap 0 is the canceller output while no set is valid, which subtracts nothing. A port that is not running gives zero sample words and no tone words. Set v is expected in bank v mod 2, because the bank select is 0 at power-on and every swap toggles it. After a COEF_CLEAR or a lost set the step gives the bank (`bank`).
 
 The checker fails the run on:
 
 - a missing or unreadable `host.log`, a request never sent, or no response with the request's session and sequence number,
+- UPDATE_COUNT_A to _C or the restart flags in COEF_STATUS [27:25] that differ from the model, a version change between the two COEF_STATUS reads around them, or a count that the model leaves open,
 - a wrong status, echo, word count or value, a time-out beyond what the step allows, any `error` line, an `ERROR` or nonzero error count from the SDRAM or MDIO model,
 - a coefficient word that differs from the model's set of the version in COEF_STATUS, or a version change between the two COEF_STATUS reads around a bank read,
 - a trace record word that differs from the model, for every record that TRACE_TRIG_RECORD, TRACE_TRIG_SYMBOL and TRACE_VALID make valid, with the symbol found through the symbol counts of the data and NO_COEF frames (a NO_INPUT frame carries the transmitter's own cadence count),
 - TRACE_STATUS, the pre-trigger depth or the trigger symbol outside what the arm time and the trigger event allow,
 - the PHY set-up writes (registers 4, 9 and 0) missing from the MDIO log,
-- in `host_trace_long`, a write rate more than 2% away from 188.9 MB/s, no refresh, or a write FIFO high-water mark at its depth of 512.
+- in `host_trace_long`, a write rate more than 2% away from 188.9 MB/s, no refresh, or a write FIFO high-water mark at its depth of 512,
+- a spoiled frame of a `dropped_frames` step that was never sent or was answered,
+- a `cut_access` step whose access has no `cut` line of its domain and address between its request and its response.
 
 Resets and HOLD writes that the host requests open their lane windows at the logged request time (`check_host.py windows`, run before `check.py`). A window for HOLD lets frames carry the hold bit. Records of symbols inside a reset or clock-stop window are not compared and are counted as unchecked. The samples of a symbol reach the trace tap a few microseconds after the pins, so a window that opens up to 5 us after the symbol's end still excludes its sample words. A capture that a reset stops before its first record is whole may show TRACE_VALID 0.
 
@@ -136,7 +149,7 @@ A host script is a fixed schedule. A step whose time has passed starts at once, 
 
 A capture must be armed before its trigger event by at least one symbol, because events before the first record are ignored. A host trigger written before the first record applies to that record. The script raises `trig_in` no earlier than one symbol and 10 us after the arm, whatever time the case gives. A reset that stops a capture is placed after the records that are to be compared have their tones written. The tx reset of `host_resets` falls while a symbol's tones enter the output FIFOs, because only then does the next release find a partial symbol and send RESYNC.
 
-The host self test (`check_host.py selftest`, part of `run.sh selftest`) answers the plans of `host_regs`, `host_coef` and `host_trace` with a synthetic device built from the model, requires the checker to pass that log, and requires it to fail on each doctored copy: an unreadable line, an `error` line, an unexpected time-out, a missing response, a flipped coefficient word, a flipped trace word, a wrong status and a missing `host.log`.
+The host self test (`check_host.py selftest`, part of `run.sh selftest`) answers the plans of `host_regs`, `host_coef`, `host_trace`, `host_corners` and `avg_train` with a synthetic device built from the model, requires the checker to pass that log, and requires it to fail on each doctored copy: an unreadable line, an `error` line, an unexpected time-out, a missing response, a flipped coefficient word, a flipped trace word, a wrong status, a missing `host.log`, an answered spoiled frame, a missing `cut` line, a cut access answered OK, an ETH_DROPPED count one too high, an update count one off and a restart flag flipped.
 
 The testbench must provide these hooks, which the host scenarios rely on:
 
@@ -146,6 +159,71 @@ The testbench must provide these hooks, which the host scenarios rely on:
 | `first <ps> <domain> <op> <addr> <status>` in `host.log` for a register access that the target domain takes in its first clock after its reset ends | first-clock accesses of rx, core, tx and sdram in `host_first` |
 | `fifo <ps> <name> <high_water> <depth>` in `host.log` for the sample and tone write FIFOs at the end of the run | FIFO check of `host_trace_long` |
 | `TRACE_RECORDS = 40` in the testbench build | record indices of every capture |
+| `cut` events assert a domain's `soft_reset` bit while a host access to that domain waits, and write `cut <ps> <domain> <op> <addr>` to `host.log` | `cut_access` steps of `host_corners` |
+
+## Reset of a waiting access
+
+A `cut_access` step makes `scenario.py` write a `cut` event 2 us before the step's access and a `cut_end` event 40 us later (`armed_us`). In between, the testbench watches for the first `clk_eth` cycle in which an access to the domain waits: `host_regs` in its WAIT state with that domain as target, or for sdram `eth_request` in TRACE_READ with at least 64 words popped. It then forces the domain's `soft_reset` bit high for `hold_us` (5 us, 20 us for sdram) and logs a `cut` line. The access must answer IN_RESET, and a read of the domain after the reset must answer OK. The accesses are a LINK_STATUS read (rx), a 4-word coefficient read (core), a TX_CLEAR write (tx) and a 256-word trace read (sdram). The lane windows are those of a reset of the domain, from the `cut` event to `hold_us` and the recovery after the `cut_end` event.
+
+Each domain is cut at most once a run, and a step that runs late can let the cut meet an earlier access to the same domain, which the checker then reports.
+
+## Averaging
+
+The averaging scenarios write AVG_SHIFT, HOLD and COEF_CLEAR over the host and read the update counts with the `counts` step: COEF_STATUS, UPDATE_COUNT_A to _C and COEF_STATUS again. By default the counts must be those of the model's set with the step's `version`. `set` names another entry of `counts.txt` (after a COEF_CLEAR or a lost set), `counts` gives the values directly, `restart` gives the flags of ports A, B and C, and `final` takes both from the last line of `counts.txt`, so such a step must come after the tag of the last checked symbol. The `hold` step sets or clears HOLD on its own and opens the hold window of the lanes.
+
+The model must be told what the host and the testbench do, in these case keys:
+
+| Case key | Must match |
+|---|---|
+| `avg_shift_writes: [{symbol, value}]` | an AVG_SHIFT write after the tag of `symbol` and before the next denoiser start |
+| `restarts: [{symbol}]` | a core reset or clock stop between the tags of `symbol` - 1 and `symbol` |
+| `coef_clears: [{symbol}]` | a COEF_CLEAR write in that same gap |
+| `held: [{version, until_symbol}]` | HOLD set before the set is READY and cleared before the tag of `until_symbol` + 1 |
+
+The events are placed with these figures from the runs:
+
+| Event | Time |
+|---|---|
+| tag of symbol s in `coef_ctrl` (tone 0 of its bins) | 47.4 us after its last sample at the pins |
+| subtractor gap | the 256 clocks (5.12 us) before a tag |
+| denoiser start after a run that ends with symbol e | 7 clocks into the gap before the tag of e + 1 |
+| set_done and set_stored | 19,481 and 19,486 clocks after the start, READY one clock later |
+| swap | first clock of the next gap, so symbol e + 10 is the first with the new set |
+
+The model allows for more (swap window e + 9 to e + 14), so the cases keep every restart, clear and AVG_SHIFT write a symbol or more away from the latch and the swap, and an M = 4 run follows the previous one after 13 symbols.
+
+The RTL build writes `coef.txt` into the run directory, one line per tag, denoiser start, set_done, set_stored, swap, COEF_CLEAR, core reset edge and change of the latched shifts, restart flags or counts. Each line has the time, the core clock count and the clocks since the subtractor gap last opened. The runs show two phases of set_done:
+
+| Denoiser start | Start | set_done | set_stored | Swap |
+|---|---|---|---|---|
+| at the end of its run (every set of `avg_train` and `avg_restarts`) | gap + 7 | gap + 1,056 | gap + 1,061 | next gap + 1 |
+| after the swap of a held set, which the HOLD clear lets through 98 clocks into the gap (set 4 of `avg_swapreset`) | gap + 100 | gap + 1,149 | gap + 1,154 | next gap + 1 |
+
+A symbol is 2,304 clocks, and set_done comes 19,481 clocks (8 symbols and 1,049 clocks) after the start. A start can only come at the end of a run, 7 clocks into a gap, or after a swap, which is always inside a gap, so set_done falls between 1,051 and 1,306 clocks after a gap opens and never inside one. `avg_swapreset` steps a core reset by one clock through the store drain between set_done and set_stored and across the swap of such a set. A reset that reaches the core up to the clock before the swap loses set 4, and the lanes then show NO_COEF frames from the COEF_CLEAR until set 5. A reset in the swap clock or later leaves set 4 in use. Every set in use is bit-exact, and no symbol shows a set on some ports only.
+
+To put set_done in the gap, `testbench: start_holdoff: N` builds the testbench with the top-level parameter START_HOLDOFF = N, so that `coef_ctrl` waits N clocks with an EMPTY shadow before it starts the denoiser. `run.sh` keeps that build in `obj_<dut>_m<M>_h<N>/`. The start then comes N + 7 clocks after the gap opens, after tone 0 of the next symbol, so port drops and restarts must stay clear of the symbol after the run as well. The phases measured in `avg_gap` (all five sets alike) are:
+
+| START_HOLDOFF | Start | set_done | set_stored | Swap request |
+|---|---|---|---|---|
+| 1,200 | gap + 1,207 | gap - 48 | gap - 43 | next gap + 1 |
+| 1,370 | gap + 1,377 | gap + 122 | gap + 127 | gap + 129 |
+| 1,480 | gap + 1,487 | gap + 232 | gap + 237 | gap + 239 |
+
+With 1,200 the set is READY before the gap opens and waits for it, as without the holdoff. With 1,370 and 1,480 READY falls inside the gap and the swap request follows in the next clock. By the same arithmetic every holdoff from 1,242 to 1,497 puts READY in the gap (only the three values above were run), and 1,370 puts it in the middle. The swap still takes effect from symbol e + 10.
+
+`avg_gap` uses the 1,370 build. Set 4, averaged with shift 2, has set_done in clock 122 of gap 53, its last stores up to clock 126, set_stored in 127, READY in 128 and the swap request in 129, so clock 130 is the first with the new bank. Each offset asserts the core reset 5 ns before the falling edge of one clock from 119 to 133, and two more fall well before and well after. A reset asserted up to clock 128 leaves the shadow WRITING or clears READY before the request, so set 4 is lost and the lanes show NO_COEF frames from the COEF_CLEAR until set 5. From clock 129 on the request has been made, the swap register (outside the core reset) flips at the end of that clock, and set 4 is in use. Set 5 is taken whole either way. All 17 runs pass bit-exact, with no mixed set and the three count reads as in the model:
+
+| Offset (ns) | Reset asserted in clock | Set 4 |
+|---|---|---|
+| 0 | 19 before the gap | lost |
+| 2,758 to 2,818 | 119 to 122 (set_done) | lost |
+| 2,838 to 2,898 | 123 to 126 (last stores) | lost |
+| 2,918 | 127 (set_stored) | lost |
+| 2,938 | 128 (READY) | lost |
+| 2,958 | 129 (swap request) | kept |
+| 2,978 | 130 (first clock of the new bank) | kept |
+| 2,998 to 3,038 | 131 to 133 | kept |
+| 10,000 | 481 after the gap opened | kept |
 
 ## First clock after a reset
 
@@ -184,12 +262,12 @@ The seven core requests before the hit found no `clk_core` edge in the target cy
 ```
 tb/top/run.sh smoke            # one scenario
 tb/top/run.sh all-ci           # self test and the CI set
-tb/top/run.sh all-long         # full and swapreset
+tb/top/run.sh all-long         # the long set
 tb/top/run.sh selftest         # checks against the stand-in
 DUT=standin tb/top/run.sh smoke
 ```
 
-The script builds into `build/tbtop/obj_<dut>_m<M>/` when a source is newer than the binary, writes each case with `python3 -m model.cases` into `build/tbtop/cases/`, and runs in `build/tbtop/runs/<dut>/<scenario>/`. A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
+The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when a source is newer than the binary, writes each case with `python3 -m model.cases` into `build/tbtop/cases/`, and runs in `build/tbtop/runs/<dut>/<scenario>/`. A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
 
 ## Self test
 
@@ -213,10 +291,17 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` when a source is newer than
 - The first-clock accesses are reads of one register per domain. Writes are not aimed, and the latencies are tied to the current request engine and must be measured again when it changes.
 - The Murphi case of an old response still in flight when a new host program starts (NO_SESSION without QUIET_RESTART) is not run, because the host script cannot delay a response. The device side, a new session at sequence number 0 executed and not replayed, is in `host_regs`.
 - A 256-word READ is sent with the count byte 0, as the interface specifies; a READ of count 0 meaning something else is not tried.
-- COEF_CLEAR is read but never written, because the NO_COEF frames that follow would fail the lane checks.
+- COEF_CLEAR is written only at the end of `host_corners`. After data has flowed, the lane checker accepts NO_COEF idle frames only inside the window that the write opens, which runs to the end of the run, so a set after the clear is not checked.
+- A transmit underrun cannot be provoked from the host port, because the response builder never pauses inside a frame, so ETH_UNDERRUNS is only read as 0 here. The eth_host unit testbench counts, saturates and clears it.
+- The drop reason of a spoiled frame is not visible over the host. `host_corners` shows that each one is dropped and counted once, and the eth_host unit testbench covers the same header faults at the parser.
 - `trig_out` is not observed.
 - The checker does not read the version or coefficients-valid bit of idle frames, because the specification leaves them open for frames that the transmitter makes on its own cadence. That coefficients survive a clock loss is checked on the first data frames after the return.
 - The clock is lost at one phase of the frame in `clockloss` and at one more in `skew`. The first valid frame's latency is checked each time.
 - The board reset `rst_n` is only applied at the start, because it clears the set version.
-- The swap edge offsets in `tb_swapreset.yaml` are tied to the current pipeline timing.
+- The swap edge offsets in `tb_swapreset.yaml`, `avg_swapreset.yaml` and `avg_gap.yaml` are tied to the current pipeline timing, and those of `avg_gap.yaml` to its START_HOLDOFF as well.
+- set_done falls in the subtractor gap only in the START_HOLDOFF build of `avg_gap`. That build also moves the latch behind tone 0 of the next symbol, so `avg_gap` has no port drop.
+- The model cannot take a core reset while HOLD keeps a READY set (it refuses a restart inside a set's swap window), so `avg_host` has no case and does not run. Its HOLD entry names a version, which is ambiguous once versions restart after a COEF_CLEAR.
+- The model refuses M = 4 and M = 8 training without breaks, because the next run start after a set would fall where the correlators may or may not be free. The averaging scenarios train in blocks.
+- The restart flags are compared with values written in the case, except after the last checked symbol, where the model gives them. The shifts of `counts.txt` are not visible over the host and are checked through the tones and the coefficient readback only.
+- A port that is down for two symbols sends no frame at all on its lanes, neither NO_INPUT nor data, and the port-down check has no frames to judge. `avg_restarts` takes port 1 down for four symbols.
 - `host_resets` found `rx_frame_error` pulsing on every bad character while a lane synchronized after reset. `link_rx_lane` now pulses once a bad frame of a locked lane, as the specification counts, and the run passes.
