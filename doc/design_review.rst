@@ -113,7 +113,9 @@ register and trace units.
        port A has only one free slot a tone, which the host also uses.
      - moderate
      - Averaging reads through port B, which is idle while a bank is active.
-     - test and out-of-context timing of the averaging change (not built)
+     - ``canceller_tb`` store path, ``tb/top scenario avg_train`` and
+       ``avg_long``, out-of-context timing of the canceller with the
+       averaging store
    * - S1
      - A training run while port C is down estimates C's responses from a
        missing stream and swaps them in, replacing C's good coefficients.
@@ -278,3 +280,132 @@ register and trace units.
      - The ODDRX1F model drives its output from one register loaded on both
        edges.
      - ``tb/top scenario host_trace`` (every record word compared)
+
+Review of the exponential averaging change
+------------------------------------------
+
+The averaging change was reviewed in the same way before its RTL. Its plan
+was worked through against the built design's coefficient update, handover,
+reset and register sections, and the plan was fixed for each finding below.
+A1 to A8 came from that review. T1 was found in the built design while the change was planned, and T2 and T3 while it was built. All three are fixed by it. No target was eased. The bounds of W,
+the pass-through at s = 0, the shift sequence, the 14.9 dB and 23.6 ms
+figures at S = 4, the unchanged update rate, the 36 DP16KD in true dual-port
+mode and the count rules for a restart before the latch, between latch and
+swap and on the swap clock were checked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The averaging stage puts each store a few clocks behind the write bus,
+       but ``set_done`` was not delayed. When ``set_done`` falls in a gap,
+       about one update in nine, the swap flips the bank a clock before the
+       last store. The new active set then holds tone 1,023 of response 8
+       from two sets back, or a core reset after the swap request loses that
+       store, and the subtractor uses a half-updated set.
+     - serious
+     - READY rises only after ``set_done`` and with no store in flight in
+       any canceller. The bank of port B is latched at the denoiser start.
+     - Murphi ``handover`` EARLY_SET_DONE, ``coef_ctrl_tb`` (``set_done``
+       with stores in flight), ``canceller_avg_tb`` store path, ``tb/top
+       scenario avg_swapreset`` (core reset at 17 offsets around a swap after
+       averaging), ``tb/top scenario avg_gap`` (START_HOLDOFF build with
+       ``set_done`` in a gap, core reset at 17 offsets through the last
+       stores, READY and the swap that follows at once)
+   * - A2
+     - Keeping TRAIN_LEN through a core reset breaks the release 1.0
+       scenarios that rely on its old reset value. The TRAIN_LEN scenario
+       restores M = 4 by a core reset, and the host reset scenario expects
+       the reset value back.
+     - moderate
+     - The reset table, the register map and those scenarios change with
+       TRAIN_LEN.
+     - ``tb/top scenario host_train_len`` and ``host_resets`` as changed,
+       ``tb/top scenario avg_restarts`` (clock loss with TRAIN_LEN at 4)
+   * - A3
+     - The rounding sum overflows 19 bits. A = -131,072, N = 131,071 and
+       s = 2 give 262,145, and W comes out as +65,536 instead of -65,536.
+     - moderate
+     - A 20-bit rounding sum.
+     - ``coef_average_tb`` (extremes of A and N at every shift)
+   * - A4
+     - COEF_CLEAR is a one-clock pulse. On the clock where the latch clears
+       the restart flags, the clear can win, so the restarts are lost and
+       the next set is averaged with the set that the host meant to drop.
+     - moderate
+     - A restart wins over the latch's clear.
+     - ``coef_ctrl_tb`` (COEF_CLEAR on the latch clock), Murphi ``handover``
+       LATCH_CLEAR_WINS, ``tb/top scenario avg_host`` (COEF_CLEAR during a
+       denoiser run)
+   * - A5
+     - A restart taken from the live running bit falls at a sample inside a
+       symbol, while the model records port drops in whole symbols, so the
+       model cannot tell whether a drop near the latch gave s_p = 0 or S.
+     - moderate
+     - The restart comes from the symbol tag at tone 0 (the AND over the
+       symbol) and from the core reset level, in symbol order with the
+       latch. The exception after a held swap is stated in the
+       specification's section Shifts, restarts and counts.
+     - ``tb/top scenario avg_restarts`` (lane lost and regained between
+       updates, bit-exact)
+   * - A6
+     - "HOLD freezes the counts" conflicted with restarts clearing them. A
+       core reset under HOLD could show either 0 or the old count.
+     - moderate
+     - A restart only sets its flag. The counts change only at a swap, on
+       COEF_CLEAR and at power-on.
+     - ``tb/top scenario avg_host`` (core reset while HOLD defers a READY
+       set, counts read before and after), ``coef_ctrl_tb`` count rules
+   * - A7
+     - Port A still reads the shadow RAM at every tone while port B stores
+       into it, and the block RAM's read data is undefined where the two
+       ports meet. A host read of the shadow during WRITING is then not "the
+       words as they are".
+     - minor
+     - The interface states that such a read is undefined, and the
+       simulation body of ``mem_tdp`` returns X on a collision.
+     - ``mem_tdp`` collision test in ``tb/unit/core``, Requests that meet in
+       the interface specification
+   * - A8
+     - "A new TRAIN_LEN, like AVG_SHIFT, applies from the next run" was
+       wrong for AVG_SHIFT, which is latched at the denoiser start.
+     - minor
+     - AVG_SHIFT applies to the next set that the denoiser starts, TRAIN_LEN
+       to the next run that opens.
+     - ``tb/top scenario avg_host`` (AVG_SHIFT written during training and
+       during a denoiser run)
+   * - T1
+     - A core reset returned TRAIN_LEN to 16. After a clock loss, a board
+       that trains with M = 4 or 8 breaks every run at m = 4 or 8, and the
+       core never retrains until the host writes TRAIN_LEN again.
+     - serious
+     - TRAIN_LEN resets only at power-on, like HOLD.
+     - ``tb/top scenario avg_restarts`` (clock loss with TRAIN_LEN at 4,
+       retrained without a host write), ``coef_ctrl_tb``
+   * - T2
+     - When every port stops at once (an rx reset alone, or all twelve lanes
+       losing framing while the clock runs), the aligner sends no samples,
+       ``fft_rx`` drops the cut symbols and no tag shows a port missing. The
+       ports then rejoin without a restart, and the next set is averaged
+       onto the set from before the break.
+     - moderate
+     - ``coef_ctrl`` restarts every port after two symbol periods without a
+       tone 0.
+     - ``coef_ctrl_tb`` scenario ``silence`` (three periods stopped, just
+       under and exactly at the threshold)
+   * - T3
+     - The canceller registered the store bank inside the asynchronous core
+       reset. A reset edge that reaches that flop before the store enable
+       turns a store in flight into a write of the active bank, which
+       survives the reset.
+     - moderate
+     - The cancellers take the bank select straight from ``coef_ctrl``,
+       whose latch is outside the core reset.
+     - by construction; a reset edge between two flops of one clock is not
+       simulated

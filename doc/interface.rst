@@ -118,7 +118,9 @@ Register map
 ------------
 
 Registers are 32 bits wide. Unused bits read 0 and ignore writes. A W
-register reads 0. Counters saturate and are cleared by their clear register.
+register reads 0. Counters saturate. FRAME_ERRORS_A to _C, FRAME_ABORTS,
+FRAME_RESYNCS, ETH_DROPPED and ETH_UNDERRUNS are cleared by their clear
+register and by a reset of their domain.
 The domain column tells which reset makes an access answer IN_RESET.
 
 ===========  =================  ======  ======  ==========  ==========================================
@@ -139,18 +141,28 @@ Address      Name               Access  Domain  Reset       Fields
 0x108        FRAME_ERRORS_B     R       rx      0           [15:0] bad frames of port B
 0x10C        FRAME_ERRORS_C     R       rx      0           [15:0] bad frames of port C
 0x110        LINK_CLEAR         W       rx      0           [0] clear counters and sticky bits
-0x200        TRAIN_LEN          RW      core    16          [4:0] M, 4, 8 or 16, other values ignored
+0x200        TRAIN_LEN          RW      core    16          [4:0] M, 4, 8 or 16, other values ignored,
+                                                            kept through a core reset
 0x204        HOLD               RW      core    0           [0] defer the swap, kept through a core
                                                             reset
 0x208        WINDOW_LEN         R       core    128         [7:0] kept time taps
-0x20C        COEF_STATUS        R       core    0           [15:0] set version, [16] valid,
+0x20C        COEF_STATUS        R       core    0x0E000000  [15:0] set version, [16] valid,
                                                             [17] active bank, [19:18] shadow (0 EMPTY,
                                                             1 WRITING, 2 READY), [20] HOLD,
-                                                            [23:21] training state, [24] denoiser busy
-0x210        COEF_CLEAR         W       core    0           [0] set version 0 and clear valid
+                                                            [23:21] training state, [24] denoiser
+                                                            busy, [27:25] restart flags of ports A,
+                                                            B and C
+0x210        COEF_CLEAR         W       core    0           [0] set version 0 and clear valid, clear
+                                                            the update counts, set the restart flags
 0x214        CORE_STATUS        R       core    0           [2:0] port running, [5:3] bridge error,
                                                             sticky, [31:16] symbol count
 0x218        CORE_CLEAR         W       core    0           [0] clear sticky bits
+0x21C        AVG_SHIFT          RW      core    0           [2:0] S, 0 turns averaging off, kept
+                                                            through a core reset
+0x220        UPDATE_COUNT_A     R       core    0           [31:0] update count of port A,
+                                                            saturating, kept through a core reset
+0x224        UPDATE_COUNT_B     R       core    0           [31:0] update count of port B
+0x228        UPDATE_COUNT_C     R       core    0           [31:0] update count of port C
 0x300        TX_STATUS          R       tx      0x200       [2:0] FIFO overflow, [5:3] queue overflow,
                                                             [8:6] release late, all sticky, [9] own
                                                             cadence running
@@ -158,8 +170,10 @@ Address      Name               Access  Domain  Reset       Fields
 0x308        FRAME_RESYNCS      R       tx      0           [7:0] port A, [15:8] B, [23:16] C
 0x30C        TX_CLEAR           W       tx      0           [0] clear counters and sticky bits
 0x400        ETH_STATUS         R       eth     0           [0] PHY link up, [1] session open
-0x404        ETH_DROPPED        R       eth     0           [15:0] frames dropped, cleared by an eth
-                                                            reset
+0x404        ETH_DROPPED        R       eth     0           [15:0] frames dropped
+0x408        ETH_UNDERRUNS      R       eth     0           [15:0] transmitted frames ended with
+                                                            TX_ER for a missing byte
+0x40C        ETH_CLEAR          W       eth     0           [0] clear ETH_DROPPED and ETH_UNDERRUNS
 0x500        TRACE_CTRL         W       core    0           [0] arm, [1] trigger, [2] stop
 0x504        TRACE_TRIG_EN      RW      core    0x03        [0] trig_in, [1] host trigger, [2] swap,
                                                             [3] idle or aborted frame, [4] port stop,
@@ -180,14 +194,19 @@ Address      Name               Access  Domain  Reset       Fields
 ===========  =================  ======  ======  ==========  ==========================================
 
 TRAIN_LEN takes the value of the top-level parameter ``TRAIN_LEN_RESET`` at
-reset. TRACE_POST resets to (TRACE_RECORDS - 1) / 2, which is 1,927 for the
-full buffer. TX_STATUS [9] is set at reset because every port sends on its
+power-on. TRACE_POST resets to (TRACE_RECORDS - 1) / 2, which is 1,927 for
+the full buffer. TX_STATUS [9] is set at reset because every port sends on its
 own cadence until the first release. The trace status, trigger and valid
 registers keep their values through a core reset. TRACE_TAP and the taps are
 latched when a capture is armed, TRACE_TRIG_EN is read while it runs and
 TRACE_POST at the trigger. A TRACE_TAP write with port 3 keeps the old port,
-and a TRACE_POST write above TRACE_RECORDS - 1 is stored as TRACE_RECORDS - 1. The swap register behind COEF_STATUS [17:16] and [15:0], and HOLD,
-reset only at power-on. A write to SOFT_RESET [3] takes effect after its
+and a TRACE_POST write above TRACE_RECORDS - 1 is stored as TRACE_RECORDS - 1.
+The swap register behind COEF_STATUS [17:16] and [15:0], HOLD, TRAIN_LEN,
+AVG_SHIFT, UPDATE_COUNT_A to _C and the restart flags in COEF_STATUS
+[27:25] reset only at power-on. They keep their values through a core reset
+and a clock loss, except that a core reset sets every restart flag. The
+update counts and restart flags follow the specification's section Shifts,
+restarts and counts. A write to SOFT_RESET [3] takes effect after its
 response has been sent.
 
 Coefficient readback
@@ -212,6 +231,13 @@ Otherwise it sets HOLD, waits for the write response, reads COEF_STATUS and
 the bank, and clears HOLD. A bank read without either check can hold parts
 of two sets.
 
+A set built with averaging is read in the same way, and its words are the
+averaged coefficients W. The shadow bank can be read as well, but while
+COEF_STATUS [19:18] shows it WRITING the cancellers store into it through
+the RAMs' second port. A word read in the clock in which the same tone of
+the same response is stored is undefined. The host cannot choose that clock,
+so data read from a WRITING shadow bank must not be used.
+
 Trace readout
 -------------
 
@@ -232,17 +258,44 @@ Requests                                     Outcome
 ===========================================  ===========================================================
 host read of the active bank, swap           the read returns whatever each RAM read found, so parts
                                              of two sets, and COEF_STATUS shows a new version
-host read of the shadow bank, denoiser       the read returns the words as they are, order free, and
-write                                        the denoiser is not delayed
+host read of the shadow bank while it is     undefined where the read meets a store on the same
+WRITING                                      address, because the block RAM then returns
+                                             undefined data, and the stores are not delayed
+host read of the shadow bank while it is     the words as they are
+EMPTY or READY
 HOLD set while READY                         if the swap request was taken before HOLD was sampled,
                                              the swap finishes before the write response, otherwise
                                              the set waits, and COEF_STATUS read after the response
                                              does not change until HOLD is cleared
 HOLD cleared while READY                     swap at the first gap after the clear
-COEF_CLEAR and a swap on the same clock      the swap takes place and the clear is lost, the host
-                                             sees a nonzero version and repeats the clear
-TRAIN_LEN written during a run               the run keeps its M, the new value applies from the
-                                             next run
+COEF_CLEAR and a swap on the same clock      the swap takes place and the clear of the version is
+                                             lost, the host sees a nonzero version and repeats the
+                                             clear, the update counts go to 0 and every restart
+                                             flag sets all the same
+TRAIN_LEN written during a training run or   the open run keeps its M, and the new value applies
+while the denoiser runs                      to the next run that opens
+AVG_SHIFT written during a training run,     the set of that run takes the new S, because the
+or while the run waits for the shadow        shifts are latched at the denoiser start
+AVG_SHIFT written while the denoiser runs    the set being written keeps the shifts of its start,
+                                             and the new S applies to the next set that the
+                                             denoiser starts
+AVG_SHIFT strobe in the clock of the         the set takes the old S, and the new S applies to the
+denoiser start                               set after it
+COEF_CLEAR during a training run             version 0, valid clear, counts 0 and every restart
+                                             flag set, and the set of that run is taken whole
+COEF_CLEAR while the denoiser runs           the set being written keeps the shifts latched at its
+                                             start and still swaps in, its swap leaves every count
+                                             at 0, and the next set is taken whole
+COEF_CLEAR in the clock of the denoiser      counts as after the start: the set keeps the shifts
+start                                        from before the clear, the restart flags stay set,
+                                             and the next set is taken whole
+HOLD set, update counts                      the counts change only with the version, so they stay
+                                             frozen while HOLD defers a swap
+core reset while HOLD defers a READY set     the set is discarded, the version and the counts are
+                                             unchanged, every restart flag sets, and the next set
+                                             that swaps is taken whole and sets the counts to 1
+port restart and a swap on the same clock    the restart counts as after the swap, and the next
+                                             set is taken whole
 training run ends, shadow not EMPTY          the run waits with the correlators held, and the
                                              training symbols that pass meanwhile are not used
 core reset, READY set                        the set is discarded unless its swap request was
@@ -250,19 +303,23 @@ core reset, READY set                        the set is discarded unless its swa
 host write, target domain in reset           IN_RESET, no effect
 host write, target domain enters reset       IN_RESET, the write may have been applied (HOLD
 while the access waits                       survives a core reset), so the host reads back
+host read, target domain enters reset        IN_RESET without data
+while the access waits
 host access in the first clock after a       served normally, because the bus sees the domain out of
 reset ends                                   reset only after its flops run (4 clk_eth edges after
                                              the release), and an access decided before that answers
                                              IN_RESET
 trace readout, capture armed                 BUSY, the capture is not disturbed
+trace readout, sdram reset during the        IN_RESET without data, and a READ after the reset is
+transfer                                     served
 TRACE_CTRL arm during a readout              the capture starts and later reads answer BUSY
 trace trigger, capture not armed             ignored
 trace trigger before the first record        ignored, except a host trigger, which applies to
                                              the first record
 TRACE_CTRL arm while armed                   ignored
 TRACE_TAP written while armed                the capture keeps the taps latched at its arm
-LINK_CLEAR or TX_CLEAR and a counter event   the event is lost, a sticky flag set on that
-on the same clock                            clock stays set
+LINK_CLEAR, TX_CLEAR or ETH_CLEAR and a      the event is lost, a sticky flag set on that
+counter event on the same clock              clock stays set
 request while another one is executed        dropped and counted in ETH_DROPPED, the host
 or answered                                  resends it after its time-out
 ARP request while a request runs             answered

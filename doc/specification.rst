@@ -550,7 +550,8 @@ Coefficient update
 - After symbol M - 1 the denoiser reads the nine accumulator sets; the
   three correlators are freed together after the ninth read.
 - The shadow set goes EMPTY, WRITING, READY. The denoiser starts only when
-  the shadow is EMPTY. When all nine responses are written it is READY.
+  the shadow is EMPTY. When all nine responses are written and the last
+  averaged word has been stored it is READY.
 - One swap register holds the active bank select (one bit for all nine
   responses), the 16-bit set version and the valid flag. A READY set is
   swapped in the gap between two symbols at the subtractor unless the host
@@ -597,18 +598,45 @@ Handover
 Shadow    Meaning                                   Left on
 ========  ========================================  ======================
 EMPTY     the non-active bank holds nothing in use  denoiser start
-WRITING   the denoiser writes the nine responses    set_done, core reset
+WRITING   the denoiser writes the nine responses    set_done and the last
+                                                    store, core reset
 READY     the set is whole and waits for a gap      swap, core reset
 ========  ========================================  ======================
 
 The handover model (Murphi) checks these rules, which the RTL must keep:
 
-- The denoiser writes only bank ``coef_wr_bank`` = NOT ``active_bank``, and
-  only while the shadow is WRITING.
-- ``swap_request`` is the only flop outside the core reset that samples a
-  signal from inside it (``gap``). The swap register loads only from
-  ``swap_request``, one clock later. A reset edge can therefore delay or
-  cancel a swap but never split it between ports.
+- The cancellers store only into bank ``coef_wr_bank``, which ``coef_ctrl``
+  sets to NOT ``active_bank`` at the denoiser start, and only while the
+  shadow is WRITING. Port B reads A from the other bank, which stays active
+  until the set has been stored and swapped.
+- READY rises only after ``set_done`` and in a clock in which no canceller
+  has a store in flight (see Averaged store).
+- Outside the core reset, these flops of ``coef_ctrl`` sample signals from
+  inside it:
+
+  - ``swap_request`` samples ``gap``, and the swap register loads only from
+    ``swap_request``, one clock later. A reset edge can therefore delay or
+    cancel a swap but never split it between ports.
+  - READY samples ``set_done`` and ``coef_store_busy``. It clears
+    synchronously in every clock of the reset, so a load on the reset edge
+    cannot reach the swap register. Such a load can happen when the store
+    pipelines of the cancellers reset one clock edge before ``coef_ctrl``
+    and show no store in flight. READY is then high for one clock and is
+    cleared, with the swap request, in the next. ``clear_request`` samples the
+    COEF_CLEAR strobe, which a reset can cut but not raise.
+  - The restart flags sample the core reset itself and the tone 0 tags. A
+    reset edge may set a flag one clock later than the reset, but every
+    clock of the reset sets all three.
+  - The latch of the denoiser start samples ``denoiser_start``. A reset
+    edge on the latch clock can load some of its registers and not others.
+    That run is abandoned, because WRITING and the denoiser are inside the
+    reset, and the reset sets every restart flag, so the next latch reloads
+    all its registers and takes all three ports whole.
+
+  The update counts load only from ``swap_request``, ``clear_request`` and
+  the restart flags, which are all outside the reset.
+- The counts change only at a swap and on COEF_CLEAR, by the rules of
+  Shifts, restarts and counts.
 - ``gap`` falls at least two clocks before the clock in which the cancellers
   latch the bank select for tone 0, and the latch takes the value from before
   that clock. The gap at the subtractor is 128 sample periods, so this costs
@@ -671,6 +699,226 @@ M      Update time  Symbols an update  Updates a second
 For M = 16 the next m = 0 comes at j = 17, so there is one update every 32
 symbols (1.475 ms), 678 a second.
 
+Exponential averaging
+~~~~~~~~~~~~~~~~~~~~~
+
+With AVG_SHIFT = S above 0, the cancellers store an exponential average of
+successive estimates instead of each new one. For response (p, q) and tone k
+the word stored in the shadow bank is, for I and Q separately,
+
+.. math::
+
+   W = A + \mathrm{rnd}(N - A, s_p)
+
+N is the new estimate from the denoiser, A the word of the same response and
+tone in the active bank, and s_p the shift of port p for the run (0 to 7).
+All three are 18-bit coefficients. ``rnd`` is the rounding of Fixed-point
+formats, with rnd(x, 0) = x, so a tie rounds up: x = -2^(s-1) gives 0 and
+x = 2^(s-1) gives 1.
+
+- N - A takes 19 bits and the rounding sum 20. With a 19-bit sum, A =
+  -131,072, N = 131,071 and s = 2 give 262,145, which wraps, and W comes out
+  as +65,536 instead of -65,536. The step rnd(N - A, s) keeps 19 bits,
+  because s = 1 can give +131,072.
+- W always lies between A and N inclusive, so A plus the step fits 18 bits
+  and nothing saturates.
+- With s_p = 0 the stage passes N, and port B of the active bank is not read
+  at all. The first set after power-on therefore takes no word from an
+  unwritten bank.
+- A difference N - A from -2^(s-1) to 2^(s-1) - 1 leaves W = A. Without
+  noise an estimate can settle up to 2^(s-1) LSB away from N, which is
+  64 LSB (about 0.001) at s = 7.
+
+S = 0 turns averaging off, and each stored word is then the N of release
+1.0.
+
+Shifts, restarts and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``coef_ctrl`` keeps a restart flag and an update count n_p (32 bits,
+saturating) for each port. The shift of a run is 0 for a port whose flag is
+set, and otherwise
+
+.. math::
+
+   s_p = \min(S, \lfloor \log_2(n_p + 1) \rfloor)
+
+Because floor(log2(n + 1)) >= k exactly when n >= 2^k - 1, the RTL compares
+n_p with 1, 3, 7, 15, 31, 63 and 127 and needs no 33-bit add. After a
+restart the sets of a port take the shifts 0, 1, 1, 2, 2, 2, 2, then 3 eight
+times, 4 sixteen times and so on, up to S. The first set is taken whole and
+the following ones approximate a running mean, which removes the start-up
+bias of a plain exponential average.
+
+A port restarts
+
+- at power-on (all ports),
+- on COEF_CLEAR (all ports),
+- at tone 0 of each symbol whose tag has the port's running bit clear,
+- in every clock in which the core reset is asserted (all ports), which
+  also covers a clock loss. The flags sample the reset synchronously, like
+  READY,
+- when no tone 0 has reached ``coef_ctrl`` for two symbol periods (4,608
+  clocks, all ports).
+
+The running bits of the tag are the AND over the whole symbol, so a port
+that is down for one sample restarts at tone 0 of that symbol, in symbol
+order with the runs. When every port stops at once (an rx reset alone, or all
+twelve lanes losing framing while the clock runs), the aligner sends no
+samples and ``fft_rx`` drops the symbols cut by the stop, so no tag can show
+the break. The silence rule covers this case. It fires during the outage,
+after the latch of any run that ended before it and at least M symbols
+before the latch of any run after it, so it keeps symbol order too. The
+model takes such an outage as symbols in which no port runs.
+
+At the denoiser start, in the clock of ``denoiser_start``, ``coef_ctrl``
+latches for the run:
+
+- the shifts s_0 to s_2 (``port_shift``), from S, the flags and the counts,
+- the flags themselves, which decide the counts at the swap,
+- ``coef_wr_bank`` = NOT ``active_bank``, the bank into which port B of the
+  cancellers stores. Port B reads A from the other bank.
+
+The flags clear in the same clock, but a restart in that clock wins and
+leaves its flag set, so a COEF_CLEAR on the latch clock is never lost. All
+nine responses of a run use its latch, so an AVG_SHIFT write or a restart in
+mid-run cannot mix shifts within one set. AVG_SHIFT applies to the next set
+that the denoiser starts. A write whose strobe reaches ``coef_ctrl`` in the
+latch clock applies to the set after that one.
+
+The denoiser starts only with the shadow EMPTY. If it is EMPTY when a run
+ends, the latch falls in the gap after the run's last symbol, before the next
+tone 0. If the run has to wait for a set that HOLD keeps READY, the latch
+comes two clocks after the swap clock. A swap requested in one of the last
+three clocks of a gap then puts the latch after tone 0 of the next symbol at
+``coef_ctrl``, and a restart from that symbol's tag reaches the run being
+latched. In that case the side of the latch on which the restart falls
+depends on the clock in which HOLD was cleared.
+
+The counts change only at a swap, on COEF_CLEAR and at power-on:
+
+- At a swap, in the clock in which the version increments, n_p becomes 0 if
+  the port's flag is set in that clock, 1 if the run latched the flag set,
+  and n_p + 1 otherwise, saturating at 2^32 - 1. A restart in the swap clock
+  itself counts as after the swap.
+- After a restart between the latch and the swap, the set is still swapped
+  in and used, but the count becomes 0 and the next set is taken whole.
+- COEF_CLEAR sets all counts to 0 and all flags. It does so in a swap clock
+  too, although the version then still increments as in release 1.0.
+- A restart alone sets only its flag. HOLD therefore freezes the counts with
+  the version, through a core reset too.
+
+n_p is thus the number of sets swapped into port p since its last restart,
+except that it reads 0 after a swap whose run had a restart after its latch.
+
+Averaged store
+~~~~~~~~~~~~~~
+
+The averaging stage sits at the write side of each canceller's banks, and
+port B of the coefficient RAMs serves it. A denoiser write passes these
+stages:
+
+=====  ================================================================
+Clock  Valid in that clock
+=====  ================================================================
+0      N on the denoiser's write bus (``coef_wr_*``)
+1      N in the canceller's write register, port B read of A
+2      RAM read of A
+3      A from the RAM output register, A and N at ``coef_average``
+4      step rnd(N - A, s_p)
+5      W, stored into the shadow bank by port B at the end of the clock
+=====  ================================================================
+
+``store_busy`` is high in clocks 1 to 5 of every write. The denoiser raises
+``set_done`` in clock 1 of its last write. ``coef_ctrl`` notes it and sets
+READY (and clears WRITING) in the first clock in which no canceller has a
+store in flight (``coef_store_busy``, the OR of the three ``store_busy``).
+READY is therefore seen in clock 7, two clocks after the last store. In
+release 1.0 it was seen in clock 2.
+
+Without this wait the swap could take place before the last store. A
+``set_done`` that falls in a gap, about one update in nine, lets the swap
+follow at once, and a core reset after the swap request then stops the last
+store, so the new active set keeps tone 1,023 of response 8 from two sets
+back. In the built design this case does not arise on its own. The denoiser's
+``set_done`` comes 19,481 clocks after its start, and a start falls 7 clocks
+into a gap or in the clock after a swap, which is also in a gap, so
+``set_done`` lands 1,051 to 1,306 clocks after a gap opens (a gap is 256 of
+the 2,304 clocks of a symbol). The wait is kept, because a change of the
+denoiser's length would bring the case back, and the testbench reaches it
+with the START_HOLDOFF test hook. With the wait, a core reset that stops the
+store pipeline always finds the shadow WRITING. WRITING is inside the core reset, so the set goes EMPTY
+and not READY.
+
+The bank into which port B stores, and the bank from which it reads A, come
+from ``coef_wr_bank`` as latched at the denoiser start, not from the live
+bank select. They stay fixed until the set has been swapped, because the next
+latch needs an EMPTY shadow. The cancellers take the select straight from
+``coef_ctrl``, whose latch is outside the core reset. A registered copy
+inside the reset could clear ahead of the store enable when the reset is
+asserted and let a store in flight land in the active bank.
+
+Port A reads both banks at every tone, so it also reads the shadow bank while
+port B stores into it. Where the two ports meet on one address the block
+RAM's read data is undefined (the simulation body of ``mem_tdp`` returns X).
+The bank select discards the tone read of the shadow, but a host read of the
+shadow during WRITING can return such a word.
+
+Tracking
+~~~~~~~~
+
+The stores add five clocks (0.1 us) between the last write and READY. The
+correlators are still freed by the ninth read, so the next run opens at the
+same symbol as before. The rate stays one update every 32 symbols
+(1.475 ms), 678 a second with unbroken M = 16, and the bound on the update
+time grows by the same 0.1 us to 1,280.1 us. Because READY comes five clocks
+later than in release 1.0, a swap can move to the next gap, one symbol later,
+when READY falls at the end of a gap, also with S = 0.
+
+In steady state (s_p = S) the weight of a new set is 2^-S. For estimation
+noise that is independent from set to set, the noise variance of the average
+is 2^-S / (2 - 2^-S) of that of one set, and a change of the channel is
+followed with a time constant of about 2^S updates:
+
+=====  =======  ========  =========  =========  ===============
+S      New set  Variance  Reduction  Time       Time constant,
+       weight   ratio     (dB)       constant   unbroken M = 16
+                                     (updates)  (ms)
+=====  =======  ========  =========  =========  ===============
+1      1/2      1/3       4.8        2          2.9
+2      1/4      1/7       8.5        4          5.9
+3      1/8      1/15      11.8       8          11.8
+4      1/16     1/31      14.9       16         23.6
+5      1/32     1/63      18.0       32         47.2
+6      1/64     1/127     21.0       64         94.4
+7      1/128    1/255     24.1       128        188.7
+=====  =======  ========  =========  =========  ===============
+
+The shift reaches S after 2^S - 1 sets from a restart, so these figures hold
+from set 2^S on.
+
+The suppression report of the model gives the figures below for a static
+channel on the three channel sets with the far-end signal present (worst of
+the nine ports, dB, with unbroken M = 16 training). The last row is the
+number of updates after a step change of the channel, without a restart,
+until every port is back at 40 dB.
+
+=====================  ======  ======  ======  ======
+Update                 S = 0   S = 2   S = 4   S = 6
+=====================  ======  ======  ======  ======
+1                      41.2    41.2    41.2    41.2
+2                      40.9    43.8    43.8    43.8
+4                      40.6    46.3    46.3    46.3
+8                      40.8    48.2    48.6    48.6
+16                     40.9    48.5    50.9    50.9
+24                     40.9    48.6    51.9    51.9
+32                     40.9    48.6    52.3    52.3
+40 dB after a step     1       18      78      319
+=====================  ======  ======  ======  ======
+
+The 40 dB after sixteen training symbols holds for every S, because the first
+set after a restart is taken whole.
+
 Core units
 ----------
 
@@ -715,8 +963,14 @@ coef_wr_resp,
 coef_wr_addr, coef_wr_data
 =============================  ===  =========================================
 
-``canceller`` (per port p) holds two banks of three responses (1,024 x 36
-each), the subtractor with two complex multipliers, and the header builder:
+``canceller`` (per port p) holds two banks of three responses, the averaging
+stage ``coef_average``, the subtractor with two complex multipliers, and the
+header builder. Each response of a bank is a pair of ``mem_tdp`` of
+1,024 x 18 (I and Q), each one DP16KD in true dual-port mode, so the three
+cancellers take 36 DP16KD as in release 1.0 and no LUT RAM. Port A serves the
+tone reads, which read both banks of every response at every tone, and the
+host reads in a clock without a bin. Port B reads A from the active bank and
+stores W into the shadow bank (see Averaged store).
 
 =============================  ===  =========================================
 bin_valid, bin_k, bin_i/q      in   Y_p stream
@@ -725,9 +979,11 @@ tone_i/q[3][15:0]              in   X_q(k), aligned with the bins
 active_bank                    in   from coef_ctrl, latched at tone 0
 coef_valid, set_version,       in   latched at tone 0 into the header
 hold
-coef_wr_en, coef_wr_resp,      in   write into bank ``coef_wr_bank``
+coef_wr_en, coef_wr_resp,      in   new estimate N for bank ``coef_wr_bank``
 coef_wr_addr, coef_wr_data,
-coef_wr_bank
+coef_wr_bank                   in   latched at the denoiser start
+avg_shift[2:0]                 in   s_p of this port, held through the run
+store_busy                     out  a write is still in the store pipeline
 host_rd_en, host_rd_resp,      in   host readback (one free slot a tone)
 host_rd_bank, host_rd_addr
 host_rd_data[35:0],            out
@@ -741,7 +997,42 @@ denoiser, and owns the swap register (``active_bank``, ``set_version``,
 ``coef_valid``) and the shadow state. Its ``gap`` input is high between
 tone 1,023 of one symbol and tone 0 of the next at the subtractor, and it
 falls at least two clocks before the clock in which the cancellers latch the
-bank select for tone 0.
+bank select for tone 0. It also keeps AVG_SHIFT, the restart flags and the
+update counts, and latches the shifts and ``coef_wr_bank`` at the denoiser
+start (see Shifts, restarts and counts).
+
+=============================  ===  =========================================
+rst_n                          in   core reset
+por_n                          in   power-on reset of the swap register, the
+                                    registers, flags, counts and latch
+bin_valid, bin_k, bin_tag      in   port A's bins, two clocks ahead of the
+                                    correlators
+gap                            in   between symbols at the subtractor
+acc_enable, acc_first,         out  correlator control, see correlator
+acc_m, acc_shift
+acc_done                       in   AND of the three correlators' acc_done
+denoiser_start                 out  pulse, the latch clock
+denoiser_reads_done            in   ninth accumulator set read
+denoiser_set_done              in   pulse after the last write of response 8
+coef_store_busy                in   OR of the three cancellers' store_busy
+active_bank, set_version,      out  swap register
+coef_valid
+coef_wr_bank                   out  NOT active_bank, latched at the denoiser
+                                    start
+port_shift[3][2:0]             out  s_p, latched at the denoiser start
+reg_train_len_we,              in   TRAIN_LEN write strobe and value
+reg_train_len[4:0]
+reg_hold_we, reg_hold          in   HOLD write strobe and value
+reg_coef_clear                 in   COEF_CLEAR pulse
+reg_avg_shift_we,              in   AVG_SHIFT write strobe and value
+reg_avg_shift[2:0]
+train_len[4:0], hold,          out  register values
+avg_shift[2:0]
+restart[2:0]                   out  restart flags of ports A, B and C
+update_count[3][31:0]          out  n_0 to n_2
+train_state[2:0],              out  for COEF_STATUS
+shadow_state[1:0]
+=============================  ===  =========================================
 
 Shell units
 -----------
@@ -878,12 +1169,17 @@ gen          out  enable for those flops
 ===========  ===  ===================================
 
 Memories are ``mem_dp`` (one clock, one write port and one read port),
-``mem_dp_2clk`` (write and read on their own clocks) and ``mem_rom``
-(contents from a file). Read data appears 1 + OUT_REG clocks after
-``rd_en``. The FPGA bodies map onto DP16KD. Memory contents have no reset,
-so data read from a bank before it has been written must not reach a control
-output. The cancellers send NO_COEF frames until the first swap for this
-reason.
+``mem_tdp`` (one clock, two ports that each read or write), ``mem_dp_2clk``
+(write and read on their own clocks) and ``mem_rom`` (contents from a file).
+Read data appears 1 + OUT_REG clocks after the read enable. The FPGA bodies
+map onto DP16KD, ``mem_tdp`` in true dual-port mode. Memory contents have no
+reset, so data read from a bank before it has been written must not reach a
+control output. The cancellers send NO_COEF frames until the first swap for
+this reason.
+
+A ``mem_tdp`` read on one port of the address that the other port writes in
+the same clock gives undefined data on the FPGA, and the simulation body
+returns X for it.
 
 =========================  ===  =========================================
 Port                       Dir  Meaning
@@ -892,6 +1188,12 @@ clk, or wr_clk and rd_clk  in   one clock, or one per side in mem_dp_2clk
 wr_en, wr_addr, wr_data    in   write port
 rd_en, rd_addr             in   read port
 rd_data                    out  1 + OUT_REG clocks after rd_en
+a_en, a_we, a_addr,        in   mem_tdp port A, a write when a_we is set
+a_wdata
+a_rdata                    out  1 + OUT_REG clocks after a_en
+b_en, b_we, b_addr,        in   mem_tdp port B, as port A
+b_wdata
+b_rdata                    out  1 + OUT_REG clocks after b_en
 =========================  ===  =========================================
 
 eth_host
@@ -913,7 +1215,8 @@ lost to a full FIFO or a frame shorter than 64 bytes. The transmit side adds
 preamble, SFD, padding to 60 bytes and the FCS and keeps a gap of 12 bytes.
 It leaves through ODDRX1F cells on ``clk_eth``, and ``eth_txc`` is an ODDRX1F
 on the 90 degree copy. A source that misses a byte inside a frame ends it
-with TX_ER.
+with TX_ER, and the MAC reports it to the request engine on ``tx_underrun``
+for ETH_UNDERRUNS.
 
 The parser takes every byte and gives its verdict two clocks after the last
 one. It accepts:
@@ -926,12 +1229,11 @@ one. It accepts:
   fits the IPv4 payload and whose payload holds a whole request.
 
 The UDP checksum is not checked and payload bytes after 16 are ignored.
-Every other frame that ends is dropped and counted in ETH_DROPPED (16 bits,
-saturating, cleared by an eth reset), and so is a request that arrives while
-another one is executed or answered, or an ARP request while an ARP reply is
-pending. The engine is busy from taking a request until the MAC has taken the
-last byte of its response. ARP replies have their own slot, so ARP is
-answered while a request runs.
+Every other frame that ends is dropped and counted in ETH_DROPPED, and so is
+a request that arrives while another one is executed or answered, or an ARP
+request while an ARP reply is pending. The engine is busy from taking a
+request until the MAC has taken the last byte of its response. ARP replies
+have their own slot, so ARP is answered while a request runs.
 
 Responses go to the MAC, IPv4 address and UDP port that the request came
 from, with identification 0, DF set, TTL 64 and UDP checksum 0. The builder
@@ -973,14 +1275,19 @@ number 0, and the host then opens a new session. If that request was a
 retried write, the host cannot tell whether the write was applied, and it
 must read the register back.
 
-The engine serves ID, STATUS, SOFT_RESET, ETH_STATUS and ETH_DROPPED itself
-and reads the trace buffer through the readout port of ``trace``. Every other
-address goes to ``host_regs`` over the register bus. A trace read is checked
-in this order: a first word beyond the buffer or a WRITE is BAD_ADDRESS,
-a capture armed is BUSY, the sdram domain in reset is IN_RESET, and a read
-running past the end of the buffer is BAD_ADDRESS with nothing read. If the
-sdram domain enters reset during a transfer, the request drops and the
-answer is IN_RESET with no data.
+ETH_DROPPED and ETH_UNDERRUNS are 16-bit saturating counters in the request
+engine. An eth reset clears both, and so does a write of ETH_CLEAR with [0]
+set, in the clock in which the write is executed. A count that falls in that
+clock is lost.
+
+The engine serves ID, STATUS, SOFT_RESET, ETH_STATUS, ETH_DROPPED,
+ETH_UNDERRUNS and ETH_CLEAR itself and reads the trace buffer through the
+readout port of ``trace``. Every other address goes to ``host_regs`` over the
+register bus. A trace read is checked in this order: a first word beyond the
+buffer or a WRITE is BAD_ADDRESS, a capture armed is BUSY, the sdram domain
+in reset is IN_RESET, and a read running past the end of the buffer is
+BAD_ADDRESS with nothing read. If the sdram domain enters reset during a
+transfer, the request drops and the answer is IN_RESET with no data.
 
 A SOFT_RESET write raises the requested bits of ``soft_reset_req`` for 16
 ``clk_eth``. Bit 3 (eth) is raised only after the MAC has taken the last byte
@@ -1376,9 +1683,9 @@ rx, tx                 release level and mark_pos (3)       level held 8 clk_rx,
                                                                                             stable 53 ns earlier)
 rx, ref                rx toggle                            two flops                       synchronizer
 PLLs, ref              core and tx lock                     two flops                       synchronizer
-ref, rx/core/tx        rx_run, core_run, tx_run             reset_sync, three flops         synchronizer (recovery
-                                                                                            and removal checked in
-                                                                                            each domain)
+ref, rx/core/tx        rx_run, core_run, tx_run             reset_sync, three flops (the    synchronizer (recovery
+                                                            third is a reset_copy at each   and removal checked in
+                                                            group of loads)                 each domain)
 ref, tx                input_up                             two flops                       synchronizer
 eth, core/rx/tx/sdram  register bus                         request and acknowledge,        8 ns each way (data
                                                             two flops each way              stable 2 cycles before
@@ -1424,11 +1731,20 @@ Resets
 ------
 
 Every domain has its own reset. It asserts asynchronously and deasserts
-through a synchronizer in its own clock (``reset_sync``). No flop with an
-asynchronous reset feeds a flop outside that reset, except ``swap_request``
-(see Handover). No port accepts a transfer while the logic behind it is in
-reset: an asynchronous FIFO reports not ready on either side while either
-side is in reset, and the register bus answers IN_RESET.
+through a synchronizer in its own clock (``reset_sync``). In rx, core and tx
+the synchronizer has two flops, and the third is a registered copy
+(``reset_copy``) placed at each group of loads: each ``link_rx``, each port
+of ``link_tx`` for the tx and queue resets, the character grid, the rx and tx
+register targets, and in the core each receive FFT, correlator and
+canceller, the denoiser, ``coef_ctrl`` with the tone buffers, the aligner,
+the trace unit, the core register target and the core side of ``link_tx``.
+Every copy is one flop deep, so all flops of a domain leave reset on the
+same clock edge, three clocks after the run level, as before. A copy asserts
+with its input, so the assertion reaches every load without a clock. No
+flop with an asynchronous reset feeds a flop outside that reset, except the
+flops of ``coef_ctrl`` listed under Handover. No port accepts a transfer while the
+logic behind it is in reset: an asynchronous FIFO reports not ready on either
+side while either side is in reset, and the register bus answers IN_RESET.
 
 =======  ====================================  ==============================================
 Domain   Reset from                            A reset of this domain alone
@@ -1440,18 +1756,20 @@ rx       supervisor (clock loss, lock,         lanes realign, marks stop, every 
                                                power-on and clock-loss reset), so every
                                                symbol already marked is still released
 core     supervisor, soft_reset[1]             pipelines, correlators and denoiser clear,
-                                               the shadow goes EMPTY, TRAIN_LEN returns to
-                                               its reset value, a frame in flight ends with
-                                               the abort mark, NO_INPUT idle frames follow,
-                                               bank select, version, valid and HOLD are kept
+                                               the shadow goes EMPTY, every restart flag
+                                               sets, a frame in flight ends with the abort
+                                               mark, NO_INPUT idle frames follow, bank
+                                               select, version, valid, HOLD, TRAIN_LEN,
+                                               AVG_SHIFT and the update counts are kept
 tx       PLL_TX lock, soft_reset[2]            framers and encoders restart, the lanes send
                                                fill, the output FIFOs empty, and a release
                                                whose FIFO head is not tone 0 (a symbol cut
                                                by the reset) sends a RESYNC frame
 eth      board reset, PLL_ETH lock,            MAC and request engine restart, the replay
          soft_reset[3]                         store and the open session are cleared,
-                                               ETH_DROPPED clears, the PHY is reset and
-                                               set up again, a frame in flight is lost
+                                               ETH_DROPPED and ETH_UNDERRUNS clear, the
+                                               PHY is reset and set up again, a frame in
+                                               flight is lost
 eth_rx   board reset, soft_reset[3],           the MAC receive side restarts, a frame in
          soft_reset[5]                         flight reaches the engine marked bad and is
                                                dropped and counted, the host retries it
@@ -1462,10 +1780,12 @@ sdram    board reset, PLL_TX lock,             a capture stops with TRACE_STATUS
 ref      board reset                           everything, as at power-on
 =======  ====================================  ==============================================
 
-The swap register (bank select, version, valid) and HOLD reset only at
-power-on (``por_n``), and the coefficient RAMs keep their contents through
-every reset. The trace status, trigger and valid registers also reset only at
-power-on, so a capture stopped by a core reset can still be read out. The
+The swap register (bank select, version, valid), HOLD, TRAIN_LEN,
+AVG_SHIFT, the update counts, the restart flags and the latch of the
+denoiser start reset only at power-on (``por_n``), and the coefficient RAMs
+keep their contents through every reset. The trace status, trigger and valid
+registers also reset only at power-on, so a capture stopped by a core reset
+can still be read out. The
 register targets of rx, core and tx reset with their domain, and the bus
 answers IN_RESET for a domain in reset (see host_regs).
 
@@ -1494,20 +1814,29 @@ in progress is discarded.
 Registers (core domain, reset values)
 -------------------------------------
 
-=============  ======  =========================================
-Name           Reset   Meaning
-=============  ======  =========================================
-TRAIN_LEN      16      M, 4, 8 or 16
-HOLD           0       defer the swap while set
-WINDOW_LEN     128     fixed, read only
-=============  ======  =========================================
+===============  ======  ===========================================
+Name             Reset   Meaning
+===============  ======  ===========================================
+TRAIN_LEN        16      M, 4, 8 or 16
+HOLD             0       defer the swap while set
+WINDOW_LEN       128     fixed, read only
+AVG_SHIFT        0       S, 0 to 7, 0 turns averaging off
+UPDATE_COUNT_A   0       n_0, read only, saturating
+UPDATE_COUNT_B   0       n_1, read only, saturating
+UPDATE_COUNT_C   0       n_2, read only, saturating
+restart flags    1       one a port, read only, in COEF_STATUS
+===============  ======  ===========================================
 
-The top-level parameter ``TRAIN_LEN_RESET`` sets the reset value of TRAIN_LEN
-(default 16) so that short testbench runs can use M = 4. The host can write
-TRAIN_LEN at any time, and a run takes the value in force when it starts.
+The top-level parameter ``TRAIN_LEN_RESET`` sets the power-on value of
+TRAIN_LEN (default 16) so that short testbench runs can use M = 4. The host
+can write TRAIN_LEN at any time, and a run takes the value in force when it
+opens.
 
-HOLD keeps its value through a core reset (see Handover). The full register
-map, with addresses and access, is in the interface specification.
+All of these reset only at power-on. A core reset keeps them, except that
+it sets every restart flag. HOLD must survive a core reset (see Handover),
+and TRAIN_LEN must too, or a board that trains with M = 4 or 8 would not
+retrain after a clock loss until the host wrote TRAIN_LEN again. The full
+register map, with addresses and access, is in the interface specification.
 
 Top-level ports
 ---------------
@@ -1576,12 +1905,16 @@ host sets them through SOFT_RESET, and the lane-only scenarios of the
 testbench force them to reset one domain alone without host traffic.
 
 The top-level parameters below shorten the waits of the shell for
-simulation. Their defaults are the values for the board.
+simulation, and START_HOLDOFF delays the denoiser start so that a test can
+place ``set_done`` in a gap, which the board's fixed timing never does (see
+Averaged store). Their defaults are the values for the board.
 
 ==================  =================  ==========================================
 Parameter           Default            Meaning
 ==================  =================  ==========================================
-TRAIN_LEN_RESET     16                 reset value of TRAIN_LEN
+TRAIN_LEN_RESET     16                 power-on value of TRAIN_LEN
+START_HOLDOFF       0                  clocks that ``coef_ctrl`` waits with an EMPTY
+                                       shadow before it starts the denoiser
 TRACE_RECORDS       3,855              records in the trace buffer
 PHY_RESET_CYCLES    1,250,000          eth_rst_n low, clk_eth (10 ms)
 PHY_WAKE_CYCLES     625,000            wait before the first MDIO frame (5 ms)
@@ -1604,6 +1937,8 @@ Model API
 - ``correlate(Y, X0, m, M, acc)``: one symbol into the three accumulators.
 - ``denoise(acc)``: one response.
 - ``cancel(Y, C, X, present)``: one symbol of one port.
+- ``average(active, new, shift)``: one component of the averaging stage.
+  With shift 0 it returns ``new`` and does not read ``active``.
 
 ``python3 -m model.vectors --unit NAME --out DIR --seed N`` writes unit test
 vectors as decimal text, one value pair per line.
@@ -1651,3 +1986,27 @@ handle:
   of 8, because 8 cycles (64 ns) are less than two ``ref_clk`` periods.
 - A record of a symbol in which the tapped port did not run gets zero tones
   as well as zero samples, so that the buffer stays one record a symbol.
+
+The averaging change departs from its plan in these places:
+
+- ``set_done`` is not delayed by a fixed count of clocks. ``coef_ctrl``
+  waits after it until no canceller has a store in flight, so the store
+  latency can change without breaking the rule that READY follows the last
+  store.
+- The averaging stage takes two clocks, the rounded step and then the sum,
+  where the plan had one add stage. A store lands five clocks after the
+  denoiser's write, and READY comes five clocks later than in release 1.0.
+  The stored words at S = 0 stay those of release 1.0, but the swap can fall
+  one symbol later when READY falls at the end of a gap.
+- Port B of the active bank is not enabled for a port whose shift is 0, so
+  the stage takes no word, not even an unused one, from an unwritten
+  bank.
+- The latch of a run that waits for a held set comes two clocks after the
+  swap, and it falls after tone 0 of the next symbol when the swap is
+  requested in the last three clocks of a gap. The plan had the latch always
+  in a gap.
+- A stop of every port at once, as at an rx reset alone, shows in no tag,
+  because the aligner then sends no samples and ``fft_rx`` drops the symbols
+  cut by the stop. The plan expected the tag to show an rx reset.
+  ``coef_ctrl`` therefore also restarts every port after two symbol periods
+  without a tone 0.

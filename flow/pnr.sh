@@ -5,10 +5,15 @@ out=build/pnr
 mkdir -p $out
 
 # PLACE AND ROUTE
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+# router1 stays. router2 brings the overuse from about 61,000 wires down to
+# 3,000 in twenty minutes and then stalls in the band around the multiplier
+# row at Y58, where its iterations grow to minutes and the overuse rises
+# again. No router2 run finished on any seed or with either placer.
+# A seed that has not routed in three hours fails, so a release always ends.
+timeout 3h nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json build/synth/diabase_fdx.json \
   --lpf constraints/diabase_fdx.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router1 --seed "$seed" \
   --report $out/report-$seed.json --detailed-timing-report \
   --placed-svg $out/placed-$seed.svg \
   --textcfg $out/diabase_fdx-$seed.config --write $out/routed-$seed.json \

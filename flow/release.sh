@@ -14,7 +14,7 @@ make synth > $out/synth.log 2>&1 || { echo "release: synthesis failed, see $out/
 make seeds > $out/seeds.log 2>&1 &
 seeds=$!
 
-# TWO LANES OF CHECKS
+# THREE LANES OF CHECKS
 # Each lane keeps to its own build folders, so the lanes can run side by side.
 lane() {
   local status=0
@@ -30,19 +30,24 @@ lane() {
   return $status
 }
 
+# The out-of-context runs are made for each changed unit (make ooc) and are
+# not repeated here, to keep the cores for the four seeds.
 lane test tb-long suppression model > $out/lane-a.txt 2>&1 &
 lane_a=$!
-lane coverage fourstate gate ooc > $out/lane-b.txt 2>&1 &
+lane coverage > $out/lane-b.txt 2>&1 &
 lane_b=$!
+lane fourstate gate > $out/lane-c.txt 2>&1 &
+lane_c=$!
 
 status=0
 wait $lane_a || status=1
 wait $lane_b || status=1
+wait $lane_c || status=1
 if wait $seeds; then
   echo "release: seeds passed" >> $out/lane-a.txt
 else
   echo "release: seeds FAILED, see $out/seeds.log" >> $out/lane-a.txt
   status=1
 fi
-cat $out/lane-a.txt $out/lane-b.txt
+cat $out/lane-a.txt $out/lane-b.txt $out/lane-c.txt
 exit $status
