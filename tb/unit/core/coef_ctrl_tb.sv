@@ -1104,6 +1104,17 @@ module coef_ctrl_tb;
     write_clocks = WRITE_CLOCKS;
   endtask
 
+  // A design that never answers (no swap, no set_done) would leave a
+  // scenario waiting for good. The whole run takes about 6.8 million clocks,
+  // so a run still going after 12 million has hung and fails.
+  localparam longint WATCHDOG_CLOCKS = 12_000_000;
+  initial begin
+    #(WATCHDOG_CLOCKS * 10);
+    $display("ERROR [watchdog] still running after %0d clocks, scenario '%s'", WATCHDOG_CLOCKS,
+             scenario);
+    $fatal(1, "coef_ctrl_tb FAILED");
+  end
+
   initial begin
     void'($value$plusargs("break=%s", break_name));
     if (break_name == "training") begin
