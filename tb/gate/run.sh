@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/gate
 TB=$ROOT/tb/top
 STAGE="python3 $ROOT/tools/run_stage.py"
-SCENARIO=smoke
+SCENARIO=gate_avg
 SIM_TIMEOUT=${SIM_TIMEOUT:-5400}
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
@@ -27,7 +27,7 @@ source "$ROOT/tb/rtl_source.sh"
 source "$TB/models_check.sh"
 select_rtl_source "$@"
 
-read -r _ train_len holdoff _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
+read -r case_name train_len holdoff _ <<< "$(python3 "$TB/scenario.py" info "$SCENARIO")" || fail "scenario.py info"
 [ -n "$train_len" ] || fail "no training length for $SCENARIO"
 [ -n "$holdoff" ] || fail "no start holdoff for $SCENARIO"
 NETLIST=$OUT/diabase_fdx_m$train_len.v
@@ -66,7 +66,7 @@ printf '`define NO_INCLUDES\n`include "%s"\n`include "%s"\n`undef NO_INCLUDES\n'
 # netlist no longer has, so the copy declares them with the values it was
 # synthesized with. The soft reset flops lose the name soft_reset in synthesis,
 # so the copy also declares an undriven soft_reset for the forces of tb_top.
-# Those forces have no effect there, and neither smoke nor its host steps use
+# Those forces have no effect there, and the case's host steps do not use
 # them. The bidirectional pads come out of synthesis as TRELLIS_IO cells, whose
 # yosys model Verilator cannot build as a tristate, so they go back to the BB
 # cell they were mapped from and take its model from sim/ecp5.
@@ -140,11 +140,13 @@ build() {
 }
 
 # RUN
-# The smoke case gets the host steps of smoke_host.yaml, so the RGMII, MDIO
-# and SDRAM pins carry traffic while the lanes are checked as in smoke.
-HOST_STEPS=tb/gate/smoke_host.yaml
-python3 tb/gate/host_case.py case --scenario "$SCENARIO" --host "$HOST_STEPS" --case-dir "$OUT/case" > "$OUT/case.log" 2>&1 \
-    || fail "smoke case with host steps, see $OUT/case.log"
+# The case gate_avg holds its own host steps, so the RGMII, MDIO and SDRAM
+# pins carry traffic while the lanes are checked, and its second set is
+# averaged. The long set runs the same case on the RTL.
+grep -q "^host:" "tests/cases/$case_name.yaml" || fail "case $case_name has no host steps"
+rm -rf "$OUT/case"
+python3 -m model.cases --case "$case_name" --out "$OUT/case" > "$OUT/case.log" 2>&1 \
+    || fail "$SCENARIO case, see $OUT/case.log"
 
 check_run() {
     local run_dir=$1 failed=0
@@ -158,8 +160,7 @@ check_run() {
 simulate() {
     local binary=$1 run_dir=$2
     rm -rf "$run_dir"
-    python3 tb/gate/host_case.py prepare --scenario "$SCENARIO" --host "$HOST_STEPS" \
-        --case-dir "$OUT/case" --run-dir "$run_dir" || return 1
+    python3 "$TB/scenario.py" prepare "$SCENARIO" --case-dir "$OUT/case" --run-dir "$run_dir" || return 1
     local plusargs
     mapfile -t plusargs < "$run_dir/plusargs.txt"
     local started=$SECONDS

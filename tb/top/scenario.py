@@ -36,6 +36,7 @@ CASES = {
     "host_train_len": "host_train_len",
     "host_trace_long": "host_trace_long",
     "avg_train": "avg_train",
+    "gate_avg": "gate_avg",
     "avg_restarts": "avg_restarts",
     "avg_host": "avg_host",
     "avg_long": "avg_long",
