@@ -42,19 +42,19 @@ build() {
              "$ROOT/tb/models/mdio_phy_model.sv" "$ROOT/tb/models/rgmii_host_model.sv"
              "$TB/tb_lane_monitor.sv" "$TB/tb_top.sv")
 
-    if [ -x "$dir/Vtb_top" ] && [ -z "$(find "${sources[@]}" "$FILES" -newer "$dir/Vtb_top" 2>/dev/null)" ]; then
-        echo "$dir/Vtb_top"
-        return 0
-    fi
+    # The build is redone when the content of a source, of the file list or
+    # of the command changes (tools/run_stage.py), not when a date does.
     mkdir -p "$dir"
     local started=$SECONDS
     local options=()
     [ "$COVERAGE" = 1 ] && options=(--coverage-line)
     [ "$dut" = rtl ] && options+=(+define+FLAG_WATCH)
-    if ! verilator --binary --timing -j 0 --top-module tb_top -GTRAIN_LEN="$train_len" -GSTART_HOLDOFF="$holdoff" \
-            --timescale 1ps/1ps --x-assign unique --x-initial unique \
-            -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD "${options[@]}" \
-            -CFLAGS -O2 --Mdir "$dir" "${sources[@]}" > "$dir/build.log" 2>&1; then
+    local command=(verilator --binary --timing -j 0 --top-module tb_top -GTRAIN_LEN="$train_len" -GSTART_HOLDOFF="$holdoff"
+                   --timescale 1ps/1ps --x-assign unique --x-initial unique
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD "${options[@]}"
+                   -CFLAGS -O2 --Mdir "$dir" "${sources[@]}")
+    if ! python3 "$ROOT/tools/run_stage.py" --stamp "$dir/stamp" --inputs "${sources[@]}" "$FILES" \
+            --outputs "$dir/Vtb_top" -- bash -c '"$@" > "$0/build.log" 2>&1' "$dir" "${command[@]}" >&2; then
         echo "ERROR: Verilator build failed, see $dir/build.log" >&2
         grep -E '%Error' "$dir/build.log" | head -20 >&2
         return 1
@@ -67,11 +67,12 @@ build() {
 make_case() {
     local case=$1
     local dir=$OUT/cases/$case
-    if [ -f "$dir/case.txt" ] && [ -z "$(find tests/cases/"$case".yaml model -newer "$dir/case.txt" 2>/dev/null)" ]; then
-        return 0
-    fi
-    rm -rf "$dir"
-    python3 -m model.cases --case "$case" --out "$dir"
+    # Written again when the case file or any file of the model changes.
+    local model_files
+    mapfile -t model_files < <(find model -type f -not -path '*/__pycache__/*' | sort)
+    python3 "$ROOT/tools/run_stage.py" --stamp "$OUT/cases/$case.stamp" \
+        --inputs "tests/cases/$case.yaml" "${model_files[@]}" --outputs "$dir/case.txt" -- \
+        bash -c 'rm -rf "$0" && python3 -m model.cases --case "$1" --out "$0"' "$dir" "$case"
 }
 
 # ONE RUN

@@ -91,6 +91,7 @@ All scenarios except `full`, `avg_restarts` and `avg_long` run with M = 4 (`TRAI
 | avg_long | `avg_long` | AVG_SHIFT 4 over 24 sets of M = 16, counts after sets 1 and 16 and at the end | averaging | long | 993 s | pass |
 | avg_swapreset | `avg_swapreset` | a set started from a held swap, COEF_CLEAR, core reset at 17 offsets through the store drain and across the swap of the averaged set 4 | A1 | long | 472 s | pass |
 | avg_gap | `avg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, set_done of set 4 in a gap so that the swap follows READY at once, COEF_CLEAR, core reset at 17 offsets through the last stores, READY, the swap request and the swap | A1 | long | 432 s | pass |
+| gate_avg | `gate_avg` | the netlist smoke case on the RTL: two M = 4 runs with AVG_SHIFT 1, set 2 averaged with shift 1 and in use from symbol 27, every domain's registers, a one-record capture read back, counts and 256 coefficient words of each set | averaging, netlist smoke | long | 113 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
@@ -267,7 +268,7 @@ tb/top/run.sh selftest         # checks against the stand-in
 DUT=standin tb/top/run.sh smoke
 ```
 
-The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when a source is newer than the binary, writes each case with `python3 -m model.cases` into `build/tbtop/cases/`, and runs in `build/tbtop/runs/<dut>/<scenario>/`. A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
+The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
 
 ## Self test
 
