@@ -7,6 +7,7 @@ const
   HOLD_IN_RESET: false;       -- core reset clears HOLD
   SHORT_GAP: false;           -- gap falls one clock before the tone 0 latch
   EARLY_SET_DONE: false;      -- READY on the denoiser's set_done, stores still in flight
+  SILENCE_UNFLAGGED: false;   -- the restart after a silent stream leaves the flags set
   LATCH_CLEAR_WINS: false;    -- the latch clears a restart flag set in the same clock
 
 -- CONFIGURATION
@@ -15,6 +16,8 @@ const
 -- reads the banks and every set is taken whole. With COUNT_RUN set, the
 -- restart flags and update counts are kept, COEF_CLEAR can come in any clock
 -- while the core runs, HOLD is written at random and nothing reads the banks.
+-- The symbol stream can also stop after any symbol and come back later, and
+-- while it is stopped the silence restart of every port can come in any clock.
 const
   COUNT_RUN: false;
 
@@ -279,12 +282,13 @@ end;
 
 -- A restart in the latch clock counts after the latch, so it sets the flag
 -- that the latch has just cleared.
-procedure apply_restarts(restarting: array [port_t] of boolean; latched: boolean;
+procedure apply_restarts(restarting: array [port_t] of boolean;
+                         unflagged: array [port_t] of boolean; latched: boolean;
                          coef_clear: boolean);
 begin
   for p: port_t do
     if restarting[p] then
-      if !(LATCH_CLEAR_WINS & latched) then
+      if !(LATCH_CLEAR_WINS & latched) & !unflagged[p] then
         restart[p] := true;
       endif;
       chain[p] := 0;
@@ -366,13 +370,16 @@ end;
 -- One rule computes every synchronous update from the state before the edge.
 -- The denoiser's progress, the arrival of a symbol after idle, the kind of
 -- a starting symbol and a COEF_CLEAR write are free choices.
-ruleset advance: boolean; arrive: boolean; kind: kind_t; coef_clear: boolean do
+ruleset advance: boolean; arrive: boolean; kind: kind_t; coef_clear: boolean;
+        stop: boolean; silence: boolean do
 rule "clock edge"
   (kind = K_OTHER | phase = GAP3 | (SHORT_GAP & phase = GAP2))
   & (!arrive | (phase = IDLE & rst = RUNNING))
   & (!advance | den != DEN_IDLE)
   & (rst != ASSERTING | !assert_edge)
   & (!coef_clear | (COUNT_RUN & rst = RUNNING))
+  & (!stop | (COUNT_RUN & rst = RUNNING & phase = GAP1))
+  & (!silence | (COUNT_RUN & rst = RUNNING & phase = IDLE))
 ==>
 var
   was_phase: phase_t;
@@ -389,6 +396,7 @@ var
   was_done: boolean;
   was_busy: boolean;
   restarting: array [port_t] of boolean;
+  unflagged: array [port_t] of boolean;
   swapped: boolean;
   latched: boolean;
   entry: store_t;
@@ -426,7 +434,9 @@ begin
   -- and only port 0 drops in the count run.
   for r: port_t do
     restarting[r] := COUNT_RUN
-                     & (coef_clear | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0));
+                     & (coef_clear | silence | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0));
+    unflagged[r] := SILENCE_UNFLAGGED & silence
+                    & !(coef_clear | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0));
   endfor;
 
   -- swap register
@@ -471,7 +481,11 @@ begin
   case IDLE:
     if arrive then phase := GAP2; endif;
   case GAP1:
-    phase := GAP2;
+    if stop then
+      phase := IDLE;
+    else
+      phase := GAP2;
+    endif;
   case GAP2:
     if SHORT_GAP then
       start_symbol(kind, was_active, was_version, was_valid);
@@ -595,7 +609,7 @@ begin
 
   -- restart flags and counts
   if COUNT_RUN then
-    apply_restarts(restarting, latched, coef_clear);
+    apply_restarts(restarting, unflagged, latched, coef_clear);
   endif;
 
   forget_build();
@@ -833,3 +847,5 @@ cover "swap after a restart since the latch"
   !COUNT_RUN | (just_swapped & update_count[0] = 0);
 cover "core reset under HOLD with a READY set"
   !COUNT_RUN | (rst = HELD & hold & shadow = READY);
+cover "silence restart with a READY set held"
+  !COUNT_RUN | (phase = IDLE & rst = RUNNING & hold & shadow = READY & restart[1]);

@@ -22,6 +22,7 @@ runs=(
   'handover|COUNT_RUN|'
   'handover|COUNT_RUN,EARLY_SET_DONE|invariant "active bank holds the current set" failed'
   'handover|COUNT_RUN,LATCH_CLEAR_WINS|invariant "update count follows the restarts" failed'
+  'handover|COUNT_RUN,SILENCE_UNFLAGGED|invariant "update count follows the restarts" failed'
   'host|NONE|'
   'host|NO_SESSION|host accepted the response of another request'
   'host|NO_SESSION,QUIET_RESTART|host accepted the response of another request'
