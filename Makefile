@@ -9,10 +9,16 @@ LPF    := constraints/diabase_fdx.lpf
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test timing-check lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
+.PHONY: test test-steps timing-check lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
 
 # CI SET
-test: lint model-test pins timing-check unit tb synth pack mutation
+# The steps run side by side: synthesis, the pack and the planted faults
+# beside the unit testbenches and the top-level scenarios. Each keeps to its
+# own build folders. Output is kept together per step.
+test:
+	$(MAKE) -j8 --output-sync=target --no-print-directory test-steps
+
+test-steps: lint model-test pins timing-check unit tb mutation
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps -f rtl/files.f sim/ecp5/*.v --top-module diabase_fdx_top
