@@ -13,8 +13,7 @@ fail() {
 }
 
 # RTL SOURCE
-# The exported files keep their commit times, so run.sh would take a binary built
-# from other sources as current. The binaries are dropped whenever the source changes.
+# The binaries are dropped whenever the exported source changes.
 previous=$(head -1 "$OUT/source.txt" 2>/dev/null)
 source "$ROOT/tb/rtl_source.sh"
 select_rtl_source "$@"

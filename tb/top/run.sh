@@ -17,6 +17,7 @@ source "$TB/models_check.sh"
 CI_SCENARIOS="avg_restarts avg_host avg_train smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
 LONG_SCENARIOS="full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg"
 FAULTS="tone crc abort drop latency late header count version nocoef"
+EXTRA_BUILDS=()
 
 # BUILD
 build() {
@@ -230,8 +231,8 @@ selftest() {
     return $failed
 }
 
-# Scenarios run side by side, JOBS at a time, after their binaries are built
-# one by one. Each scenario's output is kept and printed in list order.
+# Scenarios run side by side, JOBS at a time, after their binaries are built.
+# Each scenario's output is kept and printed in list order.
 JOBS=${JOBS:-6}
 
 run_list() {
@@ -264,9 +265,51 @@ run_list() {
     return $failed
 }
 
-mkdir -p "$OUT"
+# Every case and binary that a list needs, made side by side before it runs,
+# so that runs started together never make the same case or build at once.
+prepare_all() {
+    local name info case train_len holdoff failed=0
+    local -A cases=() builds=()
+    for name in "$@"; do
+        info=$(python3 "$TB/scenario.py" info "$name") || return 1
+        read -r case train_len holdoff _ <<< "$info"
+        cases[$case]=1
+        builds["$train_len $DUT $holdoff"]=1
+    done
+    for name in "${EXTRA_BUILDS[@]}"; do
+        builds[$name]=1
+    done
+    local pids=()
+    for case in "${!cases[@]}"; do
+        make_case "$case" > /dev/null &
+        pids+=($!)
+    done
+    for name in "${!builds[@]}"; do
+        build $name > /dev/null &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || failed=1
+    done
+    [ $failed -eq 0 ] || echo "ERROR: a case or a build of the list failed" >&2
+    return $failed
+}
+
+mkdir -p "$OUT/logs"
 case "${1:-}" in
-    all-ci)   selftest; first=$?; run_list $CI_SCENARIOS; exit $((first | $?)) ;;
+    all-ci)
+        # The self test runs beside the list, on the smoke and host_first
+        # cases and the stand-in and RTL builds of M = 4.
+        EXTRA_BUILDS=("4 standin 0" "4 rtl 0")
+        prepare_all $CI_SCENARIOS host_first || exit 1
+        selftest > "$OUT/logs/selftest.log" 2>&1 &
+        self=$!
+        run_list $CI_SCENARIOS
+        listed=$?
+        wait $self
+        first=$?
+        cat "$OUT/logs/selftest.log"
+        exit $((first | listed)) ;;
     all-long) run_list $LONG_SCENARIOS ;;
     list)     echo $CI_SCENARIOS $LONG_SCENARIOS ;;
     selftest) selftest ;;
