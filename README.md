@@ -10,24 +10,24 @@ The design is described in `doc/specification.rst`, the ports and registers in `
 make test
 ```
 
-This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests side by side, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 25 min 50 s on a clean clone of 130b367 with an empty HOME, while four place-and-route runs shared the machine; the unit testbenches and the top-level scenarios run side by side.
+This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 39 s on a clean clone of bf1f988 with an empty HOME, while the last netlist build of the release run still shared the machine (`runs/release-1.1.md`). It took 30 min 47 s before the steps ran side by side.
 
 Other targets, run outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make tb-long` | the long top-level scenarios (M = 16 over two updates, core reset around the swap, TRAIN_LEN over the host, a full-rate trace capture of 215 symbols) |
+| `make tb-long` | the long top-level scenarios (M = 16 over two updates, core reset around the swap, TRAIN_LEN over the host, a full-rate trace capture of 215 symbols, 24 averaged M = 16 updates, core resets around a swap after averaging and around a swap right after the last store, and the netlist smoke case on the RTL) |
 | `make coverage` | line coverage of the whole RTL by every top-level scenario, failing under 90 % |
 | `make fourstate` | a short four-state run of the top level in Icarus, failing on an unknown control output after reset |
-| `make gate` | the smoke scenario with host traffic on the synthesized netlist |
+| `make gate` | the netlist smoke case `gate_avg` on the synthesized netlist: two M = 4 runs, the second set averaged, with host traffic |
 | `make pnr SEED=n` | synthesis, place and route with nextpnr-ecp5, `ecppack`, the clock and crossing summary and the floorplan table for one seed |
 | `make seeds` | four seeds side by side |
 | `make ooc` | each unit out of context, a third over its clocks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make suppression` | the suppression report of the model |
-| `make release` | all of the above from the checkout as it stands (`flow/release.sh`) |
+| `make release` | all of the above except `make ooc` from the checkout as it stands (`flow/release.sh`) |
 
-Build products go to `build/`. Stages are redone when the content of their inputs changes (`tools/run_stage.py`).
+Build products go to `build/`. Synthesis, place and route, the simulator builds of the top-level and netlist testbenches and the top-level cases are redone when the content of their inputs changes (`tools/run_stage.py`), not their dates.
 
 ## Layout
 
@@ -45,60 +45,63 @@ Build products go to `build/`. Stages are redone when the content of their input
 
 ## Status
 
-Release 1.0 is commit ca7b521. Its full-size runs were made by one `make release` from a clean checkout with an empty build folder and are recorded in `runs/release-1.0.md`. The commits after it remove the resets of two groups of flops whose reset nets made two seeds miss clk_rx, run the top-level scenarios side by side and bring the documents up to date. Each figure below names the commit it was measured on and its record.
+Release 1.1 is commit d114e12. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). The commits after it change the test flow, the handover model and the records, not the RTL: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Their checks were run again on them, as the same record lists. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
 
 ### Met
 
 | Requirement | Figure | Commit | Record |
 |---|---|---|---|
-| Output bit-exact with the NumPy model | every tone of every data frame in the 16 CI and 4 long top-level scenarios, 0 mismatches (2,125,824 tones in host_trace_long alone) | ca7b521 | `runs/release-1.0.md`, `runs/tb-02.md` |
-| Latency under 100 us after every reset | 89.32 to 89.56 us | ca7b521 | `runs/release-1.0.md`, `runs/tb-02.md` |
-| Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | ca7b521 | `runs/release-1.0.md`, `runs/tb-02.md` |
-| Suppression at least 40 dB after 16 training symbols | worst port 40.8 dB, nine ports over three channel sets (floating point 40.9 dB) | ca7b521 | `runs/suppression.md` |
-| Update rate, unbroken training with M = 16 | one update every 32 symbols, 678 a second | ca7b521 | `runs/release-1.0.md` |
-| Subtractor never uses a half-updated set | Murphi handover model, 1,981,903 states; core reset at 19 offsets around the swap | ca7b521 | `runs/murphi.md`, `runs/release-1.0.md` |
-| Lost clock or lane keeps coefficients, sends flagged idle frames, retrains | scenarios clockloss, portdown, skew, resets, stopboundary; host_coef reads the coefficients back unchanged after a clock stop | ca7b521 | `runs/tb-02.md` |
-| Host protocol with sessions, replay and STALE | Murphi host model, 849,112 states; every counterexample a directed test in `tb/unit/eth_host` and `host_regs` | ca7b521 | `runs/murphi.md`, `runs/tb-02.md` |
-| Every register live, each reset alone in mid-traffic, an access in the first clock after each reset | host_regs, host_resets and host_first: every reset value, read-back, error status; rx, core, tx, eth, eth receive and sdram reset alone; a read decided in the first clock the bus sees rx, core, tx and sdram out of reset, each OK | ca7b521 | `runs/tb-02.md` |
-| Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write over 213 records (the first fill is outside the span); write FIFO high-water marks 129 and 149 of 512 | ca7b521 | `runs/tb-02.md` |
-| Host readout rate (stated) | 73.2 MB/s for trace records, a 256-word coefficient READ in about 81 us | ca7b521 | `runs/tb-02.md` |
-| Every clock met in the full device, hold too, on the committed seed and one of three others | seeds 1 and 2: clk_core 80.4 and 74.4, clk_rx 167.3 and 155.0, clk_tx 205.2 and 172.5, clk_eth 150.5 and 151.7, eth_rxc 220.1 and 231.6, clk_sdram 130.7 and 128.6 MHz, no hold violation; seeds 3 and 4 missed clk_rx (see known issues) | ca7b521 | `runs/release-1.0.md` |
-| Every clock met in the full device, hold too, design after the release | seeds 1, 2 and 3: clk_rx 158.0 to 185.7, clk_tx 157.6 to 177.7, clk_core 71.2 to 78.9, clk_eth 135.6 to 143.5, clk_sdram 129.1 to 139.9 MHz, no hold violation, every crossing within; seed 4 unfinished | 5116fa9 | `runs/pnr-05-fixed.md` |
-| Every clock crossing bounded in the routed delays | every routed pair of seeds 1 and 2 within its row of the specification's crossing table, tightest ref to rx 6.09 of 6.67 ns | ca7b521 | `runs/release-1.0.md` |
-| Units out of context a third faster than their clock | every unit; thinnest trace on clk_sdram (135.0 against 133 MHz, ca7b521) and eth_host on clk_eth (176.5 against 167 MHz, 5116fa9) | ca7b521, 5116fa9 | `runs/release-1.0.md`, `runs/ooc-02.md` |
-| Smoke test passes on the synthesized netlist | 36,864 tones, 0 mismatches; 126 host requests answered and checked, including 256 coefficient and 256 trace words | ca7b521 | `runs/gate.md` |
-| Short four-state run shows no unknown control output after reset | no X or Z on any watched signal after its domain's release, RGMII, MDIO, SDRAM pins and trig_out included | ca7b521 | `runs/gate.md` |
-| Line coverage of the whole RTL by the top-level testbench, 90 % | 91.6 % (3,292 of 3,595 lines, four artifact lines taken off), uncovered lines listed by unit with reasons in the record of 1fdb413 (91.5 %) | ca7b521 | `runs/release-1.0.md`, `runs/coverage.md` |
-| Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | ca7b521 | `doc/specification.rst`, Interface timing |
-| Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database | ca7b521 | `doc/pins.rst` |
-| Planted faults caught by CI | 11 open faults, 2 in the LPF, 1 in the flow settings and 3 in the host, register and trace units, all caught | ca7b521 | `tests/mutation/faults.csv`, `runs/release-1.0.md` |
+| Output bit-exact with the NumPy model | every tone of every data frame in the 18 CI and 7 long top-level scenarios, 0 mismatches (3,569,664 tones in avg_long alone) | d114e12 | `runs/release-1.1.md` |
+| Latency under 100 us after every reset | 89.318 to 89.561 us | d114e12 | `runs/release-1.1.md` |
+| Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | d114e12 | `runs/release-1.1.md` |
+| Suppression at least 40 dB after 16 training symbols | worst port 40.8 dB, nine ports over three channel sets (floating point 40.9 dB); the first set after a restart is taken whole, so averaging keeps it | d114e12 | `runs/suppression.md` |
+| Update rate, unbroken training with M = 16 | one update every 32 symbols, 678 a second (full); averaging adds no time to an update | d114e12 | `runs/release-1.1.md` |
+| Exponential averaging with per-port update counts | W = A + rnd(N - A, s_p) bit-exact at every shift (unit testbench and model); avg_long: 24 M = 16 sets with AVG_SHIFT 4, counts 1, 16 and 24 read over the host; model: 52.3 dB after 32 updates with AVG_SHIFT 4, 48.6 dB with 2 | d114e12 | `runs/release-1.1.md`, `runs/suppression.md` |
+| Subtractor never uses a half-updated set | Murphi handover model with the averaging store pipeline (2,323,242 states, and 1,811,560 in the count run with the stopping stream and silence restart of ca8f397); core reset at 19, 17 and 17 offsets around a swap (swapreset, avg_swapreset, avg_gap) | d114e12, ca8f397 | `runs/murphi.md`, `runs/release-1.1.md` |
+| Lost clock or lane keeps coefficients, sends flagged idle frames, retrains without reconfiguration | clockloss, portdown, skew, resets, stopboundary, avg_restarts (a clock loss with TRAIN_LEN at 4 retrains with no host write) | d114e12 | `runs/release-1.1.md` |
+| Host protocol with sessions, replay and STALE | Murphi host model, 849,112 states; every counterexample a directed test | d114e12 | `runs/murphi.md` |
+| Every register live, each reset alone in mid-traffic, an access in the first clock after each reset | host_regs, host_resets, host_first, host_corners (an access waiting when its domain enters reset answers IN_RESET) | d114e12 | `runs/release-1.1.md` |
+| Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write over 213 records; write FIFO high-water marks 129 and 149 of 512 | d114e12 | `runs/release-1.1.md` |
+| Host readout rate (stated) | 73.16 MB/s for trace records, a 256-word coefficient READ in about 81 us | d114e12 | `runs/release-1.1.md` |
+| Every clock met in the full device, hold too, on the committed seed and on at least one of three others, all four reported | all four seeds: clk_core 66.2 to 76.4, clk_rx 162.4 to 177.7, clk_tx 176.3 to 197.4, clk_eth 141.7 to 153.3, eth_rxc 213.3 to 224.0, clk_sdram 127.9 to 143.1 MHz, no hold violation, every bitstream packed; routing 49 to 78 minutes a seed | d114e12 | `runs/release-1.1.md` |
+| Every clock crossing bounded in the routed delays | every routed pair of all four seeds within its row of the specification's crossing table, tightest eth to core 7.23 of 8 ns | d114e12 | `runs/release-1.1.md` |
+| Units out of context a third faster than their clock | every unit changed for release 1.1 meets its target: fft_rx 98.6, denoiser 89.4, canceller 146.7, coef_ctrl 167.6, fdx_core 83.8 MHz against 67; link_rx 219.2, link_tx 231.4 against 200; eth_host 167.9 (clk_eth) against 167; host_regs 214.0 against 167. The units not changed keep the figures of `runs/ooc-02.md` and `runs/release-1.0.md` | d114e12 | `runs/ooc-04.md` |
+| Smoke test passes on the synthesized netlist, averaging in its path | gate_avg: set 2 averaged with shift 1 on the netlist, 116,736 tones, 0 mismatches; 77 host requests and 840 words checked (coefficient words of both sets, counts 1 and 2, trace words); the self test's planted multiplier fault and flipped trace word caught | 3ea0cb5 | `runs/gate.md` |
+| Short four-state run shows no unknown control output after reset | 845 us in Icarus through the first update with AVG_SHIFT 3: no unknown control output after release, 18,432 coefficient words stored with no unknown bit, set 1 in use | d114e12 | `runs/release-1.1.md` |
+| Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 75 runs, power-up counts taken off), uncovered lines by unit with reasons | d114e12 | `runs/coverage.md` |
+| Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | d114e12 | `doc/specification.rst`, Interface timing |
+| Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | d114e12 | `doc/pins.rst` |
+| CI near twenty minutes | `.ci/run` 14 min 39 s on a clean clone with an empty HOME, all steps passing | bf1f988 | `runs/release-1.1.md` |
+| Planted faults caught by CI | 13 open faults, 2 in the LPF, 1 in the flow settings, M018 in the averaging stage and M020 in `coef_ctrl`, all caught; M020 through the `coef_ctrl` testbench's watchdog in 125 s | bf1f988 | `tests/mutation/faults.csv`, `runs/release-1.1.md` |
 
 ### Open and known issues
 
-- The later exponential averaging of successive estimates in the denoiser, with per-port update counters for the host, is not built.
-- Seeds 3 and 4 of the release run missed clk_rx (136.8 and 143.8 MHz against 150) on domain resets routed across the device to flops far from their synchronizers. Those flops have no reset since commits b7d4318 and e347aa9. On commit 5116fa9 seeds 1, 2 and 3 meet every clock with no hold violation and every crossing within its bound; seed 4 had not finished routing after 55 minutes and has no result (`runs/pnr-05-fixed.md`).
-- The worst clk_rx and clk_tx paths are now the domain reset nets themselves, from each reset synchronizer through a LUT to flops across the device (5 % margin on both clocks on seed 1 of 5116fa9). A reset tree with a register near each group of loads is not built.
-- In the release run eth_host and host_regs missed the out-of-context target of 167 MHz on clk_eth (165.9 and 161.2 MHz at ca7b521). Commit 5116fa9 makes the two decisions shallower without moving an access by a clock, and they reach 176.5 and 212.6 MHz (`runs/ooc-02.md`).
-- Routing the whole image takes 23 to 75 minutes a seed on this machine with nextpnr's default router, up to ten times longer than before the host and trace units, and one seed of the first whole-image run was stopped unfinished after 70 minutes (`runs/pnr-04-whole.md`). The release run took 94 minutes.
-- The LUT estimates of the requirements are exceeded by link_rx (about 7,100 logic cells for three ports against 6,000), the receive FFTs (14,000 against 12,900) and link_tx (2,800 against 1,800). The whole design uses about 47,700 logic cells and 116 block RAMs against the estimated 51,300 LUTs and 129 RAMs (`doc/floorplan.rst`). The estimates are not targets, and the design is neither padded nor cut to match them.
-- Suppression meets 40 dB with 0.8 dB to spare. It is limited by the far-end signal present during training and falls one for one with a stronger far end.
+- Routing the whole image takes 49 to 78 minutes a seed with router1 on this machine (release 1.1 run). The congestion sits in the band around the multiplier row at Y58, where the cancellers' coefficient buses and the FFT multipliers meet; the reset copies and the per-layer denoiser enables let all four seeds finish, but did not shorten routing. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- The worst clk_rx path is the bridge write-full logic of `async_fifo` (7 to 8 logic levels), now that the rx, tx, queue and core resets reach their loads through a registered copy at each group of loads (`runs/pnr-06-reset-router.md`). It leaves 8 % margin on seed 1.
+- Out of context, eth_host meets clk_eth's 167 MHz target with 0.5 % to spare (167.9 MHz), from the transmit FIFO's read pointer through its LUT RAM and seven LUT levels (`runs/ooc-04.md`). In the full device clk_eth reaches 141.7 MHz or more against 125 MHz.
+- `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-04.md`).
+- In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
+- A run whose denoiser start waits for a held set latches two clocks after the swap, which can fall after tone 0 of the next symbol, so a port restart from that symbol's tag reaches the latch. The model refuses such schedules (specification, Shifts, restarts and counts), and so does it for a START_HOLDOFF build, which it does not model.
+- After a COEF_CLEAR the set versions start again from 1, so a version number alone no longer names one set in a run. The model and the checker key sets by their order.
+- The Murphi handover model checks the host readback and the averaging counts in two separate runs, with counts up to 2 and a fixed nonzero AVG_SHIFT. Its silence restart may come in any clock of a stopped stream, earlier than the design's 4,608 clocks, and a drop of port 1 is left out of the count run (`runs/murphi.md`).
+- Averaging slows the response to a changed channel: 40 dB returns after 18 updates (27 ms) with AVG_SHIFT 2, 78 (115 ms) with 4 and about 317 (0.47 s) with 6. No restart follows a channel change by itself; the host can write COEF_CLEAR.
+- Suppression meets 40 dB with 0.8 dB to spare without averaging. It is limited by the far-end signal present during training and falls one for one with a stronger far end.
+- The LUT estimates of the requirements are exceeded by link_rx, the receive FFTs and link_tx (`doc/floorplan.rst`). The estimates are not targets, and the design is neither padded nor cut to match them.
 - The latency spread of 30.6 ns in the budget assumes a forwarded clock within +-50 ppm and a local oscillator within +-25 ppm. A step of the forwarded clock between resets is not simulated.
 - The board must keep the skew between the latest lanes of any two ports below 233 ns (`doc/interface.rst`, Links). A port just inside the limit is tested (skewlimit); beyond it a port joins late or only after every port has dropped.
 - A stop of all twelve lanes exactly at a symbol's end, where that symbol's last character also closes a lane frame, loses that symbol, although its last frame was good (stopboundary). Later symbols keep their latency.
 - If the core ever wrote a symbol's header late, the transmitter would stay one symbol off, because the marks carry no symbol number. No test has shown such a case.
-- Verilator does not count a branch that ends in `return`, so 128 lines of saturation and table code read as uncovered. The saturating steps are instead driven and asserted in the unit testbenches (FFT, correlator, canceller).
+- Verilator does not count a branch that ends in `return`, so saturation and table code reads as uncovered. The saturating steps are instead driven and asserted in the unit testbenches (FFT, correlator, canceller, averaging stage, counts).
 - Hold is judged by nextpnr's own analysis only. The paths between the pins and the I/O cells (IDDRX1F, ODDRX1F, IDDRX2F, ODDRX2F) do not appear in its report, so the I/O cell figures of the interface budgets stay assumptions, and the DELAYF tap size, the IDDRX2F bit order and the I/O cell latencies are taken from the Lattice documentation and not checked on a device.
 - nextpnr's `set_false_path` has no effect, so no path is declared false. No multicycle path is used.
 - Two planted faults in the denoiser (M010, M011) are marked equivalent by argument, not by proof.
-- A transmit underrun of the MAC ends the frame with TX_ER, but is counted only inside the MAC. No register shows it.
-- ETH_DROPPED has no clear register; it clears with an eth reset.
+- A transmit underrun cannot be provoked from the host port, because the response builder never pauses inside a frame. ETH_UNDERRUNS is only read as 0 at the top level; its counting and clear are tested in the eth_host unit testbench.
 - A 256-word coefficient READ takes about 81 us, because every word crosses the register bus on its own (`doc/interface.rst`).
 - A register write cut off by a reset of its target domain answers IN_RESET, although it may already have been applied (HOLD survives a core reset). The host protocol's read-back rule covers it.
 - The first-clock test aims reads only, one register per domain, and its latencies are calibrated in the testbench, so a change of the request path makes it miss, and fail, until they are measured again.
-- The SDRAM clock stops during an sdram domain reset with CKE high, which a generic part does not specify. The buffer contents are given up at such a reset.
+- The SDRAM clock stops during an sdram domain reset with CKE high, which a generic part does not specify. The buffer contents are given up at such a reset. An sdram reset in the one clock between a trace decision and its readout request is not tested.
 - The trace trigger from an idle frame reaches the trace unit two symbols after the frame's own symbol, and a host stop ends a capture only after the current record and its drain (about 135 us).
 - The Murphi case of an old response still in flight when a new host program starts is not a top-level test, because the host script cannot delay a response. The device side is in `host_regs` and the unit testbench.
-- Coverage gaps that a test could close are listed in `runs/coverage.md`: a trace read past the end of the buffer, an SDRAM reset in the middle of a readout, a domain entering reset while an access waits, frames with wrong headers, COEF_CLEAR and a few TRACE_TAP and TRACE_POST corner writes.
 
 ## Hand-off
 
@@ -109,4 +112,5 @@ Release 1.0 is commit ca7b521. Its full-size runs were made by one `make release
 | `doc/floorplan.rst` | where each unit is placed and why, resources per unit against the requirements' estimates, and the routed margin of each clock |
 | `doc/specification.rst`, Interface timing | the budgets of the input and output lanes, the SDRAM and the RGMII port, assumed figures marked (a) |
 | `doc/interface.rst` | what is seen at the ports and registers, with the outcome wherever requests meet on one address or resource |
-| `runs/release-1.0.md` | the release run and its figures |
+| `doc/design_review.rst` | the review findings of the plan and of the averaging change (A1 to A8, T1 to T3), each with the test that covers it |
+| `runs/release-1.1.md` | the release run and its figures |

@@ -10,6 +10,34 @@ The RTL measured is commit 1fdb413, exported into `build/coverage/source/1fdb413
 
 The script fails when a scenario fails, when no coverage data is found, when a power-up rerun fails or disagrees with its run, and when the total falls below `THRESHOLD` (90 by default).
 
+## Release 1.1
+
+The release run of commit d114e12 (`runs/release-1.1.md`) ran `tb/top/coverage.sh` on every CI and long scenario, 75 runs with the power-up counts taken off, in 2,537 s of scenarios on a machine shared with four place-and-route runs. Every scenario passed its checks in the coverage build. 3,455 of 3,737 lines are covered, 92.5 %. The line count grew with the averaging stage, the counts and restart flags, the reset copies and the Ethernet counters.
+
+| Unit | Lines | Covered | Coverage |
+|---|---:|---:|---:|
+| rtl/common | 115 | 106 | 92.2 % |
+| rtl/link | 801 | 771 | 96.3 % |
+| rtl/fft | 237 | 228 | 96.2 % |
+| rtl/core | 650 | 592 | 91.1 % |
+| rtl/eth | 964 | 836 | 86.7 % |
+| rtl/host | 281 | 266 | 94.7 % |
+| rtl/trace | 591 | 565 | 95.6 % |
+| rtl/top | 98 | 91 | 92.9 % |
+| total | 3737 | 3455 | 92.5 % |
+
+The sections below are the record of 1fdb413 and still give the reasons for the lines that were uncovered then. The lines of the averaging change that no scenario covers are these:
+
+| File | Lines | Reason |
+|---|---|---|
+| `mem_tdp.sv` | port A write, and the X that port B returns when port A writes | port A of the coefficient RAMs only reads; the collision of a port B read with a port A write is tested in `mem_tdp_tb` |
+| `canceller.sv` | the `always_comb` of `store_busy` | counted only in Verilator's first evaluation, which falls before the board reset and is taken off; the signal is checked every clock in `canceller_avg_tb` |
+| `coef_ctrl.sv` | the `always_comb` of the restart sources | as above; checked every clock against the reference model of `coef_ctrl_tb` |
+| `coef_ctrl.sv` | the saturation test of the update counts | no scenario reaches 2^32 - 1 updates (73 days at 678 a second); `coef_ctrl_tb` forces the counts to it |
+| `coef_ctrl.sv` | `shift_for`, the state machine's default arm, a run broken inside its last symbol | unchanged from release 1.0 (return branches, unreachable default, as listed below) |
+
+The coverage gaps that a test could close in the record of 1fdb413 are now tested: a trace read past the end of the buffer and the TRACE_TAP and TRACE_POST corner writes in `host_regs`, and wrong headers, a reset while an access waits, an sdram reset in the middle of a readout and COEF_CLEAR in `host_corners`. An sdram reset in the one clock between a trace decision and its readout request is still not tested, because it would need a calibrated aim like `host_first`, and the answer would be the same IN_RESET.
+
 ## How lines are counted
 
 Verilator puts line and branch points on procedural statements and on conditional operators, and each point carries the source lines that it spans. The report sums every point over all instances and parameter variants. A line is covered when every point that spans it was hit at least once, so a line with a taken `if` and a never-taken implicit `else` counts as uncovered. Files under `sim/` and `tb/` are left out, and no line is excluded by hand.
@@ -230,6 +258,23 @@ These are error statuses of the interface, reachable over the host port, and the
 
 - `supervisor.sv` 85, 86 and 92, 93: the core PLL loses lock while the supervisor waits for the receive sync or settles after a re-lock. No case drops the lock in those two states.
 - `supervisor.sv` 106: the relock counter saturates after 255 re-locks.
+
+## Gaps closed by later tests
+
+We added tests for the gaps that the host port can reach and that the lists above name as worth a test. The line numbers are those of 1fdb413. The figure above was not measured again, because a coverage run takes every CI and long scenario and the core RTL is changing under the averaging work.
+
+| Gap | Lines at 1fdb413 | Test | Result |
+|---|---|---|---|
+| trace READ that starts in the buffer and runs past its end | `eth_request.sv` 436 to 438 | `host_regs`, READ of 3 words from word 2,174 of record 39, and of 2 words from the same word | BAD_ADDRESS, and OK with 2 words |
+| sdram reset during a trace READ | `eth_request.sv` 456 to 459 | `host_corners`, 256-word READ with the sdram reset asserted after 64 words | IN_RESET without data, the next READ OK |
+| domain entering reset while an access waits | `host_regs.sv` 239 to 246, 204, 205 | `host_corners`, LINK_STATUS read (rx), 4-word coefficient read (core), TX_CLEAR write (tx), each with its domain's reset asserted in the WAIT state | IN_RESET, then OK after the reset, COEF_STATUS still version 1 and valid |
+| frames with wrong headers | `eth_host_rx.sv` 220, 221 | `host_corners`, one READ frame each with EtherType 0x86dd, another MAC, IHL 6, MF set, protocol 6, another IPv4 address, UDP port 4661, a wrong header checksum, an IPv4 length past the frame, a UDP length past the packet, and an ARP request for another address | none answered, ETH_DROPPED up by 11 |
+| COEF_CLEAR over the host | `coef_ctrl.sv` 234 to 236 | `host_corners`, COEF_CLEAR after set 1 | COEF_STATUS [17:0] from 0x30001 to 0x20000, NO_COEF idle frames on all six lanes to the end |
+| TRACE_TAP port 3, TRACE_POST above the last record | `trace_capture.sv` 113, 118 | `host_regs`, TRACE_TAP 0x32 then 0x23, TRACE_POST 40 and 0xFFF | 0x22 (port 2 kept), 39 and 39 |
+
+A frame with a wrong FCS was already dropped and counted in `host_regs`. COEF_CLEAR is checked only for its release 1.0 effect, version 0 and valid clear with the bank kept. The testbench asserts the resets of the waiting accesses itself (`cut` events, see `tb/top/README.md`), and the checker requires each reset to fall between the request and its response. `host_corners` took 46 to 50 s while other simulations shared the machine, and `host_regs` keeps its simulated length, because the added requests fit in the slack of its schedule.
+
+One gap stays open. `eth_request.sv` 446 to 449 answer IN_RESET when the sdram domain enters reset in the single `clk_eth` cycle between the trace decision and the readout request (TRACE_WAIT). A soft reset reaches the bus view of the domain two `clk_eth` edges after it is forced, and the testbench would have to aim it at that cycle as `host_first` aims its releases. We did not add that aim, because its latency would have to be measured and kept up to date like those of `host_first`, and the outcome is the same IN_RESET as in the readout case above. No testbench reaches these lines.
 
 ## Not checked
 

@@ -5,9 +5,24 @@ The release asks for two runs besides the RTL testbench: the smoke test must pas
 ```
 tb/gate/run.sh                 # synthesis, Verilator build, smoke on the netlist
 tb/gate/run.sh selftest        # the same with one multiplier made unsigned, must fail
-tb/fourstate/run.sh            # 30 us of the elaborated RTL in Icarus
+tb/fourstate/run.sh            # 845 us of the elaborated RTL in Icarus, through the first update
 tb/fourstate/run.sh selftest   # the same with core_run forced to X, must fail
 ```
+
+## Release 1.1
+
+The four-state run now lasts 845 us, long enough for the first update after power-on: the testbench writes AVG_SHIFT 3 and TRAIN_LEN 4 over RGMII, trains one M = 4 run and checks every word that the cancellers store into the coefficient banks (36 RAM halves watched on their store port), then the first data frames with set 1.
+
+The netlist smoke test runs its own case, `gate_avg` (commit 3ea0cb5). Two M = 4 runs 13 symbols apart follow an AVG_SHIFT 1 write, so set 1 is taken whole and set 2 is averaged with shift 1 by the synthesized averaging stage and used from symbol 27. The host steps of the earlier smoke run stay (every domain's registers, a one-record capture read back from the SDRAM), and the counts and 256 coefficient words of each set are read. The same case runs on the RTL in the long set. Before it, the netlist ran the smoke case, whose one set is taken whole, so the averaging stage only passed N.
+
+| Run | Commit | Result | Time |
+|---|---|---|---|
+| four-state, release lane | d114e12 | pass: no unknown control output after release, first denoiser start at 331.8 us with shifts 0 0 0, 18,432 coefficient words stored with no unknown bit, set 1 in use at 746.4 us; self test caught its three planted unknowns | 78 min (845 us in 4,332 s of Icarus) |
+| netlist smoke (smoke case), release lane | d114e12 | see `runs/release-1.1.md` | |
+| netlist smoke, `gate_avg` on the RTL | 3ea0cb5 | pass: 116,736 tones, 0 mismatches, 77 requests, 840 words checked | 2 min |
+| netlist smoke, `gate_avg`, `make gate` on a clean clone | 3ea0cb5 | pass: 116,736 tones, 0 mismatches, latency 89.541 to 89.559 us, 77 host requests, 840 words checked (512 coefficient words of sets 1 and 2, two count reads, 256 trace words); self test caught the planted multiplier fault (12,193 tones differ from symbol 14 on) and the flipped trace word | 94 min at nice 19 beside the release |
+
+The netlist build took 1,297 s and its 2 ms of simulation 167 s. A first release run of the same RTL on an earlier commit that did not land (99ec7ac) stopped the four-state run at the script's old 3,600 s limit and the netlist build on START_HOLDOFF, which the netlist copy did not declare. Commit 700a603 raised the limit to 9,000 s and declares the parameter. The sections below are the record of release 1.0.
 
 The runs below were made with `rtl/` clean at HEAD 3386dea, 178973b and 8dedbf2, whose RTL is that of 198d734, the link_tx rework. The netlist smoke test was also run by hand on 7d3d23b, before that rework.
 

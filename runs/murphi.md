@@ -6,6 +6,91 @@ Command and machine: `bash model/murphi/run.sh` with Rumur v2025.02.02 (Debian p
 
 ## Results
 
+`make model` on a clean clone of bf1f988 (the model of ca8f397), Rumur v2025.02.02, 15 threads for the full runs and one for the counterexample runs, whole script 5 min 30 s beside a netlist build that took the other cores.
+
+| Run | Result | States | Time |
+|---|---|---|---|
+| `handover` | no error, 6 covers hit, liveness proved | 2,323,242 | 148 s |
+| `handover` ASYNC_SWAP_REQUEST | invariant "one bank select for every port" failed | 50,657 | 1 s |
+| `handover` TRAIN_ANY_PORTS | invariant "no READY set from a run with a port down" failed | 11,416 | 0 s |
+| `handover` HOLD_IN_RESET | assertion "swap under hold" | 91,608 | 2 s |
+| `handover` SHORT_GAP | invariant "subtractor bank never being written" failed | 43,925 | 1 s |
+| `handover` COUNT_RUN | no error, 10 covers hit, liveness proved | 1,811,560 | 140 s |
+| `handover` COUNT_RUN, EARLY_SET_DONE | invariant "active bank holds the current set" failed | 2,328 | 0 s |
+| `handover` COUNT_RUN, LATCH_CLEAR_WINS | invariant "update count follows the restarts" failed | 17,750 | 1 s |
+| `handover` COUNT_RUN, SILENCE_UNFLAGGED | invariant "update count follows the restarts" failed | 14,984 | 0 s |
+| `host` | no error, 5 covers hit, liveness proved | 849,112 | 19 s |
+| `host` NO_SESSION | assertion "host accepted the response of another request" | 100 | 0 s |
+| `host` NO_SESSION, QUIET_RESTART | same assertion | 371 | 0 s |
+| `host` EXECUTE_ANY_NEW | assertion "write applied out of order or twice" | 439 | 0 s |
+
+```
+PASS handover_NONE: 2323242 states, 11626287 rules fired in 148 s
+PASS handover_COUNT_RUN: 1811560 states, 9040317 rules fired in 140 s
+PASS handover_COUNT_RUN_SILENCE_UNFLAGGED: counterexample "invariant "update count follows the restarts" failed", 14984 states, 57732 rules fired in 0 s
+PASS host_NONE: 849112 states, 7314230 rules fired in 19 s
+all model runs as expected
+```
+
+The release run of d114e12, before the silence rule, gave the same default and host runs and 1,235,118 states for the count run (37 s), with the nine faulty variants as before.
+
+Each configuration counts the covers of the other as hit, so the table gives the covers that its run reached. The count run reached an averaged set, a saturated count, a restart on the latch clock, a swap after a restart since the latch, a core reset under HOLD with a READY set and a core reset with a store in flight.
+
+To see the new checks fail, we ran copies of the count run with one fault each. Letting the latch ignore the restart flag gave "set averaged onto a restarted or broken set". Reading port B from the shadow bank gave "averaging read a word outside the active set". Always using n + 1 at the swap, clearing the counts in the core reset, and counting a restart in the swap clock before the swap each gave "update count follows the restarts". A store-busy signal that misses the first store stage gave "active bank holds the current set". A copy of the script with a 20 s limit, a flag it cannot set, a faulty count model and a host model that does not compile reported a time-out, the missing flag, the failing count run and four unbuilt verifiers, and it exited with status 1.
+
+## Counterexamples of the averaging change
+
+**READY with a store in flight (EARLY_SET_DONE).** After a two-symbol run with all ports up, the denoiser starts in the gap and writes its responses during the next symbol. It drives the last write of the last response on the bus in the last clock of the symbol and raises `set_done` with it, so READY is set on that edge. On the first gap clock the swap request is set, and on the next clock the swap register flips. The store of that last write is still in the third stage and lands one clock after the swap, so for a clock the new active bank holds a word of response 8 from two sets back. Tests: `coef_ctrl_tb` scenario `storebusy` holds `coef_store_busy` 400 clocks after `set_done` and requires READY to wait for it, with a core reset among the stores leaving the shadow EMPTY; `canceller_avg_tb` checks that `store_busy` covers every store; `tb/top scenario avg_swapreset` puts a core reset at 17 offsets around a swap after an averaged set, across the store drain, the READY wait and the swap.
+
+**Restart lost on the latch clock (LATCH_CLEAR_WINS).** After power-on and a two-symbol run, COEF_CLEAR takes effect in `coef_ctrl` in the clock of `denoiser_start`. The latch clears the restart flags and the clear wins over the restart. The set completes and swaps, and UPDATE_COUNT_A and _B read 1 where they must read 0. The next set would be latched with s_p = 1 and averaged onto the set built before the clear. Test: `coef_ctrl_tb` scenario `clear` writes COEF_CLEAR one clock before, on and after the latch and the swap, and its per-clock reference model checks the flags, the next shifts and the counts; `tb/top scenario avg_host` writes COEF_CLEAR during a denoiser run over the host.
+
+## Stopping stream and silence restart
+
+The count run now lets the symbol stream stop after any symbol and come back later, and while it is stopped the silence restart of every port may come in any clock. In the RTL that restart fires only after two symbol periods without a tone 0, so the model allows it earlier than the design can, which only adds behaviour. It sets the flags like any other restart and leaves the counts to the next swap. A new cover, a silence restart while HOLD keeps a READY set, is hit. The variant SILENCE_UNFLAGGED drops the flags of that restart while the count chain still sees it, and its counterexample stops the stream after a run, restarts in the silence, swaps and reads a count of 1 where the chain says 0. `coef_ctrl_tb` scenario `silence` tests the restart at 4,608 and 4,609 clocks in the RTL.
+
+With the stream able to stop, the shortest counterexamples of EARLY_SET_DONE and LATCH_CLEAR_WINS now stop the stream after the last training symbol, so the swap comes in the idle stream instead of a gap (18 and 22 clock edges instead of 20 and 26). The faults they show are the same as described below.
+
+## Not checked
+
+We did not run the host readback with averaged sets or restarts in the same run, and a drop of port 1 in the count run. A probe invariant showed that READY can rise for one clock during a core reset when the store pipeline reaches reset before `coef_ctrl` does. No swap follows, because the synchronous clear comes first, but this holds only for a reset skew of at most one clock edge.
+
+## Averaging change
+
+The handover model now carries the averaging read of the active bank through port B, a three-stage store pipeline between the denoiser's write bus and the shadow bank, the bank of port B latched at the denoiser start, and `set_done` held back until no store is in flight. A response is marked as being written from its write on the bus until its store lands. In the count run it also carries the restart flags, the latch at the denoiser start (a restart in that clock wins over the clear), the update counts with their swap rules, and restarts from power-on, COEF_CLEAR, the symbol tag and every clock of a core reset.
+
+The new checks are:
+- every word that the averaging reads must be a word of the set that was active at the latch (assertion "averaging read a word outside the active set"),
+- a set with s_p > 0 is latched only when the active set is whole and the port has not restarted since that set's latch (assertion "set averaged onto a restarted or broken set"),
+- each count equals a ghost chain of sets latched after the port's last restart, taken at the last swap and zeroed by COEF_CLEAR (invariant "update count follows the restarts").
+
+The existing invariants on the active and subtractor banks catch a set that swaps with a store still in flight.
+
+The first model with everything in one run did not finish. It had passed 86.5 million states after 10 minutes. The host readback and the count rules multiply each other, so we split the file into two runs. The default run keeps the host readback and takes every set whole. The `COUNT_RUN` setting keeps the restart flags and counts, writes HOLD at random and drops the readback. Rumur's liveness pass is single-threaded and took most of the time, so we cut further:
+
+| Model setting | States | Time |
+|---|---|---|
+| one run with host readback and counts, both ports dropping | more than 86,500,000 | stopped at 600 s |
+| counts without host readback, both ports dropping | 11,057,640 | 213 s |
+| host run, per-port symbol bits, three store stages | 7,662,465 | 399 s |
+| host run, one symbol bit, three store stages | 4,191,509 | 120 s |
+| host run, one store stage (final) | 2,323,242 | 60 s to 69 s |
+| count run, only port 0 drops (final) | 1,235,118 | 36 s to 45 s |
+
+The model leaves out:
+- the host readback together with averaging and restarts (each is checked in its own run),
+- the length of the silence (the silence restart may come in any clock of a stopped stream),
+- a drop of port 1 in the count run, which acts on the run like a drop of port 0,
+- the value of AVG_SHIFT (it is fixed and nonzero, so only s_p = 0 or s_p > 0 is kept), and S = 0,
+- counts above 2 (the saturation at 2^32 - 1 and the comparisons with 1, 3, 7 and so on belong to the unit test),
+- the version and valid clear of COEF_CLEAR, and COEF_CLEAR during a core reset,
+- more than one store stage in the host run, because with `set_done` waiting a deeper pipeline only moves READY later.
+
+The script now compiles every verifier at once before the runs and passes `--pack-state off` to Rumur. With the compiles in sequence the whole script took 3 min 44 s. It now takes 2 min 37 s at a load of about 13. Unpacked states cut the default handover run from 91 s to 76 s.
+
+## Release 1.0 runs
+
+Before the averaging change the same script gave these figures (handover 1,981,903 states in 37 s, host 849,112 in 18 s, whole script 1 min 50 s at a load of about 25):
+
 | Run | Result | States | Rules fired | Time |
 |---|---|---|---|---|
 | `handover` | no error, 5 covers hit, liveness proved | 1,981,903 | 10,166,953 | 37 s |

@@ -58,6 +58,82 @@ The second update of unbroken training (runs at symbols 1 and 33, measured with 
 
 The worst port gives 40.8 dB against the target of 40 dB, so the target is met with 0.8 dB to spare. The report exits with status 1 when any port falls below 40 dB.
 
+## Exponential averaging
+
+The same channel sets are trained without a break, one M = 16 run every 32 symbols, and each stored set is measured on eight data symbols of the channel in use. The first set after a restart is taken whole, so update 1 is the figure above. The report averages with AVG_SHIFT 0, 2, 4 and 6, bit-exact, and takes the worst of the nine ports after each of the first 32 updates.
+
+| Update | S = 0, worst port (dB) | S = 2, worst port (dB) | S = 4, worst port (dB) | S = 6, worst port (dB) |
+|---|---|---|---|---|
+| 1 | 41.2 | 41.2 | 41.2 | 41.2 |
+| 2 | 40.9 | 43.8 | 43.8 | 43.8 |
+| 3 | 41.0 | 45.3 | 45.3 | 45.3 |
+| 4 | 40.6 | 46.3 | 46.3 | 46.3 |
+| 5 | 41.0 | 47.3 | 47.3 | 47.3 |
+| 6 | 41.0 | 47.7 | 47.7 | 47.7 |
+| 7 | 41.0 | 48.1 | 48.1 | 48.1 |
+| 8 | 40.8 | 48.2 | 48.6 | 48.6 |
+| 9 | 41.1 | 48.7 | 49.1 | 49.1 |
+| 10 | 40.9 | 48.4 | 49.5 | 49.5 |
+| 11 | 40.9 | 48.6 | 49.9 | 49.9 |
+| 12 | 40.8 | 48.7 | 50.2 | 50.2 |
+| 13 | 40.8 | 48.6 | 50.4 | 50.4 |
+| 14 | 40.9 | 48.6 | 50.5 | 50.5 |
+| 15 | 40.9 | 48.5 | 50.7 | 50.7 |
+| 16 | 40.9 | 48.5 | 50.9 | 50.9 |
+| 17 | 40.9 | 48.4 | 51.0 | 51.0 |
+| 18 | 40.9 | 48.5 | 51.2 | 51.2 |
+| 19 | 41.0 | 48.7 | 51.4 | 51.4 |
+| 20 | 40.8 | 48.5 | 51.4 | 51.4 |
+| 21 | 40.7 | 48.6 | 51.6 | 51.6 |
+| 22 | 41.2 | 48.6 | 51.8 | 51.8 |
+| 23 | 40.8 | 48.5 | 51.9 | 51.9 |
+| 24 | 40.9 | 48.6 | 51.9 | 51.9 |
+| 25 | 41.0 | 48.5 | 51.9 | 51.9 |
+| 26 | 40.6 | 48.4 | 52.0 | 52.0 |
+| 27 | 40.8 | 48.4 | 52.1 | 52.1 |
+| 28 | 40.6 | 48.4 | 52.0 | 52.0 |
+| 29 | 40.7 | 48.5 | 52.1 | 52.1 |
+| 30 | 40.9 | 48.6 | 52.2 | 52.2 |
+| 31 | 40.9 | 48.6 | 52.2 | 52.2 |
+| 32 | 40.9 | 48.6 | 52.3 | 52.3 |
+
+At update 32 per port:
+
+| Channel set | Port | S = 0, update 32 (dB) | S = 2, update 32 (dB) | S = 4, update 32 (dB) | S = 6, update 32 (dB) |
+|---|---|---|---|---|---|
+| 1 | A | 41.2 | 49.3 | 53.0 | 53.0 |
+| 1 | B | 41.1 | 48.9 | 53.2 | 53.2 |
+| 1 | C | 40.9 | 48.6 | 52.8 | 52.8 |
+| 2 | A | 41.3 | 48.8 | 52.9 | 52.9 |
+| 2 | B | 41.8 | 48.9 | 52.8 | 52.9 |
+| 2 | C | 41.2 | 48.8 | 52.8 | 52.9 |
+| 3 | A | 41.3 | 49.0 | 52.8 | 52.8 |
+| 3 | B | 41.3 | 48.9 | 52.3 | 52.3 |
+| 3 | C | 41.1 | 48.8 | 52.3 | 52.4 |
+
+A step change swaps each channel set for another draw (set c + 3) after 64 updates, without a restart, and the report counts the updates until every port is back at 40 dB. No port falls below 40 dB again once it is back.
+
+| Channel set change | S = 0, updates to 40 dB | S = 2, updates to 40 dB | S = 4, updates to 40 dB | S = 6, updates to 40 dB |
+|---|---|---|---|---|
+| 1 to 4 | 1 | 18 | 78 | 316 |
+| 2 to 5 | 1 | 18 | 78 | 317 |
+| 3 to 6 | 1 | 18 | 78 | 319 |
+
+The steady-state noise factor of the average is 2^-S / (2 - 2^-S), and it follows a change with a time constant of about 2^S updates (1.475 ms each with unbroken M = 16 training):
+
+| S | Noise variance factor | Noise reduction (dB) | Time constant (updates) | Time constant (ms) |
+|---|---|---|---|---|
+| 0 | 1.0000 | 0.0 | 1 | 1.5 |
+| 1 | 0.3333 | 4.8 | 2 | 2.9 |
+| 2 | 0.1429 | 8.5 | 4 | 5.9 |
+| 3 | 0.0667 | 11.8 | 8 | 11.8 |
+| 4 | 0.0323 | 14.9 | 16 | 23.6 |
+| 5 | 0.0159 | 18.0 | 32 | 47.2 |
+| 6 | 0.0079 | 21.0 | 64 | 94.4 |
+| 7 | 0.0039 | 24.1 | 128 | 188.7 |
+
+S = 4 and S = 6 give the same figures up to update 32, because the shift only reaches 5 after 31 sets from a restart. Both flatten at 52 to 53 dB, close to the fixed-point floor of 56 to 57 dB below. The step response is the cost: 40 dB returns after 18 updates (27 ms) with S = 2, 78 (115 ms) with S = 4 and about 317 (0.47 s) with S = 6, against one update with averaging off. A host that expects the channel to change should keep S at 2 or 4, or write COEF_CLEAR after a known change so that the next set is taken whole.
+
 ## Where the figure is limited
 
 The figure is set by the far-end signal and noise that reach the correlators during training. Each of the three responses of a port is estimated with the noise of M = 16 symbols at pilot power, and the window keeps 128 of its 1,024 taps. The residual after the subtractor is then 3 x 128 / (1,024 x 16) of the far-end and noise power, because data tones and pilots have the same mean power. The suppression is the interference-to-far-end ratio plus 10 log10(1,024 x 16 / 384) = 16.3 dB, which is the estimation limit column. The measured figures sit within 0.6 dB of it.
@@ -77,5 +153,5 @@ We traced the fixed-point floor by swapping stages between the two chains on set
 ## Not covered
 
 - Only eight data symbols after each set are measured, on three channel sets.
-- The channels are static over the run. No drift of the channel or of the sample clock is modelled.
+- The channels are static over the run, apart from the one step change of the averaging table. No drift of the channel or of the sample clock is modelled.
 - The far end is modelled as synchronized OFDM with the same symbol timing and no channel of its own.
