@@ -993,6 +993,19 @@ module coef_ctrl_tb;
       expect_record(what, 1, '{1, 1, 1}, 1, '{2, 2, 2});
   endtask
 
+  // The stream stops right after the first run, so the silence restart
+  // falls between latch 1 and swap 1, as in the Murphi counterexample of
+  // SILENCE_UNFLAGGED. Swap 1 must count 0 and set 2 is taken whole.
+  task automatic silence_after_run();
+    string what = "silence after a run";
+    averaging_setup(24);
+    send_range(0, 3);
+    repeat (4 * SYMBOL_CLOCKS) @(negedge clk);
+    send_range(4, 23);
+    expect_value({what, ": latches"}, latch_shift.size(), 2);
+    expect_record(what, 1, '{0, 0, 0}, 0, '{0, 0, 0, 1, 1, 1});
+  endtask
+
   // Three symbol periods of silence, then the two spacings around the
   // threshold. With 4,608 clocks (one symbol missing) tone 0 comes one clock
   // before the restart would, and with 4,609 the restart falls in the clock
@@ -1002,6 +1015,7 @@ module coef_ctrl_tb;
     silence_run(4 * SYMBOL_CLOCKS, 1'b1);
     silence_run(2 * SYMBOL_CLOCKS, 1'b0);
     silence_run(2 * SYMBOL_CLOCKS + 1, 1'b1);
+    silence_after_run();
   endtask
 
   task automatic register_reset();

@@ -46,7 +46,7 @@ To see the new checks fail, we ran copies of the count run with one fault each. 
 
 ## Stopping stream and silence restart
 
-The count run now lets the symbol stream stop after any symbol and come back later, and while it is stopped the silence restart of every port may come in any clock. In the RTL that restart fires only after two symbol periods without a tone 0, so the model allows it earlier than the design can, which only adds behaviour. It sets the flags like any other restart and leaves the counts to the next swap. A new cover, a silence restart while HOLD keeps a READY set, is hit. The variant SILENCE_UNFLAGGED drops the flags of that restart while the count chain still sees it, and its counterexample stops the stream after a run, restarts in the silence, swaps and reads a count of 1 where the chain says 0. `coef_ctrl_tb` scenario `silence` tests the restart at 4,608 and 4,609 clocks in the RTL.
+The count run now lets the symbol stream stop after any symbol and come back later, and while it is stopped the silence restart of every port may come in any clock. In the RTL that restart fires only after two symbol periods without a tone 0, so the model allows it earlier than the design can, which only adds behaviour. It sets the flags like any other restart and leaves the counts to the next swap. A new cover, a silence restart while HOLD keeps a READY set, is hit. The variant SILENCE_UNFLAGGED drops the flags of that restart while the count chain still sees it, and its counterexample stops the stream after a run, restarts in the silence, swaps and reads a count of 1 where the chain says 0. `coef_ctrl_tb` scenario `silence` tests the restart at 4,608 and 4,609 clocks in the RTL, and the schedule of this counterexample: the stream stops right after the first run, so the silence restart falls between latch 1 and swap 1, which must count 0. With the silence restart taken out of the RTL's restart sources that swap counts 1 and the scenario fails.
 
 With the stream able to stop, the shortest counterexamples of EARLY_SET_DONE and LATCH_CLEAR_WINS now stop the stream after the last training symbol, so the swap comes in the idle stream instead of a gap (18 and 22 clock edges instead of 20 and 26). The faults they show are the same as described below.
 
