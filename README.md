@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, the ports and registers in `
 make test
 ```
 
-This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 39 s on a clean clone of bf1f988 with an empty HOME, while the last netlist build of the release run still shared the machine (`runs/release-1.1.md`). It took 30 min 47 s before the steps ran side by side.
+This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 39 s on a clean clone of bf1f988 with an empty HOME, while the last netlist build of the release run still shared the machine (`runs/release-1.1.md`).
 
 Other targets, run outside CI:
 

@@ -268,7 +268,7 @@ tb/top/run.sh selftest         # checks against the stand-in
 DUT=standin tb/top/run.sh smoke
 ```
 
-The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
+The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. `all-ci` first makes every case and binary that it needs side by side, then runs the self test beside the CI set, six scenarios at a time (`JOBS`). A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
 
 ## Self test
 
