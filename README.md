@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, the ports and registers in `
 make test
 ```
 
-This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 39 s on a clean clone of bf1f988 with an empty HOME, while the last netlist build of the release run still shared the machine (`runs/release-1.1.md`).
+This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 12 min 27 s on a clean clone of 075babf with an empty HOME on an otherwise idle machine, and 14 min 39 s on bf1f988 while the last netlist build of the release run shared the machine (`runs/release-1.1.md`).
 
 Other targets, run outside CI:
 
@@ -71,7 +71,7 @@ Release 1.1 is commit d114e12. Its full-size runs were made by one `make release
 | Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 75 runs, power-up counts taken off), uncovered lines by unit with reasons | d114e12 | `runs/coverage.md` |
 | Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | d114e12 | `doc/specification.rst`, Interface timing |
 | Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | d114e12 | `doc/pins.rst` |
-| CI near twenty minutes | `.ci/run` 14 min 39 s on a clean clone with an empty HOME, all steps passing | bf1f988 | `runs/release-1.1.md` |
+| CI near twenty minutes | `.ci/run` 12 min 27 s on a clean clone with an empty HOME on an idle machine, all steps passing | 075babf | `runs/release-1.1.md` |
 | Planted faults caught by CI | 13 open faults, 2 in the LPF, 1 in the flow settings, M018 in the averaging stage and M020 in `coef_ctrl`, all caught; M020 through the `coef_ctrl` testbench's watchdog in 125 s | bf1f988 | `tests/mutation/faults.csv`, `runs/release-1.1.md` |
 
 ### Open and known issues

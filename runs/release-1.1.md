@@ -70,6 +70,7 @@ The commits after d114e12 change the test flow, the handover model and the recor
 | 3ea0cb5 | the same case on the RTL, long set | `tb/top/run.sh gate_avg` | pass, the same figures |
 | f9074da, bf1f988 | top-level builds and cases redone on content; CI list built side by side, self test beside the list | `tb/top/run.sh all-ci` | all 18 scenarios and the self test pass in 5 min 36 s at a load of 20 to 30 |
 | b30003f, bf1f988 | `make test` runs its steps side by side | `.ci/run` on a clean clone of bf1f988 with an empty HOME, beside the release's last netlist build | pass in 14 min 39 s (879 s), all 13 open planted faults caught, M020 in 125 s; an earlier run on b30003f, beside the four seeds at a load of 20 to 50, passed in 33 min 17 s |
+| 299d995, 075babf | `coef_ctrl_tb` case of the SILENCE_UNFLAGGED counterexample; README | `.ci/run` on a clean clone of 075babf with an empty HOME, idle machine | pass in 12 min 27 s (747 s), all 13 open planted faults caught |
 | ca8f397 | Murphi count run with a stopping stream and the silence restart, variant SILENCE_UNFLAGGED | `make model` on a clean clone of bf1f988 | pass: count run 1,811,560 states, the new variant's counterexample reported; whole script 5 min 30 s beside a netlist build (`runs/murphi.md`) |
 
 Not run in this release: a device, the board, and timing of the paths inside the I/O cells.
