@@ -228,7 +228,7 @@ instances of a unit, and are not targets.
 The coordinates are tile columns (X, 0 to 126, left to right) and rows (Y, 0
 to 95, top to bottom). The table is written by ``tools/floorplan.py`` for every
 seed (``build/pnr/floorplan-N.md``); the figures above are seed 1 of the
-release 1.1 run on commit d114e12. Against release 1.0 (ca7b521) the three
+release 1.1 run on commit 6d4d9fa. Against release 1.0 (ca7b521) the three
 cancellers grew from 3,671 to 4,415 logic cells and from 6,066 to 6,881 FF
 with the averaging stage and its store pipeline, and ``coef_ctrl`` from 118
 to 411 logic cells with the counts, flags and latch. The coefficient banks are
@@ -238,7 +238,7 @@ now true dual-port halves in the same 36 DP16KD. The whole design grew from
 Routed margins
 --------------
 
-All four seeds of the release 1.1 run (commit d114e12), with the targets of
+All four seeds of the release 1.1 run (commit 6d4d9fa), with the targets of
 the clock table. Margins are taken on the slowest seed.
 
 ============  ======  ======  ======  ======  =======  ======
@@ -267,7 +267,7 @@ levels (162.4 MHz on seed 1, 176.4 to 177.7 MHz on the others). clk_core is
 lowest on seeds 2 and 4, where the worst path runs from a receive FFT's
 twiddle ROM into its multiplier across the multiplier row at Y58.
 
-Routing took 49 to 78 minutes a seed in the release run. The overuse concentrates in the band
+Routing took 46 to 79 minutes a seed in the release runs. The overuse concentrates in the band
 of rows 44 to 72 around the multiplier row at Y58, which the placer fills
 with the FFT and canceller multipliers, with the coefficient RAMs in the
 block RAM rows above and below (``runs/pnr-06-reset-router.md``).

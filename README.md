@@ -45,38 +45,38 @@ Build products go to `build/`. Synthesis, place and route, the simulator builds 
 
 ## Status
 
-Release 1.1 is commit d114e12. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). The commits after it change the test flow, the handover model and the records, not the RTL: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Their checks were run again on them, as the same record lists. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
+Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). Its RTL is that of d114e12, whose own `make release` gave the same figures. The commits between the two changed the test flow, the handover model and the records: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
 
 ### Met
 
 | Requirement | Figure | Commit | Record |
 |---|---|---|---|
-| Output bit-exact with the NumPy model | every tone of every data frame in the 18 CI and 7 long top-level scenarios, 0 mismatches (3,569,664 tones in avg_long alone) | d114e12 | `runs/release-1.1.md` |
-| Latency under 100 us after every reset | 89.318 to 89.561 us | d114e12 | `runs/release-1.1.md` |
-| Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | d114e12 | `runs/release-1.1.md` |
-| Suppression at least 40 dB after 16 training symbols | worst port 40.8 dB, nine ports over three channel sets (floating point 40.9 dB); the first set after a restart is taken whole, so averaging keeps it | d114e12 | `runs/suppression.md` |
-| Update rate, unbroken training with M = 16 | one update every 32 symbols, 678 a second (full); averaging adds no time to an update | d114e12 | `runs/release-1.1.md` |
-| Exponential averaging with per-port update counts | W = A + rnd(N - A, s_p) bit-exact at every shift (unit testbench and model); avg_long: 24 M = 16 sets with AVG_SHIFT 4, counts 1, 16 and 24 read over the host; model: 52.3 dB after 32 updates with AVG_SHIFT 4, 48.6 dB with 2 | d114e12 | `runs/release-1.1.md`, `runs/suppression.md` |
-| Subtractor never uses a half-updated set | Murphi handover model with the averaging store pipeline (2,323,242 states, and 1,811,560 in the count run with the stopping stream and silence restart of ca8f397); core reset at 19, 17 and 17 offsets around a swap (swapreset, avg_swapreset, avg_gap) | d114e12, ca8f397 | `runs/murphi.md`, `runs/release-1.1.md` |
-| Lost clock or lane keeps coefficients, sends flagged idle frames, retrains without reconfiguration | clockloss, portdown, skew, resets, stopboundary, avg_restarts (a clock loss with TRAIN_LEN at 4 retrains with no host write) | d114e12 | `runs/release-1.1.md` |
-| Host protocol with sessions, replay and STALE | Murphi host model, 849,112 states; every counterexample a directed test | d114e12 | `runs/murphi.md` |
-| Every register live, each reset alone in mid-traffic, an access in the first clock after each reset | host_regs, host_resets, host_first, host_corners (an access waiting when its domain enters reset answers IN_RESET) | d114e12 | `runs/release-1.1.md` |
-| Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write over 213 records; write FIFO high-water marks 129 and 149 of 512 | d114e12 | `runs/release-1.1.md` |
-| Host readout rate (stated) | 73.16 MB/s for trace records, a 256-word coefficient READ in about 81 us | d114e12 | `runs/release-1.1.md` |
-| Every clock met in the full device, hold too, on the committed seed and on at least one of three others, all four reported | all four seeds: clk_core 66.2 to 76.4, clk_rx 162.4 to 177.7, clk_tx 176.3 to 197.4, clk_eth 141.7 to 153.3, eth_rxc 213.3 to 224.0, clk_sdram 127.9 to 143.1 MHz, no hold violation, every bitstream packed; routing 49 to 78 minutes a seed | d114e12 | `runs/release-1.1.md` |
-| Every clock crossing bounded in the routed delays | every routed pair of all four seeds within its row of the specification's crossing table, tightest eth to core 7.23 of 8 ns | d114e12 | `runs/release-1.1.md` |
+| Output bit-exact with the NumPy model | every tone of every data frame in the 18 CI and 8 long top-level scenarios, 0 mismatches (3,569,664 tones in avg_long alone) | 6d4d9fa | `runs/release-1.1.md` |
+| Latency under 100 us after every reset | 89.318 to 89.561 us | 6d4d9fa | `runs/release-1.1.md` |
+| Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | 6d4d9fa | `runs/release-1.1.md` |
+| Suppression at least 40 dB after 16 training symbols | worst port 40.8 dB, nine ports over three channel sets (floating point 40.9 dB); the first set after a restart is taken whole, so averaging keeps it | 6d4d9fa | `runs/suppression.md` |
+| Update rate, unbroken training with M = 16 | one update every 32 symbols, 678 a second (full); averaging adds no time to an update | 6d4d9fa | `runs/release-1.1.md` |
+| Exponential averaging with per-port update counts | W = A + rnd(N - A, s_p) bit-exact at every shift (unit testbench and model); avg_long: 24 M = 16 sets with AVG_SHIFT 4, counts 1, 16 and 24 read over the host; model: 52.3 dB after 32 updates with AVG_SHIFT 4, 48.6 dB with 2 | 6d4d9fa | `runs/release-1.1.md`, `runs/suppression.md` |
+| Subtractor never uses a half-updated set | Murphi handover model with the averaging store pipeline (2,323,242 states, and 1,811,560 in the count run with the stopping stream and silence restart); core reset at 19, 17 and 17 offsets around a swap (swapreset, avg_swapreset, avg_gap) | 6d4d9fa | `runs/murphi.md`, `runs/release-1.1.md` |
+| Lost clock or lane keeps coefficients, sends flagged idle frames, retrains without reconfiguration | clockloss, portdown, skew, resets, stopboundary, avg_restarts (a clock loss with TRAIN_LEN at 4 retrains with no host write) | 6d4d9fa | `runs/release-1.1.md` |
+| Host protocol with sessions, replay and STALE | Murphi host model, 849,112 states; every counterexample a directed test | 6d4d9fa | `runs/murphi.md` |
+| Every register live, each reset alone in mid-traffic, an access in the first clock after each reset | host_regs, host_resets, host_first, host_corners (an access waiting when its domain enters reset answers IN_RESET) | 6d4d9fa | `runs/release-1.1.md` |
+| Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write over 213 records; write FIFO high-water marks 129 and 149 of 512 | 6d4d9fa | `runs/release-1.1.md` |
+| Host readout rate (stated) | 73.16 MB/s for trace records, a 256-word coefficient READ in about 81 us | 6d4d9fa | `runs/release-1.1.md` |
+| Every clock met in the full device, hold too, on the committed seed and on at least one of three others, all four reported | all four seeds: clk_core 66.2 to 76.4, clk_rx 162.4 to 177.7, clk_tx 176.3 to 197.4, clk_eth 141.7 to 153.3, eth_rxc 213.3 to 224.0, clk_sdram 127.9 to 143.1 MHz, no hold violation, every bitstream packed; routing 46 to 79 minutes a seed | 6d4d9fa | `runs/release-1.1.md` |
+| Every clock crossing bounded in the routed delays | every routed pair of all four seeds within its row of the specification's crossing table, tightest eth to core 7.23 of 8 ns | 6d4d9fa | `runs/release-1.1.md` |
 | Units out of context a third faster than their clock | every unit changed for release 1.1 meets its target: fft_rx 98.6, denoiser 89.4, canceller 146.7, coef_ctrl 167.6, fdx_core 83.8 MHz against 67; link_rx 219.2, link_tx 231.4 against 200; eth_host 167.9 (clk_eth) against 167; host_regs 214.0 against 167. The units not changed keep the figures of `runs/ooc-02.md` and `runs/release-1.0.md` | d114e12 | `runs/ooc-04.md` |
-| Smoke test passes on the synthesized netlist, averaging in its path | gate_avg: set 2 averaged with shift 1 on the netlist, 116,736 tones, 0 mismatches; 77 host requests and 840 words checked (coefficient words of both sets, counts 1 and 2, trace words); the self test's planted multiplier fault and flipped trace word caught | 3ea0cb5 | `runs/gate.md` |
-| Short four-state run shows no unknown control output after reset | 845 us in Icarus through the first update with AVG_SHIFT 3: no unknown control output after release, 18,432 coefficient words stored with no unknown bit, set 1 in use | d114e12 | `runs/release-1.1.md` |
-| Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 75 runs, power-up counts taken off), uncovered lines by unit with reasons | d114e12 | `runs/coverage.md` |
-| Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | d114e12 | `doc/specification.rst`, Interface timing |
-| Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | d114e12 | `doc/pins.rst` |
+| Smoke test passes on the synthesized netlist, averaging in its path | gate_avg: set 2 averaged with shift 1 on the netlist, 116,736 tones, 0 mismatches; 77 host requests and 840 words checked (coefficient words of both sets, counts 1 and 2, trace words); the self test's planted multiplier fault and flipped trace word caught | 6d4d9fa | `runs/release-1.1.md`, `runs/gate.md` |
+| Short four-state run shows no unknown control output after reset | 845 us in Icarus through the first update with AVG_SHIFT 3: no unknown control output after release, 18,432 coefficient words stored with no unknown bit, set 1 in use | 6d4d9fa | `runs/release-1.1.md` |
+| Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 76 runs, power-up counts taken off), uncovered lines by unit with reasons | 6d4d9fa | `runs/coverage.md` |
+| Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | 6d4d9fa | `doc/specification.rst`, Interface timing |
+| Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | 6d4d9fa | `doc/pins.rst` |
 | CI near twenty minutes | `.ci/run` 12 min 27 s on a clean clone with an empty HOME on an idle machine, all steps passing | 075babf | `runs/release-1.1.md` |
 | Planted faults caught by CI | 13 open faults, 2 in the LPF, 1 in the flow settings, M018 in the averaging stage and M020 in `coef_ctrl`, all caught; M020 through the `coef_ctrl` testbench's watchdog in 125 s | bf1f988 | `tests/mutation/faults.csv`, `runs/release-1.1.md` |
 
 ### Open and known issues
 
-- Routing the whole image takes 49 to 78 minutes a seed with router1 on this machine (release 1.1 run). The congestion sits in the band around the multiplier row at Y58, where the cancellers' coefficient buses and the FFT multipliers meet; the reset copies and the per-layer denoiser enables let all four seeds finish, but did not shorten routing. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- Routing the whole image takes 46 to 79 minutes a seed with router1 on this machine (release 1.1 runs). The congestion sits in the band around the multiplier row at Y58, where the cancellers' coefficient buses and the FFT multipliers meet; the reset copies and the per-layer denoiser enables let all four seeds finish, but did not shorten routing. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
 - The worst clk_rx path is the bridge write-full logic of `async_fifo` (7 to 8 logic levels), now that the rx, tx, queue and core resets reach their loads through a registered copy at each group of loads (`runs/pnr-06-reset-router.md`). It leaves 8 % margin on seed 1.
 - Out of context, eth_host meets clk_eth's 167 MHz target with 0.5 % to spare (167.9 MHz), from the transmit FIFO's read pointer through its LUT RAM and seven LUT levels (`runs/ooc-04.md`). In the full device clk_eth reaches 141.7 MHz or more against 125 MHz.
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-04.md`).

@@ -12,7 +12,7 @@ The script fails when a scenario fails, when no coverage data is found, when a p
 
 ## Release 1.1
 
-The release run of commit d114e12 (`runs/release-1.1.md`) ran `tb/top/coverage.sh` on every CI and long scenario, 75 runs with the power-up counts taken off, in 2,537 s of scenarios on a machine shared with four place-and-route runs. Every scenario passed its checks in the coverage build. 3,455 of 3,737 lines are covered, 92.5 %. The line count grew with the averaging stage, the counts and restart flags, the reset copies and the Ethernet counters.
+The release run of commit 6d4d9fa (`runs/release-1.1.md`) ran `tb/top/coverage.sh` on every CI and long scenario, 76 runs with the power-up counts taken off, in 3,372 s of scenarios on a machine shared with four place-and-route runs. Every scenario passed its checks in the coverage build. 3,455 of 3,737 lines are covered, 92.5 %. The line count grew with the averaging stage, the counts and restart flags, the reset copies and the Ethernet counters.
 
 | Unit | Lines | Covered | Coverage |
 |---|---:|---:|---:|

@@ -17,9 +17,10 @@ The netlist smoke test runs its own case, `gate_avg` (commit 3ea0cb5). Two M = 4
 
 | Run | Commit | Result | Time |
 |---|---|---|---|
-| four-state, release lane | d114e12 | pass: no unknown control output after release, first denoiser start at 331.8 us with shifts 0 0 0, 18,432 coefficient words stored with no unknown bit, set 1 in use at 746.4 us; self test caught its three planted unknowns | 78 min (845 us in 4,332 s of Icarus) |
+| four-state, release lane | 6d4d9fa, d114e12 | pass in both: no unknown control output after release, first denoiser start at 331.8 us with shifts 0 0 0, 18,432 coefficient words stored with no unknown bit, set 1 in use at 746.4 us; self test caught its three planted unknowns | 90 and 78 min (845 us in 4,944 and 4,332 s of Icarus) |
 | netlist smoke (smoke case), release lane | d114e12 | see `runs/release-1.1.md` | |
 | netlist smoke, `gate_avg` on the RTL | 3ea0cb5 | pass: 116,736 tones, 0 mismatches, 77 requests, 840 words checked | 2 min |
+| netlist smoke, `gate_avg`, release lane | 6d4d9fa | pass: 116,736 tones, 0 mismatches, 77 host requests, 840 words checked; self test caught the planted multiplier fault (12,193 tones differ) and the flipped trace word | 48 min |
 | netlist smoke, `gate_avg`, `make gate` on a clean clone | 3ea0cb5 | pass: 116,736 tones, 0 mismatches, latency 89.541 to 89.559 us, 77 host requests, 840 words checked (512 coefficient words of sets 1 and 2, two count reads, 256 trace words); self test caught the planted multiplier fault (12,193 tones differ from symbol 14 on) and the flipped trace word | 94 min at nice 19 beside the release |
 
 The netlist build took 1,297 s and its 2 ms of simulation 167 s. A first release run of the same RTL on an earlier commit that did not land (99ec7ac) stopped the four-state run at the script's old 3,600 s limit and the netlist build on START_HOLDOFF, which the netlist copy did not declare. Commit 700a603 raised the limit to 9,000 s and declares the parameter. The sections below are the record of release 1.0.

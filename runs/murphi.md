@@ -32,7 +32,7 @@ PASS host_NONE: 849112 states, 7314230 rules fired in 19 s
 all model runs as expected
 ```
 
-The release run of d114e12, before the silence rule, gave the same default and host runs and 1,235,118 states for the count run (37 s), with the nine faulty variants as before.
+The release run of 6d4d9fa gave the same states and counterexamples (whole script 339 s, the handover runs 129 s and 172 s beside the four seeds). The release run of d114e12, before the silence rule, gave the same default and host runs and 1,235,118 states for the count run (37 s), with the nine faulty variants as before.
 
 Each configuration counts the covers of the other as hit, so the table gives the covers that its run reached. The count run reached an averaged set, a saturated count, a restart on the latch clock, a swap after a restart since the latch, a core reset under HOLD with a READY set and a core reset with a store in flight.
 

@@ -75,4 +75,4 @@ router2 removes 95 % of the overuse in ten minutes, but on every seed it then st
 
 ## What followed
 
-The averaging change (26001ec) also gave the core reset a copy at each core unit and registered the denoiser engine's enable once for each of its 20 layers, the two nets that carried the most overuse in the band. The release 1.1 run of d114e12, with router1 and the static placer as here, finished all four seeds in 49 to 78 minutes of routing, each meeting every clock with no hold violation (`runs/release-1.1.md`).
+The averaging change (26001ec) also gave the core reset a copy at each core unit and registered the denoiser engine's enable once for each of its 20 layers, the two nets that carried the most overuse in the band. The release 1.1 runs of d114e12 and 6d4d9fa (same RTL), with router1 and the static placer as here, finished all four seeds in 46 to 79 minutes of routing, each meeting every clock with no hold violation (`runs/release-1.1.md`).

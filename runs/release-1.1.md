@@ -1,32 +1,34 @@
 # Release 1.1 run
 
-One `make release` (`flow/release.sh`) ran on a clean clone of commit d114e12 with an empty build folder. It synthesized once, started the four seeds, and ran the other checks in three lanes beside them (tests and long scenarios, coverage, four-state and netlist smoke). The out-of-context runs are not part of it, because they take the cores that the four seeds need. They were made for every changed unit on the same RTL (`runs/ooc-04.md`). The whole release took 2 hours 17 minutes.
+Release 1.1 is commit 6d4d9fa. One `make release` (`flow/release.sh`) ran on a clean clone of it with an empty build folder. It synthesized once, started the four seeds, and ran the other checks in three lanes beside them (tests and long scenarios, coverage, four-state and netlist smoke). The out-of-context runs are not part of it, because they take the cores that the four seeds need. They were made for every changed unit on the same RTL (`runs/ooc-04.md`). The whole release took 2 hours 25 minutes.
 
 ```
-release: test passed in 2177 s
-release: tb-long passed in 1378 s
-release: suppression passed in 142 s
-release: model passed in 141 s
-release: coverage passed in 2812 s
-release: fourstate passed in 4653 s
-release: gate passed in 3125 s
+release: test passed in 1584 s
+release: tb-long passed in 1797 s
+release: suppression passed in 51 s
+release: model passed in 339 s
+release: coverage passed in 3592 s
+release: fourstate passed in 5413 s
+release: gate passed in 2894 s
 release: seeds passed
 ```
 
-A first release run of the same RTL, on an earlier commit that did not land (99ec7ac), found three faults of the test flow. The planted fault M020 hung the `coef_ctrl` testbench past the mutation limit, the four-state run hit the script's 3,600 s limit beside the seeds, and the netlist copy did not declare START_HOLDOFF. The fixes are in 700a603, before this run. Every figure of that run that the two runs share came out the same in this one, seed for seed.
+The RTL of 6d4d9fa is that of d114e12, on which an earlier `make release` ran from a clean clone and also passed every check (test 2,177 s, tb-long 1,378 s, coverage 2,812 s, four-state 4,653 s, netlist smoke of the old smoke case 3,125 s, model 141 s). The commits between the two changed the test flow, the handover model and the records (see the last section). Every figure that the two runs share came out the same, seed for seed.
+
+A first release run of the same RTL, on an earlier commit that did not land (99ec7ac), found three faults of the test flow. The planted fault M020 hung the `coef_ctrl` testbench past the mutation limit, the four-state run hit the script's 3,600 s limit beside the seeds, and the netlist copy did not declare START_HOLDOFF. The fixes are in 700a603, before both runs, and the figures of that run came out the same as well.
 
 ## Place and route
 
 | Seed | clk_core | clk_rx | clk_tx | clk_eth | eth_rxc | clk_sdram | ref_clk | Hold | Crossings | Routing | Bitstream |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 (committed) | 76.4 | 162.4 | 197.4 | 144.3 | 213.3 | 127.9 | 193.9 | no violation | all 34 pairs within | 57 min | packed |
-| 2 | 66.2 | 177.7 | 176.3 | 141.7 | 217.3 | 143.1 | 221.3 | no violation | all 34 pairs within | 53 min | packed |
-| 3 | 75.3 | 177.0 | 196.6 | 148.4 | 217.6 | 137.8 | 205.2 | no violation | all 34 pairs within | 49 min | packed |
-| 4 | 68.2 | 176.4 | 196.9 | 153.3 | 224.0 | 138.0 | 229.6 | no violation | all 34 pairs within | 78 min | packed |
+| 1 (committed) | 76.4 | 162.4 | 197.4 | 144.3 | 213.3 | 127.9 | 193.9 | no violation | all 34 pairs within | 52 (57) min | packed |
+| 2 | 66.2 | 177.7 | 176.3 | 141.7 | 217.3 | 143.1 | 221.3 | no violation | all 34 pairs within | 46 (53) min | packed |
+| 3 | 75.3 | 177.0 | 196.6 | 148.4 | 217.6 | 137.8 | 205.2 | no violation | all 34 pairs within | 46 (49) min | packed |
+| 4 | 68.2 | 176.4 | 196.9 | 153.3 | 224.0 | 138.0 | 229.6 | no violation | all 34 pairs within | 79 (78) min | packed |
 
-Targets (MHz): clk_core 50, clk_rx and clk_tx 150, clk_eth and eth_rxc 125, clk_sdram 100, ref_clk 25. nextpnr ran with `--placer static --router router1` and without allow-fail or allow-unconstrained options, so every seed met every clock, hold too, and packed its bitstream. SA placement took 871 s on seed 1. The four seeds shared the machine with the three lanes of checks and with out-of-context, netlist and CI runs on other clones (load average up to 50 on 15 cores), so the routing times are a rough guide.
+Targets (MHz): clk_core 50, clk_rx and clk_tx 150, clk_eth and eth_rxc 125, clk_sdram 100, ref_clk 25. nextpnr ran with `--placer static --router router1` and without allow-fail or allow-unconstrained options, so every seed met every clock, hold too, and packed its bitstream. The routing times in parentheses are those of the d114e12 run, whose four seeds gave the same figures. SA placement took 1,343 s on seed 1 (871 s in the d114e12 run). The seeds shared the machine with the three lanes of checks, and in the d114e12 run also with out-of-context, netlist and CI runs on other clones (load average up to 50 on 15 cores), so the times are a rough guide.
 
-All four seeds finished, which no run of 5116fa9 or of the reset-copy study did (`runs/pnr-05-fixed.md`, `runs/pnr-06-reset-router.md`). Against those runs, this RTL adds the copy of the core reset at each core unit and one registered copy of the denoiser engine's enable for each of its 20 layers, the two nets that carried the most overuse in the band around the multiplier row at Y58. Routing still takes 49 to 78 minutes a seed, so the band is eased, not removed.
+All four seeds finished, which no run of 5116fa9 or of the reset-copy study did (`runs/pnr-05-fixed.md`, `runs/pnr-06-reset-router.md`). Against those runs, this RTL adds the copy of the core reset at each core unit and one registered copy of the denoiser engine's enable for each of its 20 layers, the two nets that carried the most overuse in the band around the multiplier row at Y58. Routing still takes 46 to 79 minutes a seed, so the band is eased, not removed.
 
 | Clock | Worst path (seed 1) | Delay | Routing |
 |---|---|---|---|
@@ -46,26 +48,26 @@ Resources of seed 1: 49,440 logic cells of 83,640 (59 %), 32,071 FF, 116 DP16KD 
 | Check | Result |
 |---|---|
 | CI (`make test`) | lint, model tests (97), pins, crossing-check tests, ten unit testbench groups and the board models, the top-level self tests and all 18 CI scenarios, synthesis, pack, and all 13 open planted faults caught |
-| Long scenarios | full (282,624 tones, spread 18.5 ns), swapreset (19 offsets), host_train_len (681,984 tones, 4,672 coefficient words), host_trace_long (2,125,824 tones, 87,040 trace words), avg_long (3,569,664 tones), avg_swapreset (17 offsets), avg_gap (17 offsets): all 0 mismatches |
+| Long scenarios | full (282,624 tones, spread 18.5 ns), swapreset (19 offsets), host_train_len (681,984 tones, 4,672 coefficient words), host_trace_long (2,125,824 tones, 87,040 trace words), avg_long (3,569,664 tones), avg_swapreset (17 offsets), avg_gap (17 offsets), gate_avg (116,736 tones): all 0 mismatches |
 | Latency and spread | 89.318 to 89.561 us over every scenario; the worst spread on one output lane is 20.1 ns (host_trace_long, avg_long) against 33.3 ns |
 | Update rate, unbroken training, M = 16 | `full`: sets 1 and 2 in use inside their windows, one update every 32 symbols (678 a second) |
 | Averaging, long set | avg_long: 24 sets of M = 16 with AVG_SHIFT 4, shifts 0, 1, 1, 2 (x4), 3 (x8), 4 (x9), counts 1, 16 and 24 read over the host and matching the model |
 | Averaging, swap after the last store | avg_gap (START_HOLDOFF 1,370, READY in clock 128 of a 256-clock gap): a core reset up to the READY clock loses the set, from the swap request clock on keeps it; every set in use bit-exact |
 | Trace write rate with refresh | 187.3 MB/s (463,488 words in 9,898.5 us) against 188.9 MB/s offered; write FIFO high-water 129 and 149 of 512 |
 | Host readout rate | 73.16 MB/s (348,160 bytes in 4,759.0 us) |
-| Line coverage, whole RTL, every scenario | 92.5 % (3,455 of 3,737 lines, 75 runs, power-up counts taken off); by unit in `runs/coverage.md` |
+| Line coverage, whole RTL, every scenario | 92.5 % (3,455 of 3,737 lines, 76 runs, power-up counts taken off); by unit in `runs/coverage.md` |
 | Suppression | worst port 40.8 dB after sixteen training symbols; with AVG_SHIFT 4, 52.3 dB after 32 updates (`runs/suppression.md`) |
-| Four-state run | Icarus, 845 us from power-on in 4,332 s: no unknown value on any watched control output after its domain's release; AVG_SHIFT 3 and TRAIN_LEN 4 written over RGMII, first denoiser start at 331.8 us with shifts 0 0 0, 18,432 coefficient words stored without an unknown bit, set 1 in use at 746.4 us; the self test's three planted unknowns caught |
-| Netlist smoke test | the smoke case with host steps and AVG_SHIFT 1 on the synthesized netlist: 36,864 tones, 0 mismatches, 65 host requests and 573 words checked; its one set is taken whole, so the averaging stage passed N (gate_avg below averages); self test caught the planted multiplier fault and the flipped trace word |
-| Murphi | handover 2,323,242 states, handover count run 1,235,118, host 849,112; all nine faulty variants show their counterexamples |
+| Four-state run | Icarus, 845 us from power-on in 4,944 s: no unknown value on any watched control output after its domain's release; AVG_SHIFT 3 and TRAIN_LEN 4 written over RGMII, first denoiser start at 331.8 us with shifts 0 0 0, 18,432 coefficient words stored without an unknown bit, set 1 in use at 746.4 us; the self test's three planted unknowns caught |
+| Netlist smoke test | `gate_avg` on the synthesized netlist: 116,736 tones, 0 mismatches, set 2 averaged with shift 1 and in use from symbol 27, 77 host requests and 840 words checked (512 coefficient words of sets 1 and 2, two count reads, 256 trace words); self test caught the planted multiplier fault and the flipped trace word |
+| Murphi | handover 2,323,242 states, handover count run with the stopping stream and silence restart 1,811,560, host 849,112; all ten faulty variants show their counterexamples (`runs/murphi.md`) |
 
-## Later commits
+## Commits between the two runs
 
-The commits after d114e12 change the test flow, the handover model and the records, not the RTL. Their checks were run again:
+The commits between d114e12 and 6d4d9fa change the test flow, the handover model and the records, not the RTL. Their checks ran on their own before the release run of 6d4d9fa ran them all again:
 
 | Commit | Change | Run | Result |
 |---|---|---|---|
-| 008dc21 | `coef_ctrl_tb` stops after 12 million clocks | planted fault M020 in a CI run | caught in 124 s, was 300 s through the script's limit |
+| 008dc21 | `coef_ctrl_tb` stops after 12 million clocks | planted fault M020 in a CI run | caught in 124 s, was 300 s through the script's limit; 162 s in the release run |
 | 3ea0cb5 | netlist smoke case `gate_avg`: two M = 4 runs, set 2 averaged with shift 1 | `make gate` on a clean clone | pass: 116,736 tones, 0 mismatches, set 2 in use from symbol 27, 77 host requests and 840 words checked (512 coefficient words of sets 1 and 2, counts 1 and 2, 256 trace words); self test caught the planted multiplier fault and the flipped trace word |
 | 3ea0cb5 | the same case on the RTL, long set | `tb/top/run.sh gate_avg` | pass, the same figures |
 | f9074da, bf1f988 | top-level builds and cases redone on content; CI list built side by side, self test beside the list | `tb/top/run.sh all-ci` | all 18 scenarios and the self test pass in 5 min 36 s at a load of 20 to 30 |
