@@ -66,38 +66,45 @@ module async_fifo #(
     return value;
   endfunction
 
-  logic [ADDR_W:0] wr_ptr;
+  logic [ADDR_W-1:0] wr_addr;
   logic [ADDR_W:0] wr_gray;
   logic [ADDR_W:0] rd_ptr;
   logic [ADDR_W:0] rd_gray;
 
   // WRITE SIDE
-  // Full is registered and raised one word early, so a write only waits on
-  // one flop and the last free word is never used. The read pointer is seen
-  // one clock after its synchronizer, which only makes full pessimistic.
+  // Full is registered from the Gray code of the pointer after this clock's
+  // write, against the synchronized read pointer with its two top bits
+  // inverted, so it rises on the write that takes the last free word. Both
+  // candidates of that code are registered, so the compare starts from flops
+  // and the synchronizer, and the write only selects between two results.
   logic [ADDR_W:0] rd_gray_sync;
-  logic [ADDR_W:0] rd_ptr_seen;
-  logic [ADDR_W:0] wr_ptr_next;
+  logic [ADDR_W:0] rd_gray_wrapped;
+  logic [ADDR_W:0] wr_ptr_inc;
+  logic [ADDR_W:0] wr_gray_inc;
   logic            write;
 
   sync_bits #(.WIDTH(ADDR_W + 1)) u_rd_gray_sync (
     .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_sync)
   );
 
-  assign write       = wr_en && !wr_full;
-  assign wr_ptr_next = write ? wr_ptr + 1'b1 : wr_ptr;
+  assign write           = wr_en && !wr_full;
+  assign rd_gray_wrapped = {~rd_gray_sync[ADDR_W -: 2], rd_gray_sync[ADDR_W-2:0]};
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
     if (!wr_side_rst_n) begin
-      wr_ptr      <= '0;
+      wr_addr     <= '0;
       wr_gray     <= '0;
+      wr_ptr_inc  <= (ADDR_W + 1)'(1);
+      wr_gray_inc <= to_gray((ADDR_W + 1)'(1));
       wr_full     <= 1'b0;
-      rd_ptr_seen <= '0;
     end else begin
-      rd_ptr_seen <= from_gray(rd_gray_sync);
-      wr_ptr      <= wr_ptr_next;
-      wr_gray     <= to_gray(wr_ptr_next);
-      wr_full     <= (wr_ptr - rd_ptr_seen) >= (ADDR_W + 1)'(DEPTH - 1);
+      if (write) begin
+        wr_addr     <= wr_ptr_inc[ADDR_W-1:0];
+        wr_gray     <= wr_gray_inc;
+        wr_ptr_inc  <= wr_ptr_inc + 1'b1;
+        wr_gray_inc <= to_gray(wr_ptr_inc + 1'b1);
+      end
+      wr_full <= write ? wr_gray_inc == rd_gray_wrapped : wr_gray == rd_gray_wrapped;
     end
   end
 
@@ -155,7 +162,7 @@ module async_fifo #(
   mem_dp_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUT_REG(OUT_REG)) u_store (
     .wr_clk (wr_clk),
     .wr_en  (write),
-    .wr_addr(wr_ptr[ADDR_W-1:0]),
+    .wr_addr(wr_addr),
     .wr_data(wr_data),
     .rd_clk (rd_clk),
     .rd_en  (1'b1),

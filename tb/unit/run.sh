@@ -6,7 +6,7 @@ cd "$ROOT"
 OUT=build/unit
 mkdir -p $OUT
 
-units="fft link core denoiser eth_mac eth_host host_regs trace sdram"
+units="fft link core denoiser eth_mac eth_host host_regs trace sdram fifo"
 
 declare -A pid
 for unit in $units; do
