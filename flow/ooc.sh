@@ -3,7 +3,7 @@
 # timing_summary.py judges every clock against it. An entry is unit:MHz for one target
 # on every clock, or unit:clock=MHz,clock=MHz for a target per clock.
 set -euo pipefail
-out=build/ooc
+out=${OOC_OUT:-build/ooc}
 mkdir -p $out
 
 units=${UNITS:-"fft_rx:67 correlator:67 canceller:67 denoiser:67 coef_ctrl:67 port_aligner:67 fdx_core:67 link_rx:clk_rx=200,clk_core=67 link_tx:clk_tx=200,clk_rx=200,clk_core=67 eth_host:clk_eth=167,eth_rxc=167 host_regs:clk_eth=167,clk_rx=200,clk_core=67,clk_tx=200,ref_clk=33 trace:clk_core=67,clk_sdram=133,clk_eth=167 sdram_ctrl:clk_sdram=133,clk_eth=167"}

@@ -14,8 +14,10 @@ make synth > $out/synth.log 2>&1 || { echo "release: synthesis failed, see $out/
 make seeds > $out/seeds.log 2>&1 &
 seeds=$!
 
-# THREE LANES OF CHECKS
+# FOUR LANES OF CHECKS
 # Each lane keeps to its own build folders, so the lanes can run side by side.
+# The four-state run and the netlist smoke test each take a lane of their
+# own, because together they were the longest lane of the release.
 lane() {
   local status=0
   for target in "$@"; do
@@ -36,18 +38,21 @@ lane test tb-long suppression model > $out/lane-a.txt 2>&1 &
 lane_a=$!
 lane coverage > $out/lane-b.txt 2>&1 &
 lane_b=$!
-lane fourstate gate > $out/lane-c.txt 2>&1 &
+lane fourstate > $out/lane-c.txt 2>&1 &
 lane_c=$!
+lane gate > $out/lane-d.txt 2>&1 &
+lane_d=$!
 
 status=0
 wait $lane_a || status=1
 wait $lane_b || status=1
 wait $lane_c || status=1
+wait $lane_d || status=1
 if wait $seeds; then
   echo "release: seeds passed" >> $out/lane-a.txt
 else
   echo "release: seeds FAILED, see $out/seeds.log" >> $out/lane-a.txt
   status=1
 fi
-cat $out/lane-a.txt $out/lane-b.txt $out/lane-c.txt
+cat $out/lane-a.txt $out/lane-b.txt $out/lane-c.txt $out/lane-d.txt
 exit $status

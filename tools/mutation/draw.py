@@ -42,15 +42,29 @@ def retire_gone(rows):
             print(f"{row['id']}: {row['file']}:{number} is gone, row retired")
 
 
+def split_target(target):
+    """FILE or FILE:FIRST-LAST, the second limiting the draw to those lines."""
+    file, _, span = target.partition(":")
+    if not span:
+        return file, None
+    first, _, last = span.partition("-")
+    if not (first.isdigit() and last.isdigit()) or int(first) > int(last):
+        sys.exit(f"draw: bad line range in {target}")
+    return file, (int(first), int(last))
+
+
 def draw(rows, seed, targets):
     rng = random.Random(seed)
     copy = WORK / "draw"
     copy_repository(copy)
     try:
-        for file in targets:
+        for target in targets:
+            file, span = split_target(target)
             kind, category, check, line_filter = TARGETS[file]
             lines = read_lines(ROOT / file)
             found = candidates(kind, lines, line_filter)
+            if span is not None:
+                found = {number: ops for number, ops in found.items() if span[0] <= number <= span[1]}
             taken = {(row["file"], row["original"], row["mutated"]) for row in rows}
             for number in list(found):
                 for operator in list(found[number]):
@@ -134,10 +148,11 @@ def main():
 
     if args.seed is None or not args.targets:
         parser.error("give --seed and at least one TARGET")
-    unknown = [file for file in args.targets if file not in TARGETS]
+    files = [split_target(target)[0] for target in args.targets]
+    unknown = [file for file in files if file not in TARGETS]
     if unknown:
         parser.error(f"unknown target {', '.join(unknown)}; see --list-targets")
-    missing = [file for file in args.targets if not (ROOT / file).is_file()]
+    missing = [file for file in files if not (ROOT / file).is_file()]
     if missing:
         parser.error(f"target not in the checkout: {', '.join(missing)}")
 

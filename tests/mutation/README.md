@@ -31,7 +31,7 @@ python3 tools/mutation/draw.py --seed 1 model/fixed.py constraints/diabase_fdx.l
   constraints/diabase_fdx.lpf rtl/link/link_rx_lane.sv rtl/link/link_tx_port.sv
 ```
 
-Every listed file gets one draw, so a file is listed twice for two faults. The draw picks a line at random among the lines to which at least one operator applies, then one of those operators, then one of its variants. Comments, declarations, port lists and messages are never drawn, and in the Makefile only the `DEVICE` line is. A draw can be repeated from the seed, the table as it stood before and the same file contents.
+Every listed file gets one draw, so a file is listed twice for two faults. A target written as `FILE:FIRST-LAST` draws only from those lines, so that a new block of logic gets its own faults. The draw picks a line at random among the lines to which at least one operator applies, then one of those operators, then one of its variants. Comments, declarations, port lists and messages are never drawn, and in the Makefile only the `DEVICE` line is. A draw can be repeated from the seed, the table as it stood before and the same file contents.
 
 Before drawing, every open row whose line is gone is marked `line-gone`. Each new fault is built once (Verilator lint for SystemVerilog, a parse for Python, `make -n` for the Makefile). A fault that does not build is kept as `no-build` with the first error, and another is drawn from the same file.
 
