@@ -31,7 +31,12 @@ module canceller #(
   input  logic [35:0]            coef_wr_data,
   input  logic                   coef_wr_bank,   // fixed at the denoiser start
   input  logic [2:0]             avg_shift,      // this port's shift for the run
-  output logic                   store_busy,     // an averaged word still to be stored
+  output logic                   store_busy,     // an averaged word still to be stored or summed
+
+  // channel-change sums of the run
+  input  logic                   sum_clear,      // denoiser start
+  output logic [31:0]            dist_sum,
+  output logic [31:0]            ref_sum,
 
   // host readback
   input  logic                   host_rd_en,
@@ -249,8 +254,12 @@ module canceller #(
     new_word[2] <= new_word[1];
   end
 
+  // Each word reaches the sums one clock after its store. store_busy covers
+  // that clock too, so READY and the decision never see a partial sum.
+  logic sum_en;
+
   always_comb begin
-    store_busy = wr_en;
+    store_busy = wr_en || sum_en;
     for (int i = 1; i <= STORE; i++)
       store_busy = store_busy || store_en[i];
   end
@@ -306,6 +315,49 @@ module canceller #(
     .new_word     (new_word[2]),
     .average_word (average_word)
   );
+
+  // DISTANCE AND REFERENCE SUMS
+  // The sums take N and A from their own copies of the averaging stage's
+  // input registers, so the word is added at the end of clock 6 of a write.
+  // Port B of the active bank is read only with a nonzero shift, and the sums
+  // stay at 0 otherwise.
+  logic [35:0]        sum_new, sum_active;
+  logic signed [18:0] diff_i, diff_q;
+  logic signed [17:0] base_i, base_q;
+  logic [19:0]        word_dist;
+  logic [18:0]        word_ref;
+
+  function automatic logic [18:0] magnitude(input logic signed [18:0] value);
+    return value[18] ? 19'(-value) : 19'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    sum_new    <= new_word[2];
+    sum_active <= active_word;
+    diff_i     <= 19'(signed'(sum_new[35:18])) - 19'(signed'(sum_active[35:18]));
+    diff_q     <= 19'(signed'(sum_new[17:0])) - 19'(signed'(sum_active[17:0]));
+    base_i     <= sum_active[35:18];
+    base_q     <= sum_active[17:0];
+    word_dist  <= 20'(magnitude(diff_i)) + 20'(magnitude(diff_q));
+    word_ref   <= magnitude(19'(base_i)) + magnitude(19'(base_q));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_en   <= 1'b0;
+      dist_sum <= '0;
+      ref_sum  <= '0;
+    end else begin
+      sum_en <= store_en[STORE];
+      if (sum_clear) begin
+        dist_sum <= '0;
+        ref_sum  <= '0;
+      end else if (sum_en && avg_shift != 3'd0) begin
+        dist_sum <= dist_sum + 32'(word_dist);
+        ref_sum  <= ref_sum + 32'(word_ref);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,7 +1,8 @@
 // Training run control, shadow bank state and the coefficient swap register.
 module coef_ctrl #(
   parameter int TRAIN_LEN_RESET = 16,
-  parameter int START_HOLDOFF   = 0     // test hook, clocks between an EMPTY shadow and the start
+  parameter int START_HOLDOFF   = 0,    // test hook, clocks between an EMPTY shadow and the start
+  parameter int CHANGE_GAIN_RESET = 288  // 18.0
 ) (
   input  logic        clk,
   // READY and the requests take the core reset synchronously on purpose.
@@ -27,7 +28,13 @@ module coef_ctrl #(
   output logic        denoiser_start,
   input  logic        denoiser_reads_done,
   input  logic        denoiser_set_done,
-  input  logic        coef_store_busy,   // a canceller still stores an averaged word
+  input  logic        coef_store_busy,   // a canceller still stores or sums a word
+
+  // channel-change sums
+  input  logic [2:0][31:0] dist_sum,
+  input  logic [2:0][31:0] ref_sum,
+  input  logic [2:0][31:0] noise_sum,
+  input  logic        noise_done,
 
   // swap register and shadow bank
   output logic        active_bank,
@@ -44,11 +51,19 @@ module coef_ctrl #(
   input  logic        reg_coef_clear,
   input  logic        reg_avg_shift_we,
   input  logic [2:0]  reg_avg_shift,
+  input  logic        reg_change_gain_we,
+  input  logic [8:0]  reg_change_gain,
   output logic [4:0]  train_len,
   output logic        hold,
   output logic [2:0]  avg_shift,
   output logic [2:0]  restart,
   output logic [2:0][31:0] update_count,
+  output logic [8:0]  change_gain,
+  output logic [2:0]  change,            // one clock, the set just stored shows a channel change
+  output logic [2:0][31:0] change_count,
+  output logic [2:0][31:0] change_dist,
+  output logic [2:0][31:0] change_noise,
+  output logic [2:0][31:0] change_ref,
   output logic [2:0]  train_state,
   output logic [1:0]  shadow_state
 );
@@ -64,15 +79,16 @@ module coef_ctrl #(
   localparam logic [1:0] READY   = 2'd2;
 
   // REGISTERS
-  // TRAIN_LEN, HOLD and AVG_SHIFT survive a core reset. A board that trains
-  // with M = 4 must retrain after a clock loss without a host write, and a
-  // cleared HOLD would let a set trained after the reset swap under a host
-  // that still holds the banks.
+  // TRAIN_LEN, HOLD, AVG_SHIFT and CHANGE_GAIN survive a core reset. A board
+  // that trains with M = 4 must retrain after a clock loss without a host
+  // write, and a cleared HOLD would let a set trained after the reset swap
+  // under a host that still holds the banks.
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
-      train_len <= 5'(TRAIN_LEN_RESET);
-      hold      <= 1'b0;
-      avg_shift <= '0;
+      train_len   <= 5'(TRAIN_LEN_RESET);
+      hold        <= 1'b0;
+      avg_shift   <= '0;
+      change_gain <= 9'(CHANGE_GAIN_RESET);
     end else begin
       if (reg_train_len_we && reg_train_len inside {5'd4, 5'd8, 5'd16})
         train_len <= reg_train_len;
@@ -80,6 +96,8 @@ module coef_ctrl #(
         hold <= reg_hold;
       if (reg_avg_shift_we)
         avg_shift <= reg_avg_shift;
+      if (reg_change_gain_we)
+        change_gain <= reg_change_gain;
     end
   end
 
@@ -229,11 +247,14 @@ module coef_ctrl #(
   logic swap_request;
   logic clear_request;
 
-  // The denoiser's last write still has STORE clocks to go in the cancellers,
-  // so the set is whole only when it has been stored. A swap on set_done
-  // itself could flip the bank a clock before the last store.
+  // The denoiser's last write still has six clocks to go in the cancellers,
+  // so the set is whole only when it has been stored and summed. A swap on
+  // set_done itself could flip the bank a clock before the last store.
+  // set_stored falls in clock 7 of the last write, the change decision is
+  // registered in clock 8, and READY is seen in clock 9.
   logic set_done_seen;
   logic set_stored;
+  logic set_decided;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -251,7 +272,7 @@ module coef_ctrl #(
       writing <= 1'b0;
     else if (denoiser_start)
       writing <= 1'b1;
-    else if (set_stored)
+    else if (set_decided)
       writing <= 1'b0;
   end
 
@@ -261,7 +282,7 @@ module coef_ctrl #(
       swap_request  <= 1'b0;
       clear_request <= 1'b0;
     end else begin
-      if (set_stored && writing)
+      if (set_decided && writing)
         ready <= 1'b1;
       else if (swap_request)
         ready <= 1'b0;
@@ -298,7 +319,7 @@ module coef_ctrl #(
 
   always_comb begin
     for (int p = 0; p < 3; p++)
-      restart_now[p] = !rst_n || clear_request || stream_silent || (tone_zero && !bin_tag[p]);
+      restart_now[p] = !rst_n || clear_request || stream_silent || (tone_zero && !bin_tag[p]) || change[p];
   end
 
   // With every port down the aligner sends no samples at all, so no tag can
@@ -320,9 +341,10 @@ module coef_ctrl #(
   assign stream_silent = silence == 13'(SILENCE_CLOCKS);
 
   // LATCH AT THE DENOISER START
-  // Every response of one run takes the shifts and the bank fixed here. A
-  // restart in the latch clock wins over the clear of its flag.
+  // Every response of one run takes the shifts, the gain and the bank fixed
+  // here. A restart in the latch clock wins over the clear of its flag.
   logic [2:0] restart_latched;
+  logic [8:0] gain_latched;
 
   function automatic logic [2:0] shift_for_count(input logic [31:0] count, input logic [2:0] limit);
     logic [2:0] merged;
@@ -337,12 +359,14 @@ module coef_ctrl #(
     if (!por_n) begin
       restart         <= 3'b111;
       restart_latched <= 3'b111;
+      gain_latched    <= 9'(CHANGE_GAIN_RESET);
       coef_wr_bank    <= 1'b1;
       for (int p = 0; p < 3; p++)
         port_shift[p] <= '0;
     end else begin
       if (denoiser_start) begin
         restart_latched <= restart;
+        gain_latched    <= change_gain;
         coef_wr_bank    <= !active_bank;
         for (int p = 0; p < 3; p++)
           port_shift[p] <= restart[p] ? 3'd0 : shift_for_count(update_count[p], avg_shift);
@@ -372,6 +396,74 @@ module coef_ctrl #(
             update_count[p] <= 32'd1;
           else if (update_count[p] != '1)
             update_count[p] <= update_count[p] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // CHANGE THRESHOLD
+  // T = G x E, nine shift-add steps from the top bit of G after the noise
+  // sums are final. They finish about 3,000 clocks before the last store.
+  logic [2:0][40:0] threshold;
+  logic [8:0]       gain_bits;
+  logic [3:0]       steps_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold  <= '0;
+      gain_bits  <= '0;
+      steps_left <= '0;
+    end else if (noise_done) begin
+      threshold  <= '0;
+      gain_bits  <= gain_latched;
+      steps_left <= 4'd9;
+    end else if (steps_left != '0) begin
+      for (int p = 0; p < 3; p++)
+        threshold[p] <= {threshold[p][39:0], 1'b0} + (gain_bits[8] ? 41'(noise_sum[p]) : 41'd0);
+      gain_bits  <= {gain_bits[7:0], 1'b0};
+      steps_left <= steps_left - 4'd1;
+    end
+  end
+
+  // CHANGE DECISION
+  // 16 D > G x E, with G in sixteenths. change and set_decided sit outside the
+  // core reset like READY and clear in every clock of it, so sums that a reset
+  // clears unevenly never count a change.
+  logic [2:0] change_found;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++)
+      change_found[p] = port_shift[p] >= 3'd2 && gain_latched != '0
+                        && 41'({dist_sum[p], 4'b0000}) > threshold[p];
+  end
+
+  always_ff @(posedge clk) begin
+    set_decided <= rst_n && set_stored && writing;
+    change      <= {3{rst_n && set_stored && writing}} & change_found;
+  end
+
+  // CHANGE COUNTS AND HELD SUMS
+  // These keep their values through a core reset. The sums load only while
+  // the reset is released, and a COEF_CLEAR in the clock of a change wins.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      for (int p = 0; p < 3; p++) begin
+        change_count[p] <= '0;
+        change_dist[p]  <= '0;
+        change_noise[p] <= '0;
+        change_ref[p]   <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        if (clear_request)
+          change_count[p] <= '0;
+        else if (change[p] && change_count[p] != '1)
+          change_count[p] <= change_count[p] + 32'd1;
+
+        if (rst_n && set_stored && writing) begin
+          change_dist[p]  <= dist_sum[p];
+          change_noise[p] <= noise_sum[p];
+          change_ref[p]   <= ref_sum[p];
         end
       end
     end

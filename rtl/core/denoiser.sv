@@ -15,7 +15,9 @@ module denoiser (
   output logic [1:0]  coef_wr_port,
   output logic [1:0]  coef_wr_resp,
   output logic [9:0]  coef_wr_addr,
-  output logic [35:0] coef_wr_data
+  output logic [35:0] coef_wr_data,
+  output logic [2:0][31:0] noise_sum,    // taps outside the window, per receiving port
+  output logic        noise_done
 );
 
   localparam int WINDOW_LEN = 128;
@@ -346,6 +348,51 @@ module denoiser (
     .rd_addr (tap_rd_addr),
     .rd_data (tap_rd_data)
   );
+
+  // NOISE SUMS
+  // The taps that the window zeroes (n >= WINDOW_LEN, so j[2:0] != 0) are
+  // summed before the window, as |I| + |Q|, per port of the response. The
+  // tap register above takes every engine output, kept or not.
+  logic             noise_en;
+  logic [1:0]       noise_port;
+  logic             noise_last;
+  logic             word_en;
+  logic [1:0]       word_port;
+  logic             word_last;
+  logic [18:0]      noise_word;
+
+  function automatic logic [17:0] magnitude(input logic signed [17:0] value);
+    return value[17] ? 18'(-value) : 18'(value);
+  endfunction
+
+  always_ff @(posedge clk)
+    noise_word <= 19'(magnitude(tap_wr_data[35:18])) + 19'(magnitude(tap_wr_data[17:0]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_en   <= 1'b0;
+      noise_port <= '0;
+      noise_last <= 1'b0;
+      word_en    <= 1'b0;
+      word_port  <= '0;
+      word_last  <= 1'b0;
+      noise_done <= 1'b0;
+      noise_sum  <= '0;
+    end else begin
+      noise_en   <= frame_point && frame_kind == KIND_INVERSE && engine_pos[2:0] != 3'd0;
+      noise_port <= frame_pair[3:2];
+      noise_last <= frame_point && frame_slot == LAST_READ_SLOT && &engine_pos;
+      word_en    <= noise_en;
+      word_port  <= noise_port;
+      word_last  <= noise_last;
+      noise_done <= word_last;
+      for (int p = 0; p < 3; p++)
+        if (run_begin)
+          noise_sum[p] <= '0;
+        else if (word_en && word_port == 2'(p))
+          noise_sum[p] <= noise_sum[p] + 32'(noise_word);
+    end
+  end
 
   // COEFFICIENT WRITE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,8 @@
 // Canceller core: receive FFTs, tone buffers, correlators, denoiser, subtractors and their control.
 module fdx_core #(
   parameter int TRAIN_LEN_RESET = 16,
-  parameter int START_HOLDOFF   = 0
+  parameter int START_HOLDOFF   = 0,
+  parameter int CHANGE_GAIN_RESET = 288
 ) (
   input  logic                clk,
   input  logic                rst_n,        // core reset, two synchronizer flops deep
@@ -46,6 +47,8 @@ module fdx_core #(
   input  logic                reg_coef_clear,
   input  logic                reg_avg_shift_we,
   input  logic [2:0]          reg_avg_shift,
+  input  logic                reg_change_gain_we,
+  input  logic [8:0]          reg_change_gain,
 
   // status
   output logic [2:0]          status_train_state,
@@ -59,6 +62,11 @@ module fdx_core #(
   output logic [2:0]          status_avg_shift,
   output logic [2:0]          status_restart,
   output logic [2:0][31:0]    status_update_count,
+  output logic [8:0]          status_change_gain,
+  output logic [2:0][31:0]    status_change_count,
+  output logic [2:0][31:0]    status_change_dist,
+  output logic [2:0][31:0]    status_change_noise,
+  output logic [2:0][31:0]    status_change_ref,
 
   // receive bins for the trace taps
   output logic [2:0]          fft_out_valid,
@@ -197,8 +205,14 @@ module fdx_core #(
   logic [15:0] set_version;
   logic [2:0][2:0] port_shift;
   logic [2:0]  store_busy;
+  logic [2:0][31:0] dist_sum, ref_sum, noise_sum;
+  logic        noise_done;
 
-  coef_ctrl #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET), .START_HOLDOFF(START_HOLDOFF)) control (
+  coef_ctrl #(
+    .TRAIN_LEN_RESET   (TRAIN_LEN_RESET),
+    .START_HOLDOFF     (START_HOLDOFF),
+    .CHANGE_GAIN_RESET (CHANGE_GAIN_RESET)
+  ) control (
     .clk                 (clk),
     .rst_n               (control_rst_n),
     .por_n               (por_n),
@@ -215,6 +229,10 @@ module fdx_core #(
     .denoiser_reads_done (denoiser_reads_done),
     .denoiser_set_done   (denoiser_set_done),
     .coef_store_busy     (|store_busy),
+    .dist_sum            (dist_sum),
+    .ref_sum             (ref_sum),
+    .noise_sum           (noise_sum),
+    .noise_done          (noise_done),
     .active_bank         (active_bank),
     .set_version         (set_version),
     .coef_valid          (coef_valid),
@@ -227,11 +245,21 @@ module fdx_core #(
     .reg_coef_clear      (reg_coef_clear),
     .reg_avg_shift_we    (reg_avg_shift_we),
     .reg_avg_shift       (reg_avg_shift),
+    .reg_change_gain_we  (reg_change_gain_we),
+    .reg_change_gain     (reg_change_gain),
     .train_len           (status_train_len),
     .hold                (status_hold),
     .avg_shift           (status_avg_shift),
     .restart             (status_restart),
     .update_count        (status_update_count),
+    .change_gain         (status_change_gain),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .change              (),       // pulse for the testbenches, not used here
+    /* verilator lint_on PINCONNECTEMPTY */
+    .change_count        (status_change_count),
+    .change_dist         (status_change_dist),
+    .change_noise        (status_change_noise),
+    .change_ref          (status_change_ref),
     .train_state         (status_train_state),
     .shadow_state        (status_shadow_state)
   );
@@ -266,7 +294,9 @@ module fdx_core #(
     .coef_wr_port (coef_wr_port),
     .coef_wr_resp (coef_wr_resp),
     .coef_wr_addr (coef_wr_addr),
-    .coef_wr_data (coef_wr_data)
+    .coef_wr_data (coef_wr_data),
+    .noise_sum    (noise_sum),
+    .noise_done   (noise_done)
   );
 
   // CORRELATORS
@@ -342,6 +372,9 @@ module fdx_core #(
       .coef_wr_bank (coef_wr_bank),
       .avg_shift    (port_shift[p]),
       .store_busy   (store_busy[p]),
+      .sum_clear    (denoiser_start),
+      .dist_sum     (dist_sum[p]),
+      .ref_sum      (ref_sum[p]),
       .host_rd_en   (host_rd_en && host_rd_port == 2'(p)),
       .host_rd_resp (host_rd_resp),
       .host_rd_bank (host_rd_bank),

@@ -49,6 +49,8 @@ module host_regs #(
   output logic        reg_coef_clear,
   output logic        reg_avg_shift_we,
   output logic [2:0]  reg_avg_shift,
+  output logic        reg_change_gain_we,
+  output logic [8:0]  reg_change_gain,
   output logic        host_rd_en,
   output logic [1:0]  host_rd_port,
   output logic [1:0]  host_rd_resp,
@@ -67,6 +69,11 @@ module host_regs #(
   input  logic [2:0]  status_avg_shift,
   input  logic [2:0]  status_restart,
   input  logic [2:0][31:0] status_update_count,
+  input  logic [8:0]  status_change_gain,
+  input  logic [2:0][31:0] status_change_count,
+  input  logic [2:0][31:0] status_change_dist,
+  input  logic [2:0][31:0] status_change_noise,
+  input  logic [2:0][31:0] status_change_ref,
   input  logic [2:0]  smp_port_valid,
   input  logic [2:0]  bridge_error,
   input  logic [15:0] smp_symbol,
@@ -156,7 +163,7 @@ module host_regs #(
         end
         4'h2: begin
           target = 2'(CORE);
-          bad    = word > 6'd10 || (access_write && !(word inside {6'd0, 6'd1, 6'd4, 6'd6, 6'd7}));
+          bad    = word > 6'd23 || (access_write && !(word inside {6'd0, 6'd1, 6'd4, 6'd6, 6'd7, 6'd11}));
         end
         4'h3: begin
           target = 2'(TX);
@@ -360,11 +367,12 @@ module host_regs #(
     .coef_sel(access_addr[20]), .trace_sel(access_addr[8]), .addr(access_addr[17:2]),
     .wdata(access_wdata), .rdata(target_rdata[CORE]),
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
-    .reg_avg_shift_we, .reg_avg_shift,
+    .reg_avg_shift_we, .reg_avg_shift, .reg_change_gain_we, .reg_change_gain,
     .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank, .host_rd_addr, .host_rd_data, .host_rd_ack,
     .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
     .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
     .status_avg_shift, .status_restart, .status_update_count,
+    .status_change_gain, .status_change_count, .status_change_dist, .status_change_noise, .status_change_ref,
     .smp_port_valid, .bridge_error, .smp_symbol,
     .trace_reg_we, .trace_reg_addr, .trace_reg_wdata, .trace_reg_rdata
   );

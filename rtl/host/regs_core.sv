@@ -21,6 +21,8 @@ module regs_core (
   output logic        reg_coef_clear,
   output logic        reg_avg_shift_we,
   output logic [2:0]  reg_avg_shift,
+  output logic        reg_change_gain_we,
+  output logic [8:0]  reg_change_gain,
   output logic        host_rd_en,
   output logic [1:0]  host_rd_port,
   output logic [1:0]  host_rd_resp,
@@ -39,6 +41,11 @@ module regs_core (
   input  logic [2:0]  status_avg_shift,
   input  logic [2:0]  status_restart,
   input  logic [2:0][31:0] status_update_count,
+  input  logic [8:0]  status_change_gain,
+  input  logic [2:0][31:0] status_change_count,
+  input  logic [2:0][31:0] status_change_dist,
+  input  logic [2:0][31:0] status_change_noise,
+  input  logic [2:0][31:0] status_change_ref,
 
   // port aligner
   input  logic [2:0]  smp_port_valid,
@@ -52,22 +59,35 @@ module regs_core (
   input  logic [31:0] trace_reg_rdata
 );
 
-  localparam logic [3:0] TRAIN_LEN      = 4'd0;
-  localparam logic [3:0] HOLD           = 4'd1;
-  localparam logic [3:0] WINDOW_LEN     = 4'd2;
-  localparam logic [3:0] COEF_STATUS    = 4'd3;
-  localparam logic [3:0] COEF_CLEAR     = 4'd4;
-  localparam logic [3:0] CORE_STATUS    = 4'd5;
-  localparam logic [3:0] CORE_CLEAR     = 4'd6;
-  localparam logic [3:0] AVG_SHIFT      = 4'd7;
-  localparam logic [3:0] UPDATE_COUNT_A = 4'd8;
-  localparam logic [3:0] UPDATE_COUNT_B = 4'd9;
-  localparam logic [3:0] UPDATE_COUNT_C = 4'd10;
+  localparam logic [4:0] TRAIN_LEN      = 5'd0;
+  localparam logic [4:0] HOLD           = 5'd1;
+  localparam logic [4:0] WINDOW_LEN     = 5'd2;
+  localparam logic [4:0] COEF_STATUS    = 5'd3;
+  localparam logic [4:0] COEF_CLEAR     = 5'd4;
+  localparam logic [4:0] CORE_STATUS    = 5'd5;
+  localparam logic [4:0] CORE_CLEAR     = 5'd6;
+  localparam logic [4:0] AVG_SHIFT      = 5'd7;
+  localparam logic [4:0] UPDATE_COUNT_A = 5'd8;
+  localparam logic [4:0] UPDATE_COUNT_B = 5'd9;
+  localparam logic [4:0] UPDATE_COUNT_C = 5'd10;
+  localparam logic [4:0] CHANGE_GAIN    = 5'd11;
+  localparam logic [4:0] CHANGE_COUNT_A = 5'd12;
+  localparam logic [4:0] CHANGE_COUNT_B = 5'd13;
+  localparam logic [4:0] CHANGE_COUNT_C = 5'd14;
+  localparam logic [4:0] CHANGE_DIST_A  = 5'd15;
+  localparam logic [4:0] CHANGE_DIST_B  = 5'd16;
+  localparam logic [4:0] CHANGE_DIST_C  = 5'd17;
+  localparam logic [4:0] CHANGE_NOISE_A = 5'd18;
+  localparam logic [4:0] CHANGE_NOISE_B = 5'd19;
+  localparam logic [4:0] CHANGE_NOISE_C = 5'd20;
+  localparam logic [4:0] CHANGE_REF_A   = 5'd21;
+  localparam logic [4:0] CHANGE_REF_B   = 5'd22;
+  localparam logic [4:0] CHANGE_REF_C   = 5'd23;
   localparam logic [2:0] TRACE_CTRL     = 3'd0;
 
   logic        access, active, done;
   logic [31:0] result;
-  logic [3:0]  index;
+  logic [4:0]  index;
   logic        reg_write, core_clear;
 
   bus_target u_target (
@@ -75,7 +95,7 @@ module regs_core (
     .done, .result, .rdata
   );
 
-  assign index      = addr[5:2];
+  assign index      = addr[6:2];
   assign reg_write  = access && write && !coef_sel && !trace_sel;
   assign core_clear = reg_write && index == CORE_CLEAR && wdata[0];
 
@@ -88,24 +108,28 @@ module regs_core (
   // WRITE STROBES
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      reg_train_len_we <= 1'b0;
-      reg_train_len    <= '0;
-      reg_hold_we      <= 1'b0;
-      reg_hold         <= 1'b0;
-      reg_coef_clear   <= 1'b0;
-      reg_avg_shift_we <= 1'b0;
-      reg_avg_shift    <= '0;
-      trace_reg_we     <= 1'b0;
+      reg_train_len_we   <= 1'b0;
+      reg_train_len      <= '0;
+      reg_hold_we        <= 1'b0;
+      reg_hold           <= 1'b0;
+      reg_coef_clear     <= 1'b0;
+      reg_avg_shift_we   <= 1'b0;
+      reg_avg_shift      <= '0;
+      reg_change_gain_we <= 1'b0;
+      reg_change_gain    <= '0;
+      trace_reg_we       <= 1'b0;
     end else begin
-      reg_train_len_we <= reg_write && index == TRAIN_LEN;
-      reg_hold_we      <= reg_write && index == HOLD;
-      reg_coef_clear   <= reg_write && index == COEF_CLEAR && wdata[0];
-      reg_avg_shift_we <= reg_write && index == AVG_SHIFT;
-      trace_reg_we     <= access && write && trace_sel;
+      reg_train_len_we   <= reg_write && index == TRAIN_LEN;
+      reg_hold_we        <= reg_write && index == HOLD;
+      reg_coef_clear     <= reg_write && index == COEF_CLEAR && wdata[0];
+      reg_avg_shift_we   <= reg_write && index == AVG_SHIFT;
+      reg_change_gain_we <= reg_write && index == CHANGE_GAIN;
+      trace_reg_we       <= access && write && trace_sel;
       if (reg_write) begin
-        reg_train_len <= wdata[4:0];
-        reg_hold      <= wdata[0];
-        reg_avg_shift <= wdata[2:0];
+        reg_train_len   <= wdata[4:0];
+        reg_hold        <= wdata[0];
+        reg_avg_shift   <= wdata[2:0];
+        reg_change_gain <= wdata[8:0];
       end
     end
   end
@@ -178,6 +202,19 @@ module regs_core (
         UPDATE_COUNT_A: result = status_update_count[0];
         UPDATE_COUNT_B: result = status_update_count[1];
         UPDATE_COUNT_C: result = status_update_count[2];
+        CHANGE_GAIN:    result = {23'd0, status_change_gain};
+        CHANGE_COUNT_A: result = status_change_count[0];
+        CHANGE_COUNT_B: result = status_change_count[1];
+        CHANGE_COUNT_C: result = status_change_count[2];
+        CHANGE_DIST_A:  result = status_change_dist[0];
+        CHANGE_DIST_B:  result = status_change_dist[1];
+        CHANGE_DIST_C:  result = status_change_dist[2];
+        CHANGE_NOISE_A: result = status_change_noise[0];
+        CHANGE_NOISE_B: result = status_change_noise[1];
+        CHANGE_NOISE_C: result = status_change_noise[2];
+        CHANGE_REF_A:   result = status_change_ref[0];
+        CHANGE_REF_B:   result = status_change_ref[1];
+        CHANGE_REF_C:   result = status_change_ref[2];
         default:        result = '0;
       endcase
     end

@@ -2,6 +2,7 @@
 module diabase_fdx_top #(
   parameter int          TRAIN_LEN_RESET   = 16,
   parameter int          START_HOLDOFF     = 0,
+  parameter int          CHANGE_GAIN_RESET = 288,         // 18.0
   parameter int          TRACE_RECORDS     = 3855,
   parameter int          PHY_RESET_CYCLES  = 1_250_000,   // 10 ms
   parameter int          PHY_WAKE_CYCLES   = 625_000,     // 5 ms
@@ -316,6 +317,9 @@ module diabase_fdx_top #(
   logic [4:0]       reg_train_len;
   logic [2:0]       reg_avg_shift, status_avg_shift, status_restart;
   logic [2:0][31:0] status_update_count;
+  logic             reg_change_gain_we;
+  logic [8:0]       reg_change_gain, status_change_gain;
+  logic [2:0][31:0] status_change_count, status_change_dist, status_change_noise, status_change_ref;
   logic [2:0]       fft_out_valid;
   logic [2:0][9:0]  fft_out_k;
   logic [2:0][17:0] fft_out_i, fft_out_q;
@@ -328,7 +332,9 @@ module diabase_fdx_top #(
     assign core_x_q[port] = smp_x_q[port];
   end
 
-  fdx_core #(.TRAIN_LEN_RESET(TRAIN_LEN_RESET), .START_HOLDOFF(START_HOLDOFF)) u_core (
+  fdx_core #(
+    .TRAIN_LEN_RESET(TRAIN_LEN_RESET), .START_HOLDOFF(START_HOLDOFF), .CHANGE_GAIN_RESET(CHANGE_GAIN_RESET)
+  ) u_core (
     .clk(clk_core), .rst_n(core_root_n), .por_n(por_core_n), .sample_phase,
     .smp_valid, .smp_index, .smp_symbol, .smp_train, .smp_m, .smp_port_valid,
     .smp_y_i(core_y_i), .smp_y_q(core_y_q), .smp_x_i(core_x_i), .smp_x_q(core_x_q),
@@ -336,10 +342,11 @@ module diabase_fdx_top #(
     .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank,
     .host_rd_addr, .host_rd_data, .host_rd_ack,
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
-    .reg_avg_shift_we, .reg_avg_shift,
+    .reg_avg_shift_we, .reg_avg_shift, .reg_change_gain_we, .reg_change_gain,
     .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
     .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
     .status_avg_shift, .status_restart, .status_update_count,
+    .status_change_gain, .status_change_count, .status_change_dist, .status_change_noise, .status_change_ref,
     .fft_out_valid, .fft_out_k, .fft_out_i, .fft_out_q, .fft_out_tag
   );
 
@@ -460,11 +467,12 @@ module diabase_fdx_top #(
     .overflow_clear, .queue_overflow_clear,
     .clk_core, .rst_core_n(rst_regs_core_n),
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
-    .reg_avg_shift_we, .reg_avg_shift,
+    .reg_avg_shift_we, .reg_avg_shift, .reg_change_gain_we, .reg_change_gain,
     .host_rd_en, .host_rd_port, .host_rd_resp, .host_rd_bank, .host_rd_addr, .host_rd_data, .host_rd_ack,
     .status_train_state, .status_shadow_state, .status_active_bank, .status_coef_valid,
     .status_set_version, .status_train_len, .status_hold, .status_denoiser_busy,
     .status_avg_shift, .status_restart, .status_update_count,
+    .status_change_gain, .status_change_count, .status_change_dist, .status_change_noise, .status_change_ref,
     .smp_port_valid, .bridge_error, .smp_symbol,
     .trace_reg_we, .trace_reg_addr, .trace_reg_wdata, .trace_reg_rdata, .trace_armed,
     .fifo_overflow_clear,

@@ -23,6 +23,7 @@ module canceller_avg_tb;
   logic [35:0]        coef_wr_data = '0;
   logic [2:0]         avg_shift = '0;
   logic               store_busy;
+  logic [31:0]        dist_sum, ref_sum;
   logic               host_rd_en = 1'b0;
   logic [1:0]         host_rd_resp = '0;
   logic               host_rd_bank = 1'b0;
@@ -39,6 +40,7 @@ module canceller_avg_tb;
     .bin_valid, .bin_k, .bin_i, .bin_q, .bin_tag, .smp_symbol, .tone_i, .tone_q,
     .active_bank, .coef_valid, .set_version, .hold,
     .coef_wr_en, .coef_wr_resp, .coef_wr_addr, .coef_wr_data, .coef_wr_bank, .avg_shift, .store_busy,
+    .sum_clear (1'b0), .dist_sum, .ref_sum,
     .host_rd_en, .host_rd_resp, .host_rd_bank, .host_rd_addr, .host_rd_data, .host_rd_ack,
     .tx_valid, .tx_first, .tx_symbol, .tx_z_i, .tx_z_q, .tx_hdr_valid, .tx_hdr
   );

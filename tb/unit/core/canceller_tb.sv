@@ -41,6 +41,7 @@ module canceller_tb;
       .active_bank, .coef_valid, .set_version, .hold,
       .coef_wr_en, .coef_wr_resp, .coef_wr_addr, .coef_wr_data, .coef_wr_bank,
       .avg_shift (3'd0), .store_busy (store_busy[p]),
+      .sum_clear (1'b0), .dist_sum (), .ref_sum (),
       .host_rd_en (host_rd_en[p]), .host_rd_resp, .host_rd_bank, .host_rd_addr,
       .host_rd_data (host_rd_data[p]), .host_rd_ack (host_rd_ack[p]),
       .tx_valid (tx_valid[p]), .tx_first (tx_first[p]), .tx_symbol (tx_symbol[p]),

@@ -42,6 +42,13 @@ module coef_ctrl_tb;
   logic [2:0][31:0] update_count;
   logic [2:0]  train_state;
   logic [1:0]  shadow_state;
+  logic [2:0][31:0] dist_sum = '0, ref_sum = '0, noise_sum = '0;
+  logic        noise_done = 1'b0;
+  logic        reg_change_gain_we = 1'b0;
+  logic [8:0]  reg_change_gain = '0;
+  logic [8:0]  change_gain;
+  logic [2:0]  change;
+  logic [2:0][31:0] change_count, change_dist, change_noise, change_ref;
 
   coef_ctrl #(.TRAIN_LEN_RESET(16)) dut (.*);
 

@@ -49,6 +49,10 @@ module fdx_core_tb;
   logic [4:0]       status_train_len;
   logic [2:0]       status_avg_shift, status_restart;
   logic [2:0][31:0] status_update_count;
+  logic             reg_change_gain_we = 1'b0;
+  logic [8:0]       reg_change_gain = '0;
+  logic [8:0]       status_change_gain;
+  logic [2:0][31:0] status_change_count, status_change_dist, status_change_noise, status_change_ref;
 
   fdx_core #(.TRAIN_LEN_RESET(4)) dut (.*);
 

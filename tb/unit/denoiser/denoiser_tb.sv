@@ -19,6 +19,8 @@ module denoiser_tb;
   logic [1:0]  coef_wr_port, coef_wr_resp;
   logic [9:0]  coef_wr_addr;
   logic [35:0] coef_wr_data;
+  logic [2:0][31:0] noise_sum;
+  logic        noise_done;
 
   always #10 clk = ~clk;
 

@@ -56,6 +56,9 @@ module tb_host_regs;
   logic [4:0]  status_train_len;
   logic [2:0]  status_avg_shift, status_restart;
   logic [2:0][31:0] status_update_count;
+  logic        reg_change_gain_we;
+  logic [8:0]  reg_change_gain, status_change_gain;
+  logic [2:0][31:0] status_change_count, status_change_dist, status_change_noise, status_change_ref;
   logic [2:0]  smp_port_valid = '0, bridge_error = '0;
   logic [15:0] smp_symbol = '0;
   logic        trace_reg_we;
@@ -84,13 +87,16 @@ module tb_host_regs;
     .bin_valid(1'b0), .bin_k(10'd0), .bin_tag(16'd0), .gap(1'b0),
     .acc_enable(), .acc_first(), .acc_m(), .acc_shift(), .acc_done(1'b0),
     .denoiser_start(), .denoiser_reads_done(1'b0), .denoiser_set_done(1'b0), .coef_store_busy(1'b0),
+    .dist_sum('0), .ref_sum('0), .noise_sum('0), .noise_done(1'b0),
     .active_bank(status_active_bank), .set_version(status_set_version), .coef_valid(status_coef_valid),
     .coef_wr_bank(), .port_shift(),
     .reg_train_len_we, .reg_train_len, .reg_hold_we, .reg_hold, .reg_coef_clear,
-    .reg_avg_shift_we, .reg_avg_shift,
+    .reg_avg_shift_we, .reg_avg_shift, .reg_change_gain_we, .reg_change_gain,
     .train_len(status_train_len), .hold(status_hold), .avg_shift(status_avg_shift),
     .restart(ctrl_restart), .update_count(ctrl_update_count), .train_state(status_train_state),
-    .shadow_state(status_shadow_state)
+    .shadow_state(status_shadow_state), .change_gain(status_change_gain), .change(),
+    .change_count(status_change_count), .change_dist(status_change_dist), .change_noise(status_change_noise),
+    .change_ref(status_change_ref)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -512,9 +518,9 @@ module tb_host_regs;
       expect_status("avg", 1'b1, 32'h220 + 4 * p, BAD_ADDRESS, 4);
       read_ok("avg", 32'h220 + 4 * p, count_pattern[p]);
     end
-    expect_status("avg", 1'b0, 32'h22C, BAD_ADDRESS, 4);
-    expect_status("avg", 1'b1, 32'h22C, BAD_ADDRESS, 4);
-    expect_status("avg", 1'b0, 32'h230, BAD_ADDRESS, 4);
+    expect_status("avg", 1'b0, 32'h260, BAD_ADDRESS, 4);
+    expect_status("avg", 1'b1, 32'h230, BAD_ADDRESS, 4);
+    expect_status("avg", 1'b1, 32'h260, BAD_ADDRESS, 4);
     expect_status("avg", 1'b0, 32'h2F8, BAD_ADDRESS, 4);
     read_ok("avg", 32'h21C, 32'd7);
     status_pattern = 1'b0;
@@ -821,7 +827,7 @@ module tb_host_regs;
   // never reaches this bus, so host_regs answers it BAD_ADDRESS.
   logic [31:0] bad_reads [] = '{
     32'h0000_0000, 32'h0000_0004, 32'h0000_0008, 32'h0000_0114, 32'h0000_0120, 32'h0000_01FC,
-    32'h0000_022C, 32'h0000_02FC, 32'h0000_0310, 32'h0000_03FC, 32'h0000_0400, 32'h0000_0404,
+    32'h0000_0260, 32'h0000_02FC, 32'h0000_0310, 32'h0000_03FC, 32'h0000_0400, 32'h0000_0404,
     32'h0000_0408, 32'h0000_040C,
     32'h0000_0520, 32'h0000_05FC, 32'h0000_0600, 32'h0000_1100, 32'h0000_0102, 32'h0000_0201,
     32'h0003_0000, 32'h0010_0000 + (32'd3 << 16), 32'h0010_0000 + (32'd3 << 14),
