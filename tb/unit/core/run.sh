@@ -115,6 +115,28 @@ builds+=($!)
 build fdx_core_real fdx_core_tb rtl/common/mem_dp.sv rtl/common/mem_rom.sv $units rtl/core/fdx_core.sv \
   $real tb/unit/core/fdx_core_tb.sv &
 builds+=($!)
+
+# Channel-change tests, and coef_ctrl with READY set straight from set_stored,
+# a clock before the registered decision, which the gap swap case must catch.
+change=build/core/change
+mkdir -p $change
+build_change() {
+  local name=$1 top=$2; shift 2
+  verilator --binary --timing -j 0 -Wno-fatal -Wno-WIDTH --top-module $top -o $top \
+    --Mdir $change/obj_$name "$@" > $change/build_$name.log 2>&1 || { cat $change/build_$name.log; exit 1; }
+}
+
+[ "$(grep -cF 'if (set_decided && writing)' rtl/core/coef_ctrl.sv)" = 1 ] \
+  || { echo "FAIL the READY condition of coef_ctrl.sv is not there once, so the early READY copy cannot be made"; exit 1; }
+sed 's/if (set_decided && writing)/if (set_stored \&\& writing)/' rtl/core/coef_ctrl.sv > $change/coef_ctrl_early_ready.sv
+
+build_change canceller canceller_change_tb $averaging tb/unit/core/canceller_change_tb.sv &
+builds+=($!)
+build_change coef_ctrl coef_ctrl_change_tb rtl/core/coef_ctrl.sv tb/unit/core/coef_ctrl_change_tb.sv &
+builds+=($!)
+build_change early_ready coef_ctrl_change_tb $change/coef_ctrl_early_ready.sv tb/unit/core/coef_ctrl_change_tb.sv &
+builds+=($!)
+
 for job in "${builds[@]}"; do
   wait $job || { echo "FAIL a Verilator build"; kill $fourstate_job 2>/dev/null; exit 1; }
 done
@@ -144,6 +166,20 @@ run canceller_avg $out/obj_canceller_avg_tb/canceller_avg_tb
 for group in passthrough average timing collision; do
   must_fail canceller_avg-$group "ERROR \[$group\]" $out/obj_canceller_avg_tb/canceller_avg_tb +break=$group
 done
+
+# Channel-change sums of the canceller and the decision of coef_ctrl.
+run canceller_change $change/obj_canceller/canceller_change_tb
+for group in sums busy zero clear reset; do
+  must_fail canceller_change-$group "ERROR \[$group\]" $change/obj_canceller/canceller_change_tb +break=$group
+done
+must_fail canceller_change-late "ERROR \[busy\]" $change/obj_canceller/canceller_change_tb +late=1
+
+run coef_ctrl_change $change/obj_coef_ctrl/coef_ctrl_change_tb
+for group in decision sequence gapswap clear saturation held resetcut; do
+  must_fail coef_ctrl_change-$group "^\[$group\]" $change/obj_coef_ctrl/coef_ctrl_change_tb +break=$group
+done
+must_fail coef_ctrl_change-rule "^\[decision\]" $change/obj_coef_ctrl/coef_ctrl_change_tb +break=rule
+must_fail coef_ctrl_change-early-ready "^\[gapswap\]" $change/obj_early_ready/coef_ctrl_change_tb +only=gapswap
 
 # The core with the stand-in FFT and denoiser, with the real ones, and with
 # the real ones and a core reset in symbol 28.
