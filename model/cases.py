@@ -4,7 +4,7 @@ from pathlib import Path
 import numpy as np
 import yaml
 
-from model import channel, host_data, lanes
+from model import channel, fixed, host_data, lanes
 from model.fixed import PREFIX, SYMBOL
 from model.subsystem import Subsystem
 
@@ -28,6 +28,9 @@ def load(name):
     config.setdefault("avg_shift_writes", [])
     config.setdefault("restarts", [])
     config.setdefault("coef_clears", [])
+    config.setdefault("change_gain", fixed.CHANGE_GAIN_DEFAULT)
+    config.setdefault("change_gain_writes", [])
+    config.setdefault("channel_steps", [])
     config["name"] = name
     return config
 
@@ -61,6 +64,21 @@ def avg_shift_per_symbol(config, count):
         for s in range(write["symbol"], count):
             shifts[s] = write["value"]
     return shifts
+
+
+def change_gain_per_symbol(config, count):
+    """CHANGE_GAIN in force after the tag of each symbol, by the rule of AVG_SHIFT."""
+    gains = [config["change_gain"]] * count
+    for write in sorted(config["change_gain_writes"], key=lambda item: item["symbol"]):
+        for s in range(write["symbol"], count):
+            gains[s] = write["value"]
+    return gains
+
+
+def board_steps(config):
+    """Channel steps on the board's symbols, which start one pre-roll symbol ahead
+    of symbol 0."""
+    return [dict(step, symbol=step["symbol"] + 1) for step in config["channel_steps"]]
 
 
 def running_masks(config, count):
@@ -139,9 +157,10 @@ def run_case(config):
     schedule = training_schedule(config, sent)
     running = running_masks(config, sent)
     board = [(0, 0)] + schedule + [(0, 0)]
-    stream = channel.make_stream(config["seed"], config["channel_set"], board)
+    stream = channel.make_stream(config["seed"], config["channel_set"], board, steps=board_steps(config))
 
-    model = Subsystem(train_len_per_symbol(config, sent), avg_shift_per_symbol(config, sent))
+    model = Subsystem(train_len_per_symbol(config, sent), avg_shift_per_symbol(config, sent),
+                      change_gain_per_symbol(config, sent))
     held = {item["version"]: item["until_symbol"] for item in config["held"]}
     restarts = [item["symbol"] for item in config["restarts"]]
     clears = [item["symbol"] for item in config["coef_clears"]]
@@ -177,6 +196,22 @@ def write_counts(path, result, count):
                    + "\n")
 
 
+def write_changes(path, result, count):
+    """Change decisions and sums of each set, then the change counts and held sums
+    during the last checked symbol, - where unknown."""
+    def field(value):
+        return "-" if value is None else str(int(value))
+
+    with open(path, "w") as text:
+        for entry in result["sets"]:
+            values = entry["change"] + entry["dist"] + entry["noise"] + entry["ref"]
+            text.write(f"{entry['version']} " + " ".join(field(value) for value in values) + "\n")
+        state = result["states"][count - 1]
+        sums = state["sums"]
+        values = state["change_counts"] + (sums["dist"] + sums["noise"] + sums["ref"] if sums else (None,) * 9)
+        text.write(f"change {count - 1} " + " ".join(field(value) for value in values) + "\n")
+
+
 def write_case(config, out):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
@@ -205,6 +240,7 @@ def write_case(config, out):
                        f"{entry['earliest']} {entry['latest']}\n")
 
     write_counts(out / "counts.txt", result, count)
+    write_changes(out / "changes.txt", result, count)
 
     if "host" in config:
         host_data.write_coefficients(out / "coefficients.txt", result["sets"])
@@ -237,6 +273,10 @@ def write_case(config, out):
         lines.append(("avg_shift", config["avg_shift"]))
     for write in config["avg_shift_writes"]:
         lines.append(("avg_shift_write", f"{write['symbol']} {write['value']}"))
+    if config["change_gain"] != fixed.CHANGE_GAIN_DEFAULT:
+        lines.append(("change_gain", config["change_gain"]))
+    for write in config["change_gain_writes"]:
+        lines.append(("change_gain_write", f"{write['symbol']} {write['value']}"))
     for item in config["restarts"]:
         lines.append(("restart", item["symbol"]))
     for item in config["coef_clears"]:

@@ -58,6 +58,55 @@ def channel_set(seed):
     return taps
 
 
+def step_responses(taps, step):
+    """The nine responses after one channel step. A step either takes all nine
+    responses of another channel set, or changes response (port, source) alone,
+    to that of another set or by scale_db and phase_deg."""
+    taps = taps.copy()
+    if "port" not in step:
+        if set(step) != {"symbol", "channel_set"}:
+            raise ValueError(f"channel step {step} must give channel_set alone or port and source")
+        return channel_set(step["channel_set"])
+    p, q = step["port"], step.get("source")
+    if p not in range(3) or q not in range(3):
+        raise ValueError(f"channel step {step}: port and source are 0 to 2")
+    if "channel_set" in step:
+        if set(step) != {"symbol", "port", "source", "channel_set"}:
+            raise ValueError(f"channel step {step} mixes a channel set with a scale")
+        taps[p, q] = channel_set(step["channel_set"])[p, q]
+    else:
+        if not set(step) <= {"symbol", "port", "source", "scale_db", "phase_deg"}:
+            raise ValueError(f"channel step {step} has an unknown key")
+        gain = 10 ** (step.get("scale_db", 0.0) / 20) * np.exp(1j * np.pi * step.get("phase_deg", 0.0) / 180)
+        taps[p, q] = taps[p, q] * gain
+    return taps
+
+
+def channel_responses(channel_seed, steps, count):
+    """The responses in force from each step on, as (first_symbol, taps), the
+    first of them from symbol 0."""
+    responses = [(0, channel_set(channel_seed))]
+    for step in sorted(steps, key=lambda item: item["symbol"]):
+        if not 0 <= step["symbol"] < count:
+            raise ValueError(f"channel step at symbol {step['symbol']} outside the stream")
+        responses.append((step["symbol"], step_responses(responses[-1][1], step)))
+    return responses
+
+
+def pass_through(sent, pieces, total):
+    """One response over the stream. Each piece (first_sample, taps) acts on the
+    samples sent from first_sample until the next piece, so a symbol's tail
+    stays with the response it was sent through."""
+    if len(pieces) == 1:
+        return np.convolve(sent, pieces[0][1][:WINDOW_LEN])[:total]
+    out = np.zeros(total, dtype=complex)
+    for index, (first, taps) in enumerate(pieces):
+        stop = pieces[index + 1][0] if index + 1 < len(pieces) else total
+        part = np.convolve(sent[first:stop], taps[:WINDOW_LEN])[:total - first]
+        out[first:first + len(part)] += part
+    return out
+
+
 # BOARD SIGNALS
 
 def qam64(rng, count=POINTS):
@@ -85,16 +134,23 @@ def time_symbol(tones_re, tones_im):
 
 # RECEIVED STREAM
 
-def make_stream(seed, channel_seed, schedule, far_end_db=FAR_END_DB, noise_db=NOISE_DB):
+def make_stream(seed, channel_seed, schedule, far_end_db=FAR_END_DB, noise_db=NOISE_DB, steps=()):
     """Board and channel for a list of symbols (train, m).
 
     Returns a dict with the transmitted tones X (symbols, 2, 3, 1024), the received
     16-bit samples y (symbols, 3, 1152) as complex, and the float parts of y:
     interference (echo and crosstalk) and other (far end and noise). A level of
-    None leaves that part out."""
+    None leaves that part out.
+
+    steps change the channel from the first sample of a symbol's prefix on
+    (step_responses). Samples sent before that sample keep the old response, so
+    the prefix of the symbol still holds the old tail of the symbol before it,
+    and its 1,024 kept samples see the new response alone. Steps draw nothing
+    from the board's random numbers, so the rest of the stream is unchanged."""
     rng = np.random.default_rng([0xB0A2, int(seed)])
-    taps = channel_set(channel_seed)
     count = len(schedule)
+    responses = channel_responses(channel_seed, steps, count)
+    taps = responses[0][1]
 
     tones = np.zeros((count, 2, 3, POINTS), dtype=np.int64)
     sent = np.zeros((3, count * SYMBOL), dtype=complex)
@@ -109,7 +165,14 @@ def make_stream(seed, channel_seed, schedule, far_end_db=FAR_END_DB, noise_db=NO
     interference = np.zeros((3, total), dtype=complex)
     for p in range(3):
         for q in range(3):
-            interference[p] += np.convolve(sent[q], taps[p, q][:WINDOW_LEN])[:total]
+            pieces = [(0, taps[p, q])]
+            for first, later in responses[1:]:
+                if np.array_equal(later[p, q], pieces[-1][1]):
+                    continue
+                if pieces[-1][0] == first * SYMBOL:
+                    pieces.pop()
+                pieces.append((first * SYMBOL, later[p, q]))
+            interference[p] += pass_through(sent[q], pieces, total)
 
     tx_power = (2 ** 13) ** 2
     far_amplitude = 0.0 if far_end_db is None else np.sqrt(tx_power * 10 ** (far_end_db / 10))
@@ -128,6 +191,7 @@ def make_stream(seed, channel_seed, schedule, far_end_db=FAR_END_DB, noise_db=NO
     shape = (3, count, SYMBOL)
     return {
         "taps": taps,
+        "responses": responses,
         "tones": tones,
         "y": y.reshape(shape).transpose(1, 0, 2),
         "interference": interference.reshape(shape).transpose(1, 0, 2),

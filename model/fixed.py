@@ -153,20 +153,32 @@ def correlate(Y, X0, m, M, acc=None):
     return sat18(new_re), sat18(new_im)
 
 
-def denoise_time(acc_re, acc_im):
-    """IFFT pass and window of one or more responses: the kept time taps."""
-    h_re, h_im = fft_r22(acc_re, acc_im, SCALE_IFFT, inverse=True)
-    h_re = h_re.copy()
-    h_im = h_im.copy()
+def denoise_inverse(acc_re, acc_im):
+    """IFFT pass of one or more responses, before the window."""
+    return fft_r22(acc_re, acc_im, SCALE_IFFT, inverse=True)
+
+
+def window(h_re, h_im):
+    h_re = np.array(h_re, dtype=np.int64)
+    h_im = np.array(h_im, dtype=np.int64)
     h_re[..., WINDOW_LEN:] = 0
     h_im[..., WINDOW_LEN:] = 0
     return h_re, h_im
 
 
+def denoise_time(acc_re, acc_im):
+    """IFFT pass and window of one or more responses: the kept time taps."""
+    return window(*denoise_inverse(acc_re, acc_im))
+
+
+def denoise_forward(h_re, h_im):
+    """Window and forward pass of IFFT frames: the new coefficients."""
+    return fft_r22(*window(h_re, h_im), SCALE_FFT)
+
+
 def denoise(acc):
     acc_re, acc_im = acc
-    h_re, h_im = denoise_time(acc_re, acc_im)
-    return fft_r22(h_re, h_im, SCALE_FFT)
+    return denoise_forward(*denoise_inverse(acc_re, acc_im))
 
 
 def cancel(Y, C, X, present):
@@ -201,6 +213,61 @@ def average(active, new, shift):
     if np.any(result < np.minimum(active, new)) or np.any(result > np.maximum(active, new)):
         raise AssertionError("averaged coefficient outside [A, N]")
     return result
+
+
+# CHANNEL-CHANGE SUMS
+
+SUM_BITS = 32
+GAIN_BITS = 9
+GAIN_FRACTION = 4
+CHANGE_GAIN_DEFAULT = 288    # 18.0
+
+
+def noise_sum(h_re, h_im):
+    """E_p: |re| + |im| over taps WINDOW_LEN..1023 of IFFT frames as the engine
+    delivers them, before the window. Every leading axis is summed, so a port's
+    three frames (3, 1024) give its sum."""
+    h_re = np.asarray(h_re, dtype=np.int64)
+    h_im = np.asarray(h_im, dtype=np.int64)
+    check_width(h_re, 18, "IFFT output")
+    check_width(h_im, 18, "IFFT output")
+    total = int(np.abs(h_re[..., WINDOW_LEN:]).sum() + np.abs(h_im[..., WINDOW_LEN:]).sum())
+    if total >= 1 << SUM_BITS:
+        raise AssertionError("noise sum exceeds 32 bits")
+    return total
+
+
+def distance_sums(active, new, shift):
+    """(D_p, R_p) of one port: |N - A| and |A| summed over re and im of its words.
+    active and new are (re, im) pairs of any equal shape (three responses of
+    1,024 tones in the design). With shift 0 the active bank is not read and
+    both sums stay 0, so active may be None."""
+    if not 0 <= shift <= 7:
+        raise ValueError("averaging shift must be 0 to 7")
+    if shift == 0:
+        return 0, 0
+    distance = reference = 0
+    for part in (0, 1):
+        a = np.asarray(active[part], dtype=np.int64)
+        n = np.asarray(new[part], dtype=np.int64)
+        check_width(a, 18, "active coefficient")
+        check_width(n, 18, "new coefficient")
+        distance += int(np.abs(n - a).sum())
+        reference += int(np.abs(a).sum())
+    if distance >= 1 << SUM_BITS or reference >= 1 << SUM_BITS:
+        raise AssertionError("distance or reference sum exceeds 32 bits")
+    return distance, reference
+
+
+def change_decision(distance, noise, gain, shift):
+    """change_p = s_p >= 2 and G != 0 and 16 D_p > G E_p. gain is the 9-bit
+    CHANGE_GAIN value (four fraction bits), so the 41-bit product G E_p is
+    compared with D_p shifted by the fraction bits."""
+    if not 0 <= gain < 1 << GAIN_BITS:
+        raise ValueError("CHANGE_GAIN must be 0 to 511")
+    if not (0 <= distance < 1 << SUM_BITS and 0 <= noise < 1 << SUM_BITS):
+        raise ValueError("sums are 32-bit unsigned")
+    return shift >= 2 and gain != 0 and (distance << GAIN_FRACTION) > gain * noise
 
 
 # TRAINING PILOT

@@ -7,7 +7,7 @@ import numpy as np
 
 from model import channel, fixed
 from model.fixed import POINTS, PREFIX, WINDOW_LEN
-from model.subsystem import SYMBOL_US, Subsystem, average_set, control, track_counts
+from model.subsystem import SYMBOL_US, Subsystem, average_set, control, store_set, track_counts
 
 TRAIN_LEN = 16
 MEASURED = 8
@@ -75,13 +75,21 @@ def suppression(channel_seed, seed, far_end_db=channel.FAR_END_DB, noise_db=chan
 
 # AVERAGING
 
+def estimate_job(channel_seed, seed, train_len=TRAIN_LEN, far_end_db=channel.FAR_END_DB, steps=()):
+    return (channel_seed, seed, train_len, far_end_db, tuple(steps))
+
+
 def new_estimate(job):
-    """Denoiser output of one M = 16 run on a channel set."""
-    channel_seed, seed = job
-    schedule = [(1, m) for m in range(TRAIN_LEN)]
-    stream = channel.make_stream(seed, channel_seed, schedule)
-    result = Subsystem(TRAIN_LEN).run(schedule, stream["y"], stream["tones"], [0b111] * TRAIN_LEN)
-    return result["sets"][0]["new"]
+    """Denoiser output of one run on a channel set, with steps at symbol 0 for a
+    changed channel: the new set and the noise sums E_p. A pair
+    (channel_seed, seed) stands for an M = 16 run on the set as it is."""
+    channel_seed, seed, train_len, far_end_db, steps = job if len(job) == 5 else estimate_job(*job)
+    schedule = [(1, m) for m in range(train_len)]
+    stream = channel.make_stream(seed, channel_seed, schedule, far_end_db, steps=steps)
+    result = Subsystem(train_len).run(schedule, stream["y"], stream["tones"], [0b111] * train_len)
+    entry = result["sets"][0]
+    # Stored as 32 bits to halve the memory of the thousands of runs kept
+    return (entry["new"][0].astype(np.int32), entry["new"][1].astype(np.int32)), entry["noise"]
 
 
 def update_shifts(updates, avg_shift):
@@ -104,9 +112,9 @@ def stored_sets(news, avg_shift):
         yield active
 
 
-def data_symbols(channel_seed, seed):
+def data_symbols(channel_seed, seed, steps=()):
     """Data symbols on which a set is measured, with the float parts of their bins."""
-    stream = channel.make_stream(seed, channel_seed, [(0, 0)] * MEASURED)
+    stream = channel.make_stream(seed, channel_seed, [(0, 0)] * MEASURED, steps=steps)
     y = stream["y"]
     bins = fixed.fft_rx(np.real(y).astype(np.int64)[..., PREFIX:], np.imag(y).astype(np.int64)[..., PREFIX:])
     interference = channel.float_bins(stream["interference"])
@@ -130,7 +138,8 @@ def set_suppression(data, coef):
 def averaging_curves(job):
     """Suppression per update and port for every shift, on one channel set that
     changes to another after SETTLE_UPDATES updates."""
-    news, before_data, after_data = job
+    estimates, before_data, after_data = job
+    news = [new for new, _ in estimates]
     curves = {}
     for avg_shift in AVG_SHIFTS:
         rows = []
@@ -154,6 +163,8 @@ def averaging_report(sets, seed, jobs):
         news = pool.map(new_estimate, [job for plan in plans for job in plan["estimates"]], chunksize=8)
         work = [(news[index * updates:(index + 1) * updates],) + plan["data"] for index, plan in enumerate(plans)]
         curves = pool.map(averaging_curves, work)
+    for index, plan in enumerate(plans):
+        plan["news"] = news[index * updates:(index + 1) * updates]
 
     print("| Update | " + " | ".join(f"S = {s}, worst port (dB)" for s in AVG_SHIFTS) + " |")
     print("|---|" + "---|" * len(AVG_SHIFTS))
@@ -200,7 +211,231 @@ def averaging_report(sets, seed, jobs):
         factor = 2.0 ** -s / (2 - 2.0 ** -s)
         print(f"| {s} | {factor:.4f} | {db(1 / factor):.1f} | {2 ** s} | {2 ** s * UPDATE_MS:.1f} |")
     print()
-    return curves
+    return plans
+
+
+# CHANNEL-CHANGE RESTART
+
+CHANGE_SHIFTS = (2, 4, 6)
+STATIC_LENS = (4, 8, 16)
+STRONG_FAR_END_DB = channel.FAR_END_DB + 6
+REDRAW_UPDATES = 16          # updates followed after one response is redrawn
+SWEEP_UPDATES = 128          # updates followed after a step of one echo
+ECHO_STEPS_DB = (-0.01, -0.02, -0.03, -0.05, -0.07, -0.1, -0.2, -0.5, -1.0, -3.0)
+RESTART_UPDATES = 2          # a detected change must be back at 40 dB this soon after its run
+
+
+def tracked_sets(estimates, avg_shift, gain, train_len=TRAIN_LEN):
+    """The sets stored from a list of (new, noise), one run every 32 symbols from
+    power-on, with the restart flags, counts and change decisions of the
+    subsystem, each with its shifts."""
+    updates = len(estimates)
+    total = updates * UPDATE_SYMBOLS
+    schedule = [(1, s % UPDATE_SYMBOLS) if s % UPDATE_SYMBOLS < train_len else (0, 0) for s in range(total)]
+    running = [0b111] * total
+    records = control(schedule, running, train_len)["records"]
+    if len(records) != updates:
+        raise RuntimeError(f"expected {updates} runs, the model made {len(records)}")
+    stored = []
+
+    def decide(record):
+        new, noise = estimates[len(stored)]
+        new = (new[0].astype(np.int64), new[1].astype(np.int64))
+        active = stored[-1]["coef"] if stored else None
+        stored.append(store_set(active, new, noise, record["shifts"], record["change_gain"]))
+        stored[-1]["shifts"] = record["shifts"]
+        return stored[-1]
+
+    track_counts(records, running, [], [], [avg_shift] * total, [gain] * total, decide)
+    return stored
+
+
+def static_ratios(job):
+    """Change decisions and D_p / E_p of every set with s_p >= 2, per shift."""
+    estimates, train_len = job
+    found = {}
+    for avg_shift in CHANGE_SHIFTS:
+        entries = tracked_sets(estimates, avg_shift, fixed.CHANGE_GAIN_DEFAULT, train_len)
+        found[avg_shift] = {
+            "restarts": sum(sum(entry["change"]) for entry in entries),
+            "ratios": [entry["dist"][p] / entry["noise"][p] for entry in entries for p in range(3)
+                       if entry["shifts"][p] >= 2]}
+    return found
+
+
+def step_curves(job):
+    """After a step at update SETTLE_UPDATES: the changes of every set and the
+    suppression of every port after the step, per shift and gain."""
+    estimates, data, gains = job
+    found = {}
+    for avg_shift in CHANGE_SHIFTS:
+        for gain in gains:
+            entries = tracked_sets(estimates, avg_shift, gain)
+            found[avg_shift, gain] = {
+                "changes": [entry["change"] for entry in entries],
+                "suppression": np.array([set_suppression(data, entry["coef"])
+                                         for entry in entries[SETTLE_UPDATES:]])}
+    return found
+
+
+def step_outcome(curve, ports):
+    """Run that detects the step and updates to 40 dB, both counted from the step,
+    None where it does not happen, and whether a port outside ports restarted."""
+    changes = curve["changes"][SETTLE_UPDATES:]
+    detected = next((k + 1 for k, change in enumerate(changes) if any(change[p] for p in ports)), None)
+    worst = curve["suppression"].min(axis=1)
+    met = np.flatnonzero(worst >= TARGET_DB)
+    stray = any(change[p] for change in curve["changes"] for p in range(3) if p not in ports)
+    return detected, int(met[0]) + 1 if met.size else None, stray
+
+
+def change_report(sets, seed, jobs, plans):
+    """Restarts on static channels, the margin of CHANGE_GAIN, and the detection
+    and recovery after redraws and echo steps."""
+    gain = fixed.CHANGE_GAIN_DEFAULT
+    failures = []
+
+    # Static channels at every M and with a stronger far end. The M = 16 runs at the
+    # nominal far end are the first SETTLE_UPDATES runs of the averaging table.
+    static = []
+    for channel_seed, plan in zip(range(1, sets + 1), plans):
+        base = 100000 * (seed + channel_seed)
+        for index, (train_len, far_end_db) in enumerate((m, far) for m in STATIC_LENS
+                                                        for far in (channel.FAR_END_DB, STRONG_FAR_END_DB)):
+            runs = None
+            if train_len != TRAIN_LEN or far_end_db != channel.FAR_END_DB:
+                runs = [estimate_job(channel_seed, base + 1000 * (index + 1) + k, train_len, far_end_db)
+                        for k in range(SETTLE_UPDATES)]
+            static.append({"channel": channel_seed, "train_len": train_len, "far_end_db": far_end_db,
+                           "jobs": runs, "plan": plan})
+
+    # Redraws of one echo and one crosstalk response (set c takes them from set c + N),
+    # and steps of one echo
+    redraws, sweeps = [], []
+    for channel_seed, plan in zip(range(1, sets + 1), plans):
+        base = 100000 * (seed + channel_seed)
+        p = (channel_seed - 1) % 3
+        after = channel_seed + sets
+        redraws.append({"channel": channel_seed, "kind": "all nine", "ports": (0, 1, 2), "jobs": None,
+                        "plan": plan, "data": plan["data"][1]})
+        for kind, source in (("echo", p), ("crosstalk", (p + 1) % 3)):
+            steps = [{"symbol": 0, "port": p, "source": source, "channel_set": after}]
+            redraws.append({"channel": channel_seed, "kind": f"{kind} {'ABC'[p]}{'ABC'[source]}", "ports": (p,),
+                            "plan": plan, "data": data_symbols(channel_seed, base + 90002 + source, steps),
+                            "jobs": [estimate_job(channel_seed, base + 30000 + 1000 * source + k, steps=steps)
+                                     for k in range(REDRAW_UPDATES)]})
+        for step_db in ECHO_STEPS_DB:
+            steps = [{"symbol": 0, "port": p, "source": p, "scale_db": step_db}]
+            # Every size uses the same seeds, so the sweep differs only in the step
+            sweeps.append({"channel": channel_seed, "step_db": step_db, "ports": (p,), "plan": plan,
+                           "data": data_symbols(channel_seed, base + 90010, steps),
+                           "jobs": [estimate_job(channel_seed, base + 40000 + k, steps=steps)
+                                    for k in range(SWEEP_UPDATES)]})
+
+    groups = [item for item in static + redraws + sweeps if item["jobs"]]
+    with multiprocessing.Pool(jobs) as pool:
+        flat = pool.map(new_estimate, [job for item in groups for job in item["jobs"]], chunksize=8)
+        start = 0
+        for item in groups:
+            item["estimates"] = flat[start:start + len(item["jobs"])]
+            start += len(item["jobs"])
+        for item in static:
+            if not item["jobs"]:
+                item["estimates"] = item["plan"]["news"][:SETTLE_UPDATES]
+        for item in redraws:
+            if not item["jobs"]:
+                item["estimates"] = item["plan"]["news"][SETTLE_UPDATES:SETTLE_UPDATES + REDRAW_UPDATES]
+        found = pool.map(static_ratios, [(item["estimates"], item["train_len"]) for item in static])
+        work = [(item["plan"]["news"][:SETTLE_UPDATES] + item["estimates"], item["data"], (gain,))
+                for item in redraws]
+        work += [(item["plan"]["news"][:SETTLE_UPDATES] + item["estimates"], item["data"], (gain, 0))
+                 for item in sweeps]
+        curves = pool.map(step_curves, work)
+    redraw_curves, sweep_curves = curves[:len(redraws)], curves[len(redraws):]
+
+    print(f"| M | Far end (dB) | S | Restarts | Largest D/E | Margin to G = {gain / 16:.1f} (dB) | Mean D/E |")
+    print("|---|---|---|---|---|---|---|")
+    largest = {}
+    for train_len in STATIC_LENS:
+        for far_end_db in (channel.FAR_END_DB, STRONG_FAR_END_DB):
+            rows = [result for item, result in zip(static, found)
+                    if item["train_len"] == train_len and item["far_end_db"] == far_end_db]
+            for avg_shift in CHANGE_SHIFTS:
+                restarts = sum(row[avg_shift]["restarts"] for row in rows)
+                ratios = [ratio for row in rows for ratio in row[avg_shift]["ratios"]]
+                largest.setdefault(avg_shift, []).extend(ratios)
+                top = max(ratios)
+                print(f"| {train_len} | {far_end_db:.0f} | {avg_shift} | {restarts} | {top:.2f} "
+                      f"| {20 * np.log10(gain / 16 / top):.2f} | {np.mean(ratios):.2f} |")
+                if restarts:
+                    failures.append(f"{restarts} restarts on static channels at M = {train_len}, "
+                                    f"far end {far_end_db:.0f} dB, S = {avg_shift}")
+    print()
+    for avg_shift in CHANGE_SHIFTS:
+        top = max(largest[avg_shift])
+        print(f"S = {avg_shift}: largest static D/E {top:.2f}, margin {20 * np.log10(gain / 16 / top):.2f} dB, "
+              f"mean {np.mean(largest[avg_shift]):.2f} over {len(largest[avg_shift])} port sets")
+    print()
+
+    print("| Channel set | Redrawn | " + " | ".join(f"S = {s}, detected / 40 dB (update after the step)"
+                                                    for s in CHANGE_SHIFTS) + " |")
+    print("|---|---|" + "---|" * len(CHANGE_SHIFTS))
+    for item, curve in zip(redraws, redraw_curves):
+        cells = []
+        for avg_shift in CHANGE_SHIFTS:
+            detected, met, stray = step_outcome(curve[avg_shift, gain], item["ports"])
+            cells.append(f"{detected or '-'} / {met or '-'}" + (" (another port restarted)" if stray else ""))
+            if detected != 1 or met is None or met > detected + RESTART_UPDATES or stray:
+                failures.append(f"set {item['channel']}, {item['kind']} redrawn, S = {avg_shift}: detected in "
+                                f"{detected}, 40 dB in {met}" + (", another port restarted" if stray else ""))
+        print(f"| {item['channel']} | {item['kind']} | " + " | ".join(cells) + " |")
+    print()
+
+    print("| Echo step (dB) | Change to echo (dB) | S | Detected (sets) | Lowest after the step, G = 0 (dB) "
+          "| Updates to 40 dB, detector on | Updates to 40 dB, G = 0 |")
+    print("|---|---|---|---|---|---|---|")
+    summary = {}
+    for step_db in ECHO_STEPS_DB:
+        for avg_shift in CHANGE_SHIFTS:
+            rows = [(item, curve) for item, curve in zip(sweeps, sweep_curves) if item["step_db"] == step_db]
+            detected, on, off, lowest = 0, [], [], []
+            for item, curve in rows:
+                found_on = step_outcome(curve[avg_shift, gain], item["ports"])
+                found_off = step_outcome(curve[avg_shift, 0], item["ports"])
+                detected += found_on[0] == 1
+                if found_on[2]:
+                    failures.append(f"echo step {step_db} dB on set {item['channel']}: another port restarted")
+                on.append(found_on[1])
+                off.append(found_off[1])
+                lowest.append(curve[avg_shift, 0]["suppression"].min())
+            summary[step_db, avg_shift] = (detected, len(rows), off, min(lowest))
+
+            def worst(values):
+                return f"> {SWEEP_UPDATES}" if None in values else str(max(values))
+            level = 20 * np.log10(1 - 10 ** (step_db / 20))
+            print(f"| {step_db} | {level:.1f} | {avg_shift} | {detected} of {len(rows)} | {min(lowest):.1f} "
+                  f"| {worst(on)} | {worst(off)} |")
+    print()
+    for avg_shift in CHANGE_SHIFTS:
+        always = [step for step in ECHO_STEPS_DB if summary[step, avg_shift][0] == summary[step, avg_shift][1]]
+        # The smallest step of the sweep above which every step is detected on every set
+        smallest = None
+        for step in sorted(ECHO_STEPS_DB):
+            if step not in always:
+                break
+            smallest = step
+        below = [step for step in ECHO_STEPS_DB if smallest is None or step > smallest]
+        recovery = [value for step in below for value in summary[step, avg_shift][2]]
+        slowest = f"more than {SWEEP_UPDATES}" if None in recovery else str(max(recovery, default=1))
+        if not below:
+            print(f"S = {avg_shift}: every echo step of the sweep detected on every set")
+            continue
+        lowest = min(summary[step, avg_shift][3] for step in below)
+        recovered = "" if lowest >= TARGET_DB else f" and regain 40 dB within {slowest} updates"
+        print(f"S = {avg_shift}: every echo step of {smallest} dB or more detected on every set; "
+              f"the smaller steps leave every port at {lowest:.1f} dB or more without the detector{recovered}")
+    print()
+    return failures
 
 
 def estimation_limit(interference_db):
@@ -245,11 +480,14 @@ def main():
             print(f"| {channel_seed} | {'ABC'[row['port']]} | {row['exact_db']:.1f} | {row['float_db']:.1f} |")
     print()
 
-    averaging_report(args.sets, args.seed, args.jobs)
+    plans = averaging_report(args.sets, args.seed, args.jobs)
+    failures = change_report(args.sets, args.seed, args.jobs, plans)
 
+    for failure in failures:
+        print(f"FAILED: {failure}")
     print(f"worst bit-exact suppression {worst:.1f} dB, target 40.0 dB: {'met' if worst >= 40 else 'NOT MET'}")
     print(f"run time {time.monotonic() - start:.0f} s with {args.jobs} processes")
-    return 0 if worst >= 40 else 1
+    return 0 if worst >= 40 and not failures else 1
 
 
 if __name__ == "__main__":

@@ -69,6 +69,14 @@ def avg_shifts(avg_shift, count):
     return shifts
 
 
+def change_gains(change_gain, count):
+    """CHANGE_GAIN per symbol from one value or a list with one value a symbol."""
+    gains = [change_gain] * count if isinstance(change_gain, int) else list(change_gain)
+    if len(gains) < count or any(value not in range(1 << fixed.GAIN_BITS) for value in gains):
+        raise ValueError("CHANGE_GAIN must be 0 to 511 for every symbol")
+    return gains
+
+
 def port_shift(count, avg_shift):
     """min(S, floor(log2(n + 1))), by comparing n with 2^k - 1 as the RTL does."""
     return min(avg_shift, sum(count >= (1 << k) - 1 for k in range(1, 8)))
@@ -143,6 +151,7 @@ def control(schedule, running, train_len, restarts=(), clears=(), held=None):
                 discarded.append((first, s))
             if pending:
                 pending["lost"] = True
+                pending["lost_at"] = s
                 # A set dropped after its version was given hands the version on.
                 if pending["version"] is not None:
                     version = pending["version"]
@@ -205,14 +214,29 @@ def run_training(schedule, running, train_len):
 
 # RESTART FLAGS AND UPDATE COUNTS
 
-def track_counts(records, running, restarts, clears, shifts):
-    """Restart flags and update counts through the schedule in event order.
+# The change decision follows the last store of a run, 8.0 to 8.9 symbols after
+# its latch, so it falls between the tag of the earliest use (latch + 7) and the
+# tag of latch + 9, always before the swap.
+DECISION_LAST = 9
 
-    Each record gains its AVG_SHIFT, latched flags and port shifts, and the counts
-    after its swap, with None for a port whose restart may fall before or after
-    the swap. Returns the flags and counts in the middle of every symbol, None
-    where they have no single value."""
+
+def track_counts(records, running, restarts, clears, shifts, gains=None, decide=None):
+    """Restart flags, update counts and change counts through the schedule in
+    event order.
+
+    Each record gains its AVG_SHIFT and CHANGE_GAIN, latched flags and port
+    shifts, the change of each port and the counts after its swap, with None for
+    a port whose restart may fall before or after the swap. decide(record) is
+    called at the decision of every stored set, in order and after its latch,
+    and returns a dict with the set's "change", "dist", "noise" and "ref". A
+    change sets the port's restart flag, so the count reads 0 after that swap.
+    Without decide the detector is off.
+
+    Returns per symbol the flags, counts, change counts and the held sums of the
+    last stored set in the middle of the symbol, None where they have no single
+    value."""
     count = len(running)
+    gains = gains or [0] * count
     events = []
     for s, mask in enumerate(running):
         if not all_running(mask):
@@ -222,12 +246,20 @@ def track_counts(records, running, restarts, clears, shifts):
     events += [(2 * g, "clear", 0b111) for g in clears]
     for record in records:
         low, high = record["latch"]
-        values = {shifts[min(s, count - 1)] for s in range(low - 1, high + record["waits"])}
-        if len(values) > 1:
-            raise ScheduleError(f"AVG_SHIFT changes while the run ending at symbol {record['last']} "
-                                "waits for its denoiser start")
-        record["avg_shift"] = values.pop()
+        for key, name, values in (("avg_shift", "AVG_SHIFT", shifts), ("change_gain", "CHANGE_GAIN", gains)):
+            latched = {values[min(s, count - 1)] for s in range(low - 1, high + record["waits"])}
+            if len(latched) > 1:
+                raise ScheduleError(f"{name} changes while the run ending at symbol {record['last']} "
+                                    "waits for its denoiser start")
+            record[key] = latched.pop()
         events.append((2 * high + (1.4 if record["waits"] else 0.75), "latch", record))
+
+        # A core restart before the decision loses the set unseen, one after it
+        # loses a set that was already decided.
+        record["decision"] = (2 * record["earliest"] + 1, 2 * (high + DECISION_LAST) + 1)
+        lost_at = 2 * record.get("lost_at", 0)
+        if decide and (not record["lost"] or lost_at > record["decision"][0]):
+            events.append((record["decision"][0] + 0.25, "decide", record))
         if not record["lost"]:
             events.append((2 * record["latest"] + 1.25, "swap", record))
     events.sort(key=lambda event: event[0])
@@ -241,15 +273,25 @@ def track_counts(records, running, restarts, clears, shifts):
 
     flags, counts = [1, 1, 1], [0, 0, 0]
     since = [[], [], []]            # restart times since the last latch
+    changed = [False] * 3           # a change since the last latch
+    change_counts = [0, 0, 0]
+    tentative = [None] * 3          # end of a decision window with a change of that port
+    flag_open = [False] * 3         # its flag was clear before that decision
+    sums = {"dist": (0,) * 3, "noise": (0,) * 3, "ref": (0,) * 3}
+    sums_until = None               # end of the decision window of the held sums
     states = [None] * count
     for time, kind, item in events:
         if kind in ("restart", "clear"):
             for p in range(3):
                 if item >> p & 1:
                     flags[p] = 1
+                    flag_open[p] = False
                     since[p].append(time)
             if kind == "clear":
                 counts = [0, 0, 0]
+                for p in range(3):
+                    unsure = tentative[p] is not None and time < tentative[p]
+                    change_counts[p] = None if unsure else 0
 
         elif kind == "latch":
             if any(counts[p] is None and not flags[p] for p in range(3)):
@@ -257,12 +299,30 @@ def track_counts(records, running, restarts, clears, shifts):
             item["latched"] = tuple(flags)
             item["shifts"] = tuple(0 if flags[p] else port_shift(counts[p], item["avg_shift"])
                                    for p in range(3))
-            flags, since = [0, 0, 0], [[], [], []]
+            flags, since, changed = [0, 0, 0], [[], [], []], [False] * 3
+
+        elif kind == "decide":
+            outcome = decide(item)
+            item["change"] = tuple(bool(value) for value in outcome["change"])
+            sums = {key: tuple(outcome[key]) for key in ("dist", "noise", "ref")}
+            sums_until = item["decision"][1]
+            # A core restart inside the window may come before the decision or after it.
+            unseen = item["lost"] and 2 * item["lost_at"] < sums_until
+            if unseen:
+                sums = None
+            for p in range(3):
+                if item["change"][p]:
+                    tentative[p] = sums_until
+                    flag_open[p] = not flags[p]
+                    flags[p] = 1
+                    changed[p] = True
+                    if change_counts[p] is not None:
+                        change_counts[p] = None if unseen else min(change_counts[p] + 1, COUNT_LIMIT)
 
         elif kind == "swap":
             start = 2 * item["earliest"]
             for p in range(3):
-                if any(t < start for t in since[p]):
+                if changed[p] or any(t < start for t in since[p]):
                     counts[p] = 0
                 elif since[p]:
                     counts[p] = None
@@ -273,8 +333,14 @@ def track_counts(records, running, restarts, clears, shifts):
             item["counts"] = tuple(counts)
 
         else:
-            states[item] = {"flags": (None,) * 3 if unsure_flags[item] else tuple(flags),
-                            "counts": (None,) * 3 if unsure_counts[item] else tuple(counts)}
+            in_window = sums_until is not None and time < sums_until
+            open_change = [tentative[p] is not None and time < tentative[p] for p in range(3)]
+            states[item] = {
+                "flags": (None,) * 3 if unsure_flags[item] else
+                tuple(None if open_change[p] and flag_open[p] else flags[p] for p in range(3)),
+                "counts": (None,) * 3 if unsure_counts[item] else tuple(counts),
+                "change_counts": tuple(None if open_change[p] else change_counts[p] for p in range(3)),
+                "sums": None if in_window else sums}
     return states
 
 
@@ -290,6 +356,30 @@ def average_set(active, new, shifts):
     return re, im
 
 
+def estimate(acc):
+    """Denoiser of one run: the new responses (re, im), each shaped (3, 3, 1024),
+    and the noise sum E_p of each port from its three IFFT frames."""
+    acc_re, acc_im = (np.asarray(part).reshape(9, POINTS) for part in acc)
+    h_re, h_im = fixed.denoise_inverse(acc_re, acc_im)
+    noise = tuple(fixed.noise_sum(h_re[3 * p:3 * p + 3], h_im[3 * p:3 * p + 3]) for p in range(3))
+    new_re, new_im = fixed.denoise_forward(h_re, h_im)
+    return (new_re.reshape(3, 3, POINTS), new_im.reshape(3, 3, POINTS)), noise
+
+
+def store_set(active, new, noise, shifts, gain):
+    """The stored set of a run with the distance and reference sums over its words
+    and the change decision of each port."""
+    dist, ref, change = [], [], []
+    for p in range(3):
+        old = None if active is None else (active[0][p], active[1][p])
+        distance, reference = fixed.distance_sums(old, (new[0][p], new[1][p]), shifts[p])
+        dist.append(distance)
+        ref.append(reference)
+        change.append(fixed.change_decision(distance, noise[p], gain, shifts[p]))
+    return {"coef": average_set(active, new, shifts), "dist": tuple(dist), "noise": tuple(noise),
+            "ref": tuple(ref), "change": tuple(change)}
+
+
 def find_set(sets, s, version):
     """The set that carries version at symbol s. Versions repeat after COEF_CLEAR."""
     found = [entry for entry in sets if entry["version"] == version and entry["earliest"] <= s]
@@ -300,13 +390,16 @@ class Subsystem:
     """Symbol-level model of the core: receive FFTs, correlators, denoiser,
     averaging, set handover and subtractors."""
 
-    def __init__(self, train_len=16, avg_shift=0):
+    def __init__(self, train_len=16, avg_shift=0, change_gain=fixed.CHANGE_GAIN_DEFAULT):
         if isinstance(train_len, int) and train_len not in (4, 8, 16):
             raise ValueError("TRAIN_LEN must be 4, 8 or 16")
         if isinstance(avg_shift, int) and avg_shift not in range(8):
             raise ValueError("AVG_SHIFT must be 0 to 7")
+        if isinstance(change_gain, int) and change_gain not in range(1 << fixed.GAIN_BITS):
+            raise ValueError("CHANGE_GAIN must be 0 to 511")
         self.train_len = train_len
         self.avg_shift = avg_shift
+        self.change_gain = change_gain
 
     def run(self, schedule, y, tones, running, held=None, restarts=(), clears=()):
         """schedule: (train, m) per symbol; y: complex 16-bit samples (symbols, 3, 1152);
@@ -315,9 +408,11 @@ class Subsystem:
         restarts and clears are the gaps of core restarts and COEF_CLEAR writes, gap
         g lying between the tags of symbols g - 1 and g.
 
-        Returns bins, sets (with coefficients, shifts, counts and use window) and
-        the outputs per symbol: outputs[s][p] maps a set version to (zi, zq), and
-        the key 0 stands for the NO_COEF idle frame."""
+        Returns bins, sets (with coefficients, shifts, counts, use window, the
+        channel-change sums and decisions) and the outputs per symbol: outputs[s][p]
+        maps a set version to (zi, zq), and the key 0 stands for the NO_COEF idle
+        frame. The sets are computed in order, because a change decision on one
+        set decides the shifts of the next."""
         count = len(schedule)
         y_re = np.real(y).astype(np.int64)
         y_im = np.imag(y).astype(np.int64)
@@ -325,13 +420,11 @@ class Subsystem:
 
         lens = train_lens(self.train_len, count)
         shifts = avg_shifts(self.avg_shift, count)
+        gains = change_gains(self.change_gain, count)
         flow = control(schedule, running, lens, restarts, clears, held)
-        states = track_counts(flow["records"], running, restarts, clears, shifts)
-
         sets = []
-        for record in flow["records"]:
-            if record["lost"]:
-                continue
+
+        def decide(record):
             first, last = record["first"], record["last"]
             train_len = lens[first]
             acc_re = np.zeros((3, 3, POINTS), dtype=np.int64)
@@ -343,17 +436,25 @@ class Subsystem:
                         (bins[0][s, p], bins[1][s, p]),
                         (tones[s, 0, 0], tones[s, 1, 0]), m, train_len,
                         (acc_re[p], acc_im[p]))
-            new = fixed.denoise((acc_re.reshape(9, POINTS), acc_im.reshape(9, POINTS)))
-            new = (new[0].reshape(3, 3, POINTS), new[1].reshape(3, 3, POINTS))
+            new, noise = estimate((acc_re, acc_im))
 
-            # The active bank at the denoiser start holds the previous set.
+            # The active bank at the denoiser start holds the last set stored and swapped.
             active = sets[-1]["coef"] if sets else None
-            sets.append({"version": record["version"], "first": first, "last": last, "train_len": train_len,
-                         "earliest": record["earliest"], "latest": record["latest"], "clear": record["clear"],
-                         "acc": (acc_re, acc_im), "new": new,
-                         "avg_shift": record["avg_shift"], "latched": record["latched"],
-                         "shifts": record["shifts"], "counts": record["counts"],
-                         "coef": average_set(active, new, record["shifts"])})
+            stored = store_set(active, new, noise, record["shifts"], record["change_gain"])
+            if not record["lost"]:
+                record["set"] = {"version": record["version"], "first": first, "last": last,
+                                 "train_len": train_len, "earliest": record["earliest"],
+                                 "latest": record["latest"], "clear": record["clear"],
+                                 "acc": (acc_re, acc_im), "new": new, "avg_shift": record["avg_shift"],
+                                 "change_gain": record["change_gain"], "latched": record["latched"],
+                                 "shifts": record["shifts"], **stored}
+                sets.append(record["set"])
+            return stored
+
+        states = track_counts(flow["records"], running, restarts, clears, shifts, gains, decide)
+        for record in flow["records"]:
+            if not record["lost"]:
+                record["set"]["counts"] = record["counts"]
 
         outputs = []
         for s in range(count):

@@ -93,6 +93,10 @@ def blocks(firsts, total, length=4):
 FIRSTS = [1, 21, 41, 61, 81]
 
 
+def flags_counts(state):
+    return {"flags": state["flags"], "counts": state["counts"]}
+
+
 def flow_of(running=None, restarts=(), clears=(), avg_shift=2, held=None, firsts=FIRSTS, total=100):
     running = running or [ALL] * total
     flow = control(blocks(firsts, total), running, 4, restarts, clears, held)
@@ -105,7 +109,7 @@ def test_unbroken_updates_count_up():
     records, states = flow_of(avg_shift=7)
     assert [r["shifts"] for r in records] == [(0,) * 3, (1,) * 3, (1,) * 3, (2,) * 3, (2,) * 3]
     assert [r["counts"] for r in records] == [(n,) * 3 for n in range(1, 6)]
-    assert states[99] == {"flags": (0, 0, 0), "counts": (5, 5, 5)}
+    assert flags_counts(states[99]) == {"flags": (0, 0, 0), "counts": (5, 5, 5)}
     assert states[4]["flags"] == (1, 1, 1) and states[5]["flags"] == (0, 0, 0)
 
 
@@ -152,7 +156,7 @@ def test_coef_clear_restarts_every_port_and_the_versions():
     records, states = flow_of(clears=[50])
     assert [r["version"] for r in records] == [1, 2, 1, 2, 3]
     assert records[1]["clear"] == 50
-    assert states[49]["counts"] == (2, 2, 2) and states[50] == {"flags": (1, 1, 1), "counts": (0, 0, 0)}
+    assert states[49]["counts"] == (2, 2, 2) and flags_counts(states[50]) == {"flags": (1, 1, 1), "counts": (0, 0, 0)}
     # Set 3 was latched before the clear, so it is averaged but counts from zero
     assert records[2]["shifts"] == (1, 1, 1) and records[2]["counts"] == (0, 0, 0)
     assert records[3]["shifts"] == (0, 0, 0) and records[3]["counts"] == (1, 1, 1)
@@ -165,7 +169,7 @@ def test_core_restart_loses_the_set_in_flight():
     assert records[2]["shifts"] == (0, 0, 0) and records[2]["counts"] == (1, 1, 1)
     # Between runs it only sets the flags, so the counts hold
     records, states = flow_of(restarts=[40])
-    assert states[40] == {"flags": (1, 1, 1), "counts": (2, 2, 2)}
+    assert flags_counts(states[40]) == {"flags": (1, 1, 1), "counts": (2, 2, 2)}
     assert records[2]["shifts"] == (0, 0, 0) and records[2]["counts"] == (1, 1, 1)
 
 

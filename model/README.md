@@ -4,10 +4,10 @@ The model computes every unit boundary of the subsystem bit for bit, on int64 Nu
 
 | Module | Content |
 |---|---|
-| `fixed.py` | radix-2^2 FFT, `fft_rx`, correlator, denoiser, averaging stage, subtractor, training pilot |
+| `fixed.py` | radix-2^2 FFT, `fft_rx`, correlator, denoiser, averaging stage, channel-change sums and decision, subtractor, training pilot |
 | `lanes.py` | 8b/10b, CRC-8, CRC-16, input lane frames, output lane frames |
-| `channel.py` | synthetic multipath channels, board signals, floating-point reference |
-| `subsystem.py` | symbol-level subsystem with the training state machine, set handover, averaging, restart flags and update counts |
+| `channel.py` | synthetic multipath channels and their steps, board signals, floating-point reference |
+| `subsystem.py` | symbol-level subsystem with the training state machine, set handover, averaging, change detector, restart flags, update counts and change counts |
 | `cases.py` | top-level test cases from `tests/cases/NAME.yaml` |
 | `vectors.py` | unit test vectors |
 | `report.py` | suppression report |
@@ -57,6 +57,9 @@ The correlator holds its accumulators through non-training symbols (`acc_enable`
 | `held` | `{version, until_symbol}`, the last symbol that HOLD may keep that set from the subtractor |
 | `avg_shift` | AVG_SHIFT from power-on, 0 to 7 (default 0) |
 | `avg_shift_writes` | `{symbol, value}`, AVG_SHIFT for every denoiser start after the tag of that symbol |
+| `change_gain` | CHANGE_GAIN from power-on, 0 to 511 (default 288) |
+| `change_gain_writes` | `{symbol, value}`, CHANGE_GAIN for every denoiser start after the tag of that symbol |
+| `channel_steps` | channel changes from a symbol on (see Channel steps) |
 | `restarts` | `{symbol}`, a core reset or clock loss between the tags of symbols symbol - 1 and symbol |
 | `coef_clears` | `{symbol}`, a COEF_CLEAR write between the tags of symbols symbol - 1 and symbol |
 | `events` | passed to `case.txt` as `event key=value ...` lines for the testbench |
@@ -66,7 +69,7 @@ The correlator holds its accumulators through non-training symbols (`acc_enable`
 - the earliest use is 8 symbols after the last training symbol e (the denoiser needs at least 18,432 clocks after the last bin at 87 µs, so e + 9 is the first possible symbol),
 - the latest use is e + 14 (87 µs and 410 µs of denoising give e + 10 with the swap at the next gap, and four symbols are left for scheduling and the swap wait).
 
-The model frees the correlators between 5.9 and 10.8 symbols after the end of e, depending on the denoiser's read order. A schedule whose next m = 0 symbol with all ports running falls at e + 5 to e + 9 has no single answer, so the case generator refuses it. The same holds for a run that ends before the previous set is surely swapped. `ports_down`, `restarts` and `coef_clears` must match the lane events, resets and host writes that the testbench applies, and `case.txt` carries them as `restart`, `coef_clear`, `avg_shift` and `avg_shift_write` lines.
+The model frees the correlators between 5.9 and 10.8 symbols after the end of e, depending on the denoiser's read order. A schedule whose next m = 0 symbol with all ports running falls at e + 5 to e + 9 has no single answer, so the case generator refuses it. The same holds for a run that ends before the previous set is surely swapped. `ports_down`, `restarts` and `coef_clears` must match the lane events, resets and host writes that the testbench applies, and `case.txt` carries them as `restart`, `coef_clear`, `avg_shift`, `avg_shift_write`, `change_gain` (only when it is not 288) and `change_gain_write` lines.
 
 `counts.txt` has one line per set in `sets.txt` order, then one line for the end of the checked symbols:
 
@@ -76,6 +79,25 @@ The model frees the correlators between 5.9 and 10.8 symbols after the end of e,
 | end | `restart s r_A r_B r_C n_A n_B n_C`: the restart flags and counts during the last checked symbol s, after its tag |
 
 A field is `-` where the model has no single value. `coefficients.txt` holds the stored sets, so it carries the averaged coefficients.
+
+`changes.txt` follows the same order:
+
+| Line | Fields |
+|---|---|
+| set | `v c_A c_B c_C D_A D_B D_C E_A E_B E_C R_A R_B R_C`: version, the change decision of each port (1 for a change), the distance, noise and reference sums |
+| end | `change s k_A k_B k_C D_A D_B D_C E_A E_B E_C R_A R_B R_C`: CHANGE_COUNT and the held CHANGE_DIST, CHANGE_NOISE and CHANGE_REF during the last checked symbol s |
+
+### Channel steps
+
+Each item of `channel_steps` changes the channel from symbol `symbol` on, in one of three forms:
+
+| Item | Change |
+|---|---|
+| `{symbol, channel_set}` | all nine responses become those of that channel set |
+| `{symbol, port, source, channel_set}` | response (port, source) alone becomes that of the set |
+| `{symbol, port, source, scale_db, phase_deg}` | response (port, source) is scaled by `scale_db` and turned by `phase_deg` (either may be left out) |
+
+A step acts on the transmitted samples. Every sample sent from the first sample of the prefix of symbol `symbol` on passes through the new response, and every earlier sample through the old one. The prefix of that symbol therefore still holds the tail of the symbol before it through the old response, and its 1,024 kept samples see the new response alone, so a training run sees a step only if one of its symbols is at or after `symbol`. Steps apply in symbol order, and a scale applies to the response in force just before it. They take nothing from the board's random numbers, so a case without steps sends exactly the stream that it sent before steps existed, and a case with steps differs from it only in the interference.
 
 ## Averaging, counts and restarts
 
@@ -87,12 +109,41 @@ Where two events share a gap their order is unknown, and so is the order of a sw
 
 A core restart breaks an open run, frees the correlators and loses a set that has not swapped yet. A lost set gets no version. After COEF_CLEAR the frames are NO_COEF idle until the next set swaps, and that set is version 1. Versions therefore repeat in `sets.txt` and `coefficients.txt` once a case has a COEF_CLEAR.
 
+## Channel-change restart
+
+Each run gives three sums per port, 32-bit unsigned and never saturating:
+
+| Sum | Function | Content |
+|---|---|---|
+| E_p, noise | `fixed.noise_sum` | \|re\| + \|im\| of taps 128 to 1,023 of the IFFT output (before the window) of the port's three responses |
+| D_p, distance | `fixed.distance_sums` | \|N - A\| over re and im of the 3,072 words of the port |
+| R_p, reference | `fixed.distance_sums` | \|A\| over the same words |
+
+D_p and R_p stay 0 when the port's shift s_p is 0, because the active bank is then not read. `fixed.change_decision` gives change_p = s_p >= 2 and G != 0 and 16 D_p > G E_p, with G the CHANGE_GAIN value latched with AVG_SHIFT at the denoiser start. `Subsystem(train_len, avg_shift, change_gain=288)` takes CHANGE_GAIN as one value or as one value a symbol, like AVG_SHIFT, and 0 turns the detector off. `subsystem.estimate` makes the new set and E_p of one run, and `subsystem.store_set` the stored set with its sums and decisions.
+
+A change sets the port's restart flag after the latch and before the swap, so the port's count is 0 after that swap and the next set is taken whole. Because the decision on one set decides the shifts of the next, `Subsystem.run` computes the sets in event order, through a callback from `track_counts` at each decision. The decision follows the last store, so it falls between the tags of symbols e + 8 and e + 10 for a run ending at e (later by the wait when HOLD delays the latch). Each set carries `noise`, `dist`, `ref` (three integers each), `change` (three booleans) and `change_gain`. Each state carries `change_counts` (CHANGE_COUNT per port) and `sums`, the held CHANGE_DIST, CHANGE_NOISE and CHANGE_REF of the last decided set.
+
+CHANGE_COUNT is 0 at power-on, cleared by COEF_CLEAR and kept through a core restart, and it counts the changes of its port up to 2^32 - 1. The held sums are loaded by every decided set, also one that a core restart later drops under HOLD, and are kept through a core restart and COEF_CLEAR. The state is `None` where the model cannot tell:
+
+- during a decision window, the count and the flag of a port that changes, and the held sums,
+- after a core restart inside the decision window of a set that HOLD keeps, the count of a port that would change and the held sums, until the next clear or decision.
+
+Every decision window lies inside its set's swap window, where the case generator already refuses a COEF_CLEAR or core restart, so only the core restart under HOLD is left. A set lost to a core restart before its decision window is never decided. A COEF_CLEAR in the clock of a change (the clear wins) is below the model's resolution.
+
 ## Suppression report
 
 `python3 -m model.report` prints the suppression tables of `runs/suppression.md` and exits with status 1 when a port falls below 40 dB after sixteen training symbols. That check holds for any AVG_SHIFT, because the first set after a restart is taken whole.
 
-The averaging tables follow. Each channel set gets 576 independent M = 16 runs, 64 on the set and 512 on another draw (set c + N for N sets), which stands for unbroken training with one update every 32 symbols. The stored sets for AVG_SHIFT 0, 2, 4 and 6 are measured on eight data symbols of the channel in use. The report prints the worst port after each of the first 32 updates, every port after update 32, the updates needed after the change until every port is back at 40 dB, and the noise reduction and time constant of each shift. The averaging runs take about four minutes of one core, and `--jobs` (default 8) spreads them over processes.
+The averaging tables follow. Each channel set gets 576 independent M = 16 runs, 64 on the set and 512 on another draw (set c + N for N sets), which stands for unbroken training with one update every 32 symbols. The stored sets for AVG_SHIFT 0, 2, 4 and 6 are measured on eight data symbols of the channel in use. The report prints the worst port after each of the first 32 updates, every port after update 32, the updates needed after the change until every port is back at 40 dB, and the noise reduction and time constant of each shift. The averaging tables are made with the detector off (CHANGE_GAIN 0).
+
+The channel-change tables follow, at CHANGE_GAIN 288 and S = 2, 4 and 6:
+
+- Restarts and D_p / E_p on each static channel set over 64 updates at M = 4, 8 and 16, at the nominal far end and 6 dB stronger, with the margin 20 log10(G / largest ratio).
+- The run that detects a redraw of all nine responses, of one port's echo or of one crosstalk response at update 64, each taken from set c + N, and the update at which every port is back at 40 dB.
+- A sweep of steps of one port's echo from -0.01 to -3 dB (port c - 1 on set c), detected or not, the lowest suppression after the step without the detector, and the updates to 40 dB with the detector and with CHANGE_GAIN 0. Every size uses the same run seeds.
+
+The report also exits with status 1 on any restart on a static channel or of a port whose responses did not change, and when a redraw is not detected in the first run after it or 40 dB is not back within two updates after that run. All runs take about 14 minutes of one core, and `--jobs` (default 8) spreads them over processes.
 
 ## Tests
 
-`python3 -m pytest model/tests` runs the model tests in well under a minute.
+`python3 -m pytest model/tests` runs the model tests in well under a minute (129 tests in about 24 s).
