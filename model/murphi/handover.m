@@ -9,6 +9,7 @@ const
   EARLY_SET_DONE: false;      -- READY on the denoiser's set_done, stores still in flight
   SILENCE_UNFLAGGED: false;   -- the restart after a silent stream leaves the flags set
   LATCH_CLEAR_WINS: false;    -- the latch clears a restart flag set in the same clock
+  DECISION_AFTER_READY: false; -- READY on set_stored, change flops a clock later
 
 -- CONFIGURATION
 -- The host readback together with the restart and count rules is far too
@@ -18,6 +19,8 @@ const
 -- while the core runs, HOLD is written at random and nothing reads the banks.
 -- The symbol stream can also stop after any symbol and come back later, and
 -- while it is stopped the silence restart of every port can come in any clock.
+-- The change decision of a set is a free choice for every port whose run
+-- latched s_p >= 2.
 const
   COUNT_RUN: false;
 
@@ -26,21 +29,32 @@ const
 -- be split between ports. A two-symbol run lets a port drop inside a run.
 -- With three store stages the last store lands one clock after the swap that
 -- a set_done without the wait would allow, as in the averaging pipeline. The
--- host run keeps one stage. While set_done waits for the stores, a deeper
--- pipeline only moves READY later, and the write timing is free anyway.
--- In the count run only port 0 drops. A drop of port 1 would act on the run
--- in the same way, and port 1 keeps averaging while port 0 restarts.
--- AVG_SHIFT is fixed and nonzero, so the model keeps only whether s_p is 0.
--- Counts saturate at 2, which still separates the swap rules "1" and "n + 1".
+-- host run keeps one stage and sets READY from set_stored. While set_done
+-- waits for the stores, a deeper pipeline or the decision clock only moves
+-- READY later, and the write timing is free anyway.
+-- In the count run only port 0 drops or shows a change. The same events on
+-- port 1 would act on the run and the counts in the same way, and port 1
+-- keeps averaging while port 0 restarts.
+-- The count run adds one stage for the change sums after the store, so
+-- store_busy covers one clock more than the stores. Its denoiser writes the
+-- two responses on consecutive clocks.
+-- AVG_SHIFT is fixed at 2 or more, so the model keeps only whether s_p is 0,
+-- 1 or at least 2. Counts saturate at 3, the first count with s_p = 2, which
+-- still separates the swap rules "1" and "n + 1". Change counts saturate at 1.
+-- Three versions in the count run tell the current set from the two before.
 -- The version and valid clear of COEF_CLEAR (as in release 1.0) is left out,
 -- so the version also names the set that a word belongs to.
 const
   NPORT: 2;
   NSRC: 1;
   TRAIN_LEN: 2;
-  NVERSION: 4;
-  NSTAGE: COUNT_RUN ? 3 : 1;
-  COUNT_MAX: 2;
+  NSTORE: COUNT_RUN ? 3 : 1;
+  NSTAGE: COUNT_RUN ? 4 : 1;
+  NVERSION: COUNT_RUN ? 3 : 4;
+  COUNT_MAX: 3;
+  DEEP_COUNT: 3;
+  CHANGE_MAX: 1;
+  CHANGE_PORT: 0;
 
 type
   port_t: 0..NPORT-1;
@@ -52,6 +66,7 @@ type
   resp_t: 0..NPORT*NSRC-1;
   stage_t: 0..NSTAGE-1;
   update_t: 0..COUNT_MAX;
+  change_t: 0..CHANGE_MAX;
 
   store_t: record
     resp: resp_t;                -- undefined where no store is in flight
@@ -73,8 +88,8 @@ var
   sub_valid: boolean;
   symbol_down: boolean;                  -- a port was down during this symbol
 
-  -- STORE PIPELINE (async reset, in the cancellers)
-  store: array [stage_t] of store_t;
+  -- STORE PIPELINE AND CHANGE SUMS (async reset, in the cancellers)
+  store: array [stage_t] of store_t;     -- the last stage sums, the one before stores
   store_bank: bank_t;                    -- port B read bank, latched at the start
 
   -- SWAP REGISTER AND SHADOW STATE (outside the async reset)
@@ -90,6 +105,14 @@ var
   update_count: array [port_t] of update_t;
   latched_restart: array [port_t] of boolean;
   merge: array [port_t] of boolean;      -- s_p > 0 for the set being built
+  deep: array [port_t] of boolean;       -- s_p >= 2 for the set being built
+
+  -- CHANGE DECISION (outside the async reset, cleared in every reset clock)
+  set_decided: boolean;
+  change: array [port_t] of boolean;
+  late_decided: boolean;                 -- variant only
+  late_change: array [port_t] of boolean;
+  change_count: array [port_t] of change_t;
 
   -- TRAINING RUN AND DENOISER (async reset)
   run: run_t;
@@ -131,6 +154,9 @@ var
   chain_at_swap: array [port_t] of update_t;   -- chain as the last swap or COEF_CLEAR left it
   fresh: array [port_t] of boolean;      -- no restart since this set's latch
   latch_restart: boolean;
+  decided: boolean;                      -- the set's decision is formed
+  changes: array [port_t] of change_t;   -- decisions registered, less those cleared
+  clear_on_change: boolean;
 
 -- FUNCTIONS
 function resp_port(r: resp_t): port_t;
@@ -173,6 +199,27 @@ begin
   return exists i: stage_t do !isundefined(store[i].resp) endexists;
 end;
 
+-- A decision loads from set_stored and WRITING. The RTL's rst_n term adds
+-- nothing here, because set_done_seen sits inside the same reset.
+function deciding(): boolean;
+begin
+  return set_done_seen & !store_busy() & shadow = WRITING & !held_run();
+end;
+
+-- The cancellers' sums clear with their store pipelines, and a D_p of 0
+-- never passes the threshold.
+function sums_kept(): boolean;
+begin
+  return rst = RUNNING | pending_pipe;
+end;
+
+function whole_shadow(): boolean;
+begin
+  return forall p: port_t do forall q: src_t do
+    !isundefined(coef[p][1 - store_bank][q]) & coef[p][1 - store_bank][q] = build_version
+  endforall endforall;
+end;
+
 function whole_active(p: port_t): boolean;
 begin
   return valid & forall q: src_t do coef[p][active[p]][q] = version endforall;
@@ -213,7 +260,9 @@ begin
     undefine build_version;
     undefine latched_restart;
     undefine merge;
+    undefine deep;
     undefine fresh;
+    undefine decided;
   endif;
 end;
 
@@ -326,14 +375,25 @@ begin
   undefine update_count;
   undefine latched_restart;
   undefine merge;
+  undefine deep;
   undefine chain;
   undefine chain_at_swap;
+  undefine change_count;
+  undefine changes;
+  set_decided := false;
+  late_decided := false;
+  for p: port_t do
+    change[p] := false;
+    late_change[p] := false;
+  endfor;
   if COUNT_RUN then
     for p: port_t do
       restart[p] := true;
       update_count[p] := 0;
       chain[p] := 0;
       chain_at_swap[p] := 0;
+      change_count[p] := 0;
+      changes[p] := 0;
     endfor;
   endif;
   run := FREE;
@@ -363,7 +423,9 @@ begin
   just_swapped := false;
   undefine build_version;
   undefine fresh;
+  undefine decided;
   latch_restart := false;
+  clear_on_change := false;
 end;
 
 -- CORE CLOCK EDGE
@@ -371,15 +433,17 @@ end;
 -- The denoiser's progress, the arrival of a symbol after idle, the kind of
 -- a starting symbol and a COEF_CLEAR write are free choices.
 ruleset advance: boolean; arrive: boolean; kind: kind_t; coef_clear: boolean;
-        stop: boolean; silence: boolean do
+        stop: boolean; silence: boolean; found: boolean do
 rule "clock edge"
   (kind = K_OTHER | phase = GAP3 | (SHORT_GAP & phase = GAP2))
   & (!arrive | (phase = IDLE & rst = RUNNING))
   & (!advance | den != DEN_IDLE)
+  & (advance | den != DEN_WRITE | !COUNT_RUN | den_resp = 0)
   & (rst != ASSERTING | !assert_edge)
   & (!coef_clear | (COUNT_RUN & rst = RUNNING))
   & (!stop | (COUNT_RUN & rst = RUNNING & phase = GAP1))
   & (!silence | (COUNT_RUN & rst = RUNNING & phase = IDLE))
+  & (!found | (deciding() & sums_kept() & deep[CHANGE_PORT]))
 ==>
 var
   was_phase: phase_t;
@@ -395,6 +459,12 @@ var
   was_count: array [port_t] of update_t;
   was_done: boolean;
   was_busy: boolean;
+  was_decided: boolean;
+  was_change: array [port_t] of boolean;
+  was_late_decided: boolean;
+  was_late_change: array [port_t] of boolean;
+  stored: boolean;
+  decide: boolean;
   restarting: array [port_t] of boolean;
   unflagged: array [port_t] of boolean;
   swapped: boolean;
@@ -417,8 +487,14 @@ begin
   was_count := update_count;
   was_done := set_done_seen;
   was_busy := store_busy();
+  was_decided := set_decided;
+  was_change := change;
+  was_late_decided := late_decided;
+  was_late_change := late_change;
+  decide := deciding();
   just_swapped := false;
   latch_restart := false;
+  clear_on_change := false;
   latched := false;
   undefine entry;
   if rst = ASSERTING then
@@ -434,9 +510,11 @@ begin
   -- and only port 0 drops in the count run.
   for r: port_t do
     restarting[r] := COUNT_RUN
-                     & (coef_clear | silence | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0));
+                     & (coef_clear | silence | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0)
+                        | was_change[r]);
     unflagged[r] := SILENCE_UNFLAGGED & silence
-                    & !(coef_clear | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0));
+                    & !(coef_clear | rst != RUNNING | (phase = TONE2 & symbol_down & r = 0)
+                        | was_change[r]);
   endfor;
 
   -- swap register
@@ -514,10 +592,43 @@ begin
     symbol_down := !all_up();
   endswitch;
 
-  -- READY once no store is in flight
-  if was_done & !was_busy then
-    shadow := READY;
+  -- set stored, decision and READY
+  -- The decision of the set is taken in the clock of set_stored. The ghost
+  -- chain drops the set there, so the swap of a changed set must count 0.
+  stored := was_done & !was_busy;
+  if stored then
     set_done_seen := false;
+  endif;
+  if decide then
+    assert !found
+           | (forall i: stage_t do isundefined(store[i].resp) endforall & whole_shadow())
+      "change decided before the set was stored and summed";
+    decided := true;
+    if found then
+      chain[CHANGE_PORT] := 0;
+      fresh[CHANGE_PORT] := false;
+    endif;
+  endif;
+
+  -- The host run takes READY from set_stored, as the variant does.
+  if DECISION_AFTER_READY | !COUNT_RUN then
+    if stored then
+      shadow := READY;
+    endif;
+    set_decided := was_late_decided & !held_run();
+    late_decided := decide & COUNT_RUN;
+    for r: port_t do
+      change[r] := was_late_change[r] & !held_run();
+      late_change[r] := decide & found & r = CHANGE_PORT;
+    endfor;
+  else
+    if was_decided & was_shadow = WRITING then
+      shadow := READY;
+    endif;
+    set_decided := decide;
+    for r: port_t do
+      change[r] := decide & found & r = CHANGE_PORT;
+    endfor;
   endif;
 
   -- denoiser start and latch
@@ -527,9 +638,11 @@ begin
     shadow := WRITING;
     store_bank := was_active[0];
     build_version := (version + 1) % NVERSION;
+    decided := false;
     for r: port_t do
       if COUNT_RUN then
         merge[r] := !was_restart[r] & was_count[r] >= 1;
+        deep[r] := !was_restart[r] & was_count[r] >= DEEP_COUNT & r = CHANGE_PORT;
         assert !merge[r] | (chain[r] >= 1 & whole_active(r))
           "set averaged onto a restarted or broken set";
         latched_restart[r] := was_restart[r];
@@ -537,6 +650,7 @@ begin
         fresh[r] := true;
       else
         merge[r] := false;
+        deep[r] := false;
       endif;
     endfor;
     latched := true;
@@ -576,8 +690,8 @@ begin
     endif;
   endif;
 
-  -- store pipeline
-  landing := store[NSTAGE - 1];
+  -- store pipeline and sum stage
+  landing := store[NSTORE - 1];
   for j: stage_t do
     if j < NSTAGE - 1 then
       store[NSTAGE - 1 - j] := store[NSTAGE - 2 - j];
@@ -610,6 +724,26 @@ begin
   -- restart flags and counts
   if COUNT_RUN then
     apply_restarts(restarting, unflagged, latched, coef_clear);
+  endif;
+
+  -- change counts
+  -- The ghost counts a decision when the flop that feeds the count loads,
+  -- after any clear in that clock, so a clear in the counting clock wins.
+  if COUNT_RUN then
+    for r: port_t do
+      if was_change[r] & coef_clear then
+        clear_on_change := true;
+      endif;
+      if coef_clear then
+        change_count[r] := 0;
+        changes[r] := 0;
+      elsif was_change[r] & change_count[r] < CHANGE_MAX then
+        change_count[r] := change_count[r] + 1;
+      endif;
+      if change[r] & changes[r] < CHANGE_MAX then
+        changes[r] := changes[r] + 1;
+      endif;
+    endfor;
   endif;
 
   forget_build();
@@ -824,8 +958,19 @@ invariant "no READY set from a run with a port down"
 invariant "update count follows the restarts"
   COUNT_RUN -> forall p: port_t do update_count[p] = chain_at_swap[p] endforall;
 
+invariant "change count follows the decisions"
+  COUNT_RUN -> forall p: port_t do
+    (change[p] & change_count[p] < CHANGE_MAX ? change_count[p] + 1 : change_count[p])
+      = changes[p] endforall;
+
+invariant "READY only after the decision of its set"
+  shadow = READY -> (!isundefined(decided) & decided);
+
+-- The count run leaves liveness to the host run. Restarts, counts and the
+-- change decision never gate READY or the swap, and the single-threaded
+-- liveness pass would not finish in time over the count run's states.
 liveness "a swap can always follow"
-  just_swapped;
+  COUNT_RUN | just_swapped;
 
 cover "a swap takes place" just_swapped;
 cover "a port drops during a run" run = ACCUMULATE & !all_up();
@@ -849,3 +994,11 @@ cover "core reset under HOLD with a READY set"
   !COUNT_RUN | (rst = HELD & hold & shadow = READY);
 cover "silence restart with a READY set held"
   !COUNT_RUN | (phase = IDLE & rst = RUNNING & hold & shadow = READY & restart[1]);
+cover "a change restarts a port"
+  !COUNT_RUN | change[CHANGE_PORT];
+cover "swap of a changed set"
+  !COUNT_RUN | (just_swapped & update_count[CHANGE_PORT] = 0 & changes[CHANGE_PORT] >= 1);
+cover "COEF_CLEAR in the clock of a change"
+  !COUNT_RUN | clear_on_change;
+cover "a change is counted"
+  !COUNT_RUN | change_count[CHANGE_PORT] = CHANGE_MAX;

@@ -4,7 +4,82 @@ We model-checked the two protocols whose ordering is the job of their units befo
 
 Command and machine: `bash model/murphi/run.sh` with Rumur v2025.02.02 (Debian package `rumur`), 15 threads for the full runs and one thread for the counterexample runs.
 
-## Results
+## Channel-change restart
+
+The count run now carries the change decision of `coef_ctrl` at its clock. The store pipeline has one more stage for the change sums, so `store_busy` covers one clock after the last store, and `set_stored` falls in clock 7 of the last write (clock numbers of the specification's Averaged store table). The decision of each port is a free choice, allowed only when the run latched s_p >= 2. It is registered at the end of clock 7 in `change` and `set_decided`, both outside the asynchronous reset and cleared in every clock of it. In clock 8 `change` restarts its port and increments CHANGE_COUNT unless COEF_CLEAR comes in that clock, and READY sets from `set_decided`. The reset, COEF_CLEAR, HOLD, silence and lane-loss restarts still fall in any clock.
+
+The new checks are:
+- the ghost chain of update counts drops a set in the clock of its change decision, so the swap of a changed set must count 0 and the next set must be taken whole (the existing invariant "update count follows the restarts" and assertion "set averaged onto a restarted or broken set"),
+- CHANGE_COUNT equals the decisions registered, less those cancelled by a clear in the counting clock (invariant "change count follows the decisions"),
+- READY is never set before the decision of its set is formed (invariant "READY only after the decision of its set"),
+- a change is decided only from a whole set with no word left in the store or sum stages (assertion "change decided before the set was stored and summed").
+
+The variant DECISION_AFTER_READY sets READY from `set_stored` as in release 1.1 and registers the decision one clock later, as a registered compare would. Its counterexample takes four runs after power-on. Swaps 1 to 3 give port 0 the counts 1, 2 and 3, so run 4 latches s_p = 2, and its set shows a change. The stream stops after the run, so the swap needs no gap. The model takes clocks 2 to 4 of the store pipeline as one, and the table gives the design's clocks:
+
+| Clock | Event |
+|---|---|
+| 0 | last denoiser write on the bus |
+| 5 | last store into the shadow bank |
+| 6 | last word in the sum stage, `store_busy` high |
+| 7 | `set_stored`, the compare finds a change on port 0 |
+| 8 | READY seen, compare result registered |
+| 9 | `swap_request` high, `change[0]` high, restart flag of port 0 still clear |
+| 10 | swap done, UPDATE_COUNT_A reads n + 1 (4 in the design, the model's count saturates at 3), the restart flag is set |
+
+The count must read 0. Because the restart flag is set on the swap edge, which counts as after the swap, the next set is still taken whole, so this schedule shows the wrong count and not yet a stale A. A decision late enough to fall after the next latch would also let that set average onto the changed A. In the design READY is seen in clock 9, together with the flag, and the earliest swap is at the end of clock 10. A directed `coef_ctrl_tb` case with this schedule should read UPDATE_COUNT_A 0 after the swap and fail on a copy with the decision a clock late.
+
+The new invariant on READY fires first in EARLY_SET_DONE, where READY rises before the set is stored, so the script now requires that message for it. The store that lands after the swap, which the tests of that counterexample cover, is no longer the reported failure.
+
+To see the other new checks fail, we ran copies of the count run with one fault each (one thread). Letting an increment of CHANGE_COUNT win over a clear in the same clock gave "change count follows the decisions" (515,218 states, 38 s). A `store_busy` that misses the sum stage gave "change decided before the set was stored and summed" (429,527 states, 36 s).
+
+Command: `bash model/murphi/run.sh build/murphi-chg` on the working tree of this change, Rumur v2025.02.02, whole script 6 min 18 s at a load of about 30 from other jobs.
+
+| Run | Result | States | Time |
+|---|---|---|---|
+| `handover` | no error, 6 covers hit, liveness proved | 2,323,242 | 241 s |
+| `handover` ASYNC_SWAP_REQUEST | invariant "one bank select for every port" failed | 50,657 | 3 s |
+| `handover` TRAIN_ANY_PORTS | invariant "no READY set from a run with a port down" failed | 11,416 | 0 s |
+| `handover` HOLD_IN_RESET | assertion "swap under hold" | 91,608 | 4 s |
+| `handover` SHORT_GAP | invariant "subtractor bank never being written" failed | 43,925 | 1 s |
+| `handover` COUNT_RUN | no error, 14 covers hit, no liveness pass | 6,877,672 | 54 s |
+| `handover` COUNT_RUN, EARLY_SET_DONE | invariant "READY only after the decision of its set" failed | 992 | 1 s |
+| `handover` COUNT_RUN, LATCH_CLEAR_WINS | invariant "update count follows the restarts" failed | 16,323 | 1 s |
+| `handover` COUNT_RUN, SILENCE_UNFLAGGED | invariant "update count follows the restarts" failed | 14,618 | 0 s |
+| `handover` COUNT_RUN, DECISION_AFTER_READY | invariant "update count follows the restarts" failed | 606,741 | 36 s |
+| `host` | no error, 5 covers hit, liveness proved | 849,112 | 16 s |
+| `host` NO_SESSION | assertion "host accepted the response of another request" | 100 | 0 s |
+| `host` NO_SESSION, QUIET_RESTART | same assertion | 371 | 0 s |
+| `host` EXECUTE_ANY_NEW | assertion "write applied out of order or twice" | 439 | 0 s |
+
+```
+PASS handover_NONE: 2323242 states, 11626287 rules fired in 241 s
+PASS handover_COUNT_RUN: 6877672 states, 32198147 rules fired in 54 s
+PASS handover_COUNT_RUN_DECISION_AFTER_READY: counterexample "invariant "update count follows the restarts" failed", 606741 states, 2669681 rules fired in 36 s
+all model runs as expected
+```
+
+The new covers of the count run are a change restarting a port, the swap of a changed set, COEF_CLEAR in the clock of a change and a counted change. The host run takes READY from `set_stored`, because the decision clock, like a deeper store pipeline, only moves READY later there, so its states are those of release 1.1. Its time grew with the load of the machine, not the model, and it is the run closest to the limit.
+
+The first count run with the change did not finish. We cut it down in these steps, each measured with a shorter limit beside other jobs:
+
+| Count run setting | States | Time |
+|---|---|---|
+| changes on both ports, counts to 3, change counts to 2, four versions | more than 30,000,000 | stopped at 600 s |
+| changes on port 0 only, three versions, writes back to back, change counts to 2 | 10,205,812 | 241 s at 7 threads, liveness off |
+| as above, change counts to 1 (final) | 6,877,672 | 196 s at 7 threads, 54 s in the script |
+| with the liveness pass | about 7,000,000 | stopped at 420 s, liveness unfinished |
+
+The count run leaves out, besides what is listed under Averaging change:
+- liveness, which the host run still proves. Restarts, counts and the change decision never gate READY or the swap,
+- a change on port 1, which acts on the counts like a change on port 0,
+- CHANGE_COUNT above 1, so a change counted twice is left to the unit testbench,
+- the held values CHANGE_DIST, CHANGE_NOISE and CHANGE_REF, the threshold and the sums themselves (a sum cut by the reset is taken as 0, which never passes the threshold),
+- a stall between the denoiser's writes (the two writes are back to back in the count run),
+- a version count above 3 in the count run, which still tells the current set from the two before it.
+
+A decision registered in the last clock before `coef_ctrl` sees a core reset still increments CHANGE_COUNT in the first clock of the reset. The set is then discarded, so the count includes a change of a set that was never used. The model allows this, because the sums were whole.
+
+## Release 1.1 results
 
 `make model` on a clean clone of bf1f988 (the model of ca8f397), Rumur v2025.02.02, 15 threads for the full runs and one for the counterexample runs, whole script 5 min 30 s beside a netlist build that took the other cores.
 
@@ -80,8 +155,8 @@ The model leaves out:
 - the host readback together with averaging and restarts (each is checked in its own run),
 - the length of the silence (the silence restart may come in any clock of a stopped stream),
 - a drop of port 1 in the count run, which acts on the run like a drop of port 0,
-- the value of AVG_SHIFT (it is fixed and nonzero, so only s_p = 0 or s_p > 0 is kept), and S = 0,
-- counts above 2 (the saturation at 2^32 - 1 and the comparisons with 1, 3, 7 and so on belong to the unit test),
+- the value of AVG_SHIFT (it is fixed at 2 or more, so only s_p = 0, 1 or at least 2 is kept), and S = 0,
+- counts above 3 (the saturation at 2^32 - 1 and the comparisons with 1, 3, 7 and so on belong to the unit test),
 - the version and valid clear of COEF_CLEAR, and COEF_CLEAR during a core reset,
 - more than one store stage in the host run, because with `set_done` waiting a deeper pipeline only moves READY later.
 
