@@ -134,6 +134,7 @@ module sdram_ctrl #(
   logic [1:0][22:0] write_addr;
   logic [1:0][10:0] words_left;
   logic [1:0][9:0]  level_last;
+  logic [1:0][9:0]  level_seen;
   logic [1:0][7:0]  quiet;
   logic [1:0]       ready;
   logic [1:0][7:0]  run;
@@ -167,14 +168,19 @@ module sdram_ctrl #(
     always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
       if (!rst_sdram_n) begin
         level_last[s] <= '0;
+        level_seen[s] <= '0;
         quiet[s]      <= '0;
         ready[s]      <= 1'b0;
         run[s]        <= '0;
         run_full[s]   <= '0;
         popped[s]     <= 1'b0;
       end else begin
+        // The quiet count looks at the level one clock late. The compare on
+        // the live level, behind the head stage's adder, was the longest
+        // clk_sdram path, and a flush one clock later costs nothing.
         level_last[s] <= wr_level[s];
-        if (wr_level[s] != level_last[s] || wr_level[s] == '0)
+        level_seen[s] <= level_last[s];
+        if (level_last[s] != level_seen[s] || level_last[s] == '0)
           quiet[s] <= '0;
         else if (quiet[s] != 8'(FLUSH_QUIET))
           quiet[s] <= quiet[s] + 8'd1;
