@@ -55,12 +55,15 @@ wire = bytes([0x55] * 7 + [0xD5]) + frame
 open(sys.argv[1], "w").write("".join(f"{byte:02x}\n" for byte in wire))
 EOF
 
-# REGISTER WRITES
+# REGISTER REQUESTS
 # TRAIN_LEN 4 for the M = 4 run of the smoke case, since the elaborated top
 # level keeps its TRAIN_LEN_RESET of 16, then AVG_SHIFT, both before the run
-# opens at 147 us. Each is a WRITE in one session to the device's MAC address,
-# padded and framed as the ARP request.
-python3 - "$OUT/requests.hex" "$AVG_SHIFT" <<'EOF' || fail "register write frames"
+# opens at 147 us, then a block read of CHANGE_GAIN to CHANGE_REF_C. The same
+# read is sent again at LATE_NS, after set 1 has been stored and its sums held.
+# Each is one request in one session to the device's MAC address, padded and
+# framed as the ARP request, and the answers leave on eth_txd, which is watched.
+LATE_NS=780000
+python3 - "$OUT/requests.hex" "$AVG_SHIFT" <<'EOF' || fail "register request frames"
 import struct
 import sys
 import zlib
@@ -78,8 +81,9 @@ def checksum(data):
 host_mac, device_mac = bytes.fromhex("020000000010"), bytes.fromhex("02000000fd01")
 host_ip, device_ip = bytes([192, 168, 1, 10]), bytes([192, 168, 1, 50])
 wire = b""
-for sequence, (address, value) in enumerate([(0x200, 4), (0x21C, int(sys.argv[2]))]):
-    payload = struct.pack("!IHBBII", 0x5EED0001, sequence, 2, 1, address, value)
+requests = [(2, 1, 0x200, 4), (2, 1, 0x21C, int(sys.argv[2])), (1, 13, 0x22C, 0), (1, 13, 0x22C, 0)]
+for sequence, (op, count, address, value) in enumerate(requests):
+    payload = struct.pack("!IHBBII", 0x5EED0001, sequence, op, count, address, value)
     udp = struct.pack("!HHHH", 50000, 4660, 8 + len(payload), 0) + payload
     pseudo = host_ip + device_ip + struct.pack("!BBH", 0, 17, len(udp))
     udp = udp[:6] + struct.pack("!H", checksum(pseudo + udp) or 0xFFFF) + udp[8:]
@@ -162,7 +166,7 @@ simulate() {
 
 case $MODE in
     run)
-        simulate run +requests="$OUT/requests.hex" +avg_shift="$AVG_SHIFT" \
+        simulate run +requests="$OUT/requests.hex" +avg_shift="$AVG_SHIFT" +late_from=3 +late_ns="$LATE_NS" \
             || fail "unknown values after release, no progress or no first update, see $OUT/run.log"
         echo "fourstate: PASS"
         ;;
@@ -179,11 +183,16 @@ case $MODE in
         fi
         grep -q "dut.u_eth_host.u_request.state = x" "$OUT/plant_x_eth.log" \
             || fail "the planted unknown on the Ethernet request state was not reported by name"
+        if simulate plant_x_change +plant=x_change; then
+            fail "the planted unknown on the change counts was not caught"
+        fi
+        grep -q "dut.status_change_count = x" "$OUT/plant_x_change.log" \
+            || fail "the planted unknown on the change counts was not reported by name"
         if simulate plant_x_store +plant=x_store; then
             fail "the planted unknown on a coefficient store enable was not caught"
         fi
         grep -q 'g_bank\[1\].g_resp\[0\].g_part\[0\].coef .b_wdata = en x' "$OUT/plant_x_store.log" \
             || fail "the planted unknown on a coefficient store enable was not reported by name"
-        echo "fourstate: selftest PASS (planted unknowns on core_run, the Ethernet request state and a coefficient store enable caught)"
+        echo "fourstate: selftest PASS (planted unknowns on core_run, the Ethernet request state, the change counts and a coefficient store enable caught)"
         ;;
 esac

@@ -56,7 +56,9 @@ module tb_fourstate;
   integer stop_ns = 40000;
   integer sweep_ps = 250;
   integer arp_ns = 24000;                         // ARP request on the RGMII receive pins
-  integer requests_ns = 30000;                    // first register write, then one every 4 us
+  integer requests_ns = 30000;                    // first register request, then one every 4 us
+  integer late_from = -1;                         // requests from this one on wait for late_ns
+  integer late_ns = 0;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case= directory");
@@ -68,6 +70,8 @@ module tb_fourstate;
     if ($value$plusargs("arp_ns=%d", arp_ns)) ;
     if ($value$plusargs("requests_ns=%d", requests_ns)) ;
     if ($value$plusargs("sweep_ps=%d", sweep_ps)) ;
+    if ($value$plusargs("late_from=%d", late_from)) ;
+    if ($value$plusargs("late_ns=%d", late_ns)) ;
     if (lane_chars > MAX_CHARS) lane_chars = MAX_CHARS;
   end
 
@@ -131,6 +135,7 @@ module tb_fourstate;
   logic [7:0] host_bytes [1024];
   integer     arp_length = 0;
   integer     requests = 0;
+  integer     requests_sent = 0;
   string      arp_path = "";
   string      requests_path = "";
 
@@ -173,7 +178,9 @@ module tb_fourstate;
     if (requests > 0) begin
       if (longint'(requests_ns) * 1000 > $time) #(longint'(requests_ns) * 1000 - $time);
       for (int k = 0; k < requests; k++) begin
+        if (k == late_from && longint'(late_ns) * 1000 > $time) #(longint'(late_ns) * 1000 - $time);
         send_bytes(REQUEST_FIRST + k * REQUEST_BYTES, REQUEST_BYTES);
+        requests_sent = k + 1;
         #4000000;
       end
     end
@@ -318,6 +325,19 @@ module tb_fourstate;
   `WATCH(4, dut.u_core.control.port_shift)
   `WATCH(4, dut.u_core.control.coef_wr_bank)
 
+  // CHANGE DETECTOR
+  // The decision flops sit outside the core reset and clear synchronously, so
+  // they are watched from the release of the core reset on.
+  `WATCH(4, dut.status_change_gain)
+  `WATCH(4, dut.status_change_count)
+  `WATCH(4, dut.status_change_dist)
+  `WATCH(4, dut.status_change_noise)
+  `WATCH(4, dut.status_change_ref)
+  `WATCH(4, dut.u_core.control.gain_latched)
+  `WATCH(3, dut.u_core.control.change)
+  `WATCH(3, dut.u_core.control.set_decided)
+  `WATCH(3, dut.u_core.control.threshold)
+
   // COEFFICIENT STORES
   // Port B of every coefficient RAM half, listed by run.sh, must never store an
   // unknown word. Its enables are sampled in the middle of the clock, ahead of
@@ -393,8 +413,9 @@ module tb_fourstate;
   // PLANTED FAULT
   // The self test drives the core run level unknown for 200 ns once the core
   // domain is up, and the run must then fail. The second plant does the same to
-  // the request state of the Ethernet host once its domain is up, and the third
-  // to the store enable of one coefficient RAM.
+  // the request state of the Ethernet host once its domain is up, the third to
+  // the store enable of one coefficient RAM and the fourth to the change counts
+  // that the host reads.
   initial begin
     #1;
     if (plant == "x") begin
@@ -410,6 +431,13 @@ module tb_fourstate;
       force dut.u_eth_host.u_request.state = 4'bxxxx;
       #200000;
       release dut.u_eth_host.u_request.state;
+    end
+    if (plant == "x_change") begin
+      wait (dut.rst_core_n === 1'b1);
+      #500000;
+      force dut.status_change_count = 'x;
+      #200000;
+      release dut.status_change_count;
     end
     if (plant == "x_store") begin
       wait (dut.rst_core_n === 1'b1);
@@ -511,6 +539,12 @@ module tb_fourstate;
              moment(mdio_frame_at), moment(sdram_command_at), moment(eth_frame_at));
     if (mdio_frame_at < 0 || sdram_command_at < 0) failures++;
     if (arp_path.len() > 0 && eth_frame_at < 0) failures++;
+    $display("tb_fourstate: %0d of %0d register requests sent, CHANGE_GAIN %0d, CHANGE_NOISE %h",
+             requests_sent, requests, dut.status_change_gain, dut.status_change_noise);
+    if (requests_sent != requests) begin
+      $display("tb_fourstate: ERROR: the register requests were not all sent before the end");
+      failures++;
+    end
     if (expect_shift >= 0) begin
       $display("tb_fourstate: AVG_SHIFT %0d, TRAIN_LEN %0d, first denoiser start %s with shifts %0d %0d %0d, set %0d in use %s",
                dut.status_avg_shift, dut.status_train_len, moment(started_at), first_shifts[0], first_shifts[1],

@@ -523,6 +523,171 @@ class Checker:
             self.report.fail("counts", f"{entry['before']}: restart flags {flags}, expected "
                                        f"{[int(flag) for flag in want_flags]} (version {version})")
 
+    @property
+    def change_data(self):
+        """Sets and last symbol of changes.txt: per set the change flags and the
+        sums D, E and R of each port, and for the last symbol the change counts
+        and held sums, None where unknown."""
+        if getattr(self, "_changes", None) is None:
+            self._changes = {"sets": [], "final": None}
+            path = self.case_dir / "changes.txt"
+            if not path.exists():
+                self.report.fail("case", f"missing {path}")
+                return self._changes
+
+            def field(text):
+                return None if text == "-" else int(text)
+
+            for number, line in enumerate(open(path), 1):
+                fields = line.split()
+                try:
+                    if fields and fields[0] == "change" and len(fields) == 14:
+                        values = [field(f) for f in fields[2:]]
+                        self._changes["final"] = {"counts": values[0:3], "dist": values[3:6],
+                                                  "noise": values[6:9], "ref": values[9:12]}
+                    elif len(fields) == 13:
+                        values = [field(f) for f in fields[1:]]
+                        self._changes["sets"].append({"change": values[0:3], "dist": values[3:6],
+                                                      "noise": values[6:9], "ref": values[9:12]})
+                    else:
+                        raise ValueError("wrong number of fields")
+                except ValueError as problem:
+                    self.report.fail("case", f"{path} line {number} cannot be read: {line.strip()!r} ({problem})")
+        return self._changes
+
+    def change_expectation(self, label, spec):
+        """Counts and held sums that one outcome of a change step must read."""
+        sets = self.change_data["sets"]
+        if spec.get("final"):
+            final = self.change_data["final"]
+            if final is None:
+                self.report.fail("change", f"{label}: changes.txt has no line for the last symbol")
+                return None
+            return final
+        index = spec.get("set")
+        if index == 0:
+            zeros = [0, 0, 0]
+            return {"counts": list(spec.get("counts") or zeros), "dist": zeros, "noise": zeros, "ref": zeros}
+        if index is None or not 1 <= index <= len(sets):
+            self.report.fail("change", f"{label}: changes.txt has no set {index}")
+            return None
+        want = dict(sets[index - 1])
+        if spec.get("counts") is not None:
+            want["counts"] = list(spec["counts"])
+        else:
+            first = spec.get("from_set", 1)
+            flags = [entry["change"] for entry in sets[first - 1:index]]
+            want["counts"] = [None if any(f[p] is None for f in flags) else sum(f[p] for f in flags)
+                              for p in range(3)]
+        return want
+
+    def decision_outcome(self, label):
+        """`before` or `after` the change decision for the action that the
+        testbench fired, from coef.txt. A core reset that reaches coef_ctrl in
+        the set_stored clock (set_done + 6) or earlier comes before the decision.
+        A COEF_CLEAR request comes before it when it precedes the clock of the
+        decision flop (set_done + 7), and a clear in that clock wins."""
+        path = self.run_dir / "coef.txt"
+        if not path.exists():
+            self.report.fail("change", f"{label}: no coef.txt, so the trigger cannot be placed")
+            return None
+        lines = []
+        for line in open(path):
+            fields = line.split()
+            if len(fields) >= 5:
+                lines.append((int(fields[1]), " ".join(fields[4:])))
+        triggers = [(clock, text) for clock, text in lines if text.startswith("trigger")]
+        if len(triggers) != 1:
+            self.report.fail("change", f"{label}: {len(triggers)} decision triggers in coef.txt, 1 expected")
+            return None
+        fired, text = triggers[0]
+        done = [clock for clock, item in lines if item == "set_done" and clock <= fired]
+        if not done:
+            self.report.fail("change", f"{label}: no set_done before the trigger")
+            return None
+        stored = done[-1] + 6
+        decided = [clock for clock, item in lines if item == "set_decided" and done[-1] < clock <= done[-1] + 12]
+        if decided and decided[0] != stored + 1:
+            self.report.fail("change", f"{label}: set_decided in clock {decided[0]}, set_done + 7 is {stored + 1}")
+        if text == "trigger reset":
+            resets = [clock for clock, item in lines if item == "control_reset" and clock >= fired]
+            if not resets or resets[0] != fired:
+                self.report.fail("change", f"{label}: coef_ctrl reset not asserted in the trigger clock {fired}")
+                return None
+            outcome = "before" if fired <= stored else "after"
+            self.report.note(f"core reset in clock {fired - done[-1]} after set_done, {outcome} the decision")
+        else:
+            clears = [clock for clock, item in lines if item == "clear" and clock > fired]
+            if not clears or clears[0] != fired + 1:
+                self.report.fail("change", f"{label}: no clear request in the clock after the trigger {fired}")
+                return None
+            if fired + 2 in clears:
+                self.report.fail("change", f"{label}: the clear request of the trigger lasts more than one clock")
+                return None
+            outcome = "before" if clears[0] < stored + 1 else "after"
+            self.report.note(f"COEF_CLEAR request in clock {clears[0] - done[-1]} after set_done, "
+                             f"{outcome} the decision flop")
+        return outcome
+
+    def check_change(self, entry):
+        label = entry["read"]
+        before, after, words = self.word0(entry["before"]), self.word0(entry["after"]), self.words(label)
+        if before is None or after is None or words is None or len(words) != 13:
+            self.report.fail("change", f"{label}: COEF_STATUS or the change registers not read")
+            return
+        version = before & 0xFFFF
+        if after & 0xFFFF != version or (after >> 18 & 3) != (before >> 18 & 3):
+            self.report.fail("change", f"{entry['after']}: version or shadow state changed during the read "
+                                       f"({before:#010x}, {after:#010x})")
+        if entry["version"] is not None and version != entry["version"]:
+            self.report.fail("change", f"{entry['before']}: version {version}, the step expects {entry['version']}")
+        if words[0] != entry["gain"]:
+            self.report.fail("change", f"{label}: CHANGE_GAIN {words[0]:#x}, expected {entry['gain']:#x}")
+        got = {"counts": words[1:4], "dist": words[4:7], "noise": words[7:10], "ref": words[10:13]}
+
+        if entry["outcomes"]:
+            outcome = self.decision_outcome(label)
+            if outcome is None:
+                return
+            spec = entry["outcomes"][outcome]
+        else:
+            spec = entry
+        want = self.change_expectation(label, spec)
+        if want is None:
+            return
+        if spec.get("expect_change") is not None and spec.get("set") is not None:
+            flags = self.change_data["sets"][spec["set"] - 1]["change"]
+            if flags != [int(flag) for flag in spec["expect_change"]]:
+                self.report.fail("change", f"{label}: the model decides {flags} on set {spec['set']}, the case "
+                                           f"is built for {spec['expect_change']}")
+        if entry["static"] and any(got["counts"]):
+            self.report.fail("change", f"{label}: CHANGE_COUNT {got['counts']} on a static channel")
+        self.stats["change_checked"] = self.stats.get("change_checked", 0) + 1
+        for key in ("counts", "dist", "noise", "ref"):
+            if None in want[key]:
+                self.report.fail("change", f"{label}: the model leaves {key} {want[key]} open, so the read "
+                                           "cannot be checked")
+            elif got[key] != want[key]:
+                self.report.fail("change", f"{label}: CHANGE_{key.upper().replace('COUNTS', 'COUNT')} {got[key]}, "
+                                           f"model {want[key]} (version {version})")
+        self.report.note(f"{label}: version {version}, CHANGE_COUNT {got['counts']}, DIST {got['dist']}, "
+                         f"NOISE {got['noise']}, REF {got['ref']}")
+
+    def check_change_final(self, entry):
+        counts = [self.word0(label) for label in entry["counts"]]
+        if None in counts:
+            self.report.fail("change", f"{entry['counts'][0]}: CHANGE_COUNT not read")
+            return
+        final = self.change_data["final"]
+        want = [0, 0, 0] if entry["static"] else (final["counts"] if final else None)
+        if want is None or None in want:
+            self.report.fail("change", f"{entry['counts'][0]}: the model gives no change counts {want} for the "
+                                       "last symbol")
+            return
+        self.stats["change_checked"] = self.stats.get("change_checked", 0) + 1
+        if counts != want:
+            self.report.fail("change", f"{entry['counts'][0]}: CHANGE_COUNT {counts} at the end, expected {want}")
+
     def check_swap_after(self, entry):
         release, swapped = self.at(entry["release"]), self.at(entry["swapped"])
         if release is None or swapped is None:
@@ -830,6 +995,7 @@ def print_result(name, report, stats):
     verdict = "PASS" if report.count() == 0 else "FAIL"
     print(f"{name} host: requests {stats['requests']}, words checked {stats['checked_words']}, "
           f"coefficient words {stats['coef_words']}, count reads {stats.get('counts_checked', 0)}, "
+          f"change reads {stats.get('change_checked', 0)}, "
           f"trace words {stats['trace_words']} "
           f"({stats['trace_unchecked']} unchecked): {verdict}")
     return verdict

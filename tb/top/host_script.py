@@ -14,7 +14,8 @@ SOFT_BITS = {"rx": 0, "core": 1, "tx": 2, "eth": 3, "sdram": 4, "eth_rx": 5}
 
 # REGISTER MAP
 # name: address, access, domain, value while the device runs quietly, mask of that check
-# The quiet value is the reset value for every register without live status bits.
+# The quiet value is the reset value for every register without live status bits,
+# and the held change sums are 0 only until the first set is stored.
 REGISTERS = {
     "ID":                (0x000, "R",  "eth",  0x64666478, 0xFFFFFFFF),
     "STATUS":            (0x004, "R",  "eth",  0x00000007, 0xFFFFFFFF),
@@ -35,6 +36,19 @@ REGISTERS = {
     "UPDATE_COUNT_A":    (0x220, "R",  "core", 0, 0xFFFFFFFF),
     "UPDATE_COUNT_B":    (0x224, "R",  "core", 0, 0xFFFFFFFF),
     "UPDATE_COUNT_C":    (0x228, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_GAIN":       (0x22C, "RW", "core", 0x120, 0xFFFFFFFF),
+    "CHANGE_COUNT_A":    (0x230, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_COUNT_B":    (0x234, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_COUNT_C":    (0x238, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_DIST_A":     (0x23C, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_DIST_B":     (0x240, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_DIST_C":     (0x244, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_NOISE_A":    (0x248, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_NOISE_B":    (0x24C, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_NOISE_C":    (0x250, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_REF_A":      (0x254, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_REF_B":      (0x258, "R",  "core", 0, 0xFFFFFFFF),
+    "CHANGE_REF_C":      (0x25C, "R",  "core", 0, 0xFFFFFFFF),
     "TX_STATUS":         (0x300, "R",  "tx",   0, 0xFFFFFFFF),
     "FRAME_ABORTS":      (0x304, "R",  "tx",   0, 0xFFFFFFFF),
     "FRAME_RESYNCS":     (0x308, "R",  "tx",   0, 0xFFFFFFFF),
@@ -54,8 +68,12 @@ REGISTERS = {
 }
 ADDRESS = {name: entry[0] for name, entry in REGISTERS.items()}
 
+# CHANGE_GAIN to CHANGE_REF_C in address order, read as one block
+CHANGE_BLOCK = ["CHANGE_GAIN"] + [f"CHANGE_{kind}_{port}" for kind in ("COUNT", "DIST", "NOISE", "REF")
+                                  for port in "ABC"]
+
 # Addresses outside the map, one in each gap and past each region
-UNUSED = [0x00C, 0x0FC, 0x114, 0x1FC, 0x22C, 0x2FC, 0x310, 0x3FC, 0x410, 0x4FC, 0x520, 0x5FC, 0x600,
+UNUSED = [0x00C, 0x0FC, 0x114, 0x1FC, 0x260, 0x2FC, 0x310, 0x3FC, 0x410, 0x4FC, 0x520, 0x5FC, 0x600,
           0x000F_FFFC, 0x0013_0000, 0x0010_C000, 0x0011_C000, 0x0014_0000, 0x0FFF_FFFC, 0x1200_0000,
           0xFFFF_FFFC]
 
@@ -67,6 +85,7 @@ RW_PATTERNS = {
     "TRAIN_LEN": [(8, 8), (16, 16), (5, 16), (0xFFFFFFE8, 8)],
     "HOLD": [(1, 1), (0xFFFFFFFE, 0)],
     "AVG_SHIFT": [(5, 5), (0xFFFFFFFA, 2)],
+    "CHANGE_GAIN": [(0x1FF, 0x1FF), (0xFFFFFE00, 0), (0x155, 0x155)],
     "TRACE_TRIG_EN": [(0x3F, 0x3F), (0xFFFFFFC0, 0)],
     "TRACE_TAP": [(0x32, 0x32), (0x23, 0x22), (0xFFFFFFCC, 0)],
     "TRACE_POST": [(30, 30), (40, 39), (0xFFF, 39), (0xFFFFF005, 5)],    # 39 is TRACE_RECORDS - 1
@@ -86,8 +105,9 @@ def trace_address(word):
 class Script:
     """A host script and what its responses must show."""
 
-    def __init__(self, seed, symbol_end, train_len):
+    def __init__(self, seed, symbol_end, train_len, static=True):
         self.lines = []
+        self.static = static                # no channel step in the case
         self.expect = {}
         self.checks = []
         self.windows = []
@@ -288,7 +308,9 @@ def block_rw(script, params):
     script.read(ADDRESS["TRAIN_LEN"], 7, "core_block",
                 words=[script.train_len, 0, 128, None, 0, None, 0])
     script.read(ADDRESS["AVG_SHIFT"], 4, "avg_block", words=[0] + params.get("counts", [0, 0, 0]))
-    script.read(ADDRESS["TRAIN_LEN"], 12, "core_block_end", status="BAD_ADDRESS")
+    script.read(ADDRESS["CHANGE_GAIN"], len(CHANGE_BLOCK), "change_block",
+                words=[REGISTERS["CHANGE_GAIN"][3]] + [0] * (len(CHANGE_BLOCK) - 1))
+    script.read(ADDRESS["TRAIN_LEN"], 25, "core_block_end", status="BAD_ADDRESS")
     script.read(ADDRESS["LINK_STATUS"], 16, "rx_block_end", status="BAD_ADDRESS")
     script.new_session()
 
@@ -623,6 +645,30 @@ def block_counts(script, params):
                  set=params.get("set", params.get("version")), final=bool(params.get("final")),
                  restart=params.get("restart"), expect=params.get("counts"))
 
+    # The last count read of a case also reads the change counts, which must
+    # be 0 on a static channel whatever the model says.
+    if params.get("final"):
+        changes = [script.register(f"CHANGE_COUNT_{port}", tag=f"change_count_{port}") for port in "ABC"]
+        script.check("change_final", counts=changes, static=script.static)
+
+
+def block_change(script, params):
+    """CHANGE_GAIN, the change counts and the held sums in one block read
+    between two COEF_STATUS reads. The sums must be those of model set `set`
+    (0 for the power-on zeros) and `expect_change` the model's decisions on
+    that set. The counts are the model's decisions summed from set `from_set`
+    (1 by default) to `set`, or `counts`, or with `final` those of the last
+    symbol. `outcomes` lists the results that a testbench trigger around the
+    decision may legally give."""
+    before = script.register("COEF_STATUS", tag="change_status")
+    block = script.read(ADDRESS["CHANGE_GAIN"], len(CHANGE_BLOCK), "change_read")
+    after = script.register("COEF_STATUS", tag="change_status")
+    script.check("change", before=before, after=after, read=block, version=params.get("version"),
+                 set=params.get("set"), expect_change=params.get("expect_change"),
+                 from_set=params.get("from_set", 1), counts=params.get("counts"),
+                 final=bool(params.get("final")), gain=params.get("gain", REGISTERS["CHANGE_GAIN"][3]),
+                 outcomes=params.get("outcomes"), static=script.static)
+
 
 def block_hold(script, params):
     """HOLD set or cleared on its own. Frames may carry the hold bit from the
@@ -737,13 +783,13 @@ BLOCKS = {
     "first_access": block_first_access, "first_clock": block_first_clock,
     "dropped_frames": block_dropped_frames, "eth_clear": block_eth_clear, "cut_access": block_cut_access,
     "coef_clear": block_coef_clear,
-    "counts": block_counts, "hold": block_hold,
+    "counts": block_counts, "hold": block_hold, "change": block_change,
 }
 
 
-def build(host, seed, symbol_end, train_len):
+def build(host, seed, symbol_end, train_len, static=True):
     """Host script and expectations from the host section of a case."""
-    script = Script(seed, symbol_end, train_len)
+    script = Script(seed, symbol_end, train_len, static)
     script.emit(f"at {host.get('start_us', 40):.3f}")
     for step in host["steps"]:
         kind, params = next(iter(step.items()))

@@ -9,7 +9,7 @@ from host_script import RECORD_WORDS, SAMPLE_WORDS, STATUS_CODES, READ
 
 ROOT = Path(__file__).resolve().parents[2]
 OUT = ROOT / "build" / "tbtop" / "host_selftest"
-SCENARIOS = ("host_regs", "host_coef", "host_trace", "host_corners", "avg_train")
+SCENARIOS = ("host_regs", "host_coef", "host_trace", "host_corners", "avg_train", "chg_step")
 US = 1_000_000
 
 
@@ -24,6 +24,7 @@ class Device:
         trace = case_dir / "trace.txt"
         self.trace = check_host.host_data.read_trace(trace) if trace.stat().st_size else {}
         self.values = {}
+        self.blocks = {}
         self.coef_version = {}
         self.capture = {}
         self.copies = {}
@@ -43,6 +44,15 @@ class Device:
                 self.plan_capture(entry)
             if entry["type"] == "counts":
                 self.plan_counts(case_dir, entry)
+            if entry["type"] == "change":
+                self.plan_change(case_dir, entry)
+            if entry["type"] == "change_final":
+                final = [0, 0, 0]
+                if not entry["static"]:
+                    final = [line.split()[2:5] for line in open(case_dir / "changes.txt")
+                             if line.startswith("change ")][0]
+                for label, count in zip(entry["counts"], final):
+                    self.values[label] = int(count)
 
     def plan_counts(self, case_dir, entry):
         sets, final = [], None
@@ -65,6 +75,19 @@ class Device:
         self.values[entry["before"]] = self.values[entry["after"]] = status
         for label, count in zip(entry["counts"], counts):
             self.values[label] = count
+
+    def plan_change(self, case_dir, entry):
+        sets = []
+        for line in open(case_dir / "changes.txt"):
+            fields = line.split()
+            if fields[0] != "change":
+                sets.append([int(f) for f in fields[1:]])
+        index = entry["set"]
+        flags = [row[0:3] for row in sets[entry["from_set"] - 1:index]]
+        counts = entry["counts"] or [sum(row[p] for row in flags) for p in range(3)]
+        version = entry["version"] or 0
+        self.values[entry["before"]] = self.values[entry["after"]] = version | int(version > 0) << 16
+        self.blocks[entry["read"]] = [entry["gain"]] + list(counts) + sets[index - 1][3:12]
 
     def plan_capture(self, entry):
         records = sorted({self.plan["expect"][label]["trace"] // RECORD_WORDS for label in entry["reads"]})
@@ -108,6 +131,8 @@ class Device:
         count = want["count"]
         if label in self.copies:
             return status, [self.values[self.copies[label]]]
+        if label in self.blocks:
+            return status, list(self.blocks[label])
         if label in self.values:
             return status, [self.values[label]] + [0] * (count - 1)
         if "coef" in want:
@@ -208,6 +233,13 @@ def doctor(text, fault):
         fields = lines[index].split()
         fields[8] = f"{int(fields[8], 16) ^ (1 if fault == 'count' else 1 << 26):08x}"
         lines[index] = " ".join(fields)
+    elif fault in ("change_count", "change_sum", "change_final"):
+        tag = {"change_count": "change_read.", "change_sum": "change_read.", "change_final": "change_count_C."}[fault]
+        index = [i for i, line in enumerate(lines) if line.startswith("rsp ") and tag in line.split()[-1]][-1]
+        fields = lines[index].split()
+        word = {"change_count": 9, "change_sum": 18, "change_final": 8}[fault]
+        fields[word] = f"{int(fields[word], 16) ^ 1:08x}"
+        lines[index] = " ".join(fields)
     elif fault == "status":
         index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and "ID." in line)
         fields = lines[index].split()
@@ -221,7 +253,8 @@ FAULTS = {"host_regs": ["garbage", "error", "timeout", "missing", "coef", "statu
           "host_coef": ["coef"],
           "host_trace": ["trace"],
           "host_corners": ["answered", "uncut", "cut_ok", "dropped_count"],
-          "avg_train": ["count", "restart"]}
+          "avg_train": ["count", "restart", "change_final"],
+          "chg_step": ["change_count", "change_sum", "change_final"]}
 
 
 def main():
@@ -229,9 +262,13 @@ def main():
     for name in SCENARIOS:
         case_dir = OUT / "cases" / name
         run_dir = OUT / "runs" / name
-        if not (case_dir / "case.txt").exists():
-            subprocess.run([sys.executable, "-m", "model.cases", "--case", name, "--out", str(case_dir)],
-                           cwd=ROOT, check=True)
+        # written again when the case file or a file of the model changes
+        model_files = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "model").rglob("*")
+                             if path.is_file() and "__pycache__" not in path.parts)
+        subprocess.run([sys.executable, str(ROOT / "tools" / "run_stage.py"), "--stamp", f"{case_dir}.stamp",
+                        "--inputs", f"tests/cases/{name}.yaml", *model_files, "--outputs", str(case_dir / "case.txt"),
+                        "--", sys.executable, "-m", "model.cases", "--case", name, "--out", str(case_dir)],
+                       cwd=ROOT, check=True)
         shutil.rmtree(run_dir, ignore_errors=True)
         subprocess.run([sys.executable, str(Path(__file__).parent / "scenario.py"), "prepare", name,
                         "--case-dir", str(case_dir), "--run-dir", str(run_dir)], check=True)

@@ -13,9 +13,9 @@ export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
 source "$TB/models_check.sh"
 
-# The averaging scenarios take longest, so they start first.
-CI_SCENARIOS="avg_restarts avg_host avg_train smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
-LONG_SCENARIOS="full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg"
+# The change and averaging scenarios take longest, so they start first.
+CI_SCENARIOS="chg_static chg_step avg_restarts avg_host avg_train smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
+LONG_SCENARIOS="full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg chg_inside chg_gap chg_reset chg_clear"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 EXTRA_BUILDS=()
 
@@ -157,7 +157,7 @@ run_scenario() {
             wait "$pid" || failed=1
         done
         for offset in "${logs[@]}"; do
-            echo "--- $name, core reset shifted by $offset ns"
+            echo "--- $name, offset $offset (core reset in ns, decision trigger in core clocks)"
             grep -vE '^- ' "$OUT/runs/$DUT/$name/$offset.log"
         done
     fi
@@ -200,6 +200,21 @@ selftest() {
     python3 "$TB/check_host.py" selftest || failed=1
 
     make_case smoke || return 1
+
+    # A case without channel steps must not run when the model finds a change.
+    local doctored=$OUT/runs/selftest/static_change
+    rm -rf "$doctored"
+    mkdir -p "$doctored/case"
+    cp "$OUT/cases/smoke/"{case.txt,symbols.txt,changes.txt} "$doctored/case/"
+    sed -i '1s/^\([0-9]*\) 0 /\1 1 /' "$doctored/case/changes.txt"
+    if python3 "$TB/scenario.py" prepare smoke --case-dir "$doctored/case" --run-dir "$doctored/run" \
+            > "$doctored/prepare.log" 2>&1; then
+        echo "ERROR: the static-channel check passed a change in the model"
+        failed=1
+    else
+        echo "change on a static channel caught: $(tail -1 "$doctored/prepare.log")"
+    fi
+
     local binary
     binary=$(build 4 standin) || return 1
     echo "--- stand-in, no fault"

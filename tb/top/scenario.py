@@ -42,6 +42,12 @@ CASES = {
     "avg_long": "avg_long",
     "avg_swapreset": "avg_swapreset",
     "avg_gap": "avg_gap",
+    "chg_step": "chg_step",
+    "chg_static": "chg_static",
+    "chg_inside": "chg_inside",
+    "chg_gap": "chg_gap",
+    "chg_reset": "chg_reset",
+    "chg_clear": "chg_clear",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.
@@ -56,6 +62,7 @@ RECOVERY = {
     "eth_rx": (0, set()),
 }
 DOMAINS = {"rx": 0, "core": 1, "tx": 2, "eth": 3, "sdram": 4, "eth_rx": 5}
+DECISION_ACTIONS = {"core_reset": 1, "coef_clear": 2}
 
 
 def load_yaml(case):
@@ -88,6 +95,22 @@ def swap_symbol(run_dir):
     return int(first_use["1"])
 
 
+def model_changes(case_dir):
+    """Change flags of every set in changes.txt, '-' kept as None."""
+    path = case_dir / "changes.txt"
+    if not path.exists():
+        raise SystemExit(f"no {path}, the model wrote no change decisions")
+    flags = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0] == "change":
+            continue
+        if len(fields) != 13:
+            raise SystemExit(f"{path} line {number} cannot be read: {line.strip()!r}")
+        flags[number] = [None if field == "-" else int(field) for field in fields[1:4]]
+    return flags
+
+
 def prepare(name, case_dir, run_dir, offset_ns=None):
     case = CASES[name]
     config = load_yaml(case)
@@ -95,6 +118,14 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
     clocks = config.get("clocks", {}) or {}
     settings, last_chars = read_case_dir(case_dir)
     run_dir.mkdir(parents=True, exist_ok=True)
+
+    # A static channel must never look changed to the detector, so a case
+    # without channel steps fails when the model finds a change in any set.
+    static = not config.get("channel_steps")
+    if static:
+        for number, flags in model_changes(case_dir).items():
+            if any(flag != 0 for flag in flags):
+                raise SystemExit(f"{name}: the model finds a change {flags} in set {number} of a static channel")
 
     rx_ppm = float(clocks.get("rx_ppm", 0))
     ref_ppm = float(clocks.get("tx_ppm", 0))
@@ -140,6 +171,9 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
     for item in items:
         if item.get("symbol") == "swap":
             item["symbol"] = swap_symbol(run_dir) - 1
+        # The offsets of a decision trigger are core clocks after set_done.
+        if item["kind"] == "decision" and offset_ns is not None:
+            item["clocks"] = int(offset_ns)
     for down in config.get("ports_down", []):
         items.append({"kind": "lane_dead", "lane": 4 * down["port"] + down.get("lane", 0),
                       "symbol": down["first"] - 1, "after_us": 8.0,
@@ -165,6 +199,14 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
                        (int(stop), "cut_end", DOMAINS[domain], 0)]
             stop += item["hold_us"] * US
             kind = domain
+        elif item["kind"] == "decision":
+            # Armed here, the action fires in a core clock counted from the next
+            # set_done, and the window runs from the arming on.
+            events.append((int(at), "decision", DECISION_ACTIONS[item["action"]], int(item["clocks"])))
+            stop = at + item.get("armed_us", 50.0) * US
+            kind = "core"
+            if item["action"] == "coef_clear":
+                continue
         elif item["kind"] == "clock_stop":
             stop = at + item["length_us"] * US
             events += [(int(at), "rxclk", 0, 0), (int(stop), "rxclk", 1, 0)]
@@ -201,7 +243,8 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
     with open(run_dir / "events.txt", "w") as out:
         out.write("".join(f"{at} {kind} {a} {b}\n" for at, kind, a, b in events))
 
-    check = {"name": name if offset_ns is None else f"{name}{offset_ns:+.0f}ns",
+    unit = "clk" if any(item["kind"] == "decision" for item in items) else "ns"
+    check = {"name": name if offset_ns is None else f"{name}{offset_ns:+.0f}{unit}",
              "windows": windows, "clock_losses": losses,
              "allow_lost_sets": bool(bench.get("allow_lost_sets", False)),
              "expect_nocoef": bool(bench.get("expect_nocoef", True)),
@@ -210,7 +253,7 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
         json.dump(check, out, indent=1)
     host = config.get("host")
     if host:
-        script = host_script.build(host, int(config.get("seed", 1)), symbol_end, int(config["train_len"]))
+        script = host_script.build(host, int(config.get("seed", 1)), symbol_end, int(config["train_len"]), static)
         (run_dir / "host.txt").write_text(script.text())
         with open(run_dir / "host_expect.json", "w") as out:
             json.dump({"expect": script.expect, "checks": script.checks, "windows": script.windows}, out)
@@ -238,7 +281,7 @@ def main():
     if args.command == "info":
         config = load_yaml(CASES[args.name])
         bench = config.get("testbench", {}) or {}
-        offsets = bench.get("core_reset_offsets_ns", [])
+        offsets = bench.get("core_reset_offsets_ns", bench.get("decision_clocks", []))
         holdoff = int(bench.get("start_holdoff", 0))
         if holdoff < 0:
             raise SystemExit(f"start_holdoff of {args.name} must not be negative")

@@ -331,6 +331,8 @@ module tb_top;
   bit first_stop [6] = '{default: 1'b0};
   int cut_hold_ns [6] = '{default: 0};           // reset length of an armed cut, by soft reset bit
   bit cut_stop [6] = '{default: 1'b0};
+  int decision_action = 0;                       // 1 core reset, 2 COEF_CLEAR strobe
+  int decision_clocks = 0;                       // core clocks after set_done
 
   task automatic finish_run(string why);
     int model_errors;
@@ -388,6 +390,10 @@ module tb_top;
         "first_end": first_stop[first] = 1'b1;
         "cut":     cut_hold_ns[first] = second;
         "cut_end": cut_stop[first] = 1'b1;
+        "decision": begin
+          decision_clocks = second;
+          decision_action = first;
+        end
         "end":     begin
           finish_run("end");
           break;
@@ -804,6 +810,11 @@ module tb_top;
     wait (cut_hold_ns[0] + cut_hold_ns[1] + cut_hold_ns[2] + cut_hold_ns[4] != 0);
     $display("ERROR: cut events need the RTL build with FLAG_WATCH");
   end
+
+  initial begin
+    wait (decision_action != 0);
+    $display("ERROR: decision events need the RTL build with FLAG_WATCH");
+  end
 `endif
 
 
@@ -820,6 +831,53 @@ module tb_top;
   logic [2:0]  restart_last = '0;
   logic [8:0]  shift_last = '0;
   logic [95:0] count_last = '0;
+  logic [95:0] change_count_last = '0;
+  longint      decision_from = -1;              // clock of the set_done that a decision event counts from
+  bit          decision_fired = 0;
+  real         decision_reset_ns = 200.0;
+
+  initial decision_reset_ns = real_arg("decision_reset_ns", 200.0);
+
+  // The reset of coef_ctrl asserts asynchronously, so its edge is logged when it
+  // happens, in the clock whose falling edge came last.
+  always @(negedge dut.u_core.control.rst_n)
+    if (core_reset_seen) coef_line("control_reset");
+
+  // DECISION TRIGGER
+  // The change decision falls a fixed number of clocks after set_done, which no
+  // time in the case can aim at, so a `decision` event is counted from the
+  // design's own set_done. The action starts at the falling edge of the chosen
+  // clock: a core reset through soft_reset[1], which asserts every core reset
+  // copy at once, or one clock of the COEF_CLEAR strobe into coef_ctrl, which
+  // the clear request samples at the next rising edge.
+  task automatic fire_decision_action();
+    if (decision_action == 1) begin
+      force dut.soft_reset[1] = 1'b1;
+      coef_line("trigger reset");
+      fork
+        begin
+          #(longint'(decision_reset_ns * 1000.0));
+          force dut.soft_reset[1] = 1'b0;
+          repeat (12) @(posedge ref_clk);
+          release dut.soft_reset[1];
+        end
+      join_none
+    end else begin
+      force dut.u_core.control.reg_coef_clear = 1'b1;
+      coef_line("trigger clear");
+      // A released strobe keeps the forced value until its flop in regs_core is
+      // written again, which coef_ctrl would see as a second clock of the
+      // strobe, so it is forced low for one clock before the release.
+      fork
+        begin
+          @(negedge dut.clk_core);
+          force dut.u_core.control.reg_coef_clear = 1'b0;
+          @(negedge dut.clk_core);
+          release dut.u_core.control.reg_coef_clear;
+        end
+      join_none
+    end
+  endtask
 
   initial begin
     #1;
@@ -853,6 +911,18 @@ module tb_top;
                             dut.u_core.control.port_shift[1], dut.u_core.control.port_shift[2]));
       if (dut.u_core.control.denoiser_set_done) coef_line("set_done");
       if (dut.u_core.control.set_stored) coef_line("set_stored");
+      if (dut.u_core.control.set_decided) coef_line("set_decided");
+      if (dut.u_core.control.change != '0) coef_line($sformatf("change %b", dut.u_core.control.change));
+      if (dut.u_core.control.change_count != change_count_last)
+        coef_line($sformatf("change_count %0d %0d %0d", dut.u_core.control.change_count[0],
+                            dut.u_core.control.change_count[1], dut.u_core.control.change_count[2]));
+      if (decision_action != 0 && !decision_fired) begin
+        if (decision_from < 0 && dut.u_core.control.denoiser_set_done) decision_from = core_clocks;
+        if (decision_from >= 0 && core_clocks - decision_from == longint'(decision_clocks)) begin
+          decision_fired = 1;
+          fire_decision_action();
+        end
+      end
       if (dut.u_core.control.swap_request) coef_line($sformatf("swap %0d", dut.u_core.control.set_version));
       if (dut.u_core.control.clear_request) coef_line("clear");
       if (dut.u_core.control.restart != restart_last)
@@ -864,6 +934,7 @@ module tb_top;
     restart_last = dut.u_core.control.restart;
     shift_last = dut.u_core.control.port_shift;
     count_last = dut.u_core.control.update_count;
+    change_count_last = dut.u_core.control.change_count;
   end
 `endif
 

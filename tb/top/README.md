@@ -62,7 +62,7 @@ A run fails if the simulation crashes, times out or stops before its end event, 
 
 ## Scenarios
 
-All scenarios except `full`, `avg_restarts` and `avg_long` run with M = 4 (`TRAIN_LEN_RESET = 4`). Every release 1.0 scenario leaves AVG_SHIFT at 0. Times are wall-clock for one run on the development machine, including the checker but not the Verilator build (about 30 s per training length and start holdoff). The host scenario times were taken while other simulations shared the machine, at 36 to 47 us of simulated time a second.
+All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with M = 4 (`TRAIN_LEN_RESET = 4`). Every release 1.0 scenario leaves AVG_SHIFT at 0. Times are wall-clock for one run on the development machine, including the checker but not the Verilator build (about 30 s per training length and start holdoff). The host scenario times were taken while other simulations shared the machine, at 36 to 47 us of simulated time a second.
 
 | Scenario | Case | Content | Covers | Set | Time | Result |
 |---|---|---|---|---|---|---|
@@ -87,11 +87,17 @@ All scenarios except `full`, `avg_restarts` and `avg_long` run with M = 4 (`TRAI
 | host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | 460 s | pass |
 | avg_train | `avg_train` | AVG_SHIFT 2, six M = 4 sets 13 symbols apart, counts and flags after every swap, 64 words of each response of the averaged set 4 read back | averaging | CI | 124 s | pass |
 | avg_restarts | `avg_restarts` | M = 16 build with TRAIN_LEN 4 written once, AVG_SHIFT 3, port 1 lost between latch and swap of set 2, a core reset and a 100 us clock stop between sets, retraining with M = 4 after both | A2, A5 | CI | 130 s | pass |
-| avg_host | `avg_host` | AVG_SHIFT written during training and during a denoiser run, a core reset while HOLD keeps a READY set, COEF_CLEAR during a denoiser run, counts before and after each | A4, A6, A8 | CI | | no case (model) |
+| avg_host | `avg_host` | AVG_SHIFT written during training and during a denoiser run, a core reset while HOLD keeps a READY set, COEF_CLEAR during a denoiser run, counts before and after each | A4, A6, A8 | CI | 165 s | pass |
 | avg_long | `avg_long` | AVG_SHIFT 4 over 24 sets of M = 16, counts after sets 1 and 16 and at the end | averaging | long | 993 s | pass |
 | avg_swapreset | `avg_swapreset` | a set started from a held swap, COEF_CLEAR, core reset at 17 offsets through the store drain and across the swap of the averaged set 4 | A1 | long | 472 s | pass |
 | avg_gap | `avg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, set_done of set 4 in a gap so that the swap follows READY at once, COEF_CLEAR, core reset at 17 offsets through the last stores, READY, the swap request and the swap | A1 | long | 432 s | pass |
 | gate_avg | `gate_avg` | the netlist smoke case on the RTL: two M = 4 runs with AVG_SHIFT 1, set 2 averaged with shift 1 and in use from symbol 27, every domain's registers, a one-record capture read back, counts and 256 coefficient words of each set | averaging, netlist smoke | long | 113 s | pass |
+| chg_static | `chg_static` | static channel, AVG_SHIFT 4 and the default CHANGE_GAIN over nine M = 4 sets, counts and held sums after every swap from set 3, power-on values at symbol 1 | change detector | CI | 212 s | pass |
+| chg_step | `chg_step` | M = 16 build with TRAIN_LEN 4 written, AVG_SHIFT 4, port A's echo steps between runs 4 and 5 and port B's between runs 5 and 6, CHANGE_GAIN 0 written while set 5 is denoised and 288 after the start of set 6 | change detector, restart | CI | 206 s | pass |
+| chg_inside | `chg_inside` | AVG_SHIFT 3, port C's echo steps inside run 5 and the crosstalk response of port A from port B between runs 5 and 6 | change detector | long | 270 s | pass |
+| chg_gap | `chg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, the change on port B of set 4 decided in clock 129 of its gap and the swap request in 131 | change detector, swap | long | 184 s | pass |
+| chg_reset | `chg_reset` | AVG_SHIFT 2, core reset 2, 5, 6, 7, 8 and 12 clocks after set_done of the set that flags port A, COEF_CLEAR before it, model reset after its swap window | change detector, R3 | long | 253 s | pass |
+| chg_clear | `chg_clear` | AVG_SHIFT 2, COEF_CLEAR strobe 3, 4, 5, 6, 7 and 10 clocks after set_done of the set that flags port A, which the clear request follows one clock later | change detector | long | 238 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
@@ -117,6 +123,7 @@ The case writer adds these files for host cases:
 | `coefficients.txt` | `v p q` and the 2,048 readback words of set v, port p, source q (I, Q per tone, 18-bit sign-extended) |
 | `trace.txt` | `s p stream tap v` and the record words of symbol s, port p, for `sample` or `tone`, tap 0 or 1, and set version v (tone tap 0 only) |
 | `counts.txt` | `v s_A s_B s_C n_A n_B n_C` for every set in the case's order, with the shift each port used and its update count after the swap, then `restart s f_A f_B f_C n_A n_B n_C` with the restart flags and counts during the last checked symbol s, and `-` for a value the model leaves open |
+| `changes.txt` | `v c_A c_B c_C` and D, E and R of ports A, B and C for every set in the case's order, with the change decision of each port, then `change s` with the change counts and held sums during the last checked symbol s, `-` where the model leaves a value open |
 
 Version 0 of tone tap 0 is the canceller output while no set is valid, which subtracts nothing. A port that is not running gives zero sample words and no tone words. Set v is expected in bank v mod 2, because the bank select is 0 at power-on and every swap toggles it. After a COEF_CLEAR or a lost set the step gives the bank (`bank`).
 
@@ -124,6 +131,7 @@ The checker fails the run on:
 
 - a missing or unreadable `host.log`, a request never sent, or no response with the request's session and sequence number,
 - UPDATE_COUNT_A to _C or the restart flags in COEF_STATUS [27:25] that differ from the model, a version change between the two COEF_STATUS reads around them, or a count that the model leaves open,
+- CHANGE_GAIN, CHANGE_COUNT_A to _C or a held sum that differs from the model, a version or shadow state change between the two COEF_STATUS reads around them, a set whose model decisions are not those that the step names, and a change count above 0 in a case without channel steps,
 - a wrong status, echo, word count or value, a time-out beyond what the step allows, any `error` line, an `ERROR` or nonzero error count from the SDRAM or MDIO model,
 - a coefficient word that differs from the model's set of the version in COEF_STATUS, or a version change between the two COEF_STATUS reads around a bank read,
 - a trace record word that differs from the model, for every record that TRACE_TRIG_RECORD, TRACE_TRIG_SYMBOL and TRACE_VALID make valid, with the symbol found through the symbol counts of the data and NO_COEF frames (a NO_INPUT frame carries the transmitter's own cadence count),
@@ -188,16 +196,16 @@ The events are placed with these figures from the runs:
 | tag of symbol s in `coef_ctrl` (tone 0 of its bins) | 47.4 us after its last sample at the pins |
 | subtractor gap | the 256 clocks (5.12 us) before a tag |
 | denoiser start after a run that ends with symbol e | 7 clocks into the gap before the tag of e + 1 |
-| set_done and set_stored | 19,481 and 19,486 clocks after the start, READY one clock later |
+| set_done and set_stored | 19,481 and 19,487 clocks after the start, the change decision one clock later and READY two |
 | swap | first clock of the next gap, so symbol e + 10 is the first with the new set |
 
 The model allows for more (swap window e + 9 to e + 14), so the cases keep every restart, clear and AVG_SHIFT write a symbol or more away from the latch and the swap, and an M = 4 run follows the previous one after 13 symbols.
 
-The RTL build writes `coef.txt` into the run directory, one line per tag, denoiser start, set_done, set_stored, swap, COEF_CLEAR, core reset edge and change of the latched shifts, restart flags or counts. Each line has the time, the core clock count and the clocks since the subtractor gap last opened. The runs show two phases of set_done:
+The RTL build writes `coef.txt` into the run directory, one line per tag, denoiser start, set_done, set_stored, set_decided, change decision, swap, COEF_CLEAR, core reset edge and change of the latched shifts, restart flags, update counts or change counts. Each line has the time, the core clock count and the clocks since the subtractor gap last opened. The runs show two phases of set_done:
 
 | Denoiser start | Start | set_done | set_stored | Swap |
 |---|---|---|---|---|
-| at the end of its run (every set of `avg_train` and `avg_restarts`) | gap + 7 | gap + 1,056 | gap + 1,061 | next gap + 1 |
+| at the end of its run (every set of `avg_train`, `avg_restarts` and `chg_step`) | gap + 7 | gap + 1,056 | gap + 1,062 | next gap + 1 |
 | after the swap of a held set, which the HOLD clear lets through 98 clocks into the gap (set 4 of `avg_swapreset`) | gap + 100 | gap + 1,149 | gap + 1,154 | next gap + 1 |
 
 A symbol is 2,304 clocks, and set_done comes 19,481 clocks (8 symbols and 1,049 clocks) after the start. A start can only come at the end of a run, 7 clocks into a gap, or after a swap, which is always inside a gap, so set_done falls between 1,051 and 1,306 clocks after a gap opens and never inside one. `avg_swapreset` steps a core reset by one clock through the store drain between set_done and set_stored and across the swap of such a set. A reset that reaches the core up to the clock before the swap loses set 4, and the lanes then show NO_COEF frames from the COEF_CLEAR until set 5. A reset in the swap clock or later leaves set 4 in use. Every set in use is bit-exact, and no symbol shows a set on some ports only.
@@ -207,24 +215,59 @@ To put set_done in the gap, `testbench: start_holdoff: N` builds the testbench w
 | START_HOLDOFF | Start | set_done | set_stored | Swap request |
 |---|---|---|---|---|
 | 1,200 | gap + 1,207 | gap - 48 | gap - 43 | next gap + 1 |
-| 1,370 | gap + 1,377 | gap + 122 | gap + 127 | gap + 129 |
+| 1,370 | gap + 1,377 | gap + 122 | gap + 128 | gap + 131 |
 | 1,480 | gap + 1,487 | gap + 232 | gap + 237 | gap + 239 |
 
 With 1,200 the set is READY before the gap opens and waits for it, as without the holdoff. With 1,370 and 1,480 READY falls inside the gap and the swap request follows in the next clock. By the same arithmetic every holdoff from 1,242 to 1,497 puts READY in the gap (only the three values above were run), and 1,370 puts it in the middle. The swap still takes effect from symbol e + 10.
 
-`avg_gap` uses the 1,370 build. Set 4, averaged with shift 2, has set_done in clock 122 of gap 53, its last stores up to clock 126, set_stored in 127, READY in 128 and the swap request in 129, so clock 130 is the first with the new bank. Each offset asserts the core reset 5 ns before the falling edge of one clock from 119 to 133, and two more fall well before and well after. A reset asserted up to clock 128 leaves the shadow WRITING or clears READY before the request, so set 4 is lost and the lanes show NO_COEF frames from the COEF_CLEAR until set 5. From clock 129 on the request has been made, the swap register (outside the core reset) flips at the end of that clock, and set 4 is in use. Set 5 is taken whole either way. All 17 runs pass bit-exact, with no mixed set and the three count reads as in the model:
+`avg_gap` uses the 1,370 build. Set 4, averaged with shift 2, has set_done in clock 122 of gap 53, its last stores up to clock 126, set_stored in 128, the change decision in 129, READY in 130 and the swap request in 131, so clock 132 is the first with the new bank. Each offset asserts the core reset 5 ns before the falling edge of one clock from 119 to 133, and two more fall well before and well after. A reset asserted up to clock 130 leaves the shadow WRITING or clears READY before the request, so set 4 is lost and the lanes show NO_COEF frames from the COEF_CLEAR until set 5. From clock 131 on the request has been made, the swap register (outside the core reset) flips at the end of that clock, and set 4 is in use. Set 5 is taken whole either way. All 17 runs pass bit-exact, with no mixed set and the three count reads as in the model:
 
 | Offset (ns) | Reset asserted in clock | Set 4 |
 |---|---|---|
 | 0 | 19 before the gap | lost |
 | 2,758 to 2,818 | 119 to 122 (set_done) | lost |
 | 2,838 to 2,898 | 123 to 126 (last stores) | lost |
-| 2,918 | 127 (set_stored) | lost |
-| 2,938 | 128 (READY) | lost |
-| 2,958 | 129 (swap request) | kept |
-| 2,978 | 130 (first clock of the new bank) | kept |
-| 2,998 to 3,038 | 131 to 133 | kept |
+| 2,918 | 127 | lost |
+| 2,938 | 128 (set_stored) | lost |
+| 2,958 | 129 (change decision) | lost |
+| 2,978 | 130 (READY) | lost |
+| 2,998 | 131 (swap request) | kept |
+| 3,018 | 132 (first clock of the new bank) | kept |
+| 3,038 | 133 | kept |
 | 10,000 | 481 after the gap opened | kept |
+
+## Channel-change detector
+
+The `change` step reads COEF_STATUS, CHANGE_GAIN to CHANGE_REF_C in one 13-word block and COEF_STATUS again. The held sums must be those of the model's set `set` (in the order of `changes.txt`, 0 for the power-on zeros), and `expect_change` must be the model's decisions on that set, so that a case whose step the model does not see fails instead of passing quietly. The change counts are the model's decisions summed from `from_set` (1 by default) to `set`, or the list `counts`, or with `final` the last line of `changes.txt`. `gain` is the expected CHANGE_GAIN (288 by default). The last `counts` step of a case with `final` also reads CHANGE_COUNT_A to _C, which must be 0 in every case without channel steps and otherwise equal the model's last line.
+
+The model is told about the channel and the gain in these case keys:
+
+| Case key | Must match |
+|---|---|
+| `channel_steps: [{symbol, port, source, scale_db, phase_deg}]` | the response of `port` from `source` changes from the prefix of `symbol` on (`channel_set` instead takes another set's responses) |
+| `change_gain_writes: [{symbol, value}]` | a CHANGE_GAIN write after the tag of `symbol` and before the next denoiser start, as for AVG_SHIFT |
+
+`scenario.py` refuses to run a case without channel steps in which the model finds a change in any set, because every static channel of the tests must stay below the threshold at the default gain. The largest static ratio D / E of a set decided with s_p of 2 or more in the other cases is 15.71 in the model (avg_swapreset), against the default of 18.0.
+
+The decision falls 7 clocks after `set_done` (set_stored in `set_done` + 6, decision flop and `set_decided` in + 7, READY in + 8), about 1,060 clocks into a symbol, where no time of the case can aim at one clock. A `decision` event (`kind: decision, action: core_reset | coef_clear, symbol, after_us, clocks, armed_us`) therefore arms a whitebox trigger in `tb_top`: it counts core clocks from the next `set_done` of `u_core.control` and, at the falling edge of clock `clocks`, forces `soft_reset[1]` high for `+decision_reset_ns` (200 ns), or forces the COEF_CLEAR strobe `u_core.control.reg_coef_clear` high for one clock. The offsets of a scenario (`testbench: decision_clocks`) replace `clocks`, each in its own run. `coef.txt` gets a `trigger` line, the asynchronous edge of the coef_ctrl reset (`control_reset`), `set_decided`, `change` and `change_count` lines.
+
+The outcome depends on the clock, so a `change` step can list `outcomes: {before, after}`, each with its own `set`, `counts` and `expect_change`. `check_host.py` picks the legal one from `coef.txt`:
+
+| Action | before | after |
+|---|---|---|
+| core reset | reset of coef_ctrl asserted up to the set_stored clock (`set_done` + 6): no decision, no count, the held sums of the previous set | from `set_done` + 7 on: the change is counted and the sums of the stored set are held |
+| COEF_CLEAR | clear request before the decision flop clock (`set_done` + 7): the count is cleared and then counts the change | in that clock or later: the clear wins or comes after, and the count reads 0 |
+
+It also fails the run when the reset does not reach coef_ctrl in the trigger clock, when the clear request is not in the next clock, or when `set_decided` is not in `set_done` + 7.
+
+Every run of the two scenarios is bit-exact on the lanes, and the reads after the trigger give:
+
+| Scenario | Trigger clock after set_done | Outcome | CHANGE_COUNT_A | Held sums |
+|---|---|---|---|---|
+| chg_reset | 2, 5, 6 | before | 0 | set 3 |
+| chg_reset | 7, 8, 12 | after | 1 | set 4 |
+| chg_clear | 3, 4, 5 (clear request in 4, 5, 6) | before | 1 | set 4 |
+| chg_clear | 6, 7, 10 (clear request in 7, 8, 11) | after | 0 | set 4 |
 
 ## First clock after a reset
 
@@ -287,8 +330,13 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for
 | version | port 1 without the set for one symbol | version |
 | nocoef | no NO_COEF idle frames | nocoef |
 
+The static-channel check is tried in `run.sh selftest` on a copy of the smoke case whose `changes.txt` shows a change in set 1, which `scenario.py prepare` must refuse. The host self test answers `chg_step` as well and flips CHANGE_COUNT_A and a held sum in a `change` read and CHANGE_COUNT_C in the final count reads of `avg_train` and `chg_step`, each of which must fail.
+
 ## Known gaps
 
+- The reset and clear of `chg_reset` and `chg_clear` are forced from inside the design (`soft_reset[1]`, and `u_core.control.reg_coef_clear` bypassing regs_core), counted from coef_ctrl's own `set_done`. The model takes neither. It takes the reset of `chg_reset` after the swap window and one host COEF_CLEAR before the decision, so the outcome of each offset is named in the case and picked from `coef.txt`.
+- `changes.txt` gives the change counts of the last checked symbol only, so a `change` step in mid-case sums the model's decisions from `from_set`, which holds only while no COEF_CLEAR falls between those sets.
+- The times in the table are for runs made while other simulations shared the machine. The change decision moved set_stored one clock and READY two clocks later. The avg_gap tables above show the new phases for START_HOLDOFF 1,370 (`chg_gap` and `avg_gap`), while the rows for 1,200 and 1,480, the second phase of set_done and the `avg_swapreset` offsets are from release 1.1. The fine offsets were not moved, and those of `avg_gap` (lost up to 2,978 ns, kept from 2,998 ns) and `avg_swapreset` (lost up to 25,329 ns, kept from 25,349 ns) still straddle the swap.
 - The first-clock accesses are reads of one register per domain. Writes are not aimed, and the latencies are tied to the current request engine and must be measured again when it changes.
 - The Murphi case of an old response still in flight when a new host program starts (NO_SESSION without QUIET_RESTART) is not run, because the host script cannot delay a response. The device side, a new session at sequence number 0 executed and not replayed, is in `host_regs`.
 - A 256-word READ is sent with the count byte 0, as the interface specifies; a READ of count 0 meaning something else is not tried.
@@ -301,7 +349,7 @@ The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for
 - The board reset `rst_n` is only applied at the start, because it clears the set version.
 - The swap edge offsets in `tb_swapreset.yaml`, `avg_swapreset.yaml` and `avg_gap.yaml` are tied to the current pipeline timing, and those of `avg_gap.yaml` to its START_HOLDOFF as well.
 - set_done falls in the subtractor gap only in the START_HOLDOFF build of `avg_gap`. That build also moves the latch behind tone 0 of the next symbol, so `avg_gap` has no port drop.
-- The model cannot take a core reset while HOLD keeps a READY set (it refuses a restart inside a set's swap window), so `avg_host` has no case and does not run. Its HOLD entry names a version, which is ambiguous once versions restart after a COEF_CLEAR.
+- The HOLD entry of `avg_host` names a version, which is ambiguous once versions restart after a COEF_CLEAR.
 - The model refuses M = 4 and M = 8 training without breaks, because the next run start after a set would fall where the correlators may or may not be free. The averaging scenarios train in blocks.
 - The restart flags are compared with values written in the case, except after the last checked symbol, where the model gives them. The shifts of `counts.txt` are not visible over the host and are checked through the tones and the coefficient readback only.
 - A port that is down for two symbols sends no frame at all on its lanes, neither NO_INPUT nor data, and the port-down check has no frames to judge. `avg_restarts` takes port 1 down for four symbols.
