@@ -409,3 +409,105 @@ swap and on the swap clock were checked and held.
        whose latch is outside the core reset.
      - by construction; a reset edge between two flops of one clock is not
        simulated
+
+Review of the channel-change restart and routing headroom
+---------------------------------------------------------
+
+The plan of release 1.2 was reviewed in the same way before its RTL, against
+the built design's update, averaging, store, reset and floorplan sections and
+the release 1.1 records. C1 to C7 came from that review. No target was
+eased. Cases that held: no decision with s_p = 0 after power-on or
+COEF_CLEAR, HOLD, core reset, clock loss, lane loss, COEF_CLEAR and register
+writes in mid-run acting as the existing restart sources, pooling the three
+responses of a port, the unchanged latency and update rate, and the present
+full flag being safe. Working the static ratio through the built denoiser
+then showed that the plan's 8-bit CHANGE_GAIN stops below the largest static
+D_p / E_p (C8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A threshold D_p > R_p >> C has steps of 2x. A 2 % change of an echo
+       (residual -34 dB) is missed at the most sensitive usable C, and the
+       port stays under 40 dB for about 44 updates at S = 6.
+     - serious
+     - The threshold is G x E_p with four fraction bits, no decision at
+       s_p = 1, and the specification states the smallest detected change
+       and the recovery below it.
+     - suppression report, echo steps (-0.1 dB, 38.8 dB below the echo, is
+       detected at every S, and smaller steps leave every port at 41.8 dB
+       or more); ``coef_ctrl_change_tb`` decision at 16 D = G E and either
+       side
+   * - C2
+     - Static D follows the estimation noise and R the echo level, so at
+       M = 4, or with a far end 6 dB stronger, every second set trips and
+       CHANGE_COUNT climbs by about 900 a second.
+     - serious
+     - D_p is compared with E_p, the L1 sum of the taps that the window
+       zeroes, which measures the noise of N at any M and level.
+     - suppression report, static channels (0 restarts over 64 updates at
+       M = 4, 8, 16 and with the far end 6 dB stronger, S = 2, 4, 6);
+       ``tb/top scenario chg_static``
+   * - C3
+     - A registered compare of the current Gray write pointer rises one
+       write late. The 8-word data FIFO of ``link_tx``, kept full before
+       each release, takes a ninth word over tone 0 and every frame resyncs.
+     - serious
+     - The full flag is registered from the Gray code of the next write
+       pointer, so it rises on the write that fills the FIFO.
+     - ``tb/unit/fifo`` (every instance's parameters filled to full at both
+       clock ratios, and a one-write-late copy that must fail)
+   * - C4
+     - A bank-select copy per canceller inside the core reset can clear
+       ahead of the store enable at a SOFT_RESET, so a store in flight lands
+       in the active bank.
+     - serious
+     - A copy of a bank select is reset by the power-on reset only and
+       loaded in the same clock as its source. The floorplan adds no copy.
+     - by construction (no copy, ``doc/floorplan.rst``); handover model;
+       ``tb/top scenario avg_swapreset`` and ``chg_reset``
+   * - C5
+     - The decision has at most one clock of slack before the swap samples
+       the flags. One more pipeline stage makes the count read n + 1 and
+       the next set averaged onto a stale A.
+     - moderate
+     - READY waits for the registered decision (``set_decided``).
+     - Murphi ``handover`` COUNT_RUN, DECISION_AFTER_READY;
+       ``coef_ctrl_change_tb`` gapswap with an early-READY copy that must
+       fail; ``tb/top scenario chg_gap`` (START_HOLDOFF)
+   * - C6
+     - CHANGE_COUNT outside the core reset would sample sums inside it. A
+       reset edge in the decision clock can clear R before D, count a false
+       change, or split the 32-bit increment.
+     - moderate
+     - One decision flop per port outside the asynchronous reset, cleared
+       synchronously like READY, and the count increments from it.
+     - Murphi invariant "change count follows the decisions";
+       ``coef_ctrl_change_tb`` resetcut (a reset in clocks 5 to 11 and on
+       the edges of clocks 6 to 8); ``tb/top scenario chg_reset``
+   * - C7
+     - The held register values were the sums, which clear at the denoiser
+       start; \|N - A\| reaches 2^18 - 1, not 2^17; six groups cannot each
+       have one of three multiplier rows.
+     - minor
+     - Held values have registers of their own, widths restated (32 bits
+       hold), regions spread the multipliers over the three rows.
+     - ``coef_ctrl_change_tb`` held; ``canceller_change_tb`` at \|N - A\| of
+       2^18 - 1 in every word; ``tb/top scenario chg_step`` register
+       readback; ``doc/floorplan.rst``
+   * - C8
+     - The static ratio D_p / E_p is 12.93 sqrt(1 + r) and reaches 16.36 in
+       the model at the first set with s_p = 2. An 8-bit G with four
+       fraction bits stops at 15.94, so every setting that the plan allows
+       either trips on static channels or is off.
+     - serious
+     - CHANGE_GAIN has 9 bits with four fraction bits (0 to 31.94).
+     - suppression report, static channels; ``coef_ctrl_change_tb``
+       decision at G = 511

@@ -163,6 +163,23 @@ Address      Name               Access  Domain  Reset       Fields
                                                             saturating, kept through a core reset
 0x224        UPDATE_COUNT_B     R       core    0           [31:0] update count of port B
 0x228        UPDATE_COUNT_C     R       core    0           [31:0] update count of port C
+0x22C        CHANGE_GAIN        RW      core    0x120       [8:0] G with four fraction bits, 0 turns
+                                                            the change detector off, kept through a
+                                                            core reset
+0x230        CHANGE_COUNT_A     R       core    0           [31:0] changes detected on port A,
+                                                            saturating, cleared by COEF_CLEAR, kept
+                                                            through a core reset
+0x234        CHANGE_COUNT_B     R       core    0           [31:0] changes detected on port B
+0x238        CHANGE_COUNT_C     R       core    0           [31:0] changes detected on port C
+0x23C        CHANGE_DIST_A      R       core    0           [31:0] D of port A in the last stored set
+0x240        CHANGE_DIST_B      R       core    0           [31:0] D of port B
+0x244        CHANGE_DIST_C      R       core    0           [31:0] D of port C
+0x248        CHANGE_NOISE_A     R       core    0           [31:0] E of port A in the last stored set
+0x24C        CHANGE_NOISE_B     R       core    0           [31:0] E of port B
+0x250        CHANGE_NOISE_C     R       core    0           [31:0] E of port C
+0x254        CHANGE_REF_A       R       core    0           [31:0] R of port A in the last stored set
+0x258        CHANGE_REF_B       R       core    0           [31:0] R of port B
+0x25C        CHANGE_REF_C       R       core    0           [31:0] R of port C
 0x300        TX_STATUS          R       tx      0x200       [2:0] FIFO overflow, [5:3] queue overflow,
                                                             [8:6] release late, all sticky, [9] own
                                                             cadence running
@@ -194,7 +211,7 @@ Address      Name               Access  Domain  Reset       Fields
 ===========  =================  ======  ======  ==========  ==========================================
 
 TRAIN_LEN takes the value of the top-level parameter ``TRAIN_LEN_RESET`` at
-power-on. TRACE_POST resets to (TRACE_RECORDS - 1) / 2, which is 1,927 for
+power-on, and CHANGE_GAIN that of ``CHANGE_GAIN_RESET`` (18.0). TRACE_POST resets to (TRACE_RECORDS - 1) / 2, which is 1,927 for
 the full buffer. TX_STATUS [9] is set at reset because every port sends on its
 own cadence until the first release. The trace status, trigger and valid
 registers keep their values through a core reset. TRACE_TAP and the taps are
@@ -202,11 +219,26 @@ latched when a capture is armed, TRACE_TRIG_EN is read while it runs and
 TRACE_POST at the trigger. A TRACE_TAP write with port 3 keeps the old port,
 and a TRACE_POST write above TRACE_RECORDS - 1 is stored as TRACE_RECORDS - 1.
 The swap register behind COEF_STATUS [17:16] and [15:0], HOLD, TRAIN_LEN,
-AVG_SHIFT, UPDATE_COUNT_A to _C and the restart flags in COEF_STATUS
-[27:25] reset only at power-on. They keep their values through a core reset
+AVG_SHIFT, UPDATE_COUNT_A to _C, the restart flags in COEF_STATUS
+[27:25], CHANGE_GAIN, CHANGE_COUNT_A to _C and the held values
+CHANGE_DIST, CHANGE_NOISE and CHANGE_REF reset only at power-on. They keep their values through a core reset
 and a clock loss, except that a core reset sets every restart flag. The
 update counts and restart flags follow the specification's section Shifts,
-restarts and counts. A write to SOFT_RESET [3] takes effect after its
+restarts and counts, and the change registers its section Channel-change
+restart.
+
+The change registers show how far each port's estimates move. After every
+stored set, CHANGE_DIST is the L1 distance of the port's new estimate from
+its active set, CHANGE_NOISE the L1 sum of the time taps that the window
+removed, which measures the noise of the new estimate, and CHANGE_REF the L1
+sum of the active set. All three are in coefficient LSB (2^-16), over the
+port's three responses and I and Q. A port restarts when 16 CHANGE_DIST >
+CHANGE_GAIN x CHANGE_NOISE in a set it averaged with a shift of 2 or more.
+CHANGE_DIST / CHANGE_REF gives the relative step of the estimates, which
+falls as they converge. CHANGE_DIST and CHANGE_REF read 0 after a set that
+the port took whole. The three values of a port belong to one set when they
+are read between two reads of COEF_STATUS that show the same version and the
+same shadow state, other than WRITING. A write to SOFT_RESET [3] takes effect after its
 response has been sent.
 
 Coefficient readback
@@ -289,6 +321,24 @@ COEF_CLEAR while the denoiser runs           the set being written keeps the shi
 COEF_CLEAR in the clock of the denoiser      counts as after the start: the set keeps the shifts
 start                                        from before the clear, the restart flags stay set,
                                              and the next set is taken whole
+CHANGE_GAIN written during a training run,  the set of that run takes the new G, because G is
+or while the run waits for the shadow        latched at the denoiser start with the shifts
+CHANGE_GAIN written while the denoiser       the set being written is decided with the G of its
+runs                                         start, and the new G applies to the next set
+COEF_CLEAR in the clock of a change          the clear wins, CHANGE_COUNT reads 0 and does not
+decision                                     count that change, the port's restart flag sets,
+                                             and the set still swaps in with every count at 0
+read of a held value in the clock in which   the value of the previous set or of the new one,
+it loads                                     each register whole, so the three values of a port
+                                             can belong to two sets unless COEF_STATUS is read
+                                             around them
+core reset between the last store and the    before the decision clock: no decision, no count,
+decision                                     the held values keep the previous set, the set is
+                                             discarded and every restart flag sets
+core reset after the decision and before     the change is counted and the held values are those
+the swap                                     of the stored set, the READY set is discarded unless
+                                             its swap request was taken, and every restart flag
+                                             sets
 HOLD set, update counts                      the counts change only with the version, so they stay
                                              frozen while HOLD defers a swap
 core reset while HOLD defers a READY set     the set is discarded, the version and the counts are

@@ -609,21 +609,26 @@ The handover model (Murphi) checks these rules, which the RTL must keep:
   sets to NOT ``active_bank`` at the denoiser start, and only while the
   shadow is WRITING. Port B reads A from the other bank, which stays active
   until the set has been stored and swapped.
-- READY rises only after ``set_done`` and in a clock in which no canceller
-  has a store in flight (see Averaged store).
+- READY rises only after ``set_done``, in the clock after one in which no
+  canceller has a store or a sum in flight, so the change decision of its set
+  is already registered (see Averaged store).
 - Outside the core reset, these flops of ``coef_ctrl`` sample signals from
   inside it:
 
   - ``swap_request`` samples ``gap``, and the swap register loads only from
     ``swap_request``, one clock later. A reset edge can therefore delay or
     cancel a swap but never split it between ports.
-  - READY samples ``set_done`` and ``coef_store_busy``. It clears
-    synchronously in every clock of the reset, so a load on the reset edge
-    cannot reach the swap register. Such a load can happen when the store
-    pipelines of the cancellers reset one clock edge before ``coef_ctrl``
-    and show no store in flight. READY is then high for one clock and is
-    cleared, with the swap request, in the next. ``clear_request`` samples the
-    COEF_CLEAR strobe, which a reset can cut but not raise.
+  - ``set_decided`` and the change flops sample ``set_done``,
+    ``coef_store_busy`` and the change sums through ``set_stored``, and
+    READY samples ``set_decided``. All three clear synchronously in every
+    clock of the reset, so a load on the reset edge cannot reach the swap
+    register. Such a load can happen when the store pipelines of the
+    cancellers reset one clock edge before ``coef_ctrl`` and show no store in
+    flight. ``set_decided`` and then READY are high for one clock each and
+    are cleared, with the swap request, in the clocks after. The cancellers'
+    sums clear with their store pipelines, and a D_p of 0 never exceeds the
+    threshold, so such a load never decides a change. ``clear_request``
+    samples the COEF_CLEAR strobe, which a reset can cut but not raise.
   - The restart flags sample the core reset itself and the tone 0 tags. A
     reset edge may set a flag one clock later than the reset, but every
     clock of the reset sets all three.
@@ -760,6 +765,9 @@ A port restarts
   READY,
 - when no tone 0 has reached ``coef_ctrl`` for two symbol periods (4,608
   clocks, all ports).
+- when the change detector finds a change in the port's own set (see
+  Channel-change restart), in the clock after the set is stored. This is
+  always after the latch of that set and before its swap.
 
 The running bits of the tag are the AND over the whole symbol, so a port
 that is down for one sample restarts at tone 0 of that symbol, in symbol
@@ -825,16 +833,26 @@ Clock  Valid in that clock
 1      N in the canceller's write register, port B read of A
 2      RAM read of A
 3      A from the RAM output register, A and N at ``coef_average``
-4      step rnd(N - A, s_p)
-5      W, stored into the shadow bank by port B at the end of the clock
+4      step rnd(N - A, s_p), N - A and A registered for the change sums
+5      W, stored into the shadow bank by port B at the end of the clock,
+       \|N - A\| and \|A\| of the word registered
+6      D_p and R_p take the word at the end of the clock
+7      D_p and R_p final, the set is stored (``set_stored``), the change
+       decision is formed
+8      decision flop ``change`` and ``set_decided`` high, held values
+       loaded, restart flag and CHANGE_COUNT load at the end of the clock
+9      READY and the restart flag seen
+10     earliest swap request
 =====  ================================================================
 
-``store_busy`` is high in clocks 1 to 5 of every write. The denoiser raises
-``set_done`` in clock 1 of its last write. ``coef_ctrl`` notes it and sets
-READY (and clears WRITING) in the first clock in which no canceller has a
-store in flight (``coef_store_busy``, the OR of the three ``store_busy``).
-READY is therefore seen in clock 7, two clocks after the last store. In
-release 1.0 it was seen in clock 2.
+``store_busy`` is high in clocks 1 to 6 of every write. The denoiser raises
+``set_done`` in clock 1 of its last write. ``coef_ctrl`` notes it, and in the
+first clock in which no canceller has a store in flight
+(``coef_store_busy``, the OR of the three ``store_busy``) the set is stored
+and the change decision is registered. READY sets, and WRITING clears, one
+clock later from the registered ``set_decided``, so READY is seen in clock 9,
+four clocks after the last store, and the shadow shows WRITING until then.
+It was seen in clock 7 in release 1.1 and in clock 2 in release 1.0.
 
 Without this wait the swap could take place before the last store. A
 ``set_done`` that falls in a gap, about one update in nine, lets the swap
@@ -867,13 +885,14 @@ shadow during WRITING can return such a word.
 Tracking
 ~~~~~~~~
 
-The stores add five clocks (0.1 us) between the last write and READY. The
-correlators are still freed by the ninth read, so the next run opens at the
-same symbol as before. The rate stays one update every 32 symbols
-(1.475 ms), 678 a second with unbroken M = 16, and the bound on the update
-time grows by the same 0.1 us to 1,280.1 us. Because READY comes five clocks
-later than in release 1.0, a swap can move to the next gap, one symbol later,
-when READY falls at the end of a gap, also with S = 0.
+The stores and the change decision add seven clocks (0.14 us) between the
+last write and READY. The correlators are still freed by the ninth read, so
+the next run opens at the same symbol as before. The rate stays one update
+every 32 symbols (1.475 ms), 678 a second with unbroken M = 16, and the bound
+on the update time grows by the same 0.14 us to 1,280.1 us. Because READY
+comes seven clocks later than in release 1.0, a swap can move to the next
+gap, one symbol later, when READY falls at the end of a gap, also with
+S = 0.
 
 In steady state (s_p = S) the weight of a new set is 2^-S. For estimation
 noise that is independent from set to set, the noise variance of the average
@@ -919,6 +938,148 @@ Update                 S = 0   S = 2   S = 4   S = 6
 The 40 dB after sixteen training symbols holds for every S, because the first
 set after a restart is taken whole.
 
+Channel-change restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+Averaging makes a port slow to follow a change of its own channel (78
+updates with S = 4 and 319 with S = 6 to regain 40 dB, see Tracking). Each
+port therefore compares, in every run in which it is averaged, how far its
+new estimate lies from the active one with the noise of the new estimate
+itself, and restarts when the distance is too large to be noise. The test
+needs no multiplier and no RAM.
+
+For port p the run forms three L1 sums over the port's three responses
+(r = 3p, 3p + 1, 3p + 2), each over I and Q:
+
+=====  ===============================================  ==========  ================
+Sum    Terms                                            Unit        Bound
+=====  ===============================================  ==========  ================
+E_p    \|h(n)\| over time taps 128 to 1,023 of the       denoiser    896 x 3 x 2^18
+       inverse pass, before the window zeroes them
+D_p    \|N - A\| over the 3,072 stored words              canceller   3,072 x 2^19
+R_p    \|A\| over the same words                          canceller   3,072 x 2^18
+=====  ===============================================  ==========  ================
+
+Each is 32 bits wide and never overflows. The channel lies inside the
+128-tap window, so the taps that the window zeroes hold estimation noise only,
+and E_p measures the noise of N at any M, far-end level and return loss. D_p
+and R_p take a word only when the port's shift for the run is above 0,
+because port B reads A only then, and they read 0 after a run with s_p = 0.
+E_p clears at the denoiser's run start and is final once the inverse pass of
+response 8 has left the engine, when the denoiser pulses ``noise_done``. D_p
+and R_p clear with ``denoiser_start`` and are final in clock 7 of the last
+write (see Averaged store). All three, and the threshold below, are inside
+the core reset. R_p is formed for the host only.
+
+``coef_ctrl`` latches CHANGE_GAIN at the denoiser start with the shifts. G
+is its value with four fraction bits (0 to 31.9375). After ``noise_done`` it
+forms the threshold T_p = G x E_p (41 bits) by shift and add, one bit of G a
+clock, about 3,000 clocks before the last store. In the clock in which the
+set is stored it decides
+
+.. math::
+
+   c_p = (s_p \ge 2) \wedge (G \ne 0) \wedge (16 D_p > G E_p)
+
+and registers the result in the change flop of the port, one clock ahead of
+READY (Averaged store, clock 8). A change sets the port's restart flag, so
+the set is still swapped in and used, the port's count reads 0 after that
+swap and its next set is taken whole. No other rule of Shifts, restarts and
+counts changes. The change flops sit outside the asynchronous core reset
+and clear synchronously like READY, and CHANGE_COUNT_p counts from them
+alone, so a reset edge in the decision clock can neither split the 32-bit
+increment nor count a change from sums that clear unevenly. In the same
+clock, unless the core reset is asserted, the held values CHANGE_DIST_p,
+CHANGE_NOISE_p and CHANGE_REF_p of all three ports load D_p, E_p and R_p.
+They and the counts reset only at power-on. COEF_CLEAR clears the counts,
+and a clear in the clock of a change wins, while the restart flag is set
+either way.
+
+The sums pool the echo and both crosstalk responses of the port. A
+crosstalk response lies 20 dB under the echo with the same absolute noise,
+so a ratio taken per response would trip on the noise of a crosstalk
+response alone.
+
+Static ratio
+^^^^^^^^^^^^
+
+The inverse pass is scaled by 1/1,024 and the forward pass of the 128 kept
+taps is unscaled, so each word of N carries the noise of 128 taps, while E_p
+sums 896 noise taps a response. For independent Gaussian noise of variance
+sigma^2 on every tap, E|x| = sigma sqrt(2 / pi), and for a static channel
+
+.. math::
+
+   \frac{D_p}{E_p} = \frac{1024 \sqrt{128}}{896} \sqrt{1 + r} = 12.93 \sqrt{1 + r}
+
+where r is the noise variance of A relative to one set. The factor does not
+depend on M, the far-end level or the channel. r follows from the shifts
+after a restart (Shifts, restarts and counts):
+
+===================================  =====  ======  =====================
+Set after a restart                  s_p    r       D_p / E_p
+===================================  =====  ======  =====================
+2                                    1      1       18.3, no decision
+3                                    1      1/2     15.8, no decision
+4, the first with s_p = 2            2      3/8     15.2
+steady state, S = 2                  2      1/7     13.8
+steady state, S = 4                  4      1/31    13.1
+steady state, S = 6                  6      1/127   13.0
+===================================  =====  ======  =====================
+
+At s_p = 1, A is one or two whole sets and the static ratio comes close to
+any usable G, so no decision is made there. With AVG_SHIFT 1 the detector
+therefore never acts, and the average follows a change within a few updates
+anyway. With s_p = 0 A is not read, so power-on and COEF_CLEAR never reach a
+decision. The sums are taken over about 750 independent terms a port (the
+noise of N is spread by the window over 128 taps of each response), so the
+ratio varies by about 2.5 % from run to run.
+
+The suppression report runs 64 static updates on each channel set at M = 4,
+8 and 16, with the nominal far end and 6 dB stronger, at S = 2, 4 and 6.
+None restarts. The largest ratio is 16.36 (M = 4), always from the first set
+with s_p = 2 after power-on, and the means are 13.3 to 13.9. The reset value
+of G is 18.0 (CHANGE_GAIN 0x120), which leaves 0.83 dB (20 log10(18.0 /
+16.36)) over that ratio. A register of 8 bits with four fraction bits would
+stop at 15.94, below it, so CHANGE_GAIN has 9 bits.
+
+Detection and recovery
+^^^^^^^^^^^^^^^^^^^^^^
+
+A change that falls between two runs shows in the first run after it, whose
+set is swapped in and flagged, and the next set is taken whole, so the port
+is at its single-set suppression two updates after the change. A change
+inside a training run gives a mixed N. That set is averaged and swapped as
+before, and the detector fires on it or on the run after, whichever sees the
+change first. A change smaller than the noise that G allows is not detected,
+and the average removes it at the rate of the Tracking table.
+
+The report redraws, after 64 updates of each channel set, all nine
+responses, one port's echo alone or one crosstalk response alone. At S = 2,
+4 and 6 every redraw is detected in the first run after it, only the ports
+whose responses changed restart, and every port is back at 40 dB at the
+second update, against 18, 78 and 317 updates with CHANGE_GAIN 0. For a
+step of one port's echo (worst of the three channel sets):
+
+=========  =========  ==========  ======================  =====================
+Echo step  Change to  Detected    Lowest without the      Updates to 40 dB,
+(dB)       the echo               detector, S = 2, 4, 6   detector on / off,
+           (dB)                   (dB)                    S = 6
+=========  =========  ==========  ======================  =====================
+-0.05      -44.8      never       45.0, 44.7, 44.5        1 / 1
+-0.07      -41.9      1 of 9      43.0, 42.1, 41.8        1 / 1
+-0.1       -38.8      always      40.6, 39.2, 38.8        2 / 11
+-0.2       -32.9      always      35.0, 33.2, 32.8        2 / 55
+-1.0       -19.3      always      20.8, 18.9, 18.5        2 / more than 128
+=========  =========  ==========  ======================  =====================
+
+The smallest change of one port's echo that G = 18.0 detects at every S is
+a step of -0.1 dB, 38.8 dB below the echo. Smaller changes are missed, and
+they leave the port at 41.8 dB or more, so a missed change never costs the
+40 dB. A step of -3 dB takes three updates, because one whole set then gives
+about 38 dB against the weaker echo and the third set, averaged with
+s_p = 1, is the first at 40 dB.
+
 Core units
 ----------
 
@@ -961,6 +1122,8 @@ acc_rd_data[35:0]              in   exactly 2 clocks after acc_rd_en
 coef_wr_en, coef_wr_port,      out  shadow-bank write, natural tone address
 coef_wr_resp,
 coef_wr_addr, coef_wr_data
+noise_sum[3][31:0]             out  E_0 to E_2 of the run
+noise_done                     out  pulse, E_0 to E_2 final
 =============================  ===  =========================================
 
 ``canceller`` (per port p) holds two banks of three responses, the averaging
@@ -984,6 +1147,9 @@ coef_wr_addr, coef_wr_data,
 coef_wr_bank                   in   latched at the denoiser start
 avg_shift[2:0]                 in   s_p of this port, held through the run
 store_busy                     out  a write is still in the store pipeline
+                                    or the change sums
+sum_clear                      in   ``denoiser_start``, clears D_p and R_p
+dist_sum[31:0], ref_sum[31:0]  out  D_p and R_p of the run
 host_rd_en, host_rd_resp,      in   host readback (one free slot a tone)
 host_rd_bank, host_rd_addr
 host_rd_data[35:0],            out
@@ -998,8 +1164,10 @@ denoiser, and owns the swap register (``active_bank``, ``set_version``,
 tone 1,023 of one symbol and tone 0 of the next at the subtractor, and it
 falls at least two clocks before the clock in which the cancellers latch the
 bank select for tone 0. It also keeps AVG_SHIFT, the restart flags and the
-update counts, and latches the shifts and ``coef_wr_bank`` at the denoiser
-start (see Shifts, restarts and counts).
+update counts, and latches the shifts, CHANGE_GAIN and ``coef_wr_bank`` at
+the denoiser start (see Shifts, restarts and counts). It forms the change
+decision and keeps CHANGE_COUNT and the held values (see Channel-change
+restart).
 
 =============================  ===  =========================================
 rst_n                          in   core reset
@@ -1030,6 +1198,16 @@ train_len[4:0], hold,          out  register values
 avg_shift[2:0]
 restart[2:0]                   out  restart flags of ports A, B and C
 update_count[3][31:0]          out  n_0 to n_2
+dist_sum, ref_sum,             in   D_p and R_p of the three cancellers, E_p
+noise_sum [3][31:0]                 of the denoiser
+noise_done                     in   E_p final
+reg_change_gain_we,            in   CHANGE_GAIN write strobe and value
+reg_change_gain[8:0]
+change_gain[8:0]               out  register value
+change[2:0]                    out  decision flops, one clock a change
+change_count, change_dist,     out  CHANGE_COUNT, CHANGE_DIST, CHANGE_NOISE
+change_noise,                       and CHANGE_REF of ports A, B and C
+change_ref [3][31:0]
 train_state[2:0],              out  for COEF_STATUS
 shadow_state[1:0]
 =============================  ===  =========================================
@@ -1454,7 +1632,8 @@ READ every clock, so a burst can stop on any clock without a BURST TERMINATE.
 A stream may start a burst once its FIFO holds the whole run to the next
 boundary, the smallest of 128 words, the words to the row end and the words
 left in the record, or once its level has stayed unchanged and nonzero for
-250 clocks, which flushes the tail of a capture. A header ends a burst and
+251 clocks (FLUSH_QUIET of 250, counted on the level of the clock before),
+which flushes the tail of a capture. A header ends a burst and
 starts a new record. Refresh comes first, then the fuller write stream, and a
 readout burst runs only while neither stream is ready and stops as soon as
 one is. No burst starts once 1,418 clocks have passed since the last refresh,
@@ -1713,6 +1892,18 @@ pin, eth_rx            RGMII receive                        IDDRX1F in the I/O c
 pin, sdram             SDRAM read data                      IDDRX1F in the I/O cell         3 ns (SDRAM budget)
 =====================  ===================================  ==============================  ==========================
 
+Every async FIFO (``async_fifo``) keeps binary and Gray pointers one bit
+wider than its address. The full flag is registered from the Gray code of
+the write pointer after the clock's write, compared with the synchronized
+read pointer whose two top bits are inverted, so it rises on the write that
+takes the last of the DEPTH words, and no write is taken while it is set.
+Both Gray codes that the compare can need (the pointer and the pointer plus
+one) are kept in flops, so the flag is a compare of flops and the
+synchronizer and a select by the write. A registered compare of the current
+pointer would rise one write late and let the writer overwrite the oldest
+word. The empty side compares the decoded write pointer with the read
+pointer.
+
 A multi-bit status (counters, version) crosses only inside a register bus
 access, which samples it in its own domain before the acknowledge.
 
@@ -1825,6 +2016,12 @@ UPDATE_COUNT_A   0       n_0, read only, saturating
 UPDATE_COUNT_B   0       n_1, read only, saturating
 UPDATE_COUNT_C   0       n_2, read only, saturating
 restart flags    1       one a port, read only, in COEF_STATUS
+CHANGE_GAIN      0x120   G, four fraction bits, 0 turns the detector off
+CHANGE_COUNT_x   0       changes detected on a port, read only,
+                         saturating, cleared by COEF_CLEAR
+CHANGE_DIST_x    0       D_p of the last stored set, read only
+CHANGE_NOISE_x   0       E_p of the last stored set, read only
+CHANGE_REF_x     0       R_p of the last stored set, read only
 ===============  ======  ===========================================
 
 The top-level parameter ``TRAIN_LEN_RESET`` sets the power-on value of
@@ -1833,7 +2030,8 @@ can write TRAIN_LEN at any time, and a run takes the value in force when it
 opens.
 
 All of these reset only at power-on. A core reset keeps them, except that
-it sets every restart flag. HOLD must survive a core reset (see Handover),
+it sets every restart flag. CHANGE_GAIN, like AVG_SHIFT, applies to the next
+set that the denoiser starts. HOLD must survive a core reset (see Handover),
 and TRAIN_LEN must too, or a board that trains with M = 4 or 8 would not
 retrain after a clock loss until the host wrote TRAIN_LEN again. The full
 register map, with addresses and access, is in the interface specification.
@@ -1913,6 +2111,7 @@ Averaged store). Their defaults are the values for the board.
 Parameter           Default            Meaning
 ==================  =================  ==========================================
 TRAIN_LEN_RESET     16                 power-on value of TRAIN_LEN
+CHANGE_GAIN_RESET   288                power-on value of CHANGE_GAIN (18.0)
 START_HOLDOFF       0                  clocks that ``coef_ctrl`` waits with an EMPTY
                                        shadow before it starts the denoiser
 TRACE_RECORDS       3,855              records in the trace buffer
@@ -1939,6 +2138,18 @@ Model API
 - ``cancel(Y, C, X, present)``: one symbol of one port.
 - ``average(active, new, shift)``: one component of the averaging stage.
   With shift 0 it returns ``new`` and does not read ``active``.
+- ``denoise_inverse``, ``window`` and ``denoise_forward``: the three steps
+  of ``denoise``, so that the change sums can see the taps before the
+  window.
+- ``noise_sum(h_re, h_im)``: E_p over the taps 128 to 1,023 of a port's
+  inverse frames.
+- ``distance_sums(active, new, shift)``: D_p and R_p of a port's words, 0
+  for shift 0.
+- ``change_decision(distance, noise, gain, shift)``: the decision of
+  Channel-change restart.
+
+``model/subsystem.py`` adds ``estimate(acc)``, the new set and E_p of one
+run, and ``store_set``, the stored set with its sums and decisions.
 
 ``python3 -m model.vectors --unit NAME --out DIR --seed N`` writes unit test
 vectors as decimal text, one value pair per line.
@@ -2010,3 +2221,16 @@ The averaging change departs from its plan in these places:
   cut by the stop. The plan expected the tag to show an rx reset.
   ``coef_ctrl`` therefore also restarts every port after two symbol periods
   without a tone 0.
+
+The channel-change restart departs from its plan in these places:
+
+- CHANGE_GAIN has 9 bits with four fraction bits instead of 8. The static
+  ratio D_p / E_p reaches 16.36 in the model at the first set with
+  s_p = 2, and 8 bits stop at 15.94, so no setting of 8 bits could leave a
+  margin over noise (see Static ratio).
+- READY waits for a registered ``set_decided`` flop instead of a longer
+  ``store_busy``. The store pipeline keeps its length, and the decision is
+  in the restart flags in the clock in which READY is first seen, one clock
+  before the earliest swap request.
+- The threshold G x E_p is formed once a run by shift and add after
+  ``noise_done``, so the decision clock holds only a 41-bit compare.
