@@ -6,6 +6,8 @@ The model reports the combined echo and crosstalk suppression of the subsystem a
 python3 -m model.report --sets 3 --seed 1
 ```
 
+The figures below are from commit 14387ab. The whole report took 205 s with 8 processes on a shared machine.
+
 ## Measure
 
 Each channel set is one draw of the nine responses from `model/channel.py`. A run of the report sends one data symbol, sixteen training symbols (m = 0 to 15) and eight data symbols on all three ports. The set built from the training run is applied to the eight data symbols. A second run repeats this with 48 symbols of unbroken training, so that the set from the second update is measured.
@@ -111,7 +113,7 @@ At update 32 per port:
 | 3 | B | 41.3 | 48.9 | 52.3 | 52.3 |
 | 3 | C | 41.1 | 48.8 | 52.3 | 52.4 |
 
-A step change swaps each channel set for another draw (set c + 3) after 64 updates, without a restart, and the report counts the updates until every port is back at 40 dB. No port falls below 40 dB again once it is back.
+A step change swaps each channel set for another draw (set c + 3) after 64 updates, with the channel-change detector off (CHANGE_GAIN 0), and the report counts the updates until every port is back at 40 dB. No port falls below 40 dB again once it is back.
 
 | Channel set change | S = 0, updates to 40 dB | S = 2, updates to 40 dB | S = 4, updates to 40 dB | S = 6, updates to 40 dB |
 |---|---|---|---|---|
@@ -132,7 +134,83 @@ The steady-state noise factor of the average is 2^-S / (2 - 2^-S), and it follow
 | 6 | 0.0079 | 21.0 | 64 | 94.4 |
 | 7 | 0.0039 | 24.1 | 128 | 188.7 |
 
-S = 4 and S = 6 give the same figures up to update 32, because the shift only reaches 5 after 31 sets from a restart. Both flatten at 52 to 53 dB, close to the fixed-point floor of 56 to 57 dB below. The step response is the cost: 40 dB returns after 18 updates (27 ms) with S = 2, 78 (115 ms) with S = 4 and about 317 (0.47 s) with S = 6, against one update with averaging off. A host that expects the channel to change should keep S at 2 or 4, or write COEF_CLEAR after a known change so that the next set is taken whole.
+S = 4 and S = 6 give the same figures up to update 32, because the shift only reaches 5 after 31 sets from a restart. Both flatten at 52 to 53 dB, close to the fixed-point floor of 56 to 57 dB below. The step response is the cost: 40 dB returns after 18 updates (27 ms) with S = 2, 78 (115 ms) with S = 4 and about 317 (0.47 s) with S = 6, against one update with averaging off. The channel-change restart below removes this cost for a change that the detector sees.
+
+## Channel-change restart
+
+The detector compares, for each port and run, the distance D_p between the new estimate and the active set with the noise E_p that the denoiser finds in the taps outside the window. A port restarts when 16 D_p > G E_p at s_p >= 2, so its next set is taken whole. All figures are at the default CHANGE_GAIN 288 (G = 18.0) with S = 2, 4 and 6, and the report exits with status 1 on any of the failures named below.
+
+### Static channels
+
+Each channel set gets 64 independent runs at M = 4, 8 and 16, at the nominal far end and with the far end 6 dB stronger (-29 dB). The M = 16 runs at the nominal far end are the first 64 runs of the averaging table. Any restart fails the report. D/E is taken over every port set with s_p >= 2, 3,294 in all for each S.
+
+| M | Far end (dB) | Restarts, S = 2, 4, 6 | Largest D/E | Margin to 18.0 (dB) | Mean D/E, S = 2 | S = 4 | S = 6 |
+|---|---|---|---|---|---|---|---|
+| 4 | -35 | 0, 0, 0 | 16.36 | 0.83 | 13.89 | 13.35 | 13.32 |
+| 4 | -29 | 0, 0, 0 | 15.83 | 1.11 | 13.88 | 13.34 | 13.32 |
+| 8 | -35 | 0, 0, 0 | 15.72 | 1.18 | 13.87 | 13.33 | 13.30 |
+| 8 | -29 | 0, 0, 0 | 15.86 | 1.10 | 13.90 | 13.36 | 13.33 |
+| 16 | -35 | 0, 0, 0 | 16.22 | 0.90 | 13.87 | 13.33 | 13.30 |
+| 16 | -29 | 0, 0, 0 | 15.74 | 1.17 | 13.90 | 13.36 | 13.33 |
+
+No static run restarts. The largest ratio is the same for every S, because it comes from the first set with s_p = 2 after power-on, where A holds only three sets of noise. For independent noise the ratio is 12.93 sqrt(1 + r), with r the noise variance of A relative to one set, which gives 15.2 for that set and 13.8, 13.1 and 13.0 in steady state at S = 2, 4 and 6. The means above include the early sets and lie close to these. The largest ratio, 16.36 at M = 4, leaves 0.83 dB to the threshold. At s_p = 1 the same formula gives 18.3, above G, which is why a decision needs s_p >= 2. The far end 6 dB stronger does not move the ratio, because D_p and E_p both scale with the noise.
+
+### Redraws
+
+At update 64 the responses of each set are redrawn from set c + 3, all nine at once, one port's echo alone or one crosstalk response alone. The report counts, from the step, the run that detects the change and the update at which every port is back at 40 dB. It fails unless the first run after the step detects it, 40 dB is back within two updates after that run, and no port outside the changed responses restarts.
+
+| Channel set | Redrawn | S = 2, detected / 40 dB | S = 4, detected / 40 dB | S = 6, detected / 40 dB |
+|---|---|---|---|---|
+| 1 | all nine | 1 / 2 | 1 / 2 | 1 / 2 |
+| 1 | echo AA | 1 / 2 | 1 / 2 | 1 / 2 |
+| 1 | crosstalk AB | 1 / 2 | 1 / 2 | 1 / 2 |
+| 2 | all nine | 1 / 2 | 1 / 2 | 1 / 2 |
+| 2 | echo BB | 1 / 2 | 1 / 2 | 1 / 2 |
+| 2 | crosstalk BC | 1 / 2 | 1 / 2 | 1 / 2 |
+| 3 | all nine | 1 / 2 | 1 / 2 | 1 / 2 |
+| 3 | echo CC | 1 / 2 | 1 / 2 | 1 / 2 |
+| 3 | crosstalk CA | 1 / 2 | 1 / 2 | 1 / 2 |
+
+Every redraw restarts exactly the ports whose responses changed, in the first run after it. The set of that run is averaged and used, and the next set is taken whole and gives 40 dB again, so a redraw costs two updates (3.0 ms) at every S against 18, 78 and 317 with the detector off.
+
+### Echo steps
+
+To find the smallest change that the detector sees, the echo of port c - 1 on set c is scaled by -0.01 to -3 dB at update 64. The change relative to the echo is 20 log10(1 - 10^(x/20)) for a step of x dB. Every size uses the same runs and data symbols, so only the step differs. The runs are followed for 128 updates after the step, with the detector and with CHANGE_GAIN 0.
+
+| Echo step (dB) | Change to echo (dB) | S | Detected (sets) | Lowest after the step, G = 0 (dB) | Updates to 40 dB, detector on | Updates to 40 dB, G = 0 |
+|---|---|---|---|---|---|---|
+| -0.01 | -58.8 | 2 | 0 of 3 | 48.2 | 1 | 1 |
+| -0.01 | -58.8 | 4 | 0 of 3 | 52.3 | 1 | 1 |
+| -0.01 | -58.8 | 6 | 0 of 3 | 52.9 | 1 | 1 |
+| -0.02 | -52.8 | 2 | 0 of 3 | 48.0 | 1 | 1 |
+| -0.02 | -52.8 | 4 | 0 of 3 | 50.4 | 1 | 1 |
+| -0.02 | -52.8 | 6 | 0 of 3 | 50.5 | 1 | 1 |
+| -0.03 | -49.2 | 2 | 0 of 3 | 47.0 | 1 | 1 |
+| -0.03 | -49.2 | 4 | 0 of 3 | 48.2 | 1 | 1 |
+| -0.03 | -49.2 | 6 | 0 of 3 | 48.1 | 1 | 1 |
+| -0.05 | -44.8 | 2 | 0 of 3 | 45.0 | 1 | 1 |
+| -0.05 | -44.8 | 4 | 0 of 3 | 44.7 | 1 | 1 |
+| -0.05 | -44.8 | 6 | 0 of 3 | 44.5 | 1 | 1 |
+| -0.07 | -41.9 | 2 | 1 of 3 | 43.0 | 1 | 1 |
+| -0.07 | -41.9 | 4 | 0 of 3 | 42.1 | 1 | 1 |
+| -0.07 | -41.9 | 6 | 0 of 3 | 41.8 | 1 | 1 |
+| -0.1 | -38.8 | 2 | 3 of 3 | 40.6 | 1 | 1 |
+| -0.1 | -38.8 | 4 | 3 of 3 | 39.2 | 2 | 3 |
+| -0.1 | -38.8 | 6 | 3 of 3 | 38.8 | 2 | 11 |
+| -0.2 | -32.9 | 2 | 3 of 3 | 35.0 | 2 | 4 |
+| -0.2 | -32.9 | 4 | 3 of 3 | 33.2 | 2 | 14 |
+| -0.2 | -32.9 | 6 | 3 of 3 | 32.8 | 2 | 55 |
+| -0.5 | -25.0 | 2 | 3 of 3 | 27.1 | 2 | 7 |
+| -0.5 | -25.0 | 4 | 3 of 3 | 25.2 | 2 | 28 |
+| -0.5 | -25.0 | 6 | 3 of 3 | 24.7 | 2 | 114 |
+| -1.0 | -19.3 | 2 | 3 of 3 | 20.8 | 2 | 9 |
+| -1.0 | -19.3 | 4 | 3 of 3 | 18.9 | 2 | 40 |
+| -1.0 | -19.3 | 6 | 3 of 3 | 18.5 | 2 | > 128 |
+| -3.0 | -10.7 | 2 | 3 of 3 | 10.3 | 3 | 14 |
+| -3.0 | -10.7 | 4 | 3 of 3 | 8.4 | 3 | 58 |
+| -3.0 | -10.7 | 6 | 3 of 3 | 8.0 | 3 | > 128 |
+
+At the default G the smallest echo step detected on every set is -0.1 dB at every S, a change 38.8 dB below the echo. Steps of -0.07 dB (41.9 dB below the echo) and smaller are not detected, apart from one set at S = 2, and they do not need to be. Without a restart they leave every port at 41.8 dB or more (43.0, 42.1 and 41.8 dB at S = 2, 4 and 6), so 40 dB is never lost. The threshold therefore sits where a missed change would begin to cost suppression. From -0.1 to -1 dB the detector brings 40 dB back within two updates, where averaging alone would take up to 55 updates at -0.2 dB and more than 128 at -1 dB with S = 6. After a -3 dB step the echo itself is 3 dB weaker while the estimation noise stays, so one whole set gives about 38 dB against the new echo, and the third update, averaged with s_p = 1, is the first back at 40 dB.
 
 ## Where the figure is limited
 
@@ -153,5 +231,7 @@ We traced the fixed-point floor by swapping stages between the two chains on set
 ## Not covered
 
 - Only eight data symbols after each set are measured, on three channel sets.
-- The channels are static over the run, apart from the one step change of the averaging table. No drift of the channel or of the sample clock is modelled.
+- The channels are static over the run, apart from the step changes of the averaging and channel-change tables. No drift of the channel or of the sample clock is modelled.
+- Every step in the report falls between two runs, so a run sees either channel whole. A run that straddles a step is not measured.
+- The static margin rests on 64 updates a configuration, in which only the first set with s_p = 2 after power-on comes close to the threshold. That gives 18 such sets a port (one for each channel set, M and far-end level), and the tail of their ratio beyond these is not measured.
 - The far end is modelled as synchronized OFDM with the same symbol timing and no channel of its own.
