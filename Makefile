@@ -31,7 +31,7 @@ pins:
 	$(PYTHON) -m pytest -q tests/pins
 
 timing-check:
-	$(PYTHON) -m pytest -q tests/timing
+	$(PYTHON) -m pytest -q tests/timing tests/floorplan
 
 unit:
 	tb/unit/run.sh
@@ -74,7 +74,7 @@ mutation: pack
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr
-	$(STAGE) --stamp $(BUILD)/pnr/stamp-$(SEED) --inputs $(BUILD)/synth/diabase_fdx.json $(LPF) \
+	$(STAGE) --stamp $(BUILD)/pnr/stamp-$(SEED) --inputs $(BUILD)/synth/diabase_fdx.json $(LPF) flow/pnr.sh flow/floorplan.py \
 	  --outputs $(BUILD)/pnr/diabase_fdx-$(SEED).bit -- flow/pnr.sh $(SEED)
 
 seeds: synth

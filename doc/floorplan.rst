@@ -1,34 +1,186 @@
 Floorplan
 =========
 
-The design is placed by nextpnr's static placer with no region or placement
-constraint on the logic. Only the pins, the three PLL sites (``BEL``
-attributes in the top level, see the pin and bank plan) and the edge clock
-buffers of banks 3 and 6 are fixed. The pins decide the shape: the input lanes
-enter on the left, the output lanes leave on the right, and the SDRAM and the
-RGMII port sit on the top banks, so the placer pulls each unit toward the pins
-it serves.
+The design is placed by nextpnr's static placer. Each receive FFT and each
+canceller is held in a region of its own by ``flow/floorplan.py``, which
+nextpnr runs before placement (``--pre-place``). Apart from the small rx
+gearing block (see below), every other unit is left to the placer. The pins,
+the three PLL sites (``BEL`` attributes in the top level, see the pin and bank
+plan) and the edge clock buffers of banks 3 and 6 are fixed. The input lanes enter on the left, the output lanes leave on the
+right, and the SDRAM and the RGMII port sit on the top banks, so the placer
+pulls the units without a region toward the pins they serve.
+
+Regions
+-------
+
+The device has three multiplier rows (Y10, Y34 and Y58, 52 MULT18X18D each)
+and four block RAM rows (Y22, Y46, Y70 and Y82, 52 DP16KD each). Without
+regions the placer stacked the three FFTs around the row at Y58 and filled it
+(52 of 52), with the cancellers' coefficient banks in the RAM rows above and
+below, and that band set the routing time (``runs/pnr-06-reset-router.md``).
+We give each port a horizontal band around one multiplier row instead, with
+the FFT left of centre and the canceller right of it, so that the data still
+flows from the input lanes on the left to the output lanes on the right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - X
+     - Y
+     - Multiplier row
+     - RAM rows
+     - Logic cells
+     - FF
+     - DP16KD
+     - MULT18X18D
+   * - fft0
+     - ``u_core.g_fft[0]``
+     - 16-60
+     - 2-27
+     - Y10
+     - Y22
+     - 5,056 of 8,640
+     - 2,376 of 8,640
+     - 10 of 20
+     - 16 of 20
+   * - canc0
+     - ``u_core.g_canc[0]``
+     - 64-100
+     - 2-27
+     - Y10
+     - Y22
+     - 1,543 of 7,104
+     - 2,326 of 7,104
+     - 12 of 16
+     - 8 of 15
+   * - fft1
+     - ``u_core.g_fft[1]``
+     - 16-60
+     - 28-51
+     - Y34
+     - Y46
+     - 5,074 of 7,920
+     - 2,380 of 7,920
+     - 10 of 20
+     - 16 of 20
+   * - canc1
+     - ``u_core.g_canc[1]``
+     - 64-100
+     - 28-51
+     - Y34
+     - Y46
+     - 1,562 of 6,512
+     - 2,332 of 6,512
+     - 12 of 16
+     - 8 of 15
+   * - fft2
+     - ``u_core.g_fft[2]``
+     - 16-60
+     - 52-76
+     - Y58
+     - Y70
+     - 5,054 of 8,280
+     - 2,405 of 8,280
+     - 10 of 20
+     - 16 of 20
+   * - canc2
+     - ``u_core.g_canc[2]``
+     - 64-100
+     - 52-76
+     - Y58
+     - Y70
+     - 1,550 of 6,808
+     - 2,331 of 6,808
+     - 12 of 16
+     - 8 of 15
+   * - rx_gearing
+     - ``u_supervisor.u_rx_gearing``
+     - 1-12
+     - 47-86
+     -
+     -
+     - 25 of 3,256
+     - 17 of 3,256
+     -
+     -
+
+Bounds are inclusive tile coordinates. The figures are those of the packed
+netlist of release 1.1's RTL, as the script prints them before placement.
+The logic cells include the carry and LUT RAM cells that the script adds to a
+region because they share a cluster with the unit's cells (see below).
+
+The sizes follow from the resources of one unit:
+
+- A band holds one multiplier row and one block RAM row. Rows 10, 22, 34, 46,
+  58 and 70 have no slices, so a band of 24 to 26 rows has 22 to 24 rows of
+  logic, 8 logic cells and 8 FF a tile.
+- An FFT needs 16 multipliers and 10 block RAMs. Multiplier sites come in
+  pairs every four or five columns, so 16 of them take at least 34 columns.
+  We give 45 columns (X16 to X60), which hold 20 multipliers and 20 block
+  RAMs, so the placer keeps a choice of sites. The FFT's logic then fills 59
+  to 64 % of its region.
+- A canceller needs 12 block RAMs (its coefficient banks) and 8 multipliers.
+  Block RAM sites come every two or three columns, so 12 of them take at
+  least 25 columns. We give 37 columns (X64 to X100), with 16 block
+  RAMs and 15 multipliers. The canceller fills 22 to 24 % of the logic and
+  33 to 36 % of the FF of its region.
+- The channel-change logic is expected to add about 1,000 LUTs and some
+  32-bit sums across the cancellers, the denoiser and ``coef_ctrl``. Even if
+  all of it went into the cancellers, about 330 logic cells each, no canceller
+  region would be more than 30 % full.
+
+Each band uses 24 of its row's 52 multipliers. The correlators (12) and the
+denoiser (16) have no region and take the other 28 wherever the placer puts
+them. A region binds only its own cells, so units without a region also use
+the free slices inside it. Columns 0 to 15 stay free for ``link_rx`` next to
+the input lanes (X0, Y50 to Y83) and columns 101 to 126 for ``link_tx`` next
+to the output lanes (X126, Y50 to Y68). No region contains an I/O site, and
+``trace`` and ``eth_host`` keep the top rows next to banks 0 and 1 through the
+free part of band 0.
+
+The rx gearing has a small region of its own at the left edge, next to the
+input lanes. Its ``div_reset`` flop resets the IDDRX2F cells of all twelve
+lanes (X0, Y50 to Y83) and must reach the farthest within the 6.67 ns bound
+of the ref to rx row of the crossing table. With the bands in place and no
+region for it, the placer put it at X90 on one seed and the path took
+6.77 ns.
+
+Carry chains, wide multiplexers, LUT RAM and a LUT with the one flop that it
+feeds are placed as clusters, but yosys and the packer name some of their
+cells after top-level nets or after the packer's own feed cells
+(``$nextpnr_CCU2C_*``). With regions set by cell name alone, such clusters
+were only partly constrained. HeAP then stopped on a carry cell, and the
+static placer's legalizer had not finished after 25 minutes. The script
+therefore follows the carry, multiplexer, LUT RAM and LUT-to-flop
+connections and puts every cell of a cluster in the region of its named
+cells (1,565 cells in all). One cluster of two cells holds named cells of two
+FFTs, because yosys shares that logic between them, and it is left free. The
+script stops the run if no cell matches a region, or if a unit needs more
+sites of any type than its region has.
 
 Placement
 ---------
 
-The picture ``runs/placement-release.png`` shows the placement of seed 1 of
-the release 1.1 run, one colour a unit, with the top of the device at the top of the picture.
+The picture ``runs/placement-floorplan.png`` shows the placement of seed 1 of
+the floorplan run (``runs/pnr-07-floorplan.md``, run B), one colour a unit,
+with the top of the device at the top of the picture.
 
-- ``link_rx`` (three ports) fills the left edge next to bank 6, where its
-  IDDRX2F cells are.
-- The receive FFTs take the centre and the lower half, between the bridges and
-  the tone buffers. They are the largest unit, and their delay-line RAMs and
-  multipliers spread over the middle columns.
-- The denoiser is split between the lower left, under ``link_rx``, and the
-  upper middle, where it reaches the correlators, whose accumulator RAMs
-  occupy the upper right.
-- The cancellers, with their coefficient banks, sit right of centre between
-  the correlators and ``link_tx``, which takes the lower right next to the
-  ODDRX2F cells of bank 3.
-- ``trace`` and ``eth_host`` sit along the top edge under banks 0 and 1, next to
-  the SDRAM and RGMII I/O cells, and ``host_regs`` spreads between the eth
-  domain and its three target domains.
+- The three receive FFTs (blue) fill their bands left of centre, fft0 at the
+  top and fft2 at the bottom.
+- ``link_rx`` (three ports, orange) takes the left edge next to bank 6 and
+  reaches into the two lower FFT bands, between rows 21 and 93.
+- The cancellers (red) sit in their bands right of centre, with ``coef_ctrl``
+  and ``host_regs`` between canc0 and canc1.
+- The correlators (green) take the right side between the cancellers and
+  ``link_tx`` (brown), which keeps the right edge next to the ODDRX2F cells of
+  bank 3.
+- The denoiser (purple) sits below the bands in the lower middle, and its 16
+  multipliers are in the row at Y58 with fft2, canc2 and two correlators
+  (48 of 52).
+- ``trace`` (yellow) and ``eth_host`` (cyan) sit along the top edge under
+  banks 0 and 1, next to the SDRAM and RGMII I/O cells.
 
 The symbol-end marks cross the device from ``link_rx`` on the left to the
 release queues of ``link_tx`` on the right. They pass two flops on the way so
@@ -37,8 +189,8 @@ that the placer can split the distance (specification, link_tx).
 Resources
 ---------
 
-The table counts the cells of the routed netlist of the release run by the
-instance path in their names. A cell that yosys named after a top-level net
+The table counts the cells of the routed netlist of seed 1 of the floorplan
+run by the instance path in their names. A cell that yosys named after a top-level net
 (a port or a signal between units) is counted under "top level", so the unit
 figures are slightly low and the out-of-context figures of ``runs/ooc-01.md``
 and ``runs/ooc-02.md`` are the better measure of one unit. Logic cells are
@@ -67,9 +219,9 @@ instances of a unit, and are not targets.
      - 0
      - 78
      - 6,000, 6
-     - 2-66
-     - 26-86
-     - 16, 54
+     - 2-91
+     - 21-93
+     - 33, 61
    * - port_aligner
      - 1
      - 247
@@ -78,9 +230,9 @@ instances of a unit, and are not targets.
      - 0
      - 0
      -  
-     - 19-66
-     - 42-74
-     - 30, 58
+     - 13-91
+     - 39-53
+     - 49, 47
    * - fft_rx
      - 3
      - 13,973
@@ -89,9 +241,9 @@ instances of a unit, and are not targets.
      - 48
      - 81
      - 12,900, 30
-     - 2-120
-     - 2-93
-     - 75, 56
+     - 13-64
+     - 2-77
+     - 36, 38
    * - tone_buffer
      - 3
      - 116
@@ -100,9 +252,9 @@ instances of a unit, and are not targets.
      - 0
      - 0
      -  
-     - 21-109
-     - 38-72
-     - 70, 56
+     - 6-103
+     - 27-51
+     - 51, 46
    * - correlator
      - 3
      - 4,383
@@ -111,9 +263,9 @@ instances of a unit, and are not targets.
      - 12
      - 0
      - 7,200, 18
-     - 78-124
-     - 2-51
-     - 101, 18
+     - 85-124
+     - 25-89
+     - 112, 62
    * - denoiser
      - 1
      - 6,077
@@ -122,9 +274,9 @@ instances of a unit, and are not targets.
      - 16
      - 27
      - 6,000, 12
-     - 14-114
-     - 10-93
-     - 50, 61
+     - 14-119
+     - 32-93
+     - 69, 72
    * - coef_ctrl
      - 1
      - 411
@@ -133,9 +285,9 @@ instances of a unit, and are not targets.
      - 0
      - 0
      -  
-     - 42-98
-     - 25-51
-     - 71, 38
+     - 52-106
+     - 21-65
+     - 80, 31
    * - canceller
      - 3
      - 4,415
@@ -144,9 +296,9 @@ instances of a unit, and are not targets.
      - 24
      - 0
      - 10,800, 48
-     - 2-122
-     - 18-73
-     - 89, 49
+     - 62-103
+     - 8-76
+     - 88, 42
    * - link_tx
      - 1
      - 2,859
@@ -155,9 +307,9 @@ instances of a unit, and are not targets.
      - 0
      - 60
      - 1,800, 3
-     - 60-124
-     - 21-87
-     - 113, 56
+     - 81-124
+     - 19-91
+     - 109, 48
    * - eth_host
      - 1
      - 1,878
@@ -166,9 +318,9 @@ instances of a unit, and are not targets.
      - 0
      - 6
      - 3,200, 4
-     - 26-83
-     - 0-40
-     - 44, 11
+     - 63-118
+     - 0-35
+     - 91, 7
    * - host_regs
      - 1
      - 1,252
@@ -177,9 +329,9 @@ instances of a unit, and are not targets.
      - 0
      - 0
      -  
-     - 22-123
-     - 9-76
-     - 58, 41
+     - 40-116
+     - 4-67
+     - 78, 34
    * - trace
      - 1
      - 3,095
@@ -188,9 +340,9 @@ instances of a unit, and are not targets.
      - 0
      - 0
      - 3,400, 8
-     - 19-113
-     - 0-72
-     - 41, 26
+     - 20-101
+     - 0-67
+     - 67, 19
    * - core glue
      - 1
      - 15
@@ -199,9 +351,9 @@ instances of a unit, and are not targets.
      - 0
      - 0
      -  
-     - 62-118
-     - 9-72
-     - 98, 37
+     - 59-121
+     - 24-76
+     - 87, 44
    * - top level
      - 1
      - 3,758
@@ -212,7 +364,7 @@ instances of a unit, and are not targets.
      -  
      - 0-126
      - 0-95
-     - 63, 44
+     - 65, 41
    * - total
      -  
      - 49,440
@@ -223,12 +375,13 @@ instances of a unit, and are not targets.
      - 51,300, 129
      -  
      -  
-     -  
+     -
 
 The coordinates are tile columns (X, 0 to 126, left to right) and rows (Y, 0
 to 95, top to bottom). The table is written by ``tools/floorplan.py`` for every
-seed (``build/pnr/floorplan-N.md``); the figures above are seed 1 of the
-release 1.1 run on commit 6d4d9fa. Against release 1.0 (ca7b521) the three
+seed (``build/pnr/floorplan-N.md``). The figures above are seed 1 of run B of
+``runs/pnr-07-floorplan.md``, on the RTL of release 1.1 (6d4d9fa), whose
+cell counts they share. Against release 1.0 (ca7b521) the three
 cancellers grew from 3,671 to 4,415 logic cells and from 6,066 to 6,881 FF
 with the averaging stage and its store pipeline, and ``coef_ctrl`` from 118
 to 411 logic cells with the counts, flags and latch. The coefficient banks are
@@ -238,36 +391,34 @@ now true dual-port halves in the same 36 DP16KD. The whole design grew from
 Routed margins
 --------------
 
-All four seeds of the release 1.1 run (commit 6d4d9fa), with the targets of
-the clock table. Margins are taken on the slowest seed.
+All four seeds of the floorplan run (run B of ``runs/pnr-07-floorplan.md``,
+on the RTL of release 1.1), with the targets of the clock table. Margins are
+taken on the slowest seed.
 
 ============  ======  ======  ======  ======  =======  ======
 Clock         Seed 1  Seed 2  Seed 3  Seed 4  Target   Margin
 ============  ======  ======  ======  ======  =======  ======
-clk_core      76.4    66.2    75.3    68.2    50       32 %
-clk_rx        162.4   177.7   177.0   176.4   150      8 %
-clk_tx        197.4   176.3   196.6   196.9   150      18 %
-clk_eth       144.3   141.7   148.4   153.3   125      13 %
-eth_rxc       213.3   217.3   217.6   224.0   125      71 %
-clk_sdram     127.9   143.1   137.8   138.0   100      28 %
-ref_clk       193.9   221.3   205.2   229.6   25
+clk_core      83.4    82.0    80.3    80.9    50       61 %
+clk_rx        165.6   151.7   177.0   162.5   150      1.1 %
+clk_tx        200.1   201.8   204.4   191.7   150      28 %
+clk_eth       125.8   140.2   145.4   153.7   125      0.6 %
+eth_rxc       209.3   231.6   214.2   204.6   125      64 %
+clk_sdram     120.9   129.6   139.2   136.3   100      21 %
+ref_clk       143.8   153.0   148.0   151.6   25
 ============  ======  ======  ======  ======  =======  ======
 
 The figures are in MHz. No seed has a hold violation, and every routed
-crossing is within its bound.
+crossing is within its bound. Every seed routed in 13 to 14 minutes with
+router1, against 46 to 79 minutes for release 1.1 without regions.
 
-In release 1.0 the worst clk_rx and clk_tx paths were the domain reset nets,
-from the synchronizer through a LUT to flops across the device, and two of
-its four seeds missed clk_rx on them (``runs/release-1.0.md``). The rx, tx,
-queue and core resets now reach their loads through a copy at each group of
-loads (see Resets in the specification), and no reset net is among the worst
-paths of any clock. clk_rx is now set by the write-full flag of a
-``link_rx`` bridge, whose Gray-pointer compare takes seven or eight logic
-levels (162.4 MHz on seed 1, 176.4 to 177.7 MHz on the others). clk_core is
-lowest on seeds 2 and 4, where the worst path runs from a receive FFT's
-twiddle ROM into its multiplier across the multiplier row at Y58.
+clk_core is set by the read of a ``link_rx``
+bridge RAM into its FFT. clk_rx has the least margin, on seed 2, where a
+``link_rx`` lane path runs 41 columns, because ``link_rx`` spreads from the
+left edge into the lower FFT bands. clk_eth is lowest on seed 1, on a
+ten-level path inside the receive side of ``eth_host``. Release 1.1 without
+regions kept 8 % on clk_rx and 13 % on clk_eth (``runs/release-1.1.md``).
 
-Routing took 46 to 79 minutes a seed in the release runs. The overuse concentrates in the band
-of rows 44 to 72 around the multiplier row at Y58, which the placer fills
-with the FFT and canceller multipliers, with the coefficient RAMs in the
-block RAM rows above and below (``runs/pnr-06-reset-router.md``).
+The wire use is highest in the row at Y58, where the denoiser's 16
+multipliers and two correlators join fft2 and canc2 (48 of 52), but it is
+7 to 16 % lower in rows 56 to 59 than on the same seed of
+release 1.1 (``runs/pnr-07-floorplan.md``).

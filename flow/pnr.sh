@@ -13,6 +13,7 @@ mkdir -p $out
 timeout 3h nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json build/synth/diabase_fdx.json \
   --lpf constraints/diabase_fdx.lpf \
+  --pre-place flow/floorplan.py \
   --placer static --router router1 --seed "$seed" \
   --report $out/report-$seed.json --detailed-timing-report \
   --placed-svg $out/placed-$seed.svg \

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, the ports and registers in `
 make test
 ```
 
-This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check and the tests of the crossing check, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 12 min 27 s on a clean clone of 075babf with an empty HOME on an otherwise idle machine, and 14 min 39 s on bf1f988 while the last netlist build of the release run shared the machine (`runs/release-1.1.md`).
+This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check, the tests of the crossing check and of the floorplan script, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 12 min 27 s on a clean clone of 075babf with an empty HOME on an otherwise idle machine, and 14 min 39 s on bf1f988 while the last netlist build of the release run shared the machine (`runs/release-1.1.md`).
 
 Other targets, run outside CI:
 
@@ -76,7 +76,8 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 
 ### Open and known issues
 
-- Routing the whole image takes 46 to 79 minutes a seed with router1 on this machine (release 1.1 runs). The congestion sits in the band around the multiplier row at Y58, where the cancellers' coefficient buses and the FFT multipliers meet; the reset copies and the per-layer denoiser enables let all four seeds finish, but did not shorten routing. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- With the floorplan of `flow/floorplan.py` every seed routes in under 16 minutes with router1, against 46 to 79 minutes in the release 1.1 runs. The floorplan runs used release 1.1's RTL and were not part of a release run (`runs/pnr-07-floorplan.md`). The multiplier row at Y58 still carries the most wires, because the denoiser's multipliers join fft2 and canc2 there. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- With the floorplan, `link_rx` spreads from the left edge into the lower FFT bands, and clk_rx kept only 1 % margin on seed 2 (151.7 MHz, a lane path 41 columns long). clk_eth kept 0.6 % on seed 1 (125.8 MHz, inside `eth_host`). Moving the FFT and canceller regions six columns to the right is the next step and has not been run.
 - The worst clk_rx path is the bridge write-full logic of `async_fifo` (7 to 8 logic levels), now that the rx, tx, queue and core resets reach their loads through a registered copy at each group of loads (`runs/pnr-06-reset-router.md`). It leaves 8 % margin on seed 1.
 - Out of context, eth_host meets clk_eth's 167 MHz target with 0.5 % to spare (167.9 MHz), from the transmit FIFO's read pointer through its LUT RAM and seven LUT levels (`runs/ooc-04.md`). In the full device clk_eth reaches 141.7 MHz or more against 125 MHz.
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-04.md`).
