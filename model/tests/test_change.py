@@ -6,6 +6,7 @@ import pytest
 from model import cases, channel, fixed, report, subsystem
 from model.fixed import POINTS, PREFIX, WINDOW_LEN
 from model.subsystem import ScheduleError, control, track_counts
+from model.tests.test_averaging import FIRSTS, blocks
 
 ALL = 0b111
 LOW, HIGH = -(1 << 17), (1 << 17) - 1
@@ -93,18 +94,8 @@ def test_gain_zero_turns_the_detector_off():
 
 # COUNTS AND SHIFTS
 
-def blocks(firsts, total, length=4):
-    schedule = [(0, 0)] * total
-    for first in firsts:
-        for m in range(length):
-            schedule[first + m] = (1, m)
-    return schedule
-
-
-# Runs every 20 symbols: run k ends at e = 20k + 4, the denoiser starts in gap
-# e + 1, the decision falls between the tags of e + 8 and e + 10 and the swap in
-# gaps e + 8 to e + 14.
-FIRSTS = [1, 21, 41, 61, 81]
+# The runs of test_averaging: the decision falls between the tags of e + 8
+# and e + 10.
 
 
 def decider(changes):
