@@ -1527,8 +1527,12 @@ its reset ends, never before the domain's own flops. If the domain enters
 reset while an access waits, the access ends with IN_RESET. A write cut off
 in this way may already have been applied.
 
-The core target drives the ``fdx_core`` register strobes and the coefficient
-read, which waits for the free RAM slot of its tone (about 28 ``clk_eth`` for
+The core target takes the address, write data and selects into ``clk_core``
+flops before it decodes them. The access is taken two clocks after the
+request reaches its synchronizer, when those flops have settled, and the
+crossing stays flop to flop although the core's read multiplexer and the
+trace unit's register decode lie behind it. The core target drives the
+``fdx_core`` register strobes and the coefficient read, which waits for the free RAM slot of its tone (about 28 ``clk_eth`` for
 each word on the bus), and passes 0x500 to 0x51C to ``trace``. TX_CLEAR
 holds a clear level for 24 ``clk_tx``, which reaches the flags of
 ``link_tx`` in ``clk_core`` and ``clk_rx`` through two flops, and the write

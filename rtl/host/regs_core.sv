@@ -90,20 +90,38 @@ module regs_core (
   logic [4:0]  index;
   logic        reg_write, core_clear;
 
+  // BUS FIELDS
+  // The address, data and selects are taken into clk_core flops before any
+  // decode. They are stable from one clk_eth before the request, and the
+  // request passes two synchronizer flops, so the copies have settled by the
+  // access. Without them the crossing ran through the read multiplexer
+  // and the trace unit's register decode, past its 8 ns bound.
+  logic        bus_write, bus_coef_sel, bus_trace_sel;
+  logic [17:2] bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk_core) begin
+    bus_write     <= write;
+    bus_coef_sel  <= coef_sel;
+    bus_trace_sel <= trace_sel;
+    bus_addr      <= addr;
+    bus_wdata     <= wdata;
+  end
+
   bus_target u_target (
     .clk(clk_core), .rst_n(rst_core_n), .req, .ack, .access, .active,
     .done, .result, .rdata
   );
 
-  assign index      = addr[6:2];
-  assign reg_write  = access && write && !coef_sel && !trace_sel;
-  assign core_clear = reg_write && index == CORE_CLEAR && wdata[0];
+  assign index      = bus_addr[6:2];
+  assign reg_write  = access && bus_write && !bus_coef_sel && !bus_trace_sel;
+  assign core_clear = reg_write && index == CORE_CLEAR && bus_wdata[0];
 
   // The address and data stay on the crossing until the acknowledge, which
   // is at least two clocks after the strobe, so the trace unit takes them
   // from there.
-  assign trace_reg_addr  = addr[4:2];
-  assign trace_reg_wdata = wdata;
+  assign trace_reg_addr  = bus_addr[4:2];
+  assign trace_reg_wdata = bus_wdata;
 
   // WRITE STROBES
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -121,15 +139,15 @@ module regs_core (
     end else begin
       reg_train_len_we   <= reg_write && index == TRAIN_LEN;
       reg_hold_we        <= reg_write && index == HOLD;
-      reg_coef_clear     <= reg_write && index == COEF_CLEAR && wdata[0];
+      reg_coef_clear     <= reg_write && index == COEF_CLEAR && bus_wdata[0];
       reg_avg_shift_we   <= reg_write && index == AVG_SHIFT;
       reg_change_gain_we <= reg_write && index == CHANGE_GAIN;
-      trace_reg_we       <= access && write && trace_sel;
+      trace_reg_we       <= access && bus_write && bus_trace_sel;
       if (reg_write) begin
-        reg_train_len   <= wdata[4:0];
-        reg_hold        <= wdata[0];
-        reg_avg_shift   <= wdata[2:0];
-        reg_change_gain <= wdata[8:0];
+        reg_train_len   <= bus_wdata[4:0];
+        reg_hold        <= bus_wdata[0];
+        reg_avg_shift   <= bus_wdata[2:0];
+        reg_change_gain <= bus_wdata[8:0];
       end
     end
   end
@@ -144,17 +162,17 @@ module regs_core (
       host_rd_bank <= 1'b0;
       host_rd_addr <= '0;
     end else begin
-      host_rd_en <= access && coef_sel && !write;
+      host_rd_en <= access && bus_coef_sel && !bus_write;
       if (access) begin
-        host_rd_port <= addr[17:16];
-        host_rd_resp <= addr[15:14];
-        host_rd_bank <= addr[13];
-        host_rd_addr <= addr[12:3];
+        host_rd_port <= bus_addr[17:16];
+        host_rd_resp <= bus_addr[15:14];
+        host_rd_bank <= bus_addr[13];
+        host_rd_addr <= bus_addr[12:3];
       end
     end
   end
 
-  assign done = !(coef_sel && !write) || (active && host_rd_ack && !access);
+  assign done = !(bus_coef_sel && !bus_write) || (active && host_rd_ack && !access);
 
   // BRIDGE ERRORS AND RUNNING PORTS
   // A running port takes a sample every second clock, so smp_port_valid is
@@ -179,16 +197,16 @@ module regs_core (
   // READ
   logic [17:0] coef_part;
 
-  assign coef_part = addr[2] ? host_rd_data[17:0] : host_rd_data[35:18];
+  assign coef_part = bus_addr[2] ? host_rd_data[17:0] : host_rd_data[35:18];
 
   always_comb begin
     result = '0;
-    if (write) begin
+    if (bus_write) begin
       result = '0;
-    end else if (coef_sel) begin
+    end else if (bus_coef_sel) begin
       result = {{14{coef_part[17]}}, coef_part};
-    end else if (trace_sel) begin
-      result = addr[4:2] == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
+    end else if (bus_trace_sel) begin
+      result = bus_addr[4:2] == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
     end else begin
       case (index)
         TRAIN_LEN:      result = {27'd0, status_train_len};

@@ -16,7 +16,7 @@ Other targets, run outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make tb-long` | the long top-level scenarios (M = 16 over two updates, core reset around the swap, TRAIN_LEN over the host, a full-rate trace capture of 215 symbols, 24 averaged M = 16 updates, core resets around a swap after averaging and around a swap right after the last store, and the netlist smoke case on the RTL) |
+| `make tb-long` | the long top-level scenarios (M = 16 over two updates, core reset around the swap, TRAIN_LEN over the host, a full-rate trace capture of 215 symbols, 24 averaged M = 16 updates, core resets around a swap after averaging and around a swap right after the last store, the netlist smoke case on the RTL, channel steps inside a run and of a crosstalk response, a swap right after a detected change, and a core reset or COEF_CLEAR in the clocks around the change decision) |
 | `make coverage` | line coverage of the whole RTL by every top-level scenario, failing under 90 % |
 | `make fourstate` | a short four-state run of the top level in Icarus, failing on an unknown control output after reset |
 | `make gate` | the netlist smoke case `gate_avg` on the synthesized netlist: two M = 4 runs, the second set averaged, with host traffic |
@@ -79,13 +79,16 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 - With the floorplan of `flow/floorplan.py` every seed routes in under 16 minutes with router1, against 46 to 79 minutes in the release 1.1 runs. The floorplan runs used release 1.1's RTL and were not part of a release run (`runs/pnr-07-floorplan.md`). The multiplier row at Y58 still carries the most wires, because the denoiser's multipliers join fft2 and canc2 there. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
 - With the floorplan, `link_rx` spreads from the left edge into the lower FFT bands, and clk_rx kept only 1 % margin on seed 2 (151.7 MHz, a lane path 41 columns long). clk_eth kept 0.6 % on seed 1 (125.8 MHz, inside `eth_host`). Moving the FFT and canceller regions six columns to the right is the next step and has not been run.
 - The worst clk_rx path is the bridge write-full logic of `async_fifo` (7 to 8 logic levels), now that the rx, tx, queue and core resets reach their loads through a registered copy at each group of loads (`runs/pnr-06-reset-router.md`). It leaves 8 % margin on seed 1.
-- Out of context, eth_host meets clk_eth's 167 MHz target with 0.5 % to spare (167.9 MHz), from the transmit FIFO's read pointer through its LUT RAM and seven LUT levels (`runs/ooc-04.md`). In the full device clk_eth reaches 141.7 MHz or more against 125 MHz.
-- `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-04.md`).
+- Out of context, eth_host meets clk_eth's 167 MHz target with 2.8 % to spare (171.6 MHz) and link_rx clk_rx's 200 MHz with 2.4 % (204.8 MHz, the lane lock and mark logic), and fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`).
+- `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
 - A run whose denoiser start waits for a held set latches two clocks after the swap, which can fall after tone 0 of the next symbol, so a port restart from that symbol's tag reaches the latch. The model refuses such schedules (specification, Shifts, restarts and counts), and so does it for a START_HOLDOFF build, which it does not model.
 - After a COEF_CLEAR the set versions start again from 1, so a version number alone no longer names one set in a run. The model and the checker key sets by their order.
-- The Murphi handover model checks the host readback and the averaging counts in two separate runs, with counts up to 2 and a fixed nonzero AVG_SHIFT. Its silence restart may come in any clock of a stopped stream, earlier than the design's 4,608 clocks, and a drop of port 1 is left out of the count run (`runs/murphi.md`).
-- Averaging slows the response to a changed channel: 40 dB returns after 18 updates (27 ms) with AVG_SHIFT 2, 78 (115 ms) with 4 and about 317 (0.47 s) with 6. No restart follows a channel change by itself; the host can write COEF_CLEAR.
+- The Murphi handover model checks the host readback and the averaging counts in two separate runs. The count run has counts up to 3, an AVG_SHIFT of 2 or more, a change on port 0 only with CHANGE_COUNT up to 1, and no liveness pass, which did not finish within five minutes after the change was added; the host readback run still proves liveness. Its silence restart may come in any clock of a stopped stream, earlier than the design's 4,608 clocks, and a drop of port 1 is left out of the count run (`runs/murphi.md`).
+- The channel-change detector's default CHANGE_GAIN of 18.0 leaves 0.83 dB over the largest static D/E of the suppression report (16.36, always the first set with s_p = 2 after a restart). That set occurs 18 times a port in the report, so the tail of its ratio beyond that is not measured. A step smaller than -0.1 dB of one echo is not detected; such a step leaves every port at 41.8 dB or more in the model. With CHANGE_GAIN 0, 40 dB returns after a step in 18, 78 and about 317 updates at AVG_SHIFT 2, 4 and 6 (`runs/suppression.md`).
+- The model and the report place every channel step between two runs, except the top-level scenario chg_inside. A step inside a run is not measured for suppression.
+- The change decision cannot be placed by the symbol-level model, so the top-level scenarios chg_reset and chg_clear reach the clocks around it with a whitebox trigger from `coef_ctrl`'s `set_done`, and each case names its legal outcome rather than the model (`tb/top/README.md`).
+- A change decided in the clock before a core reset is still counted in CHANGE_COUNT in the first clock of the reset, although the reset then discards the READY set. The held values are those of that set.
 - Suppression meets 40 dB with 0.8 dB to spare without averaging. It is limited by the far-end signal present during training and falls one for one with a stronger far end.
 - The LUT estimates of the requirements are exceeded by link_rx, the receive FFTs and link_tx (`doc/floorplan.rst`). The estimates are not targets, and the design is neither padded nor cut to match them.
 - The latency spread of 30.6 ns in the budget assumes a forwarded clock within +-50 ppm and a local oscillator within +-25 ppm. A step of the forwarded clock between resets is not simulated.

@@ -72,3 +72,30 @@ regions, run B        floorplan: 32685 cells constrained by name, 1565 by their 
 - Only the place and route flow was run. The RTL is unchanged, so the simulation, coverage, netlist and four-state results of release 1.1 stand, but no `make release` was run with the floorplan.
 - The channel-change logic is not in this RTL. Its margin in the canceller regions is derived in `doc/floorplan.rst`, not run.
 - `tests/floorplan` checks the script against a stand-in for nextpnr's context, including a unit larger than its region and a region without cells. With the capacity or the empty-region check disabled in the script, its test fails.
+
+## Runs with the channel-change logic
+
+The four seeds were run again on the RTL of release 1.2 before it was tagged (f41658e, with the change detector and the new full flag), with the committed floorplan and with two variants: the FFT and canceller regions six columns further right (X22 to 66 and X70 to 106), which leaves columns 1 to 21 to `link_rx`, and the same with port 0's band starting at Y8 instead of Y2, which leaves the top rows to `eth_host` and `trace`. All twelve runs shared the machine (load average 12 to 25).
+
+| Floorplan | Seed | clk_core | clk_eth | clk_rx | clk_sdram | clk_tx | eth_rxc | ref_clk | Routing | eth to core crossing |
+|---|---|---|---|---|---|---|---|---|---|---|
+| committed | 1 | 82.1 | 143.2 | 179.3 | 144.2 | 186.2 | 214.3 | 122.7 | 733 s | 8.88 of 8 ns, OVER |
+| committed | 2 | 82.3 | 138.8 | 164.2 | 140.1 | 200.8 | 234.6 | 119.8 | 800 s | 8.68, OVER |
+| committed | 3 | 73.6 | 140.3 | 179.0 | 131.7 | 186.6 | 214.8 | 113.5 | 651 s | 8.63, OVER |
+| committed | 4 | 74.8 | 136.1 | 182.6 | 147.7 | 191.3 | 227.8 | 116.9 | 686 s | 8.80, OVER |
+| six columns right | 1 | 81.9 | 132.0 | 154.9 | 148.7 | 203.9 | 212.2 | 105.0 | 780 s | 8.63, OVER |
+| six columns right | 2 | 80.7 | 134.2 | 167.1 | 148.5 | 193.5 | 203.8 | 101.8 | 691 s | 8.67, OVER |
+| six columns right | 3 | 73.1 | 139.7 | 163.7 | 146.0 | 227.7 | 218.1 | 106.5 | 624 s | 9.10, OVER |
+| six columns right | 4 | 76.1 | 150.9 | 180.6 | 149.2 | 214.1 | 203.1 | 113.4 | 649 s | 8.45, OVER |
+| port 0 from Y8 | 2 | 82.1 | 129.3 | 172.6 | 112.9 | 191.5 | 197.9 | 108.9 | 697 s | 8.78, OVER |
+| port 0 from Y8 | 4 | 78.8 | 139.0 | 172.8 | 125.9 | 195.3 | 216.8 | 112.3 | 682 s | 8.85, OVER |
+
+Every clock met on every seed with no hold violation, and every seed routed in 10 to 14 minutes. clk_rx and clk_eth kept 9 % and 9 % on the committed floorplan, more than in run B above, because the bridge's full flag is no longer the worst clk_rx path. Shifting the regions did not help clk_rx (154.9 MHz on seed 1), and freeing the top rows cost clk_sdram, so the committed floorplan stays. The summaries of seeds 1 and 3 of the last variant were not kept.
+
+Every seed of every floorplan failed one crossing: eth to core, 8.45 to 9.10 ns against 8 ns. The path runs from an eth flop of the register bus (the address, or a status synchronizer behind the eth decode) through the core target's read multiplexer and the trace unit's register decode to the core's read data register:
+
+```
+u_host_regs.u_tx.u_flags.stage -> ... -> u_trace.u_capture.tap_sample ... -> u_host_regs.u_core.u_target.result -> rdata   8.88 ns, 2.02 logic, 6.86 routing
+```
+
+The thirteen new core registers made the read multiplexer one address bit wider, and release 1.1 had already reached 7.23 of the 8 ns. The core target now takes the address, write data and selects into `clk_core` flops before it decodes them (specification, host_regs), so the crossing is flop to flop. This fix is checked by the release run, not by a run of its own.
