@@ -22,16 +22,18 @@ OOC_OUT=build/ooc-05 UNITS="canceller:67 denoiser:67 coef_ctrl:67 fdx_core:67 li
 | link_tx | clk_core | 157.0 | 67 | 157.6 | | | | |
 | eth_host | clk_eth | 171.6 | 167 | 167.9 | 2,596 | 1,816 | 1 | 0 |
 | eth_host | eth_rxc | 226.3 | 167 | 225.3 | | | | |
-| host_regs | clk_eth | 180.6 | 167 | 214.0 | 1,410 | 497 | 0 | 0 |
-| host_regs | clk_rx | 259.1 | 200 | 230.5 | | | | |
-| host_regs | clk_core | 227.1 | 67 | 278.1 | | | | |
-| host_regs | clk_tx | 300.0 | 200 | 292.1 | | | | |
-| host_regs | ref_clk | 316.4 | 33 | 333.6 | | | | |
+| host_regs (696eba9) | clk_eth | 205.4 | 167 | 214.0 | 1,241 | 547 | 0 | 0 |
+| host_regs (696eba9) | clk_rx | 245.0 | 200 | 230.5 | | | | |
+| host_regs (696eba9) | clk_core | 170.1 | 67 | 278.1 | | | | |
+| host_regs (696eba9) | clk_tx | 302.8 | 200 | 292.1 | | | | |
+| host_regs (696eba9) | ref_clk | 331.9 | 33 | 333.6 | | | | |
 | trace | clk_sdram | 140.0 | 133 | 135.0 (release 1.0) | 2,969 | 1,507 | 3 | 0 |
 | trace | clk_core | 97.2 | 67 | | | | | |
 | trace | clk_eth | 194.9 | 167 | | | | | |
 | sdram_ctrl | clk_sdram | 175.9 | 133 | 174.8 (release 1.0) | 972 | 588 | 1 | 0 |
 | sdram_ctrl | clk_eth | 196.2 | 167 | | | | | |
+
+`host_regs` changed once more after that run, when the core target took the bus fields into flops of its own (696eba9, see `runs/pnr-07-floorplan.md`), and its rows are from a run of its own on that commit (`OOC_OUT=build/ooc-hr2 UNITS="host_regs:..." flow/ooc.sh`). On 2e2be1e it gave 180.6 (clk_eth), 259.1, 227.1, 300.0 and 316.4 MHz.
 
 Every unit meets its target. The new logic is on no critical path: the canceller's is the RAM read into the averaging step, the denoiser's is inside its FFT engine, `coef_ctrl`'s is the count compare of the shift latch, and `fdx_core`'s is a receive FFT's twiddle ROM into its multiplier, which moves between 72 and 84 MHz with the placement. `link_rx`'s clk_rx path is now the lane lock and mark logic (`check_end` to `mark`, 6 LUT levels), and the bridge's full flag no longer appears among its worst paths.
 
