@@ -938,6 +938,12 @@ Update                 S = 0   S = 2   S = 4   S = 6
 The 40 dB after sixteen training symbols holds for every S, because the first
 set after a restart is taken whole.
 
+The channel-change restart below shortens the last row to two updates for
+any change that it detects. At the reset value of CHANGE_GAIN the smallest
+detected change of one port's echo is a step of -0.1 dB (38.8 dB below the
+echo), and a smaller step is left to the average at the rate of the table
+above, while every port stays at 41.8 dB or more.
+
 Channel-change restart
 ~~~~~~~~~~~~~~~~~~~~~~
 

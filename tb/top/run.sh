@@ -324,6 +324,7 @@ case "${1:-}" in
         wait $self
         first=$?
         cat "$OUT/logs/selftest.log"
+        echo "all-ci: list exit $listed, self test exit $first"
         exit $((first | listed)) ;;
     all-long) run_list $LONG_SCENARIOS ;;
     list)     echo $CI_SCENARIOS $LONG_SCENARIOS ;;
