@@ -13,6 +13,19 @@ pulls the units without a region toward the pins they serve.
 Regions
 -------
 
+Only the block RAMs and multipliers of each receive FFT and canceller are
+held in their region (``HELD_TYPES`` in ``flow/floorplan.py``), and the
+placer pulls each unit's logic around them. The first form of the script
+held every cell of a unit by its name, together with the cells of its carry
+chains, LUT RAM and LUT and flop pairs, and an rx gearing region at the
+input lanes. It routed release 1.1's RTL and the first release 1.2 netlists
+in 10 to 16 minutes a seed, but on the netlist of 696eba9, whose yosys names
+had moved, the static placer's legalizer did not finish in 30 minutes on any
+seed, with or without the rx gearing region (``runs/pnr-07-floorplan.md``).
+A block RAM or multiplier is a cell of its own, so a name that moves cannot
+split a cluster between a region and the rest of the device. The table and
+the sizes below are those of the first form, whose bands are kept.
+
 The device has three multiplier rows (Y10, Y34 and Y58, 52 MULT18X18D each)
 and four block RAM rows (Y22, Y46, Y70 and Y82, 52 DP16KD each). Without
 regions the placer stacked the three FFTs around the row at Y58 and filled it

@@ -26,8 +26,10 @@ export FILES COVERAGE=1 DUT=rtl
 
 # SCENARIOS
 # smoke goes first because swapreset locates the swap from its summary, and full
-# builds the M = 16 binary alongside. The rest share the two binaries and start
-# longest first, so that host_trace_long sets the wall time.
+# and avg_gap build the M = 16 and START_HOLDOFF binaries alongside, because two
+# scenarios that build one binary at once corrupt each other's objects (chg_gap
+# shares avg_gap's). The rest share these binaries and start longest first, so
+# that host_trace_long sets the wall time.
 rm -rf "$OUT/runs/rtl"
 scenarios=$(tb/top/run.sh list) || fail "run.sh list"
 started=$SECONDS
@@ -57,6 +59,7 @@ pids=()
 names=()
 run smoke
 run full
+run avg_gap
 collect
 
 first="host_trace_long host_train_len swapreset"
@@ -66,7 +69,7 @@ for name in $first; do
     esac
 done
 for name in $scenarios; do
-    case " smoke full $first " in
+    case " smoke full avg_gap $first " in
         *" $name "*) ;;
         *) run "$name" ;;
     esac
