@@ -45,6 +45,8 @@ Build products go to `build/`. Synthesis, place and route, the simulator builds 
 
 ## Status
 
+The design now has the channel-change restart (per-port D, E and R sums, the decision against CHANGE_GAIN, CHANGE_COUNT and the held values, specification section Channel-change restart), the async FIFO full flag registered from the next Gray pointer, the core's register bus fields taken into flops before decoding, and a floorplan that holds each receive FFT's and canceller's block RAMs and multipliers in a band of its own. This is release 1.2's content, but release 1.2 is not tagged: its `make release` on a clean clone of 696eba9 did not pass (`runs/release-1.2.md`). Its long scenarios, suppression report and Murphi runs passed, while a unit four-state run hit its time limit under load, the coverage run lost chg_gap to a build race (92.6 % without it, not accepted) and the floorplan of that commit stalled the placer. The figures of the new work below name their own commits and records.
+
 Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). Its RTL is that of d114e12, whose own `make release` gave the same figures. The commits between the two changed the test flow, the handover model and the records: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
 
 ### Met
@@ -71,14 +73,19 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 | Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 76 runs, power-up counts taken off), uncovered lines by unit with reasons | 6d4d9fa | `runs/coverage.md` |
 | Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | 6d4d9fa | `doc/specification.rst`, Interface timing |
 | Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | 6d4d9fa | `doc/pins.rst` |
-| CI near twenty minutes | `.ci/run` 12 min 27 s on a clean clone with an empty HOME on an idle machine, all steps passing | 075babf | `runs/release-1.1.md` |
-| Planted faults caught by CI | 13 open faults, 2 in the LPF, 1 in the flow settings, M018 in the averaging stage and M020 in `coef_ctrl`, all caught; M020 through the `coef_ctrl` testbench's watchdog in 125 s | bf1f988 | `tests/mutation/faults.csv`, `runs/release-1.1.md` |
+| CI near twenty minutes | `.ci/run` 18 min 43 s on a clean clone of 6801bd2 with an empty HOME, all steps passing, while a release run and four place-and-route runs shared the machine (load average 15 to 40); 12 min 27 s on an idle machine for 075babf | 6801bd2 | this table |
+| Channel-change restart, bit-exact with the model | unit tests of the sums, decision, counts, held values, resets in every clock from the last store to the swap and COEF_CLEAR in the decision clock; top level chg_step and chg_static (CI) and chg_inside, chg_gap, chg_reset and chg_clear (long set), all bit-exact with the change registers read over the host; every earlier scenario shows no change and reads CHANGE_COUNT 0 | 696eba9 | `runs/release-1.2.md`, `tb/top/README.md` |
+| Change detector figures from the model | 0 restarts over 64 static updates on three channel sets at M = 4, 8 and 16 and with the far end 6 dB stronger, S = 2, 4 and 6; largest static D/E 16.36 against G = 18.0 (0.83 dB); every redraw (all nine, one echo, one crosstalk response) detected in the first run, 40 dB back at update 2; smallest detected echo step -0.1 dB | 14387ab | `runs/suppression.md` |
+| Handover model with the change restart | count run 6,877,672 states with the change decision at its clock; DECISION_AFTER_READY shows "update count follows the restarts" and is a directed unit test (early-READY copy of `coef_ctrl` must fail) | d7c76b4 | `runs/murphi.md` |
+| Units changed for release 1.2 out of context, a third over their clock | canceller 139.1, denoiser 88.7, coef_ctrl 171.1, fdx_core 72.6 MHz against 67; link_rx 204.8, link_tx 243.0 against 200; eth_host 171.6 against 167; host_regs 205.4 (clk_eth); trace 140.0 and sdram_ctrl 175.9 against 133 | 2e2be1e, 696eba9 | `runs/ooc-05.md` |
+| Async FIFO full flag rises on the write that fills it | every instance's parameters filled at both clock ratios, no write taken while full; a one-write-late copy fails every run | f69b19e | `tb/unit/fifo` |
+| Planted faults caught by CI | 16 open faults, 2 in the LPF, 1 in the flow settings, M021 (CHANGE_COUNT clear), M022 (N - A of the distance sum), M024 (noise_done stage) and M025 (CHANGE_COUNT_B address) in the new logic, all caught; M023 marked equivalent with its argument | 6801bd2 | `tests/mutation/faults.csv` |
 
 ### Open and known issues
 
-- With the floorplan of `flow/floorplan.py` every seed routes in under 16 minutes with router1, against 46 to 79 minutes in the release 1.1 runs. The floorplan runs used release 1.1's RTL and were not part of a release run (`runs/pnr-07-floorplan.md`). The multiplier row at Y58 still carries the most wires, because the denoiser's multipliers join fft2 and canc2 there. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
-- With the floorplan, `link_rx` spreads from the left edge into the lower FFT bands, and clk_rx kept only 1 % margin on seed 2 (151.7 MHz, a lane path 41 columns long). clk_eth kept 0.6 % on seed 1 (125.8 MHz, inside `eth_host`). Moving the FFT and canceller regions six columns to the right is the next step and has not been run.
-- The worst clk_rx path is the bridge write-full logic of `async_fifo` (7 to 8 logic levels), now that the rx, tx, queue and core resets reach their loads through a registered copy at each group of loads (`runs/pnr-06-reset-router.md`). It leaves 8 % margin on seed 1.
+- Release 1.2 is not tagged and its place-and-route figures are not closed. A floorplan that held every cell of each FFT and canceller by name routed every seed in 10 to 14 minutes and met every clock on release 1.1's RTL and on the first release 1.2 netlist (f41658e, clk_rx 164.2 MHz or more, clk_eth 136.1 or more), but it stalled the placer's legalizer on the netlist of 696eba9 (`runs/pnr-07-floorplan.md`, `runs/release-1.2.md`). The floorplan now holds only the block RAMs and multipliers; its runs on that netlist are recorded in `runs/pnr-07-floorplan.md`. A floorplan kept by cell names depends on how yosys names cells, which moves with any change of the RTL. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- On every seed of f41658e the eth to core crossing ran 8.45 to 9.10 ns against its 8 ns bound, through the core's wider read multiplexer. The core target now takes the bus fields into flops first (696eba9); no routed run has checked the crossing since.
+- The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release's `make test` failed on it (`runs/release-1.2.md`).
 - Out of context, eth_host meets clk_eth's 167 MHz target with 2.8 % to spare (171.6 MHz) and link_rx clk_rx's 200 MHz with 2.4 % (204.8 MHz, the lane lock and mark logic), and fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
@@ -116,5 +123,5 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 | `doc/floorplan.rst` | where each unit is placed and why, resources per unit against the requirements' estimates, and the routed margin of each clock |
 | `doc/specification.rst`, Interface timing | the budgets of the input and output lanes, the SDRAM and the RGMII port, assumed figures marked (a) |
 | `doc/interface.rst` | what is seen at the ports and registers, with the outcome wherever requests meet on one address or resource |
-| `doc/design_review.rst` | the review findings of the plan and of the averaging change (A1 to A8, T1 to T3), each with the test that covers it |
+| `doc/design_review.rst` | the review findings of the plan, of the averaging change (A1 to A8, T1 to T3) and of the channel-change restart and floorplan (C1 to C8), each with the test that covers it |
 | `runs/release-1.1.md` | the release run and its figures |
