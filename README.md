@@ -45,7 +45,7 @@ Build products go to `build/`. Synthesis, place and route, the simulator builds 
 
 ## Status
 
-The design now has the channel-change restart (per-port D, E and R sums, the decision against CHANGE_GAIN, CHANGE_COUNT and the held values, specification section Channel-change restart), the async FIFO full flag registered from the next Gray pointer, the core's register bus fields taken into flops before decoding, and a floorplan that holds each receive FFT's and canceller's block RAMs and multipliers in a band of its own. This is release 1.2's content, but release 1.2 is not tagged: its `make release` on a clean clone of 696eba9 did not pass (`runs/release-1.2.md`). Its long scenarios, suppression report and Murphi runs passed, while a unit four-state run hit its time limit under load, the coverage run lost chg_gap to a build race (92.6 % without it, not accepted) and the floorplan of that commit stalled the placer. The figures of the new work below name their own commits and records.
+The design now has the channel-change restart (per-port D, E and R sums, the decision against CHANGE_GAIN, CHANGE_COUNT and the held values, specification section Channel-change restart), the async FIFO full flag registered from the next Gray pointer, the core's register bus fields taken into flops before decoding, and a floorplan that holds each receive FFT's and canceller's block RAMs and multipliers in a band of its own. This is release 1.2's content, but release 1.2 is not tagged: its `make release` on a clean clone of 696eba9 did not pass (`runs/release-1.2.md`). Its long scenarios and suppression report passed, while a unit four-state run and the Murphi host readback run hit their time limits under a load that other runs beside it caused, the coverage run lost chg_gap to a build race (92.6 % without it, not accepted) and the floorplan of that commit stalled the placer. The figures of the new work below name their own commits and records.
 
 Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). Its RTL is that of d114e12, whose own `make release` gave the same figures. The commits between the two changed the test flow, the handover model and the records: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
 
