@@ -73,7 +73,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 | Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 76 runs, power-up counts taken off), uncovered lines by unit with reasons | 6d4d9fa | `runs/coverage.md` |
 | Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | 6d4d9fa | `doc/specification.rst`, Interface timing |
 | Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | 6d4d9fa | `doc/pins.rst` |
-| CI near twenty minutes | `.ci/run` 18 min 43 s on a clean clone of 6801bd2 with an empty HOME, all steps passing, while a release run and four place-and-route runs shared the machine (load average 15 to 40); 12 min 27 s on an idle machine for 075babf | 6801bd2 | this table |
+| CI near twenty minutes | `.ci/run` 14 min 57 s on a clean clone of fb4db6a with an empty HOME, all steps passing, while the last lanes of a release run and four place-and-route runs shared the machine; 18 min 43 s for 6801bd2 under more load; 12 min 27 s on an idle machine for 075babf | fb4db6a | this table |
 | Channel-change restart, bit-exact with the model | unit tests of the sums, decision, counts, held values, resets in every clock from the last store to the swap and COEF_CLEAR in the decision clock; top level chg_step and chg_static (CI) and chg_inside, chg_gap, chg_reset and chg_clear (long set), all bit-exact with the change registers read over the host; every earlier scenario shows no change and reads CHANGE_COUNT 0 | 696eba9 | `runs/release-1.2.md`, `tb/top/README.md` |
 | Change detector figures from the model | 0 restarts over 64 static updates on three channel sets at M = 4, 8 and 16 and with the far end 6 dB stronger, S = 2, 4 and 6; largest static D/E 16.36 against G = 18.0 (0.83 dB); every redraw (all nine, one echo, one crosstalk response) detected in the first run, 40 dB back at update 2; smallest detected echo step -0.1 dB | 14387ab | `runs/suppression.md` |
 | Handover model with the change restart | count run 6,877,672 states with the change decision at its clock; DECISION_AFTER_READY shows "update count follows the restarts" and is a directed unit test (early-READY copy of `coef_ctrl` must fail) | d7c76b4 | `runs/murphi.md` |
@@ -83,8 +83,8 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 
 ### Open and known issues
 
-- Release 1.2 is not tagged and its place-and-route figures are not closed. A floorplan that held every cell of each FFT and canceller by name routed every seed in 10 to 14 minutes and met every clock on release 1.1's RTL and on the first release 1.2 netlist (f41658e, clk_rx 164.2 MHz or more, clk_eth 136.1 or more), but it stalled the placer's legalizer on the netlist of 696eba9 (`runs/pnr-07-floorplan.md`, `runs/release-1.2.md`). The floorplan now holds only the block RAMs and multipliers; its runs on that netlist are recorded in `runs/pnr-07-floorplan.md`. A floorplan kept by cell names depends on how yosys names cells, which moves with any change of the RTL. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
-- On every seed of f41658e the eth to core crossing ran 8.45 to 9.10 ns against its 8 ns bound, through the core's wider read multiplexer. The core target now takes the bus fields into flops first (696eba9); no routed run has checked the crossing since.
+- Release 1.2 is not tagged and its place-and-route figures are not closed. A floorplan that held every cell of each FFT and canceller by name routed every seed in 10 to 14 minutes and met every clock on release 1.1's RTL and on the first release 1.2 netlist (f41658e, clk_rx 164.2 MHz or more, clk_eth 136.1 or more), but it stalled the placer's legalizer on the netlist of 696eba9 (`runs/pnr-07-floorplan.md`, `runs/release-1.2.md`). The floorplan now holds only the block RAMs and multipliers. On that netlist three seeds routed in 15 to 18 minutes on a loaded machine and met every clock with no hold violation, but every one of them missed the ref to rx crossing (7.14 to 7.23 ns against 6.67), because the rx gearing's `div_reset` flop is again placed far from the input lanes; the fourth seed had not finished (`runs/pnr-07-floorplan.md`). A floorplan kept by cell names depends on how yosys names cells, which moves with any change of the RTL. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- On every seed of f41658e the eth to core crossing ran 8.45 to 9.10 ns against its 8 ns bound, through the core's wider read multiplexer. The core target now takes the bus fields into flops first (696eba9), and the crossing is 1.4 to 1.7 ns on the three routed seeds of the block RAM and multiplier floorplan.
 - The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release's `make test` failed on it (`runs/release-1.2.md`).
 - Out of context, eth_host meets clk_eth's 167 MHz target with 2.8 % to spare (171.6 MHz) and link_rx clk_rx's 200 MHz with 2.4 % (204.8 MHz, the lane lock and mark logic), and fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).

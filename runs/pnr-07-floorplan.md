@@ -99,3 +99,16 @@ u_host_regs.u_tx.u_flags.stage -> ... -> u_trace.u_capture.tap_sample ... -> u_h
 ```
 
 The thirteen new core registers made the read multiplexer one address bit wider, and release 1.1 had already reached 7.23 of the 8 ns. The core target now takes the address, write data and selects into `clk_core` flops before it decodes them (specification, host_regs), so the crossing is flop to flop. This fix is checked by the release run, not by a run of its own.
+
+## Block RAMs and multipliers only
+
+The release run of 696eba9 stalled in the static placer's strict legalization on all four seeds with the floorplan above (`runs/release-1.2.md`), and so did two single-seed runs of that netlist with and without the rx gearing region. The only change from f41658e is the core target's bus field flops, but yosys named cells differently (5 LUTs and 5 flops after the rx gearing against 32, 22 and 3 carry cells, a carry cell more in the names of fft1 and fft2, 231 fewer logic cells in canc2's). The floorplan now holds only the block RAMs and multipliers of each FFT and canceller in the same bands and leaves every logic cell, and the rx gearing, to the placer. The four seeds of 696eba9 ran with it beside the last lanes of the release run and two CI runs (load average 15 to 40):
+
+| Seed | clk_core | clk_eth | clk_rx | clk_sdram | clk_tx | eth_rxc | ref_clk | Hold | Routing | Arcs left at 10 min | eth to core | ref to rx |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 83.2 | 139.7 | 171.4 | 141.0 | 183.6 | 224.8 | 209.9 | none | 952 s | 29,663 | 1.69 ns | 7.21 of 6.67 ns, OVER |
+| 2 | 79.3 | 148.2 | 162.8 | 135.5 | 170.2 | 227.2 | 202.8 | none | 1,104 s | 86,920 | 1.70 ns | 7.14, OVER |
+| 3 | | | | | | | | | not finished when recorded, 9,986 arcs left at 1,057 s | 54,144 | | |
+| 4 | 80.1 | 141.3 | 178.9 | 142.2 | 202.4 | 235.0 | 190.6 | none | 909 s | 73,491 | 1.39 ns | 7.23, OVER |
+
+Every clock is met on the three finished seeds with no hold violation, they routed in 15 to 18 minutes on the loaded machine, and the eth to core crossing is now 1.4 to 1.7 ns against 8. Every one of them misses the ref to rx crossing, the failure that the rx gearing region had fixed in run B: the rx gearing's `div_reset` flop is placed far from the IDDRX2F cells of the input lanes. A fix that does not depend on names is still to be made, for example a placement attribute on that flop or a copy of it at the lanes, and it must be checked on four seeds. These runs were made with nextpnr directly (`--pre-place` with the committed script, `--placer static --router router1`), not by `make seeds`, and their summaries were made afterwards with `tools/timing_summary.py`.
