@@ -27,7 +27,9 @@ release: coverage FAILED in 4436 s, see build/release/coverage.log
 | Suppression report | passed in 182 s, every figure of `runs/suppression.md` |
 | CI scenarios and planted faults inside `make test` | 20 scenarios and the self test passed; 16 planted faults caught |
 
-The four-state run and the netlist smoke test were still running when this record was written. Their results are not claimed here.
+| Four-state run (Icarus) | 845 us in 5,214 s, no unknown control output after release, 18,432 coefficient words stored, the four register requests sent and answered (CHANGE_GAIN 288 and the held CHANGE_NOISE of set 1 read back); its self test's planted unknowns, including one on the change counts, caught |
+
+The netlist smoke test was still simulating the synthesized netlist when this record was written, and its result is not claimed here.
 
 ## Not run
 
