@@ -24,9 +24,8 @@ release: coverage FAILED in 4436 s, see build/release/coverage.log
 | Long scenarios (tb-long), 12 | all passed, bit-exact, including chg_inside, chg_gap, chg_reset and chg_clear; avg_long 1,908 s |
 | Trace write rate with refresh | 187.3 MB/s from first to last write (463,488 words in 9,898.5 us) against 188.9 MB/s stated |
 | Host readout rate | 73.16 MB/s |
-| Suppression report | passed in 182 s, every figure of `runs/suppression.md` |
+| Suppression report | passed in 182 s; it fails on a static restart, a late detection or a port under 40 dB. Its figures were not compared with `runs/suppression.md` |
 | CI scenarios and planted faults inside `make test` | 20 scenarios and the self test passed; 16 planted faults caught |
-
 | Four-state run (Icarus) | 845 us in 5,214 s, no unknown control output after release, 18,432 coefficient words stored, the four register requests sent and answered (CHANGE_GAIN 288 and the held CHANGE_NOISE of set 1 read back); its self test's planted unknowns, including one on the change counts, caught |
 
 The netlist smoke test was still simulating the synthesized netlist when this record was written, and its result is not claimed here.
