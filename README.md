@@ -86,6 +86,8 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 - Release 1.2 is not tagged and its place-and-route figures are not closed. A floorplan that held every cell of each FFT and canceller by name routed every seed in 10 to 14 minutes and met every clock on release 1.1's RTL and on the first release 1.2 netlist (f41658e, clk_rx 164.2 MHz or more, clk_eth 136.1 or more), but it stalled the placer's legalizer on the netlist of 696eba9 (`runs/pnr-07-floorplan.md`, `runs/release-1.2.md`). The floorplan now holds only the block RAMs and multipliers. On that netlist three seeds routed in 15 to 18 minutes on a loaded machine and met every clock with no hold violation, but every one of them missed the ref to rx crossing (7.14 to 7.23 ns against 6.67), because the rx gearing's `div_reset` flop is again placed far from the input lanes; the fourth seed had not finished (`runs/pnr-07-floorplan.md`). A floorplan kept by cell names depends on how yosys names cells, which moves with any change of the RTL. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
 - On every seed of f41658e the eth to core crossing ran 8.45 to 9.10 ns against its 8 ns bound, through the core's wider read multiplexer. The core target now takes the bus fields into flops first (696eba9), and the crossing is 1.4 to 1.7 ns on the three routed seeds of the block RAM and multiplier floorplan.
 - The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release's `make test` failed on it (`runs/release-1.2.md`).
+- The Murphi host readback run takes 148 s on a quiet machine and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run beside other runs. A release must run alone on the machine.
+- One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS. The cause was not found, and two later CI runs passed; `tb/top/run.sh all-ci` now prints the exit of the list and of the self test.
 - Out of context, eth_host meets clk_eth's 167 MHz target with 2.8 % to spare (171.6 MHz) and link_rx clk_rx's 200 MHz with 2.4 % (204.8 MHz, the lane lock and mark logic), and fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
