@@ -27,8 +27,7 @@ release: coverage FAILED in 4436 s, see build/release/coverage.log
 | Suppression report | passed in 182 s; it fails on a static restart, a late detection or a port under 40 dB. Its figures were not compared with `runs/suppression.md` |
 | CI scenarios and planted faults inside `make test` | 20 scenarios and the self test passed; 16 planted faults caught |
 | Four-state run (Icarus) | 845 us in 5,214 s, no unknown control output after release, 18,432 coefficient words stored, the four register requests sent and answered (CHANGE_GAIN 288 and the held CHANGE_NOISE of set 1 read back); its self test's planted unknowns, including one on the change counts, caught |
-
-The netlist smoke test was still simulating the synthesized netlist when this record was written, and its result is not claimed here.
+| Netlist smoke test | gate_avg on the synthesized netlist: 116,736 tones, 0 mismatches, 90 host requests and 853 words checked (coefficient words of both sets, counts, trace words). Its self test, which plants faults in the netlist, was still building when this record was written and is not claimed here |
 
 ## Not run
 
