@@ -25,13 +25,14 @@ fi
 export FILES COVERAGE=1 DUT=rtl
 
 # SCENARIOS
-# smoke goes first because swapreset locates the swap from its summary, and full
-# and avg_gap build the M = 16 and START_HOLDOFF binaries alongside, because two
+# Every case and binary is made before any scenario starts, because two
 # scenarios that build one binary at once corrupt each other's objects (chg_gap
-# shares avg_gap's). The rest share these binaries and start longest first, so
-# that host_trace_long sets the wall time.
+# and avg_gap share the START_HOLDOFF binary). smoke goes first because
+# swapreset locates the swap from its summary. The rest start longest first,
+# so that host_trace_long sets the wall time.
 rm -rf "$OUT/runs/rtl"
 scenarios=$(tb/top/run.sh list) || fail "run.sh list"
+tb/top/run.sh prepare $scenarios > "$OUT/prepare.log" 2>&1 || fail "cases or binaries, see $OUT/prepare.log"
 started=$SECONDS
 failed=0
 
@@ -59,7 +60,6 @@ pids=()
 names=()
 run smoke
 run full
-run avg_gap
 collect
 
 first="host_trace_long host_train_len swapreset"
@@ -69,7 +69,7 @@ for name in $first; do
     esac
 done
 for name in $scenarios; do
-    case " smoke full avg_gap $first " in
+    case " smoke full $first " in
         *" $name "*) ;;
         *) run "$name" ;;
     esac

@@ -328,7 +328,8 @@ case "${1:-}" in
         exit $((first | listed)) ;;
     all-long) run_list $LONG_SCENARIOS ;;
     list)     echo $CI_SCENARIOS $LONG_SCENARIOS ;;
+    prepare)  shift; prepare_all "$@" ;;
     selftest) selftest ;;
-    "")       echo "usage: $0 SCENARIO | all-ci | all-long | selftest | list" >&2; exit 2 ;;
+    "")       echo "usage: $0 SCENARIO | all-ci | all-long | selftest | list | prepare SCENARIO..." >&2; exit 2 ;;
     *)        run_list "$1" ;;
 esac
