@@ -26,6 +26,11 @@ PHY_SETUP = [(4, 0x0001), (9, 0x0200), (0, 0x1340)]
 NO_INPUT = 2
 
 
+
+def model_field(text):
+    """A number of the model's counts.txt or changes.txt, None for "-"."""
+    return None if text == "-" else int(text)
+
 class Report:
     def __init__(self):
         self.failures = defaultdict(list)
@@ -226,6 +231,7 @@ class Checker:
         self._coefficients = None
         self._trace = None
         self._counts = None
+        self._changes = None
         self.stats = {"requests": 0, "checked_words": 0, "coef_words": 0, "trace_words": 0,
                       "trace_unchecked": 0}
 
@@ -463,17 +469,15 @@ class Checker:
                 self.report.fail("case", f"missing {path}")
                 return self._counts
 
-            def field(text):
-                return None if text == "-" else int(text)
-
             for number, line in enumerate(open(path), 1):
                 fields = line.split()
                 try:
                     if fields and fields[0] == "restart" and len(fields) == 8:
-                        self._counts["final"] = ([field(f) for f in fields[2:5]], [field(f) for f in fields[5:8]])
+                        self._counts["final"] = ([model_field(f) for f in fields[2:5]],
+                                                 [model_field(f) for f in fields[5:8]])
                     elif len(fields) == 7:
-                        self._counts["sets"].append(([field(f) for f in fields[1:4]],
-                                                     [field(f) for f in fields[4:7]]))
+                        self._counts["sets"].append(([model_field(f) for f in fields[1:4]],
+                                                     [model_field(f) for f in fields[4:7]]))
                     else:
                         raise ValueError("wrong number of fields")
                 except ValueError as problem:
@@ -528,25 +532,22 @@ class Checker:
         """Sets and last symbol of changes.txt: per set the change flags and the
         sums D, E and R of each port, and for the last symbol the change counts
         and held sums, None where unknown."""
-        if getattr(self, "_changes", None) is None:
+        if self._changes is None:
             self._changes = {"sets": [], "final": None}
             path = self.case_dir / "changes.txt"
             if not path.exists():
                 self.report.fail("case", f"missing {path}")
                 return self._changes
 
-            def field(text):
-                return None if text == "-" else int(text)
-
             for number, line in enumerate(open(path), 1):
                 fields = line.split()
                 try:
                     if fields and fields[0] == "change" and len(fields) == 14:
-                        values = [field(f) for f in fields[2:]]
+                        values = [model_field(f) for f in fields[2:]]
                         self._changes["final"] = {"counts": values[0:3], "dist": values[3:6],
                                                   "noise": values[6:9], "ref": values[9:12]}
                     elif len(fields) == 13:
-                        values = [field(f) for f in fields[1:]]
+                        values = [model_field(f) for f in fields[1:]]
                         self._changes["sets"].append({"change": values[0:3], "dist": values[3:6],
                                                       "noise": values[6:9], "ref": values[9:12]})
                     else:
