@@ -13,7 +13,7 @@ release: coverage FAILED in 4436 s, see build/release/coverage.log
 ## What failed and why
 
 - `make test`: every step passed except the `core` unit script, whose four-state canceller run with a planted collision (`must_fail canceller_avg-fourstate`) was killed by the script's 300 s limit before it printed anything, so the script could not see the expected error. The same step passed in every CI run on a quieter machine. The top-level CI scenarios, the self test and all 16 planted faults passed in this step.
-- `make coverage`: the START_HOLDOFF binary is shared by avg_gap and chg_gap, and `tb/top/coverage.sh` started both at once, so two Verilator builds wrote one object folder (`cc1plus: error: one or more PCH files were found, but they were invalid`) and chg_gap failed to build. Every other scenario passed, and the whole RTL reached 92.6 % (3,574 of 3,858 lines) without chg_gap, which the script rightly does not accept. `coverage.sh` now builds that binary in its first batch with smoke and full.
+- `make coverage`: the START_HOLDOFF binary is shared by avg_gap and chg_gap, and `tb/top/coverage.sh` started both at once, so two Verilator builds wrote one object folder (`cc1plus: error: one or more PCH files were found, but they were invalid`) and chg_gap failed to build. Every other scenario passed, and the whole RTL reached 92.6 % (3,574 of 3,858 lines) without chg_gap, which the script rightly does not accept. `coverage.sh` now makes every case and binary before it starts any scenario.
 - `make model`: the handover model's host readback run (2,323,242 states, 148 s on a quiet machine and 241 s at a load of 30) was stopped by `run.sh`'s 300 s limit. It ran beside two CI runs, four place-and-route runs and three lanes of the release. Every other run gave its expected result, among them the count run with the change restart (6,877,672 states in 100 s) and DECISION_AFTER_READY with its counterexample (606,741 states). The host readback run is the one closest to the limit, and it did not change in this release.
 - Place and route: with the floorplan as it then stood, all four seeds stayed in the static placer's strict legalization (`Strict legalising 51779 cells...`) for over 30 minutes, after about 25 minutes of analytic placement, and were stopped. Two single-seed runs on the same netlist, with and without the rx gearing region, stalled at the same point. The same floorplan had legalized on every earlier netlist. On this one, yosys named the cells differently (5 LUTs and 5 flops after the rx gearing against 32, 22 and 3 carry cells before, one more carry cell in the names of two FFTs, about 230 fewer logic cells in canc2's). Which cluster stalled the legalizer was not found, because nextpnr's Python interface shows neither clusters nor regions of a cell. A cluster split between a region and the rest of the device is the stall that the first form of the script had already shown. The floorplan now holds only the block RAMs and multipliers of each unit (`doc/floorplan.rst`, Regions), which no yosys name can split.
 
