@@ -73,7 +73,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 | Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 76 runs, power-up counts taken off), uncovered lines by unit with reasons | 6d4d9fa | `runs/coverage.md` |
 | Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | 6d4d9fa | `doc/specification.rst`, Interface timing |
 | Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | 6d4d9fa | `doc/pins.rst` |
-| CI near twenty minutes | `.ci/run` 14 min 57 s on a clean clone of fb4db6a with an empty HOME, all steps passing, while the last lanes of a release run and four place-and-route runs shared the machine; 18 min 43 s for 6801bd2 under more load; 12 min 27 s on an idle machine for 075babf | fb4db6a | this table |
+| CI near twenty minutes | `.ci/run` 12 min 1 s on a clean clone of 3c583d1 with an empty HOME on an otherwise idle machine, all steps passing; 14 min 57 s for fb4db6a and 18 min 43 s for 6801bd2 with release and place-and-route runs beside them | 3c583d1 | this table |
 | Channel-change restart, bit-exact with the model | unit tests of the sums, decision, counts, held values, resets in every clock from the last store to the swap and COEF_CLEAR in the decision clock; top level chg_step and chg_static (CI) and chg_inside, chg_gap, chg_reset and chg_clear (long set), all bit-exact with the change registers read over the host; every earlier scenario shows no change and reads CHANGE_COUNT 0 | 696eba9 | `runs/release-1.2.md`, `tb/top/README.md` |
 | Change detector figures from the model | 0 restarts over 64 static updates on three channel sets at M = 4, 8 and 16 and with the far end 6 dB stronger, S = 2, 4 and 6; largest static D/E 16.36 against G = 18.0 (0.83 dB); every redraw (all nine, one echo, one crosstalk response) detected in the first run, 40 dB back at update 2; smallest detected echo step -0.1 dB | 14387ab | `runs/suppression.md` |
 | Handover model with the change restart | count run 6,877,672 states with the change decision at its clock; DECISION_AFTER_READY shows "update count follows the restarts" and is a directed unit test (early-READY copy of `coef_ctrl` must fail) | d7c76b4 | `runs/murphi.md` |
