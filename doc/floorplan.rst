@@ -3,8 +3,8 @@ Floorplan
 
 The design is placed by nextpnr's static placer. Each receive FFT and each
 canceller is held in a region of its own by ``flow/floorplan.py``, which
-nextpnr runs before placement (``--pre-place``). Apart from the small rx
-gearing block (see below), every other unit is left to the placer. The pins,
+nextpnr runs before placement (``--pre-place``). Apart from the divider
+reset of each X2 gearing (see below), every other unit is left to the placer. The pins,
 the three PLL sites (``BEL`` attributes in the top level, see the pin and bank
 plan) and the edge clock buffers of banks 3 and 6 are fixed. The input lanes enter on the left, the output lanes leave on the
 right, and the SDRAM and the RGMII port sit on the top banks, so the placer
@@ -108,16 +108,6 @@ flows from the input lanes on the left to the output lanes on the right.
      - 2,331 of 6,808
      - 12 of 16
      - 8 of 15
-   * - rx_gearing
-     - ``u_supervisor.u_rx_gearing``
-     - 1-12
-     - 47-86
-     -
-     -
-     - 25 of 3,256
-     - 17 of 3,256
-     -
-     -
 
 Bounds are inclusive tile coordinates. The figures are those of the packed
 netlist of release 1.1's RTL, as the script prints them before placement.
@@ -153,25 +143,58 @@ to the output lanes (X126, Y50 to Y68). No region contains an I/O site, and
 ``trace`` and ``eth_host`` keep the top rows next to banks 0 and 1 through the
 free part of band 0.
 
-The rx gearing has a small region of its own at the left edge, next to the
-input lanes. Its ``div_reset`` flop resets the IDDRX2F cells of all twelve
-lanes (X0, Y50 to Y83) and must reach the farthest within the 6.67 ns bound
-of the ref to rx row of the crossing table. With the bands in place and no
-region for it, the placer put it at X90 on one seed and the path took
-6.77 ns.
+Gearing resets
+--------------
 
-Carry chains, wide multiplexers, LUT RAM and a LUT with the one flop that it
-feeds are placed as clusters, but yosys and the packer name some of their
-cells after top-level nets or after the packer's own feed cells
-(``$nextpnr_CCU2C_*``). With regions set by cell name alone, such clusters
-were only partly constrained. HeAP then stopped on a carry cell, and the
-static placer's legalizer had not finished after 25 minutes. The script
-therefore follows the carry, multiplexer, LUT RAM and LUT-to-flop
-connections and puts every cell of a cluster in the region of its named
-cells (1,565 cells in all). One cluster of two cells holds named cells of two
-FFTs, because yosys shares that logic between them, and it is left free. The
-script stops the run if no cell matches a region, or if a unit needs more
-sites of any type than its region has.
+The divider reset of each X2 gearing (``div_reset`` of ``gearing_sync``) is a
+clk_ref flop. It resets the IDDRX2F or ODDRX2F cells of every lane, the
+CLKDIVF and, on the input side, the counter that makes the rx toggle, and
+the ref to rx and ref to tx rows of the crossing table give it one period of
+the lanes' clock (6.67 ns). The placer does not weigh that path. With the
+bands in place it put the rx flop at X90 on one seed of release 1.1's RTL
+(6.77 ns) and at X103 on every seed of 696eba9 (6.83 to 7.23 ns), far from
+the lanes at X0.
+
+The script therefore holds each divider reset, with the flops that it
+resets, in a region of 12 fabric columns beside its lanes' pads, three rows
+past the first and last pad. Nothing here goes by name. The script takes the
+LSR net of every I/O logic cell in an X2 gearing mode (IDDRXN or ODDRXN),
+reads the pad site of each from its TRELLIS_IO, and holds the net's driving
+flop and its flop users. A held cell takes along every cell that the packer
+places in one cluster with it, which the script finds by the carry
+(FCO to FCI), wide multiplexer (OFX to FXA and FXB) and LUT to flop
+connections (a LUT output whose only load is a flop's DI). The run stops if
+a divider reset is not driven by a flop or its lanes are not on one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Net
+     - Lanes
+     - X
+     - Y
+     - Logic cells
+     - FF
+   * - gearing0
+     - ``rx_div_reset``
+     - 12 at X0, Y50 to Y83
+     - 1-12
+     - 47-86
+     - 12
+     - 7
+   * - gearing1
+     - ``tx_div_reset``
+     - 7 at X126, Y50 to Y68
+     - 114-125
+     - 47-71
+     - 1
+     - 1
+
+The rx region holds the reset flop with the LUT that drives it and the six
+flops and carry cells of the toggle counter. The earlier form of the script
+held the whole rx gearing block (25 logic cells and 17 FF) by its name in
+the same columns.
 
 Placement
 ---------
