@@ -199,22 +199,23 @@ the same columns.
 Placement
 ---------
 
-The picture ``runs/placement-floorplan.png`` shows the placement of seed 1 of
-the floorplan run (``runs/pnr-07-floorplan.md``, run B), one colour a unit,
-with the top of the device at the top of the picture.
+The picture ``runs/placement-release.png`` shows the placement of seed 1 of
+the release 1.2 run (``runs/release-1.2.md``), one colour a unit, with the
+top of the device at the top of the picture.
 
-- The three receive FFTs (blue) fill their bands left of centre, fft0 at the
-  top and fft2 at the bottom.
-- ``link_rx`` (three ports, orange) takes the left edge next to bank 6 and
-  reaches into the two lower FFT bands, between rows 21 and 93.
-- The cancellers (red) sit in their bands right of centre, with ``coef_ctrl``
-  and ``host_regs`` between canc0 and canc1.
+- The three receive FFTs (blue) fill the left half from the top edge down to
+  row 77, each around its band's multiplier row, and reach the left edge
+  above and between the ``link_rx`` ports.
+- ``link_rx`` (three ports, orange) takes the left edge next to bank 6 from
+  row 20 to row 92 and reaches toward the centre along the lower bands.
+- The cancellers (red) sit right of centre, with ``coef_ctrl`` (pink) and
+  ``host_regs`` (grey) above canc1.
 - The correlators (green) take the right side between the cancellers and
   ``link_tx`` (brown), which keeps the right edge next to the ODDRX2F cells of
-  bank 3.
+  bank 3 and the bottom right corner.
 - The denoiser (purple) sits below the bands in the lower middle, and its 16
   multipliers are in the row at Y58 with fft2, canc2 and two correlators
-  (48 of 52).
+  (48 of 52). The row at Y34 holds 28 and the row at Y10 holds 24.
 - ``trace`` (yellow) and ``eth_host`` (cyan) sit along the top edge under
   banks 0 and 1, next to the SDRAM and RGMII I/O cells.
 
@@ -249,212 +250,217 @@ instances of a unit, and are not targets.
      - Centre
    * - link_rx
      - 3
-     - 6,961
-     - 5,305
+     - 6,820
+     - 5,256
      - 6
      - 0
      - 78
      - 6,000, 6
-     - 2-91
-     - 21-93
-     - 33, 61
+     - 2-99
+     - 20-92
+     - 28, 50
    * - port_aligner
      - 1
-     - 247
-     - 229
+     - 377
+     - 312
      - 0
      - 0
      - 0
      -  
-     - 13-91
-     - 39-53
-     - 49, 47
+     - 42-69
+     - 21-50
+     - 55, 39
    * - fft_rx
      - 3
-     - 13,973
-     - 7,162
+     - 13,980
+     - 7,161
      - 30
      - 48
      - 81
      - 12,900, 30
-     - 13-64
-     - 2-77
-     - 36, 38
+     - 3-109
+     - 2-92
+     - 32, 42
    * - tone_buffer
      - 3
-     - 116
-     - 414
+     - 117
+     - 411
      - 12
      - 0
      - 0
      -  
-     - 6-103
-     - 27-51
-     - 51, 46
+     - 13-100
+     - 36-52
+     - 56, 44
    * - correlator
      - 3
-     - 4,383
-     - 2,492
+     - 4,473
+     - 2,497
      - 18
      - 12
      - 0
      - 7,200, 18
-     - 85-124
-     - 25-89
-     - 112, 62
+     - 23-124
+     - 27-86
+     - 112, 58
    * - denoiser
      - 1
-     - 6,077
-     - 2,324
+     - 6,382
+     - 2,456
      - 7
      - 16
      - 27
      - 6,000, 12
-     - 14-119
-     - 32-93
-     - 69, 72
+     - 14-120
+     - 30-93
+     - 70, 73
    * - coef_ctrl
      - 1
-     - 411
-     - 142
+     - 1,935
+     - 488
      - 0
      - 0
      - 0
      -  
-     - 52-106
-     - 21-65
-     - 80, 31
+     - 57-106
+     - 12-66
+     - 86, 37
    * - canceller
      - 3
-     - 4,415
-     - 6,881
+     - 4,906
+     - 7,425
      - 36
      - 24
      - 0
      - 10,800, 48
-     - 62-103
-     - 8-76
-     - 88, 42
+     - 62-118
+     - 8-84
+     - 92, 44
    * - link_tx
      - 1
-     - 2,859
-     - 2,813
+     - 2,744
+     - 2,799
      - 3
      - 0
      - 60
      - 1,800, 3
-     - 81-124
-     - 19-91
-     - 109, 48
+     - 66-124
+     - 18-93
+     - 108, 64
    * - eth_host
      - 1
-     - 1,878
-     - 1,550
+     - 1,784
+     - 1,525
      - 1
      - 0
      - 6
      - 3,200, 4
-     - 63-118
-     - 0-35
-     - 91, 7
+     - 65-118
+     - 0-38
+     - 93, 8
    * - host_regs
      - 1
-     - 1,252
-     - 553
+     - 1,417
+     - 734
      - 0
      - 0
      - 0
      -  
-     - 40-116
-     - 4-67
-     - 78, 34
+     - 48-116
+     - 4-81
+     - 79, 30
    * - trace
      - 1
-     - 3,095
-     - 1,533
+     - 3,182
+     - 1,609
      - 3
      - 0
      - 0
      - 3,400, 8
-     - 20-101
-     - 0-67
-     - 67, 19
+     - 20-115
+     - 0-66
+     - 68, 20
    * - core glue
      - 1
-     - 15
-     - 387
+     - 9
+     - 380
      - 0
      - 0
      - 0
      -  
-     - 59-121
-     - 24-76
-     - 87, 44
+     - 42-119
+     - 26-73
+     - 93, 51
    * - top level
      - 1
-     - 3,758
-     - 286
+     - 4,050
+     - 344
      - 0
      - 0
      - 0
      -  
      - 0-126
      - 0-95
-     - 65, 41
+     - 67, 45
    * - total
      -  
-     - 49,440
-     - 32,071
+     - 52,176
+     - 33,397
      - 116
      - 100
      - 252
      - 51,300, 129
      -  
      -  
-     -
+     -  
 
 The coordinates are tile columns (X, 0 to 126, left to right) and rows (Y, 0
 to 95, top to bottom). The table is written by ``tools/floorplan.py`` for every
-seed (``build/pnr/floorplan-N.md``). The figures above are seed 1 of run B of
-``runs/pnr-07-floorplan.md``, on the RTL of release 1.1 (6d4d9fa), whose
-cell counts they share. Against release 1.0 (ca7b521) the three
-cancellers grew from 3,671 to 4,415 logic cells and from 6,066 to 6,881 FF
-with the averaging stage and its store pipeline, and ``coef_ctrl`` from 118
-to 411 logic cells with the counts, flags and latch. The coefficient banks are
-now true dual-port halves in the same 36 DP16KD. The whole design grew from
-47,684 to 49,440 logic cells and from 30,909 to 32,071 FF.
+seed (``build/pnr/floorplan-N.md``). The figures above are seed 1 of the
+release 1.2 run (``runs/release-1.2.md``, 772da5d). Against release 1.1
+(6d4d9fa, seed 1 of run B) the three cancellers grew from 4,415 to 4,906
+logic cells and from 6,881 to 7,425 FF with the channel-change sums, and
+``coef_ctrl`` from 411 to 1,935 logic cells with the bit-serial threshold,
+the decision and the held values. The whole design grew from 49,440 to
+52,176 logic cells (62 % of the device) and from 32,071 to 33,397 FF. With
+only their block RAMs and multipliers held, the FFTs' logic reaches further
+than before (X3 to X109 against X13 to X64), but its centre stays at X32.
 
 Routed margins
 --------------
 
-All four seeds of the floorplan run (run B of ``runs/pnr-07-floorplan.md``,
-on the RTL of release 1.1), with the targets of the clock table. Margins are
-taken on the slowest seed.
+All four seeds of the release 1.2 run (``runs/release-1.2.md``, 772da5d),
+with the targets of the clock table. Margins are taken on the slowest seed.
 
 ============  ======  ======  ======  ======  =======  ======
 Clock         Seed 1  Seed 2  Seed 3  Seed 4  Target   Margin
 ============  ======  ======  ======  ======  =======  ======
-clk_core      83.4    82.0    80.3    80.9    50       61 %
-clk_rx        165.6   151.7   177.0   162.5   150      1.1 %
-clk_tx        200.1   201.8   204.4   191.7   150      28 %
-clk_eth       125.8   140.2   145.4   153.7   125      0.6 %
-eth_rxc       209.3   231.6   214.2   204.6   125      64 %
-clk_sdram     120.9   129.6   139.2   136.3   100      21 %
-ref_clk       143.8   153.0   148.0   151.6   25
+clk_core      83.0    84.0    83.8    79.1    50       58 %
+clk_rx        167.5   154.8   183.5   169.8   150      3.2 %
+clk_tx        166.2   190.7   189.1   172.3   150      11 %
+clk_eth       136.4   129.8   129.2   132.0   125      3.4 %
+eth_rxc       229.2   210.3   216.9   213.7   125      68 %
+clk_sdram     137.4   133.0   128.9   131.3   100      29 %
+ref_clk       148.4   146.6   147.8   146.9   25
 ============  ======  ======  ======  ======  =======  ======
 
 The figures are in MHz. No seed has a hold violation, and every routed
-crossing is within its bound. Every seed routed in 13 to 14 minutes with
-router1, against 46 to 79 minutes for release 1.1 without regions.
+crossing is within its bound (ref to rx 2.22 to 2.70 ns against 6.67, eth
+to core 1.69 to 2.00 ns against 8). The seeds routed in 11 to 16 minutes
+with router1 beside the release's other runs, and in 8 to 11 minutes on an
+otherwise idle machine, against 46 to 79 minutes for release 1.1 without
+regions (``runs/pnr-07-floorplan.md``).
 
-clk_core is set by the read of a ``link_rx``
-bridge RAM into its FFT. clk_rx has the least margin, on seed 2, where a
-``link_rx`` lane path runs 41 columns, because ``link_rx`` spreads from the
-left edge into the lower FFT bands. clk_eth is lowest on seed 1, on a
-ten-level path inside the receive side of ``eth_host``. Release 1.1 without
-regions kept 8 % on clk_rx and 13 % on clk_eth (``runs/release-1.1.md``).
+clk_core is set by the read of a ``link_rx`` bridge RAM into its FFT, as
+before. Two clocks have little margin:
 
-The wire use is highest in the row at Y58, where the denoiser's 16
-multipliers and two correlators join fft2 and canc2 (48 of 52), but it is
-7 to 16 % lower in rows 56 to 59 than on the same seed of
-release 1.1 (``runs/pnr-07-floorplan.md``).
+- clk_rx (seed 2) runs from the symbol-end check of one lane of port 2's
+  ``link_rx`` at X61 to its frame counter at X25, six LUT levels with 5.0 ns
+  of wire. With only their hard blocks held, the FFTs' logic spreads over
+  columns 3 to 109 and pushes ``link_rx`` away from the input lanes.
+- clk_eth (seed 3) is an eleven-level path inside the receive side of
+  ``eth_host`` (``frame_end``), placed within four tiles, so it is set by
+  its logic depth. Out of context the same unit has 2.8 % (``runs/ooc-05.md``).
+
+Release 1.1 without regions kept 8 % on clk_rx and 13 % on clk_eth
+(``runs/release-1.1.md``).

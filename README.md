@@ -45,36 +45,36 @@ Build products go to `build/`. Synthesis, place and route, the simulator builds 
 
 ## Status
 
-The design now has the channel-change restart (per-port D, E and R sums, the decision against CHANGE_GAIN, CHANGE_COUNT and the held values, specification section Channel-change restart), the async FIFO full flag registered from the next Gray pointer, the core's register bus fields taken into flops before decoding, and a floorplan that holds each receive FFT's and canceller's block RAMs and multipliers in a band of its own. This is release 1.2's content, but release 1.2 is not tagged: its `make release` on a clean clone of 696eba9 did not pass (`runs/release-1.2.md`). Its long scenarios and suppression report passed, while a unit four-state run and the Murphi host readback run hit their time limits under a load that other runs beside it caused, the coverage run lost chg_gap to a build race (92.6 % without it, not accepted) and the floorplan of that commit stalled the placer. The figures of the new work below name their own commits and records.
+Release 1.2 is commit 772da5d. It adds the channel-change restart (per-port D, E and R sums, the decision against CHANGE_GAIN, CHANGE_COUNT and the held values, specification section Channel-change restart), the async FIFO full flag registered from the next Gray pointer, the core's register bus fields taken into flops before decoding, and a floorplan that holds each receive FFT's and canceller's block RAMs and multipliers in a band of its own and each X2 gearing's divider reset beside its lanes. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed (`runs/release-1.2.md`). An earlier `make release` of 696eba9, with the same RTL, did not pass, and its record is kept in the same file.
 
-Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). Its RTL is that of d114e12, whose own `make release` gave the same figures. The commits between the two changed the test flow, the handover model and the records: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
+Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). Its RTL is that of d114e12, whose own `make release` gave the same figures. The commits between the two changed the test flow, the handover model and the records: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
 
 ### Met
 
 | Requirement | Figure | Commit | Record |
 |---|---|---|---|
-| Output bit-exact with the NumPy model | every tone of every data frame in the 18 CI and 8 long top-level scenarios, 0 mismatches (3,569,664 tones in avg_long alone) | 6d4d9fa | `runs/release-1.1.md` |
-| Latency under 100 us after every reset | 89.318 to 89.561 us | 6d4d9fa | `runs/release-1.1.md` |
-| Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | 6d4d9fa | `runs/release-1.1.md` |
-| Suppression at least 40 dB after 16 training symbols | worst port 40.8 dB, nine ports over three channel sets (floating point 40.9 dB); the first set after a restart is taken whole, so averaging keeps it | 6d4d9fa | `runs/suppression.md` |
-| Update rate, unbroken training with M = 16 | one update every 32 symbols, 678 a second (full); averaging adds no time to an update | 6d4d9fa | `runs/release-1.1.md` |
-| Exponential averaging with per-port update counts | W = A + rnd(N - A, s_p) bit-exact at every shift (unit testbench and model); avg_long: 24 M = 16 sets with AVG_SHIFT 4, counts 1, 16 and 24 read over the host; model: 52.3 dB after 32 updates with AVG_SHIFT 4, 48.6 dB with 2 | 6d4d9fa | `runs/release-1.1.md`, `runs/suppression.md` |
-| Subtractor never uses a half-updated set | Murphi handover model with the averaging store pipeline (2,323,242 states, and 1,811,560 in the count run with the stopping stream and silence restart); core reset at 19, 17 and 17 offsets around a swap (swapreset, avg_swapreset, avg_gap) | 6d4d9fa | `runs/murphi.md`, `runs/release-1.1.md` |
-| Lost clock or lane keeps coefficients, sends flagged idle frames, retrains without reconfiguration | clockloss, portdown, skew, resets, stopboundary, avg_restarts (a clock loss with TRAIN_LEN at 4 retrains with no host write) | 6d4d9fa | `runs/release-1.1.md` |
-| Host protocol with sessions, replay and STALE | Murphi host model, 849,112 states; every counterexample a directed test | 6d4d9fa | `runs/murphi.md` |
-| Every register live, each reset alone in mid-traffic, an access in the first clock after each reset | host_regs, host_resets, host_first, host_corners (an access waiting when its domain enters reset answers IN_RESET) | 6d4d9fa | `runs/release-1.1.md` |
-| Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write over 213 records; write FIFO high-water marks 129 and 149 of 512 | 6d4d9fa | `runs/release-1.1.md` |
-| Host readout rate (stated) | 73.16 MB/s for trace records, a 256-word coefficient READ in about 81 us | 6d4d9fa | `runs/release-1.1.md` |
-| Every clock met in the full device, hold too, on the committed seed and on at least one of three others, all four reported | all four seeds: clk_core 66.2 to 76.4, clk_rx 162.4 to 177.7, clk_tx 176.3 to 197.4, clk_eth 141.7 to 153.3, eth_rxc 213.3 to 224.0, clk_sdram 127.9 to 143.1 MHz, no hold violation, every bitstream packed; routing 46 to 79 minutes a seed | 6d4d9fa | `runs/release-1.1.md` |
-| Every clock crossing bounded in the routed delays | every routed pair of all four seeds within its row of the specification's crossing table, tightest eth to core 7.23 of 8 ns | 6d4d9fa | `runs/release-1.1.md` |
+| Output bit-exact with the NumPy model | every tone of every data frame in the 20 CI and 12 long top-level scenarios, 0 mismatches (25,911,296 tones, 3,569,664 in avg_long alone) | 772da5d | `runs/release-1.2.md` |
+| Latency under 100 us after every reset | 89.318 to 89.561 us | 772da5d | `runs/release-1.2.md` |
+| Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | 772da5d | `runs/release-1.2.md` |
+| Suppression at least 40 dB after 16 training symbols | worst port 40.8 dB, nine ports over three channel sets (floating point 40.9 dB); the first set after a restart is taken whole, so averaging keeps it | 772da5d | `runs/suppression.md`, `runs/release-1.2.md` |
+| Update rate, unbroken training with M = 16 | one update every 32 symbols, 678 a second (full); averaging adds no time to an update | 772da5d | `runs/release-1.2.md` |
+| Exponential averaging with per-port update counts | W = A + rnd(N - A, s_p) bit-exact at every shift (unit testbench and model); avg_long: 24 M = 16 sets with AVG_SHIFT 4, counts 1, 16 and 24 read over the host; model: 52.3 dB after 32 updates with AVG_SHIFT 4, 48.6 dB with 2 | 772da5d | `runs/release-1.2.md`, `runs/suppression.md` |
+| Subtractor never uses a half-updated set | Murphi handover model with the averaging store pipeline (2,323,242 states, and 6,877,672 in the count run with the silence and change restarts); core reset at 19, 17 and 17 offsets around a swap (swapreset, avg_swapreset, avg_gap) and at every offset of chg_reset | 772da5d | `runs/murphi.md`, `runs/release-1.2.md` |
+| Lost clock or lane keeps coefficients, sends flagged idle frames, retrains without reconfiguration | clockloss, portdown, skew, resets, stopboundary, avg_restarts (a clock loss with TRAIN_LEN at 4 retrains with no host write) | 772da5d | `runs/release-1.2.md` |
+| Host protocol with sessions, replay and STALE | Murphi host model, 849,112 states; every counterexample a directed test | 772da5d | `runs/murphi.md`, `runs/release-1.2.md` |
+| Every register live, each reset alone in mid-traffic, an access in the first clock after each reset | host_regs, host_resets, host_first, host_corners (an access waiting when its domain enters reset answers IN_RESET) | 772da5d | `runs/release-1.2.md` |
+| Trace write rate 188.9 MB/s with refresh | 187.3 MB/s from first to last write (463,488 words in 9,898.5 us) | 772da5d | `runs/release-1.2.md` |
+| Host readout rate (stated) | 73.16 MB/s for trace records, a 256-word coefficient READ in about 81 us | 772da5d | `runs/release-1.2.md` |
+| Every clock met in the full device, hold too, on the committed seed and on at least one of three others, all four reported | all four seeds: clk_core 79.1 to 84.0, clk_rx 154.8 to 183.5, clk_tx 166.2 to 190.7, clk_eth 129.2 to 136.4, eth_rxc 210.3 to 229.2, clk_sdram 128.9 to 137.4 MHz, no hold violation, every bitstream packed; routing 11 to 16 minutes a seed beside the other release runs (8 to 11 on an idle machine) | 772da5d | `runs/release-1.2.md`, `doc/floorplan.rst` |
+| Every clock crossing bounded in the routed delays | every routed pair of all four seeds within its row of the specification's crossing table; tightest tx to rx 4.62 of 6.67 ns, ref to rx 2.22 to 2.70 ns, eth to core 1.69 to 2.00 of 8 ns | 772da5d | `runs/release-1.2.md` |
 | Units out of context a third faster than their clock | every unit changed for release 1.1 meets its target: fft_rx 98.6, denoiser 89.4, canceller 146.7, coef_ctrl 167.6, fdx_core 83.8 MHz against 67; link_rx 219.2, link_tx 231.4 against 200; eth_host 167.9 (clk_eth) against 167; host_regs 214.0 against 167. The units not changed keep the figures of `runs/ooc-02.md` and `runs/release-1.0.md` | d114e12 | `runs/ooc-04.md` |
-| Smoke test passes on the synthesized netlist, averaging in its path | gate_avg: set 2 averaged with shift 1 on the netlist, 116,736 tones, 0 mismatches; 77 host requests and 840 words checked (coefficient words of both sets, counts 1 and 2, trace words); the self test's planted multiplier fault and flipped trace word caught | 6d4d9fa | `runs/release-1.1.md`, `runs/gate.md` |
-| Short four-state run shows no unknown control output after reset | 845 us in Icarus through the first update with AVG_SHIFT 3: no unknown control output after release, 18,432 coefficient words stored with no unknown bit, set 1 in use | 6d4d9fa | `runs/release-1.1.md` |
-| Line coverage of the whole RTL by the top-level testbench, 90 % | 92.5 % (3,455 of 3,737 lines, 76 runs, power-up counts taken off), uncovered lines by unit with reasons | 6d4d9fa | `runs/coverage.md` |
+| Smoke test passes on the synthesized netlist, averaging in its path | gate_avg: set 2 averaged with shift 1 on the netlist, 116,736 tones, 0 mismatches; 90 host requests and 853 words checked (coefficient words of both sets, counts 1 and 2, trace words); the self test's planted multiplier fault and flipped trace word caught | 772da5d | `runs/release-1.2.md`, `runs/gate.md` |
+| Short four-state run shows no unknown control output after reset | 845 us in Icarus through the first update with AVG_SHIFT 3: no unknown control output after release, 18,432 coefficient words stored with no unknown bit, set 1 in use, CHANGE_GAIN and the held CHANGE_NOISE read back | 772da5d | `runs/release-1.2.md` |
+| Line coverage of the whole RTL by the top-level testbench, 90 % | 92.6 % (3,574 of 3,858 lines, 92 runs, power-up counts taken off), uncovered lines by unit with reasons | 772da5d | `runs/coverage.md` |
 | Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | 6d4d9fa | `doc/specification.rst`, Interface timing |
 | Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | 6d4d9fa | `doc/pins.rst` |
 | CI near twenty minutes | `.ci/run` 12 min 1 s on a clean clone of 3c583d1 with an empty HOME on an otherwise idle machine, all steps passing; 14 min 57 s for fb4db6a and 18 min 43 s for 6801bd2 with release and place-and-route runs beside them | 3c583d1 | this table |
-| Channel-change restart, bit-exact with the model | unit tests of the sums, decision, counts, held values, resets in every clock from the last store to the swap and COEF_CLEAR in the decision clock; top level chg_step and chg_static (CI) and chg_inside, chg_gap, chg_reset and chg_clear (long set), all bit-exact with the change registers read over the host; every earlier scenario shows no change and reads CHANGE_COUNT 0 | 696eba9 | `runs/release-1.2.md`, `tb/top/README.md` |
+| Channel-change restart, bit-exact with the model | unit tests of the sums, decision, counts, held values, resets in every clock from the last store to the swap and COEF_CLEAR in the decision clock; top level chg_step and chg_static (CI) and chg_inside, chg_gap, chg_reset and chg_clear (long set), all bit-exact with the change registers read over the host; every earlier scenario shows no change and reads CHANGE_COUNT 0 | 772da5d | `runs/release-1.2.md`, `tb/top/README.md` |
 | Change detector figures from the model | 0 restarts over 64 static updates on three channel sets at M = 4, 8 and 16 and with the far end 6 dB stronger, S = 2, 4 and 6; largest static D/E 16.36 against G = 18.0 (0.83 dB); every redraw (all nine, one echo, one crosstalk response) detected in the first run, 40 dB back at update 2; smallest detected echo step -0.1 dB | 14387ab | `runs/suppression.md` |
 | Handover model with the change restart | count run 6,877,672 states with the change decision at its clock; DECISION_AFTER_READY shows "update count follows the restarts" and is a directed unit test (early-READY copy of `coef_ctrl` must fail) | d7c76b4 | `runs/murphi.md` |
 | Units changed for release 1.2 out of context, a third over their clock | canceller 139.1, denoiser 88.7, coef_ctrl 171.1, fdx_core 72.6 MHz against 67; link_rx 204.8, link_tx 243.0 against 200; eth_host 171.6 against 167; host_regs 205.4 (clk_eth); trace 140.0 and sdram_ctrl 175.9 against 133 | 2e2be1e, 696eba9 | `runs/ooc-05.md` |
@@ -83,10 +83,10 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were made by one `make release
 
 ### Open and known issues
 
-- Release 1.2 is not tagged and its place-and-route figures are not closed. A floorplan that held every cell of each FFT and canceller by name routed every seed in 10 to 14 minutes and met every clock on release 1.1's RTL and on the first release 1.2 netlist (f41658e, clk_rx 164.2 MHz or more, clk_eth 136.1 or more), but it stalled the placer's legalizer on the netlist of 696eba9 (`runs/pnr-07-floorplan.md`, `runs/release-1.2.md`). The floorplan now holds only the block RAMs and multipliers. On that netlist three seeds routed in 15 to 18 minutes on a loaded machine and met every clock with no hold violation, but every one of them missed the ref to rx crossing (7.14 to 7.23 ns against 6.67), because the rx gearing's `div_reset` flop is again placed far from the input lanes; the fourth seed had not finished (`runs/pnr-07-floorplan.md`). A floorplan kept by cell names depends on how yosys names cells, which moves with any change of the RTL. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
-- On every seed of f41658e the eth to core crossing ran 8.45 to 9.10 ns against its 8 ns bound, through the core's wider read multiplexer. The core target now takes the bus fields into flops first (696eba9), and the crossing is 1.4 to 1.7 ns on the three routed seeds of the block RAM and multiplier floorplan.
-- The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release's `make test` failed on it (`runs/release-1.2.md`).
-- The Murphi host readback run takes 148 s on a quiet machine and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run beside other runs. A release must run alone on the machine.
+- clk_rx and clk_eth keep only 3.2 % and 3.4 % on the slowest seeds of release 1.2 (154.8 MHz on seed 2, 129.2 MHz on seed 3), against 8 % and 13 % in release 1.1 without regions. The clk_rx path is a `link_rx` lane's symbol-end check placed 36 columns from its frame counter, because the FFTs' logic, held only through its block RAMs and multipliers, spreads toward the input lanes. The clk_eth path is eleven LUT levels inside `eth_host`'s receive side, placed within four tiles, so only a change of the RTL will widen it (2.8 % out of context). Neither was worked on for this release (`doc/floorplan.rst`, Routed margins).
+- A floorplan that held every cell of each FFT and canceller by name stalled the static placer's legalizer on the netlist of 696eba9, because yosys's names move with any change of the RTL (`runs/pnr-07-floorplan.md`). The floorplan now holds only block RAMs, multipliers and the gearing resets, which are found by type or by connection. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
+- The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release run of 696eba9 failed on it (`runs/release-1.2.md`). The release run of 772da5d, alone on the machine, passed it at a load of up to 67.
+- The Murphi handover run (2,323,242 states) takes 148 s on a quiet machine, 160 s in the release run of 772da5d and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run of 696eba9 beside other runs. A release must run alone on the machine.
 - One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS. The cause was not found, and two later CI runs passed; `tb/top/run.sh all-ci` now prints the exit of the list and of the self test.
 - Out of context, eth_host meets clk_eth's 167 MHz target with 2.8 % to spare (171.6 MHz) and link_rx clk_rx's 200 MHz with 2.4 % (204.8 MHz, the lane lock and mark logic), and fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).

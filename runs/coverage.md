@@ -10,6 +10,30 @@ The RTL measured is commit 1fdb413, exported into `build/coverage/source/1fdb413
 
 The script fails when a scenario fails, when no coverage data is found, when a power-up rerun fails or disagrees with its run, and when the total falls below `THRESHOLD` (90 by default).
 
+## Release 1.2
+
+The release run of commit 772da5d (`runs/release-1.2.md`) ran `tb/top/coverage.sh` on every CI and long scenario, 92 runs with the power-up counts taken off, after building every binary and case first. Every scenario passed its checks in the coverage build, chg_gap among them. 3,574 of 3,858 lines are covered, 92.6 %. The line count grew with the change detector's sums, threshold and held values, and with the core target's bus field flops.
+
+| Unit | Lines | Covered | Coverage |
+|---|---:|---:|---:|
+| rtl/common | 117 | 108 | 92.3 % |
+| rtl/link | 801 | 773 | 96.5 % |
+| rtl/fft | 237 | 228 | 96.2 % |
+| rtl/core | 744 | 682 | 91.7 % |
+| rtl/eth | 964 | 836 | 86.7 % |
+| rtl/host | 304 | 289 | 95.1 % |
+| rtl/trace | 593 | 567 | 95.6 % |
+| rtl/top | 98 | 91 | 92.9 % |
+| total | 3858 | 3574 | 92.6 % |
+
+Every line of the channel-change logic is covered except one block:
+
+| File | Lines | Reason |
+|---|---|---|
+| `coef_ctrl.sv` | the `always_comb` of `change_found` (the compare of the shifted distance sum with the threshold) | counted only in Verilator's first evaluation, which falls before the board reset and is taken off; the decision is checked every run against the model in `coef_ctrl_change_tb`, and chg_step, chg_inside and chg_gap read its outcome in CHANGE_COUNT over the host |
+
+The other uncovered lines of the core are those of release 1.1 below (the `store_busy` block and the saturation returns of the canceller, the return tables of the denoiser, and the count saturation, `shift_for` and default arms of `coef_ctrl`). rtl/common has two more lines than in release 1.1 (the async FIFO's next Gray pointer) and rtl/host 23 more (the change registers and the core target's bus field flops). Their numbers of uncovered lines are unchanged (9 and 15), and `async_fifo.sv` and `regs_core.sv` are covered in full.
+
 ## Release 1.1
 
 The release run of commit 6d4d9fa (`runs/release-1.1.md`) ran `tb/top/coverage.sh` on every CI and long scenario, 76 runs with the power-up counts taken off, in 3,372 s of scenarios on a machine shared with four place-and-route runs. Every scenario passed its checks in the coverage build. 3,455 of 3,737 lines are covered, 92.5 %. The line count grew with the averaging stage, the counts and restart flags, the reset copies and the Ethernet counters.

@@ -108,7 +108,28 @@ The release run of 696eba9 stalled in the static placer's strict legalization on
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | 1 | 83.2 | 139.7 | 171.4 | 141.0 | 183.6 | 224.8 | 209.9 | none | 952 s | 29,663 | 1.69 ns | 7.21 of 6.67 ns, OVER |
 | 2 | 79.3 | 148.2 | 162.8 | 135.5 | 170.2 | 227.2 | 202.8 | none | 1,104 s | 86,920 | 1.70 ns | 7.14, OVER |
-| 3 | | | | | | | | | not finished when recorded, 9,986 arcs left at 1,057 s | 54,144 | | |
+| 3 | 85.4 | 141.4 | 169.1 | 125.9 | 165.9 | 233.6 | 198.7 | none | 1,111 s | 54,144 | 1.88 ns | 6.83, OVER |
 | 4 | 80.1 | 141.3 | 178.9 | 142.2 | 202.4 | 235.0 | 190.6 | none | 909 s | 73,491 | 1.39 ns | 7.23, OVER |
 
-Every clock is met on the three finished seeds with no hold violation, they routed in 15 to 18 minutes on the loaded machine, and the eth to core crossing is now 1.4 to 1.7 ns against 8. Every one of them misses the ref to rx crossing, the failure that the rx gearing region had fixed in run B: the rx gearing's `div_reset` flop is placed far from the IDDRX2F cells of the input lanes. A fix that does not depend on names is still to be made, for example a placement attribute on that flop or a copy of it at the lanes, and it must be checked on four seeds. These runs were made with nextpnr directly (`--pre-place` with the committed script, `--placer static --router router1`), not by `make seeds`, and their summaries were made afterwards with `tools/timing_summary.py`.
+Every clock is met on all four seeds with no hold violation, they routed in 15 to 19 minutes on the loaded machine (seed 3 finished after this table was first written), and the eth to core crossing is now 1.4 to 1.7 ns against 8. Every one of them misses the ref to rx crossing, the failure that the rx gearing region had fixed in run B: the rx gearing's `div_reset` flop is placed far from the IDDRX2F cells of the input lanes. A fix that does not depend on names is still to be made, for example a placement attribute on that flop or a copy of it at the lanes, and it must be checked on four seeds. These runs were made with nextpnr directly (`--pre-place` with the committed script, `--placer static --router router1`), not by `make seeds`, and their summaries were made afterwards with `tools/timing_summary.py`.
+
+## Gearing resets held by connection
+
+In every seed above the flop was at X103 Y24, next to the rest of the supervisor, and the path was nearly all wire:
+
+```
+seed 1   u_supervisor.u_rx_gearing.div_reset (103,24) -> rx_lane[11]$tr_io$IOL (0,83)   0.40 clk-to-q, 6.81 routing, 0.10 setup
+```
+
+The flop resets the IDDRX2F cells of the twelve lanes, the rx CLKDIVF and the six flops of the rx toggle counter, and the placer does not weigh a crossing from clk_ref. `flow/floorplan.py` now finds the divider reset of each X2 gearing by its connections: the LSR net of the I/O logic cells in mode IDDRXN or ODDRXN, the flop that drives it and the flops that it resets, with the cells that the packer clusters with them. It holds them in 12 fabric columns beside the lanes' pads (`doc/floorplan.rst`, Gearing resets). On this netlist that is 12 logic cells and 7 FF at X1 to X12, Y47 to Y86 for the inputs, and one LUT and one flop at X114 to X125, Y47 to Y71 for the outputs. No name is read, so a renamed cell cannot split a cluster.
+
+The same netlist, the same four seeds, run side by side with `flow/pnr.sh` on an otherwise idle machine (the script as committed in 772da5d holds the same cells; its cluster walk was tightened after these runs and prints the same 12 and 7, 1 and 1 cells):
+
+| Seed | clk_core | clk_eth | clk_rx | clk_sdram | clk_tx | eth_rxc | ref_clk | Hold | SA placement | Routing | Arcs left at 10 min | eth to core | ref to rx |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 83.0 | 136.4 | 167.5 | 137.4 | 166.2 | 229.2 | 148.4 | none | 322 s | 641 s | 11,924 | 1.90 ns | 2.46 ns |
+| 2 | 84.0 | 129.8 | 154.8 | 133.0 | 190.7 | 210.3 | 146.6 | none | 246 s | 530 s | 0 | 1.69 ns | 2.30 ns |
+| 3 | 83.8 | 129.2 | 183.5 | 128.9 | 189.1 | 216.9 | 147.8 | none | 390 s | 492 s | 0 | 1.69 ns | 2.70 ns |
+| 4 | 79.1 | 132.0 | 169.8 | 131.3 | 172.3 | 213.7 | 146.9 | none | 262 s | 456 s | 0 | 2.00 ns | 2.22 ns |
+
+Every clock is met on every seed with no hold violation, every routed crossing is within its bound, and ref to rx is 2.22 to 2.70 ns against 6.67. Routing took 8 to 11 minutes, against 15 to 19 on the loaded machine before, so the two columns of times are not a like-for-like comparison. The lowest margins are clk_eth 129.2 MHz (3.4 %, seed 3) and clk_rx 154.8 MHz (3.2 %, seed 2), lower than in the runs before on the same seeds, which held nothing but the hard blocks. The difference is one of placement, and the release run of 772da5d gives the figures of record (`runs/release-1.2.md`).

@@ -36,7 +36,7 @@ The flops at the far end need no reset. The TX_CLEAR synchronizers carry a level
 
 Every routed pair of clocks of seeds 1 and 2 is covered by a row of the specification's crossing table and is within its bound; the tightest are ref to rx (6.09 of 6.67 ns, the gearing reset of the IDDRX2F cells) and eth to core (6.11 of 8 ns, the register bus request). Two rows have no routed pair: pin to eth_rx and pin to sdram, because the paths from the pins into the IDDRX1F cells do not appear in nextpnr's report. nextpnr names every end without a clock `<async>`, which the check matches to both the `pin` and the `PLLs` rows, so such a pair is held to the tighter of them.
 
-Resources of seed 1: 47,684 logic cells of 83,640 (57 %), 30,909 FF, 116 DP16KD, 100 MULT18X18D, 99 I/O. Per unit in `doc/floorplan.rst`, placement picture `runs/placement-release.png` (one colour a unit: orange link_rx, blue fft_rx, green correlators, purple denoiser, red cancellers, brown link_tx, yellow trace, cyan eth_host, light grey host_regs).
+Resources of seed 1: 47,684 logic cells of 83,640 (57 %), 30,909 FF, 116 DP16KD, 100 MULT18X18D, 99 I/O. Per unit in `doc/floorplan.rst`, placement picture `runs/placement-release.png` (one colour a unit: orange link_rx, blue fft_rx, green correlators, purple denoiser, red cancellers, brown link_tx, yellow trace, cyan eth_host, light grey host_regs). That picture now shows seed 1 of release 1.2 (`runs/release-1.2.md`).
 
 ## Out of context
 

@@ -41,7 +41,7 @@ No reset net is among the worst paths of any clock. clk_rx, the thinnest clock i
 
 Every routed pair of clocks of the four seeds is covered by a row of the specification's crossing table and is within its bound. The tightest are eth to core (6.49 to 7.23 of 8 ns, the register bus request) and ref to rx (3.63 to 5.90 of 6.67 ns, the gearing reset of the IDDRX2F cells). As in release 1.0, the pin to eth_rx and pin to sdram rows have no routed pair, because the paths into the I/O cells do not appear in nextpnr's report.
 
-Resources of seed 1: 49,440 logic cells of 83,640 (59 %), 32,071 FF, 116 DP16KD (36 of them the coefficient banks, none of the banks in LUT RAM), 100 MULT18X18D, 99 I/O. Per unit in `doc/floorplan.rst`, placement picture `runs/placement-release.png`.
+Resources of seed 1: 49,440 logic cells of 83,640 (59 %), 32,071 FF, 116 DP16KD (36 of them the coefficient banks, none of the banks in LUT RAM), 100 MULT18X18D, 99 I/O. Per unit in `doc/floorplan.rst`, placement picture `runs/placement-release.png`. That picture now shows seed 1 of release 1.2 (`runs/release-1.2.md`).
 
 ## Simulation, coverage and models
 
