@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, the ports and registers in `
 make test
 ```
 
-This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check, the tests of the crossing check and of the floorplan script, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 12 min 27 s on a clean clone of 075babf with an empty HOME on an otherwise idle machine, and 14 min 39 s on bf1f988 while the last netlist build of the release run shared the machine (`runs/release-1.1.md`).
+This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check, the tests of the crossing check and of the floorplan script, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 25 s on a clean clone of ec5c90a (release 1.2 and its records) with an empty HOME on an otherwise idle machine, and 12 min 1 s on 3c583d1.
 
 Other targets, run outside CI:
 
@@ -73,7 +73,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 | Line coverage of the whole RTL by the top-level testbench, 90 % | 92.6 % (3,574 of 3,858 lines, 92 runs, power-up counts taken off), uncovered lines by unit with reasons | 772da5d | `runs/coverage.md` |
 | Each external interface has a timing budget, assumed figures marked | input and output lanes, SDRAM, RGMII | 6d4d9fa | `doc/specification.rst`, Interface timing |
 | Every port has its pin and I/O standard | 99 ports on 119 pins, checked against the Trellis database in CI | 6d4d9fa | `doc/pins.rst` |
-| CI near twenty minutes | `.ci/run` 12 min 1 s on a clean clone of 3c583d1 with an empty HOME on an otherwise idle machine, all steps passing; 14 min 57 s for fb4db6a and 18 min 43 s for 6801bd2 with release and place-and-route runs beside them | 3c583d1 | this table |
+| CI near twenty minutes | `.ci/run` 14 min 25 s on a clean clone of ec5c90a with an empty HOME on an otherwise idle machine, all steps passing (the planted faults' step drives the load average to about 120 on 15 cores for a few minutes); 12 min 1 s on 3c583d1 | ec5c90a | this table |
 | Channel-change restart, bit-exact with the model | unit tests of the sums, decision, counts, held values, resets in every clock from the last store to the swap and COEF_CLEAR in the decision clock; top level chg_step and chg_static (CI) and chg_inside, chg_gap, chg_reset and chg_clear (long set), all bit-exact with the change registers read over the host; every earlier scenario shows no change and reads CHANGE_COUNT 0 | 772da5d | `runs/release-1.2.md`, `tb/top/README.md` |
 | Change detector figures from the model | 0 restarts over 64 static updates on three channel sets at M = 4, 8 and 16 and with the far end 6 dB stronger, S = 2, 4 and 6; largest static D/E 16.36 against G = 18.0 (0.83 dB); every redraw (all nine, one echo, one crosstalk response) detected in the first run, 40 dB back at update 2; smallest detected echo step -0.1 dB | 14387ab | `runs/suppression.md` |
 | Handover model with the change restart | count run 6,877,672 states with the change decision at its clock; DECISION_AFTER_READY shows "update count follows the restarts" and is a directed unit test (early-READY copy of `coef_ctrl` must fail) | d7c76b4 | `runs/murphi.md` |
