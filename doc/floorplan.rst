@@ -152,7 +152,7 @@ CLKDIVF and, on the input side, the counter that makes the rx toggle, and
 the ref to rx and ref to tx rows of the crossing table give it one period of
 the lanes' clock (6.67 ns). The placer does not weigh that path. With the
 bands in place it put the rx flop at X90 on one seed of release 1.1's RTL
-(6.77 ns) and at X103 on every seed of 696eba9 (6.83 to 7.23 ns), far from
+(6.77 ns) and at X98 to X103 on every seed of 696eba9 (6.83 to 7.23 ns), far from
 the lanes at X0.
 
 The script therefore holds each divider reset, with the flops that it

@@ -115,7 +115,7 @@ Every clock is met on all four seeds with no hold violation, they routed in 15 t
 
 ## Gearing resets held by connection
 
-In every seed above the flop was at X103 Y24, next to the rest of the supervisor, and the path was nearly all wire:
+In the seeds above the flop was at X98 to X103, Y20 to Y32 (X103 Y24 on seed 1), next to the rest of the supervisor, and the path was nearly all wire:
 
 ```
 seed 1   u_supervisor.u_rx_gearing.div_reset (103,24) -> rx_lane[11]$tr_io$IOL (0,83)   0.40 clk-to-q, 6.81 routing, 0.10 setup
