@@ -26,10 +26,10 @@ PHY_SETUP = [(4, 0x0001), (9, 0x0200), (0, 0x1340)]
 NO_INPUT = 2
 
 
-
 def model_field(text):
     """A number of the model's counts.txt or changes.txt, None for "-"."""
     return None if text == "-" else int(text)
+
 
 class Report:
     def __init__(self):
