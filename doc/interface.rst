@@ -201,10 +201,13 @@ Address      Name               Access  Domain  Reset       Fields
 0x510        TRACE_STATUS       R       core    0           [1:0] 0 idle, 1 armed, 2 after trigger,
                                                             3 stopped, [2] stopped by a core reset,
                                                             [3] stopped by an SDRAM reset, [4]
-                                                            stopped by a write FIFO overflow
+                                                            stopped by a write FIFO overflow,
+                                                            [5] trigger seen
 0x514        TRACE_TRIG_RECORD  R       core    0           [11:0] record of the trigger symbol
 0x518        TRACE_TRIG_SYMBOL  R       core    0           [15:0] its symbol count
 0x51C        TRACE_VALID        R       core    0           [11:0] valid records, [27:16] last record
+                                                            written
+0x520        TRACE_LAST_SYMBOL  R       core    0           [15:0] symbol count of the last record
                                                             written
 0x0010_0000  coefficients       R       core    none        see below, 256 KB
 0x1000_0000  trace buffer       R       sdram   none        see below, 32 MB
@@ -275,12 +278,25 @@ Trace readout
 
 The buffer is read at ``0x1000_0000 + 8,704 r + 4 w`` for record r (0 to
 TRACE_RECORDS - 1) and word w (0 to 2,175), in the record format of the
-specification's trace section. The record of the trigger symbol is
-TRACE_TRIG_RECORD, and the TRACE_VALID [11:0] records before and including
-the last one written (TRACE_VALID [27:16]) are valid, counting backwards
-around the buffer. Reads are served only while
-TRACE_STATUS is idle or stopped. A whole buffer takes 32,768 READs of 256
-words.
+specification's trace section. The TRACE_VALID [11:0] records before and
+including the last one written (TRACE_VALID [27:16]) are valid, counting
+backwards around the buffer. Every symbol after the first record takes the
+next record, so valid record L - i (modulo TRACE_RECORDS) holds symbol
+TRACE_LAST_SYMBOL - i (modulo 65,536), where L is TRACE_VALID [27:16]. This
+holds for every capture, also one that stopped before its trigger. If
+TRACE_STATUS [5] is set, the trigger symbol is TRACE_TRIG_SYMBOL in record
+TRACE_TRIG_RECORD. Reads are served only while TRACE_STATUS is idle or
+stopped. A whole buffer takes 32,768 READs of 256 words.
+
+TRACE_LAST_SYMBOL loads in the clock in which TRACE_VALID does, so the two
+always name the same record, and TRACE_STATUS [5] sets in the clock in which
+TRACE_TRIG_RECORD and TRACE_TRIG_SYMBOL load. An arm clears both with the
+trigger and valid registers. Like them, they reset only at power-on and keep
+their values through a core or SDRAM reset. A capture stopped by a reset
+keeps the last values loaded before the stop. The four registers read while
+a capture is stopped describe the buffer only until the next arm, so a host
+reads them before and after a readout and discards the readout if any of
+them changed.
 
 Requests that meet
 ------------------
@@ -367,6 +383,12 @@ trace trigger, capture not armed             ignored
 trace trigger before the first record        ignored, except a host trigger, which applies to
                                              the first record
 TRACE_CTRL arm while armed                   ignored
+TRACE_CTRL arm and a record written on the   cannot meet: an arm is taken only while idle or stopped,
+same clock                                   and the last record's valid update comes before the
+                                             status turns to stopped
+TRACE_CTRL arm during a readout of a         the readout's later reads answer BUSY, and TRACE_STATUS,
+stopped capture                              TRACE_VALID and TRACE_LAST_SYMBOL read afterwards differ
+                                             from those read before it
 TRACE_TAP written while armed                the capture keeps the taps latched at its arm
 LINK_CLEAR, TX_CLEAR or ETH_CLEAR and a      the event is lost, a sticky flag set on that
 counter event on the same clock              clock stays set

@@ -2083,6 +2083,214 @@ eth_rst_n              out    LVCMOS33
 
 Differential ports are named by their true (A) pin only.
 
+Host program
+------------
+
+The bench host program ``fdxhost`` is a Python 3 package at the top of the
+repository that uses only the standard library and NumPy (and the project's
+``model`` package for the suppression figure). It reads the protocol from
+``doc/interface.rst`` and shares no code with the testbench's host script.
+It is run as ``python3 -m fdxhost [options] COMMAND [arguments]``.
+
+Transport
+~~~~~~~~~
+
+The program keeps one request outstanding on one UDP socket. It draws a
+random nonzero session at its start and sends sequence number 0 first. A
+request is resent unchanged after the time-out, and only a response from the
+device's address with the request's session, sequence number, opcode and
+address is accepted. Any other datagram is dropped and counted. After the
+retry limit the program stops with exit status 3.
+
+==================  =======  ================================================
+Option              Default  Meaning
+==================  =======  ================================================
+--address           192.168.1.50  device IPv4 address
+--port              4660     device UDP port
+--timeout           0.1      seconds before a request is resent
+--retries           20       resends of one request before giving up
+--reset-wait        0.01     seconds between tries of an access answered
+                             IN_RESET
+--reset-retries     100      tries of one access answered IN_RESET
+--records           3855     TRACE_RECORDS of the build, for readout only
+==================  =======  ================================================
+
+Statuses
+~~~~~~~~
+
+==========  ============================================================
+Status      What the program does
+==========  ============================================================
+OK          the access is done
+STALE       opens a new session once and says so on standard error; a
+            write is then checked as below. A second STALE that the
+            program's own resends do not explain means that another program
+            uses the device, and the program stops with exit status 4
+IN_RESET    waits ``--reset-wait`` and sends the access again under the next
+            sequence number, up to ``--reset-retries`` tries, then stops with
+            exit status 1. A write is checked as after STALE, because it may
+            have been applied
+BUSY        stops with exit status 1
+BAD_ADDRESS stops with exit status 1, naming the requested range and the
+            first address of it that is not in the program's map
+BAD_REQUEST stops with exit status 1, naming the requested range
+==========  ============================================================
+
+A multi-word READ that stops early carries no data and no position, so the
+program reports the whole requested range. It never reports success for an
+access that it did not see answered OK.
+
+A write that may have been applied (answered STALE or IN_RESET, or left
+without an answer) is checked by reading the register back field by field.
+A W register reads 0, so a strobe is checked through the status that it
+changes: COEF_CLEAR by COEF_STATUS [15:0] = 0, TRACE_CTRL arm by
+TRACE_STATUS [1:0] = 1 or 2, and SOFT_RESET by STATUS after its 1 us. Fields
+that coerce are compared with what the device makes of the written value:
+TRAIN_LEN keeps its old value for anything other than 4, 8 or 16,
+TRACE_TAP keeps the old port for port 3, and TRACE_POST is stored as at
+most TRACE_RECORDS - 1.
+
+============  ========================================================
+Exit status   Meaning
+============  ========================================================
+0             every access answered OK and every check passed
+1             an access answered IN_RESET past its limit, BUSY,
+              BAD_ADDRESS or BAD_REQUEST, or a write check failed
+2             wrong command line or settings file
+3             no response within the retry limit
+4             another program uses the device
+5             a set or capture was discarded (see below)
+130           interrupted, after HOLD was restored
+============  ========================================================
+
+Register map
+~~~~~~~~~~~~
+
+``fdxhost/regmap.py`` holds one table of every register of the interface's
+Register map: name, address, access, domain, reset value and fields. The
+reset values of TRAIN_LEN, CHANGE_GAIN and TRACE_POST follow the build
+parameters TRAIN_LEN_RESET, CHANGE_GAIN_RESET and TRACE_RECORDS and are
+marked as such. A CI test parses the interface's table and fails if a
+register differs in name, address, access, domain or reset value.
+
+Commands
+~~~~~~~~
+
+===================================  ===========================================
+Command                              Action
+===================================  ===========================================
+``status``                           reads ID, STATUS, LINK_STATUS, the frame
+                                     error counts, COEF_STATUS, CORE_STATUS,
+                                     the update and change counts, TX_STATUS,
+                                     the Ethernet and trace registers and
+                                     prints them decoded by field
+``get NAME [NAME ...]``              reads registers by name or address and
+                                     prints each with its fields
+``set NAME VALUE``,                  writes a register, then checks it by field
+``set NAME FIELD=VALUE ...``         (fields not named keep their read value)
+``apply FILE``                       applies a settings file in order, each
+                                     line checked as ``set``
+``coef --out FILE``                  reads one whole coefficient set
+``trace --out FILE``                 sets up, arms, waits and reads a capture
+``suppression ARCHIVE``              prints the suppression of a capture
+===================================  ===========================================
+
+A settings file has one register a line, as in ``set``, and ``#`` starts a
+comment. A line that names an unknown register or field, a read-only
+register or a value too wide for its field stops the program with exit
+status 2 before anything is written.
+
+Coefficient readback
+~~~~~~~~~~~~~~~~~~~~
+
+``coef`` reads the responses given by ``--port`` and ``--source`` (all nine
+by default) of the active bank, or of the shadow bank with ``--bank
+shadow``, by the interface's Coefficient readback procedure. It reads
+COEF_STATUS, the bank and COEF_STATUS again, and keeps the words if the
+version did not change. Otherwise it sets HOLD, reads COEF_STATUS, the bank
+and COEF_STATUS once more, and restores HOLD. A read of one response takes
+about 650 us, longer than a set lives at M = 4, so the second path is the
+usual one. HOLD is restored to the value that the program read before it
+wrote it, on every exit path, an interrupt included, because HOLD survives a
+core reset and would stop every swap. A shadow bank is kept only if
+COEF_STATUS shows it READY with the same version at both reads, and a
+shadow bank that is WRITING is refused with exit status 5. A set that is
+still not whole under HOLD (a core reset or COEF_CLEAR in between) is
+discarded with exit status 5.
+
+The file is a NumPy ``.npz`` archive:
+
+==============  =========  ====================================================
+Key             Type       Content
+==============  =========  ====================================================
+coef            int32      [port, source, tone, part]: I (part 0) and Q
+                           (part 1), 18-bit values sign-extended
+ports, sources  int32      the port and source of each index
+version         int32      COEF_STATUS [15:0] at both reads
+bank            int32      the bank read
+kind            str        ``active`` or ``shadow``
+held            bool       read under HOLD
+statuses        uint32     every COEF_STATUS word read, in order
+==============  =========  ====================================================
+
+Every word in a saved file belongs to the set of ``version``: the bank was
+read between two COEF_STATUS reads that show the same version and, for the
+active bank, the same bank, and for a shadow bank READY at both.
+
+Trace capture
+~~~~~~~~~~~~~
+
+``trace`` writes TRACE_TAP (``--port``, ``--sample-tap``, ``--tone-tap``),
+TRACE_TRIG_EN (``--trigger``, a comma-separated list of ``input``,
+``host``, ``swap``, ``idle``, ``stop`` and ``start``) and TRACE_POST
+(``--post``), each checked by field, arms the capture, writes the host
+trigger with ``--host-trigger`` after ``--trigger-after`` seconds, and waits
+up to ``--wait`` seconds for TRACE_STATUS stopped. ``--stop-after`` writes
+the host stop after that many seconds. ``--no-arm`` reads the capture that
+the device holds as it is. Unless ``--records`` is given, the program finds
+TRACE_RECORDS by writing 4095 to TRACE_POST and reading the stored value
+before it writes ``--post``.
+
+The program reads TRACE_STATUS, TRACE_VALID, TRACE_TRIG_RECORD,
+TRACE_TRIG_SYMBOL and TRACE_LAST_SYMBOL before the readout, after every
+STALE or IN_RESET during it, and at its end. If any of them changed, the
+readout is discarded with exit status 5, because a re-armed or reloaded
+device serves reads from a buffer that no longer holds the capture. The
+valid records are read oldest first, and record L - i is labelled with
+symbol TRACE_LAST_SYMBOL - i (see the interface's Trace readout).
+
+The archive is a NumPy ``.npz`` file:
+
+============================  =======  ==========================================
+Key                           Type     Content
+============================  =======  ==========================================
+samples                       int16    [record, 1152, part], I and Q
+tones                         int16    [record, 1024, part], I and Q
+records                       int32    buffer index of each record, oldest first
+symbols                       int32    symbol count of each record (16 bits)
+port, sample_tap, tone_tap    int32    the capture's TRACE_TAP
+trigger_enable, post          int32    TRACE_TRIG_EN and TRACE_POST
+trace_records                 int32    TRACE_RECORDS used for the addresses
+trace_status, trace_valid,    uint32   the registers read at the end
+trigger_record,
+trigger_symbol, last_symbol
+trigger_seen                  bool     TRACE_STATUS [5]
+============================  =======  ==========================================
+
+Every record in a saved archive was read while the five trace state
+registers held the values stored in it.
+
+Suppression
+~~~~~~~~~~~
+
+``suppression`` takes an archive with sample tap 0 and tone tap 0, captured
+on a port whose far end sends nothing. It computes the received tones Y of
+each record from its samples with the model's bit-exact ``fft_rx`` (the
+prefix removed as in the receive FFT), and prints the ratio of the power of
+Y to that of the canceled tones Z in dB per tone and over the band of used
+tones, summed over the records. Records in which the port did not run
+(all samples zero) are skipped.
+
 Test case files
 ---------------
 
