@@ -1,0 +1,5 @@
+import sys
+
+from fdxhost.cli import main
+
+sys.exit(main())
