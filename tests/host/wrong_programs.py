@@ -1,0 +1,5 @@
+PATCHES = {}
+
+
+def apply(name):
+    return PATCHES[name]()
