@@ -125,8 +125,8 @@ class Device:
                 if len(payload) < 12 + 4 * words:
                     self.stats["foreign"] += 1
                     continue
-                return status, list(struct.unpack(f">{words}I", payload[12:12 + 4 * words]))
-            return status, []
+                return status, payload[12:12 + 4 * words]
+            return status, b""
 
     def _exchange(self, opcode, address, count, data):
         request = HEADER.pack(self.session, self.sequence, opcode, count & 0xFF, address)
@@ -162,12 +162,12 @@ class Device:
             if self._broken:
                 self._broken = False
                 self.open_session()
-            status, words, sends = self._exchange(opcode, address, count, data)
+            status, reply, sends = self._exchange(opcode, address, count, data)
 
             if status == STALE:
                 self._stale(opcode, address, data, sends)
                 if opcode == WRITE:
-                    return STALE, [], True
+                    return STALE, b"", True
                 continue
 
             self._advance()
@@ -187,18 +187,22 @@ class Device:
 
             if opcode == WRITE and address == 0x008 and data & SOFT_RESET_ETH:
                 self.open_session()
-            return status, words, uncertain
+            return status, reply, uncertain
 
     # READS
 
-    def read(self, address, count=1):
-        words = []
+    def read_bytes(self, address, count=1):
+        data = []
         while count > 0:
             chunk = min(count, MAX_WORDS)
-            words += self.access(READ, address, chunk)[1]
+            data.append(self.access(READ, address, chunk)[1])
             address += 4 * chunk
             count -= chunk
-        return words
+        return b"".join(data)
+
+    def read(self, address, count=1):
+        data = self.read_bytes(address, count)
+        return list(struct.unpack(f">{len(data) // 4}I", data))
 
     def read_word(self, address):
         return self.read(address)[0]
