@@ -2090,7 +2090,10 @@ The bench host program ``fdxhost`` is a Python 3 package at the top of the
 repository that uses only the standard library and NumPy (and the project's
 ``model`` package for the suppression figure). It reads the protocol from
 ``doc/interface.rst`` and shares no code with the testbench's host script.
-It is run as ``python3 -m fdxhost [options] COMMAND [arguments]``.
+It is run as ``python3 -m fdxhost [options] COMMAND [arguments]``. The
+options of the table below are given before the command, because ``coef`` and
+``trace`` use ``--port`` for a coax port (A, B or C). ``trace`` also takes
+``--records`` after the command.
 
 Transport
 ~~~~~~~~~
@@ -2098,43 +2101,61 @@ Transport
 The program keeps one request outstanding on one UDP socket. It draws a
 random nonzero session at its start and sends sequence number 0 first. A
 request is resent unchanged after the time-out, and only a response from the
-device's address with the request's session, sequence number, opcode and
-address is accepted. Any other datagram is dropped and counted. After the
-retry limit the program stops with exit status 3.
+device's address and UDP port with the request's session, sequence number,
+opcode and address is accepted (and, for a READ answered OK, with all its
+words). Any other datagram is dropped and counted. After the retry limit the
+program stops with exit status 3, and so it does when the host cannot send
+at all (no route).
 
-==================  =======  ================================================
-Option              Default  Meaning
-==================  =======  ================================================
+The program opens a new session of its own, without a STALE, in three
+cases:
+
+- after a write to SOFT_RESET with [3] set is answered OK, because the eth
+  reset clears the device's session,
+- before the sequence number would wrap from 65,535 to 0,
+- on the next access after a request left without an answer (interrupted,
+  or past the retry limit), because the device may or may not have executed
+  it.
+
+==================  ============  ===========================================
+Option              Default       Meaning
+==================  ============  ===========================================
 --address           192.168.1.50  device IPv4 address
---port              4660     device UDP port
---timeout           0.1      seconds before a request is resent
---retries           20       resends of one request before giving up
---reset-wait        0.01     seconds between tries of an access answered
-                             IN_RESET
---reset-retries     100      tries of one access answered IN_RESET
---records           3855     TRACE_RECORDS of the build, for readout only
-==================  =======  ================================================
+--port              4660          device UDP port
+--timeout           0.1           seconds before a request is resent
+--retries           20            resends of one request before giving up
+--reset-wait        0.01          seconds between tries of an access
+                                  answered IN_RESET
+--reset-retries     100           tries of one access answered IN_RESET
+--records           device        TRACE_RECORDS of the build (3,855 for the
+                                  full buffer), found through TRACE_POST if
+                                  not given
+==================  ============  ===========================================
 
 Statuses
 ~~~~~~~~
 
-==========  ============================================================
-Status      What the program does
-==========  ============================================================
-OK          the access is done
-STALE       opens a new session once and says so on standard error; a
-            write is then checked as below. A second STALE that the
-            program's own resends do not explain means that another program
-            uses the device, and the program stops with exit status 4
-IN_RESET    waits ``--reset-wait`` and sends the access again under the next
-            sequence number, up to ``--reset-retries`` tries, then stops with
-            exit status 1. A write is checked as after STALE, because it may
-            have been applied
-BUSY        stops with exit status 1
-BAD_ADDRESS stops with exit status 1, naming the requested range and the
-            first address of it that is not in the program's map
-BAD_REQUEST stops with exit status 1, naming the requested range
-==========  ============================================================
+===========  ============================================================
+Status       What the program does
+===========  ============================================================
+OK           the access is done
+STALE        opens a new session once and says so on standard error; a
+             write is then checked as below. A second STALE that the
+             program's own resends do not explain means that another program
+             uses the device, and the program stops with exit status 4.
+             A resent write to SOFT_RESET with [3] set explains a STALE, and
+             so does an earlier session of the program whose sequence number
+             0 was sent more than once, because a late copy of it reopens
+             that session. Each such session explains one STALE
+IN_RESET     waits ``--reset-wait`` and sends the access again under the next
+             sequence number, up to ``--reset-retries`` tries, then stops with
+             exit status 1. A write is checked as after STALE, because it may
+             have been applied
+BUSY         stops with exit status 1
+BAD_ADDRESS  stops with exit status 1, naming the requested range and the
+             first address of it that is not in the program's map
+BAD_REQUEST  stops with exit status 1, naming the requested range
+===========  ============================================================
 
 A multi-word READ that stops early carries no data and no position, so the
 program reports the whole requested range. It never reports success for an
@@ -2150,6 +2171,25 @@ TRAIN_LEN keeps its old value for anything other than 4, 8 or 16,
 TRACE_TAP keeps the old port for port 3, and TRACE_POST is stored as at
 most TRACE_RECORDS - 1.
 
+The order of the steps depends on the status:
+
+- After STALE the register or status is read first. The write is sent again
+  under the new session only if the check fails, and then checked again.
+  LINK_CLEAR, CORE_CLEAR, TX_CLEAR and ETH_CLEAR have nothing to read, so
+  they are always sent again, which is harmless for a clear. SOFT_RESET is
+  never sent again, to avoid a second reset.
+- After IN_RESET the write is sent again under the next sequence number as
+  above, and the register is checked after the OK.
+- A TRACE_CTRL trigger is checked by TRACE_STATUS [1:0] = 2 or 3, and a stop
+  by [1:0] = 3, polled ``--reset-retries`` times ``--reset-wait`` apart,
+  because the capture ends only after the current record.
+- TRACE_POST is compared with TRACE_RECORDS - 1 when TRACE_RECORDS is known.
+  Otherwise a stored value below the written one is taken as the build's
+  limit.
+
+STATUS cannot show a reset of 1 us after it has ended, so the SOFT_RESET
+check only confirms that the requested domains run again.
+
 ============  ========================================================
 Exit status   Meaning
 ============  ========================================================
@@ -2160,8 +2200,11 @@ Exit status   Meaning
 3             no response within the retry limit
 4             another program uses the device
 5             a set or capture was discarded (see below)
-130           interrupted, after HOLD was restored
+130           interrupted (SIGINT or SIGTERM), after HOLD was restored
 ============  ========================================================
+
+Every error is one line on standard error that names the access and says
+what the user can do about it.
 
 Register map
 ~~~~~~~~~~~~
@@ -2180,10 +2223,12 @@ Commands
 Command                              Action
 ===================================  ===========================================
 ``status``                           reads ID, STATUS, LINK_STATUS, the frame
-                                     error counts, COEF_STATUS, CORE_STATUS,
-                                     the update and change counts, TX_STATUS,
-                                     the Ethernet and trace registers and
-                                     prints them decoded by field
+                                     error counts, the settings TRAIN_LEN,
+                                     HOLD, AVG_SHIFT and CHANGE_GAIN,
+                                     COEF_STATUS, CORE_STATUS, the update and
+                                     change counts, TX_STATUS, the frame abort
+                                     and resync counts, the Ethernet and trace
+                                     registers and prints them decoded by field
 ``get NAME [NAME ...]``              reads registers by name or address and
                                      prints each with its fields
 ``set NAME VALUE``,                  writes a register, then checks it by field
@@ -2198,13 +2243,21 @@ Command                              Action
 A settings file has one register a line, as in ``set``, and ``#`` starts a
 comment. A line that names an unknown register or field, a read-only
 register or a value too wide for its field stops the program with exit
-status 2 before anything is written.
+status 2 before anything is written. A whole value for a register is too
+wide if it sets a bit outside the register's fields. Field names are those
+of ``fdxhost/regmap.py``, and ``get`` prints them.
+
+``set`` and ``apply`` print each register as read back after the write. If
+the device stored a coerced value (TRAIN_LEN, TRACE_TAP or TRACE_POST), the
+check passes, and a line on standard error gives the written and the stored
+value. ``get`` also takes a byte address in the coefficient or trace range
+and prints the word undecoded.
 
 Coefficient readback
 ~~~~~~~~~~~~~~~~~~~~
 
-``coef`` reads the responses given by ``--port`` and ``--source`` (all nine
-by default) of the active bank, or of the shadow bank with ``--bank
+``coef`` reads the responses given by ``--port`` and ``--source`` (each A, B
+or C and repeatable, all nine responses by default) of the active bank, or of the shadow bank with ``--bank
 shadow``, by the interface's Coefficient readback procedure. It reads
 COEF_STATUS, the bank and COEF_STATUS again, and keeps the words if the
 version did not change. Otherwise it sets HOLD, reads COEF_STATUS, the bank
@@ -2214,9 +2267,10 @@ usual one. HOLD is restored to the value that the program read before it
 wrote it, on every exit path, an interrupt included, because HOLD survives a
 core reset and would stop every swap. A shadow bank is kept only if
 COEF_STATUS shows it READY with the same version at both reads, and a
-shadow bank that is WRITING is refused with exit status 5. A set that is
-still not whole under HOLD (a core reset or COEF_CLEAR in between) is
-discarded with exit status 5.
+shadow bank that is WRITING or EMPTY at the first read is refused with
+exit status 5. A set that is still not whole under HOLD (a core reset or
+COEF_CLEAR in between) is discarded with exit status 5. If HOLD cannot be
+restored, the error says that HOLD may still be set.
 
 The file is a NumPy ``.npz`` archive:
 
@@ -2226,10 +2280,10 @@ Key             Type       Content
 coef            int32      [port, source, tone, part]: I (part 0) and Q
                            (part 1), 18-bit values sign-extended
 ports, sources  int32      the port and source of each index
-version         int32      COEF_STATUS [15:0] at both reads
+version         int32      COEF_STATUS [15:0] at both reads of the kept pass
 bank            int32      the bank read
 kind            str        ``active`` or ``shadow``
-held            bool       read under HOLD
+held            bool       read with COEF_STATUS [20] set
 statuses        uint32     every COEF_STATUS word read, in order
 ==============  =========  ====================================================
 
@@ -2247,17 +2301,44 @@ TRACE_TRIG_EN (``--trigger``, a comma-separated list of ``input``,
 trigger with ``--host-trigger`` after ``--trigger-after`` seconds, and waits
 up to ``--wait`` seconds for TRACE_STATUS stopped. ``--stop-after`` writes
 the host stop after that many seconds. ``--no-arm`` reads the capture that
-the device holds as it is. Unless ``--records`` is given, the program finds
-TRACE_RECORDS by writing 4095 to TRACE_POST and reading the stored value
-before it writes ``--post``.
+the device holds as it is, and refuses a capture that is armed or after its
+trigger. Unless ``--records`` is given, the program finds TRACE_RECORDS by
+writing 4095 to TRACE_POST and reading the stored value before it writes
+``--post``. With ``--no-arm``, or when ``--post`` is above TRACE_RECORDS - 1
+(exit status 2), it writes the old TRACE_POST back.
+
+==================  ==============  =========================================
+Option              Default         Meaning
+==================  ==============  =========================================
+--port              A               port to tap
+--sample-tap        0               TRACE_TAP [4]
+--tone-tap          0               TRACE_TAP [5]
+--trigger           input,host      TRACE_TRIG_EN, the register's reset value
+--post              half the        TRACE_POST, (TRACE_RECORDS - 1) / 2 as at
+                    buffer          reset
+--host-trigger      off             write TRACE_CTRL [1], which needs
+                                    ``host`` in ``--trigger`` (exit status 2)
+--trigger-after     0               seconds from the arm to the host trigger
+--stop-after        none            seconds from the arm to TRACE_CTRL [2]
+--wait              10              seconds from the arm to stopped
+==================  ==============  =========================================
+
+A capture that has not stopped after ``--wait`` seconds, or that turns idle
+while armed, is not read, and the program stops with exit status 5. It
+leaves the capture as it is. A capture with no valid record gives an archive
+with no records and exit status 0.
 
 The program reads TRACE_STATUS, TRACE_VALID, TRACE_TRIG_RECORD,
 TRACE_TRIG_SYMBOL and TRACE_LAST_SYMBOL before the readout, after every
 STALE or IN_RESET during it, and at its end. If any of them changed, the
 readout is discarded with exit status 5, because a re-armed or reloaded
-device serves reads from a buffer that no longer holds the capture. The
-valid records are read oldest first, and record L - i is labelled with
-symbol TRACE_LAST_SYMBOL - i (see the interface's Trace readout).
+device serves reads from a buffer that no longer holds the capture. A READ
+answered BUSY during the readout is handled in the same way, and gives exit
+status 1 only if the five registers did not change. The valid records are
+read oldest first, in READs of 256 words that run on across record
+boundaries and start again at record 0 where the buffer wraps, and record
+L - i is labelled with symbol TRACE_LAST_SYMBOL - i (see the interface's
+Trace readout).
 
 The archive is a NumPy ``.npz`` file:
 
@@ -2278,7 +2359,12 @@ trigger_seen                  bool     TRACE_STATUS [5]
 ============================  =======  ==========================================
 
 Every record in a saved archive was read while the five trace state
-registers held the values stored in it.
+registers held the values stored in it. With ``--no-arm``, ``port``,
+``sample_tap``, ``tone_tap``, ``trigger_enable`` and ``post`` are the
+registers as read, which differ from the capture's if they were written
+after its arm or reset by a core reset (TRACE_STATUS [2]). An archive or
+coefficient file is written under a temporary name and renamed when whole,
+so an interrupted run leaves none.
 
 Suppression
 ~~~~~~~~~~~
@@ -2288,8 +2374,12 @@ on a port whose far end sends nothing. It computes the received tones Y of
 each record from its samples with the model's bit-exact ``fft_rx`` (the
 prefix removed as in the receive FFT), and prints the ratio of the power of
 Y to that of the canceled tones Z in dB per tone and over the band of used
-tones, summed over the records. Records in which the port did not run
-(all samples zero) are skipped.
+tones, summed over the records. The band is every tone, 0 to 1,023, as in
+the model, whose pilots and data fill all of them. Records in which the port
+did not run (all samples zero) are skipped. An archive with other taps, or
+with no record in which the port ran, stops the program with exit status 2.
+The output is one line with the port, the records used and the band figure,
+then one line a tone.
 
 Test case files
 ---------------

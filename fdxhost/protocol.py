@@ -222,6 +222,8 @@ class Device:
         if status == STALE:
             if register is not None and register.access == "W" and register.name not in STROBES:
                 self._rewrite(address, value)
+            elif register is not None and register.name == "SOFT_RESET":
+                check = True
             elif self.verify(address, value, old):
                 self._rewrite(address, value)
                 check = True
