@@ -30,6 +30,7 @@ class Bench:
             status = cli.main(argv)
         except SystemExit as stop:
             status = stop.code if isinstance(stop.code, int) else 2
+        self.device.settle()
         out, err = self.capsys.readouterr()
         return Result(status, out, err)
 

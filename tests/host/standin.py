@@ -73,6 +73,9 @@ class Entry:
             return self.count or 256
         return 1
 
+    def covers(self, address):
+        return self.address <= address < self.address + 4 * self.words
+
 
 @dataclass
 class Hook:
@@ -113,14 +116,7 @@ class StandIn:
         self.symbols_per_request = symbols_per_request
 
         self.values = {}
-        for row in self.rows.values():
-            self.values[row.name] = row.reset_value
-        self.values["TRAIN_LEN"] = train_len_reset
-        self.values["TRACE_POST"] = (trace_records - 1) // 2
-        self.values["LINK_STATUS"] = 0x7FFF
-        self.values["CORE_STATUS"] = 0x7
-        self.values["STATUS"] = 0x7
-        self.values["ETH_STATUS"] = 0x1
+        self.power_on_registers()
 
         # COEFFICIENTS
         self.version = 0
@@ -166,6 +162,11 @@ class StandIn:
 
     # SERVER
 
+    def settle(self):
+        """Waits until the datagram in hand, if any, has been answered."""
+        with self.lock:
+            pass
+
     def close(self):
         self.running = False
         self.thread.join(2)
@@ -190,8 +191,8 @@ class StandIn:
                 self.receive(data, source)
 
     def send(self, entry, payload, sock=None):
-        (sock or self.sock).sendto(payload, entry.source)
         entry.responses.append(payload)
+        (sock or self.sock).sendto(payload, entry.source)
 
     # FAULTS
 
@@ -230,6 +231,24 @@ class StandIn:
             self.tick()
             if self.trace.state == STOPPED:
                 break
+
+    def power_on_registers(self):
+        for row in self.rows.values():
+            self.values[row.name] = row.reset_value
+        self.values["TRAIN_LEN"] = self.train_len_reset
+        self.values["TRACE_POST"] = (self.trace_records - 1) // 2
+        self.values["LINK_STATUS"] = 0x7FFF
+        self.values["CORE_STATUS"] = 0x7
+        self.values["STATUS"] = 0x7
+        self.values["ETH_STATUS"] = 0x1
+
+    def power_on(self):
+        """A reload of the device: registers, trace unit, buffer and session as at power-on."""
+        self.power_on_registers()
+        self.trace = Trace()
+        self.buffer.clear()
+        self.device_reset()
+        self.events.append("power on")
 
     def interrupt(self):
         _thread.interrupt_main()
@@ -632,7 +651,7 @@ class StandIn:
         address = self.names[name] if name else None
         return [e for e in self.requests if e.outcome == "executed"
                 and (opcode is None or e.opcode == opcode)
-                and (address is None or e.address == address)]
+                and (address is None or e.covers(address))]
 
     def written(self, name):
         return [value for _, written_name, value in self.writes if written_name == name]

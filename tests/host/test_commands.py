@@ -5,12 +5,14 @@ from fdxhost import regmap
 from bench import shows_value
 from standin import READ, WRITE
 
-STATUS_REGISTERS = ["ID", "STATUS", "LINK_STATUS", "FRAME_ERRORS_A", "FRAME_ERRORS_B",
-                    "FRAME_ERRORS_C", "COEF_STATUS", "CORE_STATUS", "UPDATE_COUNT_A",
-                    "UPDATE_COUNT_B", "UPDATE_COUNT_C", "CHANGE_COUNT_A", "CHANGE_COUNT_B",
-                    "CHANGE_COUNT_C", "TX_STATUS", "ETH_STATUS", "ETH_DROPPED", "ETH_UNDERRUNS",
-                    "TRACE_STATUS", "TRACE_VALID", "TRACE_TRIG_RECORD", "TRACE_TRIG_SYMBOL",
-                    "TRACE_LAST_SYMBOL"]
+STATUS_REGISTERS = [
+    "ID", "STATUS", "LINK_STATUS", "FRAME_ERRORS_A", "FRAME_ERRORS_B", "FRAME_ERRORS_C",
+    "TRAIN_LEN", "HOLD", "AVG_SHIFT", "CHANGE_GAIN", "COEF_STATUS", "CORE_STATUS",
+    "UPDATE_COUNT_A", "UPDATE_COUNT_B", "UPDATE_COUNT_C",
+    "CHANGE_COUNT_A", "CHANGE_COUNT_B", "CHANGE_COUNT_C",
+    "TX_STATUS", "FRAME_ABORTS", "FRAME_RESYNCS", "ETH_STATUS", "ETH_DROPPED", "ETH_UNDERRUNS",
+    "TRACE_STATUS", "TRACE_VALID", "TRACE_TRIG_RECORD", "TRACE_TRIG_SYMBOL", "TRACE_LAST_SYMBOL",
+]
 
 
 def line_of(text, name):
@@ -70,9 +72,8 @@ def test_status_decoded_by_field(bench, device):
     result = bench.run("status")
     assert result.status == 0
 
-    read = {e.address for e in device.executed(READ)}
     for name in STATUS_REGISTERS:
-        assert device.names[name] in read, f"{name} not read"
+        assert device.executed(READ, name), f"{name} not read"
         line_of(result.out, name)
 
     line = line_of(result.out, "COEF_STATUS")

@@ -82,7 +82,7 @@ def test_write_answered_stale_is_checked(bench, device, name, value, checked_by)
     stale, = stale_entries(device)
     assert stale.opcode == WRITE
     checks = [entry for entry in after(device, stale) if entry.opcode == READ
-              and entry.address == bench.address(checked_by) and entry.outcome == "executed"]
+              and entry.covers(bench.address(checked_by)) and entry.outcome == "executed"]
     assert checks and checks[0].session != stale.session
 
 

@@ -48,7 +48,7 @@ def test_in_reset_write_checked(bench, device):
 
     first = answered(device, IN_RESET)[0]
     assert any(entry.index > first.index and entry.opcode == READ
-               and entry.address == bench.address("HOLD") for entry in device.executed())
+               and entry.covers(bench.address("HOLD")) for entry in device.executed())
 
 
 def test_busy_exit_1(bench, device):

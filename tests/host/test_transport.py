@@ -36,7 +36,7 @@ def test_lost_datagram_resent_unchanged(bench, device, fate, outcomes):
 
 def test_foreign_and_stale_datagrams_ignored(bench, device):
     hold = bench.address("HOLD")
-    device.on(lambda entry: entry.opcode == READ and entry.address == hold
+    device.on(lambda entry: entry.opcode == READ and entry.covers(hold)
               and device.written("HOLD"), fate="inject")
     result = bench.run("set", "HOLD", 1)
     assert result.status == 0

@@ -15,7 +15,7 @@ def field_name(register, low, width):
 def read_after_write(device, name):
     address = device.names[name]
     written = [e.index for e in device.executed(WRITE) if e.address == address]
-    return any(e.index > written[0] for e in device.executed(READ) if e.address == address)
+    return any(e.index > written[0] for e in device.executed(READ, name))
 
 
 def test_write_read_back(bench, device):
