@@ -2,6 +2,7 @@ import _thread
 import socket
 import struct
 import threading
+import time
 from dataclasses import dataclass, field
 
 import interface_map
@@ -66,6 +67,7 @@ class Entry:
     outcome: str = ""          # executed, replayed, stale, dropped, short
     status: int = None
     responses: list = field(default_factory=list)
+    handling: float = 0.0      # seconds from receipt to the last response sent
 
     @property
     def words(self):
@@ -187,8 +189,10 @@ class StandIn:
                 continue
             except OSError:
                 return
+            start = time.perf_counter()
             with self.lock:
                 self.receive(data, source)
+                self.requests[-1].handling = time.perf_counter() - start
 
     def send(self, entry, payload, sock=None):
         entry.responses.append(payload)

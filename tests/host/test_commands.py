@@ -93,10 +93,12 @@ def test_get_by_name_and_address(bench, device):
 
 
 def test_set_prints_value_read_back(bench, device):
-    result = bench.run("set", "CHANGE_GAIN", 0x90)
+    result = bench.run("set", "TRAIN_LEN", 5)
     assert result.status == 0
-    assert device.values["CHANGE_GAIN"] == 0x90
-    assert shows_value(line_of(result.out, "CHANGE_GAIN"), 0x90)
+    assert device.values["TRAIN_LEN"] == 16
+    line = line_of(result.out, "TRAIN_LEN")
+    assert shows_value(line, 16) and not shows_value(line, 5)
+    assert shows_value(result.err, 5) and shows_value(result.err, 16)
 
 
 # USAGE ERRORS

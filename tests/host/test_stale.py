@@ -75,7 +75,7 @@ def test_write_answered_stale_is_checked(bench, device, name, value, checked_by)
               before=lambda unit, entry: unit.device_reset())
     result = bench.run("apply", bench.file("settings.txt", f"HOLD 0\n{name} {value}\n"))
     assert result.status == 0
-    assert device.written(name) in ([value], [value, value])
+    assert device.written(name) == [value]
     assert (device.values["TRAIN_LEN"], device.version, device.trace.state) \
         == {"TRAIN_LEN": (8, 1, 0), "COEF_CLEAR": (16, 0, 0), "TRACE_CTRL": (16, 1, 1)}[name]
 
@@ -86,7 +86,20 @@ def test_write_answered_stale_is_checked(bench, device, name, value, checked_by)
     assert checks and checks[0].session != stale.session
 
 
-def test_own_eth_reset_is_not_another_program(bench, device):
+def test_write_lost_before_stale_is_sent_again(bench, device):
+    train_len = bench.address("TRAIN_LEN")
+    device.on(writes_of(train_len), fate="drop_request")
+    device.on(writes_of(train_len), fresh_only=False, skip=1,
+              before=lambda unit, entry: unit.device_reset())
+    result = bench.run("apply", bench.file("settings.txt", "HOLD 0\nTRAIN_LEN 8\n"))
+    assert result.status == 0
+    assert device.values["TRAIN_LEN"] == 8
+    assert len(stale_entries(device)) == 1
+
+
+def test_own_eth_reset_opens_new_session(bench, device):
     result = bench.run("set", "SOFT_RESET", 0x8)
     assert result.status == 0
     assert "eth reset" in device.events
+    assert stale_entries(device) == []
+    assert device.program_requests()[-1].sequence == 0

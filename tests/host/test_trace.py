@@ -151,6 +151,7 @@ def test_no_arm_refuses_running_capture(bench, device, tmp_path):
     assert result.status != 0
     assert not out.exists()
     assert device.written("TRACE_CTRL") == []
+    assert [e for e in device.program_requests() if e.address >= TRACE_BASE] == []
 
 
 def test_capture_not_stopped_exit_5(bench, device, tmp_path):
