@@ -2247,6 +2247,12 @@ status 2 before anything is written. A whole value for a register is too
 wide if it sets a bit outside the register's fields. Field names are those
 of ``fdxhost/regmap.py``, and ``get`` prints them.
 
+``status`` goes on past a domain in reset. The first register of that
+domain is shown as IN_RESET once ``--reset-retries`` tries are used up, its
+other registers as not read, and the program ends with exit status 1.
+An error of ``apply`` names the file and line of the write that failed, and
+the lines before it stay applied.
+
 ``set`` and ``apply`` print each register as read back after the write. If
 the device stored a coerced value (TRAIN_LEN, TRACE_TAP or TRACE_POST), the
 check passes, and a line on standard error gives the written and the stored
@@ -2301,8 +2307,9 @@ TRACE_TRIG_EN (``--trigger``, a comma-separated list of ``input``,
 trigger with ``--host-trigger`` after ``--trigger-after`` seconds, and waits
 up to ``--wait`` seconds for TRACE_STATUS stopped. ``--stop-after`` writes
 the host stop after that many seconds. ``--no-arm`` reads the capture that
-the device holds as it is, and refuses a capture that is armed or after its
-trigger. Unless ``--records`` is given, the program finds TRACE_RECORDS by
+the device holds as it is. Both refuse, with exit status 1 and before any
+write, a capture that is armed or after its trigger, because an arm is then
+ignored and a TRACE_POST write would change the running capture. Unless ``--records`` is given, the program finds TRACE_RECORDS by
 writing 4095 to TRACE_POST and reading the stored value before it writes
 ``--post``. With ``--no-arm``, or when ``--post`` is above TRACE_RECORDS - 1
 (exit status 2), it writes the old TRACE_POST back.

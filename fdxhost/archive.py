@@ -14,9 +14,12 @@ def check_writable(path):
 def save(path, **arrays):
     # Write beside the target and rename, so an interrupted run never leaves a partial archive.
     partial = f"{path}.partial"
-    with open(partial, "wb") as handle:
-        np.savez(handle, **arrays)
-    os.replace(partial, path)
+    try:
+        with open(partial, "wb") as handle:
+            np.savez(handle, **arrays)
+        os.replace(partial, path)
+    except OSError as error:
+        raise UsageError(f"cannot write {path}: {error}") from None
 
 
 def load(path, keys):

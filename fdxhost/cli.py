@@ -111,7 +111,7 @@ def run(arguments):
 
     entries = []
     if arguments.command == "set":
-        entries = [settings.parse_assignment([arguments.name] + arguments.values)]
+        entries = [settings.parse_assignment([arguments.name] + arguments.values) + ("set",)]
     elif arguments.command == "apply":
         entries = settings.read_settings(arguments.file)
 
@@ -121,8 +121,12 @@ def run(arguments):
         elif arguments.command == "get":
             settings.get(device, arguments.names, out)
         elif entries:
-            for register, value, fields in entries:
-                word = settings.apply(device, register, value, fields)
+            for register, value, fields, where in entries:
+                try:
+                    word = settings.apply(device, register, value, fields)
+                except HostError as error:
+                    error.args = (f"{where}: {error}",)
+                    raise
                 print(settings.show(register, word), file=out)
         elif arguments.command == "coef":
             from fdxhost import coef

@@ -82,7 +82,7 @@ class Device:
         if own_reset:
             note = "after its own eth reset"
         elif any(session != self.session for session in self._late_zero):
-            self._late_zero = [session for session in self._late_zero if session == self.session]
+            self._late_zero.remove(next(session for session in self._late_zero if session != self.session))
             note = "after a late copy of its own earlier request"
         elif self._unexplained == 0:
             self._unexplained = 1

@@ -1,7 +1,7 @@
 import sys
 
 from fdxhost import regmap
-from fdxhost.errors import UsageError
+from fdxhost.errors import IN_RESET, DeviceStatusError, UsageError
 
 STATUS_REGISTERS = (
     "ID", "STATUS", "LINK_STATUS", "FRAME_ERRORS_A", "FRAME_ERRORS_B", "FRAME_ERRORS_C",
@@ -97,7 +97,7 @@ def read_settings(path):
     for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
         if words:
-            entries.append(parse_assignment(words, f"{path}:{number}"))
+            entries.append(parse_assignment(words, f"{path}:{number}") + (f"{path}:{number}",))
     return entries
 
 
@@ -135,6 +135,24 @@ def get(device, names, out):
 
 
 def status(device, out):
+    # A domain held in reset (no input clock, say) would stop the listing at its first register,
+    # so its registers are listed as not read and the error is raised at the end.
+    failed = {}
     for name in STATUS_REGISTERS:
         register = regmap.by_name(name)
-        print(show(register, device.read_word(register.address)), file=out)
+        if register.domain in failed:
+            print(f"{register.name:<18} 0x{register.address:03X}  not read, {register.domain} in reset", file=out)
+            continue
+        try:
+            word = device.read_word(register.address)
+        except DeviceStatusError as error:
+            if error.status != IN_RESET:
+                raise
+            failed[register.domain] = error
+            print(f"{register.name:<18} 0x{register.address:03X}  IN_RESET", file=out)
+            continue
+        print(show(register, word), file=out)
+    if failed:
+        domains = ", ".join(failed)
+        raise DeviceStatusError(IN_RESET, next(iter(failed.values())).address, 1,
+                                note=f"{domains} in reset, see STATUS; check the input clock and PLLs")

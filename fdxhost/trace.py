@@ -35,10 +35,10 @@ def check_state(device, before):
                              "the archive was not written, capture again")
 
 
-def require_stopped(state):
+def require_stopped(state, then="this command"):
     if state[0] & 3 in (ARMED, AFTER_TRIGGER):
-        raise HostError("the capture is still running; wait for it or stop it with "
-                        "'fdxhost set TRACE_CTRL stop=1'")
+        raise HostError("a capture is still running; wait for it or stop it with "
+                        f"'fdxhost set TRACE_CTRL stop=1', then run {then} again")
 
 
 def find_records(device):
@@ -134,8 +134,8 @@ def run(device, arguments, out):
     if arguments.post is not None and not 0 <= arguments.post <= regmap.POST_LIMIT:
         raise UsageError(f"--post must be 0 to {regmap.POST_LIMIT}")
 
-    if arguments.no_arm:
-        require_stopped(read_state(device))
+    # An arm while armed is ignored, and a TRACE_POST probe would change a running capture
+    require_stopped(read_state(device))
 
     records = arguments.records
     if records is None:
