@@ -2276,7 +2276,9 @@ COEF_STATUS shows it READY with the same version at both reads, and a
 shadow bank that is WRITING or EMPTY at the first read is refused with
 exit status 5. A set that is still not whole under HOLD (a core reset or
 COEF_CLEAR in between) is discarded with exit status 5. If HOLD cannot be
-restored, the error says that HOLD may still be set.
+restored, the error says that HOLD may still be set. A set read while
+COEF_STATUS [16] is clear is saved as read, with a warning that no valid set
+is held.
 
 The file is a NumPy ``.npz`` archive:
 

@@ -1,5 +1,6 @@
 import contextlib
 import signal
+import sys
 
 import numpy as np
 
@@ -109,6 +110,9 @@ def run(device, arguments, out):
     sources = sorted(set(arguments.sources or (0, 1, 2)))
 
     (bank, coef), statuses, under_hold = read_set(device, ports, sources, arguments.bank)
+    if not statuses[-1] >> 16 & 1:
+        print("fdxhost: COEF_STATUS shows no valid set (cleared or never trained); "
+              "the words were saved as read", file=sys.stderr)
 
     archive.save(arguments.out, coef=coef, ports=np.array(ports, dtype=np.int32),
                  sources=np.array(sources, dtype=np.int32),

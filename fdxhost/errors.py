@@ -19,6 +19,12 @@ def status_name(status):
     return STATUS_NAMES.get(status, f"status {status}")
 
 
+ADVICE = {
+    BUSY: "a capture is armed; wait until it stops or write TRACE_CTRL stop=1",
+    BAD_REQUEST: "the device refused the request's form; keep this message and the device build",
+}
+
+
 def span(address, count):
     if count == 1:
         return f"0x{address:08X}"
@@ -43,6 +49,7 @@ class DeviceStatusError(HostError):
                 text += ", every address of it is in the program's map (a write to a read-only register?)"
             else:
                 text += f", first address outside the map 0x{outside:08X}"
+        note = note or ADVICE.get(status, "")
         if note:
             text += f"; {note}"
         super().__init__(text)
