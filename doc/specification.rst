@@ -2332,8 +2332,9 @@ Option              Default         Meaning
 --wait              10              seconds from the arm to stopped
 ==================  ==============  =========================================
 
-A capture that has not stopped after ``--wait`` seconds, or that turns idle
-while armed, is not read, and the program stops with exit status 5. It
+``--trigger-after`` and ``--stop-after`` must lie below ``--wait`` (exit
+status 2). A capture that has not stopped after ``--wait`` seconds, or that
+turns idle while armed, is not read, and the program stops with exit status 5. It
 leaves the capture as it is. A capture with no valid record gives an archive
 with no records and exit status 0.
 

@@ -133,6 +133,9 @@ def run(device, arguments, out):
         raise UsageError("--host-trigger needs host in --trigger")
     if arguments.post is not None and not 0 <= arguments.post <= regmap.POST_LIMIT:
         raise UsageError(f"--post must be 0 to {regmap.POST_LIMIT}")
+    for option, seconds in (("--trigger-after", arguments.trigger_after), ("--stop-after", arguments.stop_after)):
+        if seconds is not None and not 0 <= seconds < arguments.wait:
+            raise UsageError(f"{option} must be at least 0 and below --wait ({arguments.wait} s)")
 
     # An arm while armed is ignored, and a TRACE_POST probe would change a running capture
     require_stopped(read_state(device))
