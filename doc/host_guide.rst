@@ -251,9 +251,10 @@ Request                                    Wall, loopback   Program CPU
 
 The stand-in computes each coefficient word in Python, so its 256-word wall
 time is its own and not the program's. A profile of 20,000 READs against the
-fast responder put about 42 us of each request in the kernel's ``sendto``,
-which on loopback also delivers the datagram, and about 15 us in the
-program's Python code. A whole trace buffer (3,855 records,
+fast responder (82 us a request under the profiler) put 42 us in the
+kernel's ``sendto``, which on loopback also delivers the datagram, 10 us in
+``recvfrom`` and 28 us in the program's Python code, the profiler's own
+overhead included. A whole trace buffer (3,855 records,
 32,768 READs) was read from the fast responder in 2.5 to 3.1 s by the
 program's own count and 3.2 to 3.8 s for the whole process (Python and NumPy
 start in about 0.45 s).
