@@ -2263,22 +2263,22 @@ Coefficient readback
 ~~~~~~~~~~~~~~~~~~~~
 
 ``coef`` reads the responses given by ``--port`` and ``--source`` (each A, B
-or C and repeatable, all nine responses by default) of the active bank, or of the shadow bank with ``--bank
-shadow``, by the interface's Coefficient readback procedure. It reads
-COEF_STATUS, the bank and COEF_STATUS again, and keeps the words if the
-version did not change. Otherwise it sets HOLD, reads COEF_STATUS, the bank
-and COEF_STATUS once more, and restores HOLD. A read of one response takes
-about 650 us, longer than a set lives at M = 4, so the second path is the
-usual one. HOLD is restored to the value that the program read before it
-wrote it, on every exit path, an interrupt included, because HOLD survives a
-core reset and would stop every swap. A shadow bank is kept only if
-COEF_STATUS shows it READY with the same version at both reads, and a
-shadow bank that is WRITING or EMPTY at the first read is refused with
-exit status 5. A set that is still not whole under HOLD (a core reset or
-COEF_CLEAR in between) is discarded with exit status 5. If HOLD cannot be
-restored, the error says that HOLD may still be set. A set read while
-COEF_STATUS [16] is clear is saved as read, with a warning that no valid set
-is held.
+or C and repeatable, all nine responses by default) of the active bank, or
+of the shadow bank with ``--bank shadow``, by the interface's Coefficient
+readback procedure. It reads COEF_STATUS, the bank and COEF_STATUS again,
+and keeps the words if the version did not change. Otherwise it sets HOLD,
+reads COEF_STATUS, the bank and COEF_STATUS once more, and restores HOLD. A
+read of one response takes about 650 us, longer than a set lives at M = 4,
+so the second path is the usual one. HOLD is restored to the value that the
+program read before it wrote it, on every exit path, an interrupt included,
+because HOLD survives a core reset and would stop every swap. A shadow bank
+is kept only if COEF_STATUS shows it READY with the same version at both
+reads, and a shadow bank that is WRITING or EMPTY at the first read is
+refused with exit status 5. A set that is still not whole under HOLD (a core
+reset or COEF_CLEAR in between) is discarded with exit status 5. If HOLD
+cannot be restored, the error says that HOLD may still be set. A set read
+while COEF_STATUS [16] is clear is saved as read, with a warning that no
+valid set is held.
 
 The file is a NumPy ``.npz`` archive:
 
@@ -2303,18 +2303,19 @@ Trace capture
 ~~~~~~~~~~~~~
 
 ``trace`` writes TRACE_TAP (``--port``, ``--sample-tap``, ``--tone-tap``),
-TRACE_TRIG_EN (``--trigger``, a comma-separated list of ``input``,
-``host``, ``swap``, ``idle``, ``stop`` and ``start``) and TRACE_POST
-(``--post``), each checked by field, arms the capture, writes the host
-trigger with ``--host-trigger`` after ``--trigger-after`` seconds, and waits
-up to ``--wait`` seconds for TRACE_STATUS stopped. ``--stop-after`` writes
-the host stop after that many seconds. ``--no-arm`` reads the capture that
-the device holds as it is. Both refuse, with exit status 1 and before any
-write, a capture that is armed or after its trigger, because an arm is then
-ignored and a TRACE_POST write would change the running capture. Unless ``--records`` is given, the program finds TRACE_RECORDS by
-writing 4095 to TRACE_POST and reading the stored value before it writes
-``--post``. With ``--no-arm``, or when ``--post`` is above TRACE_RECORDS - 1
-(exit status 2), it writes the old TRACE_POST back.
+TRACE_TRIG_EN (``--trigger``, a comma-separated list of ``input``, ``host``,
+``swap``, ``idle``, ``stop`` and ``start``) and TRACE_POST (``--post``),
+each checked by field, arms the capture, writes the host trigger with
+``--host-trigger`` after ``--trigger-after`` seconds, and waits up to
+``--wait`` seconds for TRACE_STATUS stopped. ``--stop-after`` writes the
+host stop after that many seconds. ``--no-arm`` reads the capture that the
+device holds as it is. Both refuse, with exit status 1 and before any write,
+a capture that is armed or after its trigger, because an arm is then ignored
+and a TRACE_POST write would change the running capture. Unless
+``--records`` is given, the program finds TRACE_RECORDS by writing 4095 to
+TRACE_POST and reading the stored value before it writes ``--post``. With
+``--no-arm``, or when ``--post`` is above TRACE_RECORDS - 1 (exit status 2),
+it writes the old TRACE_POST back.
 
 ==================  ==============  =========================================
 Option              Default         Meaning
@@ -2334,9 +2335,9 @@ Option              Default         Meaning
 
 ``--trigger-after`` and ``--stop-after`` must lie below ``--wait`` (exit
 status 2). A capture that has not stopped after ``--wait`` seconds, or that
-turns idle while armed, is not read, and the program stops with exit status 5. It
-leaves the capture as it is. A capture with no valid record gives an archive
-with no records and exit status 0.
+turns idle while armed, is not read, and the program stops with exit status
+5. It leaves the capture as it is. A capture with no valid record gives an
+archive with no records and exit status 0.
 
 The program reads TRACE_STATUS, TRACE_VALID, TRACE_TRIG_RECORD,
 TRACE_TRIG_SYMBOL and TRACE_LAST_SYMBOL before the readout, after every
@@ -2381,15 +2382,15 @@ Suppression
 
 ``suppression`` takes an archive with sample tap 0 and tone tap 0, captured
 on a port whose far end sends nothing. It computes the received tones Y of
-each record from its samples with the model's bit-exact ``fft_rx`` (the
-prefix removed as in the receive FFT), and prints the ratio of the power of
-Y to that of the canceled tones Z in dB per tone and over the band of used
-tones, summed over the records. The band is every tone, 0 to 1,023, as in
-the model, whose pilots and data fill all of them. Records in which the port
-did not run (all samples zero) are skipped. An archive with other taps, or
-with no record in which the port ran, stops the program with exit status 2.
-The output is one line with the port, the records used and the band figure,
-then one line a tone.
+each record from its samples with the model's bit-exact ``fft_rx`` (samples
+128 to 1,151 of the record, the prefix removed as in the receive FFT), and
+prints the ratio of the power of Y to that of the canceled tones Z in dB per
+tone and over the band of used tones, summed over the records. The band is
+every tone, 0 to 1,023, as in the model, whose pilots and data fill all of
+them. Records in which the port did not run (all samples zero) are skipped.
+An archive with other taps, or with no record in which the port ran, stops
+the program with exit status 2. The output is one line with the port, the
+records used and the band figure, then one line a tone.
 
 Test case files
 ---------------
