@@ -2180,6 +2180,8 @@ The order of the steps depends on the status:
   never sent again, to avoid a second reset.
 - After IN_RESET the write is sent again under the next sequence number as
   above, and the register is checked after the OK.
+- A COEF_CLEAR whose check finds a nonzero version is sent once more and
+  checked again, because a swap in the clock of the clear keeps its version.
 - A TRACE_CTRL trigger is checked by TRACE_STATUS [1:0] = 2 or 3, and a stop
   by [1:0] = 3, polled ``--reset-retries`` times ``--reset-wait`` apart,
   because the capture ends only after the current record.

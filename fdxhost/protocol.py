@@ -231,6 +231,11 @@ class Device:
                 return
         if check or uncertain:
             problems = self.verify(address, value, old)
+            if problems and register is not None and register.name == "COEF_CLEAR":
+                # A swap in the clock of the clear keeps its version, and the interface has the
+                # host repeat the clear.
+                self._rewrite(address, value)
+                problems = self.verify(address, value, old)
             if problems:
                 name = register.name if register else f"0x{address:08X}"
                 raise WriteCheckError(f"write of 0x{value:08X} to {name} not seen: {'; '.join(problems)}; "
