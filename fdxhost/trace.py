@@ -35,10 +35,10 @@ def check_state(device, before):
                              "the archive was not written, capture again")
 
 
-def require_stopped(state):
+def require_stopped(state, then="this command"):
     if state[0] & 3 in (ARMED, AFTER_TRIGGER):
-        raise HostError("the capture is still running; wait for it or stop it with "
-                        "'fdxhost set TRACE_CTRL stop=1'")
+        raise HostError("a capture is still running; wait for it or stop it with "
+                        f"'fdxhost set TRACE_CTRL stop=1', then run {then} again")
 
 
 def find_records(device):
@@ -133,9 +133,12 @@ def run(device, arguments, out):
         raise UsageError("--host-trigger needs host in --trigger")
     if arguments.post is not None and not 0 <= arguments.post <= regmap.POST_LIMIT:
         raise UsageError(f"--post must be 0 to {regmap.POST_LIMIT}")
+    for option, seconds in (("--trigger-after", arguments.trigger_after), ("--stop-after", arguments.stop_after)):
+        if seconds is not None and not 0 <= seconds < arguments.wait:
+            raise UsageError(f"{option} must be at least 0 and below --wait ({arguments.wait} s)")
 
-    if arguments.no_arm:
-        require_stopped(read_state(device))
+    # An arm while armed is ignored, and a TRACE_POST probe would change a running capture
+    require_stopped(read_state(device))
 
     records = arguments.records
     if records is None:
