@@ -321,12 +321,12 @@ class StandIn:
     # TRACE UNIT
 
     def trace_status(self):
-        t = self.trace
-        return t.state | t.flags | t.seen << 5
+        unit = self.trace
+        return unit.state | unit.flags | unit.seen << 5
 
     def arm(self):
-        t = self.trace
-        if t.state in (ARMED, AFTER):
+        unit = self.trace
+        if unit.state in (ARMED, AFTER):
             return
         tap = self.values["TRACE_TAP"]
         self.trace = Trace(state=ARMED, port=tap & 3, taps=tap >> 4 & 3)
@@ -339,9 +339,9 @@ class StandIn:
             self.events.append(f"trace stop {flag:#x}")
 
     def trigger_input(self):
-        t = self.trace
-        if t.state == ARMED and self.values["TRACE_TRIG_EN"] & 1 and t.valid:
-            t.pending_trigger = True
+        unit = self.trace
+        if unit.state == ARMED and self.values["TRACE_TRIG_EN"] & 1 and unit.valid:
+            unit.pending_trigger = True
 
     def tick(self):
         self.symbol = (self.symbol + 1) & 0xFFFF
@@ -349,28 +349,28 @@ class StandIn:
         if self.swap_pending and not self.values["HOLD"] & 1:
             self.swap()
 
-        t = self.trace
-        if t.state not in (ARMED, AFTER):
+        unit = self.trace
+        if unit.state not in (ARMED, AFTER):
             return
-        record = t.next_record
-        self.buffer[record] = (self.symbol, t.port, t.taps)
-        t.last_record, t.last_symbol = record, self.symbol
-        t.valid = min(t.valid + 1, self.trace_records)
-        t.next_record = (record + 1) % self.trace_records
-        if t.state == ARMED and t.pending_trigger:
-            t.pending_trigger = False
-            t.state, t.seen = AFTER, True
-            t.trigger_record, t.trigger_symbol = record, self.symbol
-            t.post_left = self.values["TRACE_POST"]
-            if t.post_left == 0:
-                t.state = STOPPED
-        elif t.state == AFTER:
-            t.post_left -= 1
-            if t.post_left <= 0:
-                t.state = STOPPED
-        if t.pending_stop and t.state != STOPPED:
-            t.state = STOPPED
-        if t.state == STOPPED:
+        record = unit.next_record
+        self.buffer[record] = (self.symbol, unit.port, unit.taps)
+        unit.last_record, unit.last_symbol = record, self.symbol
+        unit.valid = min(unit.valid + 1, self.trace_records)
+        unit.next_record = (record + 1) % self.trace_records
+        if unit.state == ARMED and unit.pending_trigger:
+            unit.pending_trigger = False
+            unit.state, unit.seen = AFTER, True
+            unit.trigger_record, unit.trigger_symbol = record, self.symbol
+            unit.post_left = self.values["TRACE_POST"]
+            if unit.post_left == 0:
+                unit.state = STOPPED
+        elif unit.state == AFTER:
+            unit.post_left -= 1
+            if unit.post_left <= 0:
+                unit.state = STOPPED
+        if unit.pending_stop and unit.state != STOPPED:
+            unit.state = STOPPED
+        if unit.state == STOPPED:
             self.events.append(f"trace stopped at record {record}")
 
     def trace_word(self, word):
@@ -424,14 +424,14 @@ class StandIn:
             return value
         if name.startswith("UPDATE_COUNT_"):
             return self.update_counts["ABC".index(name[-1])]
-        t = self.trace
-        trace = {"TRACE_STATUS": self.trace_status(),
-                 "TRACE_TRIG_RECORD": t.trigger_record,
-                 "TRACE_TRIG_SYMBOL": t.trigger_symbol,
-                 "TRACE_VALID": t.valid | t.last_record << 16,
-                 "TRACE_LAST_SYMBOL": t.last_symbol}
-        if name in trace:
-            return trace[name]
+        unit = self.trace
+        trace_registers = {"TRACE_STATUS": self.trace_status(),
+                           "TRACE_TRIG_RECORD": unit.trigger_record,
+                           "TRACE_TRIG_SYMBOL": unit.trigger_symbol,
+                           "TRACE_VALID": unit.valid | unit.last_record << 16,
+                           "TRACE_LAST_SYMBOL": unit.last_symbol}
+        if name in trace_registers:
+            return trace_registers[name]
         return self.values[name]
 
     def write_register(self, name, value, index):

@@ -26,10 +26,10 @@ def parts(words):
 def check_archive(path, device, port, taps):
     saved = load(path)
     assert set(saved) == KEYS
-    t = device.trace
-    count = t.valid
-    records = [(t.last_record - count + 1 + i) % device.trace_records for i in range(count)]
-    symbols = [(t.last_symbol - count + 1 + i) % 65536 for i in range(count)]
+    unit = device.trace
+    count = unit.valid
+    records = [(unit.last_record - count + 1 + i) % device.trace_records for i in range(count)]
+    symbols = [(unit.last_symbol - count + 1 + i) % 65536 for i in range(count)]
     assert [device.buffer[r][0] for r in records] == symbols
 
     assert saved["records"].dtype == np.int32 and list(saved["records"]) == records
@@ -42,17 +42,17 @@ def check_archive(path, device, port, taps):
         assert np.array_equal(saved["tones"][i], parts(words[SAMPLE_WORDS:])), f"record {i}"
 
     registers = {"trace_status": device.trace_status(),
-                 "trace_valid": t.valid | t.last_record << 16,
-                 "trigger_record": t.trigger_record, "trigger_symbol": t.trigger_symbol,
-                 "last_symbol": t.last_symbol}
+                 "trace_valid": unit.valid | unit.last_record << 16,
+                 "trigger_record": unit.trigger_record, "trigger_symbol": unit.trigger_symbol,
+                 "last_symbol": unit.last_symbol}
     for key, value in registers.items():
         assert saved[key].dtype == np.uint32 and int(saved[key]) == value, key
-    assert saved["trigger_seen"].dtype == bool and bool(saved["trigger_seen"]) == t.seen
+    assert saved["trigger_seen"].dtype == bool and bool(saved["trigger_seen"]) == unit.seen
     assert int(saved["port"]) == port
     assert (int(saved["sample_tap"]), int(saved["tone_tap"])) == (taps & 1, taps >> 1)
     assert int(saved["trace_records"]) == device.trace_records
-    if t.seen and t.trigger_record in records:
-        assert symbols[records.index(t.trigger_record)] == t.trigger_symbol
+    if unit.seen and unit.trigger_record in records:
+        assert symbols[records.index(unit.trigger_record)] == unit.trigger_symbol
     return saved
 
 
@@ -218,3 +218,49 @@ def test_readout_kept_when_state_unchanged(bench, device, tmp_path, fault):
                  "TRACE_LAST_SYMBOL"):
         assert any(e.opcode == READ and e.covers(device.names[name])
                    for e in later[:second_buffer]), f"{name} not read after the {fault}"
+
+
+# OPTIONS AND ODD CAPTURES
+
+def test_host_trigger_needs_host_enable(bench, device, tmp_path):
+    result = bench.run("trace", "--out", tmp_path / "trace.npz", "--trigger", "input",
+                       "--host-trigger")
+    assert result.status == 2
+    assert device.executed(WRITE) == []
+
+
+def test_post_above_records_refused(bench, device, tmp_path):
+    device.values["TRACE_POST"] = 3
+    result = bench.run("trace", "--out", tmp_path / "trace.npz", "--post", 8)
+    assert result.status == 2
+    assert device.values["TRACE_POST"] == 3
+    assert device.written("TRACE_CTRL") == []
+
+
+def test_capture_without_valid_record(bench, device, tmp_path):
+    out = tmp_path / "trace.npz"
+    result = bench.run("trace", "--out", out, "--no-arm", records=8)
+    assert result.status == 0
+    saved = check_archive(out, device, 0, 0)
+    assert saved["samples"].shape == (0, 1152, 2)
+
+
+def test_capture_gone_idle_exit_5(bench, device, tmp_path):
+    status = device.names["TRACE_STATUS"]
+    device.on(reads_of(status), skip=3, before=reload)
+    out = tmp_path / "trace.npz"
+    result = bench.run("trace", "--out", out, "--trigger", "input", "--wait", 3)
+    assert result.status == 5
+    assert not out.exists()
+    reloaded = [e for e in device.program_requests() if e.status == STALE][0].index
+    polls = [e for e in device.executed(READ, "TRACE_STATUS") if e.index > reloaded]
+    assert len(polls) <= 3
+
+
+def test_busy_during_readout_exit_1(bench, device, tmp_path):
+    capture(device)
+    device.on(BUFFER, skip=3, fate="busy")
+    out = tmp_path / "trace.npz"
+    result = bench.run("trace", "--out", out, "--no-arm", records=8)
+    assert result.status == 1
+    assert not out.exists()

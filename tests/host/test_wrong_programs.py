@@ -2,7 +2,7 @@ import subprocess
 import sys
 
 import wrong_programs
-from wrong_programs import CAUGHT_BY, PATCHES, ROOT, T
+from wrong_programs import CAUGHT_BY, FOLDER, PATCHES, ROOT
 
 # Tests of the stand-in and of the checkers themselves, which carry their own bad inputs
 OWN_EVIDENCE = ("test_standin.py::", "test_wrong_programs.py::", "test_request_time.py::",
@@ -20,9 +20,9 @@ def test_every_wrong_program_is_caught():
 
 def test_every_test_has_a_wrong_program():
     listing = subprocess.run([sys.executable, "-m", "pytest", "-q", "--collect-only",
-                              "-p", "no:cacheprovider", T], cwd=ROOT, capture_output=True,
+                              "-p", "no:cacheprovider", FOLDER], cwd=ROOT, capture_output=True,
                              text=True, timeout=60)
-    collected = [line.removeprefix(T) for line in listing.stdout.splitlines() if "::" in line]
+    collected = [line.removeprefix(FOLDER) for line in listing.stdout.splitlines() if "::" in line]
     assert len(collected) > 100, listing.stdout[-2000:]
     caught = {test for tests in CAUGHT_BY.values() for test in tests}
     unknown = caught - set(collected)

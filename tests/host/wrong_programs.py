@@ -354,6 +354,40 @@ def running_capture_read(patches):
     patches.set(trace, "require_stopped", lambda state: None)
 
 
+def host_always_enabled(patches):
+    original = trace.trigger_mask
+    patches.set(trace, "trigger_mask", lambda text: original(text) | 2)
+
+
+def post_not_restored(patches):
+    original = trace.find_records
+
+    def find_records(device):
+        records, post = original(device)
+        return records, regmap.POST_LIMIT
+    patches.set(trace, "find_records", find_records)
+
+
+def empty_capture_refused(patches):
+    original = trace.readout
+
+    def readout(device, records, state):
+        if state[3] & 0xFFF == 0:
+            raise errors.DiscardedError("no records")
+        return original(device, records, state)
+    patches.set(trace, "readout", readout)
+
+
+def idle_taken_as_armed(patches):
+    patches.set(trace, "IDLE", -1)
+
+
+def busy_taken_as_change(patches):
+    def check_state(device, before):
+        raise errors.DiscardedError("changed")
+    patches.set(trace, "check_state", check_state)
+
+
 def records_assumed_full(patches):
     patches.set(trace, "find_records", lambda device: (regmap.TRACE_RECORDS, 0))
 
@@ -421,7 +455,7 @@ def register_moved(patches):
 
 # WHAT EACH WRONG PROGRAM MUST FAIL
 
-T = "tests/host/"
+FOLDER = "tests/host/"
 HOLD_EXITS = ("busy", "coef_clear", "interrupt")
 CAUGHT_BY = {
     any_sequence: ["test_transport.py::test_foreign_and_stale_datagrams_ignored",
@@ -523,6 +557,11 @@ CAUGHT_BY = {
     records_assumed_full: ["test_trace.py::test_records_found_through_trace_post"],
     running_capture_read: ["test_trace.py::test_no_arm_refuses_running_capture"],
     setup_unchecked: ["test_trace.py::test_capture_with_host_trigger"],
+    host_always_enabled: ["test_trace.py::test_host_trigger_needs_host_enable"],
+    post_not_restored: ["test_trace.py::test_post_above_records_refused"],
+    empty_capture_refused: ["test_trace.py::test_capture_without_valid_record"],
+    idle_taken_as_armed: ["test_trace.py::test_capture_gone_idle_exit_5"],
+    busy_taken_as_change: ["test_trace.py::test_busy_during_readout_exit_1"],
     prefix_not_removed: ["test_suppression.py::test_suppression_figures"],
     silent_records_counted: ["test_suppression.py::test_suppression_figures"],
     taps_not_checked: ["test_suppression.py::test_suppression_refuses_archive[sample_tap]"],
@@ -565,7 +604,7 @@ def worker(names):
     os.chdir(ROOT)
     clean = program_state()
     for name in names:
-        tests = [T + test for test in CAUGHT_BY[PATCHES[name]]]
+        tests = [FOLDER + test for test in CAUGHT_BY[PATCHES[name]]]
         collector = Outcomes()
         os.environ["FDX_WRONG_PROGRAM"] = name
         pytest.main(["-q", "-p", "no:cacheprovider"] + tests, plugins=[collector])
@@ -573,7 +612,7 @@ def worker(names):
         leaked = program_state() != clean
         for test in tests:
             outcome = "LEAKED" if leaked else collector.found.get(test, "NOT RUN")
-            print(f"RESULT\t{name}\t{test.removeprefix(T)}\t{outcome}", flush=True)
+            print(f"RESULT\t{name}\t{test.removeprefix(FOLDER)}\t{outcome}", flush=True)
 
 
 def run_all(names, jobs=3):
