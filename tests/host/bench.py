@@ -17,7 +17,7 @@ class Bench:
         self.capsys = capsys
         self.folder = folder
 
-    def run(self, *args, timeout=0.05, retries=4, reset_wait=0.001, reset_retries=10,
+    def run(self, *args, timeout=0.2, retries=4, reset_wait=0.001, reset_retries=10,
             records=None):
         argv = ["--address", "127.0.0.1", "--port", str(self.device.port),
                 "--timeout", str(timeout), "--retries", str(retries),

@@ -1,4 +1,6 @@
 import argparse
+import multiprocessing
+import statistics
 import sys
 import time
 from pathlib import Path
@@ -11,24 +13,45 @@ from fdxhost.protocol import Device  # noqa: E402
 from standin import StandIn, coef_address  # noqa: E402
 
 
+def serve(connection):
+    with StandIn() as device:
+        connection.send((device.port, device.names["TRAIN_LEN"]))
+        connection.recv()
+        device.settle()
+        connection.send([(entry.outcome, entry.handling) for entry in device.requests])
+
+
 def measure(count):
-    """Microseconds per READ of 256 and of 1 word: round trip, stand-in and the program's own."""
+    """Median microseconds per READ of 256 and of 1 word: round trip, stand-in and the program.
+
+    The stand-in runs in a process of its own, so the two do not share an interpreter lock."""
+    ours, theirs = multiprocessing.Pipe()
+    server = multiprocessing.Process(target=serve, args=(theirs,), daemon=True)
+    server.start()
+    port, train_len = ours.recv()
+    times = {256: [], 1: []}
+    try:
+        with Device("127.0.0.1", port) as host:
+            for words, address in ((256, coef_address(0, 0, 0, 0)), (1, train_len)):
+                host.read(address, words)
+                for _ in range(count):
+                    start = time.perf_counter()
+                    if len(host.read(address, words)) != words:
+                        raise RuntimeError(f"READ of {words} words returned a short answer")
+                    times[words].append(time.perf_counter() - start)
+    finally:
+        ours.send("stop")
+        served = ours.recv()
+        server.join(5)
+
+    if len(served) != 2 * count + 2 or any(outcome != "executed" for outcome, _ in served):
+        raise RuntimeError("a request was lost or resent during the measurement")
     figures = {}
-    with StandIn() as device, Device("127.0.0.1", device.port) as host:
-        for words, address in ((256, coef_address(0, 0, 0, 0)), (1, device.names["TRAIN_LEN"])):
-            host.read(address, words)
-            first = len(device.requests)
-            start = time.perf_counter()
-            for _ in range(count):
-                if len(host.read(address, words)) != words:
-                    raise RuntimeError(f"READ of {words} words returned a short answer")
-            total = time.perf_counter() - start
-            device.settle()
-            served = device.requests[first:]
-            if len(served) != count or any(e.outcome != "executed" for e in served):
-                raise RuntimeError("a request was lost or resent during the measurement")
-            standin = sum(entry.handling for entry in served)
-            figures[words] = tuple(1e6 * t / count for t in (total, standin, total - standin))
+    for words, handled in ((256, served[1:count + 1]), (1, served[count + 2:])):
+        standin = [seconds for _, seconds in handled]
+        program = [total - part for total, part in zip(times[words], standin)]
+        figures[words] = tuple(1e6 * statistics.median(t)
+                               for t in (times[words], standin, program))
     return figures
 
 
@@ -37,7 +60,7 @@ def main():
     parser.add_argument("--count", type=int, default=2000)
     arguments = parser.parse_args()
     figures = measure(arguments.count)
-    print(f"{'READ':>10}  {'round trip':>10}  {'stand-in':>10}  {'program':>10}   (us, mean of "
+    print(f"{'READ':>10}  {'round trip':>10}  {'stand-in':>10}  {'program':>10}   (us, median of "
           f"{arguments.count})")
     for words, row in figures.items():
         print(f"{words:4d} words  " + "  ".join(f"{value:10.1f}" for value in row))

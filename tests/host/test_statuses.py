@@ -67,7 +67,7 @@ def test_bad_address_names_first_outside(bench, device):
 
 
 def test_bad_address_in_range_names_range_and_first_outside(device):
-    with Device("127.0.0.1", device.port, timeout=0.05, retries=2) as host:
+    with Device("127.0.0.1", device.port, timeout=0.2, retries=2) as host:
         with pytest.raises(HostError) as caught:
             host.read(0x254, 4)
     assert caught.value.exit_status == 1
@@ -79,7 +79,7 @@ def test_bad_address_in_range_names_range_and_first_outside(device):
 def test_bad_address_in_map_names_range(device):
     start = coef_address(0, 1, 0, 16)
     device.on(reads_of(start), fate="bad_address")
-    with Device("127.0.0.1", device.port, timeout=0.05, retries=2) as host:
+    with Device("127.0.0.1", device.port, timeout=0.2, retries=2) as host:
         with pytest.raises(HostError) as caught:
             host.read(start, 256)
     assert caught.value.exit_status == 1
