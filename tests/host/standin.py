@@ -644,6 +644,8 @@ class StandIn:
         wrong.append(bytes(other))
         for payload in wrong:
             self.send(entry, payload + body)
+        if body:
+            self.send(entry, bytes(header) + body[:-4])
         self.send(entry, bytes(header) + body, self.foreign)
 
     # QUERIES FOR TESTS

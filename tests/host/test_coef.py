@@ -1,9 +1,11 @@
+import os
+import signal
 import struct
 
 import numpy as np
 import pytest
 
-from standin import COEF_BASE, COEF_END, READ, coef_value, reads_of
+from standin import COEF_BASE, COEF_END, READ, WRITE, coef_value, reads_of
 
 KEYS = {"coef", "ports", "sources", "version", "bank", "kind", "held", "statuses"}
 
@@ -113,13 +115,28 @@ def test_hold_found_set_is_left_set(bench, trained, tmp_path):
 ENDS_UNDER_HOLD = {
     "busy": (dict(fate="busy"), 1),
     "interrupt": (dict(before=lambda unit, entry: unit.interrupt()), 130),
+    "terminate": (dict(before=lambda unit, entry: os.kill(os.getpid(), signal.SIGTERM)), 130),
     "coef_clear": (dict(before=lambda unit, entry: unit.coef_clear()), 5),
 }
 
 
+class Terminated(Exception):
+    pass
+
+
+@pytest.fixture
+def sigterm_caught():
+    """Turns a SIGTERM that the program leaves to us into an exception, not the end of pytest."""
+    def handler(number, frame):
+        raise Terminated
+    previous = signal.signal(signal.SIGTERM, handler)
+    yield
+    signal.signal(signal.SIGTERM, previous)
+
+
 @pytest.mark.parametrize("found", [0, 1])
 @pytest.mark.parametrize("end", sorted(ENDS_UNDER_HOLD))
-def test_hold_restored_on_every_exit(bench, trained, tmp_path, found, end):
+def test_hold_restored_on_every_exit(bench, trained, tmp_path, sigterm_caught, found, end):
     trained.values["HOLD"] = found
     fault, status = ENDS_UNDER_HOLD[end]
     trained.on(**coef_reads(5, forced_swap))
@@ -127,12 +144,22 @@ def test_hold_restored_on_every_exit(bench, trained, tmp_path, found, end):
     out = tmp_path / "set.npz"
     result = bench.run("coef", "--out", out)
     assert result.status == status
-    assert not out.exists()
+    assert list(tmp_path.iterdir()) == []
     assert trained.values["HOLD"] == found
     if found:
         assert 0 not in trained.written("HOLD")
     else:
         assert trained.written("HOLD") == [1, 0]
+
+
+def test_hold_restore_failing_is_named(bench, trained, tmp_path):
+    trained.on(**coef_reads(5, forced_swap))
+    trained.on(lambda entry: entry.opcode == WRITE and entry.address == trained.names["HOLD"]
+               and entry.value == 0, fate="busy")
+    result = bench.run("coef", "--out", tmp_path / "set.npz")
+    assert result.status == 1
+    assert trained.values["HOLD"] == 1
+    assert "HOLD" in result.err
 
 
 def test_shadow_ready_at_both_reads(bench, trained, tmp_path):

@@ -2,8 +2,8 @@ import pytest
 
 from fdxhost import regmap
 
-from bench import shows_value
-from standin import READ, WRITE
+from bench import names_address, shows_value
+from standin import READ, WRITE, coef_address, coef_value
 
 STATUS_REGISTERS = [
     "ID", "STATUS", "LINK_STATUS", "FRAME_ERRORS_A", "FRAME_ERRORS_B", "FRAME_ERRORS_C",
@@ -90,6 +90,16 @@ def test_get_by_name_and_address(bench, device):
     assert shows_value(line_of(result.out, "TRAIN_LEN"), 16)
     field = regmap.by_name("AVG_SHIFT").fields[0].name
     assert field in line_of(result.out, "AVG_SHIFT")
+
+
+def test_get_memory_words_undecoded(bench, device):
+    device.make_ready()
+    device.swap()
+    word = coef_address(1, 2, 1, 513, 1)
+    result = bench.run("get", hex(word))
+    assert result.status == 0
+    line, = [line for line in result.out.splitlines() if names_address(line, word)]
+    assert shows_value(line, coef_value(1, 1, 2, 513, 1) & 0xFFFF_FFFF)
 
 
 def test_set_prints_value_read_back(bench, device):

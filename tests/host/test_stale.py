@@ -61,12 +61,14 @@ def test_write_after_second_stale_not_repeated(bench, device):
 
 
 # A STALE never answers sequence 0, so every write below comes after a first line.
-@pytest.mark.parametrize("name, value, checked_by", [
-    ("TRAIN_LEN", 8, "TRAIN_LEN"),
-    ("COEF_CLEAR", 1, "COEF_STATUS"),
-    ("TRACE_CTRL", 1, "TRACE_STATUS"),
+@pytest.mark.parametrize("name, value, checked_by, sent", [
+    ("TRAIN_LEN", 8, "TRAIN_LEN", 1),
+    ("COEF_CLEAR", 1, "COEF_STATUS", 1),
+    ("TRACE_CTRL", 1, "TRACE_STATUS", 1),
+    ("SOFT_RESET", 2, "STATUS", 1),
+    ("LINK_CLEAR", 1, None, 2),
 ])
-def test_write_answered_stale_is_checked(bench, device, name, value, checked_by):
+def test_write_answered_stale_is_checked(bench, device, name, value, checked_by, sent):
     device.make_ready()
     device.swap()
     address = bench.address(name)
@@ -75,12 +77,15 @@ def test_write_answered_stale_is_checked(bench, device, name, value, checked_by)
               before=lambda unit, entry: unit.device_reset())
     result = bench.run("apply", bench.file("settings.txt", f"HOLD 0\n{name} {value}\n"))
     assert result.status == 0
-    assert device.written(name) == [value]
+    assert device.written(name) == [value] * sent
     assert (device.values["TRAIN_LEN"], device.version, device.trace.state) \
-        == {"TRAIN_LEN": (8, 1, 0), "COEF_CLEAR": (16, 0, 0), "TRACE_CTRL": (16, 1, 1)}[name]
+        == {"TRAIN_LEN": (8, 1, 0), "COEF_CLEAR": (16, 0, 0), "TRACE_CTRL": (16, 1, 1)}.get(
+            name, (16, 1, 0))
 
     stale, = stale_entries(device)
     assert stale.opcode == WRITE
+    if checked_by is None:
+        return
     checks = [entry for entry in after(device, stale) if entry.opcode == READ
               and entry.covers(bench.address(checked_by)) and entry.outcome == "executed"]
     assert checks and checks[0].session != stale.session

@@ -57,6 +57,7 @@ def test_busy_exit_1(bench, device):
     assert result.status == 1
     assert "BUSY" in result.err
     assert names_address(result.err, TRACE_BASE)
+    assert len(result.err.strip().splitlines()) == 1
 
 
 def test_bad_address_names_first_outside(bench, device):
@@ -64,6 +65,7 @@ def test_bad_address_names_first_outside(bench, device):
     assert result.status == 1
     assert "BAD_ADDRESS" in result.err
     assert names_address(result.err, 0x00C)
+    assert len(result.err.strip().splitlines()) == 1
 
 
 def test_bad_address_in_range_names_range_and_first_outside(device):

@@ -135,12 +135,18 @@ def test_records_found_through_trace_post(bench, device, tmp_path):
     assert device.written("TRACE_POST") == [4095, 1, 1]
 
 
-def test_no_arm_reads_held_capture(bench, device, tmp_path):
+@pytest.mark.parametrize("records", [8, None])
+def test_no_arm_reads_held_capture(bench, device, tmp_path, records):
     capture(device)
+    device.values["TRACE_POST"] = 5
     out = tmp_path / "trace.npz"
-    result = bench.run("trace", "--out", out, "--no-arm", records=8)
+    result = bench.run("trace", "--out", out, "--no-arm", records=records)
     assert result.status == 0
-    assert device.executed(WRITE) == []
+    assert device.values["TRACE_POST"] == 5
+    if records:
+        assert device.executed(WRITE) == []
+    else:
+        assert checked_writes(device, "TRACE_POST") == [4095, 5]
     check_archive(out, device, 0, 0)
 
 

@@ -1,5 +1,8 @@
 import pytest
 
+from fdxhost.errors import HostError
+from fdxhost.protocol import Device
+
 from bench import shows_value
 from standin import READ, WRITE, any_request, reads_of, writes_of
 
@@ -67,6 +70,30 @@ def test_duplicated_response_not_taken_for_the_next(bench, device):
     assert len(lines) == 2
     assert shows_value(lines[0], 16) and shows_value(lines[1], 8)
     assert not shows_value(lines[1], 16)
+
+
+def test_new_session_after_unanswered_request(device):
+    device.on(any_request, fate="drop_request", times=3, fresh_only=False)
+    with Device("127.0.0.1", device.port, timeout=0.05, retries=2) as host:
+        with pytest.raises(HostError) as caught:
+            host.read(device.names["HOLD"])
+        assert caught.value.exit_status == 3
+        assert host.read(device.names["HOLD"]) == [0]
+    lost, answered = device.program_requests()[0], device.program_requests()[-1]
+    assert answered.outcome == "executed" and answered.sequence == 0
+    assert answered.session != lost.session
+
+
+def test_new_session_before_sequence_wraps(device):
+    with Device("127.0.0.1", device.port, timeout=0.2) as host:
+        host.read(device.names["ID"])
+        host.sequence = 0xFFFF
+        device.stored_sequence = 0xFFFE
+        host.read(device.names["ID"])
+        host.read(device.names["ID"])
+    first, last, after = device.program_requests()[-3:]
+    assert (last.session, last.sequence, last.outcome) == (first.session, 0xFFFF, "executed")
+    assert after.session != first.session and after.sequence == 0
 
 
 def test_retry_limit_exit_3(bench, device):

@@ -1,7 +1,9 @@
 import argparse
 import os
+import signal
 import subprocess
 import sys
+import types
 from pathlib import Path
 
 import numpy as np
@@ -76,6 +78,29 @@ def any_source(patches):
                  (payload, (device.address, device.port)))
 
 
+def short_answer_padded(patches):
+    def bend(device, request, payload, source):
+        if request[6] == protocol.READ and len(payload) == 12 and payload[7] == errors.OK:
+            payload += bytes(4 * (request[7] or 256))
+        return payload, source
+    bend_receive(patches, bend)
+
+
+def unanswered_session_kept(patches):
+    original = protocol.Device.access
+
+    def access(self, *args, **kwargs):
+        self._broken = False
+        return original(self, *args, **kwargs)
+    patches.set(protocol.Device, "access", access)
+
+
+def sequence_wraps(patches):
+    def advance(self):
+        self.sequence = (self.sequence + 1) & 0xFFFF
+    patches.set(protocol.Device, "_advance", advance)
+
+
 def changed_resend(patches):
     original = protocol.Device._send
 
@@ -147,6 +172,16 @@ def compared_raw(patches, chosen):
     patches.set(protocol.Device, "verify", verify)
 
 
+def clear_not_sent_again(patches):
+    original = protocol.Device._rewrite
+
+    def rewrite(self, address, value):
+        register = regmap.by_address(address)
+        if register is None or register.access != "W" or register.name in protocol.STROBES:
+            original(self, address, value)
+    patches.set(protocol.Device, "_rewrite", rewrite)
+
+
 def write_only_compared(patches):
     compared_raw(patches, lambda register:
                  register.access == "W" and register.name not in protocol.STROBES)
@@ -198,6 +233,15 @@ def errors_taken_as_ok(patches):
             return errors.OK, bytes(4 * count) if opcode == protocol.READ else b"", False
     patches.set(protocol.Device, "access", access)
     writes_trusted(patches)
+
+
+def error_two_lines(patches):
+    patches.set(cli, "warn", lambda text: print(f"fdxhost: error\n{text}", file=sys.stderr))
+
+
+def sigterm_not_handled(patches):
+    patches.set(cli, "signal", types.SimpleNamespace(signal=lambda number, handler: None,
+                                                     SIGTERM=signal.SIGTERM))
 
 
 def one_exit_status(patches):
@@ -255,6 +299,10 @@ def settings_reversed(patches):
     patches.set(settings, "read_settings", lambda path: original(path)[::-1])
 
 
+def memory_words_not_shown(patches):
+    patches.set(settings, "show_address", lambda address, word: f"{'':<18} 0x{address:08X}")
+
+
 def status_short(patches):
     patches.set(settings, "STATUS_REGISTERS", settings.STATUS_REGISTERS[:-1])
 
@@ -272,6 +320,10 @@ def version_not_compared(patches):
 
 def hold_not_restored(patches):
     patches.set(coef, "restore", lambda device: None)
+
+
+def restore_failure_unnamed(patches):
+    patches.set(coef, "restore", lambda device: device.write_register("HOLD", 0, check=True))
 
 
 def hold_assumed_clear(patches):
@@ -456,11 +508,14 @@ def register_moved(patches):
 # WHAT EACH WRONG PROGRAM MUST FAIL
 
 FOLDER = "tests/host/"
-HOLD_EXITS = ("busy", "coef_clear", "interrupt")
+HOLD_EXITS = ("busy", "coef_clear", "interrupt", "terminate")
 CAUGHT_BY = {
     any_sequence: ["test_transport.py::test_foreign_and_stale_datagrams_ignored",
                    "test_transport.py::test_duplicated_response_not_taken_for_the_next"],
     any_source: ["test_transport.py::test_foreign_and_stale_datagrams_ignored"],
+    short_answer_padded: ["test_transport.py::test_foreign_and_stale_datagrams_ignored"],
+    unanswered_session_kept: ["test_transport.py::test_new_session_after_unanswered_request"],
+    sequence_wraps: ["test_transport.py::test_new_session_before_sequence_wraps"],
     changed_resend: ["test_transport.py::test_lost_datagram_resent_unchanged[drop_response-outcomes0]",
                      "test_transport.py::test_lost_datagram_resent_unchanged[drop_request-outcomes1]",
                      "test_transport.py::test_delayed_response_past_resend",
@@ -477,7 +532,9 @@ CAUGHT_BY = {
     own_eth_reset_not_known: ["test_stale.py::test_own_eth_reset_opens_new_session"],
     written_again_unchecked: [
         f"test_stale.py::test_write_answered_stale_is_checked[{case}]"
-        for case in ("TRAIN_LEN-8-TRAIN_LEN", "COEF_CLEAR-1-COEF_STATUS", "TRACE_CTRL-1-TRACE_STATUS")],
+        for case in ("TRAIN_LEN-8-TRAIN_LEN-1", "COEF_CLEAR-1-COEF_STATUS-1",
+                     "TRACE_CTRL-1-TRACE_STATUS-1", "SOFT_RESET-2-STATUS-1")],
+    clear_not_sent_again: ["test_stale.py::test_write_answered_stale_is_checked[LINK_CLEAR-1-None-2]"],
     writes_trusted: ["test_stale.py::test_write_lost_before_stale_is_sent_again",
                      "test_write_checks.py::test_write_not_taken_fails",
                      "test_write_checks.py::test_trace_post_limit_known"]
@@ -521,6 +578,9 @@ CAUGHT_BY = {
     fields_not_printed: ["test_commands.py::test_status_decoded_by_field",
                          "test_commands.py::test_get_by_name_and_address"],
     written_value_printed: ["test_commands.py::test_set_prints_value_read_back"],
+    memory_words_not_shown: ["test_commands.py::test_get_memory_words_undecoded"],
+    error_two_lines: ["test_statuses.py::test_busy_exit_1",
+                      "test_statuses.py::test_bad_address_names_first_outside"],
     version_not_compared: ["test_coef.py::test_swap_during_read_takes_hold_path"]
                           + [f"test_coef.py::test_hold_restored_on_every_exit[coef_clear-{found}]"
                              for found in (0, 1)],
@@ -531,6 +591,9 @@ CAUGHT_BY = {
     hold_not_restored: ["test_coef.py::test_swap_during_read_takes_hold_path"]
                        + [f"test_coef.py::test_hold_restored_on_every_exit[{end}-0]"
                           for end in HOLD_EXITS],
+    restore_failure_unnamed: ["test_coef.py::test_hold_restore_failing_is_named"],
+    sigterm_not_handled: [f"test_coef.py::test_hold_restored_on_every_exit[terminate-{found}]"
+                          for found in (0, 1)],
     hold_assumed_clear: ["test_coef.py::test_hold_found_set_is_left_set"]
                         + [f"test_coef.py::test_hold_restored_on_every_exit[{end}-1]"
                            for end in HOLD_EXITS],
@@ -540,11 +603,13 @@ CAUGHT_BY = {
     archive_without_statuses: ["test_coef.py::test_whole_set_without_hold",
                                "test_coef.py::test_selected_response",
                                "test_coef.py::test_shadow_ready_at_both_reads",
-                               "test_trace.py::test_no_arm_reads_held_capture"],
+                               "test_trace.py::test_no_arm_reads_held_capture[8]",
+                               "test_trace.py::test_no_arm_reads_held_capture[None]"],
     labels_from_trigger_symbol: ["test_trace.py::test_capture_with_host_trigger",
                                  "test_trace.py::test_stop_before_trigger_in_wrapped_buffer",
                                  "test_trace.py::test_trigger_in_wrapped_buffer",
-                                 "test_trace.py::test_no_arm_reads_held_capture",
+                                 "test_trace.py::test_no_arm_reads_held_capture[8]",
+                                 "test_trace.py::test_no_arm_reads_held_capture[None]",
                                  "test_trace.py::test_readout_kept_when_state_unchanged[eth_reset]",
                                  "test_trace.py::test_readout_kept_when_state_unchanged[in_reset]"],
     changed_readout_kept: [f"test_trace.py::test_readout_discarded_when_state_changes[{action}]"
@@ -558,7 +623,8 @@ CAUGHT_BY = {
     running_capture_read: ["test_trace.py::test_no_arm_refuses_running_capture"],
     setup_unchecked: ["test_trace.py::test_capture_with_host_trigger"],
     host_always_enabled: ["test_trace.py::test_host_trigger_needs_host_enable"],
-    post_not_restored: ["test_trace.py::test_post_above_records_refused"],
+    post_not_restored: ["test_trace.py::test_post_above_records_refused",
+                        "test_trace.py::test_no_arm_reads_held_capture[None]"],
     empty_capture_refused: ["test_trace.py::test_capture_without_valid_record"],
     idle_taken_as_armed: ["test_trace.py::test_capture_gone_idle_exit_5"],
     busy_taken_as_change: ["test_trace.py::test_busy_during_readout_exit_1"],
