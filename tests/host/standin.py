@@ -20,7 +20,6 @@ RECORD_BYTES = 4 * RECORD_WORDS
 IDLE, ARMED, AFTER, STOPPED = range(4)
 EMPTY, WRITING, READY = range(3)
 
-DOMAIN_BITS = {"rx": 0, "core": 1, "tx": 2, "eth": 3, "sdram": 4, "eth_rx": 5}
 STATUS_RESET_BITS = {"rx": 3, "core": 4, "tx": 5, "sdram": 6}
 
 # Foreign datagrams are sent from this address, which is still loopback on Linux.
@@ -126,10 +125,9 @@ class StandIn:
         self.active = 0
         self.shadow = EMPTY
         self.restart = 0x7
-        self.bank_sets = [0, 0]
+        self.bank_sets = [0, 0]      # set id in each bank, negative while WRITING
         self.next_set = 1
         self.swap_pending = False
-        self.set_versions = {}       # set id of every version that swapped in
         self.update_counts = [0, 0, 0]
 
         # TRACE
@@ -228,10 +226,10 @@ class StandIn:
         self.events.append(f"foreign {opcode} {address:#x} {status}")
         return status
 
-    def foreign_rearm(self, records=None):
+    def foreign_rearm(self):
         """Another program arms, triggers and runs a capture to its end."""
         self.foreign_request(WRITE, self.names["TRACE_CTRL"], 0x3)
-        for _ in range(records or self.trace_records + 1):
+        for _ in range(self.trace_records + 1):
             self.tick()
             if self.trace.state == STOPPED:
                 break
@@ -284,7 +282,6 @@ class StandIn:
         self.valid = True
         self.shadow = EMPTY
         self.swap_pending = False
-        self.set_versions[self.version] = self.bank_sets[self.active]
         for p in range(3):
             if self.restart >> p & 1:
                 self.update_counts[p] = 1
@@ -312,6 +309,8 @@ class StandIn:
         port, source = offset >> 16 & 3, offset >> 14 & 3
         bank, tone, part = offset >> 13 & 1, offset >> 3 & 0x3FF, offset >> 2 & 1
         set_id = self.bank_sets[bank]
+
+        # A WRITING bank holds the new set on odd tones and the set before on even ones.
         if set_id < 0:
             value = coef_value(-set_id if tone % 2 else -set_id - 1, port, source, tone, part)
         else:
@@ -392,6 +391,7 @@ class StandIn:
         if bits >> 2 & 1:
             self.values["TX_STATUS"] = 0x200
             self.values["FRAME_ABORTS"] = self.values["FRAME_RESYNCS"] = 0
+        # An SDRAM reset loses the buffer but marks only a running capture, as the trace unit does.
         if bits >> 4 & 1:
             self.stop_trace(0x8)
             self.buffer.clear()
@@ -603,6 +603,8 @@ class StandIn:
             if status == OK and entry.opcode == READ:
                 response += b"".join(struct.pack(">I", w & 0xFFFF_FFFF) for w in words)
             self.stored_response = response
+
+            # The request count is the device's clock, so a capture moves on deterministically.
             for _ in range(self.symbols_per_request):
                 self.tick()
         else:

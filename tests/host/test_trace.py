@@ -122,6 +122,18 @@ def test_trigger_in_wrapped_buffer(bench, device, tmp_path):
     check_archive(out, device, 2, 2)
 
 
+def test_capture_on_trigger_input(bench, device, tmp_path):
+    device.on(reads_of(device.names["TRACE_STATUS"]), skip=4,
+              before=lambda unit, entry: unit.trigger_input())
+    out = tmp_path / "trace.npz"
+    result = bench.run("trace", "--out", out, "--trigger", "input", "--post", 1, "--wait", 2)
+    assert result.status == 0
+    assert checked_writes(device, "TRACE_TRIG_EN") == [0x01]
+    assert device.trace.seen
+    saved = check_archive(out, device, 0, 0)
+    assert int(saved["trigger_enable"]) == 1
+
+
 def test_records_found_through_trace_post(bench, device, tmp_path):
     result = bench.run("trace", "--out", tmp_path / "found.npz", "--trigger", "host",
                        "--host-trigger", "--post", 1)

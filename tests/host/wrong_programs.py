@@ -440,6 +440,10 @@ def busy_taken_as_change(patches):
     patches.set(trace, "check_state", check_state)
 
 
+def trigger_names_shifted(patches):
+    patches.set(trace, "TRIGGERS", ("start",) + trace.TRIGGERS[:-1])
+
+
 def records_assumed_full(patches):
     patches.set(trace, "find_records", lambda device: (regmap.TRACE_RECORDS, 0))
 
@@ -620,6 +624,8 @@ CAUGHT_BY = {
     records_newest_first: ["test_trace.py::test_capture_with_host_trigger",
                            "test_trace.py::test_stop_before_trigger_in_wrapped_buffer"],
     records_assumed_full: ["test_trace.py::test_records_found_through_trace_post"],
+    trigger_names_shifted: ["test_trace.py::test_capture_on_trigger_input",
+                            "test_trace.py::test_capture_with_host_trigger"],
     running_capture_read: ["test_trace.py::test_no_arm_refuses_running_capture"],
     setup_unchecked: ["test_trace.py::test_capture_with_host_trigger"],
     host_always_enabled: ["test_trace.py::test_host_trigger_needs_host_enable"],
