@@ -71,6 +71,15 @@ def test_whole_set_without_hold(bench, trained, tmp_path):
     assert trained.written("HOLD") == []
 
 
+def test_held_when_hold_found_set(bench, trained, tmp_path):
+    trained.values["HOLD"] = 1
+    out = tmp_path / "set.npz"
+    result = bench.run("coef", "--out", out)
+    assert result.status == 0
+    check_file(out, trained, 1, 1, "active", True)
+    assert trained.written("HOLD") == []
+
+
 def test_selected_response(bench, trained, tmp_path):
     out = tmp_path / "set.npz"
     result = bench.run("coef", "--out", out, "--port", "B", "--source", "C")

@@ -142,7 +142,7 @@ def test_records_found_through_trace_post(bench, device, tmp_path):
     assert int(load(tmp_path / "found.npz")["trace_records"]) == 8
 
     result = bench.run("trace", "--out", tmp_path / "given.npz", "--trigger", "host",
-                       "--host-trigger", "--post", 1, records=8)
+                       "--host-trigger", "--post", 1, "--records", 8)
     assert result.status == 0
     assert device.written("TRACE_POST") == [4095, 1, 1]
 

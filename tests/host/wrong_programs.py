@@ -322,6 +322,10 @@ def hold_not_restored(patches):
     patches.set(coef, "restore", lambda device: None)
 
 
+def held_from_path_taken(patches):
+    patches.set(coef, "held", lambda status: False)
+
+
 def restore_failure_unnamed(patches):
     patches.set(coef, "restore", lambda device: device.write_register("HOLD", 0, check=True))
 
@@ -596,6 +600,7 @@ CAUGHT_BY = {
                        + [f"test_coef.py::test_hold_restored_on_every_exit[{end}-0]"
                           for end in HOLD_EXITS],
     restore_failure_unnamed: ["test_coef.py::test_hold_restore_failing_is_named"],
+    held_from_path_taken: ["test_coef.py::test_held_when_hold_found_set"],
     sigterm_not_handled: [f"test_coef.py::test_hold_restored_on_every_exit[terminate-{found}]"
                           for found in (0, 1)],
     hold_assumed_clear: ["test_coef.py::test_hold_found_set_is_left_set"]
