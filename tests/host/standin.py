@@ -226,6 +226,11 @@ class StandIn:
         self.events.append(f"foreign {opcode} {address:#x} {status}")
         return status
 
+    def late_copy(self, index):
+        """A copy of an earlier datagram that the network delivers late."""
+        earlier = self.requests[index]
+        self.receive(earlier.data, earlier.source)
+
     def foreign_rearm(self):
         """Another program arms, triggers and runs a capture to its end."""
         self.foreign_request(WRITE, self.names["TRACE_CTRL"], 0x3)

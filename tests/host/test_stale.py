@@ -102,6 +102,30 @@ def test_write_lost_before_stale_is_sent_again(bench, device):
     assert len(stale_entries(device)) == 1
 
 
+def test_stale_after_own_resent_eth_reset_explained(bench, device):
+    soft_reset = bench.address("SOFT_RESET")
+    device.on(writes_of(soft_reset), fate="drop_response")
+    device.on(writes_of(bench.address("AVG_SHIFT")),
+              before=lambda unit, entry: unit.device_reset())
+    text = "HOLD 0\nSOFT_RESET 8\nAVG_SHIFT 1\n"
+    result = bench.run("apply", bench.file("settings.txt", text))
+    assert result.status == 0
+    assert len(stale_entries(device)) == 2
+    assert device.values["AVG_SHIFT"] == 1
+
+
+def test_stale_after_late_copy_of_sequence_0_explained(bench, device):
+    device.on(reads_of(bench.address("ID")), fate="drop_request")
+    device.on(reads_of(bench.address("HOLD")), before=lambda unit, entry: unit.device_reset())
+    device.on(reads_of(bench.address("AVG_SHIFT")),
+              before=lambda unit, entry: unit.late_copy(0))
+    result = bench.run("get", "ID", "TRAIN_LEN", "HOLD", "WINDOW_LEN", "AVG_SHIFT", "CHANGE_GAIN")
+    assert result.status == 0
+    assert len(stale_entries(device)) == 2
+    late = [e for e in device.program_requests() if e.index > 0 and e.data == device.requests[0].data]
+    assert [e.outcome for e in late] == ["executed", "executed"]
+
+
 def test_own_eth_reset_opens_new_session(bench, device):
     result = bench.run("set", "SOFT_RESET", 0x8)
     assert result.status == 0

@@ -1,8 +1,8 @@
 import numpy as np
 import pytest
 
-from standin import (READ, SAMPLE_WORDS, STALE, STOPPED, TRACE_BASE, WRITE, reads_of,
-                     record_word)
+from standin import (READ, RECORD_BYTES, RECORD_WORDS, SAMPLE_WORDS, STALE, STOPPED, TRACE_BASE,
+                     WRITE, reads_of, record_word)
 
 KEYS = {"samples", "tones", "records", "symbols", "port", "sample_tap", "tone_tap",
         "trigger_enable", "post", "trace_records", "trace_status", "trace_valid",
@@ -56,6 +56,22 @@ def check_archive(path, device, port, taps):
     return saved
 
 
+def check_readout_requests(device):
+    """Buffer READs must be 256 words, run on across records and split only at the wrap."""
+    unit = device.trace
+    first = (unit.last_record - unit.valid + 1) % device.trace_records
+    spans = [(first, min(unit.valid, device.trace_records - first))]
+    spans.append((0, unit.valid - spans[0][1]))
+    expected = []
+    for record, count in spans:
+        address, words = TRACE_BASE + RECORD_BYTES * record, count * RECORD_WORDS
+        while words > 0:
+            expected.append((address, min(words, 256)))
+            address, words = address + 1024, words - 256
+    reads = [(e.address, e.words) for e in device.executed(READ) if e.address >= TRACE_BASE]
+    assert reads == expected
+
+
 def checked_writes(device, name):
     """Values written to a register, each followed by a read of it before the next write."""
     accesses = device.executed()
@@ -96,6 +112,7 @@ def test_capture_with_host_trigger(bench, device, tmp_path):
     assert device.trace.seen and device.trace.state == STOPPED
     saved = check_archive(out, device, 1, 1)
     assert int(saved["trigger_enable"]) == 2 and int(saved["post"]) == 2
+    check_readout_requests(device)
 
 
 def test_stop_before_trigger_in_wrapped_buffer(bench, device, tmp_path):
@@ -108,6 +125,7 @@ def test_stop_before_trigger_in_wrapped_buffer(bench, device, tmp_path):
     assert not device.trace.seen and device.trace.valid == 8
     assert device.trace.last_symbol > 8
     check_archive(out, device, 0, 0)
+    check_readout_requests(device)
 
 
 def test_trigger_in_wrapped_buffer(bench, device, tmp_path):
@@ -120,6 +138,7 @@ def test_trigger_in_wrapped_buffer(bench, device, tmp_path):
     assert device.trace.seen and device.trace.valid == 8
     assert device.trace.trigger_symbol > 8
     check_archive(out, device, 2, 2)
+    check_readout_requests(device)
 
 
 def test_capture_on_trigger_input(bench, device, tmp_path):

@@ -145,6 +145,15 @@ def stale_always_another_program(patches):
     stale_seen_before(patches, 1)
 
 
+def late_copies_not_known(patches):
+    original = protocol.Device._stale
+
+    def stale(self, *args):
+        self._late_zero = []
+        return original(self, *args)
+    patches.set(protocol.Device, "_stale", stale)
+
+
 def own_eth_reset_not_known(patches):
     patches.set(protocol, "SOFT_RESET_ETH", 0)
 
@@ -448,6 +457,19 @@ def trigger_names_shifted(patches):
     patches.set(trace, "TRIGGERS", ("start",) + trace.TRIGGERS[:-1])
 
 
+def reads_per_record(patches):
+    original = trace.read_span
+
+    def read_span(device, address, count, before):
+        parts = []
+        while count > 0:
+            words = min(count, regmap.RECORD_WORDS)
+            parts.append(original(device, address, words, before))
+            address, count = address + 4 * words, count - words
+        return b"".join(parts)
+    patches.set(trace, "read_span", read_span)
+
+
 def records_assumed_full(patches):
     patches.set(trace, "find_records", lambda device: (regmap.TRACE_RECORDS, 0))
 
@@ -537,7 +559,9 @@ CAUGHT_BY = {
     stale_always_another_program: ["test_stale.py::test_stale_once_opens_new_session",
                                    "test_stale.py::test_foreign_session_once_is_taken_over",
                                    "test_stale.py::test_write_lost_before_stale_is_sent_again"],
-    own_eth_reset_not_known: ["test_stale.py::test_own_eth_reset_opens_new_session"],
+    own_eth_reset_not_known: ["test_stale.py::test_own_eth_reset_opens_new_session",
+                              "test_stale.py::test_stale_after_own_resent_eth_reset_explained"],
+    late_copies_not_known: ["test_stale.py::test_stale_after_late_copy_of_sequence_0_explained"],
     written_again_unchecked: [
         f"test_stale.py::test_write_answered_stale_is_checked[{case}]"
         for case in ("TRAIN_LEN-8-TRAIN_LEN-1", "COEF_CLEAR-1-COEF_STATUS-1",
@@ -629,6 +653,9 @@ CAUGHT_BY = {
     records_newest_first: ["test_trace.py::test_capture_with_host_trigger",
                            "test_trace.py::test_stop_before_trigger_in_wrapped_buffer"],
     records_assumed_full: ["test_trace.py::test_records_found_through_trace_post"],
+    reads_per_record: ["test_trace.py::test_capture_with_host_trigger",
+                       "test_trace.py::test_stop_before_trigger_in_wrapped_buffer",
+                       "test_trace.py::test_trigger_in_wrapped_buffer"],
     trigger_names_shifted: ["test_trace.py::test_capture_on_trigger_input",
                             "test_trace.py::test_capture_with_host_trigger"],
     running_capture_read: ["test_trace.py::test_no_arm_refuses_running_capture"],
