@@ -223,6 +223,28 @@ def test_readout_discarded_when_state_changes(bench, device, tmp_path, action):
     assert not out.exists()
 
 
+# An SDRAM reset of a stopped capture loses the buffer but leaves the five trace registers as
+# they were, so neither the program nor this test's stand-in gives it a way to see the loss.
+def test_readout_discarded_on_sdram_reset(bench, device, tmp_path):
+    capture(device)
+    device.on(BUFFER, skip=3, before=lambda unit, entry:
+              unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x10))
+    out = tmp_path / "trace.npz"
+    result = bench.run("trace", "--out", out, "--no-arm", records=8)
+    assert result.status == 5
+    assert not out.exists()
+
+
+def test_readout_kept_across_core_reset(bench, device, tmp_path):
+    capture(device)
+    device.on(BUFFER, skip=3, before=lambda unit, entry:
+              unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x02))
+    out = tmp_path / "trace.npz"
+    result = bench.run("trace", "--out", out, "--no-arm", records=8)
+    assert result.status == 0
+    check_archive(out, device, 0, 0)
+
+
 def test_readout_discarded_on_change_at_end(bench, device, tmp_path):
     capture(device)
     status = device.names["TRACE_STATUS"]
