@@ -213,7 +213,17 @@ def reload(unit, entry):
     unit.power_on()
 
 
-@pytest.mark.parametrize("action", [rearm, arm_only, reload])
+# An SDRAM reset of a stopped capture loses the buffer but leaves the five trace registers as
+# they were, so the program is given no way to see the loss and this case fails.
+def sdram_reset(unit, entry):
+    unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x10)
+
+
+def core_reset(unit, entry):
+    unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x02)
+
+
+@pytest.mark.parametrize("action", [rearm, arm_only, reload, sdram_reset])
 def test_readout_discarded_when_state_changes(bench, device, tmp_path, action):
     capture(device)
     device.on(BUFFER, skip=3, before=action)
@@ -221,28 +231,6 @@ def test_readout_discarded_when_state_changes(bench, device, tmp_path, action):
     result = bench.run("trace", "--out", out, "--no-arm", records=8)
     assert result.status == 5
     assert not out.exists()
-
-
-# An SDRAM reset of a stopped capture loses the buffer but leaves the five trace registers as
-# they were, so neither the program nor this test's stand-in gives it a way to see the loss.
-def test_readout_discarded_on_sdram_reset(bench, device, tmp_path):
-    capture(device)
-    device.on(BUFFER, skip=3, before=lambda unit, entry:
-              unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x10))
-    out = tmp_path / "trace.npz"
-    result = bench.run("trace", "--out", out, "--no-arm", records=8)
-    assert result.status == 5
-    assert not out.exists()
-
-
-def test_readout_kept_across_core_reset(bench, device, tmp_path):
-    capture(device)
-    device.on(BUFFER, skip=3, before=lambda unit, entry:
-              unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x02))
-    out = tmp_path / "trace.npz"
-    result = bench.run("trace", "--out", out, "--no-arm", records=8)
-    assert result.status == 0
-    check_archive(out, device, 0, 0)
 
 
 def test_readout_discarded_on_change_at_end(bench, device, tmp_path):
@@ -256,11 +244,13 @@ def test_readout_discarded_on_change_at_end(bench, device, tmp_path):
     assert not out.exists()
 
 
-@pytest.mark.parametrize("fault", ["eth_reset", "in_reset"])
+@pytest.mark.parametrize("fault", ["eth_reset", "in_reset", "core_reset"])
 def test_readout_kept_when_state_unchanged(bench, device, tmp_path, fault):
     capture(device)
     if fault == "eth_reset":
         device.on(BUFFER, skip=3, before=lambda unit, entry: unit.device_reset())
+    elif fault == "core_reset":
+        device.on(BUFFER, skip=3, before=core_reset)
     else:
         device.on(BUFFER, skip=3, fate="in_reset")
     out = tmp_path / "trace.npz"

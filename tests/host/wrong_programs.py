@@ -639,7 +639,7 @@ CAUGHT_BY = {
                                "test_trace.py::test_no_arm_reads_held_capture[8]",
                                "test_trace.py::test_no_arm_reads_held_capture[None]"],
     labels_from_trigger_symbol: ["test_trace.py::test_capture_with_host_trigger",
-                                 "test_trace.py::test_readout_kept_across_core_reset",
+                                 "test_trace.py::test_readout_kept_when_state_unchanged[core_reset]",
                                  "test_trace.py::test_stop_before_trigger_in_wrapped_buffer",
                                  "test_trace.py::test_trigger_in_wrapped_buffer",
                                  "test_trace.py::test_no_arm_reads_held_capture[8]",
@@ -647,11 +647,11 @@ CAUGHT_BY = {
                                  "test_trace.py::test_readout_kept_when_state_unchanged[eth_reset]",
                                  "test_trace.py::test_readout_kept_when_state_unchanged[in_reset]"],
     changed_readout_kept: [f"test_trace.py::test_readout_discarded_when_state_changes[{action}]"
-                           for action in ("rearm", "arm_only", "reload")]
+                           for action in ("rearm", "arm_only", "reload", "sdram_reset")]
                           + ["test_trace.py::test_readout_discarded_on_change_at_end",
-                             "test_trace.py::test_readout_discarded_on_sdram_reset",
                              "test_trace.py::test_readout_kept_when_state_unchanged[eth_reset]",
-                             "test_trace.py::test_readout_kept_when_state_unchanged[in_reset]"],
+                             "test_trace.py::test_readout_kept_when_state_unchanged[in_reset]",
+                             "test_trace.py::test_readout_kept_when_state_unchanged[core_reset]"],
     records_newest_first: ["test_trace.py::test_capture_with_host_trigger",
                            "test_trace.py::test_stop_before_trigger_in_wrapped_buffer"],
     records_assumed_full: ["test_trace.py::test_records_found_through_trace_post"],
