@@ -22,23 +22,29 @@ def serve(connection):
 
 
 def measure(count):
-    """Median microseconds per READ of 256 and of 1 word: round trip, stand-in and the program.
+    """Microseconds per READ of 256 and of 1 word: median round trip, stand-in and the rest,
+    and the mean processor time of this process.
 
-    The stand-in runs in a process of its own, so the two do not share an interpreter lock."""
+    The stand-in runs in a process of its own, so the two do not share an interpreter lock. The
+    rest also holds the loopback path and the wake-up of this process, which a loaded machine
+    delays, so the processor time is the program's own figure."""
     ours, theirs = multiprocessing.Pipe()
     server = multiprocessing.Process(target=serve, args=(theirs,), daemon=True)
     server.start()
     port, train_len = ours.recv()
     times = {256: [], 1: []}
+    processor = {}
     try:
         with Device("127.0.0.1", port) as host:
             for words, address in ((256, coef_address(0, 0, 0, 0)), (1, train_len)):
                 host.read(address, words)
+                used = time.process_time()
                 for _ in range(count):
                     start = time.perf_counter()
                     if len(host.read(address, words)) != words:
                         raise RuntimeError(f"READ of {words} words returned a short answer")
                     times[words].append(time.perf_counter() - start)
+                processor[words] = (time.process_time() - used) / count
     finally:
         ours.send("stop")
         served = ours.recv()
@@ -51,7 +57,7 @@ def measure(count):
         standin = [seconds for _, seconds in handled]
         program = [total - part for total, part in zip(times[words], standin)]
         figures[words] = tuple(1e6 * statistics.median(t)
-                               for t in (times[words], standin, program))
+                               for t in (times[words], standin, program)) + (1e6 * processor[words],)
     return figures
 
 
@@ -60,8 +66,8 @@ def main():
     parser.add_argument("--count", type=int, default=2000)
     arguments = parser.parse_args()
     figures = measure(arguments.count)
-    print(f"{'READ':>10}  {'round trip':>10}  {'stand-in':>10}  {'program':>10}   (us, median of "
-          f"{arguments.count})")
+    print(f"{'READ':>10}  {'round trip':>10}  {'stand-in':>10}  {'rest':>10}  {'processor':>10}   "
+          f"(us over {arguments.count})")
     for words, row in figures.items():
         print(f"{words:4d} words  " + "  ".join(f"{value:10.1f}" for value in row))
 
