@@ -233,6 +233,14 @@ def test_readout_discarded_when_state_changes(bench, device, tmp_path, action):
     assert not out.exists()
 
 
+def test_interrupt_during_readout_leaves_no_file(bench, device, tmp_path):
+    capture(device)
+    device.on(BUFFER, skip=3, before=lambda unit, entry: unit.interrupt())
+    result = bench.run("trace", "--out", tmp_path / "trace.npz", "--no-arm", records=8)
+    assert result.status == 130
+    assert list(tmp_path.iterdir()) == []
+
+
 def test_readout_discarded_on_change_at_end(bench, device, tmp_path):
     capture(device)
     status = device.names["TRACE_STATUS"]

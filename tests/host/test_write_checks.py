@@ -68,10 +68,16 @@ def test_write_only_register_not_read_back(bench, device):
     assert device.values["FRAME_ERRORS_B"] == 0
 
 
-@pytest.mark.parametrize("name, value", [("COEF_CLEAR", 1), ("TRACE_CTRL", 1), ("SOFT_RESET", 2)])
+STROBES = [("COEF_CLEAR", 1), ("TRACE_CTRL", 1), ("TRACE_CTRL", 2), ("TRACE_CTRL", 4),
+           ("SOFT_RESET", 2)]
+
+
+@pytest.mark.parametrize("name, value", STROBES)
 def test_strobe_checked_through_status(bench, device, name, value):
     device.make_ready()
     device.swap()
+    if value in (2, 4):
+        device.arm()
     result = bench.run("set", name, value)
     assert result.status == 0
     status = {"COEF_CLEAR": "COEF_STATUS", "TRACE_CTRL": "TRACE_STATUS", "SOFT_RESET": "STATUS"}[name]
@@ -79,13 +85,28 @@ def test_strobe_checked_through_status(bench, device, name, value):
     assert any(e.index > written for e in device.executed(READ, status))
 
 
-@pytest.mark.parametrize("name, value", [("COEF_CLEAR", 1), ("TRACE_CTRL", 1), ("SOFT_RESET", 2)])
+@pytest.mark.parametrize("name, value", STROBES)
 def test_strobe_without_effect_fails(bench, device, name, value):
     device.make_ready()
     device.swap()
+    if value in (2, 4):
+        device.arm()
     if name == "SOFT_RESET":
         device.on(writes_of(device.names[name]),
                   before=lambda unit, entry: unit.set_in_reset("core"))
     device.ignored_writes.add(name)
     result = bench.run("set", name, value)
     assert result.status == 1
+
+
+def test_clear_lost_to_a_swap_is_repeated(bench, device):
+    device.make_ready()
+    device.swap()
+    clear = device.names["COEF_CLEAR"]
+    device.on(writes_of(clear), before=lambda unit, entry: unit.ignored_writes.add("COEF_CLEAR"))
+    device.on(writes_of(clear), skip=1,
+              before=lambda unit, entry: unit.ignored_writes.discard("COEF_CLEAR"))
+    result = bench.run("set", "COEF_CLEAR", 1)
+    assert result.status == 0
+    assert device.written("COEF_CLEAR") == [1, 1]
+    assert device.version == 0

@@ -191,6 +191,15 @@ def clear_not_sent_again(patches):
     patches.set(protocol.Device, "_rewrite", rewrite)
 
 
+def clear_not_repeated(patches):
+    original = protocol.Device._rewrite
+
+    def rewrite(self, address, value):
+        if address != 0x210:
+            original(self, address, value)
+    patches.set(protocol.Device, "_rewrite", rewrite)
+
+
 def write_only_compared(patches):
     compared_raw(patches, lambda register:
                  register.access == "W" and register.name not in protocol.STROBES)
@@ -470,6 +479,17 @@ def reads_per_record(patches):
     patches.set(trace, "read_span", read_span)
 
 
+def interrupt_swallowed(patches):
+    original = trace.read_span
+
+    def read_span(device, address, count, before):
+        try:
+            return original(device, address, count, before)
+        except KeyboardInterrupt:
+            return bytes(4 * count)
+    patches.set(trace, "read_span", read_span)
+
+
 def records_assumed_full(patches):
     patches.set(trace, "find_records", lambda device: (regmap.TRACE_RECORDS, 0))
 
@@ -566,13 +586,16 @@ CAUGHT_BY = {
         f"test_stale.py::test_write_answered_stale_is_checked[{case}]"
         for case in ("TRAIN_LEN-8-TRAIN_LEN-1", "COEF_CLEAR-1-COEF_STATUS-1",
                      "TRACE_CTRL-1-TRACE_STATUS-1", "SOFT_RESET-2-STATUS-1")],
+    clear_not_repeated: ["test_write_checks.py::test_clear_lost_to_a_swap_is_repeated"],
+    interrupt_swallowed: ["test_trace.py::test_interrupt_during_readout_leaves_no_file"],
     clear_not_sent_again: ["test_stale.py::test_write_answered_stale_is_checked[LINK_CLEAR-1-None-2]"],
     writes_trusted: ["test_stale.py::test_write_lost_before_stale_is_sent_again",
                      "test_write_checks.py::test_write_not_taken_fails",
                      "test_write_checks.py::test_trace_post_limit_known"]
                     + [f"test_write_checks.py::test_strobe_{kind}[{case}]"
                        for kind in ("checked_through_status", "without_effect_fails")
-                       for case in ("COEF_CLEAR-1", "TRACE_CTRL-1", "SOFT_RESET-2")],
+                       for case in ("COEF_CLEAR-1", "TRACE_CTRL-1", "TRACE_CTRL-2", "TRACE_CTRL-4",
+                                    "SOFT_RESET-2")],
     value_bent: ["test_write_checks.py::test_write_read_back"],
     write_only_compared: ["test_write_checks.py::test_write_only_register_not_read_back"],
     coercion_ignored: ["test_write_checks.py::test_coerced_write_accepted[TRAIN_LEN-8-5-8]",
