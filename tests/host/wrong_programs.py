@@ -753,12 +753,18 @@ def run_all(names, jobs=3):
                                   cwd=ROOT, env=environment, stdout=subprocess.PIPE,
                                   stderr=subprocess.DEVNULL, text=True) for share in shares]
     results = {(name, test): "NOT RUN" for name in names for test in CAUGHT_BY[PATCHES[name]]}
-    for process in processes:
-        out, _ = process.communicate(timeout=300)
-        for line in out.splitlines():
-            if line.startswith("RESULT\t"):
-                _, name, test, outcome = line.split("\t")
-                results[(name, test)] = outcome
+    try:
+        for process in processes:
+            out, _ = process.communicate(timeout=300)
+            for line in out.splitlines():
+                if line.startswith("RESULT\t"):
+                    _, name, test, outcome = line.split("\t")
+                    results[(name, test)] = outcome
+    finally:
+        for process in processes:
+            if process.poll() is None:
+                process.kill()
+                process.wait()
     return results
 
 
