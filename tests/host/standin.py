@@ -67,6 +67,7 @@ class Entry:
     status: int = None
     responses: list = field(default_factory=list)
     handling: float = 0.0      # seconds from receipt to the last response sent
+    received: float = 0.0      # perf_counter at receipt
 
     @property
     def words(self):
@@ -156,6 +157,8 @@ class StandIn:
         self.address, self.port = self.sock.getsockname()
         self.foreign = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         self.foreign.bind((FOREIGN_ADDRESS, 0))
+        self.other_port = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+        self.other_port.bind(("127.0.0.1", 0))
         self.running = True
         self.thread = threading.Thread(target=self.serve, daemon=True)
         self.thread.start()
@@ -172,6 +175,7 @@ class StandIn:
         self.thread.join(2)
         self.sock.close()
         self.foreign.close()
+        self.other_port.close()
 
     def __enter__(self):
         return self
@@ -190,6 +194,7 @@ class StandIn:
             start = time.perf_counter()
             with self.lock:
                 self.receive(data, source)
+                self.requests[-1].received = start
                 self.requests[-1].handling = time.perf_counter() - start
 
     def send(self, entry, payload, sock=None):
@@ -654,6 +659,7 @@ class StandIn:
         if body:
             self.send(entry, bytes(header) + body[:-4])
         self.send(entry, bytes(header) + body, self.foreign)
+        self.send(entry, bytes(header) + body, self.other_port)
 
     # QUERIES FOR TESTS
 

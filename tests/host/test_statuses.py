@@ -23,6 +23,15 @@ def test_in_reset_retried_under_next_sequence(bench, device):
     assert [entry.sequence for entry in tries] == [0, 1, 2, 3]
 
 
+def test_in_reset_waits_between_tries(bench, device):
+    device.on(reads_of(bench.address("TRAIN_LEN")), fate="in_reset", times=3)
+    result = bench.run("get", "TRAIN_LEN", reset_wait=0.05)
+    assert result.status == 0
+    tries = [e.received for e in device.program_requests()]
+    assert len(tries) == 4
+    assert min(b - a for a, b in zip(tries, tries[1:])) >= 0.045
+
+
 def test_domain_leaving_reset(bench, device):
     device.set_in_reset("core")
     device.on(reads_of(bench.address("HOLD")), skip=2,

@@ -122,6 +122,8 @@ def test_stop_before_trigger_in_wrapped_buffer(bench, device, tmp_path):
                        "--wait", 2)
     assert result.status == 0
     assert device.written("TRACE_CTRL") == [1, 4]
+    arm, stop = device.executed(WRITE, "TRACE_CTRL")
+    assert stop.received - arm.received >= 0.045
     assert not device.trace.seen and device.trace.valid == 8
     assert device.trace.last_symbol > 8
     check_archive(out, device, 0, 0)
@@ -138,6 +140,9 @@ def test_trigger_in_wrapped_buffer(bench, device, tmp_path):
     assert device.trace.seen and device.trace.valid == 8
     assert device.trace.trigger_symbol > 8
     check_archive(out, device, 2, 2)
+    arm, trigger = device.executed(WRITE, "TRACE_CTRL")
+    assert (arm.value, trigger.value) == (1, 2)
+    assert trigger.received - arm.received >= 0.045
     check_readout_requests(device)
 
 

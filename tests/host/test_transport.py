@@ -104,6 +104,7 @@ def test_retry_limit_exit_3(bench, device):
     sent = device.program_requests()
     assert len(sent) == 4
     assert len({entry.data for entry in sent}) == 1
+    assert min(b.received - a.received for a, b in zip(sent, sent[1:])) >= 0.018
 
 
 def test_no_success_without_ok(bench, device):

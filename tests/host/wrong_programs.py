@@ -101,6 +101,37 @@ def sequence_wraps(patches):
     patches.set(protocol.Device, "_advance", advance)
 
 
+def port_not_checked(patches):
+    def bend(device, request, payload, source):
+        return payload, (source if source[0] != device.address else (device.address, device.port))
+    bend_receive(patches, bend)
+
+
+def no_reset_wait(patches):
+    after_init(patches, lambda device: setattr(device, "reset_wait", 0))
+
+
+def short_timeout(patches):
+    after_init(patches, lambda device: setattr(device, "timeout", device.timeout / 4))
+
+
+def capture_delays_ignored(patches, name):
+    original = trace.capture
+
+    def capture(device, arguments, records):
+        setattr(arguments, name, 0.0)
+        return original(device, arguments, records)
+    patches.set(trace, "capture", capture)
+
+
+def trigger_at_once(patches):
+    capture_delays_ignored(patches, "trigger_after")
+
+
+def stop_at_once(patches):
+    capture_delays_ignored(patches, "stop_after")
+
+
 def changed_resend(patches):
     original = protocol.Device._send
 
@@ -564,6 +595,11 @@ CAUGHT_BY = {
                    "test_transport.py::test_duplicated_response_not_taken_for_the_next"],
     any_source: ["test_transport.py::test_foreign_and_stale_datagrams_ignored"],
     short_answer_padded: ["test_transport.py::test_foreign_and_stale_datagrams_ignored"],
+    port_not_checked: ["test_transport.py::test_foreign_and_stale_datagrams_ignored"],
+    no_reset_wait: ["test_statuses.py::test_in_reset_waits_between_tries"],
+    short_timeout: ["test_transport.py::test_retry_limit_exit_3"],
+    trigger_at_once: ["test_trace.py::test_trigger_in_wrapped_buffer"],
+    stop_at_once: ["test_trace.py::test_stop_before_trigger_in_wrapped_buffer"],
     unanswered_session_kept: ["test_transport.py::test_new_session_after_unanswered_request"],
     sequence_wraps: ["test_transport.py::test_new_session_before_sequence_wraps"],
     changed_resend: ["test_transport.py::test_lost_datagram_resent_unchanged[drop_response-outcomes0]",
