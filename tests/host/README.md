@@ -4,7 +4,7 @@ The tests drive `fdxhost` in process (`fdxhost.cli.main` and `fdxhost.protocol.D
 
 The stand-in has no clock of its own. Every executed request moves the symbol count on by `symbols_per_request` (1 by default), and the trace unit writes one record a symbol while armed. A capture therefore progresses with the program's polls, and every fault is keyed by request or by read count, never by time. The buffer is small (TRACE_RECORDS = 8) so that a capture wraps within a few requests. Each trace word is a function of its symbol, port, taps and position, and each coefficient word a function of its set, port, source, tone and part, so a test can check every saved word against the label the program gave it.
 
-Every datagram goes into `requests` with its parsed fields, outcome (executed, replayed, stale, dropped, short), status and the responses sent. Executed writes also go into `writes`. The tests read these logs to check, for example, that a resend is byte-identical or that HOLD was written back to its old value.
+Every datagram goes into `requests` with its parsed fields, time of receipt, outcome (executed, replayed, stale, dropped, short), status and the responses sent. Executed writes also go into `writes`. The tests read these logs to check, for example, that a resend is byte-identical or that HOLD was written back to its old value.
 
 ## Faults
 
@@ -16,7 +16,7 @@ A fault is set with `device.on(match, before=..., fate=..., skip=n, times=n)`. B
 | `drop_response` | executed, no response sent |
 | `duplicate` | the response is sent twice |
 | `delay` | the response is held and sent when the next datagram (the resend) arrives |
-| `inject` | wrong session, sequence, opcode, address, a short READ answer and a datagram from 127.0.0.2 go out ahead of the response |
+| `inject` | datagrams with a wrong session, sequence, opcode or address, a short READ answer, and the right answer from 127.0.0.2 and from another UDP port go out ahead of the response |
 | `in_reset`, `in_reset_applied` | IN_RESET without executing, or after executing |
 | `busy`, `bad_address`, `bad_request` | that status instead of executing |
 
