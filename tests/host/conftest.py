@@ -1,10 +1,14 @@
 import os
+import sys
+from pathlib import Path
 
 import pytest
 
-import standin
-import wrong_programs
-from bench import Bench
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+import standin  # noqa: E402
+import wrong_programs  # noqa: E402
+from bench import Bench  # noqa: E402
 
 
 @pytest.fixture
