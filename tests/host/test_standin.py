@@ -153,3 +153,12 @@ def test_eth_reset_after_response(device):
     raw = Raw(device)
     assert raw.write("SOFT_RESET", 8) == (OK, [])
     assert raw.read("ID")[0] == STALE
+
+
+def test_short_payload_dropped(device):
+    raw = Raw(device)
+    raw.sock.settimeout(0.2)
+    raw.sock.sendto(struct.pack(">IHBBI", 1, 0, WRITE, 1, 0x204), (device.address, device.port))
+    with pytest.raises(socket.timeout):
+        raw.sock.recv(2048)
+    assert device.requests[0].outcome == "short" and device.session is None
