@@ -34,7 +34,7 @@ python3 tests/host/request_time.py       # time per READ
 
 ## Known misses
 
-Against fdxhost as merged at a34dff1, 139 of 141 tests pass. The two that fail stay in as misses.
+Against fdxhost as merged at a34dff1, 140 of 142 tests pass. The two that fail stay in as misses.
 
 | Test | Cause |
 |---|---|
