@@ -9,7 +9,7 @@ LPF    := constraints/diabase_fdx.lpf
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test test-steps timing-check lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
+.PHONY: test test-steps timing-check lint model-test host-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
 
 # CI SET
 # The steps run side by side: synthesis, the pack and the planted faults
@@ -18,7 +18,7 @@ SEEDS  ?= 1 2 3 4
 test:
 	$(MAKE) -j8 --output-sync=target --no-print-directory test-steps
 
-test-steps: lint model-test pins timing-check unit tb mutation
+test-steps: lint model-test pins timing-check host-test unit tb mutation
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps -f rtl/files.f sim/ecp5/*.v --top-module diabase_fdx_top
@@ -29,6 +29,9 @@ model-test:
 pins:
 	$(PYTHON) tools/check_pins.py --lpf $(LPF) --top rtl/top/diabase_fdx_top.sv
 	$(PYTHON) -m pytest -q tests/pins
+
+host-test:
+	$(PYTHON) -m pytest -q tests/host
 
 timing-check:
 	$(PYTHON) -m pytest -q tests/timing tests/floorplan

@@ -23,6 +23,8 @@ def db(numerator, denominator):
 def ratios(samples, tones):
     """Power of Y and of Z per tone, summed over the records in which the port ran."""
     running = np.any(samples != 0, axis=(1, 2))
+    if not running.any():
+        return 0, None, None
     kept = samples[running].astype(np.int64)
     y_re, y_im = fixed.fft_rx(kept[:, fixed.PREFIX:, 0], kept[:, fixed.PREFIX:, 1])
     z = tones[running].astype(np.int64)
