@@ -46,7 +46,7 @@ coverage:
 	tb/top/coverage.sh
 
 suppression:
-	$(PYTHON) -m model.report --sets 3 --seed 1
+	$(PYTHON) -m model.report --sets 3 --seed 1 --first-sets 1000
 
 fourstate:
 	tb/fourstate/run.sh

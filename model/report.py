@@ -317,11 +317,12 @@ def change_report(sets, seed, jobs, plans):
         p = (channel_seed - 1) % 3
         after = channel_seed + sets
         redraws.append({"channel": channel_seed, "kind": "all nine", "ports": (0, 1, 2), "jobs": None,
-                        "plan": plan, "data": plan["data"][1]})
+                        "step": {"channel_set": after}, "plan": plan, "data": plan["data"][1]})
         for kind, source in (("echo", p), ("crosstalk", (p + 1) % 3)):
-            steps = [{"symbol": 0, "port": p, "source": source, "channel_set": after}]
+            step = {"port": p, "source": source, "channel_set": after}
+            steps = [dict(step, symbol=0)]
             redraws.append({"channel": channel_seed, "kind": f"{kind} {'ABC'[p]}{'ABC'[source]}", "ports": (p,),
-                            "plan": plan, "data": data_symbols(channel_seed, base + 90002 + source, steps),
+                            "step": step, "plan": plan, "data": data_symbols(channel_seed, base + 90002 + source, steps),
                             "jobs": [estimate_job(channel_seed, base + 30000 + 1000 * source + k, steps=steps)
                                      for k in range(REDRAW_UPDATES)]})
         for step_db in ECHO_STEPS_DB:
@@ -435,6 +436,193 @@ def change_report(sets, seed, jobs, plans):
         print(f"S = {avg_shift}: every echo step of {smallest} dB or more detected on every set; "
               f"the smaller steps leave every port at {lowest:.1f} dB or more without the detector{recovered}")
     print()
+    return failures, redraws
+
+
+# STEPS INSIDE A RUN
+INSIDE_SYMBOLS = (1, TRAIN_LEN // 2, TRAIN_LEN - 1)
+INSIDE_SHIFT = 4             # the shift of the per-port table
+
+
+def inside_outcome(curve, ports):
+    """step_outcome of a step inside the first run after SETTLE_UPDATES, with the
+    failure of the detection rule: the change must restart its ports in that
+    run or the next, 40 dB must be back within RESTART_UPDATES after the run
+    that restarts, and no other port may restart."""
+    detected, met, stray = step_outcome(curve, ports)
+    failed = detected not in (1, 2) or met is None or met > detected + RESTART_UPDATES or stray
+    return detected, met, stray, failed
+
+
+def inside_report(seed, jobs, redraws):
+    """A redraw of the report's redraw table that lands inside the training run
+    after update SETTLE_UPDATES, from training symbol k on, so the run sees k
+    symbols of the old channel and the rest of the new one. The runs after it
+    are those of the redraw table."""
+    gain = fixed.CHANGE_GAIN_DEFAULT
+    failures = []
+    items = []
+    for index, item in enumerate(redraws):
+        base = 100000 * (seed + item["channel"]) + 70000 + 1000 * (index % 3)
+        for symbol in INSIDE_SYMBOLS:
+            job = estimate_job(item["channel"], base + symbol, steps=[dict(item["step"], symbol=symbol)])
+            items.append({"redraw": item, "symbol": symbol, "job": job})
+
+    with multiprocessing.Pool(jobs) as pool:
+        straddled = pool.map(new_estimate, [entry["job"] for entry in items])
+        work = [(entry["redraw"]["plan"]["news"][:SETTLE_UPDATES] + [run]
+                 + entry["redraw"]["estimates"][1:REDRAW_UPDATES], entry["redraw"]["data"], (gain, 0))
+                for entry, run in zip(items, straddled)]
+        curves = pool.map(step_curves, work)
+
+    def kind(entry):
+        return entry["redraw"]["kind"].split()[0]
+
+    print(f"| Redrawn | New from training symbol | S | Restart in update | "
+          + " | ".join(f"Worst port, update {k} (dB)" for k in (1, 2, 3))
+          + " | Updates to 40 dB, detector on | Updates to 40 dB, G = 0 |")
+    print("|---|---|---|---|" + "---|" * 3 + "---|---|")
+    for name in dict.fromkeys(kind(entry) for entry in items):
+        for symbol in INSIDE_SYMBOLS:
+            for avg_shift in CHANGE_SHIFTS:
+                chosen = [(entry, curve) for entry, curve in zip(items, curves)
+                          if kind(entry) == name and entry["symbol"] == symbol]
+                detected, on, off, worst = [], [], [], []
+                for entry, curve in chosen:
+                    ports = entry["redraw"]["ports"]
+                    found = inside_outcome(curve[avg_shift, gain], ports)
+                    detected.append(found[0])
+                    on.append(found[1])
+                    off.append(step_outcome(curve[avg_shift, 0], ports)[1])
+                    worst.append(curve[avg_shift, gain]["suppression"][:3].min(axis=1))
+                    if found[3]:
+                        failures.append(f"set {entry['redraw']['channel']}, {entry['redraw']['kind']} redrawn "
+                                        f"from training symbol {symbol}, S = {avg_shift}: detected in "
+                                        f"{found[0]}, 40 dB in {found[1]}"
+                                        + (", another port restarted" if found[2] else ""))
+                worst = np.min(worst, axis=0)
+
+                def slowest(values):
+                    return f"> {REDRAW_UPDATES}" if None in values else str(max(values))
+                print(f"| {name} | {symbol} | {avg_shift} | {', '.join(str(value or '-') for value in detected)} | "
+                      + " | ".join(f"{value:.1f}" for value in worst) + f" | {slowest(on)} | {slowest(off)} |")
+    print()
+
+    print(f"| Channel set | Redrawn | New from training symbol | Restart in update, S = {INSIDE_SHIFT} | "
+          + " | ".join(f"Update {k}, A / B / C (dB)" for k in (1, 2, 3, 4)) + " |")
+    print("|---|---|---|---|" + "---|" * 4)
+    for entry, curve in zip(items, curves):
+        chosen = curve[INSIDE_SHIFT, gain]
+        restarted = [f"{k + 1} ({''.join('ABC'[p] for p in range(3) if change[p])})"
+                     for k, change in enumerate(chosen["changes"][SETTLE_UPDATES:]) if any(change)]
+        print(f"| {entry['redraw']['channel']} | {entry['redraw']['kind']} | {entry['symbol']} | "
+              + (", ".join(restarted) or "-") + " | "
+              + " | ".join(" / ".join(f"{value:.1f}" for value in row) for row in chosen["suppression"][:4]) + " |")
+    print()
+    return failures
+
+
+# FIRST SETS AFTER A RESTART
+# Channel seeds and far-end levels apart from those of the tables above (sets
+# 1 to 2N, far end -35 and -29 dB), so the sample does not share a draw with
+# the runs that set CHANGE_GAIN.
+FIRST_SET_CHANNELS = 1001
+FIRST_SET_FAR_ENDS_DB = (-41.0, -38.0, -32.0, -26.0)
+FIRST_SET_RUNS = 4           # set 4 after a restart is the first with s_p = 2
+RATIO_BINS = np.arange(13.0, 18.5, 0.5)
+PERCENTILES = (50, 90, 99)
+
+
+def first_set_job(index, seed):
+    """Runs from a restart on channel set FIRST_SET_CHANNELS + index. M and the
+    far-end level are cycled so that every pair of them gets its share."""
+    channel_seed = FIRST_SET_CHANNELS + index
+    train_len = STATIC_LENS[index % len(STATIC_LENS)]
+    far_end_db = FIRST_SET_FAR_ENDS_DB[index // len(STATIC_LENS) % len(FIRST_SET_FAR_ENDS_DB)]
+    base = 100000 * (seed + channel_seed) + 60000
+    return [estimate_job(channel_seed, base + k, train_len, far_end_db) for k in range(FIRST_SET_RUNS)]
+
+
+def first_set_ratios(job):
+    """D_p / E_p of the first set with s_p = 2 after a restart, and the restarts
+    of the runs up to it at each shift. The shifts of these runs do not depend
+    on S >= 2, so the ratios must agree."""
+    estimates, train_len = job
+    ratios, restarts = None, {}
+    for avg_shift in CHANGE_SHIFTS:
+        entries = tracked_sets(estimates, avg_shift, fixed.CHANGE_GAIN_DEFAULT, train_len)
+        last = entries[-1]
+        if last["shifts"] != (2, 2, 2):
+            raise RuntimeError(f"set {len(entries)} after a restart has shifts {last['shifts']}, not 2")
+        found = [last["dist"][p] / last["noise"][p] for p in range(3)]
+        if ratios is not None and found != ratios:
+            raise RuntimeError(f"first-set ratios differ between shifts at S = {avg_shift}")
+        ratios = found
+        restarts[avg_shift] = sum(sum(entry["change"]) for entry in entries)
+    return ratios, restarts
+
+
+def ratio_histogram(ratios, edges=RATIO_BINS):
+    """Counts of ratios per bin [edges[i], edges[i + 1]), with everything below
+    the first edge in the first bin and everything from the last edge on in an
+    open bin of its own."""
+    ratios = np.asarray(ratios, dtype=float)
+    below = ratios[ratios < edges[-1]]
+    inner = np.histogram(np.clip(below, edges[0], None), bins=edges)[0]
+    return [int(number) for number in inner] + [len(ratios) - len(below)]
+
+
+def first_set_report(count, seed, jobs):
+    gain = fixed.CHANGE_GAIN_DEFAULT
+    threshold = gain / 16
+    plans = [first_set_job(index, seed) for index in range(count)]
+    with multiprocessing.Pool(jobs) as pool:
+        flat = pool.map(new_estimate, [job for plan in plans for job in plan], chunksize=8)
+        work = [(flat[index * FIRST_SET_RUNS:(index + 1) * FIRST_SET_RUNS], plan[0][2])
+                for index, plan in enumerate(plans)]
+        found = pool.map(first_set_ratios, work, chunksize=8)
+
+    failures = []
+    rows = [(plan[0][2], plan[0][3], ratio) for plan, (ratios, _) in zip(plans, found) for ratio in ratios]
+    ratios = np.array([ratio for _, _, ratio in rows])
+
+    print(f"| M | Far end (dB) | Port sets | Mean D/E | Standard deviation | {' | '.join(f'{q}th pct.' for q in PERCENTILES)} "
+          f"| Largest D/E | Margin to G = {threshold:.1f} (dB) |")
+    print("|---|---|---|---|---|" + "---|" * len(PERCENTILES) + "---|---|")
+    groups = [(m, far) for m in STATIC_LENS for far in FIRST_SET_FAR_ENDS_DB] + [(None, None)]
+    for train_len, far_end_db in groups:
+        chosen = np.array([ratio for m, far, ratio in rows
+                           if train_len is None or (m == train_len and far == far_end_db)])
+        top = chosen.max()
+        label = ("all", "all") if train_len is None else (str(train_len), f"{far_end_db:.0f}")
+        print(f"| {label[0]} | {label[1]} | {len(chosen)} | {chosen.mean():.2f} | {chosen.std(ddof=1):.2f} | "
+              + " | ".join(f"{np.percentile(chosen, q):.2f}" for q in PERCENTILES)
+              + f" | {top:.2f} | {20 * np.log10(threshold / top):.2f} |")
+    print()
+
+    counts = ratio_histogram(ratios)
+    print("| D/E | Port sets |")
+    print("|---|---|")
+    print(f"| below {RATIO_BINS[1]:.1f} | {counts[0]} |")
+    for low, high, number in zip(RATIO_BINS[1:-1], RATIO_BINS[2:], counts[1:-1]):
+        print(f"| {low:.1f} to {high:.1f} | {number} |")
+    print(f"| {RATIO_BINS[-1]:.1f} and above | {counts[-1]} |")
+    print()
+
+    top = ratios.max()
+    spread = (threshold - ratios.mean()) / ratios.std(ddof=1)
+    print(f"first sets with s_p = 2: {count} sets, {len(ratios)} port sets, largest D/E {top:.2f}, "
+          f"margin {20 * np.log10(threshold / top):.2f} dB to G = {threshold:.1f}, "
+          f"G lies {spread:.1f} standard deviations above the mean {ratios.mean():.2f}")
+    for avg_shift in CHANGE_SHIFTS:
+        restarts = sum(result[avg_shift] for _, result in found)
+        print(f"S = {avg_shift}: {restarts} static restarts over {len(ratios)} port decisions")
+        if restarts:
+            failures.append(f"{restarts} restarts on the first sets after a restart at S = {avg_shift}")
+    above = np.count_nonzero(ratios > threshold)
+    if above:
+        failures.append(f"{above} first-set ratios above G = {threshold:.1f}, CHANGE_GAIN must be derived again")
+    print()
     return failures
 
 
@@ -450,7 +638,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1),
                         help="processes for the averaging runs")
+    parser.add_argument("--first-sets", type=int, default=1000,
+                        help="static first sets with s_p = 2 after a restart")
     args = parser.parse_args()
+    if args.first_sets < 1:
+        parser.error("--first-sets must be at least 1")
     start = time.monotonic()
 
     print("| Channel set | Port | Interference to far end + noise (dB) | Estimation limit (dB) "
@@ -481,7 +673,9 @@ def main():
     print()
 
     plans = averaging_report(args.sets, args.seed, args.jobs)
-    failures = change_report(args.sets, args.seed, args.jobs, plans)
+    failures, redraws = change_report(args.sets, args.seed, args.jobs, plans)
+    failures += inside_report(args.seed, args.jobs, redraws)
+    failures += first_set_report(args.first_sets, args.seed, args.jobs)
 
     for failure in failures:
         print(f"FAILED: {failure}")

@@ -332,3 +332,69 @@ def test_report_detector_follows_the_subsystem():
         assert mine["shifts"] == entry["shifts"] and mine["change"] == entry["change"]
         assert mine["dist"] == entry["dist"] and mine["ref"] == entry["ref"]
         assert np.array_equal(mine["coef"][0], entry["coef"][0]) and np.array_equal(mine["coef"][1], entry["coef"][1])
+
+
+# REPORT FIGURES
+
+def test_first_set_ratio_is_set_four_after_a_restart():
+    jobs = report.first_set_job(0, 1)
+    assert [job[:4] for job in jobs] == [(1001, 100000 * 1002 + 60000 + k, 4, -41.0) for k in range(4)]
+    estimates = [report.new_estimate(job) for job in jobs]
+    ratios, restarts = report.first_set_ratios((estimates, 4))
+    assert restarts == {2: 0, 4: 0, 6: 0}
+
+    # A from shifts 0, 1 and 1, then the distance of the fourth set at s_p = 2
+    news = [(new[0].astype(np.int64), new[1].astype(np.int64)) for new, _ in estimates]
+    active = news[0]
+    for new in news[1:3]:
+        active = tuple(fixed.average(active[part], new[part], 1) for part in (0, 1))
+    for p in range(3):
+        distance, _ = fixed.distance_sums((active[0][p], active[1][p]), (news[3][0][p], news[3][1][p]), 2)
+        assert ratios[p] == distance / estimates[3][1][p]
+        assert 14 < ratios[p] < GAIN / 16
+
+    # A fourth run on another channel set restarts every port at every S
+    changed = estimates[:3] + [report.new_estimate(report.estimate_job(1002, 5, 4))]
+    ratios, restarts = report.first_set_ratios((changed, 4))
+    assert restarts == {2: 3, 4: 3, 6: 3}
+    assert min(ratios) > GAIN / 16
+
+
+def test_ratio_histogram_bins():
+    edges = np.arange(13.0, 18.5, 0.5)
+    counts = report.ratio_histogram([12.9, 13.0, 13.49, 13.5, 17.99, 18.0, 19.0], edges)
+    assert counts == [3, 1, 0, 0, 0, 0, 0, 0, 0, 1, 2]
+    assert report.ratio_histogram([], edges) == [0] * 11
+
+
+def synthetic_curve(changes, worst):
+    """A step_curves entry with the given changes and worst port after the step."""
+    before = [(False,) * 3] * report.SETTLE_UPDATES
+    suppression = np.repeat(np.array(worst, dtype=float)[:, None], 3, axis=1)
+    return {"changes": before + changes, "suppression": suppression}
+
+
+def test_inside_outcome_rule():
+    quiet = [(False,) * 3]
+    port_a = [(True, False, False)]
+    assert report.inside_outcome(synthetic_curve(port_a + quiet * 3, [-3, 41, 44, 45]), (0,)) == (1, 2, False, False)
+    assert report.inside_outcome(synthetic_curve(quiet + port_a + quiet * 2, [-3, 20, 41, 44]), (0,)) == \
+        (2, 3, False, False)
+
+    # Detected too late, 40 dB too late, another port restarted
+    assert report.inside_outcome(synthetic_curve(quiet * 2 + port_a + quiet, [-3, 20, 20, 41]), (0,))[3]
+    assert report.inside_outcome(synthetic_curve(port_a + quiet * 3, [-3, 20, 20, 41]), (0,))[3]
+    assert report.inside_outcome(synthetic_curve([(True, True, False)] + quiet * 3, [-3, 41, 44, 45]), (0,))[3]
+
+
+def test_step_inside_a_run_mixes_the_two_channels():
+    """With the same run seed, the later the new channel starts in the run,
+    the farther the estimate lies from that of the new channel alone."""
+    step = {"channel_set": 4}
+    new = report.new_estimate(report.estimate_job(1, 11, steps=[dict(step, symbol=0)]))[0]
+    distances = []
+    for symbol in report.INSIDE_SYMBOLS:
+        mixed = report.new_estimate(report.estimate_job(1, 11, steps=[dict(step, symbol=symbol)]))[0]
+        distances.append(fixed.distance_sums(tuple(part.astype(np.int64) for part in new),
+                                             tuple(part.astype(np.int64) for part in mixed), 2)[0])
+    assert distances == sorted(distances) and distances[0] > 0

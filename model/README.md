@@ -142,7 +142,10 @@ The channel-change tables follow, at CHANGE_GAIN 288 and S = 2, 4 and 6:
 - The run that detects a redraw of all nine responses, of one port's echo or of one crosstalk response at update 64, each taken from set c + N, and the update at which every port is back at 40 dB.
 - A sweep of steps of one port's echo from -0.01 to -3 dB (port c - 1 on set c), detected or not, the lowest suppression after the step without the detector, and the updates to 40 dB with the detector and with CHANGE_GAIN 0. Every size uses the same run seeds.
 
-The report also exits with status 1 on any restart on a static channel or of a port whose responses did not change, and when a redraw is not detected in the first run after it or 40 dB is not back within two updates after that run. All runs take about 14 minutes of one core, and `--jobs` (default 8) spreads them over processes.
+- The same redraws landing inside the training run after update 64, with the new channel from training symbol 1, 8 or 15 on. The report gives the update whose run restarts, the worst port after updates 1 to 3 and every port after updates 1 to 4 at S = 4, and the updates to 40 dB with the detector and with CHANGE_GAIN 0. The runs after the straddled one are those of the redraw table.
+- D_p / E_p of the first set with s_p = 2 after a restart (the fourth set from power-on) over `--first-sets` static channel sets (default 1,000), each with its own four runs. They use channel sets 1,001 upward and far-end levels of -41, -38, -32 and -26 dB, none of which the tables above use, with M cycled through 4, 8 and 16. The report prints the mean, spread, percentiles and largest ratio per M and far-end level, a histogram, the margin to G and the restarts.
+
+The report also exits with status 1 on any restart on a static channel or of a port whose responses did not change, when a redraw between two runs is not detected in the first run after it or 40 dB is not back within two updates after that run, when a redraw inside a run is not detected in that run or the next, and when a first-set ratio exceeds G. `--jobs` (default 8) spreads the runs over processes.
 
 ## Tests
 
