@@ -655,6 +655,9 @@ The handover model (Murphi) checks these rules, which the RTL must keep:
   the version.
 - COEF_CLEAR sets the version to 0 and clears the valid flag. The bank select
   is left as it is.
+- The restart flags, the counts and the change decision never hold READY or
+  the swap back. From every state a swap can follow, and a port that has
+  restarted for any reason, a change included, can reach s_p >= 2 again.
 
 The host reads a whole set in one of two ways. It reads COEF_STATUS, then the
 responses of the active bank, then COEF_STATUS again, and keeps the data if

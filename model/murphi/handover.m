@@ -21,8 +21,14 @@ const
 -- while it is stopped the silence restart of every port can come in any clock.
 -- The change decision of a set is a free choice for every port whose run
 -- latched s_p >= 2.
+-- LIVE_RUN, set together with COUNT_RUN, cuts the count run down until
+-- Rumur's single-threaded liveness pass fits in the time allowed. HOLD stays
+-- clear and a core reset reaches every async group at once, without an edge
+-- in between. Restarts from COEF_CLEAR, the silence, the symbol tag and the
+-- change decision all stay.
 const
   COUNT_RUN: false;
+  LIVE_RUN: false;
 
 -- SIZES
 -- Two ports with one source each are the smallest case in which a set can
@@ -774,6 +780,31 @@ endruleset;
 -- CORE RESET
 -- The assertion reaches each async group at its own time, and at most one
 -- clock edge falls in between. The synchronous clear follows on a later edge.
+procedure reach_pipeline();
+begin
+  clear_pipe();
+  undefine store;
+  pending_pipe := false;
+  leave_assert();
+end;
+
+procedure reach_run();
+begin
+  run := FREE;
+  undefine run_count;
+  undefine run_taint;
+  set_done_seen := false;
+  pending_run := false;
+  leave_assert();
+end;
+
+procedure reach_den();
+begin
+  clear_den();
+  pending_den := false;
+  leave_assert();
+end;
+
 rule "reset asserts"
   rst = RUNNING
 ==>
@@ -786,37 +817,33 @@ begin
   for p: port_t do
     pending_request[p] := ASYNC_SWAP_REQUEST;
   endfor;
+  -- every group at once in the live run
+  if LIVE_RUN then
+    reach_pipeline();
+    reach_run();
+    reach_den();
+  endif;
 end;
 
 rule "reset reaches pipeline"
   rst = ASSERTING & pending_pipe
 ==>
 begin
-  clear_pipe();
-  undefine store;
-  pending_pipe := false;
-  leave_assert();
+  reach_pipeline();
 end;
 
 rule "reset reaches training run"
   rst = ASSERTING & pending_run
 ==>
 begin
-  run := FREE;
-  undefine run_count;
-  undefine run_taint;
-  set_done_seen := false;
-  pending_run := false;
-  leave_assert();
+  reach_run();
 end;
 
 rule "reset reaches denoiser"
   rst = ASSERTING & pending_den
 ==>
 begin
-  clear_den();
-  pending_den := false;
-  leave_assert();
+  reach_den();
 end;
 
 ruleset p: port_t do
@@ -930,7 +957,7 @@ end;
 
 -- HOLD IN THE COUNT RUN
 rule "host writes hold"
-  COUNT_RUN & rst = RUNNING
+  COUNT_RUN & !LIVE_RUN & rst = RUNNING
 ==>
 begin
   hold := !hold;
@@ -966,16 +993,19 @@ invariant "change count follows the decisions"
 invariant "READY only after the decision of its set"
   shadow = READY -> (!isundefined(decided) & decided);
 
--- The count run leaves liveness to the host run. Restarts, counts and the
--- change decision never gate READY or the swap, and the single-threaded
--- liveness pass would not finish in time over the count run's states.
+-- The full count run leaves liveness to the host run and the live run,
+-- because the single-threaded liveness pass would not finish in time over
+-- its states.
 liveness "a swap can always follow"
-  COUNT_RUN | just_swapped;
+  (COUNT_RUN & !LIVE_RUN) | just_swapped;
+
+liveness "port 0 can always reach s_p >= 2 again"
+  !LIVE_RUN | (!isundefined(deep[CHANGE_PORT]) & deep[CHANGE_PORT]);
 
 cover "a swap takes place" just_swapped;
 cover "a port drops during a run" run = ACCUMULATE & !all_up();
-cover "core reset with a READY set" rst = ASSERTING & shadow = READY;
-cover "core reset with a store in flight" rst = ASSERTING & store_busy();
+cover "core reset with a READY set" (rst = ASSERTING | (LIVE_RUN & rst = HELD)) & shadow = READY;
+cover "core reset with a store in flight" LIVE_RUN | (rst = ASSERTING & store_busy());
 
 -- Each configuration takes the covers of the other as hit.
 cover "host completes a read under hold"
@@ -991,9 +1021,9 @@ cover "restart on the latch clock"
 cover "swap after a restart since the latch"
   !COUNT_RUN | (just_swapped & update_count[0] = 0);
 cover "core reset under HOLD with a READY set"
-  !COUNT_RUN | (rst = HELD & hold & shadow = READY);
+  !COUNT_RUN | LIVE_RUN | (rst = HELD & hold & shadow = READY);
 cover "silence restart with a READY set held"
-  !COUNT_RUN | (phase = IDLE & rst = RUNNING & hold & shadow = READY & restart[1]);
+  !COUNT_RUN | LIVE_RUN | (phase = IDLE & rst = RUNNING & hold & shadow = READY & restart[1]);
 cover "a change restarts a port"
   !COUNT_RUN | change[CHANGE_PORT];
 cover "swap of a changed set"

@@ -20,6 +20,7 @@ runs=(
   'handover|HOLD_IN_RESET|swap under hold'
   'handover|SHORT_GAP|invariant "subtractor bank never being written" failed'
   'handover|COUNT_RUN|'
+  'handover|COUNT_RUN,LIVE_RUN|'
   'handover|COUNT_RUN,EARLY_SET_DONE|invariant "READY only after the decision of its set" failed'
   'handover|COUNT_RUN,LATCH_CLEAR_WINS|invariant "update count follows the restarts" failed'
   'handover|COUNT_RUN,SILENCE_UNFLAGGED|invariant "update count follows the restarts" failed'

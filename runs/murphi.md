@@ -4,6 +4,67 @@ We model-checked the two protocols whose ordering is the job of their units befo
 
 Command and machine: `bash model/murphi/run.sh` with Rumur v2025.02.02 (Debian package `rumur`), 15 threads for the full runs and one thread for the counterexample runs.
 
+## Liveness of the count run
+
+The count run lost its liveness pass when the change decision was added, because the pass did not finish within five minutes. A third handover run, `COUNT_RUN` with `LIVE_RUN`, gives it back. It keeps the rules of the count run and cuts its environment until Rumur's liveness pass fits in the 300 s limit.
+
+Rumur marks a state as live during the search when it meets the property, together with the chain of states through which the search first reached it. Every other state is proved afterwards in sweeps over the whole state table on one thread, and a sweep proves only the states that have a successor proved already. In the full count run a swap takes place in about one state of a hundred, and only 81,537 of its 6,877,672 states were proved during the search, and the sweeps then proved about 900 states a second. At that rate the pass would take hours.
+
+The live run differs from the count run in these points:
+- HOLD is never written, so it stays clear,
+- a core reset reaches the pipeline, the training run and the denoiser in the same step, with no clock edge in between. The swap request stays outside the reset and is cleared on the next edge as before,
+- it checks two liveness properties, "a swap can always follow" and "port 0 can always reach s_p >= 2 again". The second says that after any restart, a change restart included, the port can get back to a shift at which the detector decides.
+
+Everything else of the count run stays in: three store stages and the sum stage, the decision clock, the free change decision, COEF_CLEAR in any clock, the stop of the stream and the silence restart, drops of port 0, counts to 3 and change counts to 1. The live run therefore leaves out, besides what the count run leaves out:
+- HOLD, whose liveness the host run proves with the host setting and clearing it,
+- the skew of a core reset between the async groups, which the count run checks for safety and the host run for liveness.
+
+We cut the count run in these steps, one thread for the liveness pass and at a load average of 30 to 70 from other jobs:
+
+| Count run setting, liveness on | States | Liveness constraints left after the search | Time |
+|---|---|---|---|
+| as in the count run (three threads) | 6,877,672 | 6,796,135 | stopped at 235 s, 57 s into the pass |
+| no HOLD writes, no COEF_CLEAR (two threads) | about 3,350,000 | 3,308,542 | stopped 148 s into the pass |
+| no HOLD writes, no COEF_CLEAR, no stop or silence | more than 2,190,000 | not reached | stopped at 149 s in the search |
+| no HOLD writes, no COEF_CLEAR, no core reset | 671,151 | 661,682 | 146 s |
+| no HOLD writes, no COEF_CLEAR, reset in one step | 695,565 | 685,391 | 89 s |
+| no HOLD writes, reset in one step | 710,694 | 700,895 | 112 s |
+| as above, with the second property | 710,694 | 1,375,695 | 172 s |
+| `LIVE_RUN` (final, three threads for the search) | 711,054 | 1,374,125 | 108 s |
+
+The core reset with its skew is what the pass cannot carry. Taking the reset in one step keeps its restarts and the cleared store pipeline, set_done and denoiser, and costs 24,000 states. The last row differs from the one before it in the swap request, which the step before cleared at once with the reset.
+
+To see the liveness pass fail, we ran copies of the live run with one fault each (one thread). Both add a flop outside every reset that a COEF_CLEAR in the clock of a change sets, so the fault is reached only through the cover "COEF_CLEAR in the clock of a change" and every cover is still hit. A flop that then blocks the denoiser start gave both liveness properties violated (712,224 states, 161 s). A flop that keeps the change of port 0 set, so that port restarts in every clock while swaps go on, gave "port 0 can always reach s_p >= 2 again" violated and no other error (793,170 states, 231 s).
+
+Command: `taskset -c 0-3 bash model/murphi/run.sh build/murphi-live` on the working tree of this change, Rumur v2025.02.02, all runs on four cores beside other jobs, load average 13 to 56 (one-minute figures taken every 15 s). Whole script 610 s. The limit is 300 s a run.
+
+| Run | Result | States | Time |
+|---|---|---|---|
+| `handover` | no error, 6 covers hit, liveness proved | 2,323,242 | 275 s |
+| `handover` ASYNC_SWAP_REQUEST | invariant "one bank select for every port" failed | 50,657 | 1 s |
+| `handover` TRAIN_ANY_PORTS | invariant "no READY set from a run with a port down" failed | 11,416 | 0 s |
+| `handover` HOLD_IN_RESET | assertion "swap under hold" | 91,608 | 4 s |
+| `handover` SHORT_GAP | invariant "subtractor bank never being written" failed | 43,925 | 1 s |
+| `handover` COUNT_RUN | no error, 14 covers hit, no liveness pass | 6,877,672 | 142 s |
+| `handover` COUNT_RUN, LIVE_RUN | no error, 11 covers hit, both liveness properties proved | 711,054 | 98 s |
+| `handover` COUNT_RUN, EARLY_SET_DONE | invariant "READY only after the decision of its set" failed | 992 | 0 s |
+| `handover` COUNT_RUN, LATCH_CLEAR_WINS | invariant "update count follows the restarts" failed | 16,323 | 1 s |
+| `handover` COUNT_RUN, SILENCE_UNFLAGGED | invariant "update count follows the restarts" failed | 14,618 | 0 s |
+| `handover` COUNT_RUN, DECISION_AFTER_READY | invariant "update count follows the restarts" failed | 606,741 | 34 s |
+| `host` | no error, 5 covers hit, liveness proved | 849,112 | 19 s |
+| `host` NO_SESSION | assertion "host accepted the response of another request" | 100 | 0 s |
+| `host` NO_SESSION, QUIET_RESTART | same assertion | 371 | 0 s |
+| `host` EXECUTE_ANY_NEW | assertion "write applied out of order or twice" | 439 | 0 s |
+
+```
+PASS handover_NONE: 2323242 states, 11626287 rules fired in 275 s
+PASS handover_COUNT_RUN: 6877672 states, 32198147 rules fired in 142 s
+PASS handover_COUNT_RUN_LIVE_RUN: 711054 states, 4151649 rules fired in 98 s
+all model runs as expected
+```
+
+The live run searched its states in 17 s and spent 81 s in the liveness pass, so it keeps about 200 s to its limit. It takes as hit the two host covers, the two covers that need HOLD and "core reset with a store in flight", which its one-step reset cannot reach and the count run does. Every other run gave the states of the channel-change runs below, so moving the reset steps into procedures changed nothing there. The host readback run took 275 s, the closest of any run to its limit, because its own liveness pass is single-threaded as well and the four cores were shared with other jobs. The faulty copies above were not added to the script, because each takes as long as the live run itself.
+
 ## Channel-change restart
 
 The count run now carries the change decision of `coef_ctrl` at its clock. The store pipeline has one more stage for the change sums, so `store_busy` covers one clock after the last store, and `set_stored` falls in clock 7 of the last write (clock numbers of the specification's Averaged store table). The decision of each port is a free choice, allowed only when the run latched s_p >= 2. It is registered at the end of clock 7 in `change` and `set_decided`, both outside the asynchronous reset and cleared in every clock of it. In clock 8 `change` restarts its port and increments CHANGE_COUNT unless COEF_CLEAR comes in that clock, and READY sets from `set_decided`. The reset, COEF_CLEAR, HOLD, silence and lane-loss restarts still fall in any clock.
@@ -70,7 +131,7 @@ The first count run with the change did not finish. We cut it down in these step
 | with the liveness pass | about 7,000,000 | stopped at 420 s, liveness unfinished |
 
 The count run leaves out, besides what is listed under Averaging change:
-- liveness, which the host run still proves. Restarts, counts and the change decision never gate READY or the swap,
+- liveness, which the live run proves under the reductions above and the host run with HOLD and the reset skew,
 - a change on port 1, which acts on the counts like a change on port 0,
 - CHANGE_COUNT above 1, so a change counted twice is left to the unit testbench,
 - the held values CHANGE_DIST, CHANGE_NOISE and CHANGE_REF, the threshold and the sums themselves (a sum cut by the reset is taken as 0, which never passes the threshold),
