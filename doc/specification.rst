@@ -1048,9 +1048,16 @@ The suppression report runs 64 static updates on each channel set at M = 4,
 8 and 16, with the nominal far end and 6 dB stronger, at S = 2, 4 and 6.
 None restarts. The largest ratio is 16.36 (M = 4), always from the first set
 with s_p = 2 after power-on, and the means are 13.3 to 13.9. The reset value
-of G is 18.0 (CHANGE_GAIN 0x120), which leaves 0.83 dB (20 log10(18.0 /
-16.36)) over that ratio. A register of 8 bits with four fraction bits would
-stop at 15.94, below it, so CHANGE_GAIN has 9 bits.
+of G is 18.0 (CHANGE_GAIN 0x120).
+
+Because the first set with s_p = 2 sets the margin, the report also takes
+that set after a restart on 1,000 further channel sets, at M = 4, 8 and 16
+and far-end levels of -41, -38, -32 and -26 dB, none of them used above. Over
+the 3,000 port sets the ratio has a mean of 15.16 and a standard deviation of
+0.42 (2.8 %), whatever M and the far-end level. The largest is 16.75, which
+leaves 0.62 dB (20 log10(18.0 / 16.75)) to G, and no run restarts. A register
+of 8 bits with four fraction bits would stop at 15.94, below both largest
+ratios, so CHANGE_GAIN has 9 bits.
 
 Detection and recovery
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1062,6 +1069,13 @@ inside a training run gives a mixed N. That set is averaged and swapped as
 before, and the detector fires on it or on the run after, whichever sees the
 change first. A change smaller than the noise that G allows is not detected,
 and the average removes it at the rate of the Tracking table.
+
+In the report a redraw of all nine responses, of one echo or of one
+crosstalk response that lands inside the run, from training symbol 1, 8 or
+15 on, restarts its ports in that run on every channel set at S = 2, 4 and
+6. The mixed set is used for one update, with the worst port at -3.3 to
+19.4 dB, and every port is back at 40 dB at the second update, as after a
+redraw between two runs.
 
 The report redraws, after 64 updates of each channel set, all nine
 responses, one port's echo alone or one crosstalk response alone. At S = 2,

@@ -145,7 +145,7 @@ The channel-change tables follow, at CHANGE_GAIN 288 and S = 2, 4 and 6:
 - The same redraws landing inside the training run after update 64, with the new channel from training symbol 1, 8 or 15 on. The report gives the update whose run restarts, the worst port after updates 1 to 3 and every port after updates 1 to 4 at S = 4, and the updates to 40 dB with the detector and with CHANGE_GAIN 0. The runs after the straddled one are those of the redraw table.
 - D_p / E_p of the first set with s_p = 2 after a restart (the fourth set from power-on) over `--first-sets` static channel sets (default 1,000), each with its own four runs. They use channel sets 1,001 upward and far-end levels of -41, -38, -32 and -26 dB, none of which the tables above use, with M cycled through 4, 8 and 16. The report prints the mean, spread, percentiles and largest ratio per M and far-end level, a histogram, the margin to G and the restarts.
 
-The report also exits with status 1 on any restart on a static channel or of a port whose responses did not change, when a redraw between two runs is not detected in the first run after it or 40 dB is not back within two updates after that run, when a redraw inside a run is not detected in that run or the next, and when a first-set ratio exceeds G. `--jobs` (default 8) spreads the runs over processes.
+The report also exits with status 1 on any restart on a static channel or of a port whose responses did not change, when a redraw between two runs is not detected in the first run after it or 40 dB is not back within two updates after that run, when a redraw inside a run is not detected in that run or the next, and when a first-set ratio exceeds G. `--jobs` (default 8) spreads the runs over processes. The whole report took 548 s with `--jobs 3` on a shared machine (`runs/suppression.md`).
 
 ## Tests
 
