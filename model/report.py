@@ -593,6 +593,8 @@ def first_set_report(count, seed, jobs):
     for train_len, far_end_db in groups:
         chosen = np.array([ratio for m, far, ratio in rows
                            if train_len is None or (m == train_len and far == far_end_db)])
+        if not chosen.size:
+            continue
         top = chosen.max()
         label = ("all", "all") if train_len is None else (str(train_len), f"{far_end_db:.0f}")
         print(f"| {label[0]} | {label[1]} | {len(chosen)} | {chosen.mean():.2f} | {chosen.std(ddof=1):.2f} | "
