@@ -65,6 +65,8 @@ all model runs as expected
 
 The live run searched its states in 17 s and spent 81 s in the liveness pass, so it keeps about 200 s to its limit. It takes as hit the two host covers, the two covers that need HOLD and "core reset with a store in flight", which its one-step reset cannot reach and the count run does. Every other run gave the states of the channel-change runs below, so moving the reset steps into procedures changed nothing there. The host readback run took 275 s, the closest of any run to its limit, because its own liveness pass is single-threaded as well and the four cores were shared with other jobs. The faulty copies above were not added to the script, because each takes as long as the live run itself.
 
+A second run of the script on the committed model (`taskset -c 0-3 bash model/murphi/run.sh build/murphi-c8705fd` at c8705fd), on the same four cores at a load average of 13 to 28, gave the same states and counterexamples in 510 s: 215 s for the host readback run, 109 s for the count run and 91 s for the live run (12 s of search, 79 s of liveness pass). To see whether the second liveness property slows the other runs, we built the host readback run of 7f83d68 and of c8705fd with one thread and ran them side by side: both took 313 s of CPU (313.5 and 312.8 s) for the same 2,323,242 states. With one thread that run would miss its limit, so it depends on the search threads.
+
 ## Channel-change restart
 
 The count run now carries the change decision of `coef_ctrl` at its clock. The store pipeline has one more stage for the change sums, so `store_busy` covers one clock after the last store, and `set_stored` falls in clock 7 of the last write (clock numbers of the specification's Averaged store table). The decision of each port is a free choice, allowed only when the run latched s_p >= 2. It is registered at the end of clock 7 in `change` and `set_decided`, both outside the asynchronous reset and cleared in every clock of it. In clock 8 `change` restarts its port and increments CHANGE_COUNT unless COEF_CLEAR comes in that clock, and READY sets from `set_decided`. The reset, COEF_CLEAR, HOLD, silence and lane-loss restarts still fall in any clock.

@@ -325,5 +325,5 @@ We traced the fixed-point floor by swapping stages between the two chains on set
 - Only eight data symbols after each set are measured, on three channel sets.
 - The channels are static over the run, apart from the step changes of the averaging and channel-change tables. No drift of the channel or of the sample clock is modelled.
 - A step inside a run is measured only for redraws, which the straddled run always detects. An echo step near the detection limit (-0.1 to -0.2 dB) that lands inside a run is not measured.
-- The first-set distribution has 3,000 port sets. A ratio above G would restart a port on a static channel, and its rate below about 1 in 3,000 is not measured. G lies 6.8 standard deviations above the mean, but the tail of the ratio is not shown to be Gaussian, so this gives no rate.
+- The first-set distribution has 3,000 port sets. A ratio above G would restart a port on a static channel, and a rate of that below about 1 in 3,000 decisions is not measured. The largest ratio lies 3.8 standard deviations above the mean, where the largest of 3,000 Gaussian values falls about one time in five, so the sample shows no tail heavier than a Gaussian one but cannot exclude it. G lies 6.8 standard deviations above the mean, which gives no rate without a model of the tail.
 - The far end is modelled as synchronized OFDM with the same symbol timing and no channel of its own.
