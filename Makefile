@@ -49,7 +49,7 @@ coverage:
 	tb/top/coverage.sh
 
 suppression:
-	$(PYTHON) -m model.report --sets 3 --seed 1
+	$(PYTHON) -m model.report --sets 3 --seed 1 --first-sets 1000
 
 fourstate:
 	tb/fourstate/run.sh
