@@ -78,7 +78,7 @@ module host_regs #(
   input  logic [2:0]  bridge_error,
   input  logic [15:0] smp_symbol,
   output logic        trace_reg_we,
-  output logic [2:0]  trace_reg_addr,
+  output logic [3:0]  trace_reg_addr,
   output logic [31:0] trace_reg_wdata,
   input  logic [31:0] trace_reg_rdata,
   input  logic        trace_armed,
@@ -171,7 +171,7 @@ module host_regs #(
         end
         4'h5: begin
           target = 2'(CORE);
-          bad    = word > 6'd7 || (access_write && word > 6'd3);
+          bad    = word > 6'd8 || (access_write && word > 6'd3);
         end
         default: bad = 1'b1;
       endcase

@@ -8,7 +8,7 @@ module regs_core (
   output logic        ack,
   input  logic        write,
   input  logic        coef_sel,          // address 0x0010_0000 and up
-  input  logic        trace_sel,         // address 0x500 to 0x51C
+  input  logic        trace_sel,         // address 0x500 to 0x520
   input  logic [17:2] addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata,
@@ -54,7 +54,7 @@ module regs_core (
 
   // trace
   output logic        trace_reg_we,
-  output logic [2:0]  trace_reg_addr,
+  output logic [3:0]  trace_reg_addr,
   output logic [31:0] trace_reg_wdata,
   input  logic [31:0] trace_reg_rdata
 );
@@ -83,7 +83,7 @@ module regs_core (
   localparam logic [4:0] CHANGE_REF_A   = 5'd21;
   localparam logic [4:0] CHANGE_REF_B   = 5'd22;
   localparam logic [4:0] CHANGE_REF_C   = 5'd23;
-  localparam logic [2:0] TRACE_CTRL     = 3'd0;
+  localparam logic [3:0] TRACE_CTRL     = 4'd0;
 
   logic        access, active, done;
   logic [31:0] result;
@@ -120,7 +120,7 @@ module regs_core (
   // The address and data stay on the crossing until the acknowledge, which
   // is at least two clocks after the strobe, so the trace unit takes them
   // from there.
-  assign trace_reg_addr  = bus_addr[4:2];
+  assign trace_reg_addr  = bus_addr[5:2];
   assign trace_reg_wdata = bus_wdata;
 
   // WRITE STROBES
@@ -206,7 +206,7 @@ module regs_core (
     end else if (bus_coef_sel) begin
       result = {{14{coef_part[17]}}, coef_part};
     end else if (bus_trace_sel) begin
-      result = bus_addr[4:2] == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
+      result = bus_addr[5:2] == TRACE_CTRL ? 32'd0 : trace_reg_rdata;
     end else begin
       case (index)
         TRAIN_LEN:      result = {27'd0, status_train_len};

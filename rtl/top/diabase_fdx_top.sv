@@ -422,7 +422,7 @@ module diabase_fdx_top #(
 
   // TRACE
   logic        trace_reg_we, trace_armed;
-  logic [2:0]  trace_reg_addr;
+  logic [3:0]  trace_reg_addr;
   logic [31:0] trace_reg_wdata, trace_reg_rdata;
   logic        trace_rd_req, trace_rd_ack, trace_rd_valid, trace_rd_pop;
   logic [22:0] trace_rd_addr;

@@ -42,7 +42,7 @@ module trace #(
 
   // registers, clk_core
   input  logic               reg_we,
-  input  logic [2:0]         reg_addr,
+  input  logic [3:0]         reg_addr,
   input  logic [31:0]        reg_wdata,
   output logic [31:0]        reg_rdata,
   output logic               armed,

@@ -48,7 +48,7 @@ module trace_capture #(
 
   // registers
   input  logic               reg_we,
-  input  logic [2:0]         reg_addr,
+  input  logic [3:0]         reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]        reg_wdata,      // fields in [11:0]
   /* verilator lint_on UNUSEDSIGNAL */
@@ -94,7 +94,7 @@ module trace_capture #(
   record_t      post_symbols;
   logic         ctrl_write, host_arm, host_trigger, host_stop;
 
-  assign ctrl_write   = reg_we && reg_addr == 3'd0;
+  assign ctrl_write   = reg_we && reg_addr == 4'd0;
   assign host_arm     = ctrl_write && reg_wdata[0];
   assign host_trigger = ctrl_write && reg_wdata[1];
   assign host_stop    = ctrl_write && reg_wdata[2];
@@ -108,14 +108,14 @@ module trace_capture #(
       post_symbols <= record_t'(POST_RESET);
     end else if (reg_we) begin
       case (reg_addr)
-        3'd1: trig_enable <= reg_wdata[5:0];
-        3'd2: begin
+        4'd1: trig_enable <= reg_wdata[5:0];
+        4'd2: begin
           if (reg_wdata[1:0] != 2'd3)
             tap_port <= reg_wdata[1:0];
           tap_sample <= reg_wdata[4];
           tap_tone   <= reg_wdata[5];
         end
-        3'd3: post_symbols <= reg_wdata[11:0] > 12'(RECORDS - 1) ? LAST_RECORD : reg_wdata[11:0];
+        4'd3: post_symbols <= reg_wdata[11:0] > 12'(RECORDS - 1) ? LAST_RECORD : reg_wdata[11:0];
         default: ;
       endcase
     end
@@ -355,6 +355,8 @@ module trace_capture #(
   logic        tone_counted;
   logic        tone_close;
   record_t     tone_record;
+  logic [15:0] tone_symbol;
+  logic [2:0]  owed_slot, owed_age;
 
   initial begin
     if (STOP_WAIT < 64 || STOP_WAIT > 255)
@@ -378,6 +380,11 @@ module trace_capture #(
   assign tone_start = t_first && owed[t_symbol] && !tone_open && !aborting;
   assign tone_clash = t_first && owed[t_symbol] && tone_open && !aborting;
   assign fill_start = fill_due && fill_found && !tone_open && !t_first && !aborting && !wr_full[1];
+
+  // An owed record is fewer than eight symbols older than the newest one, so
+  // its slot and symbol_now give its whole symbol count.
+  assign owed_slot = tone_start ? t_symbol : fill_slot;
+  assign owed_age  = symbol_now[2:0] - owed_slot;
 
   always_comb begin
     wr_en[1]     = 1'b0;
@@ -451,7 +458,7 @@ module trace_capture #(
   logic        arm_pulse, trigger_pulse, progress_pulse, done_pulse, lost_pulse;
   logic        done_overflow;
   record_t     pulse_record, pulse_last;
-  logic [15:0] pulse_symbol;
+  logic [15:0] pulse_symbol, pulse_last_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -481,6 +488,7 @@ module trace_capture #(
       tone_held        <= 1'b0;
       tone_held_word   <= '0;
       tone_record      <= '0;
+      tone_symbol      <= '0;
       done_count       <= '0;
       in_flight        <= '0;
       drain_wait       <= '0;
@@ -493,6 +501,7 @@ module trace_capture #(
       pulse_record     <= '0;
       pulse_symbol     <= '0;
       pulse_last       <= '0;
+      pulse_last_symbol <= '0;
       for (int i = 0; i < 8; i++)
         owed_record[i] <= '0;
     end else begin
@@ -530,6 +539,7 @@ module trace_capture #(
         owed[t_symbol]      <= 1'b0;
         fill_mask[t_symbol] <= 1'b0;
         tone_record         <= owed_record[t_symbol];
+        tone_symbol         <= symbol_now - 16'(owed_age);
         if (!wr_full[1]) begin
           tone_open      <= 1'b1;
           tone_fill      <= 1'b0;
@@ -541,6 +551,7 @@ module trace_capture #(
         owed[fill_slot]      <= 1'b0;
         fill_mask[fill_slot] <= 1'b0;
         tone_record          <= owed_record[fill_slot];
+        tone_symbol          <= symbol_now - 16'(owed_age);
         tone_open            <= 1'b1;
         tone_fill            <= 1'b1;
         tone_count           <= '0;
@@ -549,8 +560,9 @@ module trace_capture #(
         if (tone_close) begin
           tone_open      <= 1'b0;
           tone_fill      <= 1'b0;
-          progress_pulse <= 1'b1;
-          pulse_last     <= tone_record;
+          progress_pulse    <= 1'b1;
+          pulse_last        <= tone_record;
+          pulse_last_symbol <= tone_symbol;
         end
       end
 
@@ -670,9 +682,11 @@ module trace_capture #(
   logic        core_alive, core_up, core_up_last;
   logic [1:0]  status_state;
   logic        stop_core, stop_sdram, stop_overflow;
+  logic        trigger_seen;
   record_t     status_trig_record;
   logic [15:0] status_trig_symbol;
   record_t     status_valid, status_last;
+  logic [15:0] status_last_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -690,10 +704,12 @@ module trace_capture #(
       stop_core          <= 1'b0;
       stop_sdram         <= 1'b0;
       stop_overflow      <= 1'b0;
+      trigger_seen       <= 1'b0;
       status_trig_record <= '0;
       status_trig_symbol <= '0;
       status_valid       <= '0;
       status_last        <= '0;
+      status_last_symbol <= '0;
     end else begin
       core_up_last <= core_up;
       if (arm_pulse) begin
@@ -701,19 +717,23 @@ module trace_capture #(
         stop_core          <= 1'b0;
         stop_sdram         <= 1'b0;
         stop_overflow      <= 1'b0;
+        trigger_seen       <= 1'b0;
         status_trig_record <= '0;
         status_trig_symbol <= '0;
         status_valid       <= '0;
         status_last        <= '0;
+        status_last_symbol <= '0;
       end
       if (trigger_pulse) begin
         status_state       <= 2'd2;
+        trigger_seen       <= 1'b1;
         status_trig_record <= pulse_record;
         status_trig_symbol <= pulse_symbol;
       end
       if (progress_pulse) begin
-        status_valid <= valid_now;
-        status_last  <= pulse_last;
+        status_valid       <= valid_now;
+        status_last        <= pulse_last;
+        status_last_symbol <= pulse_last_symbol;
       end
       if (done_pulse) begin
         status_state  <= 2'd3;
@@ -735,13 +755,14 @@ module trace_capture #(
   // REGISTER READ
   always_comb begin
     case (reg_addr)
-      3'd1:    reg_rdata = {26'd0, trig_enable};
-      3'd2:    reg_rdata = {26'd0, tap_tone, tap_sample, 2'd0, tap_port};
-      3'd3:    reg_rdata = {20'd0, post_symbols};
-      3'd4:    reg_rdata = {27'd0, stop_overflow, stop_sdram, stop_core, status_state};
-      3'd5:    reg_rdata = {20'd0, status_trig_record};
-      3'd6:    reg_rdata = {16'd0, status_trig_symbol};
-      3'd7:    reg_rdata = {4'd0, status_last, 4'd0, status_valid};
+      4'd1:    reg_rdata = {26'd0, trig_enable};
+      4'd2:    reg_rdata = {26'd0, tap_tone, tap_sample, 2'd0, tap_port};
+      4'd3:    reg_rdata = {20'd0, post_symbols};
+      4'd4:    reg_rdata = {26'd0, trigger_seen, stop_overflow, stop_sdram, stop_core, status_state};
+      4'd5:    reg_rdata = {20'd0, status_trig_record};
+      4'd6:    reg_rdata = {16'd0, status_trig_symbol};
+      4'd7:    reg_rdata = {4'd0, status_last, 4'd0, status_valid};
+      4'd8:    reg_rdata = {16'd0, status_last_symbol};
       default: reg_rdata = '0;
     endcase
   end

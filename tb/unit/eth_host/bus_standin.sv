@@ -44,7 +44,7 @@ module bus_standin (
       32'h30c: return W;
       32'h500: return W;
       32'h504, 32'h508, 32'h50c: return RW;
-      32'h510, 32'h514, 32'h518, 32'h51c: return R;
+      32'h510, 32'h514, 32'h518, 32'h51c, 32'h520: return R;
       default: return (address >= 32'h0010_0000 && address <= 32'h0013_ffff) ? R : UNUSED;
     endcase
   endfunction

@@ -62,7 +62,7 @@ module tb_host_regs;
   logic [2:0]  smp_port_valid = '0, bridge_error = '0;
   logic [15:0] smp_symbol = '0;
   logic        trace_reg_we;
-  logic [2:0]  trace_reg_addr;
+  logic [3:0]  trace_reg_addr;
   logic [31:0] trace_reg_wdata, trace_reg_rdata;
   logic        trace_armed = 1'b0;
   logic [2:0]  fifo_overflow, queue_overflow, release_late;
@@ -172,7 +172,7 @@ module tb_host_regs;
   end
 
   // TRACE STAND-IN
-  logic [31:0] trace_reg [8];
+  logic [31:0] trace_reg [9];
   int          trace_writes = 0;
   logic        trace_we_last = 1'b0;
 
@@ -186,6 +186,7 @@ module tb_host_regs;
       trace_reg[5] <= 32'h0000_0123;
       trace_reg[6] <= 32'h0000_4567;
       trace_reg[7] <= 32'h0000_0089;
+      trace_reg[8] <= 32'h0000_abcd;
       trace_we_last <= 1'b0;
     end else begin
       trace_we_last <= trace_reg_we;
@@ -195,7 +196,7 @@ module tb_host_regs;
       end
       if (trace_reg_we) begin
         trace_writes <= trace_writes + 1;
-        if (trace_reg_addr inside {3'd1, 3'd2, 3'd3})
+        if (trace_reg_addr inside {4'd1, 4'd2, 4'd3})
           trace_reg[trace_reg_addr] <= trace_reg_wdata;
       end
     end
@@ -458,6 +459,7 @@ module tb_host_regs;
     read_ok("readback", 32'h514, 32'h123);
     read_ok("readback", 32'h518, 32'h4567);
     read_ok("readback", 32'h51C, 32'h89);
+    read_ok("readback", 32'h520, 32'habcd);
 
     // WRITE AND READ BACK
     $display("%0t %s", $time, "write and read back");
@@ -829,7 +831,7 @@ module tb_host_regs;
     32'h0000_0000, 32'h0000_0004, 32'h0000_0008, 32'h0000_0114, 32'h0000_0120, 32'h0000_01FC,
     32'h0000_0260, 32'h0000_02FC, 32'h0000_0310, 32'h0000_03FC, 32'h0000_0400, 32'h0000_0404,
     32'h0000_0408, 32'h0000_040C,
-    32'h0000_0520, 32'h0000_05FC, 32'h0000_0600, 32'h0000_1100, 32'h0000_0102, 32'h0000_0201,
+    32'h0000_0524, 32'h0000_05FC, 32'h0000_0600, 32'h0000_1100, 32'h0000_0102, 32'h0000_0201,
     32'h0003_0000, 32'h0010_0000 + (32'd3 << 16), 32'h0010_0000 + (32'd3 << 14),
     32'h0010_0000 + (32'd3 << 16) + (32'd3 << 14), 32'h000F_FFFC, 32'h0014_0000, 32'h0020_0000,
     32'h1000_0000, 32'h8000_0100
@@ -838,7 +840,7 @@ module tb_host_regs;
   logic [31:0] bad_writes [] = '{
     32'h0000_0100, 32'h0000_0104, 32'h0000_0108, 32'h0000_010C, 32'h0000_0208, 32'h0000_020C,
     32'h0000_0214, 32'h0000_0300, 32'h0000_0304, 32'h0000_0308, 32'h0000_0510, 32'h0000_0514,
-    32'h0000_0518, 32'h0000_051C, 32'h0010_0000, 32'h0013_FFFC, 32'h0000_0114, 32'h0000_0524
+    32'h0000_0518, 32'h0000_051C, 32'h0000_0520, 32'h0010_0000, 32'h0013_FFFC, 32'h0000_0114, 32'h0000_0524
   };
 
 endmodule

@@ -21,6 +21,7 @@ module trace_tb;
   string planted;
   string scenario = "";
   int    first, trigger, last;
+  logic [31:0] valid_before, symbol_before;
   int    errors = 0;
   int    cycle = 0;
   always @(posedge clk_core) cycle++;
@@ -54,7 +55,7 @@ module trace_tb;
   logic               trig_in = 1'b0;
   logic               trig_out;
   logic               reg_we = 1'b0;
-  logic [2:0]         reg_addr = '0;
+  logic [3:0]         reg_addr = '0;
   logic [31:0]        reg_wdata = '0;
   logic [31:0]        reg_rdata;
   logic               armed;
@@ -306,19 +307,23 @@ module trace_tb;
   task automatic reg_write(input int address, input logic [31:0] value);
     @(negedge clk_core);
     reg_we    = 1'b1;
-    reg_addr  = 3'(address);
+    reg_addr  = 4'(address);
     reg_wdata = value;
     @(negedge clk_core);
     reg_we = 1'b0;
   endtask
 
+  task automatic read_register(input int address, output logic [31:0] word);
+    @(negedge clk_core);
+    reg_addr = 4'(address);
+    #1;
+    word = reg_rdata;
+  endtask
+
   task automatic read_check(input int address, input logic [31:0] mask, input logic [31:0] value,
                             input string what);
     logic [31:0] word;
-    @(negedge clk_core);
-    reg_addr = 3'(address);
-    #1;
-    word = reg_rdata;
+    read_register(address, word);
     if ((word & mask) != value)
       fail($sformatf("%s: register %0d reads %h, expected %h under mask %h", what, address, word, value, mask));
   endtask
@@ -354,6 +359,50 @@ module trace_tb;
     trig_out_last <= trig_out;
   end
 
+  // LAST RECORD WATCH
+  // TRACE_LAST_SYMBOL must move with TRACE_VALID [27:16] and name the symbol of
+  // that record, and none of the valid registers may move while stopped.
+  logic [1:0]  seen_state = '0;
+  logic [11:0] seen_valid = '0, seen_last = '0;
+  logic [15:0] seen_symbol = '0;
+  int          last_updates = 0;
+
+  function automatic int record_symbol(input int record);
+    for (int s = current_symbol; s > current_symbol - RECORDS; s--)
+      if ((s - first) % RECORDS == record)
+        return s;
+    return -1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [1:0]  state;
+    logic [11:0] valid, last;
+    logic [15:0] symbol_count;
+    bit          cleared, moved;
+    state        = dut.u_capture.status_state;
+    valid        = dut.u_capture.status_valid;
+    last         = dut.u_capture.status_last;
+    symbol_count = dut.u_capture.status_last_symbol;
+    cleared = valid == '0 && last == '0 && symbol_count == '0;
+    moved   = valid != seen_valid || last != seen_last || symbol_count != seen_symbol;
+    if (moved && seen_state == 2'd3 && state == 2'd3)
+      fail($sformatf("%s: valid registers moved while stopped: %0d/%0d/%0d to %0d/%0d/%0d", scenario,
+                     seen_valid, seen_last, seen_symbol, valid, last, symbol_count));
+    else if (moved && !cleared) begin
+      last_updates++;
+      if (last == seen_last && valid == seen_valid)
+        fail($sformatf("%s: TRACE_LAST_SYMBOL moved to %0d without TRACE_VALID [27:16] (%0d)", scenario,
+                       symbol_count, last));
+      else if (int'(symbol_count) != (record_symbol(int'(last)) & 16'hffff))
+        fail($sformatf("%s: record %0d written with TRACE_LAST_SYMBOL %0d, its symbol is %0d", scenario,
+                       last, symbol_count, record_symbol(int'(last))));
+    end
+    seen_state  = state;
+    seen_valid  = valid;
+    seen_last   = last;
+    seen_symbol = symbol_count;
+  end
+
   // CAPTURE CHECK
   int mark_blocks [2];
   int mark_words [2];
@@ -371,6 +420,8 @@ module trace_tb;
     trig_high_last = -1;
     reg_write(0, 32'h1);
     repeat (4) @(posedge clk_core);
+    read_check(4, 32'h3f, 32'h1, "arm clears TRACE_STATUS [5:2]");
+    read_check(8, 32'hffff_ffff, 32'h0, "arm clears TRACE_LAST_SYMBOL");
   endtask
 
   task automatic wait_stopped(input int limit, input string what);
@@ -456,12 +507,13 @@ module trace_tb;
     int valid, newest;
     valid  = (last - first + 1) < RECORDS ? last - first + 1 : RECORDS;
     newest = (last - first) % RECORDS;
-    read_check(4, 32'h1f, 32'd3 | flags, {what, " status"});
+    read_check(4, 32'h3f, 32'd3 | flags | (trigger >= 0 ? 32'h20 : 32'h0), {what, " status"});
     if (trigger >= 0) begin
       read_check(5, 32'hfff, 32'((trigger - first) % RECORDS), {what, " trigger record"});
       read_check(6, 32'hffff, 32'(trigger), {what, " trigger symbol"});
     end
     read_check(7, 32'h0fff_0fff, {4'd0, 12'(newest), 4'd0, 12'(valid)}, {what, " valid records"});
+    read_check(8, 32'hffff_ffff, 32'(last & 16'hffff), {what, " last symbol"});
     for (int back = 0; back < valid; back++) begin
       int r, s;
       r = (newest - back + RECORDS) % RECORDS;
@@ -485,6 +537,18 @@ module trace_tb;
     else if (trig_rise < start_cycle[trigger] || trig_high_last > last_strobe_cycle[trigger] + 4)
       fail($sformatf("%s: trig_out high %0d..%0d, trigger symbol %0d spans %0d..%0d", what, trig_rise,
                      trig_high_last, trigger, start_cycle[trigger], last_strobe_cycle[trigger]));
+  endtask
+
+  // Waits for the negative edge at which the n-th record of the capture takes
+  // its last tone word, or with pulse set shows its progress pulse, so that a
+  // reset set at once meets it.
+  task automatic wait_record(input int n, input bit pulse);
+    int seen = 0;
+    while (seen < n) begin
+      @(negedge clk_core);
+      if (pulse ? dut.u_capture.progress_pulse : dut.u_capture.tone_close)
+        seen++;
+    end
   endtask
 
   // SCENARIOS
@@ -636,22 +700,52 @@ module trace_tb;
     check_blocks("host stop", first, last, 0, 0, 0);
     check_end("host stop", first, -1, last, 0, 0, 0, 0);
 
+    // host stop before any trigger, after the buffer has wrapped
+    start("host stop wrapped", 32'h00, 3, 6'h00);
+    wait_sample(first + RECORDS + 2, 300);
+    reg_write(0, 32'h4);
+    last = first + RECORDS + 2;
+    wait_stopped(20000, "host stop wrapped");
+    check_blocks("host stop wrapped", first, last, 0, 0, 0);
+    check_end("host stop wrapped", first, -1, last, 0, 0, 0, 0);
+
+    // A core reset that clears the progress pulse of record 1 cancels its
+    // update whole, so both registers keep record 0.
+    start("core reset on a record", 32'h00, 3, 6'h00);
+    wait_record(2, 1'b1);
+    rst_core_n = 1'b0;
+    core_reset_sources();
+    dut.u_sdram.fifo_cleared = 1'b1;
+    repeat (50) @(posedge clk_core);
+    read_check(4, 32'h3f, 32'h7, "core reset on a record status");
+    read_check(7, 32'h0fff_0fff, 32'h0000_0001, "core reset on a record valid records");
+    read_check(8, 32'hffff_ffff, 32'(first & 16'hffff), "core reset on a record last symbol");
+    @(posedge clk_core);
+    rst_core_n = 1'b1;
+    stream_start();
+
     // core reset in mid-capture keeps the status and flags it
     start("core reset", 32'h00, 3, 6'h02);
     wait_sample(first + 1, 300);
     reg_write(0, 32'h2);
     trigger = first + 1;
-    wait_sample(first + 2, 300);
+    wait_sample(first + 3, 300);
     reg_write(2, 32'h31);
+    read_register(7, valid_before);
+    read_register(8, symbol_before);
+    if (valid_before[11:0] == '0)
+      fail("core reset: no record written before the reset");
     if (!plant("core_reset", "core reset")) begin
       rst_core_n = 1'b0;
       core_reset_sources();
       dut.u_sdram.fifo_cleared = 1'b1;
     end
     repeat (50) @(posedge clk_core);
-    read_check(4, 32'h1f, 32'h7, "core reset status");
+    read_check(4, 32'h3f, 32'h27, "core reset status");
     read_check(5, 32'hfff, 32'((trigger - first) % RECORDS), "core reset keeps the trigger record");
     read_check(6, 32'hffff, 32'(trigger), "core reset keeps the trigger symbol");
+    read_check(7, 32'hffff_ffff, valid_before, "core reset keeps TRACE_VALID");
+    read_check(8, 32'hffff_ffff, symbol_before, "core reset keeps TRACE_LAST_SYMBOL");
     read_check(2, 32'hffff_ffff, 32'h0, "core reset clears TRACE_TAP");
     if (armed)
       fail("armed during a core reset");
@@ -661,7 +755,7 @@ module trace_tb;
     rst_core_n = 1'b1;
     scenario = "after core reset";
     arm(32'h00, 1, 6'h02);
-    read_check(4, 32'h1f, 32'h1, "arm after core reset");
+    read_check(4, 32'h3f, 32'h1, "arm after core reset");
     first = current_symbol + 1;
     stream_start();
     wait_sample(first + 1, 300);
@@ -674,15 +768,34 @@ module trace_tb;
 
     // sdram reset in mid-capture
     start("sdram reset", 32'h00, 3, 6'h02);
-    wait_sample(first + 1, 300);
+    wait_sample(first + 3, 300);
+    read_register(7, valid_before);
+    read_register(8, symbol_before);
+    if (valid_before[11:0] == '0)
+      fail("sdram reset: no record written before the reset");
     if (!plant("sdram_reset", "sdram reset"))
       rst_sdram_n = 1'b0;
     repeat (100) @(posedge clk_sdram);
     rst_sdram_n = 1'b1;
     repeat (10) @(posedge clk_core);
-    read_check(4, 32'h1f, 32'h0b, "sdram reset status");
+    read_check(4, 32'h3f, 32'h0b, "sdram reset status");
+    read_check(7, 32'hffff_ffff, valid_before, "sdram reset keeps TRACE_VALID");
+    read_check(8, 32'hffff_ffff, symbol_before, "sdram reset keeps TRACE_LAST_SYMBOL");
     if (armed)
       fail("armed after an sdram reset");
+    repeat (400) @(posedge clk_sdram);
+
+    // An sdram reset in the clock of the last tone word of record 1 stops the
+    // capture in the same clock as that record's update, which still counts.
+    start("sdram reset on a record", 32'h00, 3, 6'h00);
+    wait_record(2, 1'b0);
+    rst_sdram_n = 1'b0;
+    repeat (100) @(posedge clk_sdram);
+    rst_sdram_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+    read_check(4, 32'h3f, 32'h0b, "sdram reset on a record status");
+    read_check(7, 32'h0fff_0fff, 32'h0001_0002, "sdram reset on a record valid records");
+    read_check(8, 32'hffff_ffff, 32'((first + 1) & 16'hffff), "sdram reset on a record last symbol");
     repeat (400) @(posedge clk_sdram);
 
     // the controller stops taking words and the FIFOs fill
@@ -700,6 +813,9 @@ module trace_tb;
     repeat (100) @(posedge clk_core);
     if (dut.u_sdram.errors != 0)
       fail($sformatf("stand-in saw %0d format errors", dut.u_sdram.errors));
+
+    if (last_updates < 20)
+      fail($sformatf("only %0d updates of TRACE_VALID and TRACE_LAST_SYMBOL seen", last_updates));
 
     if (errors == 0)
       $display("trace_tb PASSED");
