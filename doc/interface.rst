@@ -293,10 +293,19 @@ always name the same record, and TRACE_STATUS [5] sets in the clock in which
 TRACE_TRIG_RECORD and TRACE_TRIG_SYMBOL load. An arm clears both with the
 trigger and valid registers. Like them, they reset only at power-on and keep
 their values through a core or SDRAM reset. A capture stopped by a reset
-keeps the last values loaded before the stop. The four registers read while
-a capture is stopped describe the buffer only until the next arm, so a host
-reads them before and after a readout and discards the readout if any of
-them changed.
+keeps the values of the last record whose update was loaded. A core reset
+that falls on an update cancels it whole, and at an SDRAM reset the update
+can load in the clock in which the status turns to stopped. The four
+registers read while a capture is stopped describe the buffer only until the
+next arm, so a host reads them before and after a readout and discards the
+readout if any of them changed.
+
+The registers count a record once its words are in the write FIFOs, not once
+they are in the SDRAM. After a stop by an SDRAM reset (TRACE_STATUS [3]) the
+buffer contents are lost, so no record may be used although TRACE_VALID
+keeps its value. A core reset empties the write FIFOs, so after a stop with
+[2] the last tone words of record L are missing if the reset came within 3 us
+of that record's last tone, and those addresses then hold older data.
 
 Requests that meet
 ------------------
@@ -383,12 +392,17 @@ trace trigger, capture not armed             ignored
 trace trigger before the first record        ignored, except a host trigger, which applies to
                                              the first record
 TRACE_CTRL arm while armed                   ignored
-TRACE_CTRL arm and a record written on the   cannot meet: an arm is taken only while idle or stopped,
-same clock                                   and the last record's valid update comes before the
-                                             status turns to stopped
+TRACE_CTRL arm and a record written on the   cannot meet: an arm is taken only while the capture
+same clock                                   engine is idle, and an idle engine writes no record
 TRACE_CTRL arm during a readout of a         the readout's later reads answer BUSY, and TRACE_STATUS,
 stopped capture                              TRACE_VALID and TRACE_LAST_SYMBOL read afterwards differ
-                                             from those read before it
+                                             from those read before it, unless the old capture wrote
+                                             no record or the new one stopped on the same record and
+                                             count a multiple of 65,536 symbols (3.02 s) later
+core reset as a record is written            TRACE_VALID and TRACE_LAST_SYMBOL both take the record or
+                                             both keep the one before
+sdram reset as a record is written           the record may still be counted, in the clock in which
+                                             the status turns to stopped with [3]
 TRACE_TAP written while armed                the capture keeps the taps latched at its arm
 LINK_CLEAR, TX_CLEAR or ETH_CLEAR and a      the event is lost, a sticky flag set on that
 counter event on the same clock              clock stays set

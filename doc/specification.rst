@@ -1539,7 +1539,7 @@ request reaches its synchronizer, when those flops have settled, and the
 crossing stays flop to flop although the core's read multiplexer and the
 trace unit's register decode lie behind it. The core target drives the
 ``fdx_core`` register strobes and the coefficient read, which waits for the free RAM slot of its tone (about 28 ``clk_eth`` for
-each word on the bus), and passes 0x500 to 0x51C to ``trace``. TX_CLEAR
+each word on the bus), and passes 0x500 to 0x520 to ``trace``. TX_CLEAR
 holds a clear level for 24 ``clk_tx``, which reaches the flags of
 ``link_tx`` in ``clk_core`` and ``clk_rx`` through two flops, and the write
 is answered after that. LINK_CLEAR and TX_CLEAR lose a counter event that
@@ -1575,11 +1575,12 @@ symbol count. The canceller sends no tones for such a symbol, so the zero
 tones are timed by the bin stream.
 
 A host write of TRACE_CTRL arms the capture when it is idle or stopped. The
-arm clears the flags and the trigger and valid registers and latches the
-port and taps. The first record is record 0, taken by the first symbol that
-starts after the arm once the SDRAM is initialized. The unit then writes
-every symbol, and the trigger symbol is the symbol whose samples are being
-written when an enabled trigger event is seen:
+arm clears the flags (TRACE_STATUS [5:2]), the trigger and valid registers
+and TRACE_LAST_SYMBOL, and latches the port and taps. The first record is
+record 0, taken by the first symbol that starts after the arm once the
+SDRAM is initialized. The unit then writes every symbol, and the trigger
+symbol is the symbol whose samples are being written when an enabled
+trigger event is seen:
 
 - ``trig_in`` rising edge, through a two-flop synchronizer,
 - a host write to TRACE_CTRL [1],
@@ -1601,13 +1602,36 @@ turns to stopped only after the last record's sample and tone words are all in
 the write FIFOs, 16 clocks have passed and both FIFOs are seen empty, so a
 readout never meets a write of the capture.
 
+Every record is labelled by two registers that load together. When a
+record's last tone word enters the FIFO, one pulse loads TRACE_VALID (the
+count and L, the record) and TRACE_LAST_SYMBOL (its symbol count). The tone
+side knows only the symbol count modulo 8 of the record it closes (its owed
+slot), so the unit takes the whole count from the newest record's symbol
+minus the slot distance, which is valid because an owed record is fewer than
+eight symbols old. Each symbol after the first record takes the next record,
+so record L - i holds symbol TRACE_LAST_SYMBOL - i, with or without a
+trigger. The trigger pulse loads TRACE_TRIG_RECORD and TRACE_TRIG_SYMBOL and
+sets TRACE_STATUS [5].
+
 A core reset stops a capture and sets TRACE_STATUS [2], and an SDRAM reset or
 a write FIFO that is not ready sets [3]. A word that meets a full FIFO, or a
 stream that restarts before a cut symbol has been padded, stops the capture
-with [4]. The status, trigger and valid registers reset only at power-on
-(``por_n``) and are loaded from pulses of the core domain, the same exception
-as ``swap_request``. TRACE_TRIG_EN, TRACE_TAP and TRACE_POST take their reset
-values at a core reset.
+with [4]. The status, trigger, valid and last-symbol registers reset only at
+power-on (``por_n``) and are loaded from pulses of the core domain, the same
+exception as ``swap_request``. A core reset clears a pulse in flight, so an
+update is either loaded whole or lost whole. The capture engine sets no
+pulse while idle and takes an arm only while idle. A stop at the end of a
+capture follows its last record by at least 16 clocks, and a stop by an
+SDRAM reset can load in the same clock as the last record, so the valid
+registers never change while the status shows stopped. TRACE_TRIG_EN,
+TRACE_TAP and TRACE_POST take their reset values at a core reset.
+
+The registers count what entered the write FIFOs. An SDRAM reset loses the
+buffer, and a core reset empties both FIFOs (``async_fifo`` clears both
+sides on either reset), which drops the tone words of record L that are
+still queued. The last run of a record starts as soon as it is queued and
+waits at most 1.5 us behind one burst and one refresh, so that loss needs a
+core reset within 3 us of the record's last tone.
 
 When every port stops at once, a cut sample block is padded with zeros and,
 128 clocks later, every record whose tones were still owed gets 1,024 zero
@@ -1679,7 +1703,7 @@ status_train_state       in   core   run-start trigger
 trig_in                  in   pin    trigger input, synchronized inside
 trig_out                 out  core   high from the trigger until its record's
                                      samples are written
-reg_we, reg_addr[2:0]    in   core   TRACE_* register write strobe and word index
+reg_we, reg_addr[3:0]    in   core   TRACE_* register write strobe and word index
 reg_wdata[31:0]          in   core   write data
 reg_rdata[31:0]          out  core   read data of reg_addr, combinational
 armed                    out  core   TRACE_STATUS armed or after trigger
@@ -1984,9 +2008,9 @@ ref      board reset                           everything, as at power-on
 The swap register (bank select, version, valid), HOLD, TRAIN_LEN,
 AVG_SHIFT, the update counts, the restart flags and the latch of the
 denoiser start reset only at power-on (``por_n``), and the coefficient RAMs
-keep their contents through every reset. The trace status, trigger and valid
-registers also reset only at power-on, so a capture stopped by a core reset
-can still be read out. The
+keep their contents through every reset. The trace status, trigger, valid
+and last-symbol registers also reset only at power-on, so a capture stopped
+by a core reset can still be read out. The
 register targets of rx, core and tx reset with their domain, and the bus
 answers IN_RESET for a domain in reset (see host_regs).
 
@@ -2015,24 +2039,32 @@ in progress is discarded.
 Registers (core domain, reset values)
 -------------------------------------
 
-===============  ======  ===========================================
-Name             Reset   Meaning
-===============  ======  ===========================================
-TRAIN_LEN        16      M, 4, 8 or 16
-HOLD             0       defer the swap while set
-WINDOW_LEN       128     fixed, read only
-AVG_SHIFT        0       S, 0 to 7, 0 turns averaging off
-UPDATE_COUNT_A   0       n_0, read only, saturating
-UPDATE_COUNT_B   0       n_1, read only, saturating
-UPDATE_COUNT_C   0       n_2, read only, saturating
-restart flags    1       one a port, read only, in COEF_STATUS
-CHANGE_GAIN      0x120   G, four fraction bits, 0 turns the detector off
-CHANGE_COUNT_x   0       changes detected on a port, read only,
-                         saturating, cleared by COEF_CLEAR
-CHANGE_DIST_x    0       D_p of the last stored set, read only
-CHANGE_NOISE_x   0       E_p of the last stored set, read only
-CHANGE_REF_x     0       R_p of the last stored set, read only
-===============  ======  ===========================================
+=================  ======  ===========================================
+Name               Reset   Meaning
+=================  ======  ===========================================
+TRAIN_LEN          16      M, 4, 8 or 16
+HOLD               0       defer the swap while set
+WINDOW_LEN         128     fixed, read only
+AVG_SHIFT          0       S, 0 to 7, 0 turns averaging off
+UPDATE_COUNT_A     0       n_0, read only, saturating
+UPDATE_COUNT_B     0       n_1, read only, saturating
+UPDATE_COUNT_C     0       n_2, read only, saturating
+restart flags      1       one a port, read only, in COEF_STATUS
+CHANGE_GAIN        0x120   G, four fraction bits, 0 turns the detector off
+CHANGE_COUNT_x     0       changes detected on a port, read only,
+                           saturating, cleared by COEF_CLEAR
+CHANGE_DIST_x      0       D_p of the last stored set, read only
+CHANGE_NOISE_x     0       E_p of the last stored set, read only
+CHANGE_REF_x       0       R_p of the last stored set, read only
+TRACE_STATUS       0       capture state and stop flags, [5] trigger
+                           seen, read only, cleared by an arm
+TRACE_TRIG_x       0       record and symbol count of the trigger,
+                           read only, cleared by an arm
+TRACE_VALID        0       valid records and L, the last record written,
+                           read only, cleared by an arm
+TRACE_LAST_SYMBOL  0       symbol count of record L, read only, cleared
+                           by an arm
+=================  ======  ===========================================
 
 The top-level parameter ``TRAIN_LEN_RESET`` sets the power-on value of
 TRAIN_LEN (default 16) so that short testbench runs can use M = 4. The host
@@ -2040,7 +2072,8 @@ can write TRAIN_LEN at any time, and a run takes the value in force when it
 opens.
 
 All of these reset only at power-on. A core reset keeps them, except that
-it sets every restart flag. CHANGE_GAIN, like AVG_SHIFT, applies to the next
+it sets every restart flag and stops a running capture with TRACE_STATUS
+[2]. CHANGE_GAIN, like AVG_SHIFT, applies to the next
 set that the denoiser starts. HOLD must survive a core reset (see Handover),
 and TRAIN_LEN must too, or a board that trains with M = 4 or 8 would not
 retrain after a clock loss until the host wrote TRAIN_LEN again. The full
