@@ -769,29 +769,57 @@ class Checker:
             self.report.fail("capture", "trace status registers not read")
             return
         status = registers["TRACE_STATUS"]
-        record, count, valid = (registers["TRACE_TRIG_RECORD"], registers["TRACE_TRIG_SYMBOL"],
-                                registers["TRACE_VALID"])
+        record, count, valid, last_symbol = (registers["TRACE_TRIG_RECORD"], registers["TRACE_TRIG_SYMBOL"],
+                                             registers["TRACE_VALID"], registers["TRACE_LAST_SYMBOL"])
         records, post = entry["records"], entry["post"]
-        if valid & 0xF000F000 or record >> 12 or count >> 16:
+        stopped_by = entry.get("stopped_by")
+        if valid & 0xF000F000 or record >> 12 or count >> 16 or last_symbol >> 16:
             self.report.fail("capture", f"unused bits set: TRIG_RECORD {record:#x}, TRIG_SYMBOL {count:#x}, "
-                                        f"VALID {valid:#x}")
+                                        f"VALID {valid:#x}, LAST_SYMBOL {last_symbol:#x}")
+        last_record = valid >> 16 & 0xFFF
         valid &= 0xFFF
         record &= 0xFFF
         count &= 0xFFFF
-        wanted = {None: 3, "core": 3 | 4, "sdram": 3 | 8}[entry.get("stopped_by")]
+        last_symbol &= 0xFFFF
+
+        # Every enabled trigger of the cases comes before the capture stops,
+        # so [5] must be set exactly when the capture has one.
+        triggered = entry["trigger"] != "none"
+        wanted = {None: 3, "host": 3, "core": 3 | 4, "sdram": 3 | 8}[stopped_by] | (0x20 if triggered else 0)
         if status != wanted:
             self.report.fail("capture", f"TRACE_STATUS {status:#x}, expected {wanted:#x}")
+
         # A reset can stop a capture before its first record is whole, and
         # TRACE_VALID then stays 0.
-        lowest = 0 if entry.get("stopped_by") else 1
-        if not 0 <= record < records or not lowest <= valid <= records:
-            self.report.fail("capture", f"trigger record {record} or valid count {valid} outside {records} records")
+        lowest = 0 if stopped_by in ("core", "sdram") else 1
+        if not 0 <= record < records or not 0 <= last_record < records or not lowest <= valid <= records:
+            self.report.fail("capture", f"trigger record {record}, last record {last_record} or valid count "
+                                        f"{valid} outside {records} records")
             return
+        if valid == 0:
+            if last_record or last_symbol:
+                self.report.fail("capture", f"no valid record, but last record {last_record} and "
+                                            f"TRACE_LAST_SYMBOL {last_symbol}")
+            return
+        if not triggered:
+            self.check_untriggered(entry, record, count, last_record, last_symbol, valid)
+            return
+
         arm = self.at(entry["arm"])
         event = self.at(entry["event"], "req") if entry.get("event") else None
         trigger_s = self.counts.symbol(count, event or arm)
         self.check_trigger_symbol(entry, trigger_s, arm, event)
-        if entry.get("stopped_by") is None:
+
+        # record L counted from the trigger record must hold TRACE_LAST_SYMBOL
+        offset = (last_record - record) % records
+        if offset >= valid:
+            offset -= records
+        last_s = self.counts.symbol(last_symbol, event or arm)
+        if last_s != trigger_s + offset:
+            self.report.fail("capture", f"record {last_record} holds symbol {trigger_s + offset} by the trigger "
+                                        f"registers, but TRACE_LAST_SYMBOL {last_symbol} is symbol {last_s}")
+
+        if stopped_by is None:
             pre = valid - 1 - post
             if pre < 0:
                 self.report.fail("capture", f"{valid} valid records with {post} after the trigger")
@@ -803,7 +831,27 @@ class Checker:
                     self.report.fail("capture", f"{pre} records before the trigger, about {expected_pre} expected")
         else:
             pre = valid - 1
-        self.check_records(entry, record, trigger_s, pre, post if entry.get("stopped_by") is None else valid)
+        self.check_records(entry, record, trigger_s, pre, post if stopped_by is None else valid)
+
+    def check_untriggered(self, entry, record, count, last_record, last_symbol, valid):
+        """A capture without a trigger keeps the trigger registers as the arm
+        cleared them, and its records are labelled back from record L."""
+        if record or count:
+            self.report.fail("capture", f"no trigger, but TRACE_TRIG_RECORD {record} and "
+                                        f"TRACE_TRIG_SYMBOL {count}")
+        arm = self.at(entry["arm"])
+        stop = self.at(entry["stop"], "req") if entry.get("stop") else None
+        last_s = self.counts.symbol(last_symbol, stop or arm)
+        if self.times and stop is not None:
+            s = symbol_at(self.times, stop)
+            if not s - 1 <= last_s <= s + 1:
+                self.report.fail("capture", f"host stop in symbol {s}, but the last record holds symbol {last_s}")
+        if self.times and arm is not None and valid < entry["records"]:
+            first_s = last_s - valid + 1
+            expected = symbol_at(self.times, arm) + 1
+            if abs(first_s - expected) > 1:
+                self.report.fail("capture", f"first record holds symbol {first_s}, about {expected} expected")
+        self.check_records(entry, last_record, last_s, valid - 1, 0)
 
     def check_trigger_symbol(self, entry, trigger_s, arm, event):
         kind = entry["trigger"]
@@ -829,7 +877,9 @@ class Checker:
         if span and not span[0] <= trigger_s <= span[1]:
             self.report.fail("capture", f"{kind} trigger at symbol {trigger_s}, expected {span[0]} to {span[1]}")
 
-    def check_records(self, entry, trigger_record, trigger_s, pre, post):
+    def check_records(self, entry, anchor_record, anchor_s, pre, post):
+        """Records read, each labelled by its distance from the anchor record,
+        which holds symbol anchor_s, from pre records before it to post after."""
         records = entry["records"]
         tap = entry["tap"]
         port, sample_tap, tone_tap = tap & 3, tap >> 4 & 1, tap >> 5 & 1
@@ -845,13 +895,13 @@ class Checker:
                 by_record[address // RECORD_WORDS][address % RECORD_WORDS] = word
         compared = 0
         for r, words in sorted(by_record.items()):
-            offset = (r - trigger_record) % records
+            offset = (r - anchor_record) % records
             if offset > post:
                 offset -= records
             if offset < -pre:
                 self.stats["trace_unchecked"] += len(words)
                 continue
-            s = trigger_s + offset
+            s = anchor_s + offset
             # Samples of s are written while s arrives and its tones up to 92 us after it.
             # The samples reach the tap a few microseconds after the pins, so a reset
             # just after the end of s can still cut its last samples.

@@ -65,6 +65,7 @@ REGISTERS = {
     "TRACE_TRIG_RECORD": (0x514, "R",  "core", 0, 0xFFFFFFFF),
     "TRACE_TRIG_SYMBOL": (0x518, "R",  "core", 0, 0xFFFFFFFF),
     "TRACE_VALID":       (0x51C, "R",  "core", 0, 0xFFFFFFFF),
+    "TRACE_LAST_SYMBOL": (0x520, "R",  "core", 0, 0xFFFFFFFF),
 }
 ADDRESS = {name: entry[0] for name, entry in REGISTERS.items()}
 
@@ -73,7 +74,7 @@ CHANGE_BLOCK = ["CHANGE_GAIN"] + [f"CHANGE_{kind}_{port}" for kind in ("COUNT", 
                                   for port in "ABC"]
 
 # Addresses outside the map, one in each gap and past each region
-UNUSED = [0x00C, 0x0FC, 0x114, 0x1FC, 0x260, 0x2FC, 0x310, 0x3FC, 0x410, 0x4FC, 0x520, 0x5FC, 0x600,
+UNUSED = [0x00C, 0x0FC, 0x114, 0x1FC, 0x260, 0x2FC, 0x310, 0x3FC, 0x410, 0x4FC, 0x524, 0x5FC, 0x600,
           0x000F_FFFC, 0x0013_0000, 0x0010_C000, 0x0011_C000, 0x0014_0000, 0x0FFF_FFFC, 0x1200_0000,
           0xFFFF_FFFC]
 
@@ -244,8 +245,8 @@ def block_registers(script, params):
             fields["value"] = [0xFFFFFFFF, quiet | params["clock_losses"] << 8]
         script.register(name, **fields)
     words = [REGISTERS[name][3] for name in ("TRACE_CTRL", "TRACE_TRIG_EN", "TRACE_TAP")]
-    words += [post_reset(params)] + [0] * 4
-    script.read(ADDRESS["TRACE_CTRL"], 8, "trace_block", words=words)
+    words += [post_reset(params)] + [0] * 5
+    script.read(ADDRESS["TRACE_CTRL"], len(words), "trace_block", words=words)
 
 
 def post_reset(params):
@@ -511,11 +512,16 @@ def block_hold_reset(script, params):
     script.check("swap_after", release=stop, swapped=find(script, "hold_swapped"), limit_us=110)
 
 
+# TRACE_TRIG_EN of each trigger kind, none for a capture that only a stop ends
+TRIGGER_ENABLE = {"none": 0, "trig_in": 1, "host": 2, "swap": 4, "idle": 8, "port_stop": 16, "run_start": 32}
+
+
 def block_capture_arm(script, params):
-    """Arm a capture and trigger it when the trigger comes from the host."""
+    """Arm a capture and trigger it when the trigger comes from the host, or
+    stop it from the host at `stop_symbol`."""
     tap = params.get("port", 0) | params.get("sample_tap", 0) << 4 | params.get("tone_tap", 0) << 5
     trigger = params["trigger"]
-    enable = {"trig_in": 1, "host": 2, "swap": 4, "idle": 8, "port_stop": 16, "run_start": 32}[trigger]
+    enable = TRIGGER_ENABLE[trigger]
     post = params.get("post", 2)
     script.set_register("TRACE_TAP", tap)
     script.set_register("TRACE_TRIG_EN", enable)
@@ -536,8 +542,12 @@ def block_capture_arm(script, params):
         script.emit("trig 0")
     elif trigger == "host":
         event = script.set_register("TRACE_CTRL", 2, tag="host_trigger")
+    stop = None
+    if "stop_symbol" in params:
+        script.at_symbol(params["stop_symbol"], params.get("stop_after_us", 0.0))
+        stop = script.set_register("TRACE_CTRL", 4, tag="host_stop")
     script.capture = {"arm": arm, "event": event, "trigger": trigger, "post": post, "tap": tap,
-                      "trigger_symbol": params.get("trigger_symbol")}
+                      "trigger_symbol": params.get("trigger_symbol"), "stop": stop}
 
 
 def block_capture_end(script, params):
@@ -547,7 +557,8 @@ def block_capture_end(script, params):
     script.poll(ADDRESS["TRACE_STATUS"], 0x3, 0x3, params.get("timeout_us", 400), tag="stopped")
     script.new_session()
     labels = {name: script.register(name, tag=f"capture_{name.lower()}")
-              for name in ("TRACE_STATUS", "TRACE_TRIG_RECORD", "TRACE_TRIG_SYMBOL", "TRACE_VALID")}
+              for name in ("TRACE_STATUS", "TRACE_TRIG_RECORD", "TRACE_TRIG_SYMBOL", "TRACE_VALID",
+                           "TRACE_LAST_SYMBOL")}
     spans = [tuple(span) for span in params["words"]] if "words" in params else None
     reads = read_records(script, params.get("records", []), spans)
     script.check("capture", registers=labels, reads=reads, records=params.get("trace_records", 40),

@@ -100,22 +100,29 @@ class Device:
             trigger_record = last
             valid = last + 1
         trigger_s = entry.get("trigger_symbol") or trigger_record + 5
-        status = {None: 3, "core": 7, "sdram": 11}[entry.get("stopped_by")]
+        last_record = valid - 1
+        last_symbol = trigger_s + last_record - trigger_record
+        status = {None: 3, "host": 3, "core": 7, "sdram": 11}[entry.get("stopped_by")]
         registers = entry["registers"]
+        if entry["trigger"] == "none":
+            self.values[registers["TRACE_TRIG_RECORD"]] = self.values[registers["TRACE_TRIG_SYMBOL"]] = 0
+        else:
+            status |= 0x20
+            self.values[registers["TRACE_TRIG_RECORD"]] = trigger_record
+            self.values[registers["TRACE_TRIG_SYMBOL"]] = trigger_s
         self.values[registers["TRACE_STATUS"]] = status
-        self.values[registers["TRACE_TRIG_RECORD"]] = trigger_record
-        self.values[registers["TRACE_TRIG_SYMBOL"]] = trigger_s
-        self.values[registers["TRACE_VALID"]] = valid
+        self.values[registers["TRACE_VALID"]] = last_record << 16 | valid
+        self.values[registers["TRACE_LAST_SYMBOL"]] = last_symbol
         port, sample_tap, tone_tap = entry["tap"] & 3, entry["tap"] >> 4 & 1, entry["tap"] >> 5 & 1
         for label in entry["reads"]:
-            self.capture[label] = (trigger_record, trigger_s, port, sample_tap, tone_tap)
+            self.capture[label] = (last_record, last_symbol, port, sample_tap, tone_tap)
 
     def trace_words(self, label, first, count):
-        trigger_record, trigger_s, port, sample_tap, tone_tap = self.capture[label]
+        last_record, last_symbol, port, sample_tap, tone_tap = self.capture[label]
         words = []
         for address in range(first, first + count):
             record, word = divmod(address, RECORD_WORDS)
-            s = trigger_s + record - trigger_record
+            s = last_symbol + record - last_record
             if word < SAMPLE_WORDS:
                 source = self.trace.get((s, port, "sample", sample_tap, 0))
                 words.append(int(source[word]) if source is not None else 0)
@@ -240,6 +247,13 @@ def doctor(text, fault):
         word = {"change_count": 9, "change_sum": 18, "change_final": 8}[fault]
         fields[word] = f"{int(fields[word], 16) ^ 1:08x}"
         lines[index] = " ".join(fields)
+    elif fault in ("trigger_seen", "last_symbol", "untriggered_label"):
+        tag = "capture_trace_status." if fault == "trigger_seen" else "capture_trace_last_symbol."
+        found = [i for i, line in enumerate(lines) if line.startswith("rsp ") and line.split()[-1].startswith(tag)]
+        index = found[-1] if fault == "untriggered_label" else found[0]
+        fields = lines[index].split()
+        fields[8] = f"{int(fields[8], 16) ^ (0x20 if fault == 'trigger_seen' else 1):08x}"
+        lines[index] = " ".join(fields)
     elif fault == "status":
         index = next(i for i, line in enumerate(lines) if line.startswith("rsp ") and "ID." in line)
         fields = lines[index].split()
@@ -251,7 +265,7 @@ def doctor(text, fault):
 
 FAULTS = {"host_regs": ["garbage", "error", "timeout", "missing", "coef", "status", "absent"],
           "host_coef": ["coef"],
-          "host_trace": ["trace"],
+          "host_trace": ["trace", "trigger_seen", "last_symbol", "untriggered_label"],
           "host_corners": ["answered", "uncut", "cut_ok", "dropped_count"],
           "avg_train": ["count", "restart", "change_final"],
           "chg_step": ["change_count", "change_sum", "change_final"]}

@@ -79,7 +79,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | swapreset | `tb_swapreset` | core reset at 19 offsets around the swap of set 1, eight runs at a time | R4 | long | 96 s | pass |
 | host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset, TRACE_TAP port 3 and TRACE_POST above the last record, a trace READ past the buffer end | S4, S5 | CI | 29 s | pass |
 | host_coef | `host_coef` | readback of all nine responses (64 words each), 100 us clock stop with host reads and a capture running | R5 | CI | 49 s | pass |
-| host_trace | `host_trace` | five small captures, every tap and trigger except port stop, records compared | | CI | 45 s | pass |
+| host_trace | `host_trace` | six small captures, every tap and trigger except port stop, one stopped by the host before any trigger and labelled from TRACE_LAST_SYMBOL, records compared | | CI | 71 s | pass |
 | host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads, TRAIN_LEN kept through the core reset | R3 | CI | 66 s | pass |
 | host_first | `host_first` | rx, core, tx and sdram reset each let go in the clock of a host read's decision | R3 | CI | 40 s | pass |
 | host_corners | `host_corners` | eleven frames with a wrong header, ETH_DROPPED and ETH_CLEAR, an sdram, tx, rx and core reset each asserted while a host access to it waits, COEF_CLEAR after set 1 | R3 | CI | 49 s | pass |
@@ -136,6 +136,8 @@ The checker fails the run on:
 - a coefficient word that differs from the model's set of the version in COEF_STATUS, or a version change between the two COEF_STATUS reads around a bank read,
 - a trace record word that differs from the model, for every record that TRACE_TRIG_RECORD, TRACE_TRIG_SYMBOL and TRACE_VALID make valid, with the symbol found through the symbol counts of the data and NO_COEF frames (a NO_INPUT frame carries the transmitter's own cadence count),
 - TRACE_STATUS, the pre-trigger depth or the trigger symbol outside what the arm time and the trigger event allow,
+- TRACE_STATUS [5] other than set exactly for a capture with an enabled trigger, or a TRACE_LAST_SYMBOL that is not the symbol of record L (TRACE_VALID [27:16]) counted from the trigger record,
+- for a capture without a trigger (`trigger: none`, stopped from the host at `stop_symbol`), nonzero trigger registers, a last record more than one symbol from the stop or a first record more than one symbol from the arm, and record words that differ from the model's symbol TRACE_LAST_SYMBOL - i for record L - i,
 - the PHY set-up writes (registers 4, 9 and 0) missing from the MDIO log,
 - in `host_trace_long`, a write rate more than 2% away from 188.9 MB/s, no refresh, or a write FIFO high-water mark at its depth of 512,
 - a spoiled frame of a `dropped_frames` step that was never sent or was answered,
@@ -158,7 +160,7 @@ A host script is a fixed schedule. A step whose time has passed starts at once, 
 
 A capture must be armed before its trigger event by at least one symbol, because events before the first record are ignored. A host trigger written before the first record applies to that record. The script raises `trig_in` no earlier than one symbol and 10 us after the arm, whatever time the case gives. A reset that stops a capture is placed after the records that are to be compared have their tones written. The tx reset of `host_resets` falls while a symbol's tones enter the output FIFOs, because only then does the next release find a partial symbol and send RESYNC.
 
-The host self test (`check_host.py selftest`, part of `run.sh selftest`) answers the plans of `host_regs`, `host_coef`, `host_trace`, `host_corners` and `avg_train` with a synthetic device built from the model, requires the checker to pass that log, and requires it to fail on each doctored copy: an unreadable line, an `error` line, an unexpected time-out, a missing response, a flipped coefficient word, a flipped trace word, a wrong status, a missing `host.log`, an answered spoiled frame, a missing `cut` line, a cut access answered OK, an ETH_DROPPED count one too high, an update count one off and a restart flag flipped.
+The host self test (`check_host.py selftest`, part of `run.sh selftest`) answers the plans of `host_regs`, `host_coef`, `host_trace`, `host_corners` and `avg_train` with a synthetic device built from the model, requires the checker to pass that log, and requires it to fail on each doctored copy: an unreadable line, an `error` line, an unexpected time-out, a missing response, a flipped coefficient word, a flipped trace word, a flipped TRACE_STATUS [5], a TRACE_LAST_SYMBOL one off in a triggered and in an untriggered capture, a wrong status, a missing `host.log`, an answered spoiled frame, a missing `cut` line, a cut access answered OK, an ETH_DROPPED count one too high, an update count one off and a restart flag flipped.
 
 The testbench must provide these hooks, which the host scenarios rely on:
 
