@@ -58,8 +58,9 @@ EOF
 # REGISTER REQUESTS
 # TRAIN_LEN 4 for the M = 4 run of the smoke case, since the elaborated top
 # level keeps its TRAIN_LEN_RESET of 16, then AVG_SHIFT, both before the run
-# opens at 147 us, then a block read of CHANGE_GAIN to CHANGE_REF_C. The same
-# read is sent again at LATE_NS, after set 1 has been stored and its sums held.
+# opens at 147 us, then block reads of CHANGE_GAIN to CHANGE_REF_C and of
+# TRACE_STATUS to TRACE_LAST_SYMBOL. The change read is sent again at LATE_NS,
+# after set 1 has been stored and its sums held.
 # Each is one request in one session to the device's MAC address, padded and
 # framed as the ARP request, and the answers leave on eth_txd, which is watched.
 LATE_NS=780000
@@ -81,7 +82,8 @@ def checksum(data):
 host_mac, device_mac = bytes.fromhex("020000000010"), bytes.fromhex("02000000fd01")
 host_ip, device_ip = bytes([192, 168, 1, 10]), bytes([192, 168, 1, 50])
 wire = b""
-requests = [(2, 1, 0x200, 4), (2, 1, 0x21C, int(sys.argv[2])), (1, 13, 0x22C, 0), (1, 13, 0x22C, 0)]
+requests = [(2, 1, 0x200, 4), (2, 1, 0x21C, int(sys.argv[2])), (1, 13, 0x22C, 0), (1, 5, 0x510, 0),
+            (1, 13, 0x22C, 0)]
 for sequence, (op, count, address, value) in enumerate(requests):
     payload = struct.pack("!IHBBII", 0x5EED0001, sequence, op, count, address, value)
     udp = struct.pack("!HHHH", 50000, 4660, 8 + len(payload), 0) + payload
@@ -166,7 +168,7 @@ simulate() {
 
 case $MODE in
     run)
-        simulate run +requests="$OUT/requests.hex" +avg_shift="$AVG_SHIFT" +late_from=3 +late_ns="$LATE_NS" \
+        simulate run +requests="$OUT/requests.hex" +avg_shift="$AVG_SHIFT" +late_from=4 +late_ns="$LATE_NS" \
             || fail "unknown values after release, no progress or no first update, see $OUT/run.log"
         echo "fourstate: PASS"
         ;;
@@ -193,6 +195,11 @@ case $MODE in
         fi
         grep -q 'g_bank\[1\].g_resp\[0\].g_part\[0\].coef .b_wdata = en x' "$OUT/plant_x_store.log" \
             || fail "the planted unknown on a coefficient store enable was not reported by name"
-        echo "fourstate: selftest PASS (planted unknowns on core_run, the Ethernet request state, the change counts and a coefficient store enable caught)"
+        if simulate plant_x_trace +plant=x_trace; then
+            fail "the planted unknown on TRACE_LAST_SYMBOL was not caught"
+        fi
+        grep -q "dut.u_trace.u_capture.status_last_symbol = x" "$OUT/plant_x_trace.log" \
+            || fail "the planted unknown on TRACE_LAST_SYMBOL was not reported by name"
+        echo "fourstate: selftest PASS (planted unknowns on core_run, the Ethernet request state, the change counts, a coefficient store enable and TRACE_LAST_SYMBOL caught)"
         ;;
 esac

@@ -314,6 +314,19 @@ module tb_fourstate;
   `WATCH(3, trig_out)
   `WATCH(3, dut.u_trace.u_capture.state)
 
+  // TRACE STATUS
+  // These registers reset only at power-on, so they are watched from then on.
+  `WATCH(4, dut.u_trace.u_capture.status_state)
+  `WATCH(4, dut.u_trace.u_capture.stop_core)
+  `WATCH(4, dut.u_trace.u_capture.stop_sdram)
+  `WATCH(4, dut.u_trace.u_capture.stop_overflow)
+  `WATCH(4, dut.u_trace.u_capture.trigger_seen)
+  `WATCH(4, dut.u_trace.u_capture.status_trig_record)
+  `WATCH(4, dut.u_trace.u_capture.status_trig_symbol)
+  `WATCH(4, dut.u_trace.u_capture.status_valid)
+  `WATCH(4, dut.u_trace.u_capture.status_last)
+  `WATCH(4, dut.u_trace.u_capture.status_last_symbol)
+
   // SWAP REGISTER
   `WATCH(4, dut.status_active_bank)
   `WATCH(4, dut.status_set_version)
@@ -414,8 +427,8 @@ module tb_fourstate;
   // The self test drives the core run level unknown for 200 ns once the core
   // domain is up, and the run must then fail. The second plant does the same to
   // the request state of the Ethernet host once its domain is up, the third to
-  // the store enable of one coefficient RAM and the fourth to the change counts
-  // that the host reads.
+  // the store enable of one coefficient RAM, the fourth to the change counts
+  // that the host reads and the fifth to TRACE_LAST_SYMBOL.
   initial begin
     #1;
     if (plant == "x") begin
@@ -438,6 +451,13 @@ module tb_fourstate;
       force dut.status_change_count = 'x;
       #200000;
       release dut.status_change_count;
+    end
+    if (plant == "x_trace") begin
+      wait (dut.por_core_n === 1'b1);
+      #500000;
+      force dut.u_trace.u_capture.status_last_symbol = 'x;
+      #200000;
+      release dut.u_trace.u_capture.status_last_symbol;
     end
     if (plant == "x_store") begin
       wait (dut.rst_core_n === 1'b1);
@@ -541,6 +561,9 @@ module tb_fourstate;
     if (arp_path.len() > 0 && eth_frame_at < 0) failures++;
     $display("tb_fourstate: %0d of %0d register requests sent, CHANGE_GAIN %0d, CHANGE_NOISE %h",
              requests_sent, requests, dut.status_change_gain, dut.status_change_noise);
+    $display("tb_fourstate: TRACE_STATUS [5] %b, TRACE_VALID %h, TRACE_LAST_SYMBOL %h",
+             dut.u_trace.u_capture.trigger_seen, {4'd0, dut.u_trace.u_capture.status_last, 4'd0,
+             dut.u_trace.u_capture.status_valid}, dut.u_trace.u_capture.status_last_symbol);
     if (requests_sent != requests) begin
       $display("tb_fourstate: ERROR: the register requests were not all sent before the end");
       failures++;
