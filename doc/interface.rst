@@ -295,10 +295,10 @@ trigger and valid registers. Like them, they reset only at power-on and keep
 their values through a core or SDRAM reset. A capture stopped by a reset
 keeps the values of the last record whose update was loaded. A core reset
 that falls on an update cancels it whole, and at an SDRAM reset the update
-can load in the clock in which the status turns to stopped. The four
-registers read while a capture is stopped describe the buffer only until the
-next arm, so a host reads them before and after a readout and discards the
-readout if any of them changed.
+can load in the clock in which the status turns to stopped. The five
+registers from TRACE_STATUS to TRACE_LAST_SYMBOL, read while a capture is
+stopped, describe the buffer only until the next arm, so a host reads them
+before and after a readout and discards the readout if any of them changed.
 
 The registers count a record once its words are in the write FIFOs, not once
 they are in the SDRAM. After a stop by an SDRAM reset (TRACE_STATUS [3]) the
@@ -396,9 +396,9 @@ TRACE_CTRL arm and a record written on the   cannot meet: an arm is taken only w
 same clock                                   engine is idle, and an idle engine writes no record
 TRACE_CTRL arm during a readout of a         the readout's later reads answer BUSY, and TRACE_STATUS,
 stopped capture                              TRACE_VALID and TRACE_LAST_SYMBOL read afterwards differ
-                                             from those read before it, unless the old capture wrote
-                                             no record or the new one stopped on the same record and
-                                             count a multiple of 65,536 symbols (3.02 s) later
+                                             from those read before it, unless neither capture wrote a
+                                             record or the new one stopped with the same status, record
+                                             and count a multiple of 65,536 symbols (3.02 s) later
 core reset as a record is written            TRACE_VALID and TRACE_LAST_SYMBOL both take the record or
                                              both keep the one before
 sdram reset as a record is written           the record may still be counted, in the clock in which
