@@ -1619,8 +1619,8 @@ stream that restarts before a cut symbol has been padded, stops the capture
 with [4]. The status, trigger, valid and last-symbol registers reset only at
 power-on (``por_n``) and are loaded from pulses of the core domain, the same
 exception as ``swap_request``. A core reset clears a pulse in flight, so an
-update is either loaded whole or lost whole. The capture engine sets no
-pulse while idle and takes an arm only while idle. A stop at the end of a
+update is either loaded whole or lost whole. The capture engine takes an
+arm only while idle and writes no record while idle. A stop at the end of a
 capture follows its last record by at least 16 clocks, and a stop by an
 SDRAM reset can load in the same clock as the last record, so the valid
 registers never change while the status shows stopped. TRACE_TRIG_EN,
