@@ -1631,7 +1631,9 @@ trigger. The trigger pulse loads TRACE_TRIG_RECORD and TRACE_TRIG_SYMBOL and
 sets TRACE_STATUS [5].
 
 A core reset stops a capture and sets TRACE_STATUS [2], and an SDRAM reset or
-a write FIFO that is not ready sets [3]. A word that meets a full FIFO, or a
+a write FIFO that is not ready sets [3]. An SDRAM reset sets [3] also while
+the capture is stopped or idle, seen through a power-on-domain synchronizer of
+``sdram_init_done``, so a readout can tell that the buffer was lost. A word that meets a full FIFO, or a
 stream that restarts before a cut symbol has been padded, stops the capture
 with [4]. The status, trigger, valid and last-symbol registers reset only at
 power-on (``por_n``) and are loaded from pulses of the core domain, the same
@@ -1921,6 +1923,9 @@ eth, core/rx/tx/sdram  register bus                         request and acknowle
                                                             two flops each way              stable 2 cycles before
                                                                                             the request)
 core, sdram            trace streams (2)                    async FIFO, Gray pointers       10 ns each way
+sdram, core            SDRAM initialized, FIFO heads empty  two flops (the initialized      synchronizer
+                                                            level twice, one copy in the
+                                                            power-on domain)
 sdram, eth             trace readout                        async FIFO, Gray pointers       8 ns each way
 eth_rx, eth            received frames                      async FIFO, Gray pointers       8 ns each way
 eth, ref               soft reset requests                  two flops, held 16 clk_eth      synchronizer
@@ -2402,6 +2407,12 @@ read oldest first, in READs of 256 words that run on across record
 boundaries and start again at record 0 where the buffer wraps, and record
 L - i is labelled with symbol TRACE_LAST_SYMBOL - i (see the interface's
 Trace readout).
+
+A capture with TRACE_STATUS [3] set is not read, and the program stops with
+exit status 5, because an SDRAM reset since the arm lost the buffer. After a
+stop by a core reset (TRACE_STATUS [2]) the program leaves out record L,
+whose last tone words may have been dropped from the write FIFOs, and reads
+the records before it.
 
 The archive is a NumPy ``.npz`` file:
 

@@ -11,6 +11,8 @@ IDLE, ARMED, AFTER_TRIGGER, STOPPED = range(4)
 POLL = 0.01
 SETTINGS = ("TRACE_TAP", "TRACE_TRIG_EN", "TRACE_POST")
 SYMBOLS = 1 << 16
+STOP_CORE = 1 << 2
+SDRAM_LOST = 1 << 3
 
 
 def trigger_mask(text):
@@ -108,9 +110,17 @@ def readout(device, records, state):
     if valid > records or last >= records:
         raise UsageError(f"TRACE_VALID shows {valid} records ending at {last}, more than "
                          f"TRACE_RECORDS = {records}; give the build's --records")
+    newest = state[4]
+
+    # A core reset empties the write FIFOs, which may hold the tail of the last record
+    if state[0] & STOP_CORE and valid:
+        valid -= 1
+        last = (last - 1) % records
+        newest -= 1
+
     first = (last - valid + 1) % records
     indexes = (first + np.arange(valid)) % records
-    symbols = (state[4] - (valid - 1 - np.arange(valid))) % SYMBOLS
+    symbols = (newest - (valid - 1 - np.arange(valid))) % SYMBOLS
 
     spans = [(first, min(valid, records - first))]
     if spans[0][1] < valid:
@@ -157,6 +167,9 @@ def run(device, arguments, out):
 
     state = read_state(device)
     require_stopped(state)
+    if state[0] & SDRAM_LOST:
+        raise DiscardedError("an SDRAM reset since the arm lost the trace buffer (TRACE_STATUS [3]); "
+                             "the archive was not written, capture again")
     indexes, symbols, samples, tones = readout(device, records, state)
 
     archive.save(arguments.out, samples=samples, tones=tones,

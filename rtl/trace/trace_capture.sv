@@ -697,9 +697,16 @@ module trace_capture #(
 
   sync_bits u_core_up (.clk(clk), .rst_n(por_n), .d(core_alive), .q(core_up));
 
+  // An SDRAM reset loses the buffer in any state, so it is flagged here and not
+  // only when it stops a running capture.
+  logic sdram_up, sdram_up_last;
+
+  sync_bits u_sdram_up (.clk(clk), .rst_n(por_n), .d(sdram_init_done), .q(sdram_up));
+
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       core_up_last       <= 1'b0;
+      sdram_up_last      <= 1'b0;
       status_state       <= 2'd0;
       stop_core          <= 1'b0;
       stop_sdram         <= 1'b0;
@@ -711,7 +718,8 @@ module trace_capture #(
       status_last        <= '0;
       status_last_symbol <= '0;
     end else begin
-      core_up_last <= core_up;
+      core_up_last  <= core_up;
+      sdram_up_last <= sdram_up;
       if (arm_pulse) begin
         status_state       <= 2'd1;
         stop_core          <= 1'b0;
@@ -743,6 +751,8 @@ module trace_capture #(
         status_state <= 2'd3;
         stop_sdram   <= 1'b1;
       end
+      if (sdram_up_last && !sdram_up)
+        stop_sdram <= 1'b1;
       if (core_up_last && !core_up && status_state[1] != status_state[0]) begin
         status_state <= 2'd3;
         stop_core    <= 1'b1;
