@@ -260,6 +260,19 @@ module rgmii_host_model #(
     end
   end
 
+  // BRIDGE
+  // With `forward` set, the payload of every UDP response is queued here for the
+  // co-simulation bridge of tb_top, which also hands in its requests.
+  bit          forward = 0;
+  logic [7:0]  forward_bytes [$];
+  int          forward_lengths [$];
+
+  task automatic send_payload(logic [7:0] payload [$]);
+    logic [7:0] frame [$];
+    udp_request(frame, payload);
+    send_frame(frame, 0);
+  endtask
+
   // RESPONSES
   logic [31:0] wait_session;
   logic [15:0] wait_sequence;
@@ -368,6 +381,12 @@ module rgmii_host_model #(
     if (get16(frame, 40) != 0) begin
       sum = ones_sum(frame, 26, 8, 0) + 32'd17 + 32'(udp_length);
       if (fold(ones_sum(frame, 34, udp_length, sum)) != 16'hffff) fail("UDP checksum wrong");
+    end
+
+    // bridge
+    if (forward) begin
+      for (int i = 0; i < udp_length - 8; i++) forward_bytes.push_back(frame[42 + i]);
+      forward_lengths.push_back(udp_length - 8);
     end
 
     // response

@@ -14,7 +14,7 @@ cd "$ROOT"
 source "$TB/models_check.sh"
 
 # The change and averaging scenarios take longest, so they start first.
-CI_SCENARIOS="chg_static chg_step avg_restarts avg_host avg_train smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
+CI_SCENARIOS="chg_static chg_step avg_restarts avg_host avg_train cosim_ci smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
 LONG_SCENARIOS="full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg chg_inside chg_gap chg_reset chg_clear"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 EXTRA_BUILDS=()
@@ -42,6 +42,8 @@ build() {
     sources=("$TB/tb_code_pkg.sv" "${sources[@]}" "$ROOT/tb/models/sdram_model.sv"
              "$ROOT/tb/models/mdio_phy_model.sv" "$ROOT/tb/models/rgmii_host_model.sv"
              "$TB/tb_lane_monitor.sv" "$TB/tb_top.sv")
+    # the co-simulation build is the RTL build with the UDP bridge
+    [ "$dut" = cosim ] && sources+=("$TB/cosim_bridge.c")
 
     # The build is redone when the content of a source, of the file list or
     # of the command changes (tools/run_stage.py), not when a date does.
@@ -50,6 +52,7 @@ build() {
     local options=()
     [ "$COVERAGE" = 1 ] && options=(--coverage-line)
     [ "$dut" = rtl ] && options+=(+define+FLAG_WATCH)
+    [ "$dut" = cosim ] && options+=(+define+FLAG_WATCH +define+COSIM)
     local command=(verilator --binary --timing -j 0 --top-module tb_top -GTRAIN_LEN="$train_len" -GSTART_HOLDOFF="$holdoff"
                    --timescale 1ps/1ps --x-assign unique --x-initial unique
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD "${options[@]}"
@@ -74,6 +77,14 @@ make_case() {
     python3 "$ROOT/tools/run_stage.py" --stamp "$OUT/cases/$case.stamp" \
         --inputs "tests/cases/$case.yaml" "${model_files[@]}" --outputs "$dir/case.txt" -- \
         bash -c 'rm -rf "$0" && python3 -m model.cases --case "$1" --out "$0"' "$dir" "$case"
+}
+
+# The co-simulation scenarios run the host program through the bridge build.
+scenario_dut() {
+    case $1 in
+        cosim_*) echo cosim ;;
+        *)       echo "$DUT" ;;
+    esac
 }
 
 # ONE RUN
@@ -128,15 +139,19 @@ run_scenario() {
         echo "$name FAIL 0 (no case)" >> "$RESULTS"
         return 1
     fi
-    local binary
-    if ! binary=$(build "$train_len" "$DUT" "$holdoff"); then
+    local binary dut
+    dut=$(scenario_dut "$name")
+    if ! binary=$(build "$train_len" "$dut" "$holdoff"); then
         echo "$name FAIL 0 (no build)" >> "$RESULTS"
         return 1
     fi
 
     local started=$SECONDS failed=0
-    echo "=== $name (case $case, M = $train_len, start holdoff $holdoff, $DUT)"
-    if [ -z "$offsets" ]; then
+    echo "=== $name (case $case, M = $train_len, start holdoff $holdoff, $dut)"
+    if [ "$dut" = cosim ]; then
+        python3 "$TB/cosim.py" "$name" --binary "$binary" --case-dir "$OUT/cases/$case" \
+            --run-dir "$OUT/runs/cosim/$name" || failed=1
+    elif [ -z "$offsets" ]; then
         simulate "$name" "$binary" "$OUT/cases/$case" "$OUT/runs/$DUT/$name" "" "" "$DUT" || failed=1
     else
         # offsets run side by side, JOBS at a time
@@ -257,7 +272,7 @@ run_list() {
     for name in "$@"; do
         info=$(python3 "$TB/scenario.py" info "$name") || return 1
         read -r case train_len holdoff _ <<< "$info"
-        build "$train_len" "$DUT" "$holdoff" > /dev/null || return 1
+        build "$train_len" "$(scenario_dut "$name")" "$holdoff" > /dev/null || return 1
     done
 
     local pids=() names=()
@@ -289,7 +304,7 @@ prepare_all() {
         info=$(python3 "$TB/scenario.py" info "$name") || return 1
         read -r case train_len holdoff _ <<< "$info"
         cases[$case]=1
-        builds["$train_len $DUT $holdoff"]=1
+        builds["$train_len $(scenario_dut "$name") $holdoff"]=1
     done
     for name in "${EXTRA_BUILDS[@]}"; do
         builds[$name]=1

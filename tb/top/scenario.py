@@ -48,6 +48,7 @@ CASES = {
     "chg_gap": "chg_gap",
     "chg_reset": "chg_reset",
     "chg_clear": "chg_clear",
+    "cosim_ci": "cosim_ci",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.

@@ -220,6 +220,23 @@ module tb_top;
   // centre alignment are caught here.
   longint input_bits_checked = 0;
   longint input_bits_wrong = 0;
+  longint clock_index = 0;                        // next bit of the forwarded clock
+
+  // STIMULUS HOLD
+  // With +cosim the lanes stay low until the bridge lets them go. Bit 0 of the
+  // stream is then moved to stimulus_bit0, and every later event of events.txt
+  // by stimulus_offset_ps.
+  bit     cosim = 0;
+  bit     stimulus_go = 0;
+  bit     cosim_finished = 0;
+  longint stimulus_bit0 = 0;
+  longint stimulus_offset_ps = 0;
+  localparam longint COSIM_ABSOLUTE_PS = 2_000_000;   // events up to here keep their time
+
+  initial begin
+    cosim = $test$plusargs("cosim");
+    if (cosim) stimulus_bit0 = 64'h3fff_ffff_ffff_ffff;
+  end
 
   initial begin
     longint index = 0;
@@ -230,7 +247,7 @@ module tb_top;
       wait_until((bit_time(index) + bit_time(index + 1)) / 2.0);
       rx_clk = clock_running ? !index[0] : 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        stream_bit = index - delay_bits[lane];
+        stream_bit = index - delay_bits[lane] - stimulus_bit0;
         if (clock_running && !lane_gated[lane] && stream_bit >= 0 && stream_bit / 10 < lane_chars) begin
           want = codes[LANES * (stream_bit / 10) + lane][9 - stream_bit % 10];
           input_bits_checked++;
@@ -238,6 +255,7 @@ module tb_top;
         end
       end
       index++;
+      clock_index = index;
     end
   end
 
@@ -256,7 +274,7 @@ module tb_top;
       forever begin
         at = bit_time(index) + skew_ui[lane] * (bit_time(index + 1) - bit_time(index));
         wait_until(at);
-        stream_bit = index - delay_bits[lane];
+        stream_bit = index - delay_bits[lane] - stimulus_bit0;
         char_index = stream_bit / 10;
 
         // symbol end, time of the first bit after the low byte of sample 1,151
@@ -338,6 +356,9 @@ module tb_top;
     int model_errors;
     if (finished) return;
     finished = 1;
+`ifdef COSIM
+    bridge_line($sformatf("end %0d %s", $time, why));
+`endif
 
     // board models
     if (host_script.len() > 0 && !host.script_done)
@@ -379,6 +400,10 @@ module tb_top;
         $display("ERROR: malformed event line in %s", events_path);
         finish_run("malformed-events");
       end
+      if (cosim && at > COSIM_ABSOLUTE_PS) begin
+        wait (stimulus_go);
+        at += stimulus_offset_ps;
+      end
       if (at > $time) #(at - $time);
       $fwrite(log_file, "event %0d %s %0d %0d\n", $time, name, first, second);
       case (name)
@@ -395,7 +420,8 @@ module tb_top;
           decision_action = first;
         end
         "end":     begin
-          finish_run("end");
+          // A stimulus that ends before the driver's last command fails the run.
+          finish_run(cosim && !cosim_finished ? "stimulus-ended" : "end");
           break;
         end
         default: begin
@@ -935,6 +961,240 @@ module tb_top;
     shift_last = dut.u_core.control.port_shift;
     count_last = dut.u_core.control.update_count;
     change_count_last = dut.u_core.control.change_count;
+  end
+`endif
+
+`ifdef COSIM
+  // CO-SIMULATION BRIDGE
+  // Requests of a host program on a loopback UDP port go to the RGMII host model,
+  // and its responses go back to the sender of their session. Faults are keyed by
+  // the order in which request datagrams arrive (0 first), resends included.
+  import "DPI-C" function int cosim_open(input int data_port, input int control_port);
+  import "DPI-C" function int cosim_port(input int which);
+  import "DPI-C" function int cosim_receive();
+  import "DPI-C" function int cosim_received_byte(input int index);
+  import "DPI-C" function void cosim_put_byte(input int index, input int value);
+  import "DPI-C" function int cosim_send(input int length);
+  import "DPI-C" function string cosim_command();
+  import "DPI-C" function void cosim_close();
+
+  localparam longint POLL_PS = 500_000;
+  localparam longint HEARTBEAT_PS = 5_000_000;
+
+  int          bridge_log = 0;
+  int          arrivals = 0;
+  int          fault_of [int];                   // arrival to 1 drop request, 2 drop response, 3 delay response
+  int          pending_fault [logic [47:0]];     // session and sequence to the response fault
+  int          pending_arrival [logic [47:0]];
+  logic [7:0]  held_bytes [logic [47:0]][$];     // delayed responses, until their resend arrives
+
+  function automatic void bridge_line(string text);
+    if (bridge_log != 0) begin
+      $fwrite(bridge_log, "%s\n", text);
+      $fflush(bridge_log);
+    end
+  endfunction
+
+  function automatic void read_faults(string name, int kind);
+    string text, item;
+    int value;
+    if (!$value$plusargs({name, "=%s"}, text)) return;
+    item = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (item.len() > 0) begin
+          value = item.atoi();
+          fault_of[value] = kind;
+        end
+        item = "";
+      end else begin
+        item = {item, string'(text[i])};
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] bytes32(logic [7:0] bytes [$], int at);
+    return {bytes[at], bytes[at + 1], bytes[at + 2], bytes[at + 3]};
+  endfunction
+
+  function automatic string words_text(logic [7:0] bytes [$]);
+    string text = "";
+    for (int at = 12; at + 4 <= bytes.size(); at += 4) text = {text, $sformatf(" %08x", bytes32(bytes, at))};
+    return text;
+  endfunction
+
+  function automatic void send_back(logic [7:0] bytes [$], string fate, int arrival);
+    logic [47:0] key = {bytes32(bytes, 0), bytes[4], bytes[5]};
+    foreach (bytes[i]) cosim_put_byte(i, int'(bytes[i]));
+    if (cosim_send(bytes.size()) != 0) fate = "unsent";
+    bridge_line($sformatf("rsp %0d %0d %08x %0d %0d %0d %08x %0d %s%s", $time, arrival, key[47:16], key[15:0],
+                          bytes[6], bytes[7], bytes32(bytes, 8), (bytes.size() - 12) / 4, fate, words_text(bytes)));
+  endfunction
+
+  task automatic take_request(int length);
+    logic [7:0] bytes [$];
+    logic [47:0] key;
+    string fate = "sent";
+    int arrival = arrivals++;
+    for (int i = 0; i < length; i++) bytes.push_back(8'(cosim_received_byte(i)));
+    if (length < 12) begin
+      bridge_line($sformatf("req %0d %0d short %0d", $time, arrival, length));
+      host.send_payload(bytes);
+      return;
+    end
+    key = {bytes32(bytes, 0), bytes[4], bytes[5]};
+    if (fault_of.exists(arrival) && fault_of[arrival] == 1) fate = "dropped";
+    bridge_line($sformatf("req %0d %0d %08x %0d %0d %0d %08x %s %s", $time, arrival, key[47:16], key[15:0],
+                          bytes[6], bytes[7], bytes32(bytes, 8),
+                          length >= 16 ? $sformatf("%08x", bytes32(bytes, 12)) : "-", fate));
+    if (fate == "dropped") return;
+    if (fault_of.exists(arrival) && fault_of[arrival] > 1) pending_fault[key] = fault_of[arrival];
+    pending_arrival[key] = arrival;
+    host.send_payload(bytes);
+
+    // A delayed response goes out once its resend has reached the device.
+    if (held_bytes.exists(key)) begin
+      send_back(held_bytes[key], "released", arrival);
+      held_bytes.delete(key);
+    end
+  endtask
+
+  function automatic void take_response(logic [7:0] bytes [$]);
+    logic [47:0] key;
+    int arrival;
+    if (bytes.size() < 12) begin
+      bridge_line($sformatf("rsp %0d - short %0d", $time, bytes.size()));
+      return;
+    end
+    key = {bytes32(bytes, 0), bytes[4], bytes[5]};
+    arrival = pending_arrival.exists(key) ? pending_arrival[key] : -1;
+    if (pending_fault.exists(key)) begin
+      if (pending_fault[key] == 2) begin
+        bridge_line($sformatf("rsp %0d %0d %08x %0d %0d %0d %08x %0d dropped%s", $time, arrival, key[47:16],
+                              key[15:0], bytes[6], bytes[7], bytes32(bytes, 8), (bytes.size() - 12) / 4,
+                              words_text(bytes)));
+      end else begin
+        held_bytes[key] = bytes;
+        bridge_line($sformatf("rsp %0d %0d %08x %0d %0d %0d %08x %0d held%s", $time, arrival, key[47:16],
+                              key[15:0], bytes[6], bytes[7], bytes32(bytes, 8), (bytes.size() - 12) / 4,
+                              words_text(bytes)));
+      end
+      pending_fault.delete(key);
+      return;
+    end
+    send_back(bytes, "sent", arrival);
+  endfunction
+
+  task automatic take_command(string text);
+    string words [$];
+    host.split(text, words);
+    if (words.size() == 0) return;
+    case (words[0])
+      "go": begin
+        if (!stimulus_go) begin
+          // whole characters, far enough ahead of every lane driver
+          stimulus_bit0 = (clock_index / 10 + 8) * 10;
+          stimulus_offset_ps = longint'(bit_time(stimulus_bit0)) - longint'(start_ps);
+          stimulus_go = 1;
+          bridge_line($sformatf("go %0d %0d %0d", $time, stimulus_offset_ps, stimulus_bit0));
+        end
+      end
+      "finish": begin
+        cosim_finished = 1;
+        bridge_line($sformatf("finish %0d", $time));
+      end
+      "reset": begin
+        int domain = words[1] == "rx" ? 0 : words[1] == "core" ? 1 : words[1] == "tx" ? 2 :
+                     words[1] == "sdram" ? 4 : -1;
+        longint length_ps = longint'(words.size() > 2 ? words[2].atoi() : 1000) * 1000;
+        if (domain < 0) begin
+          bridge_line($sformatf("error %0d unknown reset domain %s", $time, words[1]));
+          return;
+        end
+        bridge_line($sformatf("reset %0d %s %0d", $time, words[1], length_ps / 1000));
+        fork
+          begin
+            apply_soft_reset(domain, 1);
+            #(length_ps);
+            apply_soft_reset(domain, 0);
+          end
+        join_none
+      end
+      "drop_request", "drop_response", "delay_response": begin
+        int kind = words[0] == "drop_request" ? 1 : words[0] == "drop_response" ? 2 : 3;
+        fault_of[words[1].atoi()] = kind;
+        bridge_line($sformatf("fault %0d %s %0d", $time, words[0], words[1].atoi()));
+      end
+      "trig": host.trig = words.size() > 1 && words[1] == "1";
+      default: bridge_line($sformatf("error %0d unknown command %s", $time, text));
+    endcase
+  endtask
+
+  initial begin
+    real ready_us, go_limit_us;
+    int length;
+    longint next_beat;
+    string text;
+    if (cosim) begin
+      ready_us = real_arg("cosim_ready_us", 150.0);
+      go_limit_us = real_arg("cosim_go_limit_us", 5000.0);
+      read_faults("cosim_drop_request", 1);
+      read_faults("cosim_drop_response", 2);
+      read_faults("cosim_delay_response", 3);
+      #5;
+      bridge_log = $fopen({out_dir, "/bridge.log"}, "w");
+      if (bridge_log == 0) $fatal(1, "cannot write %s/bridge.log", out_dir);
+      if (cosim_open(int'(real_arg("cosim_port", 0.0)), int'(real_arg("cosim_control_port", 0.0))) != 0) begin
+        $display("ERROR: the co-simulation bridge cannot bind its UDP ports");
+        finish_run("no-bridge");
+      end
+      bridge_line($sformatf("open %0d %0d %0d", $time, cosim_port(0), cosim_port(1)));
+      host.forward = 1;
+      next_beat = 0;
+      forever begin
+        #(POLL_PS);
+        if (!stimulus_go && $realtime > go_limit_us * 1.0e6) begin
+          $display("ERROR: the driver did not let the lanes go within %0.0f us", go_limit_us);
+          finish_run("no-go");
+        end
+        if ($time >= next_beat) begin
+          bridge_line($sformatf("time %0d", $time));
+          next_beat = $time + HEARTBEAT_PS;
+        end
+        forever begin
+          text = cosim_command();
+          if (text.len() == 0) break;
+          take_command(text);
+        end
+        if ($realtime < ready_us * 1.0e6) continue;
+        if (bridge_log != 0 && ready_us >= 0.0) begin
+          bridge_line($sformatf("ready %0d", $time));
+          ready_us = -1.0;
+        end
+        forever begin
+          length = cosim_receive();
+          if (length <= 0) break;
+          take_request(length);
+        end
+        while (host.forward_lengths.size() > 0) begin
+          logic [7:0] bytes [$];
+          bytes = {};
+          length = host.forward_lengths.pop_front();
+          repeat (length) bytes.push_back(host.forward_bytes.pop_front());
+          take_response(bytes);
+        end
+      end
+    end
+  end
+
+  final begin
+    if (bridge_log != 0) $fclose(bridge_log);
+    cosim_close();
+  end
+`else
+  initial if ($test$plusargs("cosim")) begin
+    $display("ERROR: +cosim needs the build with COSIM and the bridge's C file");
+    #1 finish_run("no-bridge");
   end
 `endif
 

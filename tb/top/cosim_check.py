@@ -1,0 +1,689 @@
+import argparse
+import json
+import re
+import shutil
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from check_host import CountMap, Report, lane_frames, symbol_times     # noqa: E402
+from scenario import RECOVERY                                          # noqa: E402
+
+US = 1_000_000
+SYMBOL_PS = 46_080_000
+TAG_PS = 47_400_000                  # tag of a symbol in coef_ctrl after its last sample at the pins
+MARGIN_PS = 3 * US                   # a write this close to a tag cannot be placed
+READ, WRITE = 1, 2
+OK = 0
+COEF_BASE = 0x0010_0000
+TRACE_RECORDS = 40                   # tb_top build parameter
+CHANGE_GAIN_RESET = 0x120
+SAMPLE_WORDS, TONE_WORDS = 1152, 1024
+
+# Fields that follow the running device rather than its reset: with the forwarded
+# clock running both PLLs lock, and the program's own session opens the link.
+LIVE_FIELDS = {
+    "STATUS": (0x0000_0007, 0x0000_0007),
+    "ETH_STATUS": (0x0000_0003, 0x0000_0003),
+}
+
+# Values that the device makes of a write, by register.
+COERCE = {
+    "TRAIN_LEN": lambda old, new: new & 0x1F if new & 0x1F in (4, 8, 16) else old,
+    "TRACE_TAP": lambda old, new: (new & 0x30) | (old & 3 if new & 3 == 3 else new & 3),
+    "TRACE_POST": lambda old, new: min(new & 0xFFF, TRACE_RECORDS - 1),
+}
+FIELD_MASKS = {"TRAIN_LEN": 0x1F, "HOLD": 0x1, "AVG_SHIFT": 0x7, "CHANGE_GAIN": 0x1FF, "TRACE_TRIG_EN": 0x3F,
+               "TRACE_TAP": 0x33, "TRACE_POST": 0xFFF}
+
+
+# BRIDGE LOG
+
+class LogError(Exception):
+    pass
+
+
+def read_bridge_log(path, report):
+    log = defaultdict(list)
+    if not Path(path).exists():
+        report.fail("log", f"no {path}")
+        return log
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            kind, at = fields[0], int(fields[1])
+            if kind == "req":
+                entry = {"ps": at, "arrival": int(fields[2]), "session": int(fields[3], 16),
+                         "seq": int(fields[4]), "op": int(fields[5]), "count": int(fields[6]),
+                         "address": int(fields[7], 16), "data": None if fields[8] == "-" else int(fields[8], 16),
+                         "fate": fields[9]}
+            elif kind == "rsp":
+                words = [int(word, 16) for word in fields[10:]]
+                entry = {"ps": at, "arrival": int(fields[2]), "session": int(fields[3], 16),
+                         "seq": int(fields[4]), "op": int(fields[5]), "status": int(fields[6]),
+                         "address": int(fields[7], 16), "fate": fields[9], "words": words}
+                if int(fields[8]) != len(words):
+                    raise LogError(f"{fields[8]} words announced, {len(words)} follow")
+            elif kind == "go":
+                entry = {"ps": at, "offset": int(fields[2]), "bit": int(fields[3])}
+            elif kind in ("open", "ready", "finish", "time"):
+                entry = {"ps": at}
+            elif kind == "end":
+                entry = {"ps": at, "reason": fields[2]}
+            elif kind == "reset":
+                entry = {"ps": at, "domain": fields[2], "length_ns": int(fields[3])}
+            elif kind == "fault":
+                entry = {"ps": at, "kind": fields[2], "arrival": int(fields[3])}
+            elif kind == "error":
+                entry = {"ps": at, "text": " ".join(fields[2:])}
+            else:
+                raise LogError(f"unknown line kind {kind}")
+        except (IndexError, ValueError, LogError) as problem:
+            report.fail("log", f"bridge.log line {number} cannot be read: {line.strip()!r} ({problem})")
+            continue
+        log[kind].append(entry)
+    for entry in log["error"]:
+        report.fail("bridge", f"{entry['ps'] / US:.3f} us: {entry['text']}")
+    return log
+
+
+def exchanges(log):
+    """One entry per request that reached the device, in order, with the first
+    response of its session and sequence number, delivered or not."""
+    responses = defaultdict(list)
+    for entry in log["rsp"]:
+        responses[(entry["session"], entry["seq"])].append(entry)
+    done, result = set(), []
+    for request in log["req"]:
+        key = (request["session"], request["seq"])
+        if request["fate"] != "sent" or key in done:
+            continue
+        done.add(key)
+        answers = responses.get(key, [])
+        item = dict(request)
+        item["response"] = answers[0] if answers else None
+        result.append(item)
+    return result
+
+
+# REGISTER MAP
+
+def register_map(path=ROOT / "doc" / "interface.rst"):
+    """Address to name, access and reset value, from the interface's Register map table."""
+    lines = open(path).read().split("\n")
+    start = lines.index("Register map")
+    table = {}
+    rows = re.compile(r"^(0x[0-9A-Fa-f_]+)\s+(\S+)\s+(R|W|RW)\s+(\S+)\s+(\S+)")
+    for line in lines[start:]:
+        if line.startswith("Coefficient readback"):
+            break
+        match = rows.match(line)
+        if not match:
+            continue
+        address, name, access, domain, reset = match.groups()
+        if reset == "none":
+            continue
+        table[int(address.replace("_", ""), 16)] = {"name": name, "access": access, "domain": domain,
+                                                    "reset": int(reset.replace(",", ""), 0)}
+    if len(table) < 40:
+        raise SystemExit(f"only {len(table)} registers found in the Register map of {path}")
+    return table
+
+
+def build_resets(table, train_len):
+    values = {address: entry["reset"] for address, entry in table.items()}
+    names = {entry["name"]: address for address, entry in table.items()}
+    values[names["TRAIN_LEN"]] = train_len
+    values[names["CHANGE_GAIN"]] = CHANGE_GAIN_RESET
+    values[names["TRACE_POST"]] = (TRACE_RECORDS - 1) // 2
+    return values
+
+
+def register_reads(items):
+    """(time, address, value) of every register word read OK, multi-word reads split."""
+    for item in items:
+        response = item["response"]
+        if item["op"] != READ or response is None or response["status"] != OK or item["address"] >= COEF_BASE:
+            continue
+        for index, word in enumerate(response["words"]):
+            yield item["ps"], item["address"] + 4 * index, word
+
+
+def check_reset_values(items, go_ps, table, train_len, report):
+    resets = build_resets(table, train_len)
+    written = {item["address"] for item in items if item["op"] == WRITE and item["ps"] < go_ps}
+    first_write = {}
+    for item in items:
+        if item["op"] == WRITE:
+            first_write.setdefault(item["address"], item["ps"])
+    seen = set()
+    for at, address, value in register_reads(items):
+        if at >= go_ps or address not in table or at > first_write.get(address, at + 1):
+            continue
+        entry = table[address]
+        want = 0 if entry["access"] == "W" else resets[address]
+        mask = 0xFFFF_FFFF
+        if entry["name"] in LIVE_FIELDS:
+            live_mask, live_value = LIVE_FIELDS[entry["name"]]
+            if value & live_mask != live_value:
+                report.fail("reset", f"{entry['name']}: {value:#010x}, live fields {live_mask:#x} should read "
+                                     f"{live_value:#x}")
+            mask &= ~live_mask
+        seen.add(address)
+        if value & mask != want & mask:
+            report.fail("reset", f"{entry['name']} read {value:#010x} before the lanes started, reset value "
+                                 f"{want:#010x}")
+    missing = [table[a]["name"] for a in sorted(table) if a not in seen and a not in written]
+    if missing:
+        report.fail("reset", f"not read before the lanes started: {' '.join(missing)}")
+    return len(seen)
+
+
+def check_readback(items, table, report, required):
+    """Every RW register written OK must read back as the device makes the value."""
+    names = {address: entry["name"] for address, entry in table.items()}
+    value_now = {}
+    pending = {}
+    checked = set()
+    for at, address, value in sorted(register_reads(items), key=lambda read: read[0]):
+        value_now.setdefault(address, value)
+    ordered = []
+    for item in items:
+        response = item["response"]
+        if response is None or response["status"] != OK:
+            continue
+        if item["op"] == WRITE:
+            ordered.append(("write", item["ps"], item["address"], item["data"]))
+        elif item["op"] == READ and item["address"] < COEF_BASE:
+            for index, word in enumerate(response["words"]):
+                ordered.append(("read", item["ps"], item["address"] + 4 * index, word))
+    state = {}
+    for kind, at, address, value in ordered:
+        name = names.get(address)
+        if name not in FIELD_MASKS:
+            continue
+        mask = FIELD_MASKS[name]
+        if kind == "write":
+            old = state.get(address, value_now.get(address, 0))
+            new = COERCE[name](old, value) if name in COERCE else value
+            pending[address] = new & mask
+            state[address] = new & mask
+        else:
+            if address in pending:
+                if value & mask != pending[address]:
+                    report.fail("readback", f"{name}: wrote {pending.pop(address):#x}, read {value & mask:#x}")
+                else:
+                    checked.add(name)
+                    pending.pop(address)
+            state[address] = value & mask
+    for name in required:
+        if name not in checked:
+            report.fail("readback", f"{name} was never written and read back")
+    return len(checked)
+
+
+# PLACEMENT OF WRITES IN THE MODEL'S RUN
+
+def tag_times(times):
+    return {s: at + TAG_PS for s, at in times.items()}
+
+
+def placed_symbol(tags, at, after_tag):
+    """With after_tag, the last symbol whose tag came before the time, otherwise
+    the first whose tag comes after it. None when a tag lies within the margin."""
+    if any(abs(tag - at) < MARGIN_PS for tag in tags.values()):
+        return None
+    later = [s for s, tag in sorted(tags.items()) if tag > at]
+    if after_tag:
+        earlier = [s for s, tag in sorted(tags.items()) if tag < at]
+        return earlier[-1] if earlier else -1
+    return later[0] if later else max(tags) + 1
+
+
+def place_writes(log, times, report):
+    """Model keys and lane windows for the program's writes and the driver's
+    resets, placed by their arrival at the device."""
+    items = exchanges(log)
+    go_ps = log["go"][0]["ps"] if log["go"] else None
+    if go_ps is None or not times:
+        report.fail("place", "no go line or no symbol times, so no write can be placed")
+        return {}, []
+    tags = tag_times(times)
+    placement = defaultdict(list)
+    windows = []
+    hold_on = None
+
+    def undecided(what, at):
+        report.fail("place", f"{what} at {at / US:.3f} us lies within {MARGIN_PS / US:.0f} us of a tag, so the "
+                             "model's run cannot be decided")
+
+    for item in items:
+        response = item["response"]
+        if item["op"] != WRITE or response is None or response["status"] != OK:
+            continue
+        at, address, value = item["ps"], item["address"], item["data"]
+        before = at < go_ps
+        if address == 0x200:
+            if value & 0x1F not in (4, 8, 16):
+                continue
+            s = 0 if before else placed_symbol(tags, at, False)
+            if s is None:
+                undecided("TRAIN_LEN write", at)
+            else:
+                placement["train_len_writes"].append({"symbol": max(s, 0), "value": value & 0x1F})
+        elif address in (0x21C, 0x22C):
+            key = "avg_shift" if address == 0x21C else "change_gain"
+            mask = 0x7 if address == 0x21C else 0x1FF
+            if before:
+                placement[key] = value & mask
+                continue
+            s = placed_symbol(tags, at, True)
+            if s is None:
+                undecided(f"{key.upper()} write", at)
+            else:
+                placement[key + "_writes"].append({"symbol": max(s, 0), "value": value & mask})
+        elif address == 0x210 and value & 1:
+            if before:
+                continue
+            s = placed_symbol(tags, at, False)
+            if s is None:
+                undecided("COEF_CLEAR", at)
+            else:
+                placement["coef_clears"].append({"symbol": s})
+            windows.append({"kind": "host_coef_clear", "start": at, "end": at + 1000 * SYMBOL_PS,
+                            "idle": True, "missing": True, "nocoef": True})
+        elif address == 0x204:
+            if value & 1 and hold_on is None:
+                hold_on = at
+            elif not value & 1 and hold_on is not None:
+                placement["hold_spans"].append([hold_on, at, before])
+                windows.append({"kind": "host_hold", "start": hold_on, "end": at + 3 * SYMBOL_PS, "hold": True})
+                hold_on = None
+        elif address == 0x008:
+            for bit, domain in enumerate(("rx", "core", "tx")):
+                if value >> bit & 1:
+                    reset_window(placement, windows, tags, domain, at, 1000, report)
+    if hold_on is not None:
+        report.fail("place", f"HOLD set at {hold_on / US:.3f} us and never cleared")
+    for entry in log["reset"]:
+        reset_window(placement, windows, tags, entry["domain"], entry["ps"], entry["length_ns"], report)
+    placement["hold_spans"] = [span for span in placement.get("hold_spans", []) if not span[2]]
+    return {key: value for key, value in placement.items() if value != []}, windows
+
+
+def reset_window(placement, windows, tags, domain, at, length_ns, report):
+    if domain == "core":
+        s = placed_symbol(tags, at, False)
+        if s is None:
+            report.fail("place", f"core reset at {at / US:.3f} us lies within a tag's margin")
+        else:
+            placement["restarts"].append({"symbol": s})
+    if domain in RECOVERY:
+        symbols, flags = RECOVERY[domain]
+        window = {"kind": f"host_{domain}", "start": at, "end": at + length_ns * 1000 + 2 * US + symbols * SYMBOL_PS}
+        window.update({flag: True for flag in flags})
+        windows.append(window)
+
+
+def held_sets(spans, model_dir, times, known):
+    """`held` entries of the model for HOLD spans after the go, from the swap
+    windows of the sets in sets.txt, and the spans that meet a window in part.
+    A set already in `known` keeps its entry, because holding it widened its
+    window."""
+    tags = tag_times(times)
+    held, problems = [], []
+    kept = {entry["version"]: entry for entry in known}
+    for line in open(Path(model_dir) / "sets.txt"):
+        if not line.strip():
+            continue
+        version, first, last, earliest, latest = map(int, line.split())
+        if version in kept:
+            held.append(kept[version])
+            continue
+        opens = tags.get(earliest - 1)
+        closes = tags.get(latest)
+        if opens is None or closes is None:
+            continue
+        for on, off, _ in spans:
+            if off < opens - MARGIN_PS or on > closes + MARGIN_PS:
+                continue
+            if on < opens - MARGIN_PS and off > closes + MARGIN_PS:
+                until = max(s for s, tag in tags.items() if tag < off)
+                held.append({"version": version, "until_symbol": until})
+            else:
+                problems.append(f"HOLD from {on / US:.3f} to {off / US:.3f} us meets the swap window of set "
+                                f"{version} (symbols {earliest} to {latest}), so the swap cannot be decided")
+    return held, problems
+
+
+# COEFFICIENTS
+
+def model_sets(model_dir):
+    """Coefficient words of every set by order of the run (1 first), which
+    coefficients.txt lists nine lines a set."""
+    sets = defaultdict(dict)
+    for index, line in enumerate(open(Path(model_dir) / "coefficients.txt")):
+        fields = line.split()
+        p, q = int(fields[1]), int(fields[2])
+        sets[index // 9 + 1][(p, q)] = np.array([int(x, 16) for x in fields[3:]], dtype=np.int64)
+    return sets
+
+
+def model_clears(model_dir):
+    clears = []
+    for line in open(Path(model_dir) / "case.txt"):
+        key, _, value = line.strip().partition(" ")
+        if key == "coef_clear":
+            clears.append(int(value))
+    return sorted(clears)
+
+
+def set_order(model_dir, version, clears_before):
+    """Order of the set with this version after that many COEF_CLEARs: the sets
+    of the earlier epochs come first."""
+    clears = model_clears(model_dir)
+    firsts = []
+    for line in open(Path(model_dir) / "sets.txt"):
+        if line.strip():
+            firsts.append(int(line.split()[3]))
+    epoch_sets = [0] * (len(clears) + 1)
+    for earliest in firsts:
+        epoch_sets[sum(g <= earliest for g in clears)] += 1
+    if clears_before > len(clears):
+        return None
+    return sum(epoch_sets[:clears_before]) + version
+
+
+def load_archive(record, kind, report):
+    path = Path(record["out"])
+    if not path.exists():
+        report.fail(kind, f"{record['name']}: no file {path}")
+        return None
+    return np.load(path)
+
+
+def check_coefficients(record, items, model_dir, report, stats):
+    archive = load_archive(record, "coef", report)
+    if archive is None:
+        return
+    versions = [int(v) for v in np.atleast_1d(archive["version"])]
+    if len(set(versions)) != 1:
+        report.fail("coef", f"{record['name']}: versions {versions} differ in a saved file")
+        return
+    statuses = [int(s) for s in np.atleast_1d(archive["statuses"])]
+    kind = str(archive["kind"])
+    first, last = record["first_arrival"], record["last_arrival"]
+    clears = sum(1 for item in items if item["arrival"] < first and item["op"] == WRITE
+                 and item["address"] == 0x210 and (item["data"] or 0) & 1
+                 and item["response"] is not None and item["response"]["status"] == OK)
+    order = set_order(model_dir, versions[0], clears)
+    if kind == "shadow":
+        order = order + 1 if order is not None else None
+    sets = model_sets(model_dir)
+    if order is None or order not in sets:
+        report.fail("coef", f"{record['name']}: version {versions[0]} after {clears} COEF_CLEAR is no set of the model")
+        return
+    bank = int(archive["bank"])
+    read_statuses = [w for item in items if first <= item["arrival"] < last and item["address"] == 0x20C
+                     and item["response"] is not None for w in item["response"]["words"]]
+    if statuses and read_statuses and statuses[-1] != read_statuses[-1]:
+        report.fail("coef", f"{record['name']}: last COEF_STATUS in the file {statuses[-1]:#x}, on the wire "
+                            f"{read_statuses[-1]:#x}")
+    if kind == "active" and statuses and bank != statuses[-1] >> 17 & 1:
+        report.fail("coef", f"{record['name']}: bank {bank} saved, COEF_STATUS shows bank {statuses[-1] >> 17 & 1}")
+    coef = np.asarray(archive["coef"], dtype=np.int64)
+    wrong = 0
+    for i, p in enumerate(np.atleast_1d(archive["ports"])):
+        for j, q in enumerate(np.atleast_1d(archive["sources"])):
+            got = np.empty(2 * TONE_WORDS, dtype=np.int64)
+            got[0::2] = coef[i, j, :, 0] & 0xFFFF_FFFF
+            got[1::2] = coef[i, j, :, 1] & 0xFFFF_FFFF
+            want = sets[order][(int(p), int(q))]
+            bad = np.flatnonzero(got != want)
+            stats["coef_words"] += len(got)
+            if len(bad):
+                wrong += len(bad)
+                tone, part = divmod(int(bad[0]), 2)
+                report.fail("coef", f"{record['name']}: port {p} source {q} set {order} (version {versions[0]}), "
+                                    f"{len(bad)} words differ, first tone {tone} {'IQ'[part]} "
+                                    f"{int(got[bad[0]]):#010x}, model {int(want[bad[0]]):#010x}")
+    report.note(f"{record['name']}: set {order} of the run (version {versions[0]}, {kind}, bank {bank}, "
+                f"held {bool(archive['held'])}), {wrong} words wrong")
+
+
+# TRACE
+
+def pack(parts):
+    parts = np.asarray(parts, dtype=np.int64)
+    return ((parts[..., 0] & 0xFFFF) << 16) | (parts[..., 1] & 0xFFFF)
+
+
+def read_trace_model(model_dir, port):
+    table = {}
+    for line in open(Path(model_dir) / "trace.txt"):
+        head = line.split(" ", 5)
+        if int(head[1]) != port:
+            continue
+        table[(int(head[0]), head[2], int(head[3]), int(head[4]))] = \
+            np.array([int(x, 16) for x in head[5].split()], dtype=np.int64)
+    return table
+
+
+def check_trace(record, run_dir, model_dir, report, stats):
+    archive = load_archive(record, "trace", report)
+    if archive is None:
+        return
+    port, sample_tap, tone_tap = int(archive["port"]), int(archive["sample_tap"]), int(archive["tone_tap"])
+    labels = [int(s) for s in archive["symbols"]]
+    samples, tones = archive["samples"], archive["tones"]
+    if not labels:
+        report.fail("trace", f"{record['name']}: the archive holds no record")
+        return
+    times = symbol_times(run_dir)
+    counts = CountMap(lane_frames(run_dir, times))
+    model = read_trace_model(model_dir, port)
+    near = record["ended_ps"]
+    for index, label in enumerate(labels):
+        s = counts.symbol(label, near)
+        sample_want = model.get((s, "sample", sample_tap, 0))
+        if sample_want is None:
+            report.fail("trace", f"{record['name']}: record {index} labelled {label} is symbol {s}, which the model "
+                                 f"has no samples of")
+            continue
+        bad = np.flatnonzero(pack(samples[index]) != sample_want)
+        tone_keys = [key for key in model if key[:3] == (s, "tone", tone_tap)]
+        tone_got = pack(tones[index])
+        tone_bad = min((np.flatnonzero(tone_got != model[key]) for key in tone_keys), key=len, default=None)
+        stats["trace_words"] += SAMPLE_WORDS + TONE_WORDS
+        if tone_bad is None:
+            report.fail("trace", f"{record['name']}: record {index} (symbol {s}): the model has no tones")
+        elif len(bad) or len(tone_bad):
+            first = f"sample {int(bad[0])}" if len(bad) else f"tone {int(tone_bad[0])}"
+            report.fail("trace", f"{record['name']}: record {index} labelled {label} (symbol {s}, port {port}): "
+                                 f"{len(bad)} sample and {len(tone_bad)} tone words differ, first {first}")
+    report.note(f"{record['name']}: {len(labels)} records of port {port}, symbols "
+                f"{counts.symbol(labels[0], near)} to {counts.symbol(labels[-1], near)}")
+
+
+# FAULTS
+
+def check_faults(log, report):
+    requests = defaultdict(list)
+    for entry in log["req"]:
+        requests[(entry["session"], entry["seq"])].append(entry)
+    by_arrival = {entry["arrival"]: entry for entry in log["req"]}
+    for fault in log["fault"]:
+        request = by_arrival.get(fault["arrival"])
+        if request is None:
+            report.fail("fault", f"{fault['kind']} {fault['arrival']}: that request never arrived")
+            continue
+        key = (request["session"], request["seq"])
+        later = [r for r in requests[key] if r["arrival"] > request["arrival"]]
+        delivered = [r for r in log["rsp"] if (r["session"], r["seq"]) == key and r["fate"] in ("sent", "released")]
+        if not later:
+            report.fail("fault", f"{fault['kind']} {fault['arrival']}: the program never resent the request")
+        if not delivered:
+            report.fail("fault", f"{fault['kind']} {fault['arrival']}: no response ever reached the program")
+        fates = {r["fate"] for r in log["rsp"] if (r["session"], r["seq"]) == key}
+        wanted = {"drop_request": None, "drop_response": "dropped", "delay_response": "released"}[fault["kind"]]
+        if fault["kind"] == "drop_request" and request["fate"] != "dropped":
+            report.fail("fault", f"drop_request {fault['arrival']}: the request was not dropped")
+        if wanted and wanted not in fates:
+            report.fail("fault", f"{fault['kind']} {fault['arrival']}: no response was {wanted}")
+    return len(log["fault"])
+
+
+# RUN
+
+def check(model_dir, run_dir, report=None, train_len=None):
+    report = report or Report()
+    run_dir, model_dir = Path(run_dir), Path(model_dir)
+    stats = {"reset_reads": 0, "readbacks": 0, "coef_words": 0, "trace_words": 0, "faults": 0}
+    result_path = run_dir / "cosim.json"
+    if not result_path.exists():
+        report.fail("run", f"no {result_path}")
+        return finish(run_dir, report, stats)
+    with open(result_path) as source:
+        result = json.load(source)
+    for problem in result["problems"]:
+        report.fail("run", problem)
+    if result["end"] != "end":
+        report.fail("run", f"the simulation ended by {result['end']}")
+    log = read_bridge_log(run_dir / "bridge.log", report)
+    items = exchanges(log)
+    if not items:
+        report.fail("log", "no request reached the device")
+        return finish(run_dir, report, stats)
+    finishes = [entry["ps"] for entry in log["finish"]]
+    if not finishes:
+        report.fail("run", "the driver never said finish")
+
+    for record in result["steps"]:
+        if record["exit"] != record["expect_exit"]:
+            report.fail("exit", f"{record['name']}: exit {record['exit']}, expected {record['expect_exit']} "
+                                f"({Path(record['stderr']).name})")
+    settings = dict(line.strip().partition(" ")[::2] for line in open(model_dir / "case.txt"))
+    train_len = train_len or int(settings["train_len"])
+    table = register_map()
+    go_ps = log["go"][0]["ps"] if log["go"] else None
+    checks = {record.get("check") for record in result["steps"]}
+    if "resets" in checks and go_ps is not None:
+        stats["reset_reads"] = check_reset_values(items, go_ps, table, train_len, report)
+    if "readback" in checks:
+        stats["readbacks"] = check_readback(items, table, report, sorted(FIELD_MASKS))
+    stats["faults"] = check_faults(log, report)
+    for record in result["steps"]:
+        if record["exit"] != 0 or not record.get("out"):
+            continue
+        if record.get("check") == "coef":
+            check_coefficients(record, items, model_dir, report, stats)
+        elif record.get("check") == "trace":
+            check_trace(record, run_dir, model_dir, report, stats)
+    return finish(run_dir, report, stats)
+
+
+def finish(run_dir, report, stats):
+    report.show()
+    verdict = "PASS" if report.count() == 0 else "FAIL"
+    print(f"{Path(run_dir).name} co-simulation: reset reads {stats['reset_reads']}, read back {stats['readbacks']}, "
+          f"faults {stats['faults']}, coefficient words {stats['coef_words']}, trace words {stats['trace_words']}: "
+          f"{verdict}")
+    with open(Path(run_dir) / "cosim_summary.json", "w") as out:
+        json.dump({"verdict": verdict, "stats": stats, "notes": report.notes,
+                   "failures": dict(report.failures)}, out, indent=1)
+    return 0 if verdict == "PASS" else 1
+
+
+# SELF TEST
+
+def doctor_npz(path, key, change):
+    archive = dict(np.load(path))
+    change(archive[key])
+    np.savez(path, **archive)
+
+
+def doctor_reset(run_dir):
+    """The first WINDOW_LEN response gets one bit flipped."""
+    log = Path(run_dir) / "bridge.log"
+    lines = log.read_text().split("\n")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] == ["rsp"] and int(fields[7], 16) == 0x208 and len(fields) > 10:
+            fields[10] = f"{int(fields[10], 16) ^ 1:08x}"
+            lines[index] = " ".join(fields)
+            log.write_text("\n".join(lines))
+            return True
+    return False
+
+
+def selftest(model_dir, run_dir):
+    """Doctored copies of a passing run, each of which must fail on its check."""
+    run_dir = Path(run_dir)
+    with open(run_dir / "cosim.json") as source:
+        result = json.load(source)
+    outputs = {record.get("check"): record for record in result["steps"] if record.get("out")}
+    faults = {
+        "coef": ("coef", lambda d: doctor_npz(Path(d) / Path(outputs["coef"]["out"]).name, "coef",
+                                              lambda a: a.__setitem__((0, 0, 5, 0), a[0, 0, 5, 0] + 1))),
+        "trace_word": ("trace", lambda d: doctor_npz(Path(d) / Path(outputs["trace"]["out"]).name, "tones",
+                                                     lambda a: a.__setitem__((0, 7, 1), a[0, 7, 1] ^ 4))),
+        "trace_label": ("trace", lambda d: doctor_npz(Path(d) / Path(outputs["trace"]["out"]).name, "symbols",
+                                                      lambda a: a.__setitem__(0, a[0] + 1))),
+        "reset_value": ("reset", doctor_reset),
+    }
+    failed = 0
+    print("--- clean copy")
+    if check(model_dir, run_dir, Report()) != 0:
+        print("ERROR: the clean run does not pass, so the self test proves nothing")
+        return 1
+    for name, (kind, doctor) in faults.items():
+        copy = run_dir.parent / f"{run_dir.name}_{name}"
+        shutil.rmtree(copy, ignore_errors=True)
+        shutil.copytree(run_dir, copy)
+        retarget(copy, run_dir)
+        if doctor(copy) is False:
+            print(f"ERROR: {name}: nothing to doctor in the run")
+            failed = 1
+            continue
+        print(f"--- doctored {name}")
+        report = Report()
+        if check(model_dir, copy, report) == 0:
+            print(f"ERROR: the checker passed a doctored {name}")
+            failed = 1
+        elif kind not in report.failures:
+            print(f"ERROR: the doctored {name} failed, but not on the {kind} check")
+            failed = 1
+        else:
+            print(f"doctored {name} caught by the {kind} check")
+    print(f"=== co-simulation checker self test: {'FAIL' if failed else 'PASS'}")
+    return failed
+
+
+def retarget(copy, original):
+    """Output paths of cosim.json into the copy."""
+    path = Path(copy) / "cosim.json"
+    text = path.read_text().replace(str(original) + "/", str(copy) + "/")
+    path.write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check a co-simulation run of the host program")
+    parser.add_argument("command", choices=["check", "selftest"])
+    parser.add_argument("--case", required=True, type=Path)
+    parser.add_argument("--run", required=True, type=Path)
+    args = parser.parse_args()
+    if args.command == "check":
+        sys.exit(check(args.case, args.run))
+    sys.exit(selftest(args.case, args.run))
+
+
+if __name__ == "__main__":
+    main()
