@@ -82,7 +82,7 @@ class Device:
         if own_reset:
             note = "after its own eth reset"
         elif any(session != self.session for session in self._late_zero):
-            self._late_zero = [session for session in self._late_zero if session == self.session]
+            self._late_zero.remove(next(session for session in self._late_zero if session != self.session))
             note = "after a late copy of its own earlier request"
         elif self._unexplained == 0:
             self._unexplained = 1
@@ -222,6 +222,8 @@ class Device:
         if status == STALE:
             if register is not None and register.access == "W" and register.name not in STROBES:
                 self._rewrite(address, value)
+            elif register is not None and register.name == "SOFT_RESET":
+                check = True
             elif self.verify(address, value, old):
                 self._rewrite(address, value)
                 check = True
@@ -229,6 +231,11 @@ class Device:
                 return
         if check or uncertain:
             problems = self.verify(address, value, old)
+            if problems and register is not None and register.name == "COEF_CLEAR":
+                # A swap in the clock of the clear keeps its version, and the interface has the
+                # host repeat the clear.
+                self._rewrite(address, value)
+                problems = self.verify(address, value, old)
             if problems:
                 name = register.name if register else f"0x{address:08X}"
                 raise WriteCheckError(f"write of 0x{value:08X} to {name} not seen: {'; '.join(problems)}; "
