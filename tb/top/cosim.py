@@ -16,6 +16,7 @@ sys.path.insert(0, str(TB))
 import cosim_check                                        # noqa: E402
 import scenario                                           # noqa: E402
 from model import cases as model_cases                    # noqa: E402
+from model import subsystem as model_subsystem            # noqa: E402
 
 US = 1_000_000
 TRACE_RECORDS = 40                   # tb_top build parameter
@@ -36,6 +37,7 @@ class Bridge:
         self.arrivals = 0
         self.end = None
         self.partial = ""
+        self.writes = {}
         self.control = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
 
     def poll(self):
@@ -61,6 +63,9 @@ class Bridge:
                 self.go = int(fields[2])
             elif kind == "req":
                 self.arrivals = int(fields[2]) + 1
+                if fields[5] == "2" and fields[9] == "sent":
+                    key = (int(fields[7], 16), int(fields[8], 16))
+                    self.writes.setdefault(key, []).append(int(fields[2]))
             elif kind == "end":
                 self.end = fields[2]
             if len(fields) > 1 and fields[1].isdigit():
@@ -100,7 +105,8 @@ def start_program(index, step, bridge, defaults, run_dir):
     options.update(step.get("options", {}))
     command = program_command(bridge.ports[0], options, step["program"], run_dir)
     record = {"index": index, "name": step.get("name", f"step{index}"), "command": command,
-              "expect_exit": step.get("exit", 0), "check": step.get("check"),
+              "expect_exit": step.get("exit", 0), "check": step.get("check"), "expect": step.get("expect"),
+              "trace": step.get("trace"),
               "first_arrival": bridge.arrivals, "started_ps": bridge.now, "out": step.get("out")}
     if record["out"]:
         record["out"] = record["out"].replace("{run}", str(run_dir))
@@ -168,15 +174,25 @@ def simulate(name, binary, case_dir, run_dir):
                 bridge.send("go")
                 bridge.wait(lambda: bridge.go is not None, 60, "go")
                 print(f"  lanes let go at {bridge.now / US:.1f} us")
+            elif "wait" in step and "write" in step["wait"]:
+                address, value = step["wait"]["write"]
+                since = bridge.arrivals
+                bridge.wait(lambda: any(a >= since for a in bridge.writes.get((address, value), [])),
+                            float(step["wait"].get("limit_s", wall_limit)), f"a write of {value:#x} to {address:#x}")
             elif "wait" in step:
                 target = step["wait"]
                 at = symbol_end(target["symbol"]) + target.get("after_us", 0.0) * US + bridge.go
                 bridge.wait(lambda: bridge.now >= at, wall_limit, f"symbol {target['symbol']}")
+            elif "fault" in step and "after_write" in step["fault"]:
+                fault = step["fault"]
+                address, value = fault["after_write"]
+                bridge.send(f"drop_after {address:#x} {value:#x} {int(fault['request'])} {int(fault['count'])}")
             elif "fault" in step:
                 kind, offset = step["fault"]["kind"], int(step["fault"]["request"])
                 bridge.send(f"{kind} {bridge.arrivals + offset}")
             elif "reset" in step:
-                bridge.send(f"reset {step['reset']['domain']} {int(step['reset'].get('length_ns', 1000))}")
+                reset = step["reset"]
+                bridge.send(f"reset {reset['domain']} {int(reset.get('length_ns', 1000))} {reset.get('phase_us', '')}")
             elif "join" in step:
                 record = running.pop(step["join"])
                 finish_program(record, bridge, wall_limit)
@@ -251,9 +267,7 @@ def add_windows(run_dir, windows):
 
 def model_for_run(name, case_dir, run_dir, placement, times, report):
     """The committed case with the program's writes placed in it, written into
-    the run folder when any write changes the model's run. A HOLD span holds the
-    set whose swap window it covers, which can move later sets, so the model is
-    made again until the held sets stay the same."""
+    the run folder when any write changes the model's run."""
     spans = placement.pop("hold_spans", [])
     if not placement and not spans:
         return case_dir
@@ -264,18 +278,13 @@ def model_for_run(name, case_dir, run_dir, placement, times, report):
         else:
             config[key] = list(config.get(key, [])) + items
     out = run_dir / "model"
-    held = []
-    for _ in range(4):
-        config["held"] = held
+    held = cosim_check.held_sets(spans, run_dir, times, report)
+    config["held"] = held
+    try:
         model_cases.write_case(config, out)
-        again, problems = cosim_check.held_sets(spans, out, times, held)
-        if again == held:
-            break
-        held = again
-    else:
-        problems.append("the held sets did not settle")
-    for problem in problems:
-        report.fail("place", problem)
+    except (SystemExit, ValueError, model_subsystem.ScheduleError) as problem:
+        report.fail("place", f"the model refuses the run with the writes placed: {problem}")
+        return None
     with open(run_dir / "placement.json", "w") as text:
         json.dump(dict(placement, held=held, hold_spans=spans), text, indent=1)
     return out
@@ -299,6 +308,9 @@ def run(name, binary, case_dir, run_dir):
     placement, windows = cosim_check.place_writes(log, times, report)
     add_windows(run_dir, windows)
     model_dir = model_for_run(name, case_dir, run_dir, placement, times, report)
+    if model_dir is None:
+        report.show()
+        return 1
 
     check = subprocess.run([sys.executable, str(TB / "check.py"), "--case", str(model_dir), "--run", str(run_dir),
                             "--config", str(run_dir / "config.json"), "--flags"])

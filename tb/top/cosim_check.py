@@ -18,7 +18,10 @@ from scenario import RECOVERY                                          # noqa: E
 US = 1_000_000
 SYMBOL_PS = 46_080_000
 TAG_PS = 47_400_000                  # tag of a symbol in coef_ctrl after its last sample at the pins
-MARGIN_PS = 3 * US                   # a write this close to a tag cannot be placed
+# A write that arrives this far before or after a tag cannot be placed. The
+# bridge holds such writes back until the window has passed.
+BEFORE_TAG_PS = 6 * US
+AFTER_TAG_PS = 3 * US
 READ, WRITE = 1, 2
 OK = 0
 COEF_BASE = 0x0010_0000
@@ -82,6 +85,8 @@ def read_bridge_log(path, report):
                 entry = {"ps": at, "domain": fields[2], "length_ns": int(fields[3])}
             elif kind == "fault":
                 entry = {"ps": at, "kind": fields[2], "arrival": int(fields[3])}
+            elif kind == "defer":
+                entry = {"ps": at, "arrival": int(fields[2]), "until": int(fields[3])}
             elif kind == "error":
                 entry = {"ps": at, "text": " ".join(fields[2:])}
             else:
@@ -239,7 +244,7 @@ def tag_times(times):
 def placed_symbol(tags, at, after_tag):
     """With after_tag, the last symbol whose tag came before the time, otherwise
     the first whose tag comes after it. None when a tag lies within the margin."""
-    if any(abs(tag - at) < MARGIN_PS for tag in tags.values()):
+    if any(tag - BEFORE_TAG_PS <= at < tag + AFTER_TAG_PS for tag in tags.values()):
         return None
     later = [s for s, tag in sorted(tags.items()) if tag > at]
     if after_tag:
@@ -262,8 +267,8 @@ def place_writes(log, times, report):
     hold_on = None
 
     def undecided(what, at):
-        report.fail("place", f"{what} at {at / US:.3f} us lies within {MARGIN_PS / US:.0f} us of a tag, so the "
-                             "model's run cannot be decided")
+        report.fail("place", f"{what} at {at / US:.3f} us lies too close to a tag, so the model's run cannot be "
+                             "decided")
 
     for item in items:
         response = item["response"]
@@ -333,35 +338,41 @@ def reset_window(placement, windows, tags, domain, at, length_ns, report):
         windows.append(window)
 
 
-def held_sets(spans, model_dir, times, known):
-    """`held` entries of the model for HOLD spans after the go, from the swap
-    windows of the sets in sets.txt, and the spans that meet a window in part.
-    A set already in `known` keeps its entry, because holding it widened its
-    window."""
+def rtl_swaps(run_dir):
+    """(time, version taken into use) of every swap that coef.txt of the RTL logs."""
+    path = Path(run_dir) / "coef.txt"
+    if not path.exists():
+        return None
+    swaps = []
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 6 and fields[4] == "swap":
+            swaps.append((int(fields[0]), int(fields[5]) + 1))
+    return swaps
+
+
+def held_sets(spans, run_dir, times, report):
+    """`held` entries of the model for HOLD spans after the go. The model gives
+    each swap a window of several symbols, too wide to tell whether a set
+    became READY inside a span, so the swap that the RTL logs in coef.txt
+    decides. A set that the RTL swaps within two symbols after the span ends
+    was held by it, and the lane check then holds the swap to the model's
+    window. A swap inside a span fails the run."""
+    swaps = rtl_swaps(run_dir)
+    if swaps is None:
+        report.fail("place", "no coef.txt, so a HOLD span cannot be placed")
+        return []
     tags = tag_times(times)
-    held, problems = [], []
-    kept = {entry["version"]: entry for entry in known}
-    for line in open(Path(model_dir) / "sets.txt"):
-        if not line.strip():
-            continue
-        version, first, last, earliest, latest = map(int, line.split())
-        if version in kept:
-            held.append(kept[version])
-            continue
-        opens = tags.get(earliest - 1)
-        closes = tags.get(latest)
-        if opens is None or closes is None:
-            continue
-        for on, off, _ in spans:
-            if off < opens - MARGIN_PS or on > closes + MARGIN_PS:
-                continue
-            if on < opens - MARGIN_PS and off > closes + MARGIN_PS:
-                until = max(s for s, tag in tags.items() if tag < off)
-                held.append({"version": version, "until_symbol": until})
-            else:
-                problems.append(f"HOLD from {on / US:.3f} to {off / US:.3f} us meets the swap window of set "
-                                f"{version} (symbols {earliest} to {latest}), so the swap cannot be decided")
-    return held, problems
+    held = []
+    for on, off, _ in spans:
+        inside = [version for at, version in swaps if on + AFTER_TAG_PS < at < off]
+        if inside:
+            report.fail("place", f"set {inside[0]} swapped while HOLD was set ({on / US:.3f} to {off / US:.3f} us)")
+        after = [version for at, version in swaps if off <= at < off + 2 * SYMBOL_PS]
+        if after:
+            until = max(s for s, tag in tags.items() if tag < off)
+            held.append({"version": after[0], "until_symbol": until})
+    return held
 
 
 # COEFFICIENTS
@@ -459,6 +470,42 @@ def check_coefficients(record, items, model_dir, report, stats):
                 f"held {bool(archive['held'])}), {wrong} words wrong")
 
 
+def step_items(record, items):
+    return [item for item in items if record["first_arrival"] <= item["arrival"] < record["last_arrival"]]
+
+
+def shadow_exit(record, items, report):
+    """A shadow read is kept (exit 0) only if the first and last COEF_STATUS of
+    the step both show READY with one version, and refused (exit 5) otherwise."""
+    statuses = [item["response"]["words"][0] for item in step_items(record, items)
+                if item["address"] == 0x20C and item["op"] == READ and item["response"] is not None
+                and item["response"]["status"] == OK]
+    if not statuses:
+        report.fail("coef", f"{record['name']}: no COEF_STATUS read, so the shadow outcome cannot be decided")
+        return None
+    first, last = statuses[0], statuses[-1]
+    ready = first >> 18 & 3 == 2 and last >> 18 & 3 == 2 and first & 0xFFFF == last & 0xFFFF
+    names = ("EMPTY", "WRITING", "READY", "3")
+    report.note(f"{record['name']}: shadow {names[first >> 18 & 3]} at the first COEF_STATUS and "
+                f"{names[last >> 18 & 3]} at the last, so exit {0 if ready else 5} is due")
+    return 0 if ready else 5
+
+
+def check_expected_reads(record, items, table, report):
+    names = {entry["name"]: address for address, entry in table.items()}
+    reads = defaultdict(list)
+    for at, address, value in register_reads(step_items(record, items)):
+        reads[address].append(value)
+    for name, want in record["expect"].items():
+        values = reads.get(names[name])
+        if not values:
+            report.fail("expect", f"{record['name']}: {name} was not read")
+        elif want == "nonzero" and not all(values):
+            report.fail("expect", f"{record['name']}: {name} read {values}, nonzero expected")
+        elif want != "nonzero" and any(value != want for value in values):
+            report.fail("expect", f"{record['name']}: {name} read {values}, {want:#x} expected")
+
+
 # TRACE
 
 def pack(parts):
@@ -509,6 +556,19 @@ def check_trace(record, run_dir, model_dir, report, stats):
             first = f"sample {int(bad[0])}" if len(bad) else f"tone {int(tone_bad[0])}"
             report.fail("trace", f"{record['name']}: record {index} labelled {label} (symbol {s}, port {port}): "
                                  f"{len(bad)} sample and {len(tone_bad)} tone words differ, first {first}")
+    valid = int(archive["trace_valid"])
+    if len(labels) != valid & 0xFFF:
+        report.fail("trace", f"{record['name']}: {len(labels)} records saved, TRACE_VALID {valid:#x}")
+    if int(archive["last_symbol"]) != labels[-1]:
+        report.fail("trace", f"{record['name']}: last record labelled {labels[-1]}, TRACE_LAST_SYMBOL "
+                             f"{int(archive['last_symbol'])}")
+    wanted = record.get("trace") or {}
+    if "trigger_seen" in wanted and bool(archive["trigger_seen"]) != wanted["trigger_seen"]:
+        report.fail("trace", f"{record['name']}: trigger seen {bool(archive['trigger_seen'])}, the run expects "
+                             f"{wanted['trigger_seen']}")
+    if wanted.get("wrapped") and (valid & 0xFFF != TRACE_RECORDS or int(archive["records"][0]) == 0):
+        report.fail("trace", f"{record['name']}: the buffer did not wrap (TRACE_VALID {valid:#x}, oldest record "
+                             f"{int(archive['records'][0])})")
     report.note(f"{record['name']}: {len(labels)} records of port {port}, symbols "
                 f"{counts.symbol(labels[0], near)} to {counts.symbol(labels[-1], near)}")
 
@@ -528,11 +588,16 @@ def check_faults(log, report):
         key = (request["session"], request["seq"])
         later = [r for r in requests[key] if r["arrival"] > request["arrival"]]
         delivered = [r for r in log["rsp"] if (r["session"], r["seq"]) == key and r["fate"] in ("sent", "released")]
-        if not later:
+        if not later and fault["kind"] != "give_up":
             report.fail("fault", f"{fault['kind']} {fault['arrival']}: the program never resent the request")
-        if not delivered:
+        if not delivered and fault["kind"] != "give_up":
             report.fail("fault", f"{fault['kind']} {fault['arrival']}: no response ever reached the program")
         fates = {r["fate"] for r in log["rsp"] if (r["session"], r["seq"]) == key}
+        if fault["kind"] == "give_up":
+            # The program must give up on this request, so nothing reaches it.
+            if delivered or (later and "dropped" not in fates):
+                report.fail("fault", f"give_up {fault['arrival']}: a response reached the program")
+            continue
         wanted = {"drop_request": None, "drop_response": "dropped", "delay_response": "released"}[fault["kind"]]
         if fault["kind"] == "drop_request" and request["fate"] != "dropped":
             report.fail("fault", f"drop_request {fault['arrival']}: the request was not dropped")
@@ -567,6 +632,8 @@ def check(model_dir, run_dir, report=None, train_len=None):
         report.fail("run", "the driver never said finish")
 
     for record in result["steps"]:
+        if record.get("check") == "shadow":
+            record["expect_exit"] = shadow_exit(record, items, report)
         if record["exit"] != record["expect_exit"]:
             report.fail("exit", f"{record['name']}: exit {record['exit']}, expected {record['expect_exit']} "
                                 f"({Path(record['stderr']).name})")
@@ -581,9 +648,15 @@ def check(model_dir, run_dir, report=None, train_len=None):
         stats["readbacks"] = check_readback(items, table, report, sorted(FIELD_MASKS))
     stats["faults"] = check_faults(log, report)
     for record in result["steps"]:
+        if record.get("expect"):
+            check_expected_reads(record, items, table, report)
+    for record in result["steps"]:
         if record["exit"] != 0 or not record.get("out"):
+            if record.get("out") and Path(record["out"]).exists():
+                report.fail("exit", f"{record['name']}: exit {record['exit']}, yet {Path(record['out']).name} "
+                                    "was written")
             continue
-        if record.get("check") == "coef":
+        if record.get("check") in ("coef", "shadow"):
             check_coefficients(record, items, model_dir, report, stats)
         elif record.get("check") == "trace":
             check_trace(record, run_dir, model_dir, report, stats)

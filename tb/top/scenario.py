@@ -49,6 +49,9 @@ CASES = {
     "chg_reset": "chg_reset",
     "chg_clear": "chg_clear",
     "cosim_ci": "cosim_ci",
+    "cosim_coef": "cosim_coef",
+    "cosim_trace": "cosim_trace",
+    "cosim_readout": "cosim_readout",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.

@@ -980,10 +980,38 @@ module tb_top;
 
   localparam longint POLL_PS = 500_000;
   localparam longint HEARTBEAT_PS = 5_000_000;
+  localparam real    TAG_PS = 47_400_000.0;        // tag of a symbol in coef_ctrl after its end at the pins
+  localparam real    SYMBOL_PERIOD_PS = 46_080_000.0;
+
+  // A write that changes the model's run (SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR,
+  // AVG_SHIFT, CHANGE_GAIN) is held back while it would reach the core within a
+  // few microseconds of a tag, because the model cannot place it there.
+  localparam real    DEFER_BEFORE_PS = 6_000_000.0;
+  localparam real    DEFER_AFTER_PS = 3_000_000.0;
+
+  function automatic bit placed_write(logic [7:0] bytes [$]);
+    logic [31:0] address;
+    if (bytes.size() < 16 || bytes[6] != 8'd2) return 0;
+    address = bytes32(bytes, 8);
+    return address inside {32'h008, 32'h200, 32'h204, 32'h210, 32'h21C, 32'h22C};
+  endfunction
+
+  // Time until which a placed write waits, or 0.
+  function automatic real defer_until();
+    real tag;
+    for (int k = symbol_end.size() - 2; k < symbol_end.size(); k++) begin
+      if (k < 0) continue;
+      tag = symbol_end[k] + TAG_PS;
+      if ($realtime >= tag - DEFER_BEFORE_PS && $realtime < tag + DEFER_AFTER_PS) return tag + DEFER_AFTER_PS;
+    end
+    return 0.0;
+  endfunction
 
   int          bridge_log = 0;
   int          arrivals = 0;
   int          fault_of [int];                   // arrival to 1 drop request, 2 drop response, 3 delay response
+  logic [63:0] drop_after_write = '0;            // address and data of the write that arms a run of drops
+  int          drop_after_offset = 0, drop_after_count = 0;
   int          pending_fault [logic [47:0]];     // session and sequence to the response fault
   int          pending_arrival [logic [47:0]];
   logic [7:0]  held_bytes [logic [47:0]][$];     // delayed responses, until their resend arrives
@@ -1043,7 +1071,25 @@ module tb_top;
       return;
     end
     key = {bytes32(bytes, 0), bytes[4], bytes[5]};
+
+    // The responses of a run of requests after an armed write are dropped, so
+    // that the program gives up on one of them.
+    if (drop_after_count > 0 && length >= 16 && bytes[6] == 8'd2
+        && {bytes32(bytes, 8), bytes32(bytes, 12)} == drop_after_write) begin
+      for (int i = 0; i < drop_after_count; i++) begin
+        fault_of[arrival + drop_after_offset + i] = 2;
+        bridge_line($sformatf("fault %0d give_up %0d", $time, arrival + drop_after_offset + i));
+      end
+      drop_after_count = 0;
+    end
     if (fault_of.exists(arrival) && fault_of[arrival] == 1) fate = "dropped";
+    if (fate == "sent" && stimulus_go && placed_write(bytes)) begin
+      real release_ps = defer_until();
+      if (release_ps > 0.0) begin
+        bridge_line($sformatf("defer %0d %0d %0d", $time, arrival, longint'(release_ps)));
+        #(longint'(release_ps) - $time);
+      end
+    end
     bridge_line($sformatf("req %0d %0d %08x %0d %0d %0d %08x %s %s", $time, arrival, key[47:16], key[15:0],
                           bytes[6], bytes[7], bytes32(bytes, 8),
                           length >= 16 ? $sformatf("%08x", bytes32(bytes, 12)) : "-", fate));
@@ -1111,9 +1157,15 @@ module tb_top;
           bridge_line($sformatf("error %0d unknown reset domain %s", $time, words[1]));
           return;
         end
-        bridge_line($sformatf("reset %0d %s %0d", $time, words[1], length_ps / 1000));
         fork
           begin
+            // an optional phase puts the reset that many microseconds after a symbol end
+            if (words.size() > 3 && symbol_end.size() > 0) begin
+              real at = symbol_end[symbol_end.size() - 1] + words[3].atoreal() * 1.0e6;
+              while (at < $realtime) at += SYMBOL_PERIOD_PS;
+              #(longint'(at) - $time);
+            end
+            bridge_line($sformatf("reset %0d %s %0d", $time, words[1], length_ps / 1000));
             apply_soft_reset(domain, 1);
             #(length_ps);
             apply_soft_reset(domain, 0);
@@ -1124,6 +1176,11 @@ module tb_top;
         int kind = words[0] == "drop_request" ? 1 : words[0] == "drop_response" ? 2 : 3;
         fault_of[words[1].atoi()] = kind;
         bridge_line($sformatf("fault %0d %s %0d", $time, words[0], words[1].atoi()));
+      end
+      "drop_after": begin
+        drop_after_write = {host.number(words[1]), host.number(words[2])};
+        drop_after_offset = words[3].atoi();
+        drop_after_count = words[4].atoi();
       end
       "trig": host.trig = words.size() > 1 && words[1] == "1";
       default: bridge_line($sformatf("error %0d unknown command %s", $time, text));
