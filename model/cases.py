@@ -31,6 +31,7 @@ def load(name):
     config.setdefault("change_gain", fixed.CHANGE_GAIN_DEFAULT)
     config.setdefault("change_gain_writes", [])
     config.setdefault("channel_steps", [])
+    config.setdefault("far_end_db", channel.FAR_END_DB)
     config["name"] = name
     return config
 
@@ -157,7 +158,8 @@ def run_case(config):
     schedule = training_schedule(config, sent)
     running = running_masks(config, sent)
     board = [(0, 0)] + schedule + [(0, 0)]
-    stream = channel.make_stream(config["seed"], config["channel_set"], board, steps=board_steps(config))
+    stream = channel.make_stream(config["seed"], config["channel_set"], board, far_end_db=config["far_end_db"],
+                                 steps=board_steps(config))
 
     model = Subsystem(train_len_per_symbol(config, sent), avg_shift_per_symbol(config, sent),
                       change_gain_per_symbol(config, sent))

@@ -13,6 +13,7 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from check_host import CountMap, Report, lane_frames, symbol_times     # noqa: E402
+from model import fixed                                                # noqa: E402
 from scenario import RECOVERY                                          # noqa: E402
 
 US = 1_000_000
@@ -338,40 +339,46 @@ def reset_window(placement, windows, tags, domain, at, length_ns, report):
         windows.append(window)
 
 
-def rtl_swaps(run_dir):
-    """(time, version taken into use) of every swap that coef.txt of the RTL logs."""
+def rtl_handover(run_dir):
+    """(time, event, version) of every set turned READY and every swap that
+    coef.txt of the RTL logs, a swap with the version it takes into use."""
     path = Path(run_dir) / "coef.txt"
     if not path.exists():
         return None
-    swaps = []
+    events = []
     for line in open(path):
         fields = line.split()
-        if len(fields) == 6 and fields[4] == "swap":
-            swaps.append((int(fields[0]), int(fields[5]) + 1))
-    return swaps
+        if len(fields) == 5 and fields[4] == "set_decided":
+            events.append((int(fields[0]), "ready", None))
+        elif len(fields) == 6 and fields[4] == "swap":
+            events.append((int(fields[0]), "swap", int(fields[5]) + 1))
+    return events
 
 
 def held_sets(spans, run_dir, times, report):
     """`held` entries of the model for HOLD spans after the go. The model gives
     each swap a window of several symbols, too wide to tell whether a set
-    became READY inside a span, so the swap that the RTL logs in coef.txt
-    decides. A set that the RTL swaps within two symbols after the span ends
-    was held by it, and the lane check then holds the swap to the model's
-    window. A swap inside a span fails the run."""
-    swaps = rtl_swaps(run_dir)
-    if swaps is None:
+    turned READY inside a span, so coef.txt of the RTL decides: a set whose
+    READY (set_decided) comes before HOLD clears and whose swap comes after
+    was held. The lane check then holds that swap to the model's window. A
+    swap while HOLD is set fails the run."""
+    events = rtl_handover(run_dir)
+    if events is None:
         report.fail("place", "no coef.txt, so a HOLD span cannot be placed")
         return []
     tags = tag_times(times)
     held = []
     for on, off, _ in spans:
-        inside = [version for at, version in swaps if on + AFTER_TAG_PS < at < off]
+        inside = [version for at, kind, version in events if kind == "swap" and on + AFTER_TAG_PS < at < off]
         if inside:
             report.fail("place", f"set {inside[0]} swapped while HOLD was set ({on / US:.3f} to {off / US:.3f} us)")
-        after = [version for at, version in swaps if off <= at < off + 2 * SYMBOL_PS]
-        if after:
+        ready = [at for at, kind, _ in events if kind == "ready" and at < off]
+        if not ready:
+            continue
+        swaps = [(at, version) for at, kind, version in events if kind == "swap" and at > ready[-1]]
+        if swaps and swaps[0][0] >= off:
             until = max(s for s, tag in tags.items() if tag < off)
-            held.append({"version": after[0], "until_symbol": until})
+            held.append({"version": swaps[0][1], "until_symbol": until})
     return held
 
 
@@ -573,6 +580,69 @@ def check_trace(record, run_dir, model_dir, report, stats):
                 f"{counts.symbol(labels[0], near)} to {counts.symbol(labels[-1], near)}")
 
 
+# SUPPRESSION
+
+def unpack(words):
+    words = np.asarray(words, dtype=np.int64)
+    high, low = words >> 16 & 0xFFFF, words & 0xFFFF
+    return high - (high >> 15 << 16), low - (low >> 15 << 16)
+
+
+def check_suppression(record, run_dir, model_dir, report):
+    """The program's figures against the same sums over the model's streams of
+    the symbols that the archive's records are labelled with."""
+    archive = load_archive(record, "suppression", report)
+    if archive is None:
+        return
+    lines = Path(record["stdout"]).read_text().split("\n")
+    head = re.match(r"port ([ABC]), (\d+) of (\d+) records, band \(tones 0 to 1023\): (\S+) dB", lines[0])
+    tones = [line.split() for line in lines[2:] if line.strip()]
+    if head is None or lines[1].split() != ["tone", "dB"] or len(tones) != TONE_WORDS:
+        report.fail("suppression", f"{record['name']}: the output cannot be read ({lines[0]!r}, "
+                                   f"{len(tones)} tone lines)")
+        return
+    port = int(archive["port"])
+    times = symbol_times(run_dir)
+    counts = CountMap(lane_frames(run_dir, times))
+    model = read_trace_model(model_dir, port)
+    y_re, y_im, z_re, z_im = [], [], [], []
+    for index, label in enumerate(int(s) for s in archive["symbols"]):
+        s = counts.symbol(label, record["ended_ps"])
+        samples = model.get((s, "sample", 0, 0))
+        got = pack(archive["tones"][index])
+        matching = [model[key] for key in model if key[:3] == (s, "tone", 0) and np.array_equal(model[key], got)]
+        if samples is None or not matching:
+            report.fail("suppression", f"{record['name']}: no model stream of symbol {s} matches record {index}")
+            return
+        if not samples.any():
+            continue
+        re_part, im_part = unpack(samples)
+        y_re.append(re_part[fixed.PREFIX:])
+        y_im.append(im_part[fixed.PREFIX:])
+        z = unpack(matching[0])
+        z_re.append(z[0])
+        z_im.append(z[1])
+    if not y_re:
+        report.fail("suppression", f"{record['name']}: the port ran in none of the records")
+        return
+    f_re, f_im = fixed.fft_rx(np.array(y_re), np.array(y_im))
+    received = np.sum(f_re ** 2 + f_im ** 2, axis=0, dtype=np.float64)
+    canceled = np.sum(np.array(z_re) ** 2 + np.array(z_im) ** 2, axis=0, dtype=np.float64)
+    with np.errstate(divide="ignore", invalid="ignore"):
+        band = 10 * np.log10(received.sum() / canceled.sum())
+        per_tone = 10 * np.log10(received / canceled)
+    if head.group(1) != "ABC"[port] or int(head.group(2)) != len(y_re) or f"{band:.2f}" != head.group(4):
+        report.fail("suppression", f"{record['name']}: program {lines[0]!r}, model port {'ABC'[port]}, "
+                                   f"{len(y_re)} records, band {band:.2f} dB")
+    wrong = [k for k, fields in enumerate(tones) if fields != [str(k), f"{per_tone[k]:.2f}"]]
+    if wrong:
+        k = wrong[0]
+        report.fail("suppression", f"{record['name']}: {len(wrong)} tones differ, first tone {k}: program "
+                                   f"{tones[k]}, model {per_tone[k]:.2f} dB")
+    report.note(f"{record['name']}: port {'ABC'[port]}, {len(y_re)} records, band {band:.2f} dB, equal to the "
+                "model's streams" if not wrong else f"{record['name']}: band {band:.2f} dB")
+
+
 # FAULTS
 
 def check_faults(log, report):
@@ -660,6 +730,8 @@ def check(model_dir, run_dir, report=None, train_len=None):
             check_coefficients(record, items, model_dir, report, stats)
         elif record.get("check") == "trace":
             check_trace(record, run_dir, model_dir, report, stats)
+        elif record.get("check") == "suppression":
+            check_suppression(record, run_dir, model_dir, report)
     return finish(run_dir, report, stats)
 
 

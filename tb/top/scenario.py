@@ -52,6 +52,7 @@ CASES = {
     "cosim_coef": "cosim_coef",
     "cosim_trace": "cosim_trace",
     "cosim_readout": "cosim_readout",
+    "cosim_suppression": "cosim_suppression",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.

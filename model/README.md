@@ -60,6 +60,7 @@ The correlator holds its accumulators through non-training symbols (`acc_enable`
 | `change_gain` | CHANGE_GAIN from power-on, 0 to 511 (default 288) |
 | `change_gain_writes` | `{symbol, value}`, CHANGE_GAIN for every denoiser start after the tag of that symbol |
 | `channel_steps` | channel changes from a symbol on (see Channel steps) |
+| `far_end_db` | far-end signal on every port in dB of the transmitted power (default -35), `null` for none |
 | `restarts` | `{symbol}`, a core reset or clock loss between the tags of symbols symbol - 1 and symbol |
 | `coef_clears` | `{symbol}`, a COEF_CLEAR write between the tags of symbols symbol - 1 and symbol |
 | `events` | passed to `case.txt` as `event key=value ...` lines for the testbench |

@@ -301,6 +301,100 @@ The seven core requests before the hit found no `clk_core` edge in the target cy
 
 `run.sh selftest` runs `host_first` with `+first_late=1`, which aims every release one `clk_eth` cycle late. Every aimed read is then decided one clock before the bus sees the domain up and answers IN_RESET, and the run must fail on the first-clock check.
 
+## Co-simulation
+
+The bench host program `fdxhost` is run unchanged against the RTL. The `cosim` build (`obj_cosim_m<M>/`) is the RTL build with the `COSIM` define and `cosim_bridge.c`, and `run.sh` uses it for every scenario named `cosim_*`. With `+cosim`, `tb_top` binds two UDP ports on 127.0.0.1, a data port for the program and a control port for the driver, both picked free and written to `bridge.log`.
+
+### Bridge
+
+Every request datagram is handed to the RGMII host model, which wraps it in Ethernet, IPv4 and UDP as it does for its own script, and the payload of every UDP response frame goes back to the address that last sent a request of the same session. Two programs on different ports therefore each get their own responses. The model already addresses the device's MAC, so no ARP is needed. The bridge polls both sockets every 0.5 us of simulated time and forwards requests from `+cosim_ready_us` on (150 us, after the PHY link and the SDRAM power-up wait).
+
+The lanes are held low, with the forwarded clock running, until the driver sends `go`. The stream then starts on a whole character at least 80 bits ahead, and every event of `events.txt` after 2 us moves by the same offset, as do the lane checker's windows. The offset is exact only for a static clock offset, so the co-simulation cases have no ramp or sine. Without `go` by `+cosim_go_limit_us` (5,000 us) the run ends as `no-go`. The `end` event ends the run as `stimulus-ended` instead of `end` unless the driver has sent `finish`, so a stimulus that ends before the program's last command has exited fails `check.py`.
+
+The driver's commands on the control port:
+
+| Command | Action |
+|---|---|
+| `go` | start the lane stimulus |
+| `finish` | the last command has exited, the run may end at its `end` event |
+| `drop_request N` | drop request arrival N (0 first, resends counted) |
+| `drop_response N` | drop the first response to the request of arrival N |
+| `delay_response N` | hold that response until the program's resend of the request has reached the device |
+| `drop_after ADDRESS DATA OFFSET COUNT` | once a WRITE of DATA to ADDRESS arrives as arrival a, drop the responses of arrivals a + OFFSET to a + OFFSET + COUNT - 1 |
+| `reset DOMAIN NS [PHASE_US]` | force the domain's `soft_reset` bit for NS, optionally starting PHASE_US after the next symbol end |
+| `trig 0`, `trig 1` | level of `trig_in` |
+
+A write to SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR, AVG_SHIFT or CHANGE_GAIN that arrives from 6 us before to 3 us after a tag (47.4 us after a symbol's end at the pins) is held back until 3 us after the tag. The model cannot place a write that reaches the core that close to a tag, and the program sees only a few microseconds more of latency.
+
+`bridge.log` has one line per event, times in ps:
+
+| Line | Fields |
+|---|---|
+| `open T DATA CONTROL` | the two UDP ports |
+| `ready T` | requests are forwarded from here on |
+| `go T OFFSET BIT` | lanes started, event offset in ps, first stream bit |
+| `req T A SESSION SEQ OP COUNT ADDRESS DATA FATE` | request arrival A handed to the device (`sent`) or dropped (`dropped`), DATA `-` for a READ |
+| `defer T A UNTIL` | arrival A held back until UNTIL |
+| `rsp T A SESSION SEQ OP STATUS ADDRESS N FATE WORDS` | response with N words, `sent`, `dropped`, `held` or `released` (after the resend), A the last arrival with that session and sequence number |
+| `fault T KIND A` | a fault set for arrival A (`give_up` for the runs of `drop_after`) |
+| `reset T DOMAIN NS` | a driver reset asserted |
+| `time T` | every 5 us, for the driver |
+| `finish T`, `end T REASON` | the driver's finish, the end of the run |
+
+### Driver
+
+`cosim.py` runs one scenario: it prepares the run as `scenario.py` does, starts the simulation, waits for `ready`, works through the `cosim` steps of the case, sends `finish` and waits for the end. Each program runs as `python3 -m fdxhost --address 127.0.0.1 --port P --timeout ... --records 40 COMMAND`, its standard output and error go to `program_NN_NAME.out` and `.err`, and `cosim.json` keeps the exit status, wall time and request arrivals of every step. The simulation runs 40 to 50 us of device time per wall second, so a 256-word coefficient READ (81 us) takes about 2 s, and the cases set `--timeout 8` and `--reset-wait 0.5`.
+
+| Step | Action |
+|---|---|
+| `program: ARGS` | run the program, `{run}` standing for the run folder. `name`, `exit` (0 by default), `options` (`timeout`, `retries`, `reset_wait`, `reset_retries`), `check`, `out`, `expect`, `trace` |
+| `background: true`, `after_s` | start the program and go on after `after_s` seconds |
+| `join: NAME` | wait for a background program |
+| `go: {}` | let the lanes go |
+| `wait: {symbol, after_us}` | wait until that time of the stimulus |
+| `wait: {write: [ADDRESS, DATA], limit_s}` | wait until the program sends that write |
+| `fault`, `reset` | the bridge commands above, `request` counted from the next arrival |
+
+### Checker
+
+After the run, `cosim.py` places the program's writes and the driver's resets in the model's run, writes the model's case again into `model/` in the run folder when they change it, runs `check.py` on the lanes against that case and then `cosim_check.py`:
+
+| Check | Rule |
+|---|---|
+| exit | every program exits with the status of its step, and a program that exits other than 0 leaves no output file |
+| reset | every register of the interface's Register map is read before `go` and equals its reset value under the build's parameters (TRAIN_LEN_RESET, CHANGE_GAIN_RESET 0x120, TRACE_POST 19 for TRACE_RECORDS 40), W registers 0. STATUS [2:0] must read 7 and ETH_STATUS [1:0] 3, because the clocks run and the program's session is open |
+| readback | every RW register is written and read back as the device makes the value (TRAIN_LEN, TRACE_TAP and TRACE_POST coerce) |
+| fault | every fault took effect and the program resent the request and got a response, or gave up |
+| coef | every word of a saved set equals the model's set that the checker assigns to it: the version after the file's COEF_CLEAR count, numbered through the epochs of the model's clears, the next set for a shadow bank, and the bank that COEF_STATUS shows |
+| shadow | a shadow read exits 0 only if its first and last COEF_STATUS show READY with one version, otherwise 5 |
+| trace | every record equals the model's streams for the symbol that the program labels it with (the label mapped to a case symbol through the output frames' symbol counts), the record count equals TRACE_VALID, the last label TRACE_LAST_SYMBOL, and the trigger-seen and wrap expectations of the step hold |
+| suppression | the program's band and per-tone figures equal the same sums over the model's streams of the labelled symbols, through the model's `fft_rx` |
+| expect | the step's reads of the named registers have the given value, or are nonzero |
+| place | every write that changes the model's run can be placed |
+
+The placement follows the model's case keys, from each request's arrival at the device:
+
+| Write | Model key |
+|---|---|
+| TRAIN_LEN | `train_len_writes` from the first symbol whose tag follows the write, symbol 0 before `go` |
+| AVG_SHIFT, CHANGE_GAIN | `avg_shift_writes`, `change_gain_writes` from the last tag before the write, the starting value before `go` |
+| COEF_CLEAR | `coef_clears` at the first tag after the write, and a NO_COEF window for the lanes |
+| HOLD | `held` for a set that turned READY before HOLD cleared and swapped after (`coef.txt`), until the last tag before the clear, and a late-swap window for the lanes |
+| SOFT_RESET and driver resets | `restarts` for the core, and the reset windows of the lane checker |
+
+The model's swap window is several symbols wide, too wide to tell whether a set turned READY while HOLD was set, so the `set_decided` and `swap` lines that the RTL writes into `coef.txt` decide which set was held. A swap logged while HOLD is set fails the run, and the lane checker still holds every swap to the model's window. A write that the model refuses to place (a restart or clear inside a latch or swap window, a run start that the held set makes undecided) fails the run as `place`.
+
+### Self test
+
+`cosim_ci` runs the checker's self test on copies of its own passing run. Each copy must fail on its check:
+
+| Copy | Doctored | Failing check |
+|---|---|---|
+| coef | I of tone 5 of the saved response, + 1 | coef |
+| trace_word | Q of tone 7 of record 0, bit 2 flipped | trace |
+| trace_label | label of record 0, + 1 | trace |
+| reset_value | WINDOW_LEN read before `go`, bit 0 flipped | reset |
+
 ## Running
 
 ```
@@ -308,6 +402,7 @@ tb/top/run.sh smoke            # one scenario
 tb/top/run.sh all-ci           # self test and the CI set
 tb/top/run.sh all-long         # the long set
 tb/top/run.sh selftest         # checks against the stand-in
+tb/top/run.sh cosim_ci         # the host program through the bridge
 DUT=standin tb/top/run.sh smoke
 ```
 
