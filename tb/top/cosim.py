@@ -61,9 +61,9 @@ class Bridge:
                 self.ready = True
             elif kind == "go":
                 self.go = int(fields[2])
-            elif kind == "req":
-                self.arrivals = int(fields[2]) + 1
-                if fields[5] == "2" and fields[9] == "sent":
+            elif kind in ("req", "park"):
+                self.arrivals = max(self.arrivals, int(fields[2]) + 1)
+                if kind == "req" and fields[5] == "2" and fields[9] == "sent":
                     key = (int(fields[7], 16), int(fields[8], 16))
                     self.writes.setdefault(key, []).append(int(fields[2]))
             elif kind == "end":
@@ -190,6 +190,8 @@ def simulate(name, binary, case_dir, run_dir):
             elif "fault" in step:
                 kind, offset = step["fault"]["kind"], int(step["fault"]["request"])
                 bridge.send(f"{kind} {bridge.arrivals + offset}")
+            elif "yield" in step:
+                bridge.send("yield")
             elif "reset" in step:
                 reset = step["reset"]
                 bridge.send(f"reset {reset['domain']} {int(reset.get('length_ns', 1000))} {reset.get('phase_us', '')}")

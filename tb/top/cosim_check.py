@@ -88,6 +88,10 @@ def read_bridge_log(path, report):
                 entry = {"ps": at, "kind": fields[2], "arrival": int(fields[3])}
             elif kind == "defer":
                 entry = {"ps": at, "arrival": int(fields[2]), "until": int(fields[3])}
+            elif kind == "park":
+                entry = {"ps": at, "arrival": int(fields[2])}
+            elif kind == "yield":
+                entry = {"ps": at}
             elif kind == "error":
                 entry = {"ps": at, "text": " ".join(fields[2:])}
             else:
@@ -755,41 +759,92 @@ def doctor_npz(path, key, change):
     np.savez(path, **archive)
 
 
-def doctor_reset(run_dir):
-    """The first WINDOW_LEN response gets one bit flipped."""
+def doctor_log(run_dir, change):
+    """The first bridge.log line that `change` rewrites (it returns None for
+    the others)."""
     log = Path(run_dir) / "bridge.log"
     lines = log.read_text().split("\n")
     for index, line in enumerate(lines):
-        fields = line.split()
-        if fields[:1] == ["rsp"] and int(fields[7], 16) == 0x208 and len(fields) > 10:
-            fields[10] = f"{int(fields[10], 16) ^ 1:08x}"
-            lines[index] = " ".join(fields)
+        new = change(line.split())
+        if new is not None:
+            lines[index] = " ".join(new)
             log.write_text("\n".join(lines))
             return True
     return False
 
 
+def flip_word(address):
+    """A response of one word from that address with bit 0 flipped."""
+    def change(fields):
+        if fields[:1] == ["rsp"] and int(fields[7], 16) == address and len(fields) == 11:
+            return fields[:10] + [f"{int(fields[10], 16) ^ 1:08x}"]
+        return None
+    return change
+
+
+def second_read(address):
+    """The second one-word response from that address, bit 0 flipped, which in
+    cosim_ci is the read back of the settings file's write."""
+    seen = []
+
+    def change(fields):
+        if fields[:1] == ["rsp"] and int(fields[7], 16) == address and len(fields) == 11 and fields[5] == "1":
+            seen.append(fields)
+            if len(seen) == 2:
+                return fields[:10] + [f"{int(fields[10], 16) ^ 1:08x}"]
+        return None
+    return change
+
+
+def unreleased(fields):
+    return fields[:9] + ["sent"] + fields[10:] if fields[:1] == ["rsp"] and fields[9] == "released" else None
+
+
+def doctor_exit(run_dir):
+    path = Path(run_dir) / "cosim.json"
+    result = json.loads(path.read_text())
+    result["steps"][0]["exit"] = 2
+    path.write_text(json.dumps(result, indent=1))
+
+
+def doctor_band(run_dir, record):
+    path = Path(run_dir) / Path(record["stdout"]).name
+    lines = path.read_text().split("\n")
+    lines[0] = re.sub(r"(-?\d+)\.(\d\d) dB$", lambda m: f"{m.group(1)}.{(int(m.group(2)) + 1) % 100:02d} dB",
+                      lines[0])
+    path.write_text("\n".join(lines))
+
+
 def selftest(model_dir, run_dir):
-    """Doctored copies of a passing run, each of which must fail on its check."""
-    run_dir = Path(run_dir)
+    """Doctored copies of a passing run, each of which must fail on its check.
+    Only the copies whose input the run holds are made."""
+    run_dir = Path(run_dir).resolve()
     with open(run_dir / "cosim.json") as source:
         result = json.load(source)
     outputs = {record.get("check"): record for record in result["steps"] if record.get("out")}
+    checks = {record.get("check") for record in result["steps"]}
+
+    def archive(kind, key, change):
+        return lambda d: doctor_npz(Path(d) / Path(outputs[kind]["out"]).name, key, change)
+
     faults = {
-        "coef": ("coef", lambda d: doctor_npz(Path(d) / Path(outputs["coef"]["out"]).name, "coef",
-                                              lambda a: a.__setitem__((0, 0, 5, 0), a[0, 0, 5, 0] + 1))),
-        "trace_word": ("trace", lambda d: doctor_npz(Path(d) / Path(outputs["trace"]["out"]).name, "tones",
-                                                     lambda a: a.__setitem__((0, 7, 1), a[0, 7, 1] ^ 4))),
-        "trace_label": ("trace", lambda d: doctor_npz(Path(d) / Path(outputs["trace"]["out"]).name, "symbols",
-                                                      lambda a: a.__setitem__(0, a[0] + 1))),
-        "reset_value": ("reset", doctor_reset),
+        "coef": ("coef", "coef", archive("coef", "coef", lambda a: a.__setitem__((0, 0, 5, 0), a[0, 0, 5, 0] + 1))),
+        "trace_word": ("trace", "trace", archive("trace", "tones", lambda a: a.__setitem__((0, 7, 1), a[0, 7, 1] ^ 4))),
+        "trace_label": ("trace", "trace", archive("trace", "symbols", lambda a: a.__setitem__(0, a[0] + 1))),
+        "reset_value": ("resets", "reset", lambda d: doctor_log(d, flip_word(0x208))),
+        "readback": ("readback", "readback", lambda d: doctor_log(d, second_read(0x50C))),
+        "fault": ("resets", "fault", lambda d: doctor_log(d, unreleased)),
+        "exit": (None, "exit", doctor_exit),
+        "suppression": ("suppression", "suppression", lambda d: doctor_band(d, outputs["suppression"])),
     }
     failed = 0
     print("--- clean copy")
     if check(model_dir, run_dir, Report()) != 0:
         print("ERROR: the clean run does not pass, so the self test proves nothing")
         return 1
-    for name, (kind, doctor) in faults.items():
+    for name, (needs, kind, doctor) in faults.items():
+        if needs is not None and needs not in checks:
+            continue
         copy = run_dir.parent / f"{run_dir.name}_{name}"
         shutil.rmtree(copy, ignore_errors=True)
         shutil.copytree(run_dir, copy)

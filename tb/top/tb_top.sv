@@ -1011,6 +1011,11 @@ module tb_top;
   int          arrivals = 0;
   int          fault_of [int];                   // arrival to 1 drop request, 2 drop response, 3 delay response
   logic [63:0] drop_after_write = '0;            // address and data of the write that arms a run of drops
+  bit          known_session [logic [31:0]];
+  bit          old_session [logic [31:0]];       // sessions seen before the last `yield`
+  bit          yield_armed = 0;
+  logic [7:0]  parked_bytes [$];
+  int          parked_arrival = 0;
   int          drop_after_offset = 0, drop_after_count = 0;
   int          pending_fault [logic [47:0]];     // session and sequence to the response fault
   int          pending_arrival [logic [47:0]];
@@ -1083,6 +1088,22 @@ module tb_top;
       drop_after_count = 0;
     end
     if (fault_of.exists(arrival) && fault_of[arrival] == 1) fate = "dropped";
+    known_session[key[47:16]] = 1;
+
+    // After `yield`, the next request of a session seen before waits until a
+    // new session has had a response, so that a second program gets in between
+    // two requests of the first.
+    if (fate == "sent" && yield_armed && old_session.exists(key[47:16]) && parked_bytes.size() == 0) begin
+      parked_bytes = bytes;
+      parked_arrival = arrival;
+      bridge_line($sformatf("park %0d %0d", $time, arrival));
+      return;
+    end
+    forward(bytes, arrival, fate);
+  endtask
+
+  task automatic forward(logic [7:0] bytes [$], int arrival, string fate);
+    logic [47:0] key = {bytes32(bytes, 0), bytes[4], bytes[5]};
     if (fate == "sent" && stimulus_go && placed_write(bytes)) begin
       real release_ps = defer_until();
       if (release_ps > 0.0) begin
@@ -1092,7 +1113,7 @@ module tb_top;
     end
     bridge_line($sformatf("req %0d %0d %08x %0d %0d %0d %08x %s %s", $time, arrival, key[47:16], key[15:0],
                           bytes[6], bytes[7], bytes32(bytes, 8),
-                          length >= 16 ? $sformatf("%08x", bytes32(bytes, 12)) : "-", fate));
+                          bytes.size() >= 16 ? $sformatf("%08x", bytes32(bytes, 12)) : "-", fate));
     if (fate == "dropped") return;
     if (fault_of.exists(arrival) && fault_of[arrival] > 1) pending_fault[key] = fault_of[arrival];
     pending_arrival[key] = arrival;
@@ -1105,7 +1126,7 @@ module tb_top;
     end
   endtask
 
-  function automatic void take_response(logic [7:0] bytes [$]);
+  task automatic take_response(logic [7:0] bytes [$]);
     logic [47:0] key;
     int arrival;
     if (bytes.size() < 12) begin
@@ -1129,7 +1150,13 @@ module tb_top;
       return;
     end
     send_back(bytes, "sent", arrival);
-  endfunction
+    if (yield_armed && parked_bytes.size() > 0 && !old_session.exists(key[47:16])) begin
+      logic [7:0] parked [$] = parked_bytes;
+      yield_armed = 0;
+      parked_bytes = {};
+      forward(parked, parked_arrival, "sent");
+    end
+  endtask
 
   task automatic take_command(string text);
     string words [$];
@@ -1181,6 +1208,11 @@ module tb_top;
         drop_after_write = {host.number(words[1]), host.number(words[2])};
         drop_after_offset = words[3].atoi();
         drop_after_count = words[4].atoi();
+      end
+      "yield": begin
+        old_session = known_session;
+        yield_armed = 1;
+        bridge_line($sformatf("yield %0d", $time));
       end
       "trig": host.trig = words.size() > 1 && words[1] == "1";
       default: bridge_line($sformatf("error %0d unknown command %s", $time, text));

@@ -322,7 +322,10 @@ The driver's commands on the control port:
 | `delay_response N` | hold that response until the program's resend of the request has reached the device |
 | `drop_after ADDRESS DATA OFFSET COUNT` | once a WRITE of DATA to ADDRESS arrives as arrival a, drop the responses of arrivals a + OFFSET to a + OFFSET + COUNT - 1 |
 | `reset DOMAIN NS [PHASE_US]` | force the domain's `soft_reset` bit for NS, optionally starting PHASE_US after the next symbol end |
+| `yield` | park the next request of a session already seen until a new session has had a response |
 | `trig 0`, `trig 1` | level of `trig_in` |
+
+The device drops a request that arrives while another one executes, and a readout keeps it busy but for a few hundred nanoseconds between READs, so a second program would get in only by chance. `yield` parks the reader's next request until the second program has had a response, which makes the order fixed.
 
 A write to SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR, AVG_SHIFT or CHANGE_GAIN that arrives from 6 us before to 3 us after a tag (47.4 us after a symbol's end at the pins) is held back until 3 us after the tag. The model cannot place a write that reaches the core that close to a tag, and the program sees only a few microseconds more of latency.
 
@@ -335,6 +338,7 @@ A write to SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR, AVG_SHIFT or CHANGE_GAIN tha
 | `go T OFFSET BIT` | lanes started, event offset in ps, first stream bit |
 | `req T A SESSION SEQ OP COUNT ADDRESS DATA FATE` | request arrival A handed to the device (`sent`) or dropped (`dropped`), DATA `-` for a READ |
 | `defer T A UNTIL` | arrival A held back until UNTIL |
+| `yield T`, `park T A` | the driver's `yield`, and arrival A parked by it (its `req` line follows at its release) |
 | `rsp T A SESSION SEQ OP STATUS ADDRESS N FATE WORDS` | response with N words, `sent`, `dropped`, `held` or `released` (after the resend), A the last arrival with that session and sequence number |
 | `fault T KIND A` | a fault set for arrival A (`give_up` for the runs of `drop_after`) |
 | `reset T DOMAIN NS` | a driver reset asserted |
@@ -353,7 +357,7 @@ A write to SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR, AVG_SHIFT or CHANGE_GAIN tha
 | `go: {}` | let the lanes go |
 | `wait: {symbol, after_us}` | wait until that time of the stimulus |
 | `wait: {write: [ADDRESS, DATA], limit_s}` | wait until the program sends that write |
-| `fault`, `reset` | the bridge commands above, `request` counted from the next arrival |
+| `fault`, `reset`, `yield` | the bridge commands above, `request` counted from the next arrival, or `after_write` and `count` for `drop_after` |
 
 ### Checker
 
@@ -386,7 +390,7 @@ The model's swap window is several symbols wide, too wide to tell whether a set 
 
 ### Self test
 
-`cosim_ci` runs the checker's self test on copies of its own passing run. Each copy must fail on its check:
+`cosim_ci` and `cosim_suppression` run the checker's self test on copies of their own passing run. Each copy must fail on its check, and a copy is made only where the run holds its input:
 
 | Copy | Doctored | Failing check |
 |---|---|---|
@@ -394,6 +398,10 @@ The model's swap window is several symbols wide, too wide to tell whether a set 
 | trace_word | Q of tone 7 of record 0, bit 2 flipped | trace |
 | trace_label | label of record 0, + 1 | trace |
 | reset_value | WINDOW_LEN read before `go`, bit 0 flipped | reset |
+| readback | TRACE_POST read back after the settings file, bit 0 flipped | readback |
+| fault | the held response logged as sent instead of released | fault |
+| exit | exit status of the first step, 2 | exit |
+| suppression | band figure printed by the program, + 0.01 dB | suppression |
 
 ## Running
 
