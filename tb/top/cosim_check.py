@@ -308,8 +308,6 @@ def place_writes(log, times, report):
                 undecided("COEF_CLEAR", at)
             else:
                 placement["coef_clears"].append({"symbol": s})
-            windows.append({"kind": "host_coef_clear", "start": at, "end": at + 1000 * SYMBOL_PS,
-                            "idle": True, "missing": True, "nocoef": True})
         elif address == 0x204:
             if value & 1 and hold_on is None:
                 hold_on = at

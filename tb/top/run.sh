@@ -15,7 +15,7 @@ source "$TB/models_check.sh"
 
 # The change and averaging scenarios take longest, so they start first.
 CI_SCENARIOS="chg_static chg_step avg_restarts avg_host avg_train cosim_ci smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
-LONG_SCENARIOS="cosim_trace cosim_coef cosim_readout cosim_suppression full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg chg_inside chg_gap chg_reset chg_clear"
+LONG_SCENARIOS="cosim_trace cosim_coef cosim_readout cosim_suppression cosim_clear full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg chg_inside chg_gap chg_reset chg_clear"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 EXTRA_BUILDS=()
 
@@ -149,7 +149,7 @@ run_scenario() {
     local started=$SECONDS failed=0
     echo "=== $name (case $case, M = $train_len, start holdoff $holdoff, $dut)"
     if [ "$dut" = cosim ]; then
-        python3 "$TB/cosim.py" "$name" --binary "$binary" --case-dir "$OUT/cases/$case" \
+        timeout "$SIM_TIMEOUT" python3 "$TB/cosim.py" "$name" --binary "$binary" --case-dir "$OUT/cases/$case" \
             --run-dir "$OUT/runs/cosim/$name" || failed=1
     elif [ -z "$offsets" ]; then
         simulate "$name" "$binary" "$OUT/cases/$case" "$OUT/runs/$DUT/$name" "" "" "$DUT" || failed=1

@@ -53,6 +53,7 @@ CASES = {
     "cosim_trace": "cosim_trace",
     "cosim_readout": "cosim_readout",
     "cosim_suppression": "cosim_suppression",
+    "cosim_clear": "cosim_clear",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.

@@ -98,6 +98,12 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | chg_gap | `chg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, the change on port B of set 4 decided in clock 129 of its gap and the swap request in 131 | change detector, swap | long | 184 s | pass |
 | chg_reset | `chg_reset` | AVG_SHIFT 2, core reset 2, 5, 6, 7, 8 and 12 clocks after set_done of the set that flags port A, COEF_CLEAR before it, model reset after its swap window | change detector, R3 | long | 253 s | pass |
 | chg_clear | `chg_clear` | AVG_SHIFT 2, COEF_CLEAR strobe 3, 4, 5, 6, 7 and 10 clocks after set_done of the set that flags port A, which the clear request follows one clock later | change detector | long | 238 s | pass |
+| cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 60 to 84 s | pass |
+| cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 193 to 216 s | pass |
+| cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 294 s | pass |
+| cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program (kept, equal to the model) and once meeting a re-arm by a second program (discarded, exit 5) | B5 | long | 83 to 123 s | pass |
+| cosim_suppression | `cosim_suppression` | far end silent on every port, a four-record capture with both taps 0, the program's suppression figures (48.82 dB over the band) against the model's streams, checker self test | suppression | long | 51 s | pass |
+| cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
@@ -347,7 +353,7 @@ A write to SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR, AVG_SHIFT or CHANGE_GAIN tha
 
 ### Driver
 
-`cosim.py` runs one scenario: it prepares the run as `scenario.py` does, starts the simulation, waits for `ready`, works through the `cosim` steps of the case, sends `finish` and waits for the end. Each program runs as `python3 -m fdxhost --address 127.0.0.1 --port P --timeout ... --records 40 COMMAND`, its standard output and error go to `program_NN_NAME.out` and `.err`, and `cosim.json` keeps the exit status, wall time and request arrivals of every step. The simulation runs 40 to 50 us of device time per wall second, so a 256-word coefficient READ (81 us) takes about 2 s, and the cases set `--timeout 8` and `--reset-wait 0.5`.
+`cosim.py` runs one scenario. It prepares the run as `scenario.py` does, starts the simulation, waits for `ready`, works through the `cosim` steps of the case, sends `finish` and waits for the end. Each program runs as `python3 -m fdxhost --address 127.0.0.1 --port P --timeout ... --records 40 COMMAND`, its standard output and error go to `program_NN_NAME.out` and `.err`, and `cosim.json` keeps the exit status, wall time and request arrivals of every step. The simulation runs 40 to 50 us of device time per wall second, so a 256-word coefficient READ (81 us) takes about 2 s, and the cases set `--timeout 8` and `--reset-wait 0.5`.
 
 | Step | Action |
 |---|---|
@@ -382,11 +388,20 @@ The placement follows the model's case keys, from each request's arrival at the 
 |---|---|
 | TRAIN_LEN | `train_len_writes` from the first symbol whose tag follows the write, symbol 0 before `go` |
 | AVG_SHIFT, CHANGE_GAIN | `avg_shift_writes`, `change_gain_writes` from the last tag before the write, the starting value before `go` |
-| COEF_CLEAR | `coef_clears` at the first tag after the write, and a NO_COEF window for the lanes |
+| COEF_CLEAR | `coef_clears` at the first tag after the write, from which `check.py` opens a new epoch |
 | HOLD | `held` for a set that turned READY before HOLD cleared and swapped after (`coef.txt`), until the last tag before the clear, and a late-swap window for the lanes |
 | SOFT_RESET and driver resets | `restarts` for the core, and the reset windows of the lane checker |
 
 The model's swap window is several symbols wide, too wide to tell whether a set turned READY while HOLD was set, so the `set_decided` and `swap` lines that the RTL writes into `coef.txt` decide which set was held. A swap logged while HOLD is set fails the run, and the lane checker still holds every swap to the model's window. A write that the model refuses to place (a restart or clear inside a latch or swap window, a run start that the held set makes undecided) fails the run as `place`.
+
+### Runs
+
+The co-simulation scenarios are in the Scenarios table. Their times include the program steps and the checks but not the `cosim` build, which took 65 to 88 s, so `cosim_ci` with its build takes 2 to 3 minutes. The runs were made while other simulations loaded the machine (load average 13 to 34), at 40 to 50 us of device time per wall second.
+
+- `cosim_ci` reads 49 registers before `go`. The seven RW registers are written by `apply` and read back by the program's own field check and once more by `get`, then put back, so the model's run starts from the reset values. `set TRAIN_LEN 5` exits 0 with a note on standard error, because the device keeps 8.
+- In `cosim_coef` the first read starts 1.5 symbols before the swap of set 1. The version changes during it, the program reads again under HOLD, and set 2 turns READY before HOLD clears, so its swap waits (READY at 2,064 us, HOLD cleared at 2,118 us, swap at 2,135 us in the last run). The shadow read found the shadow EMPTY in one run and WRITING in another and exited 5 at once both times. The core reset falls 20 us after a symbol end while the program reads the bank under HOLD, the access answers IN_RESET and is tried again, and the version and bank do not change, so the program keeps the set, and its words equal the model.
+- `cosim_trace` needs about 230 symbols of stimulus on this machine, most of them for the readout of the wrapped buffer (1,374 requests). The case sends 280.
+- In `cosim_readout` the sdram reset of the second program leaves TRACE_STATUS, TRACE_VALID, the trigger registers and TRACE_LAST_SYMBOL as they were, as the interface's Trace readout section states, and the SDRAM keeps its contents, so the reader's STALE check finds nothing changed and the archive is kept. Its five records equal the model. The re-arm clears the registers, and the reader stops with exit 5 and writes no archive.
 
 ### Self test
 
@@ -437,6 +452,13 @@ The static-channel check is tried in `run.sh selftest` on a copy of the smoke ca
 
 ## Known gaps
 
+- The co-simulation places a HOLD span in the model from the `set_decided` and `swap` lines of the RTL's `coef.txt`, because the model's swap window is wider than the span's margin. The lanes are then checked against that model, so a swap that HOLD failed to defer would only show as a swap inside the span.
+- A shadow bank is READY for about 0.6 symbol at M = 4, far shorter than a whole response read, and the program refuses a shadow that is not READY at its first status read. No co-simulation run has therefore kept a shadow bank, and the checker's path for it (the set after the active one) has not run.
+- The lane hold moves the events by one offset, which is exact only for a static clock offset, so the co-simulation cases run without drift, ramp or sine.
+- The wrapped-buffer check of `cosim_trace` takes the oldest record's index as proof of the wrap. A buffer whose last record is 39 would read as not wrapped.
+- The program's steps are timed by the wall clock, so the symbols at which they land vary from run to run. The `wait` steps and the bridge's deferral of placed writes keep the checks decidable, and a placement that the model refuses fails the run rather than passing it.
+- `fdxhost` is run with one response or one capture a step, not the whole nine-response set, to keep the runs short.
+- `run.sh all-ci` with `cosim_ci` in its list was not run as a whole. `cosim_ci` was run alone, as were the four long co-simulation scenarios.
 - The reset and clear of `chg_reset` and `chg_clear` are forced from inside the design (`soft_reset[1]`, and `u_core.control.reg_coef_clear` bypassing regs_core), counted from coef_ctrl's own `set_done`. The model takes neither. It takes the reset of `chg_reset` after the swap window and one host COEF_CLEAR before the decision, so the outcome of each offset is named in the case and picked from `coef.txt`.
 - `changes.txt` gives the change counts of the last checked symbol only, so a `change` step in mid-case sums the model's decisions from `from_set`, which holds only while no COEF_CLEAR falls between those sets.
 - The times in the table are for runs made while other simulations shared the machine. The change decision moved set_stored one clock and READY two clocks later. The avg_gap tables above show the new phases for START_HOLDOFF 1,370 (`chg_gap` and `avg_gap`), while the rows for 1,200 and 1,480, the second phase of set_done and the `avg_swapreset` offsets are from release 1.1. The fine offsets were not moved, and those of `avg_gap` (lost up to 2,978 ns, kept from 2,998 ns) and `avg_swapreset` (lost up to 25,329 ns, kept from 25,349 ns) still straddle the swap.
