@@ -304,20 +304,22 @@ def run(name, binary, case_dir, run_dir):
         return 1
     shift_windows(run_dir, result["go_offset_ps"])
 
-    report = cosim_check.Report()
-    log = cosim_check.read_bridge_log(run_dir / "bridge.log", report)
+    # The checker places the writes again into its own report, so this one is
+    # shown only when no model can be made.
+    placing = cosim_check.Report()
+    log = cosim_check.read_bridge_log(run_dir / "bridge.log", placing)
     times = cosim_check.symbol_times(run_dir)
-    placement, windows = cosim_check.place_writes(log, times, report)
+    placement, windows = cosim_check.place_writes(log, times, placing)
     add_windows(run_dir, windows)
-    model_dir = model_for_run(name, case_dir, run_dir, placement, times, report)
+    model_dir = model_for_run(name, case_dir, run_dir, placement, times, placing)
     if model_dir is None:
-        report.show()
+        placing.show()
         return 1
 
     check = subprocess.run([sys.executable, str(TB / "check.py"), "--case", str(model_dir), "--run", str(run_dir),
                             "--config", str(run_dir / "config.json"), "--flags"])
     failed |= check.returncode != 0
-    verdict = cosim_check.check(model_dir, run_dir, report)
+    verdict = cosim_check.check(model_dir, run_dir)
     failed |= verdict != 0
 
     # The checker's self test doctors copies of this run, so it needs a clean one.

@@ -719,6 +719,9 @@ def check(model_dir, run_dir, report=None, train_len=None):
     if "readback" in checks:
         stats["readbacks"] = check_readback(items, table, report, sorted(FIELD_MASKS))
     stats["faults"] = check_faults(log, report)
+    placement, _ = place_writes(log, symbol_times(run_dir), report)
+    if placement.get("hold_spans"):
+        held_sets(placement["hold_spans"], run_dir, symbol_times(run_dir), report)
     for record in result["steps"]:
         if record.get("expect"):
             check_expected_reads(record, items, table, report)
@@ -794,6 +797,38 @@ def second_read(address):
     return change
 
 
+def flip_last(run_dir, address):
+    """The last one-word response from that address, bit 0 flipped."""
+    log = Path(run_dir) / "bridge.log"
+    lines = log.read_text().split("\n")
+    for index in reversed(range(len(lines))):
+        new = flip_word(address)(lines[index].split())
+        if new is not None:
+            lines[index] = " ".join(new)
+            log.write_text("\n".join(lines))
+            return True
+    return False
+
+
+def expected_address(result):
+    """Address of the first register that a step expects a number from."""
+    names = {entry["name"]: address for address, entry in register_map().items()}
+    return next(names[name] for record in result["steps"] for name, value in (record.get("expect") or {}).items()
+                if value != "nonzero")
+
+
+def reset_on_tag(run_dir):
+    """The first driver reset moved onto the tag of the symbol before it."""
+    tags = tag_times(symbol_times(run_dir))
+
+    def change(fields):
+        if fields[:1] != ["reset"]:
+            return None
+        earlier = [tag for tag in tags.values() if tag < int(fields[1])]
+        return [fields[0], str(max(earlier))] + fields[2:] if earlier else None
+    return doctor_log(run_dir, change)
+
+
 def unreleased(fields):
     return fields[:9] + ["sent"] + fields[10:] if fields[:1] == ["rsp"] and fields[9] == "released" else None
 
@@ -821,6 +856,8 @@ def selftest(model_dir, run_dir):
         result = json.load(source)
     outputs = {record.get("check"): record for record in result["steps"] if record.get("out")}
     checks = {record.get("check") for record in result["steps"]}
+    checks |= {"expect" for record in result["steps"] if record.get("expect")}
+    checks |= {"reset_event" for line in open(run_dir / "bridge.log") if line.startswith("reset ")}
 
     def archive(kind, key, change):
         return lambda d: doctor_npz(Path(d) / Path(outputs[kind]["out"]).name, key, change)
@@ -833,6 +870,8 @@ def selftest(model_dir, run_dir):
         "readback": ("readback", "readback", lambda d: doctor_log(d, second_read(0x50C))),
         "fault": ("resets", "fault", lambda d: doctor_log(d, unreleased)),
         "exit": (None, "exit", doctor_exit),
+        "expect": ("expect", "expect", lambda d: flip_last(d, expected_address(result))),
+        "place": ("reset_event", "place", reset_on_tag),
         "suppression": ("suppression", "suppression", lambda d: doctor_band(d, outputs["suppression"])),
     }
     failed = 0

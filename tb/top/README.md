@@ -99,11 +99,11 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | chg_reset | `chg_reset` | AVG_SHIFT 2, core reset 2, 5, 6, 7, 8 and 12 clocks after set_done of the set that flags port A, COEF_CLEAR before it, model reset after its swap window | change detector, R3 | long | 253 s | pass |
 | chg_clear | `chg_clear` | AVG_SHIFT 2, COEF_CLEAR strobe 3, 4, 5, 6, 7 and 10 clocks after set_done of the set that flags port A, which the clear request follows one clock later | change detector | long | 238 s | pass |
 | cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 60 to 84 s | pass |
-| cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 193 to 216 s | pass |
-| cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 294 s | pass |
+| cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 146 to 216 s | pass |
+| cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 264 to 294 s | pass |
 | cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program (kept, equal to the model) and once meeting a re-arm by a second program (discarded, exit 5) | B5 | long | 83 to 123 s | pass |
 | cosim_suppression | `cosim_suppression` | far end silent on every port, a four-record capture with both taps 0, the program's suppression figures (48.82 dB over the band) against the model's streams, checker self test | suppression | long | 51 s | pass |
-| cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 s | pass |
+| cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 to 69 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
@@ -405,7 +405,7 @@ The co-simulation scenarios are in the Scenarios table. Their times include the 
 
 ### Self test
 
-`cosim_ci` and `cosim_suppression` run the checker's self test on copies of their own passing run. Each copy must fail on its check, and a copy is made only where the run holds its input:
+`cosim_ci`, `cosim_coef` and `cosim_suppression` run the checker's self test on copies of their own passing run. Each copy must fail on its check, and a copy is made only where the run holds its input:
 
 | Copy | Doctored | Failing check |
 |---|---|---|
@@ -417,6 +417,8 @@ The co-simulation scenarios are in the Scenarios table. Their times include the 
 | fault | the held response logged as sent instead of released | fault |
 | exit | exit status of the first step, 2 | exit |
 | suppression | band figure printed by the program, + 0.01 dB | suppression |
+| expect | last read of the first register that a step expects a number from, bit 0 flipped | expect |
+| place | the first driver reset moved onto the tag of the symbol before it | place |
 
 ## Running
 
