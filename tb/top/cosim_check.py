@@ -760,13 +760,14 @@ def doctor_npz(path, key, change):
     np.savez(path, **archive)
 
 
-def doctor_log(run_dir, change):
-    """The first bridge.log line that `change` rewrites (it returns None for
-    the others)."""
+def doctor_log(run_dir, change, last=False):
+    """The first bridge.log line, or with `last` the last one, that `change`
+    rewrites (it returns None for the others)."""
     log = Path(run_dir) / "bridge.log"
     lines = log.read_text().split("\n")
-    for index, line in enumerate(lines):
-        new = change(line.split())
+    order = reversed(range(len(lines))) if last else range(len(lines))
+    for index in order:
+        new = change(lines[index].split())
         if new is not None:
             lines[index] = " ".join(new)
             log.write_text("\n".join(lines))
@@ -795,19 +796,6 @@ def second_read(address):
                 return fields[:10] + [f"{int(fields[10], 16) ^ 1:08x}"]
         return None
     return change
-
-
-def flip_last(run_dir, address):
-    """The last one-word response from that address, bit 0 flipped."""
-    log = Path(run_dir) / "bridge.log"
-    lines = log.read_text().split("\n")
-    for index in reversed(range(len(lines))):
-        new = flip_word(address)(lines[index].split())
-        if new is not None:
-            lines[index] = " ".join(new)
-            log.write_text("\n".join(lines))
-            return True
-    return False
 
 
 def expected_address(result):
@@ -870,7 +858,7 @@ def selftest(model_dir, run_dir):
         "readback": ("readback", "readback", lambda d: doctor_log(d, second_read(0x50C))),
         "fault": ("resets", "fault", lambda d: doctor_log(d, unreleased)),
         "exit": (None, "exit", doctor_exit),
-        "expect": ("expect", "expect", lambda d: flip_last(d, expected_address(result))),
+        "expect": ("expect", "expect", lambda d: doctor_log(d, flip_word(expected_address(result)), last=True)),
         "place": ("reset_event", "place", reset_on_tag),
         "suppression": ("suppression", "suppression", lambda d: doctor_band(d, outputs["suppression"])),
     }
