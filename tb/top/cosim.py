@@ -105,7 +105,8 @@ def start_program(index, step, bridge, defaults, run_dir):
     options.update(step.get("options", {}))
     command = program_command(bridge.ports[0], options, step["program"], run_dir)
     record = {"index": index, "name": step.get("name", f"step{index}"), "command": command,
-              "expect_exit": step.get("exit", 0), "check": step.get("check"), "expect": step.get("expect"),
+              "expect_exit": None if step.get("check") == "shadow" else step.get("exit", 0),
+              "check": step.get("check"), "expect": step.get("expect"),
               "trace": step.get("trace"),
               "first_arrival": bridge.arrivals, "started_ps": bridge.now, "out": step.get("out")}
     if record["out"]:
@@ -132,7 +133,8 @@ def finish_program(record, bridge, limit_s):
     bridge.poll()
     record["last_arrival"] = bridge.arrivals
     record["ended_ps"] = bridge.now
-    print(f"  {record['name']}: exit {record['exit']} (expected {record['expect_exit']}) in {record['wall_s']} s, "
+    expected = "from the log" if record["expect_exit"] is None else record["expect_exit"]
+    print(f"  {record['name']}: exit {record['exit']} (expected {expected}) in {record['wall_s']} s, "
           f"requests {record['first_arrival']} to {record['last_arrival'] - 1}")
 
 

@@ -94,6 +94,8 @@ The host script (`+host=<path>`) is run line by line with one request outstandin
 
 In `raw`, the sixth field is data when it begins with a digit, so a label there must begin with a letter.
 
+The co-simulation bridge of `tb_top` uses the same frames for a host program on a UDP socket. It hands each request payload to `send_payload`, which sends it as a UDP frame from the host's address, and with `forward` set the model queues the UDP payload of every frame that passes the Ethernet, IPv4 and UDP checks (`forward_bytes`, `forward_lengths`) for the bridge to send back.
+
 ## Log
 
 With `+host`, the testbench writes `host.log` into the run directory (`+out=`), one line per event. Times are in ps, words, addresses, data and sessions in hexadecimal, other numbers in decimal, and a missing label is `-`.

@@ -399,8 +399,9 @@ The model's swap window is several symbols wide, too wide to tell whether a set 
 The co-simulation scenarios are in the Scenarios table. Their times include the program steps and the checks but not the `cosim` build, which took 65 to 88 s, so `cosim_ci` with its build takes 2 to 3 minutes. The runs were made while other simulations loaded the machine (load average 13 to 34), at 40 to 50 us of device time per wall second.
 
 - `cosim_ci` reads 49 registers before `go`. The seven RW registers are written by `apply` and read back by the program's own field check and once more by `get`, then put back, so the model's run starts from the reset values. `set TRAIN_LEN 5` exits 0 with a note on standard error, because the device keeps 8.
-- In `cosim_coef` the first read starts 1.5 symbols before the swap of set 1. The version changes during it, the program reads again under HOLD, and set 2 turns READY before HOLD clears, so its swap waits (READY at 2,064 us, HOLD cleared at 2,118 us, swap at 2,135 us in the last run). The shadow read found the shadow EMPTY in one run and WRITING in another and exited 5 at once both times. The core reset falls 20 us after a symbol end while the program reads the bank under HOLD, the access answers IN_RESET and is tried again, and the version and bank do not change, so the program keeps the set, and its words equal the model.
+- In `cosim_coef` the first read starts 1.5 symbols before the swap of set 1. The version changes during it, the program reads again under HOLD, and set 2 turns READY before HOLD clears, so its swap waits (in the last run READY at 2,063 us, HOLD cleared at 2,118 us and the swap at 2,134 us, against about 2,088 us without HOLD). The shadow read found the shadow EMPTY in one run and WRITING in another and exited 5 at once both times. The core reset falls 20 us after a symbol end while the program reads the bank under HOLD, the access answers IN_RESET and is tried again, and the version and bank do not change, so the program keeps the set, and its words equal the model.
 - `cosim_trace` needs about 230 symbols of stimulus on this machine, most of them for the readout of the wrapped buffer (1,374 requests). The case sends 280.
+- The run limits were seen to fail. Before the program existed, the bridge's first run got no `go` and ended as `no-go` after 5,000 us. A 12-symbol case written for the purpose and not kept, whose coefficient read outlasts its stimulus, ended as `stimulus-ended` and failed both `check.py` and the co-simulation checker (`the simulation ended by stimulus-ended`).
 - In `cosim_readout` the sdram reset of the second program leaves TRACE_STATUS, TRACE_VALID, the trigger registers and TRACE_LAST_SYMBOL as they were, as the interface's Trace readout section states, and the SDRAM keeps its contents, so the reader's STALE check finds nothing changed and the archive is kept. Its five records equal the model. The re-arm clears the registers, and the reader stops with exit 5 and writes no archive.
 
 ### Self test
@@ -459,6 +460,7 @@ The static-channel check is tried in `run.sh selftest` on a copy of the smoke ca
 - The lane hold moves the events by one offset, which is exact only for a static clock offset, so the co-simulation cases run without drift, ramp or sine.
 - The wrapped-buffer check of `cosim_trace` takes the oldest record's index as proof of the wrap. A buffer whose last record is 39 would read as not wrapped.
 - The program's steps are timed by the wall clock, so the symbols at which they land vary from run to run. The `wait` steps and the bridge's deferral of placed writes keep the checks decidable, and a placement that the model refuses fails the run rather than passing it.
+- The release plan expects a SOFT_RESET during a readout to make the program discard it. Under the interface's Trace readout rules the trace registers keep their values through a core or SDRAM reset, and the SDRAM model keeps its contents, so the program keeps the archive, and `cosim_readout` checks every kept record against the model instead. Only the re-arm is seen to discard a readout (exit 5).
 - `fdxhost` is run with one response or one capture a step, not the whole nine-response set, to keep the runs short.
 - `run.sh all-ci` with `cosim_ci` in its list was not run as a whole. `cosim_ci` was run alone, as were the four long co-simulation scenarios.
 - The reset and clear of `chg_reset` and `chg_clear` are forced from inside the design (`soft_reset[1]`, and `u_core.control.reg_coef_clear` bypassing regs_core), counted from coef_ctrl's own `set_done`. The model takes neither. It takes the reset of `chg_reset` after the swap window and one host COEF_CLEAR before the decision, so the outcome of each offset is named in the case and picked from `coef.txt`.
