@@ -19,7 +19,6 @@ from model import cases as model_cases                    # noqa: E402
 from model import subsystem as model_subsystem            # noqa: E402
 
 US = 1_000_000
-TRACE_RECORDS = 40                   # tb_top build parameter
 POLL_S = 0.05
 
 
@@ -96,7 +95,7 @@ def program_command(port, options, arguments, run_dir):
     for key in ("timeout", "retries", "reset_wait", "reset_retries"):
         if key in options:
             command += ["--" + key.replace("_", "-"), str(options[key])]
-    command += ["--records", str(options.get("records", TRACE_RECORDS))]
+    command += ["--records", str(options.get("records", cosim_check.TRACE_RECORDS))]
     return command + [word.replace("{run}", str(run_dir)) for word in shlex.split(arguments)]
 
 
