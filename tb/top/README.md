@@ -98,7 +98,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | chg_gap | `chg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, the change on port B of set 4 decided in clock 129 of its gap and the swap request in 131 | change detector, swap | long | 184 s | pass |
 | chg_reset | `chg_reset` | AVG_SHIFT 2, core reset 2, 5, 6, 7, 8 and 12 clocks after set_done of the set that flags port A, COEF_CLEAR before it, model reset after its swap window | change detector, R3 | long | 253 s | pass |
 | chg_clear | `chg_clear` | AVG_SHIFT 2, COEF_CLEAR strobe 3, 4, 5, 6, 7 and 10 clocks after set_done of the set that flags port A, which the clear request follows one clock later | change detector | long | 238 s | pass |
-| cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 60 to 84 s | pass |
+| cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 47 to 84 s | pass |
 | cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 146 to 216 s | pass |
 | cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 264 to 355 s | pass |
 | cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program (kept, equal to the model) and once meeting a re-arm by a second program (discarded, exit 5) | B5 | long | 83 to 123 s | pass |
@@ -464,7 +464,7 @@ The static-channel check is tried in `run.sh selftest` on a copy of the smoke ca
 - The program's steps are timed by the wall clock, so the symbols at which they land vary from run to run. The `wait` steps and the bridge's deferral of placed writes keep the checks decidable, and a placement that the model refuses fails the run rather than passing it.
 - The release plan expects a SOFT_RESET during a readout to make the program discard it. Under the interface's Trace readout rules the trace registers keep their values through a core or SDRAM reset, and the SDRAM model keeps its contents, so the program keeps the archive, and `cosim_readout` checks every kept record against the model instead. Only the re-arm is seen to discard a readout (exit 5).
 - `fdxhost` is run with one response or one capture a step, not the whole nine-response set, to keep the runs short.
-- `run.sh all-ci` with `cosim_ci` in its list was not run as a whole. `cosim_ci` was run alone, as were the four long co-simulation scenarios.
+- `JOBS=3 run.sh all-ci` was run once, on 341e51c. `cosim_ci` passed in it in 60 s and the self test passed, but `host_regs`, `host_coef`, `host_trace` and `host_resets` failed, because their expectations did not yet know TRACE_STATUS [5] and TRACE_LAST_SYMBOL (0x520 answered OK where `host_regs` expects BAD_ADDRESS). With d029759 merged, those four, `cosim_ci` and the host checker's self test pass when run alone. The whole of `all-ci` was not run again, and `all-long` was not run as a list. The five long co-simulation scenarios were run alone.
 - The reset and clear of `chg_reset` and `chg_clear` are forced from inside the design (`soft_reset[1]`, and `u_core.control.reg_coef_clear` bypassing regs_core), counted from coef_ctrl's own `set_done`. The model takes neither. It takes the reset of `chg_reset` after the swap window and one host COEF_CLEAR before the decision, so the outcome of each offset is named in the case and picked from `coef.txt`.
 - `changes.txt` gives the change counts of the last checked symbol only, so a `change` step in mid-case sums the model's decisions from `from_set`, which holds only while no COEF_CLEAR falls between those sets.
 - The times in the table are for runs made while other simulations shared the machine. The change decision moved set_stored one clock and READY two clocks later. The avg_gap tables above show the new phases for START_HOLDOFF 1,370 (`chg_gap` and `avg_gap`), while the rows for 1,200 and 1,480, the second phase of set_done and the `avg_swapreset` offsets are from release 1.1. The fine offsets were not moved, and those of `avg_gap` (lost up to 2,978 ns, kept from 2,998 ns) and `avg_swapreset` (lost up to 25,329 ns, kept from 25,349 ns) still straddle the swap.
