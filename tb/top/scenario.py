@@ -48,6 +48,12 @@ CASES = {
     "chg_gap": "chg_gap",
     "chg_reset": "chg_reset",
     "chg_clear": "chg_clear",
+    "cosim_ci": "cosim_ci",
+    "cosim_coef": "cosim_coef",
+    "cosim_trace": "cosim_trace",
+    "cosim_readout": "cosim_readout",
+    "cosim_suppression": "cosim_suppression",
+    "cosim_clear": "cosim_clear",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.

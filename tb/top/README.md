@@ -98,6 +98,12 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | chg_gap | `chg_gap` | START_HOLDOFF 1,370 build, AVG_SHIFT 2, the change on port B of set 4 decided in clock 129 of its gap and the swap request in 131 | change detector, swap | long | 184 s | pass |
 | chg_reset | `chg_reset` | AVG_SHIFT 2, core reset 2, 5, 6, 7, 8 and 12 clocks after set_done of the set that flags port A, COEF_CLEAR before it, model reset after its swap window | change detector, R3 | long | 253 s | pass |
 | chg_clear | `chg_clear` | AVG_SHIFT 2, COEF_CLEAR strobe 3, 4, 5, 6, 7 and 10 clocks after set_done of the set that flags port A, which the clear request follows one clock later | change detector | long | 238 s | pass |
+| cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 47 to 84 s | pass |
+| cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 146 to 216 s | pass |
+| cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 264 to 355 s | pass |
+| cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program (kept, equal to the model) and once meeting a re-arm by a second program (discarded, exit 5) | B5 | long | 83 to 123 s | pass |
+| cosim_suppression | `cosim_suppression` | far end silent on every port, a four-record capture with both taps 0, the program's suppression figures (48.82 dB over the band) against the model's streams, checker self test | suppression | long | 43 to 51 s | pass |
+| cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 to 71 s | pass |
 
 The swap offsets are counted from 87.0 us after the last sample of the symbol before the first one that the smoke run shows with set 1. For the current RTL a core reset up to +1,417 ns loses set 1, and from +1,418 ns on set 1 is in use. Either way set 2 then follows bit-exact on all three ports, and no symbol shows a mixed set. The fine offsets sit on that edge and must be moved when the pipeline timing changes.
 
@@ -303,6 +309,120 @@ The seven core requests before the hit found no `clk_core` edge in the target cy
 
 `run.sh selftest` runs `host_first` with `+first_late=1`, which aims every release one `clk_eth` cycle late. Every aimed read is then decided one clock before the bus sees the domain up and answers IN_RESET, and the run must fail on the first-clock check.
 
+## Co-simulation
+
+The bench host program `fdxhost` is run unchanged against the RTL. The `cosim` build (`obj_cosim_m<M>/`) is the RTL build with the `COSIM` define and `cosim_bridge.c`, and `run.sh` uses it for every scenario named `cosim_*`. With `+cosim`, `tb_top` binds two UDP ports on 127.0.0.1, a data port for the program and a control port for the driver, both picked free and written to `bridge.log`.
+
+### Bridge
+
+Every request datagram is handed to the RGMII host model, which wraps it in Ethernet, IPv4 and UDP as it does for its own script, and the payload of every UDP response frame goes back to the address that last sent a request of the same session. Two programs on different ports therefore each get their own responses. The model already addresses the device's MAC, so no ARP is needed. The bridge polls both sockets every 0.5 us of simulated time and forwards requests from `+cosim_ready_us` on (150 us, after the PHY link and the SDRAM power-up wait).
+
+The lanes are held low, with the forwarded clock running, until the driver sends `go`. The stream then starts on a whole character at least 80 bits ahead, and every event of `events.txt` after 2 us moves by the same offset, as do the lane checker's windows. The offset is exact only for a static clock offset, so the co-simulation cases have no ramp or sine. Without `go` by `+cosim_go_limit_us` (5,000 us) the run ends as `no-go`. The `end` event ends the run as `stimulus-ended` instead of `end` unless the driver has sent `finish`, so a stimulus that ends before the program's last command has exited fails `check.py`.
+
+The driver's commands on the control port:
+
+| Command | Action |
+|---|---|
+| `go` | start the lane stimulus |
+| `finish` | the last command has exited, the run may end at its `end` event |
+| `drop_request N` | drop request arrival N (0 first, resends counted) |
+| `drop_response N` | drop the first response to the request of arrival N |
+| `delay_response N` | hold that response until the program's resend of the request has reached the device |
+| `drop_after ADDRESS DATA OFFSET COUNT` | once a WRITE of DATA to ADDRESS arrives as arrival a, drop the responses of arrivals a + OFFSET to a + OFFSET + COUNT - 1 |
+| `reset DOMAIN NS [PHASE_US]` | force the domain's `soft_reset` bit for NS, optionally starting PHASE_US after the next symbol end |
+| `yield` | park the next request of a session already seen until a new session has had a response |
+| `trig 0`, `trig 1` | level of `trig_in` |
+
+The device drops a request that arrives while another one executes, and a readout keeps it busy but for a few hundred nanoseconds between READs, so a second program would get in only by chance. `yield` parks the reader's next request until the second program has had a response, which makes the order fixed.
+
+A write to SOFT_RESET, TRAIN_LEN, HOLD, COEF_CLEAR, AVG_SHIFT or CHANGE_GAIN that arrives from 6 us before to 3 us after a tag (47.4 us after a symbol's end at the pins) is held back until 3 us after the tag. The model cannot place a write that reaches the core that close to a tag, and the program sees only a few microseconds more of latency.
+
+`bridge.log` has one line per event, times in ps:
+
+| Line | Fields |
+|---|---|
+| `open T DATA CONTROL` | the two UDP ports |
+| `ready T` | requests are forwarded from here on |
+| `go T OFFSET BIT` | lanes started, event offset in ps, first stream bit |
+| `req T A SESSION SEQ OP COUNT ADDRESS DATA FATE` | request arrival A handed to the device (`sent`) or dropped (`dropped`), DATA `-` for a READ |
+| `defer T A UNTIL` | arrival A held back until UNTIL |
+| `yield T`, `park T A` | the driver's `yield`, and arrival A parked by it (its `req` line follows at its release) |
+| `rsp T A SESSION SEQ OP STATUS ADDRESS N FATE WORDS` | response with N words, `sent`, `dropped`, `held` or `released` (after the resend), A the last arrival with that session and sequence number |
+| `fault T KIND A` | a fault set for arrival A (`give_up` for the runs of `drop_after`) |
+| `reset T DOMAIN NS` | a driver reset asserted |
+| `time T` | every 5 us, for the driver |
+| `finish T`, `end T REASON` | the driver's finish, the end of the run |
+
+### Driver
+
+`cosim.py` runs one scenario. It prepares the run as `scenario.py` does, starts the simulation, waits for `ready`, works through the `cosim` steps of the case, sends `finish` and waits for the end. Each program runs as `python3 -m fdxhost --address 127.0.0.1 --port P --timeout ... --records 40 COMMAND`, its standard output and error go to `program_NN_NAME.out` and `.err`, and `cosim.json` keeps the exit status, wall time and request arrivals of every step. The simulation runs 40 to 50 us of device time per wall second, so a 256-word coefficient READ (81 us) takes about 2 s, and the cases set `--timeout 8` and `--reset-wait 0.5`.
+
+| Step | Action |
+|---|---|
+| `program: ARGS` | run the program, `{run}` standing for the run folder. `name`, `exit` (0 by default), `options` (`timeout`, `retries`, `reset_wait`, `reset_retries`), `check`, `out`, `expect`, `trace` |
+| `background: true`, `after_s` | start the program and go on after `after_s` seconds |
+| `join: NAME` | wait for a background program |
+| `go: {}` | let the lanes go |
+| `wait: {symbol, after_us}` | wait until that time of the stimulus |
+| `wait: {write: [ADDRESS, DATA], limit_s}` | wait until the program sends that write |
+| `fault`, `reset`, `yield` | the bridge commands above, `request` counted from the next arrival, or `after_write` and `count` for `drop_after` |
+
+### Checker
+
+After the run, `cosim.py` places the program's writes and the driver's resets in the model's run, writes the model's case again into `model/` in the run folder when they change it, runs `check.py` on the lanes against that case and then `cosim_check.py`:
+
+| Check | Rule |
+|---|---|
+| exit | every program exits with the status of its step, and a program that exits other than 0 leaves no output file |
+| reset | every register of the interface's Register map is read before `go` and equals its reset value under the build's parameters (TRAIN_LEN_RESET, CHANGE_GAIN_RESET 0x120, TRACE_POST 19 for TRACE_RECORDS 40), W registers 0. STATUS [2:0] must read 7 and ETH_STATUS [1:0] 3, because the clocks run and the program's session is open |
+| readback | every RW register is written and read back as the device makes the value (TRAIN_LEN, TRACE_TAP and TRACE_POST coerce) |
+| fault | every fault took effect and the program resent the request and got a response, or gave up |
+| coef | every word of a saved set equals the model's set that the checker assigns to it: the version after the file's COEF_CLEAR count, numbered through the epochs of the model's clears, the next set for a shadow bank, and the bank that COEF_STATUS shows |
+| shadow | a shadow read exits 0 only if its first and last COEF_STATUS show READY with one version, otherwise 5 |
+| trace | every record equals the model's streams for the symbol that the program labels it with (the label mapped to a case symbol through the output frames' symbol counts), the record count equals TRACE_VALID, the last label TRACE_LAST_SYMBOL, and the trigger-seen and wrap expectations of the step hold |
+| suppression | the program's band and per-tone figures equal the same sums over the model's streams of the labelled symbols, through the model's `fft_rx` |
+| expect | the step's reads of the named registers have the given value, or are nonzero |
+| place | every write that changes the model's run can be placed |
+
+The placement follows the model's case keys, from each request's arrival at the device:
+
+| Write | Model key |
+|---|---|
+| TRAIN_LEN | `train_len_writes` from the first symbol whose tag follows the write, symbol 0 before `go` |
+| AVG_SHIFT, CHANGE_GAIN | `avg_shift_writes`, `change_gain_writes` from the last tag before the write, the starting value before `go` |
+| COEF_CLEAR | `coef_clears` at the first tag after the write, from which `check.py` opens a new epoch |
+| HOLD | `held` for a set that turned READY before HOLD cleared and swapped after (`coef.txt`), until the last tag before the clear, and a late-swap window for the lanes |
+| SOFT_RESET and driver resets | `restarts` for the core, and the reset windows of the lane checker |
+
+The model's swap window is several symbols wide, too wide to tell whether a set turned READY while HOLD was set, so the `set_decided` and `swap` lines that the RTL writes into `coef.txt` decide which set was held. A swap logged while HOLD is set fails the run, and the lane checker still holds every swap to the model's window. A write that the model refuses to place (a restart or clear inside a latch or swap window, a run start that the held set makes undecided) fails the run as `place`.
+
+### Runs
+
+The co-simulation scenarios are in the Scenarios table. Their times include the program steps and the checks but not the `cosim` build, which took 65 to 88 s, so `cosim_ci` with its build takes 2 to 3 minutes. The runs were made while other simulations loaded the machine (load average 13 to 34), at 40 to 50 us of device time per wall second.
+
+- `cosim_ci` reads 49 registers before `go`. The seven RW registers are written by `apply` and read back by the program's own field check and once more by `get`, then put back, so the model's run starts from the reset values. `set TRAIN_LEN 5` exits 0 with a note on standard error, because the device keeps 8.
+- In `cosim_coef` the first read starts 1.5 symbols before the swap of set 1. The version changes during it, the program reads again under HOLD, and set 2 turns READY before HOLD clears, so its swap waits (in the last run READY at 2,063 us, HOLD cleared at 2,118 us and the swap at 2,134 us, against about 2,088 us without HOLD). The shadow read found the shadow EMPTY in one run and WRITING in another and exited 5 at once both times. The core reset falls 20 us after a symbol end while the program reads the bank under HOLD, the access answers IN_RESET and is tried again, and the version and bank do not change, so the program keeps the set, and its words equal the model.
+- `cosim_trace` needed 225 to 236 symbols of stimulus before the driver's `finish`, most of them for the wrapped capture and its readout (1,374 to 1,581 requests). The case sends 280.
+- The run limits were seen to fail. Before the program existed, the bridge's first run got no `go` and ended as `no-go` after 5,000 us. A 12-symbol case written for the purpose and not kept, whose coefficient read outlasts its stimulus, ended as `stimulus-ended` and failed both `check.py` and the co-simulation checker (`the simulation ended by stimulus-ended`).
+- In `cosim_readout` the sdram reset of the second program leaves TRACE_STATUS, TRACE_VALID, the trigger registers and TRACE_LAST_SYMBOL as they were, as the interface's Trace readout section states, and the SDRAM keeps its contents, so the reader's STALE check finds nothing changed and the archive is kept. Its five records equal the model. The re-arm clears the registers, and the reader stops with exit 5 and writes no archive.
+
+### Self test
+
+`cosim_ci`, `cosim_coef` and `cosim_suppression` run the checker's self test on copies of their own passing run. Each copy must fail on its check, and a copy is made only where the run holds its input:
+
+| Copy | Doctored | Failing check |
+|---|---|---|
+| coef | I of tone 5 of the saved response, + 1 | coef |
+| trace_word | Q of tone 7 of record 0, bit 2 flipped | trace |
+| trace_label | label of record 0, + 1 | trace |
+| reset_value | WINDOW_LEN read before `go`, bit 0 flipped | reset |
+| readback | TRACE_POST read back after the settings file, bit 0 flipped | readback |
+| fault | the held response logged as sent instead of released | fault |
+| exit | exit status of the first step, 2 | exit |
+| suppression | band figure printed by the program, + 0.01 dB | suppression |
+| expect | last read of the first register that a step expects a number from, bit 0 flipped | expect |
+| place | the first driver reset moved onto the tag of the symbol before it | place |
+
 ## Running
 
 ```
@@ -310,6 +430,7 @@ tb/top/run.sh smoke            # one scenario
 tb/top/run.sh all-ci           # self test and the CI set
 tb/top/run.sh all-long         # the long set
 tb/top/run.sh selftest         # checks against the stand-in
+tb/top/run.sh cosim_ci         # the host program through the bridge
 DUT=standin tb/top/run.sh smoke
 ```
 
@@ -336,6 +457,14 @@ The static-channel check is tried in `run.sh selftest` on a copy of the smoke ca
 
 ## Known gaps
 
+- The co-simulation places a HOLD span in the model from the `set_decided` and `swap` lines of the RTL's `coef.txt`, because the model's swap window is wider than the span's margin. The lanes are then checked against that model, so a swap that HOLD failed to defer would only show as a swap inside the span.
+- A shadow bank is READY for about 0.6 symbol at M = 4, far shorter than a whole response read, and the program refuses a shadow that is not READY at its first status read. No co-simulation run has therefore kept a shadow bank, and the checker's path for it (the set after the active one) has not run.
+- The lane hold moves the events by one offset, which is exact only for a static clock offset, so the co-simulation cases run without drift, ramp or sine.
+- The wrapped-buffer check of `cosim_trace` takes the oldest record's index as proof of the wrap. A buffer whose last record is 39 would read as not wrapped.
+- The program's steps are timed by the wall clock, so the symbols at which they land vary from run to run. The `wait` steps and the bridge's deferral of placed writes keep the checks decidable, and a placement that the model refuses fails the run rather than passing it.
+- The release plan expects a SOFT_RESET during a readout to make the program discard it. Under the interface's Trace readout rules the trace registers keep their values through a core or SDRAM reset, and the SDRAM model keeps its contents, so the program keeps the archive, and `cosim_readout` checks every kept record against the model instead. Only the re-arm is seen to discard a readout (exit 5).
+- `fdxhost` is run with one response or one capture a step, not the whole nine-response set, to keep the runs short.
+- `JOBS=3 run.sh all-ci` was run once, on 341e51c. `cosim_ci` passed in it in 60 s and the self test passed, but `host_regs`, `host_coef`, `host_trace` and `host_resets` failed, because their expectations did not yet know TRACE_STATUS [5] and TRACE_LAST_SYMBOL (0x520 answered OK where `host_regs` expects BAD_ADDRESS). With d029759 merged, those four, `cosim_ci` and the host checker's self test pass when run alone. The whole of `all-ci` was not run again, and `all-long` was not run as a list. The five long co-simulation scenarios were run alone.
 - The reset and clear of `chg_reset` and `chg_clear` are forced from inside the design (`soft_reset[1]`, and `u_core.control.reg_coef_clear` bypassing regs_core), counted from coef_ctrl's own `set_done`. The model takes neither. It takes the reset of `chg_reset` after the swap window and one host COEF_CLEAR before the decision, so the outcome of each offset is named in the case and picked from `coef.txt`.
 - `changes.txt` gives the change counts of the last checked symbol only, so a `change` step in mid-case sums the model's decisions from `from_set`, which holds only while no COEF_CLEAR falls between those sets.
 - The times in the table are for runs made while other simulations shared the machine. The change decision moved set_stored one clock and READY two clocks later. The avg_gap tables above show the new phases for START_HOLDOFF 1,370 (`chg_gap` and `avg_gap`), while the rows for 1,200 and 1,480, the second phase of set_done and the `avg_swapreset` offsets are from release 1.1. The fine offsets were not moved, and those of `avg_gap` (lost up to 2,978 ns, kept from 2,998 ns) and `avg_swapreset` (lost up to 25,329 ns, kept from 25,349 ns) still straddle the swap.
