@@ -101,7 +101,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 47 to 84 s | pass |
 | cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 146 to 216 s | pass |
 | cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 264 to 355 s | pass |
-| cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program (kept, equal to the model) and once meeting a re-arm by a second program (discarded, exit 5) | B5 | long | 83 to 123 s | pass |
+| cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program and once meeting a re-arm by a second program (both discarded, exit 5) | B5 | long | 83 to 123 s | pass |
 | cosim_suppression | `cosim_suppression` | far end silent on every port, a four-record capture with both taps 0, the program's suppression figures (48.82 dB over the band) against the model's streams, checker self test | suppression | long | 43 to 51 s | pass |
 | cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 to 71 s | pass |
 
@@ -404,7 +404,7 @@ The co-simulation scenarios are in the Scenarios table. Their times include the 
 - In `cosim_coef` the first read starts 1.5 symbols before the swap of set 1. The version changes during it, the program reads again under HOLD, and set 2 turns READY before HOLD clears, so its swap waits (in the last run READY at 2,063 us, HOLD cleared at 2,118 us and the swap at 2,134 us, against about 2,088 us without HOLD). The shadow read found the shadow EMPTY in one run and WRITING in another and exited 5 at once both times. The core reset falls 20 us after a symbol end while the program reads the bank under HOLD, the access answers IN_RESET and is tried again, and the version and bank do not change, so the program keeps the set, and its words equal the model.
 - `cosim_trace` needed 225 to 236 symbols of stimulus before the driver's `finish`, most of them for the wrapped capture and its readout (1,374 to 1,581 requests). The case sends 280.
 - The run limits were seen to fail. Before the program existed, the bridge's first run got no `go` and ended as `no-go` after 5,000 us. A 12-symbol case written for the purpose and not kept, whose coefficient read outlasts its stimulus, ended as `stimulus-ended` and failed both `check.py` and the co-simulation checker (`the simulation ended by stimulus-ended`).
-- In `cosim_readout` the sdram reset of the second program leaves TRACE_STATUS, TRACE_VALID, the trigger registers and TRACE_LAST_SYMBOL as they were, as the interface's Trace readout section states, and the SDRAM keeps its contents, so the reader's STALE check finds nothing changed and the archive is kept. Its five records equal the model. The re-arm clears the registers, and the reader stops with exit 5 and writes no archive.
+- In `cosim_readout` the sdram reset of the second program sets TRACE_STATUS [3], because the buffer is given up at an SDRAM reset, so the reader's check after its STALE finds the state changed and stops with exit 5. The re-arm clears the registers, and the reader stops with exit 5 as well. Neither writes an archive.
 
 ### Self test
 
@@ -462,7 +462,7 @@ The static-channel check is tried in `run.sh selftest` on a copy of the smoke ca
 - The lane hold moves the events by one offset, which is exact only for a static clock offset, so the co-simulation cases run without drift, ramp or sine.
 - The wrapped-buffer check of `cosim_trace` takes the oldest record's index as proof of the wrap. A buffer whose last record is 39 would read as not wrapped.
 - The program's steps are timed by the wall clock, so the symbols at which they land vary from run to run. The `wait` steps and the bridge's deferral of placed writes keep the checks decidable, and a placement that the model refuses fails the run rather than passing it.
-- The release plan expects a SOFT_RESET during a readout to make the program discard it. Under the interface's Trace readout rules the trace registers keep their values through a core or SDRAM reset, and the SDRAM model keeps its contents, so the program keeps the archive, and `cosim_readout` checks every kept record against the model instead. Only the re-arm is seen to discard a readout (exit 5).
+- A core SOFT_RESET during the readout of a stopped capture leaves the buffer and the trace registers as they were, so the program keeps such a readout. No co-simulation run covers it.
 - `fdxhost` is run with one response or one capture a step, not the whole nine-response set, to keep the runs short.
 - `JOBS=3 run.sh all-ci` was run once, on 341e51c. `cosim_ci` passed in it in 60 s and the self test passed, but `host_regs`, `host_coef`, `host_trace` and `host_resets` failed, because their expectations did not yet know TRACE_STATUS [5] and TRACE_LAST_SYMBOL (0x520 answered OK where `host_regs` expects BAD_ADDRESS). With d029759 merged, those four, `cosim_ci` and the host checker's self test pass when run alone. The whole of `all-ci` was not run again, and `all-long` was not run as a list. The five long co-simulation scenarios were run alone.
 - The reset and clear of `chg_reset` and `chg_clear` are forced from inside the design (`soft_reset[1]`, and `u_core.control.reg_coef_clear` bypassing regs_core), counted from coef_ctrl's own `set_done`. The model takes neither. It takes the reset of `chg_reset` after the swap window and one host COEF_CLEAR before the decision, so the outcome of each offset is named in the case and picked from `coef.txt`.
