@@ -95,6 +95,7 @@ class Hook:
 class Trace:
     state: int = IDLE
     flags: int = 0             # TRACE_STATUS [4:2]
+    torn: int = None           # record whose tone words a core reset dropped
     seen: bool = False
     trigger_record: int = 0
     trigger_symbol: int = 0
@@ -386,6 +387,8 @@ class StandIn:
         record, position = divmod(word, RECORD_WORDS)
         if record not in self.buffer:
             return 0
+        if record == self.trace.torn and position >= SAMPLE_WORDS:
+            return 0
         symbol, port, taps = self.buffer[record]
         return record_word(symbol, port, taps, position)
 
@@ -401,9 +404,10 @@ class StandIn:
         if bits >> 2 & 1:
             self.values["TX_STATUS"] = 0x200
             self.values["FRAME_ABORTS"] = self.values["FRAME_RESYNCS"] = 0
-        # An SDRAM reset loses the buffer but marks only a running capture, as the trace unit does.
+        # An SDRAM reset loses the buffer in every state, and [3] says so until the next arm.
         if bits >> 4 & 1:
             self.stop_trace(0x8)
+            self.trace.flags |= 0x8
             self.buffer.clear()
         self.events.append(f"soft reset {bits:#x}")
 
@@ -411,6 +415,11 @@ class StandIn:
         self.shadow = EMPTY
         self.swap_pending = False
         self.restart = 0x7
+
+        # The write FIFOs are emptied, which may cut off the tone words of record L.
+        unit = self.trace
+        if unit.state in (ARMED, AFTER) and unit.valid:
+            unit.torn = unit.last_record
         self.stop_trace(0x4)
         for name in ("TRACE_TRIG_EN", "TRACE_TAP"):
             self.values[name] = self.rows[self.names[name]].reset_value

@@ -149,6 +149,28 @@ def test_trace_stop_before_trigger_and_core_reset(device):
     assert raw.read("TRACE_TRIG_EN")[1] == [3]
 
 
+def test_sdram_reset_flags_every_state(device):
+    raw = Raw(device)
+    device.buffer[0] = (1, 0, 0)
+    raw.write("SOFT_RESET", 0x10)
+    assert raw.read("TRACE_STATUS")[1] == [8]
+    raw.write("TRACE_TRIG_EN", 0)
+    raw.write("TRACE_CTRL", 1)
+    assert raw.read("TRACE_STATUS")[1] == [1]
+    raw.write("SOFT_RESET", 0x10)
+    assert raw.read("TRACE_STATUS")[1] == [3 | 8]
+    raw.write("TRACE_CTRL", 1)
+    raw.write("TRACE_CTRL", 4)
+    raw.read("ID")
+    assert raw.read("TRACE_STATUS")[1] == [3]
+    assert device.buffer
+    raw.write("SOFT_RESET", 0x02)
+    assert raw.read("TRACE_STATUS")[1] == [3]
+    raw.write("SOFT_RESET", 0x10)
+    assert raw.read("TRACE_STATUS")[1] == [3 | 8]
+    assert device.buffer == {}
+
+
 def test_eth_reset_after_response(device):
     raw = Raw(device)
     assert raw.write("SOFT_RESET", 8) == (OK, [])

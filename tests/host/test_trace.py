@@ -9,6 +9,7 @@ KEYS = {"samples", "tones", "records", "symbols", "port", "sample_tap", "tone_ta
         "trigger_record", "trigger_symbol", "last_symbol", "trigger_seen"}
 
 BUFFER = reads_of(TRACE_BASE, TRACE_BASE + 0x0200_0000)
+STOP_CORE, SDRAM_LOST = 0x4, 0x8
 
 
 def load(path):
@@ -23,13 +24,22 @@ def parts(words):
     return np.stack([high, low], axis=-1)
 
 
+def kept_records(device):
+    """First record and count of the readout. Record L is left out after a core-reset stop."""
+    unit = device.trace
+    first = (unit.last_record - unit.valid + 1) % device.trace_records
+    if unit.flags & STOP_CORE and unit.valid:
+        return first, unit.valid - 1
+    return first, unit.valid
+
+
 def check_archive(path, device, port, taps):
     saved = load(path)
     assert set(saved) == KEYS
     unit = device.trace
-    count = unit.valid
-    records = [(unit.last_record - count + 1 + i) % device.trace_records for i in range(count)]
-    symbols = [(unit.last_symbol - count + 1 + i) % 65536 for i in range(count)]
+    first, count = kept_records(device)
+    records = [(first + i) % device.trace_records for i in range(count)]
+    symbols = [(unit.last_symbol - unit.valid + 1 + i) % 65536 for i in range(count)]
     assert [device.buffer[r][0] for r in records] == symbols
 
     assert saved["records"].dtype == np.int32 and list(saved["records"]) == records
@@ -58,10 +68,9 @@ def check_archive(path, device, port, taps):
 
 def check_readout_requests(device):
     """Buffer READs must be 256 words, run on across records and split only at the wrap."""
-    unit = device.trace
-    first = (unit.last_record - unit.valid + 1) % device.trace_records
-    spans = [(first, min(unit.valid, device.trace_records - first))]
-    spans.append((0, unit.valid - spans[0][1]))
+    first, count = kept_records(device)
+    spans = [(first, min(count, device.trace_records - first))]
+    spans.append((0, count - spans[0][1]))
     expected = []
     for record, count in spans:
         address, words = TRACE_BASE + RECORD_BYTES * record, count * RECORD_WORDS
@@ -204,6 +213,48 @@ def test_capture_not_stopped_exit_5(bench, device, tmp_path):
     assert device.written("TRACE_CTRL") == [1]
 
 
+# CAPTURES ENDED BY A RESET
+
+@pytest.mark.parametrize("when", ["stopped", "running"])
+def test_sdram_reset_before_readout_exit_5(bench, device, tmp_path, when):
+    out = tmp_path / "trace.npz"
+    if when == "stopped":
+        capture(device)
+        device.soft_reset(0x10)
+        result = bench.run("trace", "--out", out, "--no-arm", records=8)
+    else:
+        device.on(reads_of(device.names["TRACE_STATUS"]), skip=3,
+                  before=lambda unit, entry: unit.soft_reset(0x10))
+        result = bench.run("trace", "--out", out, "--trigger", "input", "--wait", 2, records=8)
+    assert device.trace.state == STOPPED and device.trace_status() & SDRAM_LOST
+    assert result.status == 5
+    assert not out.exists()
+    assert [e for e in device.program_requests() if e.address >= TRACE_BASE] == []
+
+
+@pytest.mark.parametrize("trigger", ["none", "host"])
+def test_core_reset_stop_leaves_out_last_record(bench, device, tmp_path, trigger):
+    device.on(reads_of(device.names["TRACE_STATUS"]), skip=6,
+              before=lambda unit, entry: unit.core_reset())
+    out = tmp_path / "trace.npz"
+    if trigger == "host":
+        options = ("--trigger", "host", "--host-trigger", "--post", 7)
+    else:
+        device.symbols_per_request = 3
+        options = ("--trigger", "input")
+    result = bench.run("trace", "--out", out, "--port", "B", *options, "--wait", 2, records=8)
+    assert result.status == 0
+
+    unit = device.trace
+    assert unit.state == STOPPED and unit.flags == STOP_CORE and unit.seen == (trigger == "host")
+    assert unit.valid >= 3 and unit.torn == unit.last_record
+    saved = check_archive(out, device, 1, 0)
+    assert len(saved["records"]) == unit.valid - 1
+    assert unit.last_record not in saved["records"]
+    assert saved["symbols"][-1] == (unit.last_symbol - 1) % 65536
+    check_readout_requests(device)
+
+
 # READOUT MET BY OTHER REQUESTS
 
 def rearm(unit, entry):
@@ -218,8 +269,6 @@ def reload(unit, entry):
     unit.power_on()
 
 
-# An SDRAM reset of a stopped capture loses the buffer but leaves the five trace registers as
-# they were, so the program is given no way to see the loss and this case fails.
 def sdram_reset(unit, entry):
     unit.foreign_request(WRITE, unit.names["SOFT_RESET"], 0x10)
 

@@ -447,6 +447,25 @@ def changed_readout_kept(patches):
     patches.set(trace, "check_state", lambda device, before: None)
 
 
+def sdram_loss_ignored(patches):
+    patches.set(trace, "SDRAM_LOST", 0)
+
+
+def core_stop_tail_kept(patches):
+    patches.set(trace, "STOP_CORE", 0)
+
+
+def core_stop_labels_kept(patches):
+    original = trace.readout
+
+    def readout(device, records, state):
+        indexes, symbols, samples, tones = original(device, records, state)
+        if state[0] & trace.STOP_CORE:
+            symbols = (symbols + 1) % trace.SYMBOLS
+        return indexes, symbols, samples, tones
+    patches.set(trace, "readout", readout)
+
+
 def records_newest_first(patches):
     original = trace.readout
 
@@ -711,6 +730,12 @@ CAUGHT_BY = {
                              "test_trace.py::test_readout_kept_when_state_unchanged[eth_reset]",
                              "test_trace.py::test_readout_kept_when_state_unchanged[in_reset]",
                              "test_trace.py::test_readout_kept_when_state_unchanged[core_reset]"],
+    sdram_loss_ignored: [f"test_trace.py::test_sdram_reset_before_readout_exit_5[{when}]"
+                         for when in ("stopped", "running")],
+    core_stop_tail_kept: [f"test_trace.py::test_core_reset_stop_leaves_out_last_record[{trigger}]"
+                          for trigger in ("none", "host")],
+    core_stop_labels_kept: [f"test_trace.py::test_core_reset_stop_leaves_out_last_record[{trigger}]"
+                            for trigger in ("none", "host")],
     records_newest_first: ["test_trace.py::test_capture_with_host_trigger",
                            "test_trace.py::test_stop_before_trigger_in_wrapped_buffer"],
     records_assumed_full: ["test_trace.py::test_records_found_through_trace_post"],

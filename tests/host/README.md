@@ -4,6 +4,8 @@ The tests drive `fdxhost` in process (`fdxhost.cli.main` and `fdxhost.protocol.D
 
 The stand-in has no clock of its own. Every executed request moves the symbol count on by `symbols_per_request` (1 by default), and the trace unit writes one record a symbol while armed. A capture therefore progresses with the program's polls, and every fault is keyed by request or by read count, never by time. The buffer is small (TRACE_RECORDS = 8) so that a capture wraps within a few requests. Each trace word is a function of its symbol, port, taps and position, and each coefficient word a function of its set, port, source, tone and part, so a test can check every saved word against the label the program gave it.
 
+The resets of the trace unit follow the interface's Trace readout. An SDRAM SOFT_RESET empties the buffer and sets TRACE_STATUS [3] whether the capture is running, stopped or idle, and it stops a running capture. A core reset stops a running capture with [2] and leaves the tone words of record L reading 0, as if the write FIFOs had lost them. A core reset of a stopped capture changes nothing in the trace unit.
+
 Every datagram goes into `requests` with its parsed fields, time of receipt, outcome (executed, replayed, stale, dropped, short), status and the responses sent. Executed writes also go into `writes`. The tests read these logs to check, for example, that a resend is byte-identical or that HOLD was written back to its old value.
 
 ## Faults
@@ -32,14 +34,9 @@ python3 tests/host/wrong_programs.py     # the table of patch, outcome and test
 python3 tests/host/request_time.py       # time per READ
 ```
 
-## Known misses
+## Results
 
-Against fdxhost as merged at a34dff1, 140 of 142 tests pass. The two that fail stay in as misses.
-
-| Test | Cause |
-|---|---|
-| `test_suppression_refuses_archive[no_record_ran]` | `fdxhost suppression` passes an empty record set to `model.fixed.fft_rx`, which raises ValueError, instead of stopping with exit status 2 |
-| `test_readout_discarded_when_state_changes[sdram_reset]` | another program's SDRAM SOFT_RESET during a readout of a stopped capture empties the buffer but leaves the five trace registers unchanged, as the trace unit does, so fdxhost saves 7 zeroed records of 8 with exit status 0. The interface offers the program no register that shows the loss |
+Against fdxhost at 3fe4bad, `python3 -m pytest -q tests/host` passes all 147 tests in 27 s (load average about 10 on 15 cores). There are no known misses. The two earlier misses pass now. `test_suppression_refuses_archive[no_record_ran]` was fixed in the program, and `test_readout_discarded_when_state_changes[sdram_reset]` passes because TRACE_STATUS [3] now shows an SDRAM reset of a stopped capture.
 
 ## Time per request
 
