@@ -39,7 +39,7 @@ else
 fi
 
 plants="sample tap_x port_down bin tone record enable idle_trigger post drained stream_restart core_reset
-        sdram_reset overflow"
+        sdram_reset overflow sdram_loss"
 for plant in $plants; do
   if run $out/plant_$plant.log $out/round.hex +plant=$plant; then
     echo "FAIL planted fault $plant went unnoticed"; failed=1

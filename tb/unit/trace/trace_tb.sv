@@ -228,6 +228,15 @@ module trace_tb;
       tone_pipe[i] = '0;
   endtask
 
+  // A planted fault leaves the reset out and keeps the timing.
+  task automatic sdram_reset_pulse(input bit skip = 1'b0);
+    if (!skip)
+      rst_sdram_n = 1'b0;
+    repeat (100) @(posedge clk_sdram);
+    rst_sdram_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+  endtask
+
   // BINS AND CANCELLER
   // Bins leave on the strobe phase whether or not the stream runs, like
   // fft_rx once a symbol is in its reorder RAM.
@@ -586,6 +595,19 @@ module trace_tb;
     read_check(2, 32'hffff_ffff, 32'h30, "TRACE_TAP port 3 ignored");
     reg_write(2, 32'h0);
 
+    // SDRAM LOSS WHILE IDLE
+    scenario = "loss while idle";
+    wait (dut.init_done);
+    repeat (10) @(posedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+    read_check(4, 32'hffff_ffff, 32'h0, "core reset while idle");
+    sdram_reset_pulse(plant("sdram_loss"));
+    read_check(4, 32'hffff_ffff, 32'h08, "sdram reset while idle");
+    repeat (400) @(posedge clk_sdram);
+
     stream_start();
     wait_sample(101, 10);
 
@@ -773,11 +795,7 @@ module trace_tb;
     read_register(8, symbol_before);
     if (valid_before[11:0] == '0)
       fail("sdram reset: no record written before the reset");
-    if (!plant("sdram_reset", "sdram reset"))
-      rst_sdram_n = 1'b0;
-    repeat (100) @(posedge clk_sdram);
-    rst_sdram_n = 1'b1;
-    repeat (10) @(posedge clk_core);
+    sdram_reset_pulse(plant("sdram_reset", "sdram reset"));
     read_check(4, 32'h3f, 32'h0b, "sdram reset status");
     read_check(7, 32'hffff_ffff, valid_before, "sdram reset keeps TRACE_VALID");
     read_check(8, 32'hffff_ffff, symbol_before, "sdram reset keeps TRACE_LAST_SYMBOL");
@@ -789,10 +807,7 @@ module trace_tb;
     // capture in the same clock as that record's update, which still counts.
     start("sdram reset on a record", 32'h00, 3, 6'h00);
     wait_record(2, 1'b0);
-    rst_sdram_n = 1'b0;
-    repeat (100) @(posedge clk_sdram);
-    rst_sdram_n = 1'b1;
-    repeat (10) @(posedge clk_core);
+    sdram_reset_pulse();
     read_check(4, 32'h3f, 32'h0b, "sdram reset on a record status");
     read_check(7, 32'h0fff_0fff, 32'h0001_0002, "sdram reset on a record valid records");
     read_check(8, 32'hffff_ffff, 32'((first + 1) & 16'hffff), "sdram reset on a record last symbol");
@@ -809,6 +824,30 @@ module trace_tb;
     read_check(4, 32'h1f, 32'h13, "overflow status");
     if (dut.u_sdram.open_count[0] != -1 || dut.u_sdram.open_count[1] != -1)
       fail("overflow left a block open");
+
+    // SDRAM LOSS WHILE STOPPED
+    // The capture is stopped with [4], which neither reset may clear.
+    scenario = "loss while stopped";
+    read_register(7, valid_before);
+    read_register(8, symbol_before);
+    rst_core_n = 1'b0;
+    core_reset_sources();
+    repeat (50) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+    read_check(4, 32'h3f, 32'h13, "core reset while stopped");
+    stream_start();
+    sdram_reset_pulse(plant("sdram_loss"));
+    read_check(4, 32'h3f, 32'h1b, "sdram reset while stopped");
+    read_check(7, 32'hffff_ffff, valid_before, "sdram reset while stopped keeps TRACE_VALID");
+    read_check(8, 32'hffff_ffff, symbol_before, "sdram reset while stopped keeps TRACE_LAST_SYMBOL");
+    repeat (400) @(posedge clk_sdram);
+
+    // the arm task checks that [3] is clear again
+    start("loss cleared", 32'h00, 1, 6'h00);
+    reg_write(0, 32'h4);
+    wait_stopped(20000, "loss cleared");
+    read_check(4, 32'h3f, 32'h03, "host stop after the loss");
 
     repeat (100) @(posedge clk_core);
     if (dut.u_sdram.errors != 0)
