@@ -80,9 +80,9 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | host_regs | `host_regs` | register map, error statuses, sessions, ARP, lost, duplicated and corrupted frames, eth soft reset, TRACE_TAP port 3 and TRACE_POST above the last record, a trace READ past the buffer end | S4, S5 | CI | 29 s | pass |
 | host_coef | `host_coef` | readback of all nine responses (64 words each), 100 us clock stop with host reads and a capture running | R5 | CI | 49 s | pass |
 | host_trace | `host_trace` | six small captures, every tap and trigger except port stop, one stopped by the host before any trigger and labelled from TRACE_LAST_SYMBOL, records compared | | CI | 71 s | pass |
-| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads, TRAIN_LEN kept through the core reset | R3 | CI | 66 s | pass |
+| host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads, TRAIN_LEN kept through the core reset, TRACE_STATUS [3] set by the last sdram reset of a capture that the core reset had stopped | R3 | CI | 66 s | pass |
 | host_first | `host_first` | rx, core, tx and sdram reset each let go in the clock of a host read's decision | R3 | CI | 40 s | pass |
-| host_corners | `host_corners` | eleven frames with a wrong header, ETH_DROPPED and ETH_CLEAR, an sdram, tx, rx and core reset each asserted while a host access to it waits, COEF_CLEAR after set 1 | R3 | CI | 49 s | pass |
+| host_corners | `host_corners` | eleven frames with a wrong header, ETH_DROPPED and ETH_CLEAR, an sdram, tx, rx and core reset each asserted while a host access to it waits, TRACE_STATUS [3] set by the sdram reset while the trace unit is idle, COEF_CLEAR after set 1 | R3 | CI | 49 s | pass |
 | host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD and TRAIN_LEN through a core reset | R9, S6 | long | 168 s | pass |
 | host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | 460 s | pass |
 | avg_train | `avg_train` | AVG_SHIFT 2, six M = 4 sets 13 symbols apart, counts and flags after every swap, 64 words of each response of the averaged set 4 read back | averaging | CI | 124 s | pass |
