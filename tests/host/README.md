@@ -36,7 +36,7 @@ python3 tests/host/request_time.py       # time per READ
 
 ## Results
 
-Against fdxhost at 3fe4bad, `python3 -m pytest -q tests/host` passes all 147 tests in 27 s (load average about 10 on 15 cores). There are no known misses. The two earlier misses pass now. `test_suppression_refuses_archive[no_record_ran]` was fixed in the program, and `test_readout_discarded_when_state_changes[sdram_reset]` passes because TRACE_STATUS [3] now shows an SDRAM reset of a stopped capture.
+Against fdxhost at 3fe4bad, `python3 -m pytest -q tests/host` passes all 147 tests in 27 s (load average about 5 on 15 cores). There are no known misses. The two earlier misses pass now. `test_suppression_refuses_archive[no_record_ran]` was fixed in the program, and `test_readout_discarded_when_state_changes[sdram_reset]` passes because TRACE_STATUS [3] now shows an SDRAM reset of a stopped capture.
 
 ## Time per request
 
