@@ -200,7 +200,7 @@ Address      Name               Access  Domain  Reset       Fields
                                                             TRACE_RECORDS - 1
 0x510        TRACE_STATUS       R       core    0           [1:0] 0 idle, 1 armed, 2 after trigger,
                                                             3 stopped, [2] stopped by a core reset,
-                                                            [3] SDRAM reset since the arm, [4]
+                                                            [3] SDRAM reset since the arm or power-on, [4]
                                                             stopped by a write FIFO overflow,
                                                             [5] trigger seen
 0x514        TRACE_TRIG_RECORD  R       core    0           [11:0] record of the trigger symbol
@@ -301,9 +301,10 @@ stopped, describe the buffer only until the next arm, so a host reads them
 before and after a readout and discards the readout if any of them changed.
 
 The registers count a record once its words are in the write FIFOs, not once
-they are in the SDRAM. TRACE_STATUS [3] sets at every SDRAM reset after the
-arm, whether the reset stops a capture or comes while the capture is stopped
-or idle, because the buffer contents are lost either way. No record may then
+they are in the SDRAM. TRACE_STATUS [3] sets at every SDRAM reset, whether the
+reset stops a capture or comes while the capture is stopped or idle before
+the first arm, because the buffer contents are lost either way. Only an arm
+clears it. No record may then
 be used although TRACE_VALID keeps its value. A core reset empties the write FIFOs, so after a stop with
 [2] the last tone words of record L are missing if the reset came within 3 us
 of that record's last tone, and those addresses then hold older data.
