@@ -9,7 +9,7 @@ LPF    := constraints/diabase_fdx.lpf
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 
-.PHONY: test test-steps timing-check lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean
+.PHONY: test test-steps timing-check lint model-test unit tb tb-long coverage fourstate gate suppression synth pack mutation pnr seeds ooc model pins release clean silicon silicon-test
 
 # CI SET
 # The steps run side by side: synthesis, the pack and the planted faults
@@ -18,7 +18,7 @@ SEEDS  ?= 1 2 3 4
 test:
 	$(MAKE) -j8 --output-sync=target --no-print-directory test-steps
 
-test-steps: lint model-test pins timing-check unit tb mutation
+test-steps: lint model-test pins timing-check unit tb mutation silicon silicon-test
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps -f rtl/files.f sim/ecp5/*.v --top-module diabase_fdx_top
@@ -55,6 +55,12 @@ fourstate:
 gate:
 	tb/gate/run.sh
 	tb/gate/run.sh selftest
+
+silicon:
+	$(PYTHON) tools/silicon_check.py --doc doc/silicon.rst
+
+silicon-test:
+	$(PYTHON) -m pytest -q tests/silicon
 
 # IMPLEMENTATION
 synth:
