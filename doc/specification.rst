@@ -2291,6 +2291,91 @@ Y to that of the canceled tones Z in dB per tone and over the band of used
 tones, summed over the records. Records in which the port did not run
 (all samples zero) are skipped.
 
+Silicon check
+-------------
+
+``make silicon`` checks that the subsystem source can go to silicon as it
+stands and writes ``doc/silicon.rst``, the hand-off report for a silicon
+team. ``rtl/subsystem.f`` lists ``fdx_core``, every module under it, the four
+memory wrappers and ``clock_gate``, and nothing else. The check runs these
+steps in ``tools/silicon_check.py``:
+
+- a scan of the listed sources, with comments and string contents blanked,
+  for ``initial`` and ``final`` blocks and file tasks (``$readmem*``,
+  ``$writemem*``, ``$fopen`` and the other ``$f`` file tasks, ``$dump*``)
+  outside the bodies of ``mem_dp``, ``mem_tdp``, ``mem_dp_2clk`` and
+  ``mem_rom``. Conditional compilation is not evaluated, so code under any
+  ``ifdef`` is scanned too.
+- ``verilator --lint-only -Wall`` of the list alone with ``fdx_core`` as top.
+- ``flow/silicon_shell.ys``, which reads ``rtl/files.f`` with ``fdx_core``
+  and ``clock_gate`` as black boxes, only to see what drives the core's
+  ports.
+- ``flow/silicon.ys``: ``read_slang`` with the hierarchy kept, ``synth
+  -top fdx_core`` up to its fine stage, then the fine stage without
+  ``memory_map`` for the wrappers, ``flatten``, ``stat`` and ``check``. No
+  cell library and no FPGA mapping is read, and ``clock_gate`` stays a black
+  box.
+- the rules below on the coarse netlist (memories) and on the flattened
+  generic netlist (everything else).
+
+=============================  ================================================
+Rule                           Fails on
+=============================  ================================================
+file list                      a module instantiated but not listed, a listed
+                               module not used under ``fdx_core``, a wrapper or
+                               ``clock_gate`` missing, a file listed twice
+FPGA primitive                 any cell that is not a Yosys ``$`` cell or
+                               ``clock_gate`` (ECP5 names are called
+                               primitives)
+latch                          ``$_DLATCH*``, ``$_SR_*``, ``$dlatch``,
+                               ``$adlatch``, ``$dlatchsr``, ``$sr``
+memory outside the wrappers    a memory cell outside the four wrappers with a
+                               variable write address, or a declared array read
+                               at a variable address
+gen on another clock           a flop or memory port enabled by a gate's
+                               ``gen`` and clocked by anything but its ``gclk``
+gen use                        ``gen`` into logic, a data, reset or clock pin,
+                               another gate or an output port, and a gate with
+                               no flop behind it
+gclk without gen, gclk use     a flop on ``gclk`` whose enable is not ``gen``,
+                               and ``gclk`` on anything but a clock pin
+gate outside the subsystem     a ``clock_gate`` outside ``fdx_core`` whose
+                               ``gen`` or ``gclk`` reaches a core port
+initial or file read           the source scan above
+netlist check                  any problem that Yosys ``check`` reports
+cannot run                     a missing tool, file or report, a report line
+                               that is not understood, a stat report that does
+                               not match the netlist, a time-out
+=============================  ================================================
+
+``gen`` must reach each enable pin directly, because any gate in between
+combines it with another term, which an ASIC body with ``gen`` = 1 would
+then see without the gated clock. Yosys folds a nested ``if`` under ``if
+(gen)`` into one enable, so such flops fail the check even where the source
+looks right.
+
+A memory cell outside the wrappers is allowed only where it is not a
+memory: a register array that is addressed by constants only, or a case
+table that Yosys turned into a ROM and that has no declared name. The check
+lists them and maps them to flops and logic before the fine stage.
+
+The report gives the steps with their times, the findings, the file list,
+the generic cell and flop counts, the memories (instance, wrapper, depth,
+width, ports, read latency, the read at a written address as Yosys inferred
+it, and a note from this specification on whether the design lets the two
+meet and what keeps such data from a control output), the clock gates with
+the flops behind each, and the levels of generic logic at every core port.
+
+``make silicon-test`` runs ``tests/silicon`` on a stand-in core in
+``tests/cases/silicon`` (one gate, a divider, a ``mem_dp`` and a
+``mem_rom``), which passes, and on copies of it with one planted fault each,
+which must fail for their own rule. The real core takes about six minutes
+to synthesize, so it is checked by ``make silicon`` alone.
+
+The check does not simulate the ASIC body of ``clock_gate``, time anything
+in a silicon library, or look at resets, crossings or scan. Memory read
+ports that are asynchronous are taken as registers in the port levels.
+
 Test case files
 ---------------
 
