@@ -51,9 +51,11 @@ trace          1      core, sdram  taps, trigger, write FIFOs, SDR SDRAM
                       eth          controller, readout
 =============  =====  ===========  ===============================================
 
-The subsystem units are written so that the same source goes to silicon.
-Memories sit behind ``mem_*`` wrappers and clock gates are ``clock_gate``
-cells. Their FPGA bodies map onto DP16KD block RAM and onto enables.
+The subsystem is ``fdx_core`` and every unit under it, written so that the
+same source goes to silicon. Memories sit behind ``mem_*`` wrappers, clock
+gates are ``clock_gate`` cells, and the core makes its own sample phase. The
+FPGA bodies map the wrappers onto DP16KD block RAM or LUTs and the gates onto
+enables.
 
 Input lanes
 -----------
@@ -323,8 +325,10 @@ absent in C5 of the output header.
 Core stream conventions
 -----------------------
 
-- ``sample_phase`` is high in every second ``clk_core`` cycle. Every unit
-  that works at the sample rate has it as a port. The aligner and ``fft_rx``
+- ``sample_phase`` is high in every second ``clk_core`` cycle. It is a
+  divider flop inside ``fdx_core`` and leaves the core as an output, from
+  which the aligner and the trace unit take it. Every unit that works at the
+  sample rate has it as a port. The aligner and ``fft_rx``
   register their own copy. The tone buffer, correlator and canceller are
   paced by their input strobes, which carry the phase, so the port is present
   at their boundary and needs no copy.
@@ -336,8 +340,9 @@ Core stream conventions
   [2:0] port running (bit p).
 - Every output of a unit that crosses to another domain is listed in the
   clock plan with its synchronizer.
-- A port on a divided or gated clock gets that clock, or the enable that
-  stands for it, at the unit boundary (see ``clock_gate``).
+- A port on a divided or gated clock gets that clock, or its phase, at the
+  unit boundary. A unit outside ``fdx_core`` takes the phase from the core's
+  ``sample_phase`` output and never from a gate (see ``clock_gate``).
 
 Unit ports
 ----------
@@ -1336,11 +1341,15 @@ relock_count[7:0]  out  clock losses since power-on, saturating
 clock_gate and mem wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock gate and divider of the subsystem is a ``clock_gate`` cell, and
-the flops behind it use both of its outputs: they are clocked by ``gclk``
-and enabled by ``gen``. In the FPGA body ``gclk`` is the input clock and
-``gen`` is the enable, so the design stays on one global clock. In an ASIC
-body ``gclk`` is the gated clock and ``gen`` is 1.
+Every clock gate of the subsystem is a ``clock_gate`` cell inside
+``fdx_core``. The flops behind a gate are clocked by its ``gclk`` and enabled
+by its ``gen``, and ``gen`` feeds nothing else, not even through a gate with
+another term. In the FPGA body (``rtl/common/clock_gate.sv``) ``gclk`` is the
+input clock and ``gen`` is the enable, so the design stays on one global
+clock. The ASIC body (``rtl/asic/clock_gate.sv``, not in ``rtl/files.f``)
+latches ``enable | test_enable`` while ``clk`` is low and gives
+``gclk = clk & latch`` and ``gen`` = 1. ``test_enable`` is tied low in the
+RTL.
 
 ===========  ===  ===================================
 Port         Dir  Meaning
@@ -1352,14 +1361,41 @@ gclk         out  clock for the flops behind the gate
 gen          out  enable for those flops
 ===========  ===  ===================================
 
+A gate is placed only where its flops load at most once in each step of a
+divided or idle clock. No signal that other logic reads as data comes from a
+gate, so the sample phase is a divider flop (see Core stream conventions).
+The gates of ``fdx_core`` are these:
+
+================  =================  ===============  ==========================================
+Unit              Gate               Enable           Flops behind it
+================  =================  ===============  ==========================================
+fft_sdf           ``g_gate[c]``,     step of layer c  the layer's data registers (input, butterfly
+(3 in fft_rx,     one per layer,     (``layer_en``)   outputs, delay lines under 16 points,
+1 in denoiser)    c = 0 to 19                         twiddle quadrant, products and results,
+                                                      output) and its position counter
+fft_rx (3)        ``u_sample_gate``  ``in_valid``     the input sample, index and tag registers
+================  =================  ===============  ==========================================
+
+In ``fft_rx`` every layer steps once a sample period while samples flow, so
+its gates run at half of ``clk_core`` and stop in the prefix and while no port
+runs. In the denoiser the engine steps in every clock of a run and stops
+between runs. Flops of a layer that load only at a frame start (mode, frame
+valid) or clear on a resync stay on ``clk_core`` with the step as their
+enable, so that ``gen`` is never combined with another term. The gates hold
+the FFTs' sample-rate flops. The other core units were not searched flop by
+flop for further idle groups and have no gate.
+
 Memories are ``mem_dp`` (one clock, one write port and one read port),
 ``mem_tdp`` (one clock, two ports that each read or write), ``mem_dp_2clk``
 (write and read on their own clocks) and ``mem_rom`` (contents from a file).
-Read data appears 1 + OUT_REG clocks after the read enable. The FPGA bodies
-map onto DP16KD, ``mem_tdp`` in true dual-port mode. Memory contents have no
-reset, so data read from a bank before it has been written must not reach a
-control output. The cancellers send NO_COEF frames until the first swap for
-this reason.
+Read data appears 1 + OUT_REG clocks after the read enable, and one clock
+after it for ``mem_rom``. The FPGA bodies map onto DP16KD, ``mem_tdp`` in
+true dual-port mode. A ``mem_rom`` with ``LOGIC`` set builds its table from
+LUTs on the FPGA and from gates in silicon, and takes no RAM macro. No
+``initial`` block or file read sits outside the wrappers' bodies. Memory
+contents have no reset, so data read from a bank before it has been written
+must not reach a control output. The cancellers send NO_COEF frames until
+the first swap for this reason.
 
 A ``mem_tdp`` read on one port of the address that the other port writes in
 the same clock gives undefined data on the FPGA, and the simulation body
@@ -1379,6 +1415,19 @@ b_en, b_we, b_addr,        in   mem_tdp port B, as port A
 b_wdata
 b_rdata                    out  1 + OUT_REG clocks after b_en
 =========================  ===  =========================================
+
+Each ``fft_sdf`` reads its twiddles through four ``mem_rom`` of
+1,024 x 36 words from ``rtl/fft/fft_twiddle.hex``:
+
+=============  =====  ============================================
+Twiddle stage  LOGIC  Addresses read
+=============  =====  ============================================
+1              0      every exponent
+2, 3           1      first quadrant only. The quadrant is applied
+                      after the ROM register, on the way to the
+                      multipliers
+4              1      seven exponents
+=============  =====  ============================================
 
 eth_host
 ~~~~~~~~
@@ -1853,6 +1902,12 @@ clk_eth90      PLL_ETH CLKOS, 90 degrees                   125       eth_txc onl
 eth_rxc        PHY RXC on a bank 1 PCLK pin                125       MAC receive
 =============  ==========================================  ========  ===================================
 
+``clk_core`` has gated branches inside ``fdx_core``, one for each layer of
+every ``fft_sdf`` and one for the input registers of every ``fft_rx`` (see
+``clock_gate``). On the FPGA they are ``clk_core`` itself with enables, so
+they add no clock and no crossing. In silicon each is ``clk_core`` behind a
+latch-based gate, and the sample phase stays a flop on ``clk_core``.
+
 ``clk_rx`` and ``clk_core`` share a source but not a phase, which changes at
 every lock, so their crossing is asynchronous. Both edge clocks run the
 gearing synchronization after every lock. If PLL_CORE cannot take its
@@ -1937,8 +1992,9 @@ the synchronizer has two flops, and the third is a registered copy
 (``reset_copy``) placed at each group of loads: each ``link_rx``, each port
 of ``link_tx`` for the tx and queue resets, the character grid, the rx and tx
 register targets, and in the core each receive FFT, correlator and
-canceller, the denoiser, ``coef_ctrl`` with the tone buffers, the aligner,
-the trace unit, the core register target and the core side of ``link_tx``.
+canceller, the denoiser, ``coef_ctrl`` with the tone buffers, the
+sample-phase divider, the aligner, the trace unit, the core register target
+and the core side of ``link_tx``.
 Every copy is one flop deep, so all flops of a domain leave reset on the
 same clock edge, three clocks after the run level, as before. A copy asserts
 with its input, so the assertion reaches every load without a clock. No
@@ -2452,3 +2508,20 @@ The channel-change restart departs from its plan in these places:
   before the earliest swap request.
 - The threshold G x E_p is formed once a run by shift and add after
   ``noise_done``, so the decision clock holds only a 41-bit compare.
+
+The subsystem for silicon departs from its plan in these places:
+
+- The sample-phase divider is a plain flop inside ``fdx_core``, not a
+  ``clock_gate`` cell, and the core gives the phase to the shell as an
+  output. Up to release 1.2 the phase was the ``gen`` output of a gate in the
+  top level. A silicon gate body drives ``gen`` to 1, so the phase would
+  stick high and every sample-rate unit would fail.
+- The sample-rate flops of the FFTs are gated per layer of ``fft_sdf``, with
+  each layer's own step as the enable, and not by one gate on the sample
+  phase. In ``fft_rx`` layer c steps c clocks after the sample strobe, and
+  the strobe may sit on either phase, so a gate keyed to the phase would
+  clock every other layer on the wrong edge.
+- The second and third twiddle stages apply the quadrant after the ROM
+  register instead of before it, because ``mem_rom`` registers its read
+  data. The word reaches the multipliers in the same clock as before, and
+  the products are unchanged.
