@@ -7,7 +7,7 @@ module fdx_core #(
   input  logic                clk,
   input  logic                rst_n,        // core reset, two synchronizer flops deep
   input  logic                por_n,
-  input  logic                sample_phase,
+  output logic                sample_phase, // high in every second clock, for the aligner and trace
 
   // port aligner
   input  logic                smp_valid,
@@ -81,7 +81,7 @@ module fdx_core #(
   // flop, so every core flop leaves reset on one edge and no single net runs
   // to all 3,400 of them across the multiplier rows.
   logic [2:0] fft_rst_n, corr_rst_n, canc_rst_n;
-  logic       denoiser_rst_n, control_rst_n;
+  logic       denoiser_rst_n, control_rst_n, phase_rst_n;
 
   for (genvar p = 0; p < 3; p++) begin : g_reset
     reset_copy fft_copy  (.clk(clk), .rst_in_n(rst_n), .rst_out_n(fft_rst_n[p]));
@@ -91,6 +91,17 @@ module fdx_core #(
 
   reset_copy denoiser_copy (.clk(clk), .rst_in_n(rst_n), .rst_out_n(denoiser_rst_n));
   reset_copy control_copy  (.clk(clk), .rst_in_n(rst_n), .rst_out_n(control_rst_n));
+  reset_copy phase_copy    (.clk(clk), .rst_in_n(rst_n), .rst_out_n(phase_rst_n));
+
+  // SAMPLE PHASE
+  // A plain divider flop, because the phase is data to the aligner and the
+  // FFTs. Flops that run at the sample rate get gates inside their units.
+  always_ff @(posedge clk or negedge phase_rst_n) begin
+    if (!phase_rst_n)
+      sample_phase <= 1'b0;
+    else
+      sample_phase <= ~sample_phase;
+  end
 
   // RECEIVE FFTS
   logic [15:0]       smp_tag;

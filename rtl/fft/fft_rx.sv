@@ -37,8 +37,20 @@ module fft_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  // The sample registers load once a sample period at most, so they sit
+  // behind a gate of their own.
+  logic sample_gclk, sample_gen;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (1'b0),
+    .gclk        (sample_gclk),
+    .gen         (sample_gen)
+  );
+
+  always_ff @(posedge sample_gclk) begin
+    if (sample_gen) begin
       index    <= in_index;
       sample_i <= in_i;
       sample_q <= in_q;

@@ -109,6 +109,22 @@ module fft_sdf #(
     assign layer_first = {LAYERS{in_first}};
   end
 
+  // LAYER GATES
+  // A layer's data flops load only on its step, so each layer has a gate:
+  // half rate in the receive FFTs, idle between runs in the denoiser. Flops
+  // that load on a frame start or hold a resync stay on clk with the step.
+  logic [LAYERS-1:0] layer_gclk, layer_gen;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (layer_en[layer]),
+      .test_enable (1'b0),
+      .gclk        (layer_gclk[layer]),
+      .gen         (layer_gen[layer])
+    );
+  end
+
   // INPUT LAYER
   logic [9:0] in_count, in_position;
   logic       resync;
@@ -126,22 +142,28 @@ module fft_sdf #(
   mode_t    in_mode;
   sample_t  in_re, in_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge layer_gclk[0] or negedge rst_n) begin
+    if (!rst_n)
       in_count <= '0;
-      in_valid <= 1'b0;
-    end else if (layer_en[0]) begin
+    else if (layer_gen[0])
       in_count <= in_position + 10'd1;
-      if (in_position == 10'd0)
-        in_valid <= in_first;
-    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else if (layer_en[0] && in_position == 10'd0)
+      in_valid <= in_first;
   end
 
   // Mode flops have no reset, so a constant mode from the instance folds away.
   always_ff @(posedge clk) begin
-    if (layer_en[0]) begin
-      if (in_position == 10'd0)
-        in_mode <= {in_inverse, in_scale};
+    if (layer_en[0] && in_position == 10'd0)
+      in_mode <= {in_inverse, in_scale};
+  end
+
+  always_ff @(posedge layer_gclk[0]) begin
+    if (layer_gen[0]) begin
       in_re <= in_i;
       in_im <= (in_first ? in_inverse : in_mode[10]) ? neg_sat(in_q) : in_q;
     end
@@ -173,18 +195,20 @@ module fft_sdf #(
     assign x_re = node_re[s];
     assign x_im = node_im[s];
 
+    always_ff @(posedge layer_gclk[LAYER] or negedge rst_n) begin
+      if (!rst_n)
+        count <= '0;
+      else if (layer_gen[LAYER])
+        count <= position + 10'd1;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count       <= '0;
+      if (!rst_n)
         frame_valid <= 1'b0;
-      end else begin
-        if (step)
-          count <= position + 10'd1;
-        if (resync)
-          frame_valid <= 1'b0;
-        else if (step && position == 10'd0)
-          frame_valid <= valid[s-1];
-      end
+      else if (resync)
+        frame_valid <= 1'b0;
+      else if (step && position == 10'd0)
+        frame_valid <= valid[s-1];
     end
 
     always_ff @(posedge clk) begin
@@ -227,8 +251,8 @@ module fft_sdf #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (step) begin
+    always_ff @(posedge layer_gclk[LAYER]) begin
+      if (layer_gen[LAYER]) begin
         out_re <= result_re;
         out_im <= result_im;
       end
@@ -261,8 +285,8 @@ module fft_sdf #(
     end else begin : g_reg
       sample_t line_re [DELAY], line_im [DELAY];
 
-      always_ff @(posedge clk) begin
-        if (step) begin
+      always_ff @(posedge layer_gclk[LAYER]) begin
+        if (layer_gen[LAYER]) begin
           line_re[0] <= store_re;
           line_im[0] <= store_im;
           for (int k = 1; k < DELAY; k++) begin
@@ -282,7 +306,7 @@ module fft_sdf #(
     localparam int LAYER = 4 * i + 2;
     localparam int QBITS = 8 - 2 * i;
 
-    logic        rom_step, product_step, result_step;
+    logic        rom_step;
     logic [9:0]  count, position;
     logic [1:0]  quarter;
     logic [QBITS+1:0] factor;
@@ -297,16 +321,14 @@ module fft_sdf #(
     logic signed [19:0] rounded_re, rounded_im;
     sample_t     result_re, result_im;
 
-    assign rom_step     = layer_en[LAYER];
-    assign product_step = layer_en[LAYER + 1];
-    assign result_step  = layer_en[LAYER + 2];
+    assign rom_step = layer_en[LAYER];
 
     // Position of the point entering the stage output register, which the
     // ROM word must meet in the product layer.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge layer_gclk[LAYER] or negedge rst_n) begin
       if (!rst_n)
         count <= '0;
-      else if (rom_step)
+      else if (layer_gen[LAYER])
         count <= position + 10'd1;
     end
 
@@ -325,56 +347,25 @@ module fft_sdf #(
 
     assign exponent = 10'(factor) << (2 * i);
 
-    if (i == 0) begin : g_block_rom
-      mem_rom #(
-        .WIDTH     (36),
-        .DEPTH     (1024),
-        .INIT_FILE ("rtl/fft/fft_twiddle.hex")
-      ) u_rom (
-        .clk     (clk),
-        .rd_en   (rom_step),
-        .rd_addr (exponent),
-        .rd_data (twiddle)
-      );
-    end else if (i == 3) begin : g_small_rom
-      // Seven exponents, so a direct table is smaller than folding quadrants.
-      (* rom_style = "logic" *) logic [35:0] table_words [1024];
-
-      initial $readmemh("rtl/fft/fft_twiddle.hex", table_words);
-
-      always_ff @(posedge clk) begin
-        if (rom_step)
-          twiddle <= table_words[exponent];
-      end
-    end else begin : g_lut_rom
-      // First quadrant only, the others follow by multiplying with -j.
-      (* rom_style = "logic" *) logic [35:0] table_words [1024];
-      logic [35:0] word;
-      sample_t     word_re, word_im;
-
-      initial $readmemh("rtl/fft/fft_twiddle.hex", table_words);
-
-      assign word    = table_words[{2'b00, exponent[7:0]}];
-      assign word_re = word[35:18];
-      assign word_im = word[17:0];
-
-      always_ff @(posedge clk) begin
-        if (rom_step) begin
-          case (exponent[9:8])
-            2'd0:    twiddle <= {word_re, word_im};
-            2'd1:    twiddle <= {word_im, -word_re};
-            2'd2:    twiddle <= {-word_re, -word_im};
-            default: twiddle <= {-word_im, word_re};
-          endcase
-        end
-      end
-    end
+    // The stages read 511, 127, 31 and 7 distinct exponents, so only the
+    // first table takes block RAM.
+    mem_rom #(
+      .WIDTH     (36),
+      .DEPTH     (1024),
+      .INIT_FILE ("rtl/fft/fft_twiddle.hex"),
+      .LOGIC     (i != 0)
+    ) u_rom (
+      .clk     (clk),
+      .rd_en   (rom_step),
+      .rd_addr (exponent),
+      .rd_data (twiddle)
+    );
 
     assign twiddle_re = twiddle[35:18];
     assign twiddle_im = twiddle[17:0];
 
-    always_ff @(posedge clk) begin
-      if (product_step) begin
+    always_ff @(posedge layer_gclk[LAYER + 1]) begin
+      if (layer_gen[LAYER + 1]) begin
         product_rr <= stage_re[2*i+2] * twiddle_re;
         product_ii <= stage_im[2*i+2] * twiddle_im;
         product_ri <= stage_re[2*i+2] * twiddle_im;
@@ -388,8 +379,8 @@ module fft_sdf #(
     assign rounded_re = 20'((sum_re[35:15] + 21'sd1) >>> 1);
     assign rounded_im = 20'((sum_im[35:15] + 21'sd1) >>> 1);
 
-    always_ff @(posedge clk) begin
-      if (result_step) begin
+    always_ff @(posedge layer_gclk[LAYER + 2]) begin
+      if (layer_gen[LAYER + 2]) begin
         result_re <= sat18(rounded_re);
         result_im <= sat18(rounded_im);
       end
@@ -417,10 +408,10 @@ module fft_sdf #(
 
   assign out_step = layer_en[OUT_LAYER];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge layer_gclk[OUT_LAYER] or negedge rst_n) begin
     if (!rst_n)
       out_count <= '0;
-    else if (out_step)
+    else if (layer_gen[OUT_LAYER])
       out_count <= out_position + 10'd1;
   end
 
@@ -431,11 +422,9 @@ module fft_sdf #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_valid   <= 1'b0;
-      out_valid     <= 1'b0;
-      out_first     <= 1'b0;
-      out_pos       <= '0;
-      out_inverse   <= 1'b0;
+      frame_valid <= 1'b0;
+      out_valid   <= 1'b0;
+      out_first   <= 1'b0;
     end else begin
       out_valid <= out_step & valid_now & ~resync;
       out_first <= out_step & valid_now & ~resync & (out_position == 10'd0);
@@ -443,15 +432,21 @@ module fft_sdf #(
         frame_valid <= 1'b0;
       else if (out_step)
         frame_valid <= valid_now;
-      if (out_step) begin
-        out_pos     <= out_position;
-        out_inverse <= inverse_now & valid_now;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_step) begin
+  always_ff @(posedge layer_gclk[OUT_LAYER] or negedge rst_n) begin
+    if (!rst_n) begin
+      out_pos     <= '0;
+      out_inverse <= 1'b0;
+    end else if (layer_gen[OUT_LAYER]) begin
+      out_pos     <= out_position;
+      out_inverse <= inverse_now & valid_now;
+    end
+  end
+
+  always_ff @(posedge layer_gclk[OUT_LAYER]) begin
+    if (layer_gen[OUT_LAYER]) begin
       frame_inverse <= inverse_now;
       out_i <= stage_re[10];
       out_q <= inverse_now ? neg_sat(stage_im[10]) : stage_im[10];

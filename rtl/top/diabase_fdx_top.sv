@@ -263,23 +263,7 @@ module diabase_fdx_top #(
   end
 
   // SAMPLE PHASE
-  // Every second core clock; the divider becomes an enable through the gate cell.
-  logic phase_toggle, sample_phase;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic phase_gclk;          // the free core clock on the FPGA
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      phase_toggle <= 1'b0;
-    else
-      phase_toggle <= ~phase_toggle;
-  end
-
-  clock_gate u_sample_gate (
-    .clk(clk_core), .enable(phase_toggle), .test_enable(1'b0),
-    .gclk(phase_gclk), .gen(sample_phase)
-  );
+  logic sample_phase;   // divider inside fdx_core
 
   // PORT ALIGNER
   logic               smp_valid, smp_train;

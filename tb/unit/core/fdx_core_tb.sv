@@ -9,9 +9,7 @@ module fdx_core_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic por_n = 1'b0;
-  logic sample_phase = 1'b0;
   always #5 clk = !clk;
-  always @(posedge clk) sample_phase <= !sample_phase;
 
   logic             smp_valid = 1'b0;
   logic [10:0]      smp_index = '0;
@@ -44,6 +42,7 @@ module fdx_core_tb;
   logic [2:0][9:0]  fft_out_k;
   logic [2:0][17:0] fft_out_i, fft_out_q;
   logic [2:0][15:0] fft_out_tag;
+  logic             sample_phase;   // the core's own divider, the stimulus keeps its own pace
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]      status_set_version;
   logic [4:0]       status_train_len;

@@ -12,7 +12,7 @@ command -v yosys > /dev/null || { echo "yosys is not on the PATH"; exit 1; }
 
 units="rtl/common/reset_copy.sv rtl/core/tone_buffer.sv rtl/core/correlator.sv rtl/common/mem_tdp.sv rtl/core/coef_average.sv rtl/core/canceller.sv rtl/core/coef_ctrl.sv"
 standins="tb/unit/core/fft_rx_standin.sv tb/unit/core/denoiser_standin.sv"
-real="rtl/core/denoiser.sv rtl/fft/fft_sdf.sv rtl/fft/fft_rx.sv"
+real="rtl/common/clock_gate.sv rtl/core/denoiser.sv rtl/fft/fft_sdf.sv rtl/fft/fft_rx.sv"
 averaging="rtl/common/mem_tdp.sv rtl/core/coef_average.sv rtl/core/canceller.sv"
 failed=0
 

@@ -26,7 +26,7 @@ build() {
   fi
   local engine_sources=("${ENGINE_FILES[$engine]}")
   if [ "$engine" = real ]; then
-    engine_sources+=(rtl/common/mem_rom.sv)
+    engine_sources+=(rtl/common/mem_rom.sv rtl/common/clock_gate.sv)
   fi
   verilator --binary --timing --unroll-count 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module denoiser_tb -Mdir "$OUT/obj_$engine" -o sim \
@@ -61,7 +61,7 @@ build_noise() {
   local engine=$1
   local engine_sources=("${ENGINE_FILES[$engine]}")
   if [ "$engine" = real ]; then
-    engine_sources+=(rtl/common/mem_rom.sv)
+    engine_sources+=(rtl/common/mem_rom.sv rtl/common/clock_gate.sv)
   fi
   verilator --binary --timing --unroll-count 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module denoiser_noise_tb -Mdir "$CHANGE/obj_$engine" -o sim \

@@ -13,7 +13,7 @@ fail() {
 }
 
 # LINT
-rtl="rtl/common/mem_dp.sv rtl/common/mem_rom.sv rtl/fft/fft_sdf.sv"
+rtl="rtl/common/mem_dp.sv rtl/common/mem_rom.sv rtl/common/clock_gate.sv rtl/fft/fft_sdf.sv"
 for pipe in 0 1; do
   verilator --lint-only -Wall -Irtl/common $rtl --top-module fft_sdf -GCLOCK_PIPE=$pipe \
     > $out/lint_sdf_$pipe.log 2>&1 || fail "lint fft_sdf CLOCK_PIPE=$pipe"

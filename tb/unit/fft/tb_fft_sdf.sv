@@ -214,7 +214,7 @@ module tb_fft_sdf;
       if (due_im != 0) clip($sformatf("twiddle %0d", i + 1), due_im, int'(dut.g_twiddle[i].result_im));
       due_re = 0;
       due_im = 0;
-      if (rst_n && dut.g_twiddle[i].result_step) begin
+      if (rst_n && dut.layer_en[4 * i + 4]) begin
         due_re = int'(dut.g_twiddle[i].rounded_re);
         due_im = int'(dut.g_twiddle[i].rounded_im);
       end
