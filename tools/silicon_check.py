@@ -825,8 +825,8 @@ def write_document(path, result, command, commit):
         out += [table(["Instance", "Wrapper", "Depth", "Width", "Ports", "Latency", "Collision", "Note"], rows), ""]
         used = {m["note"] for m in data["memories"]}
         out += ["The notes say whether the design lets a read meet a write of the same address in one clock, and "
-                "what keeps unwritten or undefined words from a control output. They are taken from the "
-                "specification section named in parentheses.", ""]
+                "what keeps unwritten or undefined words from a control output. A note that names a section "
+                "is taken from that section of the specification, and the others from the RTL.", ""]
         for name, _, meets, guard in MEMORY_NOTES:
             if name in used:
                 out += [f"- {name}: {meets} {guard}"]
