@@ -2393,8 +2393,9 @@ gen on another clock           a flop or memory port enabled by a gate's
 gen use                        ``gen`` into logic, a data, reset or clock pin,
                                another gate or an output port, and a gate with
                                no flop behind it
-gclk without gen, gclk use     a flop on ``gclk`` whose enable is not ``gen``,
-                               and ``gclk`` on anything but a clock pin
+gclk without gen, gclk use     a flop or memory port on ``gclk`` whose enable
+                               is not ``gen``, and ``gclk`` on anything but a
+                               clock pin
 gate outside the subsystem     a ``clock_gate`` outside ``fdx_core`` whose
                                ``gen`` or ``gclk`` reaches a core port
 initial or file read           the source scan above
@@ -2425,8 +2426,8 @@ the flops behind each, and the levels of generic logic at every core port.
 ``make silicon-test`` runs ``tests/silicon`` on a stand-in core in
 ``tests/cases/silicon`` (one gate, a divider, a ``mem_dp`` and a
 ``mem_rom``), which passes, and on copies of it with one planted fault each,
-which must fail for their own rule. The real core takes about six minutes
-to synthesize, so it is checked by ``make silicon`` alone.
+which must fail for their own rule. The real core takes about five minutes
+and 1.3 GB to synthesize, so it is checked by ``make silicon`` alone.
 
 The check does not simulate the ASIC body of ``clock_gate``, time anything
 in a silicon library, or look at resets, crossings or scan. Memory read

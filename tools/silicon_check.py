@@ -600,7 +600,11 @@ def check_gates(net, result):
                     result.fail("gclk without gen",
                                 f"{label(net, load)} is clocked by gclk of {gate['instance']} but not enabled by its gen")
             elif kind == "$mem_v2" and pin in ("WR_CLK", "RD_CLK"):
-                continue
+                enable = data["connections"][pin.replace("CLK", "EN")]
+                width = len(enable) // len(data["connections"][pin])
+                if any(bit != gen for bit in enable[index * width:(index + 1) * width]):
+                    result.fail("gclk without gen", f"memory {label(net, load)} {pin[:2]} port {index} is clocked "
+                                                    f"by gclk of {gate['instance']} but not enabled by its gen")
             else:
                 result.fail("gclk use", f"gclk of {gate['instance']} reaches pin {pin} of {kind} {readable(load)}")
         for port, index in net.outputs.get(gclk, []):
@@ -755,6 +759,10 @@ def timing_text(row):
 
 
 # REPORT DOCUMENT
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
 def table(headers, rows):
     widths = [max(len(str(x)) for x in column) for column in zip(headers, *rows)] if rows else [len(h) for h in headers]
     rule = "  ".join("=" * w for w in widths)
@@ -843,7 +851,7 @@ def write_document(path, result, command, commit):
         if data["gates"]:
             rows = [(g["instance"], g["clock"], g["enable"], g["test_enable"],
                      ", ".join(f"{u} {n}" for u, n in sorted(g["flops"].items())) or "none", g["memories"])
-                    for g in data["gates"]]
+                    for g in sorted(data["gates"], key=lambda g: natural(g["instance"]))]
             out += [table(["Instance", "Clock", "Enable", "Test enable", "Flops behind it", "Memory ports"], rows), ""]
         else:
             out += ["The subsystem contains no clock gate.", ""]

@@ -13,6 +13,11 @@ STANDIN = ROOT / "tests" / "cases" / "silicon"
 CELLS = ["clock_gate", "mem_dp", "mem_tdp", "mem_dp_2clk", "mem_rom"]
 SPARE = "assign spare = '0;"
 
+GATED_MEMORY = """mem_dp #(.WIDTH(8), .DEPTH(16), .OUT_REG(1'b0)) gated_buffer (
+    .clk(sample_clk), .wr_en({write}), .wr_addr(wr_addr), .wr_data(held),
+    .rd_en(sample_en), .rd_addr(rd_addr), .rd_data(spare)
+  );"""
+
 sys.path.insert(0, str(ROOT / "tools"))
 import silicon_check  # noqa: E402
 
@@ -112,6 +117,14 @@ class StandInTest(unittest.TestCase):
     def test_gclk_flop_without_gen(self):
         core = mutate("always_ff @(posedge sample_clk)\n    spare <= in_data;")
         self.assertFailsFor(core, "gclk without gen", "not enabled by its gen")
+
+    def test_memory_behind_gate_passes(self):
+        code, output, findings = run_check(mutate(GATED_MEMORY.format(write="sample_en")))
+        self.assertEqual(code, 0, output)
+
+    def test_memory_behind_gate_without_gen(self):
+        core = mutate(GATED_MEMORY.format(write="held_valid"))
+        self.assertFailsFor(core, "gclk without gen", "WR port 0")
 
     def test_enable_not_gated_by_gen(self):
         core = mutate("always_ff @(posedge sample_clk)\n    if (sample_en || in_valid)\n      spare <= in_data;")
