@@ -6,7 +6,7 @@ TB=$ROOT/tb/top
 OUT=$ROOT/build/tbtop
 COVERAGE=${COVERAGE:-0}                 # 1 for a line-coverage build
 [ "$COVERAGE" = 1 ] && OUT=$ROOT/build/coverage
-DUT=${DUT:-rtl}                         # standin for the behavioural stand-in
+DUT=${DUT:-rtl}                         # standin for the behavioural stand-in, asic_gate for the latch gate body
 FILES=${FILES:-rtl/files.f}
 SIM_TIMEOUT=${SIM_TIMEOUT:-5400}
 export TMPDIR=${TMPDIR:-/tmp}
@@ -37,6 +37,19 @@ build() {
             line=$(echo "$line" | tr -d '[:space:]')
             [ -n "$line" ] && sources+=("$ROOT/$line")
         done < "$FILES"
+        if [ "$dut" = asic_gate ]; then
+            local index swapped=0
+            for index in "${!sources[@]}"; do
+                if [ "${sources[$index]}" = "$ROOT/rtl/common/clock_gate.sv" ]; then
+                    sources[$index]=$ROOT/rtl/asic/clock_gate.sv
+                    swapped=1
+                fi
+            done
+            if [ $swapped = 0 ]; then
+                echo "ERROR: $FILES has no rtl/common/clock_gate.sv to replace with the ASIC body" >&2
+                return 1
+            fi
+        fi
         sources+=("$ROOT"/sim/ecp5/*.v)
     fi
     sources=("$TB/tb_code_pkg.sv" "${sources[@]}" "$ROOT/tb/models/sdram_model.sv"
@@ -49,7 +62,7 @@ build() {
     local started=$SECONDS
     local options=()
     [ "$COVERAGE" = 1 ] && options=(--coverage-line)
-    [ "$dut" = rtl ] && options+=(+define+FLAG_WATCH)
+    [ "$dut" != standin ] && options+=(+define+FLAG_WATCH)
     local command=(verilator --binary --timing -j 0 --top-module tb_top -GTRAIN_LEN="$train_len" -GSTART_HOLDOFF="$holdoff"
                    --timescale 1ps/1ps --x-assign unique --x-initial unique
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD "${options[@]}"
@@ -104,7 +117,7 @@ simulate() {
         status=1
     fi
     local checks=()
-    [ "$dut" = rtl ] && checks=(--flags)
+    [ "$dut" != standin ] && checks=(--flags)
     local host=0
     [ -f "$run_dir/host.txt" ] && host=1
     # Host-requested resets and HOLD open their lane windows at the logged times.
@@ -313,19 +326,31 @@ prepare_all() {
 mkdir -p "$OUT/logs"
 case "${1:-}" in
     all-ci)
-        # The self test runs beside the list, on the smoke and host_first
-        # cases and the stand-in and RTL builds of M = 4.
-        EXTRA_BUILDS=("4 standin 0" "4 rtl 0")
+        # The self test and smoke with the latch gate body run beside the
+        # list, on the smoke and host_first cases and the stand-in, RTL and
+        # gate body builds of M = 4.
+        EXTRA_BUILDS=("4 standin 0" "4 rtl 0" "4 asic_gate 0")
         prepare_all $CI_SCENARIOS host_first || exit 1
         selftest > "$OUT/logs/selftest.log" 2>&1 &
         self=$!
+        # The run leaves its exit in a file. Once it has ended, a later child
+        # of this shell can get the same pid on a busy machine (pid_max
+        # 32768), bash then drops the saved status and the wait answers 127.
+        gate_status=$OUT/asic_gate_smoke.status
+        rm -f "$gate_status"
+        (DUT=asic_gate RESULTS=$OUT/results_asic_gate.txt; : > "$RESULTS"; run_scenario smoke
+         echo $? > "$gate_status") > "$OUT/logs/asic_gate_smoke.log" 2>&1 &
+        gated=$!
         run_list $CI_SCENARIOS
         listed=$?
         wait $self
         first=$?
-        cat "$OUT/logs/selftest.log"
-        echo "all-ci: list exit $listed, self test exit $first"
-        exit $((first | listed)) ;;
+        wait $gated
+        gate_body=$(cat "$gate_status" 2>/dev/null || echo "no status")
+        [ "$gate_body" = 0 ] || gate_body=1
+        cat "$OUT/logs/selftest.log" "$OUT/logs/asic_gate_smoke.log"
+        echo "all-ci: list exit $listed, self test exit $first, smoke with the latch gate body exit $gate_body"
+        exit $((first | listed | gate_body)) ;;
     all-long) run_list $LONG_SCENARIOS ;;
     list)     echo $CI_SCENARIOS $LONG_SCENARIOS ;;
     prepare)  shift; prepare_all "$@" ;;

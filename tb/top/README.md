@@ -67,6 +67,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | Scenario | Case | Content | Covers | Set | Time | Result |
 |---|---|---|---|---|---|---|
 | smoke | `smoke` | one run, set 1, 20 symbols | tones, latency | CI | 15 s | pass |
+| smoke with `DUT=asic_gate` | `smoke` | as smoke, on the latch gate body | silicon gate body | CI | 36 s at a load of 10 | pass |
 | start_word8 | `start_word8` | first symbol start at word 8 | aligner fill | CI | 12 s | pass |
 | resets | `tb_resets` | rx, core and tx soft reset, each alone in mid-frame | R3, R1 | CI | 21 s | pass |
 | clockloss | `tb_clockloss` | 100 us clock stop in mid-frame, port 2 lane dead from then on | R5, R6 | CI | 20 s | pass |
@@ -309,9 +310,26 @@ tb/top/run.sh all-ci           # self test and the CI set
 tb/top/run.sh all-long         # the long set
 tb/top/run.sh selftest         # checks against the stand-in
 DUT=standin tb/top/run.sh smoke
+DUT=asic_gate tb/top/run.sh smoke
 ```
 
-The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. `all-ci` first makes every case and binary that it needs side by side, then runs the self test beside the CI set, six scenarios at a time (`JOBS`). A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
+The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. `all-ci` first makes every case and binary that it needs side by side, then runs the self test and `smoke` with the latch gate body beside the CI set, six scenarios at a time (`JOBS`). A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
+
+## Latch gate body
+
+`DUT=asic_gate` builds the RTL from `rtl/files.f` with `rtl/asic/clock_gate.sv` in place of `rtl/common/clock_gate.sv`. That body latches the enable while the clock is low, drives `gclk` from the latch and `gen` high, as a standard-cell gate would. Every gated flop of `fdx_core` then runs on its own gated clock, as in silicon, and logic that reads a `gen` as data sees 1. The build stops with an error if the file list has no `rtl/common/clock_gate.sv` to replace. The flag checks run as for `DUT=rtl`.
+
+`all-ci` runs `smoke` with this body beside the CI list, because it costs one more M = 4 build in the preparation and one short run. Other jobs shared the machine (load average about 10), so the times below are indicative only.
+
+| Run | RTL | Simulation, wall and CPU | Result |
+|---|---|---|---|
+| smoke, `DUT=rtl`, in `all-ci` | e511335 | 21 s, 21.2 s | pass, 36,864 tones, 0 mismatches, latency 89.541 to 89.558 us |
+| smoke, `DUT=asic_gate`, in `all-ci` | e511335 | 36 s, 33.9 s | pass, the same figures |
+| smoke, `DUT=asic_gate` | 7f83d68 | stopped after 10 s | fail, `port_aligner: bridge of port 0 ran empty at sample 18` |
+
+That `all-ci` took 5 min 36 s with `JOBS=4` and builds already made, and every scenario, the self test and the gate body run passed. In an earlier `all-ci` at a load of 25 to 60 the three builds it had to make (RTL with M = 4 and M = 16, and the gate body) took 110 to 112 s each, side by side. A run of `all-ci` without the gate body at the same load was not made, so the cost is known only as one more build beside three others and about 35 s of CPU for the run.
+
+The lane logs of the two passing runs are identical, frame times included. On 7f83d68 the aligner's phase was the `gen` of a gate in the top level. The latch body holds it high, the aligner pops its bridges in every clock and the run stops at its first assertion.
 
 ## Self test
 
