@@ -1371,8 +1371,8 @@ Unit              Gate               Enable           Flops behind it
 ================  =================  ===============  ==========================================
 fft_sdf           ``g_gate[c]``,     step of layer c  the layer's data registers (input, butterfly
 (3 in fft_rx,     one per layer,     (``layer_en``)   outputs, delay lines under 16 points,
-1 in denoiser)    c = 0 to 19                         twiddle quadrant, products and results,
-                                                      output) and its position counter
+1 in denoiser)    c = 0 to 19                         twiddle products and results, output)
+                                                      and its position counter
 fft_rx (3)        ``u_sample_gate``  ``in_valid``     the input sample, index and tag registers
 ================  =================  ===============  ==========================================
 
@@ -1417,17 +1417,17 @@ b_rdata                    out  1 + OUT_REG clocks after b_en
 =========================  ===  =========================================
 
 Each ``fft_sdf`` reads its twiddles through four ``mem_rom`` of
-1,024 x 36 words from ``rtl/fft/fft_twiddle.hex``:
+1,024 x 36 words from ``rtl/fft/fft_twiddle.hex``, addressed by the
+exponent:
 
-=============  =====  ============================================
-Twiddle stage  LOGIC  Addresses read
-=============  =====  ============================================
-1              0      every exponent
-2, 3           1      first quadrant only. The quadrant is applied
-                      after the ROM register, on the way to the
-                      multipliers
-4              1      seven exponents
-=============  =====  ============================================
+=============  =====  =================
+Twiddle stage  LOGIC  Exponents read
+=============  =====  =================
+1              0      511
+2              1      127
+3              1      31
+4              1      7
+=============  =====  =================
 
 eth_host
 ~~~~~~~~
@@ -2521,7 +2521,8 @@ The subsystem for silicon departs from its plan in these places:
   phase. In ``fft_rx`` layer c steps c clocks after the sample strobe, and
   the strobe may sit on either phase, so a gate keyed to the phase would
   clock every other layer on the wrong edge.
-- The second and third twiddle stages apply the quadrant after the ROM
-  register instead of before it, because ``mem_rom`` registers its read
-  data. The word reaches the multipliers in the same clock as before, and
-  the products are unchanged.
+- The second and third twiddle stages read full tables instead of a
+  first-quadrant table whose quadrant was folded in before the register.
+  ``mem_rom`` registers its read data, so the fold would follow the register,
+  and it took more LUTs there than the full tables (``runs/ooc-06.md``). The
+  twiddle words and their clock are unchanged.
