@@ -1361,9 +1361,9 @@ gclk         out  clock for the flops behind the gate
 gen          out  enable for those flops
 ===========  ===  ===================================
 
-A gate is placed only where its flops load at most once in each step of a
-divided or idle clock. No signal that other logic reads as data comes from a
-gate, so the sample phase is a divider flop (see Core stream conventions).
+A gate is placed only where its flops really run at a divided rate or stand
+idle. No signal that other logic reads as data comes from a gate, so the
+sample phase is a divider flop (see Core stream conventions).
 The gates of ``fdx_core`` are these:
 
 ================  =================  ===============  ==========================================
