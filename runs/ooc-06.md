@@ -45,3 +45,13 @@ The twiddle tables take no block RAM, and the DP16KD count is unchanged. The one
 ## Not run
 
 Full-device place and route was not run on e511335, so `clk_core` in the full device is not yet checked again. Only seed 1 was run out of context.
+
+## Silicon check
+
+With the branch of the silicon check merged (d2d6f3c), `python3 tools/silicon_check.py --doc /tmp/silicon.rst --summary /tmp/silicon.json` passed every step with no finding in 4 min 12 s, the generic synthesis taking 237 s of it. The generic netlist of `fdx_core` has 294,579 gates, 19,962 flops, 92 memories and 83 `clock_gate` cells (20 in each of the four `fft_sdf` and one in each `fft_rx`). The committed `doc/silicon.rst` was not regenerated, because it belongs to that branch.
+
+```
+silicon_check: step source scan: pass in 0.1 s
+silicon_check: step netlist rules: pass in 10.1 s
+silicon_check: PASS
+```
