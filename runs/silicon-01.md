@@ -30,7 +30,7 @@ The restructure moved the divider into `fdx_core` as a plain flop, placed one ga
 | Synthesis step | 285 s | 239 s |
 | Whole check | 300 s, 1.26 GB | 260 s, 1.25 GB |
 
-The gate and flop counts of 8357c07 come from a development run of the same synthesis commands on the same RTL, because a failing run of the check writes its counts only to the build folder, which that run overwrote. They are close to the later ones because a gate in the FPGA body is only an enable. The restructure has 374 fewer flops, mostly because the twiddle quadrant registers went away with the full tables.
+The gate and flop counts of 8357c07 come from a development run of the same synthesis commands on the same RTL, because a failing run of the check writes its counts only to the build folder, which that run overwrote. They are close to the later ones because a gate in the FPGA body is only an enable. The restructure has 374 fewer flops, and we did not trace where they went.
 
 ## Planted fault in the real core
 
