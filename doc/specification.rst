@@ -51,9 +51,11 @@ trace          1      core, sdram  taps, trigger, write FIFOs, SDR SDRAM
                       eth          controller, readout
 =============  =====  ===========  ===============================================
 
-The subsystem units are written so that the same source goes to silicon.
-Memories sit behind ``mem_*`` wrappers and clock gates are ``clock_gate``
-cells. Their FPGA bodies map onto DP16KD block RAM and onto enables.
+The subsystem is ``fdx_core`` and every unit under it, written so that the
+same source goes to silicon. Memories sit behind ``mem_*`` wrappers, clock
+gates are ``clock_gate`` cells, and the core makes its own sample phase. The
+FPGA bodies map the wrappers onto DP16KD block RAM or LUTs and the gates onto
+enables.
 
 Input lanes
 -----------
@@ -323,8 +325,10 @@ absent in C5 of the output header.
 Core stream conventions
 -----------------------
 
-- ``sample_phase`` is high in every second ``clk_core`` cycle. Every unit
-  that works at the sample rate has it as a port. The aligner and ``fft_rx``
+- ``sample_phase`` is high in every second ``clk_core`` cycle. It is a
+  divider flop inside ``fdx_core`` and leaves the core as an output, from
+  which the aligner and the trace unit take it. Every unit that works at the
+  sample rate has it as a port. The aligner and ``fft_rx``
   register their own copy. The tone buffer, correlator and canceller are
   paced by their input strobes, which carry the phase, so the port is present
   at their boundary and needs no copy.
@@ -336,8 +340,9 @@ Core stream conventions
   [2:0] port running (bit p).
 - Every output of a unit that crosses to another domain is listed in the
   clock plan with its synchronizer.
-- A port on a divided or gated clock gets that clock, or the enable that
-  stands for it, at the unit boundary (see ``clock_gate``).
+- A port on a divided or gated clock gets that clock, or its phase, at the
+  unit boundary. A unit outside ``fdx_core`` takes the phase from the core's
+  ``sample_phase`` output and never from a gate (see ``clock_gate``).
 
 Unit ports
 ----------
@@ -1353,11 +1358,15 @@ relock_count[7:0]  out  clock losses since power-on, saturating
 clock_gate and mem wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock gate and divider of the subsystem is a ``clock_gate`` cell, and
-the flops behind it use both of its outputs: they are clocked by ``gclk``
-and enabled by ``gen``. In the FPGA body ``gclk`` is the input clock and
-``gen`` is the enable, so the design stays on one global clock. In an ASIC
-body ``gclk`` is the gated clock and ``gen`` is 1.
+Every clock gate of the subsystem is a ``clock_gate`` cell inside
+``fdx_core``. The flops behind a gate are clocked by its ``gclk`` and enabled
+by its ``gen``, and ``gen`` feeds nothing else, not even through a gate with
+another term. In the FPGA body (``rtl/common/clock_gate.sv``) ``gclk`` is the
+input clock and ``gen`` is the enable, so the design stays on one global
+clock. The ASIC body (``rtl/asic/clock_gate.sv``, not in ``rtl/files.f``)
+latches ``enable | test_enable`` while ``clk`` is low and gives
+``gclk = clk & latch`` and ``gen`` = 1. ``test_enable`` is tied low in the
+RTL.
 
 ===========  ===  ===================================
 Port         Dir  Meaning
@@ -1369,14 +1378,41 @@ gclk         out  clock for the flops behind the gate
 gen          out  enable for those flops
 ===========  ===  ===================================
 
+A gate is placed only where its flops really run at a divided rate or stand
+idle. No signal that other logic reads as data comes from a gate, so the
+sample phase is a divider flop (see Core stream conventions).
+The gates of ``fdx_core`` are these:
+
+================  =================  ===============  ==========================================
+Unit              Gate               Enable           Flops behind it
+================  =================  ===============  ==========================================
+fft_sdf           ``g_gate[c]``,     step of layer c  the layer's data registers (input, butterfly
+(3 in fft_rx,     one per layer,     (``layer_en``)   outputs, delay lines under 16 points,
+1 in denoiser)    c = 0 to 19                         twiddle products and results, output)
+                                                      and its position counter
+fft_rx (3)        ``u_sample_gate``  ``in_valid``     the input sample, index and tag registers
+================  =================  ===============  ==========================================
+
+In ``fft_rx`` every layer steps once a sample period while samples flow, so
+its gates run at half of ``clk_core`` and stop in the prefix and while no port
+runs. In the denoiser the engine steps in every clock of a run and stops
+between runs. Flops of a layer that load only at a frame start (mode, frame
+valid) or clear on a resync stay on ``clk_core`` with the step as their
+enable, so that ``gen`` is never combined with another term. The gates hold
+the FFTs' sample-rate flops. The other core units were not searched flop by
+flop for further idle groups and have no gate.
+
 Memories are ``mem_dp`` (one clock, one write port and one read port),
 ``mem_tdp`` (one clock, two ports that each read or write), ``mem_dp_2clk``
 (write and read on their own clocks) and ``mem_rom`` (contents from a file).
-Read data appears 1 + OUT_REG clocks after the read enable. The FPGA bodies
-map onto DP16KD, ``mem_tdp`` in true dual-port mode. Memory contents have no
-reset, so data read from a bank before it has been written must not reach a
-control output. The cancellers send NO_COEF frames until the first swap for
-this reason.
+Read data appears 1 + OUT_REG clocks after the read enable, and one clock
+after it for ``mem_rom``. The FPGA bodies map onto DP16KD, ``mem_tdp`` in
+true dual-port mode. A ``mem_rom`` with ``LOGIC`` set builds its table from
+LUTs on the FPGA and from gates in silicon, and takes no RAM macro. No
+``initial`` block or file read sits outside the wrappers' bodies. Memory
+contents have no reset, so data read from a bank before it has been written
+must not reach a control output. The cancellers send NO_COEF frames until
+the first swap for this reason.
 
 A ``mem_tdp`` read on one port of the address that the other port writes in
 the same clock gives undefined data on the FPGA, and the simulation body
@@ -1396,6 +1432,19 @@ b_en, b_we, b_addr,        in   mem_tdp port B, as port A
 b_wdata
 b_rdata                    out  1 + OUT_REG clocks after b_en
 =========================  ===  =========================================
+
+Each ``fft_sdf`` reads its twiddles through four ``mem_rom`` of
+1,024 x 36 words from ``rtl/fft/fft_twiddle.hex``, addressed by the
+exponent:
+
+=============  =====  =================
+Twiddle stage  LOGIC  Exponents read
+=============  =====  =================
+1              0      511
+2              1      127
+3              1      31
+4              1      7
+=============  =====  =================
 
 eth_host
 ~~~~~~~~
@@ -1896,6 +1945,12 @@ clk_eth90      PLL_ETH CLKOS, 90 degrees                   125       eth_txc onl
 eth_rxc        PHY RXC on a bank 1 PCLK pin                125       MAC receive
 =============  ==========================================  ========  ===================================
 
+``clk_core`` has gated branches inside ``fdx_core``, one for each layer of
+every ``fft_sdf`` and one for the input registers of every ``fft_rx`` (see
+``clock_gate``). On the FPGA they are ``clk_core`` itself with enables, so
+they add no clock and no crossing. In silicon each is ``clk_core`` behind a
+latch-based gate, and the sample phase stays a flop on ``clk_core``.
+
 ``clk_rx`` and ``clk_core`` share a source but not a phase, which changes at
 every lock, so their crossing is asynchronous. Both edge clocks run the
 gearing synchronization after every lock. If PLL_CORE cannot take its
@@ -1983,8 +2038,9 @@ the synchronizer has two flops, and the third is a registered copy
 (``reset_copy``) placed at each group of loads: each ``link_rx``, each port
 of ``link_tx`` for the tx and queue resets, the character grid, the rx and tx
 register targets, and in the core each receive FFT, correlator and
-canceller, the denoiser, ``coef_ctrl`` with the tone buffers, the aligner,
-the trace unit, the core register target and the core side of ``link_tx``.
+canceller, the denoiser, ``coef_ctrl`` with the tone buffers, the
+sample-phase divider, the aligner, the trace unit, the core register target
+and the core side of ``link_tx``.
 Every copy is one flop deep, so all flops of a domain leave reset on the
 same clock edge, three clocks after the run level, as before. A copy asserts
 with its input, so the assertion reaches every load without a clock. No
@@ -2455,6 +2511,92 @@ An archive with other taps, or with no record in which the port ran, stops
 the program with exit status 2. The output is one line with the port, the
 records used and the band figure, then one line a tone.
 
+Silicon check
+-------------
+
+``make silicon`` checks that the subsystem source can go to silicon as it
+stands and writes ``doc/silicon.rst``, the hand-off report for a silicon
+team. ``rtl/subsystem.f`` lists ``fdx_core``, every module under it, the four
+memory wrappers and ``clock_gate``, and nothing else. The check runs these
+steps in ``tools/silicon_check.py``:
+
+- a scan of the listed sources, with comments and string contents blanked,
+  for ``initial`` and ``final`` blocks and file tasks (``$readmem*``,
+  ``$writemem*``, ``$fopen`` and the other ``$f`` file tasks, ``$dump*``)
+  outside the bodies of ``mem_dp``, ``mem_tdp``, ``mem_dp_2clk`` and
+  ``mem_rom``. Conditional compilation is not evaluated, so code under any
+  ``ifdef`` is scanned too.
+- ``verilator --lint-only -Wall`` of the list alone with ``fdx_core`` as top.
+- ``flow/silicon_shell.ys``, which reads ``rtl/files.f`` with ``fdx_core``
+  and ``clock_gate`` as black boxes, only to see what drives the core's
+  ports.
+- ``flow/silicon.ys``: ``read_slang`` with the hierarchy kept, ``synth
+  -top fdx_core`` up to its fine stage, then the fine stage without
+  ``memory_map`` for the wrappers, ``flatten``, ``stat`` and ``check``. No
+  cell library and no FPGA mapping is read, and ``clock_gate`` stays a black
+  box.
+- the rules below on the coarse netlist (memories) and on the flattened
+  generic netlist (everything else).
+
+=============================  ================================================
+Rule                           Fails on
+=============================  ================================================
+file list                      a module instantiated but not listed, a listed
+                               module not used under ``fdx_core``, a wrapper or
+                               ``clock_gate`` missing, a file listed twice
+FPGA primitive                 any cell that is not a Yosys ``$`` cell or
+                               ``clock_gate`` (ECP5 names are called
+                               primitives)
+latch                          ``$_DLATCH*``, ``$_SR_*``, ``$dlatch``,
+                               ``$adlatch``, ``$dlatchsr``, ``$sr``
+memory outside the wrappers    a memory cell outside the four wrappers with a
+                               variable write address, or a declared array read
+                               at a variable address
+gen on another clock           a flop or memory port enabled by a gate's
+                               ``gen`` and clocked by anything but its ``gclk``
+gen use                        ``gen`` into logic, a data, reset or clock pin,
+                               another gate or an output port, and a gate with
+                               no flop behind it
+gclk without gen, gclk use     a flop or memory port on ``gclk`` whose enable
+                               is not ``gen``, and ``gclk`` on anything but a
+                               clock pin
+gate outside the subsystem     a ``clock_gate`` outside ``fdx_core`` whose
+                               ``gen`` or ``gclk`` reaches a core port
+initial or file read           the source scan above
+netlist check                  any problem that Yosys ``check`` reports
+cannot run                     a missing tool, file or report, a report line
+                               that is not understood, a stat report that does
+                               not match the netlist, a time-out
+=============================  ================================================
+
+``gen`` must reach each enable pin directly, because any gate in between
+combines it with another term, which an ASIC body with ``gen`` = 1 would
+then see without the gated clock. Yosys folds a nested ``if`` under ``if
+(gen)`` into one enable, so such flops fail the check even where the source
+looks right.
+
+A memory cell outside the wrappers is allowed only where it is not a
+memory: a register array that is addressed by constants only, or a case
+table that Yosys turned into a ROM and that has no declared name. The check
+lists them and maps them to flops and logic before the fine stage.
+
+The report gives the steps with their times, the findings, the file list,
+the generic cell and flop counts, the memories (instance, wrapper, depth,
+width, ports, read latency, the read at a written address as Yosys inferred
+it, and a note from this specification on whether the design lets the two
+meet and what keeps such data from a control output), the clock gates with
+the flops behind each, and the levels of generic logic at every core port.
+
+``make silicon-test`` runs ``tests/silicon`` on a stand-in core in
+``tests/cases/silicon`` (one gate, a divider, a ``mem_dp`` and a
+``mem_rom``), which passes, and on copies of it with one planted fault each,
+which must fail for their own rule. The real core takes about five minutes
+and 1.3 GB to synthesize, so it is checked by ``make silicon`` alone.
+
+The check does not simulate the ASIC body of ``clock_gate``, time anything
+in a silicon library, or look at resets, crossings or scan. Memory read
+ports that are asynchronous are taken as registers in the port levels.
+
 Test case files
 ---------------
 
@@ -2616,3 +2758,21 @@ The channel-change restart departs from its plan in these places:
   before the earliest swap request.
 - The threshold G x E_p is formed once a run by shift and add after
   ``noise_done``, so the decision clock holds only a 41-bit compare.
+
+The subsystem for silicon departs from its plan in these places:
+
+- The sample-phase divider is a plain flop inside ``fdx_core``, not a
+  ``clock_gate`` cell, and the core gives the phase to the shell as an
+  output. Up to release 1.2 the phase was the ``gen`` output of a gate in the
+  top level. A silicon gate body drives ``gen`` to 1, so the phase would
+  stick high and every sample-rate unit would fail.
+- The sample-rate flops of the FFTs are gated per layer of ``fft_sdf``, with
+  each layer's own step as the enable, and not by one gate on the sample
+  phase. In ``fft_rx`` layer c steps c clocks after the sample strobe, and
+  the strobe may sit on either phase, so a gate keyed to the phase would
+  clock every other layer on the wrong edge.
+- The second and third twiddle stages read full tables instead of a
+  first-quadrant table whose quadrant was folded in before the register.
+  ``mem_rom`` registers its read data, so the fold would follow the register,
+  and it took more LUTs there than the full tables (``runs/ooc-06.md``). The
+  twiddle words and their clock are unchanged.
