@@ -36,17 +36,13 @@ module eth_host_rx #(
   // Every flag below is set up from the first byte of a frame, so the flags
   // of a frame stay readable in the clock after its last byte even when the
   // next frame starts right away.
-  // The header checks decode only the low six bits, qualified by a flop that
-  // is set for the first 64 bytes, to keep the capture enables short.
   logic [10:0] position;
   logic [5:0]  index;
   logic        in_header;
-  logic        first;
   logic        take;
 
   assign take  = rx_valid;
   assign index = position[5:0];
-  assign first = in_header && (index == 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,30 +57,90 @@ module eth_host_rx #(
     end
   end
 
-  function automatic logic at(input logic [5:0] place);
-    return in_header && (index == place);
+  // NEXT BYTE PLACE
+  // The place of each byte in the header is decoded with the byte before it
+  // and held in flops, so that the capture enables and header checks start
+  // from a flop and not from the position count. Only the low six bits are
+  // decoded, qualified by in_header, which is set for the first 64 bytes.
+  typedef struct packed {
+    logic first;
+    logic dest;              // destination MAC
+    logic type_high;
+    logic type_low;
+    logic source_mac;        // Ethernet source
+    logic arp_mac;           // ARP sender MAC
+    logic ipv4_ip;           // IPv4 source
+    logic arp_ip;            // ARP sender IP
+    logic total_length;
+    logic peer_port;
+    logic udp_length;
+    logic session;
+    logic sequence_number;
+    logic opcode;
+    logic count;
+    logic address;
+    logic data;
+    logic sum;               // second byte of a header checksum word
+    logic arp_end;
+  } place_t;
+
+  function automatic place_t place_of(input logic [5:0] at);
+    place_t found;
+    found.first           = at == 6'd0;
+    found.dest            = at < 6'd6;
+    found.type_high       = at == 6'd12;
+    found.type_low        = at == 6'd13;
+    found.source_mac      = at >= 6'd6 && at <= 6'd11;
+    found.arp_mac         = at >= 6'd22 && at <= 6'd27;
+    found.ipv4_ip         = at >= 6'd26 && at <= 6'd29;
+    found.arp_ip          = at >= 6'd28 && at <= 6'd31;
+    found.total_length    = at == 6'd16 || at == 6'd17;
+    found.peer_port       = at == 6'd34 || at == 6'd35;
+    found.udp_length      = at == 6'd38 || at == 6'd39;
+    found.session         = at >= 6'd42 && at <= 6'd45;
+    found.sequence_number = at == 6'd46 || at == 6'd47;
+    found.opcode          = at == 6'd48;
+    found.count           = at == 6'd49;
+    found.address         = at >= 6'd50 && at <= 6'd53;
+    found.data            = at >= 6'd54 && at <= 6'd57;
+    found.sum             = at >= 6'd14 && at <= 6'd33 && at[0];
+    found.arp_end         = at == 6'd41;
+    return found;
   endfunction
+
+  logic [5:0] index_next;
+  logic       header_next;
+  place_t     place;
+  logic [7:0] own_byte;
+
+  assign index_next  = rx_last ? 6'd0 : index + 6'd1;
+  assign header_next = rx_last || (in_header && index != 6'd63);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place    <= place_of(6'd0);
+      own_byte <= MAC_ADDRESS[47:40];
+    end else if (take) begin
+      place    <= header_next ? place_of(index_next) : '0;
+      own_byte <= 8'h00;
+      if (header_next && index_next < 6'd6)
+        own_byte <= MAC_ADDRESS[8*(5 - index_next[2:0]) +: 8];
+    end
+  end
 
   // DESTINATION
   logic dest_mine;
   logic dest_broadcast;
-  logic [7:0] own_byte;
-
-  always_comb begin
-    own_byte = 8'h00;
-    if (in_header && index < 6'd6)
-      own_byte = MAC_ADDRESS[8*(5 - index[2:0]) +: 8];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dest_mine      <= 1'b0;
       dest_broadcast <= 1'b0;
     end else if (take) begin
-      if (first) begin
+      if (place.first) begin
         dest_mine      <= (rx_data == own_byte);
         dest_broadcast <= (rx_data == 8'hff);
-      end else if (in_header && index < 6'd6) begin
+      end else if (place.dest) begin
         dest_mine      <= dest_mine & (rx_data == own_byte);
         dest_broadcast <= dest_broadcast & (rx_data == 8'hff);
       end
@@ -104,13 +160,13 @@ module eth_host_rx #(
       is_arp    <= 1'b0;
       is_ipv4   <= 1'b0;
     end else if (take) begin
-      if (first) begin
+      if (place.first) begin
         is_arp  <= 1'b0;
         is_ipv4 <= 1'b0;
       end
-      if (at(6'd12))
+      if (place.type_high)
         type_high <= (rx_data == TYPE_ARP[15:8]);
-      if (at(6'd13)) begin
+      if (place.type_low) begin
         is_arp  <= type_high && (rx_data == TYPE_ARP[7:0]);
         is_ipv4 <= type_high && (rx_data == TYPE_IPV4[7:0]);
       end
@@ -120,10 +176,6 @@ module eth_host_rx #(
   // FIELD CAPTURE
   logic [15:0] total_length;
   logic [15:0] udp_length;
-
-  function automatic logic in_range(input logic [5:0] low, input logic [5:0] high);
-    return in_header && index >= low && index <= high;
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,27 +191,27 @@ module eth_host_rx #(
       req_address  <= '0;
       req_data     <= '0;
     end else if (take) begin
-      if (in_range(6'd6, 6'd11) || (is_arp && in_range(6'd22, 6'd27)))
+      if (place.source_mac || (is_arp && place.arp_mac))
         peer_mac <= {peer_mac[39:0], rx_data};
-      if ((is_ipv4 && in_range(6'd26, 6'd29)) || (is_arp && in_range(6'd28, 6'd31)))
+      if ((is_ipv4 && place.ipv4_ip) || (is_arp && place.arp_ip))
         peer_ip <= {peer_ip[23:0], rx_data};
-      if (in_range(6'd16, 6'd17))
+      if (place.total_length)
         total_length <= {total_length[7:0], rx_data};
-      if (in_range(6'd34, 6'd35))
+      if (place.peer_port)
         peer_port <= {peer_port[7:0], rx_data};
-      if (in_range(6'd38, 6'd39))
+      if (place.udp_length)
         udp_length <= {udp_length[7:0], rx_data};
-      if (in_range(6'd42, 6'd45))
+      if (place.session)
         req_session <= {req_session[23:0], rx_data};
-      if (in_range(6'd46, 6'd47))
+      if (place.sequence_number)
         req_sequence <= {req_sequence[7:0], rx_data};
-      if (at(6'd48))
+      if (place.opcode)
         req_opcode <= rx_data;
-      if (at(6'd49))
+      if (place.count)
         req_count <= rx_data;
-      if (in_range(6'd50, 6'd53))
+      if (place.address)
         req_address <= {req_address[23:0], rx_data};
-      if (in_range(6'd54, 6'd57))
+      if (place.data)
         req_data <= {req_data[23:0], rx_data};
     end
   end
@@ -167,57 +219,71 @@ module eth_host_rx #(
   // FIXED HEADER BYTES
   // IPv4 is taken without options (IHL 5), not fragmented (MF 0, offset 0),
   // protocol UDP, to our address and port. The UDP checksum is not checked.
-  logic       check_byte;
-  logic [7:0] check_mask;
-  logic [7:0] check_value;
+  // The expected bytes are looked up one byte ahead as well. Both tables are
+  // held, because the Ether type is known only from byte 14 on.
+  logic       arp_check;
+  logic [7:0] arp_value;
+  logic       ipv4_check;
+  logic [7:0] ipv4_mask;
+  logic [7:0] ipv4_value;
+  logic       header_bad;
   logic       header_ok;
 
-  always_comb begin
-    check_byte  = 1'b0;
-    check_mask  = 8'hff;
-    check_value = 8'h00;
-    if (is_arp && in_header) begin
-      check_byte = 1'b1;
-      case (index)
-        6'd14: check_value = 8'h00;
-        6'd15: check_value = 8'h01;
-        6'd16: check_value = 8'h08;
-        6'd17: check_value = 8'h00;
-        6'd18: check_value = 8'h06;
-        6'd19: check_value = 8'h04;
-        6'd20: check_value = 8'h00;
-        6'd21: check_value = 8'h01;
-        6'd38: check_value = IP_ADDRESS[31:24];
-        6'd39: check_value = IP_ADDRESS[23:16];
-        6'd40: check_value = IP_ADDRESS[15:8];
-        6'd41: check_value = IP_ADDRESS[7:0];
-        default: check_byte = 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arp_check  <= 1'b0;
+      arp_value  <= 8'h00;
+      ipv4_check <= 1'b0;
+      ipv4_mask  <= 8'hff;
+      ipv4_value <= 8'h00;
+    end else if (take) begin
+      arp_check <= header_next;
+      arp_value <= 8'h00;
+      case (index_next)
+        6'd14: arp_value <= 8'h00;
+        6'd15: arp_value <= 8'h01;
+        6'd16: arp_value <= 8'h08;
+        6'd17: arp_value <= 8'h00;
+        6'd18: arp_value <= 8'h06;
+        6'd19: arp_value <= 8'h04;
+        6'd20: arp_value <= 8'h00;
+        6'd21: arp_value <= 8'h01;
+        6'd38: arp_value <= IP_ADDRESS[31:24];
+        6'd39: arp_value <= IP_ADDRESS[23:16];
+        6'd40: arp_value <= IP_ADDRESS[15:8];
+        6'd41: arp_value <= IP_ADDRESS[7:0];
+        default: arp_check <= 1'b0;
       endcase
-    end else if (is_ipv4 && in_header) begin
-      check_byte = 1'b1;
-      case (index)
-        6'd14: check_value = 8'h45;
-        6'd20: check_mask  = 8'h3f;
-        6'd21: check_value = 8'h00;
-        6'd23: check_value = 8'h11;
-        6'd30: check_value = IP_ADDRESS[31:24];
-        6'd31: check_value = IP_ADDRESS[23:16];
-        6'd32: check_value = IP_ADDRESS[15:8];
-        6'd33: check_value = IP_ADDRESS[7:0];
-        6'd36: check_value = UDP_PORT[15:8];
-        6'd37: check_value = UDP_PORT[7:0];
-        default: check_byte = 1'b0;
+
+      ipv4_check <= header_next;
+      ipv4_mask  <= 8'hff;
+      ipv4_value <= 8'h00;
+      case (index_next)
+        6'd14: ipv4_value <= 8'h45;
+        6'd20: ipv4_mask  <= 8'h3f;
+        6'd21: ipv4_value <= 8'h00;
+        6'd23: ipv4_value <= 8'h11;
+        6'd30: ipv4_value <= IP_ADDRESS[31:24];
+        6'd31: ipv4_value <= IP_ADDRESS[23:16];
+        6'd32: ipv4_value <= IP_ADDRESS[15:8];
+        6'd33: ipv4_value <= IP_ADDRESS[7:0];
+        6'd36: ipv4_value <= UDP_PORT[15:8];
+        6'd37: ipv4_value <= UDP_PORT[7:0];
+        default: ipv4_check <= 1'b0;
       endcase
     end
   end
+
+  assign header_bad = (is_arp && arp_check && rx_data != arp_value)
+                      || (is_ipv4 && ipv4_check && (rx_data & ipv4_mask) != ipv4_value);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       header_ok <= 1'b0;
     else if (take) begin
-      if (first)
+      if (place.first)
         header_ok <= 1'b1;
-      else if (check_byte && ((rx_data & check_mask) != check_value))
+      else if (header_bad)
         header_ok <= 1'b0;
     end
   end
@@ -238,9 +304,9 @@ module eth_host_rx #(
       sum           <= '0;
     end else if (take) begin
       previous_byte <= rx_data;
-      if (first)
+      if (place.first)
         sum <= '0;
-      else if (in_range(6'd14, 6'd33) && position[0])
+      else if (place.sum)
         sum <= sum + {4'd0, previous_byte, rx_data};
     end
   end
@@ -285,13 +351,13 @@ module eth_host_rx #(
       packet_complete <= 1'b0;
       arp_complete    <= 1'b0;
     end else if (take) begin
-      if (first) begin
+      if (place.first) begin
         packet_complete <= 1'b0;
         arp_complete    <= 1'b0;
       end else begin
         if (packet_end[15:11] == '0 && position == packet_end[10:0])
           packet_complete <= 1'b1;
-        if (at(6'd41))
+        if (place.arp_end)
           arp_complete <= 1'b1;
       end
     end

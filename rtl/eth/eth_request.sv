@@ -361,6 +361,7 @@ module eth_request #(
   logic        keep_response;
   logic [1:0]  header_step;
   logic [8:0]  popped;
+  logic        popped_last;     // popped + 1 is words_total
   logic [HOLD_W-1:0] hold_count;
   logic        pop;
 
@@ -386,6 +387,7 @@ module eth_request #(
       keep_response  <= 1'b0;
       header_step    <= '0;
       popped         <= '0;
+      popped_last    <= 1'b0;
       hold_count     <= '0;
       response_send  <= 1'b0;
       response_base  <= STORE_BASE;
@@ -492,9 +494,10 @@ module eth_request #(
             status <= IN_RESET;
             state  <= HEADER;
           end else if (!rd_ack) begin
-            rd_req <= 1'b1;
-            popped <= '0;
-            state  <= TRACE_READ;
+            rd_req      <= 1'b1;
+            popped      <= '0;
+            popped_last <= words_total == 9'd1;
+            state       <= TRACE_READ;
           end
 
         TRACE_READ:
@@ -503,8 +506,9 @@ module eth_request #(
             status <= IN_RESET;
             state  <= HEADER;
           end else if (pop) begin
-            popped <= popped + 9'd1;
-            if (popped + 9'd1 == words_total) begin
+            popped      <= popped + 9'd1;
+            popped_last <= popped + 9'd2 == words_total;
+            if (popped_last) begin
               rd_req <= 1'b0;
               status <= OK;
               state  <= HEADER;
