@@ -101,13 +101,37 @@ module link_rx
   // SYMBOL-END MARK
   // Lane 0 counts samples from each start word and marks the low byte of
   // sample 1,151 exactly MARK_DELAY clocks after its last bit was on lane_bits.
+  // Its fields pass one register on the way, because the placer can put the
+  // lane far from the count. The age grows by one there, so the mark keeps
+  // its time.
+  logic        count_valid;
+  logic        count_start;
+  logic        count_stop;
+  logic [4:0]  count_age;
+  logic [1:0]  count_pos;
   logic [10:0] sample_count;
   logic        counting;
   logic [10:0] sample_now;
   logic        before_end;        // sample_count is 1,150, decoded a clock late
   logic [4:0]  mark_wait;
 
-  assign sample_now = word_start[0] ? 11'd0 : sample_count + 11'd1;
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      count_valid <= 1'b0;
+      count_stop  <= 1'b1;
+    end else begin
+      count_valid <= word_valid[0];
+      count_stop  <= lane_error[0] || !lane_locked[0];
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    count_start <= word_start[0];
+    count_age   <= word_age[0] + 5'd1;
+    count_pos   <= word_pos[0];
+  end
+
+  assign sample_now = count_start ? 11'd0 : sample_count + 11'd1;
 
   // words are five clocks apart at least, so the late decode is in time
   always_ff @(posedge clk_rx)
@@ -125,15 +149,15 @@ module link_rx
       if (mark_wait != 5'd0)
         mark_wait <= mark_wait - 5'd1;
 
-      if (lane_error[0] || !lane_locked[0]) begin
+      if (count_stop) begin
         counting <= 1'b0;
-      end else if (word_valid[0]) begin
+      end else if (count_valid) begin
         sample_count <= sample_now;
-        if (word_start[0])
+        if (count_start)
           counting <= 1'b1;
-        if (counting && !word_start[0] && before_end) begin
-          mark_wait <= 5'(MARK_DELAY - 2) - word_age[0];
-          mark_pos  <= word_pos[0];
+        if (counting && !count_start && before_end) begin
+          mark_wait <= 5'(MARK_DELAY - 2) - count_age;
+          mark_pos  <= count_pos;
         end
       end
     end
