@@ -429,38 +429,47 @@ than before (X3 to X109 against X13 to X64), but its centre stays at X32.
 Routed margins
 --------------
 
-All four seeds of the release 1.2 run (``runs/release-1.2.md``, 772da5d),
-with the targets of the clock table. Margins are taken on the slowest seed.
+All four seeds of the margin run on 7c6b224 (``make seeds``,
+``runs/pnr-08-margins.md``), with the targets of the clock table. Margins are
+taken on the slowest seed, and the last column gives the same for the release
+1.2 run (``runs/release-1.2.md``, 772da5d).
 
-============  ======  ======  ======  ======  =======  ======
-Clock         Seed 1  Seed 2  Seed 3  Seed 4  Target   Margin
-============  ======  ======  ======  ======  =======  ======
-clk_core      83.0    84.0    83.8    79.1    50       58 %
-clk_rx        167.5   154.8   183.5   169.8   150      3.2 %
-clk_tx        166.2   190.7   189.1   172.3   150      11 %
-clk_eth       136.4   129.8   129.2   132.0   125      3.4 %
-eth_rxc       229.2   210.3   216.9   213.7   125      68 %
-clk_sdram     137.4   133.0   128.9   131.3   100      29 %
-ref_clk       148.4   146.6   147.8   146.9   25
-============  ======  ======  ======  ======  =======  ======
+============  ======  ======  ======  ======  =======  ======  ===========
+Clock         Seed 1  Seed 2  Seed 3  Seed 4  Target   Margin  Release 1.2
+============  ======  ======  ======  ======  =======  ======  ===========
+clk_core      78.0    83.8    83.5    77.5    50       55 %    58 %
+clk_rx        184.8   192.1   191.4   179.3   150      19.5 %  3.2 %
+clk_tx        221.9   207.0   187.4   227.7   150      25 %    11 %
+clk_eth       152.9   155.4   152.2   163.3   125      21.7 %  3.4 %
+eth_rxc       221.0   224.3   219.0   207.3   125      66 %    68 %
+clk_sdram     138.4   146.2   144.1   141.4   100      38 %    29 %
+ref_clk       151.6   153.4   157.6   152.5   25
+============  ======  ======  ======  ======  =======  ======  ===========
 
 The figures are in MHz. No seed has a hold violation, and every routed
-crossing is within its bound (ref to rx 2.22 to 2.70 ns against 6.67, eth
-to core 1.69 to 2.00 ns against 8). The seeds routed in 11 to 16 minutes
-with router1 beside the release's other runs, and in 8 to 11 minutes on an
-otherwise idle machine, against 46 to 79 minutes for release 1.1 without
-regions (``runs/pnr-07-floorplan.md``).
+crossing is within its bound (ref to rx 2.56 to 2.90 ns against 6.67, eth to
+core 1.29 to 1.91 ns against 8). Seeds 1 to 3 routed in 463 to 651 s with
+router1 on a machine shared with other work, and seed 4 in 2,628 s, over the
+30 minutes that release 1.2 aimed for. The cause of seed 4's slow routing was
+not found.
 
-clk_core is set by the read of a ``link_rx`` bridge RAM into its FFT, as
-before. Two clocks have little margin:
+Release 1.2 kept only about 3 % on two clocks, and both paths were fixed in
+the RTL. The floorplan is unchanged.
 
-- clk_rx (seed 2) runs from the symbol-end check of one lane of port 2's
-  ``link_rx`` at X61 to its frame counter at X25, six LUT levels with 5.0 ns
-  of wire. With only their hard blocks held, the FFTs' logic spreads over
-  columns 3 to 109 and pushes ``link_rx`` away from the input lanes.
-- clk_eth (seed 3) is an eleven-level path inside the receive side of
-  ``eth_host`` (``frame_end``), placed within four tiles, so it is set by
-  its logic depth. Out of context the same unit has 2.8 % (``runs/ooc-05.md``).
+- clk_eth was set on every seed by a path of ten or eleven LUT levels in the
+  parser of ``eth_host``, from the byte position count to the header check,
+  placed within four tiles. The parser now decodes the place and the expected value
+  of each header byte with the byte before it into flops. The worst clk_eth
+  path is now the increment of the byte index into those flops, 6.1 to 6.6 ns.
+- clk_rx was set on every seed by the path from the frame verdict of lane 0
+  of a ``link_rx`` port to its sample count, six LUT levels with up to
+  5.0 ns of wire (X61 to X25 on seed 2). With only their hard blocks held,
+  the FFTs' logic spreads over columns 3 to 109 and pushes ``link_rx`` away
+  from the input lanes. Lane 0's fields now pass one register before the
+  count, so the placer can split the distance. The worst clk_rx paths are now
+  the character decode inside a lane and, on seed 1, the port's block phase
+  into a lane's character register, 5.2 to 5.6 ns.
 
-Release 1.1 without regions kept 8 % on clk_rx and 13 % on clk_eth
-(``runs/release-1.1.md``).
+clk_core is set by the output of a ``link_rx`` bridge RAM on seed 1 and by
+paths inside the denoiser on seeds 2 to 4. Release 1.1 without regions
+kept 8 % on clk_rx and 13 % on clk_eth (``runs/release-1.1.md``).
