@@ -70,10 +70,13 @@ clk_rx is now set inside a lane by the character decode (`char_code` into the ta
 | `tb/top/run.sh` host_regs, host_corners, host_first, host_trace, host_resets, host_coef | passed |
 | `tb/top/run.sh` smoke, skew, resets, portdown, clockloss, start_word8, stopboundary, ppm, skewlimit | passed, latency 89.461 to 89.559 us in host_regs, smoke and skew |
 | out of context, `runs/ooc-07.md` | eth_host 175.3 MHz against 167, link_rx 207.8 against 200 |
+| old against new `eth_host_rx` in lockstep (Verilator, not kept) | 200,000 random frames built from ARP and request templates with corrupted bytes, random gaps and frames back to back, 9,707 requests and 9,527 ARP requests accepted, every output equal in every clock; with `rx_last` left out of the next byte's header flag, 189 clocks differ |
+| old against new `eth_request` in lockstep (Verilator, not kept) | 2,000,000 clocks of random parser and bus inputs, 47,475 requests taken, 4,740 trace reads of one word started, every output equal in every clock; with the flag loaded for a count of 2 instead of 1, 1,490,948 clocks differ |
 
 Not run or not decided:
 
-- We tried bounded equivalence checks from reset with yosys `miter` and `sat`. The one of `eth_request`, old against new over 24 clocks, ran into its 1,000 s limit. The one of `eth_host_rx` over 72 clocks, on the first form of the change, was stopped after about 10 minutes to free its core and was not repeated on the committed form. Neither is a result, and the change rests on the testbenches above.
-- No testbench reads the trace with a count of 1, the one case where the readout flag is loaded true before the first pop.
+- The two lockstep runs compare the committed units with copies of their release 1.2 source, which are not kept in the repository, so they cannot be repeated from it. They are random simulation, not a proof.
+- We tried bounded equivalence checks from reset with yosys `miter` and `sat`. The one of `eth_request`, old against new over 24 clocks, ran into its 1,000 s limit. The one of `eth_host_rx` over 72 clocks, on the first form of the change, was stopped after about 10 minutes to free its core and was not repeated on the committed form. Neither is a result.
+- No testbench of the repository reads the trace with a count of 1, the one case where the readout flag is loaded true before the first pop. Only the lockstep run covers it.
 - `tb/unit/run.sh` as a whole and the full CI list were not run. The long scenarios, coverage and the release run were not run.
 - The figures are of this branch's RTL. Changes to the core, FFT and trace in other branches move the placement, and the release run will measure the merged design.
