@@ -42,7 +42,7 @@ Both runs used `make seeds` (synthesis, then seeds 1 to 4 of `flow/pnr.sh` side 
 | after | 3 | 83.5 (+67.0 %) | 152.2 (+21.7 %) | 191.4 (+27.6 %) | 144.1 (+44.1 %) | 187.4 (+24.9 %) | 219.0 (+75.2 %) | 157.6 (+530.5 %) | none | 463 s |
 | after | 4 | 77.5 (+55.0 %) | 163.3 (+30.6 %) | 179.3 (+19.5 %) | 141.4 (+41.4 %) | 227.7 (+51.8 %) | 207.3 (+65.8 %) | 152.5 (+509.9 %) | none | 2,628 s |
 
-After the change every clock keeps at least 8 % on every seed, with no hold violation. clk_rx gained 8 to 37 MHz and clk_eth 17 to 31 MHz. The slowest seed is now at 179.3 MHz (19.5 %) on clk_rx and 152.2 MHz (21.7 %) on clk_eth. The other clocks moved with the placement (lowest clk_tx 187.4 MHz, clk_core 77.5 MHz against 79.1 before, clk_sdram 138.4 MHz), and every routed crossing stayed within its bound (ref to rx 2.56 to 2.90 ns against 6.67, eth to core 1.29 to 1.91 ns against 8). SA placement took 325 to 381 s against 483 to 917 s before. Seeds 1 to 3 routed in 463 to 651 s (588 to 940 s before), but seed 4 took 2,628 s against 773 s, with 20,548 arcs still left after 30 minutes. The load average was 3 to 8 when its last 17,000 arcs routed, still at about 1,000 arcs a minute, so the load alone does not explain it. We did not find the cause, and a seed over 30 minutes misses the routing aim of release 1.2.
+After the change every clock keeps at least 8 % on every seed, with no hold violation. clk_rx gained 8 to 37 MHz and clk_eth 17 to 31 MHz. The slowest seed is now at 179.3 MHz (19.5 %) on clk_rx and 152.2 MHz (21.7 %) on clk_eth. The other clocks moved with the placement (lowest clk_tx 187.4 MHz, clk_core 77.5 MHz against 79.1 before, clk_sdram 138.4 MHz), and every routed crossing stayed within its bound (ref to rx 2.56 to 2.90 ns against 6.67, eth to core 1.29 to 1.91 ns against 8). SA placement took 325 to 381 s against 483 to 917 s before. Seeds 1 to 3 routed in 463 to 651 s (588 to 940 s before), but seed 4 took 2,628 s against 773 s, with 20,548 arcs still left after 30 minutes. The load average was 3 to 8 when its last 17,000 arcs routed, at about 1,600 arcs a minute, so the load alone does not explain it. We did not find the cause, and a seed over 30 minutes misses the routing aim of release 1.2.
 
 The worst paths after the change:
 
