@@ -38,6 +38,8 @@ TARGETS = {
     "rtl/host/regs_core.sv": ("sv", "rtl", "bash tb/unit/host_regs/run.sh", None),
     "rtl/trace/trace_capture.sv": ("sv", "rtl", "bash tb/unit/trace/run.sh", None),
     "rtl/trace/sdram_ctrl.sv": ("sv", "rtl", "bash tb/unit/sdram/run.sh", None),
+    "fdxhost/trace.py": ("py", "host", "make host-test", None),
+    "fdxhost/coef.py": ("py", "host", "make host-test", None),
     "constraints/diabase_fdx.lpf": ("lpf", "constraints", "make pins", None),
     "Makefile": ("make", "flow", "make pack", r"^DEVICE\s*:="),
 }

@@ -8,7 +8,7 @@ CI plants faults in copies of the checkout and fails unless the project's own ch
 |---|---|
 | `id` | M and a number, never reused |
 | `seed` | seed of the draw that added the row |
-| `category` | `rtl`, `model`, `constraints` or `flow` |
+| `category` | `rtl`, `model`, `host`, `constraints` or `flow` |
 | `file`, `line` | where the fault goes |
 | `operator` | name from the operator list below |
 | `original` | whole text of the line before the fault |
