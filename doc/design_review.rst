@@ -511,3 +511,112 @@ D_p / E_p (C8).
      - CHANGE_GAIN has 9 bits with four fraction bits (0 to 31.94).
      - suppression report, static channels; ``coef_ctrl_change_tb``
        decision at G = 511
+
+Review of the bench host program, margins and the subsystem for silicon
+-----------------------------------------------------------------------
+
+The plan of release 1.3 was reviewed against the built design's host
+protocol, register map, coefficient and trace readout, trace unit, clock
+gate and memory wrappers, and the testbench's host model. B1 to B7 came from
+that review. No target was eased. Cases that held: the request and response
+formats, one request outstanding with replay, the coefficient and trace
+address formulas, the 73 MB/s readout rate, the margins of the release 1.2
+record, and generic synthesis with memories kept as memory cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - One response is 2,048 words, about 650 us of reads, longer than a
+       set lives at M = 4 (553 us), so a read of the active bank almost
+       always crosses a swap. A shadow read can start on EMPTY and end on
+       READY with the version unchanged. Both would be saved as good sets.
+     - serious
+     - The host program follows the readback procedure of the interface:
+       the version unchanged or else a second read under HOLD, a shadow
+       bank kept only if READY at both reads, HOLD restored on every exit
+       path.
+     - ``tb/top scenario cosim_coef`` (responses read across a swap on the
+       HOLD path at M = 4, a shadow read refused at EMPTY or WRITING, a core
+       reset under HOLD, HOLD read 0 after a read given up); the host
+       program's coefficient tests in ``tests/host``
+   * - B2
+     - The only ``clock_gate`` is in the top level and its ``gen`` drives
+       the core's sample phase. With the ASIC body (``gen`` = 1) the phase
+       is stuck high and every sample-rate unit fails, and a check that
+       synthesizes only the FPGA body cannot see it.
+     - serious
+     - The sample phase is a plain flop inside ``fdx_core``. Flops behind a
+       gate are clocked by its ``gclk`` and enabled by its ``gen``, and
+       ``gen`` feeds nothing else. The silicon check keeps the gate a black
+       box and checks that rule.
+     - ``make silicon`` on the source and ``tests/silicon`` (a copy with
+       ``gen`` used as data must fail); ``tb/top`` smoke with
+       ``DUT=asic_gate`` (latch gate body) in ``all-ci``
+   * - B3
+     - Arming clears TRACE_TRIG_RECORD and TRACE_TRIG_SYMBOL, and only a
+       trigger loads them. A capture that stops before its trigger labels
+       record 0 as symbol 0, and in a wrapped buffer every label is
+       shifted.
+     - serious
+     - TRACE_LAST_SYMBOL holds the symbol of the last record written and
+       TRACE_STATUS [5] says whether a trigger was seen. Records are
+       labelled from them.
+     - ``tb/top scenario cosim_trace`` (a host stop before any trigger,
+       labels from TRACE_LAST_SYMBOL, a wrapped buffer) and ``host_trace``;
+       ``tb/unit/trace`` checks of TRACE_LAST_SYMBOL and TRACE_STATUS [5]
+   * - B4
+     - Co-simulation checks as planned cannot be computed or pass with
+       wrong data: reset values follow the build's parameters, versions
+       restart after COEF_CLEAR, the expected set depends on when HOLD and
+       other writes land, and an arm after the last stimulus symbol never
+       stops.
+     - serious
+     - The bridge logs each request's simulated arrival, the checker places
+       the writes and keys sets by order from it, reset values follow the
+       build, and a run whose stimulus ends first fails.
+     - ``tb/top scenario cosim_ci`` with the checker's self test (doctored
+       coefficient word, trace word, symbol label and reset value must
+       fail), ``cosim_clear`` (sets keyed by order across a COEF_CLEAR); a
+       case whose stimulus ends first fails (``tb/top/README.md``)
+   * - B5
+     - A whole-buffer readout is 32,768 READs. A reload, or another
+       program's SOFT_RESET or re-arm in the middle, gives STALE, a new
+       session and reads of a buffer that no longer holds the capture,
+       saved as a good archive.
+     - serious
+     - The trace state registers are read before the readout, after every
+       STALE or IN_RESET and at the end, and the readout is discarded if
+       any of them changed.
+     - ``tb/top scenario cosim_readout`` (an sdram SOFT_RESET and a re-arm
+       by a second program during a readout, both discarded with exit
+       status 5); TRACE_STATUS [3] at every SDRAM reset in ``tb/unit/trace``,
+       ``host_resets`` and ``host_corners``
+   * - B6
+     - A READ that stops early carries no data and no position. W
+       registers read 0 and some fields coerce writes, so a plain read-back
+       fails. A second STALE hides a second program, under which a resent
+       write runs twice.
+     - moderate
+     - The program reports the requested range, checks writes by field and
+       strobes by their status, and stops with an error on an unexplained
+       second STALE.
+     - the host program's tests in ``tests/host`` against the stand-in
+       device, each seen to fail under a wrong program
+       (``tests/host/wrong_programs.py``)
+   * - B7
+     - ``fft_sdf`` reads its twiddle tables from a file outside
+       ``mem_rom``, so the silicon check fails on the source, and moving
+       them into block RAM would take about twelve more DP16KD.
+     - minor
+     - ``mem_rom`` gains a LUT-style option and every twiddle table goes
+       through it.
+     - ``make silicon`` (no file read outside the wrappers, every table a
+       ``mem_rom``); ``make synth`` keeps 116 DP16KD; release place and
+       route

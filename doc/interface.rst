@@ -348,8 +348,8 @@ COEF_CLEAR while the denoiser runs           the set being written keeps the shi
 COEF_CLEAR in the clock of the denoiser      counts as after the start: the set keeps the shifts
 start                                        from before the clear, the restart flags stay set,
                                              and the next set is taken whole
-CHANGE_GAIN written during a training run,  the set of that run takes the new G, because G is
-or while the run waits for the shadow        latched at the denoiser start with the shifts
+CHANGE_GAIN written during a training        the set of that run takes the new G, because G is
+run, or while the run waits for the shadow   latched at the denoiser start with the shifts
 CHANGE_GAIN written while the denoiser       the set being written is decided with the G of its
 runs                                         start, and the new G applies to the next set
 COEF_CLEAR in the clock of a change          the clear wins, CHANGE_COUNT reads 0 and does not

@@ -968,10 +968,10 @@ For port p the run forms three L1 sums over the port's three responses
 =====  ===============================================  ==========  ================
 Sum    Terms                                            Unit        Bound
 =====  ===============================================  ==========  ================
-E_p    \|h(n)\| over time taps 128 to 1,023 of the       denoiser    896 x 3 x 2^18
+E_p    \|h(n)\| over time taps 128 to 1,023 of the      denoiser    896 x 3 x 2^18
        inverse pass, before the window zeroes them
-D_p    \|N - A\| over the 3,072 stored words              canceller   3,072 x 2^19
-R_p    \|A\| over the same words                          canceller   3,072 x 2^18
+D_p    \|N - A\| over the 3,072 stored words            canceller   3,072 x 2^19
+R_p    \|A\| over the same words                        canceller   3,072 x 2^18
 =====  ===============================================  ==========  ================
 
 Each is 32 bits wide and never overflows. The channel lies inside the
