@@ -50,6 +50,13 @@ wait $lane_c || status=1
 wait $lane_d || status=1
 if wait $seeds; then
   echo "release: seeds passed" >> $out/lane-a.txt
+  # Every clock must keep 8 % over its frequency on every seed.
+  if python3 tools/margins.py release=build/pnr --margin 8 > $out/margins.txt 2>&1; then
+    echo "release: margins passed" >> $out/lane-a.txt
+  else
+    echo "release: margins FAILED, see $out/margins.txt" >> $out/lane-a.txt
+    status=1
+  fi
 else
   echo "release: seeds FAILED, see $out/seeds.log" >> $out/lane-a.txt
   status=1
