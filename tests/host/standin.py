@@ -7,6 +7,19 @@ from dataclasses import dataclass, field
 
 import interface_map
 
+SO_TIMESTAMPNS = getattr(socket, "SO_TIMESTAMPNS", 35)
+
+
+# The kernel stamps each datagram on arrival, so the gaps between requests stay
+# true when the serving thread is held up under load.
+def arrival_time(ancillary):
+    for level, kind, payload in ancillary:
+        if level == socket.SOL_SOCKET and kind == SO_TIMESTAMPNS:
+            seconds, nanoseconds = struct.unpack("qq", payload[:16])
+            return seconds + nanoseconds * 1e-9
+    raise RuntimeError("stand-in: datagram without a kernel time stamp")
+
+
 OK, STALE, IN_RESET, BAD_ADDRESS, BAD_REQUEST, BUSY = range(6)
 READ, WRITE = 1, 2
 
@@ -67,7 +80,7 @@ class Entry:
     status: int = None
     responses: list = field(default_factory=list)
     handling: float = 0.0      # seconds from receipt to the last response sent
-    received: float = 0.0      # perf_counter at receipt
+    received: float = 0.0      # kernel arrival time, seconds
 
     @property
     def words(self):
@@ -155,6 +168,7 @@ class StandIn:
         self.sock = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         self.sock.bind(("127.0.0.1", 0))
         self.sock.settimeout(0.02)
+        self.sock.setsockopt(socket.SOL_SOCKET, SO_TIMESTAMPNS, 1)
         self.address, self.port = self.sock.getsockname()
         self.foreign = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         self.foreign.bind((FOREIGN_ADDRESS, 0))
@@ -187,7 +201,7 @@ class StandIn:
     def serve(self):
         while self.running:
             try:
-                data, source = self.sock.recvfrom(2048)
+                data, ancillary, _, source = self.sock.recvmsg(2048, socket.CMSG_SPACE(16))
             except socket.timeout:
                 continue
             except OSError:
@@ -195,7 +209,7 @@ class StandIn:
             start = time.perf_counter()
             with self.lock:
                 self.receive(data, source)
-                self.requests[-1].received = start
+                self.requests[-1].received = arrival_time(ancillary)
                 self.requests[-1].handling = time.perf_counter() - start
 
     def send(self, entry, payload, sock=None):
