@@ -28,14 +28,17 @@ verilator --binary --timing -j 0 -Wno-fatal --top-module trace_tb -o trace_tb --
 # planted fault below must make it fail.
 run() {
   local log=$1 table=$2; shift 2
-  timeout 600 $out/obj/trace_tb +round=$table "$@" > $log 2>&1 && grep -q "trace_tb PASSED" $log
+  timeout 120 $out/obj/trace_tb +round=$table "$@" > $log 2>&1 && grep -q "trace_tb PASSED" $log
 }
 
 if run $out/trace.log $out/round.hex; then
   echo "trace_tb passed"
 else
   echo "FAIL trace_tb (log $out/trace.log)"; grep -m 20 -E "ERROR|FAIL|fatal" $out/trace.log || tail -20 $out/trace.log
-  failed=1
+  # The planted faults prove nothing against a design that already fails, and
+  # a design that hangs would make each of them run into its time limit.
+  echo "trace unit tests FAILED"
+  exit 1
 fi
 
 plants="sample tap_x port_down bin tone record enable idle_trigger post drained stream_restart core_reset
