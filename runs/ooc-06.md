@@ -60,12 +60,12 @@ silicon_check: PASS
 
 | Check | Commit | Result | Time |
 |---|---|---|---|
-| `make lint` | e511335, a37eaf3 | clean | 4 s |
+| `make lint` | e511335, d2d6f3c | clean | 4 s |
 | `tb/unit/fft/run.sh` | e511335 | every run passes, the altered expectation and the wrong clipping count are rejected | 31 s |
 | `tb/unit/core/run.sh` | e511335 | passes, every wrong-expectation run fails as it must, `fdx_core` latency 4,384 clocks from last sample to last tone as before | 73 s |
 | `tb/unit/denoiser/run.sh` | e511335 | passes with both engines, wrong expectations rejected | 48 s |
 | `tb/top/run.sh all-ci`, `JOBS=4` | 58bb248 | 20 scenarios, self test and smoke on the latch gate body pass | 5 min 36 s |
 | `make gate` | 58bb248 | `gate_avg` on the netlist: 116,736 tones, 0 mismatches, 853 words checked. Self test: planted multiplier fault (12,193 tones differ) and flipped trace word caught | 39 min |
-| `make silicon-test` | a37eaf3 | 23 passed | 7 s |
+| `make silicon-test` | d2d6f3c | 23 passed | 7 s |
 
 The `fft_rx` and `fft_sdf` unit testbenches were also built by hand with `rtl/asic/clock_gate.sv`, and they pass. With a body that gives `gen` = 1 and an ungated `gclk`, `tb_fft_rx` fails with a mismatch, so its gated flops really hold their values between steps. `make fourstate` was started on 58bb248 and had not finished when this record was written.
