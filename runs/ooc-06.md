@@ -67,5 +67,6 @@ silicon_check: PASS
 | `tb/top/run.sh all-ci`, `JOBS=4` | 58bb248 | 20 scenarios, self test and smoke on the latch gate body pass | 5 min 36 s |
 | `make gate` | 58bb248 | `gate_avg` on the netlist: 116,736 tones, 0 mismatches, 853 words checked. Self test: planted multiplier fault (12,193 tones differ) and flipped trace word caught | 39 min |
 | `make silicon-test` | d2d6f3c | 23 passed | 7 s |
+| `make fourstate` | 58bb248 | 845 us in Icarus: no unknown control output after release, first denoiser start at 331.757 us, 18,432 coefficient words stored, set 1 in use at 746.377 us, as in release 1.2. Self test: the four planted unknowns caught | 42 min (2,147 s for the run) |
 
-The `fft_rx` and `fft_sdf` unit testbenches were also built by hand with `rtl/asic/clock_gate.sv`, and they pass. With a body that gives `gen` = 1 and an ungated `gclk`, `tb_fft_rx` fails with a mismatch, so its gated flops really hold their values between steps. `make fourstate` was started on 58bb248 and had not finished when this record was written.
+The `fft_rx` and `fft_sdf` unit testbenches were also built by hand with `rtl/asic/clock_gate.sv`, and they pass. With a body that gives `gen` = 1 and an ungated `gclk`, `tb_fft_rx` fails with a mismatch, so its gated flops really hold their values between steps.
