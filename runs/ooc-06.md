@@ -42,9 +42,26 @@ The whole design, from `make synth` and `tools/utilization.py`:
 
 The twiddle tables take no block RAM, and the DP16KD count is unchanged. The one extra flop is the divider's reset copy inside `fdx_core`.
 
-## Not run
+## Full device, seed 1
 
-Full-device place and route was not run on e511335, so `clk_core` in the full device is not yet checked again. Only seed 1 was run out of context.
+`make pnr SEED=1` on 58bb248 (the netlist of e511335, floorplan and LPF as in release 1.2) met every clock with no hold violation, every crossing within its row, and packed its bitstream, in 25 min 56 s on a lightly loaded machine. Seed 1 of release 1.2 (`runs/release-1.2.md`) is given beside it:
+
+| Clock | Target (MHz) | Release 1.2, seed 1 | 58bb248, seed 1 |
+|---|---|---|---|
+| clk_core | 50 | 83.0 | 81.0 |
+| clk_rx | 150 | 167.5 | 175.8 |
+| clk_tx | 150 | 166.2 | 192.5 |
+| clk_eth | 125 | 136.4 | 148.1 |
+| eth_rxc | 125 | 229.2 | 225.4 |
+| clk_sdram | 100 | 137.4 | 145.1 |
+| ref_clk | 25 | 148.4 | 160.7 |
+
+```
+$glbnet$clk_core                             81.0 MHz of    50.0  met
+hold violations: 0
+```
+
+Only seed 1 was run, in the full device and out of context. Seeds 2 to 4 and a release run were not made.
 
 ## Silicon check
 
