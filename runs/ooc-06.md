@@ -42,9 +42,26 @@ The whole design, from `make synth` and `tools/utilization.py`:
 
 The twiddle tables take no block RAM, and the DP16KD count is unchanged. The one extra flop is the divider's reset copy inside `fdx_core`.
 
-## Not run
+## Full device, seed 1
 
-Full-device place and route was not run on e511335, so `clk_core` in the full device is not yet checked again. Only seed 1 was run out of context.
+`make pnr SEED=1` on 58bb248 (the netlist of e511335, floorplan and LPF as in release 1.2) met every clock with no hold violation, every crossing within its row, and packed its bitstream, in 25 min 56 s on a lightly loaded machine. Seed 1 of release 1.2 (`runs/release-1.2.md`) is given beside it:
+
+| Clock | Target (MHz) | Release 1.2, seed 1 | 58bb248, seed 1 |
+|---|---|---|---|
+| clk_core | 50 | 83.0 | 81.0 |
+| clk_rx | 150 | 167.5 | 175.8 |
+| clk_tx | 150 | 166.2 | 192.5 |
+| clk_eth | 125 | 136.4 | 148.1 |
+| eth_rxc | 125 | 229.2 | 225.4 |
+| clk_sdram | 100 | 137.4 | 145.1 |
+| ref_clk | 25 | 148.4 | 160.7 |
+
+```
+$glbnet$clk_core                             81.0 MHz of    50.0  met
+hold violations: 0
+```
+
+Only seed 1 was run, in the full device and out of context. Seeds 2 to 4 and a release run were not made.
 
 ## Silicon check
 
@@ -55,3 +72,18 @@ silicon_check: step source scan: pass in 0.1 s
 silicon_check: step netlist rules: pass in 10.1 s
 silicon_check: PASS
 ```
+
+## Other checks of this change
+
+| Check | Commit | Result | Time |
+|---|---|---|---|
+| `make lint` | e511335, d2d6f3c | clean | 4 s |
+| `tb/unit/fft/run.sh` | e511335 | every run passes, the altered expectation and the wrong clipping count are rejected | 31 s |
+| `tb/unit/core/run.sh` | e511335 | passes, every wrong-expectation run fails as it must, `fdx_core` latency 4,384 clocks from last sample to last tone as before | 73 s |
+| `tb/unit/denoiser/run.sh` | e511335 | passes with both engines, wrong expectations rejected | 48 s |
+| `tb/top/run.sh all-ci`, `JOBS=4` | 58bb248 | 20 scenarios, self test and smoke on the latch gate body pass | 5 min 36 s |
+| `make gate` | 58bb248 | `gate_avg` on the netlist: 116,736 tones, 0 mismatches, 853 words checked. Self test: planted multiplier fault (12,193 tones differ) and flipped trace word caught | 39 min |
+| `make silicon-test` | d2d6f3c | 23 passed | 7 s |
+| `make fourstate` | 58bb248 | 845 us in Icarus: no unknown control output after release, first denoiser start at 331.757 us, 18,432 coefficient words stored, set 1 in use at 746.377 us, as in release 1.2. Self test: the four planted unknowns caught | 42 min (2,147 s for the run) |
+
+The `fft_rx` and `fft_sdf` unit testbenches were also built by hand with `rtl/asic/clock_gate.sv`, and they pass. With a body that gives `gen` = 1 and an ungated `gclk`, `tb_fft_rx` fails with a mismatch, so its gated flops really hold their values between steps.
