@@ -180,6 +180,9 @@ def simulate(name, binary, case_dir, run_dir):
                 since = bridge.arrivals
                 bridge.wait(lambda: any(a >= since for a in bridge.writes.get((address, value), [])),
                             float(step["wait"].get("limit_s", wall_limit)), f"a write of {value:#x} to {address:#x}")
+                # simulated time after the write, so that a step lands the same under any load
+                at = bridge.now + step["wait"].get("then_us", 0.0) * US
+                bridge.wait(lambda: bridge.now >= at, wall_limit, f"{at / US:.1f} us")
             elif "wait" in step:
                 target = step["wait"]
                 at = symbol_end(target["symbol"]) + target.get("after_us", 0.0) * US + bridge.go

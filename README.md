@@ -2,7 +2,7 @@
 
 diabase-fdx is the FPGA prototype of the echo and crosstalk canceller of a three-port full-duplex fiber-to-coax node, on a Lattice LFE5U-85F-8BG756. Twelve 600 Mb/s LVDS input lanes bring each port's received samples and transmitted tones. A 50 MHz subsystem written ASIC-style (receive FFT, correlators, one denoiser, ping-pong coefficient banks, subtractor) removes the echo and crosstalk tone by tone, and six LVDS output lanes carry the cancelled tones at a fixed latency. The shell adds a gigabit RGMII host port, which carries the register bus, coefficient readback and trace readout, and a trace buffer in an SDR SDRAM.
 
-The design is described in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the pins and banks in `doc/pins.rst`, the placement in `doc/floorplan.rst` and the review findings in `doc/design_review.rst`.
+The design is described in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the pins and banks in `doc/pins.rst`, the placement in `doc/floorplan.rst`, the subsystem for silicon in `doc/silicon.rst` and the review findings in `doc/design_review.rst`. The bench host program `fdxhost` and its user guide `doc/host_guide.rst` let a bench use the register bus, the coefficient readback and the trace.
 
 ## Running the tests
 
@@ -10,13 +10,14 @@ The design is described in `doc/specification.rst`, the ports and registers in `
 make test
 ```
 
-This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check, the tests of the crossing check and of the floorplan script, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 25 s on a clean clone of ec5c90a (release 1.2 and its records) with an empty HOME on an otherwise idle machine, and 12 min 1 s on 3c583d1.
+This is what CI runs (`.ci/run` installs pytest, NumPy and PyYAML first). It lints the RTL with Verilator, runs the model's tests, the pin check, the tests of the crossing check, of the margin table and of the floorplan script, runs the host program's tests against its stand-in device, runs every unit testbench and the board models' self tests, runs the top-level testbench's CI scenarios bit-exact against the model (lanes and host port), among them `cosim_ci`, in which the host program itself talks to the RTL through a UDP bridge, and the smoke case with the latch-based ASIC body of `clock_gate`, runs the silicon check of the subsystem (`make silicon`) and its tests, synthesizes the whole design with `synth_ecp5`, packs it for the device with nextpnr and requires every planted fault of `tests/mutation/faults.csv` to be caught. These steps run side by side (`make -j8`, output kept per step), and the planted faults start once the pack is done. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and Python 3 with NumPy and PyYAML, as found on the PATH. `.ci/run` took 14 min 25 s on a clean clone of ec5c90a (release 1.2 and its records) with an empty HOME on an otherwise idle machine, and 12 min 1 s on 3c583d1.
 
 Other targets, run outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make tb-long` | the long top-level scenarios (M = 16 over two updates, core reset around the swap, TRAIN_LEN over the host, a full-rate trace capture of 215 symbols, 24 averaged M = 16 updates, core resets around a swap after averaging and around a swap right after the last store, the netlist smoke case on the RTL, channel steps inside a run and of a crosstalk response, a swap right after a detected change, and a core reset or COEF_CLEAR in the clocks around the change decision) |
+| `make silicon` | the silicon check alone: lint of `rtl/subsystem.f`, Yosys generic synthesis of `fdx_core` with memories kept as cells and `clock_gate` a black box, the netlist rules, and `doc/silicon.rst` written again (part of CI, about 5 minutes) |
+| `make tb-long` | the long top-level scenarios (the co-simulation runs of the host program: coefficient readback across swaps under HOLD, every trace tap combination with a wrapped buffer and a host stop, readouts met by an sdram reset and a re-arm of a second program, the suppression command, a COEF_CLEAR between runs; M = 16 over two updates, core reset around the swap, TRAIN_LEN over the host, a full-rate trace capture of 215 symbols, 24 averaged M = 16 updates, core resets around a swap after averaging and around a swap right after the last store, the netlist smoke case on the RTL, channel steps inside a run and of a crosstalk response, a swap right after a detected change, and a core reset or COEF_CLEAR in the clocks around the change decision) |
 | `make coverage` | line coverage of the whole RTL by every top-level scenario, failing under 90 % |
 | `make fourstate` | a short four-state run of the top level in Icarus, failing on an unknown control output after reset |
 | `make gate` | the netlist smoke case `gate_avg` on the synthesized netlist: two M = 4 runs, the second set averaged, with host traffic |
@@ -25,22 +26,38 @@ Other targets, run outside CI:
 | `make ooc` | each unit out of context, a third over its clocks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`) |
 | `make suppression` | the suppression report of the model |
-| `make release` | all of the above except `make ooc` from the checkout as it stands (`flow/release.sh`) |
+| `make release` | all of the above except `make ooc` from the checkout as it stands, and the margin table of the four seeds, failing under 8 % (`flow/release.sh`) |
 
 Build products go to `build/`. Synthesis, place and route, the simulator builds of the top-level and netlist testbenches and the top-level cases are redone when the content of their inputs changes (`tools/run_stage.py`), not their dates.
+
+## Bench host program
+
+`fdxhost` needs Python 3 and NumPy and runs from the top of a checkout:
+
+```
+python3 -m pip install numpy
+python3 -m fdxhost status
+python3 -m fdxhost set AVG_SHIFT 4
+python3 -m fdxhost coef --out set.npz
+python3 -m fdxhost trace --port A --trigger host --host-trigger --post 100 --out capture.npz
+python3 -m fdxhost suppression capture.npz
+```
+
+The host's bench interface needs an address in 192.168.1.0/24 and a 1 Gb/s link (`doc/host_guide.rst`, Setting up the host). Every command, option, file format, status and exit status is in the guide and in the specification's Host program section. The program keeps one request outstanding and resends it unchanged after its time-out, so a lost datagram never applies a write twice. It saves a coefficient set only if it was read between two COEF_STATUS reads of the same version (or under HOLD, which it always puts back), and a trace capture only if the trace state registers did not change during the readout.
 
 ## Layout
 
 | Folder | Content |
 |---|---|
-| `rtl/` | the design; `rtl/files.f` lists every file |
+| `rtl/` | the design; `rtl/files.f` lists every file, `rtl/subsystem.f` those of the subsystem for silicon, and `rtl/asic/` holds the latch-based gate body, which the FPGA build does not read |
+| `fdxhost/` | the bench host program |
 | `model/` | the bit-exact NumPy model, case generator, host data, suppression report and Murphi models |
 | `tb/unit/`, `tb/top/`, `tb/models/` | unit testbenches, the top-level testbench, and the SDRAM, PHY and RGMII host models |
 | `tb/gate/`, `tb/fourstate/` | the netlist smoke test and the four-state run |
 | `sim/ecp5/` | simulation models of the ECP5 primitives used |
 | `constraints/` | the LPF |
 | `flow/`, `tools/` | synthesis, place and route, release and checking scripts |
-| `tests/` | case parameters, pin and crossing checker tests, planted faults |
+| `tests/` | case parameters, the host program's tests and stand-in device (`tests/host`), the silicon check's tests (`tests/silicon`), pin, crossing, margin and floorplan tests, planted faults |
 | `runs/` | records of the runs that decided something |
 
 ## Status
@@ -87,15 +104,15 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - A floorplan that held every cell of each FFT and canceller by name stalled the static placer's legalizer on the netlist of 696eba9, because yosys's names move with any change of the RTL (`runs/pnr-07-floorplan.md`). The floorplan now holds only block RAMs, multipliers and the gearing resets, which are found by type or by connection. router2 never finished on this design (`runs/pnr-06-reset-router.md`).
 - The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release run of 696eba9 failed on it (`runs/release-1.2.md`). The release run of 772da5d, alone on the machine, passed it at a load of up to 67.
 - The Murphi handover run (2,323,242 states) takes 148 s on a quiet machine, 160 s in the release run of 772da5d and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run of 696eba9 beside other runs. A release must run alone on the machine.
-- One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS. The cause was not found, and two later CI runs passed; `tb/top/run.sh all-ci` now prints the exit of the list and of the self test.
-- Out of context, eth_host meets clk_eth's 167 MHz target with 2.8 % to spare (171.6 MHz) and link_rx clk_rx's 200 MHz with 2.4 % (204.8 MHz, the lane lock and mark logic), and fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`).
+- One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS, and two later CI runs passed. A likely cause was found since: bash forgets the exit of an ended child when a later child gets the same pid, and pids on this machine wrap at 32,768. The latch-body smoke job of `all-ci` now writes its exit to a file, but `wait` on the self test and on the jobs of `run_list` keeps the hazard.
+- Out of context, eth_host meets clk_eth's 167 MHz target with 5 % to spare (175.3 MHz) and link_rx clk_rx's 200 MHz with 3.9 % (207.8 MHz), and eth_host's figure moves by several MHz with the placement alone (`runs/ooc-07.md`). fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`, `runs/ooc-06.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
 - A run whose denoiser start waits for a held set latches two clocks after the swap, which can fall after tone 0 of the next symbol, so a port restart from that symbol's tag reaches the latch. The model refuses such schedules (specification, Shifts, restarts and counts), and so does it for a START_HOLDOFF build, which it does not model.
 - After a COEF_CLEAR the set versions start again from 1, so a version number alone no longer names one set in a run. The model and the checker key sets by their order.
-- The Murphi handover model checks the host readback and the averaging counts in two separate runs. The count run has counts up to 3, an AVG_SHIFT of 2 or more, a change on port 0 only with CHANGE_COUNT up to 1, and no liveness pass, which did not finish within five minutes after the change was added; the host readback run still proves liveness. Its silence restart may come in any clock of a stopped stream, earlier than the design's 4,608 clocks, and a drop of port 1 is left out of the count run (`runs/murphi.md`).
-- The channel-change detector's default CHANGE_GAIN of 18.0 leaves 0.83 dB over the largest static D/E of the suppression report (16.36, always the first set with s_p = 2 after a restart). That set occurs 18 times a port in the report, so the tail of its ratio beyond that is not measured. A step smaller than -0.1 dB of one echo is not detected; such a step leaves every port at 41.8 dB or more in the model. With CHANGE_GAIN 0, 40 dB returns after a step in 18, 78 and about 317 updates at AVG_SHIFT 2, 4 and 6 (`runs/suppression.md`).
-- The model and the report place every channel step between two runs, except the top-level scenario chg_inside. A step inside a run is not measured for suppression.
+- The Murphi handover model checks the host readback and the averaging counts in two separate runs. The count run has counts up to 3, an AVG_SHIFT of 2 or more and a change on port 0 only with CHANGE_COUNT up to 1, and it proves safety only. Liveness of the count configuration is proved by a separate live run (711,054 states, 91 to 98 s on 4 cores under load), which leaves out HOLD (whose liveness the host readback run proves) and the reset skew between the asynchronous groups (a core reset reaches the pipeline, training run and denoiser in one step), so five of its covers are reported without being reached. Its silence restart may come in any clock of a stopped stream, earlier than the design's 4,608 clocks, and a drop of port 1 is left out of the count run (`runs/murphi.md`).
+- The channel-change detector's default CHANGE_GAIN of 18.0 leaves 0.62 dB over the largest static D/E of 3,000 port ratios of first sets with s_p = 2 after a restart (16.75, on 1,000 channel sets and four far-end levels that were not used to set G; mean 15.16, 99th percentile 16.18), with no static restart. A static-restart rate below about 1 in 3,000 is not measured, and the tail is not shown to be Gaussian. A step smaller than -0.1 dB of one echo is not detected; such a step leaves every port at 41.8 dB or more in the model. With CHANGE_GAIN 0, 40 dB returns after a step in 18, 78 and about 317 updates at AVG_SHIFT 2, 4 and 6 (`runs/suppression.md`).
+- Steps inside a training run are measured in the model only for redraws (all nine responses, one echo or one crosstalk response) at M = 16, from training symbol 1, 8 or 15 on: each is detected in the run it straddles and 40 dB returns at the next update. Echo steps near the detection limit and M = 4 and 8 are not measured inside a run.
 - The change decision cannot be placed by the symbol-level model, so the top-level scenarios chg_reset and chg_clear reach the clocks around it with a whitebox trigger from `coef_ctrl`'s `set_done`, and each case names its legal outcome rather than the model (`tb/top/README.md`).
 - A change decided in the clock before a core reset is still counted in CHANGE_COUNT in the first clock of the reset, although the reset then discards the READY set. The held values are those of that set.
 - Suppression meets 40 dB with 0.8 dB to spare without averaging. It is limited by the far-end signal present during training and falls one for one with a stronger far end.
@@ -114,7 +131,14 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - The first-clock test aims reads only, one register per domain, and its latencies are calibrated in the testbench, so a change of the request path makes it miss, and fail, until they are measured again.
 - The SDRAM clock stops during an sdram domain reset with CKE high, which a generic part does not specify. The buffer contents are given up at such a reset. An sdram reset in the one clock between a trace decision and its readout request is not tested.
 - The trace trigger from an idle frame reaches the trace unit two symbols after the frame's own symbol, and a host stop ends a capture only after the current record and its drain (about 135 us).
-- The Murphi case of an old response still in flight when a new host program starts is not a top-level test, because the host script cannot delay a response. The device side is in `host_regs` and the unit testbench.
+- The Murphi case of an old response still in flight when a new host program starts is not a top-level test. The host script cannot delay a response, and the co-simulation bridge, which can, was not given that case. The device side is in `host_regs` and the unit testbench, and the program's side in `tests/host` (a late copy of an earlier session's sequence 0).
+- The host program keeps one request outstanding, so its readout is paced by the host's round trip: about 2.3 to 3.1 s for the whole trace buffer on the bench, estimated from the program's own time per request on loopback (34 to 111 us of processor time a READ) and the device's 14 us per 256-word READ, against 0.46 s for the device alone (`doc/host_guide.rst`). No bench or board run was made.
+- A SOFT_RESET answered STALE is checked only through STATUS, which cannot show whether a 1 us reset took place. A second program that starts while the first one resends its first request can go unnoticed once, because a resent sequence 0 explains one STALE. An interrupted `trace` leaves the capture armed. With `--no-arm` the settings stored in an archive are the registers as read, which can differ from the capture's.
+- After a core-reset stop (TRACE_STATUS [2]) the program leaves out record L, whose last tone words may have been dropped from the write FIFOs. The 3 us window of that loss is derived from the SDRAM arbitration, not simulated. TRACE_STATUS [3] also sets at an SDRAM reset before the first arm, so `trace --no-arm` on such a device stops with exit status 5 rather than save an empty archive.
+- The co-simulation checker places HOLD from the RTL's own record of `set_decided` and the swap (`coef.txt`), because the model's swap window is wider than a held symbol, so that placement is whitebox. The lanes of a co-simulation case start late by one offset, which is exact only for a static clock offset, so those cases have no drift. At M = 4 the shadow bank is READY for about 0.6 symbol, so every co-simulated shadow read was refused and the path that keeps a READY shadow bank runs only against the stand-in. Each co-simulation run reads one response or one capture, never a whole nine-response set, and the checker parses the suppression command's printed figures, whose format the specification does not fix.
+- The silicon check names a DP16KD or other FPGA primitive by matching Yosys's ECP5 cell models, accepts a register array with constant addresses and an unnamed case table as logic, does not evaluate `ifdef`s in its source scan, and requires a gate's `gen` to reach each enable pin directly. `mem_rom` tables with the LUT-style option stay memory cells in its netlist. Its port timing counts generic gates after abc, and `smp_symbol` reaches 20 levels at the core boundary. The gates of `fft_rx` take their enable straight from the core input `smp_valid`, whose path silicon must budget against the gate's enable setup (`doc/silicon.rst`).
+- The latch-based gate body runs only in Verilator, which is two-state, and only the smoke case. `test_enable` is tied low, so no scan mode is exercised. Only `fft_sdf` (one gate a layer) and `fft_rx`'s input registers are gated, and the other core units were not searched for idle groups of flops.
+- The register stages added to `eth_host_rx`, `eth_request` and `link_rx` for the margins were compared with the earlier RTL in random lockstep simulations (200,000 frames and 2 million clocks) that are not kept in the repository, and two bounded formal checks gave no result. The unit testbenches and the top-level scenarios pass unchanged. No repository testbench reads a one-word trace READ at the end of a readout.
 
 ## Hand-off
 

@@ -101,7 +101,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | chg_clear | `chg_clear` | AVG_SHIFT 2, COEF_CLEAR strobe 3, 4, 5, 6, 7 and 10 clocks after set_done of the set that flags port A, which the clear request follows one clock later | change detector | long | 238 s | pass |
 | cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 47 to 84 s | pass |
 | cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 146 to 216 s | pass |
-| cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger and read whole | B3 | long | 264 to 355 s | pass |
+| cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger, written by a second program 2,000 us of simulated time after the arm, and read whole | B3 | long | 264 to 357 s | pass |
 | cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program and once meeting a re-arm by a second program (both discarded, exit 5) | B5 | long | 83 to 123 s | pass |
 | cosim_suppression | `cosim_suppression` | far end silent on every port, a four-record capture with both taps 0, the program's suppression figures (48.82 dB over the band) against the model's streams, checker self test | suppression | long | 43 to 51 s | pass |
 | cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 to 71 s | pass |
@@ -403,7 +403,8 @@ The co-simulation scenarios are in the Scenarios table. Their times include the 
 
 - `cosim_ci` reads 49 registers before `go`. The seven RW registers are written by `apply` and read back by the program's own field check and once more by `get`, then put back, so the model's run starts from the reset values. `set TRAIN_LEN 5` exits 0 with a note on standard error, because the device keeps 8.
 - In `cosim_coef` the first read starts 1.5 symbols before the swap of set 1. The version changes during it, the program reads again under HOLD, and set 2 turns READY before HOLD clears, so its swap waits (in the last run READY at 2,063 us, HOLD cleared at 2,118 us and the swap at 2,134 us, against about 2,088 us without HOLD). The shadow read found the shadow EMPTY in one run and WRITING in another and exited 5 at once both times. The core reset falls 20 us after a symbol end while the program reads the bank under HOLD, the access answers IN_RESET and is tried again, and the version and bank do not change, so the program keeps the set, and its words equal the model.
-- `cosim_trace` needed 225 to 236 symbols of stimulus before the driver's `finish`, most of them for the wrapped capture and its readout (1,374 to 1,581 requests). The case sends 280.
+- `cosim_trace` first gave the wrapped capture's host trigger from the program after 70 s of wall time. In the release run of b919682, beside the four place-and-route runs, fewer symbols passed in those 70 s, the buffer held 39 records from record 0, and the run failed (`the buffer did not wrap`). The trigger is now written by a second program once 2,000 us of simulated time (43 symbols) have passed after the arm (`wait: {write: [1280, 1], then_us: 2000}`), so the buffer wraps under any load. The case sends 340 symbols, and the run of 692fe82 plus this change used 326 of them.
+- Every `trace` command of the co-simulation cases waits up to 900 s of wall time for its capture to stop (60 s before), because in the coverage build of the same release run `cosim_readout`'s first capture did not stop within 60 s and the run failed.
 - The run limits were seen to fail. Before the program existed, the bridge's first run got no `go` and ended as `no-go` after 5,000 us. A 12-symbol case written for the purpose and not kept, whose coefficient read outlasts its stimulus, ended as `stimulus-ended` and failed both `check.py` and the co-simulation checker (`the simulation ended by stimulus-ended`).
 - In `cosim_readout` the sdram reset of the second program sets TRACE_STATUS [3], because the buffer is given up at an SDRAM reset, so the reader's check after its STALE finds the state changed and stops with exit 5. The re-arm clears the registers, and the reader stops with exit 5 as well. Neither writes an archive.
 
