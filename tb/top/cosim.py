@@ -37,6 +37,7 @@ class Bridge:
         self.end = None
         self.partial = ""
         self.writes = {}
+        self.reads = []
         self.control = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
 
     def poll(self):
@@ -65,6 +66,8 @@ class Bridge:
                 if kind == "req" and fields[5] == "2" and fields[9] == "sent":
                     key = (int(fields[7], 16), int(fields[8], 16))
                     self.writes.setdefault(key, []).append(int(fields[2]))
+                if kind == "req" and fields[5] == "1" and fields[9] == "sent":
+                    self.reads.append((int(fields[2]), int(fields[7], 16)))
             elif kind == "end":
                 self.end = fields[2]
             if len(fields) > 1 and fields[1].isdigit():
@@ -175,6 +178,11 @@ def simulate(name, binary, case_dir, run_dir):
                 bridge.send("go")
                 bridge.wait(lambda: bridge.go is not None, 60, "go")
                 print(f"  lanes let go at {bridge.now / US:.1f} us")
+            elif "wait" in step and "read_from" in step["wait"]:
+                first = int(step["wait"]["read_from"])
+                since = bridge.arrivals
+                bridge.wait(lambda: any(a >= since and address >= first for a, address in bridge.reads),
+                            float(step["wait"].get("limit_s", wall_limit)), f"a READ from {first:#x} on")
             elif "wait" in step and "write" in step["wait"]:
                 address, value = step["wait"]["write"]
                 since = bridge.arrivals

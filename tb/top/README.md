@@ -102,7 +102,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | cosim_ci | `cosim_ci` | `fdxhost` through the bridge: every register at its reset value before the lanes start (49 reads), the seven RW registers written from a settings file, read back and put back, a TRAIN_LEN write that coerces, a lost request, a lost response and a response held past its resend, a two-record host-triggered capture of port B and the response of port B from source C, checker self test | B4, B6 | CI | 47 to 84 s | pass |
 | cosim_coef | `cosim_coef` | M = 4 sets every 26 symbols, whole responses read across a swap on the HOLD path with set 2 held for about a symbol, a time-out of 0.6 s against a 2 s READ with ETH_DROPPED nonzero after it, a shadow read refused at EMPTY or WRITING, a core reset under HOLD with the set kept, a read given up under HOLD (exit 3) with HOLD read 0 after it | B1, B4 | long | 146 to 216 s | pass |
 | cosim_trace | `cosim_trace` | four captures, one for each combination of sample and tone tap: two host triggers, a host stop with trig_in never coming (trigger not seen), and a 40-record buffer wrapped before its host trigger, written by a second program 2,000 us of simulated time after the arm, and read whole | B3 | long | 264 to 357 s | pass |
-| cosim_readout | `cosim_readout` | a five-record capture read back three times, once alone, once meeting an sdram SOFT_RESET by a second program and once meeting a re-arm by a second program (both discarded, exit 5) | B5 | long | 83 to 123 s | pass |
+| cosim_readout | `cosim_readout` | a five-record capture read back alone and again meeting an sdram SOFT_RESET by a second program (discarded, exit 5, TRACE_STATUS [3]), then a second capture read back while a second program re-arms (discarded, exit 5, state changed); each second program waits for the reader's first READ of the buffer | B5 | long | 136 s | pass |
 | cosim_suppression | `cosim_suppression` | far end silent on every port, a four-record capture with both taps 0, the program's suppression figures (48.82 dB over the band) against the model's streams, checker self test | suppression | long | 43 to 51 s | pass |
 | cosim_clear | `cosim_clear` | COEF_CLEAR from the program between two M = 4 runs, update count 0 after it, the response of port C from source A read after the second run as version 1, which must be the second set of the run | epochs | long | 60 to 71 s | pass |
 
