@@ -453,6 +453,24 @@ router1 on a machine shared with other work, and seed 4 in 2,628 s, over the
 30 minutes that release 1.2 aimed for. The cause of seed 4's slow routing was
 not found.
 
+Release 1.3 (ef20b04, ``runs/release-1.3.md``), all four seeds of its
+``make release`` run, in MHz:
+
+============  ======  ======  ======  ======  =======  ======
+Clock         Seed 1  Seed 2  Seed 3  Seed 4  Target   Margin
+============  ======  ======  ======  ======  =======  ======
+clk_core      84.2    83.7    82.2    79.3    50       58.6 %
+clk_rx        180.6   190.2   184.2   193.2   150      20.4 %
+clk_tx        200.2   195.6   198.4   180.8   150      20.5 %
+clk_eth       155.4   161.5   153.0   149.9   125      19.9 %
+eth_rxc       225.5   215.9   228.9   237.4   125      72.7 %
+clk_sdram     134.1   139.3   128.7   142.7   100      28.7 %
+ref_clk       147.6   164.4   148.6   150.2   25
+============  ======  ======  ======  ======  =======  ======
+
+No seed has a hold violation, every routed crossing is within its bound, and
+the seeds routed in 984 to 1,363 s beside the release's other runs.
+
 Release 1.2 kept only about 3 % on two clocks, and both paths were fixed in
 the RTL. The floorplan is unchanged.
 

@@ -62,6 +62,8 @@ The host's bench interface needs an address in 192.168.1.0/24 and a 1 Gb/s link 
 
 ## Status
 
+Release 1.3 is commit ef20b04. It adds the bench host program (`fdxhost`, section Bench host program) with its tests against a stand-in device and its co-simulation against the RTL, the trace registers TRACE_STATUS [5] and TRACE_LAST_SYMBOL, the subsystem for silicon (clock gates and the sample-phase divider inside `fdx_core`, twiddle tables in `mem_rom`, `make silicon` and `doc/silicon.rst`), register stages that raise the clk_rx and clk_eth margins, the change detector's open figures and the Murphi live run. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed, every clock keeping 19.9 % or more over its frequency on all four seeds (`runs/release-1.3.md`). Two earlier `make release` runs, of b919682 and 8bd5432 with the same RTL, did not pass; their causes and fixes are in the same file.
+
 Release 1.2 is commit 772da5d. It adds the channel-change restart (per-port D, E and R sums, the decision against CHANGE_GAIN, CHANGE_COUNT and the held values, specification section Channel-change restart), the async FIFO full flag registered from the next Gray pointer, the core's register bus fields taken into flops before decoding, and a floorplan that holds each receive FFT's and canceller's block RAMs and multipliers in a band of its own and each X2 gearing's divider reset beside its lanes. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed (`runs/release-1.2.md`). An earlier `make release` of 696eba9, with the same RTL, did not pass, and its record is kept in the same file.
 
 Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make release` from a clean clone with an empty build folder, and every check passed (`runs/release-1.1.md`). Its RTL is that of d114e12, whose own `make release` gave the same figures. The commits between the two changed the test flow, the handover model and the records: a watchdog in the `coef_ctrl` testbench, the netlist smoke case `gate_avg` with an averaged set, builds and cases redone on content, CI steps side by side, and the silence restart in the Murphi count run. Release 1.0 (ca7b521) is in `runs/release-1.0.md`. Each figure below names its commit and record.
@@ -70,6 +72,17 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 
 | Requirement | Figure | Commit | Record |
 |---|---|---|---|
+| Release 1.3: every clock met in the full device, hold too, on all four seeds, each at least 8 % over its frequency | clk_core 79.3 to 84.2, clk_rx 180.6 to 193.2, clk_tx 180.8 to 200.2, clk_eth 149.9 to 161.5, eth_rxc 215.9 to 237.4, clk_sdram 128.7 to 142.7 MHz; smallest margin 19.9 % (clk_eth, seed 4; release 1.2: 3.2 % on clk_rx, 3.4 % on clk_eth); no hold violation, every bitstream packed, routing 984 to 1,363 s a seed beside the other release runs | ef20b04 | `runs/release-1.3.md`, `runs/pnr-08-margins.md` |
+| Release 1.3: every clock crossing bounded in the routed delays | all 34 routed pairs of all four seeds within their rows; tx to rx 3.25 to 3.53 of 6.67 ns, ref to tx 3.32 to 4.60 of 6.67 ns, eth to core 1.40 to 1.90 of 8 ns | ef20b04 | `runs/release-1.3.md` |
+| Release 1.3: output bit-exact, latency and spread | 100 passing scenario runs (CI, long set and co-simulation), 30,255,104 tones, 0 mismatches; latency 89.318 to 89.561 us; worst spread on one lane 20.1 ns against 33.3 ns | ef20b04 | `runs/release-1.3.md` |
+| Release 1.3: line coverage of the whole RTL, 90 % | 92.8 % (3,630 of 3,913 lines), co-simulation runs included | ef20b04 | `runs/release-1.3.md`, `runs/coverage.md` |
+| Release 1.3: four-state run, netlist smoke test, Murphi | four-state run PASS (845 us in 4,868 s, planted unknown on TRACE_LAST_SYMBOL caught); gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054 in 83 s, host 849,112, ten faulty variants with their counterexamples | ef20b04 | `runs/release-1.3.md`, `runs/murphi.md` |
+| Bench host program against the RTL | `fdxhost` unchanged against the top-level testbench over UDP: cosim_ci in CI, cosim_trace (wrapped buffer, host trigger), cosim_coef, cosim_readout (SDRAM reset and re-arm discard the readout), cosim_suppression and cosim_clear in the long set, all bit-exact; the checker's self test catches a doctored coefficient word, trace word, symbol label and reset value; 147 tests against the stand-in device | ef20b04 | `runs/release-1.3.md`, `doc/host_guide.rst` |
+| Subsystem for silicon | `make silicon` (source scan, lint of `rtl/subsystem.f`, generic synthesis, netlist rules) passes and writes `doc/silicon.rst`; its 25 tests see it fail on a DP16KD, a latch and `gen` used as data; the smoke case on the latch-based `clock_gate` body is bit-exact | ef20b04 | `runs/silicon-01.md`, `runs/release-1.3.md` |
+| Change detector's open figures | 1,000 first sets with s_p = 2 on seeds not used for CHANGE_GAIN: largest static D/E 16.75, 0.62 dB under G = 18.0, 0 restarts; redraws inside a run detected, 40 dB back at update 2 | ef20b04 | `runs/suppression.md`, `runs/release-1.3.md` |
+| Units changed for release 1.3 out of context, a third over their clock | fft_rx 97.9, denoiser 86.9, fdx_core 82.5 MHz against 67; eth_host 175.3 (clk_eth) against 167; link_rx 207.8 (clk_rx) against 200; host_regs 189.9 (clk_eth) against 167; trace 91.9 (clk_core), 192.0 (clk_eth); **not met:** trace clk_sdram 126.3 against 133 (known issues) | e511335, 7c6b224, ef20b04 | `runs/ooc-06.md`, `runs/ooc-07.md`, `runs/ooc-08.md` |
+| Planted faults caught by CI, release 1.3 | 21 open faults, M026 to M030 in the trace capture, link_rx and the host program, all caught in the release's `make test` | ef20b04 | `runs/release-1.3.md`, `tests/mutation/faults.csv` |
+| CI near twenty minutes, release 1.3 | `.ci/run` 19 min 53 s (1,193 s) on a clean clone of ef20b04 with an empty HOME, beside two out-of-context runs, all steps passing | ef20b04 | this table |
 | Output bit-exact with the NumPy model | every tone of every data frame in the 20 CI and 12 long top-level scenarios, 0 mismatches (25,911,296 tones, 3,569,664 in avg_long alone) | 772da5d | `runs/release-1.2.md` |
 | Latency under 100 us after every reset | 89.318 to 89.561 us | 772da5d | `runs/release-1.2.md` |
 | Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | 772da5d | `runs/release-1.2.md` |
@@ -105,6 +118,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release run of 696eba9 failed on it (`runs/release-1.2.md`). The release run of 772da5d, alone on the machine, passed it at a load of up to 67.
 - The Murphi handover run (2,323,242 states) takes 148 s on a quiet machine, 160 s in the release run of 772da5d and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run of 696eba9 beside other runs. A release must run alone on the machine.
 - One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS, and two later CI runs passed. A likely cause was found since: bash forgets the exit of an ended child when a later child gets the same pid, and pids on this machine wrap at 32,768. The latch-body smoke job of `all-ci` now writes its exit to a file, but `wait` on the self test and on the jobs of `run_list` keeps the hazard.
+- Out of context, `trace` misses clk_sdram's target of a third over 100 MHz: 126.3 MHz against 133 on seed 1 of ef20b04 (`runs/ooc-08.md`; release 1.2: 140.0). The worst path runs from a trace FIFO's read pointer through its level into the SDRAM controller's burst choice, logic that did not change in release 1.3; in the full device clk_sdram keeps 28.7 % or more on all four seeds. No change was tried on it.
 - Out of context, eth_host meets clk_eth's 167 MHz target with 5 % to spare (175.3 MHz) and link_rx clk_rx's 200 MHz with 3.9 % (207.8 MHz), and eth_host's figure moves by several MHz with the placement alone (`runs/ooc-07.md`). fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`, `runs/ooc-06.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).

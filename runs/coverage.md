@@ -1,5 +1,24 @@
 # Line coverage of the RTL by the top-level testbench
 
+## Release 1.3 (ef20b04)
+
+`make coverage` in the release run of ef20b04 (`runs/release-1.3.md`), every CI and long scenario with the co-simulation runs, passed at 92.8 %. By folder, lines, covered lines, share:
+
+| Folder | Lines | Covered | Share |
+|---|---|---|---|
+| rtl/common | 118 | 108 | 91.5 % |
+| rtl/link | 812 | 784 | 96.6 % |
+| rtl/fft | 231 | 225 | 97.4 % |
+| rtl/core | 748 | 686 | 91.7 % |
+| rtl/eth | 996 | 867 | 87.0 % |
+| rtl/host | 304 | 289 | 95.1 % |
+| rtl/trace | 610 | 584 | 95.7 % |
+| rtl/top | 94 | 87 | 92.6 % |
+| total | 3913 | 3630 | 92.8 % |
+
+The per-file tables and the reasons below were written for the earlier runs they name; the per-file figures of ef20b04 were not compared with them line by line.
+
+
 The release asks that the top-level testbench covers 90 % of the RTL's lines. We built `tb_top` with Verilator 5.046 and `--coverage-line`, ran every scenario of `all-ci` and `all-long` against it (36 runs, because each of the 19 swapreset offsets is a run of its own) and counted the lines of every file in `rtl/files.f` with `tools/coverage_report.py`. This now includes the Ethernet host, the register targets and the trace unit with its SDRAM controller. Every scenario passed its checks in the coverage build. 3,284 of 3,583 lines are covered, 91.7 %. Four of those lines are reached only through a simulation artifact that the script does not remove, so the figure that stands is 3,280 lines, 91.5 %.
 
 ```
