@@ -76,7 +76,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 | Release 1.3: every clock crossing bounded in the routed delays | all 34 routed pairs of all four seeds within their rows; tx to rx 3.25 to 3.53 of 6.67 ns, ref to tx 3.32 to 4.60 of 6.67 ns, eth to core 1.40 to 1.90 of 8 ns | ef20b04 | `runs/release-1.3.md` |
 | Release 1.3: output bit-exact, latency and spread | 100 passing scenario runs (CI, long set and co-simulation), 30,255,104 tones, 0 mismatches; latency 89.318 to 89.561 us; worst spread on one lane 20.1 ns against 33.3 ns | ef20b04 | `runs/release-1.3.md` |
 | Release 1.3: line coverage of the whole RTL, 90 % | 92.8 % (3,630 of 3,913 lines), co-simulation runs included | ef20b04 | `runs/release-1.3.md`, `runs/coverage.md` |
-| Release 1.3: four-state run, netlist smoke test, Murphi | four-state run PASS (845 us in 4,868 s, planted unknown on TRACE_LAST_SYMBOL caught); gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054 in 83 s, host 849,112, ten faulty variants with their counterexamples | ef20b04 | `runs/release-1.3.md`, `runs/murphi.md` |
+| Release 1.3: four-state run, netlist smoke test, Murphi | four-state run PASS (845 us in 4,868 s, planted unknown on TRACE_LAST_SYMBOL caught); gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054 in 83 s, host 849,112, eleven faulty variants with their counterexamples | ef20b04 | `runs/release-1.3.md`, `runs/murphi.md` |
 | Bench host program against the RTL | `fdxhost` unchanged against the top-level testbench over UDP: cosim_ci in CI, cosim_trace (wrapped buffer, host trigger), cosim_coef, cosim_readout (SDRAM reset and re-arm discard the readout), cosim_suppression and cosim_clear in the long set, all bit-exact; the checker's self test catches a doctored coefficient word, trace word, symbol label and reset value; 147 tests against the stand-in device | ef20b04 | `runs/release-1.3.md`, `doc/host_guide.rst` |
 | Subsystem for silicon | `make silicon` (source scan, lint of `rtl/subsystem.f`, generic synthesis, netlist rules) passes and writes `doc/silicon.rst`; its 25 tests see it fail on a DP16KD, a latch and `gen` used as data; the smoke case on the latch-based `clock_gate` body is bit-exact | ef20b04 | `runs/silicon-01.md`, `runs/release-1.3.md` |
 | Change detector's open figures | 1,000 first sets with s_p = 2 on seeds not used for CHANGE_GAIN: largest static D/E 16.75, 0.62 dB under G = 18.0, 0 restarts; redraws inside a run detected, 40 dB back at update 2 | ef20b04 | `runs/suppression.md`, `runs/release-1.3.md` |

@@ -18,7 +18,6 @@
 
 The per-file tables and the reasons below were written for the earlier runs they name; the per-file figures of ef20b04 were not compared with them line by line.
 
-
 The release asks that the top-level testbench covers 90 % of the RTL's lines. We built `tb_top` with Verilator 5.046 and `--coverage-line`, ran every scenario of `all-ci` and `all-long` against it (36 runs, because each of the 19 swapreset offsets is a run of its own) and counted the lines of every file in `rtl/files.f` with `tools/coverage_report.py`. This now includes the Ethernet host, the register targets and the trace unit with its SDRAM controller. Every scenario passed its checks in the coverage build. 3,284 of 3,583 lines are covered, 91.7 %. Four of those lines are reached only through a simulation artifact that the script does not remove, so the figure that stands is 3,280 lines, 91.5 %.
 
 ```

@@ -17,4 +17,4 @@ OOC_OUT=build/ooc-08 UNITS="host_regs:clk_eth=167,clk_rx=200,clk_core=67,clk_tx=
 | trace | clk_eth | 192.0 | 167 | | | | |
 | trace | clk_sdram | **126.3** | 133 | 140.0 | | | |
 
-`flow/ooc.sh` exits 1: `trace`'s clk_sdram misses the out-of-context target (a third over 100 MHz) by 5 %. Its worst path is not in the changed logic: it runs from the read pointer of a trace FIFO (`g_fifo[1].u_head`) through the FIFO's level (carry chain) into the SDRAM controller's burst choice (`u_sdram.pick`, a carry compare and nine LUT levels), the same RTL as in release 1.2, where the unit reached 140.0 MHz out of context and 135.0 in release 1.0. In the full device on the release commit, clk_sdram reached 128.7 to 142.7 MHz on the four seeds (28.7 % or more over 100 MHz, `runs/release-1.3.md`). The miss is listed in the README's known issues; no change was tried on it in this release.
+`flow/ooc.sh` exits 1: `trace`'s clk_sdram misses the out-of-context target (a third over 100 MHz) by 5 %. Its worst path is not in the changed logic: it runs from the read pointer of a trace FIFO (`g_fifo[1].u_head`) through the FIFO's level (carry chain) into the SDRAM controller's burst choice (`u_sdram.pick`): twelve logic cells on the path (three carry cells, nine LUTs), 2.56 ns of logic and 5.36 ns of routing, the same RTL as in release 1.2, where the unit reached 140.0 MHz out of context and 135.0 in release 1.0. In the full device on the release commit, clk_sdram reached 128.7 to 142.7 MHz on the four seeds (28.7 % or more over 100 MHz, `runs/release-1.3.md`). The miss is listed in the README's known issues; no change was tried on it in this release.

@@ -59,7 +59,7 @@ Resources of seed 1: 52,308 logic cells of 83,640, 33,522 FF, 116 DP16KD, 100 MU
 | Suppression report | passed in 152 s: worst bit-exact port 40.8 dB against 40.0 dB; 1,000 first sets with s_p = 2 (3,000 port sets): largest static D/E 16.75, 0.62 dB under G = 18.0. These two rows were read from the report; its other tables were not compared line by line with `runs/suppression.md` |
 | Four-state run | Icarus, 845 us in 4,868 s: PASS, no unknown value on any watched control output after its domain's release; the self test's planted unknowns on core_run, the Ethernet request state, the change counts, a coefficient store enable and TRACE_LAST_SYMBOL caught |
 | Netlist smoke test | gate_avg on the synthesized netlist (synthesis stage 1,612 s): 0 mismatches; the self test's planted multiplier fault and flipped trace word caught (92 host requests and 856 words checked in the faulty run) |
-| Murphi | handover 2,323,242 states in 201 s; count run 6,877,672 states in 34 s; live run (COUNT_RUN, LIVE_RUN) 711,054 states in 83 s; host 849,112 states in 17 s; all ten faulty variants show their counterexamples (`runs/murphi.md`) |
+| Murphi | handover 2,323,242 states in 201 s; count run 6,877,672 states in 34 s; live run (COUNT_RUN, LIVE_RUN) 711,054 states in 83 s; host 849,112 states in 17 s; all eleven faulty variants (eight of the handover model, three of the host model) show their counterexamples (`runs/murphi.md`) |
 
 Out-of-context runs of the units changed since release 1.2: `runs/ooc-06.md` (fft_rx, denoiser, fdx_core), `runs/ooc-07.md` (eth_host, link_rx) and `runs/ooc-08.md` (host_regs, trace, run on ef20b04 after the release). `make release` does not repeat them.
 
