@@ -2110,7 +2110,11 @@ one) are kept in flops, so the flag is a compare of flops and the
 synchronizer and a select by the write. A registered compare of the current
 pointer would rise one write late and let the writer overwrite the oldest
 word. The empty side compares the decoded write pointer with the read
-pointer.
+pointer. ``rd_pop`` takes the head only while ``rd_valid``. The pop that
+moves the RAM read address is ``rd_pop`` with the head flags and without the
+other side's reset level, which the clearing edge overrides, so a reader that
+asks with ``rd_pop`` independent of ``rd_valid`` (the output FIFOs of
+``link_tx`` do) keeps the level off the read address.
 
 Each side of an async FIFO takes only its own reset asynchronously, the reset
 of the logic that uses it. A flop cleared by that reset carries it to the

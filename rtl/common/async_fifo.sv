@@ -14,7 +14,7 @@ module async_fifo #(
 
   input  logic              rd_clk,
   input  logic              rd_rst_n,   // released synchronously to rd_clk
-  input  logic              rd_pop,     // only while rd_valid
+  input  logic              rd_pop,     // takes the head only while rd_valid
   output logic              rd_valid,
   output logic [WIDTH-1:0]  rd_data,
   output logic [ADDR_W:0]   rd_level,
@@ -123,9 +123,15 @@ module async_fifo #(
   // popping, so the head is ready one cycle after a pop (two with OUT_REG).
   // The write pointer is seen one cycle after its synchronizer, which keeps
   // every read of a new word at least one read clock after its write.
+  // The pop that moves the read address leaves out the write side's level:
+  // while the level shows a reset, rd_valid is low and the clearing edge
+  // overwrites the pointer, so the address of that clock reads nothing that
+  // is used. A reader that asks with rd_pop independent of rd_valid keeps
+  // the level off the RAM read address.
   logic [ADDR_W:0] wr_gray_sync;
   logic [ADDR_W:0] wr_ptr_seen;
   logic [ADDR_W:0] rd_ptr_next;
+  logic            head_ready;
   logic            pop;
   logic            settling;
 
@@ -133,7 +139,7 @@ module async_fifo #(
     .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_sync)
   );
 
-  assign pop         = rd_pop && rd_valid;
+  assign pop         = rd_pop && head_ready;
   assign rd_ptr_next = pop ? rd_ptr + 1'b1 : rd_ptr;
   assign rd_level    = wr_ptr_seen - rd_ptr;
 
@@ -152,7 +158,8 @@ module async_fifo #(
     assign filled = wr_ptr_seen != rd_ptr;
   end
 
-  assign rd_valid = wr_up_at_rd && filled && !settling;
+  assign head_ready = filled && !settling;
+  assign rd_valid   = wr_up_at_rd && head_ready;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -149,7 +149,7 @@ module link_tx_port
     .wr_ready(crossing_ready),
     .rd_clk  (clk_tx),
     .rd_rst_n(rst_tx_n),
-    .rd_pop  (data_pop),
+    .rd_pop  (!word_held),
     .rd_valid(data_valid),
     .rd_data (data_head),
     .rd_level(data_level),
@@ -165,7 +165,7 @@ module link_tx_port
     .wr_ready(hdr_ready_core),
     .rd_clk  (clk_tx),
     .rd_rst_n(rst_tx_n),
-    .rd_pop  (hdr_pop),
+    .rd_pop  (!hdr_held),
     .rd_valid(hdr_valid),
     .rd_data (hdr_head),
     .rd_level(hdr_level),
@@ -198,6 +198,9 @@ module link_tx_port
   logic        head_first;
   logic [2:0]  head_symbol;
 
+  // The FIFOs take rd_pop only while rd_valid, so they are asked with the
+  // free head register alone, which keeps rd_valid (and the write side's
+  // reset level in it) off their RAM read addresses.
   assign data_pop    = data_valid && !word_held;
   assign hdr_pop     = hdr_valid && !hdr_held;
   assign head_first  = word_head[35];
