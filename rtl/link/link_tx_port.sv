@@ -139,6 +139,8 @@ module link_tx_port
   logic        hdr_ready_tx;
   logic [3:0]  data_level;
   logic [2:0]  hdr_level;
+  logic        word_held;          // head registers, below
+  logic        hdr_held;
 
   async_fifo #(.WIDTH(36), .DEPTH(8), .OUT_REG(1'b1)) u_data (
     .wr_clk  (clk_core),
@@ -189,10 +191,8 @@ module link_tx_port
   // HEAD REGISTERS
   // One word and one header wait in registers in front of the FIFOs, so the
   // frame logic never reaches the RAM read address.
-  logic        word_held;
   logic [35:0] word_head;
   logic        word_take;
-  logic        hdr_held;
   logic [47:0] hdr_word;
   logic        hdr_take;
   logic        head_first;
