@@ -35,6 +35,10 @@ module async_fifo_reset_tb #(
       $display("async_fifo_reset_tb: ERROR %s at %0d ps: %s", CHECK_NAME[check], $time, text);
   endfunction
 
+  function automatic void lost_word(input string text);
+    error(INTEGRITY, {"word lost, ", text, ", ", resets_now()});
+  endfunction
+
   // RESET STATE
   longint wr_reset_fell = -1;   // ps, last assertion of each reset
   longint rd_reset_fell = -1;
@@ -76,10 +80,10 @@ module async_fifo_reset_tb #(
   // SCOREBOARD
   // Data words carry a serial number in their low bits. Words still held
   // when both sides show not ready are gone, and none of them may come out.
-  logic [WIDTH-1:0] expected [$];
   longint serial = 0;
   longint written = 0;
   longint delivered = 0;
+  longint lost = 0;
   longint cleared = 0;
   int     clears = 0;
   bit     clear_done = 1'b1;
@@ -149,15 +153,26 @@ module async_fifo_reset_tb #(
     rd_other_edges = wr_rst_n ? 0 : rd_other_edges + 1;
     ready_check(1'b1, rd_ready, rd_own_edges, rd_other_edges);
 
+    if (rd_valid && !rd_ready)
+      error(READY, $sformatf("rd_valid high while rd_ready is low, %s", resets_now()));
+
     if (rd_ready && !rd_valid) empty_clocks++;
-    if (rd_ready && rd_valid) begin
+    if (rd_valid) begin
       longint got;
+      int     skipped;
       got = longint'(rd_data[SERIAL_W-1:0]);
+      skipped = queue_position(rd_data);
       if (expected.size() == 0)
         error(INTEGRITY, $sformatf("rd_valid with %h, no word is held (%s, last word read %0d)", rd_data,
                                    resets_now(), last_serial));
-      else if (rd_data !== expected[0])
+      else if (rd_data !== expected[0] && skipped > 0) begin
+        error(INTEGRITY, $sformatf("rd_data %h is word %0d, words lost after word %0d: %0d, %s", rd_data, got,
+                                   last_serial, skipped, resets_now()));
+        lost += skipped;
+        repeat (skipped) void'(expected.pop_front());
+      end else if (rd_data !== expected[0])
         error(INTEGRITY, $sformatf("rd_data %h, expected %h, %s", rd_data, expected[0], resets_now()));
+
       if (rd_pop) begin
         if (expected.size() > 0 && rd_data === expected[0]) begin
           void'(expected.pop_front());
@@ -314,16 +329,24 @@ module async_fifo_reset_tb #(
       error(PROGRESS, $sformatf("%0d words never read", expected.size()));
     if (full_clocks == 0) error(PROGRESS, "the FIFO never filled");
     if (empty_clocks == 0) error(PROGRESS, "the FIFO never emptied");
-    if (written != delivered + cleared + expected.size())
-      error(INTEGRITY, $sformatf("%0d words written, %0d read, %0d cleared by resets and %0d held", written,
-                                 delivered, cleared, expected.size()));
+    if (written != delivered + lost + cleared + expected.size())
+      error(INTEGRITY, $sformatf("%0d words written, %0d read, %0d lost, %0d cleared by resets and %0d held",
+                                 written, delivered, lost, cleared, expected.size()));
 
-    $display("async_fifo_reset_tb: WIDTH %0d DEPTH %0d OUT_REG %0d, wr %0d ps, rd %0d +- %0d ps, seed %0d",
-             WIDTH, DEPTH, OUT_REG, wr_period, rd_period, rd_drift, seed);
+    // a blind run must have asked for a word in every state without one
+    if (blind_pop && pops_empty == 0) error(PROGRESS, "no pop was asked while the FIFO was empty");
+    if (blind_pop && OUT_REG && pops_settling == 0) error(PROGRESS, "no pop was asked while the head settled");
+    if (blind_pop && pops_in_reset == 0) error(PROGRESS, "no pop was asked during a reset");
+
+    $display("async_fifo_reset_tb: WIDTH %0d DEPTH %0d OUT_REG %0d, wr %0d ps, rd %0d +- %0d ps, seed %0d%s",
+             WIDTH, DEPTH, OUT_REG, wr_period, rd_period, rd_drift, seed, blind_pop ? ", blind pops" : "");
     $display("async_fifo_reset_tb: %0d resets (%0d write, %0d read, %0d both), %0d on a clock edge, %0d between",
              wr_alone + rd_alone + both, wr_alone, rd_alone, both, on_edge, off_edge);
     $display("async_fifo_reset_tb: %0d words written, %0d read, %0d cleared by %0d resets, %0d output changes",
              written, delivered, cleared, clears, edge_changes);
+    if (blind_pop)
+      $display("async_fifo_reset_tb: pops with rd_valid low, %0d empty, %0d settling, %0d in reset",
+               pops_empty, pops_settling, pops_in_reset);
     for (int c = 0; c < CHECKS; c++)
       $display("async_fifo_reset_tb: %s check, %0d errors", CHECK_NAME[c], errors[c]);
     if (errors.sum() == 0) begin

@@ -22,6 +22,10 @@ module async_fifo_tb #(
     if (errors <= MAX_ERRORS) $display("async_fifo_tb: ERROR at %0t ps: %s", $time, text);
   endtask
 
+  task automatic lost_word(input string text);
+    error({"word lost, ", text});
+  endtask
+
   function automatic logic [WIDTH-1:0] random_word();
     logic [WIDTH+31:0] bits;
     for (int i = 0; i < WIDTH; i += 32) bits[i +: 32] = $urandom;
@@ -30,9 +34,9 @@ module async_fifo_tb #(
 
   // SCOREBOARD STATE
   mode_t mode = IDLE;
-  logic [WIDTH-1:0] expected[$];
   longint accepted_total = 0;
   longint popped_total = 0;
+  longint lost_total = 0;
   longint flushed_total = 0;
   int fill_accepted = 0;
   bit fill_full_seen = 1'b0;
@@ -105,24 +109,37 @@ module async_fifo_tb #(
   end
 
   // READ SIDE
+  // A word leaves only on a clock with rd_valid and rd_pop both high.
   always @(posedge rd_clk) begin
+    int lost;
     rd_reset_edges = rd_rst_n ? 0 : rd_reset_edges + 1;
     if (rd_reset_edges >= 2 && rd_ready)
       error("rd_ready high while rd_rst_n is asserted");
+    if (rd_valid && !rd_ready)
+      error("rd_valid high while rd_ready is low");
 
-    if (rd_ready) begin
-      if (mode == RANDOM && !rd_valid) empty_clocks++;
+    if (rd_ready && mode == RANDOM && !rd_valid) empty_clocks++;
 
-      if (rd_valid) begin
-        if (expected.size() == 0)
-          error($sformatf("rd_valid with no word written, rd_data %h", rd_data));
-        else if (rd_data !== expected[0])
-          error($sformatf("rd_data %h, expected %h (word %0d)", rd_data, expected[0], popped_total));
-        if (rd_pop) begin
-          if (expected.size() > 0) void'(expected.pop_front());
-          popped_total++;
-          last_pop = $time;
-        end
+    if (rd_valid) begin
+      lost = 0;
+      if (expected.size() == 0)
+        error($sformatf("rd_valid with no word written, rd_data %h", rd_data));
+      else if (rd_data !== expected[0])
+        lost = queue_position(rd_data);
+
+      // step over lost words, so each loss is reported once
+      if (lost > 0) begin
+        error($sformatf("rd_data %h is word %0d, words lost before it: %0d", rd_data,
+                        popped_total + lost_total + lost, lost));
+        lost_total += lost;
+        repeat (lost) void'(expected.pop_front());
+      end else if (expected.size() > 0 && rd_data !== expected[0])
+        error($sformatf("rd_data %h, expected %h (word %0d)", rd_data, expected[0], popped_total));
+
+      if (rd_pop) begin
+        if (expected.size() > 0) void'(expected.pop_front());
+        popped_total++;
+        last_pop = $time;
       end
     end
 
@@ -292,16 +309,23 @@ module async_fifo_tb #(
 
     if (full_clocks == 0) error("random traffic never filled the FIFO");
     if (empty_clocks == 0) error("random traffic never emptied the FIFO");
-    if (accepted_total != popped_total + flushed_total)
-      error($sformatf("%0d words accepted, %0d read and %0d cleared by resets",
-                      accepted_total, popped_total, flushed_total));
+    if (accepted_total != popped_total + lost_total + flushed_total)
+      error($sformatf("%0d words accepted, %0d read, %0d lost and %0d cleared by resets",
+                      accepted_total, popped_total, lost_total, flushed_total));
 
-    $display("async_fifo_tb: WIDTH %0d DEPTH %0d OUT_REG %0d, wr %0d ps, rd %0d +- %0d ps, seed %0d",
-             WIDTH, DEPTH, OUT_REG, wr_period, rd_period, rd_drift, seed);
+    // a blind run that never popped an empty or settling head proved nothing
+    if (blind_pop && pops_empty == 0) error("no pop was asked while the FIFO was empty");
+    if (blind_pop && OUT_REG && pops_settling == 0) error("no pop was asked while the head settled");
+
+    $display("async_fifo_tb: WIDTH %0d DEPTH %0d OUT_REG %0d, wr %0d ps, rd %0d +- %0d ps, seed %0d%s",
+             WIDTH, DEPTH, OUT_REG, wr_period, rd_period, rd_drift, seed, blind_pop ? ", blind pops" : "");
     $display("async_fifo_tb: %0d fills of %0d words, %0d words written, %0d read, %0d cleared by 2 resets",
              fills, DEPTH, accepted_total, popped_total, flushed_total);
     $display("async_fifo_tb: %0d pointer wraps, %0d write clocks full, %0d read clocks empty",
              accepted_total / (2 * DEPTH), full_clocks, empty_clocks);
+    if (blind_pop)
+      $display("async_fifo_tb: pops with rd_valid low, %0d empty, %0d settling, %0d in reset",
+               pops_empty, pops_settling, pops_in_reset);
     if (errors == 0) begin
       $display("async_fifo_tb: pass");
       $finish;

@@ -18,22 +18,29 @@ SETS="71,512,0 36,8,1 48,4,1 36,512,0 32,512,1 10,16,0"
 # wr_period rd_period in ps: 150 MHz into 50 MHz, and 50 MHz into 125 MHz
 RATIOS="6667,20000 20000,8000"
 
-# MUTANT
+# MUTANTS
+mutate() {
+  local name=$1 script=$2
+  sed "$script" rtl/common/async_fifo.sv > "$OUT/async_fifo_$name.sv"
+  if cmp -s rtl/common/async_fifo.sv "$OUT/async_fifo_$name.sv"; then
+    echo "run.sh: FAIL, the $name mutation did not apply to rtl/common/async_fifo.sv"
+    exit 1
+  fi
+}
+
 # Full is taken from the current write pointer instead of the one after this
 # clock's write, so it rises one write late.
-MUTANT=$OUT/async_fifo_late_full.sv
-sed 's/write ? wr_gray_inc == rd_gray_wrapped : wr_gray == rd_gray_wrapped/wr_gray == rd_gray_wrapped/' \
-  rtl/common/async_fifo.sv > "$MUTANT"
-if cmp -s rtl/common/async_fifo.sv "$MUTANT"; then
-  echo "run.sh: FAIL, the late-full mutation did not apply to rtl/common/async_fifo.sv"
-  exit 1
-fi
+mutate late_full 's/write ? wr_gray_inc == rd_gray_wrapped : wr_gray == rd_gray_wrapped/wr_gray == rd_gray_wrapped/'
+
+# The pop that moves the read pointer leaves out the head, so a pop asked
+# while rd_valid is low skips a word or runs past the write pointer.
+mutate unguarded_pop 's/\(assign pop *= rd_pop\) && head_ready;/\1;/'
 
 # BUILD
 build() {
   local name=$1 fifo=$2 set=$3
   local width depth out_reg
-  IFS=, read -r width depth out_reg <<< "$set"
+  IFS=, read -r width depth out_reg _ <<< "$set"
   verilator "${VFLAGS[@]}" -Mdir "$OUT/obj_$name" --top-module async_fifo_tb \
     -GWIDTH="$width" -GDEPTH="$depth" -GOUT_REG="$out_reg" \
     "${COMMON[@]}" "$fifo" tb/unit/fifo/async_fifo_tb.sv > "$OUT/build_$name.log" 2>&1
@@ -58,13 +65,24 @@ RESET_SETS="71,512,0,6667,20000 36,8,1,20000,6667 48,4,1,20000,6667 36,512,0,200
             32,512,1,10000,8000 10,16,0,8000,8000"
 MODEL_SETS="48,4,1,20000,6667 36,512,0,20000,10000"
 
+# link_tx data and header, clk_core into clk_tx
+LINK_TX_SETS="36,8,1,20000,6667 48,4,1,20000,6667"
+
 declare -A pid
 for set in $SETS; do
   name=${set//,/_}
   build "$name" "$FIFO" "$set" &
   pid[$name]=$!
-  build "late_$name" "$MUTANT" "$set" &
+  build "late_$name" "$OUT/async_fifo_late_full.sv" "$set" &
   pid[late_$name]=$!
+done
+for set in $LINK_TX_SETS; do
+  IFS=, read -r width depth out_reg _ <<< "$set"
+  name=${width}_${depth}_${out_reg}
+  build "unguarded_$name" "$OUT/async_fifo_unguarded_pop.sv" "$set" &
+  pid[unguarded_$name]=$!
+  build_reset "unguarded_reset_$name" "$set" "${COMMON[@]}" "$OUT/async_fifo_unguarded_pop.sv" &
+  pid[unguarded_reset_$name]=$!
 done
 for set in $RESET_SETS; do
   IFS=, read -r width depth out_reg _ <<< "$set"
@@ -83,30 +101,34 @@ for name in "${!pid[@]}"; do
 done
 
 # RUNS
-# A run passes on its pass line and a zero exit. A mutant run must end with an
-# error of the full flag, not a crash or a time-out.
+# A run passes on its pass line and a zero exit. A mutant run must end in the
+# testbench's own $fatal (exit 1) with an error of the check named in want,
+# not in a crash or a time-out.
 failed=0
 
 run() {
   local name=$1 binary=$2 want=$3; shift 3
-  local log=$OUT/$name.log rc=0
+  local log=$OUT/$name.log rc=0 caught
   timeout 300 "$OUT/obj_$binary/Vasync_fifo_tb" "$@" > "$log" 2>&1 || rc=$?
+  case $want in
+    full)      caught='wr_full\|stalled\|words held' ;;
+    integrity) caught='words\? lost\|no word written\|rd_data [0-9a-f]*, expected' ;;
+  esac
   if [[ $want == pass ]]; then
     if [[ $rc == 0 ]] && grep -q "^async_fifo_tb: pass" "$log" && ! grep -q "ERROR\|FAIL" "$log"; then
       echo "run.sh: $name passed: $(grep -m1 'fills of' "$log" | sed 's/async_fifo_tb: //')"
+      grep 'rd_valid low' "$log" | sed "s/^async_fifo_tb:/run.sh: $name/" || true
     else
       echo "run.sh: $name FAILED (exit $rc)"
       grep -m5 "ERROR\|FAIL" "$log" || tail -5 "$log"
       failed=1
     fi
+  elif [[ $rc == 1 ]] && grep -q "^async_fifo_tb: FAIL" "$log" && grep -q "ERROR.*\($caught\)" "$log"; then
+    echo "run.sh: $name failed as it must: $(grep -m1 "ERROR.*\($caught\)" "$log" | sed 's/async_fifo_tb: //')"
   else
-    if [[ $rc != 0 && $rc != 124 ]] && grep -q "ERROR.*\(wr_full\|stalled\|words held\)" "$log"; then
-      echo "run.sh: $name failed as it must: $(grep -m1 'ERROR' "$log" | sed 's/async_fifo_tb: //')"
-    else
-      echo "run.sh: $name FAIL, the late-full mutant was not caught (exit $rc)"
-      tail -5 "$log"
-      failed=1
-    fi
+    echo "run.sh: $name FAIL, the $want check did not catch it (exit $rc)"
+    tail -5 "$log"
+    failed=1
   fi
 }
 
@@ -116,7 +138,7 @@ for set in $SETS; do
   for ratio in $RATIOS; do
     IFS=, read -r wr rd <<< "$ratio"
     run "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
-    run "late_${name}_wr${wr}_rd${rd}" "late_$name" fail +wr_period="$wr" +rd_period="$rd" +seed=$seed
+    run "late_${name}_wr${wr}_rd${rd}" "late_$name" full +wr_period="$wr" +rd_period="$rd" +seed=$seed
     seed=$((seed + 1))
   done
 done
@@ -131,6 +153,7 @@ run_reset() {
   if [[ $want == pass ]]; then
     if [[ $rc == 0 ]] && grep -q "^async_fifo_reset_tb: pass" "$log" && ! grep -q "ERROR\|FAIL" "$log"; then
       echo "run.sh: $name passed: $(grep -m1 ' resets (' "$log" | sed 's/async_fifo_reset_tb: //')"
+      grep 'rd_valid low' "$log" | sed "s/^async_fifo_reset_tb:/run.sh: $name/" || true
     else
       echo "run.sh: $name FAILED (exit $rc)"
       grep -m3 "ERROR" "$log" || tail -5 "$log"
@@ -164,6 +187,22 @@ for set in $MODEL_SETS; do
   run_reset "${name}_ready" "$name" ready +wr_period="$wr" +rd_period="$rd" +seed=$seed +fifo_plant=ready
   run_reset "${name}_async_reset" "$name" edge +wr_period="$wr" +rd_period="$rd" +seed=$seed \
     +fifo_plant=async_reset
+  seed=$((seed + 2))
+done
+
+# POPS WITHOUT RD_VALID
+# The link_tx output FIFOs are asked with rd_pop alone, so their sets run once
+# more with a reader that ignores rd_valid. The unguarded mutant must then lose
+# or invent a word.
+for set in $LINK_TX_SETS; do
+  IFS=, read -r width depth out_reg wr rd <<< "$set"
+  name=${width}_${depth}_${out_reg}
+  args=(+wr_period="$wr" +rd_period="$rd" +blind_pop)
+  run "blind_${name}_wr${wr}_rd${rd}" "$name" pass "${args[@]}" +seed=$seed
+  run "unguarded_${name}_wr${wr}_rd${rd}" "unguarded_$name" integrity "${args[@]}" +seed=$seed
+  run_reset "blind_reset_${name}_wr${wr}_rd${rd}" "reset_$name" pass "${args[@]}" +seed=$((seed + 1))
+  run_reset "unguarded_reset_${name}_wr${wr}_rd${rd}" "unguarded_reset_$name" integrity "${args[@]}" \
+    +seed=$((seed + 1))
   seed=$((seed + 2))
 done
 
