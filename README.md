@@ -64,7 +64,7 @@ The host's bench interface needs an address in 192.168.1.0/24 and a 1 Gb/s link 
 
 ## Status
 
-Main (54b779c) holds the repairs since release 1.3: a lane's sequence number out of step makes one bad frame, the deskew keeps every locked lane's words so that a port joins at the first symbol start after a bad frame, FRAME_ERRORS counts bad frames that end in one clock, a tx reset loses only the symbol it cuts, each side of an async FIFO and every power-on register sees another domain's reset only on its own clock edge (`make reset-check`), the trace armed level leaves its clock from a flop, and the input lanes and RGMII receive inputs pass DELAYF cells in the data sheet's compensating modes (`make io-check`, specification Interface timing). Its `make release` passed every step but the margin table: every clock was met on all four seeds with no hold violation and every crossing within its bound, but clk_tx kept only 6.8 % on seed 2 against the 8 % of `flow/release.sh` (`runs/release-1.4.md`). It is therefore not a release, and the figures of release 1.3 below remain the released ones.
+Release 1.4 is commit 0493b9a. It holds the repairs since release 1.3: a lane's sequence number out of step makes one bad frame, the deskew keeps every locked lane's words so that a port joins at the first symbol start after a bad frame, FRAME_ERRORS counts bad frames that end in one clock, a tx reset loses only the symbol it cuts, each side of an async FIFO and every power-on register sees another domain's reset only on its own clock edge (`make reset-check`), the trace armed level leaves its clock from a flop, the input lanes and RGMII receive inputs pass DELAYF cells in the data sheet's compensating modes (`make io-check`, specification Interface timing), and an async FIFO's read address no longer depends on the other side's reset level. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed, every clock keeping 11.7 % or more over its frequency on all four seeds (`runs/release-1.4.md`). Two earlier `make release` runs, of a720bb7 (clk_eth missed) and 54b779c (clk_tx at +6.8 % on one seed), did not pass; their causes and fixes are in the same file.
 
 Release 1.3 is commit ef20b04. It adds the bench host program (`fdxhost`, section Bench host program) with its tests against a stand-in device and its co-simulation against the RTL, the trace registers TRACE_STATUS [5] and TRACE_LAST_SYMBOL, the subsystem for silicon (clock gates and the sample-phase divider inside `fdx_core`, twiddle tables in `mem_rom`, `make silicon` and `doc/silicon.rst`), register stages that raise the clk_rx and clk_eth margins, the change detector's open figures and the Murphi live run. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed, every clock keeping 19.9 % or more over its frequency on all four seeds (`runs/release-1.3.md`). Two earlier `make release` runs, of b919682 and 8bd5432 with the same RTL, did not pass; their causes and fixes are in the same file.
 
@@ -76,19 +76,14 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 
 | Requirement | Figure | Commit | Record |
 |---|---|---|---|
-| Main 54b779c: every clock met in the full device, hold too, on all four seeds, crossings within bound | clk_core 71.2 to 77.7, clk_rx 171.5 to 184.1, clk_tx 160.3 to 198.3, clk_eth 143.1 to 151.7, eth_rxc 191.5 to 231.5, clk_sdram 119.9 to 133.4 MHz; all 34 crossings within; **not met:** the 8 % release margin on seed 2 (clk_tx +6.8 %) | 54b779c | `runs/release-1.4.md` |
-| Main 54b779c: CI | `.ci/run` 448 s on a clean clone with an empty HOME, every step passing | 54b779c | this table |
-| Release 1.3: every clock met in the full device, hold too, on all four seeds, each at least 8 % over its frequency | clk_core 79.3 to 84.2, clk_rx 180.6 to 193.2, clk_tx 180.8 to 200.2, clk_eth 149.9 to 161.5, eth_rxc 215.9 to 237.4, clk_sdram 128.7 to 142.7 MHz; smallest margin 19.9 % (clk_eth, seed 4; release 1.2: 3.2 % on clk_rx, 3.4 % on clk_eth); no hold violation, every bitstream packed, routing 984 to 1,363 s a seed beside the other release runs | ef20b04 | `runs/release-1.3.md`, `runs/pnr-08-margins.md` |
-| Release 1.3: every clock crossing bounded in the routed delays | all 34 routed pairs of all four seeds within their rows; tx to rx 3.25 to 3.53 of 6.67 ns, ref to tx 3.32 to 4.60 of 6.67 ns, eth to core 1.40 to 1.90 of 8 ns | ef20b04 | `runs/release-1.3.md` |
-| Release 1.3: output bit-exact, latency and spread | 100 passing scenario runs (CI, long set and co-simulation), 30,255,104 tones, 0 mismatches; latency 89.318 to 89.561 us; worst spread on one lane 20.1 ns against 33.3 ns | ef20b04 | `runs/release-1.3.md` |
-| Release 1.3: line coverage of the whole RTL, 90 % | 92.8 % (3,630 of 3,913 lines), co-simulation runs included | ef20b04 | `runs/release-1.3.md`, `runs/coverage.md` |
-| Release 1.3: four-state run, netlist smoke test, Murphi | four-state run PASS (845 us in 4,868 s, planted unknown on TRACE_LAST_SYMBOL caught); gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054 in 83 s, host 849,112, eleven faulty variants with their counterexamples | ef20b04 | `runs/release-1.3.md`, `runs/murphi.md` |
-| Bench host program against the RTL | `fdxhost` unchanged against the top-level testbench over UDP: cosim_ci in CI, cosim_trace (wrapped buffer, host trigger), cosim_coef, cosim_readout (SDRAM reset and re-arm discard the readout), cosim_suppression and cosim_clear in the long set, all bit-exact; the checker's self test catches a doctored coefficient word, trace word, symbol label and reset value; 147 tests against the stand-in device | ef20b04 | `runs/release-1.3.md`, `doc/host_guide.rst` |
-| Subsystem for silicon | `make silicon` (source scan, lint of `rtl/subsystem.f`, generic synthesis, netlist rules) passes and writes `doc/silicon.rst`; its 25 tests see it fail on a DP16KD, a latch and `gen` used as data; the smoke case on the latch-based `clock_gate` body is bit-exact | ef20b04 | `runs/silicon-01.md`, `runs/release-1.3.md` |
-| Change detector's open figures | 1,000 first sets with s_p = 2 on seeds not used for CHANGE_GAIN: largest static D/E 16.75, 0.62 dB under G = 18.0, 0 restarts; redraws inside a run detected, 40 dB back at update 2 | ef20b04 | `runs/suppression.md`, `runs/release-1.3.md` |
-| Units changed for release 1.3 out of context, a third over their clock | fft_rx 97.9, denoiser 86.9, fdx_core 82.5 MHz against 67; eth_host 175.3 (clk_eth) against 167; link_rx 207.8 (clk_rx) against 200; host_regs 189.9 (clk_eth) against 167; trace 91.9 (clk_core), 192.0 (clk_eth); **not met:** trace clk_sdram 126.3 against 133 (known issues) | e511335, 7c6b224, ef20b04 | `runs/ooc-06.md`, `runs/ooc-07.md`, `runs/ooc-08.md` |
-| Planted faults caught by CI, release 1.3 | 21 open faults, M026 to M030 in the trace capture, link_rx and the host program, all caught in the release's `make test` | ef20b04 | `runs/release-1.3.md`, `tests/mutation/faults.csv` |
-| CI near twenty minutes, release 1.3 | `.ci/run` 19 min 53 s (1,193 s) on a clean clone of ef20b04 with an empty HOME, beside two out-of-context runs, all steps passing | ef20b04 | this table |
+| Release 1.4: every clock met in the full device, hold too, on all four seeds, each at least 8 % over its frequency | clk_core 69.2 to 77.2, clk_rx 170.3 to 197.5, clk_tx 167.6 to 213.2, clk_eth 140.6 to 157.1, eth_rxc 197.4 to 224.1, clk_sdram 128.2 to 141.9 MHz; smallest margin 11.7 % (clk_tx, seed 3); no hold violation, every bitstream packed, routing 549 to 657 s a seed beside the other release runs | 0493b9a | `runs/release-1.4.md` |
+| Release 1.4: every clock crossing bounded in the routed delays | all 34 routed pairs of all four seeds within their rows; eth to rx 4.22 to 4.69 of 8 ns, eth to tx 3.96 to 4.97 of 8 ns, ref to tx 3.15 to 4.06 of 6.67 ns, tx to rx 2.99 to 3.61 of 6.67 ns | 0493b9a | `runs/release-1.4.md` |
+| Release 1.4: output bit-exact, latency and spread | 98 passing scenario runs (CI, long set and co-simulation), 29,978,624 tones, 0 mismatches; latency 89.318 to 89.561 us; worst spread on one lane 20.1 ns against 33.3 ns | 0493b9a | `runs/release-1.4.md` |
+| Release 1.4: line coverage of the whole RTL, 90 % | 92.9 % (3,760 of 4,049 lines), co-simulation runs included | 0493b9a | `runs/release-1.4.md` |
+| Release 1.4: four-state run, netlist smoke test, Murphi | four-state run PASS with its planted unknowns caught; gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054, host 849,112, every faulty variant with its counterexample | 0493b9a | `runs/release-1.4.md` |
+| Release 1.4: trace write and host readout rates | 187.3 MB/s with refresh against 188.9 MB/s offered; host readout 73.13 MB/s | 0493b9a | `runs/release-1.4.md` |
+| Release 1.4: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test` | 0493b9a | `runs/release-1.4.md`, `tests/mutation/faults.csv` |
+| Units with an async FIFO out of context, a third over their clock, after the read address change | link_tx 245.0 (clk_tx), link_rx 225.0 (clk_rx) against 200; eth_host 167.1 (clk_eth) against 167; trace 136.2 and sdram_ctrl 172.3 (clk_sdram) against 133; one seed each | 8fbe5d8, d367d5b | `runs/ooc-10.md` |
 | Output bit-exact with the NumPy model | every tone of every data frame in the 20 CI and 12 long top-level scenarios, 0 mismatches (25,911,296 tones, 3,569,664 in avg_long alone) | 772da5d | `runs/release-1.2.md` |
 | Latency under 100 us after every reset | 89.318 to 89.561 us | 772da5d | `runs/release-1.2.md` |
 | Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | 772da5d | `runs/release-1.2.md` |
@@ -124,8 +119,8 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release run of 696eba9 failed on it (`runs/release-1.2.md`). The release run of 772da5d, alone on the machine, passed it at a load of up to 67.
 - The Murphi handover run (2,323,242 states) takes 148 s on a quiet machine, 160 s in the release run of 772da5d and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run of 696eba9 beside other runs. A release must run alone on the machine.
 - One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS, and two later CI runs passed. A likely cause was found since: bash forgets the exit of an ended child when a later child gets the same pid, and pids on this machine wrap at 32,768. The latch-body smoke job of `all-ci` now writes its exit to a file, but `wait` on the self test and on the jobs of `run_list` keeps the hazard.
-- Out of context, `trace` misses clk_sdram's target of a third over 100 MHz: 124.1 MHz against 133 on seed 1 of the release 1.4 RTL (`runs/ooc-09.md`; release 1.3: 126.3, release 1.2: 140.0). The worst path runs from a trace FIFO's head stage through its level into the SDRAM controller's burst choice, logic that did not change in releases 1.3 and 1.4. No change was tried on it.
-- Out of context, eth_host meets clk_eth's 167 MHz target with 0.6 % to spare (168.0 MHz, release 1.3: 175.3), and its figure moves by several MHz with the placement alone (`runs/ooc-07.md`, `runs/ooc-09.md`). fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`, `runs/ooc-06.md`).
+- Out of context, `trace` met clk_sdram's target of a third over 100 MHz only in its latest run: 136.2 MHz against 133 on seed 1 of the release 1.4 RTL (`runs/ooc-10.md`), after 124.1 on the RTL before the FIFO read address change (`runs/ooc-09.md`; release 1.3: 126.3, release 1.2: 140.0). The worst path is unchanged, from a trace FIFO's head stage through its level into the SDRAM controller's burst choice, and no second seed was run to tell the change's part from the placement's. In the full device clk_sdram keeps 28.2 % or more.
+- Out of context, eth_host meets clk_eth's 167 MHz target with 0.06 % to spare (167.1 MHz on the release 1.4 RTL, `runs/ooc-10.md`; release 1.3: 175.3), and its figure moves by several MHz with the placement alone (`runs/ooc-07.md`, `runs/ooc-09.md`). In the full device clk_eth keeps 12.5 % on seed 4 of release 1.4, on a path inside the MAC's receive side. fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`, `runs/ooc-06.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
 - A run whose denoiser start waits for a held set latches two clocks after the swap, which can fall after tone 0 of the next symbol, so a port restart from that symbol's tag reaches the latch. The model refuses such schedules (specification, Shifts, restarts and counts), and so does it for a START_HOLDOFF build, which it does not model.
@@ -143,9 +138,10 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - If the core ever wrote a symbol's header late, the transmitter would stay one symbol off, because the marks carry no symbol number. No test has shown such a case.
 - Verilator does not count a branch that ends in `return`, so saturation and table code reads as uncovered. The saturating steps are instead driven and asserted in the unit testbenches (FFT, correlator, canceller, averaging stage, counts).
 - Hold is judged by nextpnr's own analysis only. The paths between the pins and the I/O cells (IDDRX1F, ODDRX1F, IDDRX2F, ODDRX2F) do not appear in its report, so the I/O cell figures of the interface budgets stay assumptions, and the DELAYF presets, the IDDRX2F bit order and the I/O cell latencies are taken from the Lattice documentation and nextpnr's packer and not checked on a device.
-- The release run of 54b779c missed the release margin of 8 % on one seed: clk_tx 160.3 MHz (+6.8 %) on seed 2, on a path from the synchronized reset level of an output FIFO's write side to the read address of its RAM, which the reset crossing repair added (`runs/release-1.4.md`). Seeds 1, 3 and 4 keep 14.3 % or more on every clock. No change was tried on it. Its earlier run on a720bb7 missed clk_eth on every seed (the UDP length compare, registered since).
-- Line coverage of main is 92.9 % (3,760 of 4,049 lines) in that run; `runs/coverage.md` holds the figures of release 1.3.
+- The smallest margin of release 1.4 is 11.7 % (clk_tx, seed 3), against 19.9 % in release 1.3. The worst clk_tx paths of seeds 2 and 3 run from `link_tx_release`'s release position compare into the port's frame state, about 5.9 ns. No change was tried on them.
+- `runs/coverage.md` holds the coverage figures by unit of release 1.3; release 1.4 was read for its total only (92.9 %).
 - The async FIFOs require every reset to last four clocks of the slower side (80 ns at `clk_core`), because a side clears its pointer up to four of its clocks after the other side's reset asserts (specification, Resets). Every reset of the design lasts 1 us or more, the PLL lock resets of eth and sdram by assumption, and no simulation assertion checks the length. Two stopped-clock cases are not covered: a tx or SDRAM reset in the 1.28 us before the supervisor holds the core after the input clock stops, and a PLL_ETH lock loss while `eth_rxc` stops with the PHY reset. In both the side that missed the reset keeps its pointer, so the other side can read up to DEPTH stale words after its release.
+- The FIFO unit runs in which the reader asks for pops regardless of `rd_valid` (`+blind_pop`) use only the link_tx instances, clk_core into clk_tx, one seed each. Their lost-word check assumes that `rd_level` falls only by the word taken while the read side is ready, which the RTL does but the specification does not state.
 - `make reset-check` traces each flop's asynchronous reset to its sources and the data paths on one clock. It does not list the 695 flops with no reset of any kind that take a flop with an asynchronous reset (taken as data not kept across a reset), does not check memory write ports as loads (the coefficient RAMs keep their contents through every reset, and their write enables come from core-reset flops), finds synchronizers by their `async_reg` attribute, and matches exceptions by the receiving flop only. A reset edge that tears a load is shown by the structure alone: a zero-delay simulation cannot show it, and the unit tests of `tb/unit/fifo` and `tb/unit/trace` check only that the inputs of flops outside a reset change on their own clock edges.
 - The input lane window (320 ps setup and 320 ps hold) is the ECP5 and ECP5-5G High-Speed I/O Interface technical note's example for GDDRX2_RX.ECLK.Centered at 800 Mb/s, because the family data sheet's figures were not found, and the RGMII receive window (0.5 ns each side) is an assumption; that budget holds for any window up to 2.5 ns. The DELAYF preset taps (11 for ECLK_CENTERED, 39 for SCLK_CENTERED) are nextpnr's, and the compensation is checked neither on a device nor in nextpnr's report.
 - A frame that a tx reset leaves without its header goes out as RESYNC with the transmitter's own symbol count (0 right after the reset), so a receiver cannot match it to a symbol. A headerless release within 128 `clk_tx` of the end of a tx reset is taken as a cut symbol, so a core reset that ends together with a tx reset can turn a NO_INPUT frame into RESYNC.
