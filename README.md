@@ -83,6 +83,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 | Release 1.4: four-state run, netlist smoke test, Murphi | four-state run PASS with its planted unknowns caught; gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054, host 849,112, every faulty variant with its counterexample | 0493b9a | `runs/release-1.4.md` |
 | Release 1.4: trace write and host readout rates | 187.3 MB/s with refresh against 188.9 MB/s offered; host readout 73.13 MB/s | 0493b9a | `runs/release-1.4.md` |
 | Release 1.4: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test` | 0493b9a | `runs/release-1.4.md`, `tests/mutation/faults.csv` |
+| Release 1.4: CI | `.ci/run` 493 s on a clean clone of 372410a (release 1.4 RTL and tests, with its records) with an empty HOME, every step passing | 372410a | this table |
 | Units with an async FIFO out of context, a third over their clock, after the read address change | link_tx 245.0 (clk_tx), link_rx 225.0 (clk_rx) against 200; eth_host 167.1 (clk_eth) against 167; trace 136.2 and sdram_ctrl 172.3 (clk_sdram) against 133; one seed each | 8fbe5d8, d367d5b | `runs/ooc-10.md` |
 | Output bit-exact with the NumPy model | every tone of every data frame in the 20 CI and 12 long top-level scenarios, 0 mismatches (25,911,296 tones, 3,569,664 in avg_long alone) | 772da5d | `runs/release-1.2.md` |
 | Latency under 100 us after every reset | 89.318 to 89.561 us | 772da5d | `runs/release-1.2.md` |
