@@ -2111,21 +2111,25 @@ synchronizer and a select by the write. A registered compare of the current
 pointer would rise one write late and let the writer overwrite the oldest
 word. The empty side compares the decoded write pointer with the read
 pointer. ``rd_pop`` takes the head only while ``rd_valid``. The pop that
-moves the RAM read address is ``rd_pop`` with the head flags and without the
-other side's reset level, which the clearing edge overrides, so a reader that
-asks with ``rd_pop`` independent of ``rd_valid`` (the output FIFOs of
-``link_tx`` do) keeps the level off the read address.
+moves the RAM read address is ``rd_pop`` with the head flags and without
+``rd_ready``, which the clearing edge overrides, so a reader that asks with
+``rd_pop`` independent of ``rd_valid`` (the output FIFOs of ``link_tx`` do)
+keeps the reset levels off the read address.
 
 Each side of an async FIFO takes only its own reset asynchronously, the reset
-of the logic that uses it. A flop cleared by that reset carries it to the
-other side as a level through two flops of the other side's clock. While that
-level shows a reset, the other side holds its ready output and ``rd_valid``
-low and clears its pointers, full flag and head synchronously, so no output
-of a side changes between its own clock edges. The two level flops have
-no reset and keep following the other side during a side's own reset, so a
-side can transfer in the first clock after its reset ends when the other side
-is up. The pointers cross through three flops, and the read side registers the
-decoded write pointer once more.
+of the logic that uses it. A flop cleared by that reset, the side's alive
+flag, carries it to the other side as a level through two flops of the other
+side's clock. While that level is low, the other side holds its ready output
+and ``rd_valid`` low and clears its pointers, full flag and head
+synchronously, so no output of a side changes between its own clock edges.
+The flop after the level marks the edge on which that clear took place and
+goes back as the acknowledge. A side leaves its own reset with alive low and
+cleared, and raises alive only when the acknowledge has passed three flops of
+its own clock, which its reset clears, so only an acknowledge taken after the
+reset counts. Until then the side stays cleared and not ready. The level and
+acknowledge flops have no reset and keep following the other side during a
+side's own reset. The pointers cross through three flops, and the read side
+registers the decoded write pointer once more.
 
 - A reset clears a side's Gray pointer in many bits at once, so the other
   side can sample a value that was never a pointer. The level clears that side
@@ -2135,27 +2139,27 @@ decoded write pointer once more.
   and on the very edge, where the clear wins, when it sees it one clock
   later. Two clocks later, the value can reach ``rd_level`` or ``wr_full`` for
   one clock while ready and ``rd_valid`` are already low.
-- A side clears its own pointer at most four of its clocks after the other
-  side's reset asserts (one edge that may miss the level, two flops, the
-  clearing edge). The other side must not sample that pointer again until
-  then, so a reset must last four clocks of the slower side, 80 ns at
-  ``clk_core``. The shortest reset in the design is the 1 us soft reset pulse.
-  The supervisor holds rx, core and tx for at least 2.56 us of steady lock,
-  and the eth and sdram resets from PLL lock last until the PLL has locked
-  again, which we assume takes longer than 1 us.
-- A side whose clock is stopped cannot clear. Where a clock stops, its own
-  domain's reset asserts asynchronously, clears that side without a clock and
-  is released through its synchronizer only after two or more clocks, which
-  refresh the level flops. Two cases are not covered: a
-  tx or SDRAM reset in the 1.28 us before the supervisor holds the core after
-  the input clock stops, and a PLL_ETH lock loss, which resets eth but not
-  eth_rx while ``eth_rxc`` may stop with the PHY reset. The side that missed
-  the reset keeps its pointer, so the other side reads up to DEPTH stale
-  words after its release. In the first case the core reset clears both sides
-  within 1.28 us.
-- When both sides are in reset, each clears its own side and waits for the
-  other's level. A side released alone stays cleared and not ready until the
-  other side's release has passed its two flops.
+- The other side clears its pointer on the edge that sets the acknowledge, and
+  keeps it cleared until it sees alive again. The pointer passes three flops
+  like the acknowledge and alive is one flop more, so the reset side first
+  uses the other side's pointer at least one clock after the cleared value
+  has left its synchronizer, with one clock to spare when a first flop
+  resolves one clock late.
+- Alive stays low until the other side has acknowledged, so the other side
+  sees every reset that clears alive, however short, and no minimum reset
+  length applies. A
+  side whose clock is stopped keeps the other side not ready until its clock
+  runs again, it has cleared and its acknowledge has crossed. This covers
+  ``eth_rxc``, which may stop with the PHY reset or without link while a
+  PLL_ETH lock loss resets eth alone, and ``clk_core``, which stops with the
+  input clock up to 1.28 us before the supervisor holds the core while a tx or
+  sdram reset can come alone. An acknowledge that a stopped clock left set is
+  true: its side cleared on that edge and its pointer has not moved since.
+- When both sides are in reset, each clears its own side, acknowledges the
+  other's low level and waits for the other's alive.
+- A side's first transfer after its reset is on the fifth edge of its clock
+  after the reset ends, when the other side is up and has acknowledged, and
+  the other side sees it up two of its own clocks later.
 
 The third pointer flop adds one clock of each side to the crossing: a write
 reaches the read side's head one read clock later, and a pop frees its word
@@ -2202,7 +2206,8 @@ and ``powered_up`` of ``sdram_ctrl``, which samples ``init_done`` and which a
 reset edge can at worst leave unset, so that the next initialization waits
 for power-up again. No port accepts a transfer while the logic behind it is
 in reset: an asynchronous FIFO reports not ready on both sides, within three
-clocks of either side's reset asserting and until both are out of reset, and
+clocks of either side's reset asserting and until both are out of reset and
+each has acknowledged the other's reset, and
 the register bus answers IN_RESET.
 
 =======  ====================================  ==============================================

@@ -10,7 +10,7 @@ module async_fifo #(
   input  logic              wr_en,
   input  logic [WIDTH-1:0]  wr_data,
   output logic              wr_full,
-  output logic              wr_ready,   // both sides out of reset, seen in wr_clk
+  output logic              wr_ready,   // both sides up and acknowledged, in wr_clk
 
   input  logic              rd_clk,
   input  logic              rd_rst_n,   // released synchronously to rd_clk
@@ -18,41 +18,59 @@ module async_fifo #(
   output logic              rd_valid,
   output logic [WIDTH-1:0]  rd_data,
   output logic [ADDR_W:0]   rd_level,
-  output logic              rd_ready    // both sides out of reset, seen in rd_clk
+  output logic              rd_ready    // both sides up and acknowledged, in rd_clk
 );
 
   localparam int PTR_STAGES = 3;
 
   // RESETS
-  // Each side takes only its own reset asynchronously. The other side's reset
-  // arrives as a level through two flops and clears this side synchronously,
-  // with ready low, so no output changes between this side's clock edges.
-  // The level passes two flops and the pointers three, so when a side's
-  // pointer jumps to zero on its reset, the other side is cleared before a
-  // partly sampled pointer can leave the synchronizer. The level flops have no
-  // reset and follow the other side through this side's own reset, so the
-  // first clock after it can transfer.
+  // Each side takes only its own reset asynchronously. A side sends its alive
+  // level to the other side through two flops, and the other side clears
+  // synchronously, with ready low, while that level is low, so no output
+  // changes between its own clock edges. One flop after the level marks the
+  // edge on which the side was cleared that way and sends it back as the
+  // acknowledge. A side leaves its reset with alive low and raises alive only
+  // when that acknowledge has passed three flops of its own clock, which its
+  // reset clears, so it waits for an acknowledge taken after the reset. A
+  // side whose clock is stopped therefore holds the other side down until it
+  // runs again and has cleared, however short the reset was. The pointer
+  // cleared on the acknowledged edge passes three flops as well, so it is
+  // seen by the time alive rises. The level and acknowledge flops have no
+  // reset and follow the other side through this side's own reset.
   logic wr_alive;
   logic rd_alive;
-  logic rd_up_at_wr;
+  logic rd_up_at_wr;       // read side's alive, seen in wr_clk
   logic wr_up_at_rd;
+  logic wr_cleared;        // write side cleared for a read side reset
+  logic rd_cleared;
+  logic wr_acked;          // rd_cleared, seen in wr_clk since the write reset
+  logic rd_acked;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n)
       wr_alive <= 1'b0;
-    else
+    else if (wr_acked)
       wr_alive <= 1'b1;
   end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n)
       rd_alive <= 1'b0;
-    else
+    else if (rd_acked)
       rd_alive <= 1'b1;
   end
 
   sync_bits u_rd_alive_sync (.clk(wr_clk), .rst_n(1'b1), .d(rd_alive), .q(rd_up_at_wr));
   sync_bits u_wr_alive_sync (.clk(rd_clk), .rst_n(1'b1), .d(wr_alive), .q(wr_up_at_rd));
+
+  always_ff @(posedge wr_clk)
+    wr_cleared <= !rd_up_at_wr;
+
+  always_ff @(posedge rd_clk)
+    rd_cleared <= !wr_up_at_rd;
+
+  sync_bits #(.STAGES(PTR_STAGES)) u_wr_ack_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_cleared), .q(wr_acked));
+  sync_bits #(.STAGES(PTR_STAGES)) u_rd_ack_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_cleared), .q(rd_acked));
 
   assign wr_ready = wr_alive && rd_up_at_wr;
   assign rd_ready = rd_alive && wr_up_at_rd;
@@ -101,7 +119,7 @@ module async_fifo #(
       wr_ptr_inc  <= (ADDR_W + 1)'(1);
       wr_gray_inc <= to_gray((ADDR_W + 1)'(1));
       wr_full     <= 1'b0;
-    end else if (!rd_up_at_wr) begin
+    end else if (!wr_ready) begin
       wr_addr     <= '0;
       wr_gray     <= '0;
       wr_ptr_inc  <= (ADDR_W + 1)'(1);
@@ -123,11 +141,11 @@ module async_fifo #(
   // popping, so the head is ready one cycle after a pop (two with OUT_REG).
   // The write pointer is seen one cycle after its synchronizer, which keeps
   // every read of a new word at least one read clock after its write.
-  // The pop that moves the read address leaves out the write side's level:
-  // while the level shows a reset, rd_valid is low and the clearing edge
-  // overwrites the pointer, so the address of that clock reads nothing that
-  // is used. A reader that asks with rd_pop independent of rd_valid keeps
-  // the level off the RAM read address.
+  // The pop that moves the read address leaves out rd_ready: while it is
+  // low, rd_valid is low and the clearing edge overwrites the pointer, so the
+  // address of that clock reads nothing that is used. A reader that asks
+  // with rd_pop independent of rd_valid keeps the reset levels off the RAM
+  // read address.
   logic [ADDR_W:0] wr_gray_sync;
   logic [ADDR_W:0] wr_ptr_seen;
   logic [ADDR_W:0] rd_ptr_next;
@@ -152,14 +170,14 @@ module async_fifo #(
       if (!rd_rst_n)
         filled <= 1'b0;
       else
-        filled <= wr_up_at_rd && wr_ptr_seen != rd_ptr;
+        filled <= rd_ready && wr_ptr_seen != rd_ptr;
     end
   end else begin : g_filled_now
     assign filled = wr_ptr_seen != rd_ptr;
   end
 
   assign head_ready = filled && !settling;
-  assign rd_valid   = wr_up_at_rd && head_ready;
+  assign rd_valid   = rd_ready && head_ready;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -167,7 +185,7 @@ module async_fifo #(
       rd_gray     <= '0;
       wr_ptr_seen <= '0;
       settling    <= 1'b0;
-    end else if (!wr_up_at_rd) begin
+    end else if (!rd_ready) begin
       rd_ptr      <= '0;
       rd_gray     <= '0;
       wr_ptr_seen <= '0;
