@@ -8,15 +8,19 @@
   logic   wr_clk = 1'b0;
   logic   rd_clk = 1'b0;
   logic   clocks_on = 1'b0;
+  bit     wr_stop = 1'b0;   // hold the clock low before its next rising edge
+  bit     rd_stop = 1'b0;
   longint wr_rise = -1;   // ps, last rising edge
   longint rd_rise = -1;
 
   // The edge time is taken before the clock moves, so that whatever the edge
-  // changes sees its own edge.
+  // changes sees its own edge. A stopped clock rises again at the moment
+  // it is let go, which sets the restart phase.
   initial begin
     wait (clocks_on);
     forever begin
       #(wr_period / 2);
+      if (wr_stop) wait (!wr_stop);
       wr_rise = $time;
       wr_clk = 1'b1;
       #(wr_period - wr_period / 2) wr_clk = 1'b0;
@@ -34,6 +38,7 @@
     forever begin
       period = rd_period + offset;
       #(period / 2);
+      if (rd_stop) wait (!rd_stop);
       rd_rise = $time;
       rd_clk = 1'b1;
       #(period - period / 2) rd_clk = 1'b0;

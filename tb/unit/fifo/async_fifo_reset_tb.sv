@@ -1,4 +1,4 @@
-// Resets of either side of async_fifo at random phases of both clocks, in mid-traffic.
+// Resets of either side of async_fifo at random phases of both clocks, in mid-traffic, or with a clock stopped.
 `timescale 1ps / 1ps
 
 module async_fifo_reset_tb #(
@@ -11,21 +11,25 @@ module async_fifo_reset_tb #(
   localparam int SERIAL_W   = WIDTH < 24 ? WIDTH : 24;
   localparam int SHOW       = 5;     // errors printed of each check
 
-  // The other side's reset must have cleared this side's ready flag before
-  // the fifth of this side's edges that sample it. That allows the three
-  // flops of reset_sync and one edge more for a reset that falls on the edge
-  // itself. The specification gives no latency for this crossing.
-  localparam int OTHER_EDGES = 5;
-  localparam int OWN_EDGES   = 2;
+  // While the other side's reset is asserted, this side's ready flag must be
+  // low from the fifth of its edges. NOTICE_EDGES is the tighter rule for the
+  // clocks right after the assertion, which may deliver or take a word.
+  localparam int OTHER_EDGES  = 5;
+  localparam int OWN_EDGES    = 2;
+  localparam int NOTICE_EDGES = 3;   // not ready within three clocks (Resets)
+  localparam int CLEAR_EDGES  = 3;   // two level flops and the clearing edge
+  localparam int ACK_EDGES    = 3;   // acknowledge flops of the reset side
+  localparam int FIRST_EDGE   = 5;   // first transfer after a release
 
   `include "async_fifo_bench.svh"
 
   int events = 200;   // reset events of the run
 
   // ERRORS
-  typedef enum int {EDGE, INTEGRITY, READY, PROGRESS} check_t;
-  localparam int CHECKS = 4;
-  localparam string CHECK_NAME [CHECKS] = '{"edge", "integrity", "ready", "progress"};
+  typedef enum int {EDGE, INTEGRITY, READY, PROGRESS, STALE, ORDER, WAITING, LOCKUP} check_t;
+  localparam int CHECKS = 8;
+  localparam string CHECK_NAME [CHECKS] = '{"edge", "integrity", "ready", "progress", "stale", "order",
+                                            "waiting", "lockup"};
 
   int errors [CHECKS] = '{default: 0};
 
@@ -42,14 +46,36 @@ module async_fifo_reset_tb #(
   // RESET STATE
   longint wr_reset_fell = -1;   // ps, last assertion of each reset
   longint rd_reset_fell = -1;
+  longint wr_reset_prev = -1;   // ps, the assertion before
+  longint rd_reset_prev = -1;
+  longint wr_edges = 0;
+  longint rd_edges = 0;
+  longint wr_edges_at_rd_reset = 0;
+  longint rd_edges_at_wr_reset = 0;
 
-  always @(negedge wr_rst_n) wr_reset_fell = $time;
-  always @(negedge rd_rst_n) rd_reset_fell = $time;
+  always @(negedge wr_rst_n) begin
+    wr_reset_prev = wr_reset_fell;
+    wr_reset_fell = $time;
+    rd_edges_at_wr_reset = rd_edges;
+  end
+
+  always @(negedge rd_rst_n) begin
+    rd_reset_prev = rd_reset_fell;
+    rd_reset_fell = $time;
+    wr_edges_at_rd_reset = wr_edges;
+  end
+
+  string last_event = "power-up";
+  bit    after_stop = 1'b0;     // the last event stopped a clock
+  int    stale_after_stop = 0;
+  string first_stale_after_stop = "";
 
   function automatic string resets_now();
-    return $sformatf("wr_rst_n %s, rd_rst_n %s",
+    return $sformatf("wr_rst_n %s, rd_rst_n %s%s%s",
                      wr_rst_n ? "high" : $sformatf("low since %0d ps", wr_reset_fell),
-                     rd_rst_n ? "high" : $sformatf("low since %0d ps", rd_reset_fell));
+                     rd_rst_n ? "high" : $sformatf("low since %0d ps", rd_reset_fell),
+                     wr_stop ? $sformatf(", wr_clk stopped after %0d ps", wr_rise) : "",
+                     rd_stop ? $sformatf(", rd_clk stopped after %0d ps", rd_rise) : "");
   endfunction
 
   // OUTPUT EDGES
@@ -105,6 +131,79 @@ module async_fifo_reset_tb #(
     end
   endfunction
 
+  // WRITE HISTORY
+  // Every word taken is kept with its write time, so that a word read can be
+  // placed against the resets asserted since. A word taken within the first
+  // clocks of a read reset is marked, as the write side may take it before it
+  // sees that reset.
+  logic [WIDTH-1:0] history_word [$];
+  longint           history_time [$];
+  bit               history_noticed [$];
+  longint           newest_read = -1;
+  longint           lost_in_resets = 0;
+  longint           span = longint'(1) << SERIAL_W;
+
+  function automatic void record_write(input logic [WIDTH-1:0] word);
+    history_word.push_back(word);
+    history_time.push_back($time);
+    history_noticed.push_back(rd_reset_fell >= 0 && wr_edges - wr_edges_at_rd_reset <= NOTICE_EDGES);
+  endfunction
+
+  // Serial of a word read, searched after the newest word read and then
+  // before it. Within span writes the serial bits make a word unique.
+  function automatic longint find_serial(input logic [WIDTH-1:0] word);
+    longint size = history_word.size();
+    for (longint i = newest_read + 1; i < size && i < newest_read + span; i++)
+      if (history_word[i] === word) return i;
+    for (longint i = newest_read; i >= 0 && i > size - span; i--)
+      if (history_word[i] === word) return i;
+    return -1;
+  endfunction
+
+  // A word read must have been written after every reset asserted before the
+  // read, except a write reset in its first NOTICE_EDGES read clocks.
+  function automatic void history_check(input logic [WIDTH-1:0] word);
+    longint number, read_reset, write_reset, latest, written;
+    number = find_serial(word);
+    if (number < 0) begin
+      error(STALE, $sformatf("rd_data %h is none of the last %0d words written, %s", word, span,
+                             resets_now()));
+      return;
+    end
+    written = history_time[number];
+
+    read_reset  = rd_reset_fell < $time ? rd_reset_fell : rd_reset_prev;
+    write_reset = rd_edges - rd_edges_at_wr_reset > NOTICE_EDGES ? wr_reset_fell : wr_reset_prev;
+    if (written <= read_reset || written <= write_reset) begin
+      string text;
+      text = $sformatf("rd_data %h is word %0d, written at %0d ps, before %s fell at %0d ps, %s, last event %s",
+                       word, number, written, written <= read_reset ? "rd_rst_n" : "wr_rst_n",
+                       written <= read_reset ? read_reset : write_reset, resets_now(), last_event);
+      error(STALE, text);
+      if (after_stop) begin
+        if (stale_after_stop == 0)
+          first_stale_after_stop = $sformatf("at %0d ps: %s", $time, text);
+        stale_after_stop++;
+      end
+    end
+
+    if (number == newest_read)
+      error(ORDER, $sformatf("word %0d read twice, %s", number, resets_now()));
+    else if (number < newest_read)
+      error(ORDER, $sformatf("word %0d read after word %0d, %s", number, newest_read, resets_now()));
+    else begin
+      latest = wr_reset_fell > rd_reset_fell ? wr_reset_fell : rd_reset_fell;
+      for (longint i = newest_read + 1; i < number; i++) begin
+        if (history_noticed[i] || history_time[i] <= latest)
+          lost_in_resets++;
+        else
+          error(ORDER, $sformatf("word %0d, written at %0d ps, lost with no reset since, word %0d read next",
+                                 i, history_time[i], number));
+      end
+      newest_read = number;
+    end
+  endfunction
+
   // Checked at every edge of one side, which then also looks for the clear.
   function automatic void ready_check(input bit read_side, input logic ready, input int own_edges,
                                       input int other_edges);
@@ -118,6 +217,76 @@ module async_fifo_reset_tb #(
     clear_check();
   endfunction
 
+  // STOPPED CLOCKS
+  // Under +stop_clock=wr the write clock stops in mid-traffic and the read
+  // side is reset alone, and +stop_clock=rd does the same the other way.
+  string  stop_clock = "";
+  bit     stop_mode = 1'b0, stop_write = 1'b0;
+  longint last_write = -1;                      // ps
+  int     wr_up_edges = 0, rd_up_edges = 0;     // consecutive edges with ready high
+  int     wr_since_release = 0, rd_since_release = 0;
+
+  // A side reset while the other clock is stopped waits until that clock has
+  // run CLEAR_EDGES and the clear has passed ACK_EDGES of its own clocks.
+  bit     wr_waits = 1'b0, rd_waits = 1'b0;
+  bit     restarted = 1'b0;
+  longint wait_start = 0;       // ps
+  int     restart_edges = 0;    // edges of the stopped clock since its restart
+  int     ack_edges = -1;       // reset side edges since the clear, -1 before
+
+  task automatic clock_edge(input bit read_clock);
+    if (read_clock) @(posedge rd_clk);
+    else @(posedge wr_clk);
+  endtask
+
+  function automatic void acknowledge_check(input bit read_side);
+    string side, other, what, side_name;
+    bit    waits, ready;
+    int    since;
+    side  = read_side ? "rd" : "wr";
+    other = read_side ? "wr" : "rd";
+    side_name = read_side ? "read" : "write";
+    waits = read_side ? rd_waits : wr_waits;
+    ready = read_side ? rd_ready : wr_ready;
+    if (read_side) begin
+      rd_since_release = rd_rst_n ? rd_since_release + 1 : 0;
+      rd_up_edges = rd_ready ? rd_up_edges + 1 : 0;
+      since = rd_since_release;
+    end else begin
+      wr_since_release = wr_rst_n ? wr_since_release + 1 : 0;
+      wr_up_edges = wr_ready ? wr_up_edges + 1 : 0;
+      since = wr_since_release;
+    end
+    if (!stop_mode)
+      return;
+
+    if (ready && since >= 1 && since < FIRST_EDGE)
+      error(WAITING, $sformatf("%s_ready high %0d %s_clk edges after %s_rst_n was released, %s", side, since,
+                               side, side, resets_now()));
+
+    // the stopped side counts its own clocks after the restart
+    if ((wr_waits || rd_waits) && read_side == wr_waits && restarted && ack_edges < 0) begin
+      restart_edges++;
+      if (restart_edges >= CLEAR_EDGES) ack_edges = 0;
+    end
+
+    // an edge on the assertion itself still comes before it
+    if (waits && $time > wait_start) begin
+      what = restarted ? $sformatf("%s_clk restarted, %0d edges", other, restart_edges) :
+                         $sformatf("%s_clk stopped", other);
+      if (ready)
+        error(WAITING, $sformatf("%s_ready high while the %s side waits, %s, %s", side, side_name,
+                                 what, resets_now()));
+      if (read_side && rd_valid)
+        error(WAITING, $sformatf("rd_valid high while the read side waits, %s, %s", what, resets_now()));
+      if (ack_edges >= 0) ack_edges++;
+      if (ack_edges >= ACK_EDGES) begin
+        wr_waits = 1'b0;
+        rd_waits = 1'b0;
+      end
+    end
+  endfunction
+
   // WRITE SIDE
   int     write_percent = 60;
   int     pop_percent = 60;
@@ -126,13 +295,20 @@ module async_fifo_reset_tb #(
   longint full_clocks = 0;
 
   always @(posedge wr_clk) begin
+    wr_edges++;
     wr_own_edges   = wr_rst_n ? 0 : wr_own_edges + 1;
     wr_other_edges = rd_rst_n ? 0 : wr_other_edges + 1;
     ready_check(1'b0, wr_ready, wr_own_edges, wr_other_edges);
+    if (wr_ready && rd_reset_fell >= 0 && wr_edges - wr_edges_at_rd_reset == NOTICE_EDGES + 1)
+      error(READY, $sformatf("wr_ready high %0d wr_clk edges after rd_rst_n fell, %s", NOTICE_EDGES + 1,
+                             resets_now()));
+    acknowledge_check(1'b0);
 
     if (wr_ready && wr_full) full_clocks++;
     if (wr_en && !wr_full) begin
       expected.push_back(wr_data);
+      record_write(wr_data);
+      last_write = $time;
       written++;
       serial++;
       if (expected.size() > DEPTH)
@@ -149,9 +325,14 @@ module async_fifo_reset_tb #(
   longint empty_clocks = 0;
 
   always @(posedge rd_clk) begin
+    rd_edges++;
     rd_own_edges   = rd_rst_n ? 0 : rd_own_edges + 1;
     rd_other_edges = wr_rst_n ? 0 : rd_other_edges + 1;
     ready_check(1'b1, rd_ready, rd_own_edges, rd_other_edges);
+    if (rd_ready && wr_reset_fell >= 0 && rd_edges - rd_edges_at_wr_reset == NOTICE_EDGES + 1)
+      error(READY, $sformatf("rd_ready high %0d rd_clk edges after wr_rst_n fell, %s", NOTICE_EDGES + 1,
+                             resets_now()));
+    acknowledge_check(1'b1);
 
     if (rd_valid && !rd_ready)
       error(READY, $sformatf("rd_valid high while rd_ready is low, %s", resets_now()));
@@ -174,6 +355,7 @@ module async_fifo_reset_tb #(
         error(INTEGRITY, $sformatf("rd_data %h, expected %h, %s", rd_data, expected[0], resets_now()));
 
       if (rd_pop) begin
+        history_check(rd_data);
         if (expected.size() > 0 && rd_data === expected[0]) begin
           void'(expected.pop_front());
           delivered++;
@@ -203,10 +385,22 @@ module async_fifo_reset_tb #(
       off_edge++;
   endtask
 
-  // A reset must last four clocks of the slower side (specification, Resets),
-  // and every reset of the design lasts 1 us or more.
+  // A reset or a stop lasts under one clock, a few clocks, or up to 5 us.
+  function automatic longint random_span(input int period);
+    case ($urandom_range(2))
+      0: return longint'($urandom_range(period));
+      1: return longint'($urandom_range(2, 20)) * period + $urandom_range(period);
+      default: return longint'($urandom_range(200_000, 5_000_000));
+    endcase
+  endfunction
+
+  // Plain resets last four to twenty clocks of the slower side. With stopped
+  // clocks no minimum reset length applies.
   task automatic hold();
-    #(($urandom_range(4, 20) * slow_period) + $urandom_range(slow_period));
+    if (stop_mode)
+      #(random_span(slow_period));
+    else
+      #(($urandom_range(4, 20) * slow_period) + $urandom_range(slow_period));
   endtask
 
   task automatic release_write();
@@ -219,10 +413,68 @@ module async_fifo_reset_tb #(
     rd_rst_n <= 1'b1;
   endtask
 
+  // LOCK-UP BOUND
+  // Counted from the time both clocks run and both resets are released, with
+  // one spare edge at each crossing for the phase:
+  //   the other side sees alive low and clears, two flops and the clearing
+  //   edge, 3 + 1 of its clocks
+  //   the acknowledge passes three flops of the reset side and alive is one
+  //   more, 4 + 1 of its clocks
+  //   the other side sees alive high through two flops, 2 + 1 of its clocks
+  // so both are ready within 5 reset side clocks and 7 other side clocks.
+  // With both sides reset the two chains overlap and take no longer.
+  function automatic longint up_limit(input bit read_reset, input bit write_reset);
+    longint read_first, write_first;
+    read_first  = 5 * (rd_period + rd_drift) + 7 * wr_period;
+    write_first = 5 * wr_period + 7 * (rd_period + rd_drift);
+    if (read_reset && write_reset)
+      return read_first > write_first ? read_first : write_first;
+    return read_reset ? read_first : write_first;
+  endfunction
+
+  longint longest_up = 0;   // ps
+  longint up_bound = 0;
+
+  task automatic wait_up(input longint since, input longint limit);
+    while (!(wr_ready && rd_ready)) begin
+      @(posedge wr_clk or posedge rd_clk);
+      #1;
+      if ($time - since > limit) begin
+        error(LOCKUP, $sformatf("wr_ready %b rd_ready %b %0d ps after both clocks ran and both resets ended, %s",
+                                wr_ready, rd_ready, $time - since, $sformatf("bound %0d ps", limit)));
+        return;
+      end
+    end
+    if ($time - since > longest_up) begin
+      longest_up = $time - since;
+      up_bound = limit;
+    end
+  endtask
+
+  // Once both sides are up a word must get through again.
+  task automatic flow_check();
+    longint delivered_before = delivered;
+    int     clocks = 0;
+    write_percent = 50 + 20 * $urandom_range(2);
+    pop_percent = 50 + 20 * $urandom_range(2);
+    while (delivered == delivered_before) begin
+      @(posedge rd_clk);
+      if (++clocks > 64) begin
+        error(LOCKUP, $sformatf("no word read in 64 rd_clk after both sides came up, wr_ready %b rd_ready %b",
+                                wr_ready, rd_ready));
+        return;
+      end
+    end
+  endtask
+
   // Both sides ready again after both releases, within the same allowance
   // as the assertion.
-  task automatic wait_ready();
+  task automatic wait_ready(input bit read_reset, input bit write_reset);
     int clocks = 0;
+    if (stop_mode) begin
+      wait_up($time, up_limit(read_reset, write_reset));
+      return;
+    end
     while (!(wr_ready && rd_ready)) begin
       #(slow_period);
       if (++clocks > 2 * OTHER_EDGES + 4) begin
@@ -236,18 +488,22 @@ module async_fifo_reset_tb #(
   task automatic reset_event();
     clear_done = 1'b0;
     random_phase();
+    last_event = $sformatf("plain reset at %0d ps", $time);
+    after_stop = 1'b0;
     case ($urandom_range(2))
       0: begin
         wr_alone++;
         wr_rst_n = 1'b0;
         hold();
         release_write();
+        wait_ready(1'b0, 1'b1);
       end
       1: begin
         rd_alone++;
         rd_rst_n = 1'b0;
         hold();
         release_read();
+        wait_ready(1'b1, 1'b0);
       end
       default: begin
         both++;
@@ -271,9 +527,9 @@ module async_fifo_reset_tb #(
           hold();
           release_write();
         end
+        wait_ready(1'b1, 1'b1);
       end
     endcase
-    wait_ready();
     if (!clear_done)
       error(PROGRESS, "a reset never showed both sides not ready at once");
   endtask
@@ -294,6 +550,106 @@ module async_fifo_reset_tb #(
     #(clocks * slow_period);
   endtask
 
+  // STOPPED CLOCK EVENT
+  int     stops = 0, stops_held = 0, stops_in_flight = 0, most_held = 0;
+  int     restarts_in_reset = 0, restarts_after = 0;
+  longint shortest_reset = -1, longest_reset = 0, shortest_stop = -1, longest_stop = 0;
+
+  task automatic stopped_event();
+    int     reset_period, stopped_period, target, clocks, held, up;
+    longint stopped, asserted, released, restart_at, restart_time, length, delay;
+
+    reset_period   = stop_write ? rd_period : wr_period;
+    stopped_period = stop_write ? wr_period : rd_period;
+    clear_done = 1'b0;
+
+    // words held, and the stopping side up for a few clocks
+    write_percent = 40 + 20 * $urandom_range(2);
+    pop_percent = 10 + 20 * $urandom_range(3);
+    target = $urandom_range(1, DEPTH);
+    clocks = 0;
+    up = stop_write ? wr_up_edges : rd_up_edges;
+    while ((expected.size() < target || up < 3) && clocks < 4 * DEPTH + 64) begin
+      clock_edge(!stop_write);
+      up = stop_write ? wr_up_edges : rd_up_edges;
+      clocks++;
+    end
+    #($urandom_range(stopped_period));
+
+    if (stop_write) wr_stop = 1'b1;
+    else rd_stop = 1'b1;
+    stopped = $time;
+    stops++;
+    held = expected.size();
+    if (held > 0) stops_held++;
+    if (held > most_held) most_held = held;
+    if ($time - last_write < 4 * rd_period) stops_in_flight++;
+
+    // reset side, at any phase of its own clock
+    delay = random_span(reset_period);
+    #(delay);
+    if ($urandom_range(3) == 0) clock_edge(stop_write);
+    restarted = 1'b0;
+    restart_edges = 0;
+    ack_edges = -1;
+    wait_start = $time;
+    if (stop_write) begin
+      rd_alone++;
+      rd_waits = 1'b1;
+      rd_rst_n = 1'b0;
+    end else begin
+      wr_alone++;
+      wr_waits = 1'b1;
+      wr_rst_n = 1'b0;
+    end
+    asserted = $time;
+    after_stop = 1'b1;
+    last_event = $sformatf("%s_clk stopped at %0d ps, %s_rst_n fell at %0d ps", stop_clock, stopped,
+                           stop_write ? "rd" : "wr", asserted);
+
+    // the clock restarts in the reset, just after the release or later
+    length = random_span(reset_period);
+    case ($urandom_range(2))
+      0: restart_at = longint'($urandom_range(32'(length)));
+      1: restart_at = length + $urandom_range(6 * reset_period);
+      default: restart_at = length + random_span(reset_period);
+    endcase
+    fork
+      begin
+        #(length);
+        if (stop_write) release_read();
+        else release_write();
+        released = $time;
+      end
+      begin
+        #(restart_at);
+        if ($urandom_range(3) == 0) clock_edge(stop_write);
+        restarted = 1'b1;
+        if (stop_write) wr_stop = 1'b0;
+        else rd_stop = 1'b0;
+        restart_time = $time;
+      end
+    join
+    restart_at = restart_time;
+    last_event = $sformatf("%s_clk stopped at %0d ps and restarted at %0d ps, %s_rst_n from %0d to %0d ps",
+                           stop_clock, stopped, restart_at, stop_write ? "rd" : "wr", asserted, released);
+
+    if (restart_at < released) restarts_in_reset++;
+    else restarts_after++;
+    if (shortest_reset < 0 || released - asserted < shortest_reset) shortest_reset = released - asserted;
+    if (released - asserted > longest_reset) longest_reset = released - asserted;
+    if (shortest_stop < 0 || restart_at - stopped < shortest_stop) shortest_stop = restart_at - stopped;
+    if (restart_at - stopped > longest_stop) longest_stop = restart_at - stopped;
+
+    write_percent = 50 + 20 * $urandom_range(2);
+    pop_percent = 50 + 20 * $urandom_range(2);
+    wait_up(released > restart_at ? released : restart_at, up_limit(stop_write, !stop_write));
+    wr_waits = 1'b0;
+    rd_waits = 1'b0;
+    if (!clear_done)
+      error(PROGRESS, "a reset with a stopped clock never showed both sides not ready at once");
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("wr_period=%d", wr_period));
@@ -302,6 +658,12 @@ module async_fifo_reset_tb #(
     void'($value$plusargs("rd_drift=%d", rd_drift));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("events=%d", events));
+    if ($value$plusargs("stop_clock=%s", stop_clock)) begin
+      if (stop_clock != "wr" && stop_clock != "rd")
+        $fatal(1, "async_fifo_reset_tb: +stop_clock takes wr or rd, not %s", stop_clock);
+      stop_mode = 1'b1;
+      stop_write = stop_clock == "wr";
+    end
     void'($urandom(seed));
     slow_period = wr_period > rd_period ? wr_period : rd_period;
     clocks_on = 1'b1;
@@ -312,12 +674,18 @@ module async_fifo_reset_tb #(
       release_write();
       release_read();
     join
-    wait_ready();
+    wait_ready(1'b1, 1'b1);
     watching = 1'b1;
 
+    // with stopped clocks, a third of the events are plain resets
     for (int i = 0; i < events; i++) begin
       traffic();
-      reset_event();
+      if (stop_mode && $urandom_range(2) != 0)
+        stopped_event();
+      else
+        reset_event();
+      if (stop_mode)
+        flow_check();
     end
     traffic();
 
@@ -347,6 +715,20 @@ module async_fifo_reset_tb #(
     if (blind_pop)
       $display("async_fifo_reset_tb: pops with rd_valid low, %0d empty, %0d settling, %0d in reset",
                pops_empty, pops_settling, pops_in_reset);
+    if (stop_mode) begin
+      $display("async_fifo_reset_tb: %0d stops of %s_clk, %0d with words held (up to %0d), %0d with a %s",
+               stops, stop_clock, stops_held, most_held, stops_in_flight, "write in flight");
+      $display("async_fifo_reset_tb: restarts %0d in the reset, %0d after it, resets %0d to %0d ns, %s",
+               restarts_in_reset, restarts_after, shortest_reset / 1000, longest_reset / 1000,
+               $sformatf("stops %0d to %0d ns", shortest_stop / 1000, longest_stop / 1000));
+      $display("async_fifo_reset_tb: both sides up at most %0d ns after the later release or restart, %s",
+               longest_up / 1000, $sformatf("bound %0d ns", up_bound / 1000));
+    end
+    $display("async_fifo_reset_tb: %0d words lost across resets, newest word read %0d", lost_in_resets,
+             newest_read);
+    if (stop_mode)
+      $display("async_fifo_reset_tb: %0d stale words after a stopped clock%s", stale_after_stop,
+               stale_after_stop > 0 ? {", first ", first_stale_after_stop} : "");
     for (int c = 0; c < CHECKS; c++)
       $display("async_fifo_reset_tb: %s check, %0d errors", CHECK_NAME[c], errors[c]);
     if (errors.sum() == 0) begin
