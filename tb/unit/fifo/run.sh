@@ -36,6 +36,23 @@ mutate late_full 's/write ? wr_gray_inc == rd_gray_wrapped : wr_gray == rd_gray_
 # while rd_valid is low skips a word or runs past the write pointer.
 mutate unguarded_pop 's/\(assign pop *= rd_pop\) && head_ready;/\1;/'
 
+# Each side raises alive on its first clock after its reset, without the
+# acknowledge, so a side whose clock is stopped never sees the other side's
+# reset.
+mutate no_ack 's/else if (\(wr\|rd\)_acked)/else/'
+if grep -q 'if (\(wr\|rd\)_acked)' "$OUT/async_fifo_no_ack.sv"; then
+  echo "run.sh: FAIL, the no_ack mutation left an acknowledge wait in place"
+  exit 1
+fi
+
+# The acknowledge passes four flops more, so both sides come up later than
+# the bound of the stopped-clock runs.
+mutate slow_ack 's/#(.STAGES(PTR_STAGES)) u_\(wr\|rd\)_ack_sync/#(.STAGES(PTR_STAGES + 4)) u_\1_ack_sync/'
+if [ "$(grep -c 'PTR_STAGES + 4' "$OUT/async_fifo_slow_ack.sv")" != 2 ]; then
+  echo "run.sh: FAIL, the slow_ack mutation did not reach both acknowledge synchronizers"
+  exit 1
+fi
+
 # BUILD
 build() {
   local name=$1 fifo=$2 set=$3
@@ -86,9 +103,11 @@ for set in $LINK_TX_SETS; do
 done
 for set in $RESET_SETS; do
   IFS=, read -r width depth out_reg _ <<< "$set"
-  name=reset_${width}_${depth}_${out_reg}
-  build_reset "$name" "$set" "${COMMON[@]}" "$FIFO" &
-  pid[$name]=$!
+  name=${width}_${depth}_${out_reg}
+  build_reset "reset_$name" "$set" "${COMMON[@]}" "$FIFO" &
+  pid[reset_$name]=$!
+  build_reset "no_ack_$name" "$set" "${COMMON[@]}" "$OUT/async_fifo_no_ack.sv" &
+  pid[no_ack_$name]=$!
 done
 for set in $MODEL_SETS; do
   IFS=, read -r width depth out_reg _ <<< "$set"
@@ -96,6 +115,8 @@ for set in $MODEL_SETS; do
   build_reset "$name" "$set" tb/unit/fifo/async_fifo_model.sv &
   pid[$name]=$!
 done
+build_reset slow_ack_48_4_1 48,4,1 "${COMMON[@]}" "$OUT/async_fifo_slow_ack.sv" &
+pid[slow_ack_48_4_1]=$!
 for name in "${!pid[@]}"; do
   wait "${pid[$name]}" || { tail -20 "$OUT/build_$name.log"; echo "run.sh: build of $name failed"; exit 1; }
 done
@@ -103,8 +124,17 @@ done
 # RUNS
 # A run passes on its pass line and a zero exit. A mutant run must end in the
 # testbench's own $fatal (exit 1) with an error of the check named in want,
-# not in a crash or a time-out.
-failed=0
+# not in a crash or a time-out. Runs go side by side, and their reports are
+# printed in order at the end. A run that fails leaves a .failed file, as a
+# variable set in a background job is lost.
+order=()
+queue() {
+  local name=$2
+  while [ "$(jobs -rp | wc -l)" -ge 14 ]; do wait -n || true; done
+  rm -f "$OUT/$name.failed" "$OUT/$name.report"
+  "$@" > "$OUT/$name.report" 2>&1 &
+  order+=("$name")
+}
 
 run() {
   local name=$1 binary=$2 want=$3; shift 3
@@ -121,14 +151,14 @@ run() {
     else
       echo "run.sh: $name FAILED (exit $rc)"
       grep -m5 "ERROR\|FAIL" "$log" || tail -5 "$log"
-      failed=1
+      touch "$OUT/$name.failed"
     fi
   elif [[ $rc == 1 ]] && grep -q "^async_fifo_tb: FAIL" "$log" && grep -q "ERROR.*\($caught\)" "$log"; then
     echo "run.sh: $name failed as it must: $(grep -m1 "ERROR.*\($caught\)" "$log" | sed 's/async_fifo_tb: //')"
   else
     echo "run.sh: $name FAIL, the $want check did not catch it (exit $rc)"
     tail -5 "$log"
-    failed=1
+    touch "$OUT/$name.failed"
   fi
 }
 
@@ -137,8 +167,8 @@ for set in $SETS; do
   name=${set//,/_}
   for ratio in $RATIOS; do
     IFS=, read -r wr rd <<< "$ratio"
-    run "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
-    run "late_${name}_wr${wr}_rd${rd}" "late_$name" full +wr_period="$wr" +rd_period="$rd" +seed=$seed
+    queue run "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
+    queue run "late_${name}_wr${wr}_rd${rd}" "late_$name" full +wr_period="$wr" +rd_period="$rd" +seed=$seed
     seed=$((seed + 1))
   done
 done
@@ -153,27 +183,37 @@ run_reset() {
   if [[ $want == pass ]]; then
     if [[ $rc == 0 ]] && grep -q "^async_fifo_reset_tb: pass" "$log" && ! grep -q "ERROR\|FAIL" "$log"; then
       echo "run.sh: $name passed: $(grep -m1 ' resets (' "$log" | sed 's/async_fifo_reset_tb: //')"
-      grep 'rd_valid low' "$log" | sed "s/^async_fifo_reset_tb:/run.sh: $name/" || true
+      grep 'rd_valid low\|stops of\|up at most' "$log" | sed "s/^async_fifo_reset_tb:/run.sh: $name/" || true
     else
       echo "run.sh: $name FAILED (exit $rc)"
       grep -m3 "ERROR" "$log" || tail -5 "$log"
       grep "check, [1-9]" "$log" || true
-      failed=1
+      touch "$OUT/$name.failed"
+    fi
+  elif [[ $want == stale_stop ]]; then
+    # a stale word must come out after a stopped clock, not only after a short plain reset
+    local stale='stale words after a stopped clock'
+    if [[ $rc != 0 && $rc != 124 ]] && grep -q "^async_fifo_reset_tb: [1-9][0-9]* $stale" "$log"; then
+      echo "run.sh: $name failed as it must: $(grep -m1 "$stale" "$log" | sed 's/async_fifo_reset_tb: //')"
+    else
+      echo "run.sh: $name FAIL, no stale word after a stopped clock (exit $rc)"
+      grep "stale words\|check, [1-9]" "$log" || tail -6 "$log"
+      touch "$OUT/$name.failed"
     fi
   elif [[ $rc != 0 && $rc != 124 ]] && grep -q "^async_fifo_reset_tb: $want check, [1-9]" "$log"; then
     echo "run.sh: $name failed as it must: $(grep -m1 "ERROR $want" "$log" | sed 's/async_fifo_reset_tb: //')"
   else
     echo "run.sh: $name FAIL, the $want check did not catch it (exit $rc)"
     tail -6 "$log"
-    failed=1
+    touch "$OUT/$name.failed"
   fi
 }
 
 for set in $RESET_SETS; do
   IFS=, read -r width depth out_reg wr rd <<< "$set"
   name=reset_${width}_${depth}_${out_reg}
-  run_reset "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
-  run_reset "${name}_wr${rd}_rd${wr}_start3001" "$name" pass +wr_period="$rd" +rd_period="$wr" \
+  queue run_reset "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
+  queue run_reset "${name}_wr${rd}_rd${wr}_start3001" "$name" pass +wr_period="$rd" +rd_period="$wr" \
     +seed=$((seed + 1)) +rd_start=3001
   seed=$((seed + 2))
 done
@@ -181,14 +221,32 @@ done
 for set in $MODEL_SETS; do
   IFS=, read -r width depth out_reg wr rd <<< "$set"
   name=model_${width}_${depth}_${out_reg}
-  run_reset "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
-  run_reset "${name}_wr${rd}_rd${wr}" "$name" pass +wr_period="$rd" +rd_period="$wr" +seed=$((seed + 1))
-  run_reset "${name}_stale" "$name" integrity +wr_period="$wr" +rd_period="$rd" +seed=$seed +fifo_plant=stale
-  run_reset "${name}_ready" "$name" ready +wr_period="$wr" +rd_period="$rd" +seed=$seed +fifo_plant=ready
-  run_reset "${name}_async_reset" "$name" edge +wr_period="$wr" +rd_period="$rd" +seed=$seed \
+  queue run_reset "${name}_wr${wr}_rd${rd}" "$name" pass +wr_period="$wr" +rd_period="$rd" +seed=$seed
+  queue run_reset "${name}_wr${rd}_rd${wr}" "$name" pass +wr_period="$rd" +rd_period="$wr" +seed=$((seed + 1))
+  queue run_reset "${name}_stale" "$name" integrity +wr_period="$wr" +rd_period="$rd" +seed=$seed +fifo_plant=stale
+  queue run_reset "${name}_ready" "$name" ready +wr_period="$wr" +rd_period="$rd" +seed=$seed +fifo_plant=ready
+  queue run_reset "${name}_async_reset" "$name" edge +wr_period="$wr" +rd_period="$rd" +seed=$seed \
     +fifo_plant=async_reset
   seed=$((seed + 2))
 done
+
+# STOPPED CLOCKS
+# One clock stops in mid-traffic while the other side is reset alone, in
+# both directions and at the instance's own clocks. Without the acknowledge
+# the reset side reads words written before its reset.
+for set in $RESET_SETS; do
+  IFS=, read -r width depth out_reg wr rd <<< "$set"
+  name=${width}_${depth}_${out_reg}
+  for clock in wr rd; do
+    args=(+wr_period="$wr" +rd_period="$rd" +stop_clock=$clock +seed=$seed)
+    queue run_reset "stop_${clock}_${name}_wr${wr}_rd${rd}" "reset_$name" pass "${args[@]}"
+    queue run_reset "no_ack_stop_${clock}_${name}_wr${wr}_rd${rd}" "no_ack_$name" stale_stop "${args[@]}"
+    seed=$((seed + 1))
+  done
+done
+queue run_reset slow_ack_stop_rd_48_4_1_wr20000_rd6667 slow_ack_48_4_1 lockup +wr_period=20000 +rd_period=6667 \
+  +stop_clock=rd +seed=$seed
+seed=$((seed + 1))
 
 # POPS WITHOUT RD_VALID
 # The link_tx output FIFOs are asked with rd_pop alone, so their sets run once
@@ -198,12 +256,24 @@ for set in $LINK_TX_SETS; do
   IFS=, read -r width depth out_reg wr rd <<< "$set"
   name=${width}_${depth}_${out_reg}
   args=(+wr_period="$wr" +rd_period="$rd" +blind_pop)
-  run "blind_${name}_wr${wr}_rd${rd}" "$name" pass "${args[@]}" +seed=$seed
-  run "unguarded_${name}_wr${wr}_rd${rd}" "unguarded_$name" integrity "${args[@]}" +seed=$seed
-  run_reset "blind_reset_${name}_wr${wr}_rd${rd}" "reset_$name" pass "${args[@]}" +seed=$((seed + 1))
-  run_reset "unguarded_reset_${name}_wr${wr}_rd${rd}" "unguarded_reset_$name" integrity "${args[@]}" \
+  queue run "blind_${name}_wr${wr}_rd${rd}" "$name" pass "${args[@]}" +seed=$seed
+  queue run "unguarded_${name}_wr${wr}_rd${rd}" "unguarded_$name" integrity "${args[@]}" +seed=$seed
+  queue run_reset "blind_reset_${name}_wr${wr}_rd${rd}" "reset_$name" pass "${args[@]}" +seed=$((seed + 1))
+  queue run_reset "unguarded_reset_${name}_wr${wr}_rd${rd}" "unguarded_reset_$name" integrity "${args[@]}" \
     +seed=$((seed + 1))
   seed=$((seed + 2))
+done
+
+wait
+failed=0
+for name in "${order[@]}"; do
+  if [ -s "$OUT/$name.report" ]; then
+    cat "$OUT/$name.report"
+  else
+    echo "run.sh: $name FAILED, it left no report"
+    failed=1
+  fi
+  [ ! -e "$OUT/$name.failed" ] || failed=1
 done
 
 if [ "$failed" -ne 0 ]; then
