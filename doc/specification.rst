@@ -2123,13 +2123,19 @@ side's clock. While that level is low, the other side holds its ready output
 and ``rd_valid`` low and clears its pointers, full flag and head
 synchronously, so no output of a side changes between its own clock edges.
 The flop after the level marks the edge on which that clear took place and
-goes back as the acknowledge. A side leaves its own reset with alive low and
-cleared, and raises alive only when the acknowledge has passed three flops of
-its own clock, which its reset clears, so only an acknowledge taken after the
-reset counts. Until then the side stays cleared and not ready. The level and
-acknowledge flops have no reset and keep following the other side during a
-side's own reset. The pointers cross through three flops, and the read side
-registers the decoded write pointer once more.
+goes back as the acknowledge. A side raises alive only when an acknowledge
+taken after its reset has passed three flops of its own clock, whose
+synchronizer its reset clears. The level and acknowledge flops have no reset
+and keep following the other side during a side's own reset. The pointers
+cross through three flops, and the read side registers the decoded write
+pointer once more.
+
+The read side stays cleared and not ready until its alive rises. The write
+side is ready from the first clock after its reset ends when the read side is
+up, as before, and until its alive rises it takes the read pointer as zero for
+its full flag. That is where the read side starts once it has cleared, so the
+words taken meanwhile wait behind the cleared read pointer, and a header that
+``link_tx`` writes in the first clock after a core reset is kept.
 
 - A reset clears a side's Gray pointer in many bits at once, so the other
   side can sample a value that was never a pointer. The level clears that side
@@ -2139,27 +2145,43 @@ registers the decoded write pointer once more.
   and on the very edge, where the clear wins, when it sees it one clock
   later. Two clocks later, the value can reach ``rd_level`` or ``wr_full`` for
   one clock while ready and ``rd_valid`` are already low.
-- The other side clears its pointer on the edge that sets the acknowledge, and
+- The other side clears its pointer on the edge that sets the acknowledge and
   keeps it cleared until it sees alive again. The pointer passes three flops
-  like the acknowledge and alive is one flop more, so the reset side first
-  uses the other side's pointer at least one clock after the cleared value
-  has left its synchronizer, with one clock to spare when a first flop
-  resolves one clock late.
-- Alive stays low until the other side has acknowledged, so the other side
-  sees every reset that clears alive, however short, and no minimum reset
-  length applies. A
-  side whose clock is stopped keeps the other side not ready until its clock
-  runs again, it has cleared and its acknowledge has crossed. This covers
+  like the acknowledge, and alive is one flop more, so a side first uses the
+  other side's pointer one clock after the cleared value has left its
+  synchronizer, or on that clock when a first flop resolves one clock late.
+- A read side clears at most four of its clocks after the write side's reset
+  asserts (one edge that may miss the level, two flops, the clearing edge).
+  The write side writes again from the first clock after its reset, so a
+  write side reset must last four clocks of the read side, 80 ns at
+  ``clk_core``. The shortest reset in the design is the 1 us soft reset
+  pulse. The supervisor holds rx, core and tx for at least 2.56 us of steady
+  lock, and the eth and sdram resets from PLL lock last until the PLL has
+  locked again, which we assume takes longer than 1 us. A read side reset of
+  any length is seen, because alive stays low until the write side has
+  acknowledged it.
+- A side whose clock is stopped keeps the other side's alive low until its
+  clock runs again, it has cleared and its acknowledge has crossed. This
+  covers a write clock that stops while the read side is reset alone:
   ``eth_rxc``, which may stop with the PHY reset or without link while a
   PLL_ETH lock loss resets eth alone, and ``clk_core``, which stops with the
-  input clock up to 1.28 us before the supervisor holds the core while a tx or
-  sdram reset can come alone. An acknowledge that a stopped clock left set is
-  true: its side cleared on that edge and its pointer has not moved since.
+  input clock up to 1.28 us before the supervisor holds the core while tx or
+  sdram can be reset alone. The stopped write side can take a word in each of
+  the first two clocks after it starts again, before it sees the reset, and
+  that word is cleared with its pointer. An acknowledge that a stopped clock
+  left set is true, because its side cleared on that edge and has not moved
+  since.
+- A read clock that stops while the write side is reset alone is covered only
+  by the read domain's own reset. Without it, the read side can hand out a
+  word of the old contents in each of the first two clocks after its clock
+  starts again, before its level flops show the reset. ``clk_tx``,
+  ``clk_sdram`` and ``clk_eth`` stop only with their PLL's lock, which resets
+  their domain. ``clk_core`` stops with ``clk_rx``, the write clock of the
+  bridges, and the supervisor holds the core on a PLL_CORE lock loss or
+  within 1.28 us of the stop, so only an rx reset alone during a shorter stop
+  that keeps lock meets this case.
 - When both sides are in reset, each clears its own side, acknowledges the
   other's low level and waits for the other's alive.
-- A side's first transfer after its reset is on the fifth edge of its clock
-  after the reset ends, when the other side is up and has acknowledged, and
-  the other side sees it up two of its own clocks later.
 
 The third pointer flop adds one clock of each side to the crossing: a write
 reaches the read side's head one read clock later, and a pop frees its word
@@ -2207,7 +2229,7 @@ reset edge can at worst leave unset, so that the next initialization waits
 for power-up again. No port accepts a transfer while the logic behind it is
 in reset: an asynchronous FIFO reports not ready on both sides, within three
 clocks of either side's reset asserting and until both are out of reset and
-each has acknowledged the other's reset, and
+the resets have been acknowledged as described under Clocks, and
 the register bus answers IN_RESET.
 
 =======  ====================================  ==============================================

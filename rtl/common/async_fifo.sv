@@ -27,17 +27,18 @@ module async_fifo #(
   // Each side takes only its own reset asynchronously. A side sends its alive
   // level to the other side through two flops, and the other side clears
   // synchronously, with ready low, while that level is low, so no output
-  // changes between its own clock edges. One flop after the level marks the
-  // edge on which the side was cleared that way and sends it back as the
-  // acknowledge. A side leaves its reset with alive low and raises alive only
-  // when that acknowledge has passed three flops of its own clock, which its
-  // reset clears, so it waits for an acknowledge taken after the reset. A
-  // side whose clock is stopped therefore holds the other side down until it
-  // runs again and has cleared, however short the reset was. The pointer
-  // cleared on the acknowledged edge passes three flops as well, so it is
-  // seen by the time alive rises. The level and acknowledge flops have no
-  // reset and follow the other side through this side's own reset.
-  logic wr_alive;
+  // changes between its own clock edges. The flop after the level marks the
+  // edge on which the side was cleared that way and goes back as the
+  // acknowledge. A side raises alive only when an acknowledge taken after its
+  // reset has passed three flops of its own clock, so a side whose clock is
+  // stopped holds the other side down until it runs again and has cleared.
+  // The pointer cleared on the acknowledged edge passes three flops as well,
+  // so it is seen by the time alive rises. Until then the write side counts
+  // the read pointer as zero, where the read side will start, and can take
+  // words from the first clock after its reset. The level and acknowledge
+  // flops have no reset and follow the other side through this side's reset.
+  logic wr_up;             // out of reset
+  logic wr_alive;          // out of reset and acknowledged
   logic rd_alive;
   logic rd_up_at_wr;       // read side's alive, seen in wr_clk
   logic wr_up_at_rd;
@@ -47,10 +48,14 @@ module async_fifo #(
   logic rd_acked;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n)
+    if (!wr_rst_n) begin
+      wr_up    <= 1'b0;
       wr_alive <= 1'b0;
-    else if (wr_acked)
-      wr_alive <= 1'b1;
+    end else begin
+      wr_up <= 1'b1;
+      if (wr_acked)
+        wr_alive <= 1'b1;
+    end
   end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -72,7 +77,7 @@ module async_fifo #(
   sync_bits #(.STAGES(PTR_STAGES)) u_wr_ack_sync (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_cleared), .q(wr_acked));
   sync_bits #(.STAGES(PTR_STAGES)) u_rd_ack_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_cleared), .q(rd_acked));
 
-  assign wr_ready = wr_alive && rd_up_at_wr;
+  assign wr_ready = wr_up && rd_up_at_wr;
   assign rd_ready = rd_alive && wr_up_at_rd;
 
   function automatic logic [ADDR_W:0] to_gray(input logic [ADDR_W:0] value);
@@ -110,7 +115,8 @@ module async_fifo #(
   );
 
   assign write           = wr_en && !wr_full;
-  assign rd_gray_wrapped = {~rd_gray_sync[ADDR_W -: 2], rd_gray_sync[ADDR_W-2:0]};
+  assign rd_gray_wrapped = wr_alive ? {~rd_gray_sync[ADDR_W -: 2], rd_gray_sync[ADDR_W-2:0]}
+                                    : {2'b11, (ADDR_W - 1)'(0)};
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -119,7 +125,7 @@ module async_fifo #(
       wr_ptr_inc  <= (ADDR_W + 1)'(1);
       wr_gray_inc <= to_gray((ADDR_W + 1)'(1));
       wr_full     <= 1'b0;
-    end else if (!wr_ready) begin
+    end else if (!rd_up_at_wr) begin
       wr_addr     <= '0;
       wr_gray     <= '0;
       wr_ptr_inc  <= (ADDR_W + 1)'(1);
