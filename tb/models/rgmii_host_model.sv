@@ -117,13 +117,31 @@ module rgmii_host_model #(
     if (longint'(line_time) > $time) #(longint'(line_time) - $time);
   endtask
 
+  // A PHY without link or in reset has no receive clock. With rxc_running clear the
+  // clock stops low after the current frame, frames already queued wait for the
+  // restart, and a frame sent while it is stopped is lost. The restart takes up the
+  // time base anew, so no edges are made up for the stop.
+  bit rxc_running = 1;
+  bit rxc_stopped = 0;
+  bit line_in_frame = 0;
+
   initial begin
     logic [9:0] entry;
     eth_rxc = 0;
     eth_rx_ctl = 0;
     eth_rxd = 4'hd;
     forever begin
+      if (!rxc_running && !line_in_frame) begin
+        rxc_stopped = 1;
+        eth_rx_ctl = 0;
+        log_line($sformatf("rxc %0d stop", $time));
+        wait (rxc_running);
+        line_time = $realtime;
+        rxc_stopped = 0;
+        log_line($sformatf("rxc %0d start", $time));
+      end
       entry = line_queue.size() > 0 ? line_queue.pop_front() : 10'h00d;
+      line_in_frame = entry[8];
       eth_rxd = entry[3:0];
       eth_rx_ctl = entry[8];
       quarter_step();
@@ -140,6 +158,10 @@ module rgmii_host_model #(
   // Idle clocks carry the in-band status (link up, 1000 Mb/s, full duplex) on RXD.
   task automatic send_frame(logic [7:0] frame [$], bit bad_fcs);
     logic [31:0] fcs;
+    if (rxc_stopped) begin
+      log_line($sformatf("rxc %0d lost", $time));
+      return;
+    end
     while (frame.size() < 60) frame.push_back(8'h00);
     fcs = frame_crc(frame, frame.size());
     if (bad_fcs) fcs ^= 32'h0000_0100;

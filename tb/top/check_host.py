@@ -951,6 +951,10 @@ class Checker:
     def check_log_lines(self):
         for entry in self.log["error"]:
             self.report.fail("error", f"{entry['ps'] / US:.3f} us: {entry['text']}")
+        for entry in self.log["stale"]:
+            fifo, taken, written = entry["text"].split()
+            self.report.fail("stale", f"{entry['ps'] / US:.3f} us: entry {taken} of the {fifo} FIFO taken after "
+                                      f"the eth reset, {written} written since")
         for kind in ("sdram", "mdio"):
             for entry in self.log[kind]:
                 text = entry.get("text", "")

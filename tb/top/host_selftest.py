@@ -206,6 +206,8 @@ def doctor(text, fault):
         lines.insert(5, "rsp 12x ff")
     elif fault == "error":
         lines.append("error 5000000 UDP checksum wrong")
+    elif fault == "stale":
+        lines.append("stale 7000000 mac_rx 1 0")
     elif fault == "timeout":
         first = next(line for line in lines if line.startswith("req ") and " STATUS." in line)
         lines.append(f"timeout 6000000 {first.split()[-1]}")
@@ -263,7 +265,7 @@ def doctor(text, fault):
     return "\n".join(lines) + "\n"
 
 
-FAULTS = {"host_regs": ["garbage", "error", "timeout", "missing", "coef", "status", "absent"],
+FAULTS = {"host_regs": ["garbage", "error", "stale", "timeout", "missing", "coef", "status", "absent"],
           "host_coef": ["coef"],
           "host_trace": ["trace", "trigger_seen", "last_symbol", "untriggered_label"],
           "host_corners": ["answered", "uncut", "cut_ok", "dropped_count"],

@@ -300,10 +300,14 @@ module tb_top;
   end
 
   // LOCAL OSCILLATOR
+  // A `refstep` event adds its offset on top until the next one takes it off.
+  real ref_step_ppm = 0.0;
+
   initial begin
     real at = 0.0;
     forever begin
-      at += REF_PERIOD_PS / 2.0 / (1.0 + 1.0e-6 * offset_ppm(at, ref_ppm, ref_ramp_ppm_ms, ref_drift_ppm, ref_drift_us));
+      at += REF_PERIOD_PS / 2.0 / (1.0 + 1.0e-6 * (offset_ppm(at, ref_ppm, ref_ramp_ppm_ms, ref_drift_ppm, ref_drift_us)
+                                                   + ref_step_ppm));
       wait_until(at);
       ref_clk = !ref_clk;
     end
@@ -410,6 +414,8 @@ module tb_top;
         "rst_n":   rst_n = first[0];
         "soft":    apply_soft_reset(first, second);
         "rxclk":   clock_running = first[0];
+        "ethrxc":  host.rxc_running = first[0];
+        "refstep": ref_step_ppm = real'(first);
         "dead":    lane_dead[first] = second[0];
         "first":   first_tries[first] = second;
         "first_end": first_stop[first] = 1'b1;
@@ -522,6 +528,39 @@ module tb_top;
       force dut.queue_overflow[1] = 1'b1;
     end
   end
+`endif
+
+`ifdef FLAG_WATCH
+  // MAC RECEIVE FIFO ACROSS AN ETH RESET
+  // From the assertion of the eth reset on, clk_eth may take only entries that eth_rxc
+  // wrote after it. A `stale` line in host.log gives the first entry taken beyond them.
+  longint mac_rx_written = 0, mac_rx_taken = 0;
+  bit     mac_rx_stale = 0;
+
+  always @(negedge dut.rst_eth_n) begin
+    mac_rx_written = 0;
+    mac_rx_taken = 0;
+    mac_rx_stale = 0;
+  end
+
+  always @(posedge eth_rxc)
+    if (dut.u_eth_host.u_mac.u_core.u_rx_fifo.wr_en && dut.u_eth_host.u_mac.u_core.u_rx_fifo.wr_ready
+        && !dut.u_eth_host.u_mac.u_core.u_rx_fifo.wr_full)
+      mac_rx_written++;
+
+  always @(posedge dut.clk_eth)
+    if (dut.rst_eth_n && dut.u_eth_host.u_mac.u_core.u_rx_fifo.rd_valid
+        && dut.u_eth_host.u_mac.u_core.u_rx_fifo.rd_pop) begin
+      mac_rx_taken++;
+      if (mac_rx_taken > mac_rx_written && !mac_rx_stale && !finished) begin
+        mac_rx_stale = 1;
+        if (host_log != 0)
+          $fwrite(host_log, "stale %0d mac_rx %0d %0d\n", $time, mac_rx_taken, mac_rx_written);
+        $display("tb_top: clk_eth took MAC receive entry %0d after the eth reset, eth_rxc wrote %0d",
+                 mac_rx_taken, mac_rx_written);
+      end
+    end
+
 `endif
 
 `ifdef FLAG_WATCH
