@@ -106,8 +106,9 @@ def trace_address(word):
 class Script:
     """A host script and what its responses must show."""
 
-    def __init__(self, seed, symbol_end, train_len, static=True):
+    def __init__(self, seed, symbol_end, train_len, static=True, variant=None):
         self.lines = []
+        self.variant = variant or {}        # host_variants entry of this run
         self.static = static                # no channel step in the case
         self.expect = {}
         self.checks = []
@@ -783,6 +784,29 @@ def block_coef_clear(script, params):
     script.register("COEF_STATUS", tag="coef_cleared", value=[0x3FFFF, bank])
 
 
+def block_eth_traffic(script, params):
+    """Requests of one run's variant before an eth reset, then ETH_CLEAR, with
+    ETH_DROPPED 0 after it."""
+    params = {**params, **script.variant}
+    script.new_session()
+    for _ in range(params.get("id_reads", 1)):
+        script.register("ID", tag="traffic_id", words=[0x64666478])
+    if params.get("hold_write"):
+        script.set_register("HOLD", 0, tag="traffic_hold")
+    script.set_register("ETH_CLEAR", 1, tag="traffic_clear")
+    script.register("ETH_DROPPED", tag="traffic_dropped", value=[0xFFFFFFFF, 0])
+
+
+def block_eth_recovered(script, params):
+    """A new session once eth is out of its reset and the PHY sends again. The
+    reset cleared ETH_DROPPED, and nothing the host sent before it may count."""
+    script.new_session()
+    script.register("ETH_DROPPED", tag="recovered_dropped", value=[0xFFFFFFFF, 0],
+                    timeouts=params.get("timeouts", 0))
+    script.register("ID", tag="recovered_id", words=[0x64666478])
+    script.register("ETH_DROPPED", tag="recovered_dropped", value=[0xFFFFFFFF, 0])
+
+
 BLOCKS = {
     "start": block_start, "registers": block_registers, "rw": block_rw, "requests": block_requests,
     "busy": block_busy, "eth_reset": block_eth_reset, "coefficients": block_coefficients,
@@ -795,12 +819,13 @@ BLOCKS = {
     "dropped_frames": block_dropped_frames, "eth_clear": block_eth_clear, "cut_access": block_cut_access,
     "coef_clear": block_coef_clear,
     "counts": block_counts, "hold": block_hold, "change": block_change,
+    "eth_traffic": block_eth_traffic, "eth_recovered": block_eth_recovered,
 }
 
 
-def build(host, seed, symbol_end, train_len, static=True):
+def build(host, seed, symbol_end, train_len, static=True, variant=None):
     """Host script and expectations from the host section of a case."""
-    script = Script(seed, symbol_end, train_len, static)
+    script = Script(seed, symbol_end, train_len, static, variant)
     script.emit(f"at {host.get('start_us', 40):.3f}")
     for step in host["steps"]:
         kind, params = next(iter(step.items()))

@@ -54,6 +54,7 @@ CASES = {
     "cosim_readout": "cosim_readout",
     "cosim_suppression": "cosim_suppression",
     "cosim_clear": "cosim_clear",
+    "host_lockloss": "host_lockloss",
 }
 
 # Recovery after each kind of event, in symbols, and what the checker tolerates meanwhile.
@@ -68,6 +69,10 @@ RECOVERY = {
     "eth_rx": (0, set()),
 }
 DOMAINS = {"rx": 0, "core": 1, "tx": 2, "eth": 3, "sdram": 4, "eth_rx": 5}
+# A reference step resets the domains of PLL_TX and PLL_ETH until the PLLs have seen
+# 10 us of steady input again, and tx until its gearing sequence (1.8 us) has run.
+REF_STEP_DOMAINS = ("tx", "sdram", "eth")
+RELOCK_US = 12.0
 DECISION_ACTIONS = {"core_reset": 1, "coef_clear": 2}
 
 
@@ -121,6 +126,11 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
     case = CASES[name]
     config = load_yaml(case)
     bench = config.get("testbench", {}) or {}
+    # The offsets of a case with host variants pick the variant and move no event.
+    variant = None
+    if "host_variants" in bench and offset_ns is not None:
+        variant = int(offset_ns)
+        offset_ns = None
     clocks = config.get("clocks", {}) or {}
     settings, last_chars = read_case_dir(case_dir)
     run_dir.mkdir(parents=True, exist_ok=True)
@@ -213,6 +223,21 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
             kind = "core"
             if item["action"] == "coef_clear":
                 continue
+        elif item["kind"] == "ref_step":
+            stop = at + item["length_us"] * US
+            events += [(int(at), "refstep", int(item["ppm"]), 0), (int(stop), "refstep", 0, 0)]
+            for domain in REF_STEP_DOMAINS:
+                symbols, flags = RECOVERY[domain]
+                window = {"kind": domain, "start": int(at),
+                          "end": int(stop + RELOCK_US * US + symbols * SYMBOL_PS), "cause": "ref_step"}
+                window.update({flag: True for flag in flags})
+                windows.append(window)
+            continue
+        elif item["kind"] == "eth_rxc_stop":
+            # The host side of the link has no lane window of its own.
+            stop = at + item["length_us"] * US
+            events += [(int(at), "ethrxc", 0, 0), (int(stop), "ethrxc", 1, 0)]
+            continue
         elif item["kind"] == "clock_stop":
             stop = at + item["length_us"] * US
             events += [(int(at), "rxclk", 0, 0), (int(stop), "rxclk", 1, 0)]
@@ -250,7 +275,10 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
         out.write("".join(f"{at} {kind} {a} {b}\n" for at, kind, a, b in events))
 
     unit = "clk" if any(item["kind"] == "decision" for item in items) else "ns"
-    check = {"name": name if offset_ns is None else f"{name}{offset_ns:+.0f}{unit}",
+    label = name if offset_ns is None else f"{name}{offset_ns:+.0f}{unit}"
+    if variant is not None:
+        label = f"{name}/{variant}"
+    check = {"name": label,
              "windows": windows, "clock_losses": losses,
              "allow_lost_sets": bool(bench.get("allow_lost_sets", False)),
              "expect_nocoef": bool(bench.get("expect_nocoef", True)),
@@ -259,7 +287,9 @@ def prepare(name, case_dir, run_dir, offset_ns=None):
         json.dump(check, out, indent=1)
     host = config.get("host")
     if host:
-        script = host_script.build(host, int(config.get("seed", 1)), symbol_end, int(config["train_len"]), static)
+        chosen = bench["host_variants"][variant] if variant is not None else None
+        script = host_script.build(host, int(config.get("seed", 1)), symbol_end, int(config["train_len"]), static,
+                                   chosen)
         (run_dir / "host.txt").write_text(script.text())
         with open(run_dir / "host_expect.json", "w") as out:
             json.dump({"expect": script.expect, "checks": script.checks, "windows": script.windows}, out)
@@ -288,6 +318,8 @@ def main():
         config = load_yaml(CASES[args.name])
         bench = config.get("testbench", {}) or {}
         offsets = bench.get("core_reset_offsets_ns", bench.get("decision_clocks", []))
+        if "host_variants" in bench:
+            offsets = range(len(bench["host_variants"]))
         holdoff = int(bench.get("start_holdoff", 0))
         if holdoff < 0:
             raise SystemExit(f"start_holdoff of {args.name} must not be negative")
