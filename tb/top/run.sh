@@ -8,13 +8,16 @@ COVERAGE=${COVERAGE:-0}                 # 1 for a line-coverage build
 [ "$COVERAGE" = 1 ] && OUT=$ROOT/build/coverage
 DUT=${DUT:-rtl}                         # standin for the behavioural stand-in, asic_gate for the latch gate body
 FILES=${FILES:-rtl/files.f}
+# Another file list builds and runs beside the RTL's, so both builds are kept.
+LIST=""
+[ "$FILES" != rtl/files.f ] && LIST=_$(basename "$FILES" .f)
 SIM_TIMEOUT=${SIM_TIMEOUT:-5400}
 export TMPDIR=${TMPDIR:-/tmp}
 cd "$ROOT"
 source "$TB/models_check.sh"
 
 # The change and averaging scenarios take longest, so they start first.
-CI_SCENARIOS="chg_static chg_step avg_restarts avg_host avg_train cosim_ci smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners"
+CI_SCENARIOS="chg_static chg_step avg_restarts avg_host avg_train cosim_ci smoke start_word8 resets clockloss portdown skew ppm stopboundary skewlimit host_regs host_coef host_trace host_resets host_first host_corners host_lockloss"
 LONG_SCENARIOS="cosim_trace cosim_coef cosim_readout cosim_suppression cosim_clear full swapreset host_train_len host_trace_long avg_long avg_swapreset avg_gap gate_avg chg_inside chg_gap chg_reset chg_clear"
 FAULTS="tone crc abort drop latency late header count version nocoef"
 EXTRA_BUILDS=()
@@ -24,6 +27,7 @@ build() {
     local train_len=$1 dut=$2 holdoff=${3:-0}
     local dir=$OUT/obj_${dut}_m${train_len}
     [ "$holdoff" != 0 ] && dir=${dir}_h${holdoff}
+    dir=$dir$LIST
     local sources=()
     if [ "$dut" = standin ]; then
         sources=("$TB/standin_top.sv")
@@ -159,21 +163,21 @@ run_scenario() {
         return 1
     fi
 
-    local started=$SECONDS failed=0
-    echo "=== $name (case $case, M = $train_len, start holdoff $holdoff, $dut)"
+    local started=$SECONDS failed=0 runs=$OUT/runs/$DUT$LIST
+    echo "=== $name (case $case, M = $train_len, start holdoff $holdoff, $dut${LIST:+, $FILES})"
     if [ "$dut" = cosim ]; then
         timeout "$SIM_TIMEOUT" python3 "$TB/cosim.py" "$name" --binary "$binary" --case-dir "$OUT/cases/$case" \
             --run-dir "$OUT/runs/cosim/$name" || failed=1
     elif [ -z "$offsets" ]; then
-        simulate "$name" "$binary" "$OUT/cases/$case" "$OUT/runs/$DUT/$name" "" "" "$DUT" || failed=1
+        simulate "$name" "$binary" "$OUT/cases/$case" "$runs/$name" "" "" "$DUT" || failed=1
     else
         # offsets run side by side, JOBS at a time
         local offset pids=() logs=()
-        rm -rf "$OUT/runs/$DUT/$name"
-        mkdir -p "$OUT/runs/$DUT/$name"
+        rm -rf "$runs/$name"
+        mkdir -p "$runs/$name"
         for offset in $offsets; do
-            simulate "$name" "$binary" "$OUT/cases/$case" "$OUT/runs/$DUT/$name/$offset" "$offset" "" "$DUT" \
-                > "$OUT/runs/$DUT/$name/$offset.log" 2>&1 &
+            simulate "$name" "$binary" "$OUT/cases/$case" "$runs/$name/$offset" "$offset" "" "$DUT" \
+                > "$runs/$name/$offset.log" 2>&1 &
             pids+=($!)
             logs+=("$offset")
             if [ ${#pids[@]} -ge "$JOBS" ]; then
@@ -185,8 +189,8 @@ run_scenario() {
             wait "$pid" || failed=1
         done
         for offset in "${logs[@]}"; do
-            echo "--- $name, offset $offset (core reset in ns, decision trigger in core clocks)"
-            grep -vE '^- ' "$OUT/runs/$DUT/$name/$offset.log"
+            echo "--- $name, offset $offset (core reset in ns, decision trigger in core clocks, or host variant)"
+            grep -vE '^- ' "$runs/$name/$offset.log"
         done
     fi
     local verdict=PASS
@@ -280,7 +284,7 @@ JOBS=${JOBS:-6}
 
 run_list() {
     local failed=0 name info case train_len holdoff
-    RESULTS=$OUT/results_$(echo "$*" | tr " " "_").txt
+    RESULTS=$OUT/results${LIST}_$(echo "$*" | tr " " "_").txt
     : > "$RESULTS"
     for name in "$@"; do
         info=$(python3 "$TB/scenario.py" info "$name") || return 1
@@ -288,10 +292,10 @@ run_list() {
         build "$train_len" "$(scenario_dut "$name")" "$holdoff" > /dev/null || return 1
     done
 
-    local pids=() names=()
-    mkdir -p "$OUT/logs"
+    local pids=() names=() logs=$OUT/logs$LIST
+    mkdir -p "$logs"
     for name in "$@"; do
-        run_scenario "$name" > "$OUT/logs/$name.log" 2>&1 &
+        run_scenario "$name" > "$logs/$name.log" 2>&1 &
         pids+=($!)
         names+=("$name")
         while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
@@ -301,7 +305,7 @@ run_list() {
     local index
     for index in "${!pids[@]}"; do
         wait "${pids[$index]}" || failed=1
-        cat "$OUT/logs/${names[$index]}.log"
+        cat "$logs/${names[$index]}.log"
     done
     echo "=== summary"
     cat "$RESULTS"
@@ -370,6 +374,6 @@ case "${1:-}" in
     list)     echo $CI_SCENARIOS $LONG_SCENARIOS ;;
     prepare)  shift; prepare_all "$@" ;;
     selftest) selftest ;;
-    "")       echo "usage: $0 SCENARIO | all-ci | all-long | selftest | list | prepare SCENARIO..." >&2; exit 2 ;;
-    *)        run_list "$1" ;;
+    "")       echo "usage: $0 SCENARIO... | all-ci | all-long | selftest | list | prepare SCENARIO..." >&2; exit 2 ;;
+    *)        run_list "$@" ;;
 esac

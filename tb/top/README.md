@@ -15,8 +15,12 @@ The local oscillator `ref_clk` runs at 25 MHz with its own offset, ramp and sine
 | `drift_ppm_per_ms` | ramp of the forwarded clock, and the same ramp with the opposite sign on the local oscillator |
 | `testbench: rx_sine_ppm, ref_sine_ppm, sine_us` | sine on either oscillator |
 | `testbench: delay_bits, skew_ui` | per-lane whole-bit delay and fractional skew |
+| `events: ref_step` with `ppm` and `length_us` | frequency step of the local oscillator for that time, added to the offset, ramp and sine |
+| `events: eth_rxc_stop` with `length_us` | receive clock of the PHY stopped for that time |
 
 A clock stop holds `rx_clk` and all lanes low while the board timeline runs on, so the lanes come back in the middle of a lane frame. A dead lane is held low.
+
+The PLL model drops LOCK on a reference period more than 5 % away from its running average, so a step of -80,000 ppm (8 % slow) resets eth, tx and sdram, and the PLLs relock 10 us after the step ends. A stopped `eth_rxc` stops low after the frame in flight. Frames already queued wait for the restart, and a frame that the script sends while the clock is stopped is lost.
 
 ## Output side
 
@@ -51,6 +55,9 @@ Resets, clock stops and dead lanes open a window from the event to a recovery ti
 | tx soft reset | 2 symbols | abort mark, idle frames, missing frames, line errors |
 | clock stop | 3 symbols after the restart | as rx |
 | dead lane | 3 symbols after it returns | as rx |
+| reference step | 2 symbols after the PLLs relock (12 us after the step ends) | as tx |
+
+A reference step also opens sdram and eth windows to the relock, which tolerate nothing on the lanes, because the specification's Resets table gives those resets no effect on them. A stopped `eth_rxc` opens no window.
 
 A COEF_CLEAR that the case lists (`coef_clears`, see below) starts a new epoch at its gap g. The versions count from 1 again, so the checker numbers the sets of the whole case in their order and maps a frame's version through the epoch of its symbol. From g on a lane may send NO_COEF idle frames until its first data frame of the new epoch, under the same rules as before the first set.
 
@@ -84,6 +91,7 @@ All scenarios except `full`, `avg_restarts`, `avg_long` and `chg_step` run with 
 | host_resets | `host_resets` | rx, core, tx, eth, eth receive and sdram reset alone over the host, 20 us resets with IN_RESET reads, TRAIN_LEN kept through the core reset, TRACE_STATUS [3] set by the last sdram reset of a capture that the core reset had stopped | R3 | CI | 66 s | pass |
 | host_first | `host_first` | rx, core, tx and sdram reset each let go in the clock of a host read's decision | R3 | CI | 40 s | pass |
 | host_corners | `host_corners` | eleven frames with a wrong header, ETH_DROPPED and ETH_CLEAR, an sdram, tx, rx and core reset each asserted while a host access to it waits, TRACE_STATUS [3] set by the sdram reset while the trace unit is idle, COEF_CLEAR after set 1 | R3 | CI | 49 s | pass |
+| host_lockloss | `host_lockloss` | `eth_rxc` stopped between frames and an 8 % slow reference for 6 us, so PLL_ETH and PLL_TX lose lock and eth, tx and sdram reset alone without eth_rx, ETH_DROPPED after the recovery, twelve runs with one to six ID reads before, with and without a HOLD write | R3 | CI | 55 s for twelve runs, 21 s each | pass |
 | host_train_len | `host_train_len` | TRAIN_LEN 4, 8, 16 with a run each, read across a swap, HOLD and TRAIN_LEN through a core reset | R9, S6 | long | 168 s | pass |
 | host_trace_long | `host_trace_long` | 215-symbol capture at full rate, buffer wrapped, all 40 records read, rates | | long | 460 s | pass |
 | avg_train | `avg_train` | AVG_SHIFT 2, six M = 4 sets 13 symbols apart, counts and flags after every swap, 64 words of each response of the averaged set 4 read back | averaging | CI | 124 s | pass |
@@ -148,7 +156,8 @@ The checker fails the run on:
 - the PHY set-up writes (registers 4, 9 and 0) missing from the MDIO log,
 - in `host_trace_long`, a write rate more than 2% away from 188.9 MB/s, no refresh, or a write FIFO high-water mark at its depth of 512,
 - a spoiled frame of a `dropped_frames` step that was never sent or was answered,
-- a `cut_access` step whose access has no `cut` line of its domain and address between its request and its response.
+- a `cut_access` step whose access has no `cut` line of its domain and address between its request and its response,
+- a `stale` line, which the testbench writes when `clk_eth` takes an entry of the MAC receive FIFO beyond those that `eth_rxc` wrote since the eth reset asserted.
 
 Resets and HOLD writes that the host requests open their lane windows at the logged request time (`check_host.py windows`, run before `check.py`). A window for HOLD lets frames carry the hold bit. Records of symbols inside a reset or clock-stop window are not compared and are counted as unchecked. The samples of a symbol reach the trace tap a few microseconds after the pins, so a window that opens up to 5 us after the symbol's end still excludes its sample words. A capture that a reset stops before its first record is whole may show TRACE_VALID 0.
 
@@ -178,6 +187,36 @@ The testbench must provide these hooks, which the host scenarios rely on:
 | `fifo <ps> <name> <high_water> <depth>` in `host.log` for the sample and tone write FIFOs at the end of the run | FIFO check of `host_trace_long` |
 | `TRACE_RECORDS = 40` in the testbench build | record indices of every capture |
 | `cut` events assert a domain's `soft_reset` bit while a host access to that domain waits, and write `cut <ps> <domain> <op> <addr>` to `host.log` | `cut_access` steps of `host_corners` |
+| `refstep <ps> <ppm> 0` and `ethrxc <ps> <run> 0` events, `rxc <ps> stop`, `rxc <ps> start` and `stale <ps> mac_rx <taken> <written>` in `host.log` | `host_lockloss` |
+
+## Lock loss of the local PLLs
+
+The receive FIFO of `eth_mac_core` is written in `eth_rxc` under the eth_rx reset and read in `clk_eth` under the eth reset. A lock loss of PLL_ETH resets eth alone, and the PHY stops `eth_rxc` while it has no link or is held in reset, so the write side can be asleep for the whole of the read side's reset. `host_lockloss` makes that case. In each run the host sends its requests, writes ETH_CLEAR and reads ETH_DROPPED as 0. Then `eth_rxc` stops 30 us after symbol 18, and 1 us later the reference runs 8 % slow for 6 us. The PLLs relock 10 us after the step, eth is released, and `eth_rxc` starts again 40 us after its stop, once the PHY reset and wake (10 us each) have passed. The host then opens a new session and reads ETH_DROPPED twice, with an ID read between.
+
+Every request frame is 60 bytes before the FCS and leaves 60 entries in the FIFO, so the write pointer (5 bits, depth 16) stands at 28 times the frame count modulo 32. That is nonzero unless the frame count is a multiple of 8. The twelve runs (`testbench: host_variants`, run side by side like offsets) send one to six ID reads, with and without a HOLD write of 0, which keeps the core as it was. The runs are named `host_lockloss/<n>`.
+
+We ran the case on the FIFO of release 1.4 (0493b9a) through a file list with that one file replaced, and on the current RTL:
+
+| Runs | `async_fifo` of 0493b9a | current `async_fifo` |
+|---|---|---|
+| 0, 1, 6, 11 | ETH_DROPPED 1, `stale` | pass |
+| 3, 4, 5, 8, 9, 10 | ETH_DROPPED 2, `stale` | pass |
+| 2, 7 | pass (frame count a multiple of 8) | pass |
+
+On the old FIFO the read side came out of its reset with its pointer at 0 while the write side, which never saw that reset, kept its own. `clk_eth` then took the entries up to that pointer, which the PHY had not sent since the reset, 4 to 28 of them by the arithmetic above. Run 0 reported:
+
+```
+FAIL stale: 1
+     927.626 us: entry 1 of the mac_rx FIFO taken after the eth reset, 0 written since
+FAIL value: 2
+     recovered_dropped.7: 0x00000001 & 0xffffffff is not 0x00000000
+```
+
+Every run that by the arithmetic left more than 16 entries read 2, because the read pointer passed the RAM twice and the parser met two frame ends. The current FIFO keeps the read side not ready until the write side has cleared and acknowledged, which it can do only once `eth_rxc` runs again.
+
+On the lanes, the tx reset cuts the frame in flight, and the symbol whose tones enter the output FIFOs during the reset goes out as a RESYNC idle frame, so two symbols are missing inside the tx window. The sdram reset makes the controller initialize the SDRAM again, within the eight postponed refreshes that the SDRAM model allows. Without the windows of the reference step the checker fails the run on the cut frame, the RESYNC frame, the line errors, the two missing symbols and `frame_resync`.
+
+The same FIFO fault can in principle follow a tx or sdram reset while `clk_core` is stopped by an input clock loss, before the supervisor holds the core. This bench cannot show it, because the PLL model keeps its outputs running at the last frequency after CLKI stops, so `clk_core` runs through the clock stop and the write side of the output FIFOs sees the tx reset. A clock stop followed 0.5 us later by a 200 ns tx soft reset passed on the FIFO of 0493b9a as well, so no scenario covers it.
 
 ## Reset of a waiting access
 
@@ -429,6 +468,8 @@ The co-simulation scenarios are in the Scenarios table. Their times include the 
 
 ```
 tb/top/run.sh smoke            # one scenario
+tb/top/run.sh smoke resets     # several, side by side
+FILES=list.f tb/top/run.sh smoke
 tb/top/run.sh all-ci           # self test and the CI set
 tb/top/run.sh all-long         # the long set
 tb/top/run.sh selftest         # checks against the stand-in
@@ -437,7 +478,7 @@ DUT=standin tb/top/run.sh smoke
 DUT=asic_gate tb/top/run.sh smoke
 ```
 
-The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. `all-ci` first makes every case and binary that it needs side by side, then runs the self test and `smoke` with the latch gate body beside the CI set, six scenarios at a time (`JOBS`). A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane.
+The script builds into `build/tbtop/obj_<dut>_m<M>/` (`obj_<dut>_m<M>_h<N>/` for a start holdoff of N) when the content of a source, of the file list or of the Verilator command differs from the last good build, writes each case with `python3 -m model.cases` into `build/tbtop/cases/` when its case file or a file of the model changed (both through `tools/run_stage.py`), and runs in `build/tbtop/runs/<dut>/<scenario>/`. `all-ci` first makes every case and binary that it needs side by side, then runs the self test and `smoke` with the latch gate body beside the CI set, six scenarios at a time (`JOBS`). A run directory keeps `events.txt`, `plusargs.txt`, `config.json`, the lane logs, `input.txt` (symbol times, applied events, status pins) and `summary.json`. `+trace_lane=N +trace_from=PS` prints 400 bits of one output lane. A file list other than `rtl/files.f` (`FILES=`) builds into a directory whose name ends in that list's name and runs in `build/tbtop/runs/<dut>_<list>/`, so the RTL build is kept.
 
 ## Latch gate body
 
