@@ -14,22 +14,26 @@ module async_fifo_reset_tb #(
   // While the other side's reset is asserted, this side's ready flag must be
   // low from the fifth of its edges. NOTICE_EDGES is the tighter rule for the
   // clocks right after the assertion, which may deliver or take a word.
-  localparam int OTHER_EDGES  = 5;
-  localparam int OWN_EDGES    = 2;
-  localparam int NOTICE_EDGES = 3;   // not ready within three clocks (Resets)
-  localparam int CLEAR_EDGES  = 3;   // two level flops and the clearing edge
-  localparam int ACK_EDGES    = 3;   // acknowledge flops of the reset side
-  localparam int FIRST_EDGE   = 5;   // first transfer after a release
+  localparam int OTHER_EDGES   = 5;
+  localparam int OWN_EDGES     = 2;
+  localparam int NOTICE_EDGES  = 3;   // not ready within three clocks (Resets)
+  localparam int CLEAR_EDGES   = 3;   // two level flops and the clearing edge
+  localparam int ACK_EDGES     = 3;   // acknowledge flops of the reset side
+  localparam int READ_FIRST    = 5;   // first read edge after a read release
+  localparam int WRITE_FIRST   = 3;   // first write edge after a write release, read side up
+  localparam int RESTART_EDGES = 2;   // read edges after a restart that may still read
+  localparam int WRITE_HOLD    = 4;   // shortest write reset, in read clocks
+  localparam int UP_EDGES      = 4;   // write edges from a read side seen up to wr_ready
 
   `include "async_fifo_bench.svh"
 
   int events = 200;   // reset events of the run
 
   // ERRORS
-  typedef enum int {EDGE, INTEGRITY, READY, PROGRESS, STALE, ORDER, WAITING, LOCKUP} check_t;
-  localparam int CHECKS = 8;
+  typedef enum int {EDGE, INTEGRITY, READY, PROGRESS, STALE, ORDER, WAITING, LOCKUP, EARLY} check_t;
+  localparam int CHECKS = 9;
   localparam string CHECK_NAME [CHECKS] = '{"edge", "integrity", "ready", "progress", "stale", "order",
-                                            "waiting", "lockup"};
+                                            "waiting", "lockup", "early"};
 
   int errors [CHECKS] = '{default: 0};
 
@@ -104,16 +108,43 @@ module async_fifo_reset_tb #(
   always @(wr_ready) output_moved("wr_ready", 1'b0);
 
   // SCOREBOARD
-  // Data words carry a serial number in their low bits. Words still held
-  // when both sides show not ready are gone, and none of them may come out.
+  // Data words carry a serial number in their low bits. The words held when
+  // the write reset asserts move to old_words, from whose head the read side
+  // may still take words until it sees the reset. The words held at a read
+  // reset are gone once the write side shows not ready.
   longint serial = 0;
   longint written = 0;
   longint delivered = 0;
   longint lost = 0;
   longint cleared = 0;
   int     clears = 0;
-  bit     clear_done = 1'b1;
+  bit     both_down = 1'b1;     // both sides seen not ready since the event began
   longint last_serial = -1;
+
+  logic [WIDTH-1:0] old_words [$];
+  bit               read_clear_due = 1'b0;
+  longint           old_read = 0;       // old words read in the three clocks after a write reset
+  longint           restart_old = 0;    // of those, read in the two clocks after a restart
+
+  always @(negedge wr_rst_n) begin
+    cleared += old_words.size();
+    old_words = expected;
+    if (expected.size() > 0) clears++;
+    expected.delete();
+  end
+
+  always @(negedge rd_rst_n) begin
+    cleared += old_words.size();
+    old_words.delete();
+    read_clear_due = 1'b1;
+  end
+
+  function automatic void read_clear();
+    cleared += expected.size();
+    if (expected.size() > 0) clears++;
+    expected.delete();
+    read_clear_due = 1'b0;
+  endfunction
 
   function automatic logic [WIDTH-1:0] next_word();
     logic [WIDTH+31:0] bits;
@@ -122,31 +153,37 @@ module async_fifo_reset_tb #(
     return bits[WIDTH-1:0];
   endfunction
 
-  function automatic void clear_check();
-    if (!wr_ready && !rd_ready && !clear_done) begin
-      cleared += expected.size();
-      expected.delete();
-      clears++;
-      clear_done = 1'b1;
-    end
+  function automatic void down_check();
+    if (!wr_ready && !rd_ready) both_down = 1'b1;
   endfunction
 
   // WRITE HISTORY
   // Every word taken is kept with its write time, so that a word read can be
   // placed against the resets asserted since. A word taken within the first
   // clocks of a read reset is marked, as the write side may take it before it
-  // sees that reset.
+  // sees that reset. So is a word taken after a write release while the read
+  // side has not come up again, which must wait behind the cleared read
+  // pointer and come out in order.
   logic [WIDTH-1:0] history_word [$];
   longint           history_time [$];
   bit               history_noticed [$];
+  bit               history_early [$];
+  bit               read_waiting = 1'b0;   // since the write reset, until rd_ready is seen again
+  longint           early_taken = 0;
+  longint           early_read = 0;
+  longint           early_lost = 0;
   longint           newest_read = -1;
   longint           lost_in_resets = 0;
   longint           span = longint'(1) << SERIAL_W;
+
+  always @(negedge wr_rst_n) read_waiting = 1'b1;
 
   function automatic void record_write(input logic [WIDTH-1:0] word);
     history_word.push_back(word);
     history_time.push_back($time);
     history_noticed.push_back(rd_reset_fell >= 0 && wr_edges - wr_edges_at_rd_reset <= NOTICE_EDGES);
+    history_early.push_back(read_waiting);
+    if (read_waiting) early_taken++;
   endfunction
 
   // Serial of a word read, searched after the newest word read and then
@@ -196,10 +233,15 @@ module async_fifo_reset_tb #(
       for (longint i = newest_read + 1; i < number; i++) begin
         if (history_noticed[i] || history_time[i] <= latest)
           lost_in_resets++;
-        else
+        else if (history_early[i]) begin
+          early_lost++;
+          error(EARLY, $sformatf("word %0d, taken at %0d ps while the read side waited, lost, %s",
+                                 i, history_time[i], $sformatf("word %0d read next, %s", number, last_event)));
+        end else
           error(ORDER, $sformatf("word %0d, written at %0d ps, lost with no reset since, word %0d read next",
                                  i, history_time[i], number));
       end
+      if (history_early[number]) early_read++;
       newest_read = number;
     end
   endfunction
@@ -214,7 +256,7 @@ module async_fifo_reset_tb #(
       error(READY, $sformatf("%s_ready high %0d %s_clk edges into %s_rst_n", side, own_edges, side, side));
     if (ready && other_edges >= OTHER_EDGES)
       error(READY, $sformatf("%s_ready high %0d %s_clk edges into %s_rst_n", side, other_edges, side, other));
-    clear_check();
+    down_check();
   endfunction
 
   // STOPPED CLOCKS
@@ -226,13 +268,34 @@ module async_fifo_reset_tb #(
   int     wr_up_edges = 0, rd_up_edges = 0;     // consecutive edges with ready high
   int     wr_since_release = 0, rd_since_release = 0;
 
-  // A side reset while the other clock is stopped waits until that clock has
-  // run CLEAR_EDGES and the clear has passed ACK_EDGES of its own clocks.
-  bit     wr_waits = 1'b0, rd_waits = 1'b0;
+  // A reset that falls and rises between two edges starts the count again.
+  always @(negedge wr_rst_n) wr_since_release = 0;
+  always @(negedge rd_rst_n) rd_since_release = 0;
+
+  // The read side is up from the first read edge that shows rd_ready until
+  // its next reset. The write side must see it UP_EDGES write edges later,
+  // which allows one edge more than the two level flops and the release race
+  // for the stand-in, whose read side comes up before its write side.
+  longint rd_seen_up_at = -1;
+
+  always @(negedge rd_rst_n) rd_seen_up_at = -1;
+
+  // After a stop the read side stays not ready until the stopped clock has
+  // run CLEAR_EDGES and the reset side, out of its reset, has passed the
+  // acknowledge through ACK_EDGES flops. A stopped read clock runs its first
+  // RESTART_EDGES edges before it sees the write reset.
+  bit     holding = 1'b0;
   bit     restarted = 1'b0;
   longint wait_start = 0;       // ps
   int     restart_edges = 0;    // edges of the stopped clock since its restart
   int     ack_edges = -1;       // reset side edges since the clear, -1 before
+  longint restart_new = 0;      // words other than old ones read in the restart window
+
+  // Read clock restarted with the write side reset alone, before the read
+  // side can have seen that reset.
+  function automatic bit restart_window();
+    return holding && !stop_write && restarted && restart_edges <= RESTART_EDGES;
+  endfunction
 
   task automatic clock_edge(input bit read_clock);
     if (read_clock) @(posedge rd_clk);
@@ -240,14 +303,8 @@ module async_fifo_reset_tb #(
   endtask
 
   function automatic void acknowledge_check(input bit read_side);
-    string side, other, what, side_name;
-    bit    waits, ready;
+    string what;
     int    since;
-    side  = read_side ? "rd" : "wr";
-    other = read_side ? "wr" : "rd";
-    side_name = read_side ? "read" : "write";
-    waits = read_side ? rd_waits : wr_waits;
-    ready = read_side ? rd_ready : wr_ready;
     if (read_side) begin
       rd_since_release = rd_rst_n ? rd_since_release + 1 : 0;
       rd_up_edges = rd_ready ? rd_up_edges + 1 : 0;
@@ -257,33 +314,40 @@ module async_fifo_reset_tb #(
       wr_up_edges = wr_ready ? wr_up_edges + 1 : 0;
       since = wr_since_release;
     end
+
+    // The count includes the release edge, which a flop of the FIFO may or
+    // may not see as released, so one edge more is allowed for the race.
+    if (!read_side && !wr_ready && since >= WRITE_FIRST && rd_seen_up_at >= 0 &&
+        wr_edges - rd_seen_up_at >= UP_EDGES)
+      error(WAITING, $sformatf("wr_ready low %0d wr_clk edges after wr_rst_n was released, read side up, %s",
+                               since, resets_now()));
     if (!stop_mode)
       return;
 
-    if (ready && since >= 1 && since < FIRST_EDGE)
-      error(WAITING, $sformatf("%s_ready high %0d %s_clk edges after %s_rst_n was released, %s", side, since,
-                               side, side, resets_now()));
+    // The stand-in has no acknowledge, so the read side's wait is checked
+    // only in the stopped-clock runs, which use the RTL alone.
+    if (read_side && rd_ready && since >= 1 && since < READ_FIRST)
+      error(WAITING, $sformatf("rd_ready high %0d rd_clk edges after rd_rst_n was released, %s", since,
+                               resets_now()));
 
-    // the stopped side counts its own clocks after the restart
-    if ((wr_waits || rd_waits) && read_side == wr_waits && restarted && ack_edges < 0) begin
+    if (holding && restarted && read_side != stop_write && ack_edges < 0) begin
       restart_edges++;
       if (restart_edges >= CLEAR_EDGES) ack_edges = 0;
     end
 
     // an edge on the assertion itself still comes before it
-    if (waits && $time > wait_start) begin
-      what = restarted ? $sformatf("%s_clk restarted, %0d edges", other, restart_edges) :
-                         $sformatf("%s_clk stopped", other);
-      if (ready)
-        error(WAITING, $sformatf("%s_ready high while the %s side waits, %s, %s", side, side_name,
-                                 what, resets_now()));
-      if (read_side && rd_valid)
+    if (read_side && holding && $time > wait_start && (stop_write || restart_edges > RESTART_EDGES)) begin
+      what = restarted ? $sformatf("%s_clk restarted, %0d edges", stop_clock, restart_edges) :
+                         $sformatf("%s_clk stopped", stop_clock);
+      if (rd_ready)
+        error(WAITING, $sformatf("rd_ready high while the read side waits, %s, %s", what, resets_now()));
+      if (rd_valid)
         error(WAITING, $sformatf("rd_valid high while the read side waits, %s, %s", what, resets_now()));
-      if (ack_edges >= 0) ack_edges++;
-      if (ack_edges >= ACK_EDGES) begin
-        wr_waits = 1'b0;
-        rd_waits = 1'b0;
-      end
+    end
+
+    if (holding && read_side == stop_write && ack_edges >= 0 && since >= 1) begin
+      ack_edges++;
+      if (ack_edges >= ACK_EDGES) holding = 1'b0;
     end
   endfunction
 
@@ -303,16 +367,26 @@ module async_fifo_reset_tb #(
       error(READY, $sformatf("wr_ready high %0d wr_clk edges after rd_rst_n fell, %s", NOTICE_EDGES + 1,
                              resets_now()));
     acknowledge_check(1'b0);
+    if (read_clear_due && wr_edges - wr_edges_at_rd_reset > NOTICE_EDGES)
+      read_clear();
 
+    // A write on the assertion edge of wr_rst_n is one of the old words.
     if (wr_ready && wr_full) full_clocks++;
     if (wr_en && !wr_full) begin
-      expected.push_back(wr_data);
+      if ($time == wr_reset_fell)
+        old_words.push_back(wr_data);
+      else
+        expected.push_back(wr_data);
       record_write(wr_data);
       last_write = $time;
       written++;
       serial++;
       if (expected.size() > DEPTH)
         error(INTEGRITY, $sformatf("%0d words taken without a read (DEPTH %0d)", expected.size(), DEPTH));
+      if (read_waiting && expected.size() > DEPTH)
+        error(EARLY, $sformatf("word %0d taken while the read side waited, %s %0d, %s", serial - 1,
+                               $sformatf("with %0d words held it overwrites word", DEPTH), serial - 1 - DEPTH,
+                               last_event));
     end
 
     write_want <= $urandom_range(99) < write_percent;
@@ -333,12 +407,46 @@ module async_fifo_reset_tb #(
       error(READY, $sformatf("rd_ready high %0d rd_clk edges after wr_rst_n fell, %s", NOTICE_EDGES + 1,
                              resets_now()));
     acknowledge_check(1'b1);
+    if (old_words.size() > 0 && rd_edges - rd_edges_at_wr_reset > NOTICE_EDGES) begin
+      cleared += old_words.size();
+      old_words.delete();
+    end
+    if (rd_ready && rd_rst_n && rd_seen_up_at < 0) rd_seen_up_at = wr_edges;
+    if (rd_ready && rd_edges - rd_edges_at_wr_reset > NOTICE_EDGES) read_waiting = 1'b0;
 
     if (rd_valid && !rd_ready)
       error(READY, $sformatf("rd_valid high while rd_ready is low, %s", resets_now()));
 
     if (rd_ready && !rd_valid) empty_clocks++;
-    if (rd_valid) begin
+    if (rd_valid && old_words.size() > 0 && rd_data === old_words[0]) begin
+      // Old words can come out in the first three read clocks of a write
+      // reset, as Resets allows ready until then. After a read clock stop,
+      // Clocks allows "a word of the old contents in each of the first two
+      // clocks after its clock starts again", and those are counted apart.
+      if (rd_pop) begin
+        history_check(rd_data);
+        void'(old_words.pop_front());
+        delivered++;
+        old_read++;
+        if (restart_window()) restart_old++;
+        last_serial = longint'(rd_data[SERIAL_W-1:0]);
+      end
+    end else if (rd_valid && restart_window()) begin
+      // Only words of the old contents are allowed here. A word taken since
+      // the write reset, read at the old read pointer, will come out again
+      // behind the cleared pointer.
+      longint number;
+      number = find_serial(rd_data);
+      restart_new++;
+      if (number < 0)
+        error(EARLY, $sformatf("rd_data %h, %0d rd_clk edges after the restart, is no word written, %s",
+                               rd_data, restart_edges, last_event));
+      else
+        error(EARLY, $sformatf("rd_data %h is word %0d, taken at %0d ps after wr_rst_n fell at %0d ps, %s",
+                               rd_data, number, history_time[number], wr_reset_fell,
+                               $sformatf("read %0d rd_clk edges after the restart at the old read pointer, %s",
+                                         restart_edges, last_event)));
+    end else if (rd_valid) begin
       longint got;
       int     skipped;
       got = longint'(rd_data[SERIAL_W-1:0]);
@@ -395,12 +503,16 @@ module async_fifo_reset_tb #(
   endfunction
 
   // Plain resets last four to twenty clocks of the slower side. With stopped
-  // clocks no minimum reset length applies.
-  task automatic hold();
-    if (stop_mode)
-      #(random_span(slow_period));
-    else
+  // clocks a read reset can be of any length, and a write reset lasts at
+  // least WRITE_HOLD read clocks, because the write side takes words again
+  // from its first clock and the read side must have cleared by then.
+  task automatic hold(input bit write_reset);
+    if (!stop_mode)
       #(($urandom_range(4, 20) * slow_period) + $urandom_range(slow_period));
+    else if (write_reset)
+      #(WRITE_HOLD * (rd_period + rd_drift) + random_span(slow_period));
+    else
+      #(random_span(slow_period));
   endtask
 
   task automatic release_write();
@@ -415,14 +527,16 @@ module async_fifo_reset_tb #(
 
   // LOCK-UP BOUND
   // Counted from the time both clocks run and both resets are released, with
-  // one spare edge at each crossing for the phase:
-  //   the other side sees alive low and clears, two flops and the clearing
-  //   edge, 3 + 1 of its clocks
-  //   the acknowledge passes three flops of the reset side and alive is one
-  //   more, 4 + 1 of its clocks
-  //   the other side sees alive high through two flops, 2 + 1 of its clocks
-  // so both are ready within 5 reset side clocks and 7 other side clocks.
-  // With both sides reset the two chains overlap and take no longer.
+  // one spare edge at each crossing for the phase. After a read reset the
+  // write side sees alive low and clears (3 + 1 write clocks), the
+  // acknowledge passes three read flops and sets alive (4 + 1 read clocks),
+  // and the write side sees alive through two flops (2 + 1 write clocks).
+  // After a write reset the write side is ready on its second clock, and the
+  // read side runs the same chain the other way before it is ready. It
+  // clears (3 + 1 read clocks), the acknowledge sets the write side's alive
+  // (4 + 1 write clocks), and alive crosses back (2 + 1 read clocks). Both
+  // sides are then up within 5 clocks of the reset side and 7 of the other
+  // side, and with both sides reset the two chains overlap.
   function automatic longint up_limit(input bit read_reset, input bit write_reset);
     longint read_first, write_first;
     read_first  = 5 * (rd_period + rd_drift) + 7 * wr_period;
@@ -486,7 +600,7 @@ module async_fifo_reset_tb #(
   endtask
 
   task automatic reset_event();
-    clear_done = 1'b0;
+    both_down = 1'b0;
     random_phase();
     last_event = $sformatf("plain reset at %0d ps", $time);
     after_stop = 1'b0;
@@ -494,14 +608,14 @@ module async_fifo_reset_tb #(
       0: begin
         wr_alone++;
         wr_rst_n = 1'b0;
-        hold();
+        hold(1'b1);
         release_write();
         wait_ready(1'b0, 1'b1);
       end
       1: begin
         rd_alone++;
         rd_rst_n = 1'b0;
-        hold();
+        hold(1'b0);
         release_read();
         wait_ready(1'b1, 1'b0);
       end
@@ -516,21 +630,21 @@ module async_fifo_reset_tb #(
           if ($urandom_range(2) != 0) random_phase();
           wr_rst_n = 1'b0;
         end
-        hold();
+        hold(1'b1);
         // one side released while the other is held
         if ($urandom_range(1)) begin
           release_write();
-          hold();
+          hold(1'b0);
           release_read();
         end else begin
           release_read();
-          hold();
+          hold(1'b0);
           release_write();
         end
         wait_ready(1'b1, 1'b1);
       end
     endcase
-    if (!clear_done)
+    if (!both_down)
       error(PROGRESS, "a reset never showed both sides not ready at once");
   endtask
 
@@ -553,15 +667,17 @@ module async_fifo_reset_tb #(
   // STOPPED CLOCK EVENT
   int     stops = 0, stops_held = 0, stops_in_flight = 0, most_held = 0;
   int     restarts_in_reset = 0, restarts_after = 0;
+  int     stops_written = 0;    // write releases in a read clock stop, then writes
   longint shortest_reset = -1, longest_reset = 0, shortest_stop = -1, longest_stop = 0;
 
   task automatic stopped_event();
     int     reset_period, stopped_period, target, clocks, held, up;
     longint stopped, asserted, released, restart_at, restart_time, length, delay;
+    longint serial_at_release, serial_at_restart;
 
     reset_period   = stop_write ? rd_period : wr_period;
     stopped_period = stop_write ? wr_period : rd_period;
-    clear_done = 1'b0;
+    both_down = 1'b0;
 
     // words held, and the stopping side up for a few clocks
     write_percent = 40 + 20 * $urandom_range(2);
@@ -593,13 +709,12 @@ module async_fifo_reset_tb #(
     restart_edges = 0;
     ack_edges = -1;
     wait_start = $time;
+    holding = 1'b1;
     if (stop_write) begin
       rd_alone++;
-      rd_waits = 1'b1;
       rd_rst_n = 1'b0;
     end else begin
       wr_alone++;
-      wr_waits = 1'b1;
       wr_rst_n = 1'b0;
     end
     asserted = $time;
@@ -607,7 +722,9 @@ module async_fifo_reset_tb #(
     last_event = $sformatf("%s_clk stopped at %0d ps, %s_rst_n fell at %0d ps", stop_clock, stopped,
                            stop_write ? "rd" : "wr", asserted);
 
-    // the clock restarts in the reset, just after the release or later
+    // The clock restarts in the reset, just after the release or later. A
+    // write side released in a read clock stop often writes fast until the
+    // restart, so that it fills the FIFO against the read pointer of zero.
     length = random_span(reset_period);
     case ($urandom_range(2))
       0: restart_at = longint'($urandom_range(32'(length)));
@@ -620,11 +737,14 @@ module async_fifo_reset_tb #(
         if (stop_write) release_read();
         else release_write();
         released = $time;
+        serial_at_release = serial;
+        if (!stop_write && rd_stop && $urandom_range(1)) write_percent = 95;
       end
       begin
         #(restart_at);
         if ($urandom_range(3) == 0) clock_edge(stop_write);
         restarted = 1'b1;
+        serial_at_restart = serial;
         if (stop_write) wr_stop = 1'b0;
         else rd_stop = 1'b0;
         restart_time = $time;
@@ -636,6 +756,7 @@ module async_fifo_reset_tb #(
 
     if (restart_at < released) restarts_in_reset++;
     else restarts_after++;
+    if (!stop_write && restart_at > released && serial_at_restart > serial_at_release) stops_written++;
     if (shortest_reset < 0 || released - asserted < shortest_reset) shortest_reset = released - asserted;
     if (released - asserted > longest_reset) longest_reset = released - asserted;
     if (shortest_stop < 0 || restart_at - stopped < shortest_stop) shortest_stop = restart_at - stopped;
@@ -643,10 +764,15 @@ module async_fifo_reset_tb #(
 
     write_percent = 50 + 20 * $urandom_range(2);
     pop_percent = 50 + 20 * $urandom_range(2);
+
+    // Right after a read clock restart both ready flags can still be high,
+    // so the wait for both sides starts once the read side has had to clear.
+    wait (!holding);
     wait_up(released > restart_at ? released : restart_at, up_limit(stop_write, !stop_write));
-    wr_waits = 1'b0;
-    rd_waits = 1'b0;
-    if (!clear_done)
+
+    // The write side is ready again while the read clock is stopped, so
+    // only a read reset must show both sides not ready at once.
+    if (stop_write && !both_down)
       error(PROGRESS, "a reset with a stopped clock never showed both sides not ready at once");
   endtask
 
@@ -705,6 +831,9 @@ module async_fifo_reset_tb #(
     if (blind_pop && pops_empty == 0) error(PROGRESS, "no pop was asked while the FIFO was empty");
     if (blind_pop && OUT_REG && pops_settling == 0) error(PROGRESS, "no pop was asked while the head settled");
     if (blind_pop && pops_in_reset == 0) error(PROGRESS, "no pop was asked during a reset");
+    if (stop_mode && early_taken == 0) error(PROGRESS, "no word was taken while the read side waited");
+    if (stop_mode && !stop_write && stops_written == 0)
+      error(PROGRESS, "no write release in a read clock stop was followed by a write before the restart");
 
     $display("async_fifo_reset_tb: WIDTH %0d DEPTH %0d OUT_REG %0d, wr %0d ps, rd %0d +- %0d ps, seed %0d%s",
              WIDTH, DEPTH, OUT_REG, wr_period, rd_period, rd_drift, seed, blind_pop ? ", blind pops" : "");
@@ -726,6 +855,12 @@ module async_fifo_reset_tb #(
     end
     $display("async_fifo_reset_tb: %0d words lost across resets, newest word read %0d", lost_in_resets,
              newest_read);
+    $display("async_fifo_reset_tb: %0d words taken while the read side waited, %0d read in order, %0d lost%s",
+             early_taken, early_read, early_lost,
+             stop_mode && !stop_write ? $sformatf(", %0d stops with writes after the release", stops_written) :
+                                        "");
+    $display("async_fifo_reset_tb: %0d words of the old contents read after a write reset, %0d %s, %0d %s",
+             old_read, restart_old, "in the two rd_clk after a restart", restart_new, "other words there");
     if (stop_mode)
       $display("async_fifo_reset_tb: %0d stale words after a stopped clock%s", stale_after_stop,
                stale_after_stop > 0 ? {", first ", first_stale_after_stop} : "");
