@@ -37,13 +37,27 @@ mutate late_full 's/write ? wr_gray_inc == rd_gray_wrapped : wr_gray == rd_gray_
 mutate unguarded_pop 's/\(assign pop *= rd_pop\) && head_ready;/\1;/'
 
 # Each side raises alive on its first clock after its reset, without the
-# acknowledge, so a side whose clock is stopped never sees the other side's
-# reset.
-mutate no_ack 's/else if (\(wr\|rd\)_acked)/else/'
-if grep -q 'if (\(wr\|rd\)_acked)' "$OUT/async_fifo_no_ack.sv"; then
-  echo "run.sh: FAIL, the no_ack mutation left an acknowledge wait in place"
+# acknowledge, as in release 1.4, so a side whose clock is stopped never sees
+# the other side's reset.
+mutate no_ack "s/if (\(wr\|rd\)_acked)/if (1'b1)/"
+if grep -q 'if (\(wr\|rd\)_acked)' "$OUT/async_fifo_no_ack.sv" ||
+   [ "$(grep -c "if (1'b1)" "$OUT/async_fifo_no_ack.sv")" != 2 ]; then
+  echo "run.sh: FAIL, the no_ack mutation did not remove both acknowledge waits"
   exit 1
 fi
+
+# The write side's full flag uses the synchronized read pointer before its
+# alive rises. With the read clock stopped that pointer is the old one, and
+# the writer overwrites words it took while waiting.
+mutate stale_full '/assign rd_gray_wrapped = wr_alive ?/{N;s/wr_alive ? \([^\n]*\)\n *: [^;]*;/\1;/}'
+if grep -q 'rd_gray_wrapped = wr_alive\|2.b11, (ADDR_W - 1)' "$OUT/async_fifo_stale_full.sv"; then
+  echo "run.sh: FAIL, the stale_full mutation left the select on wr_alive in place"
+  exit 1
+fi
+
+# The write side waits for the acknowledge before it is ready, as the read
+# side does.
+mutate late_ready 's/assign wr_ready = wr_up &&/assign wr_ready = wr_alive \&\&/'
 
 # The acknowledge passes four flops more, so both sides come up later than
 # the bound of the stopped-clock runs.
@@ -117,6 +131,14 @@ for set in $MODEL_SETS; do
 done
 build_reset slow_ack_48_4_1 48,4,1 "${COMMON[@]}" "$OUT/async_fifo_slow_ack.sv" &
 pid[slow_ack_48_4_1]=$!
+build_reset late_ready_48_4_1 48,4,1 "${COMMON[@]}" "$OUT/async_fifo_late_ready.sv" &
+pid[late_ready_48_4_1]=$!
+for set in $LINK_TX_SETS; do
+  IFS=, read -r width depth out_reg _ <<< "$set"
+  name=stale_full_${width}_${depth}_${out_reg}
+  build_reset "$name" "$set" "${COMMON[@]}" "$OUT/async_fifo_stale_full.sv" &
+  pid[$name]=$!
+done
 for name in "${!pid[@]}"; do
   wait "${pid[$name]}" || { tail -20 "$OUT/build_$name.log"; echo "run.sh: build of $name failed"; exit 1; }
 done
@@ -183,7 +205,8 @@ run_reset() {
   if [[ $want == pass ]]; then
     if [[ $rc == 0 ]] && grep -q "^async_fifo_reset_tb: pass" "$log" && ! grep -q "ERROR\|FAIL" "$log"; then
       echo "run.sh: $name passed: $(grep -m1 ' resets (' "$log" | sed 's/async_fifo_reset_tb: //')"
-      grep 'rd_valid low\|stops of\|up at most' "$log" | sed "s/^async_fifo_reset_tb:/run.sh: $name/" || true
+      grep 'rd_valid low\|stops of\|up at most\|waited\|old contents' "$log" |
+        sed "s/^async_fifo_reset_tb:/run.sh: $name/" || true
     else
       echo "run.sh: $name FAILED (exit $rc)"
       grep -m3 "ERROR" "$log" || tail -5 "$log"
@@ -233,7 +256,7 @@ done
 # STOPPED CLOCKS
 # One clock stops in mid-traffic while the other side is reset alone, in
 # both directions and at the instance's own clocks. Without the acknowledge
-# the reset side reads words written before its reset.
+# the side whose clock was stopped misses the reset, and old words are read.
 for set in $RESET_SETS; do
   IFS=, read -r width depth out_reg wr rd <<< "$set"
   name=${width}_${depth}_${out_reg}
@@ -247,6 +270,20 @@ done
 queue run_reset slow_ack_stop_rd_48_4_1_wr20000_rd6667 slow_ack_48_4_1 lockup +wr_period=20000 +rd_period=6667 \
   +stop_clock=rd +seed=$seed
 seed=$((seed + 1))
+
+queue run_reset late_ready_48_4_1_wr20000_rd6667 late_ready_48_4_1 waiting +wr_period=20000 +rd_period=6667 \
+  +seed=$seed
+seed=$((seed + 1))
+
+# A writer released in a read clock stop fills the FIFO against the old read
+# pointer under stale_full. The small link_tx FIFOs fill within a stop.
+for set in $LINK_TX_SETS; do
+  IFS=, read -r width depth out_reg wr rd <<< "$set"
+  name=${width}_${depth}_${out_reg}
+  queue run_reset "stale_full_stop_rd_${name}_wr${wr}_rd${rd}" "stale_full_$name" early +wr_period="$wr" \
+    +rd_period="$rd" +stop_clock=rd +seed=$seed
+  seed=$((seed + 1))
+done
 
 # POPS WITHOUT RD_VALID
 # The link_tx output FIFOs are asked with rd_pop alone, so their sets run once
