@@ -2173,8 +2173,10 @@ words taken meanwhile wait behind the cleared read pointer, and a header that
   since.
 - A read clock that stops while the write side is reset alone is covered only
   by the read domain's own reset. Without it, the read side can hand out a
-  word of the old contents in each of the first two clocks after its clock
-  starts again, before its level flops show the reset. ``clk_tx``,
+  word from its old read position in each of the first two clocks after its
+  clock starts again, before its level flops show the reset. The word is one
+  of the old contents, or one that the write side has written since its
+  reset over that position, which then comes again in its turn. ``clk_tx``,
   ``clk_sdram`` and ``clk_eth`` stop only with their PLL's lock, which resets
   their domain. ``clk_core`` stops with ``clk_rx``, the write clock of the
   bridges, and the supervisor holds the core on a PLL_CORE lock loss or
