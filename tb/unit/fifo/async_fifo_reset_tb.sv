@@ -30,10 +30,10 @@ module async_fifo_reset_tb #(
   int events = 200;   // reset events of the run
 
   // ERRORS
-  typedef enum int {EDGE, INTEGRITY, READY, PROGRESS, STALE, ORDER, WAITING, LOCKUP, EARLY} check_t;
-  localparam int CHECKS = 9;
+  typedef enum int {EDGE, INTEGRITY, READY, PROGRESS, STALE, ORDER, WAITING, LOCKUP, EARLY, REPEAT} check_t;
+  localparam int CHECKS = 10;
   localparam string CHECK_NAME [CHECKS] = '{"edge", "integrity", "ready", "progress", "stale", "order",
-                                            "waiting", "lockup", "early"};
+                                            "waiting", "lockup", "early", "repeat"};
 
   int errors [CHECKS] = '{default: 0};
 
@@ -127,6 +127,7 @@ module async_fifo_reset_tb #(
   longint           restart_old = 0;    // of those, read in the two clocks after a restart
 
   always @(negedge wr_rst_n) begin
+    drop_repeats();
     cleared += old_words.size();
     old_words = expected;
     if (expected.size() > 0) clears++;
@@ -140,6 +141,7 @@ module async_fifo_reset_tb #(
   end
 
   function automatic void read_clear();
+    drop_repeats();
     cleared += expected.size();
     if (expected.size() > 0) clears++;
     expected.delete();
@@ -289,7 +291,34 @@ module async_fifo_reset_tb #(
   longint wait_start = 0;       // ps
   int     restart_edges = 0;    // edges of the stopped clock since its restart
   int     ack_edges = -1;       // reset side edges since the clear, -1 before
-  longint restart_new = 0;      // words other than old ones read in the restart window
+
+  // Words written since the write reset and taken in the restart window,
+  // which must come again in their turn
+  logic [WIDTH-1:0] repeat_due [$];
+  int               repeat_limit = RESTART_EDGES;   // +repeat_limit=0 plants an overrun
+  int               restart_taken = 0;               // of this restart
+  longint           restart_new = 0;
+  longint           repeated = 0;
+  longint           repeat_cleared = 0;
+
+  // Position of a word in the queue of held words, -1 if it is not there
+  function automatic int held_position(input logic [WIDTH-1:0] word);
+    for (int i = 0; i < expected.size(); i++)
+      if (expected[i] === word) return i;
+    return -1;
+  endfunction
+
+  // A reset that clears the held words also clears their second copies. A
+  // word due again that is no longer held has been read or lost without its
+  // second copy.
+  function automatic void drop_repeats();
+    foreach (repeat_due[i])
+      if (held_position(repeat_due[i]) < 0)
+        error(REPEAT, $sformatf("rd_data %h, taken after a restart, is no longer held at the reset, %s",
+                                repeat_due[i], resets_now()));
+    repeat_cleared += repeat_due.size();
+    repeat_due.delete();
+  endfunction
 
   // Read clock restarted with the write side reset alone, before the read
   // side can have seen that reset.
@@ -420,9 +449,8 @@ module async_fifo_reset_tb #(
     if (rd_ready && !rd_valid) empty_clocks++;
     if (rd_valid && old_words.size() > 0 && rd_data === old_words[0]) begin
       // Old words can come out in the first three read clocks of a write
-      // reset, as Resets allows ready until then. After a read clock stop,
-      // Clocks allows "a word of the old contents in each of the first two
-      // clocks after its clock starts again", and those are counted apart.
+      // reset, as Resets allows ready until then. Those in the two clocks
+      // after a read clock restart are counted apart.
       if (rd_pop) begin
         history_check(rd_data);
         void'(old_words.pop_front());
@@ -432,20 +460,31 @@ module async_fifo_reset_tb #(
         last_serial = longint'(rd_data[SERIAL_W-1:0]);
       end
     end else if (rd_valid && restart_window()) begin
-      // Only words of the old contents are allowed here. A word taken since
-      // the write reset, read at the old read pointer, will come out again
-      // behind the cleared pointer.
+      // Clocks lets the restarted read side hand out "one of the old
+      // contents, or one that the write side has written since its reset over
+      // that position, which then comes again in its turn". Such a word must
+      // still be held, and a restart may hand out at most two of them.
       longint number;
+      int     position;
       number = find_serial(rd_data);
-      restart_new++;
+      position = held_position(rd_data);
       if (number < 0)
         error(EARLY, $sformatf("rd_data %h, %0d rd_clk edges after the restart, is no word written, %s",
                                rd_data, restart_edges, last_event));
-      else
-        error(EARLY, $sformatf("rd_data %h is word %0d, taken at %0d ps after wr_rst_n fell at %0d ps, %s",
-                               rd_data, number, history_time[number], wr_reset_fell,
-                               $sformatf("read %0d rd_clk edges after the restart at the old read pointer, %s",
-                                         restart_edges, last_event)));
+      else if (position < 0)
+        error(EARLY, $sformatf("rd_data %h is word %0d, taken at %0d ps, not held, %s", rd_data, number,
+                               history_time[number], $sformatf("read %0d rd_clk edges after the restart, %s",
+                                                               restart_edges, last_event)));
+      else if (rd_pop) begin
+        restart_new++;
+        restart_taken++;
+        repeat_due.push_back(rd_data);
+        if (restart_taken > repeat_limit)
+          error(REPEAT, $sformatf("word %0d, held at position %0d, is new word %0d of the restart, %s, %s",
+                                  number, position, restart_taken,
+                                  $sformatf("taken %0d rd_clk edges after it, %0d allowed", restart_edges,
+                                            repeat_limit), last_event));
+      end
     end else if (rd_valid) begin
       longint got;
       int     skipped;
@@ -468,6 +507,10 @@ module async_fifo_reset_tb #(
           void'(expected.pop_front());
           delivered++;
           last_serial = got;
+          if (repeat_due.size() > 0 && rd_data === repeat_due[0]) begin
+            void'(repeat_due.pop_front());
+            repeated++;
+          end
         end
       end
     end
@@ -744,6 +787,7 @@ module async_fifo_reset_tb #(
         #(restart_at);
         if ($urandom_range(3) == 0) clock_edge(stop_write);
         restarted = 1'b1;
+        restart_taken = 0;
         serial_at_restart = serial;
         if (stop_write) wr_stop = 1'b0;
         else rd_stop = 1'b0;
@@ -784,6 +828,7 @@ module async_fifo_reset_tb #(
     void'($value$plusargs("rd_drift=%d", rd_drift));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("events=%d", events));
+    void'($value$plusargs("repeat_limit=%d", repeat_limit));
     if ($value$plusargs("stop_clock=%s", stop_clock)) begin
       if (stop_clock != "wr" && stop_clock != "rd")
         $fatal(1, "async_fifo_reset_tb: +stop_clock takes wr or rd, not %s", stop_clock);
@@ -821,6 +866,8 @@ module async_fifo_reset_tb #(
     #((2 * DEPTH + 16) * slow_period);
     if (expected.size() != 0)
       error(PROGRESS, $sformatf("%0d words never read", expected.size()));
+    if (repeat_due.size() != 0)
+      error(REPEAT, $sformatf("%0d words taken after a restart never came again", repeat_due.size()));
     if (full_clocks == 0) error(PROGRESS, "the FIFO never filled");
     if (empty_clocks == 0) error(PROGRESS, "the FIFO never emptied");
     if (written != delivered + lost + cleared + expected.size())
@@ -859,8 +906,10 @@ module async_fifo_reset_tb #(
              early_taken, early_read, early_lost,
              stop_mode && !stop_write ? $sformatf(", %0d stops with writes after the release", stops_written) :
                                         "");
-    $display("async_fifo_reset_tb: %0d words of the old contents read after a write reset, %0d %s, %0d %s",
-             old_read, restart_old, "in the two rd_clk after a restart", restart_new, "other words there");
+    $display("async_fifo_reset_tb: %0d words of the old contents read after a write reset, %0d %s, %s",
+             old_read, restart_old, "in the two rd_clk after a restart",
+             $sformatf("%0d new words there, %0d repeated in their turn, %0d cleared first", restart_new,
+                       repeated, repeat_cleared));
     if (stop_mode)
       $display("async_fifo_reset_tb: %0d stale words after a stopped clock%s", stale_after_stop,
                stale_after_stop > 0 ? {", first ", first_stale_after_stop} : "");
