@@ -264,6 +264,13 @@ for set in $RESET_SETS; do
     args=(+wr_period="$wr" +rd_period="$rd" +stop_clock=$clock +seed=$seed)
     queue run_reset "stop_${clock}_${name}_wr${wr}_rd${rd}" "reset_$name" pass "${args[@]}"
     queue run_reset "no_ack_stop_${clock}_${name}_wr${wr}_rd${rd}" "no_ack_$name" stale_stop "${args[@]}"
+
+    # The Ethernet receive FIFO repeats words after a read clock restart, so
+    # with no repeat allowed its run must fail on the repeat check.
+    if [[ $clock == rd && $name == 10_16_0 ]]; then
+      queue run_reset "repeat_limit_stop_rd_${name}_wr${wr}_rd${rd}" "reset_$name" repeat "${args[@]}" \
+        +repeat_limit=0
+    fi
     seed=$((seed + 1))
   done
 done
