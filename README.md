@@ -84,7 +84,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 | Release 1.4: trace write and host readout rates | 187.3 MB/s with refresh against 188.9 MB/s offered; host readout 73.13 MB/s | 0493b9a | `runs/release-1.4.md` |
 | Release 1.4: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test` | 0493b9a | `runs/release-1.4.md`, `tests/mutation/faults.csv` |
 | Release 1.4: CI | `.ci/run` 493 s on a clean clone of 372410a (release 1.4 RTL and tests, with its records) with an empty HOME, every step passing | 372410a | this table |
-| Units with an async FIFO out of context, a third over their clock, after the read address change | link_tx 245.0 (clk_tx), link_rx 225.0 (clk_rx) against 200; eth_host 167.1 (clk_eth) against 167; trace 136.2 and sdram_ctrl 172.3 (clk_sdram) against 133; one seed each | 8fbe5d8, d367d5b | `runs/ooc-10.md` |
+| Units with an async FIFO out of context, a third over their clock, after the reset acknowledge | seeds 1 and 2: link_tx 235.5 and 221.0 (clk_tx), link_rx 223.6 and 218.3 (clk_rx) against 200; trace 150.6 and 145.3, sdram_ctrl 168.4 and 175.4 (clk_sdram) against 133; eth_host clk_eth 174.0, 176.8 and 174.9 on seeds 2 to 4 against 167, missed on seed 1 (known issues) | bebd36e | `runs/ooc-11.md` |
 | Output bit-exact with the NumPy model | every tone of every data frame in the 20 CI and 12 long top-level scenarios, 0 mismatches (25,911,296 tones, 3,569,664 in avg_long alone) | 772da5d | `runs/release-1.2.md` |
 | Latency under 100 us after every reset | 89.318 to 89.561 us | 772da5d | `runs/release-1.2.md` |
 | Same delay within one output lane word (33.3 ns) | worst spread per lane 20.1 ns (host_trace_long, avg_long), over resets, clock loss, re-locks, host resets and +-100 ppm drifting clocks | 772da5d | `runs/release-1.2.md` |
@@ -120,8 +120,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - The four-state runs of the core unit script have a 300 s limit. Under a load average above 100 the canceller's planted-collision run did not finish in it and the release run of 696eba9 failed on it (`runs/release-1.2.md`). The release run of 772da5d, alone on the machine, passed it at a load of up to 67.
 - The Murphi handover run (2,323,242 states) takes 148 s on a quiet machine, 160 s in the release run of 772da5d and 241 s at a load of 30, against the 300 s limit of `model/murphi/run.sh`, and it was stopped at the limit in the release run of 696eba9 beside other runs. A release must run alone on the machine.
 - One CI run under a load average of about 116 (on 696eba9) ended with `make tb` failing although every scenario and the self test printed PASS, and two later CI runs passed. A likely cause was found since: bash forgets the exit of an ended child when a later child gets the same pid, and pids on this machine wrap at 32,768. The latch-body smoke job of `all-ci` now writes its exit to a file, but `wait` on the self test and on the jobs of `run_list` keeps the hazard.
-- Out of context, `trace` met clk_sdram's target of a third over 100 MHz only in its latest run: 136.2 MHz against 133 on seed 1 of the release 1.4 RTL (`runs/ooc-10.md`), after 124.1 on the RTL before the FIFO read address change (`runs/ooc-09.md`; release 1.3: 126.3, release 1.2: 140.0). The worst path is unchanged, from a trace FIFO's head stage through its level into the SDRAM controller's burst choice, and no second seed was run to tell the change's part from the placement's. In the full device clk_sdram keeps 28.2 % or more.
-- Out of context, eth_host meets clk_eth's 167 MHz target with 0.06 % to spare (167.1 MHz on the release 1.4 RTL, `runs/ooc-10.md`; release 1.3: 175.3), and its figure moves by several MHz with the placement alone (`runs/ooc-07.md`, `runs/ooc-09.md`). In the full device clk_eth keeps 12.5 % on seed 4 of release 1.4, on a path inside the MAC's receive side. fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`, `runs/ooc-06.md`).
+- Out of context, eth_host missed clk_eth's 167 MHz target on seed 1 of bebd36e (160.1 MHz) and met it on seeds 2 to 4 (174.0 to 176.8 MHz, `runs/ooc-11.md`; release 1.4: 167.1). The path runs from the MAC's receive output flops through the request engine's receive compare and does not pass the FIFO that changed, and the figure moves by several MHz with the placement alone (`runs/ooc-07.md`, `runs/ooc-09.md`). In the full device clk_eth keeps 13.3 % or more on every seed of bebd36e (`runs/fifo-reset-ack.md`). fdx_core's clk_core moves between 72 and 84 MHz with the placement against 67 (`runs/ooc-05.md`, `runs/ooc-06.md`).
 - `make release` does not run `make ooc`, to keep the cores for the four seeds. The out-of-context runs are made for each changed unit and recorded on their own (`runs/ooc-05.md`).
 - In the built design the denoiser's `set_done` never falls in a gap on its own (it lands 1,051 to 1,306 clocks after a gap opens), so the case of a swap right after the last store is reached only through the START_HOLDOFF test hook (avg_gap, START_HOLDOFF 1,370).
 - A run whose denoiser start waits for a held set latches two clocks after the swap, which can fall after tone 0 of the next symbol, so a port restart from that symbol's tag reaches the latch. The model refuses such schedules (specification, Shifts, restarts and counts), and so does it for a START_HOLDOFF build, which it does not model.
@@ -142,7 +141,8 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - The smallest margin of release 1.4 is 11.7 % (clk_tx, seed 3), against 19.9 % in release 1.3. The worst clk_tx paths of seeds 2 and 3 run from `link_tx_release`'s release position compare into the port's frame state, about 5.9 ns. No change was tried on them.
 - `runs/coverage.md` holds the coverage figures by unit of release 1.3; release 1.4 was read for its total only (92.9 %).
 - The async FIFOs require a write side reset to last four clocks of the read side (80 ns at `clk_core`), because the write side writes again from the first clock after its reset and the read side clears up to four of its clocks after that reset asserts (specification, Clocks). Every reset of the design lasts 1 us or more, the PLL lock resets of eth and sdram by assumption, and no simulation assertion checks the length.
-- An async FIFO read side whose clock stops while the write side is reset alone, without a reset of its own, can hand out a word of the old contents in each of the first two clocks after its clock starts again (specification, Clocks). In the design only a bridge of `link_rx` can meet this, with an rx reset alone during a stop of the input clock that ends within 1.28 us and keeps PLL_CORE locked. It is not simulated at the top level.
+- An async FIFO read side whose clock stops while the write side is reset alone, without a reset of its own, can hand out a word from its old read position in each of the first two clocks after its clock starts again: a word from before the reset, or one written since over that position, which then comes a second time in its turn (specification, Clocks). The FIFO unit testbench counts these words in its read-clock-stop runs. In the design only a bridge of `link_rx` can meet this, with an rx reset alone during a stop of the input clock that ends within 1.28 us and keeps PLL_CORE locked. It is not simulated at the top level.
+- The PLL model (`sim/ecp5/EHXPLLL.v`) keeps its outputs running at the last frequency after its input stops, so in the top-level testbench `clk_core` never stops during a clock stop. The case of a tx or sdram reset while `clk_core` is stopped is therefore tested only in the FIFO unit testbench, and `host_lockloss` covers the stopped `eth_rxc` at the top level.
 - The FIFO unit runs in which the reader asks for pops regardless of `rd_valid` (`+blind_pop`) use only the link_tx instances, clk_core into clk_tx, one seed each. Their lost-word check assumes that `rd_level` falls only by the word taken while the read side is ready, which the RTL does but the specification does not state.
 - `make reset-check` traces each flop's asynchronous reset to its sources and the data paths on one clock. It does not list the 695 flops with no reset of any kind that take a flop with an asynchronous reset (taken as data not kept across a reset), does not check memory write ports as loads (the coefficient RAMs keep their contents through every reset, and their write enables come from core-reset flops), finds synchronizers by their `async_reg` attribute, and matches exceptions by the receiving flop only. A reset edge that tears a load is shown by the structure alone: a zero-delay simulation cannot show it, and the unit tests of `tb/unit/fifo` and `tb/unit/trace` check only that the inputs of flops outside a reset change on their own clock edges.
 - The input lane window (320 ps setup and 320 ps hold) is the ECP5 and ECP5-5G High-Speed I/O Interface technical note's example for GDDRX2_RX.ECLK.Centered at 800 Mb/s, because the family data sheet's figures were not found, and the RGMII receive window (0.5 ns each side) is an assumption; that budget holds for any window up to 2.5 ns. The DELAYF preset taps (11 for ECLK_CENTERED, 39 for SCLK_CENTERED) are nextpnr's, and the compensation is checked neither on a device nor in nextpnr's report.
