@@ -534,14 +534,26 @@ module tb_top;
   // MAC RECEIVE FIFO ACROSS AN ETH RESET
   // From the assertion of the eth reset on, clk_eth may take only entries that eth_rxc
   // wrote after it. A `stale` line in host.log gives the first entry taken beyond them.
+  // The watch counts only while the board reset pin is high. Before that the
+  // flops can still hold their random power-up values, with rst_eth_n at 1
+  // until the first clk_eth edge clears it.
   longint mac_rx_written = 0, mac_rx_taken = 0;
   bit     mac_rx_stale = 0;
+  bit     mac_rx_armed = 0;
 
   always @(negedge dut.rst_eth_n) begin
     mac_rx_written = 0;
     mac_rx_taken = 0;
     mac_rx_stale = 0;
+    mac_rx_armed = 1;
   end
+
+  always @(posedge dut.rst_eth_n)
+    if (!mac_rx_armed && rst_n) begin
+      mac_rx_written = 0;
+      mac_rx_taken = 0;
+      mac_rx_armed = 1;
+    end
 
   always @(posedge eth_rxc)
     if (dut.u_eth_host.u_mac.u_core.u_rx_fifo.wr_en && dut.u_eth_host.u_mac.u_core.u_rx_fifo.wr_ready
@@ -549,7 +561,7 @@ module tb_top;
       mac_rx_written++;
 
   always @(posedge dut.clk_eth)
-    if (dut.rst_eth_n && dut.u_eth_host.u_mac.u_core.u_rx_fifo.rd_valid
+    if (rst_n && mac_rx_armed && dut.rst_eth_n && dut.u_eth_host.u_mac.u_core.u_rx_fifo.rd_valid
         && dut.u_eth_host.u_mac.u_core.u_rx_fifo.rd_pop) begin
       mac_rx_taken++;
       if (mac_rx_taken > mac_rx_written && !mac_rx_stale && !finished) begin

@@ -143,6 +143,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - The async FIFOs require a write side reset to last four clocks of the read side (80 ns at `clk_core`), because the write side writes again from the first clock after its reset and the read side clears up to four of its clocks after that reset asserts (specification, Clocks). Every reset of the design lasts 1 us or more, the PLL lock resets of eth and sdram by assumption, and no simulation assertion checks the length.
 - An async FIFO read side whose clock stops while the write side is reset alone, without a reset of its own, can hand out a word from its old read position in each of the first two clocks after its clock starts again: a word from before the reset, or one written since over that position, which then comes a second time in its turn (specification, Clocks). The FIFO unit testbench counts these words in its read-clock-stop runs. In the design only a bridge of `link_rx` can meet this, with an rx reset alone during a stop of the input clock that ends within 1.28 us and keeps PLL_CORE locked. It is not simulated at the top level.
 - The PLL model (`sim/ecp5/EHXPLLL.v`) keeps its outputs running at the last frequency after its input stops, so in the top-level testbench `clk_core` never stops during a clock stop. The case of a tx or sdram reset while `clk_core` is stopped is therefore tested only in the FIFO unit testbench, and `host_lockloss` covers the stopped `eth_rxc` at the top level.
+- The FIFO watch of `host_lockloss` compares the number of receive FIFO entries taken in `clk_eth` with the number written in `eth_rxc` since the eth reset. A word that the stopped write side takes in its first clocks after the restart and then clears counts as written, so the watch could miss as many stale entries. ETH_DROPPED and the request checks of the same runs do not depend on it.
 - The FIFO unit runs in which the reader asks for pops regardless of `rd_valid` (`+blind_pop`) use only the link_tx instances, clk_core into clk_tx, one seed each. Their lost-word check assumes that `rd_level` falls only by the word taken while the read side is ready, which the RTL does but the specification does not state.
 - `make reset-check` traces each flop's asynchronous reset to its sources and the data paths on one clock. It does not list the 695 flops with no reset of any kind that take a flop with an asynchronous reset (taken as data not kept across a reset), does not check memory write ports as loads (the coefficient RAMs keep their contents through every reset, and their write enables come from core-reset flops), finds synchronizers by their `async_reg` attribute, and matches exceptions by the receiving flop only. A reset edge that tears a load is shown by the structure alone: a zero-delay simulation cannot show it, and the unit tests of `tb/unit/fifo` and `tb/unit/trace` check only that the inputs of flops outside a reset change on their own clock edges.
 - The input lane window (320 ps setup and 320 ps hold) is the ECP5 and ECP5-5G High-Speed I/O Interface technical note's example for GDDRX2_RX.ECLK.Centered at 800 Mb/s, because the family data sheet's figures were not found, and the RGMII receive window (0.5 ns each side) is an assumption; that budget holds for any window up to 2.5 ns. The DELAYF preset taps (11 for ECLK_CENTERED, 39 for SCLK_CENTERED) are nextpnr's, and the compensation is checked neither on a device nor in nextpnr's report.
