@@ -64,6 +64,8 @@ The host's bench interface needs an address in 192.168.1.0/24 and a 1 Gb/s link 
 
 ## Status
 
+Release 1.5 is commit 052f817. It adds the reset acknowledge of the async FIFOs: a side whose clock is stopped while the other side is reset alone now holds that side down until it has run and cleared, so no stale word crosses after a PLL_ETH lock loss with `eth_rxc` stopped or after a tx or sdram reset with `clk_core` stopped (specification, Clocks; `runs/fifo-reset-ack.md`). The top-level scenario `host_lockloss` and the FIFO unit testbench's stopped-clock runs fail on release 1.4's FIFO and pass. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed, every clock keeping 13.3 % or more over its frequency on all four seeds (`runs/release-1.5.md`). An earlier `make release` of 8b7b5e4 did not pass, because the new FIFO watch of the top-level testbench counted random power-up values as a stale entry; its cause and fix are in the same file.
+
 Release 1.4 is commit 0493b9a. It holds the repairs since release 1.3: a lane's sequence number out of step makes one bad frame, the deskew keeps every locked lane's words so that a port joins at the first symbol start after a bad frame, FRAME_ERRORS counts bad frames that end in one clock, a tx reset loses only the symbol it cuts, each side of an async FIFO and every power-on register sees another domain's reset only on its own clock edge (`make reset-check`), the trace armed level leaves its clock from a flop, the input lanes and RGMII receive inputs pass DELAYF cells in the data sheet's compensating modes (`make io-check`, specification Interface timing), and an async FIFO's read address no longer depends on the other side's reset level. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed, every clock keeping 11.7 % or more over its frequency on all four seeds (`runs/release-1.4.md`). Two earlier `make release` runs, of a720bb7 (clk_eth missed) and 54b779c (clk_tx at +6.8 % on one seed), did not pass; their causes and fixes are in the same file.
 
 Release 1.3 is commit ef20b04. It adds the bench host program (`fdxhost`, section Bench host program) with its tests against a stand-in device and its co-simulation against the RTL, the trace registers TRACE_STATUS [5] and TRACE_LAST_SYMBOL, the subsystem for silicon (clock gates and the sample-phase divider inside `fdx_core`, twiddle tables in `mem_rom`, `make silicon` and `doc/silicon.rst`), register stages that raise the clk_rx and clk_eth margins, the change detector's open figures and the Murphi live run. Its full-size runs were made by one `make release` from a clean clone with an empty build folder, alone on the machine, and every check passed, every clock keeping 19.9 % or more over its frequency on all four seeds (`runs/release-1.3.md`). Two earlier `make release` runs, of b919682 and 8bd5432 with the same RTL, did not pass; their causes and fixes are in the same file.
@@ -76,12 +78,14 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 
 | Requirement | Figure | Commit | Record |
 |---|---|---|---|
-| Release 1.4: every clock met in the full device, hold too, on all four seeds, each at least 8 % over its frequency | clk_core 69.2 to 77.2, clk_rx 170.3 to 197.5, clk_tx 167.6 to 213.2, clk_eth 140.6 to 157.1, eth_rxc 197.4 to 224.1, clk_sdram 128.2 to 141.9 MHz; smallest margin 11.7 % (clk_tx, seed 3); no hold violation, every bitstream packed, routing 549 to 657 s a seed beside the other release runs | 0493b9a | `runs/release-1.4.md` |
-| Release 1.4: every clock crossing bounded in the routed delays | all 34 routed pairs of all four seeds within their rows; eth to rx 4.22 to 4.69 of 8 ns, eth to tx 3.96 to 4.97 of 8 ns, ref to tx 3.15 to 4.06 of 6.67 ns, tx to rx 2.99 to 3.61 of 6.67 ns | 0493b9a | `runs/release-1.4.md` |
-| Release 1.4: output bit-exact, latency and spread | 98 passing scenario runs (CI, long set and co-simulation), 29,978,624 tones, 0 mismatches; latency 89.318 to 89.561 us; worst spread on one lane 20.1 ns against 33.3 ns | 0493b9a | `runs/release-1.4.md` |
-| Release 1.4: line coverage of the whole RTL, 90 % | 92.9 % (3,760 of 4,049 lines), co-simulation runs included | 0493b9a | `runs/release-1.4.md` |
-| Release 1.4: four-state run, netlist smoke test, Murphi | four-state run PASS with its planted unknowns caught; gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054, host 849,112, every faulty variant with its counterexample | 0493b9a | `runs/release-1.4.md` |
-| Release 1.4: trace write and host readout rates | 187.3 MB/s with refresh against 188.9 MB/s offered; host readout 73.13 MB/s | 0493b9a | `runs/release-1.4.md` |
+| Release 1.5: every clock met in the full device, hold too, on all four seeds, each at least 8 % over its frequency | clk_core 74.0 to 78.0, clk_rx 184.3 to 188.5, clk_tx 179.6 to 210.4, clk_eth 141.6 to 153.1, eth_rxc 219.5 to 229.5, clk_sdram 118.8 to 130.7 MHz; smallest margin 13.3 % (clk_eth, seed 4); no hold violation, every bitstream packed, routing 747 to 917 s a seed beside the other release runs | 052f817 | `runs/release-1.5.md` |
+| Release 1.5: every clock crossing bounded in the routed delays | all 34 routed pairs of all four seeds within their rows; eth to rx 4.64 to 4.90 of 8 ns, eth to tx 3.81 to 4.21 of 8 ns, ref to tx 3.26 to 4.12 of 6.67 ns, tx to rx 3.33 to 3.90 of 6.67 ns | 052f817 | `runs/release-1.5.md` |
+| Release 1.5: output bit-exact, latency and spread | 112 passing scenario runs (CI, long set and co-simulation), 30,728,192 tones, 0 mismatches; latency 89.318 to 89.561 us; worst spread on one lane 20.1 ns against 33.3 ns | 052f817 | `runs/release-1.5.md` |
+| Release 1.5: line coverage of the whole RTL, 90 % | 92.9 % (3,771 of 4,060 lines), co-simulation runs included | 052f817 | `runs/release-1.5.md` |
+| Release 1.5: four-state run, netlist smoke test, Murphi | four-state run PASS with its planted unknowns caught; gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054, every faulty variant with its counterexample | 052f817 | `runs/release-1.5.md` |
+| Release 1.5: trace write and host readout rates | 187.3 MB/s with refresh against 188.9 MB/s offered; host readout 73.13 MB/s | 052f817 | `runs/release-1.5.md` |
+| Release 1.5: no stale word across an async FIFO when one clock stops while the other side resets alone | host_lockloss: 12 of 12 runs ETH_DROPPED 0 (10 of 12 fail on release 1.4's FIFO); FIFO unit testbench: 12 stopped-clock runs pass (all 12 fail on release 1.4's FIFO), planted faults caught | 052f817 | `runs/fifo-reset-ack.md` |
+| Release 1.5: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test`, and the FIFO unit testbench's own planted faults (`no_ack`, `stale_full`, `late_ready`, `slow_ack`, `+repeat_limit=0`) | 052f817 | `runs/release-1.5.md`, `tests/mutation/faults.csv` |
 | Release 1.4: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test` | 0493b9a | `runs/release-1.4.md`, `tests/mutation/faults.csv` |
 | Release 1.4: CI | `.ci/run` 493 s on a clean clone of 372410a (release 1.4 RTL and tests, with its records) with an empty HOME, every step passing | 372410a | this table |
 | Units with an async FIFO out of context, a third over their clock, after the reset acknowledge | seeds 1 and 2: link_tx 235.5 and 221.0 (clk_tx), link_rx 223.6 and 218.3 (clk_rx) against 200; trace 150.6 and 145.3, sdram_ctrl 168.4 and 175.4 (clk_sdram) against 133; eth_host clk_eth 174.0, 176.8 and 174.9 on seeds 2 to 4 against 167, missed on seed 1 (known issues) | bebd36e | `runs/ooc-11.md` |
@@ -138,7 +142,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 - If the core ever wrote a symbol's header late, the transmitter would stay one symbol off, because the marks carry no symbol number. No test has shown such a case.
 - Verilator does not count a branch that ends in `return`, so saturation and table code reads as uncovered. The saturating steps are instead driven and asserted in the unit testbenches (FFT, correlator, canceller, averaging stage, counts).
 - Hold is judged by nextpnr's own analysis only. The paths between the pins and the I/O cells (IDDRX1F, ODDRX1F, IDDRX2F, ODDRX2F) do not appear in its report, so the I/O cell figures of the interface budgets stay assumptions, and the DELAYF presets, the IDDRX2F bit order and the I/O cell latencies are taken from the Lattice documentation and nextpnr's packer and not checked on a device.
-- The smallest margin of release 1.4 is 11.7 % (clk_tx, seed 3), against 19.9 % in release 1.3. The worst clk_tx paths of seeds 2 and 3 run from `link_tx_release`'s release position compare into the port's frame state, about 5.9 ns. No change was tried on them.
+- The smallest margin of release 1.5 is 13.3 % (clk_eth, seed 4); release 1.4 kept 11.7 % (clk_tx, seed 3) and release 1.3 19.9 %. The full-device worst paths of release 1.5 were not read.
 - `runs/coverage.md` holds the coverage figures by unit of release 1.3; release 1.4 was read for its total only (92.9 %).
 - The async FIFOs require a write side reset to last four clocks of the read side (80 ns at `clk_core`), because the write side writes again from the first clock after its reset and the read side clears up to four of its clocks after that reset asserts (specification, Clocks). Every reset of the design lasts 1 us or more, the PLL lock resets of eth and sdram by assumption, and no simulation assertion checks the length.
 - An async FIFO read side whose clock stops while the write side is reset alone, without a reset of its own, can hand out a word from its old read position in each of the first two clocks after its clock starts again: a word from before the reset, or one written since over that position, which then comes a second time in its turn (specification, Clocks). The FIFO unit testbench counts these words in its read-clock-stop runs. In the design only a bridge of `link_rx` can meet this, with an rx reset alone during a stop of the input clock that ends within 1.28 us and keeps PLL_CORE locked. It is not simulated at the top level.
