@@ -87,6 +87,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 | Release 1.5: no stale word across an async FIFO when one clock stops while the other side resets alone | host_lockloss: 12 of 12 runs ETH_DROPPED 0 (10 of 12 fail on release 1.4's FIFO); FIFO unit testbench: 12 stopped-clock runs pass (all 12 fail on release 1.4's FIFO), planted faults caught | 052f817 | `runs/fifo-reset-ack.md` |
 | Release 1.5: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test`, and the FIFO unit testbench's own planted faults (`no_ack`, `stale_full`, `late_ready`, `slow_ack`, `+repeat_limit=0`) | 052f817 | `runs/release-1.5.md`, `tests/mutation/faults.csv` |
 | Release 1.4: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test` | 0493b9a | `runs/release-1.4.md`, `tests/mutation/faults.csv` |
+| Release 1.5: CI | `.ci/run` 701 s on a clean clone of 3ac2fb3 (release 1.5 RTL and tests, with its records) with an empty HOME, every step passing; a first attempt started from a background shell failed the three interrupt tests of `make host-test` (known issues) | 3ac2fb3 | this table |
 | Release 1.4: CI | `.ci/run` 493 s on a clean clone of 372410a (release 1.4 RTL and tests, with its records) with an empty HOME, every step passing | 372410a | this table |
 | Units with an async FIFO out of context, a third over their clock, after the reset acknowledge | seeds 1 and 2: link_tx 235.5 and 221.0 (clk_tx), link_rx 223.6 and 218.3 (clk_rx) against 200; trace 150.6 and 145.3, sdram_ctrl 168.4 and 175.4 (clk_sdram) against 133; eth_host clk_eth 174.0, 176.8 and 174.9 on seeds 2 to 4 against 167, missed on seed 1 (known issues) | bebd36e | `runs/ooc-11.md` |
 | Output bit-exact with the NumPy model | every tone of every data frame in the 20 CI and 12 long top-level scenarios, 0 mismatches (25,911,296 tones, 3,569,664 in avg_long alone) | 772da5d | `runs/release-1.2.md` |
