@@ -84,7 +84,7 @@ Release 1.1 is commit 6d4d9fa. Its full-size runs were also made by one `make re
 | Release 1.5: line coverage of the whole RTL, 90 % | 92.9 % (3,771 of 4,060 lines), co-simulation runs included | 052f817 | `runs/release-1.5.md` |
 | Release 1.5: four-state run, netlist smoke test, Murphi | four-state run PASS with its planted unknowns caught; gate_avg on the netlist 0 mismatches with its planted faults caught; handover 2,323,242 states, count run 6,877,672, live run 711,054, every faulty variant with its counterexample | 052f817 | `runs/release-1.5.md` |
 | Release 1.5: trace write and host readout rates | 187.3 MB/s with refresh against 188.9 MB/s offered; host readout 73.13 MB/s | 052f817 | `runs/release-1.5.md` |
-| Release 1.5: no stale word across an async FIFO when one clock stops while the other side resets alone | host_lockloss: 12 of 12 runs ETH_DROPPED 0 (10 of 12 fail on release 1.4's FIFO); FIFO unit testbench: 12 stopped-clock runs pass (all 12 fail on release 1.4's FIFO), planted faults caught | 052f817 | `runs/fifo-reset-ack.md` |
+| Release 1.5: no stale word across an async FIFO when the write clock stops while the read side resets alone, and no more than the specification allows when the read clock stops while the write side resets alone (known issues) | host_lockloss: 12 of 12 runs ETH_DROPPED 0 (10 of 12 fail on release 1.4's FIFO); FIFO unit testbench: 12 stopped-clock runs pass (all 12 fail on release 1.4's FIFO), planted faults caught | 052f817 | `runs/fifo-reset-ack.md` |
 | Release 1.5: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test`, and the FIFO unit testbench's own planted faults (`no_ack`, `stale_full`, `late_ready`, `slow_ack`, `+repeat_limit=0`) | 052f817 | `runs/release-1.5.md`, `tests/mutation/faults.csv` |
 | Release 1.4: planted faults caught by CI | all 21 open faults (M001 to M030) caught in the release's `make test` | 0493b9a | `runs/release-1.4.md`, `tests/mutation/faults.csv` |
 | Release 1.5: CI | `.ci/run` 701 s on a clean clone of 3ac2fb3 (release 1.5 RTL and tests, with its records) with an empty HOME, every step passing; a first attempt started from a background shell failed the three interrupt tests of `make host-test` (known issues) | 3ac2fb3 | this table |
